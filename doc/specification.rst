@@ -1,0 +1,578 @@
+Specification
+=============
+
+viperfish-wbm receives the in-order TCP payload of four 100GbE ports from their TCP offload
+engines. Each port has its own slice, which delineates iSCSI PDUs, checks header and data digests
+and writes the data of solicited SCSI Data-Out PDUs into 4 KiB pages of a 64 MiB buffer through the
+buffer fabric. Every other PDU is written to the port's receive ring for firmware. The page-map
+engine translates each run of Data-Out data to its page, counts the bytes placed in each page and
+hands every full page to the flash back end. The back end returns the page once it has been
+programmed, and the page goes back to the free-page bitmap. The R2T generator in the top solicits
+write data task by task, within the negotiated limits of the session and the slots and pages that
+are free.
+
+Operation
+---------
+
+A write task starts with an OPEN command on ``cmd_``, which names the task index, the port and
+connection, the Initiator Task Tag and the Expected Data Transfer Length (EDTL). The R2T generator
+writes the task context into the engine, allocates a page for every 4 KiB slot that its first R2T
+covers and issues the R2T on ``r2t_``. The initiator answers with Data-Out PDUs that carry the R2T's
+Target Transfer Tag. The slice recognises them by that tag, looks up the page of every run of data
+and writes the data to the buffer. When the PDU has been written and its data digest has passed,
+the slice sends the bytes placed in each page to the engine as fill updates. A page that is full
+(4096 bytes, or the tail of the EDTL) is handed off on ``ho_``. The F bit of the last Data-Out PDU
+of an R2T completes that R2T, and the generator then issues the next one. A release on ``rel_``
+frees the slot, and the page is returned to the bitmap once no buffer write that looked it up can
+still be in flight.
+
+Protocol scope
+--------------
+
+The target is used with sessions negotiated as listed below (RFC 7143, section "Login/Text
+Operational Text Keys"). Firmware refuses any other values at login.
+
+================================  =========================
+key                               value
+================================  =========================
+InitialR2T                        Yes
+ImmediateData                     No
+DataPDUInOrder                    Yes
+DataSequenceInOrder               Yes
+OFMarker, IFMarker                No
+MaxRecvDataSegmentLength          at most 8192
+MaxBurstLength                    at least 512
+MaxOutstandingR2T                 at most 16
+================================  =========================
+
+All write data is therefore solicited by an R2T of this block, and the data of a task arrives in
+increasing offset order. A task's EDTL is at most 16 MiB (``0x1000000``), so it needs at most
+32,768 R2Ts at the smallest MaxBurstLength, and the 16-bit R2TSN never wraps. An OPEN with an EDTL
+of 0 or above 16 MiB is refused.
+
+Buffer offsets of a task start at 0. Offset ``o`` belongs to slot ``(o >> 12) mod 16`` and window
+``o >> 16``. A slot holds one page at a time, so at most 64 KiB of a task are in flight. The Target
+Transfer Tag carries the task index in bits 9:0 and the task's 8-bit generation in bits 23:16, and
+its other bits are zero. A Data-Out PDU whose TTT is 0xFFFFFFFF, and every PDU other than a Data-Out
+PDU, goes to the receive ring.
+
+The receive ring of each port lies in the buffer address space outside the page pool. Firmware sets
+its base, size and read pointer over APB, and the slice publishes its write pointer. Ring data is
+written as records, one for each segment portion of a PDU, so that connections which interleave on
+one port never wait for each other. A full ring stalls the port.
+
+A header digest error stops all placement and ring writes on that connection until firmware resets
+the connection, because the PDU boundaries can no longer be trusted. A data digest error drops the
+fill updates of that PDU and posts an error event. The pages that the PDU wrote then never complete,
+and firmware recovers by aborting the task. Both errors are counted.
+
+Levels
+------
+
+The design has two hardened partitions below the top. The slice is hardened once and placed four
+times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+     - SRAMs
+   * - top
+     - ``viperfish_wbm``
+     - 1
+     - 11,000
+     - bitmap 64x256, session table 256x64
+   * - slice partition
+     - ``wbm_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 20,000 each
+     - three 64x256 each
+   * - engine partition
+     - ``wbm_engine``
+     - ``u_engine``
+     - 22,000
+     - two 256x128 and one 256x64 a bank
+
+The unique logic is about 53,000 cells, and about 113,000 cells are placed. The number of engine
+banks is the package constant ``BANKS`` in ``wbm_pkg`` (4, with 2 to 8 allowed after trial
+synthesis). It is a package constant because a hardened block is instantiated without parameter
+overrides. There are 128 tasks a bank, 512 in all. The bank of a task is ``task mod BANKS`` and its
+row in the bank is ``task / BANKS``.
+
+Clocks
+------
+
+===========  =============  ==========  ===========  ========================================
+port         SDC clock      ``func``    ``shift``    domain
+===========  =============  ==========  ===========  ========================================
+``clk``      ``clk``        0.889 ns    10 ns        all core logic, both partitions
+``apb_clk``  ``apb_clk``    10 ns       10 ns        APB slave in the top
+===========  =============  ==========  ===========  ========================================
+
+The two clocks are asynchronous. The only signals that pass between them are the APB request and
+response of ``apb_regs`` and the reset state of each domain, all through two-flop synchronizers.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously
+at the top and released through a two-flop synchronizer in its own clock. The partitions receive
+the synchronized core reset as an ordinary synchronous input and retime it with two flops of their
+own. All flops below the top synchronizers use a synchronous reset, because no ASAP7 scan flop has
+an asynchronous one. Each domain's reset state also reaches the other domain through a synchronizer.
+
+Core reset
+~~~~~~~~~~
+
+A core reset clears every control flop of the top's core logic, the core end of the APB handshake,
+the cfg bus and both partitions. It does not change the contents of the SRAMs. After release, the
+slices clear their connection state, the banks clear their page map, fill and task context words,
+and ``free_pages`` sets every bitmap word to free. Each sweep takes at most 256 cycles, and every
+ready output and every credit stays low until the sweeps of its level have ended. All tasks are
+then closed, all pages are free, the session table and every register read their reset values, and
+the rings are disabled. Pages that were handed off before the reset are forgotten, so the flash back
+end must be reset with the core.
+
+The APB domain sees the core reset through its synchronizer. An APB access that is pending when a
+core reset starts, or that starts while the core is in reset, ends with PSLVERR and is never
+executed. While in reset the core end of the handshake loads its acknowledge toggle from its
+synchronized copy of the APB request toggle, so no access is replayed when the reset ends.
+
+The core reset must be asserted for at least three ``apb_clk`` periods (30 ns). The APB side samples
+the core reset state through two flops of ``apb_clk``, and a pulse shorter than one period plus the
+flop's setup and hold window can fall between two edges and go unseen. Three periods also cover the
+core side, which needs two cycles for the top synchronizer, two for the retiming flops in each
+partition and two for the synchronized copy of the request toggle, six core cycles (5.3 ns) in
+all.
+
+APB reset
+~~~~~~~~~
+
+An APB reset clears the APB end of the handshake and the APB-side flops of ``apb_regs``. It does
+not touch the core registers, the session table or any traffic. While in reset the APB end loads its
+request toggle from its synchronized copy of the core acknowledge toggle, so that no access is
+launched that was never presented. ``apb_pready`` stays low during the reset.
+
+The core domain sees the APB reset through its synchronizer. The APB reset must be asserted for at
+least three ``apb_clk`` periods (30 ns), which gives the APB end two edges after its synchronizer
+has settled to reload its toggle.
+
+Both resets may be asserted together or in any order. Neither reset gives a port of the other
+domain a transfer that was not presented, and no port accepts a transfer while the logic behind it
+is in reset.
+
+Modes
+-----
+
+The design has two modes, ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks
+at 100 MHz). Every level carries ``scan_en``, ``scan_in`` and ``scan_out`` in its RTL, with the
+outputs tied low until scan insertion. Each partition has four chains. The top has five, chains 0
+to 3 in ``clk`` and chain 4 in ``apb_clk``, because a chain never mixes clocks. Clock gates are
+``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with SE on ``scan_en``.
+
+Slice
+-----
+
+A slice accepts one 128-bit beat a cycle, 144 Gb/s at 1.125 GHz. Each TCP byte travels in lane
+(sequence offset mod 16), so the byte enables form one contiguous run and only the first and last
+beat of a segment can be partial. The slice is a pipeline of eight units.
+
+``slice_ingress``
+   Registers the beat behind a two-entry skid buffer, so ``tcp_ready`` comes from a flop.
+
+``slice_conn``
+   Reads the connection's 256-bit state word at the first beat of a segment, and its two
+   partial-header words when the segment resumes inside a BHS. The state is final only when the
+   segment's last beat has left ``slice_runs``, about four stages later, and is then written back
+   once. A segment that follows one of the same connection continues with the live state in the
+   pipeline. A segment of any other connection that is still in those stages, or in the write-back
+   register, waits until that write-back lands. Segments of four beats or more therefore run at full
+   rate, and only short segments of interleaved connections can stall.
+
+``slice_delin``
+   Classifies the 16 lanes (BHS and AHS, header digest, data, pad, data digest, next PDU) from the
+   PDU byte counters, assembles the 48-byte BHS through a 16-byte rotator and decodes opcode, F,
+   TotalAHSLength, DataSegmentLength, ITT, TTT, DataSN and BufferOffset. Every region boundary falls
+   on a 4-byte lane boundary, because PDU lengths are multiples of four and lanes follow the sequence
+   offset. One beat can close one BHS and open the next (a 52-byte command PDU followed by another
+   PDU), so there are two rotation paths and a double-buffered BHS register.
+
+``slice_crc``
+   Holds a header and a data CRC32C unit. Each takes one to four aligned 32-bit words a cycle and
+   compares the result with the received digest. The header unit has a closing chain from the running
+   state and an opening chain from the seed, and both can be used in one beat. A segment can end
+   inside a 32-bit word, so the connection state keeps up to three bytes of the unfinished word (or
+   of a split digest) with their count, and they are merged by lane when the connection resumes.
+
+``slice_runs``
+   Cuts the data of a Data-Out PDU into run portions at page boundaries and segment ends, and issues
+   one lookup for each run portion. For each connection it keeps the bytes placed in each page that
+   the current PDU touches (at most three pages, since the data segment is at most 8192 bytes). At
+   the PDU's end it passes the counts and the digest verdict to staging as a marker behind the PDU's
+   last word.
+
+``slice_stage``
+   Rotates data by (buffer offset - sequence offset) mod 16 into a 16-entry staging buffer of 16-byte
+   words with strobes. A partial word is flushed at every run and segment end. An entry leaves when
+   the lookup response of its run portion has arrived. Ring words need no lookup and keep their order
+   with Data-Out words.
+
+``slice_bw``
+   Forms the address (buffer base + page x 4096 + offset) and drives ``bw_`` from an output register
+   and skid buffer. It sends one ``lk_done`` pulse for every granted lookup, after the last write of
+   a hit has been accepted, or when the words of a miss or of a discarded PDU have been dropped. A
+   PDU's fill updates, with the F bit on the last one, leave only when its marker reaches
+   ``slice_bw``. This is after every write of the PDU has been accepted and the data digest has
+   passed, so a fill never overtakes the writes that it counts or the lookups of its PDU.
+
+``slice_cfg``
+   Serves the cfg bus: per-connection digest enables and connection reset, the ring registers,
+   the pool base and the counters.
+
+Lookup round trip
+~~~~~~~~~~~~~~~~~
+
+The lookup round trip from the slice's request register to its response register is six cycles
+without contention, against the ten that the staging buffer allows. With 16 staging entries the
+stream never waits for a lookup.
+
+=====  ==============================================================
+cycle  register
+=====  ==============================================================
+0      slice ``lk_req`` output register
+1      engine port input register
+2      bank request register, after arbitration and the crossbar
+3      SRAM read of the page map and task context
+4      bank response register, after the slot and generation checks
+5      engine port output register, after the return crossbar
+6      slice ``lk_rsp`` input register
+=====  ==============================================================
+
+Receive ring
+~~~~~~~~~~~~
+
+Every PDU that is not placed is written to the ring as records. A record covers one segment portion
+of one PDU and is a 16-byte header word followed by the portion's bytes, padded to whole 16-byte
+words. The slice reserves the header word, writes the data words and writes the header word last.
+It advances the published write pointer only when every word of the record has been accepted on
+``bw_``. Firmware reassembles PDUs by connection from the records. The ring is full when the next
+word would reach the read pointer, and the port then stalls. PDUs of a connection stopped by a
+header digest error are dropped, not written to the ring.
+
+Page-map engine
+---------------
+
+The engine has one ``eng_port`` for each slice, the crossbar ``eng_xbar``, the banks ``eng_bank``
+and the controller ``eng_ctrl``. Each bank serves one lookup a cycle or one fill update every two
+cycles.
+
+``eng_port`` holds an 8-entry lookup queue and an 8-entry fill queue, whose entries are returned to
+the slice as credits. It counts the lookups granted to its slice and the ``lk_done`` pulses
+received.
+
+``eng_xbar`` routes each request to bank ``task mod BANKS``, arbitrates round-robin at each bank and
+has one pipeline register in each direction across the engine. With more than four banks it needs a
+second register each way, and the round trip becomes eight cycles.
+
+``eng_ctrl`` serves the task port from the top (context read and write, slot allocation, abort,
+slot read, task events), takes releases, arbitrates hand-offs over the banks and keeps the
+free-page fence.
+
+Bank
+~~~~
+
+Each bank holds three SRAMs.
+
+=====================  ====================  ============================================================
+SRAM                   address               word
+=====================  ====================  ============================================================
+page map, 256x128      {row, slot[3]}        eight slots of {valid, window[7:0], page[13:0]}
+fill, 256x128          {row, slot[3]}        eight slots of {state[2:0], fill[12:0]}
+task context, 256x64   {row, half}           low half: open, generation, EDTL, next offset, outstanding
+                                             R2Ts; high half: ITT, R2TSN, port, connection
+=====================  ====================  ============================================================
+
+The context uses 120 of its 128 bits (ITT 32, EDTL 25, next offset 25, generation 8, outstanding
+R2Ts 5, R2TSN 16, port 2, connection 6, open 1). EDTL and the next offset are 25 bits because an
+EDTL of exactly 16 MiB must fit. A width check in ``wbm_pkg`` guards the budget.
+
+A lookup reads the page-map word and the context's low half in one cycle. It hits when the slot is
+valid, its window matches, the task is open and the generation matches. A fill update reads the fill
+and context words and writes the fill word back, so a bank serves one fill every two cycles. The
+SRAM outputs are registered, and the add, the completion test and the write follow in the next
+cycle.
+
+Every operation that rewrites a fill or page-map word (fill, release, slot allocation, abort, and
+the valid clear of a completed page) goes through this one read-modify-write pipeline. Each read is
+compared with every write still in flight to the same SRAM, whichever operation issued it, and takes
+the newest word by forwarding. That forward path is the bank's single-cycle loop, and added stages
+would not remove it.
+
+A fill update carries the task's generation. The bank drops a fill, its F bit included, unless the
+task is open with that generation, and counts it. A page completes when its fill reaches 4096 bytes
+or the tail of the task, which is ``min(4096, EDTL - (window << 16 | slot << 12))``. Completion
+clears the slot's valid bit, sets its state to HANDED and queues a hand-off whose ``ho_last`` is set
+when the page ends at the EDTL. A fill is admitted only when a hand-off queue entry is reserved for
+it, so a stalled ``ho_ready`` never blocks releases. An accepted fill with the F bit raises an R2T
+completion event to the top. A Data-Out PDU with the F bit and no data sends a fill of count 0 with
+the F bit for the slot of its BufferOffset, and the bank reports the completion without the page
+test.
+
+Fill states
+~~~~~~~~~~~
+
+=====  ========  =============================================================
+code   state     meaning
+=====  ========  =============================================================
+0      FREE      no page
+1      ALLOC     page allocated, page-map valid, filling
+2      HANDED    page complete and handed off, waiting for its release
+=====  ========  =============================================================
+
+A release names a HANDED slot. It sets the slot FREE, sends the page to the fence and raises a
+slot-free event. A release of a slot in any other state is counted and dropped. An abort walks the
+task's 16 slots after the top has cleared the open bit. It frees every ALLOC slot and sends its page
+to the fence, and leaves a HANDED slot for its release. It ends with an abort-done event.
+
+Free-page fence
+~~~~~~~~~~~~~~~
+
+A page freed by a release or an abort is held with a snapshot of every slice's granted-lookup
+count. The page keeps one sticky bit for each slice, set when that slice's done count first equals
+its snapshot, or when the slice has nothing outstanding (done equals granted). The page returns to
+the top's bitmap when all four bits are set. The counts are eight bits wide and compared modulo 256,
+which is exact because a slice has at most 24 lookups outstanding (8 queued in the engine and 16 in
+staging) and a done count never runs ahead of its granted count. No buffer write of a run portion
+that looked a page up can therefore land after the page has been allocated again.
+
+Top
+---
+
+``r2t_gen`` takes OPEN and ABORT commands and writes the task context through the task port. It
+keeps a queue of tasks to serve, fed by OPENs, R2T completions and slot releases. It sizes each R2T
+as the least of the task's remaining length, the session's MaxBurstLength, the free slots of the
+current window and the free pages, while the task's outstanding R2Ts are fewer than the session's
+MaxOutstandingR2T. It allocates a page for every slot that the R2T newly covers.
+
+``free_pages`` keeps the 16,384-page bitmap (1 = free) in a 64x256, with a 64-bit summary of the
+words that have a free page and an 8-entry prefetch queue of free pages.
+
+``session_table`` holds MaxBurstLength, MaxOutstandingR2T and a valid bit for each of the 256
+connections ({port, connection}). Firmware writes the values negotiated for the connection's session,
+so the task context needs no session index.
+
+``apb_regs`` is the APB slave in ``apb_clk``. One request at a time crosses to ``clk`` by a toggle
+handshake with held data. The core-side register file drives a pipelined cfg bus to the partitions.
+
+Memories
+--------
+
+=======  ===================  ======  =============================================
+level    macro                count   use
+=======  ===================  ======  =============================================
+slice    ``fakeram7_64x256``  3 each  connection state, partial header low and high
+engine   ``fakeram_256x128``  8       page map and fill counts, two a bank
+engine   ``fakeram_256x64``   4       task context, one a bank
+top      ``fakeram7_64x256``  1       free-page bitmap
+top      ``fakeram_256x64``   1       session table
+=======  ===================  ======  =============================================
+
+The design places 26 SRAMs. Each is used through a wrapper (``sram_64x256``, ``sram_256x128``,
+``sram_256x64``) with a one-cycle read. The macros have no write mask, so every partial update is a
+read-modify-write. Their timing views are typical only (218 ps clock to output), so sign-off derates
+them by 10%, and every timing and power figure that rests on them is an estimate.
+
+Floorplan
+---------
+
+The die is a strip of about six to one, between the offload engines on the north and the buffer
+fabric and flash back end on the south. The partitions sit in one row, west to east.
+
+===============================  ===========  ===========================================================
+region                           width (um)   contents
+===============================  ===========  ===========================================================
+top region                       54           APB, ``r2t_gen``, ``free_pages``, ``session_table``,
+                                              reset synchronizers
+``u_slice0``, ``u_slice1``       108 each     slices
+``u_engine``                     250          engine
+``u_slice2``, ``u_slice3``       108 each     slices
+===============================  ===========  ===========================================================
+
+Sizes
+~~~~~
+
+Each region is sized from its estimated cells at 0.13 um² a placed cell, plus its macros, at 52%
+utilization. The height is set by the engine, which needs a 256x128 (84.0 um) above a 256x64
+(42.0 um) in each bank column. With 4 um between them, the partitions are 130 um tall.
+
+============  ==========  ============  ===========  ============  =========
+region        cell area   macro area    total        at 52%        width at
+              (um²)       (um²)         (um²)        (um²)         130 um
+============  ==========  ============  ===========  ============  =========
+slice         2,600       4,668         7,268        13,977        107.5 um
+engine        2,860       14,045        16,905       32,509        250.1 um
+top region    1,430       2,258         3,688        7,093         54.6 um
+============  ==========  ============  ===========  ============  =========
+
+The macro areas are 33.25 x 46.80 um for a 64x256, 16.72 x 84.00 um for a 256x128 and
+16.72 x 42.00 um for a 256x64. The top region is rounded down to 54 um, because part of the top's
+cells (repeaters and channel pipeline flops) stand in the channels. Five channels of 12 um, the
+largest allowed, separate the six regions, and 4 um margins surround the row. The die is therefore
+54 + 4 x 108 + 250 + 5 x 12 + 2 x 4 = 804 um wide and 130 + 2 x 4 = 138 um tall, a ratio of 5.8 to
+1. The outline is fixed at RTL freeze from the synthesized areas.
+
+Channels hold repeaters, pipeline flops and clock buffers of the top. Partitions route on M1 to M5.
+The top routes signals on M6 and M7 over the partitions and its power on M8 and M9.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+All slices are placed R0 from one GDS. A slice has ``tcp_`` on its north edge, ``bw_`` on the outer
+thirds of its south edge and the engine interface (``lk_``, ``fl_``) in the middle third of its south
+edge. ``cfg_``, ``clk``, ``rst_n`` and the scan pins sit in the middle of its north edge. Because the
+engine interface is centred, the top wire to the engine is the same for the western and eastern
+pairs, about 70 um from an inner slice and 185 um from an outer one. The slice-0 middle third is
+centred at x = 124 um and the engine's west edge is at x = 310 um, a distance of 186 um.
+
+The engine has the slice-0 and slice-1 ports on its west edge, the slice-2 and slice-3 ports on its
+east edge, the task port and the cfg bus on its west edge, and ``ho_`` and ``rel_`` on its south
+edge. Its 256x128s sit flush with its north edge in four bank columns, each pair facing the other
+across its bank logic. Each bank's 256x64 sits in the 46 um south band below its column, which it
+shares with the crossbar and the ports. Macro halos are at most 5 um.
+
+At the top, ``tcp0_`` to ``tcp3_`` sit on the north edge above their slices, ``cmd_`` and ``r2t_`` on
+the north edge at the west end, ``bw0_`` to ``bw3_`` on the south edge below their slices, ``ho_``
+and ``rel_`` on the south edge below the engine, and APB on the west edge.
+
+Timing and clocking
+-------------------
+
+Boundaries
+~~~~~~~~~~
+
+Every partition port is driven by a flop or feeds a flop with no logic between, and flow control
+across partitions uses credits. No ready crosses a boundary combinationally.
+
+The first budget is set against the outer slices, whose 185 um wire to the engine is the longest
+boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The source and the sink
+partition get 180 ps each. The sink's input register takes about 150 ps of its share and the
+source's output flop and pin wire fit the same. The top wire gets what remains.
+
+.. code-block:: text
+
+   889 - 25 - 180 - 180 = 504 ps
+
+The 185 um wire, repeated on M6 and M7, takes about 130 ps (about 0.7 ps/um). The remaining 374 ps
+covers detours around macros, the channel repeaters, the clock offset between the two partitions
+(at most 30 ps) and the extra delay of the SS corner's 10% derate on the typical SRAM views. The
+budget is revised once after the first flat timing with extracted parasitics, and all three levels
+then close on that one set, with no constraint specific to one slice.
+
+Top-level port budgets follow the requirements.
+
+=======================  ==========  ===========================
+port group               edge        delay outside the block
+=======================  ==========  ===========================
+``tcp0_`` to ``tcp3_``   north       315 ps
+``cmd_``                 north       315 ps
+``r2t_``                 north       355 ps
+``bw0_`` to ``bw3_``     south       445 ps
+``ho_``                  south       445 ps
+``rel_``                 south       445 ps
+``apb_``                 west        4.5 ns of ``apb_clk``
+=======================  ==========  ===========================
+
+The delay applies to every signal of the group in both directions, its ready included. Minimum
+delays are 0.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the north edge above the engine. A trunk on M6 and M7 runs east and west along the
+north band, with drivers in the channels. Each partition builds its own tree, with about 150 ps of
+insertion delay, and the top tree offsets each partition's clock pin by that latency. Registers on
+both sides of a boundary are then within 30 ps of each other, the limit for port registers in
+ASAP7. ``apb_clk`` enters on the west edge and clocks only the top region.
+
+Corners and margins
+~~~~~~~~~~~~~~~~~~~
+
+Setup is checked at SS, 0.63 V, 100 C, and hold at SS and FF. Uncertainty is 25 ps for setup and
+8 ps for hold. Derates are 5% on cells and nets, and 10% on the SRAMs, whose views are typical
+only. SDC units are ps and fF. SLVT cells are at most 35% of the cells of each level. Hold on the
+short paths between the engine and the inner slices needs channel buffers at FF, because ASAP7 has
+one RC set and the outer clock branches arrive about 27 ps late there.
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+The only exceptions are on the crossings between ``apb_clk`` and ``clk``. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of one core period (889 ps), with ``set_false_path -hold``.
+The crossings are the held request and response data of the toggle handshake and the inputs of the
+synchronizers. The held data is stable for at least two cycles of the capturing clock before the
+synchronized toggle selects it, so the bound of one core period keeps the data ahead of its toggle
+with a full cycle to spare. Hold has no meaning between asynchronous clocks and would only add
+buffers. No other path is false or multicycle.
+
+Power
+-----
+
+Partitions use M1 rails and M4 and M5 straps, and expose their supplies as M5 pins. The top has an
+M8 and M9 mesh, with stacked vias down to the partitions' straps and to its own region's grid.
+Sign-off feeds the top from bumps on a 40 um grid for each rail.
+
+The static IR drop limit of 3% for each rail (21 mV at the 0.7 V nominal supply) is shared between
+the levels, because their drops add. The top's grid carries the current of every partition from the
+bumps and gets 2.5% (17.5 mV). Each partition gets 0.5% (3.5 mV). A partition's own drop is
+estimated at about 0.2%, because its straps are short and its current enters at many points of the
+mesh above it.
+
+SRAM power is counted as 3 mW for each 256x128 and 2 mW for each other SRAM.
+
+=========  ======================================  ==========
+level      SRAMs                                   SRAM power
+=========  ======================================  ==========
+slice      three 64x256                            6 mW each, 24 mW for four
+engine     eight 256x128, four 256x64              32 mW
+top        one 64x256, one 256x64                  4 mW
+total      26                                      60 mW
+=========  ======================================  ==========
+
+Hazards
+-------
+
+==============================================  ==============================================================
+hazard                                          how it is met
+==============================================  ==============================================================
+far-slice lookup round trip                     registered boundaries, six-cycle pipeline, 16-entry staging
+fill read-modify-write loop                     registered SRAM output with forwarding
+identical slices with pins facing away          engine interface in the middle of the slice's south edge
+releases against runs in flight                 free-page fence on granted and done counts, sticky per slice
+connection switch at full rate                  live state for a following segment of the same connection,
+                                                wait on any other pending write-back
+fill overtaking its writes or lookups           fills sent from ``slice_bw`` after the PDU's last accepted
+                                                write
+lookup miss starving the fence                  exactly one ``lk_done`` for every granted lookup
+fill of an aborted task in a reused index       generation carried in every fill
+rewrites of one word by different operations    one read-modify-write pipeline with forwarding from every
+                                                write in flight
+segment ending inside a CRC word                per-connection CRC residue, merged on resume
+two headers in one beat                         two header chains and rotation paths
+interleaved connections on one ring             one ring record for each segment portion
+zero-length final Data-Out                      count-0 fill with the F bit
+Data-Out overwriting ring data                  rings refused where they overlap the page pool
+APB crossing and separate resets                toggle reload from the other side in reset, PSLVERR while the
+                                                core is in reset
+task context width                              120-bit budget, EDTL at most 16 MiB, session parameters by
+                                                connection
+==============================================  ==============================================================
+
+Protocol models
+---------------
+
+The slot lifecycle between the slices, the banks and the top, and the bank's fill pipeline, are
+model-checked in Murphi before the engine RTL. :doc:`verification` lists the models, their sizes and
+what they leave out.

@@ -1,0 +1,91 @@
+Integration notes
+=================
+
+viperfish-wbm is delivered as one hardened top, ``viperfish_wbm``, which contains four placements of
+the slice partition and one of the engine partition. It sits between the four TCP offload engines
+on its north edge and the buffer fabric and flash back end on its south edge, with APB on its west
+edge.
+
+Clocks
+------
+
+=============  ===========  ==============================  ================================================
+clock          frequency    entry                           use
+=============  ===========  ==============================  ================================================
+``clk``        1.125 GHz    north edge, above the engine    core clock of the top, the slices and the engine
+``apb_clk``    100 MHz      west edge                       APB only, asynchronous to ``clk``
+=============  ===========  ==============================  ================================================
+
+In ``shift`` mode (``scan_en`` high) both clocks run at 100 MHz. ``clk`` and ``apb_clk`` need no
+phase relation. Every port other than APB and ``scan_in[4]`` / ``scan_out[4]`` is timed to ``clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low, may be
+asserted asynchronously and are released through synchronizers inside the block. Each must be held
+for at least 30 ns (three ``apb_clk`` periods), with both clocks running. They may be asserted
+alone, together or in any order.
+
+After ``rst_n`` is released the slices, the banks and the free-page bitmap clear their SRAMs, which
+takes at most 256 core cycles plus the reset retiming. ``tcp_ready``, ``cmd_ready`` and
+``rel_ready`` stay low until then. A core reset forgets every task, every handed-off page and every
+register in the core domain, so firmware must write the pool base, the session table, the rings and
+the connection controls again, and the flash back end must be reset with the core. APB accesses
+made while the core is in reset end with PSLVERR.
+
+An APB reset alone leaves the core, its registers and all traffic untouched.
+
+Placement of the slices
+-----------------------
+
+The slice is hardened once. Its four instances use the same GDS, abstract, Liberty and constraints,
+and all are placed R0 in one row, west to east: the top region, ``u_slice0``, ``u_slice1``,
+``u_engine``, ``u_slice2`` and ``u_slice3``. The engine interface sits in the middle third of the
+slice's south edge, so the wire to the engine is about 185 um from an outer slice and about 70 um
+from an inner one, on both sides. No constraint is specific to one slice, and every instance meets
+setup and hold in flat timing.
+
+Buffer fabric
+-------------
+
+Each slice writes 16-byte words on its own ``bwK_`` port, with a 36-bit word address (byte address
+bits 39:4) and byte strobes. Writes of one port are issued in order. The fabric may reorder writes of
+different ports, because they never target the same page or ring.
+
+A write accepted on ``bwK_`` must be visible to any later read by the flash back end. The hand-off
+of a page on ``ho_`` follows the acceptance of every write to that page, so the back end may read
+the page as soon as it sees the hand-off. The same rule holds for firmware reading a receive ring:
+the published write pointer advances only after every word of a record has been accepted, and reads
+issued after firmware sees the pointer must return the written data.
+
+Receive rings
+-------------
+
+Each port's receive ring must lie outside the 64 MiB page pool. Firmware writes ``POOL_BASE`` first,
+then each ring's base and size. A base or size that would make the ring overlap the pool is refused
+with PSLVERR, and the register keeps its old value. Base and size are multiples of 16 bytes, the
+size is at most 16 MiB, and a size of 0 disables the ring. While the ring is full the port stalls,
+so firmware must keep advancing ``RING_RPTR``.
+
+Hand-off and release
+--------------------
+
+The engine hands off each full page on ``ho_`` with its 4 KiB page address, the number of bytes in
+the page (4096, or less for the last page of a task), the task and slot, and a flag for the last page
+of the task. The back end reads the page, programs it and then returns exactly one release on
+``rel_`` naming the same task and slot. Releases may return in any order. A page may be written
+again as soon as its release has been accepted, so the back end must finish every read of the page
+before it releases it. A release of a slot that is not handed off is counted and dropped.
+
+Releases are never blocked by a stalled ``ho_ready``, so the back end may hold ``ho_ready`` low
+while it releases earlier pages. A task's R2Ts wait for slots, so a back end that never releases
+stops the tasks that need them.
+
+Views
+-----
+
+Each level is handed over with its GDS, LEF abstract, Liberty timing model, netlist, SPEF and SDC by
+mode (``func`` and ``shift``). The top is also handed over with the record of the port budgets
+before and after the rebudget, with the flat slack of every port group in all four slice placements,
+and the flat timing of the assembled design.

@@ -61,7 +61,7 @@ is marked as planned.
      - medium
      - EDTL at most 16 MiB, MaxBurstLength at least 512, MaxOutstandingR2T at most 16 and the
        session table indexed by {port, connection}. Widths were set again by S6.
-     - width check in ``wbm_pkg``; planned: largest task at MaxBurstLength 512
+     - planned: context width assertion, largest task at MaxBurstLength 512
    * - R6
      - Segments A, B, A of two beats each. A's state is final about four stages after its last beat,
        so A's second segment reads a stale word and resumes 32 bytes back with a wrong CRC residue.
@@ -134,4 +134,4 @@ is marked as planned.
        offset fields.
      - medium
      - EDTL and the next offset are 25 bits, and the context uses 120 of 128 bits.
-     - width check in ``wbm_pkg``; planned: task of 16 MiB
+     - planned: context width assertion, OPEN of a 16 MiB task

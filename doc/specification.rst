@@ -297,7 +297,8 @@ task context, 256x64   {row, half}           low half: open, generation, EDTL, n
 
 The context uses 120 of its 128 bits (ITT 32, EDTL 25, next offset 25, generation 8, outstanding
 R2Ts 5, R2TSN 16, port 2, connection 6, open 1). EDTL and the next offset are 25 bits because an
-EDTL of exactly 16 MiB must fit. A width check in ``wbm_pkg`` guards the budget.
+EDTL of exactly 16 MiB must fit. The two halves are the 64-bit packed types ``ctx_lo_t`` and
+``ctx_hi_t`` of ``wbm_pkg``, and the high half holds the eight spare bits.
 
 A lookup reads the page-map word and the context's low half in one cycle. It hits when the slot is
 valid, its window matches, the task is open and the generation matches. A fill update reads the fill

@@ -1,0 +1,437 @@
+Interface
+=========
+
+This chapter gives every port of the top and of the two partitions, every register, and the outcome
+wherever two requests can meet on one address or resource. All ports except APB are synchronous to
+``clk``. APB is synchronous to ``apb_clk``.
+
+Transfer rules
+--------------
+
+A port with ``valid`` and ``ready`` transfers one item at each rising edge of its clock at which
+both are high. Once ``valid`` is high it stays high, with its payload unchanged, until the transfer.
+``ready`` may rise and fall at any time and may wait for ``valid``.
+
+Between the partitions and the top, flow control uses credits instead of ``ready``. After reset the
+sender holds the number of credits given for the port. A cycle with ``valid`` high is one transfer
+and spends one credit, and the sender never sends without a credit. Each one-cycle pulse on the
+matching ``credit`` signal returns one. The receiver accepts every transfer. A response or event
+port without a credit (``lk_rsp``, ``tp_rsp``, ``evt``, ``cfg_rsp``) is always accepted.
+
+Top-level ports
+---------------
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``clk``            in     1      core clock, 1.125 GHz
+``rst_n``          in     1      core reset, active low, asynchronous assertion
+``apb_clk``        in     1      APB clock, 100 MHz
+``apb_rst_n``      in     1      APB reset, active low, asynchronous assertion
+``scan_en``        in     1      high in ``shift`` mode
+``scan_in``        in     5      chains 0 to 3 in ``clk``, chain 4 in ``apb_clk``
+``scan_out``       out    5      low until scan insertion
+=================  =====  =====  ==============================================================
+
+TCP streams
+~~~~~~~~~~~
+
+Port K (0 to 3) has one stream from its TCP offload engine.
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``tcpK_valid``     in     1      beat valid
+``tcpK_ready``     out    1      beat accepted
+``tcpK_data``      in     128    payload, byte ``i`` in bits ``8i+7:8i``
+``tcpK_keep``      in     16     byte enables
+``tcpK_conn``      in     6      connection index
+``tcpK_last``      in     1      last beat of the segment
+=================  =====  =====  ==============================================================
+
+The stream carries the in-order payload of each connection, one segment after another. Each byte
+travels in lane (sequence offset mod 16), so ``keep`` is one contiguous run of ones. Only the first
+and the last beat of a segment may be partial, and every beat has at least one enabled byte.
+``conn`` is constant within a segment. Segments of different connections may follow each other in
+any order, and a segment may end anywhere in a PDU.
+
+Commands
+~~~~~~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``cmd_valid``      in     1      command valid
+``cmd_ready``      out    1      command accepted
+``cmd_op``         in     1      0 OPEN, 1 ABORT
+``cmd_task``       in     9      task index
+``cmd_port``       in     2      port of the task's connection (OPEN)
+``cmd_conn``       in     6      connection index (OPEN)
+``cmd_itt``        in     32     Initiator Task Tag (OPEN)
+``cmd_edtl``       in     25     Expected Data Transfer Length in bytes (OPEN)
+=================  =====  =====  ==============================================================
+
+OPEN starts a write task. It is refused, and counted, when the EDTL is 0 or above 16 MiB, when the
+task is already open, or when the session table has no valid entry for the connection. An accepted
+OPEN advances the task's generation, writes the context and queues the task for its first R2T.
+
+ABORT ends a task. The top clears the context's open bit, after which every lookup of the task
+misses and every fill of it is dropped. The engine then frees every allocated slot of the task and
+sends its page to the fence. Handed-off slots stay until their release. ABORT of a task that is not
+open is counted and has no other effect.
+
+R2Ts
+~~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``r2t_valid``      out    1      R2T valid
+``r2t_ready``      in     1      R2T accepted
+``r2t_port``       out    2      port of the task's connection
+``r2t_conn``       out    6      connection index
+``r2t_itt``        out    32     Initiator Task Tag
+``r2t_task``       out    9      task index
+``r2t_gen``        out    8      task generation
+``r2t_r2tsn``      out    16     R2TSN, from 0 in each task
+``r2t_offset``     out    24     BufferOffset in bytes
+``r2t_length``     out    17     Desired Data Transfer Length in bytes, 1 to 65,536
+=================  =====  =====  ==============================================================
+
+The Target Transfer Tag of the R2T is ``{8'h00, r2t_gen, 6'h00, 1'b0, r2t_task}``. The offload
+engine builds the R2T PDU (RFC 7143, section "Ready To Transfer (R2T)") from these fields.
+
+Buffer writes
+~~~~~~~~~~~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``bwK_valid``      out    1      write valid
+``bwK_ready``      in     1      write accepted
+``bwK_addr``       out    36     byte address bits 39:4 of a 16-byte word
+``bwK_data``       out    128    data, byte ``i`` in bits ``8i+7:8i``
+``bwK_strb``       out    16     byte strobes, at least one set
+=================  =====  =====  ==============================================================
+
+Hand-off
+~~~~~~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``ho_valid``       out    1      hand-off valid
+``ho_ready``       in     1      hand-off accepted
+``ho_addr``        out    28     byte address bits 39:12 of the page
+``ho_length``      out    13     bytes in the page, 1 to 4096, from the page's start
+``ho_task``        out    9      task index
+``ho_slot``        out    4      slot of the page in the task
+``ho_last``        out    1      the page ends at the task's EDTL
+=================  =====  =====  ==============================================================
+
+Releases
+~~~~~~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``rel_valid``      in     1      release valid
+``rel_ready``      out    1      release accepted
+``rel_task``       in     9      task index of a handed-off page
+``rel_slot``       in     4      slot of that page
+=================  =====  =====  ==============================================================
+
+APB
+~~~
+
+=================  =====  =====  ==============================================================
+port               dir    width  description
+=================  =====  =====  ==============================================================
+``apb_psel``       in     1      select
+``apb_penable``    in     1      access phase
+``apb_pwrite``     in     1      write
+``apb_paddr``      in     16     byte address
+``apb_pwdata``     in     32     write data
+``apb_prdata``     out    32     read data
+``apb_pready``     out    1      end of the access phase
+``apb_pslverr``    out    1      error, valid with ``apb_pready``
+=================  =====  =====  ==============================================================
+
+The slave follows the APB protocol with wait states. An access ends with PSLVERR, and is not
+executed, when ``paddr[1:0]`` is not zero, when the address is unmapped, when a partition refuses
+it, or when the core domain is in reset at any time between the access's start and its end.
+
+Registers
+---------
+
+The APB map is in byte addresses. Every register is 32 bits wide. Counters wrap and are read only.
+
+=================  ===================================================
+address            block
+=================  ===================================================
+0x0000 to 0x03FF   top registers
+0x0800 to 0x0BFF   session table
+0x1000 to 0x13FF   slice 0
+0x1400 to 0x17FF   slice 1
+0x1800 to 0x1BFF   slice 2
+0x1C00 to 0x1FFF   slice 3
+0x2000 to 0x23FF   engine
+=================  ===================================================
+
+Top registers
+~~~~~~~~~~~~~
+
+=========  ==============  ======  ================================================================
+address    name            access  description
+=========  ==============  ======  ================================================================
+0x000      CTRL            RW      control
+0x004      STATUS          RO      status
+0x008      POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool, written
+                                   through to every partition
+0x00C      FREE_PAGES      RO      number of free pages in the bitmap
+0x010      EVENT           RO      oldest event, removed by the read
+0x014      EVENT_LOST      RO      events lost while the queue was full
+0x020      counters        RO      OPENs refused and other top counters
+=========  ==============  ======  ================================================================
+
+Session table
+~~~~~~~~~~~~~
+
+Entry ``{port, conn}`` is at byte address ``0x0800 + 4 x (64 x port + conn)``.
+
+=========  ===================  =============================================================
+bits       field                description
+=========  ===================  =============================================================
+31         valid                the connection has a negotiated session
+28:24      MaxOutstandingR2T    1 to 16
+23:0       MaxBurstLength       512 to 16,777,215 bytes
+=========  ===================  =============================================================
+
+Slice registers
+~~~~~~~~~~~~~~~
+
+The registers of slice K start at ``0x1000 + 0x400 x K``, and a register at word index ``i`` is at
+byte offset ``4 x i``.
+
+=======  ==============  ======  ==================================================================
+index    name            access  description
+=======  ==============  ======  ==================================================================
+0x00     RING_BASE_LO    RW      bits 31:4 of the ring's byte address, bits 3:0 read 0
+0x01     RING_BASE_HI    RW      bits 7:0 are address bits 39:32
+0x02     RING_SIZE       RW      ring size in bytes, a multiple of 16, at most 2^24, 0 disables
+0x03     RING_RPTR       RW      firmware read offset into the ring
+0x04     RING_WPTR       RO      published write offset into the ring
+0x05     POOL_BASE       RW      address bits 39:26 of the page pool
+0x08     counters        RO      PDUs, placed Data-Out PDUs, digest errors, ring records, misses
+0x40+c   CONN_CTRL       RW      connection ``c`` (0 to 63): bit 0 header digest enabled, bit 1
+                                 data digest enabled, a write with bit 31 set resets the
+                                 connection's delineation state
+=======  ==============  ======  ==================================================================
+
+A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE that would make the ring overlap the page pool
+is refused with PSLVERR, and the register keeps its old value. Other addresses read 0 with PSLVERR.
+
+Engine registers
+~~~~~~~~~~~~~~~~
+
+The engine registers start at 0x2000, with word index ``i`` at byte offset ``4 x i``.
+
+=======  ==============  ======  ==================================================================
+index    name            access  description
+=======  ==============  ======  ==================================================================
+0x05     POOL_BASE       RW      address bits 39:26 of the page pool
+0x08     counters        RO      dropped fills, stale releases, lookups, fills, hand-offs, pages
+                                 held by the fence
+=======  ==============  ======  ==================================================================
+
+Receive ring records
+--------------------
+
+A ring record is one 16-byte header word followed by the record's data, padded to whole 16-byte
+words. Byte 0 of the header is in lane 0. Multi-byte fields are little endian.
+
+=========  ==============  ============================================================
+bytes      field           description
+=========  ==============  ============================================================
+1:0        length          data bytes in the record
+2          connection      connection index
+3          flags           bit 0 PDU start, bit 1 PDU end, bit 2 header digest error,
+                           bit 3 data digest error
+7:4        offset          byte offset of the record's first byte within its PDU
+15:8       zero
+=========  ==============  ============================================================
+
+The data of a record are the bytes of one segment portion of one PDU, in order, starting in lane 0
+of the word after the header. The slice writes the data words first and the header word last, and
+advances RING_WPTR past the record only when every word of the record has been accepted on ``bw_``.
+A record never wraps inside a word. When the record would pass the end of the ring, it continues at
+the ring's base. The ring is full when the next word would reach RING_RPTR.
+
+Partition ports
+---------------
+
+Slice partition
+~~~~~~~~~~~~~~~
+
+``wbm_slice`` has the ports below. ``tcp_`` and ``bw_`` connect straight to the top's ``tcpK_`` and
+``bwK_`` ports, with no logic between. Every output is driven by a flop and every input feeds flops
+with no logic between.
+
+=======================  =====  =====  =======================================================
+port                     dir    width  description
+=======================  =====  =====  =======================================================
+``clk``                  in     1      core clock
+``rst_n``                in     1      core reset, synchronous, retimed by two flops inside
+``scan_en``              in     1      shift mode
+``scan_in``              in     4      chains
+``scan_out``             out    4      chains, low until scan insertion
+``tcp_*``                              as ``tcpK_*``
+``bw_*``                               as ``bwK_*``
+``lk_req_valid``         out    1      lookup request, sent with a credit (8 after reset)
+``lk_req_task``          out    9      task index
+``lk_req_gen``           out    8      generation from the TTT
+``lk_req_slot``          out    4      slot of the run portion
+``lk_req_window``        out    8      window of the run portion
+``lk_req_tag``           out    4      staging tag, returned with the response
+``lk_credit``            in     1      pulse, one lookup queue entry freed
+``lk_rsp_valid``         in     1      lookup response
+``lk_rsp_tag``           in     4      tag of the request
+``lk_rsp_hit``           in     1      slot valid, window, open bit and generation match
+``lk_rsp_page``          in     14     page index in the pool, valid with a hit
+``lk_done``              out    1      pulse, one granted lookup finished
+``fl_valid``             out    1      fill update, sent with a credit (8 after reset)
+``fl_task``              out    9      task index
+``fl_gen``               out    8      generation
+``fl_slot``              out    4      slot
+``fl_window``            out    8      window
+``fl_count``             out    13     bytes placed in the page by the PDU, 0 to 4096
+``fl_final``             out    1      F bit of the PDU, on its last fill update
+``fl_credit``            in     1      pulse, one fill queue entry freed
+``cfg_valid``            in     1      cfg request
+``cfg_write``            in     1      write
+``cfg_addr``             in     8      word index
+``cfg_wdata``            in     32     write data
+``cfg_rsp_valid``        out    1      cfg response
+``cfg_rsp_rdata``        out    32     read data
+``cfg_rsp_error``        out    1      refused or unmapped
+``evt_valid``            out    1      error event
+``evt_code``             out    2      0 header digest, 1 data digest, 2 protocol
+``evt_conn``             out    6      connection
+=======================  =====  =====  =======================================================
+
+Lookup responses return in any order across tags. Every granted lookup gets exactly one ``lk_done``
+pulse, after the last write of a hit has been accepted on ``bw_``, or when the words of a miss or a
+discarded PDU have been dropped. Fill updates of one PDU are sent after every write of the PDU has
+been accepted on ``bw_`` and its data digest has passed, with ``fl_final`` on the last. A Data-Out
+PDU with the F bit and no data sends one fill of count 0 with ``fl_final``, for the slot of its
+BufferOffset.
+
+Engine partition
+~~~~~~~~~~~~~~~~
+
+``wbm_engine`` has, for each slice K, the slice's engine interface mirrored and named ``lkK_req_*``,
+``lkK_credit``, ``lkK_rsp_*``, ``lkK_done``, ``flK_*`` and ``flK_credit``. Slices 0 and 1 are on its
+west edge and slices 2 and 3 on its east edge. ``ho_`` and ``rel_`` connect straight to the top's
+ports. Its other ports are below.
+
+=======================  =====  =====  =======================================================
+port                     dir    width  description
+=======================  =====  =====  =======================================================
+``tp_valid``             in     1      task port request, sent with a credit (4 after reset)
+``tp_op``                in     3      operation
+``tp_task``              in     9      task index
+``tp_slot``              in     4      slot
+``tp_half``              in     1      context half
+``tp_wdata``             in     64     context half to write
+``tp_page``              in     14     page to allocate
+``tp_window``            in     8      window of the allocation
+``tp_credit``            out    1      pulse, one task port entry freed
+``tp_rsp_valid``         out    1      read response
+``tp_rsp_data``          out    64     read data
+``tev_valid``            out    1      task event, sent with a credit (8 after reset)
+``tev_op``               out    2      event
+``tev_task``             out    9      task index
+``tev_gen``              out    8      generation
+``tev_slot``             out    4      slot
+``tev_credit``           in     1      pulse, one event entry freed
+``pf_valid``             out    1      page freed to the bitmap, sent with a credit (4 after reset)
+``pf_page``              out    14     page index
+``pf_credit``            in     1      pulse
+``cfg_*``                              as in the slice
+=======================  =====  =====  =======================================================
+
+=====  ================  ======================================================================
+code   operation         effect
+=====  ================  ======================================================================
+0      TP_CTX_READ       returns the 64-bit context half ``(task, half)`` on ``tp_rsp``
+1      TP_CTX_WRITE      writes ``tp_wdata`` to the context half ``(task, half)``
+2      TP_SLOT_ALLOC     sets the page map of a FREE slot to {valid, window, page} and its fill
+                         word to {ALLOC, 0}
+3      TP_ABORT          frees every ALLOC slot of the task to the fence, then sends
+                         TEV_ABORT_DONE
+4      TP_SLOT_READ      returns {state, fill, valid, window, page} of the slot on ``tp_rsp``
+=====  ================  ======================================================================
+
+Read responses return in operation order for each bank.
+
+=====  ================  ======================================================================
+code   event             cause
+=====  ================  ======================================================================
+0      TEV_R2T_DONE      an accepted fill with ``fl_final`` whose generation matched
+1      TEV_SLOT_FREE     a release freed a slot
+2      TEV_ABORT_DONE    the abort walk of the task has ended
+=====  ================  ======================================================================
+
+cfg bus
+~~~~~~~
+
+The top's register file is the only master. It sends one request at a time on ``cfg_valid`` with
+``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and waits for ``cfg_rsp_valid``, which may come any
+number of cycles later. The response carries the read data, or 0 for a write, and ``cfg_rsp_error``
+for a refused write or an unmapped address.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - requests
+     - outcome
+   * - lookup and fill to one slot
+     - The bank serves both through one pipeline in its arbitration order. A lookup that enters
+       after a fill that completed the page misses, and one that enters before it hits. A fill
+       follows every lookup of its own PDU, so only a lookup of bytes that were already counted can
+       miss this way.
+   * - release against run portions in flight
+     - A slot is released only after its page has completed, so no lookup of the slot can hit. The
+       page is held by the fence until every lookup granted before the release has its ``lk_done``,
+       so no write of an earlier hit lands after the page is reused.
+   * - abort against run portions in flight
+     - Lookups that enter the bank after the open bit was cleared miss, and their words are dropped.
+       Lookups that hit before it complete their writes, and the page is held by the fence until
+       they are done. Fills of the aborted task are dropped, whatever their order with the abort.
+   * - two segments of one connection back to back
+     - The second continues with the live state of the first at full rate. The result is the same
+       as one segment with the bytes of both.
+   * - cfg writes against traffic on the same connection
+     - A CONN_CTRL write takes effect from the first segment of the connection that starts after the
+       write's response. A segment already in the pipeline finishes with the settings that it read.
+   * - allocation against fill in one bank word
+     - Both go through the bank's read-modify-write pipeline with forwarding, and both land, in
+       either order.
+   * - release against fill or allocation in one bank word
+     - As above. Every update to the word lands.
+   * - APB access against a core reset
+     - An access that is pending when the core reset starts, or that starts while the core is in
+       reset, ends with PSLVERR and is never executed.
+   * - OPEN of a task index whose slots are still handed off
+     - The OPEN is accepted. The R2Ts of the new task stop at the first slot that is still handed
+       off and continue after its release. A release of the earlier task's slot frees it as usual.
+   * - session table write against R2T sizing
+     - The new values apply from the next R2T sized after the write. R2Ts already issued are not
+       changed.

@@ -1,0 +1,667 @@
+module r2t_gen
+  import wbm_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 ready,
+  input  logic                 hold,
+  output logic                 idle,
+
+  // commands
+  input  logic                 cmd_valid,
+  output logic                 cmd_ready,
+  input  logic                 cmd_op,
+  input  logic [TASK_W-1:0]    cmd_task,
+  input  logic [PORT_W-1:0]    cmd_port,
+  input  logic [CONN_W-1:0]    cmd_conn,
+  input  logic [31:0]          cmd_itt,
+  input  logic [EDTL_W-1:0]    cmd_edtl,
+
+  // R2Ts
+  output logic                 r2t_valid,
+  input  logic                 r2t_ready,
+  output logic [PORT_W-1:0]    r2t_port,
+  output logic [CONN_W-1:0]    r2t_conn,
+  output logic [31:0]          r2t_itt,
+  output logic [TASK_W-1:0]    r2t_task,
+  output logic [GEN_W-1:0]     r2t_gen,
+  output logic [R2TSN_W-1:0]   r2t_r2tsn,
+  output logic [23:0]          r2t_offset,
+  output logic [R2T_LEN_W-1:0] r2t_length,
+
+  // task port
+  output logic                 tp_valid,
+  output logic [2:0]           tp_op,
+  output logic [TASK_W-1:0]    tp_task,
+  output logic [SLOT_W-1:0]    tp_slot,
+  output logic                 tp_half,
+  output logic [63:0]          tp_wdata,
+  output logic [PAGE_W-1:0]    tp_page,
+  output logic [WIN_W-1:0]     tp_window,
+  input  logic                 tp_credit,
+  input  logic                 tp_rsp_valid,
+  input  logic [63:0]          tp_rsp_data,
+
+  // task events
+  input  logic                 tev_valid,
+  input  logic [1:0]           tev_op,
+  input  logic [TASK_W-1:0]    tev_task,
+  input  logic [GEN_W-1:0]     tev_gen,
+  output logic                 tev_credit,
+
+  // session table
+  output logic                 session_valid,
+  output logic [7:0]           session_index,
+  input  logic                 session_done,
+  input  logic                 session_entry_valid,
+  input  logic [MBL_W-1:0]     session_mbl,
+  input  logic [MOR_W-1:0]     session_mor,
+
+  // free pages
+  input  logic                 page_available,
+  input  logic [PAGE_W-1:0]    page_number,
+  output logic                 page_take,
+
+  // refusals and statistics
+  output logic                 refuse_valid,
+  output logic [1:0]           refuse_reason,
+  output logic [PORT_W-1:0]    refuse_port,
+  output logic [CONN_W-1:0]    refuse_conn,
+  output logic [TASK_W-1:0]    refuse_task,
+  output logic                 count_open,
+  output logic                 count_refuse,
+  output logic                 count_abort,
+  output logic                 count_r2t
+);
+
+  localparam logic [1:0] REFUSE_EDTL = 2'd0;
+  localparam logic [1:0] REFUSE_SESSION = 2'd1;
+  localparam logic [1:0] REFUSE_BUSY = 2'd2;
+  localparam logic [EDTL_W-1:0] EDTL_MAX = EDTL_W'(25'h1000000);
+  localparam logic [R2T_LEN_W-1:0] WINDOW_BYTES = R2T_LEN_W'(17'h10000);
+  localparam int TP_CREDITS = 4;
+  localparam int TEV_CREDITS = 8;
+  // slot read response {state, fill, valid, window, page}
+  localparam int SLOT_STATE_LSB = FILL_W + 1 + WIN_W + PAGE_W;
+
+  typedef enum logic [4:0] {
+    IDLE,
+    CMD_CHECK,
+    CTX_READ_LO,
+    CTX_READ_HI,
+    CTX_WAIT,
+    SESSION,
+    DECIDE,
+    OPEN_WRITE_LO,
+    OPEN_WRITE_HI,
+    ABORT_WRITE,
+    ABORT_ISSUE,
+    PLAN,
+    PLAN_CAP,
+    PLAN_END,
+    PLAN_COVER,
+    PAGE_CHECK,
+    PAGE_WAIT,
+    PAGE_ALLOC,
+    R2T_CHECK,
+    FENCE,
+    FENCE_WAIT,
+    R2T_PUSH,
+    WRITE_LO,
+    WRITE_HI
+  } state_t;
+
+  typedef enum logic [1:0] {
+    SERVE_OPEN,
+    SERVE_ABORT,
+    SERVE_EVENT
+  } serve_t;
+
+  state_t state;
+
+  // command queue
+  localparam int CMD_W = 1 + TASK_W + PORT_W + CONN_W + 32 + EDTL_W;
+
+  logic cmd_empty;
+  logic cmd_full;
+  logic cmd_pop;
+  logic [CMD_W-1:0] cmd_head;
+  logic ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ready_seen <= 1'b0;
+    else
+      ready_seen <= ready;
+  end
+
+  assign cmd_ready = ready_seen && !cmd_full;
+
+  top_fifo #(
+    .WIDTH(CMD_W),
+    .DEPTH(2)
+  ) u_commands (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(cmd_valid && cmd_ready),
+    .push_data({cmd_op, cmd_task, cmd_port, cmd_conn, cmd_itt, cmd_edtl}),
+    .pop(cmd_pop),
+    .pop_data(cmd_head),
+    .empty(cmd_empty),
+    .full(cmd_full)
+  );
+
+  // task event queue, one entry per engine credit
+  localparam int TEV_W = 2 + TASK_W + GEN_W;
+
+  logic tev_in_valid;
+  logic [TEV_W-1:0] tev_in;
+  logic tev_empty;
+  logic tev_full;
+  logic tev_pop;
+  logic [TEV_W-1:0] tev_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tev_in_valid <= 1'b0;
+    else
+      tev_in_valid <= tev_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (tev_valid)
+      tev_in <= {tev_op, tev_task, tev_gen};
+  end
+
+  top_fifo #(
+    .WIDTH(TEV_W),
+    .DEPTH(TEV_CREDITS)
+  ) u_events (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(tev_in_valid),
+    .push_data(tev_in),
+    .pop(tev_pop),
+    .pop_data(tev_head),
+    .empty(tev_empty),
+    .full(tev_full)
+  );
+
+  // the engine sends an event only with a credit
+  always_ff @(posedge clk) begin
+    if (rst_n)
+      assert (!(tev_in_valid && tev_full));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tev_credit <= 1'b0;
+    else
+      tev_credit <= tev_pop;
+  end
+
+  // task port credits and responses
+  logic [2:0] credits;
+  logic issue;
+  logic credit_in;
+  logic rsp_valid;
+  logic [63:0] rsp_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_in <= 1'b0;
+      rsp_valid <= 1'b0;
+    end else begin
+      credit_in <= tp_credit;
+      rsp_valid <= tp_rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tp_rsp_valid)
+      rsp_data <= tp_rsp_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      credits <= 3'(TP_CREDITS);
+    else if (credit_in && !issue)
+      credits <= credits + 1'b1;
+    else if (issue && !credit_in)
+      credits <= credits - 1'b1;
+  end
+
+  // service registers
+  serve_t serve;
+  logic [TASK_W-1:0] task_id;
+  logic [1:0] event_op;
+  logic [GEN_W-1:0] event_gen;
+  logic open_cmd;
+  logic [PORT_W-1:0] cmd_port_q;
+  logic [CONN_W-1:0] cmd_conn_q;
+  logic [31:0] cmd_itt_q;
+  logic [EDTL_W-1:0] cmd_edtl_q;
+  ctx_lo_t ctx_lo;
+  ctx_hi_t ctx_hi;
+  logic lo_pending;
+  logic [1:0] rsp_expected;
+  logic session_ok;
+  logic [MBL_W-1:0] mbl;
+  logic [MOR_W-1:0] mor;
+  logic dirty;
+  logic prefer_cmd;
+  logic open_busy;
+  logic open_accept;
+  ctx_lo_t ctx_closed;
+
+  // R2T planning
+  logic [EDTL_W-1:0] remaining;
+  logic [R2T_LEN_W-1:0] cap;
+  logic [OFF_W-1:0] end_limit;
+  logic [OFF_W-1:0] covered_end;
+  logic [OFF_W-13:0] new_page;
+  logic [OFF_W-1:0] page_start;
+  logic [OFF_W-1:0] page_end;
+  logic allocated;
+  logic [SLOT_W-1:0] last_slot;
+  logic slot_free;
+  logic r2t_full;
+  logic r2t_empty;
+  logic r2t_push;
+
+  assign page_start = {new_page, 12'd0};
+  assign page_end = {new_page + 1'b1, 12'd0};
+  assign slot_free = (rsp_data[SLOT_STATE_LSB +: 3] == 3'd0);
+
+  // the next service, events and commands in turn
+  logic take_event;
+  logic take_cmd;
+
+  assign take_event = (state == IDLE) && ready_seen && !hold && !tev_empty && (cmd_empty || !prefer_cmd);
+  assign take_cmd = (state == IDLE) && ready_seen && !hold && !cmd_empty && !take_event;
+  assign tev_pop = take_event;
+  assign cmd_pop = take_cmd;
+
+  always_comb begin
+    issue = 1'b0;
+    if (credits != '0) begin
+      case (state)
+        CTX_READ_LO, CTX_READ_HI, OPEN_WRITE_LO, OPEN_WRITE_HI, ABORT_WRITE, ABORT_ISSUE,
+        PAGE_CHECK, FENCE, WRITE_LO, WRITE_HI:
+          issue = (state != PAGE_CHECK) || (page_start < end_limit);
+        PAGE_ALLOC:
+          issue = page_available;
+        default:
+          issue = 1'b0;
+      endcase
+    end
+  end
+
+  assign page_take = (state == PAGE_ALLOC) && issue;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      tp_valid <= 1'b0;
+    else
+      tp_valid <= issue;
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      tp_task <= task_id;
+      tp_half <= 1'b0;
+      tp_slot <= new_page[SLOT_W-1:0];
+      tp_window <= new_page[SLOT_W +: WIN_W];
+      tp_page <= page_number;
+      tp_wdata <= ctx_lo;
+      case (state)
+        CTX_READ_LO: begin
+          tp_op <= TP_CTX_READ;
+        end
+        CTX_READ_HI: begin
+          tp_op <= TP_CTX_READ;
+          tp_half <= 1'b1;
+        end
+        OPEN_WRITE_HI, WRITE_HI: begin
+          tp_op <= TP_CTX_WRITE;
+          tp_half <= 1'b1;
+          tp_wdata <= ctx_hi;
+        end
+        ABORT_WRITE: begin
+          tp_op <= TP_CTX_WRITE;
+          tp_wdata <= ctx_closed;
+        end
+        ABORT_ISSUE: begin
+          tp_op <= TP_ABORT;
+        end
+        PAGE_CHECK: begin
+          tp_op <= TP_SLOT_READ;
+        end
+        PAGE_ALLOC: begin
+          tp_op <= TP_SLOT_ALLOC;
+        end
+        FENCE: begin
+          tp_op <= TP_SLOT_READ;
+          tp_slot <= last_slot;
+        end
+        default: begin
+          tp_op <= TP_CTX_WRITE;
+        end
+      endcase
+    end
+  end
+
+  // service sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      prefer_cmd <= 1'b0;
+      rsp_expected <= '0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (take_event) begin
+            prefer_cmd <= 1'b1;
+            state <= CTX_READ_LO;
+          end else if (take_cmd) begin
+            prefer_cmd <= 1'b0;
+            state <= CMD_CHECK;
+          end
+        end
+        CMD_CHECK: begin
+          if (open_cmd && (cmd_edtl_q == '0 || cmd_edtl_q > EDTL_MAX))
+            state <= IDLE;
+          else
+            state <= CTX_READ_LO;
+        end
+        CTX_READ_LO: begin
+          if (issue)
+            state <= CTX_READ_HI;
+        end
+        CTX_READ_HI: begin
+          if (issue)
+            state <= CTX_WAIT;
+        end
+        CTX_WAIT: begin
+          if (rsp_expected == 2'd0)
+            state <= (serve == SERVE_ABORT) ? ABORT_WRITE : SESSION;
+        end
+        SESSION: begin
+          if (session_done)
+            state <= DECIDE;
+        end
+        DECIDE: begin
+          if (serve == SERVE_OPEN)
+            state <= open_accept ? OPEN_WRITE_LO : IDLE;
+          else if (ctx_lo.open)
+            state <= PLAN;
+          else
+            state <= IDLE;
+        end
+        OPEN_WRITE_LO: begin
+          if (issue)
+            state <= OPEN_WRITE_HI;
+        end
+        OPEN_WRITE_HI: begin
+          if (issue)
+            state <= PLAN;
+        end
+        ABORT_WRITE: begin
+          if (issue)
+            state <= ABORT_ISSUE;
+        end
+        ABORT_ISSUE: begin
+          if (issue)
+            state <= IDLE;
+        end
+        PLAN: begin
+          if (session_ok && ctx_lo.outstanding < mor && ctx_lo.next_offset < ctx_lo.edtl)
+            state <= PLAN_CAP;
+          else
+            state <= dirty ? WRITE_LO : IDLE;
+        end
+        PLAN_CAP: begin
+          state <= PLAN_END;
+        end
+        PLAN_END: begin
+          state <= PLAN_COVER;
+        end
+        PLAN_COVER: begin
+          state <= PAGE_CHECK;
+        end
+        PAGE_CHECK: begin
+          if (page_start >= end_limit)
+            state <= R2T_CHECK;
+          else if (issue)
+            state <= PAGE_WAIT;
+        end
+        PAGE_WAIT: begin
+          if (rsp_expected == 2'd0)
+            state <= slot_free ? PAGE_ALLOC : R2T_CHECK;
+        end
+        PAGE_ALLOC: begin
+          if (issue)
+            state <= PAGE_CHECK;
+        end
+        R2T_CHECK: begin
+          if (covered_end == ctx_lo.next_offset)
+            state <= dirty ? WRITE_LO : IDLE;
+          else if (allocated)
+            state <= FENCE;
+          else
+            state <= R2T_PUSH;
+        end
+        FENCE: begin
+          if (issue)
+            state <= FENCE_WAIT;
+        end
+        FENCE_WAIT: begin
+          if (rsp_expected == 2'd0)
+            state <= R2T_PUSH;
+        end
+        R2T_PUSH: begin
+          if (!r2t_full)
+            state <= PLAN;
+        end
+        WRITE_LO: begin
+          if (issue)
+            state <= WRITE_HI;
+        end
+        WRITE_HI: begin
+          if (issue)
+            state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+
+      // read responses outstanding
+      if (issue && (state == CTX_READ_LO || state == CTX_READ_HI || state == PAGE_CHECK || state == FENCE))
+        rsp_expected <= rsp_expected + 1'b1 - 2'(rsp_valid);
+      else if (rsp_valid)
+        rsp_expected <= rsp_expected - 1'b1;
+    end
+  end
+
+  // command and event capture
+  always_ff @(posedge clk) begin
+    if (take_event) begin
+      serve <= SERVE_EVENT;
+      event_op <= tev_head[TEV_W-1 -: 2];
+      task_id <= tev_head[GEN_W +: TASK_W];
+      event_gen <= tev_head[GEN_W-1:0];
+    end else if (take_cmd) begin
+      serve <= cmd_head[CMD_W-1] ? SERVE_ABORT : SERVE_OPEN;
+      task_id <= cmd_head[CMD_W-2 -: TASK_W];
+      cmd_port_q <= cmd_head[CMD_W-2-TASK_W -: PORT_W];
+      cmd_conn_q <= cmd_head[CMD_W-2-TASK_W-PORT_W -: CONN_W];
+      cmd_itt_q <= cmd_head[EDTL_W +: 32];
+      cmd_edtl_q <= cmd_head[EDTL_W-1:0];
+    end
+  end
+
+  assign open_cmd = (serve == SERVE_OPEN);
+
+  // an OPEN may reuse a task that is closed or whose data has all arrived
+  assign open_busy = ctx_lo.open && (ctx_lo.next_offset != ctx_lo.edtl || ctx_lo.outstanding != '0);
+  assign open_accept = session_ok && !open_busy;
+
+  always_comb begin
+    ctx_closed = ctx_lo;
+    ctx_closed.open = 1'b0;
+  end
+
+  // context, session and plan registers
+  always_ff @(posedge clk) begin
+    if (state == CTX_READ_LO)
+      lo_pending <= 1'b1;
+    if (rsp_valid && (state == CTX_READ_HI || state == CTX_WAIT)) begin
+      if (lo_pending) begin
+        ctx_lo <= rsp_data;
+        lo_pending <= 1'b0;
+      end else begin
+        ctx_hi <= rsp_data;
+      end
+    end
+
+    if (state == CTX_WAIT)
+      dirty <= 1'b0;
+
+    if (state == SESSION && session_done) begin
+      mbl <= session_mbl;
+      mor <= session_mor;
+      session_ok <= session_entry_valid;
+    end
+
+    if (state == DECIDE && serve == SERVE_OPEN && open_accept) begin
+      ctx_lo.open <= 1'b1;
+      ctx_lo.gen <= ctx_lo.gen + 1'b1;
+      ctx_lo.edtl <= cmd_edtl_q;
+      ctx_lo.next_offset <= '0;
+      ctx_lo.outstanding <= '0;
+      ctx_hi.itt <= cmd_itt_q;
+      ctx_hi.r2tsn <= '0;
+      ctx_hi.port <= cmd_port_q;
+      ctx_hi.conn <= cmd_conn_q;
+      ctx_hi.unused <= '0;
+    end
+
+    if (state == DECIDE && serve == SERVE_EVENT && event_op == TEV_R2T_DONE && event_gen == ctx_lo.gen && ctx_lo.outstanding != '0) begin
+      ctx_lo.outstanding <= ctx_lo.outstanding - 1'b1;
+      dirty <= 1'b1;
+    end
+
+    if (state == PLAN)
+      remaining <= ctx_lo.edtl - ctx_lo.next_offset;
+
+    if (state == PLAN_CAP) begin
+      cap <= WINDOW_BYTES;
+      if (remaining < EDTL_W'(WINDOW_BYTES) && remaining <= EDTL_W'(mbl))
+        cap <= R2T_LEN_W'(remaining);
+      else if (mbl < MBL_W'(WINDOW_BYTES))
+        cap <= R2T_LEN_W'(mbl);
+    end
+
+    if (state == PLAN_END) begin
+      end_limit <= ctx_lo.next_offset + OFF_W'(cap);
+      new_page <= ctx_lo.next_offset[OFF_W-1:12] + (OFF_W-12)'(ctx_lo.next_offset[11:0] != '0);
+      allocated <= 1'b0;
+    end
+
+    if (state == PLAN_COVER)
+      covered_end <= (page_start < end_limit) ? page_start : end_limit;
+
+    if (state == PAGE_ALLOC && issue) begin
+      covered_end <= (page_end < end_limit) ? page_end : end_limit;
+      new_page <= new_page + 1'b1;
+      allocated <= 1'b1;
+      last_slot <= new_page[SLOT_W-1:0];
+    end
+
+    if (state == R2T_PUSH && !r2t_full) begin
+      ctx_lo.next_offset <= covered_end;
+      ctx_lo.outstanding <= ctx_lo.outstanding + 1'b1;
+      ctx_hi.r2tsn <= ctx_hi.r2tsn + 1'b1;
+      dirty <= 1'b1;
+    end
+  end
+
+  // session lookup by {port, conn}
+  assign session_valid = (state == SESSION) && !session_done;
+  assign session_index = (serve == SERVE_OPEN) ? {cmd_port_q, cmd_conn_q} : {ctx_hi.port, ctx_hi.conn};
+
+  // R2T queue
+  localparam int R2T_W = PORT_W + CONN_W + 32 + TASK_W + GEN_W + R2TSN_W + 24 + R2T_LEN_W;
+
+  logic [R2T_W-1:0] r2t_head;
+  logic [R2T_LEN_W-1:0] r2t_bytes;
+
+  assign r2t_push = (state == R2T_PUSH) && !r2t_full;
+  assign r2t_bytes = R2T_LEN_W'(covered_end - ctx_lo.next_offset);
+
+  top_fifo #(
+    .WIDTH(R2T_W),
+    .DEPTH(2)
+  ) u_r2ts (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(r2t_push),
+    .push_data({ctx_hi.port, ctx_hi.conn, ctx_hi.itt, task_id, ctx_lo.gen, ctx_hi.r2tsn, ctx_lo.next_offset[23:0], r2t_bytes}),
+    .pop(r2t_valid && r2t_ready),
+    .pop_data(r2t_head),
+    .empty(r2t_empty),
+    .full(r2t_full)
+  );
+
+  assign r2t_valid = !r2t_empty;
+  assign {r2t_port, r2t_conn, r2t_itt, r2t_task, r2t_gen, r2t_r2tsn, r2t_offset, r2t_length} = r2t_head;
+
+  // refusals and statistics
+  logic refuse;
+  logic [1:0] reason;
+
+  always_comb begin
+    refuse = 1'b0;
+    reason = REFUSE_EDTL;
+    if (state == CMD_CHECK && open_cmd && (cmd_edtl_q == '0 || cmd_edtl_q > EDTL_MAX)) begin
+      refuse = 1'b1;
+    end
+    if (state == DECIDE && serve == SERVE_OPEN && !session_ok) begin
+      refuse = 1'b1;
+      reason = REFUSE_SESSION;
+    end
+    if (state == DECIDE && serve == SERVE_OPEN && session_ok && open_busy) begin
+      refuse = 1'b1;
+      reason = REFUSE_BUSY;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refuse_valid <= 1'b0;
+      count_open <= 1'b0;
+      count_abort <= 1'b0;
+      count_r2t <= 1'b0;
+    end else begin
+      refuse_valid <= refuse;
+      count_open <= (state == OPEN_WRITE_LO) && issue;
+      count_abort <= (state == ABORT_ISSUE) && issue;
+      count_r2t <= r2t_push;
+    end
+  end
+
+  assign count_refuse = refuse_valid;
+
+  always_ff @(posedge clk) begin
+    if (refuse) begin
+      refuse_reason <= reason;
+      refuse_port <= cmd_port_q;
+      refuse_conn <= cmd_conn_q;
+      refuse_task <= task_id;
+    end
+  end
+
+  assign idle = (state == IDLE) && cmd_empty && tev_empty && r2t_empty;
+
+endmodule

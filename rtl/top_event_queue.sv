@@ -1,0 +1,137 @@
+module top_event_queue
+  import wbm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  // slice error events, one source per port
+  input  logic [PORTS-1:0]    slice_valid,
+  input  logic [1:0]          slice_code [PORTS],
+  input  logic [CONN_W-1:0]   slice_conn [PORTS],
+
+  // refused commands
+  input  logic                refuse_valid,
+  input  logic [1:0]          refuse_reason,
+  input  logic [PORT_W-1:0]   refuse_port,
+  input  logic [CONN_W-1:0]   refuse_conn,
+  input  logic [TASK_W-1:0]   refuse_task,
+
+  // firmware side
+  input  logic                pop,
+  output logic                head_valid,
+  output logic [31:0]         head_word,
+  input  logic                lost_clear,
+  output logic [15:0]         lost_count
+);
+
+  // {kind, code, port, conn, task}
+  localparam int ENTRY_W = 1 + 2 + PORT_W + CONN_W + TASK_W;
+  localparam int SOURCES = PORTS + 1;
+  localparam int DEPTH = 8;
+
+  logic [SOURCES-1:0] held;
+  logic [ENTRY_W-1:0] held_entry [SOURCES];
+  logic [SOURCES-1:0] arriving;
+  logic [ENTRY_W-1:0] arriving_entry [SOURCES];
+  logic [SOURCES-1:0] lost;
+  logic [2:0] lost_now;
+  logic [2:0] turn;
+  logic [2:0] chosen;
+  logic choose;
+  logic queue_empty;
+  logic queue_full;
+  logic [ENTRY_W-1:0] head_entry;
+
+  // sources
+  always_comb begin
+    for (int k = 0; k < PORTS; k++) begin
+      arriving[k] = slice_valid[k];
+      arriving_entry[k] = {1'b0, slice_code[k], PORT_W'(k), slice_conn[k], {TASK_W{1'b0}}};
+    end
+    arriving[PORTS] = refuse_valid;
+    arriving_entry[PORTS] = {1'b1, refuse_reason, refuse_port, refuse_conn, refuse_task};
+  end
+
+  // round robin into the queue
+  always_comb begin
+    choose = 1'b0;
+    chosen = '0;
+    for (int i = 0; i < 2 * SOURCES; i++) begin
+      if (!choose && (i >= int'(turn)) && held[i % SOURCES]) begin
+        choose = 1'b1;
+        chosen = 3'(i % SOURCES);
+      end
+    end
+    if (queue_full)
+      choose = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      turn <= '0;
+    else if (choose)
+      turn <= (chosen == 3'(SOURCES - 1)) ? 3'd0 : chosen + 1'b1;
+  end
+
+  // one holding register per source, an arrival finding it full is lost
+  always_comb begin
+    for (int k = 0; k < SOURCES; k++)
+      lost[k] = arriving[k] && held[k] && !(choose && (chosen == 3'(k)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= '0;
+    end else begin
+      for (int k = 0; k < SOURCES; k++) begin
+        if (arriving[k] && !lost[k])
+          held[k] <= 1'b1;
+        else if (choose && (chosen == 3'(k)))
+          held[k] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < SOURCES; k++) begin
+      if (arriving[k] && !lost[k])
+        held_entry[k] <= arriving_entry[k];
+    end
+  end
+
+  top_fifo #(
+    .WIDTH(ENTRY_W),
+    .DEPTH(DEPTH)
+  ) u_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(choose),
+    .push_data(held_entry[chosen]),
+    .pop(pop),
+    .pop_data(head_entry),
+    .empty(queue_empty),
+    .full(queue_full)
+  );
+
+  assign head_valid = !queue_empty;
+  assign head_word = {head_valid, head_entry[ENTRY_W-1 -: 3], head_entry[ENTRY_W-4:TASK_W], 11'd0, head_entry[TASK_W-1:0]};
+
+  // lost events, saturating, cleared by reading
+  always_comb begin
+    lost_now = '0;
+    for (int k = 0; k < SOURCES; k++)
+      lost_now = lost_now + 3'(lost[k]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lost_count <= '0;
+    else if (lost_clear)
+      lost_count <= 16'(lost_now);
+    else if (lost_count > 16'hFFFF - 16'(lost_now))
+      lost_count <= 16'hFFFF;
+    else
+      lost_count <= lost_count + 16'(lost_now);
+  end
+
+endmodule

@@ -1,0 +1,1687 @@
+`timescale 1ns/1ps
+
+module viperfish_wbm_tb;
+
+  import wbm_tb_pkg::*;
+
+  // clocks and resets
+  logic clk;
+  logic apb_clk;
+  logic rst_n;
+  logic apb_rst_n;
+  logic scan_en;
+  logic [4:0] scan_in;
+  wire [4:0] scan_out;
+
+  // tcp streams
+  logic [3:0] tcp_valid;
+  wire [3:0] tcp_ready;
+  logic [127:0] tcp_data [4];
+  logic [15:0] tcp_keep [4];
+  logic [5:0] tcp_conn [4];
+  logic [3:0] tcp_last;
+
+  // buffer writes
+  wire [3:0] bw_valid;
+  logic [3:0] bw_ready;
+  wire [39:4] bw_addr [4];
+  wire [127:0] bw_data [4];
+  wire [15:0] bw_strb [4];
+
+  // commands and r2t
+  logic cmd_valid;
+  wire cmd_ready;
+  logic cmd_op;
+  logic [8:0] cmd_task;
+  logic [1:0] cmd_port;
+  logic [5:0] cmd_conn;
+  logic [31:0] cmd_itt;
+  logic [24:0] cmd_edtl;
+  wire r2t_valid;
+  logic r2t_ready;
+  wire [1:0] r2t_port;
+  wire [5:0] r2t_conn;
+  wire [31:0] r2t_itt;
+  wire [8:0] r2t_task;
+  wire [7:0] r2t_gen;
+  wire [15:0] r2t_r2tsn;
+  wire [23:0] r2t_offset;
+  wire [16:0] r2t_length;
+
+  // hand-off and release
+  wire ho_valid;
+  logic ho_ready;
+  wire [39:12] ho_addr;
+  wire [12:0] ho_length;
+  wire [8:0] ho_task;
+  wire [3:0] ho_slot;
+  wire ho_last;
+  logic rel_valid;
+  wire rel_ready;
+  logic [8:0] rel_task;
+  logic [3:0] rel_slot;
+
+  // apb
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [15:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  viperfish_wbm dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .tcp0_valid(tcp_valid[0]),
+    .tcp0_ready(tcp_ready[0]),
+    .tcp0_data(tcp_data[0]),
+    .tcp0_keep(tcp_keep[0]),
+    .tcp0_conn(tcp_conn[0]),
+    .tcp0_last(tcp_last[0]),
+    .tcp1_valid(tcp_valid[1]),
+    .tcp1_ready(tcp_ready[1]),
+    .tcp1_data(tcp_data[1]),
+    .tcp1_keep(tcp_keep[1]),
+    .tcp1_conn(tcp_conn[1]),
+    .tcp1_last(tcp_last[1]),
+    .tcp2_valid(tcp_valid[2]),
+    .tcp2_ready(tcp_ready[2]),
+    .tcp2_data(tcp_data[2]),
+    .tcp2_keep(tcp_keep[2]),
+    .tcp2_conn(tcp_conn[2]),
+    .tcp2_last(tcp_last[2]),
+    .tcp3_valid(tcp_valid[3]),
+    .tcp3_ready(tcp_ready[3]),
+    .tcp3_data(tcp_data[3]),
+    .tcp3_keep(tcp_keep[3]),
+    .tcp3_conn(tcp_conn[3]),
+    .tcp3_last(tcp_last[3]),
+    .bw0_valid(bw_valid[0]),
+    .bw0_ready(bw_ready[0]),
+    .bw0_addr(bw_addr[0]),
+    .bw0_data(bw_data[0]),
+    .bw0_strb(bw_strb[0]),
+    .bw1_valid(bw_valid[1]),
+    .bw1_ready(bw_ready[1]),
+    .bw1_addr(bw_addr[1]),
+    .bw1_data(bw_data[1]),
+    .bw1_strb(bw_strb[1]),
+    .bw2_valid(bw_valid[2]),
+    .bw2_ready(bw_ready[2]),
+    .bw2_addr(bw_addr[2]),
+    .bw2_data(bw_data[2]),
+    .bw2_strb(bw_strb[2]),
+    .bw3_valid(bw_valid[3]),
+    .bw3_ready(bw_ready[3]),
+    .bw3_addr(bw_addr[3]),
+    .bw3_data(bw_data[3]),
+    .bw3_strb(bw_strb[3]),
+    .cmd_valid(cmd_valid),
+    .cmd_ready(cmd_ready),
+    .cmd_op(cmd_op),
+    .cmd_task(cmd_task),
+    .cmd_port(cmd_port),
+    .cmd_conn(cmd_conn),
+    .cmd_itt(cmd_itt),
+    .cmd_edtl(cmd_edtl),
+    .r2t_valid(r2t_valid),
+    .r2t_ready(r2t_ready),
+    .r2t_port(r2t_port),
+    .r2t_conn(r2t_conn),
+    .r2t_itt(r2t_itt),
+    .r2t_task(r2t_task),
+    .r2t_gen(r2t_gen),
+    .r2t_r2tsn(r2t_r2tsn),
+    .r2t_offset(r2t_offset),
+    .r2t_length(r2t_length),
+    .ho_valid(ho_valid),
+    .ho_ready(ho_ready),
+    .ho_addr(ho_addr),
+    .ho_length(ho_length),
+    .ho_task(ho_task),
+    .ho_slot(ho_slot),
+    .ho_last(ho_last),
+    .rel_valid(rel_valid),
+    .rel_ready(rel_ready),
+    .rel_task(rel_task),
+    .rel_slot(rel_slot),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  // run state
+  string test_name;
+  int seed;
+  int errors;
+  longint cycle;
+  longint max_cycles;
+  int clk_high_ps;
+  int clk_low_ps;
+  logic [31:0] random_state;
+  logic [127:0] case_mem [CASE_WORDS];
+  int ops_off;
+  int pdu_off;
+  int pdu_count;
+  int r2t_off;
+  int r2t_count_total;
+  int ho_off;
+  int ho_count_total;
+  int seg_off [4];
+  int seg_count [4];
+  int ring_off [4];
+  int ring_count [4];
+  int epoch;
+
+  // back-pressure, in percent ready
+  int bw_ready_pct;
+  int ho_ready_pct;
+  int r2t_ready_pct;
+  int cmd_gap_pct;
+  int tcp_gap_pct;
+  int release_delay;
+  bit release_held;
+
+  // reset state seen by the monitors
+  bit core_in_reset;
+  longint core_reset_fall;
+  longint core_reset_rise;
+  bit apb_in_reset;
+
+  // pool
+  logic [13:0] pool_base;
+
+  // tasks as the initiator and flash back end see them
+  bit t_open [512];
+  bit t_used [512];
+  int t_epoch [512];
+  logic [31:0] t_itt [512];
+  int t_edtl [512];
+  int t_port [512];
+  int t_conn [512];
+  int t_gen [512];
+  int t_last_gen [512];
+  int t_r2t_count [512];
+  int t_next [512];
+  int t_f_sent [512];
+  int t_ho_count [512];
+  int t_burst [512];
+  int t_outstanding_limit [512];
+
+  // slot of a task: 0 free, 1 allocated, 2 handed off, 3 freed by an abort unless handed off
+  int s_state [512][16];
+  int s_window [512][16];
+  int s_page [512][16];
+  logic [31:0] s_itt [512][16];
+  int s_edtl [512][16];
+
+  // pages: 0 not handed off, 2 handed off
+  int page_state [16384];
+
+  // buffer shadow by 16-byte word address: {valid strobes, data}
+  logic [143:0] shadow [longint];
+
+  // sessions
+  int session_burst [256];
+  int session_limit [256];
+
+  // expected R2Ts and hand-offs by task, as case line indices
+  int r2t_queue [512][$];
+  int ho_queue [512][$];
+
+  // connection streams
+  int conn_pdus [256][$];
+  byte unsigned conn_bytes [256][$];
+  longint conn_seq [256];
+
+  // streamers
+  bit stream_go [4];
+  bit stream_busy [4];
+  bit stream_abort [4];
+  int seg_ptr [4];
+  longint stream_beats [4];
+
+  // rings
+  bit ring_on [4];
+  bit ring_auto [4];
+  bit ring_hold [4];
+  logic [39:0] ring_base [4];
+  int ring_size [4];
+  int ring_rp [4];
+  int ring_rp_written [4];
+  int ring_expect_ptr [4];
+  int ring_expect_line [4];
+  int ring_records_seen [4];
+  logic [143:0] ring_shadow [4][int];
+  int ring_boundaries [4][$];
+  longint ring_last_write [4];
+
+  // releases due: {due cycle, task, slot}
+  longint release_due [$];
+  int release_task_q [$];
+  int release_slot_q [$];
+  int held_task_q [$];
+  int held_slot_q [$];
+
+  // activity
+  longint last_activity;
+  bit apb_busy;
+
+  // throughput window
+  bit window_armed;
+  bit window_open;
+  bit window_closed;
+  longint window_cycles;
+  longint window_beats [4];
+
+  // helpers
+
+  function automatic int urand(int range);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    if (range <= 0)
+      return 0;
+    return int'(random_state % 32'(range));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return urand(100) < percent;
+  endfunction
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s cycles=%0d errors=%0d", test_name, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic fail(string message);
+    errors++;
+    $display("ERROR @%0t cycle %0d: %s", $time, cycle, message);
+    if (errors >= 20)
+      finish_run();
+  endtask
+
+  function automatic logic [127:0] line_at(int index);
+    return case_mem[index];
+  endfunction
+
+  // clocks
+  initial begin
+    real period_ns;
+    int period_ps;
+    clk = 1'b0;
+    period_ns = 0.889;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = int'(period_ns * 1000.0 + 0.5);
+    clk_high_ps = period_ps / 2;
+    clk_low_ps = period_ps - clk_high_ps;
+    forever begin
+      #(real'(clk_low_ps) / 1000.0);
+      clk = 1'b1;
+      #(real'(clk_high_ps) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    apb_clk = 1'b0;
+    #1.37;
+    forever begin
+      #5.0;
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: %0d cycles", max_cycles));
+      finish_run();
+    end
+  end
+
+  // pdu building
+
+  task automatic build_pdu(int index, int gen, int key_index);
+    logic [127:0] head;
+    logic [127:0] values;
+    byte unsigned header [48];
+    logic [31:0] state;
+    logic [31:0] key;
+    logic [31:0] base;
+    int ahs_words;
+    int dsl;
+    int pad;
+    bit solicited;
+    bit header_digest;
+    bit data_digest;
+    head = line_at(pdu_off + 5 * index);
+    values = line_at(pdu_off + 5 * index + 1);
+    solicited = head[119];
+    header_digest = head[118];
+    data_digest = head[117];
+    ahs_words = int'(head[89:82]);
+    dsl = int'(head[81:58]);
+    key = head[57:26];
+    base = values[127:96];
+    for (int i = 0; i < 48; i++) begin
+      logic [127:0] bytes_line;
+      bytes_line = line_at(pdu_off + 5 * index + 2 + i / 16);
+      header[i] = bytes_line[8 * (i % 16) +: 8];
+    end
+    if (solicited)
+      header[21] = 8'(gen);
+
+    state = 32'hFFFFFFFF;
+    for (int i = 0; i < 48; i++) begin
+      conn_bytes[key_index].push_back(header[i]);
+      state = crc32c_byte(state, header[i]);
+    end
+    for (int i = 0; i < 4 * ahs_words; i++) begin
+      byte unsigned value;
+      value = pattern_byte(key ^ 32'h00A5A5A5, 32'h2000 + i);
+      conn_bytes[key_index].push_back(value);
+      state = crc32c_byte(state, value);
+    end
+    state = ~state;
+    if (solicited && gen == int'(values[31:24]) && state != values[95:64])
+      fail($sformatf("bench header digest %08x differs from the model's %08x (pdu %0d)", state,
+                     values[95:64], index));
+    if (!solicited && state != values[95:64])
+      fail($sformatf("bench header digest %08x differs from the model's %08x (pdu %0d)", state,
+                     values[95:64], index));
+    if (head[116])
+      state = state ^ 32'h00000100;
+    if (header_digest) begin
+      for (int i = 0; i < 4; i++)
+        conn_bytes[key_index].push_back(state[8 * i +: 8]);
+    end
+
+    state = 32'hFFFFFFFF;
+    for (int i = 0; i < dsl; i++) begin
+      byte unsigned value;
+      value = pattern_byte(key, base + 32'(i));
+      conn_bytes[key_index].push_back(value);
+      state = crc32c_byte(state, value);
+    end
+    pad = (4 - dsl % 4) % 4;
+    for (int i = 0; i < pad; i++) begin
+      conn_bytes[key_index].push_back(8'h00);
+      state = crc32c_byte(state, 8'h00);
+    end
+    state = ~state;
+    if (state != values[63:32])
+      fail($sformatf("bench data digest %08x differs from the model's %08x (pdu %0d)", state,
+                     values[63:32], index));
+    if (head[115])
+      state = state ^ 32'h00010000;
+    if (data_digest && dsl > 0) begin
+      for (int i = 0; i < 4; i++)
+        conn_bytes[key_index].push_back(state[8 * i +: 8]);
+    end
+  endtask
+
+  // waits until the R2T that a solicited PDU answers has been seen
+  task automatic wait_for_r2t(int port, int task_index, int r2tsn, int index);
+    longint start;
+    start = cycle;
+    while (!(t_open[task_index] && t_gen[task_index] >= 0 && t_r2t_count[task_index] > r2tsn)) begin
+      @(posedge clk);
+      if (stream_abort[port])
+        return;
+      if (cycle - start > 200000) begin
+        fail($sformatf("pdu %0d waits for R2T %0d of task %0d that never came", index, r2tsn,
+                       task_index));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ensure_bytes(int port, int conn, int count);
+    int key;
+    key = port * 64 + conn;
+    while (conn_bytes[key].size() < count) begin
+      int index;
+      logic [127:0] head;
+      int task_index;
+      int gen;
+      if (conn_pdus[key].size() == 0) begin
+        fail($sformatf("port %0d conn %0d: segment runs past the case's PDUs", port, conn));
+        return;
+      end
+      index = conn_pdus[key].pop_front();
+      head = line_at(pdu_off + 5 * index);
+      if (int'(head[25:18]) != epoch)
+        continue;
+      gen = 0;
+      task_index = int'(head[114:106]);
+      if (head[119]) begin
+        wait_for_r2t(port, task_index, int'(head[105:90]), index);
+        if (stream_abort[port])
+          return;
+        gen = t_gen[task_index];
+        if (head[17])
+          t_f_sent[task_index]++;
+      end
+      build_pdu(index, gen, key);
+    end
+  endtask
+
+  // streamers
+
+  task automatic send_segment(int port, int conn, int length);
+    int key;
+    int left;
+    int lane;
+    key = port * 64 + conn;
+    left = length;
+    while (left > 0 && !stream_abort[port]) begin
+      int count;
+      logic [127:0] data;
+      logic [15:0] keep;
+      lane = int'(conn_seq[key] % 16);
+      count = 16 - lane;
+      if (count > left)
+        count = left;
+      ensure_bytes(port, conn, count);
+      data = '0;
+      keep = '0;
+      for (int i = 0; i < count; i++) begin
+        data[8 * (lane + i) +: 8] = conn_bytes[key].pop_front();
+        keep[lane + i] = 1'b1;
+      end
+      while (tcp_gap_pct > 0 && chance(tcp_gap_pct)) begin
+        tcp_valid[port] = 1'b0;
+        @(negedge clk);
+      end
+      tcp_valid[port] = 1'b1;
+      tcp_data[port] = data;
+      tcp_keep[port] = keep;
+      tcp_conn[port] = 6'(conn);
+      tcp_last[port] = (left == count);
+      forever begin
+        bit taken;
+        taken = tcp_ready[port];
+        @(negedge clk);
+        if (taken || stream_abort[port])
+          break;
+      end
+      if (stream_abort[port])
+        break;
+      stream_beats[port]++;
+      tcp_valid[port] = 1'b0;
+      conn_seq[key] += count;
+      left -= count;
+    end
+  endtask
+
+  task automatic stream_loop(int port);
+    forever begin
+      logic [127:0] entry;
+      @(negedge clk);
+      if (!stream_go[port])
+        continue;
+      stream_busy[port] = 1'b1;
+      forever begin
+        if (stream_abort[port]) begin
+          while (seg_ptr[port] < seg_count[port]) begin
+            entry = line_at(seg_off[port] + seg_ptr[port]);
+            seg_ptr[port]++;
+            if (int'(entry[127:120]) == SEG_STOP)
+              break;
+          end
+          break;
+        end
+        if (seg_ptr[port] >= seg_count[port]) begin
+          fail($sformatf("port %0d runs past its segment list", port));
+          break;
+        end
+        entry = line_at(seg_off[port] + seg_ptr[port]);
+        seg_ptr[port]++;
+        if (int'(entry[127:120]) == SEG_STOP)
+          break;
+        repeat (int'(entry[97:82]))
+          @(negedge clk);
+        send_segment(port, int'(entry[119:114]), int'(entry[113:98]));
+      end
+      tcp_valid[port] = 1'b0;
+      stream_go[port] = 1'b0;
+      stream_busy[port] = 1'b0;
+    end
+  endtask
+
+  for (genvar p = 0; p < 4; p++) begin : stream
+    initial begin
+      stream_loop(p);
+    end
+  end
+
+  // apb master
+
+  task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit done);
+    int waited;
+    while (apb_busy)
+      @(negedge apb_clk);
+    apb_busy = 1'b1;
+    done = 1'b0;
+    error = 1'b0;
+    rdata = '0;
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    waited = 0;
+    forever begin
+      bit ready;
+      ready = apb_pready;
+      rdata = apb_prdata;
+      error = apb_pslverr;
+      @(negedge apb_clk);
+      if (!apb_rst_n || apb_in_reset)
+        break;
+      if (ready) begin
+        done = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("apb access to %04x never completed", addr));
+        break;
+      end
+    end
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  task automatic apb_write(logic [15:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    apb_access(1'b1, addr, data, rdata, error, done);
+    if (!done || error)
+      fail($sformatf("apb write %04x = %08x: done %0d error %0d", addr, data, done, error));
+  endtask
+
+  task automatic apb_read(logic [15:0] addr, output logic [31:0] data);
+    bit error;
+    bit done;
+    apb_access(1'b0, addr, 32'h0, data, error, done);
+    if (!done || error)
+      fail($sformatf("apb read %04x: done %0d error %0d", addr, done, error));
+  endtask
+
+  // commands
+
+  task automatic send_command(bit op, int task_index, int port, int conn, logic [31:0] itt,
+                              int edtl);
+    while (cmd_gap_pct > 0 && chance(cmd_gap_pct))
+      @(negedge clk);
+    cmd_valid = 1'b1;
+    cmd_op = op;
+    cmd_task = 9'(task_index);
+    cmd_port = 2'(port);
+    cmd_conn = 6'(conn);
+    cmd_itt = itt;
+    cmd_edtl = 25'(edtl);
+    forever begin
+      bit taken;
+      taken = cmd_ready;
+      @(negedge clk);
+      if (taken)
+        break;
+    end
+    cmd_valid = 1'b0;
+  endtask
+
+  task automatic open_task(int task_index, int port, int conn, logic [31:0] itt, int edtl,
+                           bit refused);
+    if (t_open[task_index])
+      fail($sformatf("case opens task %0d twice", task_index));
+    if (!refused) begin
+      t_open[task_index] = 1'b1;
+      t_used[task_index] = 1'b1;
+      t_epoch[task_index] = epoch;
+      t_itt[task_index] = itt;
+      t_edtl[task_index] = edtl;
+      t_port[task_index] = port;
+      t_conn[task_index] = conn;
+      t_last_gen[task_index] = t_gen[task_index];
+      t_gen[task_index] = -1;
+      t_r2t_count[task_index] = 0;
+      t_next[task_index] = 0;
+      t_f_sent[task_index] = 0;
+      t_ho_count[task_index] = 0;
+      t_burst[task_index] = session_burst[port * 64 + conn];
+      t_outstanding_limit[task_index] = session_limit[port * 64 + conn];
+    end
+    send_command(1'b0, task_index, port, conn, itt, edtl);
+  endtask
+
+  task automatic abort_task(int task_index);
+    send_command(1'b1, task_index, 0, 0, 32'h0, 0);
+    t_open[task_index] = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      if (s_state[task_index][s] == 1)
+        s_state[task_index][s] = 3;
+    end
+  endtask
+
+  // r2t monitor
+
+  always @(posedge clk) begin
+    if (r2t_valid && r2t_ready && !core_in_reset)
+      check_r2t();
+    r2t_ready <= chance(r2t_ready_pct);
+  end
+
+  task automatic check_r2t();
+    int task_index;
+    int offset;
+    int length;
+    int expected;
+    logic [127:0] entry;
+    task_index = int'(r2t_task);
+    offset = int'(r2t_offset);
+    length = int'(r2t_length);
+    last_activity = cycle;
+    if (!t_open[task_index]) begin
+      fail($sformatf("R2T for task %0d, which is not open", task_index));
+      return;
+    end
+    if (int'(r2t_port) != t_port[task_index] || int'(r2t_conn) != t_conn[task_index] ||
+        r2t_itt != t_itt[task_index])
+      fail($sformatf("R2T task %0d names port %0d conn %0d itt %08x, opened as %0d %0d %08x",
+                     task_index, r2t_port, r2t_conn, r2t_itt, t_port[task_index],
+                     t_conn[task_index], t_itt[task_index]));
+    if (t_gen[task_index] < 0) begin
+      t_gen[task_index] = int'(r2t_gen);
+      if (t_last_gen[task_index] >= 0 && t_last_gen[task_index] == int'(r2t_gen))
+        fail($sformatf("task %0d reopened with its old generation %0d", task_index, r2t_gen));
+    end else if (t_gen[task_index] != int'(r2t_gen))
+      fail($sformatf("task %0d R2T generation %0d, earlier %0d", task_index, r2t_gen,
+                     t_gen[task_index]));
+    if (int'(r2t_r2tsn) != t_r2t_count[task_index])
+      fail($sformatf("task %0d R2TSN %0d, expected %0d", task_index, r2t_r2tsn,
+                     t_r2t_count[task_index]));
+    if (offset != t_next[task_index])
+      fail($sformatf("task %0d R2T offset %0d, expected %0d", task_index, offset,
+                     t_next[task_index]));
+    if (length <= 0 || offset + length > t_edtl[task_index] || length > t_burst[task_index])
+      fail($sformatf("task %0d R2T length %0d at %0d (EDTL %0d, MaxBurstLength %0d)",
+                     task_index, length, offset, t_edtl[task_index], t_burst[task_index]));
+    if (t_r2t_count[task_index] - t_f_sent[task_index] >= t_outstanding_limit[task_index])
+      fail($sformatf("task %0d R2T %0d with %0d outstanding (MaxOutstandingR2T %0d)", task_index,
+                     r2t_r2tsn, t_r2t_count[task_index] - t_f_sent[task_index],
+                     t_outstanding_limit[task_index]));
+    cover_slots(task_index, offset, length);
+
+    if (r2t_queue[task_index].size() == 0)
+      fail($sformatf("task %0d R2T %0d at %0d +%0d that the case does not expect", task_index,
+                     r2t_r2tsn, offset, length));
+    else begin
+      expected = r2t_queue[task_index].pop_front();
+      entry = line_at(expected);
+      if (int'(entry[118:103]) != int'(r2t_r2tsn) || int'(entry[62:38]) != offset ||
+          (entry[37:21] != 0 && int'(entry[37:21]) != length) || entry[94:63] != r2t_itt)
+        fail($sformatf("task %0d R2T %0d at %0d +%0d, model gives R2T %0d at %0d +%0d",
+                       task_index, r2t_r2tsn, offset, length, entry[118:103], entry[62:38],
+                       entry[37:21]));
+    end
+    t_r2t_count[task_index]++;
+    t_next[task_index] = offset + length;
+  endtask
+
+  task automatic cover_slots(int task_index, int offset, int length);
+    int position;
+    position = offset;
+    while (position < offset + length) begin
+      int slot;
+      int window;
+      slot = (position >> 12) & 15;
+      window = position >> 16;
+      if (s_state[task_index][slot] == 1 && s_window[task_index][slot] == window) begin
+      end else if (s_state[task_index][slot] == 0 || s_state[task_index][slot] == 3) begin
+        s_state[task_index][slot] = 1;
+        s_window[task_index][slot] = window;
+        s_itt[task_index][slot] = t_itt[task_index];
+        s_edtl[task_index][slot] = t_edtl[task_index];
+      end else
+        fail($sformatf("task %0d R2T covers slot %0d (window %0d) while it holds window %0d in state %0d",
+                       task_index, slot, window, s_window[task_index][slot],
+                       s_state[task_index][slot]));
+      position = ((position >> 12) + 1) << 12;
+    end
+  endtask
+
+  // buffer write monitor
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (bw_valid[p] && bw_ready[p] && !core_in_reset)
+        check_write(p);
+      bw_ready[p] <= chance(bw_ready_pct);
+    end
+  end
+
+  task automatic check_write(int port);
+    logic [39:0] addr;
+    longint word;
+    logic [143:0] old;
+    addr = {bw_addr[port], 4'h0};
+    word = longint'(addr >> 4);
+    last_activity = cycle;
+    if (bw_strb[port] == 16'h0)
+      fail($sformatf("bw%0d write with no strobe at %010x", port, addr));
+    if (addr[39:26] == pool_base) begin
+      int page;
+      page = int'(addr[25:12]);
+      if (page_state[page] == 2)
+        fail($sformatf("bw%0d write to page %0d, which is handed off", port, page));
+      old = shadow.exists(word) ? shadow[word] : '0;
+      for (int i = 0; i < 16; i++) begin
+        if (bw_strb[port][i]) begin
+          old[128 + i] = 1'b1;
+          old[8 * i +: 8] = bw_data[port][8 * i +: 8];
+        end
+      end
+      shadow[word] = old;
+    end else if (ring_on[port] && addr >= ring_base[port] &&
+                 addr < ring_base[port] + 40'(ring_size[port])) begin
+      int offset;
+      offset = int'(addr - ring_base[port]);
+      if (ring_shadow[port].exists(offset))
+        fail($sformatf("bw%0d ring write at offset %0d overwrites a word not yet consumed", port,
+                       offset));
+      old = '0;
+      old[143:128] = bw_strb[port];
+      old[127:0] = bw_data[port];
+      ring_shadow[port][offset] = old;
+      ring_last_write[port] = cycle;
+    end else
+      fail($sformatf("bw%0d write at %010x, outside the pool and the port's ring", port, addr));
+  endtask
+
+  // hand-off monitor
+
+  always @(posedge clk) begin
+    if (ho_valid && ho_ready && !core_in_reset)
+      check_handoff();
+    ho_ready <= chance(ho_ready_pct);
+  end
+
+  task automatic check_handoff();
+    int task_index;
+    int slot;
+    int page;
+    int window;
+    int start;
+    int expected_length;
+    bit found;
+    task_index = int'(ho_task);
+    slot = int'(ho_slot);
+    page = int'(ho_addr[25:12]);
+    last_activity = cycle;
+    if (ho_addr[39:26] != pool_base)
+      fail($sformatf("hand-off address %010x outside the pool", {ho_addr, 12'h0}));
+    if (s_state[task_index][slot] != 1 && s_state[task_index][slot] != 3) begin
+      fail($sformatf("hand-off of task %0d slot %0d in state %0d", task_index, slot,
+                     s_state[task_index][slot]));
+      return;
+    end
+    if (page_state[page] == 2)
+      fail($sformatf("hand-off of page %0d, which is already handed off", page));
+    window = s_window[task_index][slot];
+    start = (window << 16) | (slot << 12);
+    expected_length = s_edtl[task_index][slot] - start;
+    if (expected_length > 4096)
+      expected_length = 4096;
+    if (int'(ho_length) != expected_length ||
+        ho_last != (start + expected_length == s_edtl[task_index][slot]))
+      fail($sformatf("hand-off task %0d slot %0d: length %0d last %0d, expected %0d %0d",
+                     task_index, slot, ho_length, ho_last, expected_length,
+                     start + expected_length == s_edtl[task_index][slot]));
+
+    // every byte of the page accepted on bw before the hand-off
+    for (int w = 0; w < 256 && 16 * w < expected_length; w++) begin
+      longint word;
+      logic [143:0] entry;
+      word = longint'({pool_base, 14'(page), 8'(w)});
+      entry = shadow.exists(word) ? shadow[word] : '0;
+      for (int i = 0; i < 16 && 16 * w + i < expected_length; i++) begin
+        logic [7:0] expected;
+        expected = pattern_byte(s_itt[task_index][slot], 32'(start + 16 * w + i));
+        if (!entry[128 + i]) begin
+          fail($sformatf("hand-off task %0d slot %0d page %0d: byte %0d never written", task_index,
+                         slot, page, 16 * w + i));
+          w = 256;
+          break;
+        end
+        if (entry[8 * i +: 8] != expected) begin
+          fail($sformatf("hand-off task %0d slot %0d page %0d: byte %0d is %02x, expected %02x",
+                         task_index, slot, page, 16 * w + i, entry[8 * i +: 8], expected));
+          w = 256;
+          break;
+        end
+      end
+    end
+
+    found = 1'b0;
+    for (int i = 0; i < ho_queue[task_index].size(); i++) begin
+      logic [127:0] entry;
+      entry = line_at(ho_queue[task_index][i]);
+      if (int'(entry[118:115]) == slot && int'(entry[114:107]) == window) begin
+        if (int'(entry[106:94]) != int'(ho_length) || entry[93] != ho_last)
+          fail($sformatf("hand-off task %0d slot %0d: model gives length %0d last %0d", task_index,
+                         slot, entry[106:94], entry[93]));
+        ho_queue[task_index].delete(i);
+        found = 1'b1;
+        break;
+      end
+    end
+    if (!found)
+      fail($sformatf("hand-off task %0d slot %0d window %0d that the case does not expect",
+                     task_index, slot, window));
+
+    s_state[task_index][slot] = 2;
+    s_page[task_index][slot] = page;
+    page_state[page] = 2;
+    t_ho_count[task_index]++;
+    if (release_held) begin
+      held_task_q.push_back(task_index);
+      held_slot_q.push_back(slot);
+    end else begin
+      release_due.push_back(cycle + longint'(urand(release_delay + 1)));
+      release_task_q.push_back(task_index);
+      release_slot_q.push_back(slot);
+    end
+  endtask
+
+  // release driver
+
+  always @(posedge clk) begin
+    if (core_in_reset) begin
+      rel_valid <= 1'b0;
+    end else if (rel_valid && rel_ready) begin
+      int task_index;
+      int slot;
+      int page;
+      task_index = int'(rel_task);
+      slot = int'(rel_slot);
+      if (s_state[task_index][slot] == 2) begin
+        page = s_page[task_index][slot];
+        s_state[task_index][slot] = 0;
+        page_state[page] = 0;
+        for (int w = 0; w < 256; w++) begin
+          longint word;
+          word = longint'({pool_base, 14'(page), 8'(w)});
+          if (shadow.exists(word))
+            shadow.delete(word);
+        end
+      end
+      rel_valid <= 1'b0;
+      last_activity = cycle;
+    end else if (!rel_valid && release_due.size() > 0) begin
+      int pick;
+      pick = urand(release_due.size());
+      if (release_due[pick] <= cycle) begin
+        rel_valid <= 1'b1;
+        rel_task <= 9'(release_task_q[pick]);
+        rel_slot <= 4'(release_slot_q[pick]);
+        release_due.delete(pick);
+        release_task_q.delete(pick);
+        release_slot_q.delete(pick);
+      end
+    end
+  end
+
+  // reset monitors: no transfer while the logic behind a port is in reset
+
+  always @(posedge clk) begin
+    if (!rst_n && cycle - core_reset_fall >= 4) begin
+      if (tcp_ready != 4'h0 || cmd_ready || rel_ready)
+        fail($sformatf("core in reset: tcp_ready %b cmd_ready %0d rel_ready %0d", tcp_ready,
+                       cmd_ready, rel_ready));
+      if (bw_valid != 4'h0 || r2t_valid || ho_valid)
+        fail($sformatf("core in reset: bw_valid %b r2t_valid %0d ho_valid %0d", bw_valid, r2t_valid,
+                       ho_valid));
+    end
+    if (rst_n && cycle - core_reset_rise < 4 && core_reset_rise > 0) begin
+      if (tcp_ready != 4'h0 || cmd_ready || rel_ready)
+        fail($sformatf("core reset just released: tcp_ready %b cmd_ready %0d rel_ready %0d",
+                       tcp_ready, cmd_ready, rel_ready));
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    if (!apb_rst_n && apb_pready)
+      fail("apb_pready high during the APB reset");
+  end
+
+  // rings
+
+  task automatic ring_write_pointer(int port);
+    apb_write(slice_reg(port, RING_RPTR), 32'(ring_rp[port]));
+    ring_rp_written[port] = ring_rp[port];
+  endtask
+
+  task automatic ring_consume(int port);
+    logic [143:0] header;
+    logic [127:0] expected;
+    int length;
+    int words;
+    int offset;
+    if (!ring_on[port] || !ring_shadow[port].exists(ring_rp[port]))
+      return;
+    header = ring_shadow[port][ring_rp[port]];
+    length = int'(header[15:0]);
+    words = (length + 15) / 16;
+    offset = ring_rp[port];
+    for (int w = 1; w <= words; w++) begin
+      int at;
+      at = (offset + 16 * w) % ring_size[port];
+      if (!ring_shadow[port].exists(at)) begin
+        fail($sformatf("ring %0d record at %0d: header written before data word %0d", port, offset,
+                       w));
+        return;
+      end
+    end
+    ring_skip_old(port);
+    if (ring_expect_ptr[port] >= ring_count[port]) begin
+      fail($sformatf("ring %0d record at %0d (length %0d) that the case does not expect", port,
+                     offset, length));
+    end else begin
+      expected = line_at(ring_expect_line[port]);
+      if (header[119:0] != expected[119:0] || header[127:120] != 8'h0)
+        fail($sformatf("ring %0d record %0d header %032x, model gives %032x", port,
+                       ring_expect_ptr[port], header[127:0], {8'h00, expected[119:0]}));
+      else begin
+        for (int w = 1; w <= words; w++) begin
+          logic [143:0] got;
+          logic [127:0] want;
+          got = ring_shadow[port][(offset + 16 * w) % ring_size[port]];
+          want = line_at(ring_expect_line[port] + w);
+          for (int i = 0; i < 16 && 16 * (w - 1) + i < length; i++) begin
+            if (!got[128 + i] || got[8 * i +: 8] != want[8 * i +: 8]) begin
+              fail($sformatf("ring %0d record %0d byte %0d is %02x (strobe %0d), model gives %02x",
+                             port, ring_expect_ptr[port], 16 * (w - 1) + i, got[8 * i +: 8],
+                             got[128 + i], want[8 * i +: 8]));
+              w = words + 1;
+              break;
+            end
+          end
+        end
+      end
+      ring_expect_ptr[port]++;
+      ring_expect_line[port] += 1 + words;
+    end
+    for (int w = 0; w <= words; w++)
+      ring_shadow[port].delete((offset + 16 * w) % ring_size[port]);
+    ring_rp[port] = (offset + 16 * (words + 1)) % ring_size[port];
+    ring_records_seen[port]++;
+    ring_boundaries[port].push_back(ring_rp[port]);
+    if (ring_boundaries[port].size() > 256)
+      void'(ring_boundaries[port].pop_front());
+  endtask
+
+  function automatic int ring_used(int port);
+    return (ring_rp[port] - ring_rp_written[port] + ring_size[port]) % ring_size[port];
+  endfunction
+
+  initial begin
+    forever begin
+      @(posedge clk);
+      for (int p = 0; p < 4; p++)
+        ring_consume(p);
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : ring_pointer
+    initial begin
+      forever begin
+        @(posedge clk);
+        if (ring_on[p] && ring_auto[p] && !ring_hold[p] && !apb_busy && !core_in_reset &&
+            ring_used(p) > 0 && (ring_used(p) >= ring_size[p] / 4 ||
+                                 cycle - ring_last_write[p] > 64))
+          ring_write_pointer(p);
+      end
+    end
+  end
+
+  // records of an earlier epoch were cut by a core reset
+  task automatic ring_skip_old(int port);
+    while (ring_expect_ptr[port] < ring_count[port]) begin
+      logic [127:0] expected;
+      expected = line_at(ring_expect_line[port]);
+      if (int'(expected[127:120]) >= epoch)
+        break;
+      ring_expect_ptr[port]++;
+      ring_expect_line[port] += 1 + (int'(expected[15:0]) + 15) / 16;
+    end
+  endtask
+
+  // case loading
+
+  task automatic load_case();
+    string path;
+    logic [127:0] head [8];
+    path = {"tests/cases/", test_name, ".hex"};
+    for (int i = 0; i < 8; i++)
+      case_mem[i] = '0;
+    $readmemh(path, case_mem);
+    for (int i = 0; i < 8; i++)
+      head[i] = case_mem[i];
+    if (head[0][127:96] != CASE_MAGIC) begin
+      fail($sformatf("case file %s missing or unreadable", path));
+      finish_run();
+    end
+    ops_off = int'(head[0][95:64]);
+    pdu_off = int'(head[0][63:32]);
+    pdu_count = int'(head[0][31:0]);
+    r2t_off = int'(head[1][127:96]);
+    r2t_count_total = int'(head[1][95:64]);
+    ho_off = int'(head[1][63:32]);
+    ho_count_total = int'(head[1][31:0]);
+    for (int p = 0; p < 4; p++) begin
+      seg_off[p] = int'(head[2][127 - 32 * p -: 32]);
+      seg_count[p] = int'(head[3][127 - 32 * p -: 32]);
+      ring_off[p] = int'(head[4][127 - 32 * p -: 32]);
+      ring_count[p] = int'(head[5][127 - 32 * p -: 32]);
+      ring_expect_line[p] = ring_off[p];
+    end
+    if (int'(head[6][127:96]) > CASE_WORDS) begin
+      fail($sformatf("case file %s has %0d words, more than the bench holds", path,
+                     head[6][127:96]));
+      finish_run();
+    end
+
+    for (int i = 0; i < pdu_count; i++) begin
+      logic [127:0] entry;
+      entry = case_mem[pdu_off + 5 * i];
+      conn_pdus[int'(entry[127:120])].push_back(i);
+    end
+    for (int i = 0; i < r2t_count_total; i++) begin
+      logic [127:0] entry;
+      entry = case_mem[r2t_off + i];
+      r2t_queue[int'(entry[127:119])].push_back(r2t_off + i);
+    end
+    for (int i = 0; i < ho_count_total; i++) begin
+      logic [127:0] entry;
+      entry = case_mem[ho_off + i];
+      ho_queue[int'(entry[127:119])].push_back(ho_off + i);
+    end
+  endtask
+
+  // expectations of one epoch
+
+  function automatic int r2t_pending(int task_index);
+    int count;
+    count = 0;
+    foreach (r2t_queue[task_index][i]) begin
+      logic [127:0] entry;
+      entry = case_mem[r2t_queue[task_index][i]];
+      if (int'(entry[20:13]) == epoch)
+        count++;
+    end
+    return count;
+  endfunction
+
+  function automatic int ho_pending(int task_index);
+    int count;
+    count = 0;
+    foreach (ho_queue[task_index][i]) begin
+      logic [127:0] entry;
+      entry = case_mem[ho_queue[task_index][i]];
+      if (int'(entry[92:85]) == epoch)
+        count++;
+    end
+    return count;
+  endfunction
+
+  // idle: every expected R2T and hand-off seen, every release done, no traffic for a while
+  function automatic bit idle_now(output string reason);
+    for (int p = 0; p < 4; p++) begin
+      if (stream_busy[p] || stream_go[p]) begin
+        reason = $sformatf("port %0d still streaming", p);
+        return 1'b0;
+      end
+    end
+    for (int t = 0; t < 512; t++) begin
+      if (r2t_pending(t) > 0) begin
+        reason = $sformatf("task %0d waits for %0d R2Ts", t, r2t_pending(t));
+        return 1'b0;
+      end
+      if (ho_pending(t) > 0) begin
+        reason = $sformatf("task %0d waits for %0d hand-offs", t, ho_pending(t));
+        return 1'b0;
+      end
+    end
+    if (release_due.size() > 0 || rel_valid) begin
+      reason = "releases pending";
+      return 1'b0;
+    end
+    if (cycle - last_activity < 200) begin
+      reason = "recent activity";
+      return 1'b0;
+    end
+    reason = "";
+    return 1'b1;
+  endfunction
+
+  task automatic wait_idle(int timeout);
+    longint start;
+    string reason;
+    start = cycle;
+    while (!idle_now(reason)) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("not idle after %0d cycles: %s", timeout, reason));
+        return;
+      end
+    end
+  endtask
+
+  task automatic ring_drain(int mask, int timeout);
+    longint start;
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      if (!(mask >> p & 1) || !ring_on[p])
+        continue;
+      forever begin
+        logic [127:0] expected;
+        ring_skip_old(p);
+        if (ring_expect_ptr[p] >= ring_count[p])
+          break;
+        expected = line_at(ring_expect_line[p]);
+        if (int'(expected[127:120]) > epoch)
+          break;
+        @(posedge clk);
+        if (cycle - start > timeout) begin
+          fail($sformatf("ring %0d: record %0d of %0d never written", p, ring_expect_ptr[p],
+                         ring_count[p]));
+          break;
+        end
+      end
+      check_write_pointer(p);
+    end
+  endtask
+
+  // the published write pointer never runs ahead of whole records
+  task automatic check_write_pointer(int port);
+    logic [31:0] value;
+    bit found;
+    apb_read(slice_reg(port, RING_WPTR), value);
+    found = int'(value) == ring_rp[port];
+    foreach (ring_boundaries[port][i]) begin
+      if (ring_boundaries[port][i] == int'(value))
+        found = 1'b1;
+    end
+    if (!found)
+      fail($sformatf("ring %0d RING_WPTR %0d is not the end of a record the bench has seen",
+                     port, value));
+  endtask
+
+  // operations
+
+  task automatic run_ops();
+    int pc;
+    pc = ops_off;
+    forever begin
+      logic [127:0] op;
+      op = case_mem[pc];
+      pc++;
+      case (int'(op[127:120]))
+        OP_END: return;
+        OP_MARK: $display("MARK %0d @%0t cycle %0d", op[119:88], $time, cycle);
+        OP_APB: do_apb_op(op);
+        OP_CMD: begin
+          if (op[119:118] == 2'd0)
+            open_task(int'(op[117:109]), int'(op[108:107]), int'(op[106:101]), op[100:69],
+                      int'(op[68:44]), op[43]);
+          else
+            abort_task(int'(op[117:109]));
+        end
+        OP_START: begin
+          for (int p = 0; p < 4; p++) begin
+            if (op[116 + p]) begin
+              stream_abort[p] = 1'b0;
+              stream_go[p] = 1'b1;
+            end
+          end
+          @(posedge clk);
+        end
+        OP_WAIT_PORTS: wait_ports(int'(op[119:116]), int'(op[115:84]));
+        OP_WAIT_IDLE: wait_idle(int'(op[119:88]));
+        OP_WAIT: repeat (int'(op[119:88])) @(posedge clk);
+        OP_PRESSURE: begin
+          bw_ready_pct = int'(op[119:112]);
+          ho_ready_pct = int'(op[111:104]);
+          r2t_ready_pct = int'(op[103:96]);
+          release_delay = int'(op[95:80]);
+          tcp_gap_pct = int'(op[79:72]);
+          cmd_gap_pct = 100 - int'(op[71:64]);
+        end
+        OP_RING: configure_ring(int'(op[119:118]), op[117], op[111:72], int'(op[71:47]));
+        OP_RING_HOLD: begin
+          ring_hold[int'(op[119:118])] = op[117];
+          if (!op[117])
+            ring_write_pointer(int'(op[119:118]));
+        end
+        OP_CONN: begin
+          int port;
+          int conn;
+          port = int'(op[119:118]);
+          conn = int'(op[117:112]);
+          conn_seq[port * 64 + conn] = conn_seq[port * 64 + conn] - conn_seq[port * 64 + conn] % 16
+                                       + longint'(op[111:108]);
+          apb_write(slice_reg(port, CONN_CTRL + conn), op[107:76]);
+        end
+        OP_SESSION: begin
+          int key;
+          key = int'(op[119:112]);
+          session_burst[key] = int'(op[111:88]);
+          session_limit[key] = int'(op[87:83]);
+          apb_write(SESSION_BASE + 16'(4 * key), {1'b1, 2'b00, op[87:83], op[111:88]});
+        end
+        OP_RING_DRAIN: ring_drain(int'(op[119:116]), int'(op[115:84]));
+        OP_NO_R2T: begin
+          repeat (200) @(posedge clk);
+          if (t_open[int'(op[119:111])])
+            fail($sformatf("refused task %0d is open", op[119:111]));
+        end
+        OP_WINDOW: begin
+          if (op[119])
+            window_armed = 1'b1;
+          else if (window_open)
+            window_closed = 1'b1;
+        end
+        OP_WAIT_R2T: wait_count(1'b0, int'(op[119:111]), int'(op[110:95]), int'(op[94:63]));
+        OP_WAIT_HO: wait_count(1'b1, int'(op[119:111]), int'(op[110:95]), int'(op[94:63]));
+        OP_RELEASE_HOLD: begin
+          release_held = op[119];
+          if (!release_held) begin
+            while (held_task_q.size() > 0) begin
+              release_due.push_back(cycle);
+              release_task_q.push_back(held_task_q.pop_front());
+              release_slot_q.push_back(held_slot_q.pop_front());
+            end
+          end
+        end
+        OP_POOL: begin
+          apb_write(REG_POOL_BASE, {18'h0, op[119:106]});
+          pool_base = op[119:106];
+        end
+        OP_WAIT_FREE: wait_free(int'(op[119:88]));
+        OP_EXPECT_STALL: expect_stall(int'(op[119:118]), int'(op[117:86]));
+        OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
+        OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
+                                            int'(op[66:51]));
+        default: begin
+          fail($sformatf("unknown op %02x at line %0d", op[127:120], pc - 1));
+          return;
+        end
+      endcase
+    end
+  endtask
+
+  task automatic do_apb_op(logic [127:0] op);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    logic [15:0] addr;
+    addr = op[115:100];
+    apb_access(op[119], addr, op[95:64], rdata, error, done);
+    if (!done)
+      fail($sformatf("apb access %04x did not complete", addr));
+    else if (error != op[118])
+      fail($sformatf("apb %s %04x ended with PSLVERR %0d, expected %0d", op[119] ? "write" : "read",
+                     addr, error, op[118]));
+    else if (op[117] && ((rdata ^ op[63:32]) & op[31:0]) != 0)
+      fail($sformatf("apb read %04x = %08x, expected %08x (mask %08x)", addr, rdata, op[63:32],
+                     op[31:0]));
+  endtask
+
+  task automatic configure_ring(int port, bit automatic_pointer, logic [39:0] base, int size);
+    apb_write(slice_reg(port, RING_BASE_LO), {base[31:4], 4'h0});
+    apb_write(slice_reg(port, RING_BASE_HI), {24'h0, base[39:32]});
+    apb_write(slice_reg(port, RING_SIZE), 32'(size));
+    ring_base[port] = base;
+    ring_size[port] = size;
+    ring_auto[port] = automatic_pointer;
+    ring_on[port] = size != 0;
+    ring_rp[port] = 0;
+    ring_rp_written[port] = 0;
+    ring_shadow[port].delete();
+    ring_boundaries[port].delete();
+    ring_boundaries[port].push_back(0);
+    ring_skip_old(port);
+  endtask
+
+  task automatic wait_ports(int mask, int timeout);
+    longint start;
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      while ((mask >> p & 1) && (stream_go[p] || stream_busy[p])) begin
+        @(posedge clk);
+        if (cycle - start > timeout) begin
+          fail($sformatf("port %0d stream not done after %0d cycles (segment %0d of %0d)", p,
+                         timeout, seg_ptr[p], seg_count[p]));
+          return;
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_count(bit handoffs, int task_index, int count, int timeout);
+    longint start;
+    start = cycle;
+    while ((handoffs ? t_ho_count[task_index] : t_r2t_count[task_index]) < count) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("task %0d: %0d %s after %0d cycles, expected %0d", task_index,
+                       handoffs ? t_ho_count[task_index] : t_r2t_count[task_index],
+                       handoffs ? "hand-offs" : "R2Ts", timeout, count));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_free(int timeout);
+    longint start;
+    logic [31:0] value;
+    start = cycle;
+    forever begin
+      apb_read(REG_FREE_PAGES, value);
+      if (value == 32'd16384)
+        return;
+      if (cycle - start > timeout) begin
+        fail($sformatf("FREE_PAGES %0d after %0d cycles, expected 16384", value, timeout));
+        return;
+      end
+      repeat (100) @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_stall(int port, int cycles);
+    longint beats_before;
+    beats_before = stream_beats[port];
+    repeat (cycles) @(posedge clk);
+    if (!stream_busy[port])
+      fail($sformatf("port %0d ran out of data while a stall was expected", port));
+    if (stream_beats[port] - beats_before > 2)
+      fail($sformatf("port %0d accepted %0d beats while its ring was full", port,
+                     stream_beats[port] - beats_before));
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert();
+    core_in_reset = 1'b1;
+    core_reset_fall = cycle;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+  endtask
+
+  // forget what the core held: tasks, pages, rings, streams of the old epoch
+  task automatic core_state_clear();
+    for (int p = 0; p < 4; p++) begin
+      stream_abort[p] = 1'b1;
+      ring_on[p] = 1'b0;
+      ring_shadow[p].delete();
+    end
+    for (int t = 0; t < 512; t++) begin
+      t_open[t] = 1'b0;
+      t_gen[t] = -1;
+      t_last_gen[t] = -1;
+      for (int s = 0; s < 16; s++)
+        s_state[t][s] = 0;
+    end
+    for (int i = 0; i < 16384; i++)
+      page_state[i] = 0;
+    shadow.delete();
+    release_due.delete();
+    release_task_q.delete();
+    release_slot_q.delete();
+    held_task_q.delete();
+    held_slot_q.delete();
+    for (int k = 0; k < 256; k++)
+      conn_bytes[k].delete();
+    pool_base = '0;
+    epoch++;
+    for (int t = 0; t < 512; t++) begin
+      while (r2t_queue[t].size() > 0 && int'(case_mem[r2t_queue[t][0]][20:13]) < epoch)
+        void'(r2t_queue[t].pop_front());
+      for (int i = ho_queue[t].size() - 1; i >= 0; i--) begin
+        if (int'(case_mem[ho_queue[t][i]][92:85]) < epoch)
+          ho_queue[t].delete(i);
+      end
+    end
+  endtask
+
+  task automatic do_reset(int kind, int length_ps);
+    bit core;
+    bit apb;
+    core = (kind & RESET_CORE) != 0;
+    apb = (kind & RESET_APB) != 0;
+    #(real'(urand(800)) / 1000.0);
+    if (core)
+      core_reset_assert();
+    if (apb) begin
+      apb_in_reset = 1'b1;
+      apb_rst_n = 1'b0;
+    end
+    #(real'(length_ps) / 1000.0);
+    if (core) begin
+      core_state_clear();
+      core_reset_release();
+    end
+    if (apb) begin
+      apb_rst_n = 1'b1;
+      apb_in_reset = 1'b0;
+    end
+    @(posedge clk);
+    if (core) begin
+      for (int p = 0; p < 4; p++)
+        while (stream_busy[p] || stream_go[p])
+          @(posedge clk);
+      core_in_reset = 1'b0;
+      for (int p = 0; p < 4; p++)
+        stream_abort[p] = 1'b0;
+    end
+  endtask
+
+  task automatic reset_in_access(int kind, bit write, logic [15:0] addr, logic [31:0] data,
+                                 int phase);
+  endtask
+
+  // throughput window over the cycles when every port offers a beat
+  always @(posedge clk) begin
+    if (window_armed && !window_open && tcp_valid == 4'hF) begin
+      window_open <= 1'b1;
+      window_cycles <= 0;
+      for (int p = 0; p < 4; p++)
+        window_beats[p] <= 0;
+    end
+    if (window_open && !window_closed) begin
+      bit any_done;
+      any_done = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (!stream_busy[p])
+          any_done = 1'b1;
+      end
+      if (any_done)
+        window_closed <= 1'b1;
+      else begin
+        window_cycles <= window_cycles + 1;
+        for (int p = 0; p < 4; p++) begin
+          if (tcp_valid[p] && tcp_ready[p])
+            window_beats[p] <= window_beats[p] + 1;
+        end
+      end
+    end
+  end
+
+  task automatic report_window();
+    real least;
+    if (!window_open || window_cycles == 0) begin
+      fail("throughput window never opened");
+      return;
+    end
+    least = 1.0;
+    for (int p = 0; p < 4; p++) begin
+      real rate;
+      rate = real'(window_beats[p]) / real'(window_cycles);
+      $display("port %0d: %0d beats in %0d cycles, %0.4f a cycle", p, window_beats[p],
+               window_cycles, rate);
+      if (rate < least)
+        least = rate;
+    end
+    $display("FIGURE slice_beats_per_cycle %0.4f", least);
+  endtask
+
+  // main
+  initial begin
+    errors = 0;
+    cycle = 0;
+    epoch = 0;
+    seed = 1;
+    max_cycles = 3000000;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    random_state = 32'h2545F491 ^ 32'(seed * 32'h9E3779B9);
+    if (random_state == 0)
+      random_state = 32'h1;
+
+    rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    tcp_valid = '0;
+    tcp_last = '0;
+    for (int p = 0; p < 4; p++) begin
+      tcp_data[p] = '0;
+      tcp_keep[p] = '0;
+      tcp_conn[p] = '0;
+      stream_go[p] = 1'b0;
+      stream_busy[p] = 1'b0;
+      stream_abort[p] = 1'b0;
+      seg_ptr[p] = 0;
+      stream_beats[p] = 0;
+      ring_on[p] = 1'b0;
+      ring_auto[p] = 1'b0;
+      ring_hold[p] = 1'b0;
+      ring_rp[p] = 0;
+      ring_rp_written[p] = 0;
+      ring_expect_ptr[p] = 0;
+      ring_records_seen[p] = 0;
+      ring_last_write[p] = 0;
+      window_beats[p] = 0;
+    end
+    bw_ready = '0;
+    cmd_valid = 1'b0;
+    cmd_op = 1'b0;
+    cmd_task = '0;
+    cmd_port = '0;
+    cmd_conn = '0;
+    cmd_itt = '0;
+    cmd_edtl = '0;
+    r2t_ready = 1'b0;
+    ho_ready = 1'b0;
+    rel_valid = 1'b0;
+    rel_task = '0;
+    rel_slot = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_busy = 1'b0;
+    bw_ready_pct = 100;
+    ho_ready_pct = 100;
+    r2t_ready_pct = 100;
+    cmd_gap_pct = 0;
+    tcp_gap_pct = 0;
+    release_delay = 8;
+    release_held = 1'b0;
+    core_in_reset = 1'b1;
+    core_reset_fall = 0;
+    core_reset_rise = 0;
+    apb_in_reset = 1'b1;
+    pool_base = '0;
+    last_activity = 0;
+    window_armed = 1'b0;
+    window_open = 1'b0;
+    window_closed = 1'b0;
+    window_cycles = 0;
+    for (int t = 0; t < 512; t++) begin
+      t_open[t] = 1'b0;
+      t_used[t] = 1'b0;
+      t_gen[t] = -1;
+      t_last_gen[t] = -1;
+      t_r2t_count[t] = 0;
+      t_ho_count[t] = 0;
+      t_f_sent[t] = 0;
+      for (int s = 0; s < 16; s++) begin
+        s_state[t][s] = 0;
+        s_window[t][s] = 0;
+        s_page[t][s] = 0;
+      end
+    end
+    for (int i = 0; i < 16384; i++)
+      page_state[i] = 0;
+    for (int k = 0; k < 256; k++) begin
+      conn_seq[k] = 0;
+      session_burst[k] = 0;
+      session_limit[k] = 0;
+    end
+
+    load_case();
+
+    // power-on reset of both domains
+    #40.0;
+    @(posedge apb_clk);
+    apb_rst_n = 1'b1;
+    apb_in_reset = 1'b0;
+    @(posedge clk);
+    rst_n = 1'b1;
+    core_reset_rise = cycle;
+    core_in_reset = 1'b0;
+    repeat (300) @(posedge clk);
+
+    run_ops();
+    if (window_armed)
+      report_window();
+    finish_run();
+  end
+
+endmodule

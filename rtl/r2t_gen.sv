@@ -250,7 +250,6 @@ module r2t_gen
   logic [MOR_W-1:0] mor;
   logic dirty;
   logic prefer_cmd;
-  logic open_busy;
   logic open_accept;
   ctx_lo_t ctx_closed;
 
@@ -384,7 +383,7 @@ module r2t_gen
         end
         CTX_WAIT: begin
           if (rsp_expected == 2'd0)
-            state <= (serve == SERVE_ABORT) ? ABORT_WRITE : SESSION;
+            state <= (serve != SERVE_ABORT) ? SESSION : (ctx_lo.open ? ABORT_WRITE : IDLE);
         end
         SESSION: begin
           if (session_done)
@@ -503,9 +502,7 @@ module r2t_gen
 
   assign open_cmd = (serve == SERVE_OPEN);
 
-  // an OPEN may reuse a task that is closed or whose data has all arrived
-  assign open_busy = ctx_lo.open && (ctx_lo.next_offset != ctx_lo.edtl || ctx_lo.outstanding != '0);
-  assign open_accept = session_ok && !open_busy;
+  assign open_accept = session_ok && !ctx_lo.open;
 
   always_comb begin
     ctx_closed = ctx_lo;
@@ -631,7 +628,7 @@ module r2t_gen
       refuse = 1'b1;
       reason = REFUSE_SESSION;
     end
-    if (state == DECIDE && serve == SERVE_OPEN && session_ok && open_busy) begin
+    if (state == DECIDE && serve == SERVE_OPEN && session_ok && ctx_lo.open) begin
       refuse = 1'b1;
       reason = REFUSE_BUSY;
     end
@@ -646,7 +643,7 @@ module r2t_gen
     end else begin
       refuse_valid <= refuse;
       count_open <= (state == OPEN_WRITE_LO) && issue;
-      count_abort <= (state == ABORT_ISSUE) && issue;
+      count_abort <= (state == CMD_CHECK) && (serve == SERVE_ABORT);
       count_r2t <= r2t_push;
     end
   end

@@ -1,0 +1,28 @@
+LEVELS := wbm_slice wbm_engine viperfish_wbm
+SIGNOFF_OUT := build/signoff-ci
+
+.PHONY: ci check-function check-early signoff signoff-% clean
+
+# landing checks
+ci: check-function ci-flow check-early floorplan-check
+
+check-function:
+	@for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level || exit 1; \
+	done
+
+check-early: ci-flow
+	signoff run signoff/wbm_slice.toml --early $(SLICE_PLACED) --out $(SIGNOFF_OUT)/wbm_slice.early
+	signoff run signoff/wbm_engine.toml --early $(ENGINE_SYNTH) --out $(SIGNOFF_OUT)/wbm_engine.early
+	signoff run signoff/viperfish_wbm.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/viperfish_wbm.early
+
+# full sign-off of every level, partitions first
+signoff: $(addprefix signoff-,$(LEVELS))
+
+signoff-%:
+	signoff run signoff/$*.toml --out build/signoff/$*
+
+clean:
+	rm -rf build/*
+
+include $(wildcard mk/*.mk)

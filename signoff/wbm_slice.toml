@@ -1,0 +1,25 @@
+include = "signoff/wbm_slice.limits.toml"
+design = "designs/wbm_slice.json"
+
+[files]
+synth = "build/wbm_slice/results/asap7/wbm_slice/base/1_synth.v"
+odb = "build/wbm_slice/results/asap7/wbm_slice/base/6_final.odb"
+gds = "build/wbm_slice/results/asap7/wbm_slice/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wbm_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wbm_slice/shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"

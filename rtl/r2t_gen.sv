@@ -81,8 +81,8 @@ module r2t_gen
   localparam logic [R2T_LEN_W-1:0] WINDOW_BYTES = R2T_LEN_W'(17'h10000);
   localparam int TP_CREDITS = 4;
   localparam int TEV_CREDITS = 8;
-  // slot read response {state, fill, valid, window, page}
-  localparam int SLOT_STATE_LSB = FILL_W + 1 + WIN_W + PAGE_W;
+  // slot read response, state above the 13-bit fill in bits 31:16
+  localparam int SLOT_STATE_LSB = 16 + FILL_W;
 
   typedef enum logic [4:0] {
     IDLE,

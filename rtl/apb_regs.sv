@@ -269,8 +269,10 @@ module apb_regs
           state <= CFG_WAIT;
         end
         default: begin
-          if (part_rsp_valid)
-            state <= complete ? IDLE : CFG_ISSUE;
+          if (part_rsp_valid && complete)
+            state <= IDLE;
+          else if (part_rsp_valid)
+            state <= CFG_ISSUE;
         end
       endcase
       // an access that the APB end was reset during is finished but not answered

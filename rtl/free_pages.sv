@@ -154,8 +154,8 @@ module free_pages
   // lowest free bit of the word read
   always_comb begin
     below_or = sram_rdata;
-    for (int s = 1; s < WORD_W; s = s * 2)
-      below_or = below_or | (below_or << s);
+    for (int s = 0; s < 8; s++)
+      below_or = below_or | (below_or << (1 << s));
   end
 
   assign alloc_new = sram_rdata & {below_or[WORD_W-2:0], 1'b0};

@@ -382,16 +382,22 @@ module r2t_gen
             state <= CTX_WAIT;
         end
         CTX_WAIT: begin
-          if (rsp_expected == 2'd0)
-            state <= (serve != SERVE_ABORT) ? SESSION : (ctx_lo.open ? ABORT_WRITE : IDLE);
+          if (rsp_expected == 2'd0 && serve != SERVE_ABORT)
+            state <= SESSION;
+          else if (rsp_expected == 2'd0 && ctx_lo.open)
+            state <= ABORT_WRITE;
+          else if (rsp_expected == 2'd0)
+            state <= IDLE;
         end
         SESSION: begin
           if (session_done)
             state <= DECIDE;
         end
         DECIDE: begin
-          if (serve == SERVE_OPEN)
-            state <= open_accept ? OPEN_WRITE_LO : IDLE;
+          if (serve == SERVE_OPEN && open_accept)
+            state <= OPEN_WRITE_LO;
+          else if (serve == SERVE_OPEN)
+            state <= IDLE;
           else if (ctx_lo.open)
             state <= PLAN;
           else
@@ -416,8 +422,10 @@ module r2t_gen
         PLAN: begin
           if (session_ok && ctx_lo.outstanding < mor && ctx_lo.next_offset < ctx_lo.edtl)
             state <= PLAN_CAP;
+          else if (dirty)
+            state <= WRITE_LO;
           else
-            state <= dirty ? WRITE_LO : IDLE;
+            state <= IDLE;
         end
         PLAN_CAP: begin
           state <= PLAN_END;
@@ -435,16 +443,20 @@ module r2t_gen
             state <= PAGE_WAIT;
         end
         PAGE_WAIT: begin
-          if (rsp_expected == 2'd0)
-            state <= slot_free ? PAGE_ALLOC : R2T_CHECK;
+          if (rsp_expected == 2'd0 && slot_free)
+            state <= PAGE_ALLOC;
+          else if (rsp_expected == 2'd0)
+            state <= R2T_CHECK;
         end
         PAGE_ALLOC: begin
           if (issue)
             state <= PAGE_CHECK;
         end
         R2T_CHECK: begin
-          if (covered_end == ctx_lo.next_offset)
-            state <= dirty ? WRITE_LO : IDLE;
+          if (covered_end == ctx_lo.next_offset && dirty)
+            state <= WRITE_LO;
+          else if (covered_end == ctx_lo.next_offset)
+            state <= IDLE;
           else if (allocated)
             state <= FENCE;
           else
@@ -491,7 +503,10 @@ module r2t_gen
       task_id <= tev_head[GEN_W +: TASK_W];
       event_gen <= tev_head[GEN_W-1:0];
     end else if (take_cmd) begin
-      serve <= cmd_head[CMD_W-1] ? SERVE_ABORT : SERVE_OPEN;
+      if (cmd_head[CMD_W-1])
+        serve <= SERVE_ABORT;
+      else
+        serve <= SERVE_OPEN;
       task_id <= cmd_head[CMD_W-2 -: TASK_W];
       cmd_port_q <= cmd_head[CMD_W-2-TASK_W -: PORT_W];
       cmd_conn_q <= cmd_head[CMD_W-2-TASK_W-PORT_W -: CONN_W];

@@ -114,7 +114,12 @@ module top_event_queue
   );
 
   assign head_valid = !queue_empty;
-  assign head_word = {head_valid, head_entry[ENTRY_W-1 -: 3], head_entry[ENTRY_W-4:TASK_W], 11'd0, head_entry[TASK_W-1:0]};
+  // an empty queue reads 0
+  always_comb begin
+    head_word = '0;
+    if (head_valid)
+      head_word = {1'b1, head_entry[ENTRY_W-1 -: 3], head_entry[ENTRY_W-4:TASK_W], 11'd0, head_entry[TASK_W-1:0]};
+  end
 
   // lost events, saturating, cleared by reading
   always_comb begin

@@ -1,0 +1,55 @@
+export PLATFORM = asap7
+export FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export PROJECT_ROOT := $(abspath $(FLOW_ROOT)/..)
+
+# sources
+export SYNTH_HDL_FRONTEND = slang
+export RTL_DIR ?= $(PROJECT_ROOT)/rtl
+export COMMON_RTL = $(RTL_DIR)/wbm_pkg.sv $(wildcard $(RTL_DIR)/sram_*.sv) \
+                    $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv $(RTL_DIR)/reset_sync.sv
+
+# constraints, passed in by the caller
+export SDC_FILE = $(FLOW_SDC)
+
+# memories
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS += $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                          $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/common/synth_gates.tcl
+export CLOCK_GATE_MIN_FLOPS ?= 8
+
+# corners for placement and repair
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# scan
+export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/common/scan_swap.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/scan_stitch.tcl
+
+# floorplan
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export MIN_ROUTING_LAYER = M2
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/common/report_place.tcl

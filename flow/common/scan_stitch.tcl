@@ -1,0 +1,136 @@
+# Chains are stitched by location once the cells have their first placement.
+# SCAN_CHAINS maps each clock port to its chain indices, e.g. "clk=0,1,2,3".
+# SDFH has only QN, so every chain inverts at each stage.
+
+set block [ord::get_db_block]
+
+proc clock_root { iterm } {
+  for { set step 0 } { $step < 32 } { incr step } {
+    set net [$iterm getNet]
+    if { $net eq "NULL" } {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } {
+        set driver $candidate
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if { $iterm eq "NULL" } {
+      set iterm [$inst findITerm A]
+    }
+    if { $iterm eq "NULL" } {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_port_net { block name } {
+  set bterm [$block findBTerm $name]
+  if { $bterm eq "NULL" } {
+    utl::error FLW 911 "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+# scan_out is tied low in the RTL: free the port from its tie cell
+proc drive_scan_out { block name net } {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if { $old ne "NULL" } {
+    $bterm disconnect
+    set loads 0
+    foreach iterm [$old getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
+      foreach iterm [$old getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old
+    }
+  }
+  $bterm connect $net
+}
+
+proc snake_order { flops } {
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set band [expr { $y / 5400 }]
+    set key [expr { $band % 2 ? -$x : $x }]
+    lappend keyed [list $band $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set domains {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  dict lappend domains $root $inst
+}
+
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec =] clock indices
+  set indices [split $indices ,]
+  if { ![dict exists $domains $clock] } {
+    utl::error FLW 912 "scan stitch: no scan flops on clock $clock"
+  }
+  set flops [dict get $domains $clock]
+  dict unset domains $clock
+
+  # equal strips from west to east, one chain each
+  set by_x [lsort -command { apply { { a b } {
+    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
+  } } } $flops]
+  set count [llength $indices]
+  set total [llength $by_x]
+  for { set chain 0 } { $chain < $count } { incr chain } {
+    set first [expr { $chain * $total / $count }]
+    set last [expr { ($chain + 1) * $total / $count - 1 }]
+    set index [lindex $indices $chain]
+    set previous [scan_port_net $block "scan_in\[$index\]"]
+    set length 0
+    foreach inst [snake_order [lrange $by_x $first $last]] {
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if { $previous eq "NULL" } {
+        set previous [odb::dbNet_create $block "scan_[$inst getName]_qn"]
+        $output connect $previous
+      }
+      incr length
+    }
+    drive_scan_out $block "scan_out\[$index\]" $previous
+    utl::info FLW 913 "scan stitch: chain $index on $clock has $length flops"
+  }
+}
+
+dict for { clock flops } $domains {
+  utl::error FLW 914 "scan stitch: [llength $flops] scan flops on clock '$clock' have no chain"
+}

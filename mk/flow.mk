@@ -1,0 +1,54 @@
+FLOW_LEVELS := wbm_slice wbm_engine viperfish_wbm
+FLOW_PARTITIONS := wbm_slice wbm_engine
+FLOW_THREADS ?= 4
+FLOW_BUILD ?= $(CURDIR)/build
+
+# ORFS's platform list replaces DONT_USE_CELLS, so the list is given on the
+# command line. DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+flow_sdc = $(or $(FLOW_SDC_$(1)),$(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(FLOW_BUILD)/placeholder/$(1)/func.sdc)
+flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+  FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(FLOW_THREADS) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
+  $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
+  $(addprefix abstract-,$(FLOW_PARTITIONS)) floorplan-check ci-flow clean-flow
+
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%:
+	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
+	$(call flow_orfs,$*) $(call flow_results,$*)/1_2_yosys.v
+
+$(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
+	$(call flow_orfs,$*) floorplan
+
+$(addprefix gpl-,$(FLOW_LEVELS)): gpl-%: floorplan-%
+	$(call flow_orfs,$*) $(call flow_results,$*)/3_3_place_gp.odb
+
+$(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
+	$(call flow_orfs,$*) place place_repair_timing
+
+# one corner a session, or the fast view inherits the slow clock-to-output
+$(addprefix abstract-,$(FLOW_PARTITIONS)): abstract-%: place-%
+	$(call flow_orfs,$*) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow do-generate_abstract
+	$(call flow_orfs,$*) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast do-generate_abstract
+
+floorplan-check:
+	@for level in $(FLOW_LEVELS); do \
+	  odb=$$(ls $(FLOW_BUILD)/$$level/results/asap7/$$level/base/3_place.odb 2>/dev/null); \
+	  if [ -z "$$odb" ]; then echo "floorplan-check: $$level has no placed database"; exit 1; fi; \
+	  LEVEL=$$level ODB=$$odb FLOW_ROOT=$(CURDIR)/flow openroad -exit -no_splash -no_init $(CURDIR)/scripts/check_floorplan.tcl || exit 1; \
+	done
+
+# CI synthesizes every level and places the slice globally
+SLICE_PLACED := $(call flow_results,wbm_slice)/3_3_place_gp.odb
+ENGINE_SYNTH := $(call flow_results,wbm_engine)/1_2_yosys.v
+TOP_SYNTH := $(call flow_results,viperfish_wbm)/1_2_yosys.v
+
+ci-flow: synth-wbm_engine synth-viperfish_wbm gpl-wbm_slice
+
+clean-flow:
+	rm -rf $(addprefix $(FLOW_BUILD)/,$(FLOW_LEVELS))

@@ -100,7 +100,6 @@ class Run:
         self.epoch = 0
         self.fresh_model()
         self.itt_next = 0x1000
-        self.pending_rounds = {}
 
     def fresh_model(self):
         self.slices = [SliceModel(port) for port in range(4)]
@@ -110,6 +109,7 @@ class Run:
         self.reported_ho = {}
         self.ring_taken = [0] * 4
         self.digests = {}
+        self.pending_rounds = {}
 
     # operations
     def op(self, value):
@@ -182,6 +182,9 @@ class Run:
     def reset_apb_phase(self, kind, write, addr, data, phase):
         self.op(line((OP_RESET_APB_PHASE, 8), (kind, 4), (int(write), 1), (addr, 16), (data, 32),
                      (phase, 16)))
+        if kind & RESET_CORE:
+            self.epoch += 1
+            self.fresh_model()
 
     def open(self, task, port, conn, edtl, itt=None, refused=False):
         if itt is None:
@@ -229,8 +232,9 @@ class Run:
         self.pdus.append((pdu, self.epoch))
         return pdu
 
-    def segment(self, port, conn, length, gap=0):
-        self.segs[port].append(line((SEG_DATA, 8), (conn, 6), (length, 16), (gap, 16)))
+    def segment(self, port, conn, length, gap=0, full_rate=False):
+        self.segs[port].append(line((SEG_DATA, 8), (conn, 6), (length, 16), (gap, 16),
+                                    (int(full_rate), 8)))
         self.slices[port].segment(conn, length)
         self.collect()
 
@@ -572,9 +576,519 @@ def build_split(seed=2):
     return run
 
 
+
+def build_commands(seed=3):
+    run = Run("commands", seed)
+    rng = run.random
+    run.pressure()
+    setup_connections(run, range(4), range(16), burst=1 << 20, outstanding=4)
+    setup_rings(run, range(4))
+
+    # bursts of back-to-back command PDUs at every start lane, one corrupted header digest a port
+    run.mark(1)
+    for port in range(4):
+        for burst in range(4):
+            conn = burst
+            lane = 4 * port + burst
+            run.conn(port, conn, True, True, lane=lane)
+            bad = rng.randrange(1, 5) if burst == port else None
+            for number in range(6):
+                run.command(port, conn, edtl=512 * (number + 1),
+                            corrupt_header=number == bad)
+            run.segment(port, conn, run.remaining(port, conn), full_rate=True)
+    run.start()
+    run.wait_ports()
+    run.ring_drain()
+    for port in range(4):
+        run.conn(port, port, True, True, reset=True)
+        run.command(port, port, edtl=4096)
+        run.flush(port, port)
+    run.start()
+    run.wait_ports()
+    run.ring_drain()
+
+    # ring records of interleaved connections, split anywhere, with and without AHS and data
+    run.mark(2)
+    for port in range(4):
+        conns = [4, 5, 6]
+        for conn in conns:
+            run.conn(port, conn, conn != 6, conn != 5, lane=rng.randrange(16))
+        for conn in conns:
+            for number in range(4):
+                kind = rng.randrange(4)
+                if kind == 0:
+                    run.nop(port, conn, dsl=rng.randrange(1, 300))
+                elif kind == 1:
+                    run.command(port, conn, edtl=4096, ahs_words=rng.randrange(1, 6))
+                elif kind == 2:
+                    run.unsolicited(port, conn, dsl=rng.randrange(1, 600))
+                else:
+                    run.add_pdu(Pdu(port, conn, OP_TEXT_REQ, dsl=rng.randrange(0, 200),
+                                    itt=rng.getrandbits(32), key=rng.getrandbits(24)))
+        pending = {conn: run.remaining(port, conn) for conn in conns}
+        while any(pending.values()):
+            conn = rng.choice([conn for conn in conns if pending[conn]])
+            length = min(pending[conn], rng.choice([rng.randint(1, 40), rng.randint(40, 400)]))
+            run.segment(port, conn, length)
+            pending[conn] -= length
+    run.start()
+    run.wait_ports()
+    run.ring_drain()
+
+    # digest errors: data digest on a ringed PDU and on a Data-Out, header digest on a Data-Out
+    run.mark(3)
+    task = 0
+    for port in range(4):
+        conn = 7
+        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.nop(port, conn, dsl=100, corrupt_data=True)
+        run.nop(port, conn, dsl=60)
+        run.open(task, port, conn, 8192)
+        run.answer(task, pdu_size=4096, corrupt_data=True)
+        run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 500, 3000))
+        conn = 8
+        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.open(task + 1, port, conn, 4096)
+        pdus = run.answer(task + 1)
+        pdus[0].corrupt_header = True
+        run.nop(port, conn, dsl=40)
+        run.flush(port, conn, [30, 1000])
+        task += 2
+    run.start()
+    run.wait_ports()
+    run.wait(300)
+    for index in range(task):
+        run.abort(index)
+    for port in range(4):
+        run.conn(port, 8, True, True, reset=True)
+        run.nop(port, 8, dsl=20)
+        run.flush(port, 8)
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    run.ring_drain()
+
+    # ring full: a 512-byte ring that firmware does not advance stalls the port
+    run.mark(4)
+    for port in range(4):
+        run.ring(port, ring_base(port) + 0x100000, 512)
+        run.ring_hold(port, True)
+        conn = 9
+        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        for number in range(8):
+            run.nop(port, conn, dsl=rng.randrange(100, 200))
+        run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 100, 700))
+    run.start()
+    for port in range(4):
+        run.expect_stall(port, 400)
+    for port in range(4):
+        run.ring_hold(port, False)
+    run.wait_ports()
+    run.ring_drain()
+
+    # ring registers that would overlap the pool are refused and keep their old value
+    run.mark(5)
+    run.pool(2)
+    pool_low = 2 << 26
+    pool_high = 3 << 26
+    run.ring(0, pool_high, 4096)
+    run.ring(1, pool_low - 4096, 4096)
+    run.apb_write(slice_reg(0, RING_BASE_LO), pool_high - 16, expect_error=True)
+    run.apb_read(slice_reg(0, RING_BASE_LO), pool_high)
+    run.apb_write(slice_reg(1, RING_SIZE), 8192, expect_error=True)
+    run.apb_read(slice_reg(1, RING_SIZE), 4096)
+    run.apb_write(slice_reg(2, RING_SIZE), 0)
+    run.apb_write(slice_reg(2, RING_BASE_LO), pool_low + 0x1000)
+    run.apb_write(slice_reg(2, RING_SIZE), 4096, expect_error=True)
+    run.apb_read(slice_reg(2, RING_SIZE), 0)
+    run.apb_write(slice_reg(3, RING_SIZE), 0)
+    run.apb_write(slice_reg(3, RING_BASE_LO), 0)
+    run.apb_write(slice_reg(3, RING_BASE_HI), 0)
+    run.apb_write(slice_reg(3, RING_SIZE), pool_low, expect_error=False)
+    run.apb_write(slice_reg(3, RING_SIZE), pool_low + 16, expect_error=True)
+    run.apb_read(slice_reg(3, RING_SIZE), pool_low)
+    run.apb_read(slice_reg(0, 0x3F), 0, expect_error=True)
+    run.apb_read(0x1002, 0, mask=0, expect_error=True)
+    run.apb_read(0x0400, 0, mask=0, expect_error=True)
+    run.apb_read(REG_FREE_PAGES, 16384)
+    return run
+
+
+def build_abort(seed=4, rounds=4, per_round=480):
+    run = Run("abort", seed)
+    rng = run.random
+    run.pressure(release_delay=30)
+    setup_connections(run, range(4), range(8), burst=1 << 20, outstanding=2)
+    setup_rings(run, range(4))
+
+    # abort between the segments of a split Data-Out PDU, then reopen and finish the task
+    run.mark(1)
+    for port in range(4):
+        task = 4 * port
+        conn = 0
+        run.open(task, port, conn, 3 * PAGE + 1000)
+        pdus = run.answer(task, pdu_size=5000)
+        image = len(pdus[0].build())
+        run.segment(port, conn, image)
+        run.segment(port, conn, 1500 + 4 * port + port % 3)
+    run.start()
+    run.wait_ports()
+    run.wait(400)
+    for port in range(4):
+        run.abort(4 * port)
+    run.wait(100)
+    for port in range(4):
+        run.flush(port, 0)
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    for port in range(4):
+        task = 4 * port
+        run.open(task, port, 0, 2 * PAGE + 512)
+        run.answer(task, pdu_size=3000)
+        run.flush(port, 0, random_cuts(run, run.remaining(port, 0), 200, 3000))
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+
+    # stale fill: the rest of an old-generation PDU arrives after the abort and the reopen
+    run.mark(2)
+    for port in range(4):
+        conn = 1
+        task = 16 + port
+        run.session(port, conn, 8192, 1)
+        run.open(task, port, conn, 8192)
+        pdus = run.answer(task)
+        run.segment(port, conn, 3000 + 4 * port + port % 4)
+    run.start()
+    run.wait_ports()
+    run.wait(400)
+    for port in range(4):
+        run.abort(16 + port)
+    run.wait(100)
+    for port in range(4):
+        task = 16 + port
+        run.open(task, port, 1, 8192)
+    run.wait(200)
+    for port in range(4):
+        task = 16 + port
+        run.flush(port, 1)
+        run.answer(task)
+        run.flush(port, 1, [2000])
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    for port in range(4):
+        run.abort(16 + port)
+
+    # many one-page tasks, each ended by an abort, with releases in any order
+    run.mark(3)
+    run.pressure(release_delay=200)
+    number = 0
+    for round_index in range(rounds):
+        tasks = []
+        for index in range(per_round):
+            task = 32 + index
+            port = index % 4
+            conn = 2 + (index // 4) % 6
+            edtl = 4 * rng.randrange(1, 40)
+            run.open(task, port, conn, edtl)
+            run.answer(task)
+            tasks.append((task, port, conn))
+        for port in range(4):
+            for conn in range(2, 8):
+                if run.remaining(port, conn):
+                    run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 40, 400))
+        run.start()
+        run.wait_ports()
+        run.wait_idle()
+        for task, port, conn in tasks:
+            run.abort(task)
+    run.wait_free()
+    run.apb_read(REG_FREE_PAGES, 16384)
+    return run
+
+
+def build_largest(seed=5):
+    run = Run("largest", seed)
+    rng = run.random
+    run.pressure(release_delay=20)
+    setup_connections(run, range(4), range(2), burst=512, outstanding=16)
+    setup_rings(run, range(4))
+
+    # the largest task: 16 MiB at MaxBurstLength 512, through its first window and into the second
+    run.mark(1)
+    task = 100
+    run.open(task, 0, 0, MAX_EDTL)
+    run.wait_r2t(task, 16)
+    answered = 0
+    while answered < 150:
+        available = len(run.engine.tasks[task].r2ts)
+        while answered < min(available, 150):
+            run.answer(task)
+            answered += 1
+        run.flush(0, 0, random_cuts(run, run.remaining(0, 0), 1448, 8948))
+    run.start()
+    run.wait_ports()
+    run.wait_r2t(task, 166)
+    run.wait(300)
+    run.abort(task)
+    run.wait_idle()
+
+    # refused OPENs: EDTL above 16 MiB, EDTL 0, a task already open, no session
+    run.mark(2)
+    run.open(101, 1, 0, MAX_EDTL + 1, refused=True)
+    run.open(102, 1, 0, 0, refused=True)
+    run.open(103, 1, 1, 4096)
+    run.open(103, 1, 1, 4096, refused=True)
+    run.open(104, 2, 40, 4096, refused=True)
+    run.abort(105)
+    run.answer(103)
+    run.flush(1, 1)
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    run.abort(103)
+    run.wait_free()
+    return run
+
+
+def build_backpressure(seed=6):
+    run = Run("backpressure", seed)
+    rng = run.random
+    run.pressure(bw=60, ho=40, r2t=50, release_delay=300, gap=20, cmd=50)
+    setup_connections(run, range(4), range(4), burst=12000, outstanding=3)
+    setup_rings(run, range(4))
+
+    # every task in bank 0, pages completed under random bw_ready gaps
+    run.mark(1)
+    task = 0
+    tasks = []
+    for port in range(4):
+        for conn in range(4):
+            run.open(task, port, conn, 6000 + 4 * rng.randrange(6000))
+            tasks.append((task, port, conn))
+            task += 4
+    for round_index in range(6):
+        for index, port, conn in tasks:
+            model_task = run.engine.tasks[index]
+            answered = run.pending_rounds.get((index, model_task.gen), 0)
+            if answered < len(model_task.r2ts):
+                run.answer(index, pdu_size=4 * rng.randrange(300, 2048))
+        for port in range(4):
+            pending = {conn: run.remaining(port, conn) for conn in range(4)}
+            while any(pending.values()):
+                conn = rng.choice([conn for conn in range(4) if pending[conn]])
+                length = min(pending[conn], rng.randint(16, 3000))
+                run.segment(port, conn, length)
+                pending[conn] -= length
+        run.start()
+        run.wait_ports()
+    run.wait_idle()
+
+    # a PDU completes its page and bw stalls for 20 cycles after its last beat
+    run.mark(2)
+    run.pressure(release_delay=5)
+    for port in range(4):
+        run.open(task, port, 0, 2 * PAGE)
+        run.answer(task, pdu_size=PAGE)
+        run.flush(port, 0)
+        task += 4
+    run.start()
+    run.wait_ports()
+    run.pressure(bw=0, release_delay=5)
+    run.wait(20)
+    run.pressure(release_delay=5)
+    run.wait_idle()
+    for index in range(0, task, 4):
+        run.abort(index)
+    run.wait_free()
+    return run
+
+
+
+def traffic(run, ports, first_task, tasks_per_port, rng, conns=(0, 1, 2)):
+    """Data-Out tasks and ringed PDUs on every port, cut into random segments."""
+    task = first_task
+    for port in ports:
+        for number in range(tasks_per_port):
+            conn = conns[number % len(conns)]
+            run.open(task, port, conn, 4 * rng.randrange(1000, 6000))
+            run.nop(port, conn, dsl=rng.randrange(1, 200))
+            run.answer(task, pdu_size=4 * rng.randrange(500, 2048))
+            task += 1
+        pending = {conn: run.remaining(port, conn) for conn in conns}
+        while any(pending.values()):
+            conn = rng.choice([conn for conn in conns if pending[conn]])
+            length = min(pending[conn], rng.randint(200, 3000))
+            run.segment(port, conn, length)
+            pending[conn] -= length
+    return task
+
+
+def configure(run, rng, conns=range(4)):
+    setup_connections(run, range(4), conns, burst=1 << 20, outstanding=4,
+                      lanes=lambda port, conn: rng.randrange(16))
+    setup_rings(run, range(4))
+
+
+def end_tasks(run, first, last):
+    for index in range(first, last):
+        if index in run.engine.tasks and run.engine.tasks[index].open:
+            run.abort(index)
+
+
+def build_reset_core(seed=7):
+    run = Run("reset_core", seed)
+    rng = run.random
+    run.pressure(release_delay=40)
+    configure(run, rng)
+
+    # core reset alone in mid-traffic, twice so that the handshake toggles have both values
+    for number in range(2):
+        run.mark(1 + number)
+        traffic(run, range(4), 0, 3, rng)
+        run.start()
+        run.wait(1500 + 700 * number)
+        run.reset(RESET_CORE, 30000)
+        for port in range(4):
+            run.apb_read(slice_reg(port, RING_SIZE), 0)
+            run.apb_read(slice_reg(port, CONN_CTRL + 1), 0)
+        run.apb_read(REG_POOL_BASE, 0)
+        run.apb_read(SESSION_BASE + 4 * 65, 0)
+        run.wait_free()
+        configure(run, rng)
+        last = traffic(run, range(4), 0, 2, rng)
+        run.start()
+        run.wait_ports()
+        run.wait_idle()
+        run.ring_drain()
+        end_tasks(run, 0, last)
+    run.wait_free()
+    return run
+
+
+def build_reset_apb(seed=8):
+    run = Run("reset_apb", seed)
+    rng = run.random
+    run.pressure(release_delay=40)
+    configure(run, rng)
+
+    # APB reset alone in mid-traffic: the traffic and the core registers carry on untouched
+    run.mark(1)
+    last = traffic(run, range(4), 0, 4, rng)
+    run.start()
+    for number in range(3):
+        run.wait(600 + 300 * number)
+        run.reset(RESET_APB, 30000)
+        run.apb_read(SESSION_BASE + 4 * 65, (1 << 31) | (4 << 24) | (1 << 20))
+        run.apb_read(slice_reg(2, RING_SIZE), 1 << 16)
+    run.wait_ports()
+    run.wait_idle()
+    run.ring_drain()
+    end_tasks(run, 0, last)
+
+    # an APB reset in every APB cycle of a write and of a read
+    run.mark(2)
+    for phase in range(7):
+        run.reset_apb_phase(RESET_APB, True, SESSION_BASE + 4 * 200, 0x81000200, phase)
+        run.reset_apb_phase(RESET_APB, False, SESSION_BASE + 4 * 200, 0, phase)
+    run.wait_free()
+    return run
+
+
+def build_reset_both(seed=9):
+    run = Run("reset_both", seed)
+    rng = run.random
+    run.pressure(release_delay=40)
+    configure(run, rng)
+
+    # both resets together in mid-traffic at the minimum length, then traffic again
+    for number in range(2):
+        run.mark(1 + number)
+        traffic(run, range(4), 0, 3, rng)
+        run.start()
+        run.wait(1200 + 900 * number)
+        run.reset(RESET_CORE | RESET_APB, 30000)
+        run.wait_free()
+        configure(run, rng)
+        last = traffic(run, range(4), 0, 2, rng)
+        run.start()
+        run.wait_ports()
+        run.wait_idle()
+        run.ring_drain()
+        end_tasks(run, 0, last)
+
+    # both together in some cycles of an APB write and read
+    run.mark(3)
+    for phase in range(0, 48, 6):
+        run.reset_apb_phase(RESET_CORE | RESET_APB, phase % 12 == 0, SESSION_BASE + 4 * 201,
+                            0x82000400, phase)
+    configure(run, rng)
+    last = traffic(run, range(4), 0, 1, rng)
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    end_tasks(run, 0, last)
+    run.wait_free()
+    return run
+
+
+def build_reset_phase(seed=10):
+    run = Run("reset_phase", seed)
+    # a core reset in every core cycle of an APB write and of an APB read
+    run.mark(1)
+    for phase in range(48):
+        run.reset_apb_phase(RESET_CORE, True, SESSION_BASE + 4 * 202, 0x83000800, phase)
+    for phase in range(48):
+        run.reset_apb_phase(RESET_CORE, False, SESSION_BASE + 4 * 202, 0, phase)
+    run.wait_free()
+    return run
+
+
+def build_reset_random(seed=11):
+    run = Run("reset_random", seed)
+    rng = run.random
+    run.pressure(bw=80, ho=70, r2t=80, release_delay=60, gap=5)
+    configure(run, rng)
+
+    # from a random start state: traffic, then resets of random kind and place
+    for number in range(3):
+        run.mark(1 + number)
+        traffic(run, range(4), 0, 2, rng)
+        run.start()
+        run.wait(rng.randrange(300, 2500))
+        kind = [RESET_CORE, RESET_APB, RESET_CORE | RESET_APB][number]
+        run.reset(kind, 30000 + rng.randrange(0, 20000))
+        if kind & RESET_CORE:
+            run.wait_free()
+            configure(run, rng)
+        else:
+            run.wait_ports()
+            run.wait_idle()
+            end_tasks(run, 0, 8)
+    last = traffic(run, range(4), 0, 2, rng)
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    run.ring_drain()
+    end_tasks(run, 0, last)
+    run.wait_free()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "split": build_split,
+    "commands": build_commands,
+    "abort": build_abort,
+    "largest": build_largest,
+    "backpressure": build_backpressure,
+    "reset_core": build_reset_core,
+    "reset_apb": build_reset_apb,
+    "reset_both": build_reset_both,
+    "reset_phase": build_reset_phase,
+    "reset_random": build_reset_random,
 }
 
 

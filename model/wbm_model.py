@@ -344,7 +344,9 @@ class EngineModel:
         self.sessions[(port, conn)] = (burst, outstanding_limit)
 
     def open(self, index, port, conn, itt, edtl):
-        if edtl == 0 or edtl > MAX_EDTL:
+        current = self.tasks.get(index)
+        if (edtl == 0 or edtl > MAX_EDTL or (port, conn) not in self.sessions
+                or (current is not None and current.open)):
             self.refused += 1
             return None
         self.generation[index] = (self.generation[index] + 1) & 0xFF
@@ -435,7 +437,9 @@ class EngineModel:
         return True
 
     def abort(self, index):
-        task = self.tasks[index]
+        task = self.tasks.get(index)
+        if task is None or not task.open:
+            return
         task.open = False
         for slot_index, held in enumerate(task.slots):
             if held is not None and held[1] == "alloc":

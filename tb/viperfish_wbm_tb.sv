@@ -199,6 +199,7 @@ module viperfish_wbm_tb;
   longint core_reset_fall;
   longint core_reset_rise;
   bit apb_in_reset;
+  int apb_resets;
 
   // pool
   logic [13:0] pool_base;
@@ -312,7 +313,7 @@ module viperfish_wbm_tb;
 
   task automatic fail(string message);
     errors++;
-    $display("ERROR @%0t cycle %0d: %s", $time, cycle, message);
+    $display("ERROR @%0t cycle %0d: %s", $realtime, cycle, message);
     if (errors >= 20)
       finish_run();
   endtask
@@ -488,12 +489,18 @@ module viperfish_wbm_tb;
 
   // streamers
 
-  task automatic send_segment(int port, int conn, int length);
+  task automatic send_segment(int port, int conn, int length, bit full_rate);
     int key;
     int left;
     int lane;
+    int beats;
+    longint first_taken;
+    longint last_taken;
     key = port * 64 + conn;
     left = length;
+    beats = 0;
+    first_taken = -1;
+    last_taken = -1;
     while (left > 0 && !stream_abort[port]) begin
       int count;
       logic [127:0] data;
@@ -503,6 +510,8 @@ module viperfish_wbm_tb;
       if (count > left)
         count = left;
       ensure_bytes(port, conn, count);
+      if (stream_abort[port])
+        break;
       data = '0;
       keep = '0;
       for (int i = 0; i < count; i++) begin
@@ -528,10 +537,17 @@ module viperfish_wbm_tb;
       if (stream_abort[port])
         break;
       stream_beats[port]++;
+      beats++;
+      if (first_taken < 0)
+        first_taken = cycle;
+      last_taken = cycle;
       tcp_valid[port] = 1'b0;
       conn_seq[key] += count;
       left -= count;
     end
+    if (full_rate && !stream_abort[port] && last_taken - first_taken != longint'(beats - 1))
+      fail($sformatf("port %0d conn %0d: %0d beats of a command burst took %0d cycles", port, conn,
+                     beats, last_taken - first_taken + 1));
   endtask
 
   task automatic stream_loop(int port);
@@ -561,7 +577,7 @@ module viperfish_wbm_tb;
           break;
         repeat (int'(entry[97:82]))
           @(negedge clk);
-        send_segment(port, int'(entry[119:114]), int'(entry[113:98]));
+        send_segment(port, int'(entry[119:114]), int'(entry[113:98]), entry[74]);
       end
       tcp_valid[port] = 1'b0;
       stream_go[port] = 1'b0;
@@ -648,19 +664,27 @@ module viperfish_wbm_tb;
     cmd_conn = 6'(conn);
     cmd_itt = itt;
     cmd_edtl = 25'(edtl);
-    forever begin
-      bit taken;
-      taken = cmd_ready;
-      @(negedge clk);
-      if (taken)
-        break;
+    begin
+      longint start;
+      start = cycle;
+      forever begin
+        bit taken;
+        taken = cmd_ready;
+        @(negedge clk);
+        if (taken)
+          break;
+        if (cycle - start > 20000) begin
+          fail($sformatf("command %0d for task %0d never accepted", op, task_index));
+          break;
+        end
+      end
     end
     cmd_valid = 1'b0;
   endtask
 
   task automatic open_task(int task_index, int port, int conn, logic [31:0] itt, int edtl,
                            bit refused);
-    if (t_open[task_index])
+    if (t_open[task_index] && !refused)
       fail($sformatf("case opens task %0d twice", task_index));
     if (!refused) begin
       t_open[task_index] = 1'b1;
@@ -985,8 +1009,20 @@ module viperfish_wbm_tb;
   // rings
 
   task automatic ring_write_pointer(int port);
-    apb_write(slice_reg(port, RING_RPTR), 32'(ring_rp[port]));
-    ring_rp_written[port] = ring_rp[port];
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    int epoch_before;
+    int apb_resets_before;
+    epoch_before = epoch;
+    apb_resets_before = apb_resets;
+    value = 32'(ring_rp[port]);
+    apb_access(1'b1, slice_reg(port, RING_RPTR), value, rdata, error, done);
+    if (done && !error)
+      ring_rp_written[port] = int'(value);
+    else if (epoch == epoch_before && apb_resets == apb_resets_before)
+      fail($sformatf("ring %0d RING_RPTR write: done %0d error %0d", port, done, error));
   endtask
 
   task automatic ring_consume(int port);
@@ -1475,6 +1511,11 @@ module viperfish_wbm_tb;
     for (int k = 0; k < 256; k++)
       conn_bytes[k].delete();
     pool_base = '0;
+    probe_value = 32'h0;
+    for (int k = 0; k < 256; k++) begin
+      session_burst[k] = 0;
+      session_limit[k] = 0;
+    end
     epoch++;
     for (int t = 0; t < 512; t++) begin
       while (r2t_queue[t].size() > 0 && int'(case_mem[r2t_queue[t][0]][20:13]) < epoch)
@@ -1486,40 +1527,201 @@ module viperfish_wbm_tb;
     end
   endtask
 
+  // session entry {3, 63} is not used by traffic and serves the APB probes
+  localparam logic [15:0] PROBE_REG = SESSION_BASE + 16'(4 * 255);
+  localparam logic [15:0] REPLAY_REG = SESSION_BASE + 16'(4 * 254);
+  logic [31:0] probe_value;
+  logic [31:0] replay_value;
+  int probe_count;
+
+  function automatic logic [31:0] next_probe();
+    probe_count++;
+    return {1'b1, 2'b00, 5'(1 + probe_count % 16), 24'(32'h0200 + 4 * probe_count)};
+  endfunction
+
+  task automatic read_until_done(logic [15:0] addr, output logic [31:0] value);
+    bit error;
+    bit done;
+    for (int i = 0; i < 100; i++) begin
+      apb_access(1'b0, addr, 32'h0, value, error, done);
+      if (done && !error)
+        return;
+      repeat (20) @(negedge clk);
+    end
+    fail($sformatf("apb read %04x keeps failing after a reset", addr));
+  endtask
+
+  // an access in the first APB cycle after the reset ends, executed once or not at all
+  task automatic probe_apb(bit core);
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    value = next_probe();
+    apb_access(1'b1, PROBE_REG, value, rdata, error, done);
+    if (!done)
+      fail("probe write after a reset did not complete");
+    read_until_done(PROBE_REG, rdata);
+    if (done && !error && rdata != value)
+      fail($sformatf("probe write after a reset ended OKAY but reads %08x, wrote %08x", rdata,
+                     value));
+    if (done && error && rdata != (core ? 32'h0 : probe_value))
+      fail($sformatf("probe write after a reset ended with PSLVERR but reads %08x", rdata));
+    if (done && !error)
+      probe_value = value;
+    else if (core)
+      probe_value = 32'h0;
+  endtask
+
+  // a command and a release presented in the first core cycle after the reset ends
+  task automatic probe_core_ports();
+    release_due.push_back(cycle);
+    release_task_q.push_back(511);
+    release_slot_q.push_back(15);
+    send_command(1'b0, 511, 3, 63, 32'hFFFF0000, 0);
+  endtask
+
   task automatic do_reset(int kind, int length_ps);
     bit core;
     bit apb;
+    logic [31:0] rdata;
     core = (kind & RESET_CORE) != 0;
     apb = (kind & RESET_APB) != 0;
-    #(real'(urand(800)) / 1000.0);
+
+    // the access held in the handshake when the reset comes
+    replay_value = next_probe();
+    apb_write(REPLAY_REG, replay_value);
+
+    @(negedge clk);
+    #(real'(urand(400)) / 1000.0);
     if (core)
       core_reset_assert();
     if (apb) begin
       apb_in_reset = 1'b1;
+      apb_resets++;
       apb_rst_n = 1'b0;
     end
     #(real'(length_ps) / 1000.0);
-    if (core) begin
+    if (core)
       core_state_clear();
+    if (core)
       core_reset_release();
-    end
     if (apb) begin
       apb_rst_n = 1'b1;
       apb_in_reset = 1'b0;
     end
-    @(posedge clk);
+    if (core)
+      core_in_reset = 1'b0;
+
+    fork
+      if (core)
+        probe_core_ports();
+      probe_apb(core);
+    join
     if (core) begin
       for (int p = 0; p < 4; p++)
         while (stream_busy[p] || stream_go[p])
-          @(posedge clk);
-      core_in_reset = 1'b0;
+          @(negedge clk);
       for (int p = 0; p < 4; p++)
         stream_abort[p] = 1'b0;
     end
+
+    // no access replayed or launched by the reset
+    read_until_done(REPLAY_REG, rdata);
+    if (rdata != (core ? 32'h0 : replay_value))
+      fail($sformatf("after the reset the last written register reads %08x, expected %08x", rdata,
+                     core ? 32'h0 : replay_value));
+    repeat (100) @(negedge clk);
+    read_until_done(PROBE_REG, rdata);
+    if (rdata != probe_value)
+      fail($sformatf("probe register reads %08x, expected %08x", rdata, probe_value));
   endtask
 
+  // a reset in one cycle of an APB access; phase counts core cycles (APB cycles for an APB reset)
   task automatic reset_in_access(int kind, bit write, logic [15:0] addr, logic [31:0] data,
                                  int phase);
+    bit core;
+    bit apb;
+    logic [31:0] old_value;
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit error;
+    bit done;
+    realtime asserted;
+    realtime ended;
+    core = (kind & RESET_CORE) != 0;
+    apb = (kind & RESET_APB) != 0;
+    read_until_done(addr, old_value);
+    value = data ^ 32'(phase << 4);
+    ended = 0;
+    asserted = 0;
+    fork
+      begin
+        apb_access(write, addr, value, rdata, error, done);
+        ended = $realtime;
+      end
+      begin
+        @(posedge apb_psel);
+        if (apb) begin
+          repeat (phase) @(posedge apb_clk);
+          #(real'(urand(9000)) / 1000.0);
+        end else begin
+          repeat (phase) @(posedge clk);
+          #(real'(urand(800)) / 1000.0);
+        end
+        asserted = $realtime;
+        if (core)
+          core_reset_assert();
+        if (apb) begin
+          apb_in_reset = 1'b1;
+          apb_resets++;
+          apb_rst_n = 1'b0;
+        end
+        #30.0;
+        if (core) begin
+          core_state_clear();
+          core_reset_release();
+        end
+        if (apb) begin
+          apb_rst_n = 1'b1;
+          apb_in_reset = 1'b0;
+        end
+        if (core)
+          core_in_reset = 1'b0;
+      end
+    join
+    for (int p = 0; p < 4; p++)
+      stream_abort[p] = 1'b0;
+
+    if (core && !apb) begin
+      if (!done)
+        fail($sformatf("access to %04x around a core reset (phase %0d) did not end", addr, phase));
+      else if (!error && ended > asserted + 30.0)
+        fail($sformatf("access to %04x ended OKAY %0.1f ns after a core reset began (phase %0d)",
+                       addr, ended - asserted, phase));
+    end
+    if (!apb && done && !error && !write && rdata != old_value)
+      fail($sformatf("read of %04x around a reset returned %08x, expected %08x", addr, rdata,
+                     old_value));
+
+    // executed at most once, never replayed or launched by the reset
+    read_until_done(addr, rdata);
+    if (core) begin
+      if (rdata != 32'h0)
+        fail($sformatf("after a core reset in phase %0d, %04x reads %08x, expected 0", phase, addr,
+                       rdata));
+    end else if (!(rdata == old_value || (write && rdata == value)))
+      fail($sformatf("after an APB reset in phase %0d, %04x reads %08x (old %08x, written %08x)",
+                     phase, addr, rdata, old_value, value));
+    else if (write && done && !error && rdata != value)
+      fail($sformatf("write of %04x ended OKAY but reads %08x", addr, rdata));
+    value = next_probe();
+    apb_write(addr, value);
+    repeat (60) @(negedge clk);
+    read_until_done(addr, rdata);
+    if (rdata != value)
+      fail($sformatf("%04x reads %08x after a write of %08x following a reset", addr, rdata,
+                     value));
   endtask
 
   // throughput window over the cycles when every port offers a beat
@@ -1574,6 +1776,10 @@ module viperfish_wbm_tb;
     epoch = 0;
     seed = 1;
     max_cycles = 3000000;
+    probe_value = 32'h0;
+    replay_value = 32'h0;
+    probe_count = 0;
+    apb_resets = 0;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));

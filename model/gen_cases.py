@@ -42,6 +42,7 @@ OP_POOL = 0x14
 OP_WAIT_FREE = 0x15
 OP_RESET_APB_PHASE = 0x16
 OP_EXPECT_STALL = 0x17
+OP_EVENTS = 0x18
 
 # segment list entries
 SEG_DATA = 0
@@ -175,6 +176,13 @@ class Run:
         if kind & RESET_CORE:
             self.epoch += 1
             self.fresh_model()
+
+    def events(self):
+        count = 0
+        for model in self.slices:
+            count += len(model.events)
+            model.events = []
+        self.op(line((OP_EVENTS, 8), (count, 16)))
 
     def expect_stall(self, port, cycles):
         self.op(line((OP_EXPECT_STALL, 8), (port, 2), (cycles, 32)))
@@ -599,6 +607,7 @@ def build_commands(seed=3):
     run.start()
     run.wait_ports()
     run.ring_drain()
+    run.events()
     for port in range(4):
         run.conn(port, port, True, True, reset=True)
         run.command(port, port, edtl=4096)
@@ -667,6 +676,7 @@ def build_commands(seed=3):
     run.wait_ports()
     run.wait_idle()
     run.ring_drain()
+    run.events()
 
     # ring full: a 512-byte ring that firmware does not advance stalls the port
     run.mark(4)

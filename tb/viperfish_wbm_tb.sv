@@ -164,6 +164,7 @@ module viperfish_wbm_tb;
 
   // run state
   string test_name;
+  bit verbose;
   int seed;
   int errors;
   longint cycle;
@@ -308,7 +309,7 @@ module viperfish_wbm_tb;
       $display("BENCH PASS");
     else
       $display("BENCH FAIL");
-    $finish;
+    $finish(0);
   endtask
 
   task automatic fail(string message);
@@ -733,6 +734,9 @@ module viperfish_wbm_tb;
     offset = int'(r2t_offset);
     length = int'(r2t_length);
     last_activity = cycle;
+    if (verbose)
+      $display("R2T task %0d gen %0d r2tsn %0d offset %0d length %0d @%0d", task_index, r2t_gen,
+               r2t_r2tsn, offset, length, cycle);
     if (!t_open[task_index]) begin
       fail($sformatf("R2T for task %0d, which is not open", task_index));
       return;
@@ -870,6 +874,9 @@ module viperfish_wbm_tb;
     slot = int'(ho_slot);
     page = int'(ho_addr[25:12]);
     last_activity = cycle;
+    if (verbose)
+      $display("HO task %0d slot %0d page %0d length %0d last %0d @%0d", task_index, slot, page,
+               ho_length, ho_last, cycle);
     if (ho_addr[39:26] != pool_base)
       fail($sformatf("hand-off address %010x outside the pool", {ho_addr, 12'h0}));
     if (s_state[task_index][slot] != 1 && s_state[task_index][slot] != 3) begin
@@ -1373,6 +1380,7 @@ module viperfish_wbm_tb;
         end
         OP_WAIT_FREE: wait_free(int'(op[119:88]));
         OP_EXPECT_STALL: expect_stall(int'(op[119:118]), int'(op[117:86]));
+        OP_EVENTS: check_events(int'(op[119:104]));
         OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
                                             int'(op[66:51]));
@@ -1462,15 +1470,53 @@ module viperfish_wbm_tb;
     end
   endtask
 
+  // the port stops accepting once its ring is full, and the ring really is full
   task automatic expect_stall(int port, int cycles);
     longint beats_before;
+    longint quiet_since;
+    longint start;
+    start = cycle;
     beats_before = stream_beats[port];
-    repeat (cycles) @(posedge clk);
+    quiet_since = cycle;
+    while (cycle - quiet_since < 100) begin
+      @(negedge clk);
+      if (stream_beats[port] != beats_before) begin
+        beats_before = stream_beats[port];
+        quiet_since = cycle;
+      end
+      if (cycle - start > 20000) begin
+        fail($sformatf("port %0d never stalled on its full ring", port));
+        return;
+      end
+    end
+    repeat (cycles) @(negedge clk);
     if (!stream_busy[port])
       fail($sformatf("port %0d ran out of data while a stall was expected", port));
-    if (stream_beats[port] - beats_before > 2)
+    if (stream_beats[port] != beats_before)
       fail($sformatf("port %0d accepted %0d beats while its ring was full", port,
                      stream_beats[port] - beats_before));
+    if (ring_used(port) + 16 * 12 < ring_size[port] - 16)
+      fail($sformatf("port %0d stalled with %0d of %0d ring bytes in use", port, ring_used(port),
+                     ring_size[port]));
+  endtask
+
+  // every digest error posts one event, read from EVENT or counted in EVENT_LOST
+  task automatic check_events(int expected);
+    logic [31:0] value;
+    logic [31:0] lost;
+    int seen;
+    seen = 0;
+    for (int i = 0; i < 256; i++) begin
+      apb_read(REG_EVENT, value);
+      if (!value[31])
+        break;
+      if (verbose)
+        $display("EVENT %08x", value);
+      seen++;
+    end
+    apb_read(REG_EVENT_LOST, lost);
+    if (seen + int'(lost) != expected)
+      fail($sformatf("%0d events read and %0d lost, expected %0d", seen, lost, expected));
   endtask
 
   // resets
@@ -1784,6 +1830,7 @@ module viperfish_wbm_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
+    verbose = $test$plusargs("verbose");
     random_state = 32'h2545F491 ^ 32'(seed * 32'h9E3779B9);
     if (random_state == 0)
       random_state = 32'h1;

@@ -1,0 +1,227 @@
+module slice_cfg
+  import wbm_pkg::*;
+  import slice_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic cfg_valid,
+  input  logic cfg_write,
+  input  logic [CFG_ADDR_W-1:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic cfg_rsp_valid,
+  output logic [31:0] cfg_rsp_rdata,
+  output logic cfg_rsp_error,
+
+  output logic [CONNS-1:0] header_digest_enable,
+  output logic [CONNS-1:0] data_digest_enable,
+  output logic reset_request,
+  output logic [CONN_W-1:0] reset_conn,
+  input  logic reset_done,
+
+  output logic [35:0] ring_base,
+  output logic [RING_W:0] ring_size,
+  output logic [RING_W-1:0] ring_read,
+  output logic ring_restart,
+  output logic [POOL_BASE_W-1:0] pool_base,
+  input  logic publish_valid,
+  input  logic [RING_W-1:0] publish_offset,
+
+  input  logic count_pdu,
+  input  logic count_placed,
+  input  logic count_header_error,
+  input  logic count_data_error,
+  input  logic count_record,
+  input  logic count_miss,
+  input  logic count_protocol
+);
+
+  localparam logic [CFG_ADDR_W-1:0] REG_RING_BASE_LO = 8'h00;
+  localparam logic [CFG_ADDR_W-1:0] REG_RING_BASE_HI = 8'h01;
+  localparam logic [CFG_ADDR_W-1:0] REG_RING_SIZE = 8'h02;
+  localparam logic [CFG_ADDR_W-1:0] REG_RING_RPTR = 8'h03;
+  localparam logic [CFG_ADDR_W-1:0] REG_RING_WPTR = 8'h04;
+  localparam logic [CFG_ADDR_W-1:0] REG_POOL_BASE = 8'h05;
+  localparam logic [CFG_ADDR_W-1:0] REG_COUNTERS = 8'h08;
+  localparam int COUNTERS = 7;
+  localparam logic [CFG_ADDR_W-1:0] REG_CONN_CTRL = 8'h40;
+
+  // request register, loaded every cycle
+  logic request_valid;
+  logic request_write;
+  logic [CFG_ADDR_W-1:0] request_addr;
+  logic [31:0] request_wdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      request_valid <= 1'b0;
+    else
+      request_valid <= cfg_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_addr <= cfg_addr;
+    request_wdata <= cfg_wdata;
+  end
+
+  // held request
+  typedef enum logic [1:0] {IDLE, CHECK, RESET} phase_t;
+  phase_t phase;
+  logic write;
+  logic [CFG_ADDR_W-1:0] addr;
+  logic [31:0] wdata;
+
+  logic [RING_W-1:0] ring_write;
+  logic [COUNTERS-1:0][31:0] counters;
+  logic [COUNTERS-1:0] increment;
+
+  assign increment = {count_protocol, count_miss, count_record, count_data_error, count_header_error,
+                      count_placed, count_pdu};
+
+  // ring candidate against the pool, in 16-byte words
+  logic [35:0] candidate_base;
+  logic [RING_W:0] candidate_size;
+  logic size_bad;
+  logic [36:0] pool_start;
+  logic [36:0] pool_end;
+  logic overlap;
+
+  assign pool_start = {1'b0, pool_base, 22'h0};
+  assign pool_end = pool_start + 37'h400000;
+  assign overlap = (candidate_size != '0) & (37'(candidate_base) < pool_end)
+                 & (pool_start < 37'(candidate_base) + 37'(candidate_size));
+
+  logic conn_register;
+  assign conn_register = (addr[7:6] == REG_CONN_CTRL[7:6]);
+
+  logic [31:0] read_value;
+  logic read_error;
+
+  always_comb begin
+    read_value = '0;
+    read_error = 1'b0;
+    if (conn_register) begin
+      read_value = {30'h0, data_digest_enable[addr[5:0]], header_digest_enable[addr[5:0]]};
+    end else if ((addr >= REG_COUNTERS) & (addr < REG_COUNTERS + CFG_ADDR_W'(COUNTERS))) begin
+      read_value = counters[addr[2:0]];
+    end else begin
+      case (addr)
+        REG_RING_BASE_LO: read_value = {ring_base[27:0], 4'h0};
+        REG_RING_BASE_HI: read_value = {24'h0, ring_base[35:28]};
+        REG_RING_SIZE: read_value = 32'({ring_size, 4'h0});
+        REG_RING_RPTR: read_value = 32'({ring_read, 4'h0});
+        REG_RING_WPTR: read_value = 32'({ring_write, 4'h0});
+        REG_POOL_BASE: read_value = 32'(pool_base);
+        default: read_error = 1'b1;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= IDLE;
+      cfg_rsp_valid <= 1'b0;
+      cfg_rsp_rdata <= '0;
+      cfg_rsp_error <= 1'b0;
+      header_digest_enable <= '0;
+      data_digest_enable <= '0;
+      reset_request <= 1'b0;
+      reset_conn <= '0;
+      ring_base <= '0;
+      ring_size <= '0;
+      ring_read <= '0;
+      ring_write <= '0;
+      ring_restart <= 1'b0;
+      pool_base <= '0;
+      counters <= '0;
+      write <= 1'b0;
+      addr <= '0;
+      wdata <= '0;
+      candidate_base <= '0;
+      candidate_size <= '0;
+      size_bad <= 1'b0;
+    end else begin
+      cfg_rsp_valid <= 1'b0;
+      reset_request <= 1'b0;
+      ring_restart <= 1'b0;
+
+      for (int c = 0; c < COUNTERS; c++)
+        if (increment[c])
+          counters[c] <= counters[c] + 32'd1;
+
+      if (publish_valid)
+        ring_write <= publish_offset;
+
+      case (phase)
+        IDLE: begin
+          if (request_valid) begin
+            write <= request_write;
+            addr <= request_addr;
+            wdata <= request_wdata;
+            candidate_base <= ring_base;
+            candidate_size <= ring_size;
+            size_bad <= 1'b0;
+            if (request_write & (request_addr == REG_RING_BASE_LO))
+              candidate_base[27:0] <= request_wdata[31:4];
+            if (request_write & (request_addr == REG_RING_BASE_HI))
+              candidate_base[35:28] <= request_wdata[7:0];
+            if (request_write & (request_addr == REG_RING_SIZE)) begin
+              candidate_size <= request_wdata[RING_W+4:4];
+              size_bad <= (request_wdata[3:0] != 4'h0) | (request_wdata > 32'h1000000);
+            end
+            phase <= CHECK;
+          end
+        end
+
+        CHECK: begin
+          phase <= IDLE;
+          cfg_rsp_valid <= 1'b1;
+          cfg_rsp_rdata <= write ? 32'h0 : read_value;
+          cfg_rsp_error <= write ? 1'b0 : read_error;
+          if (write) begin
+            if (conn_register) begin
+              header_digest_enable[addr[5:0]] <= wdata[0];
+              data_digest_enable[addr[5:0]] <= wdata[1];
+              if (wdata[31]) begin
+                reset_request <= 1'b1;
+                reset_conn <= addr[5:0];
+                cfg_rsp_valid <= 1'b0;
+                phase <= RESET;
+              end
+            end else begin
+              case (addr)
+                REG_RING_BASE_LO, REG_RING_BASE_HI, REG_RING_SIZE: begin
+                  if (overlap | size_bad) begin
+                    cfg_rsp_error <= 1'b1;
+                  end else begin
+                    ring_base <= candidate_base;
+                    ring_size <= candidate_size;
+                    ring_read <= '0;
+                    ring_write <= '0;
+                    ring_restart <= 1'b1;
+                  end
+                end
+                REG_RING_RPTR: ring_read <= wdata[RING_W+3:4];
+                REG_POOL_BASE: pool_base <= wdata[POOL_BASE_W-1:0];
+                default: cfg_rsp_error <= 1'b1;
+              endcase
+            end
+          end
+        end
+
+        RESET: begin
+          if (reset_done) begin
+            cfg_rsp_valid <= 1'b1;
+            cfg_rsp_rdata <= '0;
+            cfg_rsp_error <= 1'b0;
+            phase <= IDLE;
+          end
+        end
+
+        default: phase <= IDLE;
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,328 @@
+module slice_conn
+  import wbm_pkg::*;
+  import slice_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // ingress head
+  input  logic in_valid,
+  input  beat_t in_beat,
+  output logic in_take,
+  output logic open,
+
+  // stall sources
+  input  logic runs_stall,
+  input  logic stage_stall,
+  input  logic pseudo_more,
+
+  // stage contents that read or wait
+  input  logic delin_valid,
+  input  logic delin_load,
+  input  logic [CONN_W-1:0] delin_conn,
+  input  logic header_valid,
+  input  logic header_read,
+  input  logic [CONN_W-1:0] header_conn,
+  input  logic crc_valid,
+  input  logic crc_load,
+  input  logic [CONN_W-1:0] crc_conn,
+  input  logic check_valid,
+  input  logic runs_valid,
+
+  // pipeline advance
+  output logic adv_runs,
+  output logic adv_crc,
+  output logic move_header,
+  output logic adv_delin,
+  output logic adv_conn,
+
+  // conn stage 2 towards delineation
+  output logic c2_valid,
+  output beat_t c2_beat,
+  output logic c2_load,
+
+  // partial header write-back from the header stage
+  input  logic header_write,
+  input  logic [CONN_W-1:0] header_write_conn,
+  input  logic [255:0] high_wdata,
+  input  logic [255:0] low_wdata,
+
+  // state write-back from the runs stage
+  input  logic state_push,
+  input  logic [CONN_W-1:0] state_push_conn,
+  input  logic [255:0] state_push_data,
+
+  // sram read data
+  output logic [255:0] high_rdata,
+  output logic [255:0] low_rdata,
+  output logic [255:0] state_rdata,
+
+  // connection reset from cfg
+  input  logic reset_request,
+  input  logic [CONN_W-1:0] reset_conn,
+  output logic reset_done
+);
+
+  // sweep after reset
+  logic sweeping;
+  logic [5:0] sweep_row;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sweeping <= 1'b1;
+      sweep_row <= '0;
+    end else if (sweeping) begin
+      sweep_row <= sweep_row + 6'd1;
+      if (sweep_row == 6'd63)
+        sweeping <= 1'b0;
+    end
+  end
+
+  assign open = !sweeping;
+
+  // stage registers
+  logic c1_valid;
+  beat_t c1_beat;
+  logic c1_load;
+
+  // state write-back register
+  logic wb_valid;
+  logic [CONN_W-1:0] wb_conn;
+  logic [255:0] wb_data;
+
+  // read grants of the last cycle
+  logic high_read_ok;
+  logic low_read_ok;
+  logic state_read_ok;
+
+  logic block_c2;
+  logic block_delin;
+  logic block_crc;
+
+  assign block_c2 = c2_valid & c2_load & !high_read_ok;
+  assign block_delin = delin_valid & delin_load & !low_read_ok;
+  assign block_crc = crc_valid & crc_load & !state_read_ok;
+
+  // advance chain, from the staging writer back to the ingress
+  assign adv_runs = !(runs_stall | stage_stall);
+  assign adv_crc = adv_runs & !block_crc;
+  assign move_header = adv_crc & !pseudo_more;
+  assign adv_delin = move_header & !block_delin;
+  assign adv_conn = adv_delin & !block_c2;
+
+  // live state and waits
+  logic last_valid;
+  logic [CONN_W-1:0] last_conn;
+  logic live;
+  logic need_load;
+  logic conflict;
+  logic reset_pending;
+  logic admit;
+
+  assign live = last_valid & (last_conn == in_beat.conn);
+  assign need_load = in_beat.first & !live;
+
+  // the new segment's reads must follow every write-back of the same connection
+  assign conflict = (c1_valid & (c1_beat.conn == in_beat.conn))
+                  | (c2_valid & (c2_beat.conn == in_beat.conn))
+                  | (delin_valid & (delin_conn == in_beat.conn))
+                  | (header_valid & (header_conn == in_beat.conn));
+
+  // loading beats are kept apart so each read window holds one of them
+  assign admit = open & !reset_pending & !(need_load & ((c1_valid & c1_load) | conflict));
+  assign in_take = in_valid & adv_conn & admit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      last_valid <= 1'b0;
+      last_conn <= '0;
+    end else begin
+      if (adv_conn) begin
+        c1_valid <= in_take;
+        c2_valid <= c1_valid;
+      end
+      if (in_take & in_beat.first) begin
+        last_valid <= 1'b1;
+        last_conn <= in_beat.conn;
+      end
+      if (reset_done)
+        last_valid <= 1'b0;
+    end
+  end
+
+  logic gated_c1;
+  logic gated_c2;
+
+  clock_gate u_gate_c1 (
+    .clk(clk),
+    .enable(adv_conn & in_take),
+    .scan_en(scan_en),
+    .gated_clk(gated_c1)
+  );
+
+  clock_gate u_gate_c2 (
+    .clk(clk),
+    .enable(adv_conn & c1_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_c2)
+  );
+
+  always_ff @(posedge gated_c1) begin
+    c1_beat <= in_beat;
+    c1_load <= need_load;
+  end
+
+  always_ff @(posedge gated_c2) begin
+    c2_beat <= c1_beat;
+    c2_load <= c1_load;
+  end
+
+  // connection reset waits for an empty pipeline
+  logic pipeline_empty;
+  logic reset_write;
+
+  assign pipeline_empty = !(c1_valid | c2_valid | delin_valid | header_valid | crc_valid
+                          | check_valid | runs_valid | wb_valid | in_take);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_pending <= 1'b0;
+      reset_done <= 1'b0;
+    end else begin
+      reset_done <= reset_write;
+      if (reset_request)
+        reset_pending <= 1'b1;
+      else if (reset_write)
+        reset_pending <= 1'b0;
+    end
+  end
+
+  assign reset_write = reset_pending & !reset_done & pipeline_empty & !sweeping;
+
+  // header srams, written by the header stage and read by the loading beat
+  logic high_enable;
+  logic high_write;
+  logic [5:0] high_addr;
+  logic [255:0] high_data;
+  logic high_read;
+  logic low_enable;
+  logic low_write;
+  logic [5:0] low_addr;
+  logic [255:0] low_data;
+  logic low_read;
+
+  assign high_read = !sweeping & !reset_write & !header_write & ((c1_valid & c1_load) | (c2_valid & c2_load));
+  assign low_read = !sweeping & !reset_write & !header_write & ((c2_valid & c2_load) | (delin_valid & delin_load));
+
+  always_comb begin
+    high_write = 1'b1;
+    high_data = '0;
+    if (sweeping) begin
+      high_addr = sweep_row;
+    end else if (reset_write) begin
+      high_addr = reset_conn;
+    end else if (header_write) begin
+      high_addr = header_write_conn;
+      high_data = high_wdata;
+    end else begin
+      high_write = 1'b0;
+      high_addr = (c2_valid & c2_load) ? c2_beat.conn : c1_beat.conn;
+    end
+    high_enable = high_write | high_read;
+  end
+
+  always_comb begin
+    low_write = 1'b1;
+    low_data = '0;
+    if (sweeping) begin
+      low_addr = sweep_row;
+    end else if (reset_write) begin
+      low_addr = reset_conn;
+    end else if (header_write) begin
+      low_addr = header_write_conn;
+      low_data = low_wdata;
+    end else begin
+      low_write = 1'b0;
+      low_addr = (delin_valid & delin_load) ? delin_conn : c2_beat.conn;
+    end
+    low_enable = low_write | low_read;
+  end
+
+  sram_64x256 u_high (
+    .clk(clk),
+    .enable(high_enable),
+    .write(high_write),
+    .addr(high_addr),
+    .wdata(high_data),
+    .rdata(high_rdata)
+  );
+
+  sram_64x256 u_low (
+    .clk(clk),
+    .enable(low_enable),
+    .write(low_write),
+    .addr(low_addr),
+    .wdata(low_data),
+    .rdata(low_rdata)
+  );
+
+  // state sram, written back from the runs stage with priority over reads
+  logic state_enable;
+  logic state_write;
+  logic [5:0] state_addr;
+  logic [255:0] state_data;
+  logic state_read;
+
+  assign state_read = !sweeping & !reset_write & !wb_valid & ((header_valid & header_read) | (crc_valid & crc_load));
+
+  always_comb begin
+    state_write = 1'b1;
+    state_data = '0;
+    if (sweeping) begin
+      state_addr = sweep_row;
+    end else if (reset_write) begin
+      state_addr = reset_conn;
+    end else if (wb_valid) begin
+      state_addr = wb_conn;
+      state_data = wb_data;
+    end else begin
+      state_write = 1'b0;
+      state_addr = (crc_valid & crc_load) ? crc_conn : header_conn;
+    end
+    state_enable = state_write | state_read;
+  end
+
+  sram_64x256 u_state (
+    .clk(clk),
+    .enable(state_enable),
+    .write(state_write),
+    .addr(state_addr),
+    .wdata(state_data),
+    .rdata(state_rdata)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wb_valid <= 1'b0;
+      high_read_ok <= 1'b0;
+      low_read_ok <= 1'b0;
+      state_read_ok <= 1'b0;
+    end else begin
+      wb_valid <= state_push;
+      high_read_ok <= high_read;
+      low_read_ok <= low_read;
+      state_read_ok <= state_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state_push) begin
+      wb_conn <= state_push_conn;
+      wb_data <= state_push_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,277 @@
+module slice_crc
+  import wbm_pkg::*;
+  import slice_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  input  logic adv_crc,
+  input  logic adv_runs,
+  input  logic in_valid,
+  input  header_beat_t in_beat,
+  input  logic [255:0] state_rdata,
+
+  input  logic reset_done,
+  input  logic [CONN_W-1:0] reset_conn,
+
+  // contribution stage, for the state read window
+  output logic crc_valid,
+  output logic crc_load,
+  output logic [CONN_W-1:0] crc_conn,
+
+  // check stage towards the runs stage
+  output logic out_valid,
+  output check_beat_t out_beat,
+  output runs_state_t out_loaded,
+
+  output logic evt_valid,
+  output logic [1:0] evt_code,
+  output logic [CONN_W-1:0] evt_conn,
+
+  output logic count_pdu,
+  output logic count_header_error,
+  output logic count_data_error,
+  output logic count_protocol
+);
+
+  function automatic logic [4:0][31:0] seed_advance();
+    logic [4:0][31:0] table_value;
+    for (int n = 0; n < 5; n++)
+      table_value[n] = crc_advance_reference(CRC_SEED, n);
+    return table_value;
+  endfunction
+
+  localparam logic [4:0][31:0] SEED_ADVANCE = seed_advance();
+
+  // words of a contiguous mask moved up so the last one sits in position 3
+  function automatic logic [127:0] align_words(input logic [127:0] words, input logic [3:0] mask);
+    logic [127:0] masked;
+    logic [1:0] last;
+    for (int w = 0; w < 4; w++)
+      masked[32*w +: 32] = mask[w] ? words[32*w +: 32] : 32'h0;
+    last = 2'd0;
+    for (int w = 0; w < 4; w++)
+      if (mask[w])
+        last = 2'(w);
+    return masked << (32 * (3 - last));
+  endfunction
+
+  function automatic logic [2:0] count_words(input logic [3:0] mask);
+    return 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+  endfunction
+
+  // contribution stage
+  logic k_valid;
+  header_beat_t k_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      k_valid <= 1'b0;
+    else if (adv_crc)
+      k_valid <= in_valid;
+  end
+
+  logic gated_k;
+
+  clock_gate u_gate_k (
+    .clk(clk),
+    .enable(adv_crc & in_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_k)
+  );
+
+  always_ff @(posedge gated_k)
+    k_beat <= in_beat;
+
+  assign crc_valid = k_valid;
+  assign crc_load = k_beat.info.load;
+  assign crc_conn = k_beat.info.conn;
+
+  crc_beat_t k_out;
+  logic [3:0] header_mask;
+  logic [3:0] open_mask;
+  logic [3:0] data_mask;
+  logic [2:0] open_count;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      header_mask[w] = k_beat.full[w] & ((k_beat.info.cls[w] == CLS_BHS) | (k_beat.info.cls[w] == CLS_AHS));
+      open_mask[w] = k_beat.full[w] & (k_beat.info.cls[w] == CLS_NEXT);
+      data_mask[w] = k_beat.full[w] & (k_beat.info.cls[w] == CLS_DATA);
+    end
+    open_count = count_words(open_mask);
+
+    k_out.info = k_beat.info;
+    k_out.header_fold = crc_fold(align_words(k_beat.info.data, header_mask));
+    k_out.header_count = count_words(header_mask);
+    k_out.open_fold = crc_fold(align_words(k_beat.info.data, open_mask)) ^ SEED_ADVANCE[open_count];
+    k_out.header_open = |open_mask;
+    k_out.data_fold = crc_fold(align_words(k_beat.info.data, data_mask));
+    k_out.data_count = count_words(data_mask);
+    k_out.data_open = k_beat.data_open;
+
+    k_out.header_digest = '0;
+    k_out.header_digest_pos = '0;
+    k_out.header_digest_seen = 1'b0;
+    k_out.data_digest = '0;
+    k_out.data_digest_pos = '0;
+    k_out.data_digest_seen = 1'b0;
+    for (int w = 0; w < 4; w++) begin
+      if (k_beat.full[w] & (k_beat.info.cls[w] == CLS_HD)) begin
+        k_out.header_digest = k_beat.info.data[32*w +: 32];
+        k_out.header_digest_pos = 2'(w);
+        k_out.header_digest_seen = 1'b1;
+      end
+      if (k_beat.full[w] & (k_beat.info.cls[w] == CLS_DD)) begin
+        k_out.data_digest = k_beat.info.data[32*w +: 32];
+        k_out.data_digest_pos = 2'(w);
+        k_out.data_digest_seen = 1'b1;
+      end
+    end
+
+    k_out.offset_error = (k_beat.info.offset[31:24] != 8'd0)
+                       | ((25'(k_beat.info.offset[23:0]) + 25'(k_beat.info.dsl)) > 25'h1000000);
+    k_out.page_left = 13'd4096 - 13'(k_beat.info.offset[11:0]);
+  end
+
+  // check stage
+  logic v_valid;
+  crc_beat_t v_beat;
+  logic load_now;
+
+  assign load_now = adv_runs & adv_crc & k_valid & k_beat.info.load;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      v_valid <= 1'b0;
+    else if (adv_runs)
+      v_valid <= adv_crc & k_valid;
+  end
+
+  logic gated_v;
+
+  clock_gate u_gate_v (
+    .clk(clk),
+    .enable(adv_runs & adv_crc & k_valid),
+    .scan_en(scan_en),
+    .gated_clk(gated_v)
+  );
+
+  always_ff @(posedge gated_v) begin
+    v_beat <= k_out;
+    if (k_beat.info.load)
+      out_loaded <= state_rdata[255-32 -: $bits(runs_state_t)];
+  end
+
+  // running crc of the connection, stored inverted so a cleared word means the seed
+  logic [31:0] header_crc;
+  logic [31:0] data_crc;
+  logic [31:0] header_close;
+  logic [31:0] header_next;
+  logic [31:0] data_start;
+  logic [31:0] data_close;
+  logic header_ok;
+  logic data_ok;
+
+  assign header_close = crc_advance(header_crc, v_beat.header_count) ^ v_beat.header_fold;
+  assign header_ok = (v_beat.header_digest == ~header_close);
+  assign header_next = v_beat.header_open ? v_beat.open_fold : (v_beat.info.pdu_end ? CRC_SEED : header_close);
+  assign data_start = v_beat.data_open ? CRC_SEED : data_crc;
+  assign data_close = crc_advance(data_start, v_beat.data_count) ^ v_beat.data_fold;
+  assign data_ok = (v_beat.data_digest == ~data_close);
+
+  always_ff @(posedge clk) begin
+    if (load_now) begin
+      header_crc <= ~state_rdata[255 -: 32];
+      data_crc <= ~state_rdata[255 -: 32];
+    end else if (adv_runs & v_valid) begin
+      header_crc <= header_next;
+      data_crc <= data_close;
+    end
+  end
+
+  // header digest errors stop the connection
+  logic [CONNS-1:0] stopped;
+  logic stopped_now;
+  logic header_error;
+  logic [3:0] drop;
+  logic data_error;
+
+  assign stopped_now = stopped[v_beat.info.conn];
+  assign header_error = v_beat.header_digest_seen & !header_ok & !stopped_now;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++)
+      drop[w] = stopped_now | (header_error & (2'(w) > v_beat.header_digest_pos));
+  end
+
+  assign data_error = v_beat.data_digest_seen & !drop[v_beat.data_digest_pos] & !data_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      stopped <= '0;
+    else begin
+      if (adv_runs & v_valid & header_error)
+        stopped[v_beat.info.conn] <= 1'b1;
+      if (reset_done)
+        stopped[reset_conn] <= 1'b0;
+    end
+  end
+
+  // lanes for placement and for the ring
+  always_comb begin
+    out_beat.info = v_beat.info;
+    for (int lane = 0; lane < 16; lane++) begin
+      out_beat.place_lanes[lane] = v_beat.info.keep[lane] & (v_beat.info.cls[lane/4] == CLS_DATA)
+                                 & !v_beat.info.pad[lane] & !drop[lane/4];
+      out_beat.ring_lanes[lane] = v_beat.info.keep[lane] & !drop[lane/4]
+                                & ((v_beat.info.cls[lane/4] == CLS_AHS) | (v_beat.info.cls[lane/4] == CLS_HD)
+                                 | (v_beat.info.cls[lane/4] == CLS_DATA) | (v_beat.info.cls[lane/4] == CLS_DD));
+    end
+    out_beat.place_count = count_lanes(out_beat.place_lanes);
+    out_beat.ring_count = count_lanes(out_beat.ring_lanes);
+    out_beat.stopped = stopped_now;
+    out_beat.header_error = header_error;
+    out_beat.data_error = data_error;
+    out_beat.offset_error = v_beat.offset_error;
+    out_beat.page_left = v_beat.page_left;
+    out_beat.crc_save = ~(v_beat.info.crc_data ? data_close : header_next);
+  end
+
+  assign out_valid = v_valid;
+
+  // error events, one a beat
+  logic protocol_event;
+  logic data_event;
+
+  assign protocol_event = v_beat.info.complete & !stopped_now & !header_error
+                        & (v_beat.info.protocol | (!v_beat.info.ring & v_beat.offset_error));
+  assign data_event = data_error & !header_error;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      evt_valid <= 1'b0;
+      evt_code <= '0;
+      evt_conn <= '0;
+      count_pdu <= 1'b0;
+      count_header_error <= 1'b0;
+      count_data_error <= 1'b0;
+      count_protocol <= 1'b0;
+    end else begin
+      evt_valid <= adv_runs & v_valid & (header_error | protocol_event | data_event);
+      evt_conn <= v_beat.info.conn;
+      if (header_error)
+        evt_code <= EVT_HEADER_DIGEST;
+      else if (protocol_event)
+        evt_code <= EVT_PROTOCOL;
+      else
+        evt_code <= EVT_DATA_DIGEST;
+      count_pdu <= adv_runs & v_valid & v_beat.info.complete & !stopped_now;
+      count_header_error <= adv_runs & v_valid & header_error;
+      count_data_error <= adv_runs & v_valid & data_event;
+      count_protocol <= adv_runs & v_valid & protocol_event;
+    end
+  end
+
+endmodule

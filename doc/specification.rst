@@ -119,50 +119,67 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously
-at the top and released through a two-flop synchronizer in its own clock. The partitions receive
-the synchronized core reset as an ordinary synchronous input and retime it with two flops of their
-own. All flops below the top synchronizers use a synchronous reset, because no ASAP7 scan flop has
-an asynchronous one. Each domain's reset state also reaches the other domain through a synchronizer.
+at the top and released through a two-flop synchronizer (``reset_sync``) in its own clock. The core
+reset passes one more flop, so that it is synchronous in assertion too, and this flop drives the
+core logic of the top and the ``rst_n`` pins of the partitions. Each partition retimes its
+``rst_n`` with two flops of its own. All flops below the synchronizers use a synchronous reset,
+because no ASAP7 scan flop has an asynchronous one.
+
+Each domain sees the other's reset through a two-flop synchronizer. The APB end of the handshake
+keeps its request toggle and the core end its acknowledge toggle. While one end is in reset it
+loads its toggle from its synchronized copy of the other end's toggle, and when both are in reset
+both toggles clear. No access is then replayed or launched by a reset. The request toggle passes
+three flops into the core, one more than the APB reset, so the core always sees an APB reset no
+later than the toggle that it reloads.
+
+Within four core cycles after ``rst_n`` falls, every ready and valid output of the core domain is
+low, and each stays low until the sweeps of its level have ended after release. ``apb_pready``
+stays low while the APB domain is in reset.
 
 Core reset
 ~~~~~~~~~~
 
 A core reset clears every control flop of the top's core logic, the core end of the APB handshake,
-the cfg bus and both partitions. It does not change the contents of the SRAMs. After release, the
-slices clear their connection state, the banks clear their page map, fill and task context words,
-and ``free_pages`` sets every bitmap word to free. Each sweep takes at most 256 cycles, and every
-ready output and every credit stays low until the sweeps of its level have ended. All tasks are
-then closed, all pages are free, the session table and every register read their reset values, and
-the rings are disabled. Pages that were handed off before the reset are forgotten, so the flash back
-end must be reset with the core.
+the cfg bus, the counters and both partitions. It does not change the contents of the SRAMs. After
+release, ``session_table`` writes every entry to 0, ``free_pages`` sets every bitmap word to free,
+the slices clear their connection state and the banks clear their page map, fill and task context
+words. Each sweep takes at most 256 cycles. All tasks are then closed, all 16,384 pages are free,
+every session entry is invalid, every register reads its reset value and the rings are disabled.
+Pages that were handed off before the reset are forgotten, so the flash back end must be reset with
+the core.
 
-The APB domain sees the core reset through its synchronizer. An APB access that is pending when a
-core reset starts, or that starts while the core is in reset, ends with PSLVERR and is never
-executed. While in reset the core end of the handshake loads its acknowledge toggle from its
-synchronized copy of the APB request toggle, so no access is replayed when the reset ends.
+While the APB side sees the core in reset, every new access ends with PSLVERR at once and does not
+reach the core. An access that is in the core when the core reset starts is answered with PSLVERR,
+because the core end reloads its acknowledge toggle and flags an error. Whatever such an access
+wrote is cleared by the reset. An access that the core finished before its reset ends normally.
 
-The core reset must be asserted for at least three ``apb_clk`` periods (30 ns). The APB side samples
-the core reset state through two flops of ``apb_clk``, and a pulse shorter than one period plus the
-flop's setup and hold window can fall between two edges and go unseen. Three periods also cover the
-core side, which needs two cycles for the top synchronizer, two for the retiming flops in each
-partition and two for the synchronized copy of the request toggle, six core cycles (5.3 ns) in
-all.
+The core reset must be asserted for at least 30 ns, three ``apb_clk`` periods. The APB side samples
+it through two flops, and a level that is held for three periods is captured by the first flop at
+two edges at least, even when one edge falls inside the flop's setup and hold window. The APB side
+therefore always sees a core reset, and refuses accesses from at most three ``apb_clk`` edges after
+it began. An access that starts just before that edge reaches the core three core cycles later. If
+the core is still in reset it is answered with PSLVERR, and otherwise it is executed once after the
+reset. Every access is therefore executed once or ends with PSLVERR, and none is replayed. The core
+itself needs only one edge of each flop in its reset chain (the extra top flop and the two retiming
+flops of each partition) to clear its pipelines, four cycles in all, well inside 30 ns.
 
 APB reset
 ~~~~~~~~~
 
-An APB reset clears the APB end of the handshake and the APB-side flops of ``apb_regs``. It does
-not touch the core registers, the session table or any traffic. While in reset the APB end loads its
-request toggle from its synchronized copy of the core acknowledge toggle, so that no access is
-launched that was never presented. ``apb_pready`` stays low during the reset.
+An APB reset clears the APB end of the handshake and its response registers. It does not touch the
+core registers, the session table or any traffic. The core end sees the APB reset through its
+synchronizer. An access that it is executing then is finished but not acknowledged, so it takes
+effect at most once and is never answered. The APB end meanwhile reloads its request toggle from
+the acknowledge toggle.
 
-The core domain sees the APB reset through its synchronizer. The APB reset must be asserted for at
-least three ``apb_clk`` periods (30 ns), which gives the APB end two edges after its synchronizer
-has settled to reload its toggle.
+The APB reset must also be asserted for at least 30 ns. The core stops acknowledging within three
+core cycles (2.7 ns) after the APB reset is asserted, and the last acknowledge toggle reaches the
+APB end through two flops within three ``apb_clk`` edges. The APB end stays in reset for the
+asserted length plus the two release edges of its synchronizer, so 30 ns leaves more than two
+``apb_clk`` periods of margin. The core side sees a 30 ns reset through its two flops of ``clk``
+with many cycles to spare.
 
-Both resets may be asserted together or in any order. Neither reset gives a port of the other
-domain a transfer that was not presented, and no port accepts a transfer while the logic behind it
-is in reset.
+Both resets may be asserted together or in any order, with both clocks running.
 
 Modes
 -----
@@ -352,21 +369,76 @@ that looked a page up can therefore land after the page has been allocated again
 Top
 ---
 
-``r2t_gen`` takes OPEN and ABORT commands and writes the task context through the task port. It
-keeps a queue of tasks to serve, fed by OPENs, R2T completions and slot releases. It sizes each R2T
-as the least of the task's remaining length, the session's MaxBurstLength, the free slots of the
-current window and the free pages, while the task's outstanding R2Ts are fewer than the session's
-MaxOutstandingR2T. It allocates a page for every slot that the R2T newly covers.
+R2T generator
+~~~~~~~~~~~~~
+
+``r2t_gen`` serves one task at a time. Its work comes from a two-entry command queue and from an
+eight-entry queue of task events, and it takes them in turn when both are waiting. It keeps the task
+context in the engine and reads both halves at the start of every service.
+
+An OPEN is refused when its EDTL is 0 or above 16 MiB, when the session table has no valid entry
+for its connection, or when the task is already open. A refusal is counted and posted as an event.
+An accepted OPEN advances the task's generation, clears its next offset, outstanding R2Ts and R2TSN,
+writes both context halves and goes on to plan R2Ts.
+
+An ABORT of an open task writes the context's low half with the open bit cleared, then sends
+TP_ABORT to the engine, which frees the task's allocated slots. An ABORT of a task that is not open
+has no effect. Every ABORT is counted.
+
+A task event (R2T completion, slot free or abort done) makes the generator plan R2Ts for its task if
+the task is still open. An R2T completion whose generation matches the context decrements the
+outstanding R2Ts.
+
+Planning issues R2Ts while the task is open, its outstanding R2Ts are fewer than the session's
+MaxOutstandingR2T and its next offset is below the EDTL. Each R2T is sized in these steps.
+
+1. The limit is the least of the remaining length, MaxBurstLength and 64 KiB, counted from the next
+   offset.
+2. Every page boundary from the first one at or above the next offset and below the limit starts a
+   slot. The generator reads the slot's state with TP_SLOT_READ. A FREE slot gets the next page of
+   the prefetch queue by TP_SLOT_ALLOC, waiting for a page if none is free. The first slot that is
+   not FREE ends the R2T.
+3. The R2T covers the next offset up to the end of the last allocated page, or up to the first page
+   boundary when the next offset lies inside a slot that an earlier R2T allocated, and never past
+   the limit. If it covers nothing, the task waits for its next event.
+4. When slots were allocated, the generator reads the last one back and waits for the response
+   before it queues the R2T. Task-port operations of one bank are served in order, so every
+   allocation has landed before the initiator can send data for it.
+
+The R2T is queued in a two-entry output queue, and the next offset, outstanding count and R2TSN
+advance. The context is written back once at the end of the service. Setting CTRL.HOLD stops the
+generator from taking new commands and events, and the R2T queue drains.
+
+Free pages and sessions
+~~~~~~~~~~~~~~~~~~~~~~~
 
 ``free_pages`` keeps the 16,384-page bitmap (1 = free) in a 64x256, with a 64-bit summary of the
-words that have a free page and an 8-entry prefetch queue of free pages.
+words that hold a free page and an eight-entry prefetch queue. The SRAM has one port, so every
+allocation and every return is a read followed by a write, one every two cycles. Allocation takes
+the lowest free page of the lowest word that the summary marks. A returned page that is already free
+is ignored. FREE_PAGES counts the pages in the bitmap and in the prefetch queue.
 
 ``session_table`` holds MaxBurstLength, MaxOutstandingR2T and a valid bit for each of the 256
-connections ({port, connection}). Firmware writes the values negotiated for the connection's session,
-so the task context needs no session index.
+connections ({port, connection}) in a 256x64. Firmware writes the values negotiated for the
+connection's session, so the task context needs no session index. The generator reads the entry at
+every OPEN and every planning pass, so a change applies from the next R2T planned after the write.
 
-``apb_regs`` is the APB slave in ``apb_clk``. One request at a time crosses to ``clk`` by a toggle
-handshake with held data. The core-side register file drives a pipelined cfg bus to the partitions.
+APB and register file
+~~~~~~~~~~~~~~~~~~~~~
+
+``apb_regs`` contains the APB slave in ``apb_clk`` and the core-side register file. One request at a
+time crosses to ``clk`` by a toggle handshake with held data. The APB slave refuses unmapped and
+misaligned addresses, and every access while it sees the core in reset, without involving the core.
+The register file serves the top registers and the session table itself, and reaches the partitions
+over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn and
+fails if any of them refuses it.
+
+The cfg requests and responses and the error events of the eastern slices pass one pipeline stage
+in the channel east of the engine, because those slices are about 600 um from the top region.
+
+``top_event_queue`` collects the error events of the four slices and the refusals of the generator
+in an eight-entry queue, which firmware reads through the EVENT register. Each source has one
+holding register, and an event that finds it full is lost and counted in EVENT_LOST.
 
 Memories
 --------
@@ -459,7 +531,7 @@ across partitions uses credits. No ready crosses a boundary combinationally.
 
 The first budget is set against the outer slices, whose 185 um wire to the engine is the longest
 boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The source and the sink
-partition get 180 ps each. The sink's input register takes about 150 ps of its share and the
+partition get 180 ps each. The sink's input register takes about 150 ps of its share, and the
 source's output flop and pin wire fit the same. The top wire gets what remains.
 
 .. code-block:: text
@@ -467,10 +539,30 @@ source's output flop and pin wire fit the same. The top wire gets what remains.
    889 - 25 - 180 - 180 = 504 ps
 
 The 185 um wire, repeated on M6 and M7, takes about 130 ps (about 0.7 ps/um). The remaining 374 ps
-covers detours around macros, the channel repeaters, the clock offset between the two partitions
-(at most 30 ps) and the extra delay of the SS corner's 10% derate on the typical SRAM views. The
-budget is revised once after the first flat timing with extracted parasitics, and all three levels
-then close on that one set, with no constraint specific to one slice.
+covers detours around macros, the channel repeaters and the clock offset between the two
+partitions, which is at most 30 ps. The budget is revised once after the first flat timing with
+extracted parasitics, and all three levels then close on that one set, with no constraint specific
+to one slice.
+
+Each partition's SDC gives its ports the delay outside its own share. Ports that connect straight to
+a top-level port add 20 ps of top wire to the requirement's delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition ports
+     - outside the partition
+     - delay
+   * - slice ``lk_``, ``fl_``, ``cfg_``, ``evt_``, engine ``lkK_``, ``flK_``, ``tp_``, ``tev_``,
+       ``pf_``, ``cfg_``, ``rst_n`` and scan
+     - top wire and the far partition
+     - 504 + 180 = 684 ps
+   * - slice ``tcp_``
+     - top wire and the TCP offload engine
+     - 315 + 20 = 335 ps
+   * - slice ``bw_``, engine ``ho_`` and ``rel_``
+     - top wire and the buffer fabric or back end
+     - 445 + 20 = 465 ps
 
 Top-level port budgets follow the requirements.
 
@@ -510,13 +602,17 @@ one RC set and the outer clock branches arrive about 27 ps late there.
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
 
-The only exceptions are on the crossings between ``apb_clk`` and ``clk``. Each is bounded by
-``set_max_delay -ignore_clock_latency`` of one core period (889 ps), with ``set_false_path -hold``.
-The crossings are the held request and response data of the toggle handshake and the inputs of the
-synchronizers. The held data is stable for at least two cycles of the capturing clock before the
-synchronized toggle selects it, so the bound of one core period keeps the data ahead of its toggle
-with a full cycle to spare. Hold has no meaning between asynchronous clocks and would only add
-buffers. No other path is false or multicycle.
+The crossings between ``apb_clk`` and ``clk`` are the only paths between clocks. Each is bounded by
+``set_max_delay -ignore_clock_latency`` of one period of the faster clock (889 ps in ``func``,
+10 ns in ``shift``), with ``set_false_path -hold``. The crossings are the held request and response
+data of the toggle handshake and the inputs of the synchronizers. The held data is stable for at
+least two cycles of the capturing clock before the synchronized toggle selects it, so a bound of one
+core period keeps the data ahead of its toggle with a cycle to spare. Hold has no meaning between
+asynchronous clocks and would only add buffers.
+
+The reset inputs ``rst_n`` and ``apb_rst_n`` of the top are asynchronous, and their paths into the
+reset synchronizers carry the same bound and hold exception for the same reason. No other path is
+false or multicycle, and the partitions have no exceptions.
 
 Power
 -----

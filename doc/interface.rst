@@ -1,9 +1,11 @@
 Interface
 =========
 
-This chapter gives every port of the top and of the two partitions, every register, and the outcome
-wherever two requests can meet on one address or resource. All ports except APB are synchronous to
-``clk``. APB is synchronous to ``apb_clk``.
+viperfish-wbm has seven groups of ports at the top: four TCP streams and the command and R2T ports on
+its north edge, four buffer-write ports and the hand-off and release ports on its south edge, and
+APB on its west edge. All ports except APB are synchronous to ``clk``, and APB is synchronous to
+``apb_clk``. The partitions talk to each other and to the top through credited ports and the cfg
+bus.
 
 Transfer rules
 --------------
@@ -74,14 +76,18 @@ port               dir    width  description
 ``cmd_edtl``       in     25     Expected Data Transfer Length in bytes (OPEN)
 =================  =====  =====  ==============================================================
 
-OPEN starts a write task. It is refused, and counted, when the EDTL is 0 or above 16 MiB, when the
-task is already open, or when the session table has no valid entry for the connection. An accepted
-OPEN advances the task's generation, writes the context and queues the task for its first R2T.
+``cmd_ready`` rises when the bitmap and session table sweeps have ended after a core reset. The
+commands enter a two-entry queue and are served in order. ABORT uses only ``cmd_task``.
+
+OPEN starts a write task. It is refused when the EDTL is 0 or above 16 MiB (``0x1000000``), when
+the session table entry of ``{cmd_port, cmd_conn}`` is not valid, or when the task is already open.
+A refusal is counted in REFUSED and posted as an event with its reason. An accepted OPEN advances
+the task's generation, writes the context and plans the task's first R2Ts.
 
 ABORT ends a task. The top clears the context's open bit, after which every lookup of the task
 misses and every fill of it is dropped. The engine then frees every allocated slot of the task and
-sends its page to the fence. Handed-off slots stay until their release. ABORT of a task that is not
-open is counted and has no other effect.
+sends its page to the fence. Handed-off slots stay until their release. An ABORT of a task that is
+not open has no effect. Every ABORT is counted in ABORTS.
 
 R2Ts
 ~~~~
@@ -103,6 +109,12 @@ port               dir    width  description
 
 The Target Transfer Tag of the R2T is ``{8'h00, r2t_gen, 6'h00, 1'b0, r2t_task}``. The offload
 engine builds the R2T PDU (RFC 7143, section "Ready To Transfer (R2T)") from these fields.
+
+The R2Ts of a task have consecutive R2TSNs from 0 and cover the EDTL in order without gaps. An R2T
+is at most MaxBurstLength and 64 KiB long, and at most MaxOutstandingR2T R2Ts of a task are
+outstanding, counted until the Data-Out PDU with the F bit that ends each one has been placed. An
+R2T ends at a page boundary, at the limit of MaxBurstLength or 64 KiB, or at the EDTL. The page of
+every slot that an R2T covers is allocated before the R2T is presented.
 
 Buffer writes
 ~~~~~~~~~~~~~
@@ -160,14 +172,22 @@ port               dir    width  description
 ``apb_pslverr``    out    1      error, valid with ``apb_pready``
 =================  =====  =====  ==============================================================
 
-The slave follows the APB protocol with wait states. An access ends with PSLVERR, and is not
-executed, when ``paddr[1:0]`` is not zero, when the address is unmapped, when a partition refuses
-it, or when the core domain is in reset at any time between the access's start and its end.
+The slave follows the APB protocol with wait states, and holds one access at a time. An access ends
+with PSLVERR, and changes nothing, in these cases.
+
+* ``paddr[1:0]`` is not zero, or the address lies outside the map below. The APB side answers
+  without reaching the core.
+* The APB side sees the core domain in reset when the access starts. It answers without reaching the
+  core.
+* The core domain is reset while it executes the access. Nothing that the access wrote survives the
+  reset.
+* The target refuses it: a write to a read-only register, an unmapped word of a block, a session
+  entry out of range or a ring that overlaps the pool.
 
 Registers
 ---------
 
-The APB map is in byte addresses. Every register is 32 bits wide. Counters wrap and are read only.
+The APB map is in byte addresses. Every register is 32 bits wide, and bits not listed read 0.
 
 =================  ===================================================
 address            block
@@ -184,23 +204,55 @@ address            block
 Top registers
 ~~~~~~~~~~~~~
 
+Counters are 32 bits wide, wrap and are cleared only by a core reset.
+
 =========  ==============  ======  ================================================================
 address    name            access  description
 =========  ==============  ======  ================================================================
-0x000      CTRL            RW      control
-0x004      STATUS          RO      status
-0x008      POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool, written
-                                   through to every partition
-0x00C      FREE_PAGES      RO      number of free pages in the bitmap
-0x010      EVENT           RO      oldest event, removed by the read
-0x014      EVENT_LOST      RO      events lost while the queue was full
-0x020      counters        RO      OPENs refused and other top counters
+0x000      CTRL            RW      bit 0 HOLD: the R2T generator takes no new command or event
+0x004      STATUS          RO      bit 0 the bitmap and session table sweeps have ended, bit 1 an
+                                   event is queued, bit 2 the R2T generator is idle with its
+                                   queues empty
+0x008      POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool. A write goes
+                                   to every partition in turn and fails if any refuses it. A read
+                                   returns the engine's copy.
+0x00C      FREE_PAGES      RO      free pages, in the bitmap and in the prefetch queue
+0x010      EVENT           RO      oldest event, removed by the read, 0 when none is queued
+0x014      EVENT_LOST      RO      bits 15:0 events lost since the last read, saturating, cleared
+                                   by the read
+0x020      OPENS           RO      OPENs accepted
+0x024      REFUSED         RO      OPENs refused
+0x028      ABORTS          RO      ABORT commands
+0x02C      R2TS            RO      R2Ts queued
 =========  ==============  ======  ================================================================
+
+A write to any top register other than CTRL and POOL_BASE ends with PSLVERR, and so does any access
+to another word of the block.
+
+Events
+~~~~~~
+
+==========  ==========  ====================================================================
+bits        field       description
+==========  ==========  ====================================================================
+31          valid       1 when the word holds an event
+30          kind        0 slice error, 1 OPEN refused
+29:28       code        slice error: 0 header digest, 1 data digest, 2 protocol.
+                        OPEN refused: 0 EDTL out of range, 1 no valid session, 2 task open
+27:26       port        slice of the error, or port of the refused OPEN
+25:20       conn        connection
+8:0         task        task of the refused OPEN, 0 for a slice error
+==========  ==========  ====================================================================
+
+The queue holds eight events. Each of the five sources (four slices and the R2T generator) has one
+holding register in front of it, filled round-robin into the queue. An event that finds its
+source's holding register full is lost and counted in EVENT_LOST.
 
 Session table
 ~~~~~~~~~~~~~
 
-Entry ``{port, conn}`` is at byte address ``0x0800 + 4 x (64 x port + conn)``.
+Entry ``{port, conn}`` is at byte address ``0x0800 + 4 x (64 x port + conn)``. Every entry reads 0
+after a core reset.
 
 =========  ===================  =============================================================
 bits       field                description
@@ -209,6 +261,9 @@ bits       field                description
 28:24      MaxOutstandingR2T    1 to 16
 23:0       MaxBurstLength       512 to 16,777,215 bytes
 =========  ===================  =============================================================
+
+A write with bit 31 set and a MaxBurstLength below 512, or a MaxOutstandingR2T of 0 or above 16,
+ends with PSLVERR and leaves the entry unchanged. A write with bit 31 clear is always taken.
 
 Slice registers
 ~~~~~~~~~~~~~~~

@@ -1,0 +1,173 @@
+module eng_port
+  import wbm_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                engine_ready,
+
+  // slice interface
+  input  logic                lk_req_valid,
+  input  logic [TASK_W-1:0]   lk_req_task,
+  input  logic [GEN_W-1:0]    lk_req_gen,
+  input  logic [SLOT_W-1:0]   lk_req_slot,
+  input  logic                lk_req_window,
+  input  logic [TAG_W-1:0]    lk_req_tag,
+  output logic                lk_credit,
+  output logic                lk_rsp_valid,
+  output logic [TAG_W-1:0]    lk_rsp_tag,
+  output logic                lk_rsp_hit,
+  output logic [PAGE_W-1:0]   lk_rsp_page,
+  input  logic                lk_done,
+  input  logic                fl_valid,
+  input  logic [TASK_W-1:0]   fl_task,
+  input  logic [GEN_W-1:0]    fl_gen,
+  input  logic [SLOT_W-1:0]   fl_slot,
+  input  logic [WIN_W-1:0]    fl_window,
+  input  logic [FILL_W-1:0]   fl_count,
+  input  logic                fl_final,
+  output logic                fl_credit,
+
+  // crossbar side
+  output logic                lookup_valid,
+  output logic [TASK_W-1:0]   lookup_task,
+  output logic [GEN_W-1:0]    lookup_gen,
+  output logic [SLOT_W-1:0]   lookup_slot,
+  output logic                lookup_window,
+  output logic [TAG_W-1:0]    lookup_tag,
+  input  logic                lookup_take,
+  input  logic                response_valid,
+  input  logic [TAG_W-1:0]    response_tag,
+  input  logic                response_hit,
+  input  logic [PAGE_W-1:0]   response_page,
+  output logic                fill_valid,
+  output logic [TASK_W-1:0]   fill_task,
+  output logic [GEN_W-1:0]    fill_gen,
+  output logic [SLOT_W-1:0]   fill_slot,
+  output logic [WIN_W-1:0]    fill_window,
+  output logic [FILL_W-1:0]   fill_count,
+  output logic                fill_final,
+  input  logic                fill_take,
+
+  // fence counts
+  output logic [7:0]          granted_count,
+  output logic [7:0]          done_count
+);
+
+  localparam int LOOKUP_W = TASK_W + GEN_W + SLOT_W + 1 + TAG_W;
+  localparam int FILL_ENTRY_W = TASK_W + GEN_W + SLOT_W + WIN_W + FILL_W + 1;
+  localparam int QUEUE_COUNT_W = $clog2(LK_CREDITS + 1);
+  localparam int FILL_COUNT_W = $clog2(FL_CREDITS + 1);
+
+  // input registers
+  logic                      lookup_in_valid;
+  logic [LOOKUP_W-1:0]       lookup_in;
+  logic                      fill_in_valid;
+  logic [FILL_ENTRY_W-1:0]   fill_in;
+  logic                      done_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_in_valid <= 1'b0;
+      fill_in_valid <= 1'b0;
+      done_in <= 1'b0;
+    end else begin
+      lookup_in_valid <= lk_req_valid;
+      fill_in_valid <= fl_valid;
+      done_in <= lk_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_in <= {lk_req_task, lk_req_gen, lk_req_slot, lk_req_window, lk_req_tag};
+    fill_in <= {fl_task, fl_gen, fl_slot, fl_window, fl_count, fl_final};
+  end
+
+  // lookup queue, bypassed when empty
+  logic [LOOKUP_W-1:0]       queue_head;
+  logic [QUEUE_COUNT_W-1:0]  queue_count;
+  logic                      queue_empty;
+  logic                      queue_push;
+  logic                      queue_pop;
+
+  assign queue_empty = (queue_count == '0);
+  assign queue_push = lookup_in_valid && !(queue_empty && lookup_take);
+  assign queue_pop = lookup_take && !queue_empty;
+
+  eng_fifo #(
+    .WIDTH(LOOKUP_W),
+    .DEPTH(LK_CREDITS)
+  ) u_lookup_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(queue_push),
+    .push_data(lookup_in),
+    .pop(queue_pop),
+    .head(queue_head),
+    .count(queue_count)
+  );
+
+  // nothing leaves before the banks have cleared their memories
+  assign lookup_valid = engine_ready && (!queue_empty || lookup_in_valid);
+  assign {lookup_task, lookup_gen, lookup_slot, lookup_window, lookup_tag} = queue_empty ? lookup_in : queue_head;
+
+  // fill queue
+  logic [FILL_ENTRY_W-1:0]   fill_head;
+  logic [FILL_COUNT_W-1:0]   fill_queue_count;
+
+  eng_fifo #(
+    .WIDTH(FILL_ENTRY_W),
+    .DEPTH(FL_CREDITS)
+  ) u_fill_queue (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(fill_in_valid),
+    .push_data(fill_in),
+    .pop(fill_take),
+    .head(fill_head),
+    .count(fill_queue_count)
+  );
+
+  assign fill_valid = engine_ready && (fill_queue_count != '0);
+  assign {fill_task, fill_gen, fill_slot, fill_window, fill_count, fill_final} = fill_head;
+
+  // credits and response register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_credit <= 1'b0;
+      fl_credit <= 1'b0;
+      lk_rsp_valid <= 1'b0;
+      lk_rsp_tag <= '0;
+      lk_rsp_hit <= 1'b0;
+      lk_rsp_page <= '0;
+    end else begin
+      lk_credit <= lookup_take;
+      fl_credit <= fill_take;
+      lk_rsp_valid <= response_valid;
+      lk_rsp_tag <= response_tag;
+      lk_rsp_hit <= response_hit;
+      lk_rsp_page <= response_page;
+    end
+  end
+
+  // granted and done counts, modulo 256
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_count <= '0;
+      done_count <= '0;
+    end else begin
+      granted_count <= granted_count + 8'(lookup_take);
+      done_count <= done_count + 8'(done_in);
+    end
+  end
+
+  // a slice never holds more than its credits
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(queue_push && !queue_pop && queue_count == QUEUE_COUNT_W'(LK_CREDITS)));
+      assert (!(fill_in_valid && !fill_take && fill_queue_count == FILL_COUNT_W'(FL_CREDITS)));
+      assert (!(lookup_take && !lookup_valid));
+      assert (!(fill_take && !fill_valid));
+    end
+  end
+
+endmodule

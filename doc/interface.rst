@@ -268,26 +268,45 @@ ends with PSLVERR and leaves the entry unchanged. A write with bit 31 clear is a
 Slice registers
 ~~~~~~~~~~~~~~~
 
-The registers of slice K start at ``0x1000 + 0x400 x K``, and a register at word index ``i`` is at
-byte offset ``4 x i``.
+The registers of slice K start at ``0x1000 + 0x400 x K``, and the register at word index ``i`` is at
+byte offset ``4 x i``. Ring offsets are byte offsets from the ring base, in whole 16-byte words.
 
 =======  ==============  ======  ==================================================================
 index    name            access  description
 =======  ==============  ======  ==================================================================
-0x00     RING_BASE_LO    RW      bits 31:4 of the ring's byte address, bits 3:0 read 0
-0x01     RING_BASE_HI    RW      bits 7:0 are address bits 39:32
-0x02     RING_SIZE       RW      ring size in bytes, a multiple of 16, at most 2^24, 0 disables
-0x03     RING_RPTR       RW      firmware read offset into the ring
-0x04     RING_WPTR       RO      published write offset into the ring
-0x05     POOL_BASE       RW      address bits 39:26 of the page pool
-0x08     counters        RO      PDUs, placed Data-Out PDUs, digest errors, ring records, misses
-0x40+c   CONN_CTRL       RW      connection ``c`` (0 to 63): bit 0 header digest enabled, bit 1
-                                 data digest enabled, a write with bit 31 set resets the
-                                 connection's delineation state
+0x00     RING_BASE_LO    RW      bits 31:4 are address bits 31:4 of the ring, bits 3:0 read 0
+0x01     RING_BASE_HI    RW      bits 7:0 are address bits 39:32 of the ring
+0x02     RING_SIZE       RW      ring size in bytes, a multiple of 16 and at most 16 MiB, 0
+                                 disables the ring
+0x03     RING_RPTR       RW      bits 23:4 are the offset of the next word that firmware will read
+0x04     RING_WPTR       RO      bits 23:4 are the offset after the last complete record
+0x05     POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool
+0x08     PDUS            RO      PDUs whose BHS was complete, on connections not stopped
+0x09     PLACED          RO      Data-Out PDUs placed with a good data digest
+0x0A     HEADER_ERRORS   RO      header digest errors
+0x0B     DATA_ERRORS     RO      data digest errors
+0x0C     RECORDS         RO      ring records written
+0x0D     MISSES          RO      run portions whose lookup missed
+0x0E     PROTOCOL        RO      protocol errors
+0x40+c   CONN_CTRL       RW      connection ``c`` (0 to 63): bit 0 header digest present, bit 1
+                                 data digest present, bit 31 (write only) resets the connection
 =======  ==============  ======  ==================================================================
 
-A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE that would make the ring overlap the page pool
-is refused with PSLVERR, and the register keeps its old value. Other addresses read 0 with PSLVERR.
+All registers and counters read 0 after a core reset, so digests are off and the ring is disabled.
+Counters are 32 bits wide and wrap.
+
+A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE is checked as a whole ring against the POOL_BASE
+held by the slice. It is refused with PSLVERR, and changes nothing, when the size is not a multiple
+of 16, is above 16 MiB, or makes a ring of non-zero size overlap the 64 MiB pool. An accepted write
+sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. POOL_BASE is not checked
+against the ring, so firmware writes it first.
+
+The digest bits of CONN_CTRL take effect at the next PDU that starts on the connection. A write with
+bit 31 set also waits until every stage of the slice is empty, which stalls ``tcp_ready`` for a few
+cycles, then clears the connection's delineation state and its header digest stop. Its response
+follows the reset, and the connection's next byte must start a PDU.
+
+Reads of other words, and writes to read-only registers, end with PSLVERR.
 
 Engine registers
 ~~~~~~~~~~~~~~~~
@@ -305,25 +324,39 @@ index    name            access  description
 Receive ring records
 --------------------
 
-A ring record is one 16-byte header word followed by the record's data, padded to whole 16-byte
-words. Byte 0 of the header is in lane 0. Multi-byte fields are little endian.
+A PDU that is not placed is written to the ring as it arrived, from the first byte of its BHS to
+the last byte of its data digest, pad included. It is cut into one record for each segment portion,
+and a record also ends at the PDU's end or at a header digest error. A record is one 16-byte header
+word followed by its data, starting in lane 0 of the next word. Data bytes beyond the record's
+length in its last word are not written (their strobes are low). Byte 0 of the header is in lane 0,
+and multi-byte fields are little endian.
 
-=========  ==============  ============================================================
+=========  ==============  ====================================================================
 bytes      field           description
-=========  ==============  ============================================================
-1:0        length          data bytes in the record
-2          connection      connection index
-3          flags           bit 0 PDU start, bit 1 PDU end, bit 2 header digest error,
-                           bit 3 data digest error
+=========  ==============  ====================================================================
+1:0        length          data bytes in the record, 1 or more
+2          connection      bits 5:0 connection index, bits 7:6 zero
+3          flags           bit 0 the record starts the PDU, bit 1 it ends the PDU, bit 2 header
+                           digest error, bit 3 data digest error, bit 4 protocol error, bits
+                           7:5 zero
 7:4        offset          byte offset of the record's first byte within its PDU
 15:8       zero
-=========  ==============  ============================================================
+=========  ==============  ====================================================================
 
-The data of a record are the bytes of one segment portion of one PDU, in order, starting in lane 0
-of the word after the header. The slice writes the data words first and the header word last, and
-advances RING_WPTR past the record only when every word of the record has been accepted on ``bw_``.
-A record never wraps inside a word. When the record would pass the end of the ring, it continues at
-the ring's base. The ring is full when the next word would reach RING_RPTR.
+The slice reserves the header word, writes the data words and writes the header word last. It
+advances RING_WPTR past the record only when the header word has been accepted on ``bw_``, and every
+earlier word of the port was accepted before it. The ring wraps word by word from its last word to
+its base. It is full when the next word would reach RING_RPTR, so one word always stays empty, and
+the port then stalls until firmware advances RING_RPTR. With RING_SIZE 0, PDUs that would go to the
+ring are dropped without a record.
+
+A record with the header digest error flag holds the PDU up to and including the bad digest. The
+connection is then stopped, and nothing more of it is written until firmware resets it. A data
+digest error is flagged on the record that ends the PDU. A protocol error is flagged on every record
+of a Data-Out PDU whose TTT is not 0xFFFFFFFF but cannot be a tag of this block (bits 31:24 or 15:10
+not zero, or a task index above 511), or whose DataSegmentLength is above 8192. A Data-Out PDU with
+a valid tag whose BufferOffset and DataSegmentLength pass 16 MiB is dropped with a protocol error
+event and no record.
 
 Partition ports
 ---------------

@@ -195,59 +195,72 @@ Slice
 
 A slice accepts one 128-bit beat a cycle, 144 Gb/s at 1.125 GHz. Each TCP byte travels in lane
 (sequence offset mod 16), so the byte enables form one contiguous run and only the first and last
-beat of a segment can be partial. The slice is a pipeline of eight units.
+beat of a segment can be partial. The slice is a pipeline of nine units.
 
 ``slice_ingress``
-   Registers the beat behind a two-entry skid buffer, so ``tcp_ready`` comes from a flop.
+   Registers every input in a flop and pushes the beat into a three-entry skid buffer, so that
+   ``tcp_ready`` comes from a flop and a beat accepted in the cycle after ``tcp_ready`` falls still
+   finds room. It marks the first beat of each segment.
 
 ``slice_conn``
-   Reads the connection's 256-bit state word at the first beat of a segment, and its two
-   partial-header words when the segment resumes inside a BHS. The state is final only when the
-   segment's last beat has left ``slice_runs``, about four stages later, and is then written back
-   once. A segment that follows one of the same connection continues with the live state in the
-   pipeline. A segment of any other connection that is still in those stages, or in the write-back
-   register, waits until that write-back lands. Segments of four beats or more therefore run at full
-   rate, and only short segments of interleaved connections can stall.
+   Reads the connection's state words at the first beat of a segment. The SRAMs hold the state
+   word, with the placement counts and CRC residues, and two partial-header words with the BHS
+   words received so far and the delineation state. Each read has its own stage, and the state is
+   written back once when the segment's last beat leaves ``slice_runs``. A segment of the same
+   connection as the segment before it continues with the live state in the pipeline and reads
+   nothing. Any other segment is a loading segment. It waits while a beat of its own connection is
+   still in the first four stages, whose write-back would otherwise be missed, and while the beat
+   ahead of it is also loading, so that each read stage holds one loading beat. Segments of four
+   beats or more therefore run at full rate, and only short segments of interleaved connections
+   stall. ``slice_conn`` also clears the 64 state words after reset and runs the connection reset.
 
 ``slice_delin``
-   Classifies the 16 lanes (BHS and AHS, header digest, data, pad, data digest, next PDU) from the
-   PDU byte counters, assembles the 48-byte BHS through a 16-byte rotator and decodes opcode, F,
-   TotalAHSLength, DataSegmentLength, ITT, TTT, DataSN and BufferOffset. Every region boundary falls
-   on a 4-byte lane boundary, because PDU lengths are multiples of four and lanes follow the sequence
-   offset. One beat can close one BHS and open the next (a 52-byte command PDU followed by another
-   PDU), so there are two rotation paths and a double-buffered BHS register.
+   Classifies each 32-bit lane group (BHS, AHS, header digest, data, data digest, next PDU) and pad
+   bytes from the PDU word position, TotalAHSLength, DataSegmentLength and the connection's digest
+   enables, which it samples when a PDU starts. Every region boundary falls on a 4-byte lane
+   boundary, because PDU lengths are multiples of four and lanes follow the sequence offset. A
+   segment that ends inside a word leaves up to three bytes as a residue in the state.
+
+``slice_header``
+   Assembles the 48-byte BHS, live or from the partial-header words, and decodes opcode, F,
+   DataSegmentLength, TTT and BufferOffset when it completes. One beat can close one BHS and open
+   the next (a 52-byte command PDU followed by another PDU). A Data-Out PDU whose TTT is not
+   0xFFFFFFFF is placed, unless the tag or its length is out of range. Every other PDU goes to the
+   ring, and for it the unit emits the three BHS words as three beats ahead of the completing beat,
+   so a ringed PDU costs three cycles more than its length.
 
 ``slice_crc``
    Holds a header and a data CRC32C unit. Each takes one to four aligned 32-bit words a cycle and
-   compares the result with the received digest. The header unit has a closing chain from the running
-   state and an opening chain from the seed, and both can be used in one beat. A segment can end
-   inside a 32-bit word, so the connection state keeps up to three bytes of the unfinished word (or
-   of a split digest) with their count, and they are merged by lane when the connection resumes.
+   compares the result with the received digest. The header unit has a closing chain from the
+   running state and an opening chain from the seed, and both can be used in one beat. A header
+   digest error drops every later word of the beat and stops the connection. The unit raises the
+   error events and counts PDUs and errors.
 
 ``slice_runs``
-   Cuts the data of a Data-Out PDU into run portions at page boundaries and segment ends, and issues
-   one lookup for each run portion. For each connection it keeps the bytes placed in each page that
-   the current PDU touches (at most three pages, since the data segment is at most 8192 bytes). At
-   the PDU's end it passes the counts and the digest verdict to staging as a marker behind the PDU's
-   last word.
+   Cuts the data of a placed PDU into run portions at page boundaries and segment ends, and issues
+   one lookup for each run portion, with one of 16 tags. For each connection it keeps the bytes
+   placed in each page that the current PDU touches (at most three pages, since the data segment is
+   at most 8192 bytes). At the PDU's end it passes the counts and the digest verdict to staging as a
+   marker behind the PDU's last word. For a ringed PDU it forms the ring records.
 
 ``slice_stage``
-   Rotates data by (buffer offset - sequence offset) mod 16 into a 16-entry staging buffer of 16-byte
-   words with strobes. A partial word is flushed at every run and segment end. An entry leaves when
-   the lookup response of its run portion has arrived. Ring words need no lookup and keep their order
-   with Data-Out words.
+   Rotates data into buffer order, by (buffer offset - sequence offset) mod 16 for placed data and to
+   lane 0 of the record for ring data, and writes up to two entries a cycle into a 16-entry staging
+   buffer of 16-byte words with strobes. A partial word is flushed at every run and segment end. It
+   allocates ring words and stalls the pipeline when the ring is full.
 
 ``slice_bw``
-   Forms the address (buffer base + page x 4096 + offset) and drives ``bw_`` from an output register
-   and skid buffer. It sends one ``lk_done`` pulse for every granted lookup, after the last write of
-   a hit has been accepted, or when the words of a miss or of a discarded PDU have been dropped. A
-   PDU's fill updates, with the F bit on the last one, leave only when its marker reaches
-   ``slice_bw``. This is after every write of the PDU has been accepted and the data digest has
-   passed, so a fill never overtakes the writes that it counts or the lookups of its PDU.
+   Takes entries in order. A placed word waits for the lookup response of its run portion. A hit is
+   written at ``{POOL_BASE, page, word}`` and a miss is dropped. Ring words go to the ring base plus
+   their offset. It drives ``bw_`` from an output register and a skid register. It sends one
+   ``lk_done`` pulse for every run portion, after the last word of a hit has been accepted or when
+   the last word of a miss has been dropped. A PDU's fill updates leave only when its marker reaches
+   the head and every earlier word has been accepted, so a fill never overtakes the writes that it
+   counts or the lookups of its PDU. A page on which a lookup of the PDU missed gets no fill, and a
+   PDU whose data digest failed gets none.
 
 ``slice_cfg``
-   Serves the cfg bus: per-connection digest enables and connection reset, the ring registers,
-   the pool base and the counters.
+   Serves the cfg bus: the ring registers, the pool base, the counters and the connection controls.
 
 Lookup round trip
 ~~~~~~~~~~~~~~~~~
@@ -271,13 +284,15 @@ cycle  register
 Receive ring
 ~~~~~~~~~~~~
 
-Every PDU that is not placed is written to the ring as records. A record covers one segment portion
-of one PDU and is a 16-byte header word followed by the portion's bytes, padded to whole 16-byte
-words. The slice reserves the header word, writes the data words and writes the header word last.
-It advances the published write pointer only when every word of the record has been accepted on
-``bw_``. Firmware reassembles PDUs by connection from the records. The ring is full when the next
-word would reach the read pointer, and the port then stalls. PDUs of a connection stopped by a
-header digest error are dropped, not written to the ring.
+Every PDU that is not placed is written whole to the ring, from its BHS to its data digest, as
+records. A record covers one segment portion of one PDU and is a 16-byte header word followed by the
+portion's bytes, so connections that interleave on one port never wait for each other. The slice
+reserves the header word, writes the data words and writes the header word last. It advances the
+published write pointer only when the header word has been accepted on ``bw_``, after every earlier
+word. Firmware reassembles PDUs by connection from the records. The ring is full when the next word
+would reach the read pointer, and the port then stalls. PDUs of a connection stopped by a header
+digest error are dropped, not written to the ring. The record format is given in the interface
+chapter.
 
 Page-map engine
 ---------------

@@ -507,8 +507,14 @@ Where requests meet
      - The second continues with the live state of the first at full rate. The result is the same
        as one segment with the bytes of both.
    * - cfg writes against traffic on the same connection
-     - A CONN_CTRL write takes effect from the first segment of the connection that starts after the
-       write's response. A segment already in the pipeline finishes with the settings that it read.
+     - The digest bits of CONN_CTRL are sampled when a PDU starts, so a PDU that has started keeps
+       the setting that it began with, and every PDU that starts after the write's response uses the
+       new one. A connection reset waits until the slice is empty, holding ``tcp_ready`` low, and
+       applies between two beats.
+   * - ring register writes against ring traffic
+     - A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE restarts the ring at once. Words already
+       staged keep their old offsets, so firmware changes a ring only while its port carries no PDU
+       that goes to the ring. A RING_RPTR write frees ring space from the next cycle.
    * - allocation against fill in one bank word
      - Both go through the bank's read-modify-write pipeline with forwarding, and both land, in
        either order.

@@ -299,60 +299,73 @@ Page-map engine
 
 The engine has one ``eng_port`` for each slice, the crossbar ``eng_xbar``, the banks ``eng_bank``
 and the controller ``eng_ctrl``. Each bank serves one lookup a cycle or one fill update every two
-cycles.
+cycles. Nothing leaves the ports until every bank has cleared its SRAMs after reset.
 
-``eng_port`` holds an 8-entry lookup queue and an 8-entry fill queue, whose entries are returned to
-the slice as credits. It counts the lookups granted to its slice and the ``lk_done`` pulses
-received.
+``eng_port`` registers the slice's requests and holds an 8-entry lookup queue, bypassed when empty,
+and an 8-entry fill queue. It returns a credit to the slice when an entry leaves for the crossbar,
+and registers the lookup responses. It counts the lookups that leave for the crossbar (the granted
+count) and the ``lk_done`` pulses (the done count), both modulo 256.
 
 ``eng_xbar`` routes each request to bank ``task mod BANKS``, arbitrates round-robin at each bank and
-has one pipeline register in each direction across the engine. With more than four banks it needs a
+has one pipeline register in each direction across the engine. With more than four banks it has a
 second register each way, and the round trip becomes eight cycles.
 
-``eng_ctrl`` serves the task port from the top (context read and write, slot allocation, abort,
-slot read, task events), takes releases, arbitrates hand-offs over the banks and keeps the
-free-page fence.
+``eng_ctrl`` holds the four-entry task-port queue and dispatches its operations in order, each to its
+task's bank. A read waits while reads to another bank are still outstanding, so read responses
+return in operation order. It holds a four-entry release queue, arbitrates the banks' hand-offs,
+task events and freed pages round-robin, keeps the free-page fence and serves the engine registers.
 
 Bank
 ~~~~
 
-Each bank holds three SRAMs.
+Each bank holds three SRAMs. The address of a task's words uses its row in the bank, ``task / BANKS``.
 
 =====================  ====================  ============================================================
 SRAM                   address               word
 =====================  ====================  ============================================================
-page map, 256x128      {row, slot[3]}        eight slots of {valid, window[7:0], page[13:0]}
-fill, 256x128          {row, slot[3]}        eight slots of {state[2:0], fill[12:0]}
+page map, 256x128      {row, slot[3]}        eight 16-bit slot fields of {valid, window[0], page[13:0]}
+fill, 256x128          {row, slot[3]}        eight 16-bit slot fields of {state[2:0], fill[12:0]}
 task context, 256x64   {row, half}           low half: open, generation, EDTL, next offset, outstanding
                                              R2Ts; high half: ITT, R2TSN, port, connection
 =====================  ====================  ============================================================
 
+The page map keeps only bit 0 of the window, because eight slots of 16 bits fill the 128-bit word.
+A slot is allocated for a window only after its page of the window before has been released, so
+bit 0 tells the slot's current window from the one before it. Data from two or more windows back
+would be a protocol error of the initiator, and it is not detected.
+
 The context uses 120 of its 128 bits (ITT 32, EDTL 25, next offset 25, generation 8, outstanding
 R2Ts 5, R2TSN 16, port 2, connection 6, open 1). EDTL and the next offset are 25 bits because an
 EDTL of exactly 16 MiB must fit. The two halves are the 64-bit packed types ``ctx_lo_t`` and
-``ctx_hi_t`` of ``wbm_pkg``, and the high half holds the eight spare bits.
+``ctx_hi_t`` of ``wbm_pkg``, and the high half holds the eight spare bits. Assertions in the bank
+check that each half is 64 bits and that the context needs at most 128.
 
 A lookup reads the page-map word and the context's low half in one cycle. It hits when the slot is
-valid, its window matches, the task is open and the generation matches. A fill update reads the fill
-and context words and writes the fill word back, so a bank serves one fill every two cycles. The
-SRAM outputs are registered, and the add, the completion test and the write follow in the next
-cycle.
+valid, its window bit matches, the task is open and the generation matches. The bank gives every
+cycle to a waiting lookup except those that its own operations need.
 
-Every operation that rewrites a fill or page-map word (fill, release, slot allocation, abort, and
-the valid clear of a completed page) goes through this one read-modify-write pipeline. Each read is
-compared with every write still in flight to the same SRAM, whichever operation issued it, and takes
-the newest word by forwarding. That forward path is the bank's single-cycle loop, and added stages
-would not remove it.
+The bank's own operations (fill, release, slot allocation, abort, slot read and context read and
+write) come from a two-entry fill queue, a release register and a task register. When more than one
+is waiting, the task operation goes first, then the release, then the fill. After each pick, a
+waiting lookup gets the next free cycle. A read-modify-write operation reads the page-map, fill and
+context words in one cycle, registers them in the next, and computes and writes the new words in the
+third. No other access uses the SRAMs in that write cycle, so a bank serves one fill every two
+cycles. Every rewrite of a fill or page-map word (fill, release, slot allocation, abort, and the
+valid clear of a completed page) goes through this one pipeline. Nothing is picked in the cycle
+before a write, so at most one write is in flight when an operation reads. When that write is to the
+same word, its new word replaces the stale read as the two pass. That forward path is the bank's
+single-cycle loop, and added stages would not remove it.
 
-A fill update carries the task's generation. The bank drops a fill, its F bit included, unless the
-task is open with that generation, and counts it. A page completes when its fill reaches 4096 bytes
-or the tail of the task, which is ``min(4096, EDTL - (window << 16 | slot << 12))``. Completion
-clears the slot's valid bit, sets its state to HANDED and queues a hand-off whose ``ho_last`` is set
-when the page ends at the EDTL. A fill is admitted only when a hand-off queue entry is reserved for
-it, so a stalled ``ho_ready`` never blocks releases. An accepted fill with the F bit raises an R2T
-completion event to the top. A Data-Out PDU with the F bit and no data sends a fill of count 0 with
-the F bit for the slot of its BufferOffset, and the bank reports the completion without the page
-test.
+A fill update carries the task's generation. Its count is applied when the task is open with that
+generation, and the slot is ALLOC with the same window bit. A fill is dropped and counted when the task
+is not open with its generation, or when its count is not zero and the slot is not filling. A page completes when its fill reaches its target, which is 4096 bytes, or the
+rest of the EDTL for the page that holds the end of the task. Completion clears the slot's valid
+bit, sets the slot HANDED and queues a hand-off of the target length. A fill is picked only when a
+hand-off queue entry is reserved for it, so a stalled ``ho_ready`` never blocks releases or the
+other operations. A fill with the F bit raises an R2T completion event whenever the task is open
+with its generation, whether or not its count was applied. A Data-Out PDU with the F bit and no data
+sends a fill of count 0 with the F bit for the slot of its BufferOffset, which raises the event and
+changes no count.
 
 Fill states
 ~~~~~~~~~~~
@@ -365,21 +378,30 @@ code   state     meaning
 2      HANDED    page complete and handed off, waiting for its release
 =====  ========  =============================================================
 
+A slot allocation needs a FREE slot. It sets the page-map field to {1, window[0], page} and the fill
+field to {ALLOC, 0}. An allocation of a slot in any other state is counted and refused, and its page
+is not used again until a core reset. The R2T generator reads the slot first, so this happens only
+after an error.
+
 A release names a HANDED slot. It sets the slot FREE, sends the page to the fence and raises a
 slot-free event. A release of a slot in any other state is counted and dropped. An abort walks the
-task's 16 slots after the top has cleared the open bit. It frees every ALLOC slot and sends its page
-to the fence, and leaves a HANDED slot for its release. It ends with an abort-done event.
+task's 16 slots after the top has cleared the open bit. It frees every ALLOC slot, clears its valid
+bit and sends its page to the fence, and leaves a HANDED slot for its release. The walk ends with an
+abort-done event.
 
 Free-page fence
 ~~~~~~~~~~~~~~~
 
-A page freed by a release or an abort is held with a snapshot of every slice's granted-lookup
-count. The page keeps one sticky bit for each slice, set when that slice's done count first equals
-its snapshot, or when the slice has nothing outstanding (done equals granted). The page returns to
-the top's bitmap when all four bits are set. The counts are eight bits wide and compared modulo 256,
-which is exact because a slice has at most 24 lookups outstanding (8 queued in the engine and 16 in
-staging) and a done count never runs ahead of its granted count. No buffer write of a run portion
-that looked a page up can therefore land after the page has been allocated again.
+A page freed by a release or an abort enters an eight-entry queue with a snapshot of every slice's
+granted count. The page keeps one sticky bit for each slice, set when that slice's done count equals
+or passes its snapshot, which is read as ``(done - snapshot) mod 256 < 128``. The head page returns
+to the top's bitmap when its four bits are set, so pages leave in the order that they were freed.
+While a bit is clear the slice is at most 24 lookups behind (8 queued in the engine and 16 in
+staging), and a done count never runs ahead of its granted count, so the compare cannot misread a
+slice that is still behind. The bit stays set when the slice later runs far ahead. A lookup granted
+after the snapshot reads the bank after the release or abort has been written, and misses. No buffer
+write of a run portion that looked a page up can therefore land after the page has been allocated
+again.
 
 Top
 ---

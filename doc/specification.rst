@@ -318,7 +318,7 @@ task events and freed pages round-robin, keeps the free-page fence and serves th
 Bank
 ~~~~
 
-Each bank holds three SRAMs. The address of a task's words uses its row in the bank, ``task / BANKS``.
+Each bank holds three SRAMs, addressed by the task's row in the bank (``task / BANKS``).
 
 =====================  ====================  ============================================================
 SRAM                   address               word
@@ -351,8 +351,8 @@ waiting lookup gets the next free cycle. A read-modify-write operation reads the
 context words in one cycle, registers them in the next, and computes and writes the new words in the
 third. No other access uses the SRAMs in that write cycle, so a bank serves one fill every two
 cycles. Every rewrite of a fill or page-map word (fill, release, slot allocation, abort, and the
-valid clear of a completed page) goes through this one pipeline. Nothing is picked in the cycle
-before a write, so at most one write is in flight when an operation reads. When that write is to the
+valid clear of a completed page) goes through this one pipeline. No lookup or operation reads in a
+write cycle, so at most one write is in flight when an operation reads. When that write is to the
 same word, its new word replaces the stale read as the two pass. That forward path is the bank's
 single-cycle loop, and added stages would not remove it.
 

@@ -311,15 +311,24 @@ Reads of other words, and writes to read-only registers, end with PSLVERR.
 Engine registers
 ~~~~~~~~~~~~~~~~
 
-The engine registers start at 0x2000, with word index ``i`` at byte offset ``4 x i``.
+The engine registers start at 0x2000, with word index ``i`` at byte offset ``4 x i``. All read 0
+after a core reset, and the counters are 32 bits wide and wrap.
 
-=======  ==============  ======  ==================================================================
-index    name            access  description
-=======  ==============  ======  ==================================================================
-0x05     POOL_BASE       RW      address bits 39:26 of the page pool
-0x08     counters        RO      dropped fills, stale releases, lookups, fills, hand-offs, pages
-                                 held by the fence
-=======  ==============  ======  ==================================================================
+=======  ===============  ======  =================================================================
+index    name             access  description
+=======  ===============  ======  =================================================================
+0x05     POOL_BASE        RW      bits 13:0 are address bits 39:26 of the page pool
+0x08     FILLS_DROPPED    RO      fills dropped for a closed task, a stale generation or a slot
+                                  that is not filling
+0x09     RELEASES_STALE   RO      releases of a slot that was not handed off
+0x0A     LOOKUPS          RO      lookups granted, all slices
+0x0B     FILLS            RO      fills accepted
+0x0C     HANDOFFS         RO      hand-offs accepted on ``ho_``
+0x0D     FENCE_PAGES      RO      pages held by the fence, 0 to 8
+0x0E     ALLOCS_REFUSED   RO      slot allocations refused because the slot was not free
+=======  ===============  ======  =================================================================
+
+Reads of other words, and writes to any register but POOL_BASE, end with PSLVERR.
 
 Receive ring records
 --------------------
@@ -451,27 +460,54 @@ port                     dir    width  description
 ``cfg_*``                              as in the slice
 =======================  =====  =====  =======================================================
 
+Task-port operations go to the bank of ``tp_task`` and are executed in the order received.
+``tp_window`` is used for its bit 0 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 20 72
+
+   * - code
+     - operation
+     - effect
+   * - 0
+     - TP_CTX_READ
+     - returns the context half ``tp_half`` of the task on ``tp_rsp_data``
+   * - 1
+     - TP_CTX_WRITE
+     - writes ``tp_wdata`` to the context half ``tp_half``
+   * - 2
+     - TP_SLOT_ALLOC
+     - for a FREE slot, sets its page-map field to {1, ``tp_window[0]``, ``tp_page``} and its fill
+       field to {ALLOC, 0}. A slot in another state is left unchanged and the refusal is counted.
+   * - 3
+     - TP_ABORT
+     - frees every ALLOC slot of the task, clearing its valid bit and sending its page to the
+       fence, then raises TEV_ABORT_DONE
+   * - 4
+     - TP_SLOT_READ
+     - returns the slot on ``tp_rsp_data``: bits 31:29 state, 28:16 fill, 15 valid, 14 window bit
+       0, 13:0 page, 63:32 zero
+   * - 5 to 7
+     - none
+     - taken and dropped
+
+Read responses come back in the order of the read operations, whatever their banks, one a cycle at
+most.
+
 =====  ================  ======================================================================
-code   operation         effect
+code   event             cause, and the ``tev_slot`` that it carries
 =====  ================  ======================================================================
-0      TP_CTX_READ       returns the 64-bit context half ``(task, half)`` on ``tp_rsp``
-1      TP_CTX_WRITE      writes ``tp_wdata`` to the context half ``(task, half)``
-2      TP_SLOT_ALLOC     sets the page map of a FREE slot to {valid, window, page} and its fill
-                         word to {ALLOC, 0}
-3      TP_ABORT          frees every ALLOC slot of the task to the fence, then sends
-                         TEV_ABORT_DONE
-4      TP_SLOT_READ      returns {state, fill, valid, window, page} of the slot on ``tp_rsp``
+0      TEV_R2T_DONE      a fill with ``fl_final`` whose task is open with its generation,
+                         whether or not its count was applied; the fill's slot
+1      TEV_SLOT_FREE     a release freed a slot; that slot
+2      TEV_ABORT_DONE    the abort walk of the task has ended; 0
 =====  ================  ======================================================================
 
-Read responses return in operation order for each bank.
+``tev_gen`` is the generation in the task's context when the event was raised.
 
-=====  ================  ======================================================================
-code   event             cause
-=====  ================  ======================================================================
-0      TEV_R2T_DONE      an accepted fill with ``fl_final`` whose generation matched
-1      TEV_SLOT_FREE     a release freed a slot
-2      TEV_ABORT_DONE    the abort walk of the task has ended
-=====  ================  ======================================================================
+A page reaches ``pf_`` only when every lookup that the engine granted before the page was freed
+has its ``lk_done``, counted for each slice. Pages leave in the order in which they were freed.
 
 cfg bus
 ~~~~~~~
@@ -491,18 +527,23 @@ Where requests meet
    * - requests
      - outcome
    * - lookup and fill to one slot
-     - The bank serves both through one pipeline in its arbitration order. A lookup that enters
-       after a fill that completed the page misses, and one that enters before it hits. A fill
-       follows every lookup of its own PDU, so only a lookup of bytes that were already counted can
-       miss this way.
+     - A lookup reads the page map in one cycle, and a completing fill clears the slot's valid bit in
+       its write cycle two cycles after its own read. A lookup that reads before that write hits,
+       and one that reads after it misses. A fill follows every lookup of its own PDU, so only a
+       lookup of bytes that were already counted can meet the completing fill, and such bytes are a
+       protocol error of the initiator.
+   * - two fills to one slot, or to one fill word, back to back
+     - Both are applied. The second reads the word while the first writes it and takes the first's
+       new word by forwarding.
    * - release against run portions in flight
      - A slot is released only after its page has completed, so no lookup of the slot can hit. The
-       page is held by the fence until every lookup granted before the release has its ``lk_done``,
-       so no write of an earlier hit lands after the page is reused.
-   * - abort against run portions in flight
-     - Lookups that enter the bank after the open bit was cleared miss, and their words are dropped.
-       Lookups that hit before it complete their writes, and the page is held by the fence until
-       they are done. Fills of the aborted task are dropped, whatever their order with the abort.
+       fence holds the page until every lookup granted before the page was freed has its
+       ``lk_done``, so no write of an earlier hit lands after the page is reused.
+   * - abort against run portions and fills in flight
+     - The top clears the open bit before it sends TP_ABORT. Lookups that read the context after that
+       write miss, and their words are dropped. Lookups that hit before it complete their writes, and
+       the fence holds the page until they are done. Fills of the aborted task are dropped whatever
+       their order with the abort, and so are fills of its generation after a new OPEN of the index.
    * - two segments of one connection back to back
      - The second continues with the live state of the first at full rate. The result is the same
        as one segment with the bytes of both.

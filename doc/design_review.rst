@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Every finding below was shown with a failing case, and the plan was changed as stated.
 Findings R1 to R9 came from the first review. S1 to S6 came from a second review of the corrected
-plan, and their fixes override it. A test that is written but not yet passing, or not yet written,
-is marked as planned.
+plan, and their fixes override it. The last column names the testbench run (``+test=NAME``), model or
+check that covers the case, and marks as planned what is not written yet. Whether a run passes is
+recorded with the runs.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +26,8 @@ is marked as planned.
      - Fill updates leave ``slice_bw`` only behind a marker that follows the PDU's last word, after
        every write has been accepted and the digest has passed. An accepted write is visible to
        later back-end reads.
-     - planned: top bench scoreboard of every page at each ``ho_`` transfer, with random
-       ``bw_ready`` gaps and all tasks in one bank
+     - ``+test=backpressure`` (top bench): every task in bank 0, random ``bw_ready`` gaps, a page
+       completed while ``bw_`` stalls 20 cycles, every page checked at its ``ho_`` transfer
    * - R2
      - A task is aborted between two segments of a split Data-Out PDU. The second portion's lookup
        misses and produces no write and no ``lk_done``, so the slice's done count stays behind and
@@ -34,8 +35,8 @@ is marked as planned.
      - high
      - Exactly one ``lk_done`` for every granted lookup, after the last write of a hit or when the
        words of a miss or a discarded PDU are dropped. Counts compare modulo their width.
-     - planned: abort during split PDUs, then 2,000 releases, with the free count back at 16,384 at
-       idle
+     - ``+test=abort``: abort between the segments of a split PDU, many one-page tasks ended by
+       aborts, FREE_PAGES back at 16,384 at idle. Counters preset near wrap: planned
    * - R3
      - A core reset alone after an odd number of APB accesses clears the acknowledge toggle, and the
        held access is replayed. An APB reset alone launches an access that was never presented. A
@@ -44,8 +45,8 @@ is marked as planned.
      - Each end of the handshake reloads its toggle from its synchronized copy of the other end's
        toggle while in reset. Each reset reaches the other domain through a synchronizer and lasts at
        least three ``apb_clk`` periods. Accesses during a core reset end with PSLVERR.
-     - planned: each reset alone at its minimum length in every core cycle of an APB read and write,
-       then an access in the first cycle after it
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``, ``+test=reset_phase`` and
+       ``+test=reset_random``
    * - R4
      - A fill to slot 9 and a release of slot 12 of one task share a fill word. The release reads the
        word before the fill writes it and writes back slot 9's old count, so slot 9 never completes.
@@ -61,30 +62,32 @@ is marked as planned.
      - medium
      - EDTL at most 16 MiB, MaxBurstLength at least 512, MaxOutstandingR2T at most 16 and the
        session table indexed by {port, connection}. Widths were set again by S6.
-     - planned: context width assertion, largest task at MaxBurstLength 512
+     - width assertions in ``eng_bank``, ``+test=largest``
    * - R6
      - Segments A, B, A of two beats each. A's state is final about four stages after its last beat,
        so A's second segment reads a stale word and resumes 32 bytes back with a wrong CRC residue.
      - medium
      - A following segment of the same connection continues with the live state. Any other segment
        that matches a pending write-back waits for it.
-     - planned: A,B,A and A,B,C,A patterns in segments of one to four beats, both digests on
+     - ``+test=split``: A,B,A and A,B,C,A segments of one to four beats at random lanes
    * - R7
      - A segment ends two bytes into a data word. The CRC units take whole words, so the two bytes
        are lost, the data digest fails and the PDU's pages never complete.
      - medium
      - The connection state keeps up to three bytes of an unfinished CRC word or split digest,
        merged by lane on resume.
-     - planned: segment lengths of every value mod 4, split in the BHS, header digest, data and data
-       digest
+     - ``+test=split``: every segment length mod 4, cut inside the BHS, header digest, data and
+       data digest
    * - R8
      - A 52-byte command PDU followed by another PDU puts the end of one BHS, its header digest and
        the start of the next BHS in one beat. A burst of commands runs at about 87% or raises a false
        header digest error.
      - medium
-     - Two rotation paths, a double-buffered BHS register and a header CRC with closing and opening
-       chains in one beat.
-     - planned: bursts of command PDUs at each start lane with one corrupted digest
+     - A header CRC with closing and opening chains in one beat, and delineation that closes one
+       BHS and opens the next in one beat. The built slice then spends three cycles writing the BHS
+       of every ringed PDU to the ring, so a burst of command PDUs still runs below full rate.
+     - ``+test=commands``: bursts of command PDUs at every start lane, one corrupted header digest
+       a port. The rate of a burst is not measured there
    * - R9
      - An engine 124 um tall cannot stack a 256x128 over a 256x64, and a single band of twelve macros
        needs halos below the platform's default.
@@ -99,14 +102,14 @@ is marked as planned.
      - high
      - One ring record for each segment portion, with its header word written last and the write
        pointer published after the record's last accepted word.
-     - planned: interleaved command PDUs of two connections split across segments
+     - ``+test=commands``: ring records of interleaved connections, split anywhere
    * - S2
      - A fill of an aborted task arrives after the task index has been opened again. It is counted
        into the new task's slot and completes its page early.
      - high
      - Every fill carries the generation, and the bank drops a fill unless the task is open with that
        generation.
-     - planned: abort and reopen with fills of the old generation in flight
+     - ``+test=abort``: the rest of an old-generation PDU arrives after the abort and the reopen
    * - S3
      - A held page waits for one slice while another slice's done count runs 128 or more past its
        snapshot. The modulo-256 compare then reads the busy slice as behind again, and the page stays
@@ -114,24 +117,26 @@ is marked as planned.
      - high
      - One sticky bit for each slice in every held page, set when the slice's done count first meets
        its snapshot or the slice has nothing outstanding.
-     - planned: a page held for one slice while another slice completes more than 256 lookups
+     - ``model/murphi/slot_lifecycle.m`` (counts modulo 4). Planned: a page held for one slice while
+       another slice completes more than 256 lookups
    * - S4
      - The last Data-Out PDU of an R2T has the F bit and no data. It places no bytes and sends no
        fill, so the R2T never completes and the task hangs.
      - medium
      - A fill of count 0 with the F bit, for the slot of the PDU's BufferOffset. The bank reports the
        completion and skips the page test.
-     - planned: zero-length final Data-Out
+     - ``+test=split``: zero-length final Data-Out with the F bit
    * - S5
      - A ring set to overlap the page pool is overwritten by Data-Out placement, and firmware reads
        corrupted PDUs.
      - medium
      - Ring base and size registers refuse a value that makes the ring overlap the pool, with
        PSLVERR, and keep their old value.
-     - planned: ring writes that overlap the pool at each end
+     - ``+test=commands``: ring registers that would overlap the pool are refused and keep their
+       old value
    * - S6
      - An OPEN with an EDTL of exactly 16 MiB is legal, but 16 MiB does not fit the 24-bit EDTL and
        offset fields.
      - medium
      - EDTL and the next offset are 25 bits, and the context uses 120 of 128 bits.
-     - planned: context width assertion, OPEN of a 16 MiB task
+     - width assertions in ``eng_bank``, ``+test=largest``

@@ -2,116 +2,143 @@ Verification plan
 =================
 
 The design is verified against a Python reference model of the specification, by a self-checking
-top-level testbench written from the specification by someone other than the RTL's author, and by
-an engine testbench that drives one bank at its stated rates. The protocol between the slices, the
-banks and the top is model-checked in Murphi before the engine RTL is written. Sign-off runs the
-benches on RTL and on netlists and measures coverage and mutants. The status column of each table
-says whether an item exists and passes, exists and fails, or is planned.
+top-level testbench written from the specification by someone other than the RTL's authors, and by
+an engine testbench that drives the engine partition alone. The slot lifecycle is model-checked in
+Murphi. Sign-off runs the benches on RTL and on netlists and measures coverage and mutants. Each
+table below says whether an item is written or planned. Results are recorded with the runs, and
+this chapter claims none.
 
 Reference model
 ---------------
 
-The reference model is written in Python from this specification. It takes the same stimulus as
-the top-level testbench and predicts every R2T, every buffer write, every ring record, every
-hand-off and every event, and the register values read over APB. The testbench compares the design
-with the model at every transfer on ``r2t_``, ``bwK_`` and ``ho_``.
-
-======================  =========  ===========================================================
-item                    status     contents
-======================  =========  ===========================================================
-reference model         planned    R2T sizing, placement, fills, hand-offs, rings, fence
-======================  =========  ===========================================================
+``model/wbm_model.py`` models the design at its top-level ports on transactions, not cycles. It
+builds PDUs with their digests, delineates them across segments, places solicited Data-Out data by
+task offset, forms the ring records, sizes and sequences R2Ts and completes pages.
+``model/gen_cases.py`` runs the model on the stimulus of each testbench run and writes the stimulus
+and the expected results to ``tests/cases/NAME.hex``, which ``make cases`` regenerates. The
+testbench replays the file and compares every R2T, every hand-off, every ring record and every
+register read with it. The data written to a page is checked byte by byte, since the payload of
+every PDU is a known function of its task and offset.
 
 Protocol models
 ---------------
 
-Two Murphi models check the protocol at the smallest size at which requests collide. ``make model``
-runs them outside CI with rumur, compiling its C output with ``-O2 -mcx16``. Idle fields are
-undefined so that the state count stays small. A model that runs past five minutes is cut down, and
-this section says what it leaves out.
+The Murphi models check the protocol at the smallest size at which requests collide. They are run
+with rumur outside CI, with its C output compiled at ``-O2 -mcx16``, and idle fields are undefined
+to keep the state count small. A model that runs past five minutes is cut down, and this section
+then says what it leaves out.
 
-The message model covers the slot lifecycle between a slice, a bank, the top and the back end:
-lookup, lookup response and ``lk_done``, fill with generation and F bit, hand-off, release, abort,
-reopen with a new generation, and the free-page fence. A message that a state does not expect is an
-error. It checks that no page is written after it has been allocated again (ownership), that every
-byte counted in a page was written to it (data), that a fill never overtakes its writes (order) and
-that no state is stuck (deadlock).
+``model/murphi/slot_lifecycle.m`` is the message model of the slot lifecycle between the slices, one
+bank, the R2T generator and the back end. Offsets, lengths and fill counts are in chunks of 2 KiB,
+two to a page. It covers OPEN with a new generation, ABORT and its walk, R2Ts with page allocation,
+Data-Out PDUs split into run portions, lookups, writes, ``lk_done``, fills with the generation and
+the F bit, the zero-length final Data-Out, data digest errors that discard a PDU's fills, hand-off,
+release and the fence with its sticky bits. It reports as errors a write to a page in the pool, to a
+page of another slot or to a handed-off page, a fill that counts bytes never written, a hand-off with
+bytes missing, and any task event that the top does not expect. Its invariants keep every page in
+exactly one of the pool, a slot or the fence, and the outstanding lookups within the counter range.
+Its liveness property requires every task to end and every page to return to the pool.
 
-The pipeline model covers one bank's read-modify-write pipeline cycle by cycle, with its page-map,
-fill and context tables, the stalls and forwarding of this specification, and fills, releases,
-allocations, aborts and valid clears to the words of two tasks. It checks that every update lands
-and that no read returns a stale word.
+==================  ==========  ===================================================================
+model               status      size
+==================  ==========  ===================================================================
+slot lifecycle      written     2 slices, 1 task, 2 slots, 2 pages, 2 windows, 2 generations,
+                                EDTL of 5 chunks, MaxBurstLength 2 chunks, MaxOutstandingR2T 2,
+                                counts modulo 4
+bank pipeline       planned     one bank, cycle by cycle, with its three tables, two tasks and two
+                                slots of one word
+``make model``      planned     runs both models
+==================  ==========  ===================================================================
 
-======================  =========  ===========================================================
-model                   status     size
-======================  =========  ===========================================================
-slot lifecycle          planned    one slice, one bank, one task index with two generations,
-                                   two slots, two pages
-bank pipeline           planned    one bank, two tasks, two slots of one word
-======================  =========  ===========================================================
+The message model lets a task index be opened again only when no message of the next generation
+is still in flight. In the design this is an assumption on firmware, which hands out task indices
+so that a generation value returns only after 256 openings of the same index.
 
 Top-level testbench
 -------------------
 
 The testbench ``viperfish_wbm_tb`` drives the four TCP streams, the command port, the buffer fabric,
-the back end and APB, and checks every output against the reference model. It has at most twelve
-runs, each selected by ``+test=NAME``.
+the back end and APB. Runs that ask for it put random gaps on ``bw_ready``, ``ho_ready`` and
+``r2t_ready``, on the command stream and on the releases. Each run
+is selected by ``+test=NAME`` and reads ``tests/cases/NAME.hex``. Scoreboards check every R2T,
+every byte of every page at its ``ho_`` transfer, every ring record, every event and every APB
+response. Monitors check that no port transfers while the logic behind it is in reset, and that
+``apb_pready`` stays low during an APB reset. The slice partition has no bench of its own. It is
+tested in its four placements here, and its own sign-off runs the workload of this testbench on
+``u_slice0``.
 
-The workload run carries 8 KiB Data-Out PDUs with both digests on every port over 64 connections,
-with command PDUs mixed in, in segments of 1448 to 8948 bytes of every length mod 4, with the buffer
+The workload run carries Data-Out PDUs with both digests on every port over many connections, with
+command PDUs mixed in, in segments of 1448 to 8948 bytes of every length mod 4, with the buffer
 fabric always ready. It prints ``FIGURE slice_beats_per_cycle`` as the least over the four slices,
 which must be at least 0.99, and its activity gives the power figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 58 20
+   :widths: 22 63 15
 
    * - run
-     - purpose
+     - contents
      - status
    * - ``+test=workload``
-     - sustained throughput, activity for power
+     - sustained throughput of all four slices, activity for power
+     - written
+   * - ``+test=split``
+     - every segment length mod 4 with cuts inside the BHS, header digest, data and data digest,
+       A,B,A and A,B,C,A segments of one to four beats, page crossings at odd offsets, zero-length
+       final Data-Out
+     - written
+   * - ``+test=commands``
+     - bursts of command PDUs at every start lane with one bad header digest a port, ring records
+       of interleaved connections, data and header digest errors, a full ring, ring registers that
+       overlap the pool, unmapped and misaligned APB accesses
+     - written
+   * - ``+test=abort``
+     - abort between the segments of a split PDU, a stale fill after abort and reopen, many
+       one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384
+     - written
+   * - ``+test=largest``
+     - a 16 MiB task at MaxBurstLength 512 into its second window, refused OPENs of every reason
+     - written
+   * - ``+test=backpressure``
+     - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls
+     - written
+   * - ``+test=reset_core``
+     - core reset alone in mid-traffic, twice, then an access in the first cycle after it
+     - written
+   * - ``+test=reset_apb``
+     - APB reset alone in mid-traffic and in every APB cycle of a write and of a read
+     - written
+   * - ``+test=reset_both``
+     - both resets together at the minimum length, in mid-traffic and during APB accesses
+     - written
+   * - ``+test=reset_phase``
+     - a core reset in every core cycle of an APB write and of an APB read
+     - written
+   * - ``+test=reset_random``
+     - a random start state, then resets of random kind and place
+     - written
+   * - counters near wrap
+     - fence counts preset near their wrap before an abort
      - planned
-   * - resets
-     - each reset alone in mid-traffic and in every core cycle of an APB read and write, at its
-       minimum length, alone and together, from a random start state, then an access in the first
-       cycle after each reset
-     - planned
-   * - hand-off order
-     - every byte of a page accepted on ``bw_`` at its ``ho_`` transfer, random ``bw_ready`` gaps,
-       all tasks in one bank, the split PDU of R1
-     - planned
-   * - abort and fence
-     - abort during split PDUs, reopen with fills of the old generation in flight, 2,000 releases,
-       free count back at 16,384 at idle, counters near wrap
-     - planned
-   * - connection switch
-     - A,B,A and A,B,C,A segments of one to four beats at random lanes, segment lengths of every
-       value mod 4, bursts of command PDUs at each start lane
-     - planned
-   * - rings
-     - records of interleaved connections, full ring stall, rings that overlap the pool
-     - planned
-   * - limits
-     - 16 MiB task at MaxBurstLength 512, zero-length final Data-Out, OPENs refused
-     - planned
+
+Every reset in these runs lasts the 30 ns minimum.
 
 Engine testbench
 ----------------
 
-The engine testbench ``wbm_engine_tb`` drives the slice and task ports of the engine partition
-alone. It prints ``FIGURE bank_lookups_per_cycle`` with one bank taking a lookup every cycle, which
-must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with back-to-back fills to a single page,
-which must be at least 0.49.
+The engine testbench ``wbm_engine_tb`` drives the slice, task and release ports of the engine
+partition alone. It prints ``FIGURE bank_lookups_per_cycle`` with one bank taking a lookup every
+cycle, which must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with back-to-back fills to a
+single page, which must be at least 0.49.
 
-======================================================  =========
-run                                                     status
-======================================================  =========
-lookup and fill rates of one bank                       planned
-release and allocation one cycle after a fill to the    planned
-same word, both orders
-random interleaving against the reference model         planned
-======================================================  =========
+==================================================================  =========
+run                                                                 status
+==================================================================  =========
+lookup and fill rates of one bank                                   planned
+release and allocation one cycle after a fill to the same word,     planned
+both orders
+random interleaving against the reference model                     planned
+==================================================================  =========
 
 Other checks
 ------------
@@ -123,6 +150,8 @@ four-state run (Icarus)           no control output is unknown after reset      
 scan shift simulation             every chain shifts a pattern end to end in ``shift`` mode    planned
 flat timing                       every slice placement meets setup and hold with the          planned
                                   partitions' parasitics
+floorplan check                   utilization, keep-outs, pin sides, macro orientation,        planned
+                                  chains and routing layers of the placed design
 ================================  ===========================================================  =========
 
 Mutants and coverage
@@ -130,7 +159,7 @@ Mutants and coverage
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the benches must catch
 26 and 14 of them. Mutants run from the first landing whose testbench passes. Coverage of lines and
-branches must reach 90%, and is counted from RTL freeze on. A surviving mutant is answered with a
+branches must reach 90%, and counts from RTL freeze on. A surviving mutant is answered with a
 better test.
 
 Sign-off

@@ -542,7 +542,13 @@ Placement and pins
 
 All slices are placed R0 from one GDS. A slice has ``tcp_`` on its north edge, ``bw_`` on the outer
 thirds of its south edge and the engine interface (``lk_``, ``fl_``) in the middle third of its south
-edge. ``cfg_``, ``clk``, ``rst_n`` and the scan pins sit in the middle of its north edge. Because the
+edge. ``clk``, ``rst_n``, ``cfg_``, ``evt_`` and the scan pins sit in the middle third of its north
+edge. Data lanes 0 to 7 of ``tcp_`` and ``bw_`` use the western thirds and lanes 8 to 15 the
+eastern thirds. Pins are on M4 and M5.
+
+Inside the slice, one 64x256 sits on the west edge, mirrored, and the other two are stacked on the
+east edge, all centred in height with their pins toward the middle column. The north band stays
+free for the ingress stage under ``tcp_`` and the south band for staging and ``bw_``. Because the
 engine interface is centred, the top wire to the engine is the same for the western and eastern
 pairs, about 70 um from an inner slice and 185 um from an outer one. The slice-0 middle third is
 centred at x = 124 um and the engine's west edge is at x = 310 um, a distance of 186 um.

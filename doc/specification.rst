@@ -710,9 +710,25 @@ task context width                              120-bit budget, EDTL at most 16 
                                                 connection
 ==============================================  ==============================================================
 
-Protocol models
----------------
+Protocol model
+--------------
 
-The slot lifecycle between the slices, the banks and the top, and the bank's fill pipeline, are
-model-checked in Murphi before the engine RTL. :doc:`verification` lists the models, their sizes and
-what they leave out.
+The slot lifecycle is the protocol that this block must keep in order, between the slices, the
+banks, the R2T generator and the back end. It is written as a Murphi message model before the
+engine RTL, and the verification plan gives its size and checks. Writing it fixed these rules,
+which the design follows.
+
+* A task index may be opened again only when no message of the generation that it will take is
+  still in flight. The generation is 8 bits and comes back after 256 openings of the same index, so
+  firmware reuses task indices round robin over the 512, which leaves any old message ample time to
+  drain.
+* A fill is counted only for a slot that is filling in the fill's window, and an R2T completion is
+  raised only for the generation that is open. Any other fill or completion is stale and dropped.
+* A PDU whose data digest fails sends no fill, so its pages never complete. Firmware aborts the
+  task, and the initiator drops the R2Ts of an aborted task.
+* A page returns to the pool only when every slice has finished every lookup that was granted
+  before the page was freed, tracked by one sticky bit for each slice.
+* The zero-length final Data-Out of an R2T sends a count-0 fill with the F bit, so that every R2T
+  completes.
+
+No result of the model is recorded yet. The bank's fill pipeline model, cycle by cycle, is planned.

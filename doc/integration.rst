@@ -68,6 +68,21 @@ with PSLVERR, and the register keeps its old value. Base and size are multiples 
 size is at most 16 MiB, and a size of 0 disables the ring. While the ring is full the port stalls,
 so firmware must keep advancing ``RING_RPTR``.
 
+Firmware
+--------
+
+After a core reset firmware waits for STATUS bit 0, then writes POOL_BASE, the session table entry
+of every connection with a negotiated session, each port's ring base and size, and the CONN_CTRL
+digest bits of every connection, which are off after reset. OPENs may then be sent on ``cmd_``. An
+OPEN is refused when its connection has no valid session entry.
+
+Task indices are reused round robin over the 512. Each OPEN of an index advances its 8-bit
+generation, and a Data-Out PDU of an earlier incarnation is told apart only by that generation.
+
+A data digest error on a Data-Out PDU leaves its pages incomplete, so firmware aborts the task when
+the event arrives. A header digest error stops the connection until firmware resets it through
+CONN_CTRL, and the TCP stream must then resume at a PDU boundary.
+
 Hand-off and release
 --------------------
 

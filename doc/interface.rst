@@ -129,6 +129,11 @@ port               dir    width  description
 ``bwK_strb``       out    16     byte strobes, at least one set
 =================  =====  =====  ==============================================================
 
+Slice K issues its writes in order. Placed data goes to ``{POOL_BASE, page, offset[11:4]}``, where
+the offset is the byte's buffer offset in the task, and ring words go to the ring base plus their
+ring offset. The fabric may take writes of different ports in any order, because they never share a
+word.
+
 Hand-off
 ~~~~~~~~
 
@@ -144,6 +149,11 @@ port               dir    width  description
 ``ho_last``        out    1      the page ends at the task's EDTL
 =================  =====  =====  ==============================================================
 
+``ho_addr`` is ``{POOL_BASE, page}``. A page is handed off exactly once, after every write that it
+counts has been accepted on ``bw_``. Its length is 4096, or the rest of the EDTL for the page that
+holds the end of the task. Hand-offs of different banks are taken round-robin, so the pages of one
+task need not come in offset order.
+
 Releases
 ~~~~~~~~
 
@@ -155,6 +165,12 @@ port               dir    width  description
 ``rel_task``       in     9      task index of a handed-off page
 ``rel_slot``       in     4      slot of that page
 =================  =====  =====  ==============================================================
+
+A release names the task and slot of a page that was handed off and whose reads by the back end
+are finished. It frees the slot at once, and the page goes back to the bitmap through the fence. A
+release of a slot that is not handed off is counted in RELEASES_STALE and dropped. Releases are
+taken whatever the state of ``ho_ready``, and ``rel_ready`` falls only when the four-entry release
+queue is full or the engine is in reset or clearing its SRAMs.
 
 APB
 ~~~

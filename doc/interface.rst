@@ -169,8 +169,8 @@ port               dir    width  description
 A release names the task and slot of a page that was handed off and whose reads by the back end
 are finished. It frees the slot at once, and the page goes back to the bitmap through the fence. A
 release of a slot that is not handed off is counted in RELEASES_STALE and dropped. Releases are
-taken whatever the state of ``ho_ready``, and ``rel_ready`` falls only when the four-entry release
-queue is full or the engine is in reset or clearing its SRAMs.
+taken whatever the state of ``ho_ready``, and ``rel_ready`` falls only while the four-entry release
+queue is nearly full, or while the engine is in reset or clearing its SRAMs.
 
 APB
 ~~~

@@ -2,7 +2,7 @@ include = "signoff/viperfish_wbm.limits.toml"
 design = "designs/viperfish_wbm.json"
 
 [files]
-synth = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/1_synth.v"
+synth = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/1_2_yosys.v"
 odb = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/6_final.odb"
 gds = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/wbm_engine.limits.toml"
 design = "designs/wbm_engine.json"
 
 [files]
-synth = "build/wbm_engine/results/asap7/wbm_engine/base/1_synth.v"
+synth = "build/wbm_engine/results/asap7/wbm_engine/base/1_2_yosys.v"
 odb = "build/wbm_engine/results/asap7/wbm_engine/base/6_final.odb"
 gds = "build/wbm_engine/results/asap7/wbm_engine/base/6_final.gds"
 

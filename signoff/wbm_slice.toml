@@ -2,7 +2,7 @@ include = "signoff/wbm_slice.limits.toml"
 design = "designs/wbm_slice.json"
 
 [files]
-synth = "build/wbm_slice/results/asap7/wbm_slice/base/1_synth.v"
+synth = "build/wbm_slice/results/asap7/wbm_slice/base/1_2_yosys.v"
 odb = "build/wbm_slice/results/asap7/wbm_slice/base/6_final.odb"
 gds = "build/wbm_slice/results/asap7/wbm_slice/base/6_final.gds"
 

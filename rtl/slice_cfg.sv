@@ -21,7 +21,7 @@ module slice_cfg
 
   output logic [35:0] ring_base,
   output logic [RING_W:0] ring_size,
-  output logic [RING_W-1:0] ring_read,
+  output logic [RING_W:0] ring_release,
   output logic ring_restart,
   output logic [POOL_BASE_W-1:0] pool_base,
   input  logic publish_valid,
@@ -66,13 +66,16 @@ module slice_cfg
   end
 
   // held request
-  typedef enum logic [1:0] {IDLE, CHECK, RESET} phase_t;
+  typedef enum logic [1:0] {IDLE, CHECK, COMMIT, RESET} phase_t;
   phase_t phase;
   logic write;
   logic [CFG_ADDR_W-1:0] addr;
   logic [31:0] wdata;
 
+  logic [RING_W-1:0] ring_read;
   logic [RING_W-1:0] ring_write;
+  logic overlap_seen;
+  logic [RING_W:0] release_words;
   logic [COUNTERS-1:0][31:0] counters;
   logic [COUNTERS-1:0] increment;
 
@@ -133,6 +136,9 @@ module slice_cfg
       ring_read <= '0;
       ring_write <= '0;
       ring_restart <= 1'b0;
+      ring_release <= '0;
+      overlap_seen <= 1'b0;
+      release_words <= '0;
       pool_base <= '0;
       counters <= '0;
       write <= 1'b0;
@@ -145,6 +151,7 @@ module slice_cfg
       cfg_rsp_valid <= 1'b0;
       reset_request <= 1'b0;
       ring_restart <= 1'b0;
+      ring_release <= '0;
 
       for (int c = 0; c < COUNTERS; c++)
         if (increment[c])
@@ -175,6 +182,15 @@ module slice_cfg
         end
 
         CHECK: begin
+          overlap_seen <= overlap | size_bad;
+          if (wdata[RING_W+3:4] >= ring_read)
+            release_words <= (RING_W+1)'(wdata[RING_W+3:4]) - (RING_W+1)'(ring_read);
+          else
+            release_words <= (RING_W+1)'(wdata[RING_W+3:4]) + ring_size - (RING_W+1)'(ring_read);
+          phase <= COMMIT;
+        end
+
+        COMMIT: begin
           phase <= IDLE;
           cfg_rsp_valid <= 1'b1;
           cfg_rsp_rdata <= write ? 32'h0 : read_value;
@@ -192,7 +208,7 @@ module slice_cfg
             end else begin
               case (addr)
                 REG_RING_BASE_LO, REG_RING_BASE_HI, REG_RING_SIZE: begin
-                  if (overlap | size_bad) begin
+                  if (overlap_seen) begin
                     cfg_rsp_error <= 1'b1;
                   end else begin
                     ring_base <= candidate_base;
@@ -202,7 +218,10 @@ module slice_cfg
                     ring_restart <= 1'b1;
                   end
                 end
-                REG_RING_RPTR: ring_read <= wdata[RING_W+3:4];
+                REG_RING_RPTR: begin
+                  ring_read <= wdata[RING_W+3:4];
+                  ring_release <= release_words;
+                end
                 REG_POOL_BASE: pool_base <= wdata[POOL_BASE_W-1:0];
                 default: cfg_rsp_error <= 1'b1;
               endcase

@@ -104,10 +104,31 @@ module slice_header
                            | (target_tag[9:0] >= 10'(TASKS)) | (dsl > 24'(MAX_DATA_SEGMENT)));
   assign ring = !place | protocol;
 
+  // the ring decision is registered with the bhs words so the advance chain starts at a flop
+  function automatic logic ring_of(input logic [31:0] word0, input logic [31:0] word1, input logic [31:0] word5);
+    logic [31:0] tag;
+    logic [23:0] length;
+    logic solicited;
+    tag = byte_swap(word5);
+    length = {word1[15:8], word1[23:16], word1[31:24]};
+    solicited = (word0[5:0] == 6'h05) & (tag != 32'hFFFFFFFF);
+    return !solicited | (tag[31:24] != 8'd0) | (tag[15:10] != 6'd0) | (tag[9:0] >= 10'(TASKS))
+         | (length > 24'(MAX_DATA_SEGMENT));
+  endfunction
+
+  logic ring_registered;
+
+  always_ff @(posedge gated_bhs) begin
+    if (bhs_load)
+      ring_registered <= ring_of(low_rdata[31:0], low_rdata[63:32], low_rdata[191:160]);
+    else
+      ring_registered <= ring_of(bhs_next[0], bhs_next[1], bhs_next[5]);
+  end
+
   // a ringed pdu gets its bhs as three aligned pseudo-beats ahead of the completing beat
   logic [1:0] phase;
 
-  assign pseudo_more = valid & beat.bhs_done & ring & (phase != 2'd3);
+  assign pseudo_more = valid & beat.bhs_done & ring_registered & (phase != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n)

@@ -348,12 +348,16 @@ module slice_runs
   assign state_push_conn = info.conn;
   assign state_push_data = {beat.crc_save, state_next, (256-STATE_USED)'(0)};
 
-  // lookup queue, credits and tags
-  logic [1:0] queue_count;
-  logic [1:0][TASK_W+GEN_W+12+TAG_W-1:0] queue;
+  // lookup queue, credits and tags; the stall assumes two lookups so it needs no lane arithmetic
+  logic [2:0] queue_count;
+  logic [1:0] queue_write;
+  logic [1:0] queue_read;
+  logic [3:0][TASK_W+GEN_W+12+TAG_W-1:0] queue;
   logic [3:0] credits;
   logic credit_in;
   logic [4:0] free_count;
+  logic may_look_up;
+  logic place_kind;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -362,15 +366,15 @@ module slice_runs
       credit_in <= lk_credit;
   end
 
-  assign free_count = count_lanes(free);
-  assign runs_stall = valid & (need != 2'd0)
-                    & ((3'(queue_count) + 3'(need) > 3'd2) | (4'(need) > credits) | (5'(need) > free_count));
+  assign place_kind = !info.pseudo & (info.complete ? (!info.ring & !beat.offset_error) : (state.kind == KIND_PLACE));
+  assign may_look_up = place_kind & (beat.place_count != 5'd0);
+  assign runs_stall = valid & may_look_up & ((queue_count > 3'd2) | (credits < 4'd2) | (free_count < 5'd2));
 
   logic issue;
   logic [1:0] push;
   logic [1:0][TASK_W+GEN_W+12+TAG_W-1:0] push_entry;
 
-  assign issue = (queue_count != 2'd0);
+  assign issue = (queue_count != 3'd0);
   assign push[0] = adv_runs & valid & (need != 2'd0);
   assign push[1] = adv_runs & valid & (need == 2'd2);
 
@@ -385,43 +389,28 @@ module slice_runs
   end
 
   always_ff @(posedge clk) begin
+    if (push[0])
+      queue[queue_write] <= push_entry[0];
+    if (push[1])
+      queue[queue_write + 2'd1] <= push_entry[1];
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
+      queue_write <= '0;
+      queue_read <= '0;
       lk_req_valid <= 1'b0;
       credits <= 4'(LK_CREDITS);
       free <= '1;
+      free_count <= 5'd16;
     end else begin
       lk_req_valid <= issue;
-      case ({push[1], push[0], issue})
-        3'b001: begin
-          queue[0] <= queue[1];
-          queue_count <= queue_count - 2'd1;
-        end
-        3'b010: begin
-          queue[queue_count[0]] <= push_entry[0];
-          queue_count <= queue_count + 2'd1;
-        end
-        3'b011: begin
-          if (queue_count == 2'd2) begin
-            queue[0] <= queue[1];
-            queue[1] <= push_entry[0];
-          end else begin
-            queue[0] <= push_entry[0];
-          end
-        end
-        3'b110: begin
-          queue[0] <= push_entry[0];
-          queue[1] <= push_entry[1];
-          queue_count <= 2'd2;
-        end
-        3'b111: begin
-          queue[0] <= push_entry[0];
-          queue[1] <= push_entry[1];
-          queue_count <= 2'd2;
-        end
-        default: ;
-      endcase
+      queue_write <= queue_write + 2'(push[0]) + 2'(push[1]);
+      queue_read <= queue_read + 2'(issue);
+      queue_count <= queue_count + 3'(push[0]) + 3'(push[1]) - 3'(issue);
       credits <= credits - 4'(push[0]) - 4'(push[1]) + 4'(credit_in);
+      free_count <= free_count - 5'(push[0]) - 5'(push[1]) + 5'(release_valid[0]) + 5'(release_valid[1]);
       for (int t = 0; t < SLOTS; t++) begin
         if ((release_valid[0] & (release_tag[0] == TAG_W'(t))) | (release_valid[1] & (release_tag[1] == TAG_W'(t))))
           free[t] <= 1'b1;
@@ -433,7 +422,7 @@ module slice_runs
 
   always_ff @(posedge clk) begin
     if (issue)
-      {lk_req_task, lk_req_gen, lk_req_window, lk_req_slot, lk_req_tag} <= queue[0];
+      {lk_req_task, lk_req_gen, lk_req_window, lk_req_slot, lk_req_tag} <= queue[queue_read];
   end
 
   assign alloc_valid[0] = adv_runs & valid & run_begin;

@@ -13,7 +13,7 @@ module slice_stage
 
   // ring space
   input  logic [RING_W:0] ring_size,
-  input  logic [RING_W-1:0] ring_read,
+  input  logic [RING_W:0] ring_release,
   input  logic ring_restart,
 
   // staging head towards slice_bw
@@ -56,33 +56,37 @@ module slice_stage
       low_bytes[8*lane +: 8] = {8{low_lanes[lane]}};
   end
 
-  // ring allocation
+  // ring allocation; the words left before the wrap are kept so no wide compare is chained
   logic ring_on;
   logic [RING_W-1:0] allocate;
+  logic [RING_W:0] to_wrap;
   logic [RING_W-1:0] record_address;
-  logic [RING_W:0] ring_space;
-  logic [1:0] allocated_last;
+  logic [RING_W:0] ring_free;
 
-  function automatic logic [RING_W-1:0] ring_next(input logic [RING_W-1:0] position, input logic [RING_W:0] size);
-    return ((RING_W+1)'(position) + 1 == size) ? '0 : position + 1'b1;
+  function automatic logic [RING_W-1:0] ring_step(input logic [RING_W-1:0] position, input logic [RING_W:0] left,
+                                                  input logic [1:0] step);
+    return ((RING_W+1)'(step) < left) ? position + RING_W'(step) : RING_W'((RING_W+1)'(step) - left);
   endfunction
 
   assign ring_on = (ring_size != '0);
 
   logic [RING_W-1:0] data_address;
   logic [RING_W-1:0] flush_address;
-  logic [RING_W-1:0] allocate_next;
   logic [RING_W-1:0] header_address;
   logic main_ring;
   logic flush_ring;
+  logic [1:0] data_step;
+  logic [1:0] flush_step;
+  logic [1:0] ring_words;
 
   assign main_ring = beat.ring & beat.main_emit & ring_on;
   assign flush_ring = beat.ring & beat.flush_emit & ring_on;
+  assign data_step = 2'(beat.record_start);
+  assign flush_step = data_step + 2'(main_ring);
+  assign ring_words = flush_step + 2'(flush_ring);
   assign header_address = beat.record_start ? allocate : record_address;
-  assign data_address = beat.record_start ? ring_next(allocate, ring_size) : allocate;
-  assign flush_address = main_ring ? ring_next(data_address, ring_size) : data_address;
-  assign allocate_next = flush_ring ? ring_next(flush_address, ring_size)
-                       : (main_ring ? flush_address : data_address);
+  assign data_address = ring_step(allocate, to_wrap, data_step);
+  assign flush_address = ring_step(allocate, to_wrap, flush_step);
 
   // entries of this beat in order
   entry_t main_entry;
@@ -134,9 +138,9 @@ module slice_stage
 
   assign wanted = second ? 2'd1 : (2'(main_present) + 2'(flush_present) + 2'(extra_present));
   assign write_count = (wanted == 2'd3) ? 2'd2 : wanted;
-  assign ring_need = second ? 2'd0 : (2'(beat.record_start & ring_on) + 2'(main_ring) + 2'(flush_ring));
+  assign ring_need = second ? 2'd0 : ring_words;
   assign space_ok = (5'(write_count) <= 5'd16 - held);
-  assign ring_ok = !ring_on | ((RING_W+1)'(ring_need) + (RING_W+1)'(allocated_last) <= ring_space);
+  assign ring_ok = !ring_on | ((RING_W+1)'(ring_need) <= ring_free);
   assign finish = space_ok & ring_ok & (second | (wanted != 2'd3));
   assign to_second = valid & !second & space_ok & ring_ok & (wanted == 2'd3);
   assign stage_stall = valid & !finish;
@@ -168,9 +172,9 @@ module slice_stage
       second <= 1'b0;
       carry_strobe <= '0;
       allocate <= '0;
+      to_wrap <= '0;
       record_address <= '0;
-      allocated_last <= '0;
-      ring_space <= '0;
+      ring_free <= '0;
     end else begin
       if (adv_runs) begin
         valid <= in_valid;
@@ -183,19 +187,22 @@ module slice_stage
       end
       if (first_step & (beat.lanes != 16'h0))
         carry_strobe <= beat.flush_emit ? 16'h0 : (rotated_lanes & ~low_lanes);
-      allocated_last <= first_step ? ring_need : 2'd0;
       if (ring_restart) begin
         allocate <= '0;
-      end else if (first_step) begin
-        allocate <= allocate_next;
-        if (beat.record_start)
-          record_address <= allocate;
+        to_wrap <= ring_size;
+        ring_free <= ring_size - 1'b1;
+      end else begin
+        if (first_step & ring_on) begin
+          allocate <= ring_step(allocate, to_wrap, ring_words);
+          if ((RING_W+1)'(ring_words) < to_wrap)
+            to_wrap <= to_wrap - (RING_W+1)'(ring_words);
+          else
+            to_wrap <= ring_size - ((RING_W+1)'(ring_words) - to_wrap);
+          if (beat.record_start)
+            record_address <= allocate;
+        end
+        ring_free <= ring_free - (first_step ? (RING_W+1)'(ring_need) : '0) + ring_release;
       end
-      // free words one cycle late, corrected by the last allocation
-      if (ring_read > allocate)
-        ring_space <= (RING_W+1)'(ring_read) - (RING_W+1)'(allocate) - 1'b1;
-      else
-        ring_space <= (RING_W+1)'(ring_read) + ring_size - (RING_W+1)'(allocate) - 1'b1;
     end
   end
 
@@ -234,19 +241,35 @@ module slice_stage
     assign buffer[e] = stored;
   end
 
+  // head register in front of slice_bw
+  logic fetch;
+  logic gated_head;
+
+  assign fetch = (held != 5'd0) & (!head_valid | head_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
       read_index <= '0;
       held <= '0;
+      head_valid <= 1'b0;
     end else begin
       write_index <= write_index + 4'(write_a) + 4'(write_b);
-      read_index <= read_index + 4'(head_pop);
-      held <= held + 5'(write_a) + 5'(write_b) - 5'(head_pop);
+      read_index <= read_index + 4'(fetch);
+      held <= held + 5'(write_a) + 5'(write_b) - 5'(fetch);
+      if (!head_valid | head_pop)
+        head_valid <= (held != 5'd0);
     end
   end
 
-  assign head_valid = (held != 5'd0);
-  assign head = buffer[read_index];
+  clock_gate u_gate_head (
+    .clk(clk),
+    .enable(fetch),
+    .scan_en(scan_en),
+    .gated_clk(gated_head)
+  );
+
+  always_ff @(posedge gated_head)
+    head <= buffer[read_index];
 
 endmodule

@@ -293,7 +293,7 @@ module wbm_slice
   // staging
   logic [35:0] ring_base;
   logic [RING_W:0] ring_size;
-  logic [RING_W-1:0] ring_read;
+  logic [RING_W:0] ring_release;
   logic ring_restart;
   logic [POOL_BASE_W-1:0] pool_base;
   logic head_valid;
@@ -309,7 +309,7 @@ module wbm_slice
     .in_beat(stage_beat),
     .stage_stall(stage_stall),
     .ring_size(ring_size),
-    .ring_read(ring_read),
+    .ring_release(ring_release),
     .ring_restart(ring_restart),
     .head_valid(head_valid),
     .head(head),
@@ -381,7 +381,7 @@ module wbm_slice
     .reset_done(reset_done),
     .ring_base(ring_base),
     .ring_size(ring_size),
-    .ring_read(ring_read),
+    .ring_release(ring_release),
     .ring_restart(ring_restart),
     .pool_base(pool_base),
     .publish_valid(publish_valid),

@@ -39,8 +39,7 @@ module slice_conn
 
   // conn stage 2 towards delineation
   output logic c2_valid,
-  output beat_t c2_beat,
-  output logic c2_load,
+  output prepared_t c2_prepared,
 
   // partial header write-back from the header stage
   input  logic header_write,
@@ -85,6 +84,8 @@ module slice_conn
   logic c1_valid;
   beat_t c1_beat;
   logic c1_load;
+  beat_t c2_beat;
+  logic c2_load;
 
   // state write-back register
   logic wb_valid;
@@ -178,6 +179,81 @@ module slice_conn
   always_ff @(posedge gated_c2) begin
     c2_beat <= c1_beat;
     c2_load <= c1_load;
+  end
+
+  // residue of the last segment merged by lane, and the words counted
+  delin_state_t loaded_state;
+  logic [23:0] live_residue;
+  logic [1:0] live_residue_count;
+  logic [23:0] residue;
+  logic [1:0] residue_count;
+  logic [3:0] start_lane;
+  logic [15:0] fill;
+  logic [15:0] keep;
+  logic [127:0] merged;
+  logic [3:0] present;
+  logic [3:0] full;
+  logic [1:0] first_word;
+  logic [2:0] full_count;
+
+  assign loaded_state = high_rdata[255-96 -: $bits(delin_state_t)];
+  assign residue = c2_load ? loaded_state.residue : live_residue;
+  assign residue_count = c2_beat.first ? (c2_load ? loaded_state.residue_count : live_residue_count) : 2'd0;
+  assign start_lane = lowest_lane(c2_beat.keep);
+
+  always_comb begin
+    for (int lane = 0; lane < 16; lane++) begin
+      fill[lane] = (lane[3:2] == start_lane[3:2]) & (2'(lane) < residue_count);
+      keep[lane] = c2_beat.keep[lane] | fill[lane];
+      merged[8*lane +: 8] = fill[lane] ? residue[8*lane[1:0] +: 8] : c2_beat.data[8*lane +: 8];
+    end
+  end
+
+  logic [1:0] partial_word;
+  logic [2:0] present_count;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      present[w] = |keep[4*w +: 4];
+      full[w] = &keep[4*w +: 4];
+    end
+    first_word = 2'd0;
+    for (int w = 3; w >= 0; w--)
+      if (present[w])
+        first_word = 2'(w);
+    full_count = 3'(full[0]) + 3'(full[1]) + 3'(full[2]) + 3'(full[3]);
+    present_count = 3'(present[0]) + 3'(present[1]) + 3'(present[2]) + 3'(present[3]);
+    partial_word = first_word + 2'(full_count);
+  end
+
+  always_comb begin
+    c2_prepared.data = merged;
+    c2_prepared.keep = c2_beat.keep;
+    c2_prepared.conn = c2_beat.conn;
+    c2_prepared.first = c2_beat.first;
+    c2_prepared.last = c2_beat.last;
+    c2_prepared.load = c2_load;
+    c2_prepared.present = present;
+    c2_prepared.full = full;
+    c2_prepared.first_word = first_word;
+    c2_prepared.full_count = full_count;
+    c2_prepared.residue = merged[32*partial_word +: 24];
+    if (c2_beat.last & (present_count != full_count))
+      c2_prepared.residue_count = 2'(keep[4*partial_word]) + 2'(keep[4*partial_word+1]) + 2'(keep[4*partial_word+2]);
+    else
+      c2_prepared.residue_count = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      live_residue_count <= '0;
+    else if (adv_conn & c2_valid & c2_beat.last)
+      live_residue_count <= c2_prepared.residue_count;
+  end
+
+  always_ff @(posedge clk) begin
+    if (adv_conn & c2_valid & c2_beat.last)
+      live_residue <= c2_prepared.residue;
   end
 
   // connection reset waits for an empty pipeline

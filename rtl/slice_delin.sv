@@ -9,8 +9,7 @@ module slice_delin
   input  logic adv_delin,
   input  logic adv_conn,
   input  logic in_valid,
-  input  beat_t in_beat,
-  input  logic in_load,
+  input  prepared_t in_beat,
   input  logic [255:0] high_rdata,
 
   // digest enables of every connection
@@ -25,8 +24,7 @@ module slice_delin
 
   // stage register
   logic valid;
-  beat_t beat;
-  logic load;
+  prepared_t beat;
   logic [95:0] load_words;
 
   logic take;
@@ -50,221 +48,168 @@ module slice_delin
 
   always_ff @(posedge gated_stage) begin
     beat <= in_beat;
-    load <= in_load;
     load_words <= high_rdata[255 -: 96];
   end
 
   // connection state, live or loaded
   delin_state_t state;
-  bounds_t bounds;
   delin_state_t state_next;
-  delin_state_t loaded_state;
-  bounds_t loaded_bounds;
-
-  assign loaded_state = high_rdata[255-96 -: $bits(delin_state_t)];
-  assign loaded_bounds = high_rdata[255-96-$bits(delin_state_t) -: $bits(bounds_t)];
-
-  logic load_now;
-  assign load_now = adv_delin & take & in_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       state <= '0;
-    else if (load_now)
-      state <= loaded_state;
+    else if (adv_delin & take & in_beat.load)
+      state <= high_rdata[255-96 -: $bits(delin_state_t)];
     else if (adv_delin & valid)
       state <= state_next;
   end
 
-  // bounds follow the state one cycle late, which the 12-word bhs always allows
-  bounds_t computed_bounds;
-
-  always_comb begin
-    computed_bounds.header_end = 9'd12 + 9'(state.ahs);
-    computed_bounds.digest_end = computed_bounds.header_end + 9'(state.header_digest);
-    computed_bounds.data_end = POS_W'(computed_bounds.digest_end) + POS_W'(state.dsl[23:2])
-                             + POS_W'(state.dsl[1:0] != 2'd0);
-    computed_bounds.pdu_end = computed_bounds.data_end + POS_W'(state.data_digest & (state.dsl != 24'd0));
-  end
-
-  always_ff @(posedge clk) begin
-    if (load_now)
-      bounds <= loaded_bounds;
-    else
-      bounds <= computed_bounds;
-  end
-
-  // residue of the last segment merged by lane
-  logic [3:0] start_lane;
-  logic [15:0] fill;
-  logic [15:0] keep;
-  logic [127:0] data;
-
-  assign start_lane = lowest_lane(beat.keep);
-
-  always_comb begin
-    for (int lane = 0; lane < 16; lane++) begin
-      fill[lane] = beat.first & (lane[3:2] == start_lane[3:2]) & (2'(lane) < state.residue_count);
-      keep[lane] = beat.keep[lane] | fill[lane];
-      data[8*lane +: 8] = fill[lane] ? state.residue[8*lane[1:0] +: 8] : beat.data[8*lane +: 8];
-    end
-  end
-
-  // words present and complete
-  logic [3:0] present;
-  logic [3:0] full;
-  logic [1:0] first_word;
-  logic [2:0] full_count;
-  logic [2:0] present_count;
-
-  always_comb begin
-    for (int w = 0; w < 4; w++) begin
-      present[w] = |keep[4*w +: 4];
-      full[w] = &keep[4*w +: 4];
-    end
-    first_word = 2'd0;
-    for (int w = 3; w >= 0; w--)
-      if (present[w])
-        first_word = 2'(w);
-    full_count = 3'(full[0]) + 3'(full[1]) + 3'(full[2]) + 3'(full[3]);
-    present_count = 3'(present[0]) + 3'(present[1]) + 3'(present[2]) + 3'(present[3]);
-  end
-
-  // distances from the position to each region end
-  logic signed [POS_W:0] to_bhs;
-  logic signed [POS_W:0] to_header;
-  logic signed [POS_W:0] to_digest;
-  logic signed [POS_W:0] to_data;
-  logic signed [POS_W:0] to_pdu;
-
-  assign to_bhs = (POS_W+1)'(12) - (POS_W+1)'(state.pos);
-  assign to_header = (POS_W+1)'(bounds.header_end) - (POS_W+1)'(state.pos);
-  assign to_digest = (POS_W+1)'(bounds.digest_end) - (POS_W+1)'(state.pos);
-  assign to_data = (POS_W+1)'(bounds.data_end) - (POS_W+1)'(state.pos);
-  assign to_pdu = (POS_W+1)'(bounds.pdu_end) - (POS_W+1)'(state.pos);
-
-  function automatic logic above(input logic signed [POS_W:0] distance, input logic [2:0] value);
-    return !distance[POS_W] & ((|distance[POS_W-1:3]) | (distance[2:0] > value));
+  function automatic logic above(input logic [23:0] distance, input logic [2:0] value);
+    return !distance[23] & ((|distance[22:3]) | (distance[2:0] > value));
   endfunction
+
+  // reference point of the distances: the bhs end while in the bhs, else the beat start
+  logic in_bhs;
+  logic [3:0] bhs_left;
+  logic reached;
+  logic [2:0] after_bhs;
+
+  assign in_bhs = (state.bhs_pos != 4'd12);
+  assign bhs_left = 4'd12 - state.bhs_pos;
+  assign reached = !in_bhs | (4'(beat.full_count) >= bhs_left);
+  assign after_bhs = in_bhs ? 3'(4'(beat.full_count) - bhs_left) : beat.full_count;
 
   // word classes
   logic [3:0][2:0] cls;
   logic [3:0][3:0] index;
-  logic [3:0][1:0] relative;
+  logic [3:0][2:0] past;
   logic [15:0] pad;
-  logic bhs_reached;
-
-  assign bhs_reached = !above(to_bhs, full_count);
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      relative[w] = 2'(w) - first_word;
+      logic [1:0] relative;
+      relative = 2'(w) - beat.first_word;
+      past[w] = in_bhs ? 3'(relative - 2'(bhs_left)) : 3'(relative);
       index[w] = '0;
-      if (!present[w]) begin
+      if (!beat.present[w]) begin
         cls[w] = CLS_NONE;
-      end else if (above(to_bhs, 3'(relative[w]))) begin
+      end else if (in_bhs & (4'(relative) < bhs_left)) begin
         cls[w] = CLS_BHS;
-        index[w] = state.pos[3:0] + 4'(relative[w]);
-      end else if (above(to_header, 3'(relative[w]))) begin
+        index[w] = state.bhs_pos + 4'(relative);
+      end else if (above(state.to_header, past[w])) begin
         cls[w] = CLS_AHS;
-      end else if (above(to_digest, 3'(relative[w]))) begin
+      end else if (above(state.to_digest, past[w])) begin
         cls[w] = CLS_HD;
-      end else if (above(to_data, 3'(relative[w]))) begin
+      end else if (above(state.to_data, past[w])) begin
         cls[w] = CLS_DATA;
-      end else if (above(to_pdu, 3'(relative[w]))) begin
+      end else if (above(state.to_pdu, past[w])) begin
         cls[w] = CLS_DD;
       end else begin
         cls[w] = CLS_NEXT;
-        index[w] = 4'(relative[w]) - to_pdu[3:0];
+        index[w] = 4'(past[w] - state.to_pdu[2:0]);
       end
     end
   end
 
-  // pad lanes of the last data word
   always_comb begin
     for (int w = 0; w < 4; w++)
       for (int j = 0; j < 4; j++)
-        pad[4*w+j] = (cls[w] == CLS_DATA) & !above(to_data, 3'(relative[w]) + 3'd1)
-                   & (state.dsl[1:0] != 2'd0) & (2'(j) >= state.dsl[1:0]);
+        pad[4*w+j] = (cls[w] == CLS_DATA) & !above(state.to_data, past[w] + 3'd1)
+                   & (state.dsl_low != 2'd0) & (2'(j) >= state.dsl_low);
   end
 
   // region ends inside the complete words of this beat
+  function automatic logic ends_here(input logic [23:0] distance, input logic from_bhs, input logic [2:0] words);
+    return (from_bhs | above(distance, 3'd0)) & !above(distance, words);
+  endfunction
+
+  logic bhs_done;
   logic header_close;
   logic data_open;
   logic data_close;
-  logic bhs_done;
   logic pdu_end;
   logic crc_data;
-  logic data_nonempty;
 
-  assign data_nonempty = (bounds.data_end != POS_W'(bounds.digest_end));
-  assign bhs_done = above(to_bhs, 3'd0) & !above(to_bhs, full_count);
-  assign header_close = bhs_reached & above(to_header, 3'd0) & !above(to_header, full_count);
-  assign data_open = bhs_reached & data_nonempty & !to_digest[POS_W] & (full_count != 3'd0)
-                   & !above(to_digest, full_count - 3'd1);
-  assign data_close = bhs_reached & data_nonempty & above(to_data, 3'd0) & !above(to_data, full_count);
-  assign pdu_end = bhs_reached & (full_count != 3'd0) & !above(to_pdu, full_count);
-  assign crc_data = bhs_reached & !pdu_end & !above(to_digest, full_count);
+  assign bhs_done = in_bhs & reached;
+  assign header_close = reached & ends_here(state.to_header, in_bhs, after_bhs);
+  assign data_open = reached & state.has_data & !state.to_digest[23] & (after_bhs != 3'd0)
+                   & !above(state.to_digest, after_bhs - 3'd1);
+  assign data_close = reached & state.has_data & ends_here(state.to_data, in_bhs, after_bhs);
+  assign pdu_end = reached & (beat.full_count != 3'd0) & !above(state.to_pdu, after_bhs);
+  assign crc_data = reached & !pdu_end & !above(state.to_digest, after_bhs);
 
-  // word 1 of the current or the next pdu
+  // word 1 of the current or the next pdu gives the region lengths
   logic take_current;
   logic take_next;
   logic [1:0] current_word;
   logic [1:0] next_word;
-  logic [31:0] length_word;
   logic [2:0] next_words;
+  logic [31:0] length_word;
+  logic [7:0] ahs;
+  logic [23:0] dsl;
+  logic header_digest;
+  logic data_digest;
+  logic [23:0] length_header;
+  logic [23:0] length_digest;
+  logic [23:0] length_data;
+  logic [23:0] length_pdu;
 
-  assign next_words = full_count - to_pdu[2:0];
-  assign take_current = (state.pos <= POS_W'(1)) & (3'(1 - state.pos[0]) < full_count);
-  assign current_word = first_word + 2'(1 - state.pos[0]);
+  assign next_words = after_bhs - state.to_pdu[2:0];
+  assign take_current = in_bhs & (state.bhs_pos <= 4'd1) & (3'(1 - state.bhs_pos[0]) < beat.full_count);
+  assign current_word = beat.first_word + 2'(1 - state.bhs_pos[0]);
   assign take_next = pdu_end & (next_words >= 3'd2);
-  assign next_word = first_word + to_pdu[1:0] + 2'd1;
-  assign length_word = take_next ? data[32*next_word +: 32] : data[32*current_word +: 32];
+  assign next_word = beat.first_word + 2'(beat.full_count - next_words) + 2'd1;
+  assign length_word = take_next ? beat.data[32*next_word +: 32] : beat.data[32*current_word +: 32];
+  assign ahs = length_word[7:0];
+  assign dsl = {length_word[15:8], length_word[23:16], length_word[31:24]};
+  assign header_digest = header_digest_enable[beat.conn];
+  assign data_digest = data_digest_enable[beat.conn];
+  assign length_header = 24'(ahs);
+  assign length_digest = length_header + 24'(header_digest);
+  assign length_data = length_digest + 24'(dsl[23:2]) + 24'(dsl[1:0] != 2'd0);
+  assign length_pdu = length_data + 24'(data_digest & (dsl != 24'd0));
 
-  // trailing partial word kept for the next segment
-  logic partial;
-  logic [1:0] partial_word;
-
-  assign partial = beat.last & (present_count != full_count);
-  assign partial_word = first_word + 2'(full_count);
+  logic [2:0] consumed;
+  assign consumed = after_bhs;
 
   always_comb begin
     state_next = state;
-    if (pdu_end)
-      state_next.pos = POS_W'(next_words);
-    else
-      state_next.pos = state.pos + POS_W'(full_count);
+    if (pdu_end) begin
+      state_next.bhs_pos = 4'(next_words);
+    end else if (in_bhs & !reached) begin
+      state_next.bhs_pos = state.bhs_pos + 4'(beat.full_count);
+    end else begin
+      state_next.bhs_pos = 4'd12;
+      state_next.to_header = state.to_header - 24'(consumed);
+      state_next.to_digest = state.to_digest - 24'(consumed);
+      state_next.to_data = state.to_data - 24'(consumed);
+      state_next.to_pdu = state.to_pdu - 24'(consumed);
+    end
     if (take_next | take_current) begin
-      state_next.ahs = length_word[7:0];
-      state_next.dsl = {length_word[15:8], length_word[23:16], length_word[31:24]};
-      state_next.known = 1'b1;
-    end else if (pdu_end) begin
-      state_next.known = 1'b0;
+      state_next.to_header = length_header;
+      state_next.to_digest = length_digest;
+      state_next.to_data = length_data;
+      state_next.to_pdu = length_pdu;
+      state_next.has_data = (dsl != 24'd0);
+      state_next.dsl_low = dsl[1:0];
     end
-    if (pdu_end | ((state.pos == '0) & (full_count != 3'd0))) begin
-      state_next.header_digest = header_digest_enable[beat.conn];
-      state_next.data_digest = data_digest_enable[beat.conn];
-    end
-    state_next.residue = data[32*partial_word +: 24];
-    if (partial)
-      state_next.residue_count = 2'(keep[4*partial_word]) + 2'(keep[4*partial_word+1]) + 2'(keep[4*partial_word+2]);
-    else
-      state_next.residue_count = 2'd0;
+    state_next.residue = beat.residue;
+    state_next.residue_count = beat.residue_count;
   end
 
   assign out_valid = valid;
-  assign out_load = load;
+  assign out_load = beat.load;
   assign out_conn = beat.conn;
 
   always_comb begin
-    out_beat.data = data;
+    out_beat.data = beat.data;
     out_beat.keep = beat.keep;
     out_beat.conn = beat.conn;
     out_beat.first = beat.first;
     out_beat.last = beat.last;
-    out_beat.load = load;
+    out_beat.load = beat.load;
     out_beat.cls = cls;
-    out_beat.full = full;
+    out_beat.full = beat.full;
     out_beat.index = index;
     out_beat.pad = pad;
     out_beat.header_close = header_close;

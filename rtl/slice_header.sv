@@ -186,20 +186,9 @@ module slice_header
   assign state_read = valid & load_now;
 
   // partial header and delineation state written at every segment end
-  bounds_t saved_bounds;
-
-  always_comb begin
-    saved_bounds.header_end = 9'd12 + 9'(beat.saved.ahs);
-    saved_bounds.digest_end = saved_bounds.header_end + 9'(beat.saved.header_digest);
-    saved_bounds.data_end = POS_W'(saved_bounds.digest_end) + POS_W'(beat.saved.dsl[23:2])
-                          + POS_W'(beat.saved.dsl[1:0] != 2'd0);
-    saved_bounds.pdu_end = saved_bounds.data_end
-                         + POS_W'(beat.saved.data_digest & (beat.saved.dsl != 24'd0));
-  end
-
   assign header_write = valid & beat.last;
   assign header_write_conn = beat.conn;
-  assign high_wdata = {bhs_next[10:8], beat.saved, saved_bounds, (256-HIGH_USED)'(0)};
+  assign high_wdata = {bhs_next[10:8], beat.saved, (256-HIGH_USED)'(0)};
   assign low_wdata = bhs_next[7:0];
 
 endmodule

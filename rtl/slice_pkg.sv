@@ -34,7 +34,6 @@ package slice_pkg;
   localparam logic [31:0] CRC_SEED = 32'hFFFFFFFF;
   localparam int MAX_DATA_SEGMENT = 8192;
   localparam int RING_W = 20;
-  localparam int POS_W = 23;
 
   typedef struct packed {
     logic [127:0] data;
@@ -44,25 +43,35 @@ package slice_pkg;
     logic first;
   } beat_t;
 
-  // delineation state of a connection between segments
+  // delineation state of a connection between segments; in the bhs the distances count
+  // from the bhs end, after it from the current word
   typedef struct packed {
-    logic [POS_W-1:0] pos;
-    logic [7:0] ahs;
-    logic [23:0] dsl;
-    logic known;
-    logic header_digest;
-    logic data_digest;
+    logic [3:0] bhs_pos;
+    logic [23:0] to_header;
+    logic [23:0] to_digest;
+    logic [23:0] to_data;
+    logic [23:0] to_pdu;
+    logic has_data;
+    logic [1:0] dsl_low;
     logic [23:0] residue;
     logic [1:0] residue_count;
   } delin_state_t;
 
-  // word positions of the region ends of the current pdu
+  // beat with the residue merged and its words counted
   typedef struct packed {
-    logic [8:0] header_end;
-    logic [8:0] digest_end;
-    logic [POS_W-1:0] data_end;
-    logic [POS_W-1:0] pdu_end;
-  } bounds_t;
+    logic [127:0] data;
+    logic [15:0] keep;
+    logic [CONN_W-1:0] conn;
+    logic first;
+    logic last;
+    logic load;
+    logic [3:0] full;
+    logic [3:0] present;
+    logic [1:0] first_word;
+    logic [2:0] full_count;
+    logic [23:0] residue;
+    logic [1:0] residue_count;
+  } prepared_t;
 
   // placement and record state of a connection between segments
   typedef struct packed {
@@ -79,7 +88,7 @@ package slice_pkg;
   } runs_state_t;
 
   // header-high word: bhs words 8 to 10, delineation state and bounds
-  localparam int HIGH_USED = 96 + $bits(delin_state_t) + $bits(bounds_t);
+  localparam int HIGH_USED = 96 + $bits(delin_state_t);
   localparam int STATE_USED = 32 + $bits(runs_state_t);
 
   // beat after delineation

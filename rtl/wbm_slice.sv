@@ -100,8 +100,7 @@ module wbm_slice
 
   // connection state
   logic c2_valid;
-  beat_t c2_beat;
-  logic c2_load;
+  prepared_t c2_prepared;
   logic delin_valid;
   logic delin_load;
   logic [CONN_W-1:0] delin_conn;
@@ -155,8 +154,7 @@ module wbm_slice
     .adv_delin(adv_delin),
     .adv_conn(adv_conn),
     .c2_valid(c2_valid),
-    .c2_beat(c2_beat),
-    .c2_load(c2_load),
+    .c2_prepared(c2_prepared),
     .header_write(header_write),
     .header_write_conn(header_write_conn),
     .high_wdata(high_wdata),
@@ -184,8 +182,7 @@ module wbm_slice
     .adv_delin(adv_delin),
     .adv_conn(adv_conn),
     .in_valid(c2_valid),
-    .in_beat(c2_beat),
-    .in_load(c2_load),
+    .in_beat(c2_prepared),
     .high_rdata(high_rdata),
     .header_digest_enable(header_digest_enable),
     .data_digest_enable(data_digest_enable),

@@ -595,8 +595,8 @@ module eng_bank
 
   // page target, 4096 or the task tail
   assign remaining = {1'b0, context_lo.edtl} - (EDTL_W + 1)'({op2_window, op2_slot, 12'h000});
-  assign tail = !remaining[EDTL_W] && (remaining[EDTL_W-1:12] == '0) && (remaining[11:0] != '0);
-  assign target = tail ? {1'b0, remaining[11:0]} : 13'd4096;
+  assign tail = !remaining[EDTL_W] && (remaining <= (EDTL_W + 1)'(4096)) && (remaining != '0);
+  assign target = tail ? remaining[FILL_W-1:0] : 13'd4096;
   assign sum = old_fill + op2_count;
 
   assign gen_ok = context_lo.open && (context_lo.gen == op2_gen);

@@ -16,7 +16,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
-  $(addprefix abstract-,$(FLOW_PARTITIONS)) floorplan-check ci-flow clean-flow
+  $(addprefix abstract-,$(FLOW_PARTITIONS)) floorplan-check floorplan-check-all ci-flow clean-flow
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%:
 	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
@@ -36,12 +36,20 @@ $(addprefix abstract-,$(FLOW_PARTITIONS)): abstract-%: place-%
 	$(call flow_orfs,$*) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow do-generate_abstract
 	$(call flow_orfs,$*) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast do-generate_abstract
 
+# CI places only the slice; floorplan-check-all holds every placed level
+FLOORPLAN_CHECK_LEVELS ?= wbm_slice
+
 floorplan-check:
-	@for level in $(FLOW_LEVELS); do \
-	  odb=$$(ls $(FLOW_BUILD)/$$level/results/asap7/$$level/base/3_place.odb 2>/dev/null); \
+	@for level in $(FLOORPLAN_CHECK_LEVELS); do \
+	  dir=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
+	  odb=$$(ls $$dir/3_place.odb $$dir/3_3_place_gp.odb 2>/dev/null | head -1); \
 	  if [ -z "$$odb" ]; then echo "floorplan-check: $$level has no placed database"; exit 1; fi; \
+	  echo "floorplan-check: $$odb"; \
 	  LEVEL=$$level ODB=$$odb FLOW_ROOT=$(CURDIR)/flow openroad -exit -no_splash -no_init $(CURDIR)/scripts/check_floorplan.tcl || exit 1; \
 	done
+
+floorplan-check-all:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) floorplan-check FLOORPLAN_CHECK_LEVELS='$(FLOW_LEVELS)'
 
 # CI synthesizes every level and places the slice globally
 SLICE_PLACED := $(call flow_results,wbm_slice)/3_3_place_gp.odb

@@ -1,10 +1,19 @@
-# macro origins snap to the placement site in x and to the M4 track pitch in y,
-# so the fakeram pins on M4 land on tracks
+# memory origins snap to the placement site in x and to the M4 track pitch in
+# y, so the fakeram pins on M4 land on tracks
 proc place_memory { inst x y orient } {
+  place_fixed $inst $x $y $orient 0.054 0.048
+}
+
+# partitions keep their own tracks and rows aligned with the top's
+proc place_partition { inst x y } {
+  place_fixed $inst $x $y R0 0.048 0.048
+}
+
+proc place_fixed { inst x y orient grid_x grid_y } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set step_x [expr { round(0.054 * $dbu) }]
-  set step_y [expr { round(0.048 * $dbu) }]
+  set step_x [expr { round($grid_x * $dbu) }]
+  set step_y [expr { round($grid_y * $dbu) }]
   set x [expr { round($x * $dbu / $step_x) * $step_x }]
   set y [expr { round($y * $dbu / $step_y) * $step_y }]
   set master [$inst getMaster]
@@ -16,7 +25,7 @@ proc place_memory { inst x y orient } {
   $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus FIRM
-  utl::info FLW 921 [format "memory %s at (%.3f, %.3f) %s" [$inst getName] \
+  utl::info FLW 921 [format "macro %s at (%.3f, %.3f) %s" [$inst getName] \
     [expr { $x / double($dbu) }] [expr { $y / double($dbu) }] $orient]
 }
 

@@ -1,5 +1,7 @@
 # Chains are stitched by location once the cells have their first placement.
 # SCAN_CHAINS maps each clock port to its chain indices, e.g. "clk=0,1,2,3".
+# SCAN_HEADS starts a chain at an instance pin instead of its scan_in port,
+# e.g. "0=u_slice3:scan_out[0]" where the partitions' chains come first.
 # SDFH has only QN, so every chain inverts at each stage.
 
 set block [ord::get_db_block]
@@ -47,6 +49,21 @@ proc scan_port_net { block name } {
     $bterm connect $net
   }
   return $net
+}
+
+proc chain_head { block index } {
+  foreach head [env_var_or_empty SCAN_HEADS] {
+    if { [regexp {^([0-9]+)=(.+):(.+)$} $head -> chain inst pin] && $chain == $index } {
+      set iterm [[$block findInst $inst] findITerm $pin]
+      set net [$iterm getNet]
+      if { $net eq "NULL" } {
+        set net [odb::dbNet_create $block "scan_head_$index"]
+        $iterm connect $net
+      }
+      return $net
+    }
+  }
+  return [scan_port_net $block "scan_in\[$index\]"]
 }
 
 # scan_out is tied low in the RTL: free the port from its tie cell
@@ -114,9 +131,19 @@ foreach spec $::env(SCAN_CHAINS) {
     set first [expr { $chain * $total / $count }]
     set last [expr { ($chain + 1) * $total / $count - 1 }]
     set index [lindex $indices $chain]
-    set previous [scan_port_net $block "scan_in\[$index\]"]
+    set previous [chain_head $block $index]
     set length 0
-    foreach inst [snake_order [lrange $by_x $first $last]] {
+    set ordered [snake_order [lrange $by_x $first $last]]
+
+    # a chain must not end on a synchronizer's first stage
+    set tail [lindex $ordered end]
+    foreach pattern [env_var_or_empty SCAN_NOT_LAST] {
+      if { [string match $pattern [$tail getName]] && [llength $ordered] > 1 } {
+        set ordered [linsert [lrange $ordered 0 end-1] end-1 $tail]
+      }
+    }
+
+    foreach inst $ordered {
       [$inst findITerm SI] connect $previous
       set output [$inst findITerm QN]
       set previous [$output getNet]

@@ -1,0 +1,42 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+export DESIGN_NAME = viperfish_wbm
+export DESIGN_NICKNAME = viperfish_wbm
+export LEVEL_RTL ?= $(RTL_DIR)/viperfish_wbm.sv $(RTL_DIR)/apb_regs.sv $(RTL_DIR)/r2t_gen.sv \
+                    $(RTL_DIR)/free_pages.sv $(RTL_DIR)/session_table.sv $(wildcard $(RTL_DIR)/top_*.sv)
+export PARTITION_RTL ?= $(RTL_DIR)/wbm_slice.sv $(RTL_DIR)/wbm_engine.sv
+export VERILOG_FILES = $(COMMON_RTL) $(LEVEL_RTL) $(PARTITION_RTL)
+
+# partitions are black boxes in synthesis and abstracts of their placed
+# databases afterwards, one timing view a corner
+export SYNTH_BLACKBOXES = wbm_slice wbm_engine
+export PARTITION_BUILD ?= $(PROJECT_ROOT)/build
+partition_view = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)$(2)
+export ADDITIONAL_LEFS += $(call partition_view,wbm_slice,.lef) $(call partition_view,wbm_engine,.lef)
+export ADDITIONAL_LIBS += $(wildcard $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib))
+export SLOW_LIB_FILES += $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib)
+export FAST_LIB_FILES += $(call partition_view,wbm_slice,_fast.lib) $(call partition_view,wbm_engine,_fast.lib)
+
+# die of the plan, 804 x 138 um, with rows only beside the partitions
+export DIE_AREA = 0 0 804 138
+export CORE_AREA = 1.08 4.32 802.92 134.5
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/viperfish_wbm/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_ROOT)/viperfish_wbm/pins.tcl
+export PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn.tcl
+
+# the macro placer refuses a 130 um partition with a halo in a 130 um core,
+# though every macro is placed by script; rows keep their 2 um keep-out
+export MACRO_PLACE_HALO = 0 0
+
+# top signals on M6 and M7 above the partitions, supply mesh on M8 and M9
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M6
+export IO_PLACER_V = M7
+
+# the partitions' chains come first on 0 to 3, the top's own flops follow
+export SCAN_CHAINS = clk=0,1,2,3 apb_clk=4
+export SCAN_HEADS = 0=u_slice3:scan_out[0] 1=u_slice3:scan_out[1] 2=u_slice3:scan_out[2] 3=u_slice3:scan_out[3]
+export SCAN_NOT_LAST = *sync*stage1*
+
+# no scan flop has an asynchronous reset
+export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*

@@ -1,0 +1,20 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common/config.mk
+
+export DESIGN_NAME = wbm_engine
+export DESIGN_NICKNAME = wbm_engine
+export LEVEL_RTL ?= $(wildcard $(RTL_DIR)/eng_*.sv) $(RTL_DIR)/wbm_engine.sv
+export VERILOG_FILES = $(COMMON_RTL) $(LEVEL_RTL)
+
+# outline of the plan, 250 x 130 um
+export DIE_AREA = 0 0 250 130
+export CORE_AREA = 1.08 1.08 248.92 128.92
+export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/wbm_engine/floorplan.tcl
+export IO_CONSTRAINTS = $(FLOW_ROOT)/wbm_engine/pins.tcl
+export PDN_TCL = $(FLOW_ROOT)/common/partition_pdn.tcl
+
+# partitions route on M2 to M5 and leave M6 and above to the top
+export MAX_ROUTING_LAYER = M5
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export SCAN_CHAINS = clk=0,1,2,3

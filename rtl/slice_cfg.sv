@@ -21,6 +21,7 @@ module slice_cfg
 
   output logic [35:0] ring_base,
   output logic [RING_W:0] ring_size,
+  output logic ring_on,
   output logic [RING_W:0] ring_release,
   output logic ring_restart,
   output logic [POOL_BASE_W-1:0] pool_base,
@@ -133,6 +134,7 @@ module slice_cfg
       reset_conn <= '0;
       ring_base <= '0;
       ring_size <= '0;
+      ring_on <= 1'b0;
       ring_read <= '0;
       ring_write <= '0;
       ring_restart <= 1'b0;
@@ -213,6 +215,7 @@ module slice_cfg
                   end else begin
                     ring_base <= candidate_base;
                     ring_size <= candidate_size;
+                    ring_on <= (candidate_size != '0);
                     ring_read <= '0;
                     ring_write <= '0;
                     ring_restart <= 1'b1;

@@ -13,6 +13,7 @@ module slice_stage
 
   // ring space
   input  logic [RING_W:0] ring_size,
+  input  logic ring_on,
   input  logic [RING_W:0] ring_release,
   input  logic ring_restart,
 
@@ -57,7 +58,6 @@ module slice_stage
   end
 
   // ring allocation; the words left before the wrap are kept so no wide compare is chained
-  logic ring_on;
   logic [RING_W-1:0] allocate;
   logic [RING_W:0] to_wrap;
   logic [RING_W-1:0] record_address;
@@ -67,8 +67,6 @@ module slice_stage
                                                   input logic [1:0] step);
     return ((RING_W+1)'(step) < left) ? position + RING_W'(step) : RING_W'((RING_W+1)'(step) - left);
   endfunction
-
-  assign ring_on = (ring_size != '0);
 
   logic [RING_W-1:0] data_address;
   logic [RING_W-1:0] flush_address;

@@ -290,6 +290,7 @@ module wbm_slice
   // staging
   logic [35:0] ring_base;
   logic [RING_W:0] ring_size;
+  logic ring_on;
   logic [RING_W:0] ring_release;
   logic ring_restart;
   logic [POOL_BASE_W-1:0] pool_base;
@@ -306,6 +307,7 @@ module wbm_slice
     .in_beat(stage_beat),
     .stage_stall(stage_stall),
     .ring_size(ring_size),
+    .ring_on(ring_on),
     .ring_release(ring_release),
     .ring_restart(ring_restart),
     .head_valid(head_valid),
@@ -378,6 +380,7 @@ module wbm_slice
     .reset_done(reset_done),
     .ring_base(ring_base),
     .ring_size(ring_size),
+    .ring_on(ring_on),
     .ring_release(ring_release),
     .ring_restart(ring_restart),
     .pool_base(pool_base),

@@ -43,6 +43,7 @@ OP_WAIT_FREE = 0x15
 OP_RESET_APB_PHASE = 0x16
 OP_EXPECT_STALL = 0x17
 OP_EVENTS = 0x18
+OP_CHECK_R2TS = 0x19
 
 # segment list entries
 SEG_DATA = 0
@@ -54,8 +55,13 @@ RESET_APB = 2
 RESET_BOTH = 3
 
 # registers
+REG_CTRL = 0x000
+REG_STATUS = 0x004
 REG_POOL_BASE = 0x008
 REG_FREE_PAGES = 0x00C
+REG_OPENS = 0x020
+REG_REFUSED = 0x024
+REG_ABORTS = 0x028
 SESSION_BASE = 0x0800
 ENGINE_BASE = 0x2000
 
@@ -69,7 +75,14 @@ RING_BASE_HI = 0x01
 RING_SIZE = 0x02
 RING_RPTR = 0x03
 RING_WPTR = 0x04
+PDUS = 0x08
+PLACED = 0x09
+HEADER_ERRORS = 0x0A
+DATA_ERRORS = 0x0B
+RECORDS = 0x0C
 CONN_CTRL = 0x40
+ENGINE_RELEASES_STALE = 0x09
+ENGINE_HANDOFFS = 0x0C
 
 
 def line(*fields):
@@ -101,6 +114,7 @@ class Run:
         self.epoch = 0
         self.fresh_model()
         self.itt_next = 0x1000
+        self.open_number = {}
 
     def fresh_model(self):
         self.slices = [SliceModel(port) for port in range(4)]
@@ -136,6 +150,8 @@ class Run:
         self.op(line((OP_SESSION, 8), (port, 2), (conn, 6), (burst, 24), (outstanding_limit, 5)))
 
     def conn(self, port, conn, header_digest=True, data_digest=True, lane=0, reset=False):
+        # a connection's stream starts a PDU, so every PDU starts at a lane that is a multiple of 4
+        assert lane % 4 == 0
         control = int(header_digest) | int(data_digest) << 1 | int(reset) << 31
         self.op(line((OP_CONN, 8), (port, 2), (conn, 6), (lane, 4), (control, 32)))
         state = self.slices[port].conns[conn]
@@ -171,18 +187,38 @@ class Run:
     def wait_ho(self, task, count, timeout=20000):
         self.op(line((OP_WAIT_HO, 8), (task, 9), (count, 16), (timeout, 32)))
 
-    def reset(self, kind, length_ps, traffic_kept=False):
+    def reset(self, kind, length_ps):
         self.op(line((OP_RESET, 8), (kind, 4), (length_ps, 32)))
         if kind & RESET_CORE:
             self.epoch += 1
             self.fresh_model()
+            # the bench's first-cycle probes: an OPEN with EDTL 0 and a release of a free slot
+            self.engine.open(511, 3, 63, 0xFFFF0000, 0)
+            self.engine.stale_releases += 1
 
     def events(self):
-        count = 0
+        words = []
+        for source in [model.events for model in self.slices] + [self.engine.events]:
+            for kind, code, port, conn, task in source:
+                words.append(1 << 31 | kind << 30 | code << 28 | port << 26 | conn << 20 | task)
+            source.clear()
+        self.op(line((OP_EVENTS, 8), (len(words), 16)))
+        for word in words:
+            self.op(word)
+
+    def counters(self):
         for model in self.slices:
-            count += len(model.events)
-            model.events = []
-        self.op(line((OP_EVENTS, 8), (count, 16)))
+            port = model.port
+            for index, name in ((PDUS, "pdus"), (PLACED, "placed"),
+                                (HEADER_ERRORS, "header_errors"), (DATA_ERRORS, "data_errors"),
+                                (RECORDS, "records")):
+                self.apb_read(slice_reg(port, index), model.counters[name])
+        self.apb_read(REG_OPENS, self.engine.opens)
+        self.apb_read(REG_REFUSED, self.engine.refused)
+        self.apb_read(REG_ABORTS, self.engine.aborts)
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_HANDOFFS, self.engine.handoffs)
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_RELEASES_STALE, self.engine.stale_releases)
+        self.op(line((OP_CHECK_R2TS, 8)))
 
     def expect_stall(self, port, cycles):
         self.op(line((OP_EXPECT_STALL, 8), (port, 2), (cycles, 32)))
@@ -202,6 +238,8 @@ class Run:
                      (int(refused), 1)))
         result = self.engine.open(task, port, conn, itt, edtl)
         assert (result is None) == refused
+        if result is not None:
+            self.open_number[task] = self.open_number.get(task, 0) + 1
         if refused:
             self.op(line((OP_NO_R2T, 8), (task, 9)))
         else:
@@ -240,10 +278,13 @@ class Run:
         self.pdus.append((pdu, self.epoch))
         return pdu
 
-    def segment(self, port, conn, length, gap=0, full_rate=False):
+    def segment(self, port, conn, length, gap=0, timed=False):
+        model = self.slices[port]
+        before = model.bhs_done
+        model.segment(conn, length)
+        extra = 3 * (model.bhs_done - before)
         self.segs[port].append(line((SEG_DATA, 8), (conn, 6), (length, 16), (gap, 16),
-                                    (int(full_rate), 8)))
-        self.slices[port].segment(conn, length)
+                                    (int(timed), 1), (extra, 15)))
         self.collect()
 
     def remaining(self, port, conn):
@@ -280,11 +321,13 @@ class Run:
             for r2tsn, offset, length in task.r2ts[reported:]:
                 exact = task.edtl <= WINDOW or PAGE % task.burst == 0
                 self.r2t_expect.append((index, r2tsn, task.port, task.conn, task.itt, offset,
-                                        length if exact else 0, self.epoch))
+                                        length if exact else 0, self.epoch,
+                                        self.open_number[index]))
             self.reported_r2t[index] = len(task.r2ts)
             reported = self.reported_ho.get(index, 0)
             for slot, window, length, last in task.handoffs[reported:]:
-                self.ho_expect.append((index, slot, window, length, last, self.epoch))
+                self.ho_expect.append((index, slot, window, length, last, self.epoch,
+                                       self.open_number[index]))
             self.reported_ho[index] = len(task.handoffs)
 
     def auto_release(self, index):
@@ -371,13 +414,13 @@ class Run:
             seg_off.append(8 + len(body))
             body += self.segs[port]
         r2t_off = 8 + len(body)
-        for task, r2tsn, port, conn, itt, offset, length, epoch in self.r2t_expect:
+        for task, r2tsn, port, conn, itt, offset, length, epoch, number in self.r2t_expect:
             body.append(line((task, 9), (r2tsn, 16), (port, 2), (conn, 6), (itt, 32),
-                             (offset, 25), (length, 17), (epoch, 8)))
+                             (offset, 25), (length, 17), (epoch, 8), (number, 8)))
         ho_off = 8 + len(body)
-        for task, slot, window, length, last, epoch in self.ho_expect:
+        for task, slot, window, length, last, epoch, number in self.ho_expect:
             body.append(line((task, 9), (slot, 4), (window, 8), (length, 13), (int(last), 1),
-                             (epoch, 8)))
+                             (epoch, 8), (number, 8)))
         ring_off = []
         for port in range(4):
             ring_off.append(8 + len(body))
@@ -435,13 +478,13 @@ def random_cuts(run, total, low, high):
 
 # runs
 
-def build_workload(seed=1, tasks_per_port=44):
+def build_workload(seed=1, tasks_per_port=64):
     run = Run("workload", seed)
     rng = run.random
     run.pressure()
     for port in range(4):
         for conn in range(64):
-            run.conn(port, conn, True, True, rng.randrange(16))
+            run.conn(port, conn, True, True, 4 * rng.randrange(4))
             run.session(port, conn, 1 << 20, 4)
     setup_rings(run, range(4))
 
@@ -452,14 +495,11 @@ def build_workload(seed=1, tasks_per_port=44):
         rng.shuffle(conns)
         for number in range(tasks_per_port):
             conn = conns[number % 64]
-            edtl = MAX_DATA_SEGMENT * rng.choice([1, 1, 2, 2, 3])
+            edtl = MAX_DATA_SEGMENT * rng.choice([1, 1, 2])
             plans.append((port, conn, task, edtl))
             task += 1
     for port, conn, index, edtl in plans:
         run.open(index, port, conn, edtl)
-    for port in range(4):
-        for conn in range(64):
-            run.command(port, conn, edtl=0)
     for port, conn, index, edtl in plans:
         run.command(port, conn, edtl=edtl)
         run.answer(index)
@@ -478,6 +518,7 @@ def build_workload(seed=1, tasks_per_port=44):
     run.wait_idle()
     run.ring_drain()
     run.apb_read(REG_FREE_PAGES, 16384)
+    run.counters()
     return run
 
 
@@ -493,7 +534,7 @@ def build_split(seed=2):
     task = 0
     for port in range(4):
         conn = 0
-        run.conn(port, conn, True, True, lane=port * 5 % 16)
+        run.conn(port, conn, True, True, lane=4 * port)
         for shift in range(4):
             edtl = 3 * 1024 + 256 * shift + 4 * port
             run.open(task, port, conn, edtl)
@@ -522,7 +563,7 @@ def build_split(seed=2):
     for port in range(4):
         conns = [1, 2, 3]
         for conn in conns:
-            run.conn(port, conn, True, True, lane=rng.randrange(16))
+            run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
         for conn in conns:
             run.open(task, port, conn, 2 * PAGE + 4 * rng.randrange(64))
             run.nop(port, conn, dsl=rng.randrange(1, 90))
@@ -546,7 +587,7 @@ def build_split(seed=2):
     run.mark(3)
     for port in range(4):
         conn = 4
-        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
         run.session(port, conn, 6000 + 4 * port, 3)
         run.open(task, port, conn, 40000 + 4 * rng.randrange(400))
         while True:
@@ -565,7 +606,7 @@ def build_split(seed=2):
     run.mark(4)
     for port in range(4):
         conn = 5
-        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
         run.session(port, conn, 8192, 1)
         run.open(task, port, conn, 16384 + 8192 * (port % 2))
         while True:
@@ -581,6 +622,7 @@ def build_split(seed=2):
     run.wait_idle()
     run.ring_drain()
     run.apb_read(REG_FREE_PAGES, 16384)
+    run.counters()
     return run
 
 
@@ -597,13 +639,13 @@ def build_commands(seed=3):
     for port in range(4):
         for burst in range(4):
             conn = burst
-            lane = 4 * port + burst
+            lane = 4 * burst
             run.conn(port, conn, True, True, lane=lane)
             bad = rng.randrange(1, 5) if burst == port else None
             for number in range(6):
                 run.command(port, conn, edtl=512 * (number + 1),
                             corrupt_header=number == bad)
-            run.segment(port, conn, run.remaining(port, conn), full_rate=True)
+            run.segment(port, conn, run.remaining(port, conn), timed=True)
     run.start()
     run.wait_ports()
     run.ring_drain()
@@ -621,7 +663,7 @@ def build_commands(seed=3):
     for port in range(4):
         conns = [4, 5, 6]
         for conn in conns:
-            run.conn(port, conn, conn != 6, conn != 5, lane=rng.randrange(16))
+            run.conn(port, conn, conn != 6, conn != 5, lane=4 * rng.randrange(4))
         for conn in conns:
             for number in range(4):
                 kind = rng.randrange(4)
@@ -649,14 +691,14 @@ def build_commands(seed=3):
     task = 0
     for port in range(4):
         conn = 7
-        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
         run.nop(port, conn, dsl=100, corrupt_data=True)
         run.nop(port, conn, dsl=60)
         run.open(task, port, conn, 8192)
         run.answer(task, pdu_size=4096, corrupt_data=True)
         run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 500, 3000))
         conn = 8
-        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
         run.open(task + 1, port, conn, 4096)
         pdus = run.answer(task + 1)
         pdus[0].corrupt_header = True
@@ -684,7 +726,7 @@ def build_commands(seed=3):
         run.ring(port, ring_base(port) + 0x100000, 512)
         run.ring_hold(port, True)
         conn = 9
-        run.conn(port, conn, True, True, lane=rng.randrange(16))
+        run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
         for number in range(8):
             run.nop(port, conn, dsl=rng.randrange(100, 200))
         run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 100, 700))
@@ -698,6 +740,7 @@ def build_commands(seed=3):
 
     # ring registers that would overlap the pool are refused and keep their old value
     run.mark(5)
+    run.counters()
     run.pool(2)
     pool_low = 2 << 26
     pool_high = 3 << 26
@@ -712,14 +755,26 @@ def build_commands(seed=3):
     run.apb_write(slice_reg(2, RING_SIZE), 4096, expect_error=True)
     run.apb_read(slice_reg(2, RING_SIZE), 0)
     run.apb_write(slice_reg(3, RING_SIZE), 0)
-    run.apb_write(slice_reg(3, RING_BASE_LO), 0)
+    run.apb_write(slice_reg(3, RING_BASE_LO), pool_low - (8 << 20))
     run.apb_write(slice_reg(3, RING_BASE_HI), 0)
-    run.apb_write(slice_reg(3, RING_SIZE), pool_low, expect_error=False)
-    run.apb_write(slice_reg(3, RING_SIZE), pool_low + 16, expect_error=True)
-    run.apb_read(slice_reg(3, RING_SIZE), pool_low)
+    run.apb_write(slice_reg(3, RING_SIZE), 8 << 20)
+    run.apb_write(slice_reg(3, RING_SIZE), (8 << 20) + 16, expect_error=True)
+    run.apb_write(slice_reg(3, RING_SIZE), 4104, expect_error=True)
+    run.apb_read(slice_reg(3, RING_SIZE), 8 << 20)
+    run.apb_write(slice_reg(3, RING_BASE_HI), 1)
+    run.apb_write(slice_reg(3, RING_SIZE), (16 << 20) + 16, expect_error=True)
+    run.apb_read(slice_reg(3, RING_SIZE), 8 << 20)
+
+    # unmapped, misaligned and read-only accesses
     run.apb_read(slice_reg(0, 0x3F), 0, expect_error=True)
     run.apb_read(0x1002, 0, mask=0, expect_error=True)
     run.apb_read(0x0400, 0, mask=0, expect_error=True)
+    run.apb_write(REG_FREE_PAGES, 1, expect_error=True)
+    run.apb_write(slice_reg(1, RING_WPTR), 16, expect_error=True)
+    run.apb_write(SESSION_BASE + 4 * 252, 1 << 31 | 4 << 24 | 511, expect_error=True)
+    run.apb_write(SESSION_BASE + 4 * 252, 1 << 31 | 17 << 24 | 4096, expect_error=True)
+    run.apb_read(SESSION_BASE + 4 * 252, 0)
+    run.apb_read(REG_POOL_BASE, 2)
     run.apb_read(REG_FREE_PAGES, 16384)
     return run
 
@@ -816,6 +871,7 @@ def build_abort(seed=4, rounds=4, per_round=480):
             run.abort(task)
     run.wait_free()
     run.apb_read(REG_FREE_PAGES, 16384)
+    run.counters()
     return run
 
 
@@ -853,6 +909,8 @@ def build_largest(seed=5):
     run.open(103, 1, 1, 4096, refused=True)
     run.open(104, 2, 40, 4096, refused=True)
     run.abort(105)
+    run.wait(300)
+    run.events()
     run.answer(103)
     run.flush(1, 1)
     run.start()
@@ -860,6 +918,7 @@ def build_largest(seed=5):
     run.wait_idle()
     run.abort(103)
     run.wait_free()
+    run.counters()
     return run
 
 
@@ -913,6 +972,7 @@ def build_backpressure(seed=6):
     for index in range(0, task, 4):
         run.abort(index)
     run.wait_free()
+    run.counters()
     return run
 
 
@@ -938,7 +998,7 @@ def traffic(run, ports, first_task, tasks_per_port, rng, conns=(0, 1, 2)):
 
 def configure(run, rng, conns=range(4)):
     setup_connections(run, range(4), conns, burst=1 << 20, outstanding=4,
-                      lanes=lambda port, conn: rng.randrange(16))
+                      lanes=lambda port, conn: 4 * rng.randrange(4))
     setup_rings(run, range(4))
 
 
@@ -975,6 +1035,7 @@ def build_reset_core(seed=7):
         run.ring_drain()
         end_tasks(run, 0, last)
     run.wait_free()
+    run.counters()
     return run
 
 
@@ -1004,6 +1065,7 @@ def build_reset_apb(seed=8):
         run.reset_apb_phase(RESET_APB, True, SESSION_BASE + 4 * 200, 0x81000200, phase)
         run.reset_apb_phase(RESET_APB, False, SESSION_BASE + 4 * 200, 0, phase)
     run.wait_free()
+    run.counters()
     return run
 
 
@@ -1032,8 +1094,8 @@ def build_reset_both(seed=9):
     # both together in some cycles of an APB write and read
     run.mark(3)
     for phase in range(0, 48, 6):
-        run.reset_apb_phase(RESET_CORE | RESET_APB, phase % 12 == 0, SESSION_BASE + 4 * 201,
-                            0x82000400, phase)
+        run.reset_apb_phase(RESET_CORE | RESET_APB, phase % 12 == 0, slice_reg(1, RING_RPTR),
+                            0x00012340, phase)
     configure(run, rng)
     last = traffic(run, range(4), 0, 1, rng)
     run.start()
@@ -1041,6 +1103,7 @@ def build_reset_both(seed=9):
     run.wait_idle()
     end_tasks(run, 0, last)
     run.wait_free()
+    run.counters()
     return run
 
 
@@ -1049,9 +1112,9 @@ def build_reset_phase(seed=10):
     # a core reset in every core cycle of an APB write and of an APB read
     run.mark(1)
     for phase in range(48):
-        run.reset_apb_phase(RESET_CORE, True, SESSION_BASE + 4 * 202, 0x83000800, phase)
+        run.reset_apb_phase(RESET_CORE, True, slice_reg(1, RING_RPTR), 0x00045670, phase)
     for phase in range(48):
-        run.reset_apb_phase(RESET_CORE, False, SESSION_BASE + 4 * 202, 0, phase)
+        run.reset_apb_phase(RESET_CORE, False, slice_reg(1, RING_RPTR), 0, phase)
     run.wait_free()
     return run
 
@@ -1084,6 +1147,7 @@ def build_reset_random(seed=11):
     run.ring_drain()
     end_tasks(run, 0, last)
     run.wait_free()
+    run.counters()
     return run
 
 

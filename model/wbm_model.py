@@ -201,6 +201,7 @@ class SliceModel:
         self.counters = {"pdus": 0, "placed": 0, "header_errors": 0, "data_errors": 0,
                          "records": 0}
         self.held = {}
+        self.bhs_done = 0
 
     def add_pdu(self, pdu):
         self.conns[pdu.conn].pdus.append(pdu)
@@ -224,9 +225,11 @@ class SliceModel:
 
     def _portion(self, state, conn, pdu, image, start, end):
         header_end, digest_end, data_start, data_end, total = pdu.regions()
+        if start < 48 <= end and not state.stopped:
+            self.counters["pdus"] += 1
+            if not pdu.solicited:
+                self.bhs_done += 1
         if start == 0:
-            if not state.stopped:
-                self.counters["pdus"] += 1
             state.placed = {}
         if state.stopped:
             return
@@ -240,7 +243,7 @@ class SliceModel:
 
         if not header_ok:
             self.counters["header_errors"] += 1
-            self.events.append(("header_digest", conn))
+            self.events.append((0, 0, self.port, conn, 0))
 
         if pdu.solicited and header_ok:
             low = max(start, data_start)
@@ -258,15 +261,15 @@ class SliceModel:
             if end == total:
                 if not data_ok:
                     self.counters["data_errors"] += 1
-                    self.events.append(("data_digest", conn))
+                    self.events.append((0, 1, self.port, conn, 0))
                 else:
                     self.counters["placed"] += 1
                     self._send_fills(pdu, state.placed)
-        elif not pdu.solicited or not header_ok:
+        elif not pdu.solicited:
             self._record(conn, pdu, image, start, end, header_ok, data_ok, data_checked)
             if end == total and data_checked and not data_ok:
                 self.counters["data_errors"] += 1
-                self.events.append(("data_digest", conn))
+                self.events.append((0, 1, self.port, conn, 0))
 
         if not header_ok:
             state.stopped = True
@@ -338,17 +341,30 @@ class EngineModel:
         self.generation = [0] * 512
         self.free_pages = PAGES
         self.refused = 0
+        self.opens = 0
+        self.aborts = 0
         self.sessions = {}
+        self.events = []
+        self.handoffs = 0
+        self.stale_releases = 0
 
     def session(self, port, conn, burst, outstanding_limit):
         self.sessions[(port, conn)] = (burst, outstanding_limit)
 
     def open(self, index, port, conn, itt, edtl):
         current = self.tasks.get(index)
-        if (edtl == 0 or edtl > MAX_EDTL or (port, conn) not in self.sessions
-                or (current is not None and current.open)):
+        reason = None
+        if edtl == 0 or edtl > MAX_EDTL:
+            reason = 0
+        elif (port, conn) not in self.sessions:
+            reason = 1
+        elif current is not None and current.open:
+            reason = 2
+        if reason is not None:
             self.refused += 1
+            self.events.append((1, reason, port, conn, index))
             return None
+        self.opens += 1
         self.generation[index] = (self.generation[index] + 1) & 0xFF
         burst, outstanding_limit = self.sessions[(port, conn)]
         task = Task(index, port, conn, itt, edtl, self.generation[index], burst, outstanding_limit)
@@ -356,48 +372,33 @@ class EngineModel:
         self.solicit(task)
         return task
 
-    def room(self, task):
-        offset = task.next_offset
-        room = 0
-        slot_index = (offset // PAGE) % SLOTS
-        window = offset // WINDOW
-        held = task.slots[slot_index]
-        if held is not None and held[0] == window and held[1] == "alloc":
-            room = PAGE - offset % PAGE
-            offset += room
-        elif held is not None:
-            return 0
-        for _ in range(SLOTS):
-            slot_index = (offset // PAGE) % SLOTS
-            if task.slots[slot_index] is not None:
+    def plan(self, task):
+        """Length and newly allocated slots of the next R2T, 0 when it covers nothing."""
+        start = task.next_offset
+        limit = min(task.edtl - start, task.burst, WINDOW)
+        end = start
+        held = task.slots[(start // PAGE) % SLOTS]
+        if start % PAGE and held is not None and held[0] == start // WINDOW and held[1] == "alloc":
+            end = min(start + limit, (start // PAGE + 1) * PAGE)
+        new_slots = []
+        boundary = -(-start // PAGE) * PAGE
+        while boundary < start + limit:
+            slot_index = (boundary // PAGE) % SLOTS
+            if task.slots[slot_index] is not None or slot_index in [s for s, _ in new_slots]:
                 break
-            room += PAGE - offset % PAGE
-            offset = (offset // PAGE + 1) * PAGE
-        return room
+            if self.free_pages - len(new_slots) <= 0:
+                break
+            new_slots.append((slot_index, boundary // WINDOW))
+            end = min(start + limit, boundary + PAGE)
+            boundary += PAGE
+        return end - start, new_slots
 
     def solicit(self, task):
         while task.open and task.next_offset < task.edtl and task.outstanding < task.outstanding_limit:
-            length = min(task.edtl - task.next_offset, task.burst, self.room(task))
-            new_slots = []
-            position = task.next_offset
-            while position < task.next_offset + length:
-                slot_index = (position // PAGE) % SLOTS
-                if task.slots[slot_index] is None:
-                    new_slots.append(slot_index)
-                position = (position // PAGE + 1) * PAGE
-            if len(new_slots) > self.free_pages:
-                length = 0
+            length, new_slots = self.plan(task)
             if length <= 0:
                 return
-            for slot_index in new_slots:
-                page_start = (task.next_offset // PAGE) * PAGE
-                window = None
-                position = task.next_offset
-                while position < task.next_offset + length:
-                    if (position // PAGE) % SLOTS == slot_index:
-                        window = position // WINDOW
-                        break
-                    position = (position // PAGE + 1) * PAGE
+            for slot_index, window in new_slots:
                 task.slots[slot_index] = (window, "alloc", 0)
                 self.free_pages -= 1
             task.r2ts.append((task.r2tsn, task.next_offset, length))
@@ -419,6 +420,7 @@ class EngineModel:
             target = min(PAGE, task.edtl - start)
             if total == target:
                 task.slots[slot_index] = (window, "handed", total)
+                self.handoffs += 1
                 task.handoffs.append((slot_index, window, target, start + target == task.edtl))
             else:
                 task.slots[slot_index] = (window, "alloc", total)
@@ -430,6 +432,7 @@ class EngineModel:
         task = self.tasks[index]
         held = task.slots[slot_index]
         if held is None or held[1] != "handed":
+            self.stale_releases += 1
             return False
         task.slots[slot_index] = None
         self.free_pages += 1
@@ -437,6 +440,7 @@ class EngineModel:
         return True
 
     def abort(self, index):
+        self.aborts += 1
         task = self.tasks.get(index)
         if task is None or not task.open:
             return
@@ -445,3 +449,22 @@ class EngineModel:
             if held is not None and held[1] == "alloc":
                 task.slots[slot_index] = None
                 self.free_pages += 1
+
+
+def self_check():
+    # iSCSI CRC32C examples (RFC 3720, appendix B.4), digest bytes in wire order
+    vectors = [
+        (bytes(32), "aa36918a"),
+        (bytes([0xFF] * 32), "43aba862"),
+        (bytes(range(32)), "4e79dd46"),
+        (bytes(range(31, -1, -1)), "5cdb3f11"),
+    ]
+    for data, wire in vectors:
+        got = digest_bytes(crc32c(data)).hex()
+        if got != wire:
+            raise SystemExit("crc32c mismatch: %s, expected %s" % (got, wire))
+    print("crc32c vectors pass")
+
+
+if __name__ == "__main__":
+    self_check()

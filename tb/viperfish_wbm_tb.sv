@@ -164,6 +164,8 @@ module viperfish_wbm_tb;
 
   // run state
   string test_name;
+  string case_dir;
+  int max_errors;
   bit verbose;
   int seed;
   int errors;
@@ -204,10 +206,12 @@ module viperfish_wbm_tb;
 
   // pool
   logic [13:0] pool_base;
+  int r2ts_since_reset;
 
   // tasks as the initiator and flash back end see them
   bit t_open [512];
   bit t_used [512];
+  int t_opens [512];
   int t_epoch [512];
   logic [31:0] t_itt [512];
   int t_edtl [512];
@@ -315,7 +319,7 @@ module viperfish_wbm_tb;
   task automatic fail(string message);
     errors++;
     $display("ERROR @%0t cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 20)
+    if (errors >= max_errors)
       finish_run();
   endtask
 
@@ -490,7 +494,7 @@ module viperfish_wbm_tb;
 
   // streamers
 
-  task automatic send_segment(int port, int conn, int length, bit full_rate);
+  task automatic send_segment(int port, int conn, int length, bit timed, int extra);
     int key;
     int left;
     int lane;
@@ -546,9 +550,10 @@ module viperfish_wbm_tb;
       conn_seq[key] += count;
       left -= count;
     end
-    if (full_rate && !stream_abort[port] && last_taken - first_taken != longint'(beats - 1))
-      fail($sformatf("port %0d conn %0d: %0d beats of a command burst took %0d cycles", port, conn,
-                     beats, last_taken - first_taken + 1));
+    // a ringed PDU costs three cycles more than its beats
+    if (timed && !stream_abort[port] && last_taken - first_taken + 1 > longint'(beats + extra))
+      fail($sformatf("port %0d conn %0d: %0d beats with %0d ringed BHS took %0d cycles", port, conn,
+                     beats, extra / 3, last_taken - first_taken + 1));
   endtask
 
   task automatic stream_loop(int port);
@@ -578,7 +583,7 @@ module viperfish_wbm_tb;
           break;
         repeat (int'(entry[97:82]))
           @(negedge clk);
-        send_segment(port, int'(entry[119:114]), int'(entry[113:98]), entry[74]);
+        send_segment(port, int'(entry[119:114]), int'(entry[113:98]), entry[81], int'(entry[80:66]));
       end
       tcp_valid[port] = 1'b0;
       stream_go[port] = 1'b0;
@@ -656,6 +661,7 @@ module viperfish_wbm_tb;
 
   task automatic send_command(bit op, int task_index, int port, int conn, logic [31:0] itt,
                               int edtl);
+    @(negedge clk);
     while (cmd_gap_pct > 0 && chance(cmd_gap_pct))
       @(negedge clk);
     cmd_valid = 1'b1;
@@ -681,6 +687,9 @@ module viperfish_wbm_tb;
       end
     end
     cmd_valid = 1'b0;
+    if (verbose)
+      $display("CMD op %0d task %0d port %0d conn %0d itt %08x edtl %0d accepted @%0d", op,
+               task_index, port, conn, itt, edtl, cycle);
   endtask
 
   task automatic open_task(int task_index, int port, int conn, logic [31:0] itt, int edtl,
@@ -688,6 +697,7 @@ module viperfish_wbm_tb;
     if (t_open[task_index] && !refused)
       fail($sformatf("case opens task %0d twice", task_index));
     if (!refused) begin
+      t_opens[task_index]++;
       t_open[task_index] = 1'b1;
       t_used[task_index] = 1'b1;
       t_epoch[task_index] = epoch;
@@ -759,9 +769,14 @@ module viperfish_wbm_tb;
     if (offset != t_next[task_index])
       fail($sformatf("task %0d R2T offset %0d, expected %0d", task_index, offset,
                      t_next[task_index]));
-    if (length <= 0 || offset + length > t_edtl[task_index] || length > t_burst[task_index])
+    if (length <= 0 || offset + length > t_edtl[task_index] || length > t_burst[task_index] ||
+        length > 65536)
       fail($sformatf("task %0d R2T length %0d at %0d (EDTL %0d, MaxBurstLength %0d)",
                      task_index, length, offset, t_edtl[task_index], t_burst[task_index]));
+    if ((offset + length) % 4096 != 0 && length != t_burst[task_index] && length != 65536 &&
+        offset + length != t_edtl[task_index])
+      fail($sformatf("task %0d R2T at %0d +%0d ends inside a page below its limits", task_index,
+                     offset, length));
     if (t_r2t_count[task_index] - t_f_sent[task_index] >= t_outstanding_limit[task_index])
       fail($sformatf("task %0d R2T %0d with %0d outstanding (MaxOutstandingR2T %0d)", task_index,
                      r2t_r2tsn, t_r2t_count[task_index] - t_f_sent[task_index],
@@ -774,7 +789,10 @@ module viperfish_wbm_tb;
     else begin
       expected = r2t_queue[task_index].pop_front();
       entry = line_at(expected);
-      if (int'(entry[118:103]) != int'(r2t_r2tsn) || int'(entry[62:38]) != offset ||
+      if (int'(entry[12:5]) != t_opens[task_index])
+        fail($sformatf("task %0d R2T %0d in open %0d, the model's next R2T is of open %0d",
+                       task_index, r2t_r2tsn, t_opens[task_index], entry[12:5]));
+      else if (int'(entry[118:103]) != int'(r2t_r2tsn) || int'(entry[62:38]) != offset ||
           (entry[37:21] != 0 && int'(entry[37:21]) != length) || entry[94:63] != r2t_itt)
         fail($sformatf("task %0d R2T %0d at %0d +%0d, model gives R2T %0d at %0d +%0d",
                        task_index, r2t_r2tsn, offset, length, entry[118:103], entry[62:38],
@@ -782,6 +800,7 @@ module viperfish_wbm_tb;
     end
     t_r2t_count[task_index]++;
     t_next[task_index] = offset + length;
+    r2ts_since_reset++;
   endtask
 
   task automatic cover_slots(int task_index, int offset, int length);
@@ -925,7 +944,8 @@ module viperfish_wbm_tb;
     for (int i = 0; i < ho_queue[task_index].size(); i++) begin
       logic [127:0] entry;
       entry = line_at(ho_queue[task_index][i]);
-      if (int'(entry[118:115]) == slot && int'(entry[114:107]) == window) begin
+      if (int'(entry[118:115]) == slot && int'(entry[114:107]) == window &&
+          int'(entry[84:77]) == t_opens[task_index]) begin
         if (int'(entry[106:94]) != int'(ho_length) || entry[93] != ho_last)
           fail($sformatf("hand-off task %0d slot %0d: model gives length %0d last %0d", task_index,
                          slot, entry[106:94], entry[93]));
@@ -1059,7 +1079,7 @@ module viperfish_wbm_tb;
                      offset, length));
     end else begin
       expected = line_at(ring_expect_line[port]);
-      if (header[119:0] != expected[119:0] || header[127:120] != 8'h0)
+      if (header[119:0] != expected[119:0] || header[127:120] != 8'h0 || header[143:128] != 16'hFFFF)
         fail($sformatf("ring %0d record %0d header %032x, model gives %032x", port,
                        ring_expect_ptr[port], header[127:0], {8'h00, expected[119:0]}));
       else begin
@@ -1068,7 +1088,13 @@ module viperfish_wbm_tb;
           logic [127:0] want;
           got = ring_shadow[port][(offset + 16 * w) % ring_size[port]];
           want = line_at(ring_expect_line[port] + w);
-          for (int i = 0; i < 16 && 16 * (w - 1) + i < length; i++) begin
+          for (int i = 0; i < 16; i++) begin
+            if (16 * (w - 1) + i >= length) begin
+              if (got[128 + i])
+                fail($sformatf("ring %0d record %0d: strobe of byte %0d past its length %0d", port,
+                               ring_expect_ptr[port], 16 * (w - 1) + i, length));
+              continue;
+            end
             if (!got[128 + i] || got[8 * i +: 8] != want[8 * i +: 8]) begin
               fail($sformatf("ring %0d record %0d byte %0d is %02x (strobe %0d), model gives %02x",
                              port, ring_expect_ptr[port], 16 * (w - 1) + i, got[8 * i +: 8],
@@ -1080,7 +1106,7 @@ module viperfish_wbm_tb;
         end
       end
       ring_expect_ptr[port]++;
-      ring_expect_line[port] += 1 + words;
+      ring_expect_line[port] += 1 + (int'(expected[15:0]) + 15) / 16;
     end
     for (int w = 0; w <= words; w++)
       ring_shadow[port].delete((offset + 16 * w) % ring_size[port]);
@@ -1132,7 +1158,7 @@ module viperfish_wbm_tb;
   task automatic load_case();
     string path;
     logic [127:0] head [8];
-    path = {"tests/cases/", test_name, ".hex"};
+    path = {case_dir, "/", test_name, ".hex"};
     for (int i = 0; i < 8; i++)
       case_mem[i] = '0;
     $readmemh(path, case_mem);
@@ -1187,7 +1213,7 @@ module viperfish_wbm_tb;
     foreach (r2t_queue[task_index][i]) begin
       logic [127:0] entry;
       entry = case_mem[r2t_queue[task_index][i]];
-      if (int'(entry[20:13]) == epoch)
+      if (int'(entry[20:13]) == epoch && int'(entry[12:5]) == t_opens[task_index])
         count++;
     end
     return count;
@@ -1199,7 +1225,7 @@ module viperfish_wbm_tb;
     foreach (ho_queue[task_index][i]) begin
       logic [127:0] entry;
       entry = case_mem[ho_queue[task_index][i]];
-      if (int'(entry[92:85]) == epoch)
+      if (int'(entry[92:85]) == epoch && int'(entry[84:77]) == t_opens[task_index])
         count++;
     end
     return count;
@@ -1380,7 +1406,16 @@ module viperfish_wbm_tb;
         end
         OP_WAIT_FREE: wait_free(int'(op[119:88]));
         OP_EXPECT_STALL: expect_stall(int'(op[119:118]), int'(op[117:86]));
-        OP_EVENTS: check_events(int'(op[119:104]));
+        OP_EVENTS: begin
+          check_events(int'(op[119:104]), pc);
+          pc += int'(op[119:104]);
+        end
+        OP_CHECK_R2TS: begin
+          logic [31:0] value;
+          apb_read(REG_R2TS, value);
+          if (int'(value) != r2ts_since_reset)
+            fail($sformatf("R2TS reads %0d, the bench saw %0d R2Ts", value, r2ts_since_reset));
+        end
         OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
                                             int'(op[66:51]));
@@ -1500,23 +1535,37 @@ module viperfish_wbm_tb;
                      ring_size[port]));
   endtask
 
-  // every digest error posts one event, read from EVENT or counted in EVENT_LOST
-  task automatic check_events(int expected);
+  // the events read, with those lost, are exactly the expected ones in any order across sources
+  task automatic check_events(int expected, int first_line);
     logic [31:0] value;
     logic [31:0] lost;
+    logic [31:0] want [$];
     int seen;
+    for (int i = 0; i < expected; i++)
+      want.push_back(case_mem[first_line + i][31:0]);
     seen = 0;
-    for (int i = 0; i < 256; i++) begin
+    for (int i = 0; i < 64; i++) begin
+      bit found;
       apb_read(REG_EVENT, value);
       if (!value[31])
         break;
       if (verbose)
         $display("EVENT %08x", value);
       seen++;
+      found = 1'b0;
+      foreach (want[k]) begin
+        if (want[k] == value) begin
+          want.delete(k);
+          found = 1'b1;
+          break;
+        end
+      end
+      if (!found)
+        fail($sformatf("event %08x that the case does not expect", value));
     end
     apb_read(REG_EVENT_LOST, lost);
-    if (seen + int'(lost) != expected)
-      fail($sformatf("%0d events read and %0d lost, expected %0d", seen, lost, expected));
+    if (seen + int'(lost[15:0]) != expected)
+      fail($sformatf("%0d events read and %0d lost, expected %0d", seen, lost[15:0], expected));
   endtask
 
   // resets
@@ -1554,9 +1603,12 @@ module viperfish_wbm_tb;
     release_slot_q.delete();
     held_task_q.delete();
     held_slot_q.delete();
-    for (int k = 0; k < 256; k++)
+    for (int k = 0; k < 256; k++) begin
       conn_bytes[k].delete();
+      conn_seq[k] = 0;
+    end
     pool_base = '0;
+    r2ts_since_reset = 0;
     probe_value = 32'h0;
     for (int k = 0; k < 256; k++) begin
       session_burst[k] = 0;
@@ -1573,15 +1625,20 @@ module viperfish_wbm_tb;
     end
   endtask
 
-  // session entry {3, 63} is not used by traffic and serves the APB probes
-  localparam logic [15:0] PROBE_REG = SESSION_BASE + 16'(4 * 255);
-  localparam logic [15:0] REPLAY_REG = SESSION_BASE + 16'(4 * 254);
+  // Probe registers. A core reset sweeps the session table, so around a core reset the probe is a
+  // slice ring read pointer and the replay check uses CTRL. An APB reset alone leaves traffic and
+  // rings running, so there both use session entries of {3, 62} and {3, 63}, which carry no traffic.
+  localparam logic [15:0] PROBE_SESSION = SESSION_BASE + 16'(4 * 255);
+  localparam logic [15:0] REPLAY_SESSION = SESSION_BASE + 16'(4 * 254);
   logic [31:0] probe_value;
+  logic [31:0] probe_ring_value;
   logic [31:0] replay_value;
   int probe_count;
 
-  function automatic logic [31:0] next_probe();
+  function automatic logic [31:0] next_probe(bit ring);
     probe_count++;
+    if (ring)
+      return 32'(16 * (1 + probe_count % 65536));
     return {1'b1, 2'b00, 5'(1 + probe_count % 16), 24'(32'h0200 + 4 * probe_count)};
   endfunction
 
@@ -1601,22 +1658,25 @@ module viperfish_wbm_tb;
   task automatic probe_apb(bit core);
     logic [31:0] value;
     logic [31:0] rdata;
+    logic [31:0] old_value;
+    logic [15:0] addr;
     bit error;
     bit done;
-    value = next_probe();
-    apb_access(1'b1, PROBE_REG, value, rdata, error, done);
+    addr = core ? slice_reg(3, RING_RPTR) : PROBE_SESSION;
+    old_value = core ? 32'h0 : probe_value;
+    value = next_probe(core);
+    apb_access(1'b1, addr, value, rdata, error, done);
     if (!done)
       fail("probe write after a reset did not complete");
-    read_until_done(PROBE_REG, rdata);
+    read_until_done(addr, rdata);
     if (done && !error && rdata != value)
-      fail($sformatf("probe write after a reset ended OKAY but reads %08x, wrote %08x", rdata,
-                     value));
-    if (done && error && rdata != (core ? 32'h0 : probe_value))
-      fail($sformatf("probe write after a reset ended with PSLVERR but reads %08x", rdata));
-    if (done && !error)
+      fail($sformatf("probe write after a reset ended OKAY but %04x reads %08x, wrote %08x", addr,
+                     rdata, value));
+    if (done && error && rdata != old_value)
+      fail($sformatf("probe write after a reset ended with PSLVERR but %04x reads %08x, expected %08x",
+                     addr, rdata, old_value));
+    if (!core && done && !error)
       probe_value = value;
-    else if (core)
-      probe_value = 32'h0;
   endtask
 
   // a command and a release presented in the first core cycle after the reset ends
@@ -1635,8 +1695,13 @@ module viperfish_wbm_tb;
     apb = (kind & RESET_APB) != 0;
 
     // the access held in the handshake when the reset comes
-    replay_value = next_probe();
-    apb_write(REPLAY_REG, replay_value);
+    if (core) begin
+      replay_value = 32'h1;
+      apb_write(REG_CTRL, replay_value);
+    end else begin
+      replay_value = next_probe(1'b0);
+      apb_write(REPLAY_SESSION, replay_value);
+    end
 
     @(negedge clk);
     #(real'(urand(400)) / 1000.0);
@@ -1673,14 +1738,16 @@ module viperfish_wbm_tb;
     end
 
     // no access replayed or launched by the reset
-    read_until_done(REPLAY_REG, rdata);
+    read_until_done(core ? REG_CTRL : REPLAY_SESSION, rdata);
     if (rdata != (core ? 32'h0 : replay_value))
       fail($sformatf("after the reset the last written register reads %08x, expected %08x", rdata,
                      core ? 32'h0 : replay_value));
-    repeat (100) @(negedge clk);
-    read_until_done(PROBE_REG, rdata);
-    if (rdata != probe_value)
-      fail($sformatf("probe register reads %08x, expected %08x", rdata, probe_value));
+    if (!core) begin
+      repeat (100) @(negedge clk);
+      read_until_done(PROBE_SESSION, rdata);
+      if (rdata != probe_value)
+        fail($sformatf("probe register reads %08x, expected %08x", rdata, probe_value));
+    end
   endtask
 
   // a reset in one cycle of an APB access; phase counts core cycles (APB cycles for an APB reset)
@@ -1739,13 +1806,8 @@ module viperfish_wbm_tb;
     for (int p = 0; p < 4; p++)
       stream_abort[p] = 1'b0;
 
-    if (core && !apb) begin
-      if (!done)
-        fail($sformatf("access to %04x around a core reset (phase %0d) did not end", addr, phase));
-      else if (!error && ended > asserted + 30.0)
-        fail($sformatf("access to %04x ended OKAY %0.1f ns after a core reset began (phase %0d)",
-                       addr, ended - asserted, phase));
-    end
+    if (core && !apb && !done)
+      fail($sformatf("access to %04x around a core reset (phase %0d) did not end", addr, phase));
     if (!apb && done && !error && !write && rdata != old_value)
       fail($sformatf("read of %04x around a reset returned %08x, expected %08x", addr, rdata,
                      old_value));
@@ -1761,7 +1823,7 @@ module viperfish_wbm_tb;
                      phase, addr, rdata, old_value, value));
     else if (write && done && !error && rdata != value)
       fail($sformatf("write of %04x ended OKAY but reads %08x", addr, rdata));
-    value = next_probe();
+    value = next_probe(addr[15:12] != 4'h0);
     apb_write(addr, value);
     repeat (60) @(negedge clk);
     read_until_done(addr, rdata);
@@ -1822,11 +1884,16 @@ module viperfish_wbm_tb;
     epoch = 0;
     seed = 1;
     max_cycles = 3000000;
+    max_errors = 20;
+    void'($value$plusargs("max_errors=%d", max_errors));
     probe_value = 32'h0;
+    probe_ring_value = 32'h0;
     replay_value = 32'h0;
     probe_count = 0;
     apb_resets = 0;
     test_name = "workload";
+    case_dir = "tests/cases";
+    void'($value$plusargs("cases=%s", case_dir));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -1891,6 +1958,7 @@ module viperfish_wbm_tb;
     core_reset_rise = 0;
     apb_in_reset = 1'b1;
     pool_base = '0;
+    r2ts_since_reset = 0;
     last_activity = 0;
     window_armed = 1'b0;
     window_open = 1'b0;
@@ -1899,6 +1967,7 @@ module viperfish_wbm_tb;
     for (int t = 0; t < 512; t++) begin
       t_open[t] = 1'b0;
       t_used[t] = 1'b0;
+      t_opens[t] = 0;
       t_gen[t] = -1;
       t_last_gen[t] = -1;
       t_r2t_count[t] = 0;

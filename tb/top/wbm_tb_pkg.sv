@@ -31,6 +31,7 @@ package wbm_tb_pkg;
   localparam int OP_RESET_APB_PHASE = 8'h16;
   localparam int OP_EXPECT_STALL = 8'h17;
   localparam int OP_EVENTS = 8'h18;
+  localparam int OP_CHECK_R2TS = 8'h19;
 
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;
@@ -44,6 +45,7 @@ package wbm_tb_pkg;
   localparam logic [15:0] REG_FREE_PAGES = 16'h000C;
   localparam logic [15:0] REG_EVENT = 16'h0010;
   localparam logic [15:0] REG_EVENT_LOST = 16'h0014;
+  localparam logic [15:0] REG_R2TS = 16'h002C;
   localparam logic [15:0] SESSION_BASE = 16'h0800;
   localparam int RING_BASE_LO = 8'h00;
   localparam int RING_BASE_HI = 8'h01;

@@ -209,22 +209,19 @@ module slice_conn
     end
   end
 
-  logic [1:0] partial_word;
-  logic [2:0] present_count;
+  logic [3:0] end_lane;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       present[w] = |keep[4*w +: 4];
       full[w] = &keep[4*w +: 4];
     end
-    first_word = 2'd0;
-    for (int w = 3; w >= 0; w--)
-      if (present[w])
-        first_word = 2'(w);
+    first_word = start_lane[3:2];
     full_count = 3'(full[0]) + 3'(full[1]) + 3'(full[2]) + 3'(full[3]);
-    present_count = 3'(present[0]) + 3'(present[1]) + 3'(present[2]) + 3'(present[3]);
-    partial_word = first_word + 2'(full_count);
   end
+
+  // the trailing partial word of a last beat is the one holding its last byte
+  assign end_lane = highest_lane(c2_beat.keep);
 
   always_comb begin
     c2_prepared.data = merged;
@@ -237,11 +234,8 @@ module slice_conn
     c2_prepared.full = full;
     c2_prepared.first_word = first_word;
     c2_prepared.full_count = full_count;
-    c2_prepared.residue = merged[32*partial_word +: 24];
-    if (c2_beat.last & (present_count != full_count))
-      c2_prepared.residue_count = 2'(keep[4*partial_word]) + 2'(keep[4*partial_word+1]) + 2'(keep[4*partial_word+2]);
-    else
-      c2_prepared.residue_count = 2'd0;
+    c2_prepared.residue = merged[32*end_lane[3:2] +: 24];
+    c2_prepared.residue_count = c2_beat.last ? (end_lane[1:0] + 2'd1) : 2'd0;
   end
 
   always_ff @(posedge clk) begin

@@ -133,6 +133,20 @@ module slice_crc
     k_out.offset_error = (k_beat.info.offset[31:24] != 8'd0)
                        | ((25'(k_beat.info.offset[23:0]) + 25'(k_beat.info.dsl)) > 25'h1000000);
     k_out.page_left = 13'd4096 - 13'(k_beat.info.offset[11:0]);
+
+    // lanes before the digest checks, counted by word
+    for (int lane = 0; lane < 16; lane++) begin
+      k_out.place_lanes[lane] = k_beat.info.keep[lane] & (k_beat.info.cls[lane/4] == CLS_DATA) & !k_beat.info.pad[lane];
+      k_out.ring_lanes[lane] = k_beat.info.keep[lane]
+                             & ((k_beat.info.cls[lane/4] == CLS_AHS) | (k_beat.info.cls[lane/4] == CLS_HD)
+                              | (k_beat.info.cls[lane/4] == CLS_DATA) | (k_beat.info.cls[lane/4] == CLS_DD));
+    end
+    for (int w = 0; w < 4; w++) begin
+      k_out.place_words[w] = 3'(k_out.place_lanes[4*w]) + 3'(k_out.place_lanes[4*w+1])
+                           + 3'(k_out.place_lanes[4*w+2]) + 3'(k_out.place_lanes[4*w+3]);
+      k_out.ring_words[w] = 3'(k_out.ring_lanes[4*w]) + 3'(k_out.ring_lanes[4*w+1])
+                          + 3'(k_out.ring_lanes[4*w+2]) + 3'(k_out.ring_lanes[4*w+3]);
+    end
   end
 
   // check stage
@@ -219,18 +233,19 @@ module slice_crc
     end
   end
 
-  // lanes for placement and for the ring
+  // lanes for placement and for the ring, less the dropped words
   always_comb begin
     out_beat.info = v_beat.info;
+    out_beat.place_count = '0;
+    out_beat.ring_count = '0;
     for (int lane = 0; lane < 16; lane++) begin
-      out_beat.place_lanes[lane] = v_beat.info.keep[lane] & (v_beat.info.cls[lane/4] == CLS_DATA)
-                                 & !v_beat.info.pad[lane] & !drop[lane/4];
-      out_beat.ring_lanes[lane] = v_beat.info.keep[lane] & !drop[lane/4]
-                                & ((v_beat.info.cls[lane/4] == CLS_AHS) | (v_beat.info.cls[lane/4] == CLS_HD)
-                                 | (v_beat.info.cls[lane/4] == CLS_DATA) | (v_beat.info.cls[lane/4] == CLS_DD));
+      out_beat.place_lanes[lane] = v_beat.place_lanes[lane] & !drop[lane/4];
+      out_beat.ring_lanes[lane] = v_beat.ring_lanes[lane] & !drop[lane/4];
     end
-    out_beat.place_count = count_lanes(out_beat.place_lanes);
-    out_beat.ring_count = count_lanes(out_beat.ring_lanes);
+    for (int w = 0; w < 4; w++) begin
+      out_beat.place_count = out_beat.place_count + (drop[w] ? 5'd0 : 5'(v_beat.place_words[w]));
+      out_beat.ring_count = out_beat.ring_count + (drop[w] ? 5'd0 : 5'(v_beat.ring_words[w]));
+    end
     out_beat.stopped = stopped_now;
     out_beat.header_error = header_error;
     out_beat.data_error = data_error;

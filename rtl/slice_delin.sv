@@ -159,15 +159,22 @@ module slice_delin
   assign current_word = beat.first_word + 2'(1 - state.bhs_pos[0]);
   assign take_next = pdu_end & (next_words >= 3'd2);
   assign next_word = beat.first_word + 2'(beat.full_count - next_words) + 2'd1;
-  assign length_word = take_next ? beat.data[32*next_word +: 32] : beat.data[32*current_word +: 32];
+  // the select avoids the pdu end decision, which only gates the capture
+  assign length_word = (in_bhs & (state.bhs_pos <= 4'd1)) ? beat.data[32*current_word +: 32]
+                                                          : beat.data[32*next_word +: 32];
   assign ahs = length_word[7:0];
   assign dsl = {length_word[15:8], length_word[23:16], length_word[31:24]};
   assign header_digest = header_digest_enable[beat.conn];
   assign data_digest = data_digest_enable[beat.conn];
+  logic [8:0] header_words;
+  logic dsl_tail;
+
+  assign header_words = 9'(ahs) + 9'(header_digest);
+  assign dsl_tail = (dsl[1:0] != 2'd0);
   assign length_header = 24'(ahs);
-  assign length_digest = length_header + 24'(header_digest);
-  assign length_data = length_digest + 24'(dsl[23:2]) + 24'(dsl[1:0] != 2'd0);
-  assign length_pdu = length_data + 24'(data_digest & (dsl != 24'd0));
+  assign length_digest = 24'(header_words);
+  assign length_data = 24'(dsl[23:2]) + 24'(header_words) + 24'(dsl_tail);
+  assign length_pdu = 24'(dsl[23:2]) + 24'(header_words + 9'(data_digest & (dsl != 24'd0))) + 24'(dsl_tail);
 
   logic [2:0] consumed;
   assign consumed = after_bhs;

@@ -163,6 +163,10 @@ package slice_pkg;
     logic data_digest_seen;
     logic offset_error;
     logic [12:0] page_left;
+    logic [15:0] place_lanes;
+    logic [15:0] ring_lanes;
+    logic [3:0][2:0] place_words;
+    logic [3:0][2:0] ring_words;
   } crc_beat_t;
 
   // beat after the digest checks

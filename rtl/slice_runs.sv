@@ -194,7 +194,6 @@ module slice_runs
   logic [TAG_W-1:0] tag_first;
   logic [TAG_W-1:0] tag_second;
   logic [1:0] page_index;
-  logic [12:0] first_part;
 
   logic [SLOTS-1:0] free;
 
@@ -218,7 +217,6 @@ module slice_runs
   assign tag_first = run_begin ? free_first : current_tag;
   assign tag_second = crossing ? (run_begin ? free_second : free_first) : tag_first;
   assign page_index = 2'(offset[23:12] - base_page);
-  assign first_part = crossing ? page_left : 13'(count);
 
   // staging writer prediction
   logic [3:0] rotate;
@@ -245,12 +243,21 @@ module slice_runs
   marker_t marker;
   logic [2:0][12:0] counts_next;
 
+  // both sums are formed before the crossing decision selects one
+  logic [12:0] sum_whole;
+  logic [12:0] sum_first;
+  logic [12:0] sum_second;
+
+  assign sum_whole = counts[page_index] + 13'(count);
+  assign sum_first = counts[page_index] + page_left;
+  assign sum_second = counts[page_index + 2'd1] + 13'(count) - page_left;
+
   always_comb begin
     counts_next = counts;
     if (is_place & streaming) begin
-      counts_next[page_index] = counts[page_index] + first_part;
+      counts_next[page_index] = crossing ? sum_first : sum_whole;
       if (crossing)
-        counts_next[page_index + 2'd1] = counts[page_index + 2'd1] + (13'(count) - page_left);
+        counts_next[page_index + 2'd1] = sum_second;
     end
   end
 

@@ -553,15 +553,20 @@ engine interface is centred, the top wire to the engine is the same for the west
 pairs, about 70 um from an inner slice and 185 um from an outer one. The slice-0 middle third is
 centred at x = 124 um and the engine's west edge is at x = 310 um, a distance of 186 um.
 
-The engine has the slice-0 and slice-1 ports on its west edge, the slice-2 and slice-3 ports on its
-east edge, the task port and the cfg bus on its west edge, and ``ho_`` and ``rel_`` on its south
-edge. Its 256x128s sit flush with its north edge in four bank columns, each pair facing the other
-across its bank logic. Each bank's 256x64 sits in the 46 um south band below its column, which it
-shares with the crossbar and the ports. Macro halos are at most 5 um.
+The engine has four bank columns, west to east, each 55.4 um wide: the page-map and fill 256x128s
+hang from the north edge with their pins facing each other across 18 um of bank logic, and the
+context 256x64 sits in the south band under the western one. Neighbouring columns stand back to back
+4 um apart. The slice-0 and slice-1 ports enter the west edge and the slice-2 and slice-3 ports the
+east edge, both in the 44 um south band, where the ports and the crossbar sit. The task port, task
+events, freed pages, cfg bus, reset and scan pins sit on the west edge above that band. ``ho_`` and
+``rel_`` leave the middle 90 um of the south edge, and ``clk`` enters the middle of the north edge
+from the trunk. Macro halos are at most 5 um, and 2 um for the supply grid around each SRAM.
 
-At the top, ``tcp0_`` to ``tcp3_`` sit on the north edge above their slices, ``cmd_`` and ``r2t_`` on
-the north edge at the west end, ``bw0_`` to ``bw3_`` on the south edge below their slices, ``ho_``
-and ``rel_`` on the south edge below the engine, and APB on the west edge.
+At the top, the partitions are placed R0 in the order of the strip with 12 um channels, the first
+at x = 70 um. ``tcp0_`` to ``tcp3_`` sit on the north edge above their slices and ``bw0_`` to
+``bw3_`` on the south edge below them. ``cmd_`` and ``r2t_`` sit on the north edge over the top
+region, ``ho_`` and ``rel_`` on the south edge below the engine and ``clk`` on the north edge above
+its middle. APB, the resets and scan enter the west edge. Top pins are on M6 and M7.
 
 Timing and clocking
 -------------------
@@ -660,8 +665,11 @@ false or multicycle, and the partitions have no exceptions.
 Power
 -----
 
-Partitions use M1 rails and M4 and M5 straps, and expose their supplies as M5 pins. The top has an
-M8 and M9 mesh, with stacked vias down to the partitions' straps and to its own region's grid.
+Partitions use M1 and M2 rails under M5 straps of 0.12 um at a 5.4 um pitch, and expose the M5
+straps as their supply pins. M4 carries supply only inside the SRAMs, whose M4 pins meet the M5
+straps above them, because core straps on M4 would block the rail vias. The top uses the same rails
+and straps in its own region and channels, and spans the die with an M8 and M9 mesh of 1.6 um
+straps at pitches of 21.6 um and 20 um. Stacked vias join the mesh to every partition's M5 straps.
 Sign-off feeds the top from bumps on a 40 um grid for each rail.
 
 The static IR drop limit of 3% for each rail (21 mV at the 0.7 V nominal supply) is shared between

@@ -553,8 +553,8 @@ engine interface is centred, the top wire to the engine is the same for the west
 pairs, about 70 um from an inner slice and 185 um from an outer one. The slice-0 middle third is
 centred at x = 124 um and the engine's west edge is at x = 310 um, a distance of 186 um.
 
-The engine has four bank columns, west to east, each 55.4 um wide: the page-map and fill 256x128s
-hang from the north edge with their pins facing each other across 18 um of bank logic, and the
+The engine has four bank columns, west to east, each 55.4 um wide. In each, the page-map and fill
+256x128s hang from the north edge with their pins facing each other across 18 um of bank logic, and the
 context 256x64 sits in the south band under the western one. Neighbouring columns stand back to back
 4 um apart. The slice-0 and slice-1 ports enter the west edge and the slice-2 and slice-3 ports the
 east edge, both in the 44 um south band, where the ports and the crossbar sit. The task port, task

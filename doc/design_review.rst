@@ -35,8 +35,9 @@ recorded with the runs.
      - high
      - Exactly one ``lk_done`` for every granted lookup, after the last write of a hit or when the
        words of a miss or a discarded PDU are dropped. Counts compare modulo their width.
-     - ``+test=abort``: abort between the segments of a split PDU, many one-page tasks ended by
-       aborts, FREE_PAGES back at 16,384 at idle. Counters preset near wrap: planned
+     - ``+test=abort`` (top bench): abort between the segments of a split PDU, many one-page tasks
+       ended by aborts, FREE_PAGES back at 16,384 at idle. ``+test=abort`` and ``+test=fence``
+       (engine bench): lookups in flight at an abort, counts near and across the 8-bit wrap
    * - R3
      - A core reset alone after an odd number of APB accesses clears the acknowledge toggle, and the
        held access is replayed. An APB reset alone launches an access that was never presented. A
@@ -54,8 +55,9 @@ recorded with the runs.
      - high
      - One read-modify-write pipeline for every rewrite of a fill or page-map word, with forwarding
        from every write in flight to that SRAM.
-     - planned: bank pipeline model, engine bench with a release and an allocation one cycle after a
-       fill to the same word, in both orders
+     - ``+test=interleave`` (engine bench): a fill to one slot against a release or an allocation of
+       another slot of the same word, and random collisions in one bank. Bank pipeline model:
+       planned
    * - R5
      - The task context needed 136 to 161 bits against the 128 of two 256x64 words, and an R2TSN cut
        to fit would wrap within a legal task.
@@ -94,7 +96,8 @@ recorded with the runs.
      - medium
      - Partitions 130 um tall, 256x128 pairs in the north band and each 256x64 in the 46 um south
        band, halos of at most 5 um.
-     - planned: placed engine and the floorplan check in CI
+     - ``scripts/check_floorplan.tcl`` on the placed engine (outline, layers, keep-outs, macro
+       orientation, chains)
    * - S1
      - Two connections interleave on one port and share its receive ring. Whole-PDU ring writes make
        one connection's PDU wait for the other's, whose data is queued behind it, and the port
@@ -117,8 +120,8 @@ recorded with the runs.
      - high
      - One sticky bit for each slice in every held page, set when the slice's done count first meets
        its snapshot or the slice has nothing outstanding.
-     - ``model/murphi/slot_lifecycle.m`` (counts modulo 4). Planned: a page held for one slice while
-       another slice completes more than 256 lookups
+     - ``+test=fence`` (engine bench): slices running far ahead while one stays behind, counts near
+       the wrap. ``model/murphi/slot_lifecycle.m`` with counts modulo 4
    * - S4
      - The last Data-Out PDU of an R2T has the F bit and no data. It places no bytes and sends no
        fill, so the R2T never completes and the task hangs.

@@ -112,7 +112,9 @@ recorded with the runs.
      - high
      - Every fill carries the generation, and the bank drops a fill unless the task is open with that
        generation.
-     - ``+test=abort``: the rest of an old-generation PDU arrives after the abort and the reopen
+     - ``+test=abort`` (top bench): the rest of an old-generation PDU arrives after the abort and the
+       reopen. ``+test=complete`` (engine bench): fills of another generation or of a closed task are
+       dropped with their F bit
    * - S3
      - A held page waits for one slice while another slice's done count runs 128 or more past its
        snapshot. The modulo-256 compare then reads the busy slice as behind again, and the page stays
@@ -128,7 +130,8 @@ recorded with the runs.
      - medium
      - A fill of count 0 with the F bit, for the slot of the PDU's BufferOffset. The bank reports the
        completion and skips the page test.
-     - ``+test=split``: zero-length final Data-Out with the F bit
+     - ``+test=split`` (top bench): zero-length final Data-Out with the F bit. ``+test=complete``
+       (engine bench): count 0 with F on a free, a filling and a handed-off slot
    * - S5
      - A ring set to overlap the page pool is overwritten by Data-Out placement, and firmware reads
        corrupted PDUs.

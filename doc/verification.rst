@@ -126,19 +126,52 @@ Every reset in these runs lasts the 30 ns minimum.
 Engine testbench
 ----------------
 
-The engine testbench ``wbm_engine_tb`` drives the slice, task and release ports of the engine
-partition alone. It prints ``FIGURE bank_lookups_per_cycle`` with one bank taking a lookup every
-cycle, which must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with back-to-back fills to a
-single page, which must be at least 0.49.
+The engine testbench ``wbm_engine_tb`` drives the slice, task-port, release and hand-off ports of the
+engine partition alone, obeying the credits as the slices and the top do. It keeps its own reference
+model of the slots, fills, fence and events, and checks every lookup response, hand-off, event,
+freed page and register against it. It prints ``FIGURE bank_lookups_per_cycle`` with one bank taking
+a lookup every cycle, which must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with
+back-to-back fills to a single page, which must be at least 0.49.
 
-==================================================================  =========
-run                                                                 status
-==================================================================  =========
-lookup and fill rates of one bank                                   planned
-release and allocation one cycle after a fill to the same word,     planned
-both orders
-random interleaving against the reference model                     planned
-==================================================================  =========
+.. list-table::
+   :header-rows: 1
+   :widths: 22 63 15
+
+   * - run
+     - contents
+     - status
+   * - ``+test=workload``
+     - one bank at full lookup rate, back-to-back fills to one page, mixed traffic
+     - written
+   * - ``+test=lookup``
+     - every hit and miss reason from every port, the idle round trip, bursts over every bank
+       answered out of order, slot reads, registers
+     - written
+   * - ``+test=complete``
+     - page completion and tails, count-0 fills with F on a free, a filling and a handed-off slot,
+       stale generations, stale releases
+     - written
+   * - ``+test=interleave``
+     - a fill to one slot against a release or an allocation of another slot of the same word, in
+       both orders, and random collisions in one bank
+     - written
+   * - ``+test=fence``
+     - held pages and sticky bits, slices running far ahead while one stays behind, counts near the
+       8-bit wrap, a page freed while every slice is idle
+     - written
+   * - ``+test=handoff``
+     - a stalled ``ho_ready`` blocks neither releases nor lookups
+     - written
+   * - ``+test=abort``
+     - abort with lookups in flight and pages held, releases and a reopened task, many releases with
+       the counts wrapping
+     - written
+   * - ``+test=reset``
+     - reset in mid-traffic, the sweep, and requests in the first cycle after it
+     - written
+   * - ``+test=random``
+     - random traffic within what the top and the slices may send, seeds 1 and 2
+     - written
 
 Other checks
 ------------
@@ -150,8 +183,8 @@ four-state run (Icarus)           no control output is unknown after reset      
 scan shift simulation             every chain shifts a pattern end to end in ``shift`` mode    planned
 flat timing                       every slice placement meets setup and hold with the          planned
                                   partitions' parasitics
-floorplan check                   utilization, keep-outs, pin sides, macro orientation,        planned
-                                  chains and routing layers of the placed design
+floorplan check                   outline, routing and pin layers, supply layers, keep-outs,   written
+                                  macro orientation and scan chains of each placed level
 ================================  ===========================================================  =========
 
 Mutants and coverage

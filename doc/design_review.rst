@@ -96,8 +96,8 @@ recorded with the runs.
      - medium
      - Partitions 130 um tall, 256x128 pairs in the north band and each 256x64 in the 46 um south
        band, halos of at most 5 um.
-     - ``scripts/check_floorplan.tcl`` on the placed engine (outline, layers, keep-outs, macro
-       orientation, chains)
+     - ``scripts/check_floorplan.tcl`` on the placed engine by ``make floorplan-check-all`` (CI
+       places and checks only the slice)
    * - S1
      - Two connections interleave on one port and share its receive ring. Whole-PDU ring writes make
        one connection's PDU wait for the other's, whose data is queued behind it, and the port

@@ -168,9 +168,10 @@ APB reset
 
 An APB reset clears the APB end of the handshake and its response registers. It does not touch the
 core registers, the session table or any traffic. The core end sees the APB reset through its
-synchronizer. An access that it is executing then is finished but not acknowledged, so it takes
-effect at most once and is never answered. The APB end meanwhile reloads its request toggle from
-the acknowledge toggle.
+synchronizer. An access that it is executing then is finished but not acknowledged, and an access
+whose request toggle has not yet reached it is withdrawn when the APB end reloads its toggle from
+the acknowledge toggle. An access in flight when an APB reset starts therefore takes effect once or
+not at all, and is never answered.
 
 The APB reset must also be asserted for at least 30 ns. The core stops acknowledging within three
 core cycles (2.7 ns) after the APB reset is asserted, and the last acknowledge toggle reaches the

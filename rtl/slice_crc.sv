@@ -54,7 +54,7 @@ module slice_crc
     for (int w = 0; w < 4; w++)
       if (mask[w])
         last = 2'(w);
-    return masked << (32 * (3 - last));
+    return masked << (32 * 32'(2'd3 - last));
   endfunction
 
   function automatic logic [2:0] count_words(input logic [3:0] mask);

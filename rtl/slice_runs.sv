@@ -203,14 +203,15 @@ module slice_runs
   assign run_close = is_place & streaming & (exact | info.last | info.data_close);
   assign need = 2'(run_begin) + 2'(crossing);
 
+  // the second tag comes from the other end of the free set, so the two encoders run side by side
   always_comb begin
     free_first = '0;
     for (int t = 15; t >= 0; t--)
       if (free[t])
         free_first = TAG_W'(t);
     free_second = '0;
-    for (int t = 15; t >= 0; t--)
-      if (free[t] & (TAG_W'(t) != free_first))
+    for (int t = 0; t < 16; t++)
+      if (free[t])
         free_second = TAG_W'(t);
   end
 

@@ -211,7 +211,7 @@ module slice_stage
 
   // staging buffer, two banks so each entry has one write source
   logic [3:0] write_index;
-  logic [3:0] read_index;
+  logic [15:0] read_select;
   entry_t even_input;
   entry_t odd_input;
   entry_t buffer [16];
@@ -248,12 +248,13 @@ module slice_stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_select <= 16'h0001;
       held <= '0;
       head_valid <= 1'b0;
     end else begin
       write_index <= write_index + 4'(write_a) + 4'(write_b);
-      read_index <= read_index + 4'(fetch);
+      if (fetch)
+        read_select <= {read_select[14:0], read_select[15]};
       held <= held + 5'(write_a) + 5'(write_b) - 5'(fetch);
       if (!head_valid | head_pop)
         head_valid <= (held != 5'd0);
@@ -267,7 +268,16 @@ module slice_stage
     .gated_clk(gated_head)
   );
 
+  // one-hot read select spreads the load of the 16-way read over sixteen flops
+  entry_t selected;
+
+  always_comb begin
+    selected = '0;
+    for (int e = 0; e < 16; e++)
+      selected = selected | (read_select[e] ? buffer[e] : '0);
+  end
+
   always_ff @(posedge gated_head)
-    head <= buffer[read_index];
+    head <= selected;
 
 endmodule

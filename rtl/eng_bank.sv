@@ -10,7 +10,6 @@ module eng_bank
 
   // lookups
   output logic                lookup_open,
-  input  logic                lookup_waiting,
   input  logic                lookup_valid,
   input  logic [ROW_W-1:0]    lookup_row,
   input  logic [SLOT_W-1:0]   lookup_slot,
@@ -131,7 +130,7 @@ module eng_bank
 
   // fill queue of two
   logic [1:0]              fill_queued;
-  logic [FILL_ENTRY_W-1:0] fill_entry [2];
+  logic [1:0][FILL_ENTRY_W-1:0] fill_entry;
   logic [FILL_ENTRY_W-1:0] fill_incoming;
   logic                    issue_fill;
 
@@ -163,10 +162,8 @@ module eng_bank
   logic [GEN_W-1:0]  fill_head_gen;
   logic [FILL_W-1:0] fill_head_count;
   logic              fill_head_final;
-  logic              fill_second_final;
 
   assign {fill_head_row, fill_head_slot, fill_head_window, fill_head_gen, fill_head_count, fill_head_final} = fill_entry[0];
-  assign fill_second_final = fill_entry[1][0];
 
   // release register
   logic              release_held;
@@ -232,7 +229,7 @@ module eng_bank
     end
   end
 
-  // output queues with reservations taken at pick time
+  // output queues with reservations taken at issue
   logic [1:0] handoff_queued;
   logic [1:0] event_queued;
   logic [1:0] freed_queued;
@@ -272,62 +269,50 @@ module eng_bank
   assign op1_rmw = op1_valid && (op1_kind <= KIND_ABORT);
   assign op2_rmw = op2_valid && (op2_kind <= KIND_ABORT);
 
-  // pick for the next cycle
-  logic       pick_valid;
-  logic [1:0] pick_source;
-  logic       yield;
+  // issue: a granted lookup has the slot, an own op takes any other slot
+  // that is not a write cycle, and own_turn closes the lookup grant for the
+  // next slot once a lookup has passed a waiting own op
+  logic       own_turn;
   logic       write_next;
+  logic       write_now;
   logic       task_needs_freed;
   logic       task_needs_event;
   logic       avail_task;
   logic       avail_release;
   logic       avail_fill;
-  logic       next_fill_final;
-  logic       pick_next;
-  logic [1:0] source_next;
-  logic       pick_handoff;
-  logic       pick_event;
-  logic       pick_freed;
+  logic       own_wanted;
+  logic       own_go;
+  logic [1:0] own_source;
+  logic       take_handoff;
+  logic       take_event;
+  logic       take_freed;
 
-  assign issue_task = pick_valid && (pick_source == SOURCE_TASK);
-  assign issue_release = pick_valid && (pick_source == SOURCE_RELEASE);
-  assign issue_fill = pick_valid && (pick_source == SOURCE_FILL);
-
-  // an op in stage 1 writes in the next cycle, which then takes no read
   assign write_next = op1_rmw;
+  assign write_now = op2_rmw;
+  assign lookup_open = !sweeping && !write_next && !own_turn;
 
-  always_comb begin
-    logic [SLOT_W-1:0] walk_slot;
-    walk_slot = task_held_slot + SLOT_W'(issue_task);
-    task_needs_freed = (task_held_op == TP_ABORT);
-    task_needs_event = (task_held_op == TP_ABORT) && (walk_slot == 4'd15);
-    avail_task = task_held && !(issue_task && task_last) && (!task_needs_freed || freed_room) && (!task_needs_event || event_room);
-    avail_release = release_held && !issue_release && freed_room && event_room;
-    next_fill_final = issue_fill ? fill_second_final : fill_head_final;
-    avail_fill = (fill_queued > 2'(issue_fill)) && handoff_room && (!next_fill_final || event_room);
-  end
+  assign task_needs_freed = (task_held_op == TP_ABORT);
+  assign task_needs_event = (task_held_op == TP_ABORT) && (task_held_slot == 4'd15);
+  assign avail_task = task_held && (!task_needs_freed || freed_room) && (!task_needs_event || event_room);
+  assign avail_release = release_held && freed_room && event_room;
+  assign avail_fill = (fill_queued != 2'd0) && handoff_room && (!fill_head_final || event_room);
+  assign own_wanted = avail_task || avail_release || avail_fill;
+  assign own_go = !sweeping && !write_now && !lookup_valid && own_wanted;
+  assign own_source = avail_task ? SOURCE_TASK : (avail_release ? SOURCE_RELEASE : SOURCE_FILL);
 
-  assign pick_next = !sweeping && !write_next && (avail_task || avail_release || avail_fill) && !(yield && lookup_waiting);
-  assign source_next = avail_task ? SOURCE_TASK : (avail_release ? SOURCE_RELEASE : SOURCE_FILL);
-  assign lookup_open = !sweeping && !write_next && !pick_next;
+  assign issue_task = own_go && (own_source == SOURCE_TASK);
+  assign issue_release = own_go && (own_source == SOURCE_RELEASE);
+  assign issue_fill = own_go && (own_source == SOURCE_FILL);
 
-  assign pick_handoff = pick_next && (source_next == SOURCE_FILL);
-  assign pick_event = pick_next && (((source_next == SOURCE_FILL) && next_fill_final) || (source_next == SOURCE_RELEASE) || ((source_next == SOURCE_TASK) && task_needs_event));
-  assign pick_freed = pick_next && ((source_next == SOURCE_RELEASE) || ((source_next == SOURCE_TASK) && task_needs_freed));
+  assign take_handoff = issue_fill;
+  assign take_event = (issue_fill && fill_head_final) || issue_release || (issue_task && task_needs_event);
+  assign take_freed = issue_release || (issue_task && task_needs_freed);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pick_valid <= 1'b0;
-      pick_source <= SOURCE_TASK;
-      yield <= 1'b0;
+      own_turn <= 1'b0;
     end else begin
-      pick_valid <= pick_next;
-      pick_source <= source_next;
-      if (pick_next) begin
-        yield <= 1'b1;
-      end else if (lookup_open) begin
-        yield <= 1'b0;
-      end
+      own_turn <= own_wanted && !own_go && (own_turn || lookup_valid);
     end
   end
 
@@ -344,7 +329,7 @@ module eng_bank
   logic              own_uses_context;
   logic              own_half;
 
-  assign own_valid = pick_valid;
+  assign own_valid = own_go;
 
   always_comb begin
     own_kind = KIND_FILL;
@@ -354,11 +339,11 @@ module eng_bank
     own_gen = fill_head_gen;
     own_count = fill_head_count;
     own_final = fill_head_final;
-    if (pick_source == SOURCE_RELEASE) begin
+    if (own_source == SOURCE_RELEASE) begin
       own_kind = KIND_RELEASE;
       own_row = release_held_row;
       own_slot = release_held_slot;
-    end else if (pick_source == SOURCE_TASK) begin
+    end else if (own_source == SOURCE_TASK) begin
       own_row = task_held_row;
       own_slot = task_held_slot;
       own_window = WIN_W'(task_held_window);
@@ -719,7 +704,7 @@ module eng_bank
   assign {handoff_page, handoff_length, handoff_task, handoff_slot, handoff_last} = handoff_head;
   assign {event_op, event_task, event_gen, event_slot} = event_head;
 
-  // reservations held from pick to stage 2
+  // reservations held from issue to stage 2
   logic done_handoff;
   logic done_event;
   logic done_freed;
@@ -734,9 +719,9 @@ module eng_bank
       event_reserved <= '0;
       freed_reserved <= '0;
     end else begin
-      handoff_reserved <= handoff_reserved + 2'(pick_handoff) - 2'(done_handoff);
-      event_reserved <= event_reserved + 2'(pick_event) - 2'(done_event);
-      freed_reserved <= freed_reserved + 2'(pick_freed) - 2'(done_freed);
+      handoff_reserved <= handoff_reserved + 2'(take_handoff) - 2'(done_handoff);
+      event_reserved <= event_reserved + 2'(take_event) - 2'(done_event);
+      freed_reserved <= freed_reserved + 2'(take_freed) - 2'(done_freed);
     end
   end
 

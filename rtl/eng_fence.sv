@@ -19,7 +19,7 @@ module eng_fence
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]                  held;
-  logic [PAGE_W-1:0]                 page [DEPTH];
+  logic [DEPTH-1:0][PAGE_W-1:0]      page;
   logic [DEPTH-1:0][PORTS-1:0][7:0]  snapshot;
   logic [DEPTH-1:0][PORTS-1:0]       reached;
   logic [PTR_W-1:0]                  read_ptr;

@@ -14,7 +14,7 @@ module eng_fifo #(
   localparam int PTR_W = (DEPTH > 1) ? $clog2(DEPTH) : 1;
   localparam logic [PTR_W-1:0] LAST = PTR_W'(DEPTH - 1);
 
-  logic [WIDTH-1:0] entries [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] entries;
   logic [PTR_W-1:0] read_ptr;
   logic [PTR_W-1:0] write_ptr;
 
@@ -38,9 +38,12 @@ module eng_fifo #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_ptr] <= push_data;
+  // one enabled register per entry, so each gets its own clock gate
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    always_ff @(posedge clk) begin
+      if (push && (write_ptr == PTR_W'(i))) begin
+        entries[i] <= push_data;
+      end
     end
   end
 

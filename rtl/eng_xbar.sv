@@ -29,7 +29,6 @@ module eng_xbar
 
   // bank side
   input  logic [BANKS-1:0]                      bank_lookup_open,
-  output logic [BANKS-1:0]                      bank_lookup_waiting,
   output logic [BANKS-1:0]                      bank_lookup_valid,
   output logic [BANKS-1:0][ROW_W-1:0]           bank_lookup_row,
   output logic [BANKS-1:0][SLOT_W-1:0]          bank_lookup_slot,
@@ -74,9 +73,6 @@ module eng_xbar
       assign lookup_valid[p] = port_lookup_valid[p];
       assign lookup_data[p] = {port_lookup_task[p], port_lookup_gen[p], port_lookup_slot[p], port_lookup_window[p], port_lookup_tag[p]};
       assign port_lookup_take[p] = lookup_granted[p];
-      assign fill_valid[p] = port_fill_valid[p];
-      assign fill_data[p] = {port_fill_task[p], port_fill_gen[p], port_fill_slot[p], port_fill_window[p], port_fill_count[p], port_fill_final[p]};
-      assign port_fill_take[p] = fill_granted[p];
       assign port_response_valid[p] = response_valid[p];
       assign {port_response_tag[p], port_response_hit[p], port_response_page[p]} = response_data[p];
     end
@@ -85,7 +81,6 @@ module eng_xbar
 
     for (genvar p = 0; p < PORTS; p++) begin : g_port
       logic lookup_ready;
-      logic fill_ready;
 
       eng_skid #(
         .WIDTH(LOOKUP_W)
@@ -100,21 +95,7 @@ module eng_xbar
         .out_ready(lookup_granted[p])
       );
 
-      eng_skid #(
-        .WIDTH(FILL_ENTRY_W)
-      ) u_fill_stage (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(port_fill_valid[p]),
-        .in_data({port_fill_task[p], port_fill_gen[p], port_fill_slot[p], port_fill_window[p], port_fill_count[p], port_fill_final[p]}),
-        .in_ready(fill_ready),
-        .out_valid(fill_valid[p]),
-        .out_data(fill_data[p]),
-        .out_ready(fill_granted[p])
-      );
-
       assign port_lookup_take[p] = port_lookup_valid[p] && lookup_ready;
-      assign port_fill_take[p] = port_fill_valid[p] && fill_ready;
 
       // return register
       always_ff @(posedge clk) begin
@@ -132,9 +113,30 @@ module eng_xbar
 
   end
 
+  // fills are staged at every size, so the port queues see only a registered ready
+  for (genvar p = 0; p < PORTS; p++) begin : g_fill_stage
+    logic ready;
+
+    eng_skid #(
+      .WIDTH(FILL_ENTRY_W)
+    ) u_stage (
+      .clk(clk),
+      .rst_n(rst_n),
+      .in_valid(port_fill_valid[p]),
+      .in_data({port_fill_task[p], port_fill_gen[p], port_fill_slot[p], port_fill_window[p], port_fill_count[p], port_fill_final[p]}),
+      .in_ready(ready),
+      .out_valid(fill_valid[p]),
+      .out_data(fill_data[p]),
+      .out_ready(fill_granted[p])
+    );
+
+    assign port_fill_take[p] = port_fill_valid[p] && ready;
+  end
+
   // bank of each request
   logic [PORTS-1:0][BANKS-1:0] lookup_request;
   logic [PORTS-1:0][BANKS-1:0] fill_request;
+  logic [PORTS-1:0]            fill_open;
 
   for (genvar p = 0; p < PORTS; p++) begin : g_decode
     logic [TASK_W-1:0] lookup_task;
@@ -147,11 +149,12 @@ module eng_xbar
       assign lookup_request[p][b] = lookup_valid[p] && (int'(lookup_task) % BANKS == b);
       assign fill_request[p][b] = fill_valid[p] && (int'(fill_task) % BANKS == b);
     end
+
+    assign fill_open[p] = |(fill_request[p] & bank_fill_ready);
   end
 
   // lookup arbitration and request register of each bank
   logic [BANKS-1:0][PORTS-1:0] lookup_grant;
-  logic [BANKS-1:0][PORTS-1:0] fill_grant;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_lookup
     logic [PORTS-1:0]      request;
@@ -193,10 +196,8 @@ module eng_xbar
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bank_lookup_valid[b] <= 1'b0;
-        bank_lookup_waiting[b] <= 1'b0;
       end else begin
         bank_lookup_valid[b] <= |lookup_grant[b];
-        bank_lookup_waiting[b] <= |request;
       end
     end
 
@@ -210,55 +211,35 @@ module eng_xbar
     end
   end
 
-  // fill arbitration, one bank loaded per cycle
-  logic [BANKS-1:0]              fill_bank_request;
-  logic [BANKS-1:0]              fill_bank_grant;
-  logic [FILL_ENTRY_W-1:0]       fill_chosen;
-  logic [TASK_W-1:0]             fill_chosen_task;
-  logic [GEN_W-1:0]              fill_chosen_gen;
-
-  for (genvar b = 0; b < BANKS; b++) begin : g_fill
-    logic [PORTS-1:0] request;
-
-    for (genvar p = 0; p < PORTS; p++) begin : g_request
-      assign request[p] = fill_request[p][b];
-    end
-
-    eng_arbiter #(
-      .N(PORTS)
-    ) u_arbiter (
-      .clk(clk),
-      .rst_n(rst_n),
-      .request(request),
-      .enable(bank_fill_ready[b] && fill_bank_grant[b]),
-      .grant(fill_grant[b])
-    );
-
-    assign fill_bank_request[b] = bank_fill_ready[b] && |request;
-  end
+  // fill arbitration over the ports, one bank loaded per cycle
+  logic [FILL_ENTRY_W-1:0] fill_chosen;
+  logic [TASK_W-1:0]       fill_chosen_task;
+  logic [GEN_W-1:0]        fill_chosen_gen;
+  logic [PORTS-1:0]        fill_grant;
 
   eng_arbiter #(
-    .N(BANKS)
-  ) u_fill_bank_arbiter (
+    .N(PORTS)
+  ) u_fill_arbiter (
     .clk(clk),
     .rst_n(rst_n),
-    .request(fill_bank_request),
+    .request(fill_open),
     .enable(1'b1),
-    .grant(fill_bank_grant)
+    .grant(fill_grant)
   );
+
+  assign fill_granted = fill_grant;
 
   always_comb begin
     fill_chosen = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (fill_grant[b][p]) begin
-          fill_chosen = fill_data[p];
-        end
+    bank_fill_load = '0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (fill_grant[p]) begin
+        fill_chosen = fill_data[p];
+        bank_fill_load = fill_request[p];
       end
     end
   end
 
-  assign bank_fill_load = fill_bank_grant;
   assign {fill_chosen_task, fill_chosen_gen, bank_fill_slot, bank_fill_window, bank_fill_count, bank_fill_final} = fill_chosen;
   assign bank_fill_gen = fill_chosen_gen;
   assign bank_fill_row = ROW_W'(int'(fill_chosen_task) / BANKS);
@@ -267,10 +248,8 @@ module eng_xbar
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       lookup_granted[p] = 1'b0;
-      fill_granted[p] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         lookup_granted[p] = lookup_granted[p] | lookup_grant[b][p];
-        fill_granted[p] = fill_granted[p] | fill_grant[b][p];
       end
     end
   end

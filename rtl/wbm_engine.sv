@@ -389,7 +389,6 @@ module wbm_engine
 
   // crossbar to banks
   logic [BANKS-1:0]                 bank_lookup_open;
-  logic [BANKS-1:0]                 bank_lookup_waiting;
   logic [BANKS-1:0]                 bank_lookup_valid;
   logic [BANKS-1:0][ROW_W-1:0]      bank_lookup_row;
   logic [BANKS-1:0][SLOT_W-1:0]     bank_lookup_slot;
@@ -434,7 +433,6 @@ module wbm_engine
     .port_fill_final(fill_final),
     .port_fill_take(fill_take),
     .bank_lookup_open(bank_lookup_open),
-    .bank_lookup_waiting(bank_lookup_waiting),
     .bank_lookup_valid(bank_lookup_valid),
     .bank_lookup_row(bank_lookup_row),
     .bank_lookup_slot(bank_lookup_slot),
@@ -502,7 +500,6 @@ module wbm_engine
       .rst_n(reset_n),
       .ready(bank_ready[b]),
       .lookup_open(bank_lookup_open[b]),
-      .lookup_waiting(bank_lookup_waiting[b]),
       .lookup_valid(bank_lookup_valid[b]),
       .lookup_row(bank_lookup_row[b]),
       .lookup_slot(bank_lookup_slot[b]),

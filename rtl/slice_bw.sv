@@ -20,6 +20,7 @@ module slice_bw
   input  logic [1:0] alloc_valid,
   input  logic [1:0][TAG_W-1:0] alloc_tag,
   input  logic [1:0][1:0] alloc_page,
+  input  logic [CONN_W-1:0] alloc_conn,
   output logic [1:0] release_valid,
   output logic [1:0][TAG_W-1:0] release_tag,
 
@@ -83,6 +84,7 @@ module slice_bw
   logic [SLOTS-1:0] hit;
   logic [SLOTS-1:0][PAGE_W-1:0] page;
   logic [SLOTS-1:0][1:0] page_index;
+  logic [SLOTS-1:0][CONN_W-1:0] tag_conn;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -103,10 +105,14 @@ module slice_bw
         hit[t] <= response_hit;
         page[t] <= response_page;
       end
-      if (alloc_valid[0] & (alloc_tag[0] == TAG_W'(t)))
+      if (alloc_valid[0] & (alloc_tag[0] == TAG_W'(t))) begin
         page_index[t] <= alloc_page[0];
-      if (alloc_valid[1] & (alloc_tag[1] == TAG_W'(t)))
+        tag_conn[t] <= alloc_conn;
+      end
+      if (alloc_valid[1] & (alloc_tag[1] == TAG_W'(t))) begin
         page_index[t] <= alloc_page[1];
+        tag_conn[t] <= alloc_conn;
+      end
     end
   end
 
@@ -176,7 +182,8 @@ module slice_bw
 
   // fills of a marker once every earlier write was accepted
   marker_t marker;
-  logic [2:0] miss_pages;
+  // missed pages by connection, because pdus of different connections interleave in staging
+  logic [CONNS-1:0][2:0] miss_pages;
   logic [2:0] sent;
   logic [2:0] wanted;
   logic [2:0] pending;
@@ -191,7 +198,7 @@ module slice_bw
 
   always_comb begin
     for (int i = 0; i < 3; i++)
-      wanted[i] = marker.data_ok & (marker.count[i] != 13'd0) & !miss_pages[i];
+      wanted[i] = marker.data_ok & (marker.count[i] != 13'd0) & !miss_pages[marker.conn][i];
     if (zero_fill)
       wanted = 3'b001;
     pending = wanted & ~sent;
@@ -229,9 +236,9 @@ module slice_bw
       else if (fill_send)
         sent <= sent | (3'b001 << fill_next);
       if (marker_pop)
-        miss_pages <= '0;
-      else if (place_drop)
-        miss_pages <= miss_pages | (3'b001 << page_index[head_tag]);
+        miss_pages[marker.conn] <= '0;
+      if (place_drop)
+        miss_pages[tag_conn[head_tag]] <= miss_pages[tag_conn[head_tag]] | (3'b001 << page_index[head_tag]);
       if (ring_write & (head.kind == ENTRY_RING))
         ring_last <= head.address;
       count_placed <= marker_pop & marker.data_ok;

@@ -213,6 +213,7 @@ package slice_pkg;
 
   // marker payload, in the low bits of a marker entry
   typedef struct packed {
+    logic [CONN_W-1:0] conn;
     logic data_ok;
     logic final_flag;
     logic dsl_zero;

@@ -27,6 +27,7 @@ module slice_runs
   output logic [1:0] alloc_valid,
   output logic [1:0][TAG_W-1:0] alloc_tag,
   output logic [1:0][1:0] alloc_page,
+  output logic [CONN_W-1:0] alloc_conn,
   input  logic [1:0] release_valid,
   input  logic [1:0][TAG_W-1:0] release_tag,
 
@@ -265,6 +266,7 @@ module slice_runs
   assign marker_emit = is_place & info.pdu_end & !beat.stopped & !beat.header_error;
 
   always_comb begin
+    marker.conn = info.conn;
     marker.data_ok = !beat.data_error;
     marker.final_flag = final_flag;
     marker.dsl_zero = dsl_zero;
@@ -436,6 +438,7 @@ module slice_runs
   assign alloc_valid[0] = adv_runs & valid & run_begin;
   assign alloc_tag[0] = tag_first;
   assign alloc_page[0] = page_index;
+  assign alloc_conn = info.conn;
   assign alloc_valid[1] = adv_runs & valid & crossing;
   assign alloc_tag[1] = tag_second;
   assign alloc_page[1] = page_index + 2'd1;

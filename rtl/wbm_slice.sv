@@ -255,6 +255,7 @@ module wbm_slice
   logic [1:0] alloc_valid;
   logic [1:0][TAG_W-1:0] alloc_tag;
   logic [1:0][1:0] alloc_page;
+  logic [CONN_W-1:0] alloc_conn;
   logic [1:0] release_valid;
   logic [1:0][TAG_W-1:0] release_tag;
 
@@ -276,6 +277,7 @@ module wbm_slice
     .alloc_valid(alloc_valid),
     .alloc_tag(alloc_tag),
     .alloc_page(alloc_page),
+    .alloc_conn(alloc_conn),
     .release_valid(release_valid),
     .release_tag(release_tag),
     .lk_req_valid(lk_req_valid),
@@ -335,6 +337,7 @@ module wbm_slice
     .alloc_valid(alloc_valid),
     .alloc_tag(alloc_tag),
     .alloc_page(alloc_page),
+    .alloc_conn(alloc_conn),
     .release_valid(release_valid),
     .release_tag(release_tag),
     .lk_rsp_valid(lk_rsp_valid),

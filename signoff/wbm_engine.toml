@@ -14,6 +14,39 @@ sdc = ["constraints/wbm_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/wbm_engine/shift.sdc"]
 
+# partition port budgets: the first budget against the outer slices
+[[timing.port]]
+name = "ho_*"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rel_*"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.684]
+output_ns = [0.0, 0.684]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

@@ -14,6 +14,39 @@ sdc = ["constraints/wbm_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/wbm_slice/shift.sdc"]
 
+# partition port budgets: the first budget against the outer slices
+[[timing.port]]
+name = "tcp*"
+modes = ["func"]
+input_ns = [0.0, 0.335]
+output_ns = [0.0, 0.335]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "bw*"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.684]
+output_ns = [0.0, 0.684]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]

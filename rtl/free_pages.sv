@@ -22,6 +22,13 @@ module free_pages
   localparam int WORD_W = 256;
   localparam int PREFETCH = 8;
 
+  typedef enum logic [1:0] {
+    IDLE,
+    FREE_WRITE,
+    ALLOC_FIND,
+    ALLOC_WRITE
+  } step_t;
+
   logic [6:0] sweep_count;
   logic sweeping;
   logic [WORDS-1:0] summary;
@@ -33,17 +40,19 @@ module free_pages
   logic returned_full;
   logic [PAGE_W-1:0] returned_head;
 
-  // read-modify-write, one operation every two cycles
-  logic modify;
-  logic modify_free;
-  logic [5:0] modify_word;
-  logic [7:0] modify_bit;
+  // read-modify-write, one operation at a time
+  step_t step;
+  logic [5:0] op_word;
+  logic [7:0] op_bit;
   logic last_was_free;
   logic [3:0] queued;
   logic alloc_wanted;
   logic start_free;
   logic start_alloc;
   logic [5:0] alloc_word;
+  logic page_out;
+  logic count_up;
+  logic count_down;
 
   logic sram_enable;
   logic sram_write;
@@ -51,11 +60,11 @@ module free_pages
   logic [WORD_W-1:0] sram_wdata;
   logic [WORD_W-1:0] sram_rdata;
 
-  logic [WORD_W-1:0] below_or;
-  logic [WORD_W-1:0] lowest;
-  logic [WORD_W-1:0] alloc_new;
+  logic [WORD_W-1:0] tree_any [9];
+  logic [7:0] tree_index [9][WORD_W];
+  logic [WORD_W-1:0] op_mask;
   logic [WORD_W-1:0] free_new;
-  logic [7:0] lowest_index;
+  logic [WORD_W-1:0] alloc_new;
   logic freed_was_busy;
 
   logic prefetch_push;
@@ -119,10 +128,10 @@ module free_pages
       pf_credit <= start_free;
   end
 
-  // choose the next operation
+  // choose the next operation, frees and allocations in turn
   assign alloc_wanted = ready && (queued != 4'(PREFETCH)) && (summary != '0);
-  assign start_free = ready && !modify && !returned_empty && !(alloc_wanted && last_was_free);
-  assign start_alloc = ready && !modify && alloc_wanted && !start_free;
+  assign start_free = ready && (step == IDLE) && !returned_empty && !(alloc_wanted && last_was_free);
+  assign start_alloc = ready && (step == IDLE) && alloc_wanted && !start_free;
 
   always_comb begin
     alloc_word = '0;
@@ -134,49 +143,86 @@ module free_pages
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      modify <= 1'b0;
+      step <= IDLE;
       last_was_free <= 1'b0;
     end else begin
-      modify <= start_free || start_alloc;
-      if (start_free || start_alloc)
-        last_was_free <= start_free;
+      case (step)
+        IDLE: begin
+          if (start_free)
+            step <= FREE_WRITE;
+          else if (start_alloc)
+            step <= ALLOC_FIND;
+          if (start_free || start_alloc)
+            last_was_free <= start_free;
+        end
+        ALLOC_FIND: begin
+          step <= ALLOC_WRITE;
+        end
+        default: begin
+          step <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // lowest free bit, by a binary tree of eight levels
+  always_comb begin
+    for (int l = 0; l <= 8; l++) begin
+      tree_any[l] = '0;
+      for (int n = 0; n < WORD_W; n++)
+        tree_index[l][n] = '0;
+    end
+    tree_any[0] = sram_rdata;
+    for (int l = 1; l <= 8; l++) begin
+      for (int n = 0; n < WORD_W / 2; n++) begin
+        if (n < (WORD_W >> l)) begin
+          tree_any[l][n] = tree_any[l-1][2*n] || tree_any[l-1][2*n+1];
+          if (tree_any[l-1][2*n])
+            tree_index[l][n] = tree_index[l-1][2*n];
+          else
+            tree_index[l][n] = tree_index[l-1][2*n+1] | 8'(1 << (l - 1));
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start_free || start_alloc) begin
-      modify_free <= start_free;
-      modify_word <= start_free ? returned_head[PAGE_W-1:8] : alloc_word;
-      modify_bit <= returned_head[7:0];
+    if (start_free) begin
+      op_word <= returned_head[PAGE_W-1:8];
+      op_bit <= returned_head[7:0];
+    end else if (start_alloc) begin
+      op_word <= alloc_word;
+    end else if (step == ALLOC_FIND) begin
+      op_bit <= tree_index[8][0];
     end
   end
 
-  // lowest free bit of the word read
+  // an allocation reads its word twice, to search it and then to clear the bit found
+  assign op_mask = WORD_W'(1) << op_bit;
+  assign free_new = sram_rdata | op_mask;
+  assign alloc_new = sram_rdata & ~op_mask;
+  assign freed_was_busy = !sram_rdata[op_bit];
+
+  assign sram_enable = sweeping || start_free || start_alloc || (step != IDLE);
+  assign sram_write = sweeping || (step == FREE_WRITE) || (step == ALLOC_WRITE);
+
   always_comb begin
-    below_or = sram_rdata;
-    for (int s = 0; s < 8; s++)
-      below_or = below_or | (below_or << (1 << s));
+    sram_addr = op_word;
+    if (sweeping)
+      sram_addr = sweep_count[5:0];
+    else if (start_free)
+      sram_addr = returned_head[PAGE_W-1:8];
+    else if (start_alloc)
+      sram_addr = alloc_word;
   end
 
-  assign alloc_new = sram_rdata & {below_or[WORD_W-2:0], 1'b0};
-  assign lowest = sram_rdata & ~{below_or[WORD_W-2:0], 1'b0};
-
   always_comb begin
-    lowest_index = '0;
-    for (int i = 0; i < WORD_W; i++) begin
-      if (lowest[i])
-        lowest_index = lowest_index | 8'(i);
-    end
+    sram_wdata = alloc_new;
+    if (sweeping)
+      sram_wdata = '1;
+    else if (step == FREE_WRITE)
+      sram_wdata = free_new;
   end
-
-  assign free_new = sram_rdata | (WORD_W'(1) << modify_bit);
-  assign freed_was_busy = !sram_rdata[modify_bit];
-
-  // single port: sweep writes, reads to start, writes to finish
-  assign sram_enable = sweeping || start_free || start_alloc || modify;
-  assign sram_write = sweeping || modify;
-  assign sram_addr = sweeping ? sweep_count[5:0] : (modify ? modify_word : (start_free ? returned_head[PAGE_W-1:8] : alloc_word));
-  assign sram_wdata = sweeping ? '1 : (modify_free ? free_new : alloc_new);
 
   sram_64x256 u_sram (
     .clk(clk),
@@ -192,12 +238,14 @@ module free_pages
       summary <= '0;
     else if (sweeping)
       summary <= '1;
-    else if (modify)
-      summary[modify_word] <= modify_free || (alloc_new != '0);
+    else if (step == FREE_WRITE)
+      summary[op_word] <= 1'b1;
+    else if (step == ALLOC_WRITE)
+      summary[op_word] <= (alloc_new != '0);
   end
 
   // prefetch queue
-  assign prefetch_push = modify && !modify_free;
+  assign prefetch_push = (step == ALLOC_WRITE);
 
   top_fifo #(
     .WIDTH(PAGE_W),
@@ -206,7 +254,7 @@ module free_pages
     .clk(clk),
     .rst_n(rst_n),
     .push(prefetch_push),
-    .push_data({modify_word, lowest_index}),
+    .push_data({op_word, op_bit}),
     .pop(page_take),
     .pop_data(page_number),
     .empty(prefetch_empty),
@@ -214,6 +262,7 @@ module free_pages
   );
 
   assign page_available = !prefetch_empty;
+  assign page_out = page_take && page_available;
 
   always_ff @(posedge clk) begin
     if (rst_n)
@@ -223,19 +272,29 @@ module free_pages
   always_ff @(posedge clk) begin
     if (!rst_n)
       queued <= '0;
-    else if (start_alloc && !(page_take && page_available))
+    else if (start_alloc && !page_out)
       queued <= queued + 1'b1;
-    else if ((page_take && page_available) && !start_alloc)
+    else if (page_out && !start_alloc)
       queued <= queued - 1'b1;
   end
 
-  // pages in the bitmap and in the prefetch queue
+  // pages in the bitmap and in the prefetch queue, counted a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_up <= 1'b0;
+      count_down <= 1'b0;
+    end else begin
+      count_up <= (step == FREE_WRITE) && freed_was_busy;
+      count_down <= page_out;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n)
       free_count <= (PAGE_W+1)'(PAGES);
-    else if (modify && modify_free && freed_was_busy && !(page_take && page_available))
+    else if (count_up && !count_down)
       free_count <= free_count + 1'b1;
-    else if ((page_take && page_available) && !(modify && modify_free && freed_was_busy))
+    else if (count_down && !count_up)
       free_count <= free_count - 1'b1;
   end
 

@@ -97,9 +97,9 @@ module r2t_gen
     ABORT_WRITE,
     ABORT_ISSUE,
     PLAN,
-    PLAN_CAP,
+    PLAN_SUM,
     PLAN_END,
-    PLAN_COVER,
+    COVER,
     PAGE_CHECK,
     PAGE_WAIT,
     PAGE_ALLOC,
@@ -119,14 +119,19 @@ module r2t_gen
 
   state_t state;
 
-  // command queue
-  localparam int CMD_W = 1 + TASK_W + PORT_W + CONN_W + 32 + EDTL_W;
-
-  logic cmd_empty;
-  logic cmd_full;
-  logic cmd_pop;
-  logic [CMD_W-1:0] cmd_head;
+  // command buffer, held until its service ends
   logic ready_seen;
+  logic cmd_held;
+  logic cmd_taken;
+  logic cmd_abort;
+  logic [TASK_W-1:0] cmd_task_q;
+  logic [PORT_W-1:0] cmd_port_q;
+  logic [CONN_W-1:0] cmd_conn_q;
+  logic [31:0] cmd_itt_q;
+  logic [EDTL_W-1:0] cmd_edtl_q;
+  logic take_event;
+  logic take_cmd;
+  logic cmd_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -135,21 +140,32 @@ module r2t_gen
       ready_seen <= ready;
   end
 
-  assign cmd_ready = ready_seen && !cmd_full;
+  assign cmd_ready = ready_seen && !cmd_held;
 
-  top_fifo #(
-    .WIDTH(CMD_W),
-    .DEPTH(2)
-  ) u_commands (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(cmd_valid && cmd_ready),
-    .push_data({cmd_op, cmd_task, cmd_port, cmd_conn, cmd_itt, cmd_edtl}),
-    .pop(cmd_pop),
-    .pop_data(cmd_head),
-    .empty(cmd_empty),
-    .full(cmd_full)
-  );
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_held <= 1'b0;
+      cmd_taken <= 1'b0;
+    end else if (cmd_valid && cmd_ready) begin
+      cmd_held <= 1'b1;
+    end else if (take_cmd) begin
+      cmd_taken <= 1'b1;
+    end else if (state == IDLE && cmd_taken) begin
+      cmd_held <= 1'b0;
+      cmd_taken <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      cmd_abort <= cmd_op;
+      cmd_task_q <= cmd_task;
+      cmd_port_q <= cmd_port;
+      cmd_conn_q <= cmd_conn;
+      cmd_itt_q <= cmd_itt;
+      cmd_edtl_q <= cmd_edtl;
+    end
+  end
 
   // task event queue, one entry per engine credit
   localparam int TEV_W = 2 + TASK_W + GEN_W;
@@ -237,10 +253,6 @@ module r2t_gen
   logic [1:0] event_op;
   logic [GEN_W-1:0] event_gen;
   logic open_cmd;
-  logic [PORT_W-1:0] cmd_port_q;
-  logic [CONN_W-1:0] cmd_conn_q;
-  logic [31:0] cmd_itt_q;
-  logic [EDTL_W-1:0] cmd_edtl_q;
   ctx_lo_t ctx_lo;
   ctx_hi_t ctx_hi;
   logic lo_pending;
@@ -254,32 +266,27 @@ module r2t_gen
   ctx_lo_t ctx_closed;
 
   // R2T planning
-  logic [EDTL_W-1:0] remaining;
-  logic [R2T_LEN_W-1:0] cap;
+  logic [R2T_LEN_W-1:0] burst;
+  logic [OFF_W-1:0] burst_end;
   logic [OFF_W-1:0] end_limit;
   logic [OFF_W-1:0] covered_end;
   logic [OFF_W-13:0] new_page;
   logic [OFF_W-1:0] page_start;
-  logic [OFF_W-1:0] page_end;
+  logic page_in_range;
   logic allocated;
   logic [SLOT_W-1:0] last_slot;
   logic slot_free;
-  logic r2t_full;
-  logic r2t_empty;
   logic r2t_push;
 
   assign page_start = {new_page, 12'd0};
-  assign page_end = {new_page + 1'b1, 12'd0};
+
   assign slot_free = (rsp_data[SLOT_STATE_LSB +: 3] == 3'd0);
 
   // the next service, events and commands in turn
-  logic take_event;
-  logic take_cmd;
-
-  assign take_event = (state == IDLE) && ready_seen && !hold && !tev_empty && (cmd_empty || !prefer_cmd);
-  assign take_cmd = (state == IDLE) && ready_seen && !hold && !cmd_empty && !take_event;
+  assign cmd_waiting = cmd_held && !cmd_taken;
+  assign take_event = (state == IDLE) && !hold && !tev_empty && (!cmd_waiting || !prefer_cmd);
+  assign take_cmd = (state == IDLE) && !hold && cmd_waiting && !take_event;
   assign tev_pop = take_event;
-  assign cmd_pop = take_cmd;
 
   always_comb begin
     issue = 1'b0;
@@ -287,7 +294,7 @@ module r2t_gen
       case (state)
         CTX_READ_LO, CTX_READ_HI, OPEN_WRITE_LO, OPEN_WRITE_HI, ABORT_WRITE, ABORT_ISSUE,
         PAGE_CHECK, FENCE, WRITE_LO, WRITE_HI:
-          issue = (state != PAGE_CHECK) || (page_start < end_limit);
+          issue = (state != PAGE_CHECK) || page_in_range;
         PAGE_ALLOC:
           issue = page_available;
         default:
@@ -421,23 +428,23 @@ module r2t_gen
         end
         PLAN: begin
           if (session_ok && ctx_lo.outstanding < mor && ctx_lo.next_offset < ctx_lo.edtl)
-            state <= PLAN_CAP;
+            state <= PLAN_SUM;
           else if (dirty)
             state <= WRITE_LO;
           else
             state <= IDLE;
         end
-        PLAN_CAP: begin
+        PLAN_SUM: begin
           state <= PLAN_END;
         end
         PLAN_END: begin
-          state <= PLAN_COVER;
+          state <= COVER;
         end
-        PLAN_COVER: begin
+        COVER: begin
           state <= PAGE_CHECK;
         end
         PAGE_CHECK: begin
-          if (page_start >= end_limit)
+          if (!page_in_range)
             state <= R2T_CHECK;
           else if (issue)
             state <= PAGE_WAIT;
@@ -450,7 +457,7 @@ module r2t_gen
         end
         PAGE_ALLOC: begin
           if (issue)
-            state <= PAGE_CHECK;
+            state <= COVER;
         end
         R2T_CHECK: begin
           if (covered_end == ctx_lo.next_offset && dirty)
@@ -471,7 +478,7 @@ module r2t_gen
             state <= R2T_PUSH;
         end
         R2T_PUSH: begin
-          if (!r2t_full)
+          if (!r2t_valid)
             state <= PLAN;
         end
         WRITE_LO: begin
@@ -503,15 +510,11 @@ module r2t_gen
       task_id <= tev_head[GEN_W +: TASK_W];
       event_gen <= tev_head[GEN_W-1:0];
     end else if (take_cmd) begin
-      if (cmd_head[CMD_W-1])
+      if (cmd_abort)
         serve <= SERVE_ABORT;
       else
         serve <= SERVE_OPEN;
-      task_id <= cmd_head[CMD_W-2 -: TASK_W];
-      cmd_port_q <= cmd_head[CMD_W-2-TASK_W -: PORT_W];
-      cmd_conn_q <= cmd_head[CMD_W-2-TASK_W-PORT_W -: CONN_W];
-      cmd_itt_q <= cmd_head[EDTL_W +: 32];
-      cmd_edtl_q <= cmd_head[EDTL_W-1:0];
+      task_id <= cmd_task_q;
     end
   end
 
@@ -564,34 +567,32 @@ module r2t_gen
       dirty <= 1'b1;
     end
 
+    // end of the burst, at most 64 KiB and never past EDTL
     if (state == PLAN)
-      remaining <= ctx_lo.edtl - ctx_lo.next_offset;
+      burst <= (mbl[MBL_W-1:16] != '0) ? WINDOW_BYTES : R2T_LEN_W'(mbl);
 
-    if (state == PLAN_CAP) begin
-      cap <= WINDOW_BYTES;
-      if (remaining < EDTL_W'(WINDOW_BYTES) && remaining <= EDTL_W'(mbl))
-        cap <= R2T_LEN_W'(remaining);
-      else if (mbl < MBL_W'(WINDOW_BYTES))
-        cap <= R2T_LEN_W'(mbl);
-    end
+    if (state == PLAN_SUM)
+      burst_end <= ctx_lo.next_offset + OFF_W'(burst);
 
     if (state == PLAN_END) begin
-      end_limit <= ctx_lo.next_offset + OFF_W'(cap);
+      end_limit <= (burst_end < ctx_lo.edtl) ? burst_end : ctx_lo.edtl;
       new_page <= ctx_lo.next_offset[OFF_W-1:12] + (OFF_W-12)'(ctx_lo.next_offset[11:0] != '0);
       allocated <= 1'b0;
     end
 
-    if (state == PLAN_COVER)
+    // bytes before the next page to allocate are covered already
+    if (state == COVER) begin
+      page_in_range <= (page_start < end_limit);
       covered_end <= (page_start < end_limit) ? page_start : end_limit;
+    end
 
     if (state == PAGE_ALLOC && issue) begin
-      covered_end <= (page_end < end_limit) ? page_end : end_limit;
       new_page <= new_page + 1'b1;
       allocated <= 1'b1;
       last_slot <= new_page[SLOT_W-1:0];
     end
 
-    if (state == R2T_PUSH && !r2t_full) begin
+    if (r2t_push) begin
       ctx_lo.next_offset <= covered_end;
       ctx_lo.outstanding <= ctx_lo.outstanding + 1'b1;
       ctx_hi.r2tsn <= ctx_hi.r2tsn + 1'b1;
@@ -603,31 +604,30 @@ module r2t_gen
   assign session_valid = (state == SESSION) && !session_done;
   assign session_index = (serve == SERVE_OPEN) ? {cmd_port_q, cmd_conn_q} : {ctx_hi.port, ctx_hi.conn};
 
-  // R2T queue
-  localparam int R2T_W = PORT_W + CONN_W + 32 + TASK_W + GEN_W + R2TSN_W + 24 + R2T_LEN_W;
+  // R2T output register, enough for one R2T every few cycles
+  assign r2t_push = (state == R2T_PUSH) && !r2t_valid;
 
-  logic [R2T_W-1:0] r2t_head;
-  logic [R2T_LEN_W-1:0] r2t_bytes;
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      r2t_valid <= 1'b0;
+    else if (r2t_push)
+      r2t_valid <= 1'b1;
+    else if (r2t_ready)
+      r2t_valid <= 1'b0;
+  end
 
-  assign r2t_push = (state == R2T_PUSH) && !r2t_full;
-  assign r2t_bytes = R2T_LEN_W'(covered_end - ctx_lo.next_offset);
-
-  top_fifo #(
-    .WIDTH(R2T_W),
-    .DEPTH(2)
-  ) u_r2ts (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(r2t_push),
-    .push_data({ctx_hi.port, ctx_hi.conn, ctx_hi.itt, task_id, ctx_lo.gen, ctx_hi.r2tsn, ctx_lo.next_offset[23:0], r2t_bytes}),
-    .pop(r2t_valid && r2t_ready),
-    .pop_data(r2t_head),
-    .empty(r2t_empty),
-    .full(r2t_full)
-  );
-
-  assign r2t_valid = !r2t_empty;
-  assign {r2t_port, r2t_conn, r2t_itt, r2t_task, r2t_gen, r2t_r2tsn, r2t_offset, r2t_length} = r2t_head;
+  always_ff @(posedge clk) begin
+    if (r2t_push) begin
+      r2t_port <= ctx_hi.port;
+      r2t_conn <= ctx_hi.conn;
+      r2t_itt <= ctx_hi.itt;
+      r2t_task <= task_id;
+      r2t_gen <= ctx_lo.gen;
+      r2t_r2tsn <= ctx_hi.r2tsn;
+      r2t_offset <= ctx_lo.next_offset[23:0];
+      r2t_length <= covered_end[R2T_LEN_W-1:0] - ctx_lo.next_offset[R2T_LEN_W-1:0];
+    end
+  end
 
   // refusals and statistics
   logic refuse;
@@ -674,6 +674,6 @@ module r2t_gen
     end
   end
 
-  assign idle = (state == IDLE) && cmd_empty && tev_empty && r2t_empty;
+  assign idle = (state == IDLE) && !cmd_held && tev_empty && !r2t_valid;
 
 endmodule

@@ -35,8 +35,11 @@ module top_event_queue
   logic [ENTRY_W-1:0] arriving_entry [SOURCES];
   logic [SOURCES-1:0] lost;
   logic [2:0] lost_now;
+  logic [2:0] lost_recent;
+  logic [16:0] lost_sum;
   logic [2:0] turn;
   logic [2:0] chosen;
+  logic [SOURCES-1:0] held_after;
   logic choose;
   logic queue_empty;
   logic queue_full;
@@ -54,16 +57,18 @@ module top_event_queue
 
   // round robin into the queue
   always_comb begin
-    choose = 1'b0;
+    for (int k = 0; k < SOURCES; k++)
+      held_after[k] = held[k] && (3'(k) >= turn);
     chosen = '0;
-    for (int i = 0; i < 2 * SOURCES; i++) begin
-      if (!choose && (i >= int'(turn)) && held[i % SOURCES]) begin
-        choose = 1'b1;
-        chosen = 3'(i % SOURCES);
-      end
+    for (int k = SOURCES - 1; k >= 0; k--) begin
+      if (held[k])
+        chosen = 3'(k);
     end
-    if (queue_full)
-      choose = 1'b0;
+    for (int k = SOURCES - 1; k >= 0; k--) begin
+      if (held_after[k])
+        chosen = 3'(k);
+    end
+    choose = (held != '0) && !queue_full;
   end
 
   always_ff @(posedge clk) begin
@@ -130,13 +135,22 @@ module top_event_queue
 
   always_ff @(posedge clk) begin
     if (!rst_n)
+      lost_recent <= '0;
+    else
+      lost_recent <= lost_now;
+  end
+
+  assign lost_sum = 17'(lost_count) + 17'(lost_recent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       lost_count <= '0;
     else if (lost_clear)
-      lost_count <= 16'(lost_now);
-    else if (lost_count > 16'hFFFF - 16'(lost_now))
+      lost_count <= 16'(lost_recent);
+    else if (lost_sum[16])
       lost_count <= 16'hFFFF;
     else
-      lost_count <= lost_count + 16'(lost_now);
+      lost_count <= lost_sum[15:0];
   end
 
 endmodule

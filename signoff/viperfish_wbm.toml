@@ -14,6 +14,23 @@ sdc = ["constraints/viperfish_wbm/func.sdc"]
 name = "shift"
 sdc = ["constraints/viperfish_wbm/shift.sdc"]
 
+# ports that the specification gives no budget: scan, clocks and resets in mission mode, every port in shift mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]

@@ -265,15 +265,18 @@ class Run:
         self.op(line((OP_WAIT_IDLE, 8), (timeout, 32)))
 
     def ring_drain(self, mask=0xF, timeout=50000):
-        self.op(line((OP_RING_DRAIN, 8), (mask, 4), (timeout, 32)))
+        self.op(line((OP_RING_DRAIN, 8), (mask, 4), (timeout, 32),
+                     *[(len(self.ring_expect[port]), 16) for port in range(4)]))
 
     # stream
     def add_pdu(self, pdu):
         header_digest, data_digest = self.digests.get((pdu.port, pdu.conn), (True, True))
         pdu.header_digest = header_digest
         pdu.data_digest = data_digest
+        pdu.open_number = 0
         if pdu.solicited:
             pdu.gen = self.engine.tasks[pdu.task].gen
+            pdu.open_number = self.open_number[pdu.task]
         self.slices[pdu.port].add_pdu(pdu)
         self.pdus.append((pdu, self.epoch))
         return pdu
@@ -392,7 +395,7 @@ class Run:
                  (int(pdu.data_digest), 1), (int(pdu.corrupt_header), 1),
                  (int(pdu.corrupt_data), 1), (pdu.task or 0, 9), (pdu.r2tsn, 16),
                  (pdu.ahs_words, 8), (pdu.dsl, 24), (pdu.key if not solicited else pdu.itt, 32),
-                 (epoch, 8), (int(pdu.final), 1)),
+                 (epoch, 8), (int(pdu.final), 1), (pdu.open_number, 8)),
             line((base, 32), (pdu.header_digest_value(), 32), (pdu.data_digest_value(), 32),
                  (pdu.gen, 8)),
             bytes_line(header[0:16]),

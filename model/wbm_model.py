@@ -225,10 +225,10 @@ class SliceModel:
 
     def _portion(self, state, conn, pdu, image, start, end):
         header_end, digest_end, data_start, data_end, total = pdu.regions()
+        if start < 48 <= end and not pdu.solicited:
+            self.bhs_done += 1
         if start < 48 <= end and not state.stopped:
             self.counters["pdus"] += 1
-            if not pdu.solicited:
-                self.bhs_done += 1
         if start == 0:
             state.placed = {}
         if state.stopped:

@@ -218,6 +218,7 @@ module viperfish_wbm_tb;
   int t_port [512];
   int t_conn [512];
   int t_gen [512];
+  int t_gen_by_open [512][int];
   int t_last_gen [512];
   int t_r2t_count [512];
   int t_next [512];
@@ -446,17 +447,22 @@ module viperfish_wbm_tb;
     end
   endtask
 
-  // waits until the R2T that a solicited PDU answers has been seen
-  task automatic wait_for_r2t(int port, int task_index, int r2tsn, int index);
+  // waits until the R2T that a solicited PDU answers has been seen in the PDU's own open
+  task automatic wait_for_r2t(int port, int task_index, int r2tsn, int number, int index);
     longint start;
     start = cycle;
-    while (!(t_open[task_index] && t_gen[task_index] >= 0 && t_r2t_count[task_index] > r2tsn)) begin
+    forever begin
+      if (t_opens[task_index] > number && t_gen_by_open[task_index].exists(number))
+        return;
+      if (t_opens[task_index] == number && t_gen[task_index] >= 0 &&
+          t_r2t_count[task_index] > r2tsn)
+        return;
       @(posedge clk);
       if (stream_abort[port])
         return;
       if (cycle - start > 200000) begin
-        fail($sformatf("pdu %0d waits for R2T %0d of task %0d that never came", index, r2tsn,
-                       task_index));
+        fail($sformatf("pdu %0d waits for R2T %0d of task %0d (open %0d) that never came", index,
+                       r2tsn, task_index, number));
         return;
       end
     end
@@ -481,11 +487,13 @@ module viperfish_wbm_tb;
       gen = 0;
       task_index = int'(head[114:106]);
       if (head[119]) begin
-        wait_for_r2t(port, task_index, int'(head[105:90]), index);
+        int number;
+        number = int'(head[16:9]);
+        wait_for_r2t(port, task_index, int'(head[105:90]), number, index);
         if (stream_abort[port])
           return;
-        gen = t_gen[task_index];
-        if (head[17])
+        gen = t_gen_by_open[task_index].exists(number) ? t_gen_by_open[task_index][number] : 0;
+        if (head[17] && number == t_opens[task_index])
           t_f_sent[task_index]++;
       end
       build_pdu(index, gen, key);
@@ -602,6 +610,7 @@ module viperfish_wbm_tb;
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit done);
     int waited;
+    int resets_at_start;
     while (apb_busy)
       @(negedge apb_clk);
     apb_busy = 1'b1;
@@ -617,14 +626,18 @@ module viperfish_wbm_tb;
     @(negedge apb_clk);
     apb_penable = 1'b1;
     waited = 0;
+    resets_at_start = apb_resets;
     forever begin
       bit ready;
       ready = apb_pready;
       rdata = apb_prdata;
       error = apb_pslverr;
       @(negedge apb_clk);
-      if (!apb_rst_n || apb_in_reset)
+      if (apb_resets != resets_at_start || apb_in_reset) begin
+        while (apb_in_reset)
+          @(negedge apb_clk);
         break;
+      end
       if (ready) begin
         done = 1'b1;
         break;
@@ -758,6 +771,7 @@ module viperfish_wbm_tb;
                      t_conn[task_index], t_itt[task_index]));
     if (t_gen[task_index] < 0) begin
       t_gen[task_index] = int'(r2t_gen);
+      t_gen_by_open[task_index][t_opens[task_index]] = int'(r2t_gen);
       if (t_last_gen[task_index] >= 0 && t_last_gen[task_index] == int'(r2t_gen))
         fail($sformatf("task %0d reopened with its old generation %0d", task_index, r2t_gen));
     end else if (t_gen[task_index] != int'(r2t_gen))
@@ -869,8 +883,11 @@ module viperfish_wbm_tb;
       old[127:0] = bw_data[port];
       ring_shadow[port][offset] = old;
       ring_last_write[port] = cycle;
+      if (verbose)
+        $display("RING %0d write offset %0d strb %04x @%0d", port, offset, bw_strb[port], cycle);
     end else
-      fail($sformatf("bw%0d write at %010x, outside the pool and the port's ring", port, addr));
+      fail($sformatf("bw%0d write at %010x, outside the pool and the port's ring (ring on %0d base %010x size %0d)",
+                     port, addr, ring_on[port], ring_base[port], ring_size[port]));
   endtask
 
   // hand-off monitor
@@ -1028,9 +1045,19 @@ module viperfish_wbm_tb;
     end
   end
 
+  realtime apb_reset_fall;
+
+  always @(negedge apb_rst_n)
+    apb_reset_fall = $realtime;
+
+  // no transfer ends in reset; pready may still be high at the first edge after the assertion
   always @(posedge apb_clk) begin
-    if (!apb_rst_n && apb_pready)
-      fail("apb_pready high during the APB reset");
+    if (!apb_rst_n && apb_psel && apb_penable && apb_pready)
+      fail($sformatf("APB transfer completed during the APB reset, %0.2f ns after it began",
+                     $realtime - apb_reset_fall));
+    if (!apb_rst_n && apb_pready && $realtime - apb_reset_fall > 10.0)
+      fail($sformatf("apb_pready high during the APB reset, %0.2f ns after it began",
+                     $realtime - apb_reset_fall));
   end
 
   // rings
@@ -1274,24 +1301,23 @@ module viperfish_wbm_tb;
     end
   endtask
 
-  task automatic ring_drain(int mask, int timeout);
+  // waits until every record that the case has sent so far has been consumed
+  task automatic ring_drain(int mask, int timeout, logic [63:0] targets);
     longint start;
     start = cycle;
     for (int p = 0; p < 4; p++) begin
+      int target;
+      target = int'(targets[63 - 16 * p -: 16]);
       if (!(mask >> p & 1) || !ring_on[p])
         continue;
       forever begin
-        logic [127:0] expected;
         ring_skip_old(p);
-        if (ring_expect_ptr[p] >= ring_count[p])
-          break;
-        expected = line_at(ring_expect_line[p]);
-        if (int'(expected[127:120]) > epoch)
+        if (ring_expect_ptr[p] >= target)
           break;
         @(posedge clk);
         if (cycle - start > timeout) begin
           fail($sformatf("ring %0d: record %0d of %0d never written", p, ring_expect_ptr[p],
-                         ring_count[p]));
+                         target));
           break;
         end
       end
@@ -1376,12 +1402,9 @@ module viperfish_wbm_tb;
           session_limit[key] = int'(op[87:83]);
           apb_write(SESSION_BASE + 16'(4 * key), {1'b1, 2'b00, op[87:83], op[111:88]});
         end
-        OP_RING_DRAIN: ring_drain(int'(op[119:116]), int'(op[115:84]));
-        OP_NO_R2T: begin
-          repeat (200) @(posedge clk);
-          if (t_open[int'(op[119:111])])
-            fail($sformatf("refused task %0d is open", op[119:111]));
-        end
+        OP_RING_DRAIN: ring_drain(int'(op[119:116]), int'(op[115:84]), op[83:20]);
+        // a refused OPEN gives no R2T: the monitor fails any R2T that the case does not expect
+        OP_NO_R2T: repeat (200) @(posedge clk);
         OP_WINDOW: begin
           if (op[119])
             window_armed = 1'b1;
@@ -1530,9 +1553,16 @@ module viperfish_wbm_tb;
     if (stream_beats[port] != beats_before)
       fail($sformatf("port %0d accepted %0d beats while its ring was full", port,
                      stream_beats[port] - beats_before));
-    if (ring_used(port) + 16 * 12 < ring_size[port] - 16)
-      fail($sformatf("port %0d stalled with %0d of %0d ring bytes in use", port, ring_used(port),
-                     ring_size[port]));
+    // the record in progress is the next one the model expects, and it must not fit
+    begin
+      logic [127:0] expected;
+      int need;
+      expected = line_at(ring_expect_line[port]);
+      need = 16 + 16 * ((int'(expected[15:0]) + 15) / 16);
+      if (ring_used(port) + need < ring_size[port] - 16)
+        fail($sformatf("port %0d stalled with %0d of %0d ring bytes in use and a %0d-byte record next",
+                       port, ring_used(port), ring_size[port], need));
+    end
   endtask
 
   // the events read, with those lost, are exactly the expected ones in any order across sources
@@ -1718,6 +1748,8 @@ module viperfish_wbm_tb;
     if (core)
       core_reset_release();
     if (apb) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
       apb_rst_n = 1'b1;
       apb_in_reset = 1'b0;
     end
@@ -1796,6 +1828,8 @@ module viperfish_wbm_tb;
           core_reset_release();
         end
         if (apb) begin
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
           apb_rst_n = 1'b1;
           apb_in_reset = 1'b0;
         end

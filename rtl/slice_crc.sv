@@ -141,6 +141,10 @@ module slice_crc
                              & ((k_beat.info.cls[lane/4] == CLS_AHS) | (k_beat.info.cls[lane/4] == CLS_HD)
                               | (k_beat.info.cls[lane/4] == CLS_DATA) | (k_beat.info.cls[lane/4] == CLS_DD));
     end
+    k_out.place_first = lowest_lane(k_out.place_lanes);
+    k_out.place_last = highest_lane(k_out.place_lanes);
+    k_out.ring_first = lowest_lane(k_out.ring_lanes);
+    k_out.ring_last = highest_lane(k_out.ring_lanes);
     for (int w = 0; w < 4; w++) begin
       k_out.place_words[w] = 3'(k_out.place_lanes[4*w]) + 3'(k_out.place_lanes[4*w+1])
                            + 3'(k_out.place_lanes[4*w+2]) + 3'(k_out.place_lanes[4*w+3]);
@@ -246,6 +250,13 @@ module slice_crc
       out_beat.place_count = out_beat.place_count + (drop[w] ? 5'd0 : 5'(v_beat.place_words[w]));
       out_beat.ring_count = out_beat.ring_count + (drop[w] ? 5'd0 : 5'(v_beat.ring_words[w]));
     end
+    // a digest error drops whole words after the digest word, which only moves the last ring lane
+    out_beat.place_first = v_beat.place_first;
+    out_beat.place_last = v_beat.place_last;
+    out_beat.ring_first = v_beat.ring_first;
+    out_beat.ring_last = v_beat.ring_last;
+    if (header_error & (v_beat.ring_last[3:2] > v_beat.header_digest_pos))
+      out_beat.ring_last = {v_beat.header_digest_pos, 2'b11};
     out_beat.stopped = stopped_now;
     out_beat.header_error = header_error;
     out_beat.data_error = data_error;

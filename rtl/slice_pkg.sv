@@ -167,6 +167,10 @@ package slice_pkg;
     logic [15:0] ring_lanes;
     logic [3:0][2:0] place_words;
     logic [3:0][2:0] ring_words;
+    logic [3:0] place_first;
+    logic [3:0] place_last;
+    logic [3:0] ring_first;
+    logic [3:0] ring_last;
   } crc_beat_t;
 
   // beat after the digest checks
@@ -176,6 +180,10 @@ package slice_pkg;
     logic [4:0] place_count;
     logic [15:0] ring_lanes;
     logic [4:0] ring_count;
+    logic [3:0] place_first;
+    logic [3:0] place_last;
+    logic [3:0] ring_first;
+    logic [3:0] ring_last;
     logic stopped;
     logic header_error;
     logic data_error;

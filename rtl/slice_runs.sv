@@ -154,8 +154,19 @@ module slice_runs
     end
   end
 
-  assign first_lane = lowest_lane(lanes);
-  assign last_lane = highest_lane(lanes);
+  // lane ends come from the check stage, except for the whole pseudo-beats
+  always_comb begin
+    if (info.pseudo) begin
+      first_lane = 4'd0;
+      last_lane = 4'd15;
+    end else if (is_ring) begin
+      first_lane = beat.ring_first;
+      last_lane = beat.ring_last;
+    end else begin
+      first_lane = beat.place_first;
+      last_lane = beat.place_last;
+    end
+  end
 
   logic streaming;
   assign streaming = (count != 5'd0);

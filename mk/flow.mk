@@ -7,18 +7,27 @@ FLOW_BUILD ?= $(CURDIR)/build
 # command line. DFFHQx4 has no scan twin.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# FLOW_RTL_REV runs the flow on the RTL of one commit, unpacked under build, so
+# that edits in the working tree do not restart a run halfway
+FLOW_RTL_REV ?=
+FLOW_RTL := $(if $(FLOW_RTL_REV),$(FLOW_BUILD)/rtl-$(FLOW_RTL_REV)/rtl,$(CURDIR)/rtl)
+
+$(FLOW_BUILD)/rtl-%/rtl:
+	mkdir -p $(FLOW_BUILD)/rtl-$*
+	git archive $* rtl | tar -x -C $(FLOW_BUILD)/rtl-$*
+
 flow_sdc = $(or $(FLOW_SDC_$(1)),$(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(FLOW_BUILD)/placeholder/$(1)/func.sdc)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
-  FLOW_SDC=$(call flow_sdc,$(1)) NUM_CORES=$(FLOW_THREADS) \
+  FLOW_SDC=$(call flow_sdc,$(1)) RTL_DIR=$(FLOW_RTL) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
   $(addprefix abstract-,$(FLOW_PARTITIONS)) floorplan-check floorplan-check-all ci-flow clean-flow
 
-$(addprefix synth-,$(FLOW_LEVELS)): synth-%:
+$(addprefix synth-,$(FLOW_LEVELS)): synth-%: | $(FLOW_RTL)
 	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
 	$(call flow_orfs,$*) $(call flow_results,$*)/1_2_yosys.v
 

@@ -53,3 +53,5 @@ export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/common/report_place.tcl
+export SKIP_REPORT_METRICS = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/port_flops.tcl

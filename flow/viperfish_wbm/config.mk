@@ -28,6 +28,13 @@ export PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn.tcl
 # though every macro is placed by script; rows keep their 2 um keep-out
 export MACRO_PLACE_HALO = 0 0
 
+# tcp and bw ports meet slice pins directly, with no top logic between
+export DONT_BUFFER_PORTS = 1
+
+# Repeaters on the long partition-to-partition nets are first put over the
+# partitions, where there are no rows; the nearest channel can be 54 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 200}
+
 # top signals on M6 and M7 above the partitions, supply mesh on M8 and M9
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M6

@@ -18,3 +18,8 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export SCAN_CHAINS = clk=0,1,2,3
+
+# The plan's outline leaves the synthesized slice far above the 52% starting
+# utilization, so the placer's density follows the cell area until the outline
+# is derived again at RTL freeze.
+export PLACE_DENSITY_LB_ADDON = 0.05

@@ -412,8 +412,9 @@ Top
 R2T generator
 ~~~~~~~~~~~~~
 
-``r2t_gen`` serves one task at a time. Its work comes from a two-entry command queue and from an
-eight-entry queue of task events, and it takes them in turn when both are waiting. It keeps the task
+``r2t_gen`` serves one task at a time. Its work comes from a command register, which holds one
+command until its service ends, and from an eight-entry queue of task events. It takes a command and
+an event in turn when both are waiting. It keeps the task
 context in the engine and reads both halves at the start of every service.
 
 An OPEN is refused when its EDTL is 0 or above 16 MiB, when the session table has no valid entry
@@ -432,8 +433,8 @@ outstanding R2Ts.
 Planning issues R2Ts while the task is open, its outstanding R2Ts are fewer than the session's
 MaxOutstandingR2T and its next offset is below the EDTL. Each R2T is sized in these steps.
 
-1. The limit is the least of the remaining length, MaxBurstLength and 64 KiB, counted from the next
-   offset.
+1. The limit is the next offset plus the lesser of MaxBurstLength and 64 KiB, or the EDTL if that
+   comes first.
 2. Every page boundary from the first one at or above the next offset and below the limit starts a
    slot. The generator reads the slot's state with TP_SLOT_READ. A FREE slot gets the next page of
    the prefetch queue by TP_SLOT_ALLOC, waiting for a page if none is free. The first slot that is
@@ -445,17 +446,20 @@ MaxOutstandingR2T and its next offset is below the EDTL. Each R2T is sized in th
    before it queues the R2T. Task-port operations of one bank are served in order, so every
    allocation has landed before the initiator can send data for it.
 
-The R2T is queued in a two-entry output queue, and the next offset, outstanding count and R2TSN
-advance. The context is written back once at the end of the service. Setting CTRL.HOLD stops the
-generator from taking new commands and events, and the R2T queue drains.
+The R2T waits in the output register until the one before it has been taken, and the next offset,
+outstanding count and R2TSN advance. The context is written back once at the end of the service.
+Setting CTRL.HOLD stops the generator from taking new commands and events once its current service
+has ended.
 
 Free pages and sessions
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``free_pages`` keeps the 16,384-page bitmap (1 = free) in a 64x256, with a 64-bit summary of the
-words that hold a free page and an eight-entry prefetch queue. The SRAM has one port, so every
-allocation and every return is a read followed by a write, one every two cycles. Allocation takes
-the lowest free page of the lowest word that the summary marks. A returned page that is already free
+words that hold a free page and an eight-entry prefetch queue. The SRAM has one port. A return reads
+its word and writes it back with the page's bit set. An allocation reads the lowest word that the summary marks, finds
+its lowest free bit through an eight-level tree, reads the word again and writes it back with that
+bit cleared, so it takes the lowest free page. Returns and allocations take turns when both wait,
+and allocations run ahead until the prefetch queue is full. A returned page that is already free
 is ignored. FREE_PAGES counts the pages in the bitmap and in the prefetch queue.
 
 ``session_table`` holds MaxBurstLength, MaxOutstandingR2T and a valid bit for each of the 256

@@ -76,8 +76,9 @@ port               dir    width  description
 ``cmd_edtl``       in     25     Expected Data Transfer Length in bytes (OPEN)
 =================  =====  =====  ==============================================================
 
-``cmd_ready`` rises when the bitmap and session table sweeps have ended after a core reset. The
-commands enter a two-entry queue and are served in order. ABORT uses only ``cmd_task``.
+``cmd_ready`` rises when the bitmap and session table sweeps have ended after a core reset. A
+command is held in one register until the R2T generator has finished serving it, and ``cmd_ready``
+is low meanwhile, so commands are served one at a time in order. ABORT uses only ``cmd_task``.
 
 OPEN starts a write task. It is refused when the EDTL is 0 or above 16 MiB (``0x1000000``), when
 the session table entry of ``{cmd_port, cmd_conn}`` is not valid, or when the task is already open.

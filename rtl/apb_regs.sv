@@ -108,6 +108,7 @@ module apb_regs
   logic req_synced;
   logic req_seen;
   logic reload_ack;
+  logic start;
 
   sync_bit u_apb_reset_sync (
     .clk(clk),
@@ -154,6 +155,7 @@ module apb_regs
   logic [31:0] r2ts;
 
   assign reload_ack = apb_up && req_seen;
+  assign start = (state == IDLE) && (req_seen != ack_toggle) && apb_up;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -248,7 +250,7 @@ module apb_regs
     end else begin
       case (state)
         IDLE: begin
-          if (req_seen != ack_toggle && apb_up)
+          if (start)
             state <= DECODE;
         end
         DECODE: begin
@@ -283,8 +285,9 @@ module apb_regs
     end
   end
 
+  // held request, sampled once the synchronized toggle shows it
   always_ff @(posedge clk) begin
-    if (state == IDLE) begin
+    if (start) begin
       op_write <= req_write;
       op_addr <= req_addr;
       op_wdata <= req_wdata;

@@ -344,13 +344,14 @@ EDTL of exactly 16 MiB must fit. The two halves are the 64-bit packed types ``ct
 check that each half is 64 bits and that the context needs at most 128.
 
 A lookup reads the page-map word and the context's low half in one cycle. It hits when the slot is
-valid, its window bit matches, the task is open and the generation matches. The bank gives every
-cycle to a waiting lookup except those that its own operations need.
+valid, its window bit matches, the task is open and the generation matches.
 
 The bank's own operations (fill, release, slot allocation, abort, slot read and context read and
 write) come from a two-entry fill queue, a release register and a task register. When more than one
-is waiting, the task operation goes first, then the release, then the fill. After each pick, a
-waiting lookup gets the next free cycle. A read-modify-write operation reads the page-map, fill and
+is waiting, the task operation goes first, then the release, then the fill. A granted lookup has its
+cycle, and an own operation takes any cycle that no lookup and no write uses. When an own operation
+waits and a lookup has passed it, the next cycle is closed to lookups, so a busy bank serves lookups
+and its own operations at worst in turn. A read-modify-write operation reads the page-map, fill and
 context words in one cycle, registers them in the next, and computes and writes the new words in the
 third. No other access uses the SRAMs in that write cycle, so a bank serves one fill every two
 cycles. Every rewrite of a fill or page-map word (fill, release, slot allocation, abort, and the

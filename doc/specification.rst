@@ -309,9 +309,12 @@ and an 8-entry fill queue. It returns a credit to the slice when an entry leaves
 and registers the lookup responses. It counts the lookups that leave for the crossbar (the granted
 count) and the ``lk_done`` pulses (the done count), both modulo 256.
 
-``eng_xbar`` routes each request to bank ``task mod BANKS``, arbitrates round-robin at each bank and
+``eng_xbar`` routes each lookup to bank ``task mod BANKS``, arbitrates round-robin at each bank and
 has one pipeline register in each direction across the engine. With more than four banks it has a
-second register each way, and the round trip becomes eight cycles.
+second register each way, and the round trip becomes eight cycles. Fills pass a skid register for
+each port and one round-robin arbiter over the ports, which loads one fill a cycle into a bank that
+has room for it. The engine therefore takes one fill a cycle in all, which four banks at one fill
+every two cycles each can absorb.
 
 ``eng_ctrl`` holds the four-entry task-port queue and dispatches its operations in order, each to its
 task's bank. A read waits while reads to another bank are still outstanding, so read responses

@@ -34,7 +34,8 @@ register in the core domain, so firmware must write the pool base, the session t
 the connection controls again, and the flash back end must be reset with the core. APB accesses
 made while the core is in reset end with PSLVERR.
 
-An APB reset alone leaves the core, its registers and all traffic untouched.
+An APB reset alone leaves the core, its registers and all traffic untouched. An APB access in
+flight when it starts takes effect once or not at all, and gets no answer.
 
 Placement of the slices
 -----------------------
@@ -66,7 +67,9 @@ Each port's receive ring must lie outside the 64 MiB page pool. Firmware writes 
 then each ring's base and size. A base or size that would make the ring overlap the pool is refused
 with PSLVERR, and the register keeps its old value. Base and size are multiples of 16 bytes, the
 size is at most 16 MiB, and a size of 0 disables the ring. While the ring is full the port stalls,
-so firmware must keep advancing ``RING_RPTR``.
+so firmware must keep advancing ``RING_RPTR``. It only moves the pointer forward, never past
+``RING_WPTR``, because the slice frees the words between the old and the new value. Ring registers
+are changed only while the port carries no PDU that goes to the ring.
 
 Firmware
 --------

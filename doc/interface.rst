@@ -316,7 +316,8 @@ A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE is checked as a whole ring ag
 held by the slice. It is refused with PSLVERR, and changes nothing, when the size is not a multiple
 of 16, is above 16 MiB, or makes a ring of non-zero size overlap the 64 MiB pool. An accepted write
 sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. POOL_BASE is not checked
-against the ring, so firmware writes it first.
+against the ring, so firmware writes it first. A write to RING_RPTR frees the ring words between the
+old and the new value, so firmware only moves it forward and never past RING_WPTR.
 
 The digest bits of CONN_CTRL take effect at the next PDU that starts on the connection. A write with
 bit 31 set also waits until every stage of the slice is empty, which stalls ``tcp_ready`` for a few
@@ -408,7 +409,7 @@ port                     dir    width  description
 ``lk_req_task``          out    9      task index
 ``lk_req_gen``           out    8      generation from the TTT
 ``lk_req_slot``          out    4      slot of the run portion
-``lk_req_window``        out    8      window of the run portion
+``lk_req_window``        out    8      window of the run portion, bit 0 used
 ``lk_req_tag``           out    4      staging tag, returned with the response
 ``lk_credit``            in     1      pulse, one lookup queue entry freed
 ``lk_rsp_valid``         in     1      lookup response

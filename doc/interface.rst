@@ -437,11 +437,12 @@ port                     dir    width  description
 ``evt_conn``             out    6      connection
 =======================  =====  =====  =======================================================
 
-Lookup responses return in any order across tags. Every granted lookup gets exactly one ``lk_done``
-pulse, after the last write of a hit has been accepted on ``bw_``, or when the words of a miss or a
-discarded PDU have been dropped. Fill updates of one PDU are sent after every write of the PDU has
-been accepted on ``bw_`` and its data digest has passed, with ``fl_final`` on the last. A Data-Out
-PDU with the F bit and no data sends one fill of count 0 with ``fl_final``, for the slot of its
+Lookup responses return in any order across tags. Every lookup sent gets exactly one ``lk_done``
+pulse, at most one a cycle, after the last write of a hit has been accepted on ``bw_`` or when the
+last word of a miss has been dropped. Fill updates of one PDU are sent after every write of the PDU
+has been accepted on ``bw_`` and its data digest has passed, one for each page that it wrote, with
+``fl_final`` on the last. A page on which a lookup of the PDU missed gets no fill. A Data-Out PDU
+with the F bit and no data sends one fill of count 0 with ``fl_final``, for the slot of its
 BufferOffset.
 
 Engine partition
@@ -580,11 +581,24 @@ Where requests meet
    * - release against fill or allocation in one bank word
      - As above. Every update to the word lands.
    * - APB access against a core reset
-     - An access that is pending when the core reset starts, or that starts while the core is in
-       reset, ends with PSLVERR and is never executed.
+     - An access that is in the core when the core reset starts, or that starts while the APB side
+       sees the core in reset, ends with PSLVERR, and nothing that it wrote survives. An access that
+       starts just before the APB side sees the reset is executed once after the reset if its
+       request reaches the core after the reset has ended.
+   * - APB access against an APB reset
+     - An access in flight takes effect once or not at all, and is never answered.
+   * - lookups of several slices to one bank
+     - The bank's arbiter grants one a cycle, round-robin over the slices. The others wait in their
+       port queues.
+   * - OPEN and ABORT of one task
+     - Commands are served one at a time in the order received. An ABORT that follows an OPEN acts
+       on the task that the OPEN opened, after any R2Ts that the OPEN issued.
    * - OPEN of a task index whose slots are still handed off
      - The OPEN is accepted. The R2Ts of the new task stop at the first slot that is still handed
        off and continue after its release. A release of the earlier task's slot frees it as usual.
    * - session table write against R2T sizing
      - The new values apply from the next R2T sized after the write. R2Ts already issued are not
        changed.
+   * - events from several sources
+     - Each source has one holding register, and the queue takes them round-robin. An event that
+       finds its source's register full is lost and counted in EVENT_LOST.

@@ -709,17 +709,18 @@ hazard                                          how it is met
 far-slice lookup round trip                     registered boundaries, six-cycle pipeline, 16-entry staging
 fill read-modify-write loop                     registered SRAM output with forwarding
 identical slices with pins facing away          engine interface in the middle of the slice's south edge
-releases against runs in flight                 free-page fence on granted and done counts, sticky per slice
+releases against runs in flight                 free-page fence on granted and done counts, sticky per
+                                                slice
 connection switch at full rate                  live state for a following segment of the same connection,
-                                                wait on any other pending write-back
+                                                a loading segment waits for its own connection's beats
 fill overtaking its writes or lookups           fills sent from ``slice_bw`` after the PDU's last accepted
                                                 write
 lookup miss starving the fence                  exactly one ``lk_done`` for every granted lookup
 fill of an aborted task in a reused index       generation carried in every fill
-rewrites of one word by different operations    one read-modify-write pipeline with forwarding from every
-                                                write in flight
+rewrites of one word by different operations    one read-modify-write pipeline, with forwarding from the
+                                                one write in flight
 segment ending inside a CRC word                per-connection CRC residue, merged on resume
-two headers in one beat                         two header chains and rotation paths
+two headers in one beat                         closing and opening header CRC chains in one beat
 interleaved connections on one ring             one ring record for each segment portion
 zero-length final Data-Out                      count-0 fill with the F bit
 Data-Out overwriting ring data                  rings refused where they overlap the page pool

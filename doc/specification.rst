@@ -29,8 +29,8 @@ still be in flight.
 Protocol scope
 --------------
 
-The target is used with sessions negotiated as listed below (RFC 7143, section "Login/Text
-Operational Text Keys"). Firmware refuses any other values at login.
+The block serves sessions negotiated with the values below (RFC 7143, section "Login/Text
+Operational Text Keys"), and firmware negotiates no others at login.
 
 ================================  =========================
 key                               value

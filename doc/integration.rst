@@ -24,7 +24,7 @@ Resets
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are active low, may be
 asserted asynchronously and are released through synchronizers inside the block. Each must be held
-for at least 30 ns (three ``apb_clk`` periods), with both clocks running. They may be asserted
+for at least 40 ns (four ``apb_clk`` periods), with both clocks running. They may be asserted
 alone, together or in any order.
 
 After ``rst_n`` is released the slices, the banks and the free-page bitmap clear their SRAMs, which

@@ -155,15 +155,16 @@ reach the core. An access that is in the core when the core reset starts is answ
 because the core end reloads its acknowledge toggle and flags an error. Whatever such an access
 wrote is cleared by the reset. An access that the core finished before its reset ends normally.
 
-The core reset must be asserted for at least 30 ns, three ``apb_clk`` periods. The APB side samples
-it through two flops, and a level that is held for three periods is captured by the first flop at
-two edges at least, even when one edge falls inside the flop's setup and hold window. The APB side
-therefore always sees a core reset, and refuses accesses from at most three ``apb_clk`` edges after
-it began. An access that starts just before that edge reaches the core three core cycles later. If
-the core is still in reset it is answered with PSLVERR, and otherwise it is executed once after the
-reset. Every access is therefore executed once or ends with PSLVERR, and none is replayed. The core
-itself needs only one edge of each flop in its reset chain (the extra top flop and the two retiming
-flops of each partition) to clear its pipelines, four cycles in all, well inside 30 ns.
+The core reset must be asserted for at least 40 ns, four ``apb_clk`` periods. The APB side samples
+it through two flops and may take three ``apb_clk`` edges to see it, even when one edge falls inside
+the first flop's setup and hold window. An access that the APB side launched just before that edge
+crosses to the core through three flops of ``clk`` and reaches the core end about five core cycles
+later. The fourth period keeps the core in reset until that toggle has arrived, so the core end
+reloads its acknowledge from it and answers with PSLVERR. Every access is therefore executed once or
+ends with PSLVERR, and none is replayed. An access that starts within about three ``apb_clk``
+periods after the core reset is released still ends with PSLVERR. The core itself needs only one
+edge of each flop in its reset chain (the extra top flop and the two retiming flops of each
+partition) to clear its pipelines, four cycles in all.
 
 APB reset
 ~~~~~~~~~
@@ -175,11 +176,11 @@ whose request toggle has not yet reached it is withdrawn when the APB end reload
 the acknowledge toggle. An access in flight when an APB reset starts therefore takes effect once or
 not at all, and is never answered.
 
-The APB reset must also be asserted for at least 30 ns. The core stops acknowledging within three
+The APB reset must also be asserted for at least 40 ns. The core stops acknowledging within three
 core cycles (2.7 ns) after the APB reset is asserted, and the last acknowledge toggle reaches the
 APB end through two flops within three ``apb_clk`` edges. The APB end stays in reset for the
-asserted length plus the two release edges of its synchronizer, so 30 ns leaves more than two
-``apb_clk`` periods of margin. The core side sees a 30 ns reset through its two flops of ``clk``
+asserted length plus the two release edges of its synchronizer, so 40 ns leaves the last
+acknowledge at least one period to settle and be reloaded before release. The core side sees a 40 ns reset through its two flops of ``clk``
 with many cycles to spare.
 
 Both resets may be asserted together or in any order, with both clocks running.

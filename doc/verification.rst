@@ -121,7 +121,7 @@ which must be at least 0.99, and its activity gives the power figures.
      - fence counts preset near their wrap before an abort
      - planned
 
-Every reset in these runs lasts the 30 ns minimum.
+Every reset in these runs lasts the 40 ns minimum.
 
 Engine testbench
 ----------------

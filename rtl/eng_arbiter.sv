@@ -8,34 +8,22 @@ module eng_arbiter #(
   output logic [N-1:0] grant
 );
 
-  localparam int INDEX_W = (N > 1) ? $clog2(N) : 1;
+  // mask holds the requesters after the last grant
+  logic [N-1:0] mask;
+  logic [N-1:0] masked;
+  logic [N-1:0] first_masked;
+  logic [N-1:0] first_any;
 
-  logic [INDEX_W-1:0] pointer;
-  logic [INDEX_W-1:0] granted_index;
-
-  // first request at or after the pointer
-  always_comb begin
-    grant = '0;
-    granted_index = pointer;
-    for (int k = N - 1; k >= 0; k--) begin
-      int index;
-      index = int'(pointer) + k;
-      if (index >= N) begin
-        index = index - N;
-      end
-      if (request[index]) begin
-        grant = '0;
-        grant[index] = enable;
-        granted_index = INDEX_W'(index);
-      end
-    end
-  end
+  assign masked = request & mask;
+  assign first_masked = masked & ~(masked - 1'b1);
+  assign first_any = request & ~(request - 1'b1);
+  assign grant = ((masked != '0) ? first_masked : first_any) & {N{enable}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer <= '0;
-    end else if (|grant) begin
-      pointer <= (granted_index == INDEX_W'(N - 1)) ? '0 : granted_index + 1'b1;
+      mask <= '0;
+    end else if (grant != '0) begin
+      mask <= ~(grant | (grant - 1'b1));
     end
   end
 

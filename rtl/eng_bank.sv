@@ -112,16 +112,19 @@ module eng_bank
 
   // clearing sweep after reset
   logic       sweeping;
+  logic       sweeping_next;
   logic [7:0] sweep_addr;
+
+  assign sweeping_next = sweeping && (sweep_addr != 8'hFF);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sweeping <= 1'b1;
       sweep_addr <= '0;
-    end else if (sweeping) begin
-      sweep_addr <= sweep_addr + 1'b1;
-      if (sweep_addr == 8'hFF) begin
-        sweeping <= 1'b0;
+    end else begin
+      sweeping <= sweeping_next;
+      if (sweeping) begin
+        sweep_addr <= sweep_addr + 1'b1;
       end
     end
   end
@@ -134,14 +137,19 @@ module eng_bank
   logic [FILL_ENTRY_W-1:0] fill_incoming;
   logic                    issue_fill;
 
-  assign fill_ready = !sweeping && (fill_queued != 2'd2);
-  assign fill_incoming = {fill_row, fill_slot, fill_window, fill_gen, fill_count, fill_final};
+  logic [1:0]              fill_queued_next;
 
+  assign fill_incoming = {fill_row, fill_slot, fill_window, fill_gen, fill_count, fill_final};
+  assign fill_queued_next = fill_queued + 2'(fill_load) - 2'(issue_fill);
+
+  // ready from a flop, since the crossbar arbitrates on it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_queued <= '0;
+      fill_ready <= 1'b0;
     end else begin
-      fill_queued <= fill_queued + 2'(fill_load) - 2'(issue_fill);
+      fill_queued <= fill_queued_next;
+      fill_ready <= !sweeping_next && (fill_queued_next != 2'd2);
     end
   end
 
@@ -247,7 +255,6 @@ module eng_bank
   // stage registers
   logic              op1_valid;
   logic [2:0]        op1_kind;
-  logic              op1_rmw;
   logic [ROW_W-1:0]  op1_row;
   logic [SLOT_W-1:0] op1_slot;
   logic [WIN_W-1:0]  op1_window;
@@ -266,14 +273,12 @@ module eng_bank
   logic              op2_final;
   logic [PAGE_W-1:0] op2_page;
 
-  assign op1_rmw = op1_valid && (op1_kind <= KIND_ABORT);
   assign op2_rmw = op2_valid && (op2_kind <= KIND_ABORT);
 
   // issue: a granted lookup has the slot, an own op takes any other slot
   // that is not a write cycle, and own_turn closes the lookup grant for the
   // next slot once a lookup has passed a waiting own op
   logic       own_turn;
-  logic       write_next;
   logic       write_now;
   logic       task_needs_freed;
   logic       task_needs_event;
@@ -287,9 +292,9 @@ module eng_bank
   logic       take_event;
   logic       take_freed;
 
-  assign write_next = op1_rmw;
+  logic       own_turn_next;
+
   assign write_now = op2_rmw;
-  assign lookup_open = !sweeping && !write_next && !own_turn;
 
   assign task_needs_freed = (task_held_op == TP_ABORT);
   assign task_needs_event = (task_held_op == TP_ABORT) && (task_held_slot == 4'd15);
@@ -308,11 +313,17 @@ module eng_bank
   assign take_event = (issue_fill && fill_head_final) || issue_release || (issue_task && task_needs_event);
   assign take_freed = issue_release || (issue_task && task_needs_freed);
 
+  assign own_turn_next = own_wanted && !own_go && (own_turn || lookup_valid);
+
+  // the lookup grant for the next slot, closed when the op issued now
+  // writes in two cycles
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       own_turn <= 1'b0;
+      lookup_open <= 1'b0;
     end else begin
-      own_turn <= own_wanted && !own_go && (own_turn || lookup_valid);
+      own_turn <= own_turn_next;
+      lookup_open <= !sweeping_next && !(own_go && (own_kind <= KIND_ABORT)) && !own_turn_next;
     end
   end
 

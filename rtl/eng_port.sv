@@ -55,7 +55,6 @@ module eng_port
 
   localparam int LOOKUP_W = TASK_W + GEN_W + SLOT_W + 1 + TAG_W;
   localparam int FILL_ENTRY_W = TASK_W + GEN_W + SLOT_W + WIN_W + FILL_W + 1;
-  localparam int QUEUE_COUNT_W = $clog2(LK_CREDITS + 1);
   localparam int FILL_COUNT_W = $clog2(FL_CREDITS + 1);
 
   // input registers
@@ -82,20 +81,30 @@ module eng_port
     fill_in <= {fl_task, fl_gen, fl_slot, fl_window, fl_count, fl_final};
   end
 
-  // lookup queue, bypassed when empty
+  // lookup queue behind a head register, so the crossbar arbitrates on flops;
+  // an empty head passes the input register straight through
+  localparam int QUEUE_DEPTH = LK_CREDITS - 1;
+  localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 1);
+
+  logic                      head_valid;
+  logic [LOOKUP_W-1:0]       head;
   logic [LOOKUP_W-1:0]       queue_head;
   logic [QUEUE_COUNT_W-1:0]  queue_count;
-  logic                      queue_empty;
+  logic                      queue_filled;
+  logic                      head_take;
   logic                      queue_push;
   logic                      queue_pop;
+  logic                      head_load;
 
-  assign queue_empty = (queue_count == '0);
-  assign queue_push = lookup_in_valid && !(queue_empty && lookup_take);
-  assign queue_pop = lookup_take && !queue_empty;
+  assign queue_filled = (queue_count != '0);
+  assign head_take = lookup_take && head_valid;
+  assign queue_pop = head_take && queue_filled;
+  assign queue_push = lookup_in_valid && head_valid && !(head_take && !queue_filled);
+  assign head_load = head_valid ? (head_take && (queue_filled || lookup_in_valid)) : (lookup_in_valid && !lookup_take);
 
   eng_fifo #(
     .WIDTH(LOOKUP_W),
-    .DEPTH(LK_CREDITS)
+    .DEPTH(QUEUE_DEPTH)
   ) u_lookup_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -106,9 +115,24 @@ module eng_port
     .count(queue_count)
   );
 
-  // nothing leaves before the banks have cleared their memories
-  assign lookup_valid = engine_ready && (!queue_empty || lookup_in_valid);
-  assign {lookup_task, lookup_gen, lookup_slot, lookup_window, lookup_tag} = queue_empty ? lookup_in : queue_head;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_valid) begin
+      head_valid <= !head_take || queue_filled || lookup_in_valid;
+    end else begin
+      head_valid <= lookup_in_valid && !lookup_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      head <= (head_valid && queue_filled) ? queue_head : lookup_in;
+    end
+  end
+
+  assign lookup_valid = engine_ready && (head_valid || lookup_in_valid);
+  assign {lookup_task, lookup_gen, lookup_slot, lookup_window, lookup_tag} = head_valid ? head : lookup_in;
 
   // fill queue
   logic [FILL_ENTRY_W-1:0]   fill_head;
@@ -163,7 +187,8 @@ module eng_port
   // a slice never holds more than its credits
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(queue_push && !queue_pop && queue_count == QUEUE_COUNT_W'(LK_CREDITS)));
+      assert (!(queue_push && !queue_pop && queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH)));
+      assert (!(queue_filled && !head_valid));
       assert (!(fill_in_valid && !fill_take && fill_queue_count == FILL_COUNT_W'(FL_CREDITS)));
       assert (!(lookup_take && !lookup_valid));
       assert (!(fill_take && !fill_valid));

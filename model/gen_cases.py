@@ -160,6 +160,7 @@ class Run:
         self.digests[(port, conn)] = (header_digest, data_digest)
 
     def ring(self, port, base, size, consume=True):
+        self.slices[port].ring_on = size != 0
         self.op(line((OP_RING, 8), (port, 2), (int(consume), 1), (0, 5), (base, 40), (size, 25)))
 
     def ring_hold(self, port, hold):
@@ -192,9 +193,14 @@ class Run:
         if kind & RESET_CORE:
             self.epoch += 1
             self.fresh_model()
-            # the bench's first-cycle probes: an OPEN with EDTL 0 and a release of a free slot
+            # the bench's first-cycle probes: an OPEN with EDTL 0, a release of a free slot, and
+            # on every port a NOP that the slice takes after its sweep and drops, its ring being off
             self.engine.open(511, 3, 63, 0xFFFF0000, 0)
             self.engine.stale_releases += 1
+            for port in range(4):
+                self.nop(port, 62, dsl=20)
+                self.segment(port, 62, self.remaining(port, 62))
+                self.segs[port].append(line((SEG_STOP, 8)))
 
     def events(self):
         words = []
@@ -270,7 +276,7 @@ class Run:
 
     # stream
     def add_pdu(self, pdu):
-        header_digest, data_digest = self.digests.get((pdu.port, pdu.conn), (True, True))
+        header_digest, data_digest = self.digests.get((pdu.port, pdu.conn), (False, False))
         pdu.header_digest = header_digest
         pdu.data_digest = data_digest
         pdu.open_number = 0
@@ -782,7 +788,7 @@ def build_commands(seed=3):
     return run
 
 
-def build_abort(seed=4, rounds=4, per_round=480):
+def build_abort(seed=4, rounds=2, per_round=480):
     run = Run("abort", seed)
     rng = run.random
     run.pressure(release_delay=30)

@@ -202,6 +202,7 @@ class SliceModel:
                          "records": 0}
         self.held = {}
         self.bhs_done = 0
+        self.ring_on = False
 
     def add_pdu(self, pdu):
         self.conns[pdu.conn].pdus.append(pdu)
@@ -286,6 +287,8 @@ class SliceModel:
                                pdu.final and last))
 
     def _record(self, conn, pdu, image, start, end, header_ok, data_ok, data_checked):
+        if not self.ring_on:
+            return
         key = conn
         if end < 48 and start < 48 and not (pdu.header_digest and not header_ok):
             self.held[key] = self.held.get(key, start)

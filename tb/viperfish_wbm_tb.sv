@@ -259,6 +259,10 @@ module viperfish_wbm_tb;
   bit stream_abort [4];
   int seg_ptr [4];
   longint stream_beats [4];
+  longint timed_first [4];
+  longint timed_last [4];
+  int timed_beats [4];
+  int timed_extra [4];
 
   // rings
   bit ring_on [4];
@@ -558,10 +562,25 @@ module viperfish_wbm_tb;
       conn_seq[key] += count;
       left -= count;
     end
-    // a ringed PDU costs three cycles more than its beats
-    if (timed && !stream_abort[port] && last_taken - first_taken + 1 > longint'(beats + extra))
-      fail($sformatf("port %0d conn %0d: %0d beats with %0d ringed BHS took %0d cycles", port, conn,
-                     beats, extra / 3, last_taken - first_taken + 1));
+    if (timed && beats > 0) begin
+      if (timed_beats[port] == 0)
+        timed_first[port] = first_taken;
+      timed_last[port] = last_taken;
+      timed_beats[port] += beats;
+      timed_extra[port] += extra;
+    end
+  endtask
+
+  // Timed segments run back to back, and each ringed PDU among them costs three cycles more than
+  // its beats. They are measured together because a stall can fall into the next segment.
+  task automatic check_timed(int port);
+    if (timed_beats[port] > 0 && !stream_abort[port] &&
+        timed_last[port] - timed_first[port] + 1 > longint'(timed_beats[port] + timed_extra[port]))
+      fail($sformatf("port %0d: %0d beats with %0d ringed BHS took %0d cycles", port,
+                     timed_beats[port], timed_extra[port] / 3,
+                     timed_last[port] - timed_first[port] + 1));
+    timed_beats[port] = 0;
+    timed_extra[port] = 0;
   endtask
 
   task automatic stream_loop(int port);
@@ -587,8 +606,10 @@ module viperfish_wbm_tb;
         end
         entry = line_at(seg_off[port] + seg_ptr[port]);
         seg_ptr[port]++;
-        if (int'(entry[127:120]) == SEG_STOP)
+        if (int'(entry[127:120]) == SEG_STOP) begin
+          check_timed(port);
           break;
+        end
         repeat (int'(entry[97:82]))
           @(negedge clk);
         send_segment(port, int'(entry[119:114]), int'(entry[113:98]), entry[81], int'(entry[80:66]));
@@ -1717,6 +1738,20 @@ module viperfish_wbm_tb;
     send_command(1'b0, 511, 3, 63, 32'hFFFF0000, 0);
   endtask
 
+  // every port presents a segment as soon as its old stream has stopped
+  task automatic probe_streams();
+    for (int p = 0; p < 4; p++)
+      while (stream_busy[p] || stream_go[p])
+        @(negedge clk);
+    for (int p = 0; p < 4; p++) begin
+      stream_abort[p] = 1'b0;
+      stream_go[p] = 1'b1;
+    end
+    for (int p = 0; p < 4; p++)
+      while (stream_busy[p] || stream_go[p])
+        @(negedge clk);
+  endtask
+
   task automatic do_reset(int kind, int length_ps);
     bit core;
     bit apb;
@@ -1760,14 +1795,9 @@ module viperfish_wbm_tb;
       if (core)
         probe_core_ports();
       probe_apb(core);
+      if (core)
+        probe_streams();
     join
-    if (core) begin
-      for (int p = 0; p < 4; p++)
-        while (stream_busy[p] || stream_go[p])
-          @(negedge clk);
-      for (int p = 0; p < 4; p++)
-        stream_abort[p] = 1'b0;
-    end
 
     // no access replayed or launched by the reset
     read_until_done(core ? REG_CTRL : REPLAY_SESSION, rdata);
@@ -1951,6 +1981,10 @@ module viperfish_wbm_tb;
       stream_abort[p] = 1'b0;
       seg_ptr[p] = 0;
       stream_beats[p] = 0;
+      timed_first[p] = 0;
+      timed_last[p] = 0;
+      timed_beats[p] = 0;
+      timed_extra[p] = 0;
       ring_on[p] = 1'b0;
       ring_auto[p] = 1'b0;
       ring_hold[p] = 1'b0;

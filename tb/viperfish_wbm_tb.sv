@@ -210,9 +210,7 @@ module viperfish_wbm_tb;
 
   // tasks as the initiator and flash back end see them
   bit t_open [512];
-  bit t_used [512];
   int t_opens [512];
-  int t_epoch [512];
   logic [31:0] t_itt [512];
   int t_edtl [512];
   int t_port [512];
@@ -274,7 +272,6 @@ module viperfish_wbm_tb;
   int ring_rp_written [4];
   int ring_expect_ptr [4];
   int ring_expect_line [4];
-  int ring_records_seen [4];
   logic [143:0] ring_shadow [4][int];
   int ring_boundaries [4][$];
   longint ring_last_write [4];
@@ -571,8 +568,8 @@ module viperfish_wbm_tb;
     end
   endtask
 
-  // Timed segments run back to back, and each ringed PDU among them costs three cycles more than
-  // its beats. They are measured together because a stall can fall into the next segment.
+  // timed segments run back to back, and each ringed PDU among them costs three cycles more than
+  // its beats; they are measured together because a stall can fall into the next segment
   task automatic check_timed(int port);
     if (timed_beats[port] > 0 && !stream_abort[port] &&
         timed_last[port] - timed_first[port] + 1 > longint'(timed_beats[port] + timed_extra[port]))
@@ -733,8 +730,6 @@ module viperfish_wbm_tb;
     if (!refused) begin
       t_opens[task_index]++;
       t_open[task_index] = 1'b1;
-      t_used[task_index] = 1'b1;
-      t_epoch[task_index] = epoch;
       t_itt[task_index] = itt;
       t_edtl[task_index] = edtl;
       t_port[task_index] = port;
@@ -1159,7 +1154,6 @@ module viperfish_wbm_tb;
     for (int w = 0; w <= words; w++)
       ring_shadow[port].delete((offset + 16 * w) % ring_size[port]);
     ring_rp[port] = (offset + 16 * (words + 1)) % ring_size[port];
-    ring_records_seen[port]++;
     ring_boundaries[port].push_back(ring_rp[port]);
     if (ring_boundaries[port].size() > 256)
       void'(ring_boundaries[port].pop_front());
@@ -1676,13 +1670,12 @@ module viperfish_wbm_tb;
     end
   endtask
 
-  // Probe registers. A core reset sweeps the session table, so around a core reset the probe is a
-  // slice ring read pointer and the replay check uses CTRL. An APB reset alone leaves traffic and
-  // rings running, so there both use session entries of {3, 62} and {3, 63}, which carry no traffic.
+  // a core reset sweeps the session table, so around a core reset the probe is a slice ring read
+  // pointer and the replay check uses CTRL; an APB reset alone leaves traffic and rings running, so
+  // there both use the session entries of {3, 62} and {3, 63}, which carry no traffic
   localparam logic [15:0] PROBE_SESSION = SESSION_BASE + 16'(4 * 255);
   localparam logic [15:0] REPLAY_SESSION = SESSION_BASE + 16'(4 * 254);
   logic [31:0] probe_value;
-  logic [31:0] probe_ring_value;
   logic [31:0] replay_value;
   int probe_count;
 
@@ -1947,11 +1940,10 @@ module viperfish_wbm_tb;
     cycle = 0;
     epoch = 0;
     seed = 1;
-    max_cycles = 3000000;
+    max_cycles = 1000000;
     max_errors = 20;
     void'($value$plusargs("max_errors=%d", max_errors));
     probe_value = 32'h0;
-    probe_ring_value = 32'h0;
     replay_value = 32'h0;
     probe_count = 0;
     apb_resets = 0;
@@ -1991,7 +1983,6 @@ module viperfish_wbm_tb;
       ring_rp[p] = 0;
       ring_rp_written[p] = 0;
       ring_expect_ptr[p] = 0;
-      ring_records_seen[p] = 0;
       ring_last_write[p] = 0;
       window_beats[p] = 0;
     end
@@ -2034,7 +2025,6 @@ module viperfish_wbm_tb;
     window_cycles = 0;
     for (int t = 0; t < 512; t++) begin
       t_open[t] = 1'b0;
-      t_used[t] = 1'b0;
       t_opens[t] = 0;
       t_gen[t] = -1;
       t_last_gen[t] = -1;

@@ -1070,9 +1070,10 @@ def build_reset_apb(seed=8):
 
     # an APB reset in every APB cycle of a write and of a read
     run.mark(2)
-    for phase in range(7):
+    for phase in range(9):
         run.reset_apb_phase(RESET_APB, True, SESSION_BASE + 4 * 200, 0x81000200, phase)
         run.reset_apb_phase(RESET_APB, False, SESSION_BASE + 4 * 200, 0, phase)
+        run.reset_apb_phase(RESET_APB, False, slice_reg(2, RING_RPTR), 0, phase)
     run.wait_free()
     run.counters()
     return run
@@ -1102,7 +1103,7 @@ def build_reset_both(seed=9):
 
     # both together in some cycles of an APB write and read
     run.mark(3)
-    for phase in range(0, 48, 6):
+    for phase in range(0, 82, 6):
         run.reset_apb_phase(RESET_CORE | RESET_APB, phase % 12 == 0, slice_reg(1, RING_RPTR),
                             0x00012340, phase)
     configure(run, rng)
@@ -1120,9 +1121,9 @@ def build_reset_phase(seed=10):
     run = Run("reset_phase", seed)
     # a core reset in every core cycle of an APB write and of an APB read
     run.mark(1)
-    for phase in range(48):
+    for phase in range(82):
         run.reset_apb_phase(RESET_CORE, True, slice_reg(1, RING_RPTR), 0x00045670, phase)
-    for phase in range(48):
+    for phase in range(82):
         run.reset_apb_phase(RESET_CORE, False, slice_reg(1, RING_RPTR), 0, phase)
     run.wait_free()
     return run

@@ -1819,6 +1819,9 @@ module viperfish_wbm_tb;
     realtime ended;
     core = (kind & RESET_CORE) != 0;
     apb = (kind & RESET_APB) != 0;
+    if (verbose)
+      $display("RESET kind %0d in %s of %04x, phase %0d @%0d", kind, write ? "write" : "read", addr,
+               phase, cycle);
     read_until_done(addr, old_value);
     value = data ^ 32'(phase << 4);
     ended = 0;

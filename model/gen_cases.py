@@ -81,6 +81,7 @@ HEADER_ERRORS = 0x0A
 DATA_ERRORS = 0x0B
 RECORDS = 0x0C
 CONN_CTRL = 0x40
+ENGINE_FILLS_DROPPED = 0x08
 ENGINE_RELEASES_STALE = 0x09
 ENGINE_HANDOFFS = 0x0C
 
@@ -315,8 +316,16 @@ class Run:
         if left:
             self.segment(port, conn, left)
 
+    def hold_fills(self, hold):
+        """While held, fills wait as they do in the slice while bw_ready is low."""
+        self.fills_held = hold
+        if not hold:
+            self.collect()
+
     def collect(self):
         for model in self.slices:
+            if getattr(self, "fills_held", False):
+                break
             for fill in model.fills:
                 task, gen, page_index, count, final = fill
                 self.engine.fill(task, gen, page_index, count, final)
@@ -825,33 +834,46 @@ def build_abort(seed=4, rounds=2, per_round=480):
     run.wait_ports()
     run.wait_idle()
 
-    # stale fill: the rest of an old-generation PDU arrives after the abort and the reopen
+    # stale fill: the last PDU of a burst is written while bw_ready is low, the task is aborted and
+    # opened again, and only then do its writes and its fill with the F bit and the old generation go
     run.mark(2)
     for port in range(4):
         conn = 1
         task = 16 + port
         run.session(port, conn, 8192, 1)
         run.open(task, port, conn, 8192)
-        pdus = run.answer(task)
-        run.segment(port, conn, 3000 + 4 * port + port % 4)
+        run.answer(task, pdu_size=4032)
+        run.segment(port, conn, 2 * len(run.slices[port].conns[conn].pdus[0].build()) - 4000)
+        run.segment(port, conn, 4000)
     run.start()
     run.wait_ports()
-    run.wait(400)
+    run.wait_idle()
+    run.pressure(bw=0)
+    run.hold_fills(True)
+    for port in range(4):
+        run.flush(port, 1)
+    run.start()
+    run.wait_ports()
+    run.wait(100)
     for port in range(4):
         run.abort(16 + port)
     run.wait(100)
     for port in range(4):
-        task = 16 + port
-        run.open(task, port, 1, 8192)
-    run.wait(200)
+        run.open(16 + port, port, 1, 16384)
     for port in range(4):
-        task = 16 + port
-        run.flush(port, 1)
-        run.answer(task)
-        run.flush(port, 1, [2000])
-    run.start()
-    run.wait_ports()
+        run.wait_r2t(16 + port, 1)
+    run.pressure(release_delay=30)
+    run.hold_fills(False)
+    for round_index in range(2):
+        for port in range(4):
+            run.answer(16 + port, pdu_size=3000)
+            run.flush(port, 1, [1448, 5000])
+        run.start()
+        run.wait_ports()
     run.wait_idle()
+    # the four fills of the old generation; the PDUs cut by the abort in the first step had a
+    # lookup miss on each of their pages, so they sent no fill
+    run.apb_read(ENGINE_BASE + 4 * ENGINE_FILLS_DROPPED, 4)
     for port in range(4):
         run.abort(16 + port)
 

@@ -12,8 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wbm_model import (EngineModel, Pdu, SliceModel, OP_DATA_OUT, OP_NOP_OUT, OP_SCSI_CMD,
-                       OP_TEXT_REQ, TTT_NONE, PAGE, WINDOW, MAX_EDTL, MAX_DATA_SEGMENT, crc32c,
-                       pattern)
+                       OP_TEXT_REQ, TTT_NONE, PAGE, WINDOW, MAX_EDTL, MAX_DATA_SEGMENT)
 
 MAGIC = 0x56465742
 
@@ -55,8 +54,6 @@ RESET_APB = 2
 RESET_BOTH = 3
 
 # registers
-REG_CTRL = 0x000
-REG_STATUS = 0x004
 REG_POOL_BASE = 0x008
 REG_FREE_PAGES = 0x00C
 REG_OPENS = 0x020

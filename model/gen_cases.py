@@ -1064,6 +1064,13 @@ def build_reset_core(seed=7):
         end_tasks(run, 0, last)
     run.wait_free()
     run.counters()
+
+    # a long core reset with an APB access started inside it
+    run.mark(3)
+    run.reset(RESET_CORE, 200000)
+    run.wait_free()
+    run.apb_read(SESSION_BASE + 4 * 255, 0)
+    run.counters()
     return run
 
 

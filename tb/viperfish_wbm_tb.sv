@@ -1770,7 +1770,22 @@ module viperfish_wbm_tb;
       apb_resets++;
       apb_rst_n = 1'b0;
     end
-    #(real'(length_ps) / 1000.0);
+    if (core && length_ps >= 100000) begin
+      // an access that starts while the APB side sees the core in reset is refused at once
+      logic [31:0] rdata;
+      bit error;
+      bit done;
+      realtime started;
+      #60.0;
+      started = $realtime;
+      apb_access(1'b1, PROBE_SESSION, 32'h81000300, rdata, error, done);
+      if (!done || !error)
+        fail($sformatf("access started in a core reset: done %0d error %0d", done, error));
+      if ($realtime - started > 40.0)
+        fail($sformatf("access started in a core reset took %0.1f ns", $realtime - started));
+      #(real'(length_ps) / 1000.0 - ($realtime - started) - 60.0);
+    end else
+      #(real'(length_ps) / 1000.0);
     if (core)
       core_state_clear();
     if (core)

@@ -2033,6 +2033,7 @@ module viperfish_wbm_tb;
     core_in_reset = 1'b1;
     core_reset_fall = 0;
     core_reset_rise = 0;
+    apb_reset_fall = 0.0;
     apb_in_reset = 1'b1;
     pool_base = '0;
     r2ts_since_reset = 0;

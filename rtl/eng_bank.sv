@@ -103,13 +103,6 @@ module eng_bank
   localparam logic [1:0] SOURCE_RELEASE = 2'd1;
   localparam logic [1:0] SOURCE_FILL = 2'd2;
 
-  // context budget of two 64-bit halves
-  always_comb begin
-    assert (CTX_BITS <= 128);
-    assert ($bits(ctx_lo_t) == 64);
-    assert ($bits(ctx_hi_t) == 64);
-  end
-
   // clearing sweep after reset
   logic       sweeping;
   logic       sweeping_next;
@@ -275,6 +268,19 @@ module eng_bank
 
   assign op2_rmw = op2_valid && (op2_kind <= KIND_ABORT);
 
+  // op issued in this cycle
+  logic              own_valid;
+  logic [2:0]        own_kind;
+  logic [ROW_W-1:0]  own_row;
+  logic [SLOT_W-1:0] own_slot;
+  logic [WIN_W-1:0]  own_window;
+  logic [GEN_W-1:0]  own_gen;
+  logic [FILL_W-1:0] own_count;
+  logic              own_final;
+  logic              own_uses_map;
+  logic              own_uses_context;
+  logic              own_half;
+
   // issue: a granted lookup has the slot, an own op takes any other slot
   // that is not a write cycle, and own_turn closes the lookup grant for the
   // next slot once a lookup has passed a waiting own op
@@ -328,17 +334,6 @@ module eng_bank
   end
 
   // issued op
-  logic              own_valid;
-  logic [2:0]        own_kind;
-  logic [ROW_W-1:0]  own_row;
-  logic [SLOT_W-1:0] own_slot;
-  logic [WIN_W-1:0]  own_window;
-  logic [GEN_W-1:0]  own_gen;
-  logic [FILL_W-1:0] own_count;
-  logic              own_final;
-  logic              own_uses_map;
-  logic              own_uses_context;
-  logic              own_half;
 
   assign own_valid = own_go;
 
@@ -757,8 +752,11 @@ module eng_bank
     task_response_data <= (op2_kind == KIND_CTX_READ) ? context_read : {32'd0, fill_old, map_old};
   end
 
-  // one access to each memory in a cycle
+  // context budget of two 64-bit halves, and one access to each memory in a cycle
   always_ff @(posedge clk) begin
+    assert (CTX_BITS <= 128);
+    assert ($bits(ctx_lo_t) == 64);
+    assert ($bits(ctx_hi_t) == 64);
     if (rst_n) begin
       assert (!(op2_rmw && (lookup_valid || own_valid)));
       assert (!(lookup_valid && own_valid));

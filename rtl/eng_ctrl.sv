@@ -334,6 +334,8 @@ module eng_ctrl
       end
       if (handoff_free) begin
         ho_valid <= staged_valid;
+      end
+      if (handoff_free && staged_valid) begin
         ho_page <= staged_page;
         ho_length <= staged_length;
         ho_task <= staged_task;
@@ -440,7 +442,9 @@ module eng_ctrl
     end else begin
       page_credits <= page_credits - ($bits(page_credits))'(fence_pop) + ($bits(page_credits))'(page_credit_in);
       pf_valid <= fence_pop;
-      pf_page <= fence_head;
+      if (fence_pop) begin
+        pf_page <= fence_head;
+      end
     end
   end
 

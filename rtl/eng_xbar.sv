@@ -245,13 +245,14 @@ module eng_xbar
   assign bank_fill_row = ROW_W'(int'(fill_chosen_task) / BANKS);
 
   // grants back to the ports
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      lookup_granted[p] = 1'b0;
-      for (int b = 0; b < BANKS; b++) begin
-        lookup_granted[p] = lookup_granted[p] | lookup_grant[b][p];
-      end
+  logic [PORTS-1:0][BANKS-1:0] lookup_grant_of_port;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_granted
+    for (genvar b = 0; b < BANKS; b++) begin : g_bank
+      assign lookup_grant_of_port[p][b] = lookup_grant[b][p];
     end
+
+    assign lookup_granted[p] = |lookup_grant_of_port[p];
   end
 
   // return crossbar, at most one bank answers a port in a cycle

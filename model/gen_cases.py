@@ -12,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wbm_model import (EngineModel, Pdu, SliceModel, OP_DATA_OUT, OP_NOP_OUT, OP_SCSI_CMD,
-                       OP_TEXT_REQ, TTT_NONE, PAGE, WINDOW, MAX_EDTL, MAX_DATA_SEGMENT)
+                       OP_TEXT_REQ, TTT_NONE, PAGE, WINDOW, MAX_EDTL, MAX_DATA_SEGMENT, ttt_of)
 
 MAGIC = 0x56465742
 
@@ -753,6 +753,26 @@ def build_commands(seed=3):
     run.wait_ports()
     run.ring_drain()
 
+    # Data-Out PDUs whose tag or length is out of range
+    run.mark(6)
+    setup_rings(run, range(4))
+    tags = [(0x01000005, 100, 0), (0x00010200, 300, 0), (ttt_of(300, 7), 8196, 0),
+            (ttt_of(301, 7), 512, 0x00FFFF00)]
+    for port in range(4):
+        conn = 10
+        ttt, dsl, offset = tags[port]
+        run.conn(port, conn, True, True, lane=4 * rng.randrange(4))
+        run.add_pdu(Pdu(port, conn, OP_DATA_OUT, dsl=dsl, itt=rng.getrandbits(32), ttt=ttt,
+                        offset=offset, key=rng.getrandbits(24), protocol=offset == 0,
+                        dropped=offset != 0))
+        run.nop(port, conn, dsl=24)
+        run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 40, 3000))
+    run.start()
+    run.wait_ports()
+    run.ring_drain()
+    for model in run.slices:
+        model.events.clear()
+
     # ring registers that would overlap the pool are refused and keep their old value
     run.mark(5)
     run.counters()
@@ -954,6 +974,7 @@ def build_backpressure(seed=6):
     run = Run("backpressure", seed)
     rng = run.random
     run.pressure(bw=60, ho=40, r2t=50, release_delay=300, gap=20, cmd=50)
+    run.pool(5)
     setup_connections(run, range(4), range(4), burst=12000, outstanding=3)
     setup_rings(run, range(4))
 

@@ -19,6 +19,7 @@ RING_FLAG_START = 0x01
 RING_FLAG_END = 0x02
 RING_FLAG_HEADER_ERROR = 0x04
 RING_FLAG_DATA_ERROR = 0x08
+RING_FLAG_PROTOCOL = 0x10
 
 
 def _crc_table():
@@ -89,6 +90,9 @@ class Pdu:
         self.corrupt_header = fields.get("corrupt_header", False)
         self.corrupt_data = fields.get("corrupt_data", False)
         self.gen = fields.get("gen", 0)
+        # a Data-Out whose tag or length is out of range goes to the ring flagged, or is dropped
+        self.protocol = fields.get("protocol", False)
+        self.dropped = fields.get("dropped", False)
 
     @property
     def solicited(self):
@@ -266,7 +270,7 @@ class SliceModel:
                 else:
                     self.counters["placed"] += 1
                     self._send_fills(pdu, state.placed)
-        elif not pdu.solicited:
+        elif not pdu.solicited and not pdu.dropped:
             self._record(conn, pdu, image, start, end, header_ok, data_ok, data_checked)
             if end == total and data_checked and not data_ok:
                 self.counters["data_errors"] += 1
@@ -307,6 +311,8 @@ class SliceModel:
             flags &= ~RING_FLAG_END
         if data_checked and not data_ok:
             flags |= RING_FLAG_DATA_ERROR
+        if pdu.protocol:
+            flags |= RING_FLAG_PROTOCOL
         body = image[start:end]
         header = bytearray(16)
         header[0:2] = len(body).to_bytes(2, "little")

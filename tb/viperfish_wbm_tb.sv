@@ -1482,7 +1482,9 @@ module viperfish_wbm_tb;
                      op[31:0]));
   endtask
 
+  // the ring is disabled while it moves, so no intermediate ring can overlap the pool
   task automatic configure_ring(int port, bit automatic_pointer, logic [39:0] base, int size);
+    apb_write(slice_reg(port, RING_SIZE), 32'h0);
     apb_write(slice_reg(port, RING_BASE_LO), {base[31:4], 4'h0});
     apb_write(slice_reg(port, RING_BASE_HI), {24'h0, base[39:32]});
     apb_write(slice_reg(port, RING_SIZE), 32'(size));

@@ -180,8 +180,8 @@ The APB reset must also be asserted for at least 40 ns. The core stops acknowled
 core cycles (2.7 ns) after the APB reset is asserted, and the last acknowledge toggle reaches the
 APB end through two flops within three ``apb_clk`` edges. The APB end stays in reset for the
 asserted length plus the two release edges of its synchronizer, so 40 ns leaves the last
-acknowledge at least one period to settle and be reloaded before release. The core side sees a 40 ns reset through its two flops of ``clk``
-with many cycles to spare.
+acknowledge at least one period to settle and be reloaded before release. The core side sees a
+40 ns reset through its two flops of ``clk`` with many cycles to spare.
 
 Both resets may be asserted together or in any order, with both clocks running.
 

@@ -121,7 +121,9 @@ which must be at least 0.99, and its activity gives the power figures.
      - fence counts preset near their wrap before an abort
      - planned
 
-Every reset in these runs lasts the 40 ns minimum.
+The resets of these runs last 30 ns, except one core reset of 200 ns and the random run's 30 to
+50 ns, so they are shorter than the 40 ns minimum. Runs with every reset at exactly 40 ns are
+planned.
 
 Engine testbench
 ----------------

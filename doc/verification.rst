@@ -178,16 +178,37 @@ back-to-back fills to a single page, which must be at least 0.49.
 Other checks
 ------------
 
-================================  ===========================================================  =========
-check                             what it shows                                                status
-================================  ===========================================================  =========
-four-state run (Icarus)           no control output is unknown after reset                     planned
-scan shift simulation             every chain shifts a pattern end to end in ``shift`` mode    planned
-flat timing                       every slice placement meets setup and hold with the          planned
-                                  partitions' parasitics
-floorplan check                   outline, routing and pin layers, supply layers, keep-outs,   written
-                                  macro orientation and scan chains of each placed level
-================================  ===========================================================  =========
+The project's own checks run from ``make checks`` and its parts, on the latest placed database of
+each level, and each fails when it cannot run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - check
+     - what it shows
+     - status
+   * - ``make scan-check``
+     - a pattern shifts end to end through every chain of a placed level in ``shift`` mode, on its
+       netlist with cell models from the Liberty functions
+     - written
+   * - ``make slvt-check``
+     - SLVT cells are at most 35% of each level's own cells
+     - written
+   * - ``make utilization-check``
+     - each level's own cells start at 52% utilization in the floorplan, and the latest figure
+     - written
+   * - ``make floorplan-check``
+     - outline, routing and pin layers, supply layers, keep-outs, macro orientation and scan chains
+       of each placed level
+     - written
+   * - ``make flat-timing``, ``make skew-check``
+     - setup and hold of the assembled design in both modes at SS and FF with every partition's
+       parasitics, and the clock skew between the registers on each side of a partition boundary
+     - planned (``scripts/flat_timing.tcl`` is not written yet)
+   * - four-state run (Icarus)
+     - no control output is unknown after reset
+     - planned
 
 Mutants and coverage
 --------------------

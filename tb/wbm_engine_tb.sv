@@ -27,7 +27,7 @@ module wbm_engine_tb;
   localparam int TP_CREDITS = 4;
   localparam int TEV_CREDITS = 8;
   localparam int PF_CREDITS = 4;
-  localparam int RESET_CYCLES = 34;
+  localparam int RESET_CYCLES = 45;
   localparam int SWEEP_MIN = 256;
   localparam int SWEEP_LIMIT = 264;
   localparam int ROUND_TRIP_LIMIT = 10;
@@ -346,6 +346,7 @@ module wbm_engine_tb;
   bit slot_ho_last [TASKS][SLOTS];
   int slot_ho_seen [TASKS][SLOTS];
   bit slot_ho_done [TASKS][SLOTS];
+  int slot_fill_sent [TASKS][SLOTS];
   int slot_block_until [TASKS][SLOTS];
   bit slot_stale_release [TASKS][SLOTS];
   ctx_lo_t ctx_lo [TASKS];
@@ -401,7 +402,7 @@ module wbm_engine_tb;
 
   // task port
   task_request_t tp_queue [$];
-  read_expect_t read_queue [BANKS][$];
+  read_expect_t read_queue [$];
   int tp_cred;
 
   // events, freed pages, hand-offs and releases
@@ -424,6 +425,10 @@ module wbm_engine_tb;
   int handoffs_since_reset;
   int stale_since_reset;
   int dropped_since_reset;
+  int fills_since_reset;
+  int lookups_since_reset;
+  int allocs_refused;
+  int pages_lost;
   bit dropped_exact;
   int last_fill_sent [TASKS];
   int expect_ho_total;
@@ -506,7 +511,7 @@ module wbm_engine_tb;
   endfunction
 
   function automatic logic [63:0] slot_word(int state, int fill, bit valid, int window, int page);
-    return {25'd0, 3'(state), 13'(fill), valid, 8'(window), 14'(page)};
+    return {32'd0, 3'(state), 13'(fill), valid, 1'(window), 14'(page)};
   endfunction
 
   function automatic void expect_tev(int op, int task_id, int detail);
@@ -539,6 +544,7 @@ module wbm_engine_tb;
         slot_ho_last[t][s] = 0;
         slot_ho_seen[t][s] = -1;
         slot_ho_done[t][s] = 0;
+        slot_fill_sent[t][s] = -1000;
         slot_block_until[t][s] = 0;
         slot_stale_release[t][s] = 0;
       end
@@ -585,8 +591,7 @@ module wbm_engine_tb;
       done_stall[k] = 0;
     end
     tp_queue.delete();
-    for (int b = 0; b < BANKS; b++)
-      read_queue[b].delete();
+    read_queue.delete();
     tp_cred = TP_CREDITS;
     eng_tev_cred = TEV_CREDITS;
     eng_pf_cred = PF_CREDITS;
@@ -598,6 +603,10 @@ module wbm_engine_tb;
     handoffs_since_reset = 0;
     stale_since_reset = 0;
     dropped_since_reset = 0;
+    fills_since_reset = 0;
+    lookups_since_reset = 0;
+    allocs_refused = 0;
+    pages_lost = 0;
     dropped_exact = 1;
     rel_queue.delete();
     rel_active = 0;
@@ -640,16 +649,21 @@ module wbm_engine_tb;
     cfg_wdata = '0;
   endfunction
 
+  // the page map keeps bit 0 of the window only
+  function automatic bit same_window_bit(int a, int b);
+    return (a & 1) == (b & 1);
+  endfunction
+
   // lookup outcome against the model
   function automatic bit model_hit(int task_id, int slot, int window, int gen);
-    return slot_state[task_id][slot] == ST_ALLOC && slot_window[task_id][slot] == window &&
+    return slot_state[task_id][slot] == ST_ALLOC && same_window_bit(slot_window[task_id][slot], window) &&
            ctx_lo[task_id].open && int'(ctx_lo[task_id].gen) == gen;
   endfunction
 
   function automatic int model_reason(int task_id, int slot, int window, int gen);
     if (slot_state[task_id][slot] != ST_ALLOC)
       return WHY_INVALID;
-    if (slot_window[task_id][slot] != window)
+    if (!same_window_bit(slot_window[task_id][slot], window))
       return WHY_WINDOW;
     if (!ctx_lo[task_id].open)
       return WHY_CLOSED;
@@ -747,7 +761,7 @@ module wbm_engine_tb;
     r.final_bit = final_bit;
     r.not_before = not_before;
     fl_queue[k].push_back(r);
-    if ((gen & 255) == task_gen[task_id])
+    if ((gen & 255) == task_gen[task_id] && (window & 255) == slot_window[task_id][slot])
       slot_planned[task_id][slot] += count;
   endfunction
 
@@ -803,8 +817,10 @@ module wbm_engine_tb;
     return hi;
   endfunction
 
+  // a write of open, generation or length counts as unsettled until a later read of the task returns
   function automatic void write_lo(int task_id, ctx_lo_t lo, int not_before);
-    push_task(TP_CTX_WRITE, task_id, 0, 0, 64'(lo), 0, 0, not_before, SETTLE_NONE);
+    ctx_unsettled[task_id]++;
+    push_task(TP_CTX_WRITE, task_id, 0, 0, 64'(lo), 0, 0, not_before, SETTLE_CONTEXT);
     push_task(TP_CTX_READ, task_id, 0, 0, '0, 0, 0, 0, SETTLE_CONTEXT);
   endfunction
 
@@ -883,7 +899,7 @@ module wbm_engine_tb;
       st.exact = 0;
       st.ok_miss = 1;
       valid_before = slot_unsettled[t][s] ? slot_prev_valid[t][s] : (slot_state[t][s] == ST_ALLOC);
-      could_hit = (valid_before || slot_state[t][s] == ST_ALLOC) && slot_window[t][s] == r.window &&
+      could_hit = (valid_before || slot_state[t][s] == ST_ALLOC) && same_window_bit(slot_window[t][s], r.window) &&
                   ((ctx_lo[t].open && int'(ctx_lo[t].gen) == r.gen) ||
                    (ctx_unsettled[t] > 0 && ctx_prev_lo[t].open && int'(ctx_prev_lo[t].gen) == r.gen));
       if (could_hit)
@@ -891,6 +907,7 @@ module wbm_engine_tb;
     end
     lookups[k][tag] = st;
     lk_sent[k]++;
+    lookups_since_reset++;
   endfunction
 
   function automatic void complete_slot(int t, int s);
@@ -913,9 +930,11 @@ module wbm_engine_tb;
     t = r.task_id;
     s = r.slot;
     fills_sent++;
+    fills_since_reset++;
     if (fill_first_sent < 0)
       fill_first_sent = cycle;
     last_fill_sent[t] = cycle;
+    slot_fill_sent[t][s] = cycle;
     if (ctx_unsettled[t] > 0 && (ctx_prev_lo[t].open && int'(ctx_prev_lo[t].gen) == r.gen) !=
                                 (ctx_lo[t].open && int'(ctx_lo[t].gen) == r.gen))
       report_error($sformatf("bench: fill to task %0d sent while its context is changing", t));
@@ -925,13 +944,20 @@ module wbm_engine_tb;
       return;
     end
     if (r.final_bit)
-      expect_tev(int'(TEV_R2T_DONE), t, r.gen);
+      expect_tev(int'(TEV_R2T_DONE), t, r.gen * 16 + s);
     if (r.count == 0)
       return;
-    if (slot_state[t][s] != ST_ALLOC || slot_unsettled[t][s] || r.window != slot_window[t][s]) begin
-      report_error($sformatf("bench: fill to task %0d slot %0d which is not an allocated page", t, s));
+    if (slot_unsettled[t][s] || slot_ho_maybe[t][s]) begin
+      report_error($sformatf("bench: fill to task %0d slot %0d while its state is changing", t, s));
       return;
     end
+    if (slot_state[t][s] != ST_ALLOC || !same_window_bit(slot_window[t][s], r.window)) begin
+      fills_dropped++;
+      dropped_since_reset++;
+      return;
+    end
+    if (r.window != slot_window[t][s])
+      report_error($sformatf("bench: fill to task %0d slot %0d names another window of the same bit", t, s));
     target = target_of(t, slot_window[t][s], s);
     slot_fill[t][s] += r.count;
     if (slot_fill[t][s] > target)
@@ -955,12 +981,14 @@ module wbm_engine_tb;
           ctx_hi[t] = ctx_hi_t'(r.wdata);
         end else begin
           lo = ctx_lo_t'(r.wdata);
-          if (lo.open != ctx_lo[t].open || lo.gen != ctx_lo[t].gen || lo.edtl != ctx_lo[t].edtl) begin
+          if (r.settle != SETTLE_CONTEXT && (lo.open != ctx_lo[t].open || lo.gen != ctx_lo[t].gen || lo.edtl != ctx_lo[t].edtl))
+            report_error($sformatf("bench: context write of task %0d changes its state without a settling read", t));
+          if (r.settle == SETTLE_CONTEXT) begin
             if (ctx_lo[t].open && !lo.open) begin
               if (cycle - last_fill_sent[t] < 200)
                 dropped_exact = 0;
               // fills already sent may land before or after the close
-              for (int g = 0; g < 256; g++) begin
+              for (int g = 0; g < 256 * 16; g++) begin
                 key = event_key(int'(TEV_R2T_DONE), t, g);
                 if (expect_event.exists(key) && expect_event[key] > 0) begin
                   expect_event_total -= expect_event[key];
@@ -981,7 +1009,6 @@ module wbm_engine_tb;
             end
             ctx_prev_lo[t] = ctx_lo[t];
             ctx_lo[t] = lo;
-            ctx_unsettled[t]++;
             touch(t, -1);
           end else begin
             ctx_lo[t] = lo;
@@ -994,11 +1021,18 @@ module wbm_engine_tb;
         e.settle = r.settle;
         e.task_id = t;
         e.slot = s;
-        read_queue[bank_of(t)].push_back(e);
+        read_queue.push_back(e);
       end
       TP_SLOT_ALLOC: begin
-        if (slot_state[t][s] != ST_FREE || slot_unsettled[t][s])
-          report_error($sformatf("bench: allocation of task %0d slot %0d which is not free", t, s));
+        if (slot_unsettled[t][s] || slot_ho_maybe[t][s])
+          report_error($sformatf("bench: allocation of task %0d slot %0d while its state is changing", t, s));
+        slot_busy[t][s] = 0;
+        if (slot_state[t][s] != ST_FREE) begin
+          // refused, and the page stays out of use until a reset
+          allocs_refused++;
+          pages_lost++;
+          return;
+        end
         slot_state[t][s] = ST_ALLOC;
         slot_page[t][s] = r.page;
         slot_window[t][s] = r.window;
@@ -1023,7 +1057,7 @@ module wbm_engine_tb;
             hold_page(slot_page[t][i], t, i, HOLD_ABORT, 1);
           end
         end
-        expect_tev(int'(TEV_ABORT_DONE), t, 0);
+        expect_tev(int'(TEV_ABORT_DONE), t, int'(ctx_lo[t].gen));
         touch(t, -1);
       end
       TP_SLOT_READ: begin
@@ -1041,6 +1075,9 @@ module wbm_engine_tb;
             e.mask = slot_word(7, 0, 1, 0, 0);
           end
         endcase
+        // fills and reads travel separately, so a recent fill may or may not be counted yet
+        if (cycle - slot_fill_sent[t][s] < 200)
+          e.mask = e.mask & ~slot_word(0, 'h1fff, 0, 0, 0);
         if (slot_unsettled[t][s] || slot_ho_maybe[t][s])
           e.mask = '0;
         if (r.settle == SETTLE_STRICT)
@@ -1048,10 +1085,9 @@ module wbm_engine_tb;
         e.settle = SETTLE_NONE;
         e.task_id = t;
         e.slot = s;
-        read_queue[bank_of(t)].push_back(e);
+        read_queue.push_back(e);
       end
       default: begin
-        report_error("bench: unknown task port operation");
       end
     endcase
   endfunction
@@ -1175,26 +1211,17 @@ module wbm_engine_tb;
   endfunction
 
   function automatic void monitor_task_port();
-    int found;
     read_expect_t e;
     if (!tp_rsp_valid)
       return;
-    found = -1;
-    for (int b = 0; b < BANKS; b++) begin
-      if (found < 0 && read_queue[b].size() > 0) begin
-        if ((tp_rsp_data & read_queue[b][0].mask) == (read_queue[b][0].data & read_queue[b][0].mask))
-          found = b;
-      end
-    end
-    if (found < 0) begin
-      report_error($sformatf("tp_rsp_data %h matches no read at the head of any bank", tp_rsp_data));
-      for (int b = 0; b < BANKS; b++)
-        if (read_queue[b].size() > 0)
-          $display("  bank %0d expects %h mask %h (task %0d slot %0d)", b, read_queue[b][0].data, read_queue[b][0].mask,
-                   read_queue[b][0].task_id, read_queue[b][0].slot);
+    if (read_queue.size() == 0) begin
+      report_error($sformatf("tp_rsp_data %h without a read", tp_rsp_data));
       return;
     end
-    e = read_queue[found].pop_front();
+    e = read_queue.pop_front();
+    if ((tp_rsp_data & e.mask) != (e.data & e.mask))
+      report_error($sformatf("tp_rsp_data of task %0d slot %0d: seen %h, expected %h under mask %h", e.task_id, e.slot,
+                             tp_rsp_data, e.data, e.mask));
     if (e.settle == SETTLE_CONTEXT) begin
       ctx_unsettled[e.task_id]--;
       if (ctx_unsettled[e.task_id] == 0 && task_phase[e.task_id] == PH_OPENING)
@@ -1216,9 +1243,9 @@ module wbm_engine_tb;
     tev_return.push_back(cycle + rnd(credit_delay_max + 1));
     t = int'(tev_task);
     case (tev_op)
-      TEV_R2T_DONE: key = event_key(int'(TEV_R2T_DONE), t, int'(tev_gen));
+      TEV_R2T_DONE: key = event_key(int'(TEV_R2T_DONE), t, int'(tev_gen) * 16 + int'(tev_slot));
       TEV_SLOT_FREE: key = event_key(int'(TEV_SLOT_FREE), t, int'(tev_slot));
-      TEV_ABORT_DONE: key = event_key(int'(TEV_ABORT_DONE), t, 0);
+      TEV_ABORT_DONE: key = (tev_slot == 0) ? event_key(int'(TEV_ABORT_DONE), t, int'(tev_gen)) : -1;
       default: key = -1;
     endcase
     if (key >= 0 && expect_event.exists(key) && expect_event[key] > 0) begin
@@ -1626,10 +1653,7 @@ module wbm_engine_tb;
 
   function automatic bit task_port_idle();
     bit idle;
-    idle = tp_queue.size() == 0;
-    for (int b = 0; b < BANKS; b++)
-      if (read_queue[b].size() > 0)
-        idle = 0;
+    idle = tp_queue.size() == 0 && read_queue.size() == 0;
     return idle;
   endfunction
 
@@ -1665,9 +1689,10 @@ module wbm_engine_tb;
     while (!engine_idle()) begin
       @(posedge clk);
       if (cycle - start > limit) begin
-        report_error($sformatf("%s: not idle after %0d cycles (task port %0d, lookups %0d, fills %0d, releases %0d, hand-offs %0d, events %0d, held pages %0d)",
-                               what, limit, tp_queue.size(), lookups_busy(), fills_queued(), rel_queue.size() + rel_active,
-                               expect_ho_total, expect_event_total, held_list.size()));
+        report_error($sformatf("%s: not idle after %0d cycles (task port %0d, reads %0d, lookups %0d, fills %0d, releases %0d, hand-offs %0d, events %0d, held pages %0d, undecided pages %0d)",
+                               what, limit, tp_queue.size(), !task_port_idle(), lookups_busy(), fills_queued(),
+                               rel_queue.size() + rel_active, expect_ho_total, expect_event_total, held_list.size(),
+                               maybe_total));
         for (int i = 0; i < held_list.size() && i < 4; i++)
           $display("  held page %0d task %0d slot %0d need %0d %0d %0d %0d done %0d %0d %0d %0d", held_list[i],
                    held_task[held_list[i]], held_slot[held_list[i]], held_need[held_list[i]][0], held_need[held_list[i]][1],
@@ -1746,6 +1771,14 @@ module wbm_engine_tb;
         return;
       end
     end while (busy);
+  endtask
+
+  task automatic check_slot(int task_id, int slot);
+    while (cycle - slot_fill_sent[task_id][slot] < 200)
+      @(posedge clk);
+    slot_read(task_id, slot);
+    while (!task_port_idle())
+      @(posedge clk);
   endtask
 
   task automatic open_and_wait(int task_id, int gen, int edtl);
@@ -1994,8 +2027,8 @@ module wbm_engine_tb;
     wait_idle(30000, "drain releases");
     check_counters();
     wait_cycles(64);
-    if (pool.size() != PAGES)
-      report_error($sformatf("free pages at idle %0d, expected %0d", pool.size(), PAGES));
+    if (pool.size() != PAGES - pages_lost)
+      report_error($sformatf("free pages at idle %0d, expected %0d", pool.size(), PAGES - pages_lost));
     for (int k = 0; k < PORTS; k++) begin
       if (lk_cred[k] != LK_CREDITS)
         report_error($sformatf("lk%0d holds %0d of %0d credits at idle", k, lk_cred[k], LK_CREDITS));
@@ -2023,6 +2056,7 @@ module wbm_engine_tb;
   endtask
 
   task automatic configure();
+    push_cfg(0, 'h05, '0, 0, 1, '0);
     pool_base = POOL_BASE_W'($urandom);
     push_cfg(1, 'h05, 32'(pool_base), 0, 0, '0);
     push_cfg(0, 'h05, '0, 0, 1, 32'(pool_base));
@@ -2047,33 +2081,19 @@ module wbm_engine_tb;
           push_release(t, s, 0);
   endfunction
 
-  // the counters at 0x08 onward must hold the counts the model keeps, in whatever order
+  // engine counters at idle
   task automatic check_counters();
-    bit found_handoffs;
-    bit found_stale;
-    bit found_dropped;
-    cfg_results.delete();
-    for (int i = 0; i < 6; i++)
-      push_cfg(0, 'h08 + i, '0, 0, 0, '0);
+    push_cfg(0, 'h09, '0, 0, 1, 32'(stale_since_reset));
+    push_cfg(0, 'h0a, '0, 0, 1, 32'(lookups_since_reset));
+    push_cfg(0, 'h0c, '0, 0, 1, 32'(handoffs_since_reset));
+    push_cfg(0, 'h0d, '0, 0, 1, '0);
+    push_cfg(0, 'h0e, '0, 0, 1, 32'(allocs_refused));
+    if (dropped_exact) begin
+      push_cfg(0, 'h08, '0, 0, 1, 32'(dropped_since_reset));
+      push_cfg(0, 'h0b, '0, 0, 1, 32'(fills_since_reset - dropped_since_reset));
+    end
     while (cfg_busy || cfg_queue.size() > 0)
       @(posedge clk);
-    found_handoffs = 0;
-    found_stale = 0;
-    found_dropped = 0;
-    for (int i = 0; i < cfg_results.size(); i++) begin
-      if (cfg_results[i] == 32'(handoffs_since_reset))
-        found_handoffs = 1;
-      if (cfg_results[i] == 32'(stale_since_reset))
-        found_stale = 1;
-      if (cfg_results[i] == 32'(dropped_since_reset))
-        found_dropped = 1;
-    end
-    if (!found_handoffs)
-      report_error($sformatf("no engine counter holds the %0d hand-offs", handoffs_since_reset));
-    if (!found_stale)
-      report_error($sformatf("no engine counter holds the %0d stale releases", stale_since_reset));
-    if (dropped_exact && !found_dropped)
-      report_error($sformatf("no engine counter holds the %0d dropped fills", dropped_since_reset));
   endtask
 
   // one bank at full lookup rate, then back-to-back fills to one page, then mixed traffic
@@ -2130,7 +2150,7 @@ module wbm_engine_tb;
     traffic_profile(45, 45, 20);
     ho_ready_percent = 90;
     done_delay_max = 6;
-    run_traffic(12000);
+    run_traffic(30000);
   endtask
 
   // hit and every miss reason from every port, latency, cfg registers
@@ -2221,12 +2241,23 @@ module wbm_engine_tb;
     push_task(TP_CTX_READ, 19, 0, 1, '0, 0, 0, 0, SETTLE_NONE);
     wait_idle(2000, "slot reads");
 
+    // operation codes 5 to 7 are taken and dropped
+    push_task(3'd5, 16, 1, 0, '1, 0, 0, 0, SETTLE_NONE);
+    push_task(3'd6, 17, 2, 1, '1, 0, 0, 0, SETTLE_NONE);
+    push_task(3'd7, 18, 3, 0, '1, 1, 1, 0, SETTLE_NONE);
+    slot_read(16, 1);
+    wait_idle(1000, "unused operations");
+
     // registers
     push_cfg(0, 'h00, '0, 1, 1, '0);
     push_cfg(0, 'h04, '0, 1, 1, '0);
     push_cfg(0, 'h06, '0, 1, 1, '0);
     push_cfg(0, 'h07, '0, 1, 1, '0);
+    push_cfg(0, 'h0f, '0, 1, 1, '0);
     push_cfg(0, 'hff, '0, 1, 1, '0);
+    push_cfg(1, 'h08, 32'h1234, 1, 0, '0);
+    push_cfg(1, 'h0c, 32'h1, 1, 0, '0);
+    push_cfg(1, 'h00, 32'h1, 1, 0, '0);
     push_cfg(1, 'h05, 32'h3fff, 0, 0, '0);
     push_cfg(0, 'h05, '0, 0, 1, 32'h3fff);
     push_cfg(1, 'h05, 32'(pool_base), 0, 0, '0);
@@ -2281,13 +2312,13 @@ module wbm_engine_tb;
     g = task_gen[27];
     push_fill(0, 27, 3, 0, g, 0, 1, 0);
     wait_idle(1000, "count 0 on a free slot");
-    slot_read(27, 3);
+    check_slot(27, 3);
     alloc_and_wait(27, 4, 2, page);
     push_fill(1, 27, 4, 2, g, 1000, 0, 0);
     wait_cycles(20);
     push_fill(2, 27, 4, 2, g, 0, 1, 0);
     wait_cycles(60);
-    slot_read(27, 4);
+    check_slot(27, 4);
     fill_rest(27, 4, 0);
     auto_release = 0;
     alloc_and_wait(27, 5, 3, page);
@@ -2295,7 +2326,7 @@ module wbm_engine_tb;
     wait_handed(27, 5, 2000);
     push_fill(3, 27, 5, 3, g, 0, 1, 0);
     wait_cycles(40);
-    slot_read(27, 5);
+    check_slot(27, 5);
     auto_release = 1;
     release_all_handed();
     alloc_and_wait(27, 3, 7, page);
@@ -2312,7 +2343,7 @@ module wbm_engine_tb;
     push_fill(2, 28, 0, 5, g + 1, 500, 1, 0);
     push_fill(3, 28, 0, 5, g + 128, 4096, 1, 0);
     wait_cycles(80);
-    slot_read(28, 0);
+    check_slot(28, 0);
     push_fill(0, 28, 0, 5, g, 500, 1, 0);
     wait_idle(2000, "stale generation");
 
@@ -2331,6 +2362,42 @@ module wbm_engine_tb;
     fill_rest(29, 6, 1);
     wait_idle(2000, "closed task");
 
+    // fills with bytes for a slot that is not filling are dropped, their F bit still reports
+    open_and_wait(32, 60, EDTL_MAX);
+    g = task_gen[32];
+    alloc_and_wait(32, 0, 6, page);
+    auto_release = 0;
+    alloc_and_wait(32, 1, 8, page);
+    fill_rest(32, 1, 0);
+    wait_handed(32, 1, 2000);
+    push_fill(0, 32, 2, 4, g, 512, 1, 0);
+    push_fill(1, 32, 1, 8, g, 512, 1, 0);
+    push_fill(2, 32, 0, 7, g, 4096, 1, 0);
+    push_fill(3, 32, 0, 9, g, 100, 0, 0);
+    wait_cycles(60);
+    check_slot(32, 0);
+    check_slot(32, 1);
+    check_slot(32, 2);
+    fill_rest(32, 0, 1);
+    wait_handed(32, 0, 2000);
+
+    // allocations of a slot that is not free are refused and leave the slot alone
+    void'(alloc_slot(32, 1, 8, 0));
+    void'(alloc_slot(32, 0, 3, 0));
+    alloc_and_wait(32, 3, 2, page);
+    void'(alloc_slot(32, 3, 5, 0));
+    wait_idle(1000, "refused allocations");
+    for (int k = 0; k < PORTS; k++) begin
+      push_lookup(k, 32, 3, 2, g, 0, 0);
+      push_lookup(k, 32, 3, 5, g, 0, 0);
+      push_lookup(k, 32, 1, 8, g, 0, 0);
+    end
+    check_slot(32, 3);
+    fill_rest(32, 3, 0);
+    auto_release = 1;
+    release_all_handed();
+    wait_idle(3000, "after refused allocations");
+
     // releases of slots that hold no handed-off page are dropped
     open_and_wait(30, 17, EDTL_MAX);
     alloc_and_wait(30, 0, 9, page);
@@ -2340,7 +2407,7 @@ module wbm_engine_tb;
     push_release(30, 1, 0);
     push_release(31, 15, 0);
     wait_cycles(100);
-    slot_read(30, 0);
+    check_slot(30, 0);
     fill_rest(30, 0, 1);
     wait_idle(2000, "stale releases");
   endtask
@@ -2400,8 +2467,8 @@ module wbm_engine_tb;
       wait_handed(t, b, 2000);
     end
     wait_idle(2000, "after a collision");
-    slot_read(t, a);
-    slot_read(t, b);
+    check_slot(t, a);
+    check_slot(t, b);
     wait_idle(500, "slot reads");
     auto_release = 1;
     release_all_handed();
@@ -2648,7 +2715,7 @@ module wbm_engine_tb;
     push_lookup(1, 60, 0, old_window[0], task_gen[60], 0, 0);
     push_fill(3, 60, 0, old_window[0], g, 4096, 1, 0);
     wait_cycles(40);
-    slot_read(60, 0);
+    check_slot(60, 0);
     fill_rest(60, 0, 1);
     auto_release = 1;
     wait_idle(3000, "reopened task");
@@ -2756,7 +2823,7 @@ module wbm_engine_tb;
     credit_delay_max = rnd(8);
     release_delay_max = rnd(40);
     rate_abort = 1 + rnd(4);
-    run_traffic(8000);
+    run_traffic(15000);
     ho_stall = 1;
     run_traffic(600);
     ho_stall = 0;
@@ -2765,7 +2832,7 @@ module wbm_engine_tb;
     run_traffic(300);
     tev_credit_stall = 0;
     pf_credit_stall = 0;
-    run_traffic(6000);
+    run_traffic(12000);
   endtask
 
   initial begin

@@ -25,7 +25,8 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
-  $(addprefix abstract-,$(FLOW_PARTITIONS)) floorplan-check floorplan-check-all ci-flow clean-flow
+  $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) \
+  floorplan-check floorplan-check-all ci-flow clean-flow
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%: | $(FLOW_RTL)
 	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
@@ -69,3 +70,14 @@ ci-flow: synth-wbm_engine synth-viperfish_wbm gpl-wbm_slice
 
 clean-flow:
 	rm -rf $(addprefix $(FLOW_BUILD)/,$(FLOW_LEVELS))
+
+# placed layout pictures for runs/
+picture_width_wbm_slice := 360
+picture_width_wbm_engine := 700
+picture_width_viperfish_wbm := 1400
+
+$(addprefix picture-,$(FLOW_LEVELS)): picture-%:
+	ODB=$(call flow_results,$*)/3_place.odb OUT=$(FLOW_BUILD)/$*/layout_boxes.txt \
+	  openroad -exit -no_splash -no_init scripts/layout_boxes.tcl
+	klayout -zz -rd BOXES=$(FLOW_BUILD)/$*/layout_boxes.txt -rd OUT=runs/$*.png \
+	  -rd WIDTH=$(picture_width_$*) -r scripts/layout_png.py

@@ -8,6 +8,11 @@ export RTL_DIR ?= $(PROJECT_ROOT)/rtl
 export COMMON_RTL = $(RTL_DIR)/wbm_pkg.sv $(wildcard $(RTL_DIR)/sram_*.sv) \
                     $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv $(RTL_DIR)/reset_sync.sv
 
+# Slice width, derived at 52% starting utilization from the synthesized slice
+# (7,675 um2 of cells with scan flops, three memories of 1,556 um2 and their
+# keep-outs, rows 127.84 um tall). The plan's 108 um leaves the cells no room.
+export SLICE_WIDTH ?= 159
+
 # constraints, passed in by the caller
 export SDC_FILE = $(FLOW_SDC)
 
@@ -36,7 +41,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
-export TNS_END_PERCENT = 100
+# placement is judged on WNS; the full TNS repair follows the clock tree
+export TNS_END_PERCENT = 20
 
 # scan
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/common/scan_swap.tcl

@@ -3,10 +3,10 @@
 # register's inner side, which has the rest of the cycle. Detailed placement
 # legalizes the moved cells.
 
+# the flow sources this file inside a proc, so shared values live in ::
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set inset [expr { round(1.5 * $dbu) }]
+set ::port_core [$block getCoreArea]
+set ::port_inset [expr { round(1.5 * [$block getDbUnitsPerMicron]) }]
 set max_fanout 2
 
 proc is_flop { inst } {
@@ -56,7 +56,8 @@ proc signal_loads { net } {
 
 # the spot just inside the core next to a pin
 proc pin_spot { bterm } {
-  global core inset
+  set core $::port_core
+  set inset $::port_inset
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]

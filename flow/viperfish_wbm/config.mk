@@ -17,9 +17,11 @@ export ADDITIONAL_LIBS += $(wildcard $(call partition_view,wbm_slice,_slow.lib) 
 export SLOW_LIB_FILES += $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib)
 export FAST_LIB_FILES += $(call partition_view,wbm_slice,_fast.lib) $(call partition_view,wbm_engine,_fast.lib)
 
-# die of the plan, 804 x 138 um, with rows only beside the partitions
-export DIE_AREA = 0 0 804 138
-export CORE_AREA = 1.08 4.32 802.92 134.5
+# margins of 4 um, the 54 um top region, five 12 um channels, the engine and
+# four slices; rows only beside the partitions
+TOP_WIDTH := $(shell awk 'BEGIN { print 4 + 54 + 5 * 12 + 250 + 4 * $(SLICE_WIDTH) + 4 }')
+export DIE_AREA = 0 0 $(TOP_WIDTH) 138
+export CORE_AREA = 1.08 4.32 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 1.08 }') 134.5
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/viperfish_wbm/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/viperfish_wbm/pins.tcl
 export PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn.tcl

@@ -5,9 +5,8 @@ export DESIGN_NICKNAME = wbm_slice
 export LEVEL_RTL ?= $(wildcard $(RTL_DIR)/slice_*.sv) $(RTL_DIR)/wbm_slice.sv
 export VERILOG_FILES = $(COMMON_RTL) $(LEVEL_RTL)
 
-# outline of the plan, 108 x 130 um
-export DIE_AREA = 0 0 108 130
-export CORE_AREA = 1.08 1.08 106.92 128.92
+export DIE_AREA = 0 0 $(SLICE_WIDTH) 130
+export CORE_AREA = 1.08 1.08 $(shell awk 'BEGIN { print $(SLICE_WIDTH) - 1.08 }') 128.92
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/wbm_slice/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/wbm_slice/pins.tcl
 export PDN_TCL = $(FLOW_ROOT)/common/partition_pdn.tcl
@@ -18,8 +17,3 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export SCAN_CHAINS = clk=0,1,2,3
-
-# The plan's outline leaves the synthesized slice far above the 52% starting
-# utilization, so the placer's density follows the cell area until the outline
-# is derived again at RTL freeze.
-export PLACE_DENSITY_LB_ADDON = 0.05

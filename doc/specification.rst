@@ -510,25 +510,27 @@ them by 10%, and every timing and power figure that rests on them is an estimate
 Floorplan
 ---------
 
-The die is a strip of about six to one, between the offload engines on the north and the buffer
-fabric and flash back end on the south. The partitions sit in one row, west to east.
+The die is a strip between the offload engines on the north and the buffer fabric and flash back
+end on the south. The partitions sit in one row, west to east, and the outline is fixed at RTL
+freeze from the synthesized areas. The widths below are those of the current outline, in which the
+slice width follows from its synthesized cells.
 
 ===============================  ===========  ===========================================================
 region                           width (um)   contents
 ===============================  ===========  ===========================================================
 top region                       54           APB, ``r2t_gen``, ``free_pages``, ``session_table``,
                                               reset synchronizers
-``u_slice0``, ``u_slice1``       108 each     slices
+``u_slice0``, ``u_slice1``       159 each     slices
 ``u_engine``                     250          engine
-``u_slice2``, ``u_slice3``       108 each     slices
+``u_slice2``, ``u_slice3``       159 each     slices
 ===============================  ===========  ===========================================================
 
-Sizes
-~~~~~
+First outline
+~~~~~~~~~~~~~
 
-Each region is sized from its estimated cells at 0.13 um² a placed cell, plus its macros, at 52%
-utilization. The height is set by the engine, which needs a 256x128 (84.0 um) above a 256x64
-(42.0 um) in each bank column. With 4 um between them, the partitions are 130 um tall.
+The first outline sized each region from its estimated cells at 0.13 um² a placed cell, plus its
+macros, at 52% utilization. The height is set by the engine, which needs a 256x128 (84.0 um) above a
+256x64 (42.0 um) in each bank column. With 4 um between them, the partitions are 130 um tall.
 
 ============  ==========  ============  ===========  ============  =========
 region        cell area   macro area    total        at 52%        width at
@@ -542,9 +544,27 @@ top region    1,430       2,258         3,688        7,093         54.6 um
 The macro areas are 33.25 x 46.80 um for a 64x256, 16.72 x 84.00 um for a 256x128 and
 16.72 x 42.00 um for a 256x64. The top region is rounded down to 54 um, because part of the top's
 cells (repeaters and channel pipeline flops) stand in the channels. Five channels of 12 um, the
-largest allowed, separate the six regions, and 4 um margins surround the row. The die is therefore
-54 + 4 x 108 + 250 + 5 x 12 + 2 x 4 = 804 um wide and 130 + 2 x 4 = 138 um tall, a ratio of 5.8 to
-1. The outline is fixed at RTL freeze from the synthesized areas.
+largest allowed, separate the six regions, and 4 um margins surround the row. The first die was
+therefore 54 + 4 x 108 + 250 + 5 x 12 + 2 x 4 = 804 um wide and 130 + 2 x 4 = 138 um tall, a ratio
+of 5.8 to 1.
+
+Outline from synthesis
+~~~~~~~~~~~~~~~~~~~~~~
+
+The synthesized slice is far larger than its estimate. The run record "Slice outline at 52%
+utilization" gives 51,649 cells of 7,675 um² after the scan swap, three memories of 4,668 um² and
+about 600 um² of keep-out. In the first outline those cells would fill 98% of the rows beside the
+memories, and global placement refused to start. At 52% of the free core the cells need 14,760 um²,
+so with the memories, the keep-outs and rows 127.84 um tall the core is 156.7 um wide and the slice
+159 um. The engine's width is set by its four bank columns of memories, and its 5,563 um² of cells
+fill 32% of its free core, so it keeps 250 um. The die becomes
+
+.. code-block:: text
+
+   4 + 54 + 4 x 159 + 250 + 5 x 12 + 4 = 1008 um wide, 138 um tall
+
+a ratio of 7.3 to 1. The figures are taken again from the synthesized levels when the outline is
+frozen.
 
 Channels hold repeaters, pipeline flops and clock buffers of the top. Partitions route on M1 to M5.
 The top routes signals on M6 and M7 over the partitions and its power on M8 and M9.
@@ -562,8 +582,10 @@ Inside the slice, one 64x256 sits on the west edge, mirrored, and the other two 
 east edge, all centred in height with their pins toward the middle column. The north band stays
 free for the ingress stage under ``tcp_`` and the south band for staging and ``bw_``. Because the
 engine interface is centred, the top wire to the engine is the same for the western and eastern
-pairs, about 70 um from an inner slice and 185 um from an outer one. The slice-0 middle third is
-centred at x = 124 um and the engine's west edge is at x = 310 um, a distance of 186 um.
+pairs. In the first outline it was about 70 um from an inner slice and 185 um from an outer one (the
+slice-0 middle third centred at x = 124 um, the engine's west edge at x = 310 um). In the current
+outline the slice-0 middle third is centred at x = 149.5 um and the engine's west edge is at
+x = 412 um, so the wire is about 265 um from an outer slice and about 92 um from an inner one.
 
 The engine has four bank columns, west to east, each 55.4 um wide. In each, the page-map and fill
 256x128s hang from the north edge with their pins facing each other across 18 um of bank logic, and the
@@ -586,11 +608,11 @@ Timing and clocking
 Boundaries
 ~~~~~~~~~~
 
-Every partition port is driven by a flop or feeds a flop with no logic between, and flow control
-across partitions uses credits. No ready crosses a boundary combinationally.
+Every port between the two partitions is driven by a flop or feeds a flop with no logic between,
+and flow control between them uses credits. No ready crosses a boundary combinationally.
 
-The first budget is set against the outer slices, whose 185 um wire to the engine is the longest
-boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The source and the sink
+The first budget was set against the outer slices of the first outline, whose 185 um wire to the
+engine is the longest boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The source and the sink
 partition get 180 ps each. The sink's input register takes about 150 ps of its share, and the
 source's output flop and pin wire fit the same. The top wire gets what remains.
 
@@ -600,9 +622,10 @@ source's output flop and pin wire fit the same. The top wire gets what remains.
 
 The 185 um wire, repeated on M6 and M7, takes about 130 ps (about 0.7 ps/um). The remaining 374 ps
 covers detours around macros, the channel repeaters and the clock offset between the two
-partitions, which is at most 30 ps. The budget is revised once after the first flat timing with
-extracted parasitics, and all three levels then close on that one set, with no constraint specific
-to one slice.
+partitions, which is at most 30 ps. In the outline from synthesis the outer wire is about 265 um,
+about 185 ps at the same rate, which still leaves 319 ps, so the first budget was kept. It is
+revised once after the first flat timing with extracted parasitics, and all three levels then close
+on that one set, with no constraint specific to one slice.
 
 Each partition's SDC gives its ports the delay outside its own share. Ports that connect straight to
 a top-level port add 20 ps of top wire to the requirement's delay.

@@ -96,7 +96,9 @@ times.
      - 22,000
      - two 256x128 and one 256x64 a bank
 
-The unique logic is about 53,000 cells, and about 113,000 cells are placed. The number of engine
+These are the plan's estimates, about 53,000 unique cells and 113,000 placed. The first synthesis of
+the slice gave 51,818 cells (run record "Slice outline at 52% utilization"), and the floorplan
+follows the synthesized size. The number of engine
 banks is the package constant ``BANKS`` in ``wbm_pkg`` (4, with 2 to 8 allowed after trial
 synthesis). It is a package constant because a hardened block is instantiated without parameter
 overrides. There are 128 tasks a bank, 512 in all. The bank of a task is ``task mod BANKS`` and its

@@ -1069,7 +1069,7 @@ def build_reset_core(seed=7):
         traffic(run, range(4), 0, 3, rng)
         run.start()
         run.wait(1500 + 700 * number)
-        run.reset(RESET_CORE, 30000)
+        run.reset(RESET_CORE, 40000)
         for port in range(4):
             run.apb_read(slice_reg(port, RING_SIZE), 0)
             run.apb_read(slice_reg(port, CONN_CTRL + 1), 0)
@@ -1107,7 +1107,7 @@ def build_reset_apb(seed=8):
     run.start()
     for number in range(3):
         run.wait(600 + 300 * number)
-        run.reset(RESET_APB, 30000)
+        run.reset(RESET_APB, 40000)
         run.apb_read(SESSION_BASE + 4 * 65, (1 << 31) | (4 << 24) | (1 << 20))
         run.apb_read(slice_reg(2, RING_SIZE), 1 << 16)
     run.wait_ports()
@@ -1138,7 +1138,7 @@ def build_reset_both(seed=9):
         traffic(run, range(4), 0, 3, rng)
         run.start()
         run.wait(1200 + 900 * number)
-        run.reset(RESET_CORE | RESET_APB, 30000)
+        run.reset(RESET_CORE | RESET_APB, 40000)
         run.wait_free()
         configure(run, rng)
         last = traffic(run, range(4), 0, 2, rng)
@@ -1189,7 +1189,7 @@ def build_reset_random(seed=11):
         run.start()
         run.wait(rng.randrange(300, 2500))
         kind = [RESET_CORE, RESET_APB, RESET_CORE | RESET_APB][number]
-        run.reset(kind, 30000 + rng.randrange(0, 20000))
+        run.reset(kind, 40000 + rng.randrange(0, 20000))
         if kind & RESET_CORE:
             run.wait_free()
             configure(run, rng)

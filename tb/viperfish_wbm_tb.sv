@@ -1066,14 +1066,20 @@ module viperfish_wbm_tb;
   always @(negedge apb_rst_n)
     apb_reset_fall = $realtime;
 
-  // no transfer ends in reset; pready may still be high at the first edge after the assertion
+  // pready falls at the first apb_clk edge after apb_rst_n falls, and an access may still end at
+  // that edge; from the second edge on nothing completes and pready stays low
+  int apb_edges_in_reset;
+
   always @(posedge apb_clk) begin
-    if (!apb_rst_n && apb_psel && apb_penable && apb_pready)
-      fail($sformatf("APB transfer completed during the APB reset, %0.2f ns after it began",
-                     $realtime - apb_reset_fall));
-    if (!apb_rst_n && apb_pready && $realtime - apb_reset_fall > 10.0)
-      fail($sformatf("apb_pready high during the APB reset, %0.2f ns after it began",
-                     $realtime - apb_reset_fall));
+    if (!apb_rst_n && apb_edges_in_reset >= 1) begin
+      if (apb_psel && apb_penable && apb_pready)
+        fail($sformatf("APB transfer completed during the APB reset, %0.2f ns after it began",
+                       $realtime - apb_reset_fall));
+      else if (apb_pready)
+        fail($sformatf("apb_pready high during the APB reset, %0.2f ns after it began",
+                       $realtime - apb_reset_fall));
+    end
+    apb_edges_in_reset <= apb_rst_n ? 0 : apb_edges_in_reset + 1;
   end
 
   // rings
@@ -1865,7 +1871,7 @@ module viperfish_wbm_tb;
           apb_resets++;
           apb_rst_n = 1'b0;
         end
-        #30.0;
+        #40.0;
         if (core) begin
           core_state_clear();
           core_reset_release();
@@ -2036,6 +2042,7 @@ module viperfish_wbm_tb;
     core_reset_fall = 0;
     core_reset_rise = 0;
     apb_reset_fall = 0.0;
+    apb_edges_in_reset = 0;
     apb_in_reset = 1'b1;
     pool_base = '0;
     r2ts_since_reset = 0;

@@ -125,12 +125,11 @@ module eng_bank
   assign ready = !sweeping;
 
   // fill queue of two
-  logic [1:0]              fill_queued;
+  logic [1:0]                   fill_queued;
+  logic [1:0]                   fill_queued_next;
   logic [1:0][FILL_ENTRY_W-1:0] fill_entry;
-  logic [FILL_ENTRY_W-1:0] fill_incoming;
-  logic                    issue_fill;
-
-  logic [1:0]              fill_queued_next;
+  logic [FILL_ENTRY_W-1:0]      fill_incoming;
+  logic                         issue_fill;
 
   assign fill_incoming = {fill_row, fill_slot, fill_window, fill_gen, fill_count, fill_final};
   assign fill_queued_next = fill_queued + 2'(fill_load) - 2'(issue_fill);
@@ -285,7 +284,7 @@ module eng_bank
   // that is not a write cycle, and own_turn closes the lookup grant for the
   // next slot once a lookup has passed a waiting own op
   logic       own_turn;
-  logic       write_now;
+  logic       own_turn_next;
   logic       task_needs_freed;
   logic       task_needs_event;
   logic       avail_task;
@@ -298,17 +297,13 @@ module eng_bank
   logic       take_event;
   logic       take_freed;
 
-  logic       own_turn_next;
-
-  assign write_now = op2_rmw;
-
   assign task_needs_freed = (task_held_op == TP_ABORT);
   assign task_needs_event = (task_held_op == TP_ABORT) && (task_held_slot == 4'd15);
   assign avail_task = task_held && (!task_needs_freed || freed_room) && (!task_needs_event || event_room);
   assign avail_release = release_held && freed_room && event_room;
   assign avail_fill = (fill_queued != 2'd0) && handoff_room && (!fill_head_final || event_room);
   assign own_wanted = avail_task || avail_release || avail_fill;
-  assign own_go = !sweeping && !write_now && !lookup_valid && own_wanted;
+  assign own_go = !sweeping && !op2_rmw && !lookup_valid && own_wanted;
   assign own_source = avail_task ? SOURCE_TASK : (avail_release ? SOURCE_RELEASE : SOURCE_FILL);
 
   assign issue_task = own_go && (own_source == SOURCE_TASK);
@@ -333,8 +328,7 @@ module eng_bank
     end
   end
 
-  // issued op
-
+  // fields of the issued op
   assign own_valid = own_go;
 
   always_comb begin
@@ -524,8 +518,8 @@ module eng_bank
     op2_page <= op1_page;
   end
 
-  // registered memory outputs; the op in stage 2 writes this cycle, and its
-  // new word replaces the stale read of the op behind it
+  // registered memory outputs, where the word written by the op in stage 2
+  // replaces the stale read of the op just behind it
   logic         forward;
   logic [127:0] map_read;
   logic [127:0] fill_read;
@@ -541,9 +535,7 @@ module eng_bank
     end
   end
 
-  // stage 2: newest word, update and write back
-  logic [127:0]       map_word;
-  logic [127:0]       fill_word;
+  // stage 2: update and write back
   logic [FIELD_W-1:0] map_old;
   logic [FIELD_W-1:0] fill_old;
   logic [FIELD_W-1:0] map_field;
@@ -574,10 +566,8 @@ module eng_bank
   logic               freed_go;
   logic [TASK_W-1:0]  op2_task;
 
-  assign map_word = map_read;
-  assign fill_word = fill_read;
-  assign map_old = map_word[op2_slot[2:0]*FIELD_W +: FIELD_W];
-  assign fill_old = fill_word[op2_slot[2:0]*FIELD_W +: FIELD_W];
+  assign map_old = map_read[op2_slot[2:0]*FIELD_W +: FIELD_W];
+  assign fill_old = fill_read[op2_slot[2:0]*FIELD_W +: FIELD_W];
   assign context_lo = ctx_lo_t'(context_read);
   assign {old_state, old_fill} = fill_old;
   assign old_window = map_old[14];
@@ -621,8 +611,8 @@ module eng_bank
   assign map_change = complete || alloc_ok || abort_ok;
 
   always_comb begin
-    map_new = map_word;
-    fill_new = fill_word;
+    map_new = map_read;
+    fill_new = fill_read;
     map_new[op2_slot[2:0]*FIELD_W +: FIELD_W] = map_field;
     fill_new[op2_slot[2:0]*FIELD_W +: FIELD_W] = fill_field;
   end

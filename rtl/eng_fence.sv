@@ -41,8 +41,8 @@ module eng_fence
     end
   end
 
-  // a done count that equals or passes its snapshot sets a sticky bit, since
-  // the lag between granted and done never exceeds 24 the compare is modulo 256
+  // A done count that reaches its snapshot sets a sticky bit. The compare is
+  // modulo 256, which holds because done never lags granted by more than 24.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic filling;
 

@@ -81,8 +81,8 @@ module eng_port
     fill_in <= {fl_task, fl_gen, fl_slot, fl_window, fl_count, fl_final};
   end
 
-  // lookup queue behind a head register, so the crossbar arbitrates on flops;
-  // an empty head passes the input register straight through
+  // lookup queue behind a head register, so the crossbar arbitrates on flops.
+  // An empty head passes the input register straight through.
   localparam int QUEUE_DEPTH = LK_CREDITS - 1;
   localparam int QUEUE_COUNT_W = $clog2(QUEUE_DEPTH + 1);
 

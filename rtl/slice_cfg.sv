@@ -24,6 +24,7 @@ module slice_cfg
   output logic ring_on,
   output logic [RING_W:0] ring_release,
   output logic ring_restart,
+  output logic [12:0] record_limit,
   output logic [POOL_BASE_W-1:0] pool_base,
   input  logic publish_valid,
   input  logic [RING_W-1:0] publish_offset,
@@ -86,6 +87,7 @@ module slice_cfg
   // ring candidate against the pool, in 16-byte words
   logic [35:0] candidate_base;
   logic [RING_W:0] candidate_size;
+  logic [12:0] candidate_limit;
   logic size_bad;
   logic [36:0] pool_start;
   logic [36:0] pool_end;
@@ -138,6 +140,7 @@ module slice_cfg
       ring_read <= '0;
       ring_write <= '0;
       ring_restart <= 1'b0;
+      record_limit <= '0;
       ring_release <= '0;
       overlap_seen <= 1'b0;
       release_words <= '0;
@@ -148,6 +151,7 @@ module slice_cfg
       wdata <= '0;
       candidate_base <= '0;
       candidate_size <= '0;
+      candidate_limit <= '0;
       size_bad <= 1'b0;
     end else begin
       cfg_rsp_valid <= 1'b0;
@@ -177,7 +181,8 @@ module slice_cfg
               candidate_base[35:28] <= request_wdata[7:0];
             if (request_write & (request_addr == REG_RING_SIZE)) begin
               candidate_size <= request_wdata[RING_W+4:4];
-              size_bad <= (request_wdata[3:0] != 4'h0) | (request_wdata > 32'h1000000);
+              size_bad <= (request_wdata[3:0] != 4'h0) | (request_wdata > 32'h1000000)
+                        | ((request_wdata != 32'h0) & (request_wdata < 32'h100));
             end
             phase <= CHECK;
           end
@@ -185,6 +190,12 @@ module slice_cfg
 
         CHECK: begin
           overlap_seen <= overlap | size_bad;
+          // a record is cut once it passes this many bytes, so it never needs more than
+          // RING_SIZE / 16 - 7 words and the port's two-beat margin still fits behind it
+          if (candidate_size >= (RING_W+1)'(265))
+            candidate_limit <= 13'd4064;
+          else
+            candidate_limit <= {9'(candidate_size - (RING_W+1)'(11)), 4'h0};
           if (wdata[RING_W+3:4] >= ring_read)
             release_words <= (RING_W+1)'(wdata[RING_W+3:4]) - (RING_W+1)'(ring_read);
           else
@@ -216,6 +227,7 @@ module slice_cfg
                     ring_base <= candidate_base;
                     ring_size <= candidate_size;
                     ring_on <= (candidate_size != '0);
+                    record_limit <= candidate_limit;
                     ring_read <= '0;
                     ring_write <= '0;
                     ring_restart <= 1'b1;

@@ -93,6 +93,8 @@ module slice_crc
   logic [3:0] open_mask;
   logic [3:0] data_mask;
   logic [2:0] open_count;
+  logic [13:0] span;
+  logic [15:0] kept_lanes;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -134,23 +136,36 @@ module slice_crc
                        | ((25'(k_beat.info.offset[23:0]) + 25'(k_beat.info.dsl)) > 25'h1000000);
     k_out.page_left = 13'd4096 - 13'(k_beat.info.offset[11:0]);
 
-    // lanes before the digest checks, counted by word
+    // bytes of the data segment in each page it touches, from one sum
+    span = 14'(k_beat.info.dsl) + 14'(k_beat.info.offset[11:0]);
+    if (span <= 14'd4096)
+      k_out.page_counts = {13'd0, 13'd0, 13'(k_beat.info.dsl)};
+    else if (span <= 14'd8192)
+      k_out.page_counts = {13'd0, 13'(span - 14'd4096), k_out.page_left};
+    else
+      k_out.page_counts = {13'(span - 14'd8192), 13'd4096, k_out.page_left};
+
+    // lanes before the digest checks, with the ring count for a header digest error
     for (int lane = 0; lane < 16; lane++) begin
-      k_out.place_lanes[lane] = k_beat.info.keep[lane] & (k_beat.info.cls[lane/4] == CLS_DATA) & !k_beat.info.pad[lane];
+      logic [2:0] lane_class;
+      lane_class = k_beat.info.cls[lane/4];
+      k_out.place_lanes[lane] = k_beat.info.keep[lane] & (lane_class == CLS_DATA) & !k_beat.info.pad[lane];
       k_out.ring_lanes[lane] = k_beat.info.keep[lane]
-                             & ((k_beat.info.cls[lane/4] == CLS_AHS) | (k_beat.info.cls[lane/4] == CLS_HD)
-                              | (k_beat.info.cls[lane/4] == CLS_DATA) | (k_beat.info.cls[lane/4] == CLS_DD));
+                             & ((lane_class == CLS_AHS) | (lane_class == CLS_HD) | (lane_class == CLS_DATA)
+                              | (lane_class == CLS_DD) | ((lane_class == CLS_BHS) & k_beat.info.early));
+      k_out.prefix_lanes[lane] = k_beat.info.keep[lane] & (lane_class == CLS_NEXT) & k_beat.info.prefix;
     end
     k_out.place_first = lowest_lane(k_out.place_lanes);
     k_out.place_last = highest_lane(k_out.place_lanes);
     k_out.ring_first = lowest_lane(k_out.ring_lanes);
     k_out.ring_last = highest_lane(k_out.ring_lanes);
-    for (int w = 0; w < 4; w++) begin
-      k_out.place_words[w] = 3'(k_out.place_lanes[4*w]) + 3'(k_out.place_lanes[4*w+1])
-                           + 3'(k_out.place_lanes[4*w+2]) + 3'(k_out.place_lanes[4*w+3]);
-      k_out.ring_words[w] = 3'(k_out.ring_lanes[4*w]) + 3'(k_out.ring_lanes[4*w+1])
-                          + 3'(k_out.ring_lanes[4*w+2]) + 3'(k_out.ring_lanes[4*w+3]);
-    end
+    k_out.place_count = count_lanes(k_out.place_lanes);
+    k_out.ring_count = count_lanes(k_out.ring_lanes);
+    k_out.prefix_count = count_lanes(k_out.prefix_lanes);
+    k_out.prefix_word = k_out.prefix_lanes[4] ? 2'd1 : (k_out.prefix_lanes[8] ? 2'd2 : 2'd3);
+    for (int lane = 0; lane < 16; lane++)
+      kept_lanes[lane] = k_out.ring_lanes[lane] & (2'(lane / 4) <= k_out.header_digest_pos);
+    k_out.ring_count_error = count_lanes(kept_lanes);
   end
 
   // check stage
@@ -237,20 +252,24 @@ module slice_crc
     end
   end
 
-  // lanes for placement and for the ring, less the dropped words
+  // lanes for placement and for the ring, less the dropped words; a header digest error drops the
+  // words after the digest, and every placed word of that beat lies after it
   always_comb begin
     out_beat.info = v_beat.info;
-    out_beat.place_count = '0;
-    out_beat.ring_count = '0;
     for (int lane = 0; lane < 16; lane++) begin
       out_beat.place_lanes[lane] = v_beat.place_lanes[lane] & !drop[lane/4];
       out_beat.ring_lanes[lane] = v_beat.ring_lanes[lane] & !drop[lane/4];
     end
-    for (int w = 0; w < 4; w++) begin
-      out_beat.place_count = out_beat.place_count + (drop[w] ? 5'd0 : 5'(v_beat.place_words[w]));
-      out_beat.ring_count = out_beat.ring_count + (drop[w] ? 5'd0 : 5'(v_beat.ring_words[w]));
-    end
-    // a digest error drops whole words after the digest word, which only moves the last ring lane
+    out_beat.prefix_lanes = (stopped_now | header_error) ? 16'h0 : v_beat.prefix_lanes;
+    out_beat.place_count = (stopped_now | header_error) ? 5'd0 : v_beat.place_count;
+    if (stopped_now)
+      out_beat.ring_count = 5'd0;
+    else if (header_error)
+      out_beat.ring_count = v_beat.ring_count_error;
+    else
+      out_beat.ring_count = v_beat.ring_count;
+    out_beat.prefix_count = (stopped_now | header_error) ? 5'd0 : v_beat.prefix_count;
+    out_beat.prefix_word = v_beat.prefix_word;
     out_beat.place_first = v_beat.place_first;
     out_beat.place_last = v_beat.place_last;
     out_beat.ring_first = v_beat.ring_first;
@@ -262,6 +281,7 @@ module slice_crc
     out_beat.data_error = data_error;
     out_beat.offset_error = v_beat.offset_error;
     out_beat.page_left = v_beat.page_left;
+    out_beat.page_counts = v_beat.page_counts;
     out_beat.crc_save = ~(v_beat.info.crc_data ? data_close : header_next);
   end
 

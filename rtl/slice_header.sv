@@ -125,10 +125,48 @@ module slice_header
       ring_registered <= ring_of(bhs_next[0], bhs_next[1], bhs_next[5]);
   end
 
-  // a ringed pdu gets its bhs as three aligned pseudo-beats ahead of the completing beat
+  // a pdu whose opcode is not data-out goes to the ring, so its bhs streams as ring data from
+  // word 0, unless part of word 0 came in an earlier segment; one that starts behind another pdu
+  // in the same beat starts its record there and streams from the next beat
+  logic [3:0] start_bhs;
+  logic [3:0] start_next;
+  logic [3:0] ring_opcode;
+  logic ring_bhs;
+  logic ring_next;
+  logic early_active;
+  logic beat_early;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      start_bhs[w] = (&beat.keep[4*w +: 4]) & (beat.cls[w] == CLS_BHS) & (beat.index[w] == 4'd0);
+      start_next[w] = (&beat.keep[4*w +: 4]) & (beat.cls[w] == CLS_NEXT) & (beat.index[w] == 4'd0);
+      ring_opcode[w] = (beat.data[32*w +: 6] != 6'h05);
+    end
+  end
+
+  assign ring_bhs = |(start_bhs & ring_opcode);
+  assign ring_next = |(start_next & ring_opcode);
+  assign beat_early = early_active | ring_bhs;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      early_active <= 1'b0;
+    else if (move_header & valid) begin
+      if (beat.last)
+        early_active <= 1'b0;
+      else if (|start_next)
+        early_active <= ring_next;
+      else if (beat.bhs_done)
+        early_active <= 1'b0;
+      else
+        early_active <= beat_early;
+    end
+  end
+
+  // any other ringed pdu gets its bhs as three aligned pseudo-beats ahead of the completing beat
   logic [1:0] phase;
 
-  assign pseudo_more = valid & beat.bhs_done & ring_registered & (phase != 2'd3);
+  assign pseudo_more = valid & beat.bhs_done & ring_registered & !early_active & (phase != 2'd3);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -167,6 +205,8 @@ module slice_header
       out_beat.info.data_close = beat.data_close;
       out_beat.info.pdu_end = beat.pdu_end;
       out_beat.info.crc_data = beat.crc_data;
+      out_beat.info.early = beat_early;
+      out_beat.info.prefix = ring_next & !beat.last;
       out_beat.info.complete = beat.bhs_done;
       out_beat.info.ring = ring;
       out_beat.info.protocol = protocol;

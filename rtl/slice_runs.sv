@@ -10,6 +10,7 @@ module slice_runs
   input  logic in_valid,
   input  check_beat_t in_beat,
   input  runs_state_t in_loaded,
+  input  logic [12:0] record_limit,
 
   output logic runs_valid,
   output logic runs_stall,
@@ -94,7 +95,7 @@ module slice_runs
 
   always_comb begin
     complete_kind = info.ring ? KIND_RING : (beat.offset_error ? KIND_DROP : KIND_PLACE);
-    if (info.pseudo)
+    if (info.pseudo | (info.early & !info.complete))
       kind = KIND_RING;
     else if (info.complete)
       kind = complete_kind;
@@ -102,14 +103,14 @@ module slice_runs
       kind = state.kind;
     if (info.pseudo_first)
       offset = '0;
-    else if (info.complete & (complete_kind == KIND_PLACE))
+    else if (info.complete & !info.ring & !beat.offset_error)
       offset = 25'(info.offset[23:0]);
     else
       offset = state.offset;
     if (info.complete) begin
       page_left = beat.page_left;
       base_page = info.offset[23:12];
-      counts = '0;
+      counts = beat.page_counts;
       task_index = info.task_index;
       gen = info.gen;
       final_flag = info.final_flag;
@@ -142,27 +143,21 @@ module slice_runs
     if (info.pseudo) begin
       lanes = beat.stopped ? 16'h0 : 16'hFFFF;
       count = beat.stopped ? 5'd0 : 5'd16;
-    end else if (is_ring) begin
-      lanes = beat.ring_lanes;
-      count = beat.ring_count;
-    end else if (is_place) begin
-      lanes = beat.place_lanes;
-      count = beat.place_count;
-    end else begin
-      lanes = '0;
-      count = '0;
-    end
-  end
-
-  // lane ends come from the check stage, except for the whole pseudo-beats
-  always_comb begin
-    if (info.pseudo) begin
       first_lane = 4'd0;
       last_lane = 4'd15;
     end else if (is_ring) begin
+      lanes = beat.ring_lanes;
+      count = beat.ring_count;
       first_lane = beat.ring_first;
       last_lane = beat.ring_last;
+    end else if (is_place) begin
+      lanes = beat.place_lanes;
+      count = beat.place_count;
+      first_lane = beat.place_first;
+      last_lane = beat.place_last;
     end else begin
+      lanes = '0;
+      count = '0;
       first_lane = beat.place_first;
       last_lane = beat.place_last;
     end
@@ -171,18 +166,29 @@ module slice_runs
   logic streaming;
   assign streaming = (count != 5'd0);
 
-  // ring records
+  // ring records; a record is cut after the beat that finds it past the limit, so that it always
+  // fits the ring, and one whose bhs is still open at the segment end is withdrawn
   logic record_begin;
   logic record_active;
+  logic bhs_open;
+  logic cancel;
+  logic limit_reached;
   logic record_close;
+  logic prefix_start;
   logic [16:0] length_before;
+  logic [16:0] length_after;
   logic [24:0] offset_of_record;
 
   assign record_begin = is_ring & streaming & !record_open;
   assign record_active = record_open | record_begin;
-  assign record_close = record_active & !info.pseudo & (info.last | info.pdu_end | beat.header_error);
+  assign bhs_open = info.early & !info.complete;
+  assign cancel = record_active & info.last & bhs_open;
+  assign limit_reached = record_open & (record_length > 17'(record_limit));
+  assign record_close = record_active & !cancel & (info.last | info.pdu_end | beat.header_error | limit_reached);
   assign length_before = record_begin ? 17'd0 : record_length;
+  assign length_after = length_before + 17'(count);
   assign offset_of_record = record_begin ? offset : record_offset;
+  assign prefix_start = (beat.prefix_count != 5'd0);
 
   logic [7:0] flags;
 
@@ -206,12 +212,15 @@ module slice_runs
   logic [TAG_W-1:0] tag_first;
   logic [TAG_W-1:0] tag_second;
   logic [1:0] page_index;
+  logic [13:0] left_after;
 
   logic [SLOTS-1:0] free;
 
+  // one subtraction gives the crossing, the exact end and the bytes left in the page
+  assign left_after = 14'(page_left) - 14'(count);
   assign run_begin = is_place & streaming & !run_open;
-  assign crossing = is_place & (13'(count) > page_left);
-  assign exact = is_place & streaming & (13'(count) == page_left);
+  assign crossing = is_place & left_after[13];
+  assign exact = is_place & streaming & (left_after == 14'd0);
   assign run_close = is_place & streaming & (exact | info.last | info.data_close);
   assign need = 2'(run_begin) + 2'(crossing);
 
@@ -229,7 +238,9 @@ module slice_runs
 
   assign tag_first = run_begin ? free_first : current_tag;
   assign tag_second = crossing ? (run_begin ? free_second : free_first) : tag_first;
-  assign page_index = 2'(offset[23:12] - base_page);
+
+  // a pdu spans at most three pages, so two offset bits name its page
+  assign page_index = offset[13:12] - base_page[1:0];
 
   // staging writer prediction
   logic [3:0] rotate;
@@ -245,34 +256,15 @@ module slice_runs
   assign rotate = is_place ? (offset[3:0] - first_lane) : (length_before[3:0] - first_lane);
   assign low_end = 5'(first_lane) + 5'(rotate);
   assign high_end = 5'(last_lane) + 5'(rotate);
-  assign low_part = (low_end < 5'd16);
-  assign high_part = (high_end >= 5'd16);
+  assign low_part = !low_end[4];
+  assign high_part = high_end[4];
   assign stream_end = is_place ? run_close : record_close;
-  assign main_emit = streaming & (carry | low_part) & ((high_end >= 5'd15) | stream_end);
-  assign flush_emit = streaming & high_part & stream_end;
+  assign main_emit = streaming & !cancel & (carry | low_part) & ((high_end >= 5'd15) | stream_end);
+  assign flush_emit = streaming & !cancel & high_part & stream_end;
   assign word = offset[11:4] - 8'(offset[3:0] < first_lane);
 
   logic marker_emit;
   marker_t marker;
-  logic [2:0][12:0] counts_next;
-
-  // both sums are formed before the crossing decision selects one
-  logic [12:0] sum_whole;
-  logic [12:0] sum_first;
-  logic [12:0] sum_second;
-
-  assign sum_whole = counts[page_index] + 13'(count);
-  assign sum_first = counts[page_index] + page_left;
-  assign sum_second = counts[page_index + 2'd1] + 13'(count) - page_left;
-
-  always_comb begin
-    counts_next = counts;
-    if (is_place & streaming) begin
-      counts_next[page_index] = crossing ? sum_first : sum_whole;
-      if (crossing)
-        counts_next[page_index + 2'd1] = sum_second;
-    end
-  end
 
   assign marker_emit = is_place & info.pdu_end & !beat.stopped & !beat.header_error;
 
@@ -284,12 +276,12 @@ module slice_runs
     marker.task_index = task_index;
     marker.gen = gen;
     marker.base_page = base_page;
-    marker.count = counts_next;
+    marker.count = counts;
   end
 
   always_comb begin
     out_beat.data = info.data;
-    out_beat.lanes = lanes;
+    out_beat.lanes = cancel ? 16'h0 : lanes;
     out_beat.rotate = rotate;
     out_beat.ring = is_ring;
     out_beat.main_emit = main_emit;
@@ -299,13 +291,18 @@ module slice_runs
     out_beat.main_tag = tag_first;
     out_beat.flush_tag = tag_second;
     out_beat.word = word;
-    out_beat.record_start = record_begin;
+    out_beat.record_start = record_begin & !cancel;
     out_beat.record_emit = record_close;
     out_beat.marker_emit = marker_emit;
+    out_beat.prefix_start = prefix_start;
+    out_beat.prefix_word = beat.prefix_word;
+    out_beat.prefix_lanes = beat.prefix_lanes;
+    out_beat.cancel = cancel & !record_begin;
+    out_beat.pending = bhs_open & record_active & !cancel;
     if (marker_emit)
       out_beat.extra = 80'(marker);
     else
-      out_beat.extra = {16'h0, 7'h0, offset_of_record, flags, 2'b00, info.conn, 16'(length_before + 17'(count))};
+      out_beat.extra = {16'h0, 7'h0, offset_of_record, flags, 2'b00, info.conn, length_after[15:0]};
   end
 
   assign out_valid = valid;
@@ -321,17 +318,21 @@ module slice_runs
       state_next.dsl_zero = dsl_zero;
       state_next.protocol = protocol;
       state_next.base_page = base_page;
+      state_next.count = counts;
     end
     state_next.offset = offset + 25'(count);
-    if (exact)
+    if (crossing)
+      state_next.page_left = 13'(left_after) + 13'd4096;
+    else if (exact)
       state_next.page_left = 13'd4096;
-    else if (crossing)
-      state_next.page_left = 13'd4096 - (13'(count) - page_left);
     else
-      state_next.page_left = page_left - 13'(count);
-    state_next.count = counts_next;
+      state_next.page_left = 13'(left_after);
     if (info.pdu_end)
       state_next = '0;
+    if (prefix_start)
+      state_next.offset = 25'(beat.prefix_count);
+    if (cancel)
+      state_next.offset = '0;
   end
 
   // loaded state of a new segment replaces the live one
@@ -355,10 +356,14 @@ module slice_runs
       if (adv_runs & valid) begin
         run_open <= (run_open | run_begin) & !run_close & !info.last;
         current_tag <= crossing ? tag_second : tag_first;
-        record_open <= record_active & !record_close & !info.last;
-        record_length <= length_before + 17'(count);
-        record_offset <= offset_of_record;
-        if (streaming)
+        record_open <= prefix_start | (record_active & !record_close & !cancel & !info.last);
+        record_length <= prefix_start ? 17'(beat.prefix_count) : length_after;
+        record_offset <= prefix_start ? 25'd0 : offset_of_record;
+        if (prefix_start)
+          carry <= 1'b1;
+        else if (cancel)
+          carry <= 1'b0;
+        else if (streaming)
           carry <= high_part & !stream_end & !info.last;
       end
     end
@@ -369,7 +374,7 @@ module slice_runs
   assign state_push_conn = info.conn;
   assign state_push_data = {beat.crc_save, state_next, (256-STATE_USED)'(0)};
 
-  // lookup queue, credits and tags; the stall assumes two lookups so it needs no lane arithmetic
+  // lookup queue, credits and tags
   logic [2:0] queue_count;
   logic [1:0] queue_write;
   logic [1:0] queue_read;
@@ -377,8 +382,6 @@ module slice_runs
   logic [3:0] credits;
   logic credit_in;
   logic [4:0] free_count;
-  logic may_look_up;
-  logic place_kind;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -386,10 +389,6 @@ module slice_runs
     else
       credit_in <= lk_credit;
   end
-
-  assign place_kind = !info.pseudo & (info.complete ? (!info.ring & !beat.offset_error) : (state.kind == KIND_PLACE));
-  assign may_look_up = place_kind & (beat.place_count != 5'd0);
-  assign runs_stall = valid & may_look_up & ((queue_count > 3'd2) | (credits < 4'd2) | (free_count < 5'd2));
 
   logic issue;
   logic [1:0] push;
@@ -416,6 +415,15 @@ module slice_runs
       queue[queue_write + 2'd1] <= push_entry[1];
   end
 
+  // the runs stage holds from a flop; a beat may take two lookups, so two of each are kept free
+  logic [2:0] queue_count_next;
+  logic [3:0] credits_next;
+  logic [4:0] free_count_next;
+
+  assign queue_count_next = queue_count + 3'(push[0]) + 3'(push[1]) - 3'(issue);
+  assign credits_next = credits - 4'(push[0]) - 4'(push[1]) + 4'(credit_in);
+  assign free_count_next = free_count - 5'(push[0]) - 5'(push[1]) + 5'(release_valid[0]) + 5'(release_valid[1]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_count <= '0;
@@ -425,13 +433,15 @@ module slice_runs
       credits <= 4'(LK_CREDITS);
       free <= '1;
       free_count <= 5'd16;
+      runs_stall <= 1'b0;
     end else begin
       lk_req_valid <= issue;
       queue_write <= queue_write + 2'(push[0]) + 2'(push[1]);
       queue_read <= queue_read + 2'(issue);
-      queue_count <= queue_count + 3'(push[0]) + 3'(push[1]) - 3'(issue);
-      credits <= credits - 4'(push[0]) - 4'(push[1]) + 4'(credit_in);
-      free_count <= free_count - 5'(push[0]) - 5'(push[1]) + 5'(release_valid[0]) + 5'(release_valid[1]);
+      queue_count <= queue_count_next;
+      credits <= credits_next;
+      free_count <= free_count_next;
+      runs_stall <= (queue_count_next > 3'd2) | (credits_next < 4'd2) | (free_count_next < 5'd2);
       for (int t = 0; t < SLOTS; t++) begin
         if ((release_valid[0] & (release_tag[0] == TAG_W'(t))) | (release_valid[1] & (release_tag[1] == TAG_W'(t))))
           free[t] <= 1'b1;
@@ -446,12 +456,22 @@ module slice_runs
       {lk_req_task, lk_req_gen, lk_req_window, lk_req_slot, lk_req_tag} <= queue[queue_read];
   end
 
-  assign alloc_valid[0] = adv_runs & valid & run_begin;
-  assign alloc_tag[0] = tag_first;
-  assign alloc_page[0] = page_index;
-  assign alloc_conn = info.conn;
-  assign alloc_valid[1] = adv_runs & valid & crossing;
-  assign alloc_tag[1] = tag_second;
-  assign alloc_page[1] = page_index + 2'd1;
+  // tag table updates leave from flops; the table is read no earlier than two cycles later
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      alloc_valid <= '0;
+    else begin
+      alloc_valid[0] <= adv_runs & valid & run_begin;
+      alloc_valid[1] <= adv_runs & valid & crossing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    alloc_tag[0] <= tag_first;
+    alloc_page[0] <= page_index;
+    alloc_conn <= info.conn;
+    alloc_tag[1] <= tag_second;
+    alloc_page[1] <= page_index + 2'd1;
+  end
 
 endmodule

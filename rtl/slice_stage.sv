@@ -23,10 +23,16 @@ module slice_stage
   input  logic head_pop
 );
 
-  // stage register
+  // stage register; the writer finishes every beat in its cycle
   logic valid;
-  logic second;
   stage_beat_t beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      valid <= 1'b0;
+    else
+      valid <= adv_runs & in_valid;
+  end
 
   logic gated_stage;
 
@@ -57,34 +63,50 @@ module slice_stage
       low_bytes[8*lane +: 8] = {8{low_lanes[lane]}};
   end
 
-  // ring allocation; the words left before the wrap are kept so no wide compare is chained
-  logic [RING_W-1:0] allocate;
-  logic [RING_W:0] to_wrap;
-  logic [RING_W-1:0] record_address;
-  logic [RING_W:0] ring_free;
+  // start of a record behind another pdu in the same beat, moved down to lane 0
+  logic [127:0] prefix_data;
+  logic [15:0] prefix_strobe;
 
-  function automatic logic [RING_W-1:0] ring_step(input logic [RING_W-1:0] position, input logic [RING_W:0] left,
-                                                  input logic [1:0] step);
-    return ((RING_W+1)'(step) < left) ? position + RING_W'(step) : RING_W'((RING_W+1)'(step) - left);
-  endfunction
+  assign prefix_data = beat.data >> (32 * beat.prefix_word);
+  assign prefix_strobe = beat.prefix_lanes >> (4 * beat.prefix_word);
 
-  logic [RING_W-1:0] data_address;
-  logic [RING_W-1:0] flush_address;
-  logic [RING_W-1:0] header_address;
+  // ring words of this beat in order: record header, main word, flush word, next record header
   logic main_ring;
   logic flush_ring;
-  logic [1:0] data_step;
+  logic [1:0] main_step;
   logic [1:0] flush_step;
+  logic [1:0] prefix_step;
   logic [1:0] ring_words;
 
   assign main_ring = beat.ring & beat.main_emit & ring_on;
   assign flush_ring = beat.ring & beat.flush_emit & ring_on;
-  assign data_step = 2'(beat.record_start);
-  assign flush_step = data_step + 2'(main_ring);
-  assign ring_words = flush_step + 2'(flush_ring);
-  assign header_address = beat.record_start ? allocate : record_address;
-  assign data_address = ring_step(allocate, to_wrap, data_step);
-  assign flush_address = ring_step(allocate, to_wrap, flush_step);
+  assign main_step = 2'(beat.record_start & ring_on);
+  assign flush_step = main_step + 2'(main_ring);
+  assign prefix_step = flush_step + 2'(flush_ring);
+  assign ring_words = prefix_step + 2'(beat.prefix_start & ring_on);
+
+  // addresses one to three words on, each with the words left before the wrap, from flops only
+  logic [RING_W-1:0] allocate;
+  logic [RING_W:0] to_wrap;
+  logic [3:0][RING_W-1:0] step_address;
+  logic [3:0][RING_W:0] step_left;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if ((RING_W+1)'(k) < to_wrap) begin
+        step_address[k] = allocate + RING_W'(k);
+        step_left[k] = to_wrap - (RING_W+1)'(k);
+      end else begin
+        step_address[k] = RING_W'((RING_W+1)'(k) - to_wrap);
+        step_left[k] = ring_size - ((RING_W+1)'(k) - to_wrap);
+      end
+    end
+  end
+
+  // the open record's header word, with the ring position to return to if it is withdrawn
+  logic [RING_W-1:0] record_address;
+  logic [RING_W:0] record_left;
+  logic [RING_W:0] record_words;
 
   // entries of this beat in order
   entry_t main_entry;
@@ -98,133 +120,138 @@ module slice_stage
     main_entry.data = (carry_data & ~low_bytes) | (rotated & low_bytes);
     main_entry.strobe = (carry_strobe & ~low_lanes) | (rotated_lanes & low_lanes);
     main_entry.kind = beat.ring ? ENTRY_RING : ENTRY_PLACE;
-    main_entry.address = beat.ring ? data_address : RING_W'({beat.main_tag, beat.word});
+    main_entry.address = beat.ring ? step_address[main_step] : RING_W'({beat.main_tag, beat.word});
     main_entry.run_last = beat.main_last;
 
     flush_entry.data = rotated & ~low_bytes;
     flush_entry.strobe = rotated_lanes & ~low_lanes;
     flush_entry.kind = beat.ring ? ENTRY_RING : ENTRY_PLACE;
-    flush_entry.address = beat.ring ? flush_address : RING_W'({beat.flush_tag, beat.word + 8'd1});
+    flush_entry.address = beat.ring ? step_address[flush_step] : RING_W'({beat.flush_tag, beat.word + 8'd1});
     flush_entry.run_last = beat.flush_last;
 
     extra_entry.data = 128'(beat.extra);
     extra_entry.strobe = 16'hFFFF;
     extra_entry.kind = beat.marker_emit ? ENTRY_MARKER : ENTRY_RECORD;
-    extra_entry.address = header_address;
+    extra_entry.address = beat.record_start ? allocate : record_address;
     extra_entry.run_last = 1'b0;
     if (!beat.marker_emit)
       extra_entry.data[127:64] = '0;
   end
 
-  assign main_present = beat.main_emit & (!beat.ring | ring_on);
-  assign flush_present = beat.flush_emit & (!beat.ring | ring_on);
-  assign extra_present = beat.marker_emit | (beat.record_emit & ring_on);
+  assign main_present = valid & beat.main_emit & (!beat.ring | ring_on);
+  assign flush_present = valid & beat.flush_emit & (!beat.ring | ring_on);
+  assign extra_present = valid & (beat.marker_emit | (beat.record_emit & ring_on));
 
-  // up to two entries a cycle
-  logic [4:0] held;
-  logic [1:0] wanted;
+  // three write ports, packed in order
   logic [1:0] write_count;
-  logic [1:0] ring_need;
-  logic space_ok;
-  logic ring_ok;
-  logic finish;
-  logic to_second;
-  logic write_a;
-  logic write_b;
-  entry_t port_a;
-  entry_t port_b;
+  entry_t [2:0] port;
 
-  assign wanted = second ? 2'd1 : (2'(main_present) + 2'(flush_present) + 2'(extra_present));
-  assign write_count = (wanted == 2'd3) ? 2'd2 : wanted;
-  assign ring_need = second ? 2'd0 : ring_words;
-  assign space_ok = (5'(write_count) <= 5'd16 - held);
-  assign ring_ok = !ring_on | ((RING_W+1)'(ring_need) <= ring_free);
-  assign finish = space_ok & ring_ok & (second | (wanted != 2'd3));
-  assign to_second = valid & !second & space_ok & ring_ok & (wanted == 2'd3);
-  assign stage_stall = valid & !finish;
+  assign write_count = 2'(main_present) + 2'(flush_present) + 2'(extra_present);
 
   always_comb begin
-    if (second) begin
-      port_a = extra_entry;
-      port_b = extra_entry;
-    end else if (main_present) begin
-      port_a = main_entry;
-      port_b = flush_present ? flush_entry : extra_entry;
-    end else begin
-      port_a = flush_present ? flush_entry : extra_entry;
-      port_b = extra_entry;
+    port[0] = extra_entry;
+    port[1] = extra_entry;
+    port[2] = extra_entry;
+    if (main_present) begin
+      port[0] = main_entry;
+      if (flush_present)
+        port[1] = flush_entry;
+    end else if (flush_present) begin
+      port[0] = flush_entry;
     end
   end
 
-  logic step;
-  assign step = valid & space_ok & ring_ok;
-  assign write_a = step & (write_count != 2'd0);
-  assign write_b = step & (write_count == 2'd2);
+  // ring allocation and space
+  logic ring_step;
+  logic [RING_W:0] ring_free;
+  logic [RING_W:0] ring_free_next;
+  logic [RING_W:0] ring_need;
+  logic [RING_W:0] ring_back;
 
-  logic first_step;
-  assign first_step = step & !second;
+  assign ring_step = valid & ring_on;
+  assign ring_need = ring_step ? (RING_W+1)'(ring_words) : '0;
+  assign ring_back = (valid & beat.cancel & ring_on) ? record_words : '0;
+  assign ring_free_next = ring_free - ring_need + ring_back + ring_release;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      valid <= 1'b0;
-      second <= 1'b0;
       carry_strobe <= '0;
       allocate <= '0;
       to_wrap <= '0;
       record_address <= '0;
+      record_left <= '0;
+      record_words <= '0;
       ring_free <= '0;
     end else begin
-      if (adv_runs) begin
-        valid <= in_valid;
-        second <= 1'b0;
-      end else if (finish) begin
-        valid <= 1'b0;
-        second <= 1'b0;
-      end else if (to_second) begin
-        second <= 1'b1;
-      end
-      if (first_step & (beat.lanes != 16'h0))
+      if (valid & beat.prefix_start)
+        carry_strobe <= prefix_strobe;
+      else if (valid & beat.cancel)
+        carry_strobe <= '0;
+      else if (valid & (beat.lanes != 16'h0))
         carry_strobe <= beat.flush_emit ? 16'h0 : (rotated_lanes & ~low_lanes);
       if (ring_restart) begin
         allocate <= '0;
         to_wrap <= ring_size;
         ring_free <= ring_size - 1'b1;
+        record_words <= '0;
       end else begin
-        if (first_step & ring_on) begin
-          allocate <= ring_step(allocate, to_wrap, ring_words);
-          if ((RING_W+1)'(ring_words) < to_wrap)
-            to_wrap <= to_wrap - (RING_W+1)'(ring_words);
-          else
-            to_wrap <= ring_size - ((RING_W+1)'(ring_words) - to_wrap);
-          if (beat.record_start)
-            record_address <= allocate;
+        ring_free <= ring_free_next;
+        if (ring_step & beat.cancel) begin
+          allocate <= record_address;
+          to_wrap <= record_left;
+        end else if (ring_step) begin
+          allocate <= step_address[ring_words];
+          to_wrap <= step_left[ring_words];
         end
-        ring_free <= ring_free - (first_step ? (RING_W+1)'(ring_need) : '0) + ring_release;
+        if (ring_step & beat.prefix_start) begin
+          record_address <= step_address[prefix_step];
+          record_left <= step_left[prefix_step];
+          record_words <= 1;
+        end else if (ring_step & beat.record_start) begin
+          record_address <= allocate;
+          record_left <= to_wrap;
+          record_words <= (RING_W+1)'(ring_words);
+        end else if (ring_step) begin
+          record_words <= record_words + (RING_W+1)'(ring_words);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (first_step & (beat.lanes != 16'h0))
+    if (valid & beat.prefix_start)
+      carry_data <= prefix_data;
+    else if (valid & (beat.lanes != 16'h0))
       carry_data <= rotated & ~low_bytes;
   end
 
-  // staging buffer, two banks so each entry has one write source
+  // staging buffer in four banks, so each entry has one write source
   logic [3:0] write_index;
   logic [15:0] read_select;
-  entry_t even_input;
-  entry_t odd_input;
+  logic [4:0] held;
+  logic [4:0] held_next;
+  logic fetch;
+  entry_t [3:0] bank_input;
   entry_t buffer [16];
 
-  assign even_input = write_index[0] ? port_b : port_a;
-  assign odd_input = write_index[0] ? port_a : port_b;
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      case (2'(b) - write_index[1:0])
+        2'd0: bank_input[b] = port[0];
+        2'd1: bank_input[b] = port[1];
+        default: bank_input[b] = port[2];
+      endcase
+    end
+  end
 
   for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic [3:0] distance;
     logic write_here;
     logic gated_entry;
     entry_t stored;
 
-    assign write_here = (write_a & (write_index == 4'(e))) | (write_b & (write_index + 4'd1 == 4'(e)));
+    assign distance = 4'(e) - write_index;
+    assign write_here = (2'(distance) < write_count) & (distance[3:2] == 2'd0);
 
     clock_gate u_gate_entry (
       .clk(clk),
@@ -234,16 +261,32 @@ module slice_stage
     );
 
     always_ff @(posedge gated_entry)
-      stored <= (e % 2 == 0) ? even_input : odd_input;
+      stored <= bank_input[e % 4];
 
     assign buffer[e] = stored;
   end
 
-  // head register in front of slice_bw
-  logic fetch;
-  logic gated_head;
+  // words of a record whose bhs is still open stay behind the head, and they are taken back if
+  // the segment ends before the bhs completes, so a withdrawn record never reaches the ring
+  logic [4:0] pending;
+  logic [4:0] dropped;
 
-  assign fetch = (held != 5'd0) & (!head_valid | head_pop);
+  assign dropped = (valid & beat.cancel) ? pending : 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pending <= '0;
+    else if (valid)
+      pending <= beat.pending ? (pending + 5'(write_count)) : 5'd0;
+  end
+
+  // the pipeline holds from a flop, early enough that the beat now here and the one behind it
+  // always find three entries and three ring words each
+  logic s_next;
+
+  assign fetch = (held != pending) & (!head_valid | head_pop);
+  assign held_next = held + 5'(write_count) - 5'(fetch) - dropped;
+  assign s_next = adv_runs & in_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,15 +294,20 @@ module slice_stage
       read_select <= 16'h0001;
       held <= '0;
       head_valid <= 1'b0;
+      stage_stall <= 1'b0;
     end else begin
-      write_index <= write_index + 4'(write_a) + 4'(write_b);
+      write_index <= write_index + 4'(write_count) - 4'(dropped);
       if (fetch)
         read_select <= {read_select[14:0], read_select[15]};
-      held <= held + 5'(write_a) + 5'(write_b) - 5'(fetch);
+      held <= held_next;
       if (!head_valid | head_pop)
-        head_valid <= (held != 5'd0);
+        head_valid <= (held != pending);
+      stage_stall <= ((held_next + (s_next ? 5'd3 : 5'd0)) > 5'd13)
+                   | (ring_on & !ring_restart & (ring_free_next < (s_next ? (RING_W+1)'(6) : (RING_W+1)'(3))));
     end
   end
+
+  logic gated_head;
 
   clock_gate u_gate_head (
     .clk(clk),

@@ -250,6 +250,7 @@ module wbm_slice
   );
 
   // runs and lookups
+  logic [12:0] record_limit;
   logic stage_valid;
   stage_beat_t stage_beat;
   logic [1:0] alloc_valid;
@@ -267,6 +268,7 @@ module wbm_slice
     .in_valid(check_valid),
     .in_beat(check_beat),
     .in_loaded(runs_loaded),
+    .record_limit(record_limit),
     .runs_valid(runs_valid),
     .runs_stall(runs_stall),
     .out_valid(stage_valid),
@@ -386,6 +388,7 @@ module wbm_slice
     .ring_on(ring_on),
     .ring_release(ring_release),
     .ring_restart(ring_restart),
+    .record_limit(record_limit),
     .pool_base(pool_base),
     .publish_valid(publish_valid),
     .publish_offset(publish_offset),

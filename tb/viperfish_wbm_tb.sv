@@ -1095,9 +1095,11 @@ module viperfish_wbm_tb;
     apb_resets_before = apb_resets;
     value = 32'(ring_rp[port]);
     apb_access(1'b1, slice_reg(port, RING_RPTR), value, rdata, error, done);
+    // an access that meets a reset of either domain is abandoned, and the pointer is written again
     if (done && !error)
       ring_rp_written[port] = int'(value);
-    else if (epoch == epoch_before && apb_resets == apb_resets_before)
+    else if (epoch == epoch_before && apb_resets == apb_resets_before && !apb_in_reset &&
+             !core_in_reset)
       fail($sformatf("ring %0d RING_RPTR write: done %0d error %0d", port, done, error));
   endtask
 
@@ -1182,6 +1184,7 @@ module viperfish_wbm_tb;
       forever begin
         @(posedge clk);
         if (ring_on[p] && ring_auto[p] && !ring_hold[p] && !apb_busy && !core_in_reset &&
+            !apb_in_reset &&
             ring_used(p) > 0 && (ring_used(p) >= ring_size[p] / 4 ||
                                  cycle - ring_last_write[p] > 64))
           ring_write_pointer(p);

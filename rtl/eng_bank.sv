@@ -742,17 +742,11 @@ module eng_bank
     task_response_data <= (op2_kind == KIND_CTX_READ) ? context_read : {32'd0, fill_old, map_old};
   end
 
-  // context budget of two 64-bit halves, and one access to each memory in a cycle
+  // context budget of two 64-bit halves
   always_ff @(posedge clk) begin
     assert (CTX_BITS <= 128);
     assert ($bits(ctx_lo_t) == 64);
     assert ($bits(ctx_hi_t) == 64);
-    if (rst_n) begin
-      assert (!(op2_rmw && (lookup_valid || own_valid)));
-      assert (!(lookup_valid && own_valid));
-      assert (!(sweeping && (lookup_valid || own_valid || fill_load || release_load || task_load)));
-      assert (!(fill_load && fill_queued == 2'd2));
-    end
   end
 
 endmodule

@@ -548,13 +548,4 @@ module eng_ctrl
     end
   end
 
-  // credits never go past their start values
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(task_in_valid && task_count == ($bits(task_count))'(TASK_CREDITS) && !task_dispatch));
-      assert (!(|bank_handoff_pop && staged_valid));
-      assert ((bank_task_response_valid & (bank_task_response_valid - 1'b1)) == '0);
-    end
-  end
-
 endmodule

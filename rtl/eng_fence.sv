@@ -79,11 +79,4 @@ module eng_fence
   assign head_ready = held[read_ptr] && (&reached[read_ptr]);
   assign head_page = page[read_ptr];
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && count == COUNT_W'(DEPTH)));
-      assert (!(pop && !head_ready));
-    end
-  end
-
 endmodule

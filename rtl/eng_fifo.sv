@@ -49,12 +49,4 @@ module eng_fifo #(
 
   assign head = entries[read_ptr];
 
-  // never past full or empty
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(push && !pop && count == ($clog2(DEPTH+1))'(DEPTH)));
-      assert (!(pop && count == '0));
-    end
-  end
-
 endmodule

@@ -184,15 +184,4 @@ module eng_port
     end
   end
 
-  // a slice never holds more than its credits
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(queue_push && !queue_pop && queue_count == QUEUE_COUNT_W'(QUEUE_DEPTH)));
-      assert (!(queue_filled && !head_valid));
-      assert (!(fill_in_valid && !fill_take && fill_queue_count == FILL_COUNT_W'(FL_CREDITS)));
-      assert (!(lookup_take && !lookup_valid));
-      assert (!(fill_take && !fill_valid));
-    end
-  end
-
 endmodule

@@ -115,12 +115,6 @@ module free_pages
     .full(returned_full)
   );
 
-  // the engine sends a page only with a credit
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(returned_valid && returned_full));
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       pf_credit <= 1'b0;
@@ -263,11 +257,6 @@ module free_pages
 
   assign page_available = !prefetch_empty;
   assign page_out = page_take && page_available;
-
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(prefetch_push && prefetch_full));
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)

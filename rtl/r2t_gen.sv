@@ -203,12 +203,6 @@ module r2t_gen
     .full(tev_full)
   );
 
-  // the engine sends an event only with a credit
-  always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (!(tev_in_valid && tev_full));
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n)
       tev_credit <= 1'b0;

@@ -23,28 +23,56 @@ module slice_stage
   input  logic head_pop
 );
 
-  // stage register; the writer finishes every beat in its cycle
+  // stage register with a skid entry; the writer waits only for ring space or staging room, and
+  // the runs stage holds from the skid flag, so no stall decision reaches back combinationally
   logic valid;
   stage_beat_t beat;
+  logic skid_valid;
+  stage_beat_t skid_beat;
+  logic take_in;
+  logic proceed;
+  logic move;
+
+  assign take_in = adv_runs & in_valid;
+  assign move = !valid | proceed;
+  assign stage_stall = skid_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       valid <= 1'b0;
-    else
-      valid <= adv_runs & in_valid;
+      skid_valid <= 1'b0;
+    end else begin
+      if (move) begin
+        valid <= skid_valid | take_in;
+        skid_valid <= skid_valid & take_in;
+      end else if (take_in) begin
+        skid_valid <= 1'b1;
+      end
+    end
   end
 
   logic gated_stage;
+  logic gated_skid;
 
   clock_gate u_gate_stage (
     .clk(clk),
-    .enable(adv_runs & in_valid),
+    .enable(move & (skid_valid | take_in)),
     .scan_en(scan_en),
     .gated_clk(gated_stage)
   );
 
   always_ff @(posedge gated_stage)
-    beat <= in_beat;
+    beat <= skid_valid ? skid_beat : in_beat;
+
+  clock_gate u_gate_skid (
+    .clk(clk),
+    .enable(take_in & (skid_valid | !move)),
+    .scan_en(scan_en),
+    .gated_clk(gated_skid)
+  );
+
+  always_ff @(posedge gated_skid)
+    skid_beat <= in_beat;
 
   // rotation into buffer order
   logic [127:0] rotated;
@@ -138,9 +166,9 @@ module slice_stage
       extra_entry.data[127:64] = '0;
   end
 
-  assign main_present = valid & beat.main_emit & (!beat.ring | ring_on);
-  assign flush_present = valid & beat.flush_emit & (!beat.ring | ring_on);
-  assign extra_present = valid & (beat.marker_emit | (beat.record_emit & ring_on));
+  assign main_present = proceed & beat.main_emit & (!beat.ring | ring_on);
+  assign flush_present = proceed & beat.flush_emit & (!beat.ring | ring_on);
+  assign extra_present = proceed & (beat.marker_emit | (beat.record_emit & ring_on));
 
   // three write ports, packed in order
   logic [1:0] write_count;
@@ -168,9 +196,16 @@ module slice_stage
   logic [RING_W:0] ring_need;
   logic [RING_W:0] ring_back;
 
-  assign ring_step = valid & ring_on;
+  // a ring is full when the beat's words would reach the read pointer, one word always empty
+  logic ring_ok;
+  logic space_ok;
+
+  assign ring_ok = !ring_on | ((RING_W+1)'(ring_words) <= ring_free);
+  assign space_ok = (5'(beat.main_emit) + 5'(beat.flush_emit) + 5'(beat.marker_emit | beat.record_emit)) <= (5'd16 - held);
+  assign proceed = valid & ring_ok & space_ok;
+  assign ring_step = proceed & ring_on;
   assign ring_need = ring_step ? (RING_W+1)'(ring_words) : '0;
-  assign ring_back = (valid & beat.cancel & ring_on) ? record_words : '0;
+  assign ring_back = (ring_step & beat.cancel) ? record_words : '0;
   assign ring_free_next = ring_free - ring_need + ring_back + ring_release;
 
   always_ff @(posedge clk) begin
@@ -183,11 +218,11 @@ module slice_stage
       record_words <= '0;
       ring_free <= '0;
     end else begin
-      if (valid & beat.prefix_start)
+      if (proceed & beat.prefix_start)
         carry_strobe <= prefix_strobe;
-      else if (valid & beat.cancel)
+      else if (proceed & beat.cancel)
         carry_strobe <= '0;
-      else if (valid & (beat.lanes != 16'h0))
+      else if (proceed & (beat.lanes != 16'h0))
         carry_strobe <= beat.flush_emit ? 16'h0 : (rotated_lanes & ~low_lanes);
       if (ring_restart) begin
         allocate <= '0;
@@ -219,9 +254,9 @@ module slice_stage
   end
 
   always_ff @(posedge clk) begin
-    if (valid & beat.prefix_start)
+    if (proceed & beat.prefix_start)
       carry_data <= prefix_data;
-    else if (valid & (beat.lanes != 16'h0))
+    else if (proceed & (beat.lanes != 16'h0))
       carry_data <= rotated & ~low_bytes;
   end
 
@@ -271,22 +306,17 @@ module slice_stage
   logic [4:0] pending;
   logic [4:0] dropped;
 
-  assign dropped = (valid & beat.cancel) ? pending : 5'd0;
+  assign dropped = (proceed & beat.cancel) ? pending : 5'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       pending <= '0;
-    else if (valid)
+    else if (proceed)
       pending <= beat.pending ? (pending + 5'(write_count)) : 5'd0;
   end
 
-  // the pipeline holds from a flop, early enough that the beat now here and the one behind it
-  // always find three entries and three ring words each
-  logic s_next;
-
   assign fetch = (held != pending) & (!head_valid | head_pop);
   assign held_next = held + 5'(write_count) - 5'(fetch) - dropped;
-  assign s_next = adv_runs & in_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -294,7 +324,6 @@ module slice_stage
       read_select <= 16'h0001;
       held <= '0;
       head_valid <= 1'b0;
-      stage_stall <= 1'b0;
     end else begin
       write_index <= write_index + 4'(write_count) - 4'(dropped);
       if (fetch)
@@ -302,8 +331,6 @@ module slice_stage
       held <= held_next;
       if (!head_valid | head_pop)
         head_valid <= (held != pending);
-      stage_stall <= ((held_next + (s_next ? 5'd3 : 5'd0)) > 5'd13)
-                   | (ring_on & !ring_restart & (ring_free_next < (s_next ? (RING_W+1)'(6) : (RING_W+1)'(3))));
     end
   end
 

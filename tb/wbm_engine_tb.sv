@@ -47,8 +47,9 @@ module wbm_engine_tb;
   int errors;
 
   // clock and reset
-  logic clk;
-  logic rst_n;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  bit started = 1'b0;
   int cycle;
   int reset_hold;
   int reset_assert_cycle;
@@ -1052,7 +1053,7 @@ module wbm_engine_tb;
             slot_prev_valid[t][i] = 1;
             slot_unsettled[t][i] = 1;
             hold_page(slot_page[t][i], t, i, HOLD_ABORT, 0);
-          end else if (slot_ho_maybe[t][i]) begin
+          end else if (slot_ho_maybe[t][i] && !page_held[slot_page[t][i]]) begin
             // the completing fill may have been dropped, so the walk may free it
             hold_page(slot_page[t][i], t, i, HOLD_ABORT, 1);
           end
@@ -1560,7 +1561,7 @@ module wbm_engine_tb;
   endfunction
 
   // one step per cycle, at the falling edge, so that both sides of every transfer are settled
-  always @(negedge clk) begin
+  always @(negedge clk) if (started) begin
     string name;
     bit active;
     cycle++;
@@ -1629,7 +1630,6 @@ module wbm_engine_tb;
 
   // clock
   initial begin
-    clk = 0;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.889;
     high_ps = int'(period_ns * 1000.0) / 2;
@@ -2012,7 +2012,9 @@ module wbm_engine_tb;
   task automatic drain();
     managed.delete();
     calm();
-    wait_cycles(20);
+    while (fills_queued() > 0)
+      @(posedge clk);
+    wait_cycles(200);
     for (int t = 0; t < TASKS; t++) begin
       bit busy;
       busy = task_phase[t] == PH_OPEN || task_phase[t] == PH_OPENING || ctx_lo[t].open;
@@ -2873,6 +2875,7 @@ module wbm_engine_tb;
     calm();
     traffic_profile(30, 30, 10);
     reset_model();
+    started = 1;
     wait_sweep();
     configure();
     case (test_name)

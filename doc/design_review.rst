@@ -85,9 +85,9 @@ recorded with the runs.
        the start of the next BHS in one beat. A burst of commands runs at about 87% or raises a false
        header digest error.
      - medium
-     - A header CRC with closing and opening chains in one beat, and delineation that closes one
-       BHS and opens the next in one beat. The built slice then spends three cycles writing the BHS
-       of every ringed PDU to the ring, so a burst of command PDUs still runs below full rate.
+     - A header CRC with closing and opening chains in one beat, delineation that closes one BHS
+       and opens the next in one beat, and command PDUs that stream their BHS to the ring as it
+       arrives.
      - ``+test=commands``: bursts of command PDUs at every start lane, one corrupted header digest
        a port. The rate of a burst is not measured there
    * - R9

@@ -65,9 +65,9 @@ Receive rings
 
 Each port's receive ring must lie outside the 64 MiB page pool. Firmware writes ``POOL_BASE`` first,
 then each ring's base and size. A base or size that would make the ring overlap the pool is refused
-with PSLVERR, and the register keeps its old value. Base and size are multiples of 16 bytes, the
-size is at most 16 MiB, and a size of 0 disables the ring. While the ring is full the port stalls,
-so firmware must keep advancing ``RING_RPTR``. It only moves the pointer forward, never past
+with PSLVERR, and the register keeps its old value. Base and size are multiples of 16 bytes, and
+the size is 0, which disables the ring, or from 256 bytes to 16 MiB. While the ring is full the port
+stalls, so firmware must keep advancing ``RING_RPTR``. It only moves the pointer forward, never past
 ``RING_WPTR``, because the slice frees the words between the old and the new value. Ring registers
 are changed only while the port carries no PDU that goes to the ring.
 

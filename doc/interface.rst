@@ -293,8 +293,8 @@ index    name            access  description
 =======  ==============  ======  ==================================================================
 0x00     RING_BASE_LO    RW      bits 31:4 are address bits 31:4 of the ring, bits 3:0 read 0
 0x01     RING_BASE_HI    RW      bits 7:0 are address bits 39:32 of the ring
-0x02     RING_SIZE       RW      ring size in bytes, a multiple of 16 and at most 16 MiB, 0
-                                 disables the ring
+0x02     RING_SIZE       RW      ring size in bytes, a multiple of 16 from 256 to 16 MiB, or 0
+                                 to disable the ring
 0x03     RING_RPTR       RW      bits 23:4 are the offset of the next word that firmware will read
 0x04     RING_WPTR       RO      bits 23:4 are the offset after the last complete record
 0x05     POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool
@@ -314,7 +314,8 @@ Counters are 32 bits wide and wrap.
 
 A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE is checked as a whole ring against the POOL_BASE
 held by the slice. It is refused with PSLVERR, and changes nothing, when the size is not a multiple
-of 16, is above 16 MiB, or makes a ring of non-zero size overlap the 64 MiB pool. An accepted write
+of 16, is not 0 but below 256 bytes, is above 16 MiB, or makes a ring of non-zero size overlap the
+64 MiB pool. An accepted write
 sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. POOL_BASE is not checked
 against the ring, so firmware writes it first. A write to RING_RPTR frees the ring words between the
 old and the new value, so firmware only moves it forward and never past RING_WPTR.
@@ -352,8 +353,12 @@ Receive ring records
 --------------------
 
 A PDU that is not placed is written to the ring as it arrived, from the first byte of its BHS to
-the last byte of its data digest, pad included. It is cut into one record for each segment portion,
-and a record also ends at the PDU's end or at a header digest error. A record is one 16-byte header
+the last byte of its data digest, pad included. The first record of a PDU starts with its whole BHS
+and is written in the segment where the BHS completes, and every later record is a segment portion.
+A record also ends at the PDU's end, at a header digest error, or after the beat that takes it past
+the record limit. The limit is 4064 bytes, or (RING_SIZE / 16 - 11) x 16 bytes for a ring smaller
+than 4240 bytes, so that every record fits the ring with room for the two beats that the port may
+still deliver. A record is one 16-byte header
 word followed by its data, starting in lane 0 of the next word. Data bytes beyond the record's
 length in its last word are not written (their strobes are low). Byte 0 of the header is in lane 0,
 and multi-byte fields are little endian.

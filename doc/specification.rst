@@ -232,8 +232,11 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
    DataSegmentLength, TTT and BufferOffset when it completes. One beat can close one BHS and open
    the next (a 52-byte command PDU followed by another PDU). A Data-Out PDU whose TTT is not
    0xFFFFFFFF is placed, unless the tag or its length is out of range. Every other PDU goes to the
-   ring, and for it the unit emits the three BHS words as three beats ahead of the completing beat,
-   so a ringed PDU costs three cycles more than its length.
+   ring. A PDU whose opcode is not Data-Out and whose BHS starts in the current segment streams its
+   BHS to the ring from word 0 as it arrives, so back-to-back command PDUs run at one beat a cycle.
+   For any other ringed PDU (a Data-Out with TTT 0xFFFFFFFF or an error, or a BHS begun in an
+   earlier segment) the unit emits the three BHS words as three beats ahead of the completing beat,
+   which costs three cycles.
 
 ``slice_crc``
    Holds a header and a data CRC32C unit. Each takes one to four aligned 32-bit words a cycle and
@@ -251,8 +254,8 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
 
 ``slice_stage``
    Rotates data into buffer order, by (buffer offset - sequence offset) mod 16 for placed data and to
-   lane 0 of the record for ring data, and writes up to two entries a cycle into a 16-entry staging
-   buffer of 16-byte words with strobes. A partial word is flushed at every run and segment end. It
+   lane 0 of the record for ring data, and writes up to three entries a cycle into a 16-entry
+   staging buffer of 16-byte words with strobes. A partial word is flushed at every run and segment end. It
    allocates ring words and stalls the pipeline when the ring is full.
 
 ``slice_bw``

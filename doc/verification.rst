@@ -121,9 +121,10 @@ which must be at least 0.99, and its activity gives the power figures.
      - fence counts preset near their wrap before an abort
      - planned
 
-The resets of these runs last 30 ns, except one core reset of 200 ns and the random run's 30 to
-50 ns, so they are shorter than the 40 ns minimum. Runs with every reset at exactly 40 ns are
-planned.
+The resets of these runs last the 40 ns minimum, except one core reset of 200 ns, during which an
+access must end with PSLVERR at once, and the random run's resets of 40 to 60 ns. An APB transfer
+may end at the first ``apb_clk`` edge after ``apb_rst_n`` falls, and the monitors fail any that ends
+from the second edge on.
 
 Engine testbench
 ----------------
@@ -206,9 +207,10 @@ each level, and each fails when it cannot run.
      - setup and hold of the assembled design in both modes at SS and FF with every partition's
        parasitics, and the clock skew between the registers on each side of a partition boundary
      - planned (``scripts/flat_timing.tcl`` is not written yet)
-   * - four-state run (Icarus)
-     - no control output is unknown after reset
-     - planned
+   * - ``make xcheck``
+     - four-state run of the top in Icarus (``tb/icarus/viperfish_wbm_xcheck.sv``): both resets,
+       idle inputs and APB reads, failing on any unknown control output or offered payload
+     - written, fails: Icarus rejects constructs of the slice RTL
 
 Mutants and coverage
 --------------------

@@ -310,8 +310,9 @@ The engine has one ``eng_port`` for each slice, the crossbar ``eng_xbar``, the b
 and the controller ``eng_ctrl``. Each bank serves one lookup a cycle or one fill update every two
 cycles. Nothing leaves the ports until every bank has cleared its SRAMs after reset.
 
-``eng_port`` registers the slice's requests and holds an 8-entry lookup queue, bypassed when empty,
-and an 8-entry fill queue. It returns a credit to the slice when an entry leaves for the crossbar,
+``eng_port`` registers the slice's requests and holds an 8-entry lookup queue and an 8-entry fill
+queue. The lookup queue presents its oldest entry from a head register, so the crossbar arbitrates
+on flops, and an empty queue passes the input register straight through. It returns a credit to the slice when an entry leaves for the crossbar,
 and registers the lookup responses. It counts the lookups that leave for the crossbar (the granted
 count) and the ``lk_done`` pulses (the done count), both modulo 256.
 

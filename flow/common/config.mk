@@ -46,7 +46,6 @@ export TNS_END_PERCENT = 20
 
 # scan
 export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/common/scan_swap.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/scan_stitch.tcl
 
 # floorplan
 export MACRO_PLACE_HALO = 2 2
@@ -60,4 +59,10 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/common/report_place.tcl
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/port_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/post_global_place.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_ROOT)/common/clock.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/common/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L

@@ -1,4 +1,5 @@
-# Chains are stitched by location once the cells have their first placement.
+# Chains are stitched by location after global placement, once the port flops
+# stand at their pins.
 # SCAN_CHAINS maps each clock port to its chain indices, e.g. "clk=0,1,2,3".
 # SCAN_HEADS starts a chain at an instance pin instead of its scan_in port,
 # e.g. "0=u_slice3:scan_out[0]" where the partitions' chains come first.
@@ -66,41 +67,88 @@ proc chain_head { block index } {
   return [scan_port_net $block "scan_in\[$index\]"]
 }
 
-# scan_out is tied low in the RTL: free the port from its tie cell
+# scan_out is tied low in the RTL and buffered at its port: free the port and
+# remove the tie and buffers that drove it
 proc drive_scan_out { block name net } {
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   if { $old ne "NULL" } {
     $bterm disconnect
-    set loads 0
+  }
+  while { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
+    set driver ""
     foreach iterm [$old getITerms] {
       if { [$iterm isInputSignal] } {
-        incr loads
+        set driver ""
+        break
+      }
+      set driver [$iterm getInst]
+    }
+    if { $driver eq "" || ![regexp {^(BUF|HB|INV|TIE)} [[$driver getMaster] getName]] } {
+      break
+    }
+    set upstream "NULL"
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set upstream [$iterm getNet]
       }
     }
-    if { $loads == 0 && [llength [$old getBTerms]] == 0 } {
-      foreach iterm [$old getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $old
-    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    set old $upstream
   }
   $bterm connect $net
 }
 
-proc snake_order { flops } {
-  set keyed {}
+# A chain leaves its scan_in pin and comes back to its scan_out pin, both of
+# which have only the partition's own share of the cycle: flops on one side of
+# the line from the pin through the strip go out by distance, the others come
+# back, each in rings of 5 um walked across.
+proc loop_order { flops pin } {
+  lassign $pin px py
+  set sum_x 0.0
+  set sum_y 0.0
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    set band [expr { $y / 5400 }]
-    set key [expr { $band % 2 ? -$x : $x }]
-    lappend keyed [list $band $key $inst]
+    set sum_x [expr { $sum_x + $x }]
+    set sum_y [expr { $sum_y + $y }]
+  }
+  set dx [expr { $sum_x / [llength $flops] - $px }]
+  set dy [expr { $sum_y / [llength $flops] - $py }]
+  set out {}
+  set back {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set rx [expr { $x - $px }]
+    set ry [expr { $y - $py }]
+    set ring [expr { int(hypot($rx, $ry) / 5000.0) }]
+    set across [expr { atan2($ry, $rx) }]
+    set across [expr { $ring % 2 ? -$across : $across }]
+    if { $dx * $ry - $dy * $rx >= 0 } {
+      lappend out [list $ring $across $inst]
+    } else {
+      lappend back [list $ring [expr { -$across }] $inst]
+    }
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $out]] {
+    lappend ordered [lindex $item 2]
+  }
+  foreach item [lsort -integer -decreasing -index 0 [lsort -real -index 1 $back]] {
     lappend ordered [lindex $item 2]
   }
   return $ordered
+}
+
+proc pin_location { block name } {
+  set bterm [$block findBTerm $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  set die [$block getDieArea]
+  return [list [$die xMin] [$die yMin]]
 }
 
 set domains {}
@@ -133,7 +181,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set index [lindex $indices $chain]
     set previous [chain_head $block $index]
     set length 0
-    set ordered [snake_order [lrange $by_x $first $last]]
+    set ordered [loop_order [lrange $by_x $first $last] [pin_location $block "scan_out\[$index\]"]]
 
     # a chain must not end on a synchronizer's first stage
     set tail [lindex $ordered end]

@@ -84,3 +84,12 @@ foreach module $::gated_modules {
 puts "synth_gates: $gate_count inferred clock gates in [llength $::gated_modules] modules, SE on scan_en"
 
 yosys hierarchy -check -top $::env(DESIGN_NAME)
+
+# A partition that is a black box here is an abstract later, which has no
+# parameters, so its instances drop the ones its RTL gave them.
+foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
+  set dump [tee -q -s result.string dump t:$module]
+  foreach name [lsort -unique [regexp -all -inline {parameter \\\S+} $dump]] {
+    yosys setparam -unset [string range $name 11 end] t:$module
+  }
+}

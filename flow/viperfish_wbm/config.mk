@@ -4,7 +4,8 @@ export DESIGN_NAME = viperfish_wbm
 export DESIGN_NICKNAME = viperfish_wbm
 export LEVEL_RTL ?= $(RTL_DIR)/viperfish_wbm.sv $(RTL_DIR)/apb_regs.sv $(RTL_DIR)/r2t_gen.sv \
                     $(RTL_DIR)/free_pages.sv $(RTL_DIR)/session_table.sv $(wildcard $(RTL_DIR)/top_*.sv)
-export PARTITION_RTL ?= $(RTL_DIR)/wbm_slice.sv $(RTL_DIR)/wbm_engine.sv
+export PARTITION_RTL ?= $(wildcard $(RTL_DIR)/slice_*.sv $(RTL_DIR)/eng_*.sv) \
+                        $(RTL_DIR)/wbm_slice.sv $(RTL_DIR)/wbm_engine.sv
 export VERILOG_FILES = $(COMMON_RTL) $(LEVEL_RTL) $(PARTITION_RTL)
 
 # partitions are black boxes in synthesis and abstracts of their placed
@@ -13,7 +14,6 @@ export SYNTH_BLACKBOXES = wbm_slice wbm_engine
 export PARTITION_BUILD ?= $(PROJECT_ROOT)/build
 partition_view = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)$(2)
 export ADDITIONAL_LEFS += $(call partition_view,wbm_slice,.lef) $(call partition_view,wbm_engine,.lef)
-export ADDITIONAL_LIBS += $(wildcard $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib))
 export SLOW_LIB_FILES += $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib)
 export FAST_LIB_FILES += $(call partition_view,wbm_slice,_fast.lib) $(call partition_view,wbm_engine,_fast.lib)
 

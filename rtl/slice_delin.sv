@@ -46,9 +46,15 @@ module slice_delin
     .gated_clk(gated_stage)
   );
 
+  // digest enables are looked up as the beat enters, off the length arithmetic below
+  logic header_digest;
+  logic data_digest;
+
   always_ff @(posedge gated_stage) begin
     beat <= in_beat;
     load_words <= high_rdata[255 -: 96];
+    header_digest <= header_digest_enable[in_beat.conn];
+    data_digest <= data_digest_enable[in_beat.conn];
   end
 
   // connection state, live or loaded
@@ -147,8 +153,6 @@ module slice_delin
   logic [31:0] length_word;
   logic [7:0] ahs;
   logic [23:0] dsl;
-  logic header_digest;
-  logic data_digest;
   logic [23:0] length_header;
   logic [23:0] length_digest;
   logic [23:0] length_data;
@@ -164,8 +168,6 @@ module slice_delin
                                                           : beat.data[32*next_word +: 32];
   assign ahs = length_word[7:0];
   assign dsl = {length_word[15:8], length_word[23:16], length_word[31:24]};
-  assign header_digest = header_digest_enable[beat.conn];
-  assign data_digest = data_digest_enable[beat.conn];
   logic [8:0] header_words;
   logic dsl_tail;
 

@@ -320,9 +320,9 @@ sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. POOL_BASE i
 against the ring, so firmware writes it first. A write to RING_RPTR frees the ring words between the
 old and the new value, so firmware only moves it forward and never past RING_WPTR.
 
-The digest bits of CONN_CTRL take effect at the next PDU that starts on the connection. A write with
-bit 31 set also waits until every stage of the slice is empty, which stalls ``tcp_ready`` for a few
-cycles, then clears the connection's delineation state and its header digest stop. Its response
+The digest bits of CONN_CTRL take effect for the PDUs whose lengths the slice reads after the write.
+A write with bit 31 set also waits until every stage of the slice is empty, which stalls
+``tcp_ready`` for a few cycles, then clears the connection's delineation state and its header digest stop. Its response
 follows the reset, and the connection's next byte must start a PDU.
 
 Reads of other words, and writes to read-only registers, end with PSLVERR.
@@ -572,9 +572,9 @@ Where requests meet
      - The second continues with the live state of the first at full rate. The result is the same
        as one segment with the bytes of both.
    * - cfg writes against traffic on the same connection
-     - The digest bits of CONN_CTRL are sampled when a PDU starts, so a PDU that has started keeps
-       the setting that it began with, and every PDU that starts after the write's response uses the
-       new one. A connection reset waits until the slice is empty, holding ``tcp_ready`` low, and
+     - The digest bits of CONN_CTRL are read with the length word of each BHS, so a PDU whose BHS
+       has passed that word keeps the setting that it had, and every PDU that starts after the
+       write's response uses the new one. A connection reset waits until the slice is empty, holding ``tcp_ready`` low, and
        applies between two beats.
    * - ring register writes against ring traffic
      - A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE restarts the ring at once. Words already

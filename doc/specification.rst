@@ -223,7 +223,7 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
 ``slice_delin``
    Classifies each 32-bit lane group (BHS, AHS, header digest, data, data digest, next PDU) and pad
    bytes from the PDU word position, TotalAHSLength, DataSegmentLength and the connection's digest
-   enables, which it samples when a PDU starts. Every region boundary falls on a 4-byte lane
+   enables, which it reads with the length word of each BHS. Every region boundary falls on a 4-byte lane
    boundary, because PDU lengths are multiples of four and lanes follow the sequence offset. A
    segment that ends inside a word leaves up to three bytes as a residue in the state.
 

@@ -34,8 +34,8 @@ $(addprefix checks-netlist-,$(CHECK_LEVELS)): checks-netlist-%: checks-db-%
 # scan shift
 SCAN_CELLS := $(CHECKS_DIR)/scan/asap7_cells.v
 SCAN_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SCAN_LIBS = $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
-  $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+SCAN_LIBS = $(foreach group,AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120,$(foreach vt,LVT RVT SLVT,\
+  $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(subst _,_$(vt)_SS_nldm_,$(group)).lib*)))
 
 # cell models from the Liberty functions; the clock gate has none there
 $(SCAN_CELLS):
@@ -89,7 +89,8 @@ $(addprefix scan-sim-,$(CHECK_LEVELS)): scan-sim-%: $(SCAN_CELLS)
 scan-check: $(addprefix scan-check-,$(CHECK_LEVELS))
 
 # flat timing: sign-off's routed netlists and parasitics where they exist,
-# else the flow's netlists without wires
+# else the flow's netlists without wires; FLAT_JUDGE=1 fails on negative
+# slack before routing too, FLAT_JUDGE=0 never
 FLAT_RUNS := func-SS func-FF shift-SS shift-FF
 flat_routed = $(wildcard build/signoff/$(1)/layout/final.v)
 flat_netlists = $(foreach level,$(CHECK_LEVELS),$(level)=$(or $(call flat_routed,$(level)),$(CHECKS_DIR)/$(level)/netlist.v))
@@ -100,20 +101,21 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
 
 flat-timing-%: $(flat_inputs)
 	@mkdir -p $(CHECKS_DIR)/flat
-	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) SECTIONS=slack \
+	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) WORK=$(CHECKS_DIR)/flat/liberty-$* SECTIONS=slack JUDGE_SLACK=$(or $(FLAT_JUDGE),auto) \
 	  NETLISTS='$(flat_netlists)' SPEFS='$(call flat_spefs,$(lastword $(subst -, ,$*)))' \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$*.log 2>&1; \
-	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat/$*.log | grep -A 200 "^flat timing: " | grep -v "^Error: flat_timing" ; exit $$status
+	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat/$*.log; exit $$status
 
-# register pairs across each partition boundary, in mission mode
+# register pairs across each partition boundary, in mission mode; SKEW_JUDGE=1
+# asks for a judgement before the trees are built
 skew-check: skew-check-SS skew-check-FF
 
 skew-check-%: $(flat_inputs)
 	@mkdir -p $(CHECKS_DIR)/flat
-	MODE=func CORNER=$* SECTIONS=skew NETLISTS='$(flat_netlists)' SPEFS='$(call flat_spefs,$*)' \
+	MODE=func CORNER=$* WORK=$(CHECKS_DIR)/flat/liberty-skew-$* SECTIONS=skew NETLISTS='$(flat_netlists)' SPEFS='$(call flat_spefs,$*)' \
 	  JUDGE_SKEW=$(or $(SKEW_JUDGE),auto) \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/skew-$*.log 2>&1; \
-	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat/skew-$*.log | grep -A 200 "^flat timing: "; exit $$status
+	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat/skew-$*.log; exit $$status
 
 # SLVT share and utilization of each level's own cells
 slvt-check: $(addprefix slvt-check-,$(CHECK_LEVELS))

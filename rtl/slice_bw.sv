@@ -196,9 +196,16 @@ module slice_bw
   assign marker = head.data[$bits(marker_t)-1:0];
   assign zero_fill = marker.data_ok & marker.final_flag & marker.dsl_zero;
 
+  // plain copies of the fields that are indexed, for the four-state simulator
+  logic [2:0][12:0] marker_count;
+  logic [2:0] marker_misses;
+
+  assign marker_count = marker.count;
+  assign marker_misses = miss_pages[marker.conn];
+
   always_comb begin
     for (int i = 0; i < 3; i++)
-      wanted[i] = marker.data_ok & (marker.count[i] != 13'd0) & !miss_pages[marker.conn][i];
+      wanted[i] = marker.data_ok & (marker_count[i] != 13'd0) & !marker_misses[i];
     if (zero_fill)
       wanted = 3'b001;
     pending = wanted & ~sent;
@@ -252,7 +259,7 @@ module slice_bw
       fl_gen <= marker.gen;
       fl_slot <= fill_page[3:0];
       fl_window <= fill_page[11:4];
-      fl_count <= zero_fill ? 13'd0 : marker.count[fill_next];
+      fl_count <= zero_fill ? 13'd0 : marker_count[fill_next];
       fl_final <= marker.final_flag & (pending_after == 3'd0);
     end
   end

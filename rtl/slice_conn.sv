@@ -201,11 +201,18 @@ module slice_conn
   assign residue_count = c2_beat.first ? (c2_load ? loaded_state.residue_count : live_residue_count) : 2'd0;
   assign start_lane = lowest_lane(c2_beat.keep);
 
+  // plain copies of the fields that loops index, for the four-state simulator
+  logic [15:0] c2_keep;
+  logic [127:0] c2_data;
+
+  assign c2_keep = c2_beat.keep;
+  assign c2_data = c2_beat.data;
+
   always_comb begin
     for (int lane = 0; lane < 16; lane++) begin
       fill[lane] = (lane[3:2] == start_lane[3:2]) & (2'(lane) < residue_count);
-      keep[lane] = c2_beat.keep[lane] | fill[lane];
-      merged[8*lane +: 8] = fill[lane] ? residue[8*lane[1:0] +: 8] : c2_beat.data[8*lane +: 8];
+      keep[lane] = c2_keep[lane] | fill[lane];
+      merged[8*lane +: 8] = fill[lane] ? residue[8*lane[1:0] +: 8] : c2_data[8*lane +: 8];
     end
   end
 

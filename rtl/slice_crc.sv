@@ -35,14 +35,14 @@ module slice_crc
   output logic count_protocol
 );
 
-  function automatic logic [4:0][31:0] seed_advance();
-    logic [4:0][31:0] table_value;
+  function automatic logic [5*32-1:0] seed_advance();
+    logic [5*32-1:0] table_value;
     for (int n = 0; n < 5; n++)
-      table_value[n] = crc_advance_reference(CRC_SEED, n);
+      table_value[32*n +: 32] = crc_advance_reference(CRC_SEED, n);
     return table_value;
   endfunction
 
-  localparam logic [4:0][31:0] SEED_ADVANCE = seed_advance();
+  localparam logic [5*32-1:0] SEED_ADVANCE = seed_advance();
 
   // words of a contiguous mask moved up so the last one sits in position 3
   function automatic logic [127:0] align_words(input logic [127:0] words, input logic [3:0] mask);
@@ -94,20 +94,36 @@ module slice_crc
   logic [3:0] data_mask;
   logic [2:0] open_count;
   logic [13:0] span;
+  logic [15:0] place_lanes;
+  logic [15:0] ring_lanes;
+  logic [15:0] prefix_lanes;
   logic [15:0] kept_lanes;
+
+  // plain copies of the fields that loops index, for the four-state simulator
+  logic [3:0] k_full;
+  logic [3:0][2:0] k_cls;
+  logic [127:0] k_data;
+  logic [15:0] k_keep;
+  logic [15:0] k_pad;
+
+  assign k_full = k_beat.full;
+  assign k_cls = k_beat.info.cls;
+  assign k_data = k_beat.info.data;
+  assign k_keep = k_beat.info.keep;
+  assign k_pad = k_beat.info.pad;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      header_mask[w] = k_beat.full[w] & ((k_beat.info.cls[w] == CLS_BHS) | (k_beat.info.cls[w] == CLS_AHS));
-      open_mask[w] = k_beat.full[w] & (k_beat.info.cls[w] == CLS_NEXT);
-      data_mask[w] = k_beat.full[w] & (k_beat.info.cls[w] == CLS_DATA);
+      header_mask[w] = k_full[w] & ((k_cls[w] == CLS_BHS) | (k_cls[w] == CLS_AHS));
+      open_mask[w] = k_full[w] & (k_cls[w] == CLS_NEXT);
+      data_mask[w] = k_full[w] & (k_cls[w] == CLS_DATA);
     end
     open_count = count_words(open_mask);
 
     k_out.info = k_beat.info;
     k_out.header_fold = crc_fold(align_words(k_beat.info.data, header_mask));
     k_out.header_count = count_words(header_mask);
-    k_out.open_fold = crc_fold(align_words(k_beat.info.data, open_mask)) ^ SEED_ADVANCE[open_count];
+    k_out.open_fold = crc_fold(align_words(k_beat.info.data, open_mask)) ^ SEED_ADVANCE[32*open_count +: 32];
     k_out.header_open = |open_mask;
     k_out.data_fold = crc_fold(align_words(k_beat.info.data, data_mask));
     k_out.data_count = count_words(data_mask);
@@ -120,13 +136,13 @@ module slice_crc
     k_out.data_digest_pos = '0;
     k_out.data_digest_seen = 1'b0;
     for (int w = 0; w < 4; w++) begin
-      if (k_beat.full[w] & (k_beat.info.cls[w] == CLS_HD)) begin
-        k_out.header_digest = k_beat.info.data[32*w +: 32];
+      if (k_full[w] & (k_cls[w] == CLS_HD)) begin
+        k_out.header_digest = k_data[32*w +: 32];
         k_out.header_digest_pos = 2'(w);
         k_out.header_digest_seen = 1'b1;
       end
-      if (k_beat.full[w] & (k_beat.info.cls[w] == CLS_DD)) begin
-        k_out.data_digest = k_beat.info.data[32*w +: 32];
+      if (k_full[w] & (k_cls[w] == CLS_DD)) begin
+        k_out.data_digest = k_data[32*w +: 32];
         k_out.data_digest_pos = 2'(w);
         k_out.data_digest_seen = 1'b1;
       end
@@ -148,23 +164,25 @@ module slice_crc
     // lanes before the digest checks, with the ring count for a header digest error
     for (int lane = 0; lane < 16; lane++) begin
       logic [2:0] lane_class;
-      lane_class = k_beat.info.cls[lane/4];
-      k_out.place_lanes[lane] = k_beat.info.keep[lane] & (lane_class == CLS_DATA) & !k_beat.info.pad[lane];
-      k_out.ring_lanes[lane] = k_beat.info.keep[lane]
-                             & ((lane_class == CLS_AHS) | (lane_class == CLS_HD) | (lane_class == CLS_DATA)
-                              | (lane_class == CLS_DD) | ((lane_class == CLS_BHS) & k_beat.info.early));
-      k_out.prefix_lanes[lane] = k_beat.info.keep[lane] & (lane_class == CLS_NEXT) & k_beat.info.prefix;
+      lane_class = k_cls[lane/4];
+      place_lanes[lane] = k_keep[lane] & (lane_class == CLS_DATA) & !k_pad[lane];
+      ring_lanes[lane] = k_keep[lane]
+                       & ((lane_class == CLS_AHS) | (lane_class == CLS_HD) | (lane_class == CLS_DATA)
+                        | (lane_class == CLS_DD) | ((lane_class == CLS_BHS) & k_beat.info.early));
+      prefix_lanes[lane] = k_keep[lane] & (lane_class == CLS_NEXT) & k_beat.info.prefix;
+      kept_lanes[lane] = ring_lanes[lane] & (2'(lane / 4) <= k_out.header_digest_pos);
     end
-    k_out.place_first = lowest_lane(k_out.place_lanes);
-    k_out.place_last = highest_lane(k_out.place_lanes);
-    k_out.ring_first = lowest_lane(k_out.ring_lanes);
-    k_out.ring_last = highest_lane(k_out.ring_lanes);
-    k_out.place_count = count_lanes(k_out.place_lanes);
-    k_out.ring_count = count_lanes(k_out.ring_lanes);
-    k_out.prefix_count = count_lanes(k_out.prefix_lanes);
-    k_out.prefix_word = k_out.prefix_lanes[4] ? 2'd1 : (k_out.prefix_lanes[8] ? 2'd2 : 2'd3);
-    for (int lane = 0; lane < 16; lane++)
-      kept_lanes[lane] = k_out.ring_lanes[lane] & (2'(lane / 4) <= k_out.header_digest_pos);
+    k_out.place_lanes = place_lanes;
+    k_out.ring_lanes = ring_lanes;
+    k_out.prefix_lanes = prefix_lanes;
+    k_out.place_first = lowest_lane(place_lanes);
+    k_out.place_last = highest_lane(place_lanes);
+    k_out.ring_first = lowest_lane(ring_lanes);
+    k_out.ring_last = highest_lane(ring_lanes);
+    k_out.place_count = count_lanes(place_lanes);
+    k_out.ring_count = count_lanes(ring_lanes);
+    k_out.prefix_count = count_lanes(prefix_lanes);
+    k_out.prefix_word = prefix_lanes[4] ? 2'd1 : (prefix_lanes[8] ? 2'd2 : 2'd3);
     k_out.ring_count_error = count_lanes(kept_lanes);
   end
 
@@ -229,6 +247,7 @@ module slice_crc
   logic stopped_now;
   logic header_error;
   logic [3:0] drop;
+  logic [15:0] drop_lanes;
   logic data_error;
 
   assign stopped_now = stopped[v_beat.info.conn];
@@ -256,10 +275,10 @@ module slice_crc
   // words after the digest, and every placed word of that beat lies after it
   always_comb begin
     out_beat.info = v_beat.info;
-    for (int lane = 0; lane < 16; lane++) begin
-      out_beat.place_lanes[lane] = v_beat.place_lanes[lane] & !drop[lane/4];
-      out_beat.ring_lanes[lane] = v_beat.ring_lanes[lane] & !drop[lane/4];
-    end
+    for (int lane = 0; lane < 16; lane++)
+      drop_lanes[lane] = drop[lane/4];
+    out_beat.place_lanes = v_beat.place_lanes & ~drop_lanes;
+    out_beat.ring_lanes = v_beat.ring_lanes & ~drop_lanes;
     out_beat.prefix_lanes = (stopped_now | header_error) ? 16'h0 : v_beat.prefix_lanes;
     out_beat.place_count = (stopped_now | header_error) ? 5'd0 : v_beat.place_count;
     if (stopped_now)

@@ -85,6 +85,13 @@ module slice_delin
   assign reached = !in_bhs | (4'(beat.full_count) >= bhs_left);
   assign after_bhs = in_bhs ? 3'(4'(beat.full_count) - bhs_left) : beat.full_count;
 
+  // plain copies of the fields that are indexed, for the four-state simulator
+  logic [3:0] beat_present;
+  logic [127:0] beat_data;
+
+  assign beat_present = beat.present;
+  assign beat_data = beat.data;
+
   // word classes
   logic [3:0][2:0] cls;
   logic [3:0][3:0] index;
@@ -97,7 +104,7 @@ module slice_delin
       relative = 2'(w) - beat.first_word;
       past[w] = in_bhs ? 3'(relative - 2'(bhs_left)) : 3'(relative);
       index[w] = '0;
-      if (!beat.present[w]) begin
+      if (!beat_present[w]) begin
         cls[w] = CLS_NONE;
       end else if (in_bhs & (4'(relative) < bhs_left)) begin
         cls[w] = CLS_BHS;
@@ -164,8 +171,8 @@ module slice_delin
   assign take_next = pdu_end & (next_words >= 3'd2);
   assign next_word = beat.first_word + 2'(beat.full_count - next_words) + 2'd1;
   // the select avoids the pdu end decision, which only gates the capture
-  assign length_word = (in_bhs & (state.bhs_pos <= 4'd1)) ? beat.data[32*current_word +: 32]
-                                                          : beat.data[32*next_word +: 32];
+  assign length_word = (in_bhs & (state.bhs_pos <= 4'd1)) ? beat_data[32*current_word +: 32]
+                                                          : beat_data[32*next_word +: 32];
   assign ahs = length_word[7:0];
   assign dsl = {length_word[15:8], length_word[23:16], length_word[31:24]};
   logic [8:0] header_words;

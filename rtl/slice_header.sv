@@ -51,6 +51,19 @@ module slice_header
   always_ff @(posedge gated_stage)
     beat <= in_beat;
 
+  // plain copies of the fields that loops index, for the four-state simulator
+  logic [3:0] beat_full;
+  logic [3:0][2:0] beat_cls;
+  logic [3:0][3:0] beat_index;
+  logic [127:0] beat_data;
+  logic [15:0] beat_keep;
+
+  assign beat_full = beat.full;
+  assign beat_cls = beat.cls;
+  assign beat_index = beat.index;
+  assign beat_data = beat.data;
+  assign beat_keep = beat.keep;
+
   // bhs assembly, live or loaded from the partial-header words
   logic [11:0][31:0] bhs;
   logic [11:0][31:0] bhs_next;
@@ -58,8 +71,8 @@ module slice_header
   always_comb begin
     bhs_next = bhs;
     for (int w = 0; w < 4; w++)
-      if (beat.full[w] & ((beat.cls[w] == CLS_BHS) | (beat.cls[w] == CLS_NEXT)))
-        bhs_next[beat.index[w]] = beat.data[32*w +: 32];
+      if (beat_full[w] & ((beat_cls[w] == CLS_BHS) | (beat_cls[w] == CLS_NEXT)))
+        bhs_next[beat_index[w]] = beat_data[32*w +: 32];
   end
 
   logic bhs_load;
@@ -138,9 +151,9 @@ module slice_header
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      start_bhs[w] = (&beat.keep[4*w +: 4]) & (beat.cls[w] == CLS_BHS) & (beat.index[w] == 4'd0);
-      start_next[w] = (&beat.keep[4*w +: 4]) & (beat.cls[w] == CLS_NEXT) & (beat.index[w] == 4'd0);
-      ring_opcode[w] = (beat.data[32*w +: 6] != 6'h05);
+      start_bhs[w] = (&beat_keep[4*w +: 4]) & (beat_cls[w] == CLS_BHS) & (beat_index[w] == 4'd0);
+      start_next[w] = (&beat_keep[4*w +: 4]) & (beat_cls[w] == CLS_NEXT) & (beat_index[w] == 4'd0);
+      ring_opcode[w] = (beat_data[32*w +: 6] != 6'h05);
     end
   end
 

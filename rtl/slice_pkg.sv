@@ -272,49 +272,50 @@ package slice_pkg;
     return value;
   endfunction
 
-  // rows of the fold matrix, so each output bit is one xor tree
-  function automatic logic [31:0][127:0] fold_rows();
-    logic [31:0][127:0] rows;
+  // rows of the fold matrix, so each output bit is one xor tree; the matrices are flat vectors
+  // because the four-state simulator takes no packed-array parameters
+  function automatic logic [32*128-1:0] fold_rows();
+    logic [32*128-1:0] rows;
     logic [31:0] column;
     rows = '0;
     for (int j = 0; j < 128; j++) begin
       column = crc_fold_reference(128'(1) << j);
       for (int k = 0; k < 32; k++)
-        rows[k][j] = column[k];
+        rows[128*k + j] = column[k];
     end
     return rows;
   endfunction
 
-  function automatic logic [31:0][31:0] advance_rows(input int count);
-    logic [31:0][31:0] rows;
+  function automatic logic [32*32-1:0] advance_rows(input int count);
+    logic [32*32-1:0] rows;
     logic [31:0] column;
     rows = '0;
     for (int j = 0; j < 32; j++) begin
       column = crc_advance_reference(32'(1) << j, count);
       for (int k = 0; k < 32; k++)
-        rows[k][j] = column[k];
+        rows[32*k + j] = column[k];
     end
     return rows;
   endfunction
 
-  localparam logic [31:0][127:0] FOLD_ROWS = fold_rows();
-  localparam logic [31:0][31:0] ADVANCE1_ROWS = advance_rows(1);
-  localparam logic [31:0][31:0] ADVANCE2_ROWS = advance_rows(2);
-  localparam logic [31:0][31:0] ADVANCE3_ROWS = advance_rows(3);
-  localparam logic [31:0][31:0] ADVANCE4_ROWS = advance_rows(4);
+  localparam logic [32*128-1:0] FOLD_ROWS = fold_rows();
+  localparam logic [32*32-1:0] ADVANCE1_ROWS = advance_rows(1);
+  localparam logic [32*32-1:0] ADVANCE2_ROWS = advance_rows(2);
+  localparam logic [32*32-1:0] ADVANCE3_ROWS = advance_rows(3);
+  localparam logic [32*32-1:0] ADVANCE4_ROWS = advance_rows(4);
 
   // contribution of four words from a zero state, last word in bits 127:96
   function automatic logic [31:0] crc_fold(input logic [127:0] words);
     logic [31:0] value;
     for (int k = 0; k < 32; k++)
-      value[k] = ^(words & FOLD_ROWS[k]);
+      value[k] = ^(words & FOLD_ROWS[128*k +: 128]);
     return value;
   endfunction
 
-  function automatic logic [31:0] apply_rows(input logic [31:0][31:0] rows, input logic [31:0] state);
+  function automatic logic [31:0] apply_rows(input logic [32*32-1:0] rows, input logic [31:0] state);
     logic [31:0] value;
     for (int k = 0; k < 32; k++)
-      value[k] = ^(state & rows[k]);
+      value[k] = ^(state & rows[32*k +: 32]);
     return value;
   endfunction
 

@@ -197,6 +197,7 @@ module slice_stage
   logic [RING_W:0] ring_back;
 
   // a ring is full when the beat's words would reach the read pointer, one word always empty
+  logic [4:0] held;
   logic ring_ok;
   logic space_ok;
 
@@ -263,7 +264,6 @@ module slice_stage
   // staging buffer in four banks, so each entry has one write source
   logic [3:0] write_index;
   logic [15:0] read_select;
-  logic [4:0] held;
   logic [4:0] held_next;
   logic fetch;
   entry_t [3:0] bank_input;

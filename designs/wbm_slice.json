@@ -63,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=split",
+      "+test=commands",
+      "+test=abort",
+      "+test=largest",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=reset_phase",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5"
     ],
     "instance": "dut.u_slice0"
   },

@@ -51,6 +51,15 @@ load_ff = 3.0
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
+# the engine's and the top's memories, for the top-level bench that tests the slice where it stands
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

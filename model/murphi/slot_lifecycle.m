@@ -5,11 +5,11 @@ const
   SLOTS: 2;
   PAGES: 2;
   CHUNKS: 2;
-  WINDOWS: 2;
-  EDTL: 5;
+  EDTL: 3;
+  WINDOWS: (EDTL + SLOTS * CHUNKS - 1) / (SLOTS * CHUNKS);
   GENS: 2;
   MAX_BURST: 2;
-  MAX_OUTSTANDING: 2;
+  MAX_OUTSTANDING: 1;
   PDU_MAX: 2;
   COUNT_MOD: 4;
   RUN_CAP: 4;
@@ -46,7 +46,6 @@ type
     outstanding: outstanding_t;
     busy: array [slot_t] of boolean;
     may_abort: boolean;
-    abort_pending: boolean;
   end;
 
   context_t: record
@@ -189,12 +188,7 @@ begin
   return n;
 end;
 
--- the incarnation that the initiator serves correctly, and the one that can go wrong
-function live(t: task_t; g: gen_t): boolean;
-begin
-  return top[t].state = open & top[t].gen = g & !top[t].may_abort;
-end;
-
+-- digest errors and a silent initiator happen only in an incarnation that the host may abort
 function faulty(t: task_t; g: gen_t): boolean;
 begin
   return top[t].state = open & top[t].gen = g & top[t].may_abort;
@@ -220,8 +214,11 @@ begin
   for p: page_t do
     if fence[p].held then
       for s: slice_t do
-        if done[s] = fence[p].snapshot[s] | done[s] = granted[s] then
-          fence[p].sticky[s] := true;
+        if !fence[p].sticky[s] then
+          if done[s] = fence[p].snapshot[s] | done[s] = granted[s] then
+            fence[p].sticky[s] := true;
+            undefine fence[p].snapshot[s];
+          endif;
         endif;
       end;
       if forall s: slice_t do fence[p].sticky[s] end then
@@ -234,6 +231,20 @@ begin
       endif;
     endif;
   end;
+end;
+
+-- only differences of the counts matter, so each slice's counts are shifted to make done zero
+procedure rebase(s: slice_t);
+begin
+  granted[s] := (granted[s] - done[s] + COUNT_MOD) % COUNT_MOD;
+  for p: page_t do
+    if fence[p].held then
+      if !fence[p].sticky[s] then
+        fence[p].snapshot[s] := (fence[p].snapshot[s] - done[s] + COUNT_MOD) % COUNT_MOD;
+      endif;
+    endif;
+  end;
+  done[s] := 0;
 end;
 
 procedure fence_hold(p: page_t);
@@ -273,6 +284,34 @@ begin
   fills[s][fill_count[s]].count := count;
   fills[s][fill_count[s]].final := final;
   fill_count[s] := fill_count[s] + 1;
+end;
+
+-- a PDU's fill updates leave behind its last accepted write
+function pdu_end_ready(s: slice_t): boolean;
+begin
+  return item_count[s] > 0 & items[s][0].marker
+       & fill_count[s] + (placed_count[s] = 0 ? 1 : placed_count[s]) <= FILL_CAP;
+end;
+
+procedure pdu_end(s: slice_t);
+var it: item_t;
+begin
+  it := items[s][0];
+  pop_item(s);
+  if !it.discard then
+    for i := 0 to 1 do
+      if i < placed_count[s] then
+        push_fill(s, it.task, it.gen, placed[s][i].count, it.final & i = placed_count[s] - 1);
+        fills[s][fill_count[s]-1].slot := placed[s][i].slot;
+        fills[s][fill_count[s]-1].window := placed[s][i].window;
+      endif;
+    end;
+    if placed_count[s] = 0 & it.final then
+      push_fill(s, it.task, it.gen, 0, true);
+    endif;
+  endif;
+  undefine placed[s];
+  placed_count[s] := 0;
 end;
 
 procedure allocate(t: task_t; slot: slot_t; window: window_t; p: page_t);
@@ -330,6 +369,42 @@ begin
   endif;
 end;
 
+-- the initiator sends nothing more for an aborted task, though PDUs already in a slice go on
+procedure drop_r2ts(t: task_t);
+var kept: array [0..R2T_CAP-1] of r2t_t;
+    n: 0..R2T_CAP;
+    head: boolean;
+begin
+  for s: slice_t do
+    head := false;
+    if r2t_count[s] > 0 then
+      if r2ts[s][0].task = t then
+        head := true;
+        zero_pending[s] := false;
+      endif;
+    endif;
+    undefine kept;
+    n := 0;
+    for i := 0 to R2T_CAP-1 do
+      if i < r2t_count[s] then
+        if r2ts[s][i].task != t then
+          kept[n] := r2ts[s][i];
+          n := n + 1;
+        endif;
+      endif;
+    end;
+    if n != r2t_count[s] then
+      r2ts[s] := kept;
+      r2t_count[s] := n;
+      if n = 0 then
+        undefine position[s];
+      elsif head then
+        position[s] := kept[0].start;
+      endif;
+    endif;
+  end;
+end;
+
 -- offset of the page start that an R2T of this length newly covers, or EDTL if none
 function new_page_start(t: task_t; length: offset_t): offset_t;
 var next: offset_t;
@@ -347,7 +422,6 @@ end;
 function r2t_allowed(t: task_t; length: offset_t): boolean;
 begin
   return top[t].state = open
-       & !top[t].abort_pending
        & top[t].outstanding < MAX_OUTSTANDING
        & top[t].next + length <= EDTL
        & r2t_count[top[t].slice] < R2T_CAP;
@@ -389,7 +463,6 @@ begin
     undefine top[t];
     top[t].state := closed;
     top[t].gen := 0;
-    top[t].abort_pending := false;
     for slot: slot_t do
       top[t].busy[slot] := false;
     end;
@@ -447,12 +520,22 @@ ruleset t: task_t; s: slice_t; may_abort: boolean do
 end;
 
 ruleset t: task_t do
+  -- the top closes the context, then the walk frees every filling slot
   rule "abort"
     (top[t].state = open | top[t].state = ended) & top[t].may_abort
+    & event_count + SLOTS < EVENT_CAP
   ==>
   begin
     top[t].state := aborting;
-    top[t].abort_pending := true;
+    drop_r2ts(t);
+    context[t].open := false;
+    for slot: slot_t do
+      if slots[t][slot].state = alloc then
+        free_slot(t, slot);
+        post_event(slot_free, t, 0, slot);
+      endif;
+    end;
+    post_event(abort_done, t, 0, 0);
   end;
 
   rule "finish"
@@ -533,25 +616,6 @@ begin
     undefine top[e.task].outstanding;
     undefine top[e.task].may_abort;
   endswitch;
-end;
-
--- engine: the top closes the context, then the walk frees every filling slot
-
-ruleset t: task_t do
-  rule "abort walk"
-    top[t].abort_pending & event_count + SLOTS < EVENT_CAP
-  ==>
-  begin
-    context[t].open := false;
-    for slot: slot_t do
-      if slots[t][slot].state = alloc then
-        free_slot(t, slot);
-        post_event(slot_free, t, 0, slot);
-      endif;
-    end;
-    post_event(abort_done, t, 0, 0);
-    top[t].abort_pending := false;
-  end;
 end;
 
 ruleset s: slice_t do
@@ -703,14 +767,6 @@ ruleset s: slice_t do
     pop_r2t(s);
   end;
 
-  -- an initiator gives up the data of an aborted task
-  rule "r2t dropped"
-    r2t_count[s] > 0 & !live(r2ts[s][0].task, r2ts[s][0].gen)
-  ==>
-  begin
-    pop_r2t(s);
-  end;
-
   rule "write"
     item_count[s] > 0 & !items[s][0].marker & items[s][0].granted
   ==>
@@ -749,30 +805,17 @@ ruleset s: slice_t do
     endif;
     done[s] := (done[s] + 1) % COUNT_MOD;
     fence_check();
+    rebase(s);
+    if pdu_end_ready(s) then
+      pdu_end(s);
+    endif;
   end;
 
   rule "pdu end"
-    item_count[s] > 0 & items[s][0].marker
-    & fill_count[s] + (placed_count[s] = 0 ? 1 : placed_count[s]) <= FILL_CAP
+    pdu_end_ready(s)
   ==>
-  var it: item_t;
   begin
-    it := items[s][0];
-    pop_item(s);
-    if !it.discard then
-      for i := 0 to 1 do
-        if i < placed_count[s] then
-          push_fill(s, it.task, it.gen, placed[s][i].count, it.final & i = placed_count[s] - 1);
-          fills[s][fill_count[s]-1].slot := placed[s][i].slot;
-          fills[s][fill_count[s]-1].window := placed[s][i].window;
-        endif;
-      end;
-      if placed_count[s] = 0 & it.final then
-        push_fill(s, it.task, it.gen, 0, true);
-      endif;
-    endif;
-    undefine placed[s];
-    placed_count[s] := 0;
+    pdu_end(s);
   end;
 end;
 

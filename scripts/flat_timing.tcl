@@ -134,12 +134,8 @@ foreach item $spefs {
     set paths [dict keys [dict filter $partitions value $level]]
   }
   foreach path $paths {
-    if { $path eq "" } {
-      set done [read_spef $file]
-    } else {
-      set done [read_spef -path $path $file]
-    }
-    if { $done == 0 } {
+    set options [expr { $path eq "" ? {} : [list -path $path] }]
+    if { [catch { read_spef {*}$options $file } done] || $done == 0 } {
       fail "SPEF $file was not read for [expr { $path eq "" ? $level : $path }]"
     }
   }

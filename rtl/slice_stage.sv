@@ -315,8 +315,12 @@ module slice_stage
       pending <= beat.pending ? (pending + 5'(write_count)) : 5'd0;
   end
 
+  // head_pop arrives late, so it only picks between two counts formed without it
+  logic [4:0] held_sum;
+
   assign fetch = (held != pending) & (!head_valid | head_pop);
-  assign held_next = held + 5'(write_count) - 5'(fetch) - dropped;
+  assign held_sum = held + 5'(write_count) - dropped;
+  assign held_next = fetch ? (held_sum - 5'd1) : held_sum;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -760,13 +760,14 @@ task context width                              120-bit budget, EDTL at most 16 
                                                 connection
 ==============================================  ==============================================================
 
-Protocol model
---------------
+Protocol models
+---------------
 
 The slot lifecycle is the protocol that this block must keep in order, between the slices, the
-banks, the R2T generator and the back end. It is written as a Murphi message model before the
-engine RTL, and the verification plan gives its size and checks. Writing it fixed these rules,
-which the design follows.
+banks, the R2T generator and the back end, and the bank's read-modify-write pipeline is where its
+state is read and written later. Both are model-checked in Murphi at the smallest sizes at which
+requests collide, and ``make model`` passes on both. The verification plan gives their sizes and
+what they leave out. Writing them fixed these rules, which the design follows.
 
 * A task index may be opened again only when no message of the generation that it will take is
   still in flight. The generation is 8 bits and comes back after 256 openings of the same index, so
@@ -775,10 +776,15 @@ which the design follows.
 * A fill is counted only for a slot that is filling in the fill's window, and an R2T completion is
   raised only for the generation that is open. Any other fill or completion is stale and dropped.
 * A PDU whose data digest fails sends no fill, so its pages never complete. Firmware aborts the
-  task, and the initiator drops the R2Ts of an aborted task.
+  task. The initiator sends nothing more for an aborted task, though PDUs already in a slice go on,
+  and their lookups miss.
 * A page returns to the pool only when every slice has finished every lookup that was granted
-  before the page was freed, tracked by one sticky bit for each slice.
+  before the page was freed, tracked by one sticky bit for each slice. Only the difference between
+  a slice's granted and done counts matters, which is why a compare modulo the counter width is
+  exact while the lag stays below half its range.
 * The zero-length final Data-Out of an R2T sends a count-0 fill with the F bit, so that every R2T
   completes.
-
-No result of the model is recorded yet. The bank's fill pipeline model, cycle by cycle, is planned.
+* In the bank, an operation never reads an SRAM in the cycle in which the operation in the write
+  stage may write it, and a write made while an operation's read is in flight is forwarded into that
+  read. With that stall and that forward, every lookup result, fill result, freed slot and word
+  equals that of in-order execution.

@@ -23,36 +23,61 @@ every PDU is a known function of its task and offset.
 Protocol models
 ---------------
 
-The Murphi models check the protocol at the smallest size at which requests collide. They are run
-with rumur outside CI, with its C output compiled at ``-O2 -mcx16``, and idle fields are undefined
-to keep the state count small. A model that runs past five minutes is cut down, and this section
-then says what it leaves out.
+The Murphi models check the protocol at the smallest size at which requests collide. ``make model``
+runs them outside CI with rumur, with deadlock detection and its C output compiled at
+``-O2 -mcx16``, and fails on an error trace, a missing summary or a run past five minutes. Idle
+fields are undefined to keep the state count small. ``make model`` passes on all three checks below.
 
 ``model/murphi/slot_lifecycle.m`` is the message model of the slot lifecycle between the slices, one
 bank, the R2T generator and the back end. Offsets, lengths and fill counts are in chunks of 2 KiB,
-two to a page. It covers OPEN with a new generation, ABORT and its walk, R2Ts with page allocation,
-Data-Out PDUs split into run portions, lookups, writes, ``lk_done``, fills with the generation and
-the F bit, the zero-length final Data-Out, data digest errors that discard a PDU's fills, hand-off,
-release and the fence with its sticky bits. It reports as errors a write to a page in the pool, to a
-page of another slot or to a handed-off page, a fill that counts bytes never written, a hand-off with
-bytes missing, and any task event that the top does not expect. Its invariants keep every page in
-exactly one of the pool, a slot or the fence, and the outstanding lookups within the counter range.
-Its liveness property requires every task to end and every page to return to the pool.
+two to a page. It covers OPEN with a new generation, ABORT, R2Ts with page allocation, Data-Out PDUs
+split into run portions, lookups, writes, ``lk_done``, fills with the generation and the F bit, the
+zero-length final Data-Out, data digest errors that discard a PDU's fills, hand-off, release and the
+fence with its sticky bits. It reports as errors a write to a page in the pool, to a page of another
+slot or to a handed-off page, a fill that counts bytes never written, a hand-off with bytes missing,
+and any task event that the top does not expect. Its invariants keep every page in exactly one of
+the pool, a slot or the fence, and the outstanding lookups within the counter range, and it states
+that every task ends and every page returns to the pool.
 
-==================  ==========  ===================================================================
-model               status      size
-==================  ==========  ===================================================================
-slot lifecycle      written     2 slices, 1 task, 2 slots, 2 pages, 2 windows, 2 generations,
-                                EDTL of 5 chunks, MaxBurstLength 2 chunks, MaxOutstandingR2T 2,
-                                counts modulo 4
-bank pipeline       planned     one bank, cycle by cycle, with its three tables, two tasks and two
-                                slots of one word
-``make model``      planned     runs both models
-==================  ==========  ===================================================================
+``model/murphi/bank_pipeline.m`` is the bank's read-modify-write pipeline, cycle by cycle, with one
+fill word, one page-map word and one context word holding two slots of one task. In each cycle it
+issues a lookup, fill, release, allocation, abort, open or close, or nothing, with the stall and the
+forwarding of the bank. It compares every result and every word written with in-order execution of
+the same operations, and the words with the reference whenever the pipeline is empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - check
+     - size
+     - status
+   * - slot lifecycle
+     - 2 slices, 1 task, 2 slots, 2 pages, 1 window (EDTL of 3 chunks), 2 generations,
+       MaxBurstLength 2 chunks, MaxOutstandingR2T 1, counts modulo 4
+     - passes
+   * - slot lifecycle, two windows
+     - 1 slice, 3 pages, EDTL of 5 chunks (2 windows), MaxOutstandingR2T 2, the rest as above
+     - passes
+   * - bank pipeline
+     - 2 slots of one word, 2 pages, page target of 2, fill counts of 0 or 1, 2 generations
+     - passes
+
+The models leave out what follows.
+
+* The message model makes the abort walk one atomic step. Its interleaving with lookups and fills
+  in the bank is in the pipeline model, as the abort operation.
+* The message model opens a task index again only when none of its slots is still handed off. The
+  design accepts such an OPEN and lets the new task's R2Ts wait for the slots, which only the
+  testbenches can reach (``+test=abort`` of both reopens aborted tasks).
+* The pipeline model keeps no window bit, no slot or context reads for the top, and a single row.
+  Lookups of other rows, which cannot collide, are left out.
+* Neither model covers the slices' delineation, the rings or the APB handshake, which the
+  testbenches cover.
 
 The message model lets a task index be opened again only when no message of the next generation
-is still in flight. In the design this is an assumption on firmware, which hands out task indices
-so that a generation value returns only after 256 openings of the same index.
+is still in flight. In the design this is an assumption on firmware, which reuses task indices
+round robin, so that a generation value returns only after 256 openings of the same index.
 
 Top-level testbench
 -------------------

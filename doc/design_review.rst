@@ -27,7 +27,8 @@ recorded with the runs.
        every write has been accepted and the digest has passed. An accepted write is visible to
        later back-end reads.
      - ``+test=backpressure`` (top bench): every task in bank 0, random ``bw_ready`` gaps, a page
-       completed while ``bw_`` stalls 20 cycles, every page checked at its ``ho_`` transfer
+       completed while ``bw_`` stalls 20 cycles, every page checked at its ``ho_`` transfer.
+       ``model/murphi/slot_lifecycle.m``
    * - R2
      - A task is aborted between two segments of a split Data-Out PDU. The second portion's lookup
        misses and produces no write and no ``lk_done``, so the slice's done count stays behind and
@@ -37,7 +38,8 @@ recorded with the runs.
        words of a miss or a discarded PDU are dropped. Counts compare modulo their width.
      - ``+test=abort`` (top bench): abort between the segments of a split PDU, many one-page tasks
        ended by aborts, FREE_PAGES back at 16,384 at idle. ``+test=abort`` and ``+test=fence``
-       (engine bench): lookups in flight at an abort, counts near and across the 8-bit wrap
+       (engine bench): lookups in flight at an abort, counts near and across the 8-bit wrap.
+       ``model/murphi/slot_lifecycle.m``
    * - R3
      - A core reset alone after an odd number of APB accesses clears the acknowledge toggle, and the
        held access is replayed. An APB reset alone launches an access that was never presented. A
@@ -56,8 +58,8 @@ recorded with the runs.
      - One read-modify-write pipeline for every rewrite of a fill or page-map word, with forwarding
        from every write in flight to that SRAM.
      - ``+test=interleave`` (engine bench): a fill to one slot against a release or an allocation of
-       another slot of the same word, and random collisions in one bank. Bank pipeline model:
-       planned
+       another slot of the same word, and random collisions in one bank.
+       ``model/murphi/bank_pipeline.m``
    * - R5
      - The task context needed 136 to 161 bits against the 128 of two 256x64 words, and an R2TSN cut
        to fit would wrap within a legal task.
@@ -114,7 +116,7 @@ recorded with the runs.
        generation.
      - ``+test=abort`` (top bench): the rest of an old-generation PDU arrives after the abort and the
        reopen. ``+test=complete`` (engine bench): fills of another generation or of a closed task are
-       dropped with their F bit
+       dropped with their F bit. ``model/murphi/slot_lifecycle.m``
    * - S3
      - A held page waits for one slice while another slice's done count runs 128 or more past its
        snapshot. The modulo-256 compare then reads the busy slice as behind again, and the page stays
@@ -131,7 +133,8 @@ recorded with the runs.
      - A fill of count 0 with the F bit, for the slot of the PDU's BufferOffset. The bank reports the
        completion and skips the page test.
      - ``+test=split`` (top bench): zero-length final Data-Out with the F bit. ``+test=complete``
-       (engine bench): count 0 with F on a free, a filling and a handed-off slot
+       (engine bench): count 0 with F on a free, a filling and a handed-off slot.
+       ``model/murphi/slot_lifecycle.m``
    * - S5
      - A ring set to overlap the page pool is overwritten by Data-Out placement, and firmware reads
        corrupted PDUs.

@@ -231,11 +231,11 @@ each level, and each fails when it cannot run.
    * - ``make flat-timing``, ``make skew-check``
      - setup and hold of the assembled design in both modes at SS and FF with every partition's
        parasitics, and the clock skew between the registers on each side of a partition boundary
-     - planned (``scripts/flat_timing.tcl`` is not written yet)
+     - written; no flat run with parasitics is recorded yet
    * - ``make xcheck``
      - four-state run of the top in Icarus (``tb/icarus/viperfish_wbm_xcheck.sv``): both resets,
        idle inputs and APB reads, failing on any unknown control output or offered payload
-     - written, fails: Icarus rejects constructs of the slice RTL
+     - written, passes
 
 Mutants and coverage
 --------------------

@@ -52,7 +52,9 @@ FLOORPLAN_CHECK_LEVELS ?= wbm_slice
 floorplan-check:
 	@for level in $(FLOORPLAN_CHECK_LEVELS); do \
 	  dir=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
-	  odb=$$(ls $$dir/3_place.odb $$dir/3_3_place_gp.odb 2>/dev/null | head -1); \
+	  odb=; for stage in 3_6_place_repair_timing 3_place 3_3_place_gp; do \
+	    if [ -z "$$odb" ] && [ -f $$dir/$$stage.odb ]; then odb=$$dir/$$stage.odb; fi; \
+	  done; \
 	  if [ -z "$$odb" ]; then echo "floorplan-check: $$level has no placed database"; exit 1; fi; \
 	  echo "floorplan-check: $$odb"; \
 	  LEVEL=$$level ODB=$$odb FLOW_ROOT=$(CURDIR)/flow openroad -exit -no_splash -no_init $(CURDIR)/scripts/check_floorplan.tcl || exit 1; \
@@ -77,7 +79,7 @@ picture_width_wbm_engine := 700
 picture_width_viperfish_wbm := 1400
 
 $(addprefix picture-,$(FLOW_LEVELS)): picture-%:
-	ODB=$(call flow_results,$*)/3_place.odb OUT=$(FLOW_BUILD)/$*/layout_boxes.txt \
+	ODB=$(call flow_results,$*)/3_6_place_repair_timing.odb OUT=$(FLOW_BUILD)/$*/layout_boxes.txt \
 	  openroad -exit -no_splash -no_init scripts/layout_boxes.tcl
 	klayout -zz -rd BOXES=$(FLOW_BUILD)/$*/layout_boxes.txt -rd OUT=runs/$*.png \
 	  -rd WIDTH=$(picture_width_$*) -r scripts/layout_png.py

@@ -44,6 +44,6 @@ partitions, where there are no rows::
   [ERROR DPL-0036] Detailed placement failed.
 
 ``place11692`` is a BUFx24 on ``u_engine/fl0_task[0]`` at (213.8, 19.0) um,
-over ``u_slice1``. The nearest channel can be 54 um away, so detailed placement
-may now move a cell by up to 1200 sites and 200 rows. The ports that meet a
+over ``u_slice1``. The nearest channel can be 80 um away once the slices are 159 um wide, so detailed placement
+may now move a cell by up to 90 um across and 30 um along the partitions. The ports that meet a
 slice pin directly (``tcpK_``, ``bwK_``) are no longer buffered.

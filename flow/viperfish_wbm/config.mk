@@ -34,8 +34,12 @@ export MACRO_PLACE_HALO = 0 0
 export DONT_BUFFER_PORTS = 1
 
 # Repeaters on the long partition-to-partition nets are first put over the
-# partitions, where there are no rows; the nearest channel can be 54 um away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 200}
+# partitions, where there are no rows; the nearest channel can be 80 um away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
+
+# The top's cells fill 17% of rows split into the top region and five narrow
+# channels; routability inflation there drove global placement apart.
+export GPL_ROUTABILITY_DRIVEN = 0
 
 # top signals on M6 and M7 above the partitions, supply mesh on M8 and M9
 export MAX_ROUTING_LAYER = M7

@@ -555,7 +555,7 @@ module wbm_engine_tb;
       ctx_unsettled[t] = 0;
       last_fill_sent[t] = -1000;
       task_phase[t] = PH_CLOSED;
-      task_gen[t] = 0;
+      task_gen[t] = rnd(256);
       task_lookups[t] = 0;
     end
     pool.delete();
@@ -2501,47 +2501,57 @@ module wbm_engine_tb;
   endtask
 
   // free-page fence: held pages, sticky bits, counts near the 8-bit wrap
-  task automatic fence_case(int slot, int ahead_one, int ahead_two);
+  task automatic fence_case(int slot, int ahead);
     int page;
     int g;
     int w;
+    int order [PORTS];
+    int pick;
+    int swap;
     g = task_gen[50];
     w = rnd(256);
     auto_release = 0;
     alloc_and_wait(50, slot, w, page);
 
-    // slice 0 holds a lookup that hit the page, slice 1 two lookups elsewhere
-    done_stall[0] = 1;
-    done_stall[1] = 1;
+    // every slice holds one to three lookups, slice 0 one that hit the page itself
+    for (int k = 0; k < PORTS; k++) begin
+      done_stall[k] = 1;
+      order[k] = k;
+    end
     push_lookup(0, 50, slot, w, g, 0, 0);
-    push_lookup(1, 51, 0, slot_window[51][0], task_gen[51], 0, 0);
-    push_lookup(1, 51, 1, slot_window[51][1], task_gen[51], 0, 0);
+    for (int k = 0; k < PORTS; k++)
+      for (int i = rnd(3); i < 3; i++)
+        push_lookup(k, 51, i % 2, slot_window[51][i % 2], task_gen[51], 0, 0);
     wait_lookups_answered(500);
     fill_rest(50, slot, 0);
     wait_handed(50, slot, 2000);
     push_release(50, slot, 0);
     wait_slot_ready(50, slot, 500);
-    wait_cycles(100);
-    if (!page_held[page])
-      report_error($sformatf("page %0d left the fence while two slices had lookups outstanding", page));
+    for (int k = PORTS - 1; k > 0; k--) begin
+      pick = rnd(k + 1);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
 
-    // slice 1 and slice 2 run far ahead while slice 0 stays behind
-    done_stall[1] = 0;
-    for (int i = 0; i < ahead_one; i++)
-      push_lookup(1, 51, 0, slot_window[51][0], task_gen[51], 0, 0);
-    for (int i = 0; i < ahead_two; i++)
-      push_lookup(2, 51, 1, slot_window[51][1], task_gen[51], 0, 0);
-    wait_lookups_answered(5000);
-    while (done_queue[1].size() > 0 || done_queue[2].size() > 0)
-      @(posedge clk);
-    for (int i = 0; i < 80; i++)
-      push_lookup(1, 51, 0, slot_window[51][0], task_gen[51], cycle + 8 * i, 0);
-    wait_cycles(40);
-    if (!page_held[page])
-      report_error($sformatf("page %0d left the fence while slice 0 had a lookup outstanding", page));
+    // the slices catch up one by one, each running far ahead while the later ones stay behind
+    for (int j = 0; j < PORTS; j++) begin
+      wait_cycles(60);
+      if (!page_held[page])
+        report_error($sformatf("page %0d left the fence while %0d slices had lookups outstanding", page, PORTS - j));
+      done_stall[order[j]] = 0;
+      if (j < PORTS - 1) begin
+        for (int i = 0; i < ahead + 37 * j; i++)
+          push_lookup(order[j], 51, i % 2, slot_window[51][i % 2], task_gen[51], 0, 0);
+        wait_lookups_answered(5000);
+        while (done_queue[order[j]].size() > 0)
+          @(posedge clk);
+      end
+    end
 
-    // slice 0 catches up while slice 1 keeps going: the page must come back at once
-    done_stall[0] = 0;
+    // the first slice keeps going while the page must come back
+    for (int i = 0; i < 60; i++)
+      push_lookup(order[0], 51, 0, slot_window[51][0], task_gen[51], cycle + 8 * i, 0);
     wait_page_back(page, FENCE_BOUND);
     wait_lookups_answered(2000);
     wait_idle(2000, "fence case");
@@ -2563,17 +2573,14 @@ module wbm_engine_tb;
     wait_lookups_answered(5000);
     wait_idle(2000, "wrap preset");
 
-    fence_case(2, 0, 0);
-    fence_case(3, 100, 30);
-    fence_case(4, 140, 200);
-    fence_case(5, 200, 250);
-    fence_case(6, 250, 140);
-    fence_case(7, 300, 5);
+    // more cases than fence entries, with slices ahead by up to more than the count range
+    for (int i = 0; i < 11; i++)
+      fence_case(2 + i, (i * 29) % 300);
 
     // a page freed while every slice is idle comes straight back
-    alloc_and_wait(50, 8, 3, page);
-    fill_rest(50, 8, 1);
-    wait_handed(50, 8, 2000);
+    alloc_and_wait(50, 14, 3, page);
+    fill_rest(50, 14, 1);
+    wait_handed(50, 14, 2000);
     wait_page_back(page, FENCE_BOUND + 200);
   endtask
 
@@ -2891,8 +2898,8 @@ module wbm_engine_tb;
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
     drain();
-    $display("summary: %0d cycles, %0d fills (%0d dropped), %0d hand-offs, %0d releases (%0d stale), sweep %0d cycles",
-             cycle, fills_sent, fills_dropped, ho_count, releases_valid, releases_stale, sweep_cycles);
+    $display("summary: %0d cycles, %0d fills (%0d dropped), %0d hand-offs, %0d releases (%0d stale), sweep %0d cycles, longest fence wait %0d cycles",
+             cycle, fills_sent, fills_dropped, ho_count, releases_valid, releases_stale, sweep_cycles, fence_wait_max);
     $display("lookups: hit %0d, slot invalid %0d, window %0d, not open %0d, generation %0d", why_seen[WHY_HIT],
              why_seen[WHY_INVALID], why_seen[WHY_WINDOW], why_seen[WHY_CLOSED], why_seen[WHY_GEN]);
     if (errors == 0)

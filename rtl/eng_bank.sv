@@ -610,11 +610,18 @@ module eng_bank
   assign fill_change = apply || release_ok || alloc_ok || abort_ok;
   assign map_change = complete || alloc_ok || abort_ok;
 
+  // the slot is written through constant part-selects, because yosys turns
+  // a variable part-select on the left into a negative shift that Verilator
+  // misreads in the netlist
   always_comb begin
     map_new = map_read;
     fill_new = fill_read;
-    map_new[op2_slot[2:0]*FIELD_W +: FIELD_W] = map_field;
-    fill_new[op2_slot[2:0]*FIELD_W +: FIELD_W] = fill_field;
+    for (int i = 0; i < 8; i++) begin
+      if (op2_slot[2:0] == 3'(i)) begin
+        map_new[i*FIELD_W +: FIELD_W] = map_field;
+        fill_new[i*FIELD_W +: FIELD_W] = fill_field;
+      end
+    end
   end
 
   // events and freed pages

@@ -96,9 +96,10 @@ times.
      - 22,000
      - two 256x128 and one 256x64 a bank
 
-These are the plan's estimates, about 53,000 unique cells and 113,000 placed. The first synthesis of
-the slice gave 51,818 cells (run record "Slice outline at 52% utilization"), and the floorplan
-follows the synthesized size. The number of engine
+These are the plan's estimates, about 53,000 unique cells and 113,000 placed. The first syntheses
+gave 51,818 cells for the slice (run record "Slice outline at 52% utilization") and 44,959 for the
+engine (run record "Engine placement: port flops and scan chain ends"), and the floorplan follows
+the synthesized sizes. The number of engine
 banks is the package constant ``BANKS`` in ``wbm_pkg`` (4, with 2 to 8 allowed after trial
 synthesis). It is a package constant because a hardened block is instantiated without parameter
 overrides. There are 128 tasks a bank, 512 in all. The bank of a task is ``task mod BANKS`` and its
@@ -615,7 +616,10 @@ Boundaries
 ~~~~~~~~~~
 
 Every port between the two partitions is driven by a flop or feeds a flop with no logic between,
-and flow control between them uses credits. No ready crosses a boundary combinationally.
+and flow control between them uses credits. No ready crosses a boundary combinationally. After
+global placement the flow moves every register behind a partition port next to its pin, so that the
+port's own 180 ps holds only the flop and a short wire, and the long wire falls on the register's
+inner side, which has the rest of the cycle.
 
 The first budget was set against the outer slices of the first outline, whose 185 um wire to the
 engine is the longest boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The source and the sink

@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it and recomputing its
 budgets. Every finding below was shown with a failing case, and the plan was changed as stated.
 Findings R1 to R9 came from the first review. S1 to S6 came from a second review of the corrected
-plan, and their fixes override it. The last column names the testbench run (``+test=NAME``), model or
-check that covers the case, and marks as planned what is not written yet. Whether a run passes is
+plan, and their fixes override it. The last column names the testbench run (``+test=NAME``), model
+or check that covers the case, and marks as planned what is not written yet. Whether a run passes is
 recorded with the runs.
 
 .. list-table::

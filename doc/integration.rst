@@ -44,15 +44,15 @@ The slice is hardened once. Its four instances use the same GDS, abstract, Liber
 and all are placed R0 in one row, west to east: the top region, ``u_slice0``, ``u_slice1``,
 ``u_engine``, ``u_slice2`` and ``u_slice3``, with 12 um channels between them. The engine interface
 sits in the middle third of the slice's south edge, so the wire to the engine is the same on both
-sides, about 265 um from an outer slice and about 92 um from an inner one in the current outline. No constraint is specific to one slice, and every instance meets
-setup and hold in flat timing.
+sides, about 265 um from an outer slice and about 92 um from an inner one in the current outline. No
+constraint is specific to one slice, and every instance meets setup and hold in flat timing.
 
 Buffer fabric
 -------------
 
 Each slice writes 16-byte words on its own ``bwK_`` port, with a 36-bit word address (byte address
-bits 39:4) and byte strobes. Writes of one port are issued in order. The fabric may reorder writes of
-different ports, because they never target the same page or ring.
+bits 39:4) and byte strobes. Writes of one port are issued in order. The fabric may reorder writes
+of different ports, because they never target the same page or ring.
 
 A write accepted on ``bwK_`` must be visible to any later read by the flash back end. The hand-off
 of a page on ``ho_`` follows the acceptance of every write to that page, so the back end may read
@@ -90,8 +90,8 @@ Hand-off and release
 --------------------
 
 The engine hands off each full page on ``ho_`` with its 4 KiB page address, the number of bytes in
-the page (4096, or less for the last page of a task), the task and slot, and a flag for the last page
-of the task. The back end reads the page, programs it and then returns exactly one release on
+the page (4096, or less for the last page of a task), the task and slot, and a flag for the last
+page of the task. The back end reads the page, programs it and then returns exactly one release on
 ``rel_`` naming the same task and slot. Releases may return in any order. A page may be written
 again as soon as its release has been accepted, so the back end must finish every read of the page
 before it releases it. A release of a slot that is not handed off is counted and dropped.

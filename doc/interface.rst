@@ -1,8 +1,8 @@
 Interface
 =========
 
-viperfish-wbm has seven groups of ports at the top: four TCP streams and the command and R2T ports on
-its north edge, four buffer-write ports and the hand-off and release ports on its south edge, and
+viperfish-wbm has seven groups of ports at the top: four TCP streams and the command and R2T ports
+on its north edge, four buffer-write ports and the hand-off and release ports on its south edge, and
 APB on its west edge. All ports except APB are synchronous to ``clk``, and APB is synchronous to
 ``apb_clk``. The partitions talk to each other and to the top through credited ports and the cfg
 bus.
@@ -322,8 +322,8 @@ old and the new value, so firmware only moves it forward and never past RING_WPT
 
 The digest bits of CONN_CTRL take effect for the PDUs whose lengths the slice reads after the write.
 A write with bit 31 set also waits until every stage of the slice is empty, which stalls
-``tcp_ready`` for a few cycles, then clears the connection's delineation state and its header digest stop. Its response
-follows the reset, and the connection's next byte must start a PDU.
+``tcp_ready`` for a few cycles, then clears the connection's delineation state and its header digest
+stop. Its response follows the reset, and the connection's next byte must start a PDU.
 
 Reads of other words, and writes to read-only registers, end with PSLVERR.
 

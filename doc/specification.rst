@@ -313,9 +313,10 @@ cycles. Nothing leaves the ports until every bank has cleared its SRAMs after re
 
 ``eng_port`` registers the slice's requests and holds an 8-entry lookup queue and an 8-entry fill
 queue. The lookup queue presents its oldest entry from a head register, so the crossbar arbitrates
-on flops, and an empty queue passes the input register straight through. It returns a credit to the slice when an entry leaves for the crossbar,
-and registers the lookup responses. It counts the lookups that leave for the crossbar (the granted
-count) and the ``lk_done`` pulses (the done count), both modulo 256.
+on flops, and an empty queue passes the input register straight through. It returns a credit to the
+slice when an entry leaves for the crossbar, and registers the lookup responses. It counts the
+lookups that leave for the crossbar (the granted count) and the ``lk_done`` pulses (the done count),
+both modulo 256.
 
 ``eng_xbar`` routes each lookup to bank ``task mod BANKS``, arbitrates round-robin at each bank and
 has one pipeline register in each direction across the engine. With more than four banks it has a
@@ -324,8 +325,8 @@ each port and one round-robin arbiter over the ports, which loads one fill a cyc
 has room for it. The engine therefore takes one fill a cycle in all, which four banks at one fill
 every two cycles each can absorb.
 
-``eng_ctrl`` holds the four-entry task-port queue and dispatches its operations in order, each to its
-task's bank. A read waits while reads to another bank are still outstanding, so read responses
+``eng_ctrl`` holds the four-entry task-port queue and dispatches its operations in order, each to
+its task's bank. A read waits while reads to another bank are still outstanding, so read responses
 return in operation order. It holds a four-entry release queue, arbitrates the banks' hand-offs,
 task events and freed pages round-robin, keeps the free-page fence and serves the engine registers.
 
@@ -372,15 +373,15 @@ same word, its new word replaces the stale read as the two pass. That forward pa
 single-cycle loop, and added stages would not remove it.
 
 A fill update carries the task's generation. Its count is applied when the task is open with that
-generation, and the slot is ALLOC with the same window bit. A fill is dropped and counted when the task
-is not open with its generation, or when its count is not zero and the slot is not filling. A page completes when its fill reaches its target, which is 4096 bytes, or the
-rest of the EDTL for the page that holds the end of the task. Completion clears the slot's valid
-bit, sets the slot HANDED and queues a hand-off of the target length. A fill is picked only when a
-hand-off queue entry is reserved for it, so a stalled ``ho_ready`` never blocks releases or the
-other operations. A fill with the F bit raises an R2T completion event whenever the task is open
-with its generation, whether or not its count was applied. A Data-Out PDU with the F bit and no data
-sends a fill of count 0 with the F bit for the slot of its BufferOffset, which raises the event and
-changes no count.
+generation, and the slot is ALLOC with the same window bit. A fill is dropped and counted when the
+task is not open with its generation, or when its count is not zero and the slot is not filling. A
+page completes when its fill reaches its target, which is 4096 bytes, or the rest of the EDTL for
+the page that holds the end of the task. Completion clears the slot's valid bit, sets the slot
+HANDED and queues a hand-off of the target length. A fill is picked only when a hand-off queue entry
+is reserved for it, so a stalled ``ho_ready`` never blocks releases or the other operations. A fill
+with the F bit raises an R2T completion event whenever the task is open with its generation, whether
+or not its count was applied. A Data-Out PDU with the F bit and no data sends a fill of count 0 with
+the F bit for the slot of its BufferOffset, which raises the event and changes no count.
 
 Fill states
 ~~~~~~~~~~~
@@ -468,11 +469,12 @@ Free pages and sessions
 
 ``free_pages`` keeps the 16,384-page bitmap (1 = free) in a 64x256, with a 64-bit summary of the
 words that hold a free page and an eight-entry prefetch queue. The SRAM has one port. A return reads
-its word and writes it back with the page's bit set. An allocation reads the lowest word that the summary marks, finds
-its lowest free bit through an eight-level tree, reads the word again and writes it back with that
-bit cleared, so it takes the lowest free page. Returns and allocations take turns when both wait,
-and allocations run ahead until the prefetch queue is full. A returned page that is already free
-is ignored. FREE_PAGES counts the pages in the bitmap and in the prefetch queue.
+its word and writes it back with the page's bit set. An allocation reads the lowest word that the
+summary marks, finds its lowest free bit through an eight-level tree, reads the word again and
+writes it back with that bit cleared, so it takes the lowest free page. Returns and allocations take
+turns when both wait, and allocations run ahead until the prefetch queue is full. A returned page
+that is already free is ignored. FREE_PAGES counts the pages in the bitmap and in the prefetch
+queue.
 
 ``session_table`` holds MaxBurstLength, MaxOutstandingR2T and a valid bit for each of the 256
 connections ({port, connection}) in a 256x64. Firmware writes the values negotiated for the
@@ -486,8 +488,8 @@ APB and register file
 time crosses to ``clk`` by a toggle handshake with held data. The APB slave refuses unmapped and
 misaligned addresses, and every access while it sees the core in reset, without involving the core.
 The register file serves the top registers and the session table itself, and reaches the partitions
-over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn and
-fails if any of them refuses it.
+over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn
+and fails if any of them refuses it.
 
 The cfg requests and responses and the error events of the eastern slices pass one pipeline stage
 in the channel east of the engine, because those slices are about 600 um from the top region.
@@ -580,9 +582,9 @@ Placement and pins
 ~~~~~~~~~~~~~~~~~~
 
 All slices are placed R0 from one GDS. A slice has ``tcp_`` on its north edge, ``bw_`` on the outer
-thirds of its south edge and the engine interface (``lk_``, ``fl_``) in the middle third of its south
-edge. ``clk``, ``rst_n``, ``cfg_``, ``evt_`` and the scan pins sit in the middle third of its north
-edge. Data lanes 0 to 7 of ``tcp_`` and ``bw_`` use the western thirds and lanes 8 to 15 the
+thirds of its south edge and the engine interface (``lk_``, ``fl_``) in the middle third of its
+south edge. ``clk``, ``rst_n``, ``cfg_``, ``evt_`` and the scan pins sit in the middle third of its
+north edge. Data lanes 0 to 7 of ``tcp_`` and ``bw_`` use the western thirds and lanes 8 to 15 the
 eastern thirds. Pins are on M4 and M5.
 
 Inside the slice, one 64x256 sits on the west edge, mirrored, and the other two are stacked on the
@@ -595,13 +597,13 @@ outline the slice-0 middle third is centred at x = 149.5 um and the engine's wes
 x = 412 um, so the wire is about 265 um from an outer slice and about 92 um from an inner one.
 
 The engine has four bank columns, west to east, each 55.4 um wide. In each, the page-map and fill
-256x128s hang from the north edge with their pins facing each other across 18 um of bank logic, and the
-context 256x64 sits in the south band under the western one. Neighbouring columns stand back to back
-4 um apart. The slice-0 and slice-1 ports enter the west edge and the slice-2 and slice-3 ports the
-east edge, both in the 44 um south band, where the ports and the crossbar sit. The task port, task
-events, freed pages, cfg bus, reset and scan pins sit on the west edge above that band. ``ho_`` and
-``rel_`` leave the middle 90 um of the south edge, and ``clk`` enters the middle of the north edge
-from the trunk. Macro halos are at most 5 um, and 2 um for the supply grid around each SRAM.
+256x128s hang from the north edge with their pins facing each other across 18 um of bank logic, and
+the context 256x64 sits in the south band under the western one. Neighbouring columns stand back to
+back 4 um apart. The slice-0 and slice-1 ports enter the west edge and the slice-2 and slice-3 ports
+the east edge, both in the 44 um south band, where the ports and the crossbar sit. The task port,
+task events, freed pages, cfg bus, reset and scan pins sit on the west edge above that band. ``ho_``
+and ``rel_`` leave the middle 90 um of the south edge, and ``clk`` enters the middle of the north
+edge from the trunk. Macro halos are at most 5 um, and 2 um for the supply grid around each SRAM.
 
 At the top, the partitions are placed R0 in the order of the strip with 12 um channels, the first
 at x = 70 um. ``tcp0_`` to ``tcp3_`` sit on the north edge above their slices and ``bw0_`` to
@@ -622,9 +624,9 @@ port's own 180 ps holds only the flop and a short wire, and the long wire falls 
 inner side, which has the rest of the cycle.
 
 The first budget was set against the outer slices of the first outline, whose 185 um wire to the
-engine is the longest boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The source and the sink
-partition get 180 ps each. The sink's input register takes about 150 ps of its share, and the
-source's output flop and pin wire fit the same. The top wire gets what remains.
+engine is the longest boundary path. Of the 889 ps period, 25 ps is the setup uncertainty. The
+source and the sink partition get 180 ps each. The sink's input register takes about 150 ps of its
+share, and the source's output flop and pin wire fit the same. The top wire gets what remains.
 
 .. code-block:: text
 

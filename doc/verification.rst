@@ -154,11 +154,11 @@ from the second edge on.
 Engine testbench
 ----------------
 
-The engine testbench ``wbm_engine_tb`` drives the slice, task-port, release and hand-off ports of the
-engine partition alone, obeying the credits as the slices and the top do. It keeps its own reference
-model of the slots, fills, fence and events, and checks every lookup response, hand-off, event,
-freed page and register against it. It prints ``FIGURE bank_lookups_per_cycle`` with one bank taking
-a lookup every cycle, which must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with
+The engine testbench ``wbm_engine_tb`` drives the slice, task-port, release and hand-off ports of
+the engine partition alone, obeying the credits as the slices and the top do. It keeps its own
+reference model of the slots, fills, fence and events, and checks every lookup response, hand-off,
+event, freed page and register against it. It prints ``FIGURE bank_lookups_per_cycle`` with one bank
+taking a lookup every cycle, which must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with
 back-to-back fills to a single page, which must be at least 0.49.
 
 .. list-table::

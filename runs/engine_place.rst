@@ -47,11 +47,18 @@ a99cfbd, flops where placed             -130.2     -94,714     1,565       n/a  
 e2f94e8, port flops, chains before      -146.3     -24,499     525         n/a        detailed
 e2f94e8, chains after, snake in strips  -48.8      -130.6      2           11.9       repaired
 e2f94e8, out and back in strips         -46.1      -72.2       2           11.7       repaired
-e2f94e8, chains in sectors              see the run table
+e2f94e8, chains in sectors              -1.9       -13.2       --          11.6       repaired
 ======================================  =========  ==========  ==========  =========  ==========
 
-Setup figures are at the slow corner and hold at the slow corner, both with
-ideal clocks, 5% derates and the SDC's uncertainty. The first two rows stop
-at detailed placement, since their repair was stopped once the cause was known.
+Setup and hold figures are at the slow corner, with ideal clocks, 5% derates
+and the SDC's uncertainty. The run table gives hold at the fast corner. The
+first two rows stop at detailed placement, since their repair was stopped once
+the cause was known.
 Global placement ended with an overflow of 0.19 in every run, where its
 routability mode gave up (GPL-0089), so routing is not yet shown to close.
+
+In the last run the worst paths start at the crossbar's fill stage register
+and end in the fill entry registers of banks 0 and 1, 20 cells deep with 5 or
+6 buffers, at -1.9 ps::
+
+  u_xbar/g_fill_stage[0].u_stage/out_data[35] -> g_bank[1].u_bank/fill_entry[6]

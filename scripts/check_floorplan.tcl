@@ -98,6 +98,26 @@ if { $utilization > 52.0 } {
   pass $line
 }
 
+# threshold mix: SLVT at most 35% of the cells
+set counted 0
+set fast 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if { [regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavor] && ![string match TAPCELL* $master] } {
+    incr counted
+    if { $flavor eq "SL" } {
+      incr fast
+    }
+  }
+}
+set share [expr { 100.0 * $fast / max(1, $counted) }]
+set line [format "SLVT %.1f%% of %d cells, at most 35%%" $share $counted]
+if { $share > 35.0 } {
+  miss $line
+} else {
+  pass $line
+}
+
 # halos and keep-outs
 foreach name {MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y} {
   set value [setting $name]

@@ -57,7 +57,7 @@ export MIN_ROUTING_LAYER = M2
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/common/report_place.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/common/post_repair.tcl
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/post_global_place.tcl
 
@@ -66,3 +66,4 @@ export PRE_CTS_TCL = $(FLOW_ROOT)/common/clock.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export LEVEL_ECO_TCL ?= $(FLOW_ROOT)/common/eco.tcl

@@ -169,19 +169,27 @@ foreach spec $::env(SCAN_CHAINS) {
   set flops [dict get $domains $clock]
   dict unset domains $clock
 
-  # equal strips from west to east, one chain each
-  set by_x [lsort -command { apply { { a b } {
-    expr { [lindex [$a getLocation] 0] - [lindex [$b getLocation] 0] }
-  } } } $flops]
+  # equal sectors around the scan pins, one chain each, so every chain has
+  # flops next to its pins
+  lassign [pin_location $block "scan_out\[[lindex $indices 0]\]"] px py
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend keyed [list [expr { atan2($y - $py, $x - $px) }] $inst]
+  }
+  set by_angle {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend by_angle [lindex $item 1]
+  }
   set count [llength $indices]
-  set total [llength $by_x]
+  set total [llength $by_angle]
   for { set chain 0 } { $chain < $count } { incr chain } {
     set first [expr { $chain * $total / $count }]
     set last [expr { ($chain + 1) * $total / $count - 1 }]
     set index [lindex $indices $chain]
     set previous [chain_head $block $index]
     set length 0
-    set ordered [loop_order [lrange $by_x $first $last] [pin_location $block "scan_out\[$index\]"]]
+    set ordered [loop_order [lrange $by_angle $first $last] [pin_location $block "scan_out\[$index\]"]]
 
     # a chain must not end on a synchronizer's first stage
     set tail [lindex $ordered end]

@@ -389,6 +389,7 @@ module wbm_engine_tb;
   int lk_resp [PORTS];
   int lk_done_sent [PORTS];
   bit done_stall [PORTS];
+  int done_keep [PORTS];
   int done_delay_max;
   int round_trip_max;
   int round_trip_min;
@@ -590,6 +591,7 @@ module wbm_engine_tb;
       lk_resp[k] = 0;
       lk_done_sent[k] = 0;
       done_stall[k] = 0;
+      done_keep[k] = 0;
     end
     tp_queue.delete();
     read_queue.delete();
@@ -1437,7 +1439,7 @@ module wbm_engine_tb;
     int pick;
     for (int k = 0; k < PORTS; k++) begin
       lk_done[k] = 0;
-      if (!done_stall[k]) begin
+      if (!done_stall[k] && done_queue[k].size() > done_keep[k]) begin
         pick = -1;
         for (int i = 0; i < done_queue[k].size(); i++)
           if (done_queue[k][i].due <= cycle && (pick < 0 || done_queue[k][i].due < done_queue[k][pick].due))
@@ -2004,8 +2006,10 @@ module wbm_engine_tb;
     credit_delay_max = 2;
     tev_credit_stall = 0;
     pf_credit_stall = 0;
-    for (int k = 0; k < PORTS; k++)
+    for (int k = 0; k < PORTS; k++) begin
       done_stall[k] = 0;
+      done_keep[k] = 0;
+    end
   endfunction
 
   // end of every run: close every task, return every page and credit
@@ -2558,6 +2562,53 @@ module wbm_engine_tb;
     auto_release = 1;
   endtask
 
+  // each slice in turn holds the last lookup done, so an early or late snapshot of any slice shows
+  task automatic fence_exact_case(int slot, int last_port);
+    int page;
+    int w;
+    int order [PORTS];
+    int pick;
+    int swap;
+    w = rnd(256);
+    auto_release = 0;
+    alloc_and_wait(50, slot, w, page);
+    for (int k = 0; k < PORTS; k++) begin
+      done_stall[k] = 1;
+      order[k] = k;
+    end
+    push_lookup(0, 50, slot, w, task_gen[50], 0, 0);
+    for (int k = 0; k < PORTS; k++)
+      for (int i = rnd(2); i < 3; i++)
+        push_lookup(k, 51, i % 2, slot_window[51][i % 2], task_gen[51], 0, 0);
+    wait_lookups_answered(500);
+    fill_rest(50, slot, 0);
+    wait_handed(50, slot, 2000);
+    push_release(50, slot, 0);
+    wait_slot_ready(50, slot, 500);
+
+    for (int k = 0; k < PORTS; k++) begin
+      done_keep[k] = 1;
+      done_stall[k] = 0;
+    end
+    order[last_port] = PORTS - 1;
+    order[PORTS - 1] = last_port;
+    for (int k = PORTS - 2; k > 0; k--) begin
+      pick = rnd(k + 1);
+      swap = order[k];
+      order[k] = order[pick];
+      order[pick] = swap;
+    end
+    for (int j = 0; j < PORTS; j++) begin
+      wait_cycles(40);
+      if (!page_held[page])
+        report_error($sformatf("page %0d left the fence while %0d slices had a lookup outstanding", page, PORTS - j));
+      done_keep[order[j]] = 0;
+    end
+    wait_page_back(page, FENCE_BOUND);
+    wait_idle(2000, "fence case");
+    auto_release = 1;
+  endtask
+
   task automatic test_fence();
     int page;
     auto_release = 1;
@@ -2576,6 +2627,10 @@ module wbm_engine_tb;
     // more cases than fence entries, with slices ahead by up to more than the count range
     for (int i = 0; i < 11; i++)
       fence_case(2 + i, (i * 29) % 300);
+
+    // every fence entry with every slice last
+    for (int i = 0; i < 32; i++)
+      fence_exact_case(i % 16, i / 8);
 
     // a page freed while every slice is idle comes straight back
     alloc_and_wait(50, 14, 3, page);

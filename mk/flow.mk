@@ -50,15 +50,15 @@ $(addprefix abstract-,$(FLOW_PARTITIONS)): abstract-%: place-%
 FLOORPLAN_CHECK_LEVELS ?= wbm_slice
 
 floorplan-check:
-	@for level in $(FLOORPLAN_CHECK_LEVELS); do \
+	@status=0; for level in $(FLOORPLAN_CHECK_LEVELS); do \
 	  dir=$(FLOW_BUILD)/$$level/results/asap7/$$level/base; \
 	  odb=; for stage in 3_6_place_repair_timing 3_place 3_3_place_gp; do \
 	    if [ -z "$$odb" ] && [ -f $$dir/$$stage.odb ]; then odb=$$dir/$$stage.odb; fi; \
 	  done; \
-	  if [ -z "$$odb" ]; then echo "floorplan-check: $$level has no placed database"; exit 1; fi; \
+	  if [ -z "$$odb" ]; then echo "floorplan-check: $$level has no placed database"; status=1; continue; fi; \
 	  echo "floorplan-check: $$odb"; \
-	  LEVEL=$$level ODB=$$odb FLOW_ROOT=$(CURDIR)/flow openroad -exit -no_splash -no_init $(CURDIR)/scripts/check_floorplan.tcl || exit 1; \
-	done
+	  LEVEL=$$level ODB=$$odb FLOW_ROOT=$(CURDIR)/flow openroad -exit -no_splash -no_init $(CURDIR)/scripts/check_floorplan.tcl || status=1; \
+	done; exit $$status
 
 floorplan-check-all:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) floorplan-check FLOORPLAN_CHECK_LEVELS='$(FLOW_LEVELS)'

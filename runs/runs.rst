@@ -23,6 +23,8 @@ run  level          RTL                      stage reached              WNS (ps)
 9    wbm_engine     e2f94e8                  placement repair           -1.9      -13.2     0.0        0.19      --   5,652       engine_place
 10   wbm_slice      e2f94e8, 159 um outline  placement repair           -3.6      -19.7     0.1        0.19      --   7,655       slice_place
 11   wbm_slice      e2f94e8, 159 um outline  placement repair           -3.0      -28.9     0.0        0.19      --   7,605       slice_place
+12   wbm_slice      e2f94e8, 159 um outline  placement repair and ECO   10.1      0.0       0.0        0.19      --   7,606       eco_margin
+13   wbm_engine     e2f94e8                  placement repair and ECO   11.4      0.0       0.0        0.19      --   5,652       eco_margin
 ===  =============  =======================  =========================  ========  ========  =========  ========  ===  ==========  ==============
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,

@@ -151,19 +151,39 @@ module slice_delin
   assign pdu_end = reached & (beat.full_count != 3'd0) & !above(state.to_pdu, after_bhs);
   assign crc_data = reached & !pdu_end & !above(state.to_digest, after_bhs);
 
-  // word 1 of the current or the next pdu gives the region lengths
+  // word 1 of the current or the next pdu gives the region lengths; they are formed for every word
+  // position from the beat alone, and the distance state only picks one of them
   logic take_current;
   logic take_next;
   logic [1:0] current_word;
   logic [1:0] next_word;
+  logic [1:0] length_select;
   logic [2:0] next_words;
-  logic [31:0] length_word;
-  logic [7:0] ahs;
+  logic [3:0][7:0] word_ahs;
+  logic [3:0][23:0] word_dsl;
+  logic [3:0][23:0] word_digest;
+  logic [3:0][23:0] word_data;
+  logic [3:0][23:0] word_pdu;
   logic [23:0] dsl;
   logic [23:0] length_header;
   logic [23:0] length_digest;
   logic [23:0] length_data;
   logic [23:0] length_pdu;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      logic [23:0] length;
+      logic [8:0] header_words;
+      length = {beat_data[32*w+8 +: 8], beat_data[32*w+16 +: 8], beat_data[32*w+24 +: 8]};
+      header_words = 9'(beat_data[32*w +: 8]) + 9'(header_digest);
+      word_ahs[w] = beat_data[32*w +: 8];
+      word_dsl[w] = length;
+      word_digest[w] = 24'(header_words);
+      word_data[w] = 24'(length[23:2]) + 24'(header_words) + 24'(length[1:0] != 2'd0);
+      word_pdu[w] = 24'(length[23:2]) + 24'(header_words + 9'(data_digest & (length != 24'd0)))
+                  + 24'(length[1:0] != 2'd0);
+    end
+  end
 
   assign next_words = after_bhs - state.to_pdu[2:0];
   assign take_current = in_bhs & (state.bhs_pos <= 4'd1) & (3'(1 - state.bhs_pos[0]) < beat.full_count);
@@ -171,19 +191,12 @@ module slice_delin
   assign take_next = pdu_end & (next_words >= 3'd2);
   assign next_word = beat.first_word + 2'(beat.full_count - next_words) + 2'd1;
   // the select avoids the pdu end decision, which only gates the capture
-  assign length_word = (in_bhs & (state.bhs_pos <= 4'd1)) ? beat_data[32*current_word +: 32]
-                                                          : beat_data[32*next_word +: 32];
-  assign ahs = length_word[7:0];
-  assign dsl = {length_word[15:8], length_word[23:16], length_word[31:24]};
-  logic [8:0] header_words;
-  logic dsl_tail;
-
-  assign header_words = 9'(ahs) + 9'(header_digest);
-  assign dsl_tail = (dsl[1:0] != 2'd0);
-  assign length_header = 24'(ahs);
-  assign length_digest = 24'(header_words);
-  assign length_data = 24'(dsl[23:2]) + 24'(header_words) + 24'(dsl_tail);
-  assign length_pdu = 24'(dsl[23:2]) + 24'(header_words + 9'(data_digest & (dsl != 24'd0))) + 24'(dsl_tail);
+  assign length_select = (in_bhs & (state.bhs_pos <= 4'd1)) ? current_word : next_word;
+  assign dsl = word_dsl[length_select];
+  assign length_header = 24'(word_ahs[length_select]);
+  assign length_digest = word_digest[length_select];
+  assign length_data = word_data[length_select];
+  assign length_pdu = word_pdu[length_select];
 
   logic [2:0] consumed;
   assign consumed = after_bhs;

@@ -21,8 +21,27 @@ module scan_shift_tb #(
 
   int lengths [CHAINS];
   int inversions [CHAINS];
-  bit sent [CHAINS][$];
-  bit received [CHAINS][$];
+  logic [CHAINS-1:0] sent [$];
+  logic [CHAINS-1:0] received [$];
+
+  // the length and polarity at which a broken chain's output would match, if any
+  task automatic find_length(input int chain, input int cycles);
+    for (int length = 1; length <= cycles - 16; length++) begin
+      for (int flip = 0; flip < 2; flip++) begin
+        bit match;
+        match = 1'b1;
+        for (int cycle = length - 1; cycle < cycles && match; cycle++) begin
+          match = received[cycle][chain] == (sent[cycle - length + 1][chain] ^ 1'(flip));
+        end
+        if (match) begin
+          $display("scan shift: chain %0d comes out intact as %0d flops with %0s inversion",
+                   chain, length, flip ? "an odd" : "an even");
+          return;
+        end
+      end
+    end
+    $display("scan shift: chain %0d matches no length", chain);
+  endtask
 
   initial begin
     string file;
@@ -72,19 +91,13 @@ module scan_shift_tb #(
 
     // a random pattern of twice the longest chain, driven away from the rising edge
     cycles = 2 * longest + 16;
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      sent[chain].push_back(1'($urandom));
-    end
-    for (int chain = 0; chain < CHAINS; chain++) begin
-      scan_in[chain] = sent[chain][0];
-    end
+    sent.push_back(CHAINS'({$urandom, $urandom}));
+    scan_in = sent[0];
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(negedge clk);
-      for (int chain = 0; chain < CHAINS; chain++) begin
-        received[chain].push_back(scan_out[chain]);
-        sent[chain].push_back(1'($urandom));
-        scan_in[chain] = sent[chain][cycle + 1];
-      end
+      received.push_back(scan_out);
+      sent.push_back(CHAINS'({$urandom, $urandom}));
+      scan_in = sent[cycle + 1];
     end
 
     // bit n leaves the last of L flops after edge n + L - 1
@@ -99,7 +112,7 @@ module scan_shift_tb #(
       flip = 1'(inversions[chain]);
       for (int cycle = lengths[chain] - 1; cycle < cycles; cycle++) begin
         checked++;
-        if (received[chain][cycle] != (sent[chain][cycle - lengths[chain] + 1] ^ flip)) begin
+        if (received[cycle][chain] != (sent[cycle - lengths[chain] + 1][chain] ^ flip)) begin
           if (first < 0) begin
             first = cycle;
           end
@@ -111,6 +124,7 @@ module scan_shift_tb #(
                errors > 0 ? $sformatf(", first at edge %0d", first) : "");
       if (errors > 0) begin
         failures++;
+        find_length(chain, cycles);
       end
     end
 

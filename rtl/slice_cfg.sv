@@ -190,8 +190,8 @@ module slice_cfg
 
         CHECK: begin
           overlap_seen <= overlap | size_bad;
-          // a record is cut once it passes this many bytes, so it never needs more than
-          // RING_SIZE / 16 - 7 words and the port's two-beat margin still fits behind it
+          // a record already longer than this when a beat starts is closed after that beat, so it
+          // holds at most 32 bytes more (4096, or RING_SIZE - 144) and always fits the ring
           if (candidate_size >= (RING_W+1)'(265))
             candidate_limit <= 13'd4064;
           else

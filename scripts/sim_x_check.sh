@@ -1,6 +1,5 @@
 #!/bin/sh
-# Four-state simulation of viperfish_wbm in Icarus Verilog: both resets, then idle inputs and a few
-# APB reads, failing on any unknown control output. An optional argument names another RTL folder.
+# the optional argument is another RTL folder to run instead of rtl/
 set -u
 cd "$(dirname "$0")/.." || exit 1
 rtl=${1:-rtl}

@@ -355,10 +355,10 @@ Receive ring records
 A PDU that is not placed is written to the ring as it arrived, from the first byte of its BHS to
 the last byte of its data digest, pad included. The first record of a PDU starts with its whole BHS
 and is written in the segment where the BHS completes, and every later record is a segment portion.
-A record also ends at the PDU's end, at a header digest error, or after the beat that takes it past
-the record limit. The limit is 4064 bytes, or (RING_SIZE / 16 - 11) x 16 bytes for a ring smaller
-than 4240 bytes, so that every record fits the ring with room for the two beats that the port may
-still deliver. A record is one 16-byte header
+A record also ends at the PDU's end, at a header digest error, or after a beat that starts when the
+record is already longer than the record limit. The limit is 4064 bytes, or RING_SIZE - 176 bytes
+for a ring smaller than 4240 bytes, so a record holds at most 4096 bytes, or RING_SIZE - 144, and
+always fits the ring. A record is one 16-byte header
 word followed by its data, starting in lane 0 of the next word. Data bytes beyond the record's
 length in its last word are not written (their strobes are low). Byte 0 of the header is in lane 0,
 and multi-byte fields are little endian.

@@ -46,8 +46,10 @@ recorded with the runs.
        core reset shorter than three ``apb_clk`` periods is not seen by the APB side.
      - high
      - Each end of the handshake reloads its toggle from its synchronized copy of the other end's
-       toggle while in reset. Each reset reaches the other domain through a synchronizer and lasts at
-       least three ``apb_clk`` periods. Accesses during a core reset end with PSLVERR.
+       toggle while in reset. Each reset reaches the other domain through a synchronizer. Accesses
+       during a core reset end with PSLVERR. Both resets last at least 40 ns, four ``apb_clk``
+       periods, which the design later raised from three so that an access launched just before the
+       APB side sees a core reset still reaches the core in reset.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``, ``+test=reset_phase`` and
        ``+test=reset_random``
    * - R4
@@ -55,8 +57,8 @@ recorded with the runs.
        word before the fill writes it and writes back slot 9's old count, so slot 9 never completes.
        Allocations and completing fills lose updates the same way.
      - high
-     - One read-modify-write pipeline for every rewrite of a fill or page-map word, with forwarding
-       from every write in flight to that SRAM.
+     - One read-modify-write pipeline for every rewrite of a fill or page-map word. No read takes
+       a write cycle, and the one write in flight is forwarded into a read of the same word.
      - ``+test=interleave`` (engine bench): a fill to one slot against a release or an allocation of
        another slot of the same word, and random collisions in one bank.
        ``model/murphi/bank_pipeline.m``
@@ -91,7 +93,7 @@ recorded with the runs.
        and opens the next in one beat, and command PDUs that stream their BHS to the ring as it
        arrives.
      - ``+test=commands``: bursts of command PDUs at every start lane, one corrupted header digest
-       a port. The rate of a burst is not measured there
+       a port, each burst timed at one cycle a beat
    * - R9
      - An engine 124 um tall cannot stack a 256x128 over a 256x64, and a single band of twelve macros
        needs halos below the platform's default.

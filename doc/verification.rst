@@ -3,10 +3,10 @@ Verification plan
 
 The design is verified against a Python reference model of the specification, by a self-checking
 top-level testbench written from the specification by someone other than the RTL's authors, and by
-an engine testbench that drives the engine partition alone. The slot lifecycle is model-checked in
-Murphi. Sign-off runs the benches on RTL and on netlists and measures coverage and mutants. Each
-table below says whether an item is written or planned. Results are recorded with the runs, and
-this chapter claims none.
+an engine testbench that drives the engine partition alone. The slot lifecycle and the bank
+pipeline are model-checked in Murphi. Sign-off runs the benches on RTL and on netlists and measures
+coverage and mutants. Each table below says whether an item is written or planned, and what passes
+where that was checked. The results of the testbench runs are recorded with the runs.
 
 Reference model
 ---------------
@@ -84,13 +84,13 @@ Top-level testbench
 
 The testbench ``viperfish_wbm_tb`` drives the four TCP streams, the command port, the buffer fabric,
 the back end and APB. Runs that ask for it put random gaps on ``bw_ready``, ``ho_ready`` and
-``r2t_ready``, on the command stream and on the releases. Each run
-is selected by ``+test=NAME`` and reads ``tests/cases/NAME.hex``. Scoreboards check every R2T,
-every byte of every page at its ``ho_`` transfer, every ring record, every event and every APB
-response. Monitors check that no port transfers while the logic behind it is in reset, and that
-``apb_pready`` stays low during an APB reset. The slice partition has no bench of its own. It is
-tested in its four placements here, and its own sign-off runs the workload of this testbench on
-``u_slice0``.
+``r2t_ready``, on the command stream and on the releases. Each run is selected by ``+test=NAME`` and
+reads ``tests/cases/NAME.hex``. Scoreboards check every R2T, every byte of every page at its ``ho_``
+transfer, every ring record, every event and every APB response. Monitors check that no port
+transfers while the logic behind it is in reset, and that no APB transfer ends from the second
+``apb_clk`` edge of an APB reset on. The slice partition has no bench of its own. It is tested in
+its four placements here, and its own sign-off runs every run of this testbench with ``u_slice0`` as
+its instance.
 
 The workload run carries Data-Out PDUs with both digests on every port over many connections, with
 command PDUs mixed in, in segments of 1448 to 8948 bytes of every length mod 4, with the buffer
@@ -113,9 +113,10 @@ which must be at least 0.99, and its activity gives the power figures.
        final Data-Out
      - written
    * - ``+test=commands``
-     - bursts of command PDUs at every start lane with one bad header digest a port, ring records
-       of interleaved connections, data and header digest errors, a full ring, ring registers that
-       overlap the pool, unmapped and misaligned APB accesses
+     - bursts of command PDUs at every start lane with one bad header digest a port, each timed at
+       one cycle a beat, ring records of interleaved connections, data and header digest errors, a
+       full ring, Data-Out PDUs whose tag or length is out of range, ring registers that overlap the
+       pool, unmapped, misaligned and read-only accesses
      - written
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
@@ -128,7 +129,8 @@ which must be at least 0.99, and its activity gives the power figures.
      - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls
      - written
    * - ``+test=reset_core``
-     - core reset alone in mid-traffic, twice, then an access in the first cycle after it
+     - core reset alone in mid-traffic, twice, then an access in the first cycle after it, and a
+       long core reset with an APB access started inside it
      - written
    * - ``+test=reset_apb``
      - APB reset alone in mid-traffic and in every APB cycle of a write and of a read

@@ -1,8 +1,3 @@
-# Run in sta with CORNER (SS or FF), MODE (func or shift), NETLISTS and
-# SPEFS ("level=file ..."; a level without SPEF is timed without wires).
-# JUDGE_SLACK=1 fails on negative slack, JUDGE_SKEW=1 fails on boundary skew
-# over SKEW_LIMIT ps. SECTIONS picks "slack", "skew" or both.
-
 proc fail { message } {
   puts "flat timing: FAIL $message"
   exit 1
@@ -236,7 +231,9 @@ if { "slack" in $sections } {
     wbm_engine {lk lk?_* fl fl?_* cfg cfg_* tp tp_* tev tev_* pf pf_* ho ho_* rel rel_* scan scan_* reset rst_n}
   }
 
-  row "all" 
+  row "all"
+  row "from ports" -from [all_inputs]
+  row "to ports" -to [all_outputs]
   foreach inst [concat [lsort [dict keys $partitions]] top] {
     if { ![dict exists $clock_pins $inst] || ![dict exists $data_pins $inst] } {
       fail "$inst has no registers"

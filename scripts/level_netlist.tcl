@@ -1,5 +1,3 @@
-# Run in openroad with ODB and NETLIST set.
-
 if { ![info exists ::env(ODB)] || ![file readable $::env(ODB)] } {
   puts "level netlist: FAIL no database"
   exit 1

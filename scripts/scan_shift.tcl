@@ -1,6 +1,3 @@
-# Run in openroad with LEVEL, ODB, OUT and CHAINS set, and at the top with
-# BLOCK_CHAINS naming each partition's chain file (wbm_slice=FILE ...).
-
 proc fail { message } {
   puts "scan shift: FAIL $message"
   exit 1

@@ -1,6 +1,3 @@
-# Run in openroad with LEVEL and ODB set. Exits 1 when SLVT cells are over
-# LIMIT percent (35 by default) of the level's own standard cells.
-
 proc fail { message } {
   puts "slvt share: FAIL $message"
   exit 1

@@ -1,6 +1,3 @@
-# Run in openroad with LEVEL and ODB set. With LIMIT set, exits 1 when the
-# core utilization is over LIMIT percent.
-
 proc fail { message } {
   puts "utilization: FAIL $message"
   exit 1

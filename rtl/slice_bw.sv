@@ -10,6 +10,8 @@ module slice_bw
   input  logic head_valid,
   input  entry_t head,
   output logic head_pop,
+  input  logic head_load,
+  input  entry_t head_next,
 
   // address bases
   input  logic [35:0] ring_base,
@@ -189,6 +191,7 @@ module slice_bw
   logic [2:0] pending;
   logic [1:0] fill_next;
   logic marker_ready;
+  logic marker_pop;
   logic fill_send;
   logic zero_fill;
   logic [3:0] credits;
@@ -198,10 +201,29 @@ module slice_bw
 
   // plain copies of the fields that are indexed, for the four-state simulator
   logic [2:0][12:0] marker_count;
-  logic [2:0] marker_misses;
 
   assign marker_count = marker.count;
-  assign marker_misses = miss_pages[marker.conn];
+
+  // the marker's missed pages are looked up as it enters the head register, with the miss or the
+  // marker that leaves the head in that cycle, so the 64-way select stays off the head pop
+  marker_t next_marker;
+  logic [2:0] next_misses;
+  logic [2:0] marker_misses;
+
+  assign next_marker = head_next.data[$bits(marker_t)-1:0];
+
+  always_comb begin
+    next_misses = miss_pages[next_marker.conn];
+    if (place_drop & (tag_conn[head_tag] == next_marker.conn))
+      next_misses = next_misses | (3'b001 << page_index[head_tag]);
+    if (marker_pop & (marker.conn == next_marker.conn))
+      next_misses = 3'b000;
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load)
+      marker_misses <= next_misses;
+  end
 
   always_comb begin
     for (int i = 0; i < 3; i++)
@@ -215,7 +237,6 @@ module slice_bw
   assign marker_ready = marker_head & !prepared_valid & (occupancy == 2'd0);
   assign fill_send = marker_ready & (pending != 3'd0) & (credits != 4'd0);
 
-  logic marker_pop;
   logic [2:0] pending_after;
 
   assign pending_after = pending & ~(3'(fill_send) << fill_next);

@@ -20,7 +20,9 @@ module slice_stage
   // staging head towards slice_bw
   output logic head_valid,
   output entry_t head,
-  input  logic head_pop
+  input  logic head_pop,
+  output logic head_load,
+  output entry_t head_next
 );
 
   // stage register with a skid entry; the writer waits only for ring space or staging room, and
@@ -358,5 +360,8 @@ module slice_stage
 
   always_ff @(posedge gated_head)
     head <= selected;
+
+  assign head_load = fetch;
+  assign head_next = selected;
 
 endmodule

@@ -301,6 +301,8 @@ module wbm_slice
   logic head_valid;
   entry_t head;
   logic head_pop;
+  logic head_load;
+  entry_t head_next;
 
   slice_stage u_stage (
     .clk(clk),
@@ -316,7 +318,9 @@ module wbm_slice
     .ring_restart(ring_restart),
     .head_valid(head_valid),
     .head(head),
-    .head_pop(head_pop)
+    .head_pop(head_pop),
+    .head_load(head_load),
+    .head_next(head_next)
   );
 
   // buffer writes and fills
@@ -333,6 +337,8 @@ module wbm_slice
     .head_valid(head_valid),
     .head(head),
     .head_pop(head_pop),
+    .head_load(head_load),
+    .head_next(head_next),
     .ring_base(ring_base),
     .ring_size(ring_size),
     .pool_base(pool_base),

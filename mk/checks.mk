@@ -48,12 +48,13 @@ $(SCAN_CELLS):
 	@mv $@.tmp $@
 
 scan_blocks_viperfish_wbm = wbm_slice=$(CHECKS_DIR)/wbm_slice/scan/chains.txt wbm_engine=$(CHECKS_DIR)/wbm_engine/scan/chains.txt
+scan_through_viperfish_wbm = 0 1 2 3=u_slice0 u_slice1 u_engine u_slice2 u_slice3
 scan-chains-viperfish_wbm: scan-chains-wbm_slice scan-chains-wbm_engine
 
 $(addprefix scan-chains-,$(CHECK_LEVELS)): scan-chains-%: checks-netlist-%
 	@mkdir -p $(CHECKS_DIR)/$*/scan
 	LEVEL=$* ODB=$(CHECKS_DIR)/$*/level.odb OUT=$(CHECKS_DIR)/$*/scan CHAINS=$(check_chains_$*) \
-	  BLOCK_CHAINS='$(scan_blocks_$*)' $(CHECK_TOOL) scripts/scan_shift.tcl > $(CHECKS_DIR)/$*/scan/chains.log 2>&1 \
+	  BLOCK_CHAINS='$(scan_blocks_$*)' SCAN_THROUGH='$(scan_through_$*)' $(CHECK_TOOL) scripts/scan_shift.tcl > $(CHECKS_DIR)/$*/scan/chains.log 2>&1 \
 	  || { grep "scan shift\|ERROR" $(CHECKS_DIR)/$*/scan/chains.log; exit 1; }
 	@grep "scan shift:" $(CHECKS_DIR)/$*/scan/chains.log
 

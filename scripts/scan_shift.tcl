@@ -145,10 +145,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# partitions in chain order, e.g. SCAN_THROUGH="0 1 2 3=u_slice0 u_slice1 u_engine"
+set through_chains {}
+set through {}
+if { [info exists ::env(SCAN_THROUGH)] } {
+  lassign [split $::env(SCAN_THROUGH) =] through_chains through
+}
+
 set handle [open $out/chains.txt w]
 set total 0
 for { set index 0 } { $index < $ports } { incr index } {
   lassign [trace_chain $index] flops inversions partitions
+  set partitions [lreverse $partitions]
+  if { $index in $through_chains && $partitions ne $through } {
+    fail "chain $index runs through {$partitions}, planned {$through}"
+  }
   puts $handle "$index $flops $inversions"
   set line "scan shift: chain $index has $flops flops and $inversions inversions"
   if { [llength $partitions] > 0 } {

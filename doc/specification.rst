@@ -194,7 +194,10 @@ Modes
 The design has two modes, ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks
 at 100 MHz). Every level carries ``scan_en``, ``scan_in`` and ``scan_out`` in its RTL, with the
 outputs tied low until scan insertion. Each partition has four chains. The top has five, chains 0
-to 3 in ``clk`` and chain 4 in ``apb_clk``, because a chain never mixes clocks. Clock gates are
+to 3 in ``clk`` and chain 4 in ``apb_clk``, because a chain never mixes clocks. Top chain K runs
+through chain K of slice 0, slice 1, the engine, slice 2 and slice 3 in that order, then through the
+top's own ``clk`` flops. The reset synchronizers are not on any chain, because they have an
+asynchronous reset. Clock gates are
 ``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with SE on ``scan_en``.
 
 Slice

@@ -1,15 +1,16 @@
 LEVELS := wbm_slice wbm_engine viperfish_wbm
 SIGNOFF_OUT := build/signoff-ci
 
-.PHONY: ci check-function check-early signoff signoff-% clean
+.PHONY: ci check-function function-% check-early signoff signoff-% clean
 
 # landing checks
-ci: check-function ci-flow check-early floorplan-check
+ci: check-function check-early
+	$(MAKE) --no-print-directory floorplan-check
 
-check-function:
-	@for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/$$level || exit 1; \
-	done
+check-function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/$*
 
 check-early: ci-flow
 	signoff run signoff/wbm_slice.toml --early $(SLICE_PLACED) --out $(SIGNOFF_OUT)/wbm_slice.early

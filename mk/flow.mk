@@ -24,7 +24,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
-  $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) \
+  $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix cts-,$(FLOW_LEVELS)) \
   $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) \
   floorplan-check floorplan-check-all ci-flow clean-flow
 
@@ -38,13 +38,20 @@ $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 $(addprefix gpl-,$(FLOW_LEVELS)): gpl-%: floorplan-%
 	$(call flow_orfs,$*) $(call flow_results,$*)/3_3_place_gp.odb
 
+# the repaired database becomes the placed one that the clock tree starts from
 $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	$(call flow_orfs,$*) place place_repair_timing
+	cp $(call flow_results,$*)/3_6_place_repair_timing.odb $(call flow_results,$*)/3_place.odb
 
-# one corner a session, or the fast view inherits the slow clock-to-output
-$(addprefix abstract-,$(FLOW_PARTITIONS)): abstract-%: place-%
-	$(call flow_orfs,$*) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=slow do-generate_abstract
-	$(call flow_orfs,$*) ABSTRACT_SOURCE=3_6_place_repair_timing CORNERS=fast do-generate_abstract
+$(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
+	$(call flow_orfs,$*) cts
+
+# Views come from the clock tree: before it, the model counts the unbuffered
+# clock net as a latency of about -4 ns. One corner a session, or the fast
+# view inherits the slow clock-to-output.
+$(addprefix abstract-,$(FLOW_PARTITIONS)): abstract-%: cts-%
+	$(call flow_orfs,$*) ABSTRACT_SOURCE=4_cts CORNERS=slow do-generate_abstract
+	$(call flow_orfs,$*) ABSTRACT_SOURCE=4_cts CORNERS=fast do-generate_abstract
 
 # CI places only the slice; floorplan-check-all holds every placed level
 FLOORPLAN_CHECK_LEVELS ?= wbm_slice

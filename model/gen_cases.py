@@ -920,6 +920,32 @@ def build_abort(seed=4, rounds=2, per_round=480):
     run.wait_free()
     run.apb_read(REG_FREE_PAGES, 16384)
     run.counters()
+
+    # two R2Ts, each answered by a PDU whose data digest fails and a zero-length final Data-Out;
+    # both R2Ts complete, the task stays open with four slots filling until firmware aborts it
+    run.mark(4)
+    run.pressure(release_delay=8)
+    for port in range(4):
+        task = 24 + port
+        run.open(task, port, 1, 4 * PAGE)
+        for number in range(2):
+            pdus = run.answer(task, pdu_size=2 * PAGE, zero_final=True)
+            pdus[0].corrupt_data = True
+            run.flush(port, 1, [1448, 4000])
+    run.start()
+    run.wait_ports()
+    for port in range(4):
+        run.wait_r2t(24 + port, 2)
+    run.wait_idle()
+    run.events()
+    run.apb_read(REG_FREE_PAGES, 16384 - 16)
+    for port in range(4):
+        run.open(24 + port, port, 1, PAGE, refused=True)
+    run.events()
+    for port in range(4):
+        run.abort(24 + port)
+    run.wait_free()
+    run.counters()
     return run
 
 

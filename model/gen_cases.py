@@ -77,10 +77,16 @@ PLACED = 0x09
 HEADER_ERRORS = 0x0A
 DATA_ERRORS = 0x0B
 RECORDS = 0x0C
+MISSES = 0x0D
+PROTOCOL = 0x0E
 CONN_CTRL = 0x40
 ENGINE_FILLS_DROPPED = 0x08
 ENGINE_RELEASES_STALE = 0x09
+ENGINE_LOOKUPS = 0x0A
+ENGINE_FILLS = 0x0B
 ENGINE_HANDOFFS = 0x0C
+ENGINE_FENCE_PAGES = 0x0D
+ENGINE_ALLOCS_REFUSED = 0x0E
 
 
 def line(*fields):
@@ -117,12 +123,22 @@ class Run:
     def fresh_model(self):
         self.slices = [SliceModel(port) for port in range(4)]
         self.engine = EngineModel()
+        for model in self.slices:
+            model.lookup = self.lookup
         self.sessions = {}
         self.reported_r2t = {}
         self.reported_ho = {}
         self.ring_taken = [0] * 4
         self.digests = {}
         self.pending_rounds = {}
+
+    def lookup(self, index, gen, page_index):
+        task = self.engine.tasks.get(index)
+        if task is None or not task.open or task.gen != gen:
+            return False
+        held = task.slots[page_index % 16]
+        # the page map keeps bit 0 of the window
+        return held is not None and held[1] == "alloc" and held[0] % 2 == (page_index // 16) % 2
 
     # operations
     def op(self, value):
@@ -215,8 +231,13 @@ class Run:
             port = model.port
             for index, name in ((PDUS, "pdus"), (PLACED, "placed"),
                                 (HEADER_ERRORS, "header_errors"), (DATA_ERRORS, "data_errors"),
-                                (RECORDS, "records")):
+                                (RECORDS, "records"), (MISSES, "misses"), (PROTOCOL, "protocol")):
                 self.apb_read(slice_reg(port, index), model.counters[name])
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_LOOKUPS,
+                      sum(model.counters["lookups"] for model in self.slices))
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_FILLS, self.engine.fills)
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_FILLS_DROPPED, self.engine.fills_dropped)
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_ALLOCS_REFUSED, 0)
         self.apb_read(REG_OPENS, self.engine.opens)
         self.apb_read(REG_REFUSED, self.engine.refused)
         self.apb_read(REG_ABORTS, self.engine.aborts)
@@ -770,8 +791,7 @@ def build_commands(seed=3):
     run.start()
     run.wait_ports()
     run.ring_drain()
-    for model in run.slices:
-        model.events.clear()
+    run.events()
 
     # ring registers that would overlap the pool are refused and keep their old value
     run.mark(5)

@@ -184,6 +184,7 @@ class Connection:
         self.index = 0
         self.position = 0
         self.placed = {}
+        self.missed = set()
         self.sequence = 0
 
 
@@ -203,7 +204,9 @@ class SliceModel:
         self.writes = []
         self.fills = []
         self.counters = {"pdus": 0, "placed": 0, "header_errors": 0, "data_errors": 0,
-                         "records": 0}
+                         "records": 0, "misses": 0, "protocol": 0, "lookups": 0}
+        # lookup(task, gen, page index) gives the engine's hit or miss; without it every run hits
+        self.lookup = None
         self.held = {}
         self.bhs_done = 0
         self.ring_on = False
@@ -234,8 +237,12 @@ class SliceModel:
             self.bhs_done += 1
         if start < 48 <= end and not state.stopped:
             self.counters["pdus"] += 1
+            if pdu.protocol or pdu.dropped:
+                self.counters["protocol"] += 1
+                self.events.append((0, 2, self.port, conn, 0))
         if start == 0:
             state.placed = {}
+            state.missed = set()
         if state.stopped:
             return
         header_ok = True
@@ -261,7 +268,12 @@ class SliceModel:
                     page_end = (position // PAGE + 1) * PAGE
                     step = min(page_end, pdu.offset + (high - data_start)) - position
                     page_index = position // PAGE
-                    state.placed[page_index] = state.placed.get(page_index, 0) + step
+                    self.counters["lookups"] += 1
+                    if self.lookup is None or self.lookup(pdu.task, pdu.gen, page_index):
+                        state.placed[page_index] = state.placed.get(page_index, 0) + step
+                    else:
+                        self.counters["misses"] += 1
+                        state.missed.add(page_index)
                     position += step
             if end == total:
                 if not data_ok:
@@ -269,7 +281,7 @@ class SliceModel:
                     self.events.append((0, 1, self.port, conn, 0))
                 else:
                     self.counters["placed"] += 1
-                    self._send_fills(pdu, state.placed)
+                    self._send_fills(pdu, state.placed, state.missed)
         elif not pdu.solicited and not pdu.dropped:
             self._record(conn, pdu, image, start, end, header_ok, data_ok, data_checked)
             if end == total and data_checked and not data_ok:
@@ -279,10 +291,11 @@ class SliceModel:
         if not header_ok:
             state.stopped = True
 
-    def _send_fills(self, pdu, placed):
-        pages = sorted(placed)
+    def _send_fills(self, pdu, placed, missed):
+        # a page on which a lookup of the PDU missed gets no fill
+        pages = sorted(page for page in placed if page not in missed)
         if not pages:
-            if pdu.final:
+            if pdu.final and not missed:
                 self.fills.append((pdu.task, pdu.gen, pdu.offset // PAGE, 0, True))
             return
         for page_index in pages:
@@ -356,6 +369,8 @@ class EngineModel:
         self.events = []
         self.handoffs = 0
         self.stale_releases = 0
+        self.fills = 0
+        self.fills_dropped = 0
 
     def session(self, port, conn, burst, outstanding_limit):
         self.sessions[(port, conn)] = (burst, outstanding_limit)
@@ -418,7 +433,9 @@ class EngineModel:
     def fill(self, index, gen, page_index, count, final):
         task = self.tasks.get(index)
         if task is None or not task.open or task.gen != gen:
+            self.fills_dropped += 1
             return
+        self.fills += 1
         slot_index = page_index % SLOTS
         window = page_index // SLOTS
         if count > 0:

@@ -5,7 +5,7 @@ proc view_tree_delay { lib kind } {
   set handle [open $lib]
   set text [read $handle]
   close $handle
-  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"}
+  set pattern {timing_type : KIND_clock_tree_path;\s*cell_rise\(scalar\) \x7b\s*values\("([-0-9.]+)"}
   if { ![regexp [string map [list KIND $kind] $pattern] $text -> value] } {
     utl::error FLW 971 "no $kind clock tree path in $lib"
   }

@@ -43,6 +43,7 @@ OP_RESET_APB_PHASE = 0x16
 OP_EXPECT_STALL = 0x17
 OP_EVENTS = 0x18
 OP_CHECK_R2TS = 0x19
+OP_R2T_COUNT = 0x1A
 
 # segment list entries
 SEG_DATA = 0
@@ -54,6 +55,8 @@ RESET_APB = 2
 RESET_BOTH = 3
 
 # registers
+REG_CTRL = 0x000
+REG_STATUS = 0x004
 REG_POOL_BASE = 0x008
 REG_FREE_PAGES = 0x00C
 REG_OPENS = 0x020
@@ -198,6 +201,9 @@ class Run:
 
     def wait_r2t(self, task, count, timeout=20000):
         self.op(line((OP_WAIT_R2T, 8), (task, 9), (count, 16), (timeout, 32)))
+
+    def r2t_count(self, task, count):
+        self.op(line((OP_R2T_COUNT, 8), (task, 9), (count, 16)))
 
     def wait_ho(self, task, count, timeout=20000):
         self.op(line((OP_WAIT_HO, 8), (task, 9), (count, 16), (timeout, 32)))
@@ -1011,6 +1017,43 @@ def build_largest(seed=5):
     run.wait_ports()
     run.wait_idle()
     run.abort(103)
+    run.wait_free()
+    run.counters()
+
+    # CTRL.HOLD keeps an OPEN and then an R2T completion waiting; STATUS follows
+    run.mark(3)
+    task = 106
+    run.session(1, 1, 8192, 1)
+    run.apb_write(REG_CTRL, 1)
+    run.apb_read(REG_CTRL, 1)
+    run.apb_read(REG_STATUS, 0x5, mask=0x7)
+    run.open(task, 1, 1, 4 * PAGE)
+    run.wait(300)
+    run.r2t_count(task, 0)
+    run.apb_read(REG_STATUS, 0x1, mask=0x7)
+    run.apb_write(REG_CTRL, 0)
+    run.wait_r2t(task, 1)
+    run.apb_write(REG_CTRL, 1)
+    run.answer(task)
+    run.flush(1, 1)
+    run.start(0x2)
+    run.wait_ports(0x2)
+    run.wait(300)
+    run.r2t_count(task, 1)
+    run.apb_read(REG_STATUS, 0x1, mask=0x7)
+    run.apb_write(REG_CTRL, 0)
+    run.wait_r2t(task, 2)
+    run.answer(task)
+    run.flush(1, 1)
+    run.start(0x2)
+    run.wait_ports(0x2)
+    run.wait_idle()
+    run.apb_read(REG_STATUS, 0x5, mask=0x7)
+    run.open(107, 1, 40, PAGE, refused=True)
+    run.apb_read(REG_STATUS, 0x7, mask=0x7)
+    run.events()
+    run.apb_read(REG_STATUS, 0x5, mask=0x7)
+    run.abort(task)
     run.wait_free()
     run.counters()
     return run

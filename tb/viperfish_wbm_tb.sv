@@ -1061,6 +1061,65 @@ module viperfish_wbm_tb;
     end
   end
 
+  // payload hold: a payload changes only in a cycle that offers a new item, one with valid high
+  // after an idle cycle or a transfer; it holds while valid is low and until the transfer
+  logic [113:0] r2t_payload;
+  logic [54:0] ho_payload;
+  logic [179:0] bw_payload [4];
+  logic [113:0] r2t_payload_last;
+  logic [54:0] ho_payload_last;
+  logic [179:0] bw_payload_last [4];
+  logic r2t_valid_last;
+  logic r2t_ready_last;
+  logic ho_valid_last;
+  logic ho_ready_last;
+  logic [3:0] bw_valid_last;
+  logic [3:0] bw_ready_last;
+  bit hold_armed;
+
+  assign r2t_payload = {r2t_port, r2t_conn, r2t_itt, r2t_task, r2t_gen, r2t_r2tsn, r2t_offset,
+                        r2t_length};
+  assign ho_payload = {14'h0, ho_addr[25:12], ho_length, ho_task, ho_slot, ho_last};
+  for (genvar p = 0; p < 4; p++) begin : bw_pack
+    assign bw_payload[p] = {bw_addr[p], bw_data[p], bw_strb[p]};
+  end
+
+  function automatic bit payload_held(bit valid_now, bit valid_last, bit ready_last);
+    return !valid_now || (valid_last && !ready_last);
+  endfunction
+
+  always @(posedge clk) begin
+    if (hold_armed && rst_n) begin
+      if (payload_held(r2t_valid, r2t_valid_last, r2t_ready_last) &&
+          r2t_payload != r2t_payload_last)
+        fail($sformatf("r2t payload changed with valid %0d (last valid %0d ready %0d): %029x, was %029x",
+                       r2t_valid, r2t_valid_last, r2t_ready_last, r2t_payload, r2t_payload_last));
+      if (payload_held(ho_valid, ho_valid_last, ho_ready_last) && ho_payload != ho_payload_last)
+        fail($sformatf("ho payload changed with valid %0d (last valid %0d ready %0d): %014x, was %014x",
+                       ho_valid, ho_valid_last, ho_ready_last, ho_payload, ho_payload_last));
+      for (int p = 0; p < 4; p++) begin
+        if (payload_held(bw_valid[p], bw_valid_last[p], bw_ready_last[p]) &&
+            bw_payload[p] != bw_payload_last[p])
+          fail($sformatf("bw%0d payload changed with valid %0d (last valid %0d ready %0d): addr %09x strb %04x, was %09x %04x",
+                         p, bw_valid[p], bw_valid_last[p], bw_ready_last[p], bw_addr[p],
+                         bw_strb[p], bw_payload_last[p][179:144], bw_payload_last[p][15:0]));
+      end
+    end
+    r2t_payload_last <= r2t_payload;
+    r2t_valid_last <= r2t_valid;
+    r2t_ready_last <= r2t_ready;
+    ho_payload_last <= ho_payload;
+    ho_valid_last <= ho_valid;
+    ho_ready_last <= ho_ready;
+    for (int p = 0; p < 4; p++)
+      bw_payload_last[p] <= bw_payload[p];
+    bw_valid_last <= bw_valid;
+    bw_ready_last <= bw_ready;
+    // the partitions see a core reset through their own synchronizer flops, so payload flops with
+    // a reset may still clear a few cycles after rst_n rises
+    hold_armed <= rst_n && cycle - core_reset_rise >= 8;
+  end
+
   realtime apb_reset_fall;
 
   always @(negedge apb_rst_n)
@@ -1462,6 +1521,11 @@ module viperfish_wbm_tb;
           apb_read(REG_R2TS, value);
           if (int'(value) != r2ts_since_reset)
             fail($sformatf("R2TS reads %0d, the bench saw %0d R2Ts", value, r2ts_since_reset));
+        end
+        OP_R2T_COUNT: begin
+          if (t_r2t_count[int'(op[119:111])] != int'(op[110:95]))
+            fail($sformatf("task %0d has had %0d R2Ts, expected %0d by now", op[119:111],
+                           t_r2t_count[int'(op[119:111])], op[110:95]));
         end
         OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],

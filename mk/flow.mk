@@ -46,7 +46,7 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 $(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
 	$(call flow_orfs,$*) cts
 
-# Views come from the clock tree: before it, the model counts the unbuffered
+# views come from the clock tree: before it, the model counts the unbuffered
 # clock net as a latency of about -4 ns. One corner a session, or the fast
 # view inherits the slow clock-to-output.
 $(addprefix abstract-,$(FLOW_PARTITIONS)): abstract-%: cts-%

@@ -1,4 +1,4 @@
-# Holds a placed level and its flow settings to the floorplan and scan targets.
+# holds a placed level and its flow settings to the floorplan and scan targets.
 # Run in openroad with LEVEL, ODB and FLOW_ROOT set. Exits 1 on any miss.
 
 set level $::env(LEVEL)

@@ -1,4 +1,4 @@
-# Rails on M1 and M2 feed M5 straps, which are also the partition's supply
+# rails on M1 and M2 feed M5 straps, which are also the partition's supply
 # pins for the top's stacked vias from M8. Core straps on M4 would block the
 # rail vias around them (PDN-0179), so M4 carries supply only in the memories.
 

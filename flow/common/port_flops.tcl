@@ -1,5 +1,5 @@
-# A partition port has 180 ps of its own, so the flop behind each port goes next
-# to its pin once global placement is done; the long wire then falls on the
+# a partition port has 180 ps of its own, so the flop behind each port goes next
+# to its pin once global placement is done. The long wire then falls on the
 # register's inner side, which has the rest of the cycle. Detailed placement
 # legalizes the moved cells.
 

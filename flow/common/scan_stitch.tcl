@@ -1,4 +1,4 @@
-# Chains are stitched by location after global placement, once the port flops
+# chains are stitched by location after global placement, once the port flops
 # stand at their pins.
 # SCAN_CHAINS maps each clock port to its chain indices, e.g. "clk=0,1,2,3".
 # SCAN_HEADS starts a chain at an instance pin instead of its scan_in port,
@@ -100,7 +100,7 @@ proc drive_scan_out { block name net } {
   $bterm connect $net
 }
 
-# A chain leaves its scan_in pin and comes back to its scan_out pin, both of
+# a chain leaves its scan_in pin and comes back to its scan_out pin, both of
 # which have only the partition's own share of the cycle: flops on one side of
 # the line from the pin through the strip go out by distance, the others come
 # back, each in rings of 5 um walked across.

@@ -1,4 +1,4 @@
-# Runs inside yosys after the sources are read. Enabled register groups get an
+# runs inside yosys after the sources are read. Enabled register groups get an
 # ICG, and every ICG's SE follows scan_en so that shift mode clocks all flops.
 
 yosys proc
@@ -85,7 +85,7 @@ puts "synth_gates: $gate_count inferred clock gates in [llength $::gated_modules
 
 yosys hierarchy -check -top $::env(DESIGN_NAME)
 
-# A partition that is a black box here is an abstract later, which has no
+# a partition that is a black box here is an abstract later, which has no
 # parameters, so its instances drop the ones its RTL gave them.
 foreach module [env_var_or_empty SYNTH_BLACKBOXES] {
   set dump [tee -q -s result.string dump t:$module]

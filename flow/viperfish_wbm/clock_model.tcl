@@ -1,4 +1,4 @@
-# Until the top has its own tree, each partition's clock pin is modelled as
+# until the top has its own tree, each partition's clock pin is modelled as
 # arriving early by the insertion delay that its view states, as the top tree
 # will offset it, so its registers line up with the top's ideal clock.
 proc view_tree_delay { lib kind } {

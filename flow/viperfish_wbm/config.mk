@@ -33,11 +33,11 @@ export MACRO_PLACE_HALO = 0 0
 # tcp and bw ports meet slice pins directly, with no top logic between
 export DONT_BUFFER_PORTS = 1
 
-# Repeaters on the long partition-to-partition nets are first put over the
+# repeaters on the long partition-to-partition nets are first put over the
 # partitions, where there are no rows; the nearest channel can be 80 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
 
-# The top's cells fill 17% of rows split into the top region and five narrow
+# the top's cells fill 17% of rows split into the top region and five narrow
 # channels; routability inflation there drove global placement apart.
 export GPL_ROUTABILITY_DRIVEN = 0
 

@@ -1,4 +1,4 @@
-# Rails and M5 straps feed the top's own cells, an M8 and M9 mesh spans the die,
+# rails and M5 straps feed the top's own cells, an M8 and M9 mesh spans the die,
 # and stacked vias join the mesh to each partition's M5 supply pins.
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power

@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/common/floorplan_util.tcl
 
-# The top region takes the west end, then the partitions follow from west to
+# the top region takes the west end, then the partitions follow from west to
 # east in the order of the strip, each R0, with 12 um channels between them.
 # Pin placement runs before macro placement, so both read the slots from here.
 proc strip_slots { } {

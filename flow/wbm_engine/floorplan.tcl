@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/common/floorplan_util.tcl
 
-# Four bank columns from west to east. In each, the page-map and fill memories
+# four bank columns from west to east. In each, the page-map and fill memories
 # hang from the north edge with their pins facing each other across the bank
 # logic, and the context memory sits in the south band under the west one,
 # facing the same logic. Neighbouring columns stand back to back.

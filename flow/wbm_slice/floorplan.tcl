@@ -1,6 +1,6 @@
 source $::env(FLOW_ROOT)/common/floorplan_util.tcl
 
-# Two memories stack on the east edge and one sits on the west edge, all with
+# two memories stack on the east edge and one sits on the west edge, all with
 # their pins toward the middle column. The north band stays free for the
 # ingress stage under tcp_, the south band for staging and bw_.
 set memories [memories_of fakeram7_64x256]

@@ -414,6 +414,9 @@ module wbm_engine_tb;
   int pf_return [$];
   bit tev_credit_stall;
   bit pf_credit_stall;
+  int pf_credit_allow;
+  bit pf_logging;
+  int pf_log [$];
   int credit_delay_max;
   int ho_ready_percent;
   bit ho_stall;
@@ -444,6 +447,14 @@ module wbm_engine_tb;
   int releases_valid;
   int releases_stale;
   int release_wait_max;
+
+  // outputs seen in the previous cycle
+  bit prior_armed;
+  logic [1:0] prior_tev_op;
+  logic [TASK_W-1:0] prior_tev_task;
+  logic [GEN_W-1:0] prior_tev_gen;
+  logic [SLOT_W-1:0] prior_tev_slot;
+  logic [PAGE_W-1:0] prior_pf_page;
 
   // cfg bus
   cfg_request_t cfg_queue [$];
@@ -855,7 +866,8 @@ module wbm_engine_tb;
     task_phase[task_id] = PH_CLOSING;
   endfunction
 
-  function automatic int alloc_slot(int task_id, int slot, int window, int not_before);
+  // the allocation counts as unsettled until a later read of the task returns
+  function automatic int push_alloc(int task_id, int slot, int window, int not_before);
     int page;
     if (pool.size() == 0) begin
       report_error("bench: page pool empty");
@@ -865,7 +877,18 @@ module wbm_engine_tb;
     page_in_pool[page] = 0;
     slot_busy[task_id][slot] = 1;
     push_task(TP_SLOT_ALLOC, task_id, slot, 0, '0, page, window, not_before, SETTLE_NONE);
+    return page;
+  endfunction
+
+  function automatic void push_settle(int task_id, int slot);
     push_task(TP_CTX_READ, task_id, slot, 0, '0, 0, 0, 0, SETTLE_SLOT);
+  endfunction
+
+  function automatic int alloc_slot(int task_id, int slot, int window, int not_before);
+    int page;
+    page = push_alloc(task_id, slot, window, not_before);
+    if (page >= 0)
+      push_settle(task_id, slot);
     return page;
   endfunction
 
@@ -1293,6 +1316,8 @@ module wbm_engine_tb;
       eng_pf_cred--;
     pf_return.push_back(cycle + rnd(credit_delay_max + 1));
     p = int'(pf_page);
+    if (pf_logging)
+      pf_log.push_back(p);
     if (!page_held[p]) begin
       report_error($sformatf("page %0d returned to the bitmap but it was never freed", p));
       return;
@@ -1461,7 +1486,9 @@ module wbm_engine_tb;
       tev_credit = 1;
       eng_tev_cred++;
     end
-    if (!pf_credit_stall && pf_return.size() > 0 && pf_return[0] <= cycle) begin
+    if ((!pf_credit_stall || pf_credit_allow > 0) && pf_return.size() > 0 && pf_return[0] <= cycle) begin
+      if (pf_credit_stall)
+        pf_credit_allow--;
       void'(pf_return.pop_front());
       pf_credit = 1;
       eng_pf_cred++;
@@ -1562,6 +1589,25 @@ module wbm_engine_tb;
                              cfg_current.expect_data));
   endfunction
 
+  // every payload output holds its value while its valid is low
+  function automatic void monitor_holds();
+    if (prior_armed && rst_n) begin
+      if (!tev_valid && (tev_op != prior_tev_op || tev_task != prior_tev_task || tev_gen != prior_tev_gen ||
+                         tev_slot != prior_tev_slot))
+        report_error($sformatf("tev fields changed while tev_valid was low: op %0d task %0d gen %0d slot %0d, were op %0d task %0d gen %0d slot %0d",
+                               tev_op, tev_task, tev_gen, tev_slot, prior_tev_op, prior_tev_task, prior_tev_gen,
+                               prior_tev_slot));
+      if (!pf_valid && pf_page != prior_pf_page)
+        report_error($sformatf("pf_page changed while pf_valid was low: %0d, was %0d", pf_page, prior_pf_page));
+    end
+    prior_tev_op = tev_op;
+    prior_tev_task = tev_task;
+    prior_tev_gen = tev_gen;
+    prior_tev_slot = tev_slot;
+    prior_pf_page = pf_page;
+    prior_armed = rst_n;
+  endfunction
+
   // one step per cycle, at the falling edge, so that both sides of every transfer are settled
   always @(negedge clk) if (started) begin
     string name;
@@ -1605,6 +1651,7 @@ module wbm_engine_tb;
       end
     end
 
+    monitor_holds();
     active = rst_n && (cycle - release_cycle >= SWEEP_MIN || sweep_done);
     if (active) begin
       monitor_credits();
@@ -2006,6 +2053,8 @@ module wbm_engine_tb;
     credit_delay_max = 2;
     tev_credit_stall = 0;
     pf_credit_stall = 0;
+    pf_credit_allow = 0;
+    pf_logging = 0;
     for (int k = 0; k < PORTS; k++) begin
       done_stall[k] = 0;
       done_keep[k] = 0;
@@ -2481,7 +2530,136 @@ module wbm_engine_tb;
     wait_idle(2000, "collision releases");
   endtask
 
+  // two distinct slots of one page-map word
+  function automatic void word_slots(output int a, output int b);
+    int word;
+    word = 8 * rnd(2);
+    a = word + rnd(8);
+    b = word + ((a - word) + 1 + rnd(7)) % 8;
+  endfunction
+
+  task automatic reopen(int task_id);
+    if (task_phase[task_id] != PH_CLOSED) begin
+      abort_task(task_id, 0);
+      wait_idle(3000, "task change");
+    end
+    open_and_wait(task_id, task_gen[task_id] + 1, EDTL_MAX);
+    while (tp_cred < TP_CREDITS)
+      @(posedge clk);
+  endtask
+
+  // an allocation against lookups of its own slot and of the other slots of its word
+  task automatic alloc_lookup_case(int task_id, int offset);
+    int a;
+    int b;
+    int c;
+    int wa;
+    int wb;
+    int g;
+    int page;
+    int start;
+    reopen(task_id);
+    g = task_gen[task_id];
+    word_slots(a, b);
+    c = b;
+    while (c == b)
+      c = (a & 8) + ((a & 7) + 1 + rnd(7)) % 8;
+    wa = rnd(256);
+    wb = rnd(256);
+    alloc_and_wait(task_id, b, wb, page);
+    wait_cycles(20);
+    start = cycle + 6;
+    void'(alloc_slot(task_id, a, wa, start));
+    for (int k = 0; k < PORTS; k++) begin
+      push_lookup(k, task_id, b, wb, g, start + offset + k, 0);
+      push_lookup(k, task_id, a, wa, g, 0, 0);
+      push_lookup(k, task_id, c, rnd(256), g, 0, 0);
+    end
+    wait_lookups_answered(500);
+    wait_slot_ready(task_id, a, 500);
+    for (int k = 0; k < PORTS; k++) begin
+      push_lookup(k, task_id, a, wa, g, 0, 0);
+      push_lookup(k, task_id, b, wb, g, 0, 0);
+    end
+    push_task(TP_SLOT_READ, task_id, a, 0, '0, 0, 0, 0, SETTLE_STRICT);
+    push_task(TP_SLOT_READ, task_id, b, 0, '0, 0, 0, 0, SETTLE_STRICT);
+    wait_idle(1000, "allocation against lookups");
+    abort_task(task_id, 0);
+    wait_idle(3000, "abort after allocation against lookups");
+  endtask
+
+  // two allocations in one page-map word, the second one gap cycles after the first
+  task automatic alloc_pair_case(int task_id, int a, int b, int gap);
+    int wa;
+    int wb;
+    int g;
+    int start;
+    reopen(task_id);
+    g = task_gen[task_id];
+    wa = rnd(256);
+    wb = rnd(256);
+    start = cycle + 6;
+    void'(push_alloc(task_id, a, wa, start));
+    void'(push_alloc(task_id, b, wb, start + gap));
+    push_settle(task_id, a);
+    push_settle(task_id, b);
+    wait_slot_ready(task_id, a, 500);
+    wait_slot_ready(task_id, b, 500);
+    for (int k = 0; k < PORTS; k++) begin
+      push_lookup(k, task_id, a, wa, g, 0, 0);
+      push_lookup(k, task_id, b, wb, g, 0, 0);
+    end
+    push_task(TP_SLOT_READ, task_id, a, 0, '0, 0, 0, 0, SETTLE_STRICT);
+    push_task(TP_SLOT_READ, task_id, b, 0, '0, 0, 0, 0, SETTLE_STRICT);
+    wait_idle(1000, "two allocations in one word");
+    fill_rest(task_id, a, 0);
+    fill_rest(task_id, b, 1);
+    wait_idle(3000, "fills after two allocations in one word");
+  endtask
+
+  // fills to two slots of one word, the second one gap cycles after the first
+  task automatic fill_pair_case(int task_id, int gap, bit same_port, bit completing);
+    int a;
+    int b;
+    int wa;
+    int wb;
+    int g;
+    int count_a;
+    int count_b;
+    int port_a;
+    int port_b;
+    int start;
+    reopen(task_id);
+    g = task_gen[task_id];
+    word_slots(a, b);
+    wa = rnd(256);
+    wb = rnd(256);
+    void'(alloc_slot(task_id, a, wa, 0));
+    void'(alloc_slot(task_id, b, wb, 0));
+    wait_slot_ready(task_id, a, 500);
+    wait_slot_ready(task_id, b, 500);
+    count_a = completing ? target_of(task_id, wa, a) : 1 + rnd(target_of(task_id, wa, a) - 1);
+    count_b = completing ? target_of(task_id, wb, b) : 1 + rnd(target_of(task_id, wb, b) - 1);
+    port_a = rnd(PORTS);
+    port_b = same_port ? port_a : (port_a + 1 + rnd(PORTS - 1)) % PORTS;
+    start = cycle + 6;
+    push_fill(port_a, task_id, a, wa, g, count_a, completing, start);
+    push_fill(port_b, task_id, b, wb, g, count_b, 0, start + gap);
+    if (completing) begin
+      wait_handed(task_id, a, 2000);
+      wait_handed(task_id, b, 2000);
+    end else begin
+      check_slot(task_id, a);
+      check_slot(task_id, b);
+      fill_rest(task_id, a, 0);
+      fill_rest(task_id, b, 1);
+    end
+    wait_idle(3000, "fills to two slots of one word");
+  endtask
+
   task automatic test_interleave();
+    int a;
+    int b;
     open_and_wait(0, 33, EDTL_MAX);
     for (int offset = -6; offset <= 6; offset++) begin
       for (int kind = 0; kind < 2; kind++) begin
@@ -2490,6 +2668,20 @@ module wbm_engine_tb;
         collision_case(kind, offset, 6 + rnd(2), rnd(6), rnd(2) == 1);
       end
     end
+
+    // lookups meeting an allocation's write, allocations and fills close together in one word
+    for (int offset = -6; offset <= 10; offset++)
+      alloc_lookup_case(5, offset);
+    for (int gap = 1; gap <= 4; gap++) begin
+      alloc_pair_case(6, 0, 1, gap);
+      alloc_pair_case(6, 9, 8, gap);
+      word_slots(a, b);
+      alloc_pair_case(6, a, b, gap);
+    end
+    for (int gap = 0; gap <= 6; gap++)
+      for (int same_port = 0; same_port < 2; same_port++)
+        for (int completing = 0; completing < 2; completing++)
+          fill_pair_case(7, gap, same_port == 1, completing == 1);
 
     // random collisions within one bank
     managed.push_back(0);
@@ -2609,6 +2801,138 @@ module wbm_engine_tb;
     auto_release = 1;
   endtask
 
+  // pages that find the fence full wait in their banks and enter it round-robin over the banks
+  task automatic fence_order_case();
+    int first [$];
+    int later [$];
+    int bank_pages [BANKS][$];
+    int expect_order [$];
+    int pick;
+    int swap;
+    int t;
+    int s;
+    int previous;
+    int start;
+    string seen;
+    string wanted;
+    auto_release = 0;
+    for (int b = 0; b < BANKS; b++)
+      if (task_phase[56 + b] != PH_OPEN)
+        open_and_wait(56 + b, rnd(256), EDTL_MAX);
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 4; i++)
+        void'(alloc_slot(56 + b, i, rnd(256), 0));
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 4; i++) begin
+        wait_slot_ready(56 + b, i, 500);
+        fill_rest(56 + b, i, 0);
+      end
+    for (int b = 0; b < BANKS; b++)
+      for (int i = 0; i < 4; i++)
+        wait_handed(56 + b, i, 3000);
+    wait_idle(3000, "fence order setup");
+
+    // one lookup of slice 0 stays undone, so every page freed now is held
+    done_stall[0] = 1;
+    push_lookup(0, 56, 15, 0, task_gen[56], 0, 0);
+    wait_lookups_answered(500);
+    pf_credit_stall = 1;
+    pf_credit_allow = 0;
+    pf_log.delete();
+    pf_logging = 1;
+
+    // slots 0 and 1 of every bank fill the fence one at a time
+    for (int b = 0; b < BANKS; b++) begin
+      first.push_back(4 * (56 + b));
+      first.push_back(4 * (56 + b) + 1);
+      later.push_back(4 * (56 + b) + 2);
+      later.push_back(4 * (56 + b) + 3);
+    end
+    for (int i = first.size() - 1; i > 0; i--) begin
+      pick = rnd(i + 1);
+      swap = first[i];
+      first[i] = first[pick];
+      first[pick] = swap;
+    end
+    for (int i = 0; i < first.size(); i++) begin
+      t = first[i] / 4;
+      s = first[i] % 4;
+      push_release(t, s, 0);
+      while (release_queued(t, s))
+        @(posedge clk);
+      wait_slot_ready(t, s, 500);
+      wait_cycles(12);
+      expect_order.push_back(slot_page[t][s]);
+      previous = bank_of(t);
+    end
+    push_cfg(0, 'h0d, '0, 0, 1, 32'd8);
+
+    // two more pages in every bank, released in random order while the fence is full
+    for (int i = later.size() - 1; i > 0; i--) begin
+      pick = rnd(i + 1);
+      swap = later[i];
+      later[i] = later[pick];
+      later[pick] = swap;
+    end
+    for (int i = 0; i < later.size(); i++) begin
+      t = later[i] / 4;
+      s = later[i] % 4;
+      push_release(t, s, 0);
+      bank_pages[bank_of(t)].push_back(slot_page[t][s]);
+    end
+    for (int i = 0; i < later.size(); i++) begin
+      t = later[i] / 4;
+      s = later[i] % 4;
+      while (release_queued(t, s))
+        @(posedge clk);
+      wait_slot_ready(t, s, 500);
+    end
+    wait_cycles(30);
+    push_cfg(0, 'h0d, '0, 0, 1, 32'd8);
+    while (cfg_busy || cfg_queue.size() > 0)
+      @(posedge clk);
+    if (pf_log.size() != 0)
+      report_error($sformatf("%0d pages left the fence while a lookup granted before them was not done", pf_log.size()));
+
+    // round-robin from the bank granted last, each bank's pages in the order freed
+    for (int n = 0; n < later.size(); n++) begin
+      for (int j = 1; j <= BANKS; j++) begin
+        if (bank_pages[(previous + j) % BANKS].size() > 0) begin
+          previous = (previous + j) % BANKS;
+          break;
+        end
+      end
+      expect_order.push_back(bank_pages[previous].pop_front());
+    end
+
+    // the fence drains one page per returned credit
+    done_stall[0] = 0;
+    start = cycle;
+    while (pf_log.size() < expect_order.size() && cycle - start < 2000) begin
+      wait_cycles(24);
+      pf_credit_allow = 1;
+    end
+    seen = "";
+    wanted = "";
+    for (int i = 0; i < expect_order.size(); i++) begin
+      wanted = {wanted, $sformatf(" %0d/%0d", expect_order[i], bank_of(held_task[expect_order[i]]))};
+      if (i < pf_log.size())
+        seen = {seen, $sformatf(" %0d/%0d", pf_log[i], bank_of(held_task[pf_log[i]]))};
+    end
+    if (pf_log.size() != expect_order.size())
+      report_error($sformatf("fence drained %0d of %0d pages", pf_log.size(), expect_order.size()));
+    for (int i = 0; i < pf_log.size() && i < expect_order.size(); i++) begin
+      if (pf_log[i] != expect_order[i]) begin
+        report_error($sformatf("freed pages (page/bank) left in the order%s, expected%s", seen, wanted));
+        break;
+      end
+    end
+    pf_credit_stall = 0;
+    pf_logging = 0;
+    wait_idle(3000, "fence order");
+    auto_release = 1;
+  endtask
+
   task automatic test_fence();
     int page;
     auto_release = 1;
@@ -2637,6 +2961,9 @@ module wbm_engine_tb;
     fill_rest(50, 14, 1);
     wait_handed(50, 14, 2000);
     wait_page_back(page, FENCE_BOUND + 200);
+
+    fence_order_case();
+    fence_order_case();
   endtask
 
   // a stalled hand-off port must not block releases or lookups
@@ -2713,6 +3040,77 @@ module wbm_engine_tb;
   endtask
 
   // abort with lookups in flight, held pages, then releases and a reopened task
+  // data digest errors leave both slots of a task filling, its two R2Ts end with data-less final PDUs,
+  // and the abort that follows their completion events must free both slots
+  task automatic digest_abort_case(int task_id);
+    int g;
+    int page [2];
+    longint key [2];
+    int start;
+    bit waiting;
+    if (task_phase[task_id] != PH_CLOSED) begin
+      abort_task(task_id, 0);
+      wait_idle(3000, "task change");
+    end
+    open_and_wait(task_id, task_gen[task_id] + 1, 2 * 4096);
+    g = task_gen[task_id];
+    for (int s = 0; s < 2; s++)
+      alloc_and_wait(task_id, s, 0, page[s]);
+    push_fill(rnd(PORTS), task_id, 0, 0, g, 1000, 0, 0);
+    push_fill(rnd(PORTS), task_id, 1, 0, g, 2048, 0, 0);
+    wait_cycles(30);
+    push_fill(2, task_id, 0, 0, g, 0, 1, 0);
+    push_fill(3, task_id, 1, 0, g, 0, 1, 0);
+    for (int s = 0; s < 2; s++)
+      key[s] = event_key(int'(TEV_R2T_DONE), task_id, g * 16 + s);
+    start = cycle;
+    do begin
+      @(posedge clk);
+      waiting = 0;
+      for (int s = 0; s < 2; s++)
+        if (expect_event.exists(key[s]) && expect_event[key[s]] > 0)
+          waiting = 1;
+    end while (waiting && cycle - start < 500);
+    if (waiting)
+      report_error($sformatf("R2T completions of task %0d not reported 500 cycles after their final fills", task_id));
+    check_slot(task_id, 0);
+    check_slot(task_id, 1);
+
+    // a hit of slot 0 stays undone on slice 3 across the abort
+    done_stall[3] = 1;
+    push_lookup(3, task_id, 0, 0, g, 0, 0);
+    wait_lookups_answered(500);
+    abort_task(task_id, 0);
+    start = cycle;
+    while (task_phase[task_id] != PH_CLOSED && cycle - start < 1000)
+      @(posedge clk);
+    if (task_phase[task_id] != PH_CLOSED)
+      report_error($sformatf("TEV_ABORT_DONE of task %0d missing 1000 cycles after the abort", task_id));
+    wait_cycles(60);
+    if (!page_held[page[0]])
+      report_error($sformatf("page %0d of aborted task %0d returned before the lookup that hit it was done", page[0], task_id));
+    done_stall[3] = 0;
+    wait_page_back(page[0], FENCE_BOUND + 100);
+    wait_page_back(page[1], FENCE_BOUND + 100);
+    slot_read(task_id, 0);
+    slot_read(task_id, 1);
+    wait_idle(2000, "abort after data-less final PDUs");
+
+    // the index opens again with both slots free, and fills of the old generation are dropped
+    open_and_wait(task_id, g + 1, 2 * 4096);
+    for (int s = 0; s < 2; s++)
+      alloc_and_wait(task_id, s, 0, page[s]);
+    push_task(TP_SLOT_READ, task_id, 0, 0, '0, 0, 0, 0, SETTLE_STRICT);
+    push_task(TP_SLOT_READ, task_id, 1, 0, '0, 0, 0, 0, SETTLE_STRICT);
+    push_fill(0, task_id, 0, 0, g, 3096, 1, 0);
+    push_fill(1, task_id, 1, 0, g, 0, 1, 0);
+    wait_idle(1000, "old generation after the abort");
+    auto_release = 1;
+    fill_rest(task_id, 0, 0);
+    fill_rest(task_id, 1, 1);
+    wait_idle(3000, "reopened after the abort");
+  endtask
+
   task automatic test_abort();
     int page;
     int g;
@@ -2807,6 +3205,10 @@ module wbm_engine_tb;
       end
       wait_idle(5000, "release rounds");
     end
+
+    done_delay_max = 3;
+    digest_abort_case(66);
+    digest_abort_case(69);
   endtask
 
   // reset in the middle of traffic, the sweep, and requests in the first cycle after it
@@ -2916,6 +3318,7 @@ module wbm_engine_tb;
     rel_slot = '0;
     pool_base = '0;
     fence_wait_max = 0;
+    prior_armed = 0;
     round_trip_max = 0;
     round_trip_min = 1000;
     fills_sent = 0;

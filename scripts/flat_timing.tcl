@@ -115,6 +115,9 @@ dict for { inst master } $partitions {
 }
 set tree_built [expr { [lsearch [dict values $trees] 0] < 0 }]
 puts "flat timing: clock trees built: $trees"
+if { !$tree_built } {
+  puts "flat timing: note clocks are ideal until every level has a clock tree"
+}
 
 # parasitics, each partition copy by its path
 set annotated {}

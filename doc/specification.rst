@@ -683,8 +683,11 @@ Clock tree
 ~~~~~~~~~~
 
 ``clk`` enters at the north edge above the engine. A trunk on M6 and M7 runs east and west along the
-north band, with drivers in the channels. Each partition builds its own tree, with about 150 ps of
-insertion delay, and the top tree offsets each partition's clock pin by that latency. Registers on
+north band, with drivers in the channels. Each partition builds its own tree, planned at about
+150 ps of insertion delay, and the top tree offsets each partition's clock pin by that latency. The
+first, untuned trees are much longer, 658 ps in the slice and 555 ps in the engine at the slow corner
+(run record "First clock trees of the partitions"), so the offset grows with them until the trees
+are tuned. Registers on
 both sides of a boundary are then within 30 ps of each other, the limit for port registers in
 ASAP7. ``apb_clk`` enters on the west edge and clocks only the top region.
 

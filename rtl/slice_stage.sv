@@ -115,20 +115,29 @@ module slice_stage
   assign prefix_step = flush_step + 2'(flush_ring);
   assign ring_words = prefix_step + 2'(beat.prefix_start & ring_on);
 
-  // addresses one to three words on, each with the words left before the wrap, from flops only
+  // addresses one to three words on, each with the words left before the wrap, from flops only;
+  // past the wrap both are small, so the ring size less up to three words is kept in flops
   logic [RING_W-1:0] allocate;
   logic [RING_W:0] to_wrap;
   logic [3:0][RING_W-1:0] step_address;
   logic [3:0][RING_W:0] step_left;
+  logic [3:0][RING_W:0] size_less;
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < 4; j++)
+      size_less[j] <= ring_size - (RING_W+1)'(j);
+  end
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
+      logic [1:0] beyond;
+      beyond = 2'(k) - to_wrap[1:0];
       if ((RING_W+1)'(k) < to_wrap) begin
         step_address[k] = allocate + RING_W'(k);
         step_left[k] = to_wrap - (RING_W+1)'(k);
       end else begin
-        step_address[k] = RING_W'((RING_W+1)'(k) - to_wrap);
-        step_left[k] = ring_size - ((RING_W+1)'(k) - to_wrap);
+        step_address[k] = RING_W'(beyond);
+        step_left[k] = size_less[beyond];
       end
     end
   end

@@ -662,6 +662,27 @@ def build_split(seed=2):
     run.start()
     run.wait_ports()
     run.wait_idle()
+
+    # one-PDU tasks whose data ends with one to three bytes in each word of the beat, so the pad
+    # of the last data word falls in every lane; nothing past the task's end may be written
+    run.mark(5)
+    for port in range(4):
+        conn = 6
+        lane = 4 * port
+        run.conn(port, conn, True, True, lane=lane)
+        for tail in (1, 2, 3):
+            for word in range(4):
+                # data starts 13 words (BHS and header digest) after the PDU
+                first = (lane // 4 + 13) % 4
+                dsl = 4 * (160 + (word - first) % 4) + tail
+                run.open(task, port, conn, dsl)
+                pdus = run.answer(task)
+                lane = (lane + len(pdus[0].build())) % 16
+                task += 1
+        run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 500, 3000))
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
     run.ring_drain()
     run.apb_read(REG_FREE_PAGES, 16384)
     run.counters()

@@ -231,12 +231,16 @@ module viperfish_wbm_tb;
   int s_page [512][16];
   logic [31:0] s_itt [512][16];
   int s_edtl [512][16];
+  longint s_cover_cycle [512][16];
 
   // pages: 0 not handed off, 2 handed off
   int page_state [16384];
 
   // buffer shadow by 16-byte word address: {valid strobes, data}
   logic [143:0] shadow [longint];
+  // the last write to each word: its cycle and strobes
+  longint shadow_cycle [longint];
+  logic [15:0] shadow_strobe [longint];
 
   // sessions
   int session_burst [256];
@@ -847,6 +851,7 @@ module viperfish_wbm_tb;
         s_window[task_index][slot] = window;
         s_itt[task_index][slot] = t_itt[task_index];
         s_edtl[task_index][slot] = t_edtl[task_index];
+        s_cover_cycle[task_index][slot] = cycle;
       end else
         fail($sformatf("task %0d R2T covers slot %0d (window %0d) while it holds window %0d in state %0d",
                        task_index, slot, window, s_window[task_index][slot],
@@ -887,6 +892,8 @@ module viperfish_wbm_tb;
         end
       end
       shadow[word] = old;
+      shadow_cycle[word] = cycle;
+      shadow_strobe[word] = bw_strb[port];
     end else if (ring_on[port] && addr >= ring_base[port] &&
                  addr < ring_base[port] + 40'(ring_size[port])) begin
       int offset;
@@ -973,6 +980,21 @@ module viperfish_wbm_tb;
       end
     end
 
+    // no byte past the end of the task is written once the slot holds the page; earlier writes
+    // to those bytes came from the page's last owner
+    for (int w = expected_length / 16; w < 256; w++) begin
+      longint word;
+      logic [15:0] tail;
+      word = longint'({pool_base, 14'(page), 8'(w)});
+      tail = (16 * w >= expected_length) ? 16'hFFFF : 16'hFFFF << (expected_length % 16);
+      if (shadow_cycle.exists(word) && shadow_cycle[word] > s_cover_cycle[task_index][slot] &&
+          (shadow_strobe[word] & tail) != 16'h0) begin
+        fail($sformatf("hand-off task %0d slot %0d page %0d: bytes past its length %0d written (word %0d strobes %04x)",
+                       task_index, slot, page, expected_length, w, shadow_strobe[word]));
+        break;
+      end
+    end
+
     found = 1'b0;
     for (int i = 0; i < ho_queue[task_index].size(); i++) begin
       logic [127:0] entry;
@@ -1025,6 +1047,10 @@ module viperfish_wbm_tb;
           word = longint'({pool_base, 14'(page), 8'(w)});
           if (shadow.exists(word))
             shadow.delete(word);
+          if (shadow_cycle.exists(word)) begin
+            shadow_cycle.delete(word);
+            shadow_strobe.delete(word);
+          end
         end
       end
       rel_valid <= 1'b0;
@@ -1718,6 +1744,8 @@ module viperfish_wbm_tb;
     for (int i = 0; i < 16384; i++)
       page_state[i] = 0;
     shadow.delete();
+    shadow_cycle.delete();
+    shadow_strobe.delete();
     release_due.delete();
     release_task_q.delete();
     release_slot_q.delete();
@@ -2130,6 +2158,7 @@ module viperfish_wbm_tb;
         s_state[t][s] = 0;
         s_window[t][s] = 0;
         s_page[t][s] = 0;
+        s_cover_cycle[t][s] = 0;
       end
     end
     for (int i = 0; i < 16384; i++)

@@ -783,6 +783,23 @@ def build_commands(seed=3):
     run.ring_drain()
     run.events()
 
+    # a header digest error stops each connection on its own: PDUs that follow on it, one of them
+    # a Data-Out with TTT 0xFFFFFFFF and one with its BHS split, are dropped
+    for pair in range(3):
+        conns = (10 + 2 * pair, 11 + 2 * pair)
+        for port in range(4):
+            for conn in conns:
+                run.command(port, conn, edtl=4096, corrupt_header=True)
+                run.unsolicited(port, conn, dsl=64)
+                run.nop(port, conn, dsl=20)
+                run.flush(port, conn, [52 + 120 + 20])
+        run.start()
+        run.wait_ports()
+        run.ring_drain()
+        run.events()
+    for port in range(4):
+        run.conn(port, 10, True, True, reset=True)
+
     # ring full: a 512-byte ring that firmware does not advance stalls the port
     run.mark(4)
     for port in range(4):
@@ -799,6 +816,27 @@ def build_commands(seed=3):
     for port in range(4):
         run.ring_hold(port, False)
     run.wait_ports()
+    run.ring_drain()
+
+    # one RING_RPTR write frees 8,217 words of a ring of 8,320, after which a record of 249 words
+    # fits only if every freed word came back
+    run.mark(7)
+    for port in range(4):
+        run.ring(port, ring_base(port) + 0x200000, 8320 * 16)
+        run.ring_hold(port, True)
+        for number in range(33):
+            run.nop(port, 9, dsl=3900)
+        run.flush(port, 9, [3956] * 33)
+    run.start()
+    run.wait_ports()
+    run.ring_drain()
+    for port in range(4):
+        run.ring_hold(port, False)
+    for port in range(4):
+        run.nop(port, 9, dsl=3900)
+        run.flush(port, 9)
+    run.start()
+    run.wait_ports(timeout=20000)
     run.ring_drain()
 
     # Data-Out PDUs whose tag or length is out of range
@@ -1131,6 +1169,59 @@ def build_backpressure(seed=6):
     for index in range(0, task, 4):
         run.abort(index)
     run.wait_free()
+    run.counters()
+
+    # a Data-Out that runs past its R2T into a slot with no page, while bw_ready is low: runs of
+    # one word hold the lowest tags, so the second tag of the crossing run is each of 2 to 13 in
+    # turn; the page past the R2T misses and must get no fill
+    run.mark(3)
+    task = 200
+    for port in range(4):
+        conn = 4 + port
+        run.conn(port, conn, True, True, lane=0)
+        run.session(port, conn, PAGE, 1)
+    for second_tag in range(2, 14):
+        run.pressure(bw=0)
+        tasks = []
+        for port in range(4):
+            conn = 4 + port
+            singles = second_tag - 2
+            offset = PAGE - 16 * (singles + 2)
+            model_task = run.open(task, port, conn, 2 * PAGE)
+            # 40 bytes past the R2T keep every such PDU 16-byte long, so each starts at lane 0
+            run.add_pdu(Pdu(port, conn, OP_DATA_OUT, final=True, dsl=16 * (singles + 2) + 40,
+                            itt=model_task.itt, task=task, r2tsn=0, offset=offset,
+                            key=model_task.itt))
+            # the BHS and header digest with one data word, single data words, then the rest
+            # from lane 4, so the page boundary falls inside the run's second beat
+            run.flush(port, conn, [52 + 16] + [16] * singles)
+            tasks.append(task)
+            task += 1
+        run.start()
+        run.wait(300)
+        run.pressure(bw=100)
+        run.wait_ports()
+        for index in tasks:
+            run.wait_r2t(index, 2)
+        run.wait_idle()
+        for index in tasks:
+            run.abort(index)
+    run.wait_free()
+    run.counters()
+
+    # bursts of command PDUs to the ring with bw_ready low half the time, so records that start
+    # behind another PDU in the same beat wait in the staging skid register
+    run.mark(4)
+    run.pressure(bw=50)
+    for port in range(4):
+        for conn in range(4):
+            for number in range(8):
+                run.command(port, conn, edtl=4096)
+            run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 100, 400))
+    run.start()
+    run.wait_ports()
+    run.ring_drain()
+    run.pressure()
     run.counters()
     return run
 

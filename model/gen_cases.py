@@ -44,6 +44,7 @@ OP_EXPECT_STALL = 0x17
 OP_EVENTS = 0x18
 OP_CHECK_R2TS = 0x19
 OP_R2T_COUNT = 0x1A
+OP_RELEASE_ONE = 0x1B
 
 # segment list entries
 SEG_DATA = 0
@@ -188,7 +189,17 @@ class Run:
                      (gap, 8), (cmd, 8)))
 
     def release_hold(self, hold):
+        """While held, the back end keeps every page handed off from then on; release_one frees
+        them one at a time, since the R2Ts that follow depend on the order."""
+        self.releases_held = hold
         self.op(line((OP_RELEASE_HOLD, 8), (int(hold), 1)))
+        assert hold or not any(held is not None and held[1] == "handed"
+                               for task in self.engine.tasks.values() for held in task.slots)
+
+    def release_one(self, task, slot):
+        self.op(line((OP_RELEASE_ONE, 8), (task, 9), (slot, 4)))
+        assert self.engine.release(task, slot)
+        self.collect()
 
     def wait(self, cycles):
         self.op(line((OP_WAIT, 8), (cycles, 32)))
@@ -361,7 +372,8 @@ class Run:
         for index, task in self.engine.tasks.items():
             reported = self.reported_r2t.get(index, 0)
             for r2tsn, offset, length in task.r2ts[reported:]:
-                exact = task.edtl <= WINDOW or PAGE % task.burst == 0
+                burst, _ = self.engine.sessions[(task.port, task.conn)]
+                exact = task.edtl <= WINDOW or PAGE % burst == 0
                 self.r2t_expect.append((index, r2tsn, task.port, task.conn, task.itt, offset,
                                         length if exact else 0, self.epoch,
                                         self.open_number[index]))
@@ -374,7 +386,7 @@ class Run:
 
     def auto_release(self, index):
         task = self.engine.tasks.get(index)
-        if task is None:
+        if task is None or getattr(self, "releases_held", False):
             return
         for slot_index, held in enumerate(task.slots):
             if held is not None and held[1] == "handed":
@@ -1112,6 +1124,54 @@ def build_largest(seed=5):
     run.apb_read(REG_STATUS, 0x7, mask=0x7)
     run.events()
     run.apb_read(REG_STATUS, 0x5, mask=0x7)
+    run.abort(task)
+    run.wait_free()
+    run.counters()
+
+    # a task reopened while its last pages are still handed off: its R2Ts wait for each slot's
+    # release, one planning pass stops at a handed-off slot after an R2T, the session entry changes
+    # between R2Ts, and with r2t_ready low one R2T waits behind the one before it
+    run.mark(4)
+    task = 120
+    run.session(2, 1, 8192, 2)
+    run.release_hold(True)
+    run.open(task, 2, 1, 3 * PAGE)
+    for number in range(2):
+        run.answer(task)
+        run.flush(2, 1)
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.wait_idle()
+    run.abort(task)
+    run.wait(200)
+    run.apb_read(REG_FREE_PAGES, 16384 - 3)
+    run.open(task, 2, 1, 5 * PAGE)
+    run.wait(300)
+    run.r2t_count(task, 0)
+    run.release_one(task, 1)
+    run.wait(300)
+    run.r2t_count(task, 0)
+    run.session(2, 1, 4096, 4)
+    run.pressure(r2t=0, release_delay=20)
+    run.release_one(task, 0)
+    run.wait(300)
+    run.pressure(release_delay=20)
+    run.wait_r2t(task, 2)
+    run.wait(300)
+    run.r2t_count(task, 2)
+    run.release_one(task, 2)
+    run.wait_r2t(task, 4)
+    run.release_hold(False)
+    while True:
+        model_task = run.engine.tasks[task]
+        answered = run.pending_rounds.get((task, model_task.gen), 0)
+        if answered >= len(model_task.r2ts):
+            break
+        run.answer(task)
+        run.flush(2, 1)
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.wait_idle()
     run.abort(task)
     run.wait_free()
     run.counters()

@@ -337,15 +337,13 @@ class SliceModel:
 
 
 class Task:
-    def __init__(self, index, port, conn, itt, edtl, gen, burst, outstanding_limit):
+    def __init__(self, index, port, conn, itt, edtl, gen):
         self.index = index
         self.port = port
         self.conn = conn
         self.itt = itt
         self.edtl = edtl
         self.gen = gen
-        self.burst = burst
-        self.outstanding_limit = outstanding_limit
         self.open = True
         self.next_offset = 0
         self.outstanding = 0
@@ -390,8 +388,12 @@ class EngineModel:
             return None
         self.opens += 1
         self.generation[index] = (self.generation[index] + 1) & 0xFF
-        burst, outstanding_limit = self.sessions[(port, conn)]
-        task = Task(index, port, conn, itt, edtl, self.generation[index], burst, outstanding_limit)
+        task = Task(index, port, conn, itt, edtl, self.generation[index])
+        # slots still handed off by the index's last task stay until their release
+        if current is not None:
+            for slot_index, held in enumerate(current.slots):
+                if held is not None and held[1] == "handed":
+                    task.slots[slot_index] = held
         self.tasks[index] = task
         self.solicit(task)
         return task
@@ -399,7 +401,8 @@ class EngineModel:
     def plan(self, task):
         """Length and newly allocated slots of the next R2T, 0 when it covers nothing."""
         start = task.next_offset
-        limit = min(task.edtl - start, task.burst, WINDOW)
+        burst, _ = self.sessions[(task.port, task.conn)]
+        limit = min(task.edtl - start, burst, WINDOW)
         end = start
         held = task.slots[(start // PAGE) % SLOTS]
         if start % PAGE and held is not None and held[0] == start // WINDOW and held[1] == "alloc":
@@ -418,7 +421,9 @@ class EngineModel:
         return end - start, new_slots
 
     def solicit(self, task):
-        while task.open and task.next_offset < task.edtl and task.outstanding < task.outstanding_limit:
+        # the session entry is read at every planning pass
+        while (task.open and task.next_offset < task.edtl and
+               task.outstanding < self.sessions[(task.port, task.conn)][1]):
             length, new_slots = self.plan(task)
             if length <= 0:
                 return

@@ -1509,6 +1509,13 @@ module viperfish_wbm_tb;
           key = int'(op[119:112]);
           session_burst[key] = int'(op[111:88]);
           session_limit[key] = int'(op[87:83]);
+          // open tasks of the connection size their next R2Ts with the new entry
+          for (int t = 0; t < 512; t++) begin
+            if (t_open[t] && t_port[t] * 64 + t_conn[t] == key) begin
+              t_burst[t] = session_burst[key];
+              t_outstanding_limit[t] = session_limit[key];
+            end
+          end
           apb_write(SESSION_BASE + 16'(4 * key), {1'b1, 2'b00, op[87:83], op[111:88]});
         end
         OP_RING_DRAIN: ring_drain(int'(op[119:116]), int'(op[115:84]), op[83:20]);
@@ -1548,6 +1555,7 @@ module viperfish_wbm_tb;
           if (int'(value) != r2ts_since_reset)
             fail($sformatf("R2TS reads %0d, the bench saw %0d R2Ts", value, r2ts_since_reset));
         end
+        OP_RELEASE_ONE: release_one(int'(op[119:111]), int'(op[110:107]));
         OP_R2T_COUNT: begin
           if (t_r2t_count[int'(op[119:111])] != int'(op[110:95]))
             fail($sformatf("task %0d has had %0d R2Ts, expected %0d by now", op[119:111],
@@ -1612,6 +1620,21 @@ module viperfish_wbm_tb;
         end
       end
     end
+  endtask
+
+  task automatic release_one(int task_index, int slot);
+    for (int i = 0; i < held_task_q.size(); i++) begin
+      if (held_task_q[i] == task_index && held_slot_q[i] == slot) begin
+        held_task_q.delete(i);
+        held_slot_q.delete(i);
+        release_due.push_back(cycle);
+        release_task_q.push_back(task_index);
+        release_slot_q.push_back(slot);
+        return;
+      end
+    end
+    fail($sformatf("release of task %0d slot %0d, which the back end does not hold", task_index,
+                   slot));
   endtask
 
   task automatic wait_count(bit handoffs, int task_index, int count, int timeout);

@@ -209,6 +209,8 @@ class Run:
 
     def wait_free(self, timeout=40000):
         self.op(line((OP_WAIT_FREE, 8), (timeout, 32)))
+        # every page is back in the bitmap, so the fence holds none
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_FENCE_PAGES, 0)
 
     def wait_r2t(self, task, count, timeout=20000):
         self.op(line((OP_WAIT_R2T, 8), (task, 9), (count, 16), (timeout, 32)))
@@ -634,6 +636,21 @@ def build_split(seed=2):
                     pending[conn] -= length
             step += 1
     run.start()
+    # connection controls written while the other connections stream: a reset of an idle
+    # connection holds tcp_ready until the slice is empty, and its new digest setting applies to
+    # its next PDUs
+    run.wait(300)
+    for port in range(4):
+        run.conn(port, 7, False, True, reset=True)
+    run.wait_ports()
+    run.wait_idle()
+    for port in range(4):
+        run.nop(port, 7, dsl=rng.randrange(1, 90))
+        run.open(task, port, 7, 2000)
+        run.answer(task, pdu_size=1000)
+        task += 1
+        run.flush(port, 7, random_cuts(run, run.remaining(port, 7), 20, 600))
+    run.start()
     run.wait_ports()
     run.wait_idle()
 
@@ -901,6 +918,8 @@ def build_commands(seed=3):
     run.apb_read(slice_reg(0, 0x3F), 0, expect_error=True)
     run.apb_read(0x1002, 0, mask=0, expect_error=True)
     run.apb_read(0x0400, 0, mask=0, expect_error=True)
+    run.apb_read(0x0018, 0, mask=0, expect_error=True)
+    run.apb_write(0x03FC, 1, expect_error=True)
     run.apb_write(REG_FREE_PAGES, 1, expect_error=True)
     run.apb_write(slice_reg(1, RING_WPTR), 16, expect_error=True)
     run.apb_write(SESSION_BASE + 4 * 252, 1 << 31 | 4 << 24 | 511, expect_error=True)

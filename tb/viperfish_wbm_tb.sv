@@ -2076,6 +2076,8 @@ module viperfish_wbm_tb;
         least = rate;
     end
     $display("FIGURE slice_beats_per_cycle %0.4f", least);
+    if (least < 0.99)
+      fail($sformatf("slice throughput %0.4f beats a cycle, below 0.99", least));
   endtask
 
   // main

@@ -68,8 +68,8 @@ The models leave out what follows.
 * The message model makes the abort walk one atomic step. Its interleaving with lookups and fills
   in the bank is in the pipeline model, as the abort operation.
 * The message model opens a task index again only when none of its slots is still handed off. The
-  design accepts such an OPEN and lets the new task's R2Ts wait for the slots, which only the
-  testbenches can reach (``+test=abort`` of both reopens aborted tasks).
+  design accepts such an OPEN and lets the new task's R2Ts wait for the slots, which the top
+  testbench covers (``+test=largest``).
 * The pipeline model keeps no window bit, no slot or context reads for the top, and a single row.
   Lookups of other rows, which cannot collide, are left out.
 * Neither model covers the slices' delineation, the rings or the APB handshake, which the
@@ -110,7 +110,7 @@ which must be at least 0.99, and its activity gives the power figures.
    * - ``+test=split``
      - every segment length mod 4 with cuts inside the BHS, header digest, data and data digest,
        A,B,A and A,B,C,A segments of one to four beats, page crossings at odd offsets, zero-length
-       final Data-Out
+       final Data-Out, connection resets and digest changes while other connections stream
      - written
    * - ``+test=commands``
      - bursts of command PDUs at every start lane with one bad header digest a port, each timed at
@@ -123,7 +123,9 @@ which must be at least 0.99, and its activity gives the power figures.
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384
      - written
    * - ``+test=largest``
-     - a 16 MiB task at MaxBurstLength 512 into its second window, refused OPENs of every reason
+     - a 16 MiB task at MaxBurstLength 512 into its second window, refused OPENs of every reason, a
+       task reopened while its pages are still handed off, a session entry changed between R2Ts,
+       CTRL.HOLD
      - written
    * - ``+test=backpressure``
      - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls

@@ -9,24 +9,33 @@ so overflow is the global placer's and DRC was not run. Area is the area of
 the standard cells. Runs on the placeholder netlists (ports of the interface,
 a few registers and the memories) only tried the scripts.
 
-===  =============  =======================  =========================  ========  ========  =========  ========  ===  ==========  ==============
-run  level          RTL                      stage reached              WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-===  =============  =======================  =========================  ========  ========  =========  ========  ===  ==========  ==============
-1    wbm_slice      placeholder              placement repair           -246.6    -5,268    0.1        0.19      --   617         scan_and_gates
-2    wbm_engine     placeholder              placement repair           -267.7    -15,541   -24.6      0.19      --   1,388       partition_grid
-3    viperfish_wbm  placeholder partitions   detailed placement failed  --        --        --         --        --   --          top_floorplan
-4    wbm_engine     a99cfbd (working tree)   detailed placement         -130.2    -94,714   --         0.19      --   --          engine_place
-5    wbm_slice      e2f94e8, 108 um outline  global placement refused   --        --        --         --        --   7,675       slice_outline
-6    wbm_engine     e2f94e8                  detailed placement         -146.3    -24,499   --         0.19      --   --          engine_place
-7    wbm_engine     e2f94e8                  placement repair           -48.8     -130.6    0.0        0.19      --   5,656       engine_place
-8    wbm_engine     e2f94e8                  placement repair           -46.1     -72.2     0.1        0.19      --   5,655       engine_place
-9    wbm_engine     e2f94e8                  placement repair           -1.9      -13.2     0.0        0.19      --   5,652       engine_place
-10   wbm_slice      e2f94e8, 159 um outline  placement repair           -3.6      -19.7     0.1        0.19      --   7,655       slice_place
-11   wbm_slice      e2f94e8, 159 um outline  placement repair           -3.0      -28.9     0.0        0.19      --   7,605       slice_place
-12   wbm_slice      e2f94e8, 159 um outline  placement repair and ECO   10.1      0.0       0.0        0.19      --   7,606       eco_margin
-13   wbm_engine     e2f94e8                  placement repair and ECO   11.4      0.0       0.0        0.19      --   5,652       eco_margin
-===  =============  =======================  =========================  ========  ========  =========  ========  ===  ==========  ==============
+===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
+run  level          RTL                          stage reached               WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
+===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
+1    wbm_slice      placeholder                  placement repair            -246.6    -5,268    0.1        0.19      --   617         scan_and_gates
+2    wbm_engine     placeholder                  placement repair            -267.7    -15,541   -24.6      0.19      --   1,388       partition_grid
+3    viperfish_wbm  placeholder partitions       detailed placement failed   --        --        --         --        --   --          top_floorplan
+4    wbm_engine     a99cfbd (working tree)       detailed placement          -130.2    -94,714   --         0.19      --   --          engine_place
+5    wbm_slice      e2f94e8, 108 um outline      global placement refused    --        --        --         --        --   7,675       slice_outline
+6    wbm_engine     e2f94e8                      detailed placement          -146.3    -24,499   --         0.19      --   --          engine_place
+7    wbm_engine     e2f94e8                      placement repair            -48.8     -130.6    0.0        0.19      --   5,656       engine_place
+8    wbm_engine     e2f94e8                      placement repair            -46.1     -72.2     0.1        0.19      --   5,655       engine_place
+9    wbm_engine     e2f94e8                      placement repair            -1.9      -13.2     0.0        0.19      --   5,652       engine_place
+10   wbm_slice      e2f94e8, 159 um outline      placement repair            -3.6      -19.7     0.1        0.19      --   7,655       slice_place
+11   wbm_slice      e2f94e8, 159 um outline      placement repair            -3.0      -28.9     0.0        0.19      --   7,605       slice_place
+12   wbm_slice      e2f94e8, 159 um outline      placement repair and ECO    10.1      0.0       0.0        0.19      --   7,606       eco_margin
+13   wbm_engine     e2f94e8                      placement repair and ECO    11.4      0.0       0.0        0.19      --   5,652       eco_margin
+14   viperfish_wbm  e2f94e8, views before trees  placement repair stopped    -3,997.6  --        --         --        --   1,728       clock_tree_first
+15   viperfish_wbm  e2f94e8, views after trees   detailed placement and ECO  -279.1    -2,928    -398.6     --        --   2,033       top_place
+===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed
 placement (DPL-0036) and run 5 before global placement (FLW-0024).
+
+Run 14 read partition views written before their clock trees and stopped on
+buffer count in hold repair. Run 15 is the detailed placement of the top after
+the setup pass alone, because hold repair against ideal clocks ran out of
+buffers. The flow step of CI (``make ci-flow``, synthesis of every level and
+global placement of the slice) ran on commit ec71e5e in 13 min 46 s on four
+threads, with the machine shared.

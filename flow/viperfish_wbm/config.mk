@@ -53,5 +53,3 @@ export SCAN_NOT_LAST = *sync*stage1*
 
 # no scan flop has an asynchronous reset
 export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
-
-export PRE_FLOORPLAN_TCL = $(FLOW_ROOT)/viperfish_wbm/pre_floorplan.tcl

@@ -38,4 +38,4 @@ buffer count in hold repair. Run 15 is the detailed placement of the top after
 the setup pass alone, because hold repair against ideal clocks ran out of
 buffers. The flow step of CI (``make ci-flow``, synthesis of every level and
 global placement of the slice) ran on commit ec71e5e in 13 min 46 s on four
-threads, with the machine shared.
+threads, on a machine busy with other runs.

@@ -18,7 +18,7 @@ proc um { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# flow settings, the level's file over the shared one
+# flow settings, the level's file over the common one
 proc read_settings { files } {
   set settings {}
   foreach file $files {

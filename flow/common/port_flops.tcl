@@ -3,7 +3,7 @@
 # register's inner side, which has the rest of the cycle. Detailed placement
 # legalizes the moved cells.
 
-# the flow sources this file inside a proc, so shared values live in ::
+# the flow sources this file inside a proc, so values its procs read live in ::
 set block [ord::get_db_block]
 set ::port_core [$block getCoreArea]
 set ::port_inset [expr { round(1.5 * [$block getDbUnitsPerMicron]) }]

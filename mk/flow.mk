@@ -30,7 +30,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%: | $(FLOW_RTL)
 	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
-	$(call flow_orfs,$*) $(call flow_results,$*)/1_2_yosys.v
+	$(call flow_orfs,$*) synth
 
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 	$(call flow_orfs,$*) floorplan

@@ -135,8 +135,8 @@ both toggles clear. No access is then replayed or launched by a reset. The reque
 three flops into the core, one more than the APB reset, so the core always sees an APB reset no
 later than the toggle that it reloads.
 
-Within four core cycles after ``rst_n`` falls, every ready and valid output of the core domain is
-low, and each stays low until the sweeps of its level have ended after release. ``apb_pready`` is a
+Within six core cycles after ``rst_n`` falls, every ready and valid output of the core domain is
+low (the eastern slices take their reset through two channel stages), and each stays low until the sweeps of its level have ended after release. ``apb_pready`` is a
 registered output with a synchronous reset, so it falls at the first ``apb_clk`` edge after
 ``apb_rst_n`` falls and stays low until the reset ends. An access whose last cycle ends at that
 first edge still completes.

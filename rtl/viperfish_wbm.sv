@@ -192,37 +192,89 @@ module viperfish_wbm
   assign cfg_rsp_valid[4] = part_rsp_valid[4];
   assign {cfg_rsp_rdata[4], cfg_rsp_error[4]} = part_rsp[4];
 
-  // the eastern slices are about 600 um from the top region, so each direction has a stage in the channel east of the engine
+  // the eastern slices are 600 to 850 um from the top region, so each direction has a stage in
+  // the channel west of the engine and another east of it
+  logic [3:2] far_rst_n;
+
   for (genvar k = 2; k < 4; k++) begin : g_far
+    logic                 cfg_mid_valid;
+    logic [CFG_REQ_W-1:0] cfg_mid;
+    logic                 rsp_mid_valid;
+    logic [CFG_RSP_W-1:0] rsp_mid;
+    logic                 evt_mid_valid;
+    logic [EVT_W-1:0]     evt_mid;
+    logic                 reset_west;
+    logic                 reset_east;
+
+    always_ff @(posedge clk) begin
+      reset_west <= core_rst_n;
+      reset_east <= reset_west;
+    end
+
+    assign far_rst_n[k] = reset_east;
+
     top_pipe #(
       .WIDTH(CFG_REQ_W)
-    ) u_cfg_stage (
+    ) u_cfg_west (
       .clk(clk),
       .rst_n(core_rst_n),
       .in_valid(cfg_valid[k]),
       .in_data({cfg_write, cfg_addr, cfg_wdata}),
+      .out_valid(cfg_mid_valid),
+      .out_data(cfg_mid)
+    );
+
+    top_pipe #(
+      .WIDTH(CFG_REQ_W)
+    ) u_cfg_east (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(cfg_mid_valid),
+      .in_data(cfg_mid),
       .out_valid(part_cfg_valid[k]),
       .out_data(part_cfg_request[k])
     );
 
     top_pipe #(
       .WIDTH(CFG_RSP_W)
-    ) u_rsp_stage (
+    ) u_rsp_east (
       .clk(clk),
       .rst_n(core_rst_n),
       .in_valid(part_rsp_valid[k]),
       .in_data(part_rsp[k]),
+      .out_valid(rsp_mid_valid),
+      .out_data(rsp_mid)
+    );
+
+    top_pipe #(
+      .WIDTH(CFG_RSP_W)
+    ) u_rsp_west (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(rsp_mid_valid),
+      .in_data(rsp_mid),
       .out_valid(cfg_rsp_valid[k]),
       .out_data({cfg_rsp_rdata[k], cfg_rsp_error[k]})
     );
 
     top_pipe #(
       .WIDTH(EVT_W)
-    ) u_evt_stage (
+    ) u_evt_east (
       .clk(clk),
       .rst_n(core_rst_n),
       .in_valid(slice_evt_valid[k]),
       .in_data(slice_evt[k]),
+      .out_valid(evt_mid_valid),
+      .out_data(evt_mid)
+    );
+
+    top_pipe #(
+      .WIDTH(EVT_W)
+    ) u_evt_west (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(evt_mid_valid),
+      .in_data(evt_mid),
       .out_valid(evt_valid[k]),
       .out_data({evt_code[k], evt_conn[k]})
     );
@@ -668,7 +720,7 @@ module viperfish_wbm
 
   wbm_slice u_slice2 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(far_rst_n[2]),
     .scan_en(scan_en),
     .scan_in(chain_engine),
     .scan_out(chain_slice2),
@@ -717,7 +769,7 @@ module viperfish_wbm
 
   wbm_slice u_slice3 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(far_rst_n[3]),
     .scan_en(scan_en),
     .scan_in(chain_slice2),
     .scan_out(chain_slice3),

@@ -23,7 +23,7 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
   FLOW_SDC=$(call flow_sdc,$(1)) RTL_DIR=$(FLOW_RTL) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
+.PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix netlist-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix cts-,$(FLOW_LEVELS)) \
   $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) \
   floorplan-check floorplan-check-all ci-flow clean-flow
@@ -31,6 +31,11 @@ flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefil
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%: | $(FLOW_RTL)
 	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
 	$(call flow_orfs,$*) synth
+
+# the netlist alone, which the top can make before the partitions have views
+$(addprefix netlist-,$(FLOW_LEVELS)): netlist-%: | $(FLOW_RTL)
+	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
+	$(call flow_orfs,$*) $(call flow_results,$*)/1_2_yosys.v
 
 $(addprefix floorplan-,$(FLOW_LEVELS)): floorplan-%: synth-%
 	$(call flow_orfs,$*) floorplan
@@ -75,7 +80,7 @@ SLICE_PLACED := $(call flow_results,wbm_slice)/3_3_place_gp.odb
 ENGINE_SYNTH := $(call flow_results,wbm_engine)/1_2_yosys.v
 TOP_SYNTH := $(call flow_results,viperfish_wbm)/1_2_yosys.v
 
-ci-flow: synth-wbm_engine synth-viperfish_wbm gpl-wbm_slice
+ci-flow: netlist-wbm_engine netlist-viperfish_wbm gpl-wbm_slice
 
 clean-flow:
 	rm -rf $(addprefix $(FLOW_BUILD)/,$(FLOW_LEVELS))

@@ -16,9 +16,11 @@ $(FLOW_BUILD)/rtl-%/rtl:
 	mkdir -p $(FLOW_BUILD)/rtl-$*
 	git archive $* rtl | tar -x -C $(FLOW_BUILD)/rtl-$*
 
-flow_sdc = $(or $(FLOW_SDC_$(1)),$(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(FLOW_BUILD)/placeholder/$(1)/func.sdc)
+# the flow's own SDC reads the level's mission constraints and frees scan_en
+flow_sdc = $(or $(FLOW_SDC_$(1)),$(if $(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(CURDIR)/flow/common/flow.sdc),$(FLOW_BUILD)/placeholder/$(1)/func.sdc)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# the flow's own makefile is not safe in parallel, so each call runs its steps one at a time
+flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
   FLOW_SDC=$(call flow_sdc,$(1)) RTL_DIR=$(FLOW_RTL) NUM_CORES=$(FLOW_THREADS) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'

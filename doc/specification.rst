@@ -124,8 +124,10 @@ Resets
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously
 at the top and released through a two-flop synchronizer (``reset_sync``) in its own clock. The core
 reset passes one more flop, so that it is synchronous in assertion too, and this flop drives the
-core logic of the top and the ``rst_n`` pins of the partitions. Each partition retimes its
-``rst_n`` with two flops of its own. All flops below the synchronizers use a synchronous reset,
+core logic of the top and the ``rst_n`` pins of the engine and the western slices. The eastern
+slices take it through two more flops, one in the channel west of the engine and one east of it,
+because they stand 600 to 850 um from the top region. Each partition retimes its ``rst_n`` with two
+flops of its own. All flops below the synchronizers use a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one.
 
 Each domain sees the other's reset through a two-flop synchronizer. The APB end of the handshake
@@ -136,7 +138,7 @@ three flops into the core, one more than the APB reset, so the core always sees 
 later than the toggle that it reloads.
 
 Within six core cycles after ``rst_n`` falls, every ready and valid output of the core domain is
-low (the eastern slices take their reset through two channel stages), and each stays low until the sweeps of its level have ended after release. ``apb_pready`` is a
+low, and each stays low until the sweeps of its level have ended after release. ``apb_pready`` is a
 registered output with a synchronous reset, so it falls at the first ``apb_clk`` edge after
 ``apb_rst_n`` falls and stays low until the reset ends. An access whose last cycle ends at that
 first edge still completes.
@@ -166,8 +168,8 @@ later. The fourth period keeps the core in reset until that toggle has arrived, 
 reloads its acknowledge from it and answers with PSLVERR. Every access is therefore executed once or
 ends with PSLVERR, and none is replayed. An access that starts within about three ``apb_clk``
 periods after the core reset is released still ends with PSLVERR. The core itself needs only one
-edge of each flop in its reset chain (the extra top flop and the two retiming flops of each
-partition) to clear its pipelines, four cycles in all.
+edge of each flop in its reset chain (the extra top flop, the two channel stages of the eastern
+slices and the two retiming flops of each partition) to clear its pipelines, six cycles at most.
 
 APB reset
 ~~~~~~~~~
@@ -494,8 +496,9 @@ The register file serves the top registers and the session table itself, and rea
 over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn
 and fails if any of them refuses it.
 
-The cfg requests and responses and the error events of the eastern slices pass one pipeline stage
-in the channel east of the engine, because those slices are about 600 um from the top region.
+The cfg requests and responses, the error events and the reset of the eastern slices pass two
+pipeline stages, one in the channel west of the engine and one east of it, because those slices
+are 600 to 850 um from the top region.
 
 ``top_event_queue`` collects the error events of the four slices and the refusals of the generator
 in an eight-entry queue, which firmware reads through the EVENT register. Each source has one

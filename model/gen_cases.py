@@ -45,6 +45,8 @@ OP_EVENTS = 0x18
 OP_CHECK_R2TS = 0x19
 OP_R2T_COUNT = 0x1A
 OP_RELEASE_ONE = 0x1B
+OP_FLOOD = 0x1C
+OP_FLOOD_EVENTS = 0x1D
 
 # segment list entries
 SEG_DATA = 0
@@ -195,6 +197,18 @@ class Run:
         self.op(line((OP_RELEASE_HOLD, 8), (int(hold), 1)))
         assert hold or not any(held is not None and held[1] == "handed"
                                for task in self.engine.tasks.values() for held in task.slots)
+
+    def flood(self, mask, conn, count, ttt):
+        """count Data-Out PDUs of 52 bytes on each port of mask, each dropped for its offset of
+        16 MiB with a protocol error event; the bench builds them, so they take no case lines."""
+        self.op(line((OP_FLOOD, 8), (mask, 4), (conn, 6), (count, 32), (ttt, 32)))
+        for port in range(4):
+            if mask >> port & 1:
+                self.slices[port].counters["pdus"] += count
+                self.slices[port].counters["protocol"] += count
+
+    def flood_events(self, mask, expected):
+        self.op(line((OP_FLOOD_EVENTS, 8), (mask, 4), (expected, 16)))
 
     def release_one(self, task, slot):
         self.op(line((OP_RELEASE_ONE, 8), (task, 9), (slot, 4)))
@@ -927,6 +941,15 @@ def build_commands(seed=3):
     run.apb_read(SESSION_BASE + 4 * 252, 0)
     run.apb_read(REG_POOL_BASE, 2)
     run.apb_read(REG_FREE_PAGES, 16384)
+
+    # EVENT_LOST saturates while every port floods protocol errors; the queue keeps eight events
+    # and each slice's holding register one more
+    run.mark(8)
+    run.flood(0xF, 20, 16400, ttt_of(5, 1))
+    run.apb_read(REG_STATUS, 0x3, mask=0x3)
+    run.flood_events(0xF, 12)
+    run.apb_read(REG_STATUS, 0x1, mask=0x3)
+    run.counters()
     return run
 
 
@@ -1252,13 +1275,14 @@ def build_backpressure(seed=6):
 
     # a Data-Out that runs past its R2T into a slot with no page, while bw_ready is low: runs of
     # one word hold the lowest tags, so the second tag of the crossing run is each of 2 to 13 in
-    # turn; the page past the R2T misses and must get no fill
+    # turn; the page past the R2T misses and must get no fill. A Data-Out of another task follows
+    # before bw_ready rises, so a tag table that it overwrote would mark the wrong page missed.
     run.mark(3)
     task = 200
     for port in range(4):
-        conn = 4 + port
-        run.conn(port, conn, True, True, lane=0)
-        run.session(port, conn, PAGE, 1)
+        for conn in (4 + port, 8 + port):
+            run.conn(port, conn, True, True, lane=0)
+            run.session(port, conn, PAGE, 1)
     for second_tag in range(2, 14):
         run.pressure(bw=0)
         tasks = []
@@ -1274,13 +1298,17 @@ def build_backpressure(seed=6):
             # the BHS and header digest with one data word, single data words, then the rest
             # from lane 4, so the page boundary falls inside the run's second beat
             run.flush(port, conn, [52 + 16] + [16] * singles)
-            tasks.append(task)
-            task += 1
+            other = run.open(task + 1, port, conn + 4, PAGE)
+            run.add_pdu(Pdu(port, conn + 4, OP_DATA_OUT, final=False, dsl=16, itt=other.itt,
+                            task=task + 1, r2tsn=0, offset=0, key=other.itt))
+            run.flush(port, conn + 4)
+            tasks += [task, task + 1]
+            task += 2
         run.start()
         run.wait(300)
         run.pressure(bw=100)
         run.wait_ports()
-        for index in tasks:
+        for index in tasks[::2]:
             run.wait_r2t(index, 2)
         run.wait_idle()
         for index in tasks:

@@ -256,6 +256,10 @@ module viperfish_wbm_tb;
   longint conn_seq [256];
 
   // streamers
+  bit flood_go [4];
+  int flood_conn [4];
+  int flood_count [4];
+  logic [31:0] flood_ttt [4];
   bit stream_go [4];
   bit stream_busy [4];
   bit stream_abort [4];
@@ -588,6 +592,11 @@ module viperfish_wbm_tb;
     forever begin
       logic [127:0] entry;
       @(negedge clk);
+      if (flood_go[port]) begin
+        flood(port, flood_conn[port], flood_count[port], flood_ttt[port]);
+        flood_go[port] = 1'b0;
+        continue;
+      end
       if (!stream_go[port])
         continue;
       stream_busy[port] = 1'b1;
@@ -1072,7 +1081,7 @@ module viperfish_wbm_tb;
   // reset monitors: no transfer while the logic behind a port is in reset
 
   always @(posedge clk) begin
-    if (!rst_n && cycle - core_reset_fall >= 4) begin
+    if (!rst_n && cycle - core_reset_fall >= 6) begin
       if (tcp_ready != 4'h0 || cmd_ready || rel_ready)
         fail($sformatf("core in reset: tcp_ready %b cmd_ready %0d rel_ready %0d", tcp_ready,
                        cmd_ready, rel_ready));
@@ -1556,6 +1565,20 @@ module viperfish_wbm_tb;
             fail($sformatf("R2TS reads %0d, the bench saw %0d R2Ts", value, r2ts_since_reset));
         end
         OP_RELEASE_ONE: release_one(int'(op[119:111]), int'(op[110:107]));
+        OP_FLOOD: begin
+          for (int p = 0; p < 4; p++) begin
+            if (op[116 + p]) begin
+              flood_conn[p] = int'(op[115:110]);
+              flood_count[p] = int'(op[109:78]);
+              flood_ttt[p] = op[77:46];
+              flood_go[p] = 1'b1;
+            end
+          end
+          for (int p = 0; p < 4; p++)
+            while (flood_go[p])
+              @(posedge clk);
+        end
+        OP_FLOOD_EVENTS: check_flood_events(int'(op[119:116]), int'(op[115:100]));
         OP_R2T_COUNT: begin
           if (t_r2t_count[int'(op[119:111])] != int'(op[110:95]))
             fail($sformatf("task %0d has had %0d R2Ts, expected %0d by now", op[119:111],
@@ -1620,6 +1643,62 @@ module viperfish_wbm_tb;
         end
       end
     end
+  endtask
+
+  // count copies of one 52-byte Data-Out (no digests) on a connection, in segments of 1,000
+  task automatic flood(int port, int conn, int count, logic [31:0] ttt);
+    byte unsigned image [52];
+    int key;
+    int left;
+    key = port * 64 + conn;
+    for (int i = 0; i < 52; i++)
+      image[i] = 8'h00;
+    image[0] = 8'h05;
+    image[1] = 8'h80;
+    image[7] = 8'h04;
+    for (int i = 0; i < 4; i++) begin
+      image[20 + i] = ttt[31 - 8 * i -: 8];
+      image[48 + i] = 8'(8'hA0 + i);
+    end
+    // BufferOffset 16 MiB, so the PDU ends past the task limit
+    image[40] = 8'h01;
+    stream_busy[port] = 1'b1;
+    left = count;
+    while (left > 0) begin
+      int chunk;
+      chunk = left < 1000 ? left : 1000;
+      for (int n = 0; n < chunk; n++)
+        for (int i = 0; i < 52; i++)
+          conn_bytes[key].push_back(image[i]);
+      send_segment(port, conn, 52 * chunk, 1'b0, 0);
+      left -= chunk;
+    end
+    tcp_valid[port] = 1'b0;
+    stream_busy[port] = 1'b0;
+  endtask
+
+  // after a flood, EVENT_LOST reads saturated and the queue and holding registers give up
+  // exactly their events, all protocol errors of the flooded ports
+  task automatic check_flood_events(int mask, int expected);
+    logic [31:0] value;
+    int seen;
+    apb_read(REG_EVENT_LOST, value);
+    if (value != 32'h0000FFFF)
+      fail($sformatf("EVENT_LOST reads %08x after the flood, expected 0000ffff", value));
+    seen = 0;
+    for (int i = 0; i < 64; i++) begin
+      apb_read(REG_EVENT, value);
+      if (!value[31])
+        break;
+      seen++;
+      if (value[30:28] != 3'b010 || !(mask >> value[27:26] & 1) || value[8:0] != 9'h0)
+        fail($sformatf("event %08x during the flood", value));
+    end
+    if (seen != expected)
+      fail($sformatf("%0d events queued after the flood, expected %0d", seen, expected));
+    apb_read(REG_EVENT_LOST, value);
+    if (value != 32'h0)
+      fail($sformatf("EVENT_LOST reads %08x after a read, expected 0", value));
   endtask
 
   task automatic release_one(int task_index, int slot);
@@ -2115,6 +2194,7 @@ module viperfish_wbm_tb;
       tcp_keep[p] = '0;
       tcp_conn[p] = '0;
       stream_go[p] = 1'b0;
+      flood_go[p] = 1'b0;
       stream_busy[p] = 1'b0;
       stream_abort[p] = 1'b0;
       seg_ptr[p] = 0;

@@ -34,6 +34,8 @@ package wbm_tb_pkg;
   localparam int OP_CHECK_R2TS = 8'h19;
   localparam int OP_R2T_COUNT = 8'h1A;
   localparam int OP_RELEASE_ONE = 8'h1B;
+  localparam int OP_FLOOD = 8'h1C;
+  localparam int OP_FLOOD_EVENTS = 8'h1D;
 
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;

@@ -2548,32 +2548,49 @@ module wbm_engine_tb;
       @(posedge clk);
   endtask
 
-  // an allocation against lookups of its own slot and of the other slots of its word
-  task automatic alloc_lookup_case(int task_id, int offset);
+  // an allocation against lookups of its own slot, of the other slots of its word, of the task's
+  // other word and of another task in the bank
+  task automatic alloc_lookup_case(int task_id, int other_task, int offset);
     int a;
     int b;
     int c;
+    int d;
     int wa;
     int wb;
+    int wd;
     int g;
     int page;
     int start;
+    if (task_phase[other_task] != PH_OPEN) begin
+      open_and_wait(other_task, task_gen[other_task] + 1, EDTL_MAX);
+      alloc_and_wait(other_task, 3, rnd(256), page);
+    end
     reopen(task_id);
     g = task_gen[task_id];
     word_slots(a, b);
     c = b;
     while (c == b)
       c = (a & 8) + ((a & 7) + 1 + rnd(7)) % 8;
+    d = (a + 8) % SLOTS;
     wa = rnd(256);
     wb = rnd(256);
+    wd = rnd(256);
     alloc_and_wait(task_id, b, wb, page);
+    alloc_and_wait(task_id, d, wd, page);
     wait_cycles(20);
     start = cycle + 6;
     void'(alloc_slot(task_id, a, wa, start));
+    // each port starts with another of the five lookups, so every kind meets the write cycle
     for (int k = 0; k < PORTS; k++) begin
-      push_lookup(k, task_id, b, wb, g, start + offset + k, 0);
-      push_lookup(k, task_id, a, wa, g, 0, 0);
-      push_lookup(k, task_id, c, rnd(256), g, 0, 0);
+      for (int i = 0; i < 5; i++) begin
+        case ((k + offset + 6 + i) % 5)
+          0: push_lookup(k, task_id, b, wb, g, start + offset + k, 0);
+          1: push_lookup(k, task_id, a, wa, g, start + offset + k, 0);
+          2: push_lookup(k, task_id, c, rnd(256), g, start + offset + k, 0);
+          3: push_lookup(k, task_id, d, wd, g, start + offset + k, 0);
+          default: push_lookup(k, other_task, 3, slot_window[other_task][3], task_gen[other_task], start + offset + k, 0);
+        endcase
+      end
     end
     wait_lookups_answered(500);
     wait_slot_ready(task_id, a, 500);
@@ -2671,7 +2688,7 @@ module wbm_engine_tb;
 
     // lookups meeting an allocation's write, allocations and fills close together in one word
     for (int offset = -6; offset <= 10; offset++)
-      alloc_lookup_case(5, offset);
+      alloc_lookup_case(5, 9, offset);
     for (int gap = 1; gap <= 4; gap++) begin
       alloc_pair_case(6, 0, 1, gap);
       alloc_pair_case(6, 9, 8, gap);

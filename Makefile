@@ -17,8 +17,9 @@ check-early: ci-flow
 	signoff run signoff/wbm_engine.toml --early $(ENGINE_SYNTH) --out $(SIGNOFF_OUT)/wbm_engine.early
 	signoff run signoff/viperfish_wbm.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/viperfish_wbm.early
 
-# full sign-off of every level, partitions first
+# full sign-off of every level, partitions first, then the project's own checks
 signoff: $(addprefix signoff-,$(LEVELS))
+	$(MAKE) --no-print-directory xcheck checks
 
 signoff-%:
 	signoff run signoff/$*.toml --out build/signoff/$*

@@ -47,6 +47,7 @@ OP_R2T_COUNT = 0x1A
 OP_RELEASE_ONE = 0x1B
 OP_FLOOD = 0x1C
 OP_FLOOD_EVENTS = 0x1D
+OP_PAGES = 0x1E
 
 # segment list entries
 SEG_DATA = 0
@@ -191,12 +192,22 @@ class Run:
                      (gap, 8), (cmd, 8)))
 
     def release_hold(self, hold):
-        """While held, the back end keeps every page handed off from then on; release_one frees
-        them one at a time, since the R2Ts that follow depend on the order."""
+        """While held, the back end keeps every page handed off from then on. Ending the hold
+        releases them all in any order, so no task may wait for one of them; release_one frees
+        them one at a time where the R2Ts that follow depend on the order."""
         self.releases_held = hold
         self.op(line((OP_RELEASE_HOLD, 8), (int(hold), 1)))
-        assert hold or not any(held is not None and held[1] == "handed"
-                               for task in self.engine.tasks.values() for held in task.slots)
+        if not hold:
+            for index, task in self.engine.tasks.items():
+                for slot_index, held in enumerate(task.slots):
+                    if held is not None and held[1] == "handed":
+                        assert not task.open or task.next_offset >= task.edtl
+                        self.engine.release(index, slot_index)
+            self.collect()
+
+    def pages(self, count):
+        """The pages handed off since the last check are exactly 0 to count - 1."""
+        self.op(line((OP_PAGES, 8), (count, 16)))
 
     def flood(self, mask, conn, count, ttt):
         """count Data-Out PDUs of 52 bytes on each port of mask, each dropped for its offset of
@@ -598,6 +609,24 @@ def build_split(seed=2):
     run.pressure()
     setup_connections(run, range(4), range(8), burst=1 << 20, outstanding=2)
     setup_rings(run, range(4))
+
+    # from reset, with nothing returned, the allocator takes the lowest free page each time, so
+    # the pages handed off are exactly the first twenty
+    run.mark(0)
+    run.release_hold(True)
+    for port in range(4):
+        run.open(400 + port, port, 0, 5 * PAGE)
+        run.answer(400 + port)
+        run.flush(port, 0)
+    run.start()
+    run.wait_ports()
+    for port in range(4):
+        run.wait_ho(400 + port, 5)
+    run.pages(20)
+    run.release_hold(False)
+    run.wait_idle()
+    for port in range(4):
+        run.abort(400 + port)
 
     # every segment length mod 4 with cuts inside the BHS, the header digest, data and data digest
     run.mark(1)
@@ -1274,16 +1303,18 @@ def build_backpressure(seed=6):
     run.counters()
 
     # a Data-Out that runs past its R2T into a slot with no page, while bw_ready is low: runs of
-    # one word hold the lowest tags, so the second tag of the crossing run is each of 2 to 13 in
-    # turn; the page past the R2T misses and must get no fill. A Data-Out of another task follows
-    # before bw_ready rises, so a tag table that it overwrote would mark the wrong page missed.
+    # one word hold the lowest tags, so the tag of the part past the page boundary is each of 2 to
+    # 13 in turn, taken as the second tag of a crossing run or, with a segment cut at the boundary,
+    # as the first tag of a new run. That page misses and must get no fill. A Data-Out of another
+    # task follows before bw_ready rises, so a tag table that it overwrote would mark the wrong
+    # page missed.
     run.mark(3)
     task = 200
     for port in range(4):
         for conn in (4 + port, 8 + port):
             run.conn(port, conn, True, True, lane=0)
             run.session(port, conn, PAGE, 1)
-    for second_tag in range(2, 14):
+    for cut, second_tag in [(cut, tag) for cut in (True, False) for tag in range(2, 14)]:
         run.pressure(bw=0)
         tasks = []
         for port in range(4):
@@ -1297,7 +1328,7 @@ def build_backpressure(seed=6):
                             key=model_task.itt))
             # the BHS and header digest with one data word, single data words, then the rest
             # from lane 4, so the page boundary falls inside the run's second beat
-            run.flush(port, conn, [52 + 16] + [16] * singles)
+            run.flush(port, conn, [52 + 16] + [16] * singles + ([16] if cut else []))
             other = run.open(task + 1, port, conn + 4, PAGE)
             run.add_pdu(Pdu(port, conn + 4, OP_DATA_OUT, final=False, dsl=16, itt=other.itt,
                             task=task + 1, r2tsn=0, offset=0, key=other.itt))

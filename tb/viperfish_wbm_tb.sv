@@ -235,6 +235,7 @@ module viperfish_wbm_tb;
 
   // pages: 0 not handed off, 2 handed off
   int page_state [16384];
+  bit page_seen [16384];
 
   // buffer shadow by 16-byte word address: {valid strobes, data}
   logic [143:0] shadow [longint];
@@ -1025,6 +1026,7 @@ module viperfish_wbm_tb;
     s_state[task_index][slot] = 2;
     s_page[task_index][slot] = page;
     page_state[page] = 2;
+    page_seen[page] = 1'b1;
     t_ho_count[task_index]++;
     if (release_held) begin
       held_task_q.push_back(task_index);
@@ -1579,6 +1581,17 @@ module viperfish_wbm_tb;
               @(posedge clk);
         end
         OP_FLOOD_EVENTS: check_flood_events(int'(op[119:116]), int'(op[115:100]));
+        OP_PAGES: begin
+          for (int i = 0; i < 16384; i++) begin
+            if (page_seen[i] != (i < int'(op[119:104]))) begin
+              fail($sformatf("page %0d %s handed off; the pages since the last check should be 0 to %0d",
+                             i, page_seen[i] ? "was" : "was not", int'(op[119:104]) - 1));
+              break;
+            end
+          end
+          for (int i = 0; i < 16384; i++)
+            page_seen[i] = 1'b0;
+        end
         OP_R2T_COUNT: begin
           if (t_r2t_count[int'(op[119:111])] != int'(op[110:95]))
             fail($sformatf("task %0d has had %0d R2Ts, expected %0d by now", op[119:111],
@@ -1843,8 +1856,10 @@ module viperfish_wbm_tb;
       for (int s = 0; s < 16; s++)
         s_state[t][s] = 0;
     end
-    for (int i = 0; i < 16384; i++)
+    for (int i = 0; i < 16384; i++) begin
       page_state[i] = 0;
+      page_seen[i] = 1'b0;
+    end
     shadow.delete();
     shadow_cycle.delete();
     shadow_strobe.delete();
@@ -2266,8 +2281,10 @@ module viperfish_wbm_tb;
         s_cover_cycle[t][s] = 0;
       end
     end
-    for (int i = 0; i < 16384; i++)
+    for (int i = 0; i < 16384; i++) begin
       page_state[i] = 0;
+      page_seen[i] = 1'b0;
+    end
     for (int k = 0; k < 256; k++) begin
       conn_seq[k] = 0;
       session_burst[k] = 0;

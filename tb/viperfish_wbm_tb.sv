@@ -1127,6 +1127,15 @@ module viperfish_wbm_tb;
 
   always @(posedge clk) begin
     if (hold_armed && rst_n) begin
+      // an offered item stays offered until it is taken
+      if (r2t_valid_last && !r2t_ready_last && !r2t_valid)
+        fail("r2t_valid fell before the R2T was taken");
+      if (ho_valid_last && !ho_ready_last && !ho_valid)
+        fail("ho_valid fell before the hand-off was taken");
+      for (int p = 0; p < 4; p++) begin
+        if (bw_valid_last[p] && !bw_ready_last[p] && !bw_valid[p])
+          fail($sformatf("bw%0d_valid fell before the write was taken", p));
+      end
       if (payload_held(r2t_valid, r2t_valid_last, r2t_ready_last) &&
           r2t_payload != r2t_payload_last)
         fail($sformatf("r2t payload changed with valid %0d (last valid %0d ready %0d): %029x, was %029x",

@@ -252,8 +252,11 @@ better test.
 Sign-off
 --------
 
-Each partition and the top are signed off with ``signoff run`` on their own configuration. CI runs
-the lock, design and bench checks and the mutants on every landing, the flow through global
-placement, and ``signoff run --early`` on every level. ``make signoff`` rebuilds every level from a
-clean checkout and runs the full check. The design is signed off when one such run passes at every
-level and the scripts above pass.
+Each partition and the top are signed off with ``signoff run`` on their own configuration. CI
+(``make ci``) runs the lock, design and bench checks and the mutants on every level, places the
+slice through global placement, synthesizes the engine and the top, runs ``signoff run --early`` on
+the placed slice and on the synthesized engine and top, and runs the floorplan check of the slice.
+``make signoff`` rebuilds every level from a clean checkout, runs the full check on each, partitions
+first, and ends with the project's own checks: the four-state run, the scan shift, flat timing,
+skew, SLVT share and utilization. The design is signed off when one such run passes at every level
+and those checks pass.

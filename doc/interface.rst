@@ -12,13 +12,18 @@ Transfer rules
 
 A port with ``valid`` and ``ready`` transfers one item at each rising edge of its clock at which
 both are high. Once ``valid`` is high it stays high, with its payload unchanged, until the transfer.
-``ready`` may rise and fall at any time and may wait for ``valid``.
+``ready`` may rise and fall at any time and may wait for ``valid``. The block's own outputs of this
+kind (``r2t_``, ``bwK_``, ``ho_``) also keep their payload while ``valid`` is low, so a payload
+changes only in a cycle in which ``valid`` rises or follows a transfer. The pool-base bits of
+``ho_addr`` follow POOL_BASE at any time.
 
 Between the partitions and the top, flow control uses credits instead of ``ready``. After reset the
 sender holds the number of credits given for the port. A cycle with ``valid`` high is one transfer
 and spends one credit, and the sender never sends without a credit. Each one-cycle pulse on the
 matching ``credit`` signal returns one. The receiver accepts every transfer. A response or event
-port without a credit (``lk_rsp``, ``tp_rsp``, ``evt``, ``cfg_rsp``) is always accepted.
+port without a credit (``lk_rsp``, ``tp_rsp``, ``evt``, ``cfg_rsp``) is always accepted. On these
+ports between the partitions and the top, the payload is defined only in a cycle with ``valid``
+high, and it may change in any other cycle.
 
 Top-level ports
 ---------------

@@ -1596,8 +1596,7 @@ module wbm_engine_tb;
                              cfg_current.expect_data));
   endfunction
 
-  // every payload output holds its value while its valid is low; the first change on each
-  // interface is reported and the rest are counted
+  // payloads hold while their valid is low, and only the first change on an interface is reported
   function automatic void hold_fault(int index, string text);
     if (hold_faults[index] == 0)
       report_error(text);
@@ -2582,8 +2581,7 @@ module wbm_engine_tb;
       @(posedge clk);
   endtask
 
-  // an allocation against lookups of its own slot, of the other slots of its word, of the task's
-  // other word and of another task in the bank
+  // allocation against lookups in and around its word
   task automatic alloc_lookup_case(int task_id, int other_task, int offset);
     int a;
     int b;
@@ -3091,8 +3089,7 @@ module wbm_engine_tb;
   endtask
 
   // abort with lookups in flight, held pages, then releases and a reopened task
-  // data digest errors leave both slots of a task filling, its two R2Ts end with data-less final PDUs,
-  // and the abort that follows their completion events must free both slots
+  // abort after data-less final PDUs, with both slots still filling
   task automatic digest_abort_case(int task_id);
     int g;
     int page [2];

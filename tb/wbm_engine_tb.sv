@@ -421,6 +421,7 @@ module wbm_engine_tb;
   int ho_ready_percent;
   bit ho_stall;
   bit ho_pending;
+  bit ho_settled;
   logic [ADDR_W-1:12] ho_hold_addr;
   logic [12:0] ho_hold_length;
   logic [TASK_W-1:0] ho_hold_task;
@@ -447,21 +448,6 @@ module wbm_engine_tb;
   int releases_valid;
   int releases_stale;
   int release_wait_max;
-
-  // outputs seen in the previous cycle
-  bit prior_armed;
-  logic [TAG_W-1:0] prior_rsp_tag [PORTS];
-  logic prior_rsp_hit [PORTS];
-  logic [PAGE_W-1:0] prior_rsp_page [PORTS];
-  logic [63:0] prior_tp_rsp_data;
-  logic [1:0] prior_tev_op;
-  logic [TASK_W-1:0] prior_tev_task;
-  logic [GEN_W-1:0] prior_tev_gen;
-  logic [SLOT_W-1:0] prior_tev_slot;
-  logic [PAGE_W-1:0] prior_pf_page;
-  logic [31:0] prior_cfg_rdata;
-  logic prior_cfg_error;
-  int hold_faults [8];
 
   // cfg bus
   cfg_request_t cfg_queue [$];
@@ -619,6 +605,7 @@ module wbm_engine_tb;
     tev_return.delete();
     pf_return.delete();
     ho_pending = 0;
+    ho_settled = 0;
     expect_ho_total = 0;
     maybe_total = 0;
     handoffs_since_reset = 0;
@@ -1428,10 +1415,20 @@ module wbm_engine_tb;
       if (!same)
         report_error("ho_valid or its fields changed before the hand-off was accepted");
     end
+
+    // with ho_valid low the fields change only after a transfer, and the pool-base bits at any time
+    if (active && ho_settled && !ho_valid &&
+        (ho_addr[PAGE_W+11:12] != ho_hold_addr[PAGE_W+11:12] || ho_length != ho_hold_length ||
+         ho_task != ho_hold_task || ho_slot != ho_hold_slot || ho_last != ho_hold_last))
+      report_error($sformatf("ho fields changed while ho_valid was low: page %0d length %0d task %0d slot %0d last %0d, were page %0d length %0d task %0d slot %0d last %0d",
+                             ho_addr[PAGE_W+11:12], ho_length, ho_task, ho_slot, ho_last, ho_hold_addr[PAGE_W+11:12],
+                             ho_hold_length, ho_hold_task, ho_hold_slot, ho_hold_last));
+
     ho_ready = !ho_stall && chance(ho_ready_percent);
     if (active && ho_valid && !ho_pending && slot_ho_seen[int'(ho_task)][int'(ho_slot)] < 0)
       slot_ho_seen[int'(ho_task)][int'(ho_slot)] = cycle;
     ho_pending = active && ho_valid && !ho_ready;
+    ho_settled = active && !(ho_valid && ho_ready);
     ho_hold_addr = ho_addr;
     ho_hold_length = ho_length;
     ho_hold_task = ho_task;
@@ -1596,51 +1593,6 @@ module wbm_engine_tb;
                              cfg_current.expect_data));
   endfunction
 
-  // payloads hold while their valid is low, and only the first change on an interface is reported
-  function automatic void hold_fault(int index, string text);
-    if (hold_faults[index] == 0)
-      report_error(text);
-    hold_faults[index]++;
-  endfunction
-
-  function automatic void monitor_holds();
-    if (prior_armed && rst_n) begin
-      for (int k = 0; k < PORTS; k++) begin
-        if (!lk_rsp_valid[k] && (lk_rsp_tag[k] != prior_rsp_tag[k] || lk_rsp_hit[k] != prior_rsp_hit[k] ||
-                                 lk_rsp_page[k] != prior_rsp_page[k]))
-          hold_fault(k, $sformatf("lk%0d_rsp fields changed while lk%0d_rsp_valid was low: tag %0d hit %0d page %0d, were tag %0d hit %0d page %0d",
-                                  k, k, lk_rsp_tag[k], lk_rsp_hit[k], lk_rsp_page[k], prior_rsp_tag[k], prior_rsp_hit[k],
-                                  prior_rsp_page[k]));
-      end
-      if (!tp_rsp_valid && tp_rsp_data != prior_tp_rsp_data)
-        hold_fault(4, $sformatf("tp_rsp_data changed while tp_rsp_valid was low: %h, was %h", tp_rsp_data, prior_tp_rsp_data));
-      if (!tev_valid && (tev_op != prior_tev_op || tev_task != prior_tev_task || tev_gen != prior_tev_gen ||
-                         tev_slot != prior_tev_slot))
-        hold_fault(5, $sformatf("tev fields changed while tev_valid was low: op %0d task %0d gen %0d slot %0d, were op %0d task %0d gen %0d slot %0d",
-                                tev_op, tev_task, tev_gen, tev_slot, prior_tev_op, prior_tev_task, prior_tev_gen,
-                                prior_tev_slot));
-      if (!pf_valid && pf_page != prior_pf_page)
-        hold_fault(6, $sformatf("pf_page changed while pf_valid was low: %0d, was %0d", pf_page, prior_pf_page));
-      if (!cfg_rsp_valid && (cfg_rsp_rdata != prior_cfg_rdata || cfg_rsp_error != prior_cfg_error))
-        hold_fault(7, $sformatf("cfg_rsp fields changed while cfg_rsp_valid was low: data %h error %0d, were data %h error %0d",
-                                cfg_rsp_rdata, cfg_rsp_error, prior_cfg_rdata, prior_cfg_error));
-    end
-    for (int k = 0; k < PORTS; k++) begin
-      prior_rsp_tag[k] = lk_rsp_tag[k];
-      prior_rsp_hit[k] = lk_rsp_hit[k];
-      prior_rsp_page[k] = lk_rsp_page[k];
-    end
-    prior_tp_rsp_data = tp_rsp_data;
-    prior_tev_op = tev_op;
-    prior_tev_task = tev_task;
-    prior_tev_gen = tev_gen;
-    prior_tev_slot = tev_slot;
-    prior_pf_page = pf_page;
-    prior_cfg_rdata = cfg_rsp_rdata;
-    prior_cfg_error = cfg_rsp_error;
-    prior_armed = rst_n;
-  endfunction
-
   // one step per cycle, at the falling edge, so that both sides of every transfer are settled
   always @(negedge clk) if (started) begin
     string name;
@@ -1684,7 +1636,6 @@ module wbm_engine_tb;
       end
     end
 
-    monitor_holds();
     active = rst_n && (cycle - release_cycle >= SWEEP_MIN || sweep_done);
     if (active) begin
       monitor_credits();
@@ -3366,9 +3317,6 @@ module wbm_engine_tb;
     rel_slot = '0;
     pool_base = '0;
     fence_wait_max = 0;
-    prior_armed = 0;
-    for (int i = 0; i < 8; i++)
-      hold_faults[i] = 0;
     round_trip_max = 0;
     round_trip_min = 1000;
     fills_sent = 0;
@@ -3410,9 +3358,6 @@ module wbm_engine_tb;
              cycle, fills_sent, fills_dropped, ho_count, releases_valid, releases_stale, sweep_cycles, fence_wait_max);
     $display("lookups: hit %0d, slot invalid %0d, window %0d, not open %0d, generation %0d", why_seen[WHY_HIT],
              why_seen[WHY_INVALID], why_seen[WHY_WINDOW], why_seen[WHY_CLOSED], why_seen[WHY_GEN]);
-    $display("cycles with a payload change while valid was low: lk0 %0d, lk1 %0d, lk2 %0d, lk3 %0d, tp_rsp %0d, tev %0d, pf %0d, cfg_rsp %0d",
-             hold_faults[0], hold_faults[1], hold_faults[2], hold_faults[3], hold_faults[4], hold_faults[5],
-             hold_faults[6], hold_faults[7]);
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -1116,7 +1116,8 @@ module viperfish_wbm_tb;
 
   assign r2t_payload = {r2t_port, r2t_conn, r2t_itt, r2t_task, r2t_gen, r2t_r2tsn, r2t_offset,
                         r2t_length};
-  assign ho_payload = {ho_addr, ho_length, ho_task, ho_slot, ho_last};
+  // the pool-base bits of ho_addr follow POOL_BASE at any time
+  assign ho_payload = {14'h0, ho_addr[25:12], ho_length, ho_task, ho_slot, ho_last};
   for (genvar p = 0; p < 4; p++) begin : bw_pack
     assign bw_payload[p] = {bw_addr[p], bw_data[p], bw_strb[p]};
   end

@@ -27,6 +27,7 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix netlist-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix cts-,$(FLOW_LEVELS)) \
+  $(addprefix grt-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) \
   $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) \
   floorplan-check floorplan-check-all ci-flow clean-flow
 
@@ -52,6 +53,17 @@ $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 
 $(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
 	$(call flow_orfs,$*) cts
+
+# routing and the final database restart from the stage that changed, by the
+# flow's own file dependencies. A run is judged at global route first.
+$(addprefix grt-,$(FLOW_LEVELS)): grt-%:
+	$(call flow_orfs,$*) grt
+
+$(addprefix route-,$(FLOW_LEVELS)): route-%:
+	$(call flow_orfs,$*) route
+
+$(addprefix final-,$(FLOW_LEVELS)): final-%: route-%
+	$(call flow_orfs,$*) finish
 
 # views come from the clock tree: before it, the model counts the unbuffered
 # clock net as a latency of about -4 ns. One corner a session, or the fast

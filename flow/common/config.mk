@@ -30,6 +30,8 @@ export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
+# the flow's SDC sources the level's own, so the period is not read from it
+export ABC_CLOCK_PERIOD_IN_PS = 889
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/common/synth_gates.tcl
@@ -56,7 +58,10 @@ export MIN_ROUTING_LAYER = M2
 # placement
 export PLACE_DENSITY ?= 0.55
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# the routability mode stopped every placement at an overflow of 0.19 against
+# its own estimate, while the global router routed the same placement with no
+# overflow, so it is off and the memory pin faces get soft blockages instead
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/common/post_repair.tcl
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/post_global_place.tcl
@@ -65,5 +70,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/post_global_place.tcl
 export PRE_CTS_TCL = $(FLOW_ROOT)/common/clock.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# the clock gates, cloned down to the leaves, went on a macro tree of their own,
+# and the tree builder put 100 to 170 ps of delay buffers above the register
+# tree to match it. Without insertion delays both kinds of sink share one tree.
+export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+# an ICGx1 drives twelve registers at most
+export GATE_SPLIT_FLOPS = 12
 export LEVEL_ECO_TCL ?= $(FLOW_ROOT)/common/eco.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/common/pre_global_route.tcl

@@ -82,3 +82,40 @@ proc bus_bits { name from to } {
   }
   return $bits
 }
+
+# a soft placement blockage in front of a memory's pin face, so that the
+# placer leaves the pin mouth to the wires that enter it. It stays within the
+# 5 um keep-out and spans the pins.
+proc pin_face_blockage { inst depth } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set macro [$inst getBBox]
+  set x0 [$macro xMax]
+  set y0 [$macro yMax]
+  set x1 [$macro xMin]
+  set y1 [$macro yMin]
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x0 [expr { min($x0, [$box xMin]) }]
+    set y0 [expr { min($y0, [$box yMin]) }]
+    set x1 [expr { max($x1, [$box xMax]) }]
+    set y1 [expr { max($y1, [$box yMax]) }]
+  }
+  set reach [expr { round($depth * $dbu) }]
+  set gaps [list \
+    west [expr { $x0 - [$macro xMin] }] east [expr { [$macro xMax] - $x1 }] \
+    south [expr { $y0 - [$macro yMin] }] north [expr { [$macro yMax] - $y1 }]]
+  set side [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+  switch $side {
+    west { set box [list [expr { [$macro xMin] - $reach }] $y0 [$macro xMin] $y1] }
+    east { set box [list [$macro xMax] $y0 [expr { [$macro xMax] + $reach }] $y1] }
+    south { set box [list $x0 [expr { [$macro yMin] - $reach }] $x1 [$macro yMin]] }
+    north { set box [list $x0 [$macro yMax] $x1 [expr { [$macro yMax] + $reach }]] }
+  }
+  set blockage [odb::dbBlockage_create $block {*}$box]
+  $blockage setSoft
+  utl::info FLW 924 [format "soft blockage %.1f um deep on the %s pin face of %s" $depth $side [$inst getName]]
+}

@@ -16,4 +16,7 @@ export MAX_ROUTING_LAYER = M5
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# the soft blockages at the memory pin faces take 2% of the free area
+export PLACE_DENSITY = 0.58
+
 export SCAN_CHAINS = clk=0,1,2,3

@@ -15,3 +15,8 @@ set stack_bottom [expr { ($lly + $ury) / 2.0 - $height }]
 place_memory [lindex $memories 0] $llx [expr { $stack_bottom + $height }] MY
 place_memory [lindex $memories 1] [expr { $urx - $width }] [expr { $stack_bottom + $height }] R0
 place_memory [lindex $memories 2] [expr { $urx - $width }] $stack_bottom R0
+
+# pin mouths
+foreach inst $memories {
+  pin_face_blockage $inst 5.0
+}

@@ -1,0 +1,50 @@
+Function checks
+===============
+
+The landing checks ran ``signoff run --only lock,design,bench,mutants`` on each level, on a clean
+clone of commit b529e53, three levels side by side with four cores each. Every item passed.
+
+::
+
+  PASS  bench        13 of 13 items passed, 88 s          (wbm_engine)
+  PASS  mutants      2 of 2 items passed, 269 s
+  figures: bench_bank_lookups_per_cycle=1 bench_bank_fills_per_cycle=0.4985 bench_lookup_round_trip_cycles=6
+  PASS  bench        14 of 14 items passed, 44 s          (wbm_slice, through the top bench)
+  PASS  mutants      2 of 2 items passed, 542 s
+  figures: bench_slice_beats_per_cycle=0.9967
+  PASS  bench        15 of 15 items passed, 46 s          (viperfish_wbm)
+  PASS  mutants      2 of 2 items passed, 970 s
+  real    16m11.869s
+
+=============  =================  ===========  ==============  ================  ==============
+level          bench runs         mutants all  mutants control  lines covered    branches
+=============  =================  ===========  ==============  ================  ==============
+wbm_engine     10 of 10           27 of 30     19 of 20        100%             100%
+wbm_slice      11 of 11 (top)     27 of 30     19 of 20        100%             100%
+viperfish_wbm  11 of 11           27 of 30     19 of 20        99.92%           98.88%
+=============  =================  ===========  ==============  ================  ==============
+
+Coverage was run with ``--only coverage`` on the same benches (engine at commit 1ed52b1, top and
+slice at b529e53) and is not part of the landing checks until RTL freeze.
+
+An earlier mutant run of the slice level caught 22 of 30 and failed. Its survivors sat in the slice's tag table, ring allocation and header-digest stop, and the top bench
+gained cases for each (header-digest stops on six connections, a read-pointer write that frees
+8,217 words, Data-Out PDUs past their R2T that take every lookup tag, command bursts under
+``bw_ready`` gaps). The survivors left have no effect at an output that the runs can reach:
+
+=========================  ===============================================================
+survivor                   why no output shows it
+=========================  ===============================================================
+``eng_bank.sv:432``        one page-map address bit inverted on every access of one bank
+``eng_bank.sv:361``        an extra context read that no output uses
+``eng_ctrl.sv:378``        ``tev_gen`` changes while ``tev_valid`` is low, where the payload
+                           is undefined
+``slice_runs.sv:446``      one of 16 lookup tags is lost, and no run needs the sixteenth
+``slice_delin.sv:115``     a next-PDU word in position 1 is always that PDU's first word
+``slice_stage.sv:224``     ``to_wrap`` is reloaded by the write that enables every ring
+``slice_cfg.sv:206``       the digest enable is written two cycles before the response, with
+                           the same value
+=========================  ===============================================================
+
+The engine's mutant run at b529e53 drew the three engine survivors above. A later draw with the
+engine bench of commit 1ed52b1 caught 28 of 30.

@@ -44,7 +44,7 @@ The slice is hardened once. Its four instances use the same GDS, abstract, Liber
 and all are placed R0 in one row, west to east: the top region, ``u_slice0``, ``u_slice1``,
 ``u_engine``, ``u_slice2`` and ``u_slice3``, with 12 um channels between them. The engine interface
 sits in the middle third of the slice's south edge, so the wire to the engine is the same on both
-sides, about 265 um from an outer slice and about 92 um from an inner one in the current outline. No
+sides, about 276 um from an outer slice and about 96 um from an inner one in the current outline. No
 constraint is specific to one slice, and every instance meets setup and hold in flat timing.
 
 Buffer fabric

@@ -535,9 +535,9 @@ region                           width (um)   contents
 ===============================  ===========  ===========================================================
 top region                       54           APB, ``r2t_gen``, ``free_pages``, ``session_table``,
                                               reset synchronizers
-``u_slice0``, ``u_slice1``       159 each     slices
+``u_slice0``, ``u_slice1``       168 each     slices
 ``u_engine``                     250          engine
-``u_slice2``, ``u_slice3``       159 each     slices
+``u_slice2``, ``u_slice3``       168 each     slices
 ===============================  ===========  ===========================================================
 
 First outline
@@ -567,19 +567,21 @@ Outline from synthesis
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The synthesized slice is far larger than its estimate. The run record "Slice outline at 52%
-utilization" gives 51,649 cells of 7,675 um² after the scan swap, three memories of 4,668 um² and
-about 600 um² of keep-out. In the first outline those cells would fill 98% of the rows beside the
-memories, and global placement refused to start. At 52% of the free core the cells need 14,760 um²,
-so with the memories, the keep-outs and rows 127.84 um tall the core is 156.7 um wide and the slice
-159 um. The engine's width is set by its four bank columns of memories, and its 5,563 um² of cells
-fill 32% of its free core, so it keeps 250 um. The die becomes
+utilization" gives 51,649 cells of 7,675 um² after the scan swap for the first slice RTL, which
+would fill 98% of the rows beside the memories in the first outline, so global placement refused
+to start. The slice then grew to 57,859 cells in the changes recorded in "Slice timing after the
+RTL changes", and its cells at the floorplan, scan flops included, cover 8,489 um². At 52% of the
+free core they need 16,325 um², so with the three memories of 4,668 um², about 600 um² of keep-out
+and rows 127.84 um tall the slice is 168 um wide (51% at the floorplan). The engine's width is set
+by its four bank columns of memories, and its 5,563 um² of cells fill 32% of its free core, so it
+keeps 250 um. The die becomes
 
 .. code-block:: text
 
-   4 + 54 + 4 x 159 + 250 + 5 x 12 + 4 = 1008 um wide, 138 um tall
+   4 + 54 + 4 x 168 + 250 + 5 x 12 + 4 = 1044 um wide, 138 um tall
 
-a ratio of 7.3 to 1. The figures are taken again from the synthesized levels when the outline is
-frozen.
+a ratio of 7.6 to 1, longer than the strip of about six to one that the plan assumed. The figures
+are taken again from the synthesized levels when the outline is frozen.
 
 Channels hold repeaters, pipeline flops and clock buffers of the top. Partitions route on M1 to M5.
 The top routes signals on M6 and M7 over the partitions and its power on M8 and M9.
@@ -599,8 +601,8 @@ free for the ingress stage under ``tcp_`` and the south band for staging and ``b
 engine interface is centred, the top wire to the engine is the same for the western and eastern
 pairs. In the first outline it was about 70 um from an inner slice and 185 um from an outer one (the
 slice-0 middle third centred at x = 124 um, the engine's west edge at x = 310 um). In the current
-outline the slice-0 middle third is centred at x = 149.5 um and the engine's west edge is at
-x = 412 um, so the wire is about 265 um from an outer slice and about 92 um from an inner one.
+outline the slice-0 middle third is centred at x = 154 um and the engine's west edge is at
+x = 430 um, so the wire is about 276 um from an outer slice and about 96 um from an inner one.
 
 The engine has four bank columns, west to east, each 55.4 um wide. In each, the page-map and fill
 256x128s hang from the north edge with their pins facing each other across 18 um of bank logic, and
@@ -640,8 +642,8 @@ share, and the source's output flop and pin wire fit the same. The top wire gets
 
 The 185 um wire, repeated on M6 and M7, takes about 130 ps (about 0.7 ps/um). The remaining 374 ps
 covers detours around macros, the channel repeaters and the clock offset between the two
-partitions, which is at most 30 ps. In the outline from synthesis the outer wire is about 265 um,
-about 185 ps at the same rate, which still leaves 319 ps, so the first budget was kept. It is
+partitions, which is at most 30 ps. In the outline from synthesis the outer wire is about 276 um,
+about 193 ps at the same rate, which still leaves 311 ps, so the first budget was kept. It is
 revised once after the first flat timing with extracted parasitics, and all three levels then close
 on that one set, with no constraint specific to one slice.
 

@@ -11,7 +11,7 @@ export COMMON_RTL = $(RTL_DIR)/wbm_pkg.sv $(wildcard $(RTL_DIR)/sram_*.sv) \
 # slice width, derived at 52% starting utilization from the synthesized slice
 # (7,675 um2 of cells with scan flops, three memories of 1,556 um2 and their
 # keep-outs, rows 127.84 um tall). The plan's 108 um leaves the cells no room.
-export SLICE_WIDTH ?= 159
+export SLICE_WIDTH ?= 168
 
 # constraints, passed in by the caller
 export SDC_FILE = $(FLOW_SDC)

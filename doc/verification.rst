@@ -6,7 +6,9 @@ top-level testbench written from the specification by someone other than the RTL
 an engine testbench that drives the engine partition alone. The slot lifecycle and the bank
 pipeline are model-checked in Murphi. Sign-off runs the benches on RTL and on netlists and measures
 coverage and mutants. Each table below says whether an item is written or planned, and what passes
-where that was checked. The results of the testbench runs are recorded with the runs.
+where that was checked. The results of the testbench runs are recorded with the runs, and the
+landing checks of commit b529e53 (run record "Function checks") passed every bench run of every
+level.
 
 Reference model
 ---------------
@@ -247,7 +249,19 @@ Mutants and coverage
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the benches must catch
 26 and 14 of them. Mutants run from the first landing whose testbench passes. Coverage of lines and
 branches must reach 90%, and counts from RTL freeze on. A surviving mutant is answered with a
-better test.
+better test. The run record "Function checks" gives the figures at commit b529e53.
+
+=============  ===========  ============  ==============  ==============
+level          mutants      control       lines covered   branches
+=============  ===========  ============  ==============  ==============
+wbm_engine     27 of 30     19 of 20      100%            100%
+wbm_slice      27 of 30     19 of 20      100%            100%
+viperfish_wbm  27 of 30     19 of 20      99.92%          98.88%
+=============  ===========  ============  ==============  ==============
+
+The same record lists each survivor with the reason that no output shows it. The benches printed
+``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
+``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.
 
 Sign-off
 --------

@@ -1,0 +1,100 @@
+# viperfish-wbm
+
+viperfish-wbm is the iSCSI write-buffer manager and R2T generator of a 4x100GbE target adapter.
+It takes the in-order TCP payload of four ports, delineates iSCSI PDUs across segment boundaries,
+checks their CRC32C digests and places the data of solicited Data-Out PDUs into 4 KiB pages of a
+64 MiB buffer. Full pages are handed to the flash back end, and the R2T generator solicits write
+data task by task within the session limits and the free slots and pages. Every other PDU goes to
+a receive ring per port. The block is implemented in ASAP7 at 1.125 GHz (889 ps) as four copies of
+a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) and the top level
+(`viperfish_wbm`).
+
+![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
+
+The picture is the placed top of run 15 in `runs/runs.rst` (partitions as views, 1008 um outline).
+
+The design is not signed off. The table below gives the specification's targets against what has
+been measured so far, with the run that measured each figure.
+
+| target (specification) | measured | run |
+|---|---|---|
+| core clock 889 ps at SS, setup | slice +11.7 ps, engine +11.4 ps at placement (ideal clocks); top -279.1 ps (far-slice reset, retimed since in commit 93cef90, not yet rerun) | `runs/slice_timing.rst` (f1c1a9b), `runs/runs.rst` runs 13 and 15 (e2f94e8) |
+| hold at FF, routed with extracted parasitics | not measured: nothing is routed yet | |
+| slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
+| bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
+| lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
+| SLVT at most 35% of cells | slice 16.2%, engine 17.6%, top 20.8% (placed) | `make slvt-check` on the placed databases of runs 12, 13 and 15 |
+| starting utilization 52% | slice 51% at 168 um (derived), engine 32.5%, top 13.5% | `runs/slice_timing.rst`, `make utilization-check` |
+| channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
+| static IR drop within 3% | not measured | |
+| cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,859, engine 44,959, top 13,438 placed | `runs/slice_timing.rst`, `runs/slice_outline.rst`, `runs/top_place.rst` |
+| benches, coverage and mutants | every run passes; mutants 27 of 30 and 19 of 20 at every level; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst` |
+| scan: four chains a partition, full scan | chains shift intact at every level (4 + 4 + 5 chains) | `make scan-check` on the placed databases of runs 12, 13 and 15 |
+| protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
+
+Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | function, protocol scope, clocks, resets, pipelines, memories, floorplan and budgets |
+| `doc/interface.rst` | every port and register, handshakes, credits, outcomes of colliding requests |
+| `doc/integration.rst` | clocks, reset lengths, slice placements, buffer and ring rules, hand-over views |
+| `doc/design_review.rst` | findings on the plan, their fixes and the test or run that covers each |
+| `doc/verification.rst` | reference model, protocol models, benches, own checks and sign-off |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
+with the ASAP7 platform (`$FLOW_HOME`), Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog and KLayout. `make model` installs `rumur` from the Debian archive when it is missing.
+
+## Building and testing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs `signoff run --only lock,design,bench,mutants` on each level, synthesizes every level,
+takes `wbm_slice` through global placement, runs `signoff run --early` on every level and holds
+the placed slice to the floorplan and scan targets (`make floorplan-check`).
+
+Other targets:
+
+| target | what it does |
+|---|---|
+| `make signoff` | every level through the flow and `signoff run`, partitions first |
+| `make synth-LEVEL`, `make place-LEVEL` | one level through synthesis or placement (`build/LEVEL/`) |
+| `make model` | the two Murphi protocol models (outside CI) |
+| `make xcheck` | four-state Icarus run of the top: no control output unknown after reset |
+| `make scan-check` | shift simulation through every scan chain of a placed level |
+| `make flat-timing` | flat timing across the hierarchy in OpenSTA |
+| `make bench-top`, `make cases` | the top bench by hand, and its generated cases |
+
+`build/` holds every result and is never committed.
+
+## Status
+
+Closed so far: the specification and interface documents, both protocol models, the full RTL of
+every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
+coverage and mutants, the four-state run, scan insertion and stitching, and every level synthesized
+and placed on the designed floorplan.
+
+Open, in the order they will be worked:
+
+- The top's placement with the retimed far-slice reset, and the partitions' clock trees (the first
+  trees had 555 to 658 ps of insertion against 150 ps planned).
+- Routing, GDS, hand-off views and `signoff run` on every level; flat timing with extracted
+  parasitics, the one rebudget of the port budgets, IR drop and cross-boundary skew.
+- RTL freeze with the outline of each level, and coverage in the landing checks.
+- The outline: the slice is 2.9 times its estimate, so the strip is 7.6 to 1, longer than the
+  planned six to one.
+- Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
+  non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
+  is not checked against the receive rings (ring base and size writes are); task indices must be
+  handed out round robin so that a generation is not reused while a fill of its old incarnation is
+  in flight (`doc/integration.rst`).
+
+`signoff/pending` lists every sign-off item that is known to fail, with its figure.

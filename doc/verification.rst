@@ -108,48 +108,49 @@ which must be at least 0.99, and its activity gives the power figures.
      - status
    * - ``+test=workload``
      - sustained throughput of all four slices, activity for power
-     - written
+     - passes at b529e53
    * - ``+test=split``
      - every segment length mod 4 with cuts inside the BHS, header digest, data and data digest,
        A,B,A and A,B,C,A segments of one to four beats, page crossings at odd offsets, zero-length
        final Data-Out, connection resets and digest changes while other connections stream
-     - written
+     - passes at b529e53
    * - ``+test=commands``
      - bursts of command PDUs at every start lane with one bad header digest a port, each timed at
        one cycle a beat, ring records of interleaved connections, data and header digest errors, a
        full ring, Data-Out PDUs whose tag or length is out of range, ring registers that overlap the
        pool, unmapped, misaligned and read-only accesses
-     - written
+     - passes at b529e53
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384
-     - written
+     - passes at b529e53
    * - ``+test=largest``
      - a 16 MiB task at MaxBurstLength 512 into its second window, refused OPENs of every reason, a
        task reopened while its pages are still handed off, a session entry changed between R2Ts,
        CTRL.HOLD
-     - written
+     - passes at b529e53
    * - ``+test=backpressure``
      - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls
-     - written
+     - passes at b529e53
    * - ``+test=reset_core``
      - core reset alone in mid-traffic, twice, then an access in the first cycle after it, and a
        long core reset with an APB access started inside it
-     - written
+     - passes at b529e53
    * - ``+test=reset_apb``
      - APB reset alone in mid-traffic and in every APB cycle of a write and of a read
-     - written
+     - passes at b529e53
    * - ``+test=reset_both``
      - both resets together at the minimum length, in mid-traffic and during APB accesses
-     - written
+     - passes at b529e53
    * - ``+test=reset_phase``
      - a core reset in every core cycle of an APB write and of an APB read
-     - written
+     - passes at b529e53
    * - ``+test=reset_random``
      - a random start state, then resets of random kind and place
-     - written
+     - passes at b529e53
    * - counters near wrap
-     - fence counts preset near their wrap before an abort
+     - fence counts near their wrap before an abort, at the top (the engine bench covers it in
+       ``+test=fence`` and ``+test=abort``)
      - planned
 
 The resets of these runs last the 40 ns minimum, except one core reset of 200 ns, during which an
@@ -176,36 +177,36 @@ back-to-back fills to a single page, which must be at least 0.49.
      - status
    * - ``+test=workload``
      - one bank at full lookup rate, back-to-back fills to one page, mixed traffic
-     - written
+     - passes at b529e53
    * - ``+test=lookup``
      - every hit and miss reason from every port, the idle round trip, bursts over every bank
        answered out of order, slot reads, registers
-     - written
+     - passes at b529e53
    * - ``+test=complete``
      - page completion and tails, count-0 fills with F on a free, a filling and a handed-off slot,
        stale generations, stale releases
-     - written
+     - passes at b529e53
    * - ``+test=interleave``
      - a fill to one slot against a release or an allocation of another slot of the same word, in
        both orders, and random collisions in one bank
-     - written
+     - passes at b529e53
    * - ``+test=fence``
      - held pages and sticky bits, slices running far ahead while one stays behind, counts near the
        8-bit wrap, a page freed while every slice is idle
-     - written
+     - passes at b529e53
    * - ``+test=handoff``
      - a stalled ``ho_ready`` blocks neither releases nor lookups
-     - written
+     - passes at b529e53
    * - ``+test=abort``
      - abort with lookups in flight and pages held, releases and a reopened task, many releases with
        the counts wrapping
-     - written
+     - passes at b529e53
    * - ``+test=reset``
      - reset in mid-traffic, the sweep, and requests in the first cycle after it
-     - written
+     - passes at b529e53
    * - ``+test=random``
      - random traffic within what the top and the slices may send, seeds 1 and 2
-     - written
+     - passes at b529e53
 
 Other checks
 ------------

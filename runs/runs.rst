@@ -3,10 +3,13 @@ Runs
 
 Every run below went through the flow of this repository on ASAP7 with scan
 flops, clock gates, 5% derates and the SDC's uncertainty. Setup slack is at
-the slow corner and hold at the fast corner, both at placement with ideal
-clocks and estimated wires, so hold is not yet meaningful. No run was routed,
-so overflow is the global placer's and DRC was not run. Area is the area of
-the standard cells. Runs on the placeholder netlists (ports of the interface,
+the slow corner and hold at the fast corner. Up to run 18 they are at
+placement with ideal clocks and estimated wires, so hold is not yet
+meaningful there, and overflow is the global placer's. From run 19 on the
+clocks are propagated, and from run 24 on overflow is the global router's.
+Area is the area of the standard cells without taps and fill. Runs 22 and 26
+give the repair's own last figures (hold within its 10 ps margin), and run 23
+was read from the tree's database in a separate session. Runs on the placeholder netlists (ports of the interface,
 a few registers and the memories) only tried the scripts.
 
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
@@ -27,11 +30,28 @@ run  level          RTL                          stage reached               WNS
 13   wbm_engine     e2f94e8                      placement repair and ECO    11.4      0.0       0.0        0.19      --   5,652       eco_margin
 14   viperfish_wbm  e2f94e8, views before trees  placement repair stopped    -3,997.6  --        --         --        --   1,728       clock_tree_first
 15   viperfish_wbm  e2f94e8, views after trees   detailed placement and ECO  -279.1    -2,928    -398.6     --        --   2,033       top_place
+16   wbm_slice      fe48ac4                      placement repair and ECO    16.3      0.0       -0.0       --        --   8,198       route_congestion
+17   wbm_engine     fe48ac4, channel blockages   global placement stopped    --        --        --         --        --   --          route_congestion
+18   wbm_engine     fe48ac4                      placement repair and ECO    11.2      0.0       0.1        --        --   5,670       route_congestion
+19   wbm_slice      fe48ac4, port buffer first   clock tree stopped          --        --        --         --        --   --          clock_tree_second
+20   wbm_slice      fe48ac4, memories off        clock tree repair failed    -31.6     --        -18.6      --        --   --          clock_tree_second
+21   wbm_engine     fe48ac4, memories off        clock tree repair stopped   -97.4     --        --         --        --   --          clock_tree_second
+22   wbm_slice      fe48ac4, gate clones         clock tree and repair       -17.1     -90.6     4.6        --        --   9,416       clock_tree_second
+23   wbm_engine     fe48ac4, gate clones         clock tree and repair       -71.5     -2,517    -32.7      --        --   6,776       clock_tree_second
+24   wbm_slice      run 22, strict adjustments   global route stopped        --        --        --         over      --   --          route_congestion
+25   wbm_engine     run 23, strict adjustments   global route stopped        --        --        --         over      --   --          route_congestion
+26   wbm_slice      run 22                       global route and repair     -24.2     -679.4    5.8        0         --   9,460       route_congestion
+27   wbm_engine     run 23                       global route stopped        --        --        --         over      --   --          route_congestion
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed
 placement (DPL-0036) and run 5 before global placement (FLW-0024).
+
+Run 17 diverged in the IO-free global placement and was stopped. Runs 24,
+25 and 27 did not converge at global route and were stopped, run 27 with over
+10,000 overflowed gcells. Runs 16 to 27 took the RTL of commit fe48ac4 and the
+flow's SDC, which leaves scan_en free.
 
 Run 14 read partition views written before their clock trees and stopped on
 buffer count in hold repair. Run 15 is the detailed placement of the top after

@@ -28,7 +28,7 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix netlist-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix cts-,$(FLOW_LEVELS)) \
   $(addprefix grt-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) \
-  $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) \
+  $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) $(addprefix picture-final-,$(FLOW_LEVELS)) \
   floorplan-check floorplan-check-all ci-flow clean-flow
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%: | $(FLOW_RTL)
@@ -109,3 +109,8 @@ $(addprefix picture-,$(FLOW_LEVELS)): picture-%:
 	  openroad -exit -no_splash -no_init scripts/layout_boxes.tcl
 	klayout -zz -rd BOXES=$(FLOW_BUILD)/$*/layout_boxes.txt -rd OUT=runs/$*.png \
 	  -rd WIDTH=$(picture_width_$*) -r scripts/layout_png.py
+
+# routed layout pictures, from the final GDS
+$(addprefix picture-final-,$(FLOW_LEVELS)): picture-final-%:
+	klayout -zz -rd GDS=$(call flow_results,$*)/6_final.gds -rd OUT=runs/$*_routed.png \
+	  -rd WIDTH=$(picture_width_$*) -r scripts/layout_gds_png.py

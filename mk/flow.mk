@@ -27,7 +27,7 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
 
 .PHONY: $(addprefix synth-,$(FLOW_LEVELS)) $(addprefix netlist-,$(FLOW_LEVELS)) $(addprefix floorplan-,$(FLOW_LEVELS)) \
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix cts-,$(FLOW_LEVELS)) \
-  $(addprefix grt-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) \
+  $(addprefix grt-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) $(addprefix layout-,$(FLOW_LEVELS)) \
   $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) $(addprefix picture-final-,$(FLOW_LEVELS)) \
   floorplan-check floorplan-check-all ci-flow clean-flow
 
@@ -47,9 +47,11 @@ $(addprefix gpl-,$(FLOW_LEVELS)): gpl-%: floorplan-%
 	$(call flow_orfs,$*) $(call flow_results,$*)/3_3_place_gp.odb
 
 # the repaired database becomes the placed one that the clock tree starts from
+# copied only when the repair is newer, so that a later call does not restart
+# the clock tree and routing
 $(addprefix place-,$(FLOW_LEVELS)): place-%: floorplan-%
 	$(call flow_orfs,$*) place place_repair_timing
-	cp $(call flow_results,$*)/3_6_place_repair_timing.odb $(call flow_results,$*)/3_place.odb
+	cd $(call flow_results,$*) && if [ ! 3_place.odb -nt 3_6_place_repair_timing.odb ]; then cp 3_6_place_repair_timing.odb 3_place.odb; fi
 
 $(addprefix cts-,$(FLOW_LEVELS)): cts-%: place-%
 	$(call flow_orfs,$*) cts
@@ -63,6 +65,10 @@ $(addprefix route-,$(FLOW_LEVELS)): route-%:
 	$(call flow_orfs,$*) route
 
 $(addprefix final-,$(FLOW_LEVELS)): final-%: route-%
+	$(call flow_orfs,$*) finish
+
+# the whole level from its RTL to the final database and GDS
+$(addprefix layout-,$(FLOW_LEVELS)): layout-%: place-%
 	$(call flow_orfs,$*) finish
 
 # views come from the clock tree: before it, the model counts the unbuffered

@@ -1,0 +1,122 @@
+proc fail { message } {
+  puts stderr "write views: FAIL $message"
+  exit 1
+}
+
+proc require_file { file } {
+  if { ![file readable $file] } {
+    fail "cannot read $file"
+  }
+}
+
+foreach name {LEVEL CORNER ODB SDC LIB_FILES VIEWS_DIR} {
+  if { ![info exists ::env($name)] || [string trim $::env($name)] eq "" } {
+    fail "$name is not set"
+  }
+}
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+if { $corner ni {slow fast typical} } {
+  fail "corner $corner is none of slow, fast and typical"
+}
+
+# ESTIMATE_PARASITICS=1 lets a placed database stand in for the routed one,
+# so that the top can start early. Such views are estimates.
+set estimate [expr { [info exists ::env(ESTIMATE_PARASITICS)] && $::env(ESTIMATE_PARASITICS) == 1 }]
+if { !$estimate } {
+  if { ![info exists ::env(SPEF)] || $::env(SPEF) eq "" } {
+    fail "SPEF is not set"
+  }
+  require_file $::env(SPEF)
+}
+require_file $::env(ODB)
+require_file $::env(SDC)
+
+# standard cells of the session's corner only; the memories have one view
+set tag [dict get {slow SS fast FF typical TT} $corner]
+set cell_libs 0
+foreach lib $::env(LIB_FILES) {
+  require_file $lib
+  if { [string match asap7sc7p5t_* [file tail $lib]] } {
+    if { ![string match *_${tag}_* [file tail $lib]] } {
+      fail "[file tail $lib] is not a $tag library"
+    }
+    incr cell_libs
+  }
+}
+if { $cell_libs == 0 } {
+  fail "LIB_FILES holds no $tag standard cell library"
+}
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# one corner a session: with several loaded, the fast view took the slow
+# clock-to-output
+suppress_message STA 1212
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(ODB)
+set block [ord::get_db_block]
+if { $block eq "NULL" || [$block getName] ne $level } {
+  fail "$::env(ODB) does not hold $level"
+}
+set unlinked {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getType] in {CORE_SPACER CORE_WELLTAP} } continue
+  if { [get_lib_cells -quiet */[$master getName]] eq "" } {
+    dict set unlinked [$master getName] 1
+  }
+}
+if { [dict size $unlinked] } {
+  fail "no timing view for [join [dict keys $unlinked] {, }]"
+}
+
+# parasitics
+if { $estimate } {
+  if { ![info exists ::env(FLOW_HOME)] } {
+    fail "FLOW_HOME is not set"
+  }
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -placement
+  puts "write views: parasitics estimated from placement, so the views are estimates"
+} else {
+  read_spef $::env(SPEF)
+  report_parasitic_annotation
+}
+
+# write_timing_model puts the clock port's driving cell into every arc, so the
+# views are written from a copy of the constraints without set_driving_cell
+set handle [open $::env(SDC)]
+set lines [split [read $handle] "\n"]
+close $handle
+set kept {}
+set dropped 0
+set continued 0
+foreach line $lines {
+  set dropping [expr { $continued || [regexp {^\s*set_driving_cell\M} $line] }]
+  set continued [expr { $dropping && [string match {*\\} $line] }]
+  if { $dropping } {
+    incr dropped
+  } else {
+    lappend kept $line
+  }
+}
+set sdc $views/${level}_func.sdc
+set handle [open $sdc w]
+puts -nonewline $handle [join $kept "\n"]
+close $handle
+puts "write views: set_driving_cell lines left out of $sdc: $dropped"
+
+# the port budgets refer to a register near the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+# the model would carry a source latency into its arcs
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+if { $corner eq "slow" } {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+}

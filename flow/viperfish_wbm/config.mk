@@ -8,11 +8,11 @@ export PARTITION_RTL ?= $(wildcard $(RTL_DIR)/slice_*.sv $(RTL_DIR)/eng_*.sv) \
                         $(RTL_DIR)/wbm_slice.sv $(RTL_DIR)/wbm_engine.sv
 export VERILOG_FILES = $(COMMON_RTL) $(LEVEL_RTL) $(PARTITION_RTL)
 
-# partitions are black boxes in synthesis and abstracts of their placed
-# databases afterwards, one timing view a corner
+# partitions are black boxes in synthesis and abstracts of their routed
+# databases afterwards, one timing view a corner (make views-NAME)
 export SYNTH_BLACKBOXES = wbm_slice wbm_engine
 export PARTITION_BUILD ?= $(PROJECT_ROOT)/build
-partition_view = $(PARTITION_BUILD)/$(1)/results/asap7/$(1)/base/$(1)$(2)
+partition_view = $(PARTITION_BUILD)/views/$(1)$(2)
 export ADDITIONAL_LEFS += $(call partition_view,wbm_slice,.lef) $(call partition_view,wbm_engine,.lef)
 export SLOW_LIB_FILES += $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib)
 export FAST_LIB_FILES += $(call partition_view,wbm_slice,_fast.lib) $(call partition_view,wbm_engine,_fast.lib)

@@ -4,7 +4,7 @@ Integration notes
 viperfish-wbm is delivered as one hardened top, ``viperfish_wbm``, which contains four placements of
 the slice partition and one of the engine partition. It sits between the four TCP offload engines
 on its north edge and the buffer fabric and flash back end on its south edge, with APB on its west
-edge.
+edge. In the current outline the die is 1044 by 138 um, and the outline is fixed at RTL freeze.
 
 Clocks
 ------
@@ -45,7 +45,8 @@ and all are placed R0 in one row, west to east: the top region, ``u_slice0``, ``
 ``u_engine``, ``u_slice2`` and ``u_slice3``, with 12 um channels between them. The engine interface
 sits in the middle third of the slice's south edge, so the wire to the engine is the same on both
 sides, about 276 um from an outer slice and about 96 um from an inner one in the current outline. No
-constraint is specific to one slice, and every instance meets setup and hold in flat timing.
+constraint is specific to one slice, and every instance must meet setup and hold in flat timing,
+which has not yet been run.
 
 Buffer fabric
 -------------

@@ -362,8 +362,9 @@ the last byte of its data digest, pad included. The first record of a PDU starts
 and is written in the segment where the BHS completes, and every later record is a segment portion.
 A record also ends at the PDU's end, at a header digest error, or after a beat that starts when the
 record is already longer than the record limit. The limit is 4064 bytes, or RING_SIZE - 176 bytes
-for a ring smaller than 4240 bytes, so a record holds at most 4096 bytes, or RING_SIZE - 144, and
-always fits the ring. A record is one 16-byte header
+for a ring smaller than 4240 bytes. A beat adds at most 16 bytes, so a record holds at most the
+lesser of 4096 and RING_SIZE - 144 data bytes, and because RING_SIZE is 0 or at least 256, a record
+always fits the ring with room to spare. A record is one 16-byte header
 word followed by its data, starting in lane 0 of the next word. Data bytes beyond the record's
 length in its last word are not written (their strobes are low). Byte 0 of the header is in lane 0,
 and multi-byte fields are little endian.
@@ -391,9 +392,11 @@ A record with the header digest error flag holds the PDU up to and including the
 connection is then stopped, and nothing more of it is written until firmware resets it. A data
 digest error is flagged on the record that ends the PDU. A protocol error is flagged on every record
 of a Data-Out PDU whose TTT is not 0xFFFFFFFF but cannot be a tag of this block (bits 31:24 or 15:10
-not zero, or a task index above 511), or whose DataSegmentLength is above 8192. A Data-Out PDU with
-a valid tag whose BufferOffset and DataSegmentLength pass 16 MiB is dropped with a protocol error
-event and no record.
+not zero, or a task index above 511), or whose DataSegmentLength is above 8192. On a connection
+that is not stopped, such a PDU also posts a protocol error event and counts in PROTOCOL when its
+BHS completes, whether or not the ring is enabled. When its header digest fails, it posts the
+header digest event instead. A Data-Out PDU with a valid tag whose BufferOffset and
+DataSegmentLength pass 16 MiB is dropped with a protocol error event and no record.
 
 Partition ports
 ---------------
@@ -450,10 +453,11 @@ port                     dir    width  description
 Lookup responses return in any order across tags. Every lookup sent gets exactly one ``lk_done``
 pulse, at most one a cycle, after the last write of a hit has been accepted on ``bw_`` or when the
 last word of a miss has been dropped. Fill updates of one PDU are sent after every write of the PDU
-has been accepted on ``bw_`` and its data digest has passed, one for each page that it wrote, with
-``fl_final`` on the last. A page on which a lookup of the PDU missed gets no fill. A Data-Out PDU
-with the F bit and no data sends one fill of count 0 with ``fl_final``, for the slot of its
-BufferOffset.
+has been accepted on ``bw_`` and its data digest has passed, one for each page that it wrote, in
+page order. A page on which a lookup of the PDU missed gets no fill. The F bit travels as
+``fl_final`` on the last fill update sent for the PDU, which is the fill of its last page that has
+one. A PDU that sends no fill passes no F bit. A Data-Out PDU with the F bit and no data sends one
+fill of count 0 with ``fl_final``, for the slot of its BufferOffset.
 
 Engine partition
 ~~~~~~~~~~~~~~~~
@@ -544,7 +548,9 @@ cfg bus
 The top's register file is the only master. It sends one request at a time on ``cfg_valid`` with
 ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, and waits for ``cfg_rsp_valid``, which may come any
 number of cycles later. The response carries the read data, or 0 for a write, and ``cfg_rsp_error``
-for a refused write or an unmapped address.
+for a refused write or an unmapped address. ``cfg_addr`` is the word index within the block. The
+slices serve the slice registers and the engine the engine registers given above, and a write of
+the top's POOL_BASE reaches each of them at index 0x05.
 
 Where requests meet
 -------------------

@@ -60,3 +60,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+# inputs wider than the state they set
+[[allow]]
+what = "unread_input"
+names = ["lk*_req_window[1]", "lk*_req_window[2]", "lk*_req_window[3]", "lk*_req_window[4]", "lk*_req_window[5]", "lk*_req_window[6]", "lk*_req_window[7]",
+         "tp_window[1]", "tp_window[2]", "tp_window[3]", "tp_window[4]", "tp_window[5]", "tp_window[6]", "tp_window[7]"]
+reason = "the page map keeps only bit 0 of a slot's window, which tells its window from the one before"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
+         "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "the engine's only writable register is the 14-bit pool base"

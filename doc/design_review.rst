@@ -151,3 +151,48 @@ recorded with the runs.
      - medium
      - EDTL and the next offset are 25 bits, and the context uses 120 of 128 bits.
      - width assertions in ``eng_bank``, ``+test=largest``
+
+Changes after the review
+------------------------
+
+Runs of the flow later showed two failing cases that changed the architecture. They are listed here
+in the same form as the findings above, each with the run that showed the case. C2 replaces the
+engine arrangement of R9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - C1
+     - The slice RTL of commit e2f94e8 synthesized to 51,818 cells and held 51,649 cells of
+       7,675 um² after the scan swap. In the plan's 108 by 130 um outline the rows beside the
+       memories and their keep-outs hold about 7,840 um², so the cells would fill 98% of them, and
+       global placement refused to start (FLW-0024, run 5).
+     - high
+     - The slice width is derived from its synthesized cells at 52% starting utilization. It was
+       159 um for e2f94e8 and is 168 um since the slice grew to 57,859 cells at f1c1a9b (8,489 um²
+       at the floorplan, 51%). The die grows from about 804 to 1044 by 138 um, and the wire from an
+       outer slice to the engine from about 185 to about 276 um, an estimated 193 ps of the 504 ps
+       top-wire budget.
+     - Slice placement in the 159 um outline (runs 10 to 12) and top placement in the 1008 um die
+       (run 15). No recorded run names the 168 um outline or the 1044 um die, and flat timing of
+       the top has not run.
+   * - C2
+     - Each bank column held its two 256x128s across an 18 um channel and its 256x64 under the
+       western one, 126 of the core's 127.84 um. The memories obstruct M1 to M4 and M5 runs north
+       to south, so no horizontal track crossed the engine. The global route of run 27 (RTL of
+       fe48ac4) stopped with over 10,000 overflowed gcells, all but 331 of them horizontal.
+     - high
+     - All twelve memories hang from the north edge, west to east the pairs of banks 0 and 1, the
+       256x64s of banks 0 and 1 stacked, those of banks 2 and 3 stacked, and the pairs of banks 2
+       and 3. Each pair and the two stacks face each other across a 16.1 um channel. The 43.7 um
+       band below is one corridor for the ports, the crossbar and the controller, and every pin on
+       a side edge enters it. The context memories of banks 0 and 3 stand about 83 um from their
+       banks' channels.
+     - The engine's next global route, pending. It is not yet shown that the engine routes, nor
+       that the bank's paths to the distant context memories meet timing.

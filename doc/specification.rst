@@ -573,8 +573,8 @@ to start. The slice then grew to 57,859 cells in the changes recorded in "Slice 
 RTL changes", and its cells at the floorplan, scan flops included, cover 8,489 um². At 52% of the
 free core they need 16,325 um², so with the three memories of 4,668 um², about 600 um² of keep-out
 and rows 127.84 um tall the slice is 168 um wide (51% at the floorplan). The engine's width is set
-by its four bank columns of memories, and its 5,563 um² of cells fill 32% of its free core, so it
-keeps 250 um. The die becomes
+by its ten columns of memories and the channels that their pins face, and its 5,563 um² of cells
+fill 32% of its free core, so it keeps 250 um. The die becomes
 
 .. code-block:: text
 
@@ -604,20 +604,58 @@ slice-0 middle third centred at x = 124 um, the engine's west edge at x = 310 um
 outline the slice-0 middle third is centred at x = 154 um and the engine's west edge is at
 x = 430 um, so the wire is about 276 um from an outer slice and about 96 um from an inner one.
 
-The engine has four bank columns, west to east, each 55.4 um wide. In each, the page-map and fill
-256x128s hang from the north edge with their pins facing each other across 18 um of bank logic, and
-the context 256x64 sits in the south band under the western one. Neighbouring columns stand back to
-back 4 um apart. The slice-0 and slice-1 ports enter the west edge and the slice-2 and slice-3 ports
-the east edge, both in the 44 um south band, where the ports and the crossbar sit. The task port,
-task events, freed pages, cfg bus, reset and scan pins sit on the west edge above that band. ``ho_``
-and ``rel_`` leave the middle 90 um of the south edge, and ``clk`` enters the middle of the north
-edge from the trunk. Macro halos are at most 5 um, and 2 um for the supply grid around each SRAM.
+The engine's memories all hang from its north edge, and the band below them holds the ports, the
+crossbar and the controller. Every pin on a side edge enters that band, between y = 0 and 43 um.
+The slice-0 and slice-1 ports and the task port sit on the west edge and the slice-2 and slice-3
+ports on the east edge. That leaves no room on the west edge for the task events, freed pages, cfg
+bus, reset and scan pins, so they sit on the south edge from x = 0 to 75 um. ``ho_`` and ``rel_``
+leave the middle 90 um of the south edge, and ``clk`` enters the middle 10 um of the north edge from
+the trunk. Macro halos are at most 5 um, and 2 um for the supply grid around each SRAM.
 
 At the top, the partitions are placed R0 in the order of the strip with 12 um channels, the first
 at x = 70 um. ``tcp0_`` to ``tcp3_`` sit on the north edge above their slices and ``bw0_`` to
 ``bw3_`` on the south edge below them. ``cmd_`` and ``r2t_`` sit on the north edge over the top
 region, ``ho_`` and ``rel_`` on the south edge below the engine and ``clk`` on the north edge above
 its middle. APB, the resets and scan enter the west edge. Top pins are on M6 and M7.
+
+Engine memories
+~~~~~~~~~~~~~~~
+
+The memories obstruct M1 to M4, and M5, the only other routing layer of a partition, runs north to
+south, so a net crosses a memory only below it. The engine's twelve memories therefore stand in ten
+columns from its north edge, and the 43.7 um of rows under them form one corridor across the whole
+engine for its east-west nets. Each pair of 256x128s, and the two columns of 256x64s, face each
+other with their pins across a channel, and neighbouring columns stand back to back. The outer
+columns stand on the core's west and east edges, so the 247.84 um core less the ten columns'
+167.2 um gives five channels of 16.1 um.
+
+=============  ==========================================  =========
+west edge      memories                                    pins face
+=============  ==========================================  =========
+1.1 um         fill 256x128 of bank 0                      east
+33.9 um        page-map 256x128 of bank 0                  west
+50.7 um        fill 256x128 of bank 1                      east
+83.5 um        page-map 256x128 of bank 1                  west
+100.2 um       256x64 of bank 0 above that of bank 1       east
+133.1 um       256x64 of bank 2 above that of bank 3       west
+149.7 um       fill 256x128 of bank 2                      east
+182.6 um       page-map 256x128 of bank 2                  west
+199.3 um       fill 256x128 of bank 3                      east
+232.1 um       page-map 256x128 of bank 3                  west
+=============  ==========================================  =========
+
+The arrangement moves the context memories away from their banks. Those of banks 1 and 2 face the
+middle channel about 33 um from their banks' channels, and those of banks 0 and 3 about 83 um. The
+lookup's context read and the read-modify-write of the context cross that distance, and no recorded
+placement has yet shown what the wire costs.
+
+In the first arrangement each bank had a column of its own. Its 256x128s faced each other across
+18 um of bank logic, and its 256x64 stood in the south band under the western one, so that column
+covered 126 of the core's 127.84 um and no horizontal track crossed the engine. The global route of
+run 27 (RTL of commit fe48ac4) stopped with over 10,000 overflowed gcells, all but 331 of them
+horizontal and spread over the whole block (run record "Placement congestion and global routing").
+No run with the present arrangement has been recorded, so whether the engine now routes is not yet
+known.
 
 Timing and clocking
 -------------------
@@ -756,6 +794,8 @@ hazard                                          how it is met
 far-slice lookup round trip                     registered boundaries, six-cycle pipeline, 16-entry staging
 fill read-modify-write loop                     registered SRAM output with forwarding
 identical slices with pins facing away          engine interface in the middle of the slice's south edge
+east-west wiring across the engine              every engine memory hung from the north edge, one corridor
+                                                below them
 releases against runs in flight                 free-page fence on granted and done counts, sticky per
                                                 slice
 connection switch at full rate                  live state for a following segment of the same connection,
@@ -783,8 +823,8 @@ Protocol models
 The slot lifecycle is the protocol that this block must keep in order, between the slices, the
 banks, the R2T generator and the back end, and the bank's read-modify-write pipeline is where its
 state is read and written later. Both are model-checked in Murphi at the smallest sizes at which
-requests collide, and ``make model`` passes on both. The verification plan gives their sizes and
-what they leave out. Writing them fixed these rules, which the design follows.
+requests collide, and ``make model`` passes on both. Their sizes are given in the verification
+plan, section "Protocol models". Writing them fixed these rules, which the design follows.
 
 * A task index may be opened again only when no message of the generation that it will take is
   still in flight. The generation is 8 bits and comes back after 256 openings of the same index, so
@@ -805,3 +845,21 @@ what they leave out. Writing them fixed these rules, which the design follows.
   stage may write it, and a write made while an operation's read is in flight is forwarded into that
   read. With that stall and that forward, every lookup result, fill result, freed slot and word
   equals that of in-order execution.
+
+The slot lifecycle model runs the messages between the slices, one bank, the R2T generator and the
+back end. It fails on a write to a page in the pool, to a page of another slot or to a handed-off
+page, on a fill that counts bytes never written, on a hand-off with bytes missing and on any task
+event that the top does not expect. It holds every page in exactly one of the pool, a slot and the
+fence, and requires that every task ends and every page returns to the pool. It leaves out the
+interleaving of the abort walk with lookups and fills, which it takes as one step, and the OPEN of
+an index whose slots are still handed off. It also sends a count-0 fill with the F bit for every
+final PDU that placed nothing, where a slice sends one only for a PDU without data. The two differ
+only when every lookup of a final PDU missed, which in legal traffic happens only for an aborted or
+reopened task, whose fills the bank drops.
+
+The bank pipeline model runs the bank cycle by cycle on one fill word, one page-map word and one
+context word, with two slots of one task. It compares every lookup result, fill result, freed slot
+and written word with in-order execution of the same operations. It leaves out the window bit, the
+slot and context reads of the top, and other rows, whose operations cannot meet these words.
+
+Neither model covers delineation, the rings or the APB handshake, which the testbenches cover.

@@ -116,7 +116,12 @@ set_propagated_clock [all_clocks]
 # the model would carry a source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
+# each view is renamed into place once complete, since a running top flow
+# may read it at any stage
+set view $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $view.part
+file rename -force $view.part $view
 if { $corner eq "slow" } {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef.part
+  file rename -force $views/$level.lef.part $views/$level.lef
 }

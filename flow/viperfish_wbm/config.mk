@@ -53,3 +53,6 @@ export SCAN_NOT_LAST = *sync*stage1*
 
 # no scan flop has an asynchronous reset
 export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
+
+# clock tree with the top's legalization reach
+export PRE_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/clock.tcl

@@ -206,6 +206,8 @@ module viperfish_wbm
     logic                 reset_west;
     logic                 reset_east;
 
+    // each stage takes its reset from the reset flop beside it, since the
+    // core reset cannot reach the far channels in one cycle
     always_ff @(posedge clk) begin
       reset_west <= core_rst_n;
       reset_east <= reset_west;
@@ -217,7 +219,7 @@ module viperfish_wbm
       .WIDTH(CFG_REQ_W)
     ) u_cfg_west (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_west),
       .in_valid(cfg_valid[k]),
       .in_data({cfg_write, cfg_addr, cfg_wdata}),
       .out_valid(cfg_mid_valid),
@@ -228,7 +230,7 @@ module viperfish_wbm
       .WIDTH(CFG_REQ_W)
     ) u_cfg_east (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_east),
       .in_valid(cfg_mid_valid),
       .in_data(cfg_mid),
       .out_valid(part_cfg_valid[k]),
@@ -239,7 +241,7 @@ module viperfish_wbm
       .WIDTH(CFG_RSP_W)
     ) u_rsp_east (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_east),
       .in_valid(part_rsp_valid[k]),
       .in_data(part_rsp[k]),
       .out_valid(rsp_mid_valid),
@@ -250,7 +252,7 @@ module viperfish_wbm
       .WIDTH(CFG_RSP_W)
     ) u_rsp_west (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_west),
       .in_valid(rsp_mid_valid),
       .in_data(rsp_mid),
       .out_valid(cfg_rsp_valid[k]),
@@ -261,7 +263,7 @@ module viperfish_wbm
       .WIDTH(EVT_W)
     ) u_evt_east (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_east),
       .in_valid(slice_evt_valid[k]),
       .in_data(slice_evt[k]),
       .out_valid(evt_mid_valid),
@@ -272,7 +274,7 @@ module viperfish_wbm
       .WIDTH(EVT_W)
     ) u_evt_west (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_west),
       .in_valid(evt_mid_valid),
       .in_data(evt_mid),
       .out_valid(evt_valid[k]),

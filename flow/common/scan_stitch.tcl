@@ -191,6 +191,31 @@ foreach spec $::env(SCAN_CHAINS) {
     set length 0
     set ordered [loop_order [lrange $by_angle $first $last] [pin_location $block "scan_out\[$index\]"]]
 
+    # the flop nearest the scan_out pin ends the chain, because in mission
+    # mode that pin has only the level's port budget. A narrow sector can
+    # leave every flop on the outward side, which ends the walk far away.
+    lassign [pin_location $block "scan_out\[$index\]"] px py
+    set nearest ""
+    set nearest_distance ""
+    foreach inst $ordered {
+      lassign [$inst getLocation] x y
+      set distance [expr { hypot($x - $px, $y - $py) }]
+      set excluded 0
+      foreach pattern [env_var_or_empty SCAN_NOT_LAST] {
+        if { [string match $pattern [$inst getName]] } {
+          set excluded 1
+        }
+      }
+      if { !$excluded && ($nearest eq "" || $distance < $nearest_distance) } {
+        set nearest $inst
+        set nearest_distance $distance
+      }
+    }
+    if { $nearest ne "" } {
+      set position [lsearch -exact $ordered $nearest]
+      set ordered [concat [lreplace $ordered $position $position] [list $nearest]]
+    }
+
     # a chain must not end on a synchronizer's first stage
     set tail [lindex $ordered end]
     foreach pattern [env_var_or_empty SCAN_NOT_LAST] {

@@ -45,14 +45,20 @@ module top_event_queue
   logic queue_full;
   logic [ENTRY_W-1:0] head_entry;
 
-  // sources
-  always_comb begin
-    for (int k = 0; k < PORTS; k++) begin
-      arriving[k] = slice_valid[k];
-      arriving_entry[k] = {1'b0, slice_code[k], PORT_W'(k), slice_conn[k], {TASK_W{1'b0}}};
-    end
-    arriving[PORTS] = refuse_valid;
-    arriving_entry[PORTS] = {1'b1, refuse_reason, refuse_port, refuse_conn, refuse_task};
+  // sources, registered on arrival
+  // the slice events come from across the die, so a register at each source
+  // keeps their wires out of the round-robin and queue logic
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      arriving <= '0;
+    else
+      arriving <= {refuse_valid, slice_valid};
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PORTS; k++)
+      arriving_entry[k] <= {1'b0, slice_code[k], PORT_W'(k), slice_conn[k], {TASK_W{1'b0}}};
+    arriving_entry[PORTS] <= {1'b1, refuse_reason, refuse_port, refuse_conn, refuse_task};
   end
 
   // round robin into the queue

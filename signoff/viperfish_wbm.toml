@@ -71,7 +71,7 @@ reason = "both resets are asserted asynchronously and released through a reset s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.u_slave.req_toggle*", "u_apb_reset.stage2*"]
+from = ["u_apb_regs.u_slave.req_toggle*", "u_apb_reset.rst_out_n*"]
 reason = "the request toggle and the released APB reset each enter a two-flop synchronizer in clk"
 
 [[crossing]]

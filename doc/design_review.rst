@@ -179,9 +179,9 @@ engine arrangement of R9.
        at the floorplan, 51%). The die grows from about 804 to 1044 by 138 um, and the wire from an
        outer slice to the engine from about 185 to about 276 um, an estimated 193 ps of the 504 ps
        top-wire budget.
-     - Slice placement in the 159 um outline (runs 10 to 12) and top placement in the 1008 um die
-       (run 15). No recorded run names the 168 um outline or the 1044 um die, and flat timing of
-       the top has not run.
+     - Slice placement in the 168 um outline at +11.1 ps and its global route with no overflow
+       (run 28), top placement in the 1044 um die (runs 33 to 38). Flat timing of the top has not
+       run.
    * - C2
      - Each bank column held its two 256x128s across an 18 um channel and its 256x64 under the
        western one, 126 of the core's 127.84 um. The memories obstruct M1 to M4 and M5 runs north
@@ -190,9 +190,10 @@ engine arrangement of R9.
      - high
      - All twelve memories hang from the north edge, west to east the pairs of banks 0 and 1, the
        256x64s of banks 0 and 1 stacked, those of banks 2 and 3 stacked, and the pairs of banks 2
-       and 3. Each pair and the two stacks face each other across a 16.1 um channel. The 43.7 um
+       and 3. Each pair and the two stacks face each other across a 16 um channel. The 43.7 um
        band below is one corridor for the ports, the crossbar and the controller, and every pin on
        a side edge enters it. The context memories of banks 0 and 3 stand about 83 um from their
        banks' channels.
-     - The engine's next global route, pending. It is not yet shown that the engine routes, nor
-       that the bank's paths to the distant context memories meet timing.
+     - The engine's global route of run 32 ends with no overflow (run record "Engine memories over
+       one corridor"). Its detailed route and the timing of the paths to the distant context
+       memories are not yet shown.

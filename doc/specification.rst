@@ -627,21 +627,22 @@ columns from its north edge, and the 43.7 um of rows under them form one corrido
 engine for its east-west nets. Each pair of 256x128s, and the two columns of 256x64s, face each
 other with their pins across a channel, and neighbouring columns stand back to back. The outer
 columns stand on the core's west and east edges, so the 247.84 um core less the ten columns'
-167.2 um gives five channels of 16.1 um.
+167.2 um gives five channels of 16 um. Each column starts on the first placement site at or after
+its western neighbour's edge, so that no two memories overlap.
 
 =============  ==========================================  =========
 west edge      memories                                    pins face
 =============  ==========================================  =========
 1.1 um         fill 256x128 of bank 0                      east
-33.9 um        page-map 256x128 of bank 0                  west
-50.7 um        fill 256x128 of bank 1                      east
-83.5 um        page-map 256x128 of bank 1                  west
-100.2 um       256x64 of bank 0 above that of bank 1       east
-133.1 um       256x64 of bank 2 above that of bank 3       west
-149.7 um       fill 256x128 of bank 2                      east
-182.6 um       page-map 256x128 of bank 2                  west
-199.3 um       fill 256x128 of bank 3                      east
-232.1 um       page-map 256x128 of bank 3                  west
+33.8 um        page-map 256x128 of bank 0                  west
+50.5 um        fill 256x128 of bank 1                      east
+83.3 um        page-map 256x128 of bank 1                  west
+100.0 um       256x64 of bank 0 above that of bank 1       east
+132.7 um       256x64 of bank 2 above that of bank 3       west
+149.5 um       fill 256x128 of bank 2                      east
+182.2 um       page-map 256x128 of bank 2                  west
+198.9 um       fill 256x128 of bank 3                      east
+231.7 um       page-map 256x128 of bank 3                  west
 =============  ==========================================  =========
 
 The arrangement moves the context memories away from their banks. Those of banks 1 and 2 face the
@@ -654,8 +655,8 @@ In the first arrangement each bank had a column of its own. Its 256x128s faced e
 covered 126 of the core's 127.84 um and no horizontal track crossed the engine. The global route of
 run 27 (RTL of commit fe48ac4) stopped with over 10,000 overflowed gcells, all but 331 of them
 horizontal and spread over the whole block (run record "Placement congestion and global routing").
-No run with the present arrangement has been recorded, so whether the engine now routes is not yet
-known.
+With the present arrangement the global route of run 32 ends with no overflow after nine extra
+iterations (run record "Engine memories over one corridor"). Its detailed route has not run.
 
 Timing and clocking
 -------------------

@@ -267,8 +267,9 @@ switch $level {
   }
   wbm_engine {
     set rules [list \
-      [list {lk0_* fl0_* lk1_* fl1_* tp_* tev_* pf_* cfg_*} left 0 $height] \
-      [list {lk2_* fl2_* lk3_* fl3_*} right 0 $height] \
+      [list {lk0_* fl0_* lk1_* fl1_* tp_*} left 0 44] \
+      [list {lk2_* fl2_* lk3_* fl3_*} right 0 44] \
+      [list {tev_* pf_* cfg_*} bottom 0 [expr { $width / 2 }]] \
       [list {ho_* rel_*} bottom 0 $width]]
   }
   viperfish_wbm {

@@ -1,9 +1,15 @@
 source $::env(FLOW_ROOT)/common/floorplan_util.tcl
 
-# four bank columns from west to east. In each, the page-map and fill memories
-# hang from the north edge with their pins facing each other across the bank
-# logic, and the context memory sits in the south band under the west one,
-# facing the same logic. Neighbouring columns stand back to back.
+# every memory hangs from the north edge, so the south band below them is one
+# corridor for the east-west wiring of the ports and crossbar. The memories
+# stop M1 to M4, and M5 runs north-south, so a column of a 256x128 over a
+# 256x64 (126 of the core's 128 um) leaves no horizontal track past it.
+#
+# west to east: the page-map and fill pairs of banks 0 and 1, the context
+# memories of banks 0 and 1 stacked, the context memories of banks 2 and 3
+# stacked, then the pairs of banks 2 and 3. Each pair and the two stacks face
+# each other across a channel and stand back to back with their neighbours,
+# and the outer columns stand on the core's edges.
 set wide [memories_of fakeram_256x128]
 set narrow [memories_of fakeram_256x64]
 
@@ -14,39 +20,60 @@ proc bank_of { inst } {
   return [scan $bank %d]
 }
 
-set banks {}
-foreach inst [concat $wide $narrow] {
-  dict lappend banks [bank_of $inst] $inst
+set pairs {}
+set contexts {}
+foreach inst $wide {
+  dict lappend pairs [bank_of $inst] $inst
 }
-if { [dict size $banks] != 4 } {
-  utl::error FLW 942 "engine floorplan expects four banks, found [dict keys $banks]"
+foreach inst $narrow {
+  dict set contexts [bank_of $inst] $inst
+}
+if { [lsort -integer [dict keys $pairs]] ne {0 1 2 3} || [lsort -integer [dict keys $contexts]] ne {0 1 2 3} } {
+  utl::error FLW 942 "engine floorplan expects four banks, found [dict keys $pairs] and [dict keys $contexts]"
+}
+dict for { bank pair } $pairs {
+  if { [llength $pair] != 2 } {
+    utl::error FLW 943 "engine floorplan: bank $bank holds [llength $pair] 256x128"
+  }
 }
 
 lassign [core_box] llx lly urx ury
 set width 16.72
-set logic 18.0
-set back 4.0
-set column [expr { 2 * $width + $logic + $back }]
-set edge [expr { ($urx - $llx - 4 * $column + $back) / 2.0 }]
+set channel [expr { ($urx - $llx - 10 * $width) / 5.0 - 0.12 }]
+set x $llx
 
-set index 0
-foreach bank [lsort -integer [dict keys $banks]] {
-  set pair {}
-  set context {}
-  foreach inst [dict get $banks $bank] {
-    if { [[$inst getMaster] getName] eq "fakeram_256x128" } {
-      lappend pair $inst
-    } else {
-      lappend context $inst
-    }
+# a column facing east, then one facing west across the channel. Each column
+# starts on the placement site at or after the previous one's right edge, so
+# that neighbours standing back to back never overlap.
+proc next_site { x } {
+  return [expr { ceil($x / 0.054 - 1e-6) * 0.054 }]
+}
+
+proc column { insts orient } {
+  global x ury
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set top $ury
+  set right $x
+  foreach inst $insts {
+    set top [expr { $top - [[$inst getMaster] getHeight] / double($dbu) }]
+    place_memory $inst [next_site $x] $top $orient
+    set right [expr { max($right, [[$inst getBBox] xMax] / double($dbu)) }]
+    set top [expr { [[$inst getBBox] yMin] / double($dbu) }]
   }
-  if { [llength $pair] != 2 || [llength $context] != 1 } {
-    utl::error FLW 943 "engine floorplan: bank $bank holds [llength $pair] 256x128 and [llength $context] 256x64"
-  }
-  set west [expr { $llx + $edge + $index * $column }]
-  set east [expr { $west + $width + $logic }]
-  place_memory [lindex $pair 0] $west [expr { $ury - 84.0 }] MY
-  place_memory [lindex $pair 1] $east [expr { $ury - 84.0 }] R0
-  place_memory [lindex $context 0] $west $lly MY
-  incr index
+  set x $right
+}
+
+proc facing_pair { west_insts east_insts } {
+  global x channel
+  column $west_insts MY
+  set x [expr { $x + $channel }]
+  column $east_insts R0
+}
+
+foreach bank {0 1} {
+  facing_pair [lindex [dict get $pairs $bank] 0] [lindex [dict get $pairs $bank] 1]
+}
+facing_pair [list [dict get $contexts 0] [dict get $contexts 1]] [list [dict get $contexts 2] [dict get $contexts 3]]
+foreach bank {2 3} {
+  facing_pair [lindex [dict get $pairs $bank] 0] [lindex [dict get $pairs $bank] 1]
 }

@@ -56,3 +56,10 @@ export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
 
 # clock tree with the top's legalization reach
 export PRE_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/clock.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl
+
+# placement estimates of the top's signal wires
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
+export PRE_RESIZE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl

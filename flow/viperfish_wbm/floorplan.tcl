@@ -17,3 +17,4 @@ if { [llength $bitmap] != 1 || [llength $session] != 1 } {
 }
 place_memory [lindex $bitmap 0] [expr { $llx + 4.0 }] [expr { $core_ury - 46.8 }] MY
 place_memory [lindex $session 0] [expr { $llx + 4.0 }] $core_lly MY
+

@@ -17,12 +17,18 @@ check-early: ci-flow
 	signoff run signoff/wbm_engine.toml --early $(ENGINE_SYNTH) --out $(SIGNOFF_OUT)/wbm_engine.early
 	signoff run signoff/viperfish_wbm.toml --early $(TOP_SYNTH) --out $(SIGNOFF_OUT)/viperfish_wbm.early
 
-# full sign-off of every level, partitions first, then the project's own checks
+# full sign-off of every level from the RTL, partitions first with their
+# views for the top, then the project's own checks
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory xcheck checks
 
-signoff-%:
+signoff-wbm_slice signoff-wbm_engine: signoff-%: layout-%
 	signoff run signoff/$*.toml --out build/signoff/$*
+
+signoff-viperfish_wbm: layout-wbm_slice layout-wbm_engine
+	$(MAKE) --no-print-directory views-wbm_slice views-wbm_engine
+	$(MAKE) --no-print-directory layout-viperfish_wbm
+	signoff run signoff/viperfish_wbm.toml --out build/signoff/viperfish_wbm
 
 clean:
 	rm -rf build/*

@@ -42,11 +42,29 @@ run  level          RTL                          stage reached               WNS
 25   wbm_engine     run 23, strict adjustments   global route stopped        --        --        --         over      --   --          route_congestion
 26   wbm_slice      run 22                       global route and repair     -24.2     -679.4    5.8        0         --   9,460       route_congestion
 27   wbm_engine     run 23                       global route stopped        --        --        --         over      --   --          route_congestion
+28   wbm_slice      8b90115                      global route and repair     -29.2     -129.5    -1.5       0         --   --          engine_corridor
+29   wbm_engine     8b90115, memories north      global route stopped        --        --        --         2,761     --   --          engine_corridor
+30   wbm_engine     8b90115, west pins in band   pin placement failed        --        --        --         --        --   --          engine_corridor
+31   wbm_engine     8b90115, south pins          global route and repair     -90.0     -60,793   --         0         --   --          engine_corridor
+32   wbm_engine     8b90115, columns on sites    global route and repair     -179.8    -67,923   --         0         --   --          engine_corridor
+33   viperfish_wbm  93cef90, views of runs 28/29 placement repair           -189.3    -881      10.3       --        --   2,009       top_place_second
+34   viperfish_wbm  4301c39, chain ends          placement repair            -62.3     -3,246    21.4       --        --   2,082       top_place_second
+35   viperfish_wbm  4301c39                      clock tree failed           --        --        --         --        --   --          top_place_second
+36   viperfish_wbm  be36e1c, arrival registers   placement repair            -154.5    -5,751    15.6       --        --   2,040       top_place_second
+37   viperfish_wbm  be36e1c, queue region        global placement failed     --        --        --         --        --   --          top_place_second
+38   viperfish_wbm  be36e1c, queue drawn west    clock tree repair failed    -70.4     -683      -351.7     --        --   2,062       top_place_second
+39   viperfish_wbm  be36e1c, M6/M7 wire estimate placement repair            +29.9     0         21.1       --        --   1,868       top_place_second
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed
 placement (DPL-0036) and run 5 before global placement (FLW-0024).
+
+Runs 28 to 39 took partition views from clock-tree databases and ran at three
+to six threads side by side. Run 28's detailed route was still running at the
+landing with 12,331 violations at 80% of its second pass, and run 32's global
+route figures are those of its repair. Run 38 gives the placement figures and
+the hold of its failed tree repair.
 
 Run 17 diverged in the IO-free global placement and was stopped. Runs 24,
 25 and 27 did not converge at global route and were stopped, run 27 with over

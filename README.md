@@ -11,23 +11,23 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 15 in `runs/runs.rst` (partitions as views, 1008 um outline).
+The picture is the placed top of run 39 in `runs/runs.rst` (partitions as views, 1044 um outline).
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +11.7 ps, engine +11.4 ps at placement (ideal clocks); top -279.1 ps (far-slice reset, retimed since in commit 93cef90, not yet rerun) | `runs/slice_timing.rst` (f1c1a9b), `runs/runs.rst` runs 13 and 15 (e2f94e8) |
-| hold at FF, routed with extracted parasitics | not measured: nothing is routed yet | |
+| core clock 889 ps at SS, setup | slice +11.1 ps at placement, -29.2 ps at global route; engine +10.5 ps at placement, -179.8 ps at global route (clock-gate enables); top +29.9 ps at placement (ideal clocks, top wires estimated on M6 and M7) | `runs/slice_route_first.rst` run 28 (8b90115), `runs/engine_corridor.rst` run 32 (8b90115), `runs/top_place_second.rst` run 39 (be36e1c RTL, flow e369cc9) |
+| hold at FF, routed with extracted parasitics | not measured: no level is routed yet (the slice's detailed route did not finish, run 28) | `runs/slice_route_first.rst` |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | slice 16.2%, engine 17.6%, top 20.8% (placed) | `make slvt-check` on the placed databases of runs 12, 13 and 15 |
-| starting utilization 52% | slice 51% at 168 um (derived), engine 32.5%, top 13.5% | `runs/slice_timing.rst`, `make utilization-check` |
+| SLVT at most 35% of cells | slice 19.3%, engine 22.1%, top 22.6% (placed) | placement figures of runs 28, 32 and 39 |
+| starting utilization 52% | slice 51% at 168 um (derived), engine 32.7% (run 32 placed), top 13.5% | `runs/slice_timing.rst`, `make floorplan-check-all` |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
 | static IR drop within 3% | not measured | |
-| cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,859, engine 44,959, top 13,438 placed | `runs/slice_timing.rst`, `runs/slice_outline.rst`, `runs/top_place.rst` |
+| cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,859, engine 44,959; placed: slice 54,242, engine 36,401, top 13,120 | `runs/slice_timing.rst`, runs 28, 32 and 39 |
 | benches, coverage and mutants | every run passes; mutants 27 of 30 and 19 of 20 at every level; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst` |
 | scan: four chains a partition, full scan | chains shift intact at every level (4 + 4 + 5 chains) | `make scan-check` on the placed databases of runs 12, 13 and 15 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
@@ -79,13 +79,16 @@ Other targets:
 
 Closed so far: the specification and interface documents, both protocol models, the full RTL of
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
-coverage and mutants, the four-state run, scan insertion and stitching, and every level synthesized
-and placed on the designed floorplan.
+coverage and mutants, the four-state run, scan insertion and stitching, every level synthesized
+and placed on the designed floorplan, the engine floorplan that routes globally, and the slice
+through global routing.
 
 Open, in the order they will be worked:
 
-- The top's placement with the retimed far-slice reset, and the partitions' clock trees (the first
-  trees had 555 to 658 ps of insertion against 150 ps planned).
+- The slice's detailed route, which did not finish (29,736 violations after the first pass,
+  mostly on M2), and the engine's timing after global routing (-179.8 ps on clock-gate enables).
+- The top's clock tree: the flow's clock step hangs the partitions' clock pins like memories, without
+  the offset of their own insertion, and hold repair ran out of buffers (-351.7 ps, run 38).
 - Routing, GDS, hand-off views and `signoff run` on every level; flat timing with extracted
   parasitics, the one rebudget of the port budgets, IR drop and cross-boundary skew.
 - RTL freeze with the outline of each level, and coverage in the landing checks.

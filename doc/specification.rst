@@ -501,8 +501,11 @@ pipeline stages, one in the channel west of the engine and one east of it, becau
 are 600 to 850 um from the top region.
 
 ``top_event_queue`` collects the error events of the four slices and the refusals of the generator
-in an eight-entry queue, which firmware reads through the EVENT register. Each source has one
-holding register, and an event that finds it full is lost and counted in EVENT_LOST.
+in an eight-entry queue, which firmware reads through the EVENT register. Each source has an
+arrival register, which takes the long wire from its slice, and one holding register behind it. An
+event that finds the holding register full is lost and counted in EVENT_LOST. The far channel
+stages take their reset from the reset flops beside them, so no wire from the top region's reset
+flop reaches past the first channel stage.
 
 Memories
 --------

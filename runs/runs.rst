@@ -54,6 +54,7 @@ run  level          RTL                          stage reached               WNS
 37   viperfish_wbm  be36e1c, queue region        global placement failed     --        --        --         --        --   --          top_place_second
 38   viperfish_wbm  be36e1c, queue drawn west    clock tree repair failed    -70.4     -683      -351.7     --        --   2,062       top_place_second
 39   viperfish_wbm  be36e1c, M6/M7 wire estimate placement repair            +29.9     0         21.1       --        --   1,868       top_place_second
+40   viperfish_wbm  be36e1c, partitions as sinks clock tree repair failed    -261.7    -25,940   -348.6     --        --   --          top_place_second
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,

@@ -107,3 +107,17 @@ pin that meets a top input directly (``u_slice3/bw_ready``), which fits that
 cause, but no path report has confirmed it. The plan's trunk, which offsets
 each partition pin by its insertion, is not built yet, and no tree has been
 tried on run 39.
+
+Run 40 kept the partitions on the tree as sinks with the insertion of their
+views (461 ps for the slice and 494 ps for the engine at the slow corner) and
+built it with insertion delays, as the plan's trunk intends. The builder added
+259 delay buffers to balance the top's registers against the partitions, and
+the repair failed in the same way::
+
+  final |      54 |    1054 |      143 |      3 |    15 |    +0.0% | -261.685 |    -9306.0 |   -25939.8 |    384 | u_slice3/bw_ready
+  final |       2 |    4343 |            0 |    +0.3% | -348.642 | -61850.848 | g_far[2].u_evt_west/out_data[3]$_DFF_P_/SI
+  [ERROR RSZ-0060] Max buffer count reached.
+
+The change was not kept. Both attempts leave the top without a clock tree,
+and the partitions' own insertion, at three times the planned 150 ps, is the
+first thing to bring down.

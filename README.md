@@ -24,12 +24,12 @@ been measured so far, with the run that measured each figure.
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
 | SLVT at most 35% of cells | slice 19.3%, engine 22.1%, top 22.6% (placed) | placement figures of runs 28, 32 and 39 |
-| starting utilization 52% | slice 51% at 168 um (derived), engine 32.7% (run 32 placed), top 13.5% | `runs/slice_timing.rst`, `make floorplan-check-all` |
+| starting utilization 52% | slice 51% at 168 um (derived); placed: slice 50.0%, engine 32.7%, top 15.3% | `runs/slice_timing.rst`, `make floorplan-check-all` on runs 28, 32 and 39 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
 | static IR drop within 3% | not measured | |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,859, engine 44,959; placed: slice 54,242, engine 36,401, top 13,120 | `runs/slice_timing.rst`, runs 28, 32 and 39 |
 | benches, coverage and mutants | every run passes; mutants 27 of 30 and 19 of 20 at every level; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst` |
-| scan: four chains a partition, full scan | chains shift intact at every level (4 + 4 + 5 chains) | `make scan-check` on the placed databases of runs 12, 13 and 15 |
+| scan: four chains a partition, full scan | chains shift intact at every level (4 + 4 + 5 chains, 12,581 to 12,586 flops in each full top chain) | `make scan-check` on the global-route database of run 28, the tree of run 32 and the placement of run 39 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.

@@ -42,7 +42,21 @@ The layer use shows the cause to follow up. After the first pass M2 held
 114 mm of wire, M4 124 mm and M5 only 20 mm, so the lowest routing layer, which
 also carries the cells' pin access, holds most of the violations while M5 is
 nearly empty. The adjustments in ``flow/common/pre_global_route.tcl``
-(0.25 on M2 down to 0.1 on M5) were chosen for global routing to converge; a
-higher M2 adjustment, a lower placement density or a wider slice are the
-candidates, to be judged at global route on the M2 use before the next
-detailed route. None of them has run.
+(0.25 on M2 down to 0.1 on M5) were chosen for global routing to converge.
+
+A global route alone (no repair) on the same clock-tree database, with 0.45 on
+M2, 0.3 on M3, 0.1 on M4 and 0.05 on M5, converged with no overflow after 46
+extra iterations and moved wire from M2 to M4 and M5:
+
+=====  ==================  ==================
+layer  demand, run 28      demand, 0.45 on M2
+=====  ==================  ==================
+M2     235,811             182,732
+M3     277,733             269,044
+M4     181,106             231,999
+M5     36,914              59,147
+=====  ==================  ==================
+
+That set is the candidate for the next detailed route, with a lower placement
+density if M2 still carries most violations. It is not yet in the flow, since
+neither a detailed route nor the engine's global route has run with it.

@@ -39,7 +39,7 @@ SCAN_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SCAN_LIBS = $(foreach group,AO_211120 INVBUF_220122 OA_211120 SEQ_220123 SIMPLE_211120,$(foreach vt,LVT RVT SLVT,\
   $(wildcard $(SCAN_LIB_DIR)/asap7sc7p5t_$(subst _,_$(vt)_SS_nldm_,$(group)).lib*)))
 
-# cell models from the Liberty functions; the clock gate has none there
+# cell models from the Liberty functions; the clock gates have none there
 $(SCAN_CELLS):
 	@test -n "$(FLOW_HOME)" || { echo "scan shift: FLOW_HOME is not set"; exit 1; }
 	@test $(words $(SCAN_LIBS)) -eq 15 || { echo "scan shift: found $(words $(SCAN_LIBS)) of 15 libraries in $(SCAN_LIB_DIR)"; exit 1; }
@@ -72,7 +72,7 @@ define scan_sim
 	done
 	verilator --binary --timing -j $(CHECK_THREADS) --top-module scan_shift_tb -GCHAINS=$(check_chains_$(1)) \
 	  -Wno-fatal -Wno-lint -Wno-style -Mdir $(CHECKS_DIR)/$(1)/scan/obj \
-	  $(SCAN_CELLS) tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv $(call scan_netlists,$(1)) \
+	  $(SCAN_CELLS) tb/cells/*.sv tb/macros/*.sv $(call scan_netlists,$(1)) \
 	  $(CHECKS_DIR)/$(1)/scan/scan_dut.sv tb/scan/scan_shift_tb.sv > $(CHECKS_DIR)/$(1)/scan/build.log 2>&1 \
 	  || { grep -m 10 "%Error" $(CHECKS_DIR)/$(1)/scan/build.log; echo "scan shift: FAIL $(1) bench does not build"; exit 1; }
 	$(CHECKS_DIR)/$(1)/scan/obj/Vscan_shift_tb +chains=$(CHECKS_DIR)/$(1)/scan/chains.txt \

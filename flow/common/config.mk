@@ -70,13 +70,15 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/common/post_global_place.tcl
 export PRE_CTS_TCL = $(FLOW_ROOT)/common/clock.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/common/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# the clock gates, cloned down to the leaves, went on a macro tree of their own,
-# and the tree builder put 100 to 170 ps of delay buffers above the register
-# tree to match it. Without insertion delays both kinds of sink share one tree.
-export CTS_ARGS = -no_insertion_delay -sink_clustering_enable -repair_clock_nets \
+# the tree is built on the root net alone, with the gates among its sinks, so
+# the gates' own nets get no buffers and each sized-up clone drives its twelve
+# registers directly. A subtree under every gate clocked the gated registers
+# 87 ps after the free ones on average, and hold repair then put thousands of
+# buffers on paths that were also setup critical.
+export CTS_ARGS = -no_insertion_delay -clk_nets clk -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
-# an ICGx1 drives twelve registers at most
 export GATE_SPLIT_FLOPS = 12
+export GATE_CELL = ICGx3_ASAP7_75t_L
 export LEVEL_ECO_TCL ?= $(FLOW_ROOT)/common/eco.tcl
 
 # routing

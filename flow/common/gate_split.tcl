@@ -90,3 +90,12 @@ foreach gate $gates {
   incr split
 }
 utl::info FLW 975 "gate split: $split of [llength $gates] clock gates cloned into $clones gates of at most $limit registers"
+
+# every gate drives its registers directly, with no buffer below it, so it
+# gets a stronger drive and the clock buffers' threshold
+set gate_master [[ord::get_db] findMaster $::env(GATE_CELL)]
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    $inst swapMaster $gate_master
+  }
+}

@@ -55,6 +55,13 @@ run  level          RTL                          stage reached               WNS
 38   viperfish_wbm  be36e1c, queue drawn west    clock tree repair failed    -70.4     -683      -351.7     --        --   2,062       top_place_second
 39   viperfish_wbm  be36e1c, M6/M7 wire estimate placement repair            +29.9     0         21.1       --        --   1,868       top_place_second
 40   viperfish_wbm  be36e1c, partitions as sinks clock tree repair failed    -261.7    -25,940   -348.6     --        --   --          top_place_second
+41   wbm_engine     8b90115, gates on macro tree clock tree and repair      -69.8     --        -93.6      --        --   --          clock_tree_third
+42   wbm_engine     8b90115, gates moved up      clock tree and repair      -29.0     --        -68.0      --        --   --          clock_tree_third
+43   wbm_slice      8b90115, gates moved up      clock tree and repair      -9.2      --        -123.1     --        --   --          clock_tree_third
+44   wbm_engine     8b90115, subtree, moved up   clock tree and repair      -25.4     --        -121.9     --        --   --          clock_tree_third
+45   wbm_slice      8b90115, subtree, moved up   clock tree and repair      -28.6     --        -117.9     --        --   --          clock_tree_third
+46   wbm_engine     8b90115, gates drive leaves  clock tree and repair      -7.8      --        -51.1      --        --   --          clock_tree_third
+47   wbm_slice      8b90115, gates drive leaves  clock tree and repair      +1.0      0         +2.5       --        --   --          clock_tree_third
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,

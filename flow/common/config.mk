@@ -83,3 +83,4 @@ export LEVEL_ECO_TCL ?= $(FLOW_ROOT)/common/eco.tcl
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/common/pre_global_route.tcl
+export GRT_LAYER_ADJUSTMENTS ?= M2 0.45 M3 0.3 M4 0.1 M5 0.05

@@ -18,3 +18,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
 export SCAN_CHAINS = clk=0,1,2,3
+
+# wires between the memory columns share the band south of them, where M4
+# overflowed with the slice's derating of M2 (71 gcells)
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1

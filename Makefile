@@ -10,7 +10,7 @@ ci: check-function check-early
 check-function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j 4 --out $(SIGNOFF_OUT)/$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants -j 4 --out $(SIGNOFF_OUT)/$*
 
 check-early: ci-flow
 	signoff run signoff/wbm_slice.toml --early $(SLICE_PLACED) --out $(SIGNOFF_OUT)/wbm_slice.early

@@ -54,8 +54,10 @@ export SCAN_NOT_LAST = *sync*stage1*
 # no scan flop has an asynchronous reset
 export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
 
-# clock tree with the top's legalization reach
+# clock trunk to the partitions and the top's trees, each delayed to the
+# partitions' insertion, then the common post-tree step
 export PRE_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/clock.tcl
+export POST_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/post_cts.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl
 
 # placement estimates of the top's signal wires

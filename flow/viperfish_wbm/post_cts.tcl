@@ -1,0 +1,166 @@
+# each partition clocks its registers its own insertion after its clock pin,
+# so the trunk delays every tap of the top's registers and every partition
+# pin to one arrival at the registers on both sides of each boundary. The
+# insertion is read from the views' Liberty, at the corner that times setup.
+set block [ord::get_db_block]
+set corner [lindex $::env(CORNERS) 0]
+set libs $::env([string toupper $corner]_LIB_FILES)
+
+proc view_insertion { libs master } {
+  foreach lib $libs {
+    if { ![string match ${master}_* [file tail $lib]] } {
+      continue
+    }
+    set stream [open $lib]
+    set text [read $stream]
+    close $stream
+    if { ![regexp -indices {pin\s*\(\s*"?clk"?\s*\)} $text found] } {
+      utl::error FLW 982 "$lib: no pin clk"
+    }
+    set at [string first max_clock_tree_path $text [lindex $found 0]]
+    if { $at < 0 || ![regexp -start $at {cell_rise[^\}]*values\(\s*"([-0-9.eE]+)"} $text -> value] } {
+      utl::error FLW 983 "$lib: no max_clock_tree_path on pin clk"
+    }
+    return $value
+  }
+  utl::error FLW 984 "no Liberty view of $master among $libs"
+}
+
+set insertion {}
+foreach pin $::partition_clocks {
+  set master [[[$pin getInst] getMaster] getName]
+  if { ![dict exists $insertion $master] } {
+    dict set insertion $master [view_insertion $libs $master]
+    utl::info FLW 985 [format "clock trunk: %s insertion %.1f ps at %s" $master \
+      [dict get $insertion $master] $corner]
+  }
+}
+
+# latest rising arrival of clk at a pin at this corner
+proc clock_arrival { pin corner } {
+  set vertex [lindex [$pin vertices] 0]
+  set latest ""
+  set paths [$vertex path_iterator rise max]
+  while { [$paths has_next] } {
+    set path [$paths next]
+    if { [regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name clock]
+         && $name eq $corner && $clock eq "clk" } {
+      set time [sta::time_sta_ui [$path arrival]]
+      if { $latest eq "" || $time > $latest } {
+        set latest $time
+      }
+    }
+  }
+  $paths finish
+  return $latest
+}
+
+# the tap above a register, through the tree's buffers and clock gates
+proc tap_of { iterm } {
+  set net [$iterm getNet]
+  while { $net ne "NULL" } {
+    set driver ""
+    foreach term [$net getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return ""
+    }
+    if { [lsearch -exact $::clock_taps $driver] >= 0 } {
+      return $driver
+    }
+    set input [expr { [string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A" }]
+    set net [[$driver findITerm $input] getNet]
+  }
+  return ""
+}
+
+# arrival at the registers behind each tap and each partition pin
+proc leaf_arrivals { corner insertion } {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set times {}
+  set cells [get_cells -hierarchical -filter "ref_name =~ SDFH* || ref_name =~ DFF*"]
+  foreach pin [get_pins -of_objects $cells -filter "name == CLK"] {
+    set tap [tap_of [sta::sta_to_db_pin $pin]]
+    set time [clock_arrival $pin $corner]
+    if { $tap ne "" && $time ne "" } {
+      dict lappend times $tap $time
+    }
+  }
+  set leaves {}
+  dict for { tap values } $times {
+    dict set leaves $tap [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  }
+  foreach pin $::partition_clocks {
+    set inst [$pin getInst]
+    set time [clock_arrival [get_pins [$inst getName]/clk] $corner]
+    foreach term [[$pin getNet] getITerms] {
+      if { [$term isOutputSignal] } {
+        set driver [$term getInst]
+      }
+    }
+    dict set leaves $driver [expr { $time + [dict get $insertion [[$inst getMaster] getName]] }]
+  }
+  return $leaves
+}
+
+# delay buffers ahead of a leaf's driver, beside it, of the type that the
+# partitions' trees use, so that the balance holds at the fast corner too
+proc delay_leaf { driver count } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [$driver getLocation] x y
+  set k 0
+  for { set made 0 } { $made < $count } { incr made } {
+    while { [$block findInst [$driver getName]_delay$k] ne "NULL" } {
+      incr k
+    }
+    set name [$driver getName]_delay$k
+    set inst [odb::dbInst_create $block $master $name]
+    set next [odb::dbNet_create $block $name]
+    $next setSigType CLOCK
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $next
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set net $next
+  }
+  $input disconnect
+  $input connect $net
+}
+
+set added {}
+set unit 25.0
+foreach pass {1 2 3} {
+  set leaves [leaf_arrivals $corner $insertion]
+  set target [tcl::mathfunc::max {*}[dict values $leaves]]
+  set changed 0
+  dict for { driver time } $leaves {
+    set count [expr { int(floor(($target - $time) / $unit + ($pass == 1 ? 0.0 : 0.5))) }]
+    if { $count > 0 } {
+      delay_leaf $driver $count
+      dict incr added [$driver getName] $count
+      incr changed
+    }
+  }
+  detailed_placement
+  if { $changed == 0 } {
+    break
+  }
+  set unit 22.0
+}
+
+set leaves [leaf_arrivals $corner $insertion]
+set target [tcl::mathfunc::max {*}[dict values $leaves]]
+dict for { driver time } $leaves {
+  set count [expr { [dict exists $added [$driver getName]] ? [dict get $added [$driver getName]] : 0 }]
+  utl::info FLW 986 [format "clock trunk: %-18s %3d delay buffers, registers at %.1f ps (%+.1f) at %s" \
+    [$driver getName] $count $time [expr { $time - $target }] $corner]
+}
+
+source $::env(FLOW_ROOT)/common/post_cts.tcl

@@ -530,8 +530,9 @@ Floorplan
 
 The die is a strip between the offload engines on the north and the buffer fabric and flash back
 end on the south. The partitions sit in one row, west to east, and the outline is fixed at RTL
-freeze from the synthesized areas. The widths below are those of the current outline, in which the
-slice width follows from its synthesized cells.
+freeze from the synthesized areas. The widths below are those of the flow's current outline, in
+which the slice width follows from its synthesized cells. The frozen outline widens the slice to
+171 um.
 
 ===============================  ===========  ===========================================================
 region                           width (um)   contents
@@ -583,11 +584,52 @@ fill 32% of its free core, so it keeps 250 um. The die becomes
 
    4 + 54 + 4 x 168 + 250 + 5 x 12 + 4 = 1044 um wide, 138 um tall
 
-a ratio of 7.6 to 1, longer than the strip of about six to one that the plan assumed. The figures
-are taken again from the synthesized levels when the outline is frozen.
+a ratio of 7.6 to 1, longer than the strip of about six to one that the plan assumed. The frozen
+outline below takes its figures again from the synthesized levels.
 
 Channels hold repeaters, pipeline flops and clock buffers of the top. Partitions route on M1 to M5.
 The top routes signals on M6 and M7 over the partitions and its power on M8 and M9.
+
+Frozen outline
+~~~~~~~~~~~~~~
+
+The RTL is frozen at commit be36e1c, the last change to the RTL. ``make outline`` computes each
+level's outline from its synthesized netlist of that RTL. Every flop that the flow swaps for its
+scan twin is counted at the twin's area, and each memory blocks its own area and its 2 um keep-out
+within the core. The width is the one at which the cells fill 52% of the core that the memories and
+keep-outs leave free, at the flow's height and core margins. Tap cells, which the floorplan adds
+(59 um² in the slice), are not counted.
+
+=============  ===========  ================  ============  ===============  ============
+level          cells        memories and      width at      frozen outline   utilization
+               (um²)        keep-outs (um²)   52% (um)      (um)
+=============  ===========  ================  ============  ===============  ============
+wbm_slice      8,455        5,232             170.5         171 x 130        51.8%
+wbm_engine     5,562        16,151            212.4         250 x 130        35.9%
+viperfish_wbm  1,718        2,730             46.4 (own     1056 x 138       16.7%
+                                              region)
+=============  ===========  ================  ============  ===============  ============
+
+The slice takes its computed width, rounded up to a whole micron. The 168 um of the outline from
+synthesis took the core width of its derivation for the die width and left out the two 1.08 um
+core margins, so in that outline the slice's cells fill 53.0% of its free core. The engine is wider
+than its cells need, because its ten memory columns and their five 16 um channels fill its
+247.84 um core. The top's own cells and memories need a region of 46.4 um, but its die is set by
+the partitions and channels, and its utilization counts its cells over the rows of its 54 um region
+and the five channels.
+
+.. code-block:: text
+
+   4 + 54 + 4 x 171 + 250 + 5 x 12 + 4 = 1056 um wide, 138 um tall
+
+The strip is 7.7 to 1. In the frozen outline the slice-0 middle third is centred at x = 155.5 um
+and the engine's west edge is at x = 436 um, so the wire from an outer slice to the engine is about
+281 um. The flow's settings still give the slice 168 um and the die 1044 um.
+
+After the freeze, a change to the RTL needs a reason from a run record, a design review finding or
+a failing test, and its commit names that reason. ``make outline`` is run again on the change's
+synthesis, and a level whose computed width passes its frozen outline is a change of the floorplan,
+which is reviewed like the architecture.
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ The test command, which CI runs, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on each level, synthesizes every level,
+It runs `signoff run --only lock,design,bench,coverage,mutants` on each level, synthesizes every level,
 takes `wbm_slice` through global placement, runs `signoff run --early` on every level and holds
 the placed slice to the floorplan and scan targets (`make floorplan-check`).
 
@@ -74,6 +74,23 @@ Other targets:
 | `make bench-top`, `make cases` | the top bench by hand, and its generated cases |
 
 `build/` holds every result and is never committed.
+
+## RTL freeze
+
+The RTL is frozen at commit be36e1c. `make outline` computes each level's outline from its
+synthesized netlist, with plain flops counted as the scan flops that the flow swaps in, its
+memories with their 2 um keep-outs, and 52% starting utilization of the core that the memories
+and keep-outs leave free (Specification, section "Frozen outline").
+
+| level | frozen outline | utilization | flow's outline now |
+|---|---|---|---|
+| `wbm_slice` | 171 x 130 um | 51.8% | 168 x 130 um, 53.0% |
+| `wbm_engine` | 250 x 130 um, set by its memory columns | 35.9% | 250 x 130 um |
+| `viperfish_wbm` | 1056 x 138 um, set by the partitions and channels | 16.7% | 1044 x 138 um |
+
+The flow's settings and the floorplan check still hold the 168 um slice and the 1044 um die.
+After the freeze, a change to the RTL needs a reason from a run record, a design review finding or
+a failing test, and its commit names that reason.
 
 ## Status
 

@@ -248,29 +248,51 @@ Mutants and coverage
 --------------------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic, and the benches must catch
-26 and 14 of them. Mutants run from the first landing whose testbench passes. Coverage of lines and
-branches must reach 90%, and counts from RTL freeze on. A surviving mutant is answered with a
-better test. The run record "Function checks" gives the figures at commit b529e53.
+26 and 14 of them. Coverage of lines and branches must reach 90%. Mutants run from the first landing
+whose testbench passes, and coverage from RTL freeze. Both are part of the landing checks, so
+``make ci`` fails on a change that lowers either below its bar. A surviving mutant is answered with a
+better test. The landing checks (``make check-function``) on commit 2ee93c0, the first with
+coverage, gave the figures below, one level after the other with four threads, in 25 minutes.
 
-=============  ===========  ============  ==============  ==============
-level          mutants      control       lines covered   branches
-=============  ===========  ============  ==============  ==============
-wbm_engine     27 of 30     19 of 20      100%            100%
-wbm_slice      27 of 30     19 of 20      100%            100%
-viperfish_wbm  27 of 30     19 of 20      99.92%          98.88%
-=============  ===========  ============  ==============  ==============
+=============  ===========  ============  ======================  ======================
+level          mutants      control       lines covered           branches covered
+=============  ===========  ============  ======================  ======================
+wbm_engine     28 of 30     19 of 20      100% (557 of 557)       100% (213 of 213)
+wbm_slice      27 of 30     19 of 20      100% (1,128 of 1,128)   100% (455 of 455)
+viperfish_wbm  27 of 30     19 of 20      99.92% (2,414 of        98.88% (1,058 of
+                                          2,416)                  1,070)
+=============  ===========  ============  ======================  ======================
 
-The same record lists each survivor with the reason that no output shows it. The benches printed
-``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
+The slice is covered through the top bench. At the top, the lines not covered are the default arm
+of the R2T generator's state machine, which only an unused state encoding reaches. The branches not
+covered are that arm and the wait of the eleven R2T generator states that issue on the task port,
+because no run exhausts the four task-port credits or allocates a page while none is available.
+
+The run record "Function checks" lists the engine's and the slice's survivors of this run, each
+with the reason that no output shows it. The top's draw left four survivors that the record does
+not list, and they are not yet analysed:
+
+========================  ============================================================
+survivor                  mutation
+========================  ============================================================
+``slice_runs.sv:357``     ``!info.last`` stuck at 1 in ``run_open`` of ``u_slice2``
+``slice_stage.sv:220``    ``ring_step`` stuck at 1 in ``ring_back`` of ``u_slice2``
+``top_fifo.sv:34``        bit 2 of the free-page prefetch count inverted in its decrement
+``viperfish_wbm.sv:422``  free-page ``ready`` stuck at 1 in the R2T generator's ``ready``
+                          (control)
+========================  ============================================================
+
+The benches printed ``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
 ``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.
 
 Sign-off
 --------
 
 Each partition and the top are signed off with ``signoff run`` on their own configuration. CI
-(``make ci``) runs the lock, design and bench checks and the mutants on every level, places the
-slice through global placement, synthesizes the engine and the top, runs ``signoff run --early`` on
-the placed slice and on the synthesized engine and top, and runs the floorplan check of the slice.
+(``make ci``) runs the lock, design and bench checks, coverage and the mutants on every level,
+places the slice through global placement, synthesizes the engine and the top, runs
+``signoff run --early`` on the placed slice and on the synthesized engine and top, and runs the
+floorplan check of the slice.
 ``make signoff`` rebuilds every level from a clean checkout, runs the full check on each, partitions
 first, and ends with the project's own checks: the four-state run, the scan shift, flat timing,
 skew, SLVT share and utilization. The design is signed off when one such run passes at every level

@@ -169,10 +169,6 @@ dict for { index sinks } $groups {
 }
 set ::env(CTS_ARGS) [regsub -- {-clk_nets \S+} $::env(CTS_ARGS) ""]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"
-# the builder's clock net repair buffered the trunk's long hops with cells
-# that can only be legalized at the channels at either end, where they do
-# not shorten the wire, so the top's tree is built without it
-set ::env(CTS_ARGS) [regsub -- {-repair_clock_nets} $::env(CTS_ARGS) ""]
 detailed_placement
 
 # the trunk and the top's trees run over the partitions, which leave the top

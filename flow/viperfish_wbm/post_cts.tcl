@@ -134,33 +134,73 @@ proc delay_leaf { driver count } {
   $input connect $net
 }
 
+# the latest leaf gets no delay and sets the arrival for the others. Each
+# pass measures the legalized buffers of the one before, against that leaf
+# alone, since a leaf that overshot by part of a buffer would otherwise
+# raise the target of every other leaf. The first pass assumes a long
+# buffer delay, so that it falls short, and the later ones use each chain's
+# measured delay per buffer.
+# the nets to the partition pins run over the partitions on M6 and M7, and
+# the estimator counts them as signal nets, so the balance is measured with
+# the top's signal estimate of the placement steps. The platform's estimate
+# is restored for the repair, which stopped on ORD-2018 with the top's.
+source $::env(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
 set added {}
-set unit 25.0
-foreach pass {1 2 3} {
+set reference ""
+set before {}
+foreach pass {1 2 3 4} {
   set leaves [leaf_arrivals $corner $insertion]
-  set target [tcl::mathfunc::max {*}[dict values $leaves]]
+  if { $reference eq "" } {
+    set target [tcl::mathfunc::max {*}[dict values $leaves]]
+    dict for { driver time } $leaves {
+      if { $time == $target } {
+        set reference $driver
+      }
+    }
+  }
+  set target [dict get $leaves $reference]
   set changed 0
   dict for { driver time } $leaves {
-    set count [expr { int(floor(($target - $time) / $unit + ($pass == 1 ? 0.0 : 0.5))) }]
+    set name [$driver getName]
+    set unit [expr { $pass == 1 ? 32.0 : 25.0 }]
+    set round [expr { $pass == 1 ? 0.0 : 0.5 }]
+    if { [dict exists $before $name] } {
+      lassign [dict get $before $name] earlier count
+      set unit [expr { max(10.0, ($time - $earlier) / $count) }]
+    }
+    dict unset before $name
+    set count [expr { int(floor(($target - $time) / $unit + $round)) }]
     if { $count > 0 } {
       delay_leaf $driver $count
-      dict incr added [$driver getName] $count
+      dict incr added $name $count
+      dict set before $name [list $time $count]
       incr changed
     }
   }
-  detailed_placement
   if { $changed == 0 } {
     break
   }
-  set unit 22.0
+  detailed_placement
 }
 
 set leaves [leaf_arrivals $corner $insertion]
-set target [tcl::mathfunc::max {*}[dict values $leaves]]
+set target [dict get $leaves $reference]
 dict for { driver time } $leaves {
   set count [expr { [dict exists $added [$driver getName]] ? [dict get $added [$driver getName]] : 0 }]
   utl::info FLW 986 [format "clock trunk: %-18s %3d delay buffers, registers at %.1f ps (%+.1f) at %s" \
     [$driver getName] $count $time [expr { $time - $target }] $corner]
+}
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layers {M6 M7}
+
+# trunk, taps and delays stay where they were measured. Left free, the
+# legalization after hold repair spread the delay chains along the crowded
+# channels, and the taps ended 100 ps later where the partitions moved 75.
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_(trunk|tap|pin)_} [$inst getName]] } {
+    $inst setPlacementStatus FIRM
+  }
 }
 
 source $::env(FLOW_ROOT)/common/post_cts.tcl

@@ -120,16 +120,19 @@ worst 145.9 ps.
 Open
 ----
 
-- In the tree step the estimator counted the nets to the partition pins as
-  signal nets at the platform's average, 47 ps late on the engine's against
-  a separate session (trunk7). Trunk12 balances with the top's values, and
-  the fast corner is then 31.4 ps off on ``u_slice2``, over the 30 ps aim.
+- The flow's session and a separate session read the trunk7 database up to
+  47 ps apart a leaf (the engine's registers, before the common post-tree
+  step). With the top's signal estimate while the delays are set (trunk12)
+  the leaves relative to ``u_slice3`` agree within 2.3 ps, so the nets to the
+  partition pins were most likely estimated as signal nets. That cause is
+  not confirmed. The fast corner is 31.4 ps off on ``u_slice2``, over the
+  30 ps aim.
 - The total latency is about 1 ns at the slow corner, with delay chains of up
   to 24 buffers, so most of each boundary path's clock is not common to both
   ends and the 5% derates take their share. A shorter trunk needs the
   partitions' insertion brought down first.
 - The worst setup paths are the ``bw*_ready`` inputs, which meet the slice
-  pins with no top logic (-261.5 ps on ``u_slice3/bw_ready`` in trunk7). That
+  pins with no top logic (-245.9 ps on ``u_slice1/bw_ready`` in trunk12). That
   is the port budget against the slice's own input path, not the trunk.
 - ``apb_clk`` gets no tree, since the common settings build only ``clk``
   (354 ps of slew at the slow corner on ``u_apb_regs``).

@@ -83,7 +83,7 @@ proc trunk_buffer { name x y input } {
 # top's registers in its gap and a driver for each partition pin nearest it.
 # The tree builder builds only below the taps, so the top's registers in a
 # far channel no longer hang from one tree spread over the whole strip,
-# which clocked them between 155 and 983 ps at the slow corner.
+# which clocked them between 532 and 892 ps at the slow corner.
 set root [[$block findBTerm clk] getNet]
 set box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
 set middle [expr { ([$box xMin] + [$box xMax]) / 2 }]

@@ -167,6 +167,9 @@ set tap_nets {}
 dict for { index sinks } $groups {
   lappend tap_nets clk_tap_$index
 }
+# the APB domain gets a tree of its own from its pin
+set apb_net [[$block findBTerm apb_clk] getNet]
+lappend tap_nets [$apb_net getName]
 set ::env(CTS_ARGS) [regsub -- {-clk_nets \S+} $::env(CTS_ARGS) ""]
 set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tap_nets}"
 detailed_placement

@@ -22,3 +22,8 @@ export SCAN_CHAINS = clk=0,1,2,3
 # wires between the memory columns share the band south of them, where M4
 # overflowed with the slice's derating of M2 (71 gcells)
 export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1
+
+# the repair after global routing is skipped here. Its hold pass, which
+# reroutes after every move, made 20 iterations in 40 minutes over 1,077
+# endpoints; the routed database is repaired by the ECO step instead.
+export SKIP_INCREMENTAL_REPAIR = 1

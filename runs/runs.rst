@@ -62,6 +62,7 @@ run  level          RTL                          stage reached               WNS
 45   wbm_slice      8b90115, subtree, moved up   clock tree and repair      -28.6     --        -117.9     --        --   --          clock_tree_third
 46   wbm_engine     8b90115, gates drive leaves  clock tree and repair      -7.8      --        -51.1      --        --   --          clock_tree_third
 47   wbm_slice      8b90115, gates drive leaves  clock tree and repair      +1.0      0         +2.5       --        --   --          clock_tree_third
+48   wbm_slice      8b90115, tree of run 47      routed, GDS, sign-off       -11.6     -158      +0.9       0         1    8,758       slice_route_second
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,

@@ -65,3 +65,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis; the RTL ties scan_out low"
+
+[[retimed]]
+registers = ["u_ingress.read_index*", "u_stage.size_less*", "check_beat*"]
+reason = "synthesis recodes the ingress read index, a count of 0 to 2, as a state machine, and merges single bits of the staged ring sizes and of the checked beat into equal registers"

@@ -78,6 +78,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -no_insertion_delay -clk_nets clk -sink_clustering_enable -repair_clock_nets \
   -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 export GATE_SPLIT_FLOPS = 12
+export GATE_SPLIT_SPAN = 20
 export GATE_CELL = ICGx3_ASAP7_75t_L
 export LEVEL_ECO_TCL ?= $(FLOW_ROOT)/common/eco.tcl
 

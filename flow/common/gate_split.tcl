@@ -7,12 +7,12 @@
 
 set block [ord::get_db_block]
 set limit $::env(GATE_SPLIT_FLOPS)
+# a gate spread wider than this left its registers over 60 ps of clock slew
+set span [expr { round($::env(GATE_SPLIT_SPAN) * [$block getDbUnitsPerMicron]) }]
 
-# registers in clusters of at most limit, halving the longer side each time
-proc clusters { members limit } {
-  if { [llength $members] <= $limit } {
-    return [list $members]
-  }
+# registers in clusters of at most limit, and at most span across, halving
+# the longer side each time
+proc clusters { members limit span } {
   set xs {}
   set ys {}
   foreach member $members {
@@ -21,11 +21,14 @@ proc clusters { members limit } {
   }
   set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  if { [llength $members] <= $limit && max($width, $height) <= $span } {
+    return [list $members]
+  }
   set axis [expr { $width >= $height ? 0 : 1 }]
   set sorted [lsort -integer -index $axis $members]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [clusters [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [clusters [lrange $sorted $half end] $limit]]
+  return [concat [clusters [lrange $sorted 0 [expr { $half - 1 }]] $limit $span] \
+    [clusters [lrange $sorted $half end] $limit $span]]
 }
 
 set gates {}
@@ -54,12 +57,12 @@ foreach gate $gates {
       incr others
     }
   }
-  if { [llength $registers] <= $limit } {
+  if { [llength [clusters $registers $limit $span]] == 1 } {
     continue
   }
 
   set base [regsub -all {[^A-Za-z0-9]+} [$gate getName] _]
-  foreach members [clusters $registers $limit] {
+  foreach members [clusters $registers $limit $span] {
     set name "${base}_leaf$clones"
     set clone [odb::dbInst_create $block [$gate getMaster] $name]
     set net [odb::dbNet_create $block "${name}_gclk"]
@@ -89,7 +92,7 @@ foreach gate $gates {
   }
   incr split
 }
-utl::info FLW 975 "gate split: $split of [llength $gates] clock gates cloned into $clones gates of at most $limit registers"
+utl::info FLW 975 "gate split: $split of [llength $gates] clock gates cloned into $clones gates of at most $limit registers and $::env(GATE_SPLIT_SPAN) um"
 
 # every gate drives its registers directly, with no buffer below it, so it
 # gets a stronger drive and the clock buffers' threshold

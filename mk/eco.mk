@@ -1,0 +1,51 @@
+# ECO on a routed partition: its final database goes into a variant of its own,
+# is repaired there and routed again, and the flow then writes the final
+# report and GDS of that variant. ECO_FROM names the variant that holds the
+# routed database (the engine's first route is norep).
+ECO_LEVELS := wbm_slice wbm_engine
+ECO_FROM ?= base
+ECO_VARIANT ?= eco
+ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
+ECO_GATE_CELL ?= ICGx5_ASAP7_75t_L
+
+eco_from = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
+eco_dir = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+eco_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
+
+# LEVEL, STEM (database and SPEF), CORNER, MODE, platform library set
+eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb SPEF=$(call eco_dir,$(1))/$(2).spef \
+  SDC=$(CURDIR)/constraints/$(1)/$(4).sdc LIB_FILES="$$($(call views_libs,$(1),$(5)))" \
+  openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) \
+  -log $(call eco_logs,$(1))/eco_timing_$(2)_$(3)_$(4).log $(CURDIR)/scripts/eco_timing.tcl
+
+.PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-timing-,$(ECO_LEVELS))
+
+$(addprefix eco-,$(ECO_LEVELS)): eco-%:
+	@test -f $(call eco_from,$*)/6_final.odb || { echo "eco: no routed database in $(call eco_from,$*)"; exit 1; }
+	@test -f $(call eco_from,$*)/6_final.spef || { echo "eco: no SPEF in $(call eco_from,$*)"; exit 1; }
+	mkdir -p $(call eco_dir,$*) $(call eco_logs,$*)
+	cp $(call eco_from,$*)/6_final.odb $(call eco_dir,$*)/6_eco_in.odb
+	cp $(call eco_from,$*)/6_final.spef $(call eco_dir,$*)/6_eco_in.spef
+	GATES=$(call eco_dir,$*)/eco_gates.txt $(call eco_timing,$*,6_eco_in,TT,func,TC)
+	$(call flow_orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$*)/eco_gates.txt \
+	  ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco run
+	$(call flow_orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	cp $(call eco_dir,$*)/6_1_fill.sdc $(call eco_dir,$*)/6_final.sdc
+	$(MAKE) --no-print-directory eco-timing-$*
+
+# setup at the slow corner, hold at the fast one, clock slew at the typical
+# one, before and after the ECO
+$(addprefix eco-timing-,$(ECO_LEVELS)): eco-timing-%:
+	@for stem in 6_eco_in 6_final; do \
+	  test -f $(call eco_dir,$*)/$$stem.odb || { echo "eco timing: no $$stem.odb in $(call eco_dir,$*)"; exit 1; }; \
+	done
+	$(call eco_timing,$*,6_eco_in,SS,func,WC)
+	$(call eco_timing,$*,6_eco_in,FF,func,BC)
+	$(call eco_timing,$*,6_eco_in,FF,shift,BC)
+	$(call eco_timing,$*,6_eco_in,TT,func,TC)
+	$(call eco_timing,$*,6_final,SS,func,WC)
+	$(call eco_timing,$*,6_final,FF,func,BC)
+	$(call eco_timing,$*,6_final,FF,shift,BC)
+	$(call eco_timing,$*,6_final,TT,func,TC)
+	@grep -h "^eco timing" $(call eco_logs,$*)/eco_timing_6_eco_in_*.log $(call eco_logs,$*)/eco_timing_6_final_*.log

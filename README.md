@@ -18,15 +18,16 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +11.1 ps at placement, -29.2 ps at global route; engine +10.5 ps at placement, -179.8 ps at global route (clock-gate enables); top +29.9 ps at placement (ideal clocks, top wires estimated on M6 and M7) | `runs/slice_route_first.rst` run 28 (8b90115), `runs/engine_corridor.rst` run 32 (8b90115), `runs/top_place_second.rst` run 39 (be36e1c RTL, flow e369cc9) |
-| hold at FF, routed with extracted parasitics | not measured: no level is routed yet (the slice's detailed route did not finish, run 28) | `runs/slice_route_first.rst` |
+| core clock 889 ps at SS, setup | slice -11.6 ps routed (35 endpoints); engine -151.3 ps routed without repair after global routing; top -122.5 ps after its clock tree (trunk, estimated wires) | `signoff run` on run 48 (slice) and run 49 (engine), flow 872e0e4; `runs/top_clock_trunk.rst` and run 50 |
+| hold at FF, routed with extracted parasitics | slice +0.9 ps; engine -80.2 ps (198 endpoints) | `signoff run` on runs 48 and 49 |
+| detailed route | slice 1 violation, engine 2 (M4 spacing at a memory pin that abuts the next memory of its stack) | `runs/slice_route_second.rst`, `runs/engine_route_first.rst` |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | slice 19.3%, engine 22.1%, top 22.6% (placed) | placement figures of runs 28, 32 and 39 |
-| starting utilization 52% | slice 51% at 168 um (derived); placed: slice 50.0%, engine 32.7%, top 15.3% | `runs/slice_timing.rst`, `make floorplan-check-all` on runs 28, 32 and 39 |
+| SLVT at most 35% of cells | routed: slice 19.0%, engine 18.1%; top 22.6% (placed) | `make slvt-check` on runs 48 and 49, placement figures of run 39 |
+| starting utilization 52% | floorplan: slice 51.4% (53.0% counting the memories' keep-outs), engine 32.3%; routed: slice 53.4%, engine 37.7%; top 15.3% placed | `make utilization-check` on runs 48 and 49, `make outline`, `make floorplan-check-all` on run 39 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% | not measured | |
+| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 1.25% (VDD) and 1.19% (VSS); top not measured | `signoff run` on runs 48 and 49 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,859, engine 44,959; placed: slice 54,242, engine 36,401, top 13,120 | `runs/slice_timing.rst`, runs 28, 32 and 39 |
 | benches, coverage and mutants | every run passes; mutants 27 of 30 and 19 of 20 at every level; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst` |
 | scan: four chains a partition, full scan | chains shift intact at every level (4 + 4 + 5 chains, 12,581 to 12,586 flops in each full top chain) | `make scan-check` on the global-route database of run 28, the tree of run 32 and the placement of run 39 |
@@ -96,21 +97,22 @@ a failing test, and its commit names that reason.
 
 Closed so far: the specification and interface documents, both protocol models, the full RTL of
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
-coverage and mutants, the four-state run, scan insertion and stitching, every level synthesized
-and placed on the designed floorplan, the engine floorplan that routes globally, and the slice
-through global routing.
+coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
+and stitching, every level synthesized and placed on the designed floorplan, both partitions
+routed to GDS with a whole `signoff run` each (runs 48 and 49), and a top clock trunk whose tree
+repair no longer runs out of hold buffers.
 
 Open, in the order they will be worked:
 
-- The slice's detailed route, which did not finish (29,736 violations after the first pass,
-  mostly on M2), and the engine's timing after global routing (-179.8 ps on clock-gate enables).
-- The top's clock tree: the flow's clock step hangs the partitions' clock pins like memories, without
-  the offset of their own insertion, and hold repair ran out of buffers (-351.7 ps, run 38).
-- Routing, GDS, hand-off views and `signoff run` on every level; flat timing with extracted
-  parasitics, the one rebudget of the port budgets, IR drop and cross-boundary skew.
-- RTL freeze with the outline of each level, and coverage in the landing checks.
-- The outline: the slice is 2.9 times its estimate, so the strip is 7.6 to 1, longer than the
-  planned six to one.
+- The routed ECO step on both partitions: setup (slice -11.6 ps, engine -151.3 ps), hold on the
+  engine (-80.2 ps), slew, port buffers on `scan_out`, and clock slew at TT on the slice.
+- A gap between stacked memories in both floorplans, for the last detailed-route violations, and
+  the engine's IR drop (1.25% against 0.5%).
+- The slice outline of the freeze (171 um, the flow still uses 168 um), then the top's global
+  route, which still overflowed on M6 over the partitions, its detailed route, GDS and
+  `signoff run`.
+- Hand-off views from the routed partitions for the top, flat timing with extracted parasitics,
+  the one rebudget of the port budgets, the top's IR drop and the cross-boundary skew.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
   non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
   is not checked against the receive rings (ring base and size writes are); task indices must be

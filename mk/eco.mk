@@ -35,17 +35,17 @@ $(addprefix eco-,$(ECO_LEVELS)): eco-%:
 	$(MAKE) --no-print-directory eco-timing-$*
 
 # setup at the slow corner, hold at the fast one, clock slew at the typical
-# one, before and after the ECO
+# one, before and after the ECO. Shift mode is left to sign-off: with scan_en
+# held at 1 OpenSTA passes no clock edge through the platform's ICG, so the
+# gated registers would go untimed here.
 $(addprefix eco-timing-,$(ECO_LEVELS)): eco-timing-%:
 	@for stem in 6_eco_in 6_final; do \
 	  test -f $(call eco_dir,$*)/$$stem.odb || { echo "eco timing: no $$stem.odb in $(call eco_dir,$*)"; exit 1; }; \
 	done
 	$(call eco_timing,$*,6_eco_in,SS,func,WC)
 	$(call eco_timing,$*,6_eco_in,FF,func,BC)
-	$(call eco_timing,$*,6_eco_in,FF,shift,BC)
 	$(call eco_timing,$*,6_eco_in,TT,func,TC)
 	$(call eco_timing,$*,6_final,SS,func,WC)
 	$(call eco_timing,$*,6_final,FF,func,BC)
-	$(call eco_timing,$*,6_final,FF,shift,BC)
 	$(call eco_timing,$*,6_final,TT,func,TC)
 	@grep -h "^eco timing" $(call eco_logs,$*)/eco_timing_6_eco_in_*.log $(call eco_logs,$*)/eco_timing_6_final_*.log

@@ -1,0 +1,159 @@
+Slice ECO on the routed database
+================================
+
+The routed slice of run 48 (commit 872e0e4) missed sign-off on five items
+that need no new placement: setup at the slow corner (-11.6 ps over 35
+registers and the output ``fl_window[2]``), slew over 320 ps on 52 pins
+behind the memory outputs, clock slew over 60 ps at the typical corner on 16
+register clock pins, and ``scan_out[0]`` to ``scan_out[3]`` without a port
+buffer, since the chains are stitched after the flow buffers its ports.
+``make eco-wbm_slice`` mends them on the routed database. It copies
+``6_final.odb`` and ``6_final.spef`` of the base variant into the variant
+``eco``, runs ``flow/common/eco_route.tcl`` there, and then the flow's own
+``do-6_report`` and ``do-gds``. ``ECO_FROM`` names another source variant,
+such as the engine's ``norep``.
+
+Stage
+-----
+
+The stage starts from ``6_final.odb`` rather than ``5_route.odb``. It is the
+database that sign-off reads and from which ``6_final.spef`` was extracted,
+so the parasitics match it net for net. The slice has no density fill, so
+both hold the same routing.
+
+The flow's SPEF is a single extraction with one set of rules, and sign-off
+extracts the same way, so the stage reads one file for the slow and the fast
+corner. After ``remove_fillers`` and ``global_route -start_incremental`` the
+steps are:
+
+#. a ``BUFx2_ASAP7_75t_L`` next to every port whose net meets anything but
+   one buffer or hold delay cell;
+#. ``ICGx5_ASAP7_75t_L`` for every clock gate that drives a register over
+   60 ps of clock slew at the typical corner, as measured on the input by
+   ``scripts/eco_timing.tcl`` before the stage;
+#. the level's constraints read again, so that the port budgets follow the
+   tree, then ``repair_design`` and ``repair_timing`` for setup and then hold
+   with the flow's margins (0 and 10 ps), over every failing endpoint;
+#. ``detailed_placement`` with every unchanged cell locked;
+#. ``odb::dbWire_destroy`` on every net whose pins changed or moved,
+   ``global_route -end_incremental`` and ``detailed_route`` with the flow's
+   arguments, then fill and ``global_connect``.
+
+Estimates for changed nets come from placement. The first attempt estimated
+every net from the global routes and then read the SPEF on top, and the
+resizer stopped::
+
+  [ERROR EST-0104] inconsistent parasitics state
+
+With the global routes as the source for changed nets only, buffering failed
+on routes that the detailed-routed database keeps incomplete::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'u_stage/_18230_/Y'
+    and net 'u_stage/_04492_' at grid (44175, 64125): found route to 1 pins, expected 2
+
+A full ``global_route`` on the routed database found no demand, so it did not
+rebuild them. The stage therefore reads the SPEF and sets the source to
+placement (``est::set_parasitics_src placement``).
+
+Run
+---
+
+The stage ran on the database of run 48 with the scripts of commit e0f8eab,
+on 4 threads. Its own lines::
+
+  [INFO FLW-0983] eco: 8 port buffers, 2 clock gates to ICGx5_ASAP7_75t_L
+  [INFO RSZ-0034] Found 4 slew violations.
+  [INFO RSZ-0038] Inserted 3 buffers in 4 nets.
+  [INFO RSZ-0094] Found 5 endpoints with setup violations.
+      final |  0 |  1 |  1 |  0 |  1 | +0.0% |  0.666 |  0.0 |  0.0 |  0 | reset_first$_DFF_P_/SI
+  [INFO RSZ-0046] Found 97 endpoints with hold violations.
+  [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+  [INFO RSZ-0032] Inserted 83 hold buffers.
+  [INFO FLW-0984] eco: 98 new, resized or moved cells, 107 nets unrouted, 95 new nets
+  [INFO DRT-0199]   Number of violations = 1.
+  Took 2294 seconds: detailed_route ...
+
+Four of the eight port buffers went onto inputs (``tcp_data[38]``, ``[44]``,
+``[57]`` and ``[119]``) whose nets already met only a hold delay cell
+(HB4xp67), which sign-off counts as a buffer. The stage and the measurement
+now keep such a port as it is, which was not run again. Hold repair ended at
++2.7 ps against its 10 ps margin. Legalization moved no cell more than 5 um.
+
+The stage took 42 minutes, 38 of them in detailed routing, which swept the
+whole die in its first three passes (503 violations after the first) and
+then left the one M4 spacing violation at the memory pin that run 48 had.
+The final report and GDS took another 4 minutes.
+
+Results
+-------
+
+Figures are from ``scripts/eco_timing.tcl`` (``make eco-timing-wbm_slice``),
+one session a corner, on each database with its own SPEF and the level's
+mission constraints, and from sign-off. Paths through the memories rest on
+their typical-only views and are estimates.
+
+=======================================  ==============  ==============
+figure                                   run 48          ECO
+=======================================  ==============  ==============
+setup at SS, worst                       -11.6 ps        -45.0 ps
+setup at SS, endpoints that miss         36              367
+setup at SS, total                       -161.3 ps       -5,801.7 ps
+setup at TT, worst                       +56.1 ps        +57.3 ps
+hold at FF, worst                        +0.9 ps         +3.3 ps
+hold at SS, worst                        +15.4 ps        +15.3 ps
+slew over 320 ps at SS, TT, FF (pins)    52, 53, 81      0, 0, 7
+worst slew at FF                         370.3 ps        321.3 ps
+register clock pins over 60 ps at TT     16              0
+worst clock pin at TT (a gate's CLK)     203.2 ps        203.2 ps
+ports without a buffer                   4               0
+detailed-route violations                1               1
+=======================================  ==============  ==============
+
+Slew, register clock slew at the typical corner and the port buffers are
+mended, and hold gained 2.4 ps. Setup at the slow corner is worse, which makes
+the result unfit for sign-off as it stands. Of the 367 endpoints that miss,
+365 are in ``u_stage``. The worst path runs through a buffer that
+``repair_design`` put on the fan-out net of ``u_stage/place6513`` to mend the
+slew at ``clone9754/A`` (324.8 ps before)::
+
+    25   22.3   23.6   36.4  424.3 v u_stage/place6513/Y (BUFx24_ASAP7_75t_SL)
+   116  107.0   56.2   53.9  478.2 v wire9922/Y (BUFx24_ASAP7_75t_R)
+    17   16.7   54.1  178.0  656.2 v clone9754/Y (BUFx4_ASAP7_75t_SL)
+  ...
+                             -45.0   slack (VIOLATED)
+
+The setup pass that followed judged the new net from its placement estimate
+and found only five endpoints to mend, ending at +0.7 ps. Once routed and
+extracted, the wire from ``wire9922`` to ``clone9754`` alone takes over
+100 ps. A placement estimate is therefore not safe for a new net of this
+size on a routed database.
+
+Not checked
+-----------
+
+Shift mode was not timed by ``scripts/eco_timing.tcl``: with ``scan_en``
+held at 1, OpenSTA passes no clock edge through the platform's ICG, so the
+gated registers go untimed (it read -10.1 ps of hold at FF on run 48, where
+sign-off reads +0.9 ps). The clock slew at the gates' own clock pins (203.2 ps
+at ``u_crc_20772__leaf208/CLK``, a clone driven by the gate that it was split
+from) is outside what the stage changes and stays open. DRC, LVS, antenna,
+IR drop and the logic checks were not run on the ECO's GDS. The script fails
+when it cannot judge: given a SPEF cut after its first 100 nets it stopped
+with ``FAIL 58317 loaded nets carry no parasitics``.
+
+Next
+----
+
+Before the stage runs on the engine, the slice's setup must be recovered and
+the slew repair kept from rebuffering a large net on an estimate alone. A
+second round was tried in a scratch session on the ECO's own database and
+SPEF, in which the slow corner read -45.02 ps and 366 endpoints to mend.
+Its setup repair crashed::
+
+  [INFO RSZ-0094] Found 366 endpoints with setup violations.
+  Signal 11 received
+  ... rsz::RepairSetup::repairSetup_Legacy(float, int, int, int, bool, int&, float, float&, char)
+
+Untried are a setup margin in the stage's own repair, a limit on the
+fan-out that ``repair_design`` may buffer, and removing ``wire9922`` before
+a second round.

@@ -143,3 +143,29 @@ Open
   buffer and the SRAM loads on leaves are not counted in it. The trunk is
   balanced at the slow corner only. Hold ended 2.0 ps short of the margin.
   Neither global nor detailed routing has run on these trees.
+
+Run 51, placement to global route
+---------------------------------
+
+The top was placed again on the views of run 48 (slice, routed) and run 32
+(engine, clock tree), with the trunk, the APB tree from its pin (commit
+2d6cab0) and clock-gate clones at most 20 um across. Placement repair ended at
++51.4 ps and the tree's repair at -122.5 ps of setup (``u_slice1/bw_ready``)
+with hold met at its 10 ps margin and 1,161 hold buffers.
+
+Global routing did not converge. With the platform's 0.25 on M6 and M7, 3,888
+gcells overflowed after 20 rounds; with 0.05 on both (flow/viperfish_wbm/config.mk)
+the count fell from 3,908 after 5 rounds to 527 after 15 and rose again to
+1,843 after 20 and 992 after 25. The overflow is almost all horizontal, on M6
+over the west half of the strip (x = 50 to 450 um, most at 350 to 400 um, over
+``u_slice1`` next to the engine), where the buses of ``u_slice0`` and
+``u_slice1`` to the engine's west edge run over the slices together with the
+top region's configuration and task-port wires::
+
+  violation type: Horizontal congestion
+	srcs: net:fl_count\[27\] net:lk_req_gen\[23\] net:lk_rsp_page\[37\] net:bw1_data[107]
+	comment: capacity:3 usage:4 overflow:1
+
+Each gcell there has 3 tracks of M6 left. The next steps are to move these
+buses to M7 where they run north-south and to check how much of M6 the supply
+vias from M8 down to the partitions' M5 straps take over the slices.

@@ -200,7 +200,8 @@ to 3 in ``clk`` and chain 4 in ``apb_clk``, because a chain never mixes clocks. 
 through chain K of slice 0, slice 1, the engine, slice 2 and slice 3 in that order, then through the
 top's own ``clk`` flops. The reset synchronizers are not on any chain, because they have an
 asynchronous reset. Clock gates are
-``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with SE on ``scan_en``.
+``ICGx1_ASAP7_75t_R`` behind the ``clock_gate`` wrapper, with SE on ``scan_en``. The flow clones
+and resizes them during the clock tree (see Clock tree).
 
 Slice
 -----
@@ -771,14 +772,23 @@ delays are 0.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the north edge above the engine. A trunk on M6 and M7 runs east and west along the
-north band, with drivers in the channels. Each partition builds its own tree, planned at about
-150 ps of insertion delay, and the top tree offsets each partition's clock pin by that latency. The
-first, untuned trees are much longer, 658 ps in the slice and 555 ps in the engine at the slow corner
-(run record "First clock trees of the partitions"), so the offset grows with them until the trees
-are tuned. Registers on
-both sides of a boundary are then within 30 ps of each other, the limit for port registers in
-ASAP7. ``apb_clk`` enters on the west edge and clocks only the top region.
+``clk`` enters at the north edge above the engine. A trunk of BUFx12 drivers, one at the north end of
+each gap between partitions (the top region and the five channels), runs east and west along the
+north band. Each trunk driver feeds the next, a tap for the top's own registers in its gap, and a
+driver for each nearby partition clock pin. The tree builder builds only the short trees below the
+taps, and ``apb_clk`` gets its own tree from its west pin.
+
+Each partition builds its own tree on its root net, with every clock gate among the sinks. A gate
+is cloned into clusters of at most 12 registers and 20 um, and each clone (ICGx3, LVT) drives its
+registers without buffers, so the gated registers follow the free ones by one gate delay (36 to
+39 ps at the slow corner on average, run record "Third partition clock trees"). The trees have
+about 310 ps of insertion at the slow corner, twice the 150 ps first planned.
+
+After the trees are built, each partition pin and each tap gets a chain of BUFx4 delay buffers so
+that the top's registers and each partition's registers, counted as the pin's arrival plus the
+partition's insertion from its timing view, arrive together. The target is 30 ps between the
+registers on both sides of a boundary, the limit for port registers in ASAP7 (run record "Top
+clock trunk"). The total latency is then about 1 ns at the slow corner.
 
 Corners and margins
 ~~~~~~~~~~~~~~~~~~~

@@ -63,7 +63,7 @@ run  level          RTL                          stage reached               WNS
 46   wbm_engine     8b90115, gates drive leaves  clock tree and repair      -7.8      --        -51.1      --        --   --          clock_tree_third
 47   wbm_slice      8b90115, gates drive leaves  clock tree and repair      +1.0      0         +2.5       --        --   --          clock_tree_third
 48   wbm_slice      8b90115, tree of run 47      routed, GDS, sign-off       -11.6     -158      +0.9       0         1    8,758       slice_route_second
-49   wbm_engine     8b90115, tree of run 46      routed, GDS, sign-off       -151.3    -42,880   -80.2      0         2    --          engine_route_first
+49   wbm_engine     8b90115, tree of run 46      routed, GDS, sign-off       -151.3    -42,880   -80.2      0         2    6,513       engine_route_first
 50   viperfish_wbm  be36e1c, clock trunk         clock tree and repair       -121.0    --        -2.0       --        --   --          top_clock_trunk
 51   viperfish_wbm  be36e1c, views of runs 48/32 global route failed        -122.5    --        +10.0      --        --   --          top_clock_trunk
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================

@@ -109,6 +109,20 @@ ports without a buffer                   4               0
 detailed-route violations                1               1
 =======================================  ==============  ==============
 
+Sign-off ran on the ECO's database and GDS with ``--only
+slack,electrical,clocks,routing``, from a copy of the slice's configuration
+whose [files] name the variant (17 minutes). It agrees with the table::
+
+  fail setup/func/SS: -0.045016 ns (at least 0), u_stage/beat[125]$_DFF_P_/QN to
+    u_stage/buffer[2148]$_DFF_P_/D; 367 of 21327 endpoints miss, by 5.802 ns in all
+  fail slew/func/FF: 7 pins over; worst u_stage_u_gate_skid_u_icg_leaf760/SE 0.3213 ns (at most 0.32)
+  slew/func/TT pass 53.427 ps (at most 60), u_crc/k_data[103]$_DFF_P_/CLK; 0 of 9946 pins over
+  port_buffers pass 0 ports meet logic with no buffer or pad between
+  fail rules/Metal_Spacing/M4: 1 ... inst:u_conn/u_state/u_macro and low_rdata[0] at 133.668 64.968 um
+
+The clocks check failed only because its pending row no longer covers a
+failure. Hold at the fast corner reads +3.3 ps there as well.
+
 Slew, register clock slew at the typical corner and the port buffers are
 mended, and hold gained 2.4 ps. Setup at the slow corner is worse, which makes
 the result unfit for sign-off as it stands. Of the 367 endpoints that miss,

@@ -66,6 +66,7 @@ run  level          RTL                          stage reached               WNS
 49   wbm_engine     8b90115, tree of run 46      routed, GDS, sign-off       -151.3    -42,880   -80.2      0         2    6,513       engine_route_first
 50   viperfish_wbm  be36e1c, clock trunk         clock tree and repair       -121.0    --        -2.0       --        --   --          top_clock_trunk
 51   viperfish_wbm  be36e1c, views of runs 48/32 global route failed        -122.5    --        +10.0      --        --   --          top_clock_trunk
+52   wbm_slice      8b90115, ECO on run 48       routed ECO, GDS             -45.0     -5,802    +3.3       --        1    --          slice_eco
 ===  =============  ===========================  ==========================  ========  ========  =========  ========  ===  ==========  ================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,

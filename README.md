@@ -104,8 +104,10 @@ repair no longer runs out of hold buffers.
 
 Open, in the order they will be worked:
 
-- The routed ECO step on both partitions: setup (slice -11.6 ps, engine -151.3 ps), hold on the
-  engine (-80.2 ps), slew, port buffers on `scan_out`, and clock slew at TT on the slice.
+- The routed ECO step (`make eco-LEVEL`) on both partitions. On the slice it clears slew, clock
+  slew at TT and the `scan_out` port buffers, but a buffer that the placement estimate underrated
+  takes setup from -11.6 to -45.0 ps (run 52), so sign-off still reads the database of run 48. The
+  engine needs setup (-151.3 ps) and hold (-80.2 ps) repair.
 - A gap between stacked memories in both floorplans, for the last detailed-route violations, and
   the engine's IR drop (1.25% against 0.5%).
 - The slice outline of the freeze (171 um, the flow still uses 168 um), then the top's global

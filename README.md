@@ -30,7 +30,7 @@ been measured so far, with the run that measured each figure.
 | static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 1.25% (VDD) and 1.19% (VSS); top not measured | `signoff run` on runs 48 and 49 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,972, engine 49,732 instances with taps and buffers; top 13,120 placed | `signoff run` on runs 48 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 27 of 30 and 19 of 20 at every level; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst` |
-| scan: four chains a partition, full scan | chains shift intact at every level (4 + 4 + 5 chains, 12,581 to 12,586 flops in each full top chain) | `make scan-check` on the global-route database of run 28, the tree of run 32 and the placement of run 39 |
+| scan: four chains a partition, full scan | chains shift intact on both routed partitions (slice 4 x 2,486 to 2,487 flops, engine 4 x 2,096) and on the placed top (5 chains, 12,581 to 12,586 flops in each full top chain) | `make scan-check` on the final databases of runs 48 and 49 and the placement of run 39 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.

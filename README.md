@@ -18,7 +18,7 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -11.6 ps routed (35 endpoints); engine -151.3 ps routed without repair after global routing; top -122.5 ps after its clock tree (trunk, estimated wires) | `signoff run` on run 48 (slice) and run 49 (engine), flow 872e0e4; `runs/top_clock_trunk.rst` and run 50 |
+| core clock 889 ps at SS, setup | slice -11.6 ps routed (35 endpoints); engine -151.3 ps routed without repair after global routing; top -122.5 ps after its clock tree (trunk, estimated wires) | `signoff run` on run 48 (slice, flow 18cb6e4) and run 49 (engine, flow 6a84faf); `runs/top_clock_trunk.rst` and run 50 |
 | hold at FF, routed with extracted parasitics | slice +0.9 ps; engine -80.2 ps (198 endpoints) | `signoff run` on runs 48 and 49 |
 | detailed route | slice 1 violation, engine 2 (M4 spacing at a memory pin that abuts the next memory of its stack) | `runs/slice_route_second.rst`, `runs/engine_route_first.rst` |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |

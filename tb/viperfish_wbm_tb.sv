@@ -279,11 +279,21 @@ module viperfish_wbm_tb;
   int ring_size [4];
   int ring_rp [4];
   int ring_rp_written [4];
+  int ring_rp_sent [4];
   int ring_expect_ptr [4];
   int ring_expect_line [4];
   logic [143:0] ring_shadow [4][int];
   int ring_boundaries [4][$];
   longint ring_last_write [4];
+
+  // directed records of the withdrawn-record phase
+  localparam int WITHDRAW_CONN = 50;
+  localparam int WITHDRAW_RING = 256;
+  bit withdraw_on [4];
+  byte unsigned withdraw_image [4][$];
+  int withdraw_lengths [4][$];
+  int withdraw_offset [4];
+  int withdraw_records [4];
 
   // releases due: {due cycle, task, slot}
   longint release_due [$];
@@ -911,6 +921,11 @@ module viperfish_wbm_tb;
       if (ring_shadow[port].exists(offset))
         fail($sformatf("bw%0d ring write at offset %0d overwrites a word not yet consumed", port,
                        offset));
+      // words read by firmware but not yet given back through RING_RPTR
+      if ((offset - ring_rp_sent[port] + ring_size[port]) % ring_size[port] <
+          (ring_rp[port] - ring_rp_sent[port] + ring_size[port]) % ring_size[port])
+        fail($sformatf("bw%0d ring write at offset %0d, which RING_RPTR %0d has not released (read up to %0d)",
+                       port, offset, ring_rp_sent[port], ring_rp[port]));
       old = '0;
       old[143:128] = bw_strb[port];
       old[127:0] = bw_data[port];
@@ -1200,6 +1215,7 @@ module viperfish_wbm_tb;
     epoch_before = epoch;
     apb_resets_before = apb_resets;
     value = 32'(ring_rp[port]);
+    ring_rp_sent[port] = int'(value);
     apb_access(1'b1, slice_reg(port, RING_RPTR), value, rdata, error, done);
     // an access that meets a reset of either domain is abandoned, and the pointer is written again
     if (done && !error)
@@ -1230,40 +1246,45 @@ module viperfish_wbm_tb;
         return;
       end
     end
-    ring_skip_old(port);
-    if (ring_expect_ptr[port] >= ring_count[port]) begin
-      fail($sformatf("ring %0d record at %0d (length %0d) that the case does not expect", port,
-                     offset, length));
+    if (withdraw_on[port]) begin
+      withdraw_record(port, header, offset, length, words);
     end else begin
-      expected = line_at(ring_expect_line[port]);
-      if (header[119:0] != expected[119:0] || header[127:120] != 8'h0 || header[143:128] != 16'hFFFF)
-        fail($sformatf("ring %0d record %0d header %032x, model gives %032x", port,
-                       ring_expect_ptr[port], header[127:0], {8'h00, expected[119:0]}));
-      else begin
-        for (int w = 1; w <= words; w++) begin
-          logic [143:0] got;
-          logic [127:0] want;
-          got = ring_shadow[port][(offset + 16 * w) % ring_size[port]];
-          want = line_at(ring_expect_line[port] + w);
-          for (int i = 0; i < 16; i++) begin
-            if (16 * (w - 1) + i >= length) begin
-              if (got[128 + i])
-                fail($sformatf("ring %0d record %0d: strobe of byte %0d past its length %0d", port,
-                               ring_expect_ptr[port], 16 * (w - 1) + i, length));
-              continue;
-            end
-            if (!got[128 + i] || got[8 * i +: 8] != want[8 * i +: 8]) begin
-              fail($sformatf("ring %0d record %0d byte %0d is %02x (strobe %0d), model gives %02x",
-                             port, ring_expect_ptr[port], 16 * (w - 1) + i, got[8 * i +: 8],
-                             got[128 + i], want[8 * i +: 8]));
-              w = words + 1;
-              break;
+      ring_skip_old(port);
+      if (ring_expect_ptr[port] >= ring_count[port]) begin
+        fail($sformatf("ring %0d record at %0d (length %0d) that the case does not expect", port,
+                       offset, length));
+      end else begin
+        expected = line_at(ring_expect_line[port]);
+        if (header[119:0] != expected[119:0] || header[127:120] != 8'h0 ||
+            header[143:128] != 16'hFFFF)
+          fail($sformatf("ring %0d record %0d header %032x, model gives %032x", port,
+                         ring_expect_ptr[port], header[127:0], {8'h00, expected[119:0]}));
+        else begin
+          for (int w = 1; w <= words; w++) begin
+            logic [143:0] got;
+            logic [127:0] want;
+            got = ring_shadow[port][(offset + 16 * w) % ring_size[port]];
+            want = line_at(ring_expect_line[port] + w);
+            for (int i = 0; i < 16; i++) begin
+              if (16 * (w - 1) + i >= length) begin
+                if (got[128 + i])
+                  fail($sformatf("ring %0d record %0d: strobe of byte %0d past its length %0d",
+                                 port, ring_expect_ptr[port], 16 * (w - 1) + i, length));
+                continue;
+              end
+              if (!got[128 + i] || got[8 * i +: 8] != want[8 * i +: 8]) begin
+                fail($sformatf("ring %0d record %0d byte %0d is %02x (strobe %0d), model %02x",
+                               port, ring_expect_ptr[port], 16 * (w - 1) + i, got[8 * i +: 8],
+                               got[128 + i], want[8 * i +: 8]));
+                w = words + 1;
+                break;
+              end
             end
           end
         end
+        ring_expect_ptr[port]++;
+        ring_expect_line[port] += 1 + (int'(expected[15:0]) + 15) / 16;
       end
-      ring_expect_ptr[port]++;
-      ring_expect_line[port] += 1 + (int'(expected[15:0]) + 15) / 16;
     end
     for (int w = 0; w <= words; w++)
       ring_shadow[port].delete((offset + 16 * w) % ring_size[port]);
@@ -1647,6 +1668,7 @@ module viperfish_wbm_tb;
     ring_on[port] = size != 0;
     ring_rp[port] = 0;
     ring_rp_written[port] = 0;
+    ring_rp_sent[port] = 0;
     ring_shadow[port].delete();
     ring_boundaries[port].delete();
     ring_boundaries[port].push_back(0);
@@ -2184,6 +2206,184 @@ module viperfish_wbm_tb;
       fail($sformatf("slice throughput %0.4f beats a cycle, below 0.99", least));
   endtask
 
+  // withdrawn records: a command PDU cut inside its BHS at a segment end, the port idle, then
+  // more records than the ring holds with RING_RPTR held; the port must stall and write no word
+  // that firmware has not released
+
+  // the record must continue the PDU stream where the last one ended
+  task automatic withdraw_record(int port, logic [143:0] header, int at, int length, int words);
+    int offset;
+    int pdu_length;
+    logic [7:0] flags;
+    offset = int'(header[63:32]);
+    flags = header[31:24];
+    withdraw_records[port]++;
+    if (withdraw_lengths[port].size() == 0) begin
+      fail($sformatf("ring %0d: record at %0d after every PDU of the phase was seen", port, at));
+      return;
+    end
+    pdu_length = withdraw_lengths[port][0];
+    if (header[127:64] != 64'h0 || header[143:128] != 16'hFFFF ||
+        int'(header[23:16]) != WITHDRAW_CONN || flags[7:2] != 6'h0 || length == 0 ||
+        offset != withdraw_offset[port] || flags[0] != (offset == 0) ||
+        (offset == 0 && length < 48) || offset + length > pdu_length ||
+        flags[1] != (offset + length == pdu_length)) begin
+      fail($sformatf("ring %0d: record header %032x at %0d, expected PDU offset %0d of %0d bytes",
+                     port, header[127:0], at, withdraw_offset[port], pdu_length));
+      return;
+    end
+    for (int i = 0; i < 16 * words; i++) begin
+      logic [143:0] word;
+      word = ring_shadow[port][(at + 16 + 16 * (i / 16)) % ring_size[port]];
+      if (i >= length) begin
+        if (word[128 + i % 16])
+          fail($sformatf("ring %0d: strobe of byte %0d past the record length %0d", port, i,
+                         length));
+      end else if (!word[128 + i % 16] ||
+                   word[8 * (i % 16) +: 8] != withdraw_image[port][offset + i]) begin
+        fail($sformatf("ring %0d: byte %0d of the record at PDU offset %0d is %02x (strobe %0d), sent %02x",
+                       port, i, offset, word[8 * (i % 16) +: 8], word[128 + i % 16],
+                       withdraw_image[port][offset + i]));
+        return;
+      end
+    end
+    if (flags[1]) begin
+      for (int i = 0; i < pdu_length; i++)
+        void'(withdraw_image[port].pop_front());
+      void'(withdraw_lengths[port].pop_front());
+      withdraw_offset[port] = 0;
+    end else
+      withdraw_offset[port] = offset + length;
+  endtask
+
+  // a NOP-Out without digests, data from the pattern
+  task automatic withdraw_pdu(int port, int dsl, int number);
+    byte unsigned header [48];
+    int key;
+    int pad;
+    key = port * 64 + WITHDRAW_CONN;
+    for (int i = 0; i < 48; i++)
+      header[i] = 8'h00;
+    header[0] = 8'h40;
+    header[1] = 8'h80;
+    header[5] = 8'(dsl >> 16);
+    header[6] = 8'(dsl >> 8);
+    header[7] = 8'(dsl);
+    header[19] = 8'(number);
+    for (int i = 20; i < 24; i++)
+      header[i] = 8'hFF;
+    pad = (4 - dsl % 4) % 4;
+    for (int i = 0; i < 48; i++) begin
+      conn_bytes[key].push_back(header[i]);
+      withdraw_image[port].push_back(header[i]);
+    end
+    for (int i = 0; i < dsl + pad; i++) begin
+      byte unsigned value;
+      value = i < dsl ? pattern_byte(32'(key + 1000 * number), 32'(i)) : 8'h00;
+      conn_bytes[key].push_back(value);
+      withdraw_image[port].push_back(value);
+    end
+    withdraw_lengths[port].push_back(48 + dsl + pad);
+  endtask
+
+  task automatic withdraw_port(int port);
+    int key;
+    int total;
+    longint beats_before;
+    longint quiet_since;
+    longint start;
+    bit stalled;
+    logic [31:0] value;
+    key = port * 64 + WITHDRAW_CONN;
+    apb_write(slice_reg(port, CONN_CTRL + WITHDRAW_CONN), 32'h80000000);
+    configure_ring(port, 1'b0, {pool_base ^ 14'h1, 26'h0} + 40'(port) * 40'h1000, WITHDRAW_RING);
+    withdraw_image[port].delete();
+    withdraw_lengths[port].delete();
+    withdraw_offset[port] = 0;
+    withdraw_records[port] = 0;
+    conn_bytes[key].delete();
+    withdraw_on[port] = 1'b1;
+    conn_seq[key] = conn_seq[key] - conn_seq[key] % 16 + longint'(4 * port);
+    withdraw_pdu(port, 40, 0);
+    for (int n = 1; n <= 4; n++)
+      withdraw_pdu(port, 52 + 4 * n + port, n);
+    total = conn_bytes[key].size();
+
+    // the BHS stops after 20 to 23 bytes; a beat is offered at a falling edge, as by the streamers
+    stream_busy[port] = 1'b1;
+    @(negedge clk);
+    send_segment(port, WITHDRAW_CONN, 20 + port, 1'b0, 0);
+    repeat (200) @(negedge clk);
+
+    // the rest cannot fit while RING_RPTR stays at 0
+    stalled = 1'b0;
+    fork
+      begin
+        send_segment(port, WITHDRAW_CONN, total - 20 - port, 1'b0, 0);
+        tcp_valid[port] = 1'b0;
+      end
+      begin
+        start = cycle;
+        beats_before = stream_beats[port];
+        quiet_since = cycle;
+        while (!stalled && cycle - start < 5000) begin
+          @(negedge clk);
+          if (stream_beats[port] != beats_before) begin
+            beats_before = stream_beats[port];
+            quiet_since = cycle;
+          end
+          if (cycle - quiet_since >= 100)
+            stalled = 1'b1;
+          if (conn_bytes[key].size() == 0)
+            break;
+        end
+        if (!stalled)
+          fail($sformatf("port %0d took %0d bytes of records into a %0d-byte ring without RING_RPTR moving",
+                         port, total, WITHDRAW_RING));
+        else begin
+          apb_read(slice_reg(port, RING_WPTR), value);
+          if (int'(value) != ring_rp[port])
+            fail($sformatf("ring %0d full: RING_WPTR %0d, records seen up to %0d", port, value,
+                           ring_rp[port]));
+          $display("ring %0d: stalled after a withdrawn record with %0d records, RING_WPTR %0d",
+                   port, withdraw_records[port], value);
+        end
+        ring_auto[port] = 1'b1;
+      end
+    join
+    stream_busy[port] = 1'b0;
+
+    start = cycle;
+    while (withdraw_lengths[port].size() > 0 && cycle - start < 5000)
+      @(posedge clk);
+    if (withdraw_lengths[port].size() > 0)
+      fail($sformatf("ring %0d: %0d PDUs of the phase still without their records", port,
+                     withdraw_lengths[port].size()));
+    while (apb_busy || ring_used(port) > 0) begin
+      @(posedge clk);
+      if (cycle - start > 10000) begin
+        fail($sformatf("ring %0d: RING_RPTR never caught up", port));
+        break;
+      end
+    end
+    apb_read(slice_reg(port, RING_WPTR), value);
+    if (int'(value) != ring_rp[port])
+      fail($sformatf("ring %0d after the phase: RING_WPTR %0d, records seen up to %0d", port, value,
+                     ring_rp[port]));
+    withdraw_on[port] = 1'b0;
+    ring_on[port] = 1'b0;
+    apb_write(slice_reg(port, RING_SIZE), 32'h0);
+  endtask
+
+  task automatic withdraw_phase();
+    fork
+      withdraw_port(0);
+      withdraw_port(1);
+      withdraw_port(2);
+      withdraw_port(3);
+    join
+  endtask
+
   // main
   initial begin
     errors = 0;
@@ -2233,6 +2433,8 @@ module viperfish_wbm_tb;
       ring_hold[p] = 1'b0;
       ring_rp[p] = 0;
       ring_rp_written[p] = 0;
+      ring_rp_sent[p] = 0;
+      withdraw_on[p] = 1'b0;
       ring_expect_ptr[p] = 0;
       ring_last_write[p] = 0;
       window_beats[p] = 0;
@@ -2315,6 +2517,8 @@ module viperfish_wbm_tb;
     repeat (300) @(posedge clk);
 
     run_ops();
+    if (test_name == "commands")
+      withdraw_phase();
     if (window_armed)
       report_window();
     finish_run();

@@ -10,7 +10,7 @@ export DIE_AREA = 0 0 250 130
 export CORE_AREA = 1.08 1.08 248.92 128.92
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/wbm_engine/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/wbm_engine/pins.tcl
-export PDN_TCL = $(FLOW_ROOT)/common/partition_pdn.tcl
+export PDN_TCL = $(FLOW_ROOT)/wbm_engine/pdn.tcl
 
 # partitions route on M2 to M5 and leave M6 and above to the top
 export MAX_ROUTING_LAYER = M5
@@ -23,7 +23,9 @@ export SCAN_CHAINS = clk=0,1,2,3
 # overflowed with the slice's derating of M2 (71 gcells)
 export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1
 
-# the repair after global routing is skipped here. Its hold pass, which
+# the repair after global routing mends setup only. Its hold pass, which
 # reroutes after every move, made 20 iterations in 40 minutes over 1,077
-# endpoints; the routed database is repaired by the ECO step instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# endpoints (run 49), so a margin of -1000 ps leaves it nothing to do there
+# and hold is mended on the routed database by the ECO step.
+export SKIP_INCREMENTAL_REPAIR = 0
+export GRT_HOLD_SLACK_MARGIN = -1000

@@ -49,16 +49,23 @@ proc next_site { x } {
   return [expr { ceil($x / 0.054 - 1e-6) * 0.054 }]
 }
 
+# a gap of 30 M4 tracks inside a stack: abutted, the read-data pin next to the
+# lower memory's top edge kept one M4 spacing violation in each stack (run 49)
+set gap 1.44
+
 proc column { insts orient } {
-  global x ury
+  global x lly ury gap
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set top $ury
   set right $x
   foreach inst $insts {
     set top [expr { $top - [[$inst getMaster] getHeight] / double($dbu) }]
+    if { $top < $lly } {
+      utl::error FLW 944 "engine floorplan: column of [llength $insts] memories leaves the core at [$inst getName]"
+    }
     place_memory $inst [next_site $x] $top $orient
     set right [expr { max($right, [[$inst getBBox] xMax] / double($dbu)) }]
-    set top [expr { [[$inst getBBox] yMin] / double($dbu) }]
+    set top [expr { [[$inst getBBox] yMin] / double($dbu) - $gap }]
   }
   set x $right
 }

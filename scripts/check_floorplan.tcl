@@ -47,9 +47,9 @@ proc setting { name } {
 # targets by level: outline, layers, chains
 # the slice outline is derived at 52% from its synthesized cells, and the top die follows it
 set plans {
-  wbm_slice     {die {168 130} signal_top M5 pin_layers {M4 M5} supply_layers {M1 M2 M3 M4 M5} supply_pins M5 chains 4}
+  wbm_slice     {die {171 130} signal_top M5 pin_layers {M4 M5} supply_layers {M1 M2 M3 M4 M5} supply_pins M5 chains 4}
   wbm_engine    {die {250 130} signal_top M5 pin_layers {M4 M5} supply_layers {M1 M2 M3 M4 M5} supply_pins M5 chains 4}
-  viperfish_wbm {die {1044 138} signal_top M7 pin_layers {M6 M7} supply_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9} supply_pins {} chains 5}
+  viperfish_wbm {die {1056 138} signal_top M7 pin_layers {M6 M7} supply_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9} supply_pins {} chains 5}
 }
 if { ![dict exists $plans $level] } {
   puts "MISS  unknown level $level"

@@ -8,10 +8,10 @@ export RTL_DIR ?= $(PROJECT_ROOT)/rtl
 export COMMON_RTL = $(RTL_DIR)/wbm_pkg.sv $(wildcard $(RTL_DIR)/sram_*.sv) \
                     $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/sync_bit.sv $(RTL_DIR)/reset_sync.sv
 
-# slice width, derived at 52% starting utilization from the synthesized slice
-# (7,675 um2 of cells with scan flops, three memories of 1,556 um2 and their
-# keep-outs, rows 127.84 um tall). The plan's 108 um leaves the cells no room.
-export SLICE_WIDTH ?= 168
+# slice width of the frozen outline, at 52% starting utilization of the
+# synthesized slice (8,455 um2 of cells with scan flops, three memories with
+# their keep-outs in 5,232 um2, rows 127.84 um tall)
+export SLICE_WIDTH ?= 171
 
 # constraints, passed in by the caller
 export SDC_FILE = $(FLOW_SDC)

@@ -10,11 +10,17 @@ if { [llength $memories] != 3 } {
 lassign [core_box] llx lly urx ury
 set width 33.25
 set height 46.8
-set stack_bottom [expr { ($lly + $ury) / 2.0 - $height }]
 
-place_memory [lindex $memories 0] $llx [expr { $stack_bottom + $height }] MY
-place_memory [lindex $memories 1] [expr { $urx - $width }] [expr { $stack_bottom + $height }] R0
-place_memory [lindex $memories 2] [expr { $urx - $width }] $stack_bottom R0
+# a gap of 30 M4 tracks inside the stack: abutted, the read-data pin next to
+# the lower memory's top edge kept one M4 spacing violation (run 48)
+set gap 1.44
+set middle [expr { ($lly + $ury) / 2.0 }]
+set upper [expr { $middle + $gap / 2.0 }]
+set lower [expr { $middle - $gap / 2.0 - $height }]
+
+place_memory [lindex $memories 0] $llx $upper MY
+place_memory [lindex $memories 1] [expr { $urx - $width }] $upper R0
+place_memory [lindex $memories 2] [expr { $urx - $width }] $lower R0
 
 # pin mouths
 foreach inst $memories {

@@ -11,6 +11,9 @@ HANDOFF_DIR ?= $(CURDIR)/build/handoff
 views_libs = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk print-$(2)_NLDM_LIB_FILES print-MACRO_LIBS | sed -n 's/^[A-Z_]*: //p'
 
+views_ring = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk print-PARTITION_M5_RING | sed -n 's/^[A-Z_0-9]*: //p'
+
 views_write = LEVEL=$(1) CORNER=$(2) LIB_FILES="$$($(call views_libs,$(1),$(3)))" \
   ODB=$(call flow_results,$(1))/$(VIEWS_STAGE).odb SPEF=$(call flow_results,$(1))/$(VIEWS_STAGE).spef \
   SDC=$(CURDIR)/constraints/$(1)/func.sdc VIEWS_DIR=$(VIEWS_DIR) \
@@ -22,6 +25,8 @@ $(addprefix views-,$(VIEWS_PARTITIONS)): views-%:
 	$(call views_write,$*,slow,WC)
 	$(call views_write,$*,fast,BC)
 	$(call views_write,$*,typical,TC)
+	LEF=$(VIEWS_DIR)/$*.lef OUT=$(VIEWS_DIR)/$*_for_top.lef RING=$$($(call views_ring,$*)) \
+	  openroad -exit -no_splash -no_init $(CURDIR)/scripts/top_abstract.tcl
 
 # source:destination pairs of each level
 handoff_files = $(call flow_results,$(1))/6_final.gds:$(1)/$(1).gds \

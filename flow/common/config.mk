@@ -13,6 +13,9 @@ export COMMON_RTL = $(RTL_DIR)/wbm_pkg.sv $(wildcard $(RTL_DIR)/sram_*.sv) \
 # their keep-outs in 5,232 um2, rows 127.84 um tall)
 export SLICE_WIDTH ?= 171
 
+# width of the M5 obstruction ring in the top's copy of a partition abstract
+export PARTITION_M5_RING ?= 1.0
+
 # constraints, passed in by the caller
 export SDC_FILE = $(FLOW_SDC)
 

@@ -13,7 +13,9 @@ export VERILOG_FILES = $(COMMON_RTL) $(LEVEL_RTL) $(PARTITION_RTL)
 export SYNTH_BLACKBOXES = wbm_slice wbm_engine
 export PARTITION_BUILD ?= $(PROJECT_ROOT)/build
 partition_view = $(PARTITION_BUILD)/views/$(1)$(2)
-export ADDITIONAL_LEFS += $(call partition_view,wbm_slice,.lef) $(call partition_view,wbm_engine,.lef)
+# the LEFs are the top's routing copies, whose M5 obstruction is a ring at the
+# outline (the floorplan blocks M5 inside it)
+export ADDITIONAL_LEFS += $(call partition_view,wbm_slice,_for_top.lef) $(call partition_view,wbm_engine,_for_top.lef)
 export SLOW_LIB_FILES += $(call partition_view,wbm_slice,_slow.lib) $(call partition_view,wbm_engine,_slow.lib)
 export FAST_LIB_FILES += $(call partition_view,wbm_slice,_fast.lib) $(call partition_view,wbm_engine,_fast.lib)
 

@@ -10,3 +10,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 foreach { layer adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# a level may hold its hold repair back at global route, where every hold
+# move is rerouted at once; the routed ECO step repairs hold instead
+if { [info exists ::env(GRT_HOLD_SLACK_MARGIN)] } {
+  set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
+}

@@ -268,22 +268,86 @@ of the R2T generator's state machine, which only an unused state encoding reache
 covered are that arm and the wait of the eleven R2T generator states that issue on the task port,
 because no run exhausts the four task-port credits or allocates a page while none is available.
 
-The run record "Function checks" lists the engine's and the slice's survivors of this run, each
-with the reason that no output shows it. The top's draw left four survivors that the record does
-not list, and they are not yet analysed:
-
-========================  ============================================================
-survivor                  mutation
-========================  ============================================================
-``slice_runs.sv:357``     ``!info.last`` stuck at 1 in ``run_open`` of ``u_slice2``
-``slice_stage.sv:220``    ``ring_step`` stuck at 1 in ``ring_back`` of ``u_slice2``
-``top_fifo.sv:34``        bit 2 of the free-page prefetch count inverted in its decrement
-``viperfish_wbm.sv:422``  free-page ``ready`` stuck at 1 in the R2T generator's ``ready``
-                          (control)
-========================  ============================================================
-
 The benches printed ``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
 ``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.
+
+The run record "Function checks" lists the engine's and the slice's survivors of this run, each
+with the reason that no output shows it. The top's draw left the four survivors below. One changed
+what the ports show and is now caught, and the other three are equivalent to the design.
+
+========================  ===================================================  ====================
+survivor                  mutation                                             outcome
+========================  ===================================================  ====================
+``slice_stage.sv:220``    ``ring_step`` stuck at 1 in ``ring_back`` of         caught by
+                          ``u_slice2``                                         ``+test=commands``
+``slice_runs.sv:357``     ``!info.last`` stuck at 1 in ``run_open`` of         equivalent
+                          ``u_slice2``
+``top_fifo.sv:34``        bit 2 of the free-page prefetch count inverted in    equivalent
+                          its decrement
+``viperfish_wbm.sv:422``  free-page ``ready`` stuck at 1 in the R2T            equivalent
+                          generator's ``ready`` (control)
+========================  ===================================================  ====================
+
+``slice_stage.sv:220``. The stage register of ``slice_stage`` keeps its last beat until the next one
+moves in. A beat that withdraws a record, because its segment ended inside the BHS of a ringed PDU,
+gives the record's reserved words back to the free count in the cycle in which it proceeds. With
+the mutation it gives them back again in every cycle until the next beat arrives, so the slice
+counts ring space that firmware has not released and writes over the words before RING_RPTR. The
+earlier runs withdraw records on port 2 only while its ring does not fill before it is configured
+again, which restarts the count. The commands run now ends with a phase
+on every port. Connection 50 is reset without digests, and the port gets a 256-byte ring whose
+RING_RPTR stays at 0. A NOP-Out with 40 data bytes is cut after 20 to 23 bytes of its BHS, the port
+idles for 200 cycles, and the rest follows in one segment with four more NOP-Outs, about 530 bytes
+of records. The port must stall with RING_WPTR at the end of the last whole record. RING_RPTR is
+then advanced, and every record is checked against the PDUs sent: its offset continues the record
+before, its flags, the whole BHS in the first record of each PDU, every byte, and no strobe past its
+length. In every run the scoreboard also fails a ring write to any word between the last RING_RPTR
+written and the end of the records already read. On a copy of the RTL in which only ``u_slice2``
+carries the mutation, ``+test=commands`` fails with ``bw2 ring write at offset 0, which RING_RPTR 0
+has not released (read up to 240)`` and ``port 2 took 544 bytes of records into a 256-byte ring
+without RING_RPTR moving``. Every run passes on the RTL itself.
+
+``slice_runs.sv:357``. ``run_open`` clears at the last beat of every segment, and the mutant clears
+it only where the run closes (``run_close``), which includes every last beat that places a byte.
+The two differ only at a last beat that finds a run open and places nothing. A run stays open after
+a beat only if that beat placed data that ended neither the page, the segment nor the data segment.
+The next beat of the segment then starts with the next data byte of the same PDU. Each byte travels
+in the lane of its sequence offset, so a 4-byte word never spans two beats, and ``data_close`` is
+raised in the beat that holds the last data word. That byte is therefore enabled, of the data class
+and not pad, and it is placed. Only a header digest error or a stopped connection clear a beat's
+placed bytes, and neither can fall inside a data segment, because a header digest lies at least 48
+bytes past the end of the data before it. Every last beat that finds a run open therefore closes
+it, and no output changes. A probe of the eleven runs never met the distinguishing condition after
+reset, and the mutated copy passes every run.
+
+``top_fifo.sv:34``. The corrupted decrement acts only on a pop without a push, where the 4-bit count
+becomes (count XOR 4) - 1. Every page the R2T generator takes follows a TP_SLOT_READ of its slot,
+whose request leaves a flop and whose response enters one, so takes are at least 6 cycles apart even
+for an engine that answered in the cycle of the request (the runs show 14 at least). After a take an
+allocation starts within 3 cycles, since returns and allocations take turns, and it pushes 2 cycles
+later, within 5 cycles of the take (the runs show 3). A pop in the cycle of a push leaves the count
+alone. The bitmap never runs empty. Slots hold at most 8,192 pages (512 tasks of 16 slots), the
+fence 8, the return queue 4 and the prefetch queue 8, of 16,384 pages. A refused allocation keeps
+its page, but it needs a slot read as FREE to change before its allocation, which no port can cause.
+After a core reset the first take follows the 256-cycle session sweep, while the queue is full about
+90 cycles after the reset. Every pop therefore finds all eight entries present and no allocation in
+flight. The count runs 8, then 11 after the pop (7 true), 12 after the refill (8 true), 7 after the
+next pop and 8 after its refill. It never reaches 0, so ``empty`` and the pointers stay exact, and
+``full`` reads 0 instead of 1 only at a count of 12, with eight pages queued, when no push is made.
+The mutant is equivalent.
+
+``viperfish_wbm.sv:422``. Both ready flags rise when a sweep ends after the same core reset, of 64
+bitmap words and of 256 session entries, one a cycle, and neither falls before the next reset.
+``pages_ready`` rises 65 cycles after the reset and ``sessions_ready`` 257 cycles after it, so their
+AND equals ``sessions_ready`` in every cycle, and the mutant is equivalent.
+
+``signoff run signoff/viperfish_wbm.toml --only lock,design,bench,mutants -j 3`` on commit 4786358,
+which holds this bench and the frozen RTL, drew the same mutants as the run above. It caught 28 of
+30 over all modules and 19 of 20 in control logic, in 19 minutes for the mutants.
+``slice_stage.sv:220`` fell to ``+test=commands``, and the survivors were the three equivalent
+mutants above. ``signoff run signoff/viperfish_wbm.toml --only lock,design,bench,coverage -j 3`` on
+the same commit covered 99.92% of the lines (2,414 of 2,416) and 98.88% of the branches (1,058 of
+1,070), the same points as before. Neither run covers gate-level simulation or the other checks.
 
 Sign-off
 --------

@@ -16,3 +16,14 @@ foreach { layer adjustment } $::env(GRT_LAYER_ADJUSTMENTS) {
 if { [info exists ::env(GRT_HOLD_SLACK_MARGIN)] } {
   set ::env(HOLD_SLACK_MARGIN) $::env(GRT_HOLD_SLACK_MARGIN)
 }
+
+# the flow legalizes the repair after global routing with the placer's stock
+# reach (27 um). At the top, the repair's buffers on the long wires stand over
+# the partitions, up to 80 um from the nearest channel, and 204 of them failed
+# to legalize (run 56), so that step takes the reach that the level gives.
+if { [info exists ::env(GRT_DETAIL_PLACEMENT_ARGS)] && [info commands detailed_placement_stock] eq "" } {
+  rename detailed_placement detailed_placement_stock
+  proc detailed_placement { args } {
+    detailed_placement_stock {*}$::env(GRT_DETAIL_PLACEMENT_ARGS) {*}$args
+  }
+}

@@ -38,6 +38,7 @@ export DONT_BUFFER_PORTS = 1
 # repeaters on the long partition-to-partition nets are first put over the
 # partitions, where there are no rows; the nearest channel can be 80 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
+export GRT_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
 
 # the top's cells fill 17% of rows split into the top region and five narrow
 # channels; routability inflation there drove global placement apart.

@@ -6,6 +6,11 @@ set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
 set libs $::env([string toupper $corner]_LIB_FILES)
 
+# the latest partition register after the clock pin. Its registers' mean
+# arrival (268 ps in the slice at the slow corner, against 427 at the latest)
+# would suit setup at the boundary better, but a trunk balanced to it missed
+# hold at the fast corner on the tcp and bw port nets, which meet the slice
+# pins directly over the slices, where hold buffers find no rows (run 57).
 proc view_insertion { libs master } {
   foreach lib $libs {
     if { ![string match ${master}_* [file tail $lib]] } {
@@ -202,5 +207,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# the repair that follows buffered the long trunk nets as long wires and put
+# about 100 ps more on the branch to the top region than the balance above
+# had measured (run 55), so the trunk's own nets are left as built
+set kept 0
+foreach inst [$block getInsts] {
+  if { [regexp {^clk_(trunk|tap|pin)_} [$inst getName]] } {
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+    incr kept
+  }
+}
+utl::info FLW 987 "clock trunk: $kept nets kept from repair"
 
 source $::env(FLOW_ROOT)/common/post_cts.tcl

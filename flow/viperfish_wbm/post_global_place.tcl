@@ -3,43 +3,48 @@ source $::env(FLOW_ROOT)/common/port_flops.tcl
 
 # the event queue takes events from every slice, and the placer let its
 # holding registers follow their sources across the die, 370 um from the queue
-# they feed in the same cycle. Its cells are drawn into the rows of the top
-# region east of the bitmap and the first channel, in their placed order, so
-# the long wires end on its arrival registers. Detailed placement legalizes
-# them. A placement region there made the global placer diverge (GPL-0305).
+# they feed in the same cycle. The R2T generator followed the engine's task
+# port into the channels beside the western slices (run 51), 200 um from the
+# event queue, bitmap and session table that it works with. Both are drawn
+# into the rows of the top region east of the bitmap and the first channel,
+# each in its placed order, so the long wires are the registered task port
+# and event arrivals. Detailed placement legalizes them. A placement region
+# there made the global placer diverge (GPL-0305).
 # The chains are stitched after the move, so that no scan link runs back to
-# where a queue flop was placed first.
+# where a moved flop was placed first.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [die_box] llx lly urx ury
 set west [expr { round(($llx + 4.0 + 33.25 + 2.0) * $dbu) }]
 set east [expr { round(($llx + 4.0 + 54.0 + 12.0 - 1.0) * $dbu) }]
 
-set queue {}
-foreach inst [$block getInsts] {
-  if { [string match u_event_queue/* [$inst getName]] } {
-    lappend queue $inst
+foreach module { u_event_queue u_r2t_gen } {
+  set cells {}
+  foreach inst [$block getInsts] {
+    if { [string match $module/* [$inst getName]] } {
+      lappend cells $inst
+    }
   }
-}
-if { [llength $queue] == 0 } {
-  utl::error FLW 953 "event queue: no instance of u_event_queue"
-}
+  if { [llength $cells] == 0 } {
+    utl::error FLW 953 "top placement: no instance of $module"
+  }
 
-set low ""
-set high ""
-foreach inst $queue {
-  lassign [$inst getLocation] x y
-  if { $low eq "" || $x < $low } { set low $x }
-  if { $high eq "" || $x > $high } { set high $x }
+  set low ""
+  set high ""
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    if { $low eq "" || $x < $low } { set low $x }
+    if { $high eq "" || $x > $high } { set high $x }
+  }
+  set span [expr { max(1, $high - $low) }]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set x [expr { $west + round(double($x - $low) * ($east - $west) / $span) }]
+    $inst setLocation $x $y
+  }
+  utl::info FLW 954 [format "%s: %d cells from x %.1f-%.1f um drawn into %.1f-%.1f um" $module \
+    [llength $cells] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
+    [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
 }
-set span [expr { max(1, $high - $low) }]
-foreach inst $queue {
-  lassign [$inst getLocation] x y
-  set x [expr { $west + round(double($x - $low) * ($east - $west) / $span) }]
-  $inst setLocation $x $y
-}
-utl::info FLW 954 [format "event queue: %d cells from x %.1f-%.1f um drawn into %.1f-%.1f um" \
-  [llength $queue] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \
-  [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
 
 source $::env(FLOW_ROOT)/common/scan_stitch.tcl

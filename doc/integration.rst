@@ -4,7 +4,7 @@ Integration notes
 viperfish-wbm is delivered as one hardened top, ``viperfish_wbm``, which contains four placements of
 the slice partition and one of the engine partition. It sits between the four TCP offload engines
 on its north edge and the buffer fabric and flash back end on its south edge, with APB on its west
-edge. In the current outline the die is 1044 by 138 um, and the outline is fixed at RTL freeze.
+edge. The die, 1056 by 138 um, was fixed at RTL freeze.
 
 Clocks
 ------

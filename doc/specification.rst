@@ -531,18 +531,17 @@ Floorplan
 
 The die is a strip between the offload engines on the north and the buffer fabric and flash back
 end on the south. The partitions sit in one row, west to east, and the outline is fixed at RTL
-freeze from the synthesized areas. The widths below are those of the flow's current outline, in
-which the slice width follows from its synthesized cells. The frozen outline widens the slice to
-171 um.
+freeze from the synthesized areas. The widths below are those of the frozen outline, which the flow
+uses.
 
 ===============================  ===========  ===========================================================
 region                           width (um)   contents
 ===============================  ===========  ===========================================================
 top region                       54           APB, ``r2t_gen``, ``free_pages``, ``session_table``,
                                               reset synchronizers
-``u_slice0``, ``u_slice1``       168 each     slices
+``u_slice0``, ``u_slice1``       171 each     slices
 ``u_engine``                     250          engine
-``u_slice2``, ``u_slice3``       168 each     slices
+``u_slice2``, ``u_slice3``       171 each     slices
 ===============================  ===========  ===========================================================
 
 First outline
@@ -625,7 +624,7 @@ and the five channels.
 
 The strip is 7.7 to 1. In the frozen outline the slice-0 middle third is centred at x = 155.5 um
 and the engine's west edge is at x = 436 um, so the wire from an outer slice to the engine is about
-281 um. The flow's settings still give the slice 168 um and the die 1044 um.
+281 um. The flow has used the frozen outline since the slice's run 54.
 
 After the freeze, a change to the RTL needs a reason from a run record, a design review finding or
 a failing test, and its commit names that reason. ``make outline`` is run again on the change's

@@ -96,11 +96,11 @@ reason = "response fields are held from the acknowledge toggle on, and the APB e
 # follow the flow's top grid, VSS first at 2 um from the core's corner, with a 20 um pitch.
 sources.VDD = [
   ["M9", 6.28, 19], ["M9", 46.28, 19], ["M9", 86.28, 19], ["M9", 126.28, 19], ["M9", 166.28, 19], ["M9", 206.28, 19], ["M9", 246.28, 19], ["M9", 286.28, 19], ["M9", 326.28, 19], ["M9", 366.28, 19], ["M9", 406.28, 19], ["M9", 446.28, 19], ["M9", 486.28, 19],
-  ["M9", 526.28, 19], ["M9", 566.28, 19], ["M9", 606.28, 19], ["M9", 646.28, 19], ["M9", 686.28, 19], ["M9", 726.28, 19], ["M9", 766.28, 19], ["M9", 806.28, 19], ["M9", 846.28, 19], ["M9", 886.28, 19], ["M9", 926.28, 19], ["M9", 966.28, 19], ["M9", 1006.28, 19],
+  ["M9", 526.28, 19], ["M9", 566.28, 19], ["M9", 606.28, 19], ["M9", 646.28, 19], ["M9", 686.28, 19], ["M9", 726.28, 19], ["M9", 766.28, 19], ["M9", 806.28, 19], ["M9", 846.28, 19], ["M9", 886.28, 19], ["M9", 926.28, 19], ["M9", 966.28, 19], ["M9", 1006.28, 19], ["M9", 1046.28, 19],
   ["M9", 6.28, 59], ["M9", 46.28, 59], ["M9", 86.28, 59], ["M9", 126.28, 59], ["M9", 166.28, 59], ["M9", 206.28, 59], ["M9", 246.28, 59], ["M9", 286.28, 59], ["M9", 326.28, 59], ["M9", 366.28, 59], ["M9", 406.28, 59], ["M9", 446.28, 59], ["M9", 486.28, 59],
-  ["M9", 526.28, 59], ["M9", 566.28, 59], ["M9", 606.28, 59], ["M9", 646.28, 59], ["M9", 686.28, 59], ["M9", 726.28, 59], ["M9", 766.28, 59], ["M9", 806.28, 59], ["M9", 846.28, 59], ["M9", 886.28, 59], ["M9", 926.28, 59], ["M9", 966.28, 59], ["M9", 1006.28, 59],
+  ["M9", 526.28, 59], ["M9", 566.28, 59], ["M9", 606.28, 59], ["M9", 646.28, 59], ["M9", 686.28, 59], ["M9", 726.28, 59], ["M9", 766.28, 59], ["M9", 806.28, 59], ["M9", 846.28, 59], ["M9", 886.28, 59], ["M9", 926.28, 59], ["M9", 966.28, 59], ["M9", 1006.28, 59], ["M9", 1046.28, 59],
   ["M9", 6.28, 99], ["M9", 46.28, 99], ["M9", 86.28, 99], ["M9", 126.28, 99], ["M9", 166.28, 99], ["M9", 206.28, 99], ["M9", 246.28, 99], ["M9", 286.28, 99], ["M9", 326.28, 99], ["M9", 366.28, 99], ["M9", 406.28, 99], ["M9", 446.28, 99], ["M9", 486.28, 99],
-  ["M9", 526.28, 99], ["M9", 566.28, 99], ["M9", 606.28, 99], ["M9", 646.28, 99], ["M9", 686.28, 99], ["M9", 726.28, 99], ["M9", 766.28, 99], ["M9", 806.28, 99], ["M9", 846.28, 99], ["M9", 886.28, 99], ["M9", 926.28, 99], ["M9", 966.28, 99], ["M9", 1006.28, 99],
+  ["M9", 526.28, 99], ["M9", 566.28, 99], ["M9", 606.28, 99], ["M9", 646.28, 99], ["M9", 686.28, 99], ["M9", 726.28, 99], ["M9", 766.28, 99], ["M9", 806.28, 99], ["M9", 846.28, 99], ["M9", 886.28, 99], ["M9", 926.28, 99], ["M9", 966.28, 99], ["M9", 1006.28, 99], ["M9", 1046.28, 99],
 ]
 sources.VSS = [
   ["M9", 23.08, 39], ["M9", 63.08, 39], ["M9", 103.08, 39], ["M9", 143.08, 39], ["M9", 183.08, 39], ["M9", 223.08, 39], ["M9", 263.08, 39], ["M9", 303.08, 39], ["M9", 343.08, 39], ["M9", 383.08, 39], ["M9", 423.08, 39], ["M9", 463.08, 39], ["M9", 503.08, 39],

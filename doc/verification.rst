@@ -118,8 +118,9 @@ which must be at least 0.99, and its activity gives the power figures.
      - bursts of command PDUs at every start lane with one bad header digest a port, each timed at
        one cycle a beat, ring records of interleaved connections, data and header digest errors, a
        full ring, Data-Out PDUs whose tag or length is out of range, ring registers that overlap the
-       pool, unmapped, misaligned and read-only accesses
-     - passes at b529e53
+       pool, unmapped, misaligned and read-only accesses, then a command PDU withdrawn inside its
+       BHS at a segment end and a 256-byte ring held full on every port
+     - passes at 4786358
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384

@@ -8,6 +8,17 @@ ECO_VARIANT ?= eco
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
 ECO_GATE_CELL ?= ICGx5_ASAP7_75t_L
 
+# repair: drivers sized for slew to 10% below the limit, setup by
+# threshold-voltage swaps first and sizing second, hold only where it misses.
+# The setup margin covers the nets that the detailed route moves.
+ECO_SLEW_MARGIN ?= 10
+ECO_SETUP_MARGIN ?= 5
+ECO_SETUP_SEQUENCE ?= vt_swap,sizeup
+ECO_HOLD_MARGIN ?= 0
+
+# GB that must be free before the detailed route starts
+ECO_ROUTE_MEMORY ?= 24
+
 eco_from = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_dir = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
@@ -18,18 +29,36 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
   openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) \
   -log $(call eco_logs,$(1))/eco_timing_$(2)_$(3)_$(4).log $(CURDIR)/scripts/eco_timing.tcl
 
-.PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-timing-,$(ECO_LEVELS))
+eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
+  ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
-$(addprefix eco-,$(ECO_LEVELS)): eco-%:
+.PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
+  $(addprefix eco-timing-,$(ECO_LEVELS))
+
+$(addprefix eco-input-,$(ECO_LEVELS)): eco-input-%:
 	@test -f $(call eco_from,$*)/6_final.odb || { echo "eco: no routed database in $(call eco_from,$*)"; exit 1; }
 	@test -f $(call eco_from,$*)/6_final.spef || { echo "eco: no SPEF in $(call eco_from,$*)"; exit 1; }
 	mkdir -p $(call eco_dir,$*) $(call eco_logs,$*)
 	cp $(call eco_from,$*)/6_final.odb $(call eco_dir,$*)/6_eco_in.odb
 	cp $(call eco_from,$*)/6_final.spef $(call eco_dir,$*)/6_eco_in.spef
 	GATES=$(call eco_dir,$*)/eco_gates.txt $(call eco_timing,$*,6_eco_in,TT,func,TC)
-	$(call flow_orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$*)/eco_gates.txt \
-	  ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) \
-	  RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=6_eco run
+
+# The repair is planned in one session and made in a second. eco-repair stops
+# before the detailed route and judges the result on the input's SPEF, in
+# which new nets carry no parasitics, so its figures are estimates.
+$(addprefix eco-repair-,$(ECO_LEVELS)): eco-repair-%: eco-input-%
+	$(call eco_run,$*,plan,6_eco_plan)
+	$(call eco_run,$*,repair,6_eco_repair)
+	ln -sf 6_eco_in.spef $(call eco_dir,$*)/6_eco_grt.spef
+	NEW_NETS=1 $(call eco_timing,$*,6_eco_grt,SS,func,WC)
+	NEW_NETS=1 $(call eco_timing,$*,6_eco_grt,FF,func,BC)
+	@grep -h "^eco timing" $(call eco_logs,$*)/eco_timing_6_eco_grt_*.log
+
+$(addprefix eco-,$(ECO_LEVELS)): eco-%: eco-input-%
+	$(call eco_run,$*,plan,6_eco_plan)
+	$(call eco_run,$*,all,6_eco)
 	$(call flow_orfs,$*) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 	cp $(call eco_dir,$*)/6_1_fill.sdc $(call eco_dir,$*)/6_final.sdc
 	$(MAKE) --no-print-directory eco-timing-$*

@@ -83,11 +83,16 @@ foreach line [lrange [split $annotation "\n"] 1 end] {
     incr unannotated
   }
 }
-if { $unannotated > 0 } {
+set tag "$::env(LEVEL) $::env(MODE) $corner"
+
+# NEW_NETS: a repaired database judged on its input's SPEF, in which the nets
+# that the repair made carry none
+if { [info exists ::env(NEW_NETS)] && $::env(NEW_NETS) } {
+  puts "eco timing: $tag estimate, $unannotated loaded nets without parasitics"
+} elseif { $unannotated > 0 } {
   fail "$unannotated loaded nets carry no parasitics from $::env(SPEF)"
 }
 
-set tag "$::env(LEVEL) $::env(MODE) $corner"
 proc ps { seconds } {
   return [format %.1f [expr { $seconds * 1e12 }]]
 }

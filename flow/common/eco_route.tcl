@@ -34,19 +34,234 @@ foreach net [$block getNets] {
   }
 }
 
+# A cell swapped for its threshold-voltage twin counts as unchanged: the
+# twins differ only in their implant layers, so pins and wires stay valid.
+proc same_footprint { name other } {
+  set master [[ord::get_db] findMaster $name]
+  if { $master eq "NULL" || [$master getWidth] != [$other getWidth] || [$master getHeight] != [$other getHeight] } {
+    return 0
+  }
+  foreach mterm [$master getMTerms] {
+    set twin [$other findMTerm [$mterm getName]]
+    if { $twin eq "NULL" } {
+      return 0
+    }
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set twin_boxes {}
+    foreach mpin [$twin getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend twin_boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { [lsort $boxes] ne [lsort $twin_boxes] } {
+      return 0
+    }
+  }
+  return 1
+}
+proc unchanged { inst } {
+  global placed_before
+  set name [$inst getName]
+  if { ![dict exists $placed_before $name] } {
+    return 0
+  }
+  lassign [dict get $placed_before $name] master x y orient
+  return [expr { [list $x $y $orient] eq [list {*}[$inst getLocation] [$inst getOrient]] \
+    && ($master eq [[$inst getMaster] getName] || [same_footprint $master [$inst getMaster]]) }]
+}
+
+# The repair is planned in a session of its own (ECO_STAGE plan) and made
+# here. Under global_route -start_incremental, every net of a cell whose
+# master changes loses its wires, so threshold-voltage twins are swapped
+# before it, and keep the routing that the plan judged them on.
+set swaps_file $::env(RESULTS_DIR)/eco_swaps.txt
+set swaps_later {}
+if { $::env(ECO_STAGE) ne "plan" } {
+  set file [open $swaps_file]
+  set twins 0
+  foreach line [split [string trim [read $file]] "\n"] {
+    if { $line eq "" } {
+      continue
+    }
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $master_name]
+    if { $inst eq "NULL" || $master eq "NULL" } {
+      utl::error FLW 991 "eco: cannot swap $name to $master_name"
+    }
+    if { [same_footprint [[$inst getMaster] getName] $master] } {
+      $inst swapMaster $master
+      incr twins
+    } else {
+      lappend swaps_later $inst $master
+    }
+  }
+  close $file
+  utl::info FLW 992 "eco: $twins threshold-voltage swaps, [expr { [llength $swaps_later] / 2 }] resized cells from the plan"
+}
+
 # routing layers and their adjustments as in the flow's global route
 source_step_tcl PRE GLOBAL_ROUTE
 log_cmd global_route -start_incremental
 
 # parasitics: the SPEF is one extraction, so every corner reads the same
-# file. Nets that the repair changes are estimated from placement. The global
-# routes kept in a detail-routed database are incomplete, so estimates and
-# buffer trees from them failed (RSZ-0074), and estimating all nets first
-# discards the SPEF.
+# file. The global routes kept in a detail-routed database are incomplete, so
+# estimates and buffer trees from them failed (RSZ-0074), and estimating all
+# nets first discards the SPEF.
 foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_INPUT).spef
 }
-est::set_parasitics_src placement
+
+if { $::env(ECO_STAGE) eq "plan" } {
+  # clock gates whose registers see too much clock slew at the typical corner,
+  # as measured on the routed database before this step
+  set gate_master [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
+  set gates_resized 0
+  set gates_file [open $::env(ECO_GATES)]
+  foreach name [split [string trim [read $gates_file]] "\n"] {
+    if { $name eq "" } {
+      continue
+    }
+    set gate [$block findInst $name]
+    if { $gate eq "NULL" } {
+      utl::error FLW 982 "eco: no clock gate $name"
+    }
+    $gate swapMaster $gate_master
+    incr gates_resized
+  }
+  close $gates_file
+  utl::info FLW 983 "eco: $gates_resized clock gates to $::env(ECO_GATE_CELL)"
+
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns -max
+  report_check_types -max_slew -max_capacitance -violators
+
+  # slew: the driver of each pin over Liberty's 320 ps is sized up within its
+  # family and threshold voltage, to the first size that brings its whole net
+  # ECO_SLEW_MARGIN percent below the limit on the SPEF. repair_design buffers
+  # instead, and its buffer on a large net cost 45 ps of setup in run 52.
+  proc slew_violators { } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $report "\n"] {
+      if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+        lappend pins $name
+      }
+    }
+    if { [llength $pins] != [sta::max_slew_violation_count] } {
+      utl::error FLW 987 "eco: [llength $pins] slew violators read, [sta::max_slew_violation_count] reported"
+    }
+    return $pins
+  }
+  proc net_slew_worst { net } {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+      set slew [get_property $pin slew_max]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+      }
+    }
+    return $worst
+  }
+  set slew_target [expr { 320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0) }]
+  set slew_sized 0
+  set slew_unmended {}
+  foreach pin_name [slew_violators] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      lappend slew_unmended $pin_name
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if { $inst eq "NULL" } {
+      lappend slew_unmended $pin_name
+      continue
+    }
+    set master [$inst getMaster]
+    if { [net_slew_worst $net] <= $slew_target } {
+      continue
+    }
+    if { ![regexp {^(.+?)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> family drive suffix] } {
+      lappend slew_unmended $pin_name
+      continue
+    }
+    set candidates {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach other [$lib getMasters] {
+        if { [regexp {^(.+?)x([0-9]+)f?_(ASAP7_75t_[A-Z]+)$} [$other getName] -> other_family other_drive other_suffix] \
+          && $other_family eq $family && $other_suffix eq $suffix && $other_drive > $drive } {
+          lappend candidates [list $other_drive [$other getWidth] $other]
+        }
+      }
+    }
+    set candidates [lsort -integer -index 1 [lsort -integer -index 0 $candidates]]
+    set mended 0
+    foreach candidate $candidates {
+      $inst swapMaster [lindex $candidate 2]
+      if { [net_slew_worst $net] <= $slew_target } {
+        set mended 1
+        break
+      }
+    }
+    if { $mended } {
+      incr slew_sized
+      utl::info FLW 988 "eco: [$inst getName] [$master getName] to [[$inst getMaster] getName], [format %.1f [net_slew_worst $net]] ps"
+    } else {
+      $inst swapMaster $master
+      lappend slew_unmended $pin_name
+    }
+  }
+  utl::info FLW 989 "eco: $slew_sized drivers sized up for slew, [llength $slew_unmended] pins left: $slew_unmended"
+  report_check_types -max_slew -max_capacitance -violators
+
+  # setup by threshold voltage and size alone, while every net is still routed,
+  # so that the repair judges each changed net on its own wires. From the
+  # placement estimate, a new buffer's wire was 100 ps short in run 52, and the
+  # swaps that met setup there left -11.5 ps on the SPEF.
+  log_cmd est::set_parasitics_src detailed_routing
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -sequence $::env(ECO_SETUP_SEQUENCE) -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -skip_size_down -verbose
+
+  # the plan: every cell whose master changed, with its new master
+  set file [open $swaps_file w]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $placed_before $name] } {
+      utl::error FLW 993 "eco: the plan added $name"
+    }
+    if { [lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName] } {
+      puts $file [list $name [[$inst getMaster] getName]]
+    }
+  }
+  close $file
+  exit
+}
+
+# resized cells of the plan, whose nets are routed again
+foreach { inst master } $swaps_later {
+  $inst swapMaster $master
+}
+
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_check_types -max_slew -max_capacitance -violators
 
 # port buffers
 # the scan chains are stitched after the flow buffers its ports, so the last
@@ -89,43 +304,19 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
   utl::info FLW 981 "eco: [$bterm getName] gets [$buffer getName]"
 }
+utl::info FLW 990 "eco: $port_buffers port buffers"
 
-# clock gates whose registers see too much clock slew at the typical corner,
-# as measured on the routed database before this step
-set gate_master [[ord::get_db] findMaster $::env(ECO_GATE_CELL)]
-set gates_resized 0
-set gates_file [open $::env(ECO_GATES)]
-foreach name [split [string trim [read $gates_file]] "\n"] {
-  if { $name eq "" } {
-    continue
-  }
-  set gate [$block findInst $name]
-  if { $gate eq "NULL" } {
-    utl::error FLW 982 "eco: no clock gate $name"
-  }
-  $gate swapMaster $gate_master
-  incr gates_resized
-}
-close $gates_file
-utl::info FLW 983 "eco: $port_buffers port buffers, $gates_resized clock gates to $::env(ECO_GATE_CELL)"
+# new nets from here on are estimated from placement
+log_cmd est::set_parasitics_src placement
 
-set ::clock_tree_built 1
-log_cmd read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
-report_worst_slack -max
-report_worst_slack -min
-report_tns -max
-report_check_types -max_slew -max_capacitance -violators
-
-repair_design_helper
-
-# the ECO repairs every failing endpoint, not only the flow's share of them
-repair_timing_helper -setup -repair_tns 100
-repair_timing_helper -hold -repair_tns 100
+# hold only where it misses. At the flow's margin of 10 ps, hold repair put 83
+# buffers into run 52, each judged on its placement estimate.
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
 report_tns -min
+report_check_types -max_slew -max_capacitance -violators
 
 # only new and resized cells move
 set_placement_padding -global \
@@ -133,9 +324,7 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $placed_before $name] \
-    && [dict get $placed_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
+  if { [$inst getPlacementStatus] eq "PLACED" && [unchanged $inst] } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -148,11 +337,12 @@ check_placement -verbose
 
 # wires of every net whose pins changed or moved
 set changed_insts [dict create]
+set swapped 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { ![dict exists $placed_before $name] \
-    || [dict get $placed_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] } {
-    dict set changed_insts $name 1
+  if { ![unchanged $inst] } {
+    dict set changed_insts [$inst getName] 1
+  } elseif { [lindex [dict get $placed_before [$inst getName]] 0] ne [[$inst getMaster] getName] } {
+    incr swapped
   }
 }
 set rerouted 0
@@ -180,11 +370,27 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, $rerouted nets unrouted, $new_nets new nets"
+utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, $swapped threshold-voltage swaps in place, $rerouted nets unrouted, $new_nets new nets"
 
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-orfs_write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+if { $::env(ECO_STAGE) eq "repair" } {
+  exit
+}
+
+# the detailed route took about 20 GB on the slice, and other routes share
+# the machine, so it starts only once ECO_ROUTE_MEMORY GB are free
+while 1 {
+  set meminfo [open /proc/meminfo]
+  regexp {MemAvailable:\s+(\d+) kB} [read $meminfo] -> available
+  close $meminfo
+  if { $available >= $::env(ECO_ROUTE_MEMORY) * 1048576 } {
+    break
+  }
+  utl::info FLW 986 "eco: [expr { $available / 1048576 }] GB available, the detailed route waits for $::env(ECO_ROUTE_MEMORY)"
+  after 180000
+}
 
 # detailed route with the flow's own arguments
 set additional_args ""

@@ -19,8 +19,8 @@ if { [info exists ::env(GRT_HOLD_SLACK_MARGIN)] } {
 
 # the flow legalizes the repair after global routing with the placer's stock
 # reach (27 um). At the top, the repair's buffers on the long wires stand over
-# the partitions, up to 80 um from the nearest channel, and 204 of them failed
-# to legalize (run 56), so that step takes the reach that the level gives.
+# the partitions, far from the nearest channel, and 204 of them failed to
+# legalize (run 56), so that step takes the reach that the level gives.
 if { [info exists ::env(GRT_DETAIL_PLACEMENT_ARGS)] && [info commands detailed_placement_stock] eq "" } {
   rename detailed_placement detailed_placement_stock
   proc detailed_placement { args } {

@@ -38,7 +38,9 @@ export DONT_BUFFER_PORTS = 1
 # repeaters on the long partition-to-partition nets are first put over the
 # partitions, where there are no rows; the nearest channel can be 80 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
-export GRT_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)
+# the repair after global routing also buffers wires over the engine, up to
+# 125 um from a channel, so its legalization reaches as far as the tree's
+export GRT_DETAIL_PLACEMENT_ARGS = -max_displacement {140 30}
 
 # the top's cells fill 17% of rows split into the top region and five narrow
 # channels; routability inflation there drove global placement apart.

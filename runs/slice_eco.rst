@@ -171,3 +171,136 @@ Its setup repair crashed::
 Untried are a setup margin in the stage's own repair, a limit on the
 fan-out that ``repair_design`` may buffer, and removing ``wire9922`` before
 a second round.
+
+Second ECO, on run 54
+---------------------
+
+Run 59 is the stage on the routed slice of run 54 (``base``), which misses
+sign-off on three items that need no new placement: setup at the slow corner
+(-19.6 ps over 22 endpoints, worst ``u_crc/k_full[0]`` to
+``u_crc/v_beat[225]``), slew over 320 ps on 12 pins at the slow corner
+(worst ``u_ingress/_4215_/A``, 333 ps), and ``scan_out[0]`` to
+``scan_out[3]`` without a port buffer. Hold at the fast corner is +6.1 ps.
+
+Cause
+~~~~~
+
+Two trials on run 54's database showed why the stage of run 52 cannot simply
+be run with buffering turned off. With the changed nets estimated from
+placement, setup repair by threshold-voltage swaps alone stopped after four
+swaps at +1.3 ps, while the same database read -11.5 ps over 16 endpoints on
+the SPEF. Each swap makes the resizer estimate the nets of the swapped cell
+again from placement, and that estimate drops most of the routed wire of the
+59-load net behind ``u_crc/place5918``, which carries every failing path.
+
+The second trial found that ``global_route -start_incremental`` marks every
+net of a cell whose master changes, and ``-end_incremental`` then removes
+their wires. After 48 swaps, 131 nets had lost their wires, among them the
+critical nets of ``u_crc``, so the detailed route would have changed the very
+wires on which the swaps had been judged.
+
+Stage
+~~~~~
+
+The stage of commit 03a3ebe runs in two sessions on the same input
+(``make eco-wbm_slice``). The first plans
+the repair and writes the cells to be changed, with their new masters, to
+``eco_swaps.txt``:
+
+#. the driver of each pin over 320 ps is sized up within its own family and
+   threshold voltage, to the first size that brings every pin of its net 10%
+   under the limit on the SPEF (``ECO_SLEW_MARGIN``);
+#. ``repair_timing -setup`` with ``-sequence vt_swap,sizeup``,
+   ``-skip_buffering``, ``-skip_gate_cloning``, ``-skip_pin_swap``,
+   ``-skip_buffer_removal`` and ``-skip_size_down``, a margin of 5 ps
+   (``ECO_SETUP_MARGIN``), and the parasitics source set to
+   ``detailed_routing``, so that the nets of a swapped cell keep their
+   extracted values.
+
+The second session swaps the threshold-voltage twins of the plan before the
+incremental global route. Twins are cells whose masters have the same size
+and pin shapes (the ASAP7 twins differ only in their implant layers), and
+they keep their wires. It then resizes the other cells of the plan, adds the
+port buffers, repairs hold only where it misses (margin 0, where the flow's
+10 ps margin had added 83 buffers in run 52), legalizes the new and resized
+cells alone, and unroutes only their nets. Before the detailed route it
+waits until 24 GB of memory are free (``ECO_ROUTE_MEMORY``).
+``make eco-repair-wbm_slice`` stops before the detailed route and times the
+result on the input's SPEF, in which the four new port nets carry no
+parasitics, so its figures are estimates.
+
+The plan's own lines::
+
+  [INFO FLW-0988] eco: u_ingress/tcp_ready$_SDFF_PN0_ SDFHx1_ASAP7_75t_L to SDFHx2_ASAP7_75t_L, 197.5 ps
+  [INFO FLW-0988] eco: u_ingress/_2354_ INVx1_ASAP7_75t_R to INVx2_ASAP7_75t_R, 188.5 ps
+  [INFO FLW-0988] eco: place7242 BUFx5_ASAP7_75t_L to BUFx8_ASAP7_75t_L, 268.4 ps
+  [INFO FLW-0989] eco: 3 drivers sized up for slew, 0 pins left:
+  [INFO RSZ-0100] Repair move sequence: VTSwapSpeed SizeUpMove
+  [INFO RSZ-0094] Found 49 endpoints with setup violations.
+      final |  0 | 89 |  0 |  0 |  0 | +0.0% |  5.196 |  0.0 |  0.0 |  0 | u_cfg/request_wdata\[17\]$_DFF_P_/D
+  [INFO RSZ-0051] Resized 89 instances: 3 up, 0 up match, 0 down, 86 VT
+
+and those of the second session::
+
+  [INFO FLW-0992] eco: 86 threshold-voltage swaps, 6 resized cells from the plan
+  [INFO FLW-0990] eco: 4 port buffers
+  [INFO RSZ-0033] No hold violations found.
+  [INFO FLW-0984] eco: 10 new, resized or moved cells, 86 threshold-voltage swaps in place, 23 nets unrouted, 4 new nets
+
+The 49 endpoints are those under the 5 ps margin. Of the 86 swaps, 77 are in
+``u_crc`` and 7 are hold delay cells on the ``cfg_wdata`` inputs, whose
+paths were within the margin. All 86 go to SLVT. The port buffers are
+``BUFx2_ASAP7_75t_L``, as in run 52, and no other cell was added.
+Legalization moved no cell more than 5.9 um.
+
+Route
+~~~~~
+
+The first detailed route of run 59 stopped in its first pass, 9 minutes in,
+with 251 violations left at 90% of the die::
+
+  [ERROR DRT-1231] Pin u_stage_u_gate_head_u_icg_leaf776/CLK does not have access point
+
+The clock gate stands over 60 um from every changed cell. Its enable net,
+driven by the sized-up ``load_slew7625``, was the only one of its nets
+without wires. From commit f286795 on, the stage also unroutes every other
+net of each cell on an unrouted net::
+
+  [INFO FLW-0984] eco: 10 new, resized or moved cells, 86 threshold-voltage swaps in place, 23 nets unrouted, 4 new nets, 651 nets of their cells unrouted
+
+Among the 651 nets are 71 clock nets, most of them on the clock gates whose
+scan enable is driven by ``place7242``.
+
+Results
+~~~~~~~
+
+Figures are from ``scripts/eco_timing.tcl``, one session a corner with the
+mission constraints. Run 59's are from ``make eco-repair-wbm_slice`` on the
+database before its detailed route, timed on run 54's SPEF, and are
+estimates. Paths through the memories rest on their typical-only views.
+
+=======================================  ==============  ==============
+figure                                   run 54          run 59, estimate
+=======================================  ==============  ==============
+setup at SS, worst                       -19.6 ps        +5.1 ps
+setup at SS, endpoints that miss         22              0
+setup at SS, total                       -152.5 ps       0.0 ps
+hold at FF, worst                        +6.1 ps         +6.1 ps
+hold at SS, worst                        +21.2 ps        +21.2 ps
+slew over 320 ps at SS, TT, FF (pins)    12, 0, 0        0, --, 0
+worst slew at SS                         333.2 ps        292.0 ps
+ports without a buffer                   4               0
+cells added                              --              4
+cells swapped or resized                 --              92
+=======================================  ==============  ==============
+
+Not checked
+~~~~~~~~~~~
+
+The second detailed route had not started when this record was written: the
+stage waited for memory while two other detailed routes held 31 GB of the
+machine's 47. The routed result, its timing on its own SPEF, detailed-route
+violations, run time, peak memory and sign-off of run 59 are therefore not
+known. The first route's session peaked at 21.4 GB. Shift mode, DRC, LVS,
+antenna and IR drop were not run on the stage's result. SLVT rises by 86
+cells, against 10,867 in run 54's netlist.

@@ -74,9 +74,10 @@ The worst setup and hold paths both pass through one leaf net.
 ``post_cts.tcl`` hangs each memory's clock pin on the leaf of the nearest
 register of its former clock net, and the two context memories of a stack
 share that register, so ``clknet_leaf_88_clk`` drives both memories of banks
-0 and 1 (25 fF each, the upper pin 43 um north) besides ten register and gate
-pins. At SS the leaf buffer takes 149.0 ps and its registers are clocked about
-100 ps after the tree's other leaves::
+0 and 1 (25 fF each, the upper pin 43 um north) besides seven registers, two
+gate clones and a load inverter. At SS the leaf buffer takes 149.0 ps, and its
+output switches 129 ps after that of the leaf that clocks the capturing gate
+clone::
 
      12   68.3   85.8  149.0  420.3 ^ clkbuf_leaf_88_clk/Y (BUFx12_ASAP7_75t_L)
       5    3.9   23.3   50.9  471.2 ^ g_bank_0_u_bank_7421__leaf31/GCLK (ICGx3_ASAP7_75t_L)

@@ -109,6 +109,7 @@ pass   violations
 21     26
 28     24
 30     23
+32     18
 =====  ==========
 
 Every violation after pass 10 lies between x = 5 and 10 um and y = 10 and
@@ -122,7 +123,7 @@ vias::
 	bbox = (6.8250, 17.2630) - (6.8400, 17.2970) on Layer M3
 
 None lies at the context memories or at the strap pairs added at the row
-ends. After 30 passes and 2 hours 37 minutes the route had not finished, so
+ends. After 32 passes and 2 hours 55 minutes the route had not finished, so
 run 53 reached no routed database, GDS or sign-off run.
 
 Results
@@ -148,7 +149,7 @@ global route overflow               0                     0
 .. [1] ``analyze_power_grid`` on the global-route database with STA power at
    TT. On run 49's database the same analysis read 1.12% and 1.05%, against
    sign-off's 1.25% and 1.19%.
-.. [2] After 30 passes of detailed route, with 23 violations elsewhere.
+.. [2] After 32 passes of detailed route, with 18 violations elsewhere.
 
 Open items
 ----------
@@ -160,7 +161,7 @@ Open items
 - The memory clock pins share leaf nets with the registers nearest to them,
   and a context stack puts two 25 fF pins 43 um apart on one leaf. Each
   memory, or each stack, needs a leaf of its own.
-- The detailed route at the west pins did not converge in 30 passes. The
+- The detailed route at the west pins did not converge in 32 passes. The
   strap pair at x = 6.72 um stands in the entry of the 372 west pins.
 - Sign-off was not run on run 53, so DRC, LVS, extracted timing, power and IR
   drop at sign-off, and the ports' skew are unchecked.

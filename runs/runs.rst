@@ -67,6 +67,7 @@ run  level          RTL                          stage reached               WNS
 50   viperfish_wbm  be36e1c, clock trunk         clock tree and repair       -121.0    --        -2.0       --        --   --          top_clock_trunk
 51   viperfish_wbm  be36e1c, views of runs 48/32 global route failed        -122.5    --        +10.0      --        --   --          top_clock_trunk
 52   wbm_slice      8b90115, ECO on run 48       routed ECO, GDS             -45.0     -5,802    +3.3       --        1    --          slice_eco
+53   wbm_engine     8b90115, stack gap, straps   detailed route unfinished   -53.1     -530      -50.1      0         18   --          engine_route_second
 54   wbm_slice      be36e1c, 171 um outline      routed, GDS, sign-off       -19.6     -153      +6.1       0         0    8,767       slice_route_third
 55   viperfish_wbm  be36e1c, R2T drawn west      global route stopped        -160.4    --        +10.0      7,481     --   --          top_route_first
 56   viperfish_wbm  be36e1c, M5 ring             global route repair failed  -160.4    --        +10.0      0         --   --          top_route_first

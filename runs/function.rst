@@ -16,13 +16,13 @@ clone of commit b529e53, three levels side by side with four cores each. Every i
   PASS  mutants      2 of 2 items passed, 970 s
   real    16m11.869s
 
-=============  =================  ===========  ==============  ================  ==============
-level          bench runs         mutants all  mutants control  lines covered    branches
-=============  =================  ===========  ==============  ================  ==============
-wbm_engine     10 of 10           27 of 30     19 of 20        100%             100%
-wbm_slice      11 of 11 (top)     27 of 30     19 of 20        100%             100%
-viperfish_wbm  11 of 11           27 of 30     19 of 20        99.92%           98.88%
-=============  =================  ===========  ==============  ================  ==============
+=============  ==============  ===========  ===============  =============  ========
+level          bench runs      mutants all  mutants control  lines covered  branches
+=============  ==============  ===========  ===============  =============  ========
+wbm_engine     10 of 10        27 of 30     19 of 20         100%           100%
+wbm_slice      11 of 11 (top)  27 of 30     19 of 20         100%           100%
+viperfish_wbm  11 of 11        27 of 30     19 of 20         99.92%         98.88%
+=============  ==============  ===========  ===============  =============  ========
 
 Coverage was run with ``--only coverage`` on the same benches (engine at commit 1ed52b1, top and
 slice at b529e53) and is not part of the landing checks until RTL freeze.

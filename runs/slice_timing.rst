@@ -13,14 +13,14 @@ stall chain to start from flops, formed lane and page counts a stage ahead of th
 check, looked up digest enables as a beat enters delineation, formed region lengths for every word
 position, and kept the ring-wrap arithmetic in flops.
 
-=================  ======================  ====================================  ===========  ============
-RTL                WNS / TNS (ps)          worst path                            synth cells  placed area
-=================  ======================  ====================================  ===========  ============
-e2f94e8            -3.6 / -19.7            ``u_crc/header_crc`` to ``u_runs``     51,702       7,655 um2
-15f3354            -2.1 / -2.1             staging head to tag table to count    56,695       8,048 um2
-52fc957            +10.9 / 0               ``u_delin/beat`` to ``u_delin/state``  56,560       8,064 um2
-f1c1a9b            +11.7 / 0               ``u_crc/header_crc`` to ``u_runs``     57,859       8,171 um2
-=================  ======================  ====================================  ===========  ============
+=======  ==============  =====================================  ===========  ===========
+RTL      WNS / TNS (ps)  worst path                             synth cells  placed area
+=======  ==============  =====================================  ===========  ===========
+e2f94e8  -3.6 / -19.7    ``u_crc/header_crc`` to ``u_runs``     51,702       7,655 um2
+15f3354  -2.1 / -2.1     staging head to tag table to count     56,695       8,048 um2
+52fc957  +10.9 / 0       ``u_delin/beat`` to ``u_delin/state``  56,560       8,064 um2
+f1c1a9b  +11.7 / 0       ``u_crc/header_crc`` to ``u_runs``     57,859       8,171 um2
+=======  ==============  =====================================  ===========  ===========
 
 Slow-corner hold at f1c1a9b was +11.8 ps. Fast-corner hold before the tree is not meaningful.
 

@@ -347,7 +347,6 @@ foreach inst [$block getInsts] {
 }
 set rerouted 0
 set new_nets 0
-set unrouted {}
 foreach net [$block getNets] {
   if { [$net isSpecial] } {
     continue
@@ -355,7 +354,6 @@ foreach net [$block getNets] {
   set name [$net getName]
   if { ![dict exists $nets_before $name] } {
     incr new_nets
-    lappend unrouted $net
     continue
   }
   set moved [expr { [dict get $nets_before $name] ne [net_pins $net] }]
@@ -369,28 +367,10 @@ foreach net [$block getNets] {
   }
   if { $moved && [$net getWire] ne "NULL" } {
     odb::dbWire_destroy [$net getWire]
-    lappend unrouted $net
     incr rerouted
   }
 }
-
-# every other net of a cell on an unrouted net, so that the router finds the
-# cell's pins free. With the enable net of a clock gate alone unrouted, the
-# first route of run 59 stopped ten minutes in with DRT-1231 (pin without
-# access point) at that gate's clock pin.
-set neighbours 0
-foreach net $unrouted {
-  foreach iterm [$net getITerms] {
-    foreach other [[$iterm getInst] getITerms] {
-      set other_net [$other getNet]
-      if { $other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getWire] ne "NULL" } {
-        odb::dbWire_destroy [$other_net getWire]
-        incr neighbours
-      }
-    }
-  }
-}
-utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, $swapped threshold-voltage swaps in place, $rerouted nets unrouted, $new_nets new nets, $neighbours nets of their cells unrouted"
+utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, $swapped threshold-voltage swaps in place, $rerouted nets unrouted, $new_nets new nets"
 
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt

@@ -263,21 +263,28 @@ with 251 violations left at 90% of the die::
 
 The clock gate stands over 60 um from every changed cell. Its enable net,
 driven by the sized-up ``load_slew7625``, was the only one of its nets
-without wires. From commit f286795 on, the stage also unroutes every other
-net of each cell on an unrouted net::
+without wires, so the router had to find access to every pin of the gate
+again. A second route (commit f286795) also unrouted every other net of each
+cell on an unrouted net::
 
   [INFO FLW-0984] eco: 10 new, resized or moved cells, 86 threshold-voltage swaps in place, 23 nets unrouted, 4 new nets, 651 nets of their cells unrouted
 
-Among the 651 nets are 71 clock nets, most of them on the clock gates whose
-scan enable is driven by ``place7242``.
+It stopped at the same pin after 10 minutes, with 1,665 violations at 90% of
+its first pass, so commit a3a3998 takes that change back. In run 54's DEF the
+wires of four other nets (``net7328``, ``u_bw/_00500_``,
+``u_stage/_00551_`` and ``u_stage/_06129_``) lie on M2 and VIA23 within
+0.2 um of the pin's M2 shape. The router built the pin's access points
+before any of them existed in run 54, whereas here it meets them as fixed
+wires. The first session peaked at 20.9 GB. The second waited about 35
+minutes for memory while two other detailed routes ran.
 
 Results
 ~~~~~~~
 
 Figures are from ``scripts/eco_timing.tcl``, one session a corner with the
-mission constraints. Run 59's are from ``make eco-repair-wbm_slice`` on the
-database before its detailed route, timed on run 54's SPEF, and are
-estimates. Paths through the memories rest on their typical-only views.
+mission constraints. Run 59's are from ``make eco-repair-wbm_slice`` (commit
+03a3ebe) on the database before its detailed route, timed on run 54's SPEF,
+and are estimates. Paths through the memories rest on their typical-only views.
 
 =======================================  ==============  ==============
 figure                                   run 54          run 59, estimate
@@ -297,10 +304,13 @@ cells swapped or resized                 --              92
 Not checked
 ~~~~~~~~~~~
 
-The second detailed route had not started when this record was written: the
-stage waited for memory while two other detailed routes held 31 GB of the
-machine's 47. The routed result, its timing on its own SPEF, detailed-route
-violations, run time, peak memory and sign-off of run 59 are therefore not
-known. The first route's session peaked at 21.4 GB. Shift mode, DRC, LVS,
-antenna and IR drop were not run on the stage's result. SLVT rises by 86
-cells, against 10,867 in run 54's netlist.
+Run 59 has no routed database, so its routed timing, slew, port buffers,
+detailed-route violations and sign-off are not known, and the pending rows
+keep run 54's figures. The figures above come from the database before the
+detailed route, timed at SS and FF only. Shift mode, DRC, LVS, antenna and IR
+drop were not run. SLVT rises by 86 cells, against 10,867 in run 54's
+netlist.
+
+Untried are unrouting the nets whose wires cover the pins of each cell on an
+unrouted net, and destroying every signal wire while the router's guides are
+kept.

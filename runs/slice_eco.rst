@@ -286,9 +286,9 @@ mission constraints. Run 59's are from ``make eco-repair-wbm_slice`` (commit
 03a3ebe) on the database before its detailed route, timed on run 54's SPEF,
 and are estimates. Paths through the memories rest on their typical-only views.
 
-=======================================  ==============  ==============
+=======================================  ==============  ================
 figure                                   run 54          run 59, estimate
-=======================================  ==============  ==============
+=======================================  ==============  ================
 setup at SS, worst                       -19.6 ps        +5.1 ps
 setup at SS, endpoints that miss         22              0
 setup at SS, total                       -152.5 ps       0.0 ps
@@ -299,7 +299,7 @@ worst slew at SS                         333.2 ps        292.0 ps
 ports without a buffer                   4               0
 cells added                              --              4
 cells swapped or resized                 --              92
-=======================================  ==============  ==============
+=======================================  ==============  ================
 
 Not checked
 ~~~~~~~~~~~

@@ -147,13 +147,45 @@ foreach level {viperfish_wbm wbm_slice wbm_engine} {
   }
 }
 if { [dict size $annotated] > 0 } {
-  with_output_to_variable annotation { report_parasitic_annotation }
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] } {
     fail "parasitic annotation report not understood: $annotation"
   }
-  puts "flat timing: $unannotated drivers without parasitics"
-  if { [dict size $annotated] == 3 && $unannotated > 0 } {
-    fail "$unannotated drivers have no parasitics"
+
+  # a driver whose net has no load (a spare output, a tree's dummy load) has
+  # no wire, so no extractor writes it
+  set loaded {}
+  # nets that cross a partition boundary are split between two SPEFs, so
+  # their drivers read as partially annotated; only the first list counts
+  set partial 0
+  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  foreach line [lrange [split $annotation "\n"] 1 end] {
+    set name [string trim $line]
+    if { [regexp {^Found } $name] } {
+      break
+    }
+    if { $name eq "" } {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      if { [get_ports -quiet $name] eq "" } {
+        fail "unannotated driver $name not found"
+      }
+      lappend loaded $name
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || [catch { get_full_name $net }] } {
+      continue
+    }
+    if { [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1 } {
+      lappend loaded $name
+    }
+  }
+  puts "flat timing: $unannotated drivers without parasitics, [llength $loaded] of them with a load, $partial partially annotated"
+  if { [dict size $annotated] == 3 && [llength $loaded] > 0 } {
+    fail "[llength $loaded] loaded drivers have no parasitics, for example [lrange $loaded 0 4]"
   }
 }
 

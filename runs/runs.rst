@@ -12,67 +12,69 @@ give the repair's own last figures (hold within its 10 ps margin), and run 23
 was read from the tree's database in a separate session. Runs on the placeholder netlists (ports of the interface,
 a few registers and the memories) only tried the scripts.
 
-===  =============  ============================  ==========================  ========  ========  =========  ========  ===  ==========  ===================
-run  level          RTL                           stage reached               WNS (ps)  TNS (ps)  hold (ps)  overflow  DRC  area (um2)  record
-===  =============  ============================  ==========================  ========  ========  =========  ========  ===  ==========  ===================
-1    wbm_slice      placeholder                   placement repair            -246.6    -5,268    0.1        0.19      --   617         scan_and_gates
-2    wbm_engine     placeholder                   placement repair            -267.7    -15,541   -24.6      0.19      --   1,388       partition_grid
-3    viperfish_wbm  placeholder partitions        detailed placement failed   --        --        --         --        --   --          top_floorplan
-4    wbm_engine     a99cfbd (working tree)        detailed placement          -130.2    -94,714   --         0.19      --   --          engine_place
-5    wbm_slice      e2f94e8, 108 um outline       global placement refused    --        --        --         --        --   7,675       slice_outline
-6    wbm_engine     e2f94e8                       detailed placement          -146.3    -24,499   --         0.19      --   --          engine_place
-7    wbm_engine     e2f94e8                       placement repair            -48.8     -130.6    0.0        0.19      --   5,656       engine_place
-8    wbm_engine     e2f94e8                       placement repair            -46.1     -72.2     0.1        0.19      --   5,655       engine_place
-9    wbm_engine     e2f94e8                       placement repair            -1.9      -13.2     0.0        0.19      --   5,652       engine_place
-10   wbm_slice      e2f94e8, 159 um outline       placement repair            -3.6      -19.7     0.1        0.19      --   7,655       slice_place
-11   wbm_slice      e2f94e8, 159 um outline       placement repair            -3.0      -28.9     0.0        0.19      --   7,605       slice_place
-12   wbm_slice      e2f94e8, 159 um outline       placement repair and ECO    10.1      0.0       0.0        0.19      --   7,606       eco_margin
-13   wbm_engine     e2f94e8                       placement repair and ECO    11.4      0.0       0.0        0.19      --   5,652       eco_margin
-14   viperfish_wbm  e2f94e8, views before trees   placement repair stopped    -3,997.6  --        --         --        --   1,728       clock_tree_first
-15   viperfish_wbm  e2f94e8, views after trees    detailed placement and ECO  -279.1    -2,928    -398.6     --        --   2,033       top_place
-16   wbm_slice      fe48ac4                       placement repair and ECO    16.3      0.0       -0.0       --        --   8,198       route_congestion
-17   wbm_engine     fe48ac4, channel blockages    global placement stopped    --        --        --         --        --   --          route_congestion
-18   wbm_engine     fe48ac4                       placement repair and ECO    11.2      0.0       0.1        --        --   5,670       route_congestion
-19   wbm_slice      fe48ac4, port buffer first    clock tree stopped          --        --        --         --        --   --          clock_tree_second
-20   wbm_slice      fe48ac4, memories off         clock tree repair failed    -31.6     --        -18.6      --        --   --          clock_tree_second
-21   wbm_engine     fe48ac4, memories off         clock tree repair stopped   -97.4     --        --         --        --   --          clock_tree_second
-22   wbm_slice      fe48ac4, gate clones          clock tree and repair       -17.1     -90.6     4.6        --        --   9,416       clock_tree_second
-23   wbm_engine     fe48ac4, gate clones          clock tree and repair       -71.5     -2,517    -32.7      --        --   6,776       clock_tree_second
-24   wbm_slice      run 22, strict adjustments    global route stopped        --        --        --         over      --   --          route_congestion
-25   wbm_engine     run 23, strict adjustments    global route stopped        --        --        --         over      --   --          route_congestion
-26   wbm_slice      run 22                        global route and repair     -24.2     -679.4    5.8        0         --   9,460       route_congestion
-27   wbm_engine     run 23                        global route stopped        --        --        --         over      --   --          route_congestion
-28   wbm_slice      8b90115                       global route and repair     -29.2     -129.5    -1.5       0         --   --          engine_corridor
-29   wbm_engine     8b90115, memories north       global route stopped        --        --        --         2,761     --   --          engine_corridor
-30   wbm_engine     8b90115, west pins in band    pin placement failed        --        --        --         --        --   --          engine_corridor
-31   wbm_engine     8b90115, south pins           global route and repair     -90.0     -60,793   --         0         --   --          engine_corridor
-32   wbm_engine     8b90115, columns on sites     global route and repair     -179.8    -67,923   --         0         --   --          engine_corridor
-33   viperfish_wbm  93cef90, views of runs 28/29  placement repair            -189.3    -881      10.3       --        --   2,009       top_place_second
-34   viperfish_wbm  4301c39, chain ends           placement repair            -62.3     -3,246    21.4       --        --   2,082       top_place_second
-35   viperfish_wbm  4301c39                       clock tree failed           --        --        --         --        --   --          top_place_second
-36   viperfish_wbm  be36e1c, arrival registers    placement repair            -154.5    -5,751    15.6       --        --   2,040       top_place_second
-37   viperfish_wbm  be36e1c, queue region         global placement failed     --        --        --         --        --   --          top_place_second
-38   viperfish_wbm  be36e1c, queue drawn west     clock tree repair failed    -70.4     -683      -351.7     --        --   2,062       top_place_second
-39   viperfish_wbm  be36e1c, M6/M7 estimate       placement repair            +29.9     0         21.1       --        --   1,868       top_place_second
-40   viperfish_wbm  be36e1c, partitions as sinks  clock tree repair failed    -261.7    -25,940   -348.6     --        --   --          top_place_second
-41   wbm_engine     8b90115, gates on macro tree  clock tree and repair       -69.8     --        -93.6      --        --   --          clock_tree_third
-42   wbm_engine     8b90115, gates moved up       clock tree and repair       -29.0     --        -68.0      --        --   --          clock_tree_third
-43   wbm_slice      8b90115, gates moved up       clock tree and repair       -9.2      --        -123.1     --        --   --          clock_tree_third
-44   wbm_engine     8b90115, subtree, moved up    clock tree and repair       -25.4     --        -121.9     --        --   --          clock_tree_third
-45   wbm_slice      8b90115, subtree, moved up    clock tree and repair       -28.6     --        -117.9     --        --   --          clock_tree_third
-46   wbm_engine     8b90115, gates drive leaves   clock tree and repair       -7.8      --        -51.1      --        --   --          clock_tree_third
-47   wbm_slice      8b90115, gates drive leaves   clock tree and repair       +1.0      0         +2.5       --        --   --          clock_tree_third
-48   wbm_slice      8b90115, tree of run 47       routed, GDS, sign-off       -11.6     -158      +0.9       0         1    8,758       slice_route_second
-49   wbm_engine     8b90115, tree of run 46       routed, GDS, sign-off       -151.3    -42,880   -80.2      0         2    6,513       engine_route_first
-50   viperfish_wbm  be36e1c, clock trunk          clock tree and repair       -121.0    --        -2.0       --        --   --          top_clock_trunk
-51   viperfish_wbm  be36e1c, views of runs 48/32  global route failed         -122.5    --        +10.0      --        --   --          top_clock_trunk
-52   wbm_slice      8b90115, ECO on run 48        routed ECO, GDS             -45.0     -5,802    +3.3       --        1    --          slice_eco
-53   wbm_engine     8b90115, stack gap, straps    detailed route unfinished   -53.1     -530      -50.1      0         18   --          engine_route_second
-54   wbm_slice      be36e1c, 171 um outline       routed, GDS, sign-off       -19.6     -153      +6.1       0         0    8,767       slice_route_third
-55   viperfish_wbm  be36e1c, R2T drawn west       global route stopped        -160.4    --        +10.0      7,481     --   --          top_route_first
-56   viperfish_wbm  be36e1c, M5 ring              global route repair failed  -160.4    --        +10.0      0         --   --          top_route_first
-57   viperfish_wbm  be36e1c, 1056 um, mean        clock tree failed           -162.2    --        -54.4      --        --   --          top_route_first
-===  =============  ============================  ==========================  ========  ========  =========  ========  ===  ==========  ===================
+===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
+run  level          RTL                           stage reached               WNS (ps)     TNS (ps)  hold (ps)  overflow  DRC    area (um2)  record
+===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
+1    wbm_slice      placeholder                   placement repair            -246.6       -5,268    0.1        0.19      --     617         scan_and_gates
+2    wbm_engine     placeholder                   placement repair            -267.7       -15,541   -24.6      0.19      --     1,388       partition_grid
+3    viperfish_wbm  placeholder partitions        detailed placement failed   --           --        --         --        --     --          top_floorplan
+4    wbm_engine     a99cfbd (working tree)        detailed placement          -130.2       -94,714   --         0.19      --     --          engine_place
+5    wbm_slice      e2f94e8, 108 um outline       global placement refused    --           --        --         --        --     7,675       slice_outline
+6    wbm_engine     e2f94e8                       detailed placement          -146.3       -24,499   --         0.19      --     --          engine_place
+7    wbm_engine     e2f94e8                       placement repair            -48.8        -130.6    0.0        0.19      --     5,656       engine_place
+8    wbm_engine     e2f94e8                       placement repair            -46.1        -72.2     0.1        0.19      --     5,655       engine_place
+9    wbm_engine     e2f94e8                       placement repair            -1.9         -13.2     0.0        0.19      --     5,652       engine_place
+10   wbm_slice      e2f94e8, 159 um outline       placement repair            -3.6         -19.7     0.1        0.19      --     7,655       slice_place
+11   wbm_slice      e2f94e8, 159 um outline       placement repair            -3.0         -28.9     0.0        0.19      --     7,605       slice_place
+12   wbm_slice      e2f94e8, 159 um outline       placement repair and ECO    10.1         0.0       0.0        0.19      --     7,606       eco_margin
+13   wbm_engine     e2f94e8                       placement repair and ECO    11.4         0.0       0.0        0.19      --     5,652       eco_margin
+14   viperfish_wbm  e2f94e8, views before trees   placement repair stopped    -3,997.6     --        --         --        --     1,728       clock_tree_first
+15   viperfish_wbm  e2f94e8, views after trees    detailed placement and ECO  -279.1       -2,928    -398.6     --        --     2,033       top_place
+16   wbm_slice      fe48ac4                       placement repair and ECO    16.3         0.0       -0.0       --        --     8,198       route_congestion
+17   wbm_engine     fe48ac4, channel blockages    global placement stopped    --           --        --         --        --     --          route_congestion
+18   wbm_engine     fe48ac4                       placement repair and ECO    11.2         0.0       0.1        --        --     5,670       route_congestion
+19   wbm_slice      fe48ac4, port buffer first    clock tree stopped          --           --        --         --        --     --          clock_tree_second
+20   wbm_slice      fe48ac4, memories off         clock tree repair failed    -31.6        --        -18.6      --        --     --          clock_tree_second
+21   wbm_engine     fe48ac4, memories off         clock tree repair stopped   -97.4        --        --         --        --     --          clock_tree_second
+22   wbm_slice      fe48ac4, gate clones          clock tree and repair       -17.1        -90.6     4.6        --        --     9,416       clock_tree_second
+23   wbm_engine     fe48ac4, gate clones          clock tree and repair       -71.5        -2,517    -32.7      --        --     6,776       clock_tree_second
+24   wbm_slice      run 22, strict adjustments    global route stopped        --           --        --         over      --     --          route_congestion
+25   wbm_engine     run 23, strict adjustments    global route stopped        --           --        --         over      --     --          route_congestion
+26   wbm_slice      run 22                        global route and repair     -24.2        -679.4    5.8        0         --     9,460       route_congestion
+27   wbm_engine     run 23                        global route stopped        --           --        --         over      --     --          route_congestion
+28   wbm_slice      8b90115                       global route and repair     -29.2        -129.5    -1.5       0         --     --          engine_corridor
+29   wbm_engine     8b90115, memories north       global route stopped        --           --        --         2,761     --     --          engine_corridor
+30   wbm_engine     8b90115, west pins in band    pin placement failed        --           --        --         --        --     --          engine_corridor
+31   wbm_engine     8b90115, south pins           global route and repair     -90.0        -60,793   --         0         --     --          engine_corridor
+32   wbm_engine     8b90115, columns on sites     global route and repair     -179.8       -67,923   --         0         --     --          engine_corridor
+33   viperfish_wbm  93cef90, views of runs 28/29  placement repair            -189.3       -881      10.3       --        --     2,009       top_place_second
+34   viperfish_wbm  4301c39, chain ends           placement repair            -62.3        -3,246    21.4       --        --     2,082       top_place_second
+35   viperfish_wbm  4301c39                       clock tree failed           --           --        --         --        --     --          top_place_second
+36   viperfish_wbm  be36e1c, arrival registers    placement repair            -154.5       -5,751    15.6       --        --     2,040       top_place_second
+37   viperfish_wbm  be36e1c, queue region         global placement failed     --           --        --         --        --     --          top_place_second
+38   viperfish_wbm  be36e1c, queue drawn west     clock tree repair failed    -70.4        -683      -351.7     --        --     2,062       top_place_second
+39   viperfish_wbm  be36e1c, M6/M7 estimate       placement repair            +29.9        0         21.1       --        --     1,868       top_place_second
+40   viperfish_wbm  be36e1c, partitions as sinks  clock tree repair failed    -261.7       -25,940   -348.6     --        --     --          top_place_second
+41   wbm_engine     8b90115, gates on macro tree  clock tree and repair       -69.8        --        -93.6      --        --     --          clock_tree_third
+42   wbm_engine     8b90115, gates moved up       clock tree and repair       -29.0        --        -68.0      --        --     --          clock_tree_third
+43   wbm_slice      8b90115, gates moved up       clock tree and repair       -9.2         --        -123.1     --        --     --          clock_tree_third
+44   wbm_engine     8b90115, subtree, moved up    clock tree and repair       -25.4        --        -121.9     --        --     --          clock_tree_third
+45   wbm_slice      8b90115, subtree, moved up    clock tree and repair       -28.6        --        -117.9     --        --     --          clock_tree_third
+46   wbm_engine     8b90115, gates drive leaves   clock tree and repair       -7.8         --        -51.1      --        --     --          clock_tree_third
+47   wbm_slice      8b90115, gates drive leaves   clock tree and repair       +1.0         0         +2.5       --        --     --          clock_tree_third
+48   wbm_slice      8b90115, tree of run 47       routed, GDS, sign-off       -11.6        -158      +0.9       0         1      8,758       slice_route_second
+49   wbm_engine     8b90115, tree of run 46       routed, GDS, sign-off       -151.3       -42,880   -80.2      0         2      6,513       engine_route_first
+50   viperfish_wbm  be36e1c, clock trunk          clock tree and repair       -121.0       --        -2.0       --        --     --          top_clock_trunk
+51   viperfish_wbm  be36e1c, views of runs 48/32  global route failed         -122.5       --        +10.0      --        --     --          top_clock_trunk
+52   wbm_slice      8b90115, ECO on run 48        routed ECO, GDS             -45.0        -5,802    +3.3       --        1      --          slice_eco
+53   wbm_engine     8b90115, stack gap, straps    detailed route unfinished   -53.1        -530      -50.1      0         18     --          engine_route_second
+54   wbm_slice      be36e1c, 171 um outline       routed, GDS, sign-off       -19.6        -153      +6.1       0         0      8,767       slice_route_third
+55   viperfish_wbm  be36e1c, R2T drawn west       global route stopped        -160.4       --        +10.0      7,481     --     --          top_route_first
+56   viperfish_wbm  be36e1c, M5 ring              global route repair failed  -160.4       --        +10.0      0         --     --          top_route_first
+57   viperfish_wbm  be36e1c, 1056 um, mean        clock tree failed           -162.2       --        -54.4      --        --     --          top_route_first
+58   viperfish_wbm  be36e1c, 1056 um, latest      detailed route unfinished   -228.6       -7,050    +10.0      0         2,192  --          top_route_first
+59   wbm_slice      be36e1c, ECO on run 54        ECO route stopped           +5.1 (est.)  0         +6.1       --        --     --          slice_eco
+===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

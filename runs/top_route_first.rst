@@ -96,3 +96,95 @@ tree repair, hold buffers       2,089       2,089       549
 global route rounds             stopped     18          about 25
 global route overflow           7,481       0           0
 ==============================  ==========  ==========  ==========
+
+Run 58, global and detailed route
+---------------------------------
+
+The global route of run 58 converged to no overflow after about 25 rounds.
+Its repair legalized every buffer with the reach of 140 um (34 had failed at
+90 um), ended setup at -228.6 ps (``u_slice1/bw_ready``, 155 endpoints) and
+met hold with 1,140 more buffers::
+
+    final |     112 |     642 |       77 |      2 |    10 |    -0.0% | -228.600 |    -7049.8 |   -10011.4 |    155 | u_slice1/bw_ready
+    final |       0 |    1140 |            0 |    +0.1% |  10.039 |   0.000 | bw0_addr[35]
+
+Setup fell by about 100 ps from the tree's step at the same endpoint, so the
+trunk balance, measured with the M6 and M7 estimate, does not hold once the
+router assigns the clock nets their layers (the platform allows clock wires
+from M4 up).
+
+Detailed routing (eight threads, 13.7 GB) was slow to converge and had not
+ended at the landing:
+
+=====  ==========
+pass   violations
+=====  ==========
+0      11,519
+1      4,953
+2      4,861
+3      2,767
+4      2,540
+5      2,399
+8      2,192
+=====  ==========
+
+Every violation of pass 5 lies between x = 25 and 50 um, in the top region
+beside the memories, where the R2T generator and the event queue were drawn
+into one 30 um band (1,081 end-of-line keep-outs, 646 shorts, 220 spacing,
+mostly on M2 to M4). The band is too crowded for the drawn cells; the draw
+must spread them over the whole region, or leave the R2T generator where
+the placer put it. The top therefore has no routed database, GDS or sign-off
+run yet.
+
+First flat timing, with the top estimated
+-----------------------------------------
+
+``scripts/flat_timing.tcl`` ran on the final netlists and extracted SPEF of
+the slice (run 54, read four times by ``read_spef -path``) and of the engine
+(run 49), and on the top's netlist after the global route of run 58 with the
+global router's parasitics (``estimate_parasitics -global_routing
+-spef_file``). The top's wires are therefore estimates, and the memories rest
+on their typical views. Worst slack of the paths through each port group, in
+ps, setup at SS and hold at FF in mission mode:
+
+=========  ===========  ===========  ===========  ===========  ============
+group      u_slice0     u_slice1     u_slice2     u_slice3     check
+=========  ===========  ===========  ===========  ===========  ============
+tcp        +124.9       +92.8        +129.1       -25.1        setup
+           -26.8        +24.4        -46.9        -14.8        hold
+bw         -30.4        -48.8        -18.3        -42.0        setup
+           -9.7         +40.4        -29.9        -14.3        hold
+lk         +484.3       +439.3       +548.9       +467.3       setup
+fl         +511.6       +253.4       +554.7       +531.5       setup
+cfg        -84.4        +48.4        +336.2       +369.5       setup
+           +117.7       +9.7         -61.1        -52.9        hold
+evt        +514.8       +296.8       +643.3       +714.5       setup
+           +17.2        +37.6        -53.6        -43.8        hold
+scan       +52.8        +447.8       +325.7       -51.2        setup
+           -1.0         -105.5       +33.6        +33.6        hold
+=========  ===========  ===========  ===========  ===========  ============
+
+The engine's groups read setup +439.3 (lk), +253.4 (fl), +162.5 (tp),
++158.3 (tev), -93.2 (cfg), +11.5 (ho) and +27.3 (rel) at SS, and its paths
+inside miss by -142.3 ps, as its own sign-off of run 49 did. In shift mode at
+SS every path has over 5 ns of setup. The registers on the two sides of each
+boundary are 79 to 192 ps apart (the script's skew section at SS and FF),
+against the 30 ps of the plan:
+
+==========  ==========  ==========
+partition   SS (ps)     FF (ps)
+==========  ==========  ==========
+u_engine    +131.7      +122.8
+u_slice0    +146.5      +79.2
+u_slice1    -185.3      -129.0
+u_slice2    -192.0      -104.7
+u_slice3    -179.2      -97.7
+==========  ==========  ==========
+
+The lookup and fill groups, which carry the plan's long boundary, have 250 to
+550 ps to spare in every placement. The misses are on the groups that meet
+the top's own registers and ports (``bw``, ``cfg``, ``tcp``, ``evt`` and the
+scan links), and they follow the clock offsets above rather than the wires.
+The port budgets are therefore not rebudgeted on this run. The one rebudget
+waits for flat timing on the routed top with extracted parasitics and a trunk
+that holds its balance after routing.

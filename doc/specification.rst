@@ -588,7 +588,11 @@ a ratio of 7.6 to 1, longer than the strip of about six to one that the plan ass
 outline below takes its figures again from the synthesized levels.
 
 Channels hold repeaters, pipeline flops and clock buffers of the top. Partitions route on M1 to M5.
-The top routes signals on M6 and M7 over the partitions and its power on M8 and M9.
+The top routes signals on M6 and M7 over the partitions and its power on M8 and M9. M6 is then the
+top's only horizontal layer over 83% of the die. The global router takes a block's own obstruction
+on M5 to block most of M6 above it too (4 of 9 tracks a gcell were left), so the top reads copies of
+the partition abstracts whose M5 obstruction is a ring of 1 um at the outline and blocks M5 inside
+the ring in its own floorplan. The hand-off abstracts keep their full obstruction.
 
 Frozen outline
 ~~~~~~~~~~~~~~

@@ -11,26 +11,28 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 39 in `runs/runs.rst` (partitions as views, 1044 um outline).
+The picture is the placed top of run 58 in `runs/runs.rst` (partitions as views, 1056 um outline).
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -11.6 ps routed (35 endpoints); engine -151.3 ps routed without repair after global routing; top -122.5 ps after its clock tree (trunk, estimated wires) | `signoff run` on run 48 (slice, flow 18cb6e4) and run 49 (engine, flow 6a84faf); `runs/top_clock_trunk.rst` and run 50 |
-| hold at FF, routed with extracted parasitics | slice +0.9 ps; engine -80.2 ps (198 endpoints) | `signoff run` on runs 48 and 49 |
-| detailed route | slice 1 violation, engine 2 (M4 spacing at a memory pin that abuts the next memory of its stack) | `runs/slice_route_second.rst`, `runs/engine_route_first.rst` |
+| core clock 889 ps at SS, setup | slice -19.6 ps routed (22 endpoints); engine -151.3 ps routed without repair after global routing; top -228.6 ps after its global route, not detail-routed | `signoff run` on run 54 (slice, commit 209018c) and run 49 (engine, flow 6a84faf); run 58 (`runs/top_route_first.rst`) |
+| hold at FF, routed with extracted parasitics | slice +6.1 ps; engine -80.2 ps (198 endpoints) | `signoff run` on runs 54 and 49 |
+| detailed route | slice 0 violations; engine 2 (run 49); top unfinished, 2,192 after 9 passes | `runs/slice_route_third.rst`, `runs/engine_route_first.rst`, `runs/top_route_first.rst` |
+| flat timing, every slice placement | first run on the routed partitions with the top's global-route estimate: setup -217.7 ps, hold -105.5 ps; lookup and fill groups +253 to +555 ps in all four placements (estimate) | `scripts/flat_timing.tcl` on run 58, `runs/top_route_first.rst` |
+| registers across a boundary within 30 ps | 79 to 192 ps (estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 19.0%, engine 18.1%; top 22.6% (placed) | `make slvt-check` on runs 48 and 49, placement figures of run 39 |
-| starting utilization 52% | floorplan: slice 51.4% (53.0% counting the memories' keep-outs), engine 32.3%; routed: slice 53.4%, engine 37.7%; top 15.3% placed | `make utilization-check` on runs 48 and 49, `make outline`, `make floorplan-check-all` on run 39 |
+| SLVT at most 35% of cells | routed: slice 18.8%, engine 18.1%; top 22.6% (placed) | `make slvt-check` on runs 54 and 49, placement figures of run 39 |
+| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.7%; top 15.3% placed (run 39) | `make outline` and `make utilization-check` on runs 54 and 49 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 1.25% (VDD) and 1.19% (VSS); top not measured | `signoff run` on runs 48 and 49 |
-| cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,972, engine 49,732 instances with taps and buffers; top 13,120 placed | `signoff run` on runs 48 and 49, `make utilization-check`, run 39 |
-| benches, coverage and mutants | every run passes; mutants 27 of 30 and 19 of 20 at every level; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst` |
-| scan: four chains a partition, full scan | chains shift intact on both routed partitions (slice 4 x 2,486 to 2,487 flops, engine 4 x 2,096) and on the placed top (5 chains, 12,581 to 12,586 flops in each full top chain) | `make scan-check` on the final databases of runs 48 and 49 and the placement of run 39 |
+| static IR drop within 3% (0.5% a partition) | slice passes at its own level (run 54); engine 1.25% (VDD) and 1.19% (VSS) (run 49); top not measured | `signoff run` on runs 54 and 49 |
+| cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
+| benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
+| scan: four chains a partition, full scan | chains shift intact on both routed partitions of runs 48 and 49 (slice 4 x 2,486 to 2,487 flops, engine 4 x 2,096) and on the placed top (5 chains) | `make scan-check` on runs 48 and 49 and the placement of run 39 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
@@ -85,11 +87,11 @@ and keep-outs leave free (Specification, section "Frozen outline").
 
 | level | frozen outline | utilization | flow's outline now |
 |---|---|---|---|
-| `wbm_slice` | 171 x 130 um | 51.8% | 168 x 130 um, 53.0% |
+| `wbm_slice` | 171 x 130 um | 51.8% | 171 x 130 um, 52.0% |
 | `wbm_engine` | 250 x 130 um, set by its memory columns | 35.9% | 250 x 130 um |
-| `viperfish_wbm` | 1056 x 138 um, set by the partitions and channels | 16.7% | 1044 x 138 um |
+| `viperfish_wbm` | 1056 x 138 um, set by the partitions and channels | 16.7% | 1056 x 138 um |
 
-The flow's settings and the floorplan check still hold the 168 um slice and the 1044 um die.
+The flow and the floorplan check use the frozen outline since run 54.
 After the freeze, a change to the RTL needs a reason from a run record, a design review finding or
 a failing test, and its commit names that reason.
 
@@ -98,23 +100,25 @@ a failing test, and its commit names that reason.
 Closed so far: the specification and interface documents, both protocol models, the full RTL of
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
 coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
-and stitching, every level synthesized and placed on the designed floorplan, both partitions
-routed to GDS with a whole `signoff run` each (runs 48 and 49), and a top clock trunk whose tree
-repair no longer runs out of hold buffers.
+and stitching, every level synthesized and placed on the designed floorplan, the slice routed to
+GDS on its frozen outline with no route violation and a whole `signoff run` (run 54), the engine
+routed to GDS with a whole `signoff run` (run 49), and the top's global route over the partitions
+with no overflow (run 58).
 
 Open, in the order they will be worked:
 
-- The routed ECO step (`make eco-LEVEL`) on both partitions. On the slice it clears slew, clock
-  slew at TT and the `scan_out` port buffers, but a buffer that the placement estimate underrated
-  takes setup from -11.6 to -45.0 ps (run 52), so sign-off still reads the database of run 48. The
-  engine needs setup (-151.3 ps) and hold (-80.2 ps) repair.
-- A gap between stacked memories in both floorplans, for the last detailed-route violations, and
-  the engine's IR drop (1.25% against 0.5%).
-- The slice outline of the freeze (171 um, the flow still uses 168 um), then the top's global
-  route, which still overflowed on M6 over the partitions, its detailed route, GDS and
-  `signoff run`.
-- Hand-off views from the routed partitions for the top, flat timing with extracted parasitics,
-  the one rebudget of the port budgets, the top's IR drop and the cross-boundary skew.
+- The top's detailed route: the R2T generator and the event queue are drawn into one band of the
+  top region, where every violation of run 58 lies. Then its GDS, `signoff run`, IR drop, flat
+  timing with extracted parasitics and the one rebudget of the port budgets.
+- The top's clock trunk: balanced with an M6 and M7 estimate, it leaves registers across the
+  boundaries 79 to 192 ps apart once routed (flat timing on run 58's estimate), and balancing to
+  the partitions' mean register arrival, which setup wants, misses hold at FF on the `tcp` and `bw`
+  port nets (run 57).
+- The engine's second run (run 53, stack gap, row-end straps, setup repair after global routing):
+  its detailed route kept 18 violations at the west pins and was stopped, so sign-off still reads
+  run 49 (setup -151.3 ps, hold -80.2 ps, IR 1.25%).
+- The routed ECO of the slice (run 59): its plan reads +5.1 ps setup with no slew miss and buffered
+  `scan_out` ports before routing, but its detailed route stops with DRT-1231 at a clock-gate pin.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
   non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
   is not checked against the receive rings (ring base and size writes are); task indices must be

@@ -111,7 +111,23 @@ met hold with 1,140 more buffers::
 Setup fell by about 100 ps from the tree's step at the same endpoint, so the
 trunk balance, measured with the M6 and M7 estimate, does not hold once the
 router assigns the clock nets their layers (the platform allows clock wires
-from M4 up).
+from M4 up). Sessions on the tree's database of run 58, with the global
+router's parasitics and no repair, read the latest rising arrival of ``clk``
+at the slow corner at each partition pin and at a register of the top region
+(``u_event_queue/arriving_entry[0][1]``), in ps:
+
+=================================  ========  ========  ========  ========  ========  ===========
+parasitics                         u_slice0  u_slice1  u_engine  u_slice2  u_slice3  top region
+=================================  ========  ========  ========  ========  ========  ===========
+placement, M6 and M7 estimate      592.3     566.2     586.9     593.8     579.2     991.3
+global route, clock on M4 to M7    609.8     580.8     661.7     664.4     646.4     1060.9
+global route, clock on M6 and M7   608.7     577.5     610.1     609.1     591.1     1015.5
+=================================  ========  ========  ========  ========  ========  ===========
+
+With the clock nets held to M6 and M7 the pins spread over 33 ps instead of
+84 ps, and each stands 405 to 438 ps before the top region's register against
+the 421 to 424 ps of the views. The top's clock nets now route on M6 and M7
+(``MIN_CLK_ROUTING_LAYER``), which no run has yet taken to detailed routing.
 
 Detailed routing (eight threads, 13.7 GB) was slow to converge and had not
 ended at the landing:

@@ -49,6 +49,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # top signals on M6 and M7 above the partitions, supply mesh on M8 and M9
 export MAX_ROUTING_LAYER = M7
 export IO_PLACER_H = M6
+# the trunk is balanced with the M6 and M7 estimate; routed from M4 up, the
+# partition pins of run 58's tree spread over 84 ps at global route, on M6
+# and M7 over 33 ps
+export MIN_CLK_ROUTING_LAYER = M6
 export IO_PLACER_V = M7
 
 # the partitions' chains come first on 0 to 3, the top's own flops follow

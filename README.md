@@ -110,10 +110,11 @@ Open, in the order they will be worked:
 - The top's detailed route: the R2T generator and the event queue are drawn into one band of the
   top region, where every violation of run 58 lies. Then its GDS, `signoff run`, IR drop, flat
   timing with extracted parasitics and the one rebudget of the port budgets.
-- The top's clock trunk: balanced with an M6 and M7 estimate, it leaves registers across the
-  boundaries 79 to 192 ps apart once routed (flat timing on run 58's estimate), and balancing to
-  the partitions' mean register arrival, which setup wants, misses hold at FF on the `tcp` and `bw`
-  port nets (run 57).
+- The top's clock trunk: balanced with an M6 and M7 estimate, it left registers across the
+  boundaries 79 to 192 ps apart with clock wires from M4 up (flat timing on run 58's estimate). Its
+  clock nets are now held to M6 and M7, where the partition pins spread over 33 ps at global route,
+  but no run has routed that yet. Balancing to the partitions' mean register arrival, which setup
+  wants, misses hold at FF on the `tcp` and `bw` port nets (run 57).
 - The engine's second run (run 53, stack gap, row-end straps, setup repair after global routing):
   its detailed route kept 18 violations at the west pins and was stopped, so sign-off still reads
   run 49 (setup -151.3 ps, hold -80.2 ps, IR 1.25%).

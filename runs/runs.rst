@@ -72,7 +72,7 @@ run  level          RTL                           stage reached               WN
 55   viperfish_wbm  be36e1c, R2T drawn west       global route stopped        -160.4       --        +10.0      7,481     --     --          top_route_first
 56   viperfish_wbm  be36e1c, M5 ring              global route repair failed  -160.4       --        +10.0      0         --     --          top_route_first
 57   viperfish_wbm  be36e1c, 1056 um, mean        clock tree failed           -162.2       --        -54.4      --        --     --          top_route_first
-58   viperfish_wbm  be36e1c, 1056 um, latest      detailed route unfinished   -228.6       -7,050    +10.0      0         2,192  --          top_route_first
+58   viperfish_wbm  be36e1c, 1056 um, latest      detailed route unfinished   -228.6       -7,050    +10.0      0         1,682  --          top_route_first
 59   wbm_slice      be36e1c, ECO on run 54        ECO route stopped           +5.1 (est.)  0         +6.1       --        --     --          slice_eco
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 

@@ -142,6 +142,7 @@ pass   violations
 4      2,540
 5      2,399
 8      2,192
+11     1,682
 =====  ==========
 
 Every violation of pass 5 lies between x = 25 and 50 um, in the top region

@@ -20,7 +20,7 @@ been measured so far, with the run that measured each figure.
 |---|---|---|
 | core clock 889 ps at SS, setup | slice -19.6 ps routed (22 endpoints); engine -151.3 ps routed without repair after global routing; top -228.6 ps after its global route, not detail-routed | `signoff run` on run 54 (slice, commit 209018c) and run 49 (engine, flow 6a84faf); run 58 (`runs/top_route_first.rst`) |
 | hold at FF, routed with extracted parasitics | slice +6.1 ps; engine -80.2 ps (198 endpoints) | `signoff run` on runs 54 and 49 |
-| detailed route | slice 0 violations; engine 2 (run 49); top unfinished, 2,192 after 9 passes | `runs/slice_route_third.rst`, `runs/engine_route_first.rst`, `runs/top_route_first.rst` |
+| detailed route | slice 0 violations; engine 2 (run 49); top unfinished, 1,682 after 12 passes | `runs/slice_route_third.rst`, `runs/engine_route_first.rst`, `runs/top_route_first.rst` |
 | flat timing, every slice placement | first run on the routed partitions with the top's global-route estimate: setup -217.7 ps, hold -105.5 ps; lookup and fill groups +253 to +555 ps in all four placements (estimate) | `scripts/flat_timing.tcl` on run 58, `runs/top_route_first.rst` |
 | registers across a boundary within 30 ps | 79 to 192 ps (estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |

@@ -10,12 +10,17 @@ source $::env(FLOW_ROOT)/common/port_flops.tcl
 # each in its placed order, so the long wires are the registered task port
 # and event arrivals. Detailed placement legalizes them. A placement region
 # there made the global placer diverge (GPL-0305).
+# Cells are spread evenly by their rank in x. Scaled by position, the cells
+# already in the top region and in the first channels fell into strips 2 um
+# wide beside the bitmap's pins, where detailed routing stopped at 1,682
+# violations (run 58). The band starts 4 um east of the bitmap, whose pins
+# the bitmap's own logic needs.
 # The chains are stitched after the move, so that no scan link runs back to
 # where a moved flop was placed first.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign [die_box] llx lly urx ury
-set west [expr { round(($llx + 4.0 + 33.25 + 2.0) * $dbu) }]
+set west [expr { round(($llx + 4.0 + 33.25 + 4.0) * $dbu) }]
 set east [expr { round(($llx + 4.0 + 54.0 + 12.0 - 1.0) * $dbu) }]
 
 foreach module { u_event_queue u_r2t_gen } {
@@ -31,16 +36,21 @@ foreach module { u_event_queue u_r2t_gen } {
 
   set low ""
   set high ""
+  set order {}
   foreach inst $cells {
     lassign [$inst getLocation] x y
     if { $low eq "" || $x < $low } { set low $x }
     if { $high eq "" || $x > $high } { set high $x }
+    lappend order [list $x $inst]
   }
-  set span [expr { max(1, $high - $low) }]
-  foreach inst $cells {
+  set count [llength $order]
+  set rank 0
+  foreach item [lsort -integer -index 0 $order] {
+    set inst [lindex $item 1]
     lassign [$inst getLocation] x y
-    set x [expr { $west + round(double($x - $low) * ($east - $west) / $span) }]
+    set x [expr { $west + round(double($rank) * ($east - $west) / $count) }]
     $inst setLocation $x $y
+    incr rank
   }
   utl::info FLW 954 [format "%s: %d cells from x %.1f-%.1f um drawn into %.1f-%.1f um" $module \
     [llength $cells] [expr { $low / double($dbu) }] [expr { $high / double($dbu) }] \

@@ -15,7 +15,11 @@ insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clk_port_buf
   -net_name clk_port_root -location [list $x $y]
 
 # memories onto the register tree, each on the leaf net of the nearest
-# register that shared its clock net before the tree
+# register that shared its clock net before the tree and whose leaf carries
+# no other memory. The two context memories of an engine stack took one leaf,
+# 149 ps at SS with both pins 43 um apart, and set the worst setup and hold
+# paths (run 53).
+set memory_leaves {}
 foreach entry $::memory_clocks {
   lassign $entry pin net registers
   set box [$pin getBBox]
@@ -24,14 +28,22 @@ foreach entry $::memory_clocks {
   set leaf $net
   set nearest ""
   foreach register $registers {
+    set candidate [[$register findITerm CLK] getNet]
+    if { [lsearch -exact $memory_leaves [$candidate getName]] >= 0 } {
+      continue
+    }
     lassign [$register getLocation] rx ry
     set distance [expr { abs($rx - $x) + abs($ry - $y) }]
     if { $nearest eq "" || $distance < $nearest } {
       set nearest $distance
-      set leaf [[$register findITerm CLK] getNet]
+      set leaf $candidate
     }
   }
+  if { $nearest eq "" } {
+    utl::error FLW 973 "clock: no free register leaf for [[$pin getInst] getName]"
+  }
   $pin connect $leaf
+  lappend memory_leaves [$leaf getName]
   utl::info FLW 972 "clock: [[$pin getInst] getName] on [$leaf getName]"
 }
 

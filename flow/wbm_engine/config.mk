@@ -11,6 +11,10 @@ export CORE_AREA = 1.08 1.08 248.92 128.92
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/wbm_engine/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/wbm_engine/pins.tcl
 export PDN_TCL = $(FLOW_ROOT)/wbm_engine/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/wbm_engine/post_pdn.tcl
+
+# the side ports' band above the south edge (pins.tcl, post_pdn.tcl)
+export PORT_BAND = 43.0
 
 # partitions route on M2 to M5 and leave M6 and above to the top
 export MAX_ROUTING_LAYER = M5

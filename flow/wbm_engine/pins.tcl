@@ -1,7 +1,7 @@
 source $::env(FLOW_ROOT)/common/floorplan_util.tcl
 
 lassign [die_box] llx lly urx ury
-set band 43.0
+set band $::env(PORT_BAND)
 set middle [expr { ($llx + $urx) / 2.0 }]
 
 # every side port enters the corridor under the memories, where the ports,

@@ -116,6 +116,19 @@ set_propagated_clock [all_clocks]
 # the model would carry a source latency into its arcs
 set_clock_latency -source 0 [all_clocks]
 
+# mean register arrival behind the clock pin, from which the port budgets
+# count, for the top's trunk
+set mean [mean_clock_arrival clk]
+if { ![string is double -strict $mean] || $mean <= 0.0 } {
+  fail "mean clock arrival '$mean' not understood"
+}
+set clock_file $views/${level}_${corner}_clock.txt
+set handle [open $clock_file.part w]
+puts $handle [format "clk %.2f" $mean]
+close $handle
+file rename -force $clock_file.part $clock_file
+puts [format "write views: mean clock arrival %.2f ps at %s" $mean $corner]
+
 # each view is renamed into place once complete, since a running top flow
 # may read it at any stage
 set view $views/${level}_$corner.lib

@@ -379,6 +379,23 @@ if { $::env(ECO_STAGE) eq "repair" } {
   exit
 }
 
+# Routed around the old wires, the detailed route stopped twice with DRT-1231
+# at a clock gate pin that M2 wires of untouched neighbours had closed off
+# (run 59). With ECO_REROUTE_ALL every signal wire goes, and the detailed
+# route follows a new global route of the whole block.
+if { $::env(ECO_REROUTE_ALL) } {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  utl::info FLW 994 "eco: every signal wire removed, $unrouted nets"
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+}
+
 # the detailed route took about 20 GB on the slice, and other routes share
 # the machine, so it starts only once ECO_ROUTE_MEMORY GB are free
 while 1 {

@@ -22,10 +22,10 @@ check-early: ci-flow
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory xcheck checks
 
-signoff-wbm_slice signoff-wbm_engine: signoff-%: layout-%
+signoff-wbm_slice signoff-wbm_engine: signoff-%: eco-final-%
 	signoff run signoff/$*.toml --out build/signoff/$*
 
-signoff-viperfish_wbm: layout-wbm_slice layout-wbm_engine
+signoff-viperfish_wbm: eco-final-wbm_slice eco-final-wbm_engine
 	$(MAKE) --no-print-directory views-wbm_slice views-wbm_engine
 	$(MAKE) --no-print-directory layout-viperfish_wbm
 	signoff run signoff/viperfish_wbm.toml --out build/signoff/viperfish_wbm

@@ -36,7 +36,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
-.PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
+.PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
   $(addprefix eco-timing-,$(ECO_LEVELS))
 
 $(addprefix eco-input-,$(ECO_LEVELS)): eco-input-%:
@@ -57,6 +57,13 @@ $(addprefix eco-repair-,$(ECO_LEVELS)): eco-repair-%: eco-input-%
 	NEW_NETS=1 $(call eco_timing,$*,6_eco_grt,SS,func,WC)
 	NEW_NETS=1 $(call eco_timing,$*,6_eco_grt,FF,func,BC)
 	@grep -h "^eco timing" $(call eco_logs,$*)/eco_timing_6_eco_grt_*.log
+
+# a partition's final database; the step runs again only when the routed
+# database is newer than its result
+$(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
+	@if [ ! $(call eco_dir,$*)/6_final.odb -nt $(call eco_from,$*)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory eco-$*; \
+	fi
 
 $(addprefix eco-,$(ECO_LEVELS)): eco-%: eco-input-%
 	$(call eco_run,$*,plan,6_eco_plan)

@@ -15,7 +15,7 @@ views_ring = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk print-PARTITION_M5_RING | sed -n 's/^[A-Z_0-9]*: //p'
 
 views_write = LEVEL=$(1) CORNER=$(2) LIB_FILES="$$($(call views_libs,$(1),$(3)))" \
-  ODB=$(call flow_results,$(1))/$(VIEWS_STAGE).odb SPEF=$(call flow_results,$(1))/$(VIEWS_STAGE).spef \
+  ODB=$(call final_results,$(1))/$(VIEWS_STAGE).odb SPEF=$(call final_results,$(1))/$(VIEWS_STAGE).spef \
   SDC=$(CURDIR)/constraints/$(1)/func.sdc VIEWS_DIR=$(VIEWS_DIR) \
   openroad -exit -no_splash -no_init -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/$(1)_$(2).log $(CURDIR)/scripts/write_views.tcl
 
@@ -29,9 +29,9 @@ $(addprefix views-,$(VIEWS_PARTITIONS)): views-%:
 	  openroad -exit -no_splash -no_init $(CURDIR)/scripts/top_abstract.tcl
 
 # source:destination pairs of each level
-handoff_files = $(call flow_results,$(1))/6_final.gds:$(1)/$(1).gds \
-  $(call flow_results,$(1))/6_final.v:$(1)/$(1).v \
-  $(call flow_results,$(1))/6_final.spef:$(1)/$(1).spef \
+handoff_files = $(call final_results,$(1))/6_final.gds:$(1)/$(1).gds \
+  $(call final_results,$(1))/6_final.v:$(1)/$(1).v \
+  $(call final_results,$(1))/6_final.spef:$(1)/$(1).spef \
   $(CURDIR)/constraints/$(1)/func.sdc:$(1)/func.sdc \
   $(CURDIR)/constraints/$(1)/shift.sdc:$(1)/shift.sdc \
   $(if $(filter $(1),$(VIEWS_PARTITIONS)),$(VIEWS_DIR)/$(1).lef:$(1)/$(1).lef \
@@ -39,7 +39,7 @@ handoff_files = $(call flow_results,$(1))/6_final.gds:$(1)/$(1).gds \
 
 # every view must be newer than its level's final database
 handoff_views = $(foreach level,$(VIEWS_PARTITIONS),$(foreach view,$(VIEWS_DIR)/$(level).lef \
-  $(foreach corner,slow fast typical,$(VIEWS_DIR)/$(level)_$(corner).lib),$(view):$(call flow_results,$(level))/6_final.odb))
+  $(foreach corner,slow fast typical,$(VIEWS_DIR)/$(level)_$(corner).lib),$(view):$(call final_results,$(level))/6_final.odb))
 
 handoff:
 	@status=0; \

@@ -27,3 +27,20 @@ if { [info exists ::env(GRT_DETAIL_PLACEMENT_ARGS)] && [info commands detailed_p
     detailed_placement_stock {*}$::env(GRT_DETAIL_PLACEMENT_ARGS) {*}$args
   }
 }
+
+# After the repair at the top, the incremental route of the moved nets spent
+# 42 minutes on five gcells at the slices' east edges, where their M5 ring
+# and the stacks onto their last strap pair leave 3 horizontal tracks, and
+# then stopped the run with GRT-0232 (run 60). A level with
+# GRT_INCREMENTAL_ALLOW_CONGESTION leaves such gcells to the detailed router,
+# and the congestion report of each incremental route still lists them.
+if { [info exists ::env(GRT_INCREMENTAL_ALLOW_CONGESTION)] && $::env(GRT_INCREMENTAL_ALLOW_CONGESTION)
+     && [info commands global_route_stock] eq "" } {
+  rename global_route global_route_stock
+  proc global_route { args } {
+    if { "-end_incremental" in $args } {
+      lappend args -allow_congestion
+    }
+    global_route_stock {*}$args
+  }
+}

@@ -41,6 +41,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
 # the repair after global routing also buffers wires over the engine, up to
 # 125 um from a channel, so its legalization reaches as far as the tree's
 export GRT_DETAIL_PLACEMENT_ARGS = -max_displacement {140 30}
+export GRT_INCREMENTAL_ALLOW_CONGESTION = 1
 
 # the top's cells fill 17% of rows split into the top region and five narrow
 # channels; routability inflation there drove global placement apart.
@@ -67,6 +68,10 @@ export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
 # partitions' insertion, then the common post-tree step
 export PRE_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/clock.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/post_cts.tcl
+# the partition pins are balanced to the latest register behind them, or to
+# the registers' mean arrival, which the port budgets count from
+export TRUNK_BALANCE ?= latest
+export PARTITION_VIEWS = $(PARTITION_BUILD)/views
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl
 
 # placement estimates of the top's signal wires

@@ -31,13 +31,35 @@ proc view_insertion { libs master } {
   utl::error FLW 984 "no Liberty view of $master among $libs"
 }
 
+# TRUNK_BALANCE mean balances to the registers' mean arrival, which the
+# views write beside their Liberty
+proc view_mean { master corner } {
+  set file $::env(PARTITION_VIEWS)/${master}_${corner}_clock.txt
+  if { ![file readable $file] } {
+    utl::error FLW 995 "no mean clock arrival of $master at $file"
+  }
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if { ![regexp {^clk ([0-9.]+)\s*$} $text -> value] } {
+    utl::error FLW 996 "$file: '$text' not understood"
+  }
+  return $value
+}
+
 set insertion {}
 foreach pin $::partition_clocks {
   set master [[[$pin getInst] getMaster] getName]
   if { ![dict exists $insertion $master] } {
-    dict set insertion $master [view_insertion $libs $master]
-    utl::info FLW 985 [format "clock trunk: %s insertion %.1f ps at %s" $master \
-      [dict get $insertion $master] $corner]
+    if { $::env(TRUNK_BALANCE) eq "mean" } {
+      dict set insertion $master [view_mean $master $corner]
+    } elseif { $::env(TRUNK_BALANCE) eq "latest" } {
+      dict set insertion $master [view_insertion $libs $master]
+    } else {
+      utl::error FLW 997 "TRUNK_BALANCE is '$::env(TRUNK_BALANCE)', neither mean nor latest"
+    }
+    utl::info FLW 985 [format "clock trunk: %s insertion %.1f ps at %s (%s)" $master \
+      [dict get $insertion $master] $corner $::env(TRUNK_BALANCE)]
   }
 }
 

@@ -165,3 +165,28 @@ Open items
   strap pair at x = 6.72 um stands in the entry of the 372 west pins.
 - Sign-off was not run on run 53, so DRC, LVS, extracted timing, power and IR
   drop at sign-off, and the ports' skew are unchecked.
+
+Third run, leaves and the side-port band
+----------------------------------------
+
+Run 61 (flow of commit 1ea515b) takes both open items of run 53. Each memory
+now takes the clock leaf of the nearest register whose leaf carries no other
+memory, and the second strap pair from each side edge loses its M2 to M5 via
+stacks across the band of the side ports (``PORT_BAND``, 43 um), so that the
+west pins enter the corridor past straps without vias. At global route it
+read:
+
+==================================  ====================  ====================
+figure at global route              run 53                run 61
+==================================  ====================  ====================
+setup at SS (ps)                    -53.1                 -28.1
+hold at FF (ps)                     -50.1                 -44.3
+register clock pins over 60 ps, TT  3                     0
+==================================  ====================  ====================
+
+The worst hold endpoint is the clock side of ``u_context``, whose leaf
+``clknet_leaf_88`` runs 109.6 ps and reaches the memory's pin with 108 ps of
+slew. The detailed route (four threads) was in its first pass with 12,625
+violations when the machine was replaced, and the database was lost, so
+run 61 has no routed figure. Run 66 rebuilds the engine from the RTL on the
+same flow.

@@ -74,7 +74,17 @@ run  level          RTL                           stage reached               WN
 57   viperfish_wbm  be36e1c, 1056 um, mean        clock tree failed           -162.2       --        -54.4      --        --     --          top_route_first
 58   viperfish_wbm  be36e1c, 1056 um, latest      detailed route unfinished   -228.6       -7,050    +10.0      0         1,682  --          top_route_first
 59   wbm_slice      be36e1c, ECO on run 54        ECO route stopped           +5.1 (est.)  0         +6.1       --        --     --          slice_eco
+60   viperfish_wbm  be36e1c, R2T spread by rank   global route stopped        -231.8       --        --         0         --     --          top_route_second
+61   wbm_engine     be36e1c, own memory leaves    detailed route lost         -28.1        --        -44.3      0         --     --          engine_route_second
+62   wbm_slice      be36e1c, ECO, all rerouted    ECO routed, GDS             -7.3         --        -2.1       --        0      --          slice_eco
+63   viperfish_wbm  be36e1c, 1056 um, mean        clock tree                  -163.4       --        -29.9      --        --     --          top_route_second
+64   viperfish_wbm  be36e1c, R2T spread by rank   global route lost           --           --        --         --        --     --          top_route_second
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
+
+Runs 60 to 64 lost their databases and logs when the machine was replaced,
+runs 61 and 64 in the middle of a route, so their figures are those read
+while they ran. Runs 60 and 61 give their global-route figures. Run 63
+stopped after the tree and gives the figures of its repair.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -314,3 +314,36 @@ netlist.
 Untried are unrouting the nets whose wires cover the pins of each cell on an
 unrouted net, and destroying every signal wire while the router's guides are
 kept.
+
+Third ECO, every wire rerouted
+------------------------------
+
+Run 62 is the stage of commit 5c08831 on run 54's routed slice, with
+``ECO_REROUTE_ALL`` (the default since). After the repair and the
+legalization the stage destroys every signal wire and routes the whole
+block globally again before the detailed route, so that no pin meets wires
+that the router did not lay itself, as the clock gate of run 59 did. The
+plan and the repair are those of run 59.
+
+The detailed route ended with no violation after 86 minutes on three threads
+and peaked at 21 GB. Figures are from ``scripts/eco_timing.tcl`` on the
+routed database and its own SPEF, one session a corner.
+
+=======================================  ==============  ==============
+figure                                   run 54          run 62
+=======================================  ==============  ==============
+setup at SS, worst                       -19.6 ps        -7.3 ps
+setup at SS, endpoints that miss         22              11
+hold at SS, worst                        +21.2 ps        +24.4 ps
+hold at FF, worst                        +6.1 ps         -2.1 ps (1)
+slew over 320 ps at SS (pins)            12              0
+ports without a buffer                   4               0
+register clock pins over 60 ps at TT     --              1
+detailed-route violations                0               0
+=======================================  ==============  ==============
+
+A full rerouting moves every wire of the critical nets, so the slack of the
+plan (+5.1 ps, judged on run 54's wires) is not kept. The 5 ps margin of the
+plan did not cover that. The database and its sign-off run were lost when the
+machine was replaced, before the sign-off run ended, and run 65 rebuilds the
+slice from its RTL through the same stage.

@@ -8,10 +8,12 @@ check_chains_wbm_slice := 4
 check_chains_wbm_engine := 4
 check_chains_viperfish_wbm := 5
 
-# the newest placed or later database of the flow, or CHECK_ODB_<level>; by
-# time, because a rerun leaves the previous run's later stages in place
+# the newest placed or later database of the flow, the ECO's final one
+# included, or CHECK_ODB_<level>; by time, because a rerun leaves the
+# previous run's later stages in place
 check_stages := 3_3_place_gp 3_place 4_cts 5_1_grt 5_2_route 5_3_fillcell 6_final
-check_odb = $(or $(CHECK_ODB_$(1)),$(shell ls -t $(foreach stage,$(check_stages),$(call check_base,$(1))/$(stage).odb) 2>/dev/null | head -n 1))
+check_odb = $(or $(CHECK_ODB_$(1)),$(shell ls -t $(foreach stage,$(check_stages),$(call check_base,$(1))/$(stage).odb) \
+  $(call final_results,$(1))/6_final.odb 2>/dev/null | head -n 1))
 
 .PHONY: checks scan-check flat-timing skew-check slvt-check utilization-check \
   $(addprefix checks-db-,$(CHECK_LEVELS)) $(addprefix checks-netlist-,$(CHECK_LEVELS)) \

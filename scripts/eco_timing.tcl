@@ -159,7 +159,8 @@ if { [info exists ::env(GATES)] && $::env(GATES) ne "" } {
   close $out
 }
 
-# a signal port must meet one buffer or hold delay cell and nothing else
+# a signal port that is read or driven must meet one buffer or hold delay
+# cell and nothing else
 set unbuffered {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -167,6 +168,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
+  if { [llength $iterms] == 0 } {
+    continue
+  }
   if { [llength $iterms] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
     lappend unbuffered [$bterm getName]
   }

@@ -266,7 +266,9 @@ report_check_types -max_slew -max_capacitance -violators
 # port buffers
 # the scan chains are stitched after the flow buffers its ports, so the last
 # flop of each chain drives its scan_out pin directly. A port that meets one
-# buffer or hold delay cell (HB) keeps it.
+# buffer or hold delay cell (HB) keeps it. An unread input gets none: its
+# buffer would drive nothing (run 66 buffered 53 such inputs of the engine,
+# which sign-off read as undriven pins and fighting drivers).
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set inset [expr { round(1.5 * $dbu) }]
@@ -278,6 +280,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set iterms [$net getITerms]
+  if { [llength $iterms] == 0 } {
+    continue
+  }
   if { [llength $iterms] == 1 && [regexp {^(BUF|HB)} [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
     continue
   }

@@ -57,4 +57,45 @@ foreach module { u_event_queue u_r2t_gen } {
     [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
 }
 
+# far-slice stages
+# the cfg, response and event stages of the eastern slices, and their reset
+# flops, connect the top region to a channel 600 to 850 um away, so any x
+# between has the same wire length. The placer left west stages in the
+# channel east of the engine, 650 um from the top region in one cycle
+# (-434 ps at global route, run 67). Each is drawn into its own channel.
+set engine [$block findInst u_engine]
+if { $engine eq "NULL" } {
+  utl::error FLW 955 "top placement: no u_engine"
+}
+set engine_box [$engine getBBox]
+set channel [expr { round(12.0 * $dbu) }]
+set margin [expr { round(1.0 * $dbu) }]
+dict set span west [list [expr { [$engine_box xMin] - $channel + $margin }] [expr { [$engine_box xMin] - $margin }]]
+dict set span east [list [expr { [$engine_box xMax] + $margin }] [expr { [$engine_box xMax] + $channel - $margin }]]
+
+foreach side { west east } {
+  set order {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if { [regexp {^g_far\[[0-9]\]\.(u_[a-z]+_([a-z]+)/|reset_([a-z]+)\y)} $name -> unit stage flop]
+         && "$stage$flop" eq $side } {
+      lappend order [list [lindex [$inst getLocation] 1] $inst]
+    }
+  }
+  if { [llength $order] == 0 } {
+    utl::error FLW 956 "top placement: no far-slice stage on the $side side"
+  }
+  lassign [dict get $span $side] low high
+  set count [llength $order]
+  set rank 0
+  foreach item [lsort -integer -index 0 $order] {
+    set inst [lindex $item 1]
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr { $low + ($rank % 4) * ($high - $low) / 4 }] $y
+    incr rank
+  }
+  utl::info FLW 957 [format "far-slice stages: %d cells drawn into %.1f-%.1f um" $count \
+    [expr { $low / double($dbu) }] [expr { $high / double($dbu) }]]
+}
+
 source $::env(FLOW_ROOT)/common/scan_stitch.tcl

@@ -79,12 +79,19 @@ run  level          RTL                           stage reached               WN
 62   wbm_slice      be36e1c, ECO, all rerouted    ECO routed, GDS             -7.3         --        -2.1       --        0      --          slice_eco
 63   viperfish_wbm  be36e1c, 1056 um, mean        clock tree                  -163.4       --        -29.9      --        --     --          top_route_second
 64   viperfish_wbm  be36e1c, R2T spread by rank   global route lost           --           --        --         --        --     --          top_route_second
+65   wbm_slice      be36e1c, rebuild with ECO     ECO routed, GDS, sign-off   -7.3         -38       -2.1       0         0      --          rebuild
+66   wbm_engine     be36e1c, rebuild with ECO     ECO routed, GDS, sign-off   -65.8        -6,687    -31.3      0         0      --          rebuild
+67   viperfish_wbm  be36e1c, rebuild              detailed route stopped      -293.4       -8,193    +10.0      0         --     --          rebuild
+68   viperfish_wbm  be36e1c, far stages drawn     detailed placement          --           --        --         --        --     --          rebuild
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
 runs 61 and 64 in the middle of a route, so their figures are those read
 while they ran. Runs 60 and 61 give their global-route figures. Run 63
 stopped after the tree and gives the figures of its repair.
+
+Runs 65 and 66 give the routed ECO's figures from ``scripts/eco_timing.tcl``
+and run 67 those of its repair after global routing.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

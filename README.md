@@ -11,16 +11,17 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 58 in `runs/runs.rst` (partitions as views, 1056 um outline).
+The picture is the placed top of run 68 in `runs/runs.rst` (partitions as views, 1056 um outline),
+with the far-slice pipeline stages drawn into the channels beside the engine.
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -19.6 ps routed (22 endpoints); engine -151.3 ps routed without repair after global routing; top -228.6 ps after its global route, not detail-routed | `signoff run` on run 54 (slice, commit 209018c) and run 49 (engine, flow 6a84faf); run 58 (`runs/top_route_first.rst`) |
-| hold at FF, routed with extracted parasitics | slice +6.1 ps; engine -80.2 ps (198 endpoints) | `signoff run` on runs 54 and 49 |
-| detailed route | slice 0 violations; engine 2 (run 49); top unfinished, 1,682 after 12 passes | `runs/slice_route_third.rst`, `runs/engine_route_first.rst`, `runs/top_route_first.rst` |
+| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -65.8 ps, routed ECO (307 endpoints); top -293.4 ps after its global route, not detail-routed | `signoff run` on run 65 (slice, commit c369ebb); `make eco-timing-wbm_engine` on run 66; run 67 (`runs/rebuild.rst`) |
+| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -31.3 ps (143 endpoints) | `signoff run` on run 65; `make eco-timing-wbm_engine` on run 66 |
+| detailed route | slice 0 violations and engine 0, each with its ECO (runs 65 and 66); top stopped in its first pass (run 67) | `runs/rebuild.rst` |
 | flat timing, every slice placement | first run on the routed partitions with the top's global-route estimate: setup -217.7 ps, hold -105.5 ps; lookup and fill groups +253 to +555 ps in all four placements (estimate) | `scripts/flat_timing.tcl` on run 58, `runs/top_route_first.rst` |
 | registers across a boundary within 30 ps | 79 to 192 ps (estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
@@ -100,26 +101,26 @@ a failing test, and its commit names that reason.
 Closed so far: the specification and interface documents, both protocol models, the full RTL of
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
 coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
-and stitching, every level synthesized and placed on the designed floorplan, the slice routed to
-GDS on its frozen outline with no route violation and a whole `signoff run` (run 54), the engine
-routed to GDS with a whole `signoff run` (run 49), and the top's global route over the partitions
-with no overflow (run 58).
+and stitching, every level synthesized and placed on the designed floorplan, and a rebuild of both
+partitions from the RTL through their routed ECO steps with no route violation (runs 65 and 66),
+the slice with a whole `signoff run`. The top's global route over the partitions ends with no
+overflow (run 67).
 
 Open, in the order they will be worked:
 
-- The top's detailed route: the R2T generator and the event queue are drawn into one band of the
-  top region, where every violation of run 58 lies. Then its GDS, `signoff run`, IR drop, flat
-  timing with extracted parasitics and the one rebudget of the port budgets.
-- The top's clock trunk: balanced with an M6 and M7 estimate, it left registers across the
-  boundaries 79 to 192 ps apart with clock wires from M4 up (flat timing on run 58's estimate). Its
-  clock nets are now held to M6 and M7, where the partition pins spread over 33 ps at global route,
-  but no run has routed that yet. Balancing to the partitions' mean register arrival, which setup
-  wants, misses hold at FF on the `tcp` and `bw` port nets (run 57).
-- The engine's second run (run 53, stack gap, row-end straps, setup repair after global routing):
-  its detailed route kept 18 violations at the west pins and was stopped, so sign-off still reads
-  run 49 (setup -151.3 ps, hold -80.2 ps, IR 1.25%).
-- The routed ECO of the slice (run 59): its plan reads +5.1 ps setup with no slew miss and buffered
-  `scan_out` ports before routing, but its detailed route stops with DRT-1231 at a clock-gate pin.
+- The top from placement again with the far-slice stages in their channels (run 68 placed them),
+  then its detailed route, GDS, `signoff run`, IR drop, flat timing with extracted parasitics and
+  the one rebudget of the port budgets. Run 67 missed setup by -293.4 ps at global route, because
+  the placer had left those stages 650 um from the top region.
+- The port budgets: with the trunk balanced to the partitions' latest registers, partition
+  registers run about 150 ps ahead of the top's at SS, so outputs that a slice drives straight to a
+  top pin (`bw1_valid`, -13.2 ps during run 67's hold repair) and inputs that a slice takes straight
+  from a top pin lose that margin, and the top has no rows on those nets. Balancing to the mean
+  register arrival needs a partition hold budget on those inputs instead (runs 57 and 63).
+- The engine's ECO again with unread inputs left unbuffered: run 66's put buffers on 53 of them,
+  and its setup (-65.8 ps at SS), hold (-31.3 ps at FF) and slew (49 pins) still miss.
+- The slice's last misses after its ECO: -7.3 ps setup at SS on 11 endpoints and -2.1 ps hold at
+  FF on one.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
   non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
   is not checked against the receive rings (ring base and size writes are); task indices must be

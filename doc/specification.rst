@@ -499,7 +499,9 @@ and fails if any of them refuses it.
 
 The cfg requests and responses, the error events and the reset of the eastern slices pass two
 pipeline stages, one in the channel west of the engine and one east of it, because those slices
-are 600 to 850 um from the top region.
+are 600 to 850 um from the top region. The placer puts a stage anywhere on the line between its
+two ends at the same wire length, so the flow draws each stage and its reset flop into its own
+channel after global placement (run record "Rebuild from the RTL on a new machine").
 
 ``top_event_queue`` collects the error events of the four slices and the refusals of the generator
 in an eight-entry queue, which firmware reads through the EVENT register. Each source has an

@@ -123,6 +123,24 @@ legalizes::
   [INFO FLW-0957] far-slice stages: 417 cells drawn into 425.0-435.0 um
   [INFO FLW-0957] far-slice stages: 395 cells drawn into 687.0-697.0 um
 
+Checks on the partitions
+------------------------
+
+The project's own checks ran on the routed ECO databases of runs 65 and 66::
+
+  slvt share: PASS wbm_slice: SLVT 10952 of 57914 cells, 18.9% (LVT 15628, RVT 31334; 76730 other instances left out), limit 35%
+  slvt share: PASS wbm_engine: SLVT 9088 of 45324 cells, 20.1% (LVT 13309, RVT 22927; 68187 other instances left out), limit 35%
+  utilization: wbm_slice 6_final.odb: 52.3% (59920 cells, 8826 um2 in 16890 um2 of free core, macros 4668 um2), not judged
+  utilization: wbm_engine 6_final.odb: 37.9% (49539 cells, 6668 um2 in 17603 um2 of free core, macros 14045 um2), not judged
+  scan shift: PASS 4 chains
+  scan shift: FAIL wbm_engine bench does not build
+
+The slice's four chains (2,486 to 2,487 flops) shift intact. The engine's
+netlist does not build in the shift bench, because the ECO's buffers on its
+unread inputs drive the input ports::
+
+  %Error-ASSIGNIN: build/checks/wbm_engine/netlist.v:47436:8: Assigning to input/const variable: 'cfg_wdata'
+
 Not checked
 -----------
 

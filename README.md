@@ -27,10 +27,10 @@ been measured so far, with the run that measured each figure.
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 18.8%, engine 18.1%; top 22.6% (placed) | `make slvt-check` on runs 54 and 49, placement figures of run 39 |
-| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.7%; top 15.3% placed (run 39) | `make outline` and `make utilization-check` on runs 54 and 49 |
+| SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1%; top 22.6% (placed) | `make slvt-check` on runs 65 and 66, placement figures of run 39 |
+| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on run 54, `make utilization-check` on runs 65 and 66 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice passes at its own level (run 54); engine 1.25% (VDD) and 1.19% (VSS) (run 49); top not measured | `signoff run` on runs 54 and 49 |
+| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.56% (VDD) and 0.58% (VSS); top not measured | `signoff run` on runs 65 and 66 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on both routed partitions of runs 48 and 49 (slice 4 x 2,486 to 2,487 flops, engine 4 x 2,096) and on the placed top (5 chains) | `make scan-check` on runs 48 and 49 and the placement of run 39 |

@@ -33,7 +33,7 @@ been measured so far, with the run that measured each figure.
 | static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.56% (VDD) and 0.58% (VSS); top not measured | `signoff run` on runs 65 and 66 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
-| scan: four chains a partition, full scan | chains shift intact on both routed partitions of runs 48 and 49 (slice 4 x 2,486 to 2,487 flops, engine 4 x 2,096) and on the placed top (5 chains) | `make scan-check` on runs 48 and 49 and the placement of run 39 |
+| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 65 (4 x 2,486 to 2,487 flops) and on the placed top (5 chains, run 39); run 66's engine netlist (4 x 2,096 flops) does not build in the shift bench, because of the ECO's buffers on unread inputs | `make scan-check` on runs 65 and 66 and the placement of run 39 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.

@@ -141,6 +141,22 @@ unread inputs drive the input ports::
 
   %Error-ASSIGNIN: build/checks/wbm_engine/netlist.v:47436:8: Assigning to input/const variable: 'cfg_wdata'
 
+Sign-off
+--------
+
+``signoff run signoff/wbm_engine.toml --record`` on run 66 ended::
+
+  SIGNOFF FAIL wbm_engine (not signed off): 22 passed; failed: structure, routing, clocks; open: ir, slack, electrical
+
+Routing and clocks failed only because their pending rows, written for
+run 49, no longer cover a failure, and those rows are gone. DRC, LVS,
+mutants and the gate-level benches pass. ``runs/signoff.csv`` holds its
+figures. The slice's run (``signoff/wbm_slice.toml``, on run 65) had passed
+every check it had finished at the landing except slack and the stale
+electrical row. Its DRC, mutants and gate-level benches were still running,
+so its figures in ``runs/signoff.csv`` are still those of run 54, which run
+65 reproduces before its ECO.
+
 Not checked
 -----------
 

@@ -69,7 +69,9 @@ export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
 export PRE_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/clock.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/post_cts.tcl
 # the partition pins are balanced to the latest register behind them, or to
-# the registers' mean arrival, which the port budgets count from
+# the registers' mean arrival, which the port budgets count from. Balanced to
+# the mean, the top needed 2,711 hold buffers, and 229 of them found no place
+# in the channels (DPL-0036, run 70).
 export TRUNK_BALANCE ?= latest
 export PARTITION_VIEWS = $(PARTITION_BUILD)/views
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl

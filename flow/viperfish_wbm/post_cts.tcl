@@ -7,10 +7,12 @@ set corner [lindex $::env(CORNERS) 0]
 set libs $::env([string toupper $corner]_LIB_FILES)
 
 # the latest partition register after the clock pin. Its registers' mean
-# arrival (268 ps in the slice at the slow corner, against 427 at the latest)
-# would suit setup at the boundary better, but a trunk balanced to it missed
-# hold at the fast corner on the tcp and bw port nets, which meet the slice
-# pins directly over the slices, where hold buffers find no rows (run 57).
+# arrival (266 ps in the slice at the slow corner, against 420 at the latest)
+# is the reference of the port budgets and would suit setup at the boundary
+# better, but a trunk balanced to it missed hold at the fast corner on the
+# tcp and bw port nets, which meet the slice pins directly over the slices,
+# where hold buffers find no rows (runs 57 and 70). Balanced to the latest,
+# those inputs miss setup by the difference instead (run 69).
 proc view_insertion { libs master } {
   foreach lib $libs {
     if { ![string match ${master}_* [file tail $lib]] } {

@@ -604,14 +604,15 @@ level's outline from its synthesized netlist of that RTL. Every flop that the fl
 scan twin is counted at the twin's area, and each memory blocks its own area and its 2 um keep-out
 within the core. The width is the one at which the cells fill 52% of the core that the memories and
 keep-outs leave free, at the flow's height and core margins. Tap cells, which the floorplan adds
-(59 um² in the slice), are not counted.
+(59 um² in the slice), are not counted. The figures below are those of ``make outline`` on commit
+da62629, with the top's floorplan of run 71.
 
 =============  ===========  ================  ============  ===============  ============
 level          cells        memories and      width at      frozen outline   utilization
                (um²)        keep-outs (um²)   52% (um)      (um)
 =============  ===========  ================  ============  ===============  ============
-wbm_slice      8,455        5,232             170.5         171 x 130        51.8%
-wbm_engine     5,562        16,151            212.4         250 x 130        35.9%
+wbm_slice      8,455        5,283             170.9         171 x 130        52.0%
+wbm_engine     5,562        16,211            212.9         250 x 130        36.0%
 viperfish_wbm  1,718        2,730             46.4 (own     1056 x 138       16.7%
                                               region)
 =============  ===========  ================  ============  ===============  ============

@@ -88,9 +88,12 @@ and keep-outs leave free (Specification, section "Frozen outline").
 
 | level | frozen outline | utilization | flow's outline now |
 |---|---|---|---|
-| `wbm_slice` | 171 x 130 um | 51.8% | 171 x 130 um, 52.0% |
-| `wbm_engine` | 250 x 130 um, set by its memory columns | 35.9% | 250 x 130 um |
+| `wbm_slice` | 171 x 130 um | 52.0% | 171 x 130 um |
+| `wbm_engine` | 250 x 130 um, set by its memory columns | 36.0% | 250 x 130 um |
 | `viperfish_wbm` | 1056 x 138 um, set by the partitions and channels | 16.7% | 1056 x 138 um |
+
+The utilization figures are those of `make outline` on commit da62629, with the top's floorplan of
+run 71.
 
 The flow and the floorplan check use the frozen outline since run 54.
 After the freeze, a change to the RTL needs a reason from a run record, a design review finding or

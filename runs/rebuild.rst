@@ -151,11 +151,15 @@ Sign-off
 Routing and clocks failed only because their pending rows, written for
 run 49, no longer cover a failure, and those rows are gone. DRC, LVS,
 mutants and the gate-level benches pass. ``runs/signoff.csv`` holds its
-figures. The slice's run (``signoff/wbm_slice.toml``, on run 65) had passed
-every check it had finished at the landing except slack and the stale
-electrical row. Its DRC, mutants and gate-level benches were still running,
-so its figures in ``runs/signoff.csv`` are still those of run 54, which run
-65 reproduces before its ECO.
+figures. The slice's run (``signoff/wbm_slice.toml``, on run 65) was stopped
+before its DRC, mutants and gate-level benches had finished, and ran again
+whole with ``--record`` on commit e72bcb3 (75 minutes on three cores)::
+
+  SIGNOFF OPEN wbm_slice (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack is open at -7.3 ps setup (11 endpoints) and -2.1 ps hold (one
+endpoint), the ECO's own figures. DRC, LVS, mutants and the gate-level
+benches pass, and ``runs/signoff.csv`` holds the run's figures.
 
 Not checked
 -----------

@@ -39,8 +39,11 @@ export DONT_BUFFER_PORTS = 1
 # partitions, where there are no rows; the nearest channel can be 80 um away.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
 # the repair after global routing also buffers wires over the engine, up to
-# 125 um from a channel, so its legalization reaches as far as the tree's
-export GRT_DETAIL_PLACEMENT_ARGS = -max_displacement {140 30}
+# 125 um from a channel, so its legalization reaches as far as the tree's.
+# The far-slice stages fill the north end of the channel west of the engine,
+# where 21 repair buffers found no site within 30 um (DPL-0036, run 71), so
+# they may move along the channel by up to 80 um.
+export GRT_DETAIL_PLACEMENT_ARGS = -max_displacement {140 80}
 export GRT_INCREMENTAL_ALLOW_CONGESTION = 1
 
 # the top's cells fill 17% of rows split into the top region and five narrow

@@ -70,6 +70,35 @@ to ``[31]`` and the upper window bits of the lookup and task ports), which
 sign-off reads as undriven pins and fighting drivers. Since commit 1ca0e6c the
 ECO step leaves such inputs alone; the engine's ECO has not run again.
 
+Engine ECO again, run 72
+------------------------
+
+Run 72 repeated the engine's ECO step (``make FLOW_THREADS=6
+eco-wbm_engine``, commit e72bcb3) from run 66's routed database, with the
+step of commit 1ca0e6c, which gives no port buffer to an input that nothing
+reads. The plan made 257 threshold-voltage swaps and resized 68 cells, the
+step buffered only the four scan outputs, and the repair with its full
+reroute ended with no violation after 1 hour 32 minutes on six threads.
+
+=======================================  ==============  ==============
+figure (``scripts/eco_timing.tcl``)      run 66 ECO      run 72 ECO
+=======================================  ==============  ==============
+setup at SS, worst                       -65.8 ps        -41.4 ps
+setup at SS, endpoints that miss         307             61
+setup at SS, total                       -6,687 ps       -752 ps
+hold at FF, worst                        -31.3 ps        -11.8 ps
+hold at FF, endpoints that miss          143             91
+slew over 320 ps at SS (pins)            49              30
+worst slew at SS                         566.2 ps        398.3 ps
+ports without a buffer                   0               0
+=======================================  ==============  ==============
+
+The worst setup path now runs from the crossbar's fill stage to a bank's
+fill entry (``u_xbar/g_fill_stage[2].u_stage/out_data[34]`` to
+``g_bank[0].u_bank/fill_entry[1]``), and the slew misses stay on the task
+port's response registers. The structure check passes, and the shift bench
+flushes all four chains of 2,096 flops (``make scan-check-wbm_engine``).
+
 Top, run 67
 -----------
 

@@ -1,0 +1,89 @@
+Top, third route
+================
+
+Runs 69 to 73 took the top from its synthesized netlist of the frozen RTL
+through the flow of commit 12f4e56 and later, with the far-slice stages
+drawn into their channels, against views of the partitions' routed ECO
+databases (``make views-wbm_slice views-wbm_engine``). Every run used eight
+threads (``make FLOW_THREADS=8 layout-viperfish_wbm``).
+
+Run 69, tree balanced to the latest register
+--------------------------------------------
+
+Placement legalized the drawn stages, and the trunk placed every tap and
+partition pin within -10.7 to +14.0 ps of the partitions' latest registers
+(420.3 ps in the slice, 407.4 ps in the engine at SS)::
+
+  [INFO FLW-0986] clock trunk: clk_pin_u_slice1     9 delay buffers, registers at 868.8 ps (-10.7) at slow
+  [INFO FLW-0986] clock trunk: clk_pin_u_slice2     1 delay buffers, registers at 893.5 ps (+14.0) at slow
+
+The repair after the tree ended at -244.5 ps with 730 hold buffers. Read on
+the tree's database with the flow's wire estimates and ``scan_en`` held at 0,
+the worst paths are of two kinds::
+
+  -157.4  bw1_ready -> u_slice1
+  -146.6  bw3_ready -> u_slice3
+  -106.9  rel_valid -> u_engine
+   -76.2  g_far[*].u_rsp_west/out_valid -> u_apb_regs/part_rsp_rdata[*]    (15 endpoints)
+   -70.3  ho_ready -> u_engine
+
+The first kind is the port budget's reference. The top's input delays count
+from its registers' mean arrival, and the trunk puts each partition's latest
+register there, so a slice's registers clock on average 154 ps earlier (420.3
+against its mean of 265.9 ps at SS), and the engine's 74 ps earlier. A slice
+input that meets a top pin directly (``tcp_``, ``bw_ready``) then loses that
+difference against the slice's own budget, which counts from the slice's mean
+arrival, and no top cell can win it back. The second kind is a top path of
+about 400 um from the west stage of the eastern slices' response pipeline to
+the APB register file. Run 69 was stopped after the tree to try the other
+balance.
+
+Run 70, tree balanced to the mean arrival
+-----------------------------------------
+
+Run 70 built the tree with ``TRUNK_BALANCE=mean`` (265.9 ps in the slice and
+311.7 ps in the engine at SS). The partitions' mean registers then meet the
+top's, and the setup loss on the direct inputs goes, but hold at FF failed on
+748 endpoints before repair, worst on the same inputs::
+
+        0 |       0 |       0 |            0 |    +0.0% | -64.760 | -20635.777 | u_slice3/tcp_data[19]
+
+The repair inserted 2,711 hold buffers and left -36.2 ps at
+``u_slice3/bw_ready``, and 229 of the buffers found no site in the channels::
+
+  [INFO DPL-0034] Detailed placement failed on the following 229 instances:
+  [ERROR DPL-0036] Detailed placement failed.
+
+Run 63 had shown the same hold misses on the direct inputs. At the fast
+corner the trunk's BUFx4 delay chains shrink more than the wire to the
+eastern slices' pins, so those slices clock late, and their direct inputs
+meet the pins over the partitions where the top has no rows. The balance
+stays at the latest register (commit da62629 records both runs in the
+scripts), and the port budgets take up the difference in the rebudget.
+
+Runs 71 and 73, global routing
+------------------------------
+
+Run 71 repeated run 69 from its placement and reproduced its tree to the
+tenth of a picosecond. Global routing ended with no overflow after 24 extra
+iterations, but the legalization after its repair failed::
+
+  [INFO DPL-0034] Detailed placement failed on the following 21 instances:
+  [INFO DPL-0035]  wire6884
+  [INFO DPL-0035]  g_far\[2\].u_rsp_west/place6363
+  [ERROR DPL-0036] Detailed placement failed.
+
+The failed cells are repeaters of long wires and buffers of the response
+stages of slices 2 and 3, whose west stages are drawn into the channel west
+of the engine (417 cells in a channel 12 um wide). The legalizer could move a
+cell by only 30 um along the channel. Where in the channel the cells had no
+site was not read, because the step writes no database when it fails. Commit 7c4a219
+(which also carries the engine's pending rows) allows 80 um there
+(``GRT_DETAIL_PLACEMENT_ARGS``).
+
+Run 73 continued from run 71's tree with that reach. The engine's views had
+been written again from its second ECO (run 72) in the meantime, so run 73
+placed and built its tree against the views of run 66's ECO and routed
+against those of run 72. The two differ only in timing arcs; pins and
+outline are the same, and the floorplan rebuilt from the new views was the
+same database (sha1 db440d86 for both).

@@ -87,3 +87,32 @@ placed and built its tree against the views of run 66's ECO and routed
 against those of run 72. The two differ only in timing arcs; pins and
 outline are the same, and the floorplan rebuilt from the new views was the
 same database (sha1 db440d86 for both).
+
+Global routing of run 73 ended with no overflow, and its legalization passed
+with the longer reach. Its repair stopped at::
+
+  final |  76 |  487 |  54 |  3 |  23 | -0.0% | -465.772 | -3806.4 | -8361.2 | 145 | g_far\[3\].u_cfg_west/out_data\[9\]$_DFF_P_/D
+
+and hold repair ended at -6.9 ps (``u_engine/ho_ready``) with 552 buffers.
+Read on the global-route database with ``scan_en`` held at 0, the misses
+group as follows (worst slack in ps, endpoints)::
+
+   -732.6  32  g_far[*].u_rsp_west/out_valid -> u_apb_regs/part_rsp_rdata[*]
+   -508.1   6  u_apb_regs/cfg_wdata[*] -> g_far[*].u_cfg_west/out_data[*]
+   -194.9   4  bw0_ready to bw3_ready -> u_slice0 to u_slice3
+   -124.4   4  u_r2t_gen/ctx_closed[*] -> u_r2t_gen/state[*]
+   -101.1  25  tcp2_keep[*], tcp2_data[*] -> u_slice2
+    -96.8   4  scan_in[*] -> u_slice0
+    -86.6   1  u_engine -> u_slice2
+    -84.5  14  ho_ready, rel_* -> u_engine
+    -78.2  19  u_apb_regs/cfg_wdata[*], cfg_addr[*] -> u_engine, u_slice1
+    -64.3  64  u_free_pages/op_bit[*] -> u_free_pages/summary[*]
+
+The far-slice pipeline between the top region and the channel west of the
+engine (about 400 um) misses most. On the worst path the response register
+of the APB register file is clocked from the tap of that channel, so it sits
+near the stage, while the multiplexer in front of it is in the top region,
+and the data crosses the 400 um twice in one cycle. Two of its wire segments
+take 252.9 and 372.7 ps. The top's own paths over the partitions can take
+repeaters only in the channels, 171 um apart. The port inputs that meet the
+slices and the engine directly miss by the trunk's offset described above.

@@ -178,7 +178,12 @@ Sign-off
   SIGNOFF FAIL wbm_engine (not signed off): 22 passed; failed: structure, routing, clocks; open: ir, slack, electrical
 
 Routing and clocks failed only because their pending rows, written for
-run 49, no longer cover a failure, and those rows are gone. DRC, LVS,
+run 49, no longer cover a failure, and those rows are gone. On run 72's ECO
+the engine's complete run (commit 7c4a219, with the structure row gone) ended::
+
+  SIGNOFF OPEN wbm_engine (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and ``runs/signoff.csv`` holds its figures. DRC, LVS,
 mutants and the gate-level benches pass. ``runs/signoff.csv`` holds its
 figures. The slice's run (``signoff/wbm_slice.toml``, on run 65) was stopped
 before its DRC, mutants and gate-level benches had finished, and ran again
@@ -193,7 +198,4 @@ benches pass, and ``runs/signoff.csv`` holds the run's figures.
 Not checked
 -----------
 
-The top has no routed database from this rebuild yet, so its GDS, sign-off,
-extracted flat timing and boundary skew are still open, and the rebudget
-waits for them. The engine's ECO with the corrected port buffers has not
-run.
+The top of this rebuild continues in the record "Top, third route".

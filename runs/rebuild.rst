@@ -179,7 +179,7 @@ Sign-off
 
 Routing and clocks failed only because their pending rows, written for
 run 49, no longer cover a failure, and those rows are gone. On run 72's ECO
-the engine's complete run (commit 7c4a219, with the structure row gone) ended::
+the engine's complete run (commit 3878a95, with the structure row gone) ended::
 
   SIGNOFF OPEN wbm_engine (not signed off): 25 passed; open: ir, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

@@ -76,8 +76,11 @@ iterations, but the legalization after its repair failed::
 The failed cells are repeaters of long wires and buffers of the response
 stages of slices 2 and 3, whose west stages are drawn into the channel west
 of the engine (417 cells in a channel 12 um wide). The legalizer could move a
-cell by only 30 um along the channel. Where in the channel the cells had no
-site was not read, because the step writes no database when it fails. Commit 7c4a219
+cell by only 30 um along the channel. The step writes no database when it
+fails, so the failed cells' sites were not read, but the placement picture of
+the same database (``runs/viperfish_wbm.png``) shows the drawn stages packed
+at the north end of that channel, beside the partitions' cfg and response
+pins. Commit 7c4a219
 (which also carries the engine's pending rows) allows 80 um there
 (``GRT_DETAIL_PLACEMENT_ARGS``).
 

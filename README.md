@@ -19,21 +19,21 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -65.8 ps, routed ECO (307 endpoints); top -293.4 ps after its global route, not detail-routed | `signoff run` on run 65 (slice, commit c369ebb); `make eco-timing-wbm_engine` on run 66; run 67 (`runs/rebuild.rst`) |
-| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -31.3 ps (143 endpoints) | `signoff run` on run 65; `make eco-timing-wbm_engine` on run 66 |
+| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -41.4 ps, routed ECO (61 endpoints); top -465.8 ps after its global route (145 endpoints), not yet detail-routed | `signoff run` on run 65 (slice, commit e72bcb3) and run 72 (engine, commit 3878a95); run 73 (`runs/top_route_third.rst`) |
+| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -11.8 ps (91 endpoints) | `signoff run` on runs 65 and 72 |
 | detailed route | slice 0 violations and engine 0, each with its ECO (runs 65 and 66); top stopped in its first pass (run 67) | `runs/rebuild.rst` |
 | flat timing, every slice placement | first run on the routed partitions with the top's global-route estimate: setup -217.7 ps, hold -105.5 ps; lookup and fill groups +253 to +555 ps in all four placements (estimate) | `scripts/flat_timing.tcl` on run 58, `runs/top_route_first.rst` |
 | registers across a boundary within 30 ps | 79 to 192 ps (estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1%; top 22.6% (placed) | `make slvt-check` on runs 65 and 66, placement figures of run 39 |
-| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on run 54, `make utilization-check` on runs 65 and 66 |
+| SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1%; top 22.6% (placed) | `make slvt-check` on runs 65 and 72, placement figures of run 39 |
+| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.56% (VDD) and 0.58% (VSS); top not measured | `signoff run` on runs 65 and 66 |
+| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.55% (VDD) and 0.58% (VSS); top not measured | `signoff run` on runs 65 and 72 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
-| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 65 (4 x 2,486 to 2,487 flops) and on the placed top (5 chains, run 39); run 66's engine netlist (4 x 2,096 flops) does not build in the shift bench, because of the ECO's buffers on unread inputs | `make scan-check` on runs 65 and 66 and the placement of run 39 |
+| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 65 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the placed top (5 chains, run 39) | `make scan-check` on runs 65 and 72 and the placement of run 39 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.

@@ -119,3 +119,11 @@ and the data crosses the 400 um twice in one cycle. Two of its wire segments
 take 252.9 and 372.7 ps. The top's own paths over the partitions can take
 repeaters only in the channels, 171 um apart. The port inputs that meet the
 slices and the engine directly miss by the trunk's offset described above.
+
+The detailed route of run 73 ran on twelve threads, since the engine's
+sign-off run had ended (``make FLOW_THREADS=12``, from the global-route
+database of the eight-thread step). It left 7,185 violations after its first
+pass and none at the end, after 1 hour 2 minutes at 16.4 GB::
+
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 0 net violations.

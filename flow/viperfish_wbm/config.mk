@@ -77,7 +77,13 @@ export POST_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/post_cts.tcl
 # in the channels (DPL-0036, run 70).
 export TRUNK_BALANCE ?= latest
 export PARTITION_VIEWS = $(PARTITION_BUILD)/views
+# the partitions' final layouts, their routed ECO databases, go into the top's GDS
+export ADDITIONAL_GDS = $(PARTITION_BUILD)/wbm_slice/results/asap7/wbm_slice/eco/6_final.gds \
+                        $(PARTITION_BUILD)/wbm_engine/results/asap7/wbm_engine/eco/6_final.gds
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl
+
+# resistance of the supply mesh layers for the final report's IR analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/viperfish_wbm/final_rc.tcl
 
 # placement estimates of the top's signal wires
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl

@@ -127,3 +127,18 @@ pass and none at the end, after 1 hour 2 minutes at 16.4 GB::
 
   [INFO DRT-0199]   Number of violations = 0.
   [INFO ANT-0002] Found 0 net violations.
+
+The final steps then stopped twice. The final report's IR analysis found no
+resistance on the supply mesh layers::
+
+  [WARNING PSM-0020] M8 has zero resistance.
+  [ERROR PSM-0021] Resistance map constains invalid values.
+
+and the GDS merge had no layout for the partitions::
+
+  [ERROR] LEF Cell 'wbm_engine' has no matching GDS/OAS cell. Cell will be empty.
+
+Commit fcc2880 gives the final report the extraction rules' resistance of M8
+and M9 (``flow/viperfish_wbm/final_rc.tcl``) and the merge the partitions'
+routed ECO layouts (``ADDITIONAL_GDS``). The merge then passed with no
+orphan cell, and ``6_final.gds`` holds the whole top.

@@ -758,6 +758,73 @@ a top-level port add 20 ps of top wire to the requirement's delay.
      - top wire and the buffer fabric or back end
      - 445 + 20 = 465 ps
 
+Rebudget
+~~~~~~~~
+
+The first flat timing with extracted parasitics across both levels ran on the routed ECO databases
+of the slice (run 65) and the engine (run 72), each as extracted by its sign-off run, and on the
+routed top of run 73 with the SPEF of the flow's final report (``scripts/flat_timing.tcl``, commit
+477e1a1). It is an estimate in two ways: the memories have typical-only views, and 96 of the top's
+clock nets carry only part of their parasitics, because the trunk's buffers and their output nets
+share names. The budgets below were set once from it.
+
+The clock trunk puts each partition's latest register on the top's registers, while a partition's
+budgets count from its registers' mean arrival, which is 154 ps earlier in the slice and 74 ps in
+the engine at SS. The ports that meet top pins directly (``tcp_``, ``bw_``, ``ho_``, ``rel_``)
+lose that difference against the top's budgets, which no top cell can win back. The boundary
+between the partitions kept 438 to 539 ps of setup slack in every placement, so part of it goes to
+the partitions. Hold misses at the fast corner follow the offsets of the trunk between the
+placements.
+
+The rules were applied to the worst of the four slice placements, so that every slice has the same
+constraints. Where a group's worst setup slack is under 20 ps, its delay outside the partition
+grows by the shortfall to 20 ps, rounded up to 5 ps. Where it is over 200 ps, the delay outside
+falls by a quarter of it, so that each partition on a boundary can take a quarter. Where the worst
+hold slack, at SS or FF, is under 10 ps, the group's inputs get a negative minimum delay of the
+shortfall to 10 ps, so that the receiving partition repairs the hold. Outputs keep a minimum of 0.
+The cfg groups keep their delay, because their misses lie on the top's own cfg stages.
+
+Slice port groups (delays outside the slice in ps, flat slack in ps for ``u_slice0`` to
+``u_slice3``):
+
+===========  ==========  ================================  ================================  ==========
+group        before      setup at SS                       hold, worse of SS and FF          after
+             (max, min)                                                                      (max, min)
+===========  ==========  ================================  ================================  ==========
+``tcp_``     335, 0      +241.5  +185.4  -11.3   +51.3     -59.7   +4.9    -57.6   -52.8     370, -70
+``bw_``      465, 0      -54.0   -110.0  -64.1   -87.7     -42.9   +11.3   -56.5   -40.9     595, -70
+``lk_``      684, 0      +483.4  +438.6  +539.2  +489.9    -45.6   -80.4   -1.4    -15.3     574, -95
+``fl_``      684, 0      +514.4  +452.3  +533.4  +514.7    -33.3   -96.0   +7.0    -14.2     569, -110
+``cfg_``     684, 0      -182.2  -15.9   +275.8  +224.3    +105.6  +10.3   -84.8   -95.7     684, -110
+``evt_``     684, 0      +589.8  +509.7  +609.0  +703.0    +6.9    -1.2    -84.0   -102.6    554, -115
+scan         684, 0      +7.0    +528.6  +333.5  +45.6     -35.3   -111.1  +49.6   +49.6     699, -125
+``rst_n``    684, 0      +421.3  +89.9   +405.6  +317.4    +124.2  +362.5  +130.4  +180.4    684, 0
+===========  ==========  ================================  ================================  ==========
+
+Engine port groups:
+
+================  ==========  ============  ============  ==========
+group             before      setup at SS   hold          after
+                  (max, min)                              (max, min)
+================  ==========  ============  ============  ==========
+``lkK_``          684, 0      +438.6        -80.4         574, -95
+``flK_``          684, 0      +452.3        -96.0         569, -110
+``cfg_``          684, 0      -31.5         +30.1         684, 0
+``tp_``           684, 0      +71.2         +17.5         684, 0
+``tev_``          684, 0      +265.5        +27.5         614, 0
+``pf_``           684, 0      +482.0        -14.7         559, -25
+``ho_``           465, 0      +2.4          -94.6         485, -105
+``rel_``          465, 0      +6.5          -51.3         480, -65
+scan              684, 0      +333.5        -111.1        599, -125
+``rst_n``         684, 0      +114.5        +293.9        684, 0
+================  ==========  ============  ============  ==========
+
+At 595 ps outside, ``bw_ready`` has 269 ps inside the slice, and at 465 ps it already misses by
+7.3 ps, so the slice cannot close on this set while ``bw_ready`` fans out to every output register
+in one cycle. The partitions have not yet been run on the new set, so the
+flat slack after the rebudget is not known, and the partitions' SDC files still hold the first
+budget.
+
 Top-level port budgets follow the requirements.
 
 =======================  ==========  ===========================

@@ -87,7 +87,7 @@ run  level          RTL                           stage reached               WN
 70   viperfish_wbm  be36e1c, trunk to the mean    clock tree failed           -302.7       -6,250    -36.2      --        --     --          top_route_third
 71   viperfish_wbm  be36e1c, run 69 again         global route failed         -244.5       -9,161    +10.1      0         --     --          top_route_third
 72   wbm_engine     be36e1c, ECO again            ECO routed, GDS, sign-off   -41.4        -752      -11.8      0         0      --          rebuild
-73   viperfish_wbm  be36e1c, reach of 80 um       global route                -465.8       -8,361    -6.9       0         --     --          top_route_third
+73   viperfish_wbm  be36e1c, reach of 80 um       routed, GDS, sign-off part  -834.6       -32,980   -44.2      0         0      --          top_route_third
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -100,7 +100,8 @@ and run 67 those of its repair after global routing.
 Runs 69 to 71 and 73 give the flow's own last repair figures, after the tree
 or after global routing (the flow's SDC, hold with its 10 ps margin, run 70
 before its failed legalization), and run 72 the routed ECO's figures from
-``scripts/eco_timing.tcl``.
+``scripts/eco_timing.tcl``. Run 73's figures are those of the sign-off
+checks that ran on it (``signoff run --only``, not a whole run).
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -142,3 +142,41 @@ Commit fcc2880 gives the final report the extraction rules' resistance of M8
 and M9 (``flow/viperfish_wbm/final_rc.tcl``) and the merge the partitions'
 routed ECO layouts (``ADDITIONAL_GDS``). The merge then passed with no
 orphan cell, and ``6_final.gds`` holds the whole top.
+
+Sign-off checks and flat timing
+-------------------------------
+
+``signoff run --only`` with the layout and timing checks ran on run 73 at
+commit 477e1a1's parent. Placement, grid, routing, corners, sdc,
+constrained and exceptions pass. The rest are open::
+
+  fail setup/func/SS: -0.83463 ns (at least 0), g_far[2].u_rsp_west/out_valid$_SDFF_PN0_/QN to u_apb_regs/part_rsp_rdata[0]$_DFF_P_/D; 239 of 6282 endpoints miss, by 32.98 ns in all
+  fail hold/func/FF: -0.044238 ns (at least 0), ho_ready to u_engine/ho_ready; 258 of 6231 endpoints miss, by 1.621 ns in all
+  fail slew/func/SS: 554 pins over; worst wire7089/A 1.135 ns (at most 0.32), wire7031/A 1.133 ns (at most 0.32)
+  error run: yosys exited with 1: .../layout/final.v:18211: ERROR: Cannot add cell `\clk_pin_u_engine' because a signal with the same name was already created
+
+The last is a fault of the trunk script: ``trunk_buffer`` in
+``flow/viperfish_wbm/clock.tcl`` gives each trunk buffer and its output net
+one name, which Verilog does not allow. The final netlist therefore does not
+read, so structure, crossings, equivalence, power and IR could not run, and
+96 clock nets got only part of their parasitics, because a SPEF node such as
+``clk_trunk_0:40`` reads as a pin of the instance. The script is not yet
+changed, since the fix needs the tree built again. DRC, LVS, the benches and
+mutants were not run on the top.
+
+Flat timing (``scripts/flat_timing.tcl``, both corners in ``func``) read the
+partitions' sign-off netlists and SPEFs and the top's final netlist with the
+flow's SPEF. It gives -834.6 ps of setup at SS and -111.1 ps of hold at FF,
+boundary skew of 74 to 249 ps, and the slack of every port group in all four
+placements, from which the port budgets were set again (Specification,
+section "Rebudget"). The top's own paths to the far stages miss most, the
+ports that meet partition pins directly miss by the trunk's offset, and the
+boundary between the slices and the engine keeps 438 ps or more of setup.
+``shift`` mode was not run.
+
+Not checked
+-----------
+
+The top has no complete sign-off run, its GDS has not been through DRC or
+LVS, and the partitions have not been run on the new budgets. The top was
+placed and its tree built against the engine's views of run 66's ECO.

@@ -147,7 +147,7 @@ Sign-off checks and flat timing
 -------------------------------
 
 ``signoff run --only`` with the layout and timing checks ran on run 73 at
-commit 477e1a1's parent. Placement, grid, routing, corners, sdc,
+commit 84d1cc2 (with the hand-off LEFs). Placement, grid, routing, corners, sdc,
 constrained and exceptions pass. The rest are open::
 
   fail setup/func/SS: -0.83463 ns (at least 0), g_far[2].u_rsp_west/out_valid$_SDFF_PN0_/QN to u_apb_regs/part_rsp_rdata[0]$_DFF_P_/D; 239 of 6282 endpoints miss, by 32.98 ns in all

@@ -764,7 +764,7 @@ Rebudget
 The first flat timing with extracted parasitics across both levels ran on the routed ECO databases
 of the slice (run 65) and the engine (run 72), each as extracted by its sign-off run, and on the
 routed top of run 73 with the SPEF of the flow's final report (``scripts/flat_timing.tcl``, commit
-477e1a1). It is an estimate in two ways: the memories have typical-only views, and 96 of the top's
+84d1cc2). It is an estimate in two ways: the memories have typical-only views, and 96 of the top's
 clock nets carry only part of their parasitics, because the trunk's buffers and their output nets
 share names. The budgets below were set once from it.
 

@@ -19,11 +19,11 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -41.4 ps, routed ECO (61 endpoints); top -465.8 ps after its global route (145 endpoints), not yet detail-routed | `signoff run` on run 65 (slice, commit e72bcb3) and run 72 (engine, commit 3878a95); run 73 (`runs/top_route_third.rst`) |
-| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -11.8 ps (91 endpoints) | `signoff run` on runs 65 and 72 |
-| detailed route | slice 0 violations and engine 0, each with its ECO (runs 65 and 66); top stopped in its first pass (run 67) | `runs/rebuild.rst` |
-| flat timing, every slice placement | first run on the routed partitions with the top's global-route estimate: setup -217.7 ps, hold -105.5 ps; lookup and fill groups +253 to +555 ps in all four placements (estimate) | `scripts/flat_timing.tcl` on run 58, `runs/top_route_first.rst` |
-| registers across a boundary within 30 ps | 79 to 192 ps (estimate) | same run |
+| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -41.4 ps, routed ECO (61 endpoints); top -834.6 ps routed (239 endpoints) | `signoff run` on run 65 (slice, commit e72bcb3) and run 72 (engine, commit 3878a95); `signoff run --only` on run 73 (commit 84d1cc2, `runs/top_route_third.rst`) |
+| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -11.8 ps (91 endpoints); top -44.2 ps (258 endpoints) | `signoff run` on runs 65 and 72, `signoff run --only` on run 73 |
+| detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73); the top's GDS holds both partitions | `runs/rebuild.rst`, `runs/top_route_third.rst` |
+| flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
+| registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
@@ -104,26 +104,26 @@ a failing test, and its commit names that reason.
 Closed so far: the specification and interface documents, both protocol models, the full RTL of
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
 coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
-and stitching, every level synthesized and placed on the designed floorplan, and a rebuild of both
-partitions from the RTL through their routed ECO steps with no route violation (runs 65 and 66),
-the slice with a whole `signoff run`. The top's global route over the partitions ends with no
-overflow (run 67).
+and stitching, every level synthesized, placed and routed with no route violation on the designed
+floorplan (slice run 65, engine run 72, top run 73, each partition with its ECO), GDS at every
+level, a whole `signoff run` of each partition (slice open on slack alone, engine on slack, slew
+and IR), the first flat timing with extracted parasitics and the one rebudget of the port budgets
+that it called for (Specification, section "Rebudget").
 
 Open, in the order they will be worked:
 
-- The top from placement again with the far-slice stages in their channels (run 68 placed them),
-  then its detailed route, GDS, `signoff run`, IR drop, flat timing with extracted parasitics and
-  the one rebudget of the port budgets. Run 67 missed setup by -293.4 ps at global route, because
-  the placer had left those stages 650 um from the top region.
-- The port budgets: with the trunk balanced to the partitions' latest registers, partition
-  registers run about 150 ps ahead of the top's at SS, so outputs that a slice drives straight to a
-  top pin (`bw1_valid`, -13.2 ps during run 67's hold repair) and inputs that a slice takes straight
-  from a top pin lose that margin, and the top has no rows on those nets. Balancing to the mean
-  register arrival needs a partition hold budget on those inputs instead (runs 57 and 63).
-- The engine's ECO again with unread inputs left unbuffered: run 66's put buffers on 53 of them,
-  and its setup (-65.8 ps at SS), hold (-31.3 ps at FF) and slew (49 pins) still miss.
-- The slice's last misses after its ECO: -7.3 ps setup at SS on 11 endpoints and -2.1 ps hold at
-  FF on one.
+- The top's trunk script gives each trunk buffer and its output net one name, so the top's final
+  netlist does not read in Yosys and 96 clock nets lose part of their parasitics. Structure,
+  crossings, equivalence, power and IR of the top cannot run until the tree is built again with
+  distinct names, and its whole `signoff run` (DRC and LVS included) follows.
+- Both partitions and the top on the new budgets. The slice's `bw_ready` cannot meet its new
+  595 ps outside budget while it fans out to every output register in one cycle, and the direct
+  port inputs need the hold that the negative minimum delays ask of the partitions.
+- The top's own far-slice pipeline: -834.6 ps of setup from the eastern slices' west response
+  stage to the APB register file (about 400 um in one cycle, repeaters only in channels 171 um
+  apart), and 554 slew misses on those wires.
+- The engine's last misses after its ECO: -41.4 ps setup, -11.8 ps hold, 30 slew pins and 0.55%
+  IR drop against 0.5%. The slice's: -7.3 ps setup on 11 endpoints and -2.1 ps hold on one.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
   non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
   is not checked against the receive rings (ring base and size writes are); task indices must be

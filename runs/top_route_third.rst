@@ -155,7 +155,10 @@ constrained and exceptions pass. The rest are open::
   fail slew/func/SS: 554 pins over; worst wire7089/A 1.135 ns (at most 0.32), wire7031/A 1.133 ns (at most 0.32)
   error run: yosys exited with 1: .../layout/final.v:18211: ERROR: Cannot add cell `\clk_pin_u_engine' because a signal with the same name was already created
 
-The last is a fault of the trunk script: ``trunk_buffer`` in
+The macros check had compared the partitions with their hand-off abstracts;
+with the routing abstracts that the top is laid out with (commit 477e1a1) it
+passes (``signoff run --only macros``). The last error above is a fault of
+the trunk script: ``trunk_buffer`` in
 ``flow/viperfish_wbm/clock.tcl`` gives each trunk buffer and its output net
 one name, which Verilog does not allow. The final netlist therefore does not
 read, so structure, crossings, equivalence, power and IR could not run, and

@@ -177,37 +177,65 @@ module viperfish_wbm
   logic [1:0]            evt_code [PORTS];
   logic [CONN_W-1:0]     evt_conn [PORTS];
 
-  // the near partitions take the cfg registers directly
+  // slice 0 takes the cfg registers directly
+  assign part_cfg_valid[0] = cfg_valid[0];
+  assign part_cfg_request[0] = {cfg_write, cfg_addr, cfg_wdata};
+  assign cfg_rsp_valid[0] = part_rsp_valid[0];
+  assign {cfg_rsp_rdata[0], cfg_rsp_error[0]} = part_rsp[0];
+
   for (genvar k = 0; k < 2; k++) begin : g_near
-    assign part_cfg_valid[k] = cfg_valid[k];
-    assign part_cfg_request[k] = {cfg_write, cfg_addr, cfg_wdata};
-    assign cfg_rsp_valid[k] = part_rsp_valid[k];
-    assign {cfg_rsp_rdata[k], cfg_rsp_error[k]} = part_rsp[k];
     assign evt_valid[k] = slice_evt_valid[k];
     assign {evt_code[k], evt_conn[k]} = slice_evt[k];
   end
 
-  assign part_cfg_valid[4] = cfg_valid[4];
-  assign part_cfg_request[4] = {cfg_write, cfg_addr, cfg_wdata};
-  assign cfg_rsp_valid[4] = part_rsp_valid[4];
-  assign {cfg_rsp_rdata[4], cfg_rsp_error[4]} = part_rsp[4];
+  // slice 1 and the engine take their cfg bus through a stage in the channel between the western
+  // slices, since their cfg pins are 280 to 380 um from the register file
+  for (genvar k = 1; k < 5; k += 3) begin : g_mid
+    top_pipe #(
+      .WIDTH(CFG_REQ_W)
+    ) u_cfg_mid (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(cfg_valid[k]),
+      .in_data({cfg_write, cfg_addr, cfg_wdata}),
+      .out_valid(part_cfg_valid[k]),
+      .out_data(part_cfg_request[k])
+    );
+
+    top_pipe #(
+      .WIDTH(CFG_RSP_W)
+    ) u_rsp_mid (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(part_rsp_valid[k]),
+      .in_data(part_rsp[k]),
+      .out_valid(cfg_rsp_valid[k]),
+      .out_data({cfg_rsp_rdata[k], cfg_rsp_error[k]})
+    );
+  end
 
   // the eastern slices are 600 to 850 um from the top region, so each direction has a stage in
-  // the channel west of the engine and another east of it
+  // the channel between the western slices, one west of the engine and one east of it
   logic [3:2] far_rst_n;
 
   for (genvar k = 2; k < 4; k++) begin : g_far
     logic                 cfg_mid_valid;
     logic [CFG_REQ_W-1:0] cfg_mid;
-    logic                 rsp_mid_valid;
-    logic [CFG_RSP_W-1:0] rsp_mid;
-    logic                 evt_mid_valid;
-    logic [EVT_W-1:0]     evt_mid;
+    logic                 cfg_west_valid;
+    logic [CFG_REQ_W-1:0] cfg_west;
+    logic                 rsp_east_valid;
+    logic [CFG_RSP_W-1:0] rsp_east;
+    logic                 rsp_west_valid;
+    logic [CFG_RSP_W-1:0] rsp_west;
+    logic                 evt_east_valid;
+    logic [EVT_W-1:0]     evt_east;
+    logic                 evt_west_valid;
+    logic [EVT_W-1:0]     evt_west;
     logic                 reset_west;
     logic                 reset_east;
 
-    // each stage takes its reset from the reset flop beside it, since the
-    // core reset cannot reach the far channels in one cycle
+    // the stages beside the engine take their reset from the reset flop beside
+    // them, since the core reset cannot reach those channels in one cycle
     always_ff @(posedge clk) begin
       reset_west <= core_rst_n;
       reset_east <= reset_west;
@@ -215,11 +243,12 @@ module viperfish_wbm
 
     assign far_rst_n[k] = reset_east;
 
+    // cfg requests, eastward
     top_pipe #(
       .WIDTH(CFG_REQ_W)
-    ) u_cfg_west (
+    ) u_cfg_mid (
       .clk(clk),
-      .rst_n(reset_west),
+      .rst_n(core_rst_n),
       .in_valid(cfg_valid[k]),
       .in_data({cfg_write, cfg_addr, cfg_wdata}),
       .out_valid(cfg_mid_valid),
@@ -228,15 +257,27 @@ module viperfish_wbm
 
     top_pipe #(
       .WIDTH(CFG_REQ_W)
+    ) u_cfg_west (
+      .clk(clk),
+      .rst_n(reset_west),
+      .in_valid(cfg_mid_valid),
+      .in_data(cfg_mid),
+      .out_valid(cfg_west_valid),
+      .out_data(cfg_west)
+    );
+
+    top_pipe #(
+      .WIDTH(CFG_REQ_W)
     ) u_cfg_east (
       .clk(clk),
       .rst_n(reset_east),
-      .in_valid(cfg_mid_valid),
-      .in_data(cfg_mid),
+      .in_valid(cfg_west_valid),
+      .in_data(cfg_west),
       .out_valid(part_cfg_valid[k]),
       .out_data(part_cfg_request[k])
     );
 
+    // cfg responses, westward
     top_pipe #(
       .WIDTH(CFG_RSP_W)
     ) u_rsp_east (
@@ -244,8 +285,8 @@ module viperfish_wbm
       .rst_n(reset_east),
       .in_valid(part_rsp_valid[k]),
       .in_data(part_rsp[k]),
-      .out_valid(rsp_mid_valid),
-      .out_data(rsp_mid)
+      .out_valid(rsp_east_valid),
+      .out_data(rsp_east)
     );
 
     top_pipe #(
@@ -253,12 +294,24 @@ module viperfish_wbm
     ) u_rsp_west (
       .clk(clk),
       .rst_n(reset_west),
-      .in_valid(rsp_mid_valid),
-      .in_data(rsp_mid),
+      .in_valid(rsp_east_valid),
+      .in_data(rsp_east),
+      .out_valid(rsp_west_valid),
+      .out_data(rsp_west)
+    );
+
+    top_pipe #(
+      .WIDTH(CFG_RSP_W)
+    ) u_rsp_mid (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(rsp_west_valid),
+      .in_data(rsp_west),
       .out_valid(cfg_rsp_valid[k]),
       .out_data({cfg_rsp_rdata[k], cfg_rsp_error[k]})
     );
 
+    // error events, westward
     top_pipe #(
       .WIDTH(EVT_W)
     ) u_evt_east (
@@ -266,8 +319,8 @@ module viperfish_wbm
       .rst_n(reset_east),
       .in_valid(slice_evt_valid[k]),
       .in_data(slice_evt[k]),
-      .out_valid(evt_mid_valid),
-      .out_data(evt_mid)
+      .out_valid(evt_east_valid),
+      .out_data(evt_east)
     );
 
     top_pipe #(
@@ -275,8 +328,19 @@ module viperfish_wbm
     ) u_evt_west (
       .clk(clk),
       .rst_n(reset_west),
-      .in_valid(evt_mid_valid),
-      .in_data(evt_mid),
+      .in_valid(evt_east_valid),
+      .in_data(evt_east),
+      .out_valid(evt_west_valid),
+      .out_data(evt_west)
+    );
+
+    top_pipe #(
+      .WIDTH(EVT_W)
+    ) u_evt_mid (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .in_valid(evt_west_valid),
+      .in_data(evt_west),
       .out_valid(evt_valid[k]),
       .out_data({evt_code[k], evt_conn[k]})
     );

@@ -66,10 +66,12 @@ proc nearest_gap { gaps x } {
   return $best
 }
 
+# a buffer and its output net share no name, since Verilog gives both one
+# name space and the SPEF's nodes of such a net read as the buffer's pins
 proc trunk_buffer { name x y input } {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -165,7 +167,7 @@ foreach pin $::partition_clocks {
 # the tree builder is given the taps' nets alone, and builds nothing above them
 set tap_nets {}
 dict for { index sinks } $groups {
-  lappend tap_nets clk_tap_$index
+  lappend tap_nets clk_tap_${index}_out
 }
 # the APB domain gets a tree of its own from its pin
 set apb_net [[$block findBTerm apb_clk] getNet]

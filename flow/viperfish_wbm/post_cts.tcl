@@ -151,7 +151,7 @@ proc delay_leaf { driver count } {
     }
     set name [$driver getName]_delay$k
     set inst [odb::dbInst_create $block $master $name]
-    set next [odb::dbNet_create $block $name]
+    set next [odb::dbNet_create $block ${name}_out]
     $next setSigType CLOCK
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $next

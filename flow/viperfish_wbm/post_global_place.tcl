@@ -8,7 +8,11 @@ source $::env(FLOW_ROOT)/common/port_flops.tcl
 # event queue, bitmap and session table that it works with. Both are drawn
 # into the rows of the top region east of the bitmap and the first channel,
 # each in its placed order, so the long wires are the registered task port
-# and event arrivals. Detailed placement legalizes them. A placement region
+# and event arrivals. The APB register file spread from the top region to the
+# channel west of the engine (run 73), so that its response register sat
+# beside the far stages while its multiplexer stayed in the top region, and
+# the data crossed 400 um twice in one cycle. It is drawn in as well.
+# Detailed placement legalizes them. A placement region
 # there made the global placer diverge (GPL-0305).
 # Cells are spread evenly by their rank in x. Scaled by position, the cells
 # already in the top region and in the first channels fell into strips 2 um
@@ -23,7 +27,7 @@ lassign [die_box] llx lly urx ury
 set west [expr { round(($llx + 4.0 + 33.25 + 4.0) * $dbu) }]
 set east [expr { round(($llx + 4.0 + 54.0 + 12.0 - 1.0) * $dbu) }]
 
-foreach module { u_event_queue u_r2t_gen } {
+foreach module { u_event_queue u_r2t_gen u_apb_regs } {
   set cells {}
   foreach inst [$block getInsts] {
     if { [string match $module/* [$inst getName]] } {
@@ -62,22 +66,31 @@ foreach module { u_event_queue u_r2t_gen } {
 # flops, connect the top region to a channel 600 to 850 um away, so any x
 # between has the same wire length. The placer left west stages in the
 # channel east of the engine, 650 um from the top region in one cycle
-# (-434 ps at global route, run 67). Each is drawn into its own channel.
-set engine [$block findInst u_engine]
-if { $engine eq "NULL" } {
-  utl::error FLW 955 "top placement: no u_engine"
+# (-434 ps at global route, run 67). Each is drawn into its own channel: the
+# mid stages (those of slice 1 and the engine too) between the western
+# slices, the west and east stages beside the engine.
+proc channel_between { west_inst east_inst } {
+  set block [ord::get_db_block]
+  set margin [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+  set boxes {}
+  foreach name [list $west_inst $east_inst] {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      utl::error FLW 955 "top placement: no $name"
+    }
+    lappend boxes [$inst getBBox]
+  }
+  return [list [expr { [[lindex $boxes 0] xMax] + $margin }] [expr { [[lindex $boxes 1] xMin] - $margin }]]
 }
-set engine_box [$engine getBBox]
-set channel [expr { round(12.0 * $dbu) }]
-set margin [expr { round(1.0 * $dbu) }]
-dict set span west [list [expr { [$engine_box xMin] - $channel + $margin }] [expr { [$engine_box xMin] - $margin }]]
-dict set span east [list [expr { [$engine_box xMax] + $margin }] [expr { [$engine_box xMax] + $channel - $margin }]]
+dict set span mid [channel_between u_slice0 u_slice1]
+dict set span west [channel_between u_slice1 u_engine]
+dict set span east [channel_between u_engine u_slice2]
 
-foreach side { west east } {
+foreach side { mid west east } {
   set order {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if { [regexp {^g_far\[[0-9]\]\.(u_[a-z]+_([a-z]+)/|reset_([a-z]+)\y)} $name -> unit stage flop]
+    if { [regexp {^g_(far|mid)\[[0-9]\]\.(u_[a-z]+_([a-z]+)/|reset_([a-z]+)\y)} $name -> group unit stage flop]
          && "$stage$flop" eq $side } {
       lappend order [list [lindex [$inst getLocation] 1] $inst]
     }

@@ -497,11 +497,15 @@ The register file serves the top registers and the session table itself, and rea
 over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn
 and fails if any of them refuses it.
 
-The cfg requests and responses, the error events and the reset of the eastern slices pass two
-pipeline stages, one in the channel west of the engine and one east of it, because those slices
-are 600 to 850 um from the top region. The placer puts a stage anywhere on the line between its
-two ends at the same wire length, so the flow draws each stage and its reset flop into its own
-channel after global placement (run record "Rebuild from the RTL on a new machine").
+The cfg requests and responses and the error events of the eastern slices pass three pipeline
+stages, one in the channel between the western slices, one in the channel west of the engine and
+one east of it, because those slices are 600 to 850 um from the top region. Their reset passes the
+last two. The cfg requests and responses of slice 1 and the engine pass the stage between the
+western slices alone, since their cfg pins are 280 to 380 um from the register file. The placer
+puts a stage anywhere on the line between its two ends at the same wire length, so the flow draws
+each stage and its reset flop into its own channel after global placement (run records "Rebuild
+from the RTL on a new machine" and "Top, third route"). It draws the register file into the top
+region too.
 
 ``top_event_queue`` collects the error events of the four slices and the refusals of the generator
 in an eight-entry queue, which firmware reads through the EVENT register. Each source has an

@@ -36,8 +36,9 @@ export MACRO_PLACE_HALO = 0 0
 export DONT_BUFFER_PORTS = 1
 
 # repeaters on the long partition-to-partition nets are first put over the
-# partitions, where there are no rows; the nearest channel can be 80 um away.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {90 30}
+# partitions, where there are no rows; over the engine the nearest channel
+# can be 125 um away, and at 90 um one repeater found no site (DPL-0036, run 74).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {140 30}
 # the repair after global routing also buffers wires over the engine, up to
 # 125 um from a channel, so its legalization reaches as far as the tree's.
 # The far-slice stages fill the north end of the channel west of the engine,

@@ -188,130 +188,144 @@ module viperfish_wbm
     assign {evt_code[k], evt_conn[k]} = slice_evt[k];
   end
 
-  // slice 1 and the engine take their cfg bus through a stage in the channel between the western
-  // slices, since their cfg pins are 280 to 380 um from the register file
-  for (genvar k = 1; k < 5; k += 3) begin : g_mid
-    top_pipe #(
-      .WIDTH(CFG_REQ_W)
-    ) u_cfg_mid (
-      .clk(clk),
-      .rst_n(core_rst_n),
-      .in_valid(cfg_valid[k]),
-      .in_data({cfg_write, cfg_addr, cfg_wdata}),
-      .out_valid(part_cfg_valid[k]),
-      .out_data(part_cfg_request[k])
-    );
+  // The other partitions are 280 to 850 um from the register file, so their cfg bus passes a
+  // stage in the channel between the western slices, and that of the eastern slices two more,
+  // one west of the engine and one east of it. The register file has one request outstanding at
+  // a time, so the partitions share one request register in each channel, with a valid bit for
+  // each, and their responses merge into one register in each channel.
+  localparam int FAR_REQ_W = 4 + CFG_REQ_W;
+  localparam int FAR_RSP_W = 4 + CFG_RSP_W;
 
-    top_pipe #(
-      .WIDTH(CFG_RSP_W)
-    ) u_rsp_mid (
-      .clk(clk),
-      .rst_n(core_rst_n),
-      .in_valid(part_rsp_valid[k]),
-      .in_data(part_rsp[k]),
-      .out_valid(cfg_rsp_valid[k]),
-      .out_data({cfg_rsp_rdata[k], cfg_rsp_error[k]})
-    );
+  logic                 request_mid_valid;
+  logic [FAR_REQ_W-1:0] request_mid;
+  logic                 request_west_valid;
+  logic [FAR_REQ_W-1:0] request_west;
+  logic                 request_east_valid;
+  logic [FAR_REQ_W-1:0] request_east;
+
+  top_pipe #(
+    .WIDTH(FAR_REQ_W)
+  ) u_cfg_mid (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .in_valid(|cfg_valid[4:1]),
+    .in_data({cfg_valid[4:1], cfg_write, cfg_addr, cfg_wdata}),
+    .out_valid(request_mid_valid),
+    .out_data(request_mid)
+  );
+
+  assign part_cfg_valid[1] = request_mid_valid && request_mid[CFG_REQ_W];
+  assign part_cfg_request[1] = request_mid[CFG_REQ_W-1:0];
+  assign part_cfg_valid[4] = request_mid_valid && request_mid[CFG_REQ_W+3];
+  assign part_cfg_request[4] = request_mid[CFG_REQ_W-1:0];
+
+  logic [3:2] far_rst_n;
+  logic       reset_west;
+  logic       reset_east;
+
+  // the stages beside the engine take their reset from the reset flop beside
+  // them, since the core reset cannot reach those channels in one cycle
+  always_ff @(posedge clk) begin
+    reset_west <= core_rst_n;
+    reset_east <= reset_west;
   end
 
-  // the eastern slices are 600 to 850 um from the top region, so each direction has a stage in
-  // the channel between the western slices, one west of the engine and one east of it
-  logic [3:2] far_rst_n;
+  assign far_rst_n[2] = reset_east;
+  assign far_rst_n[3] = reset_east;
 
+  top_pipe #(
+    .WIDTH(FAR_REQ_W)
+  ) u_cfg_west (
+    .clk(clk),
+    .rst_n(reset_west),
+    .in_valid(request_mid_valid && |request_mid[CFG_REQ_W+2 -: 2]),
+    .in_data(request_mid),
+    .out_valid(request_west_valid),
+    .out_data(request_west)
+  );
+
+  top_pipe #(
+    .WIDTH(FAR_REQ_W)
+  ) u_cfg_east (
+    .clk(clk),
+    .rst_n(reset_east),
+    .in_valid(request_west_valid),
+    .in_data(request_west),
+    .out_valid(request_east_valid),
+    .out_data(request_east)
+  );
+
+  assign part_cfg_valid[2] = request_east_valid && request_east[CFG_REQ_W+1];
+  assign part_cfg_request[2] = request_east[CFG_REQ_W-1:0];
+  assign part_cfg_valid[3] = request_east_valid && request_east[CFG_REQ_W+2];
+  assign part_cfg_request[3] = request_east[CFG_REQ_W-1:0];
+
+  // responses, merged westward with their source
+  logic                 response_east_valid;
+  logic [FAR_RSP_W-1:0] response_east;
+  logic                 response_west_valid;
+  logic [FAR_RSP_W-1:0] response_west;
+  logic                 response_mid_valid;
+  logic [FAR_RSP_W-1:0] response_mid;
+  logic [FAR_RSP_W-1:0] response_far;
+  logic [FAR_RSP_W-1:0] response_near;
+
+  assign response_far = part_rsp_valid[2] ? {4'b0010, part_rsp[2]} : {4'b0100, part_rsp[3]};
+
+  top_pipe #(
+    .WIDTH(FAR_RSP_W)
+  ) u_rsp_east (
+    .clk(clk),
+    .rst_n(reset_east),
+    .in_valid(part_rsp_valid[2] || part_rsp_valid[3]),
+    .in_data(response_far),
+    .out_valid(response_east_valid),
+    .out_data(response_east)
+  );
+
+  top_pipe #(
+    .WIDTH(FAR_RSP_W)
+  ) u_rsp_west (
+    .clk(clk),
+    .rst_n(reset_west),
+    .in_valid(response_east_valid),
+    .in_data(response_east),
+    .out_valid(response_west_valid),
+    .out_data(response_west)
+  );
+
+  always_comb begin
+    if (part_rsp_valid[1])
+      response_near = {4'b0001, part_rsp[1]};
+    else if (part_rsp_valid[4])
+      response_near = {4'b1000, part_rsp[4]};
+    else
+      response_near = response_west;
+  end
+
+  top_pipe #(
+    .WIDTH(FAR_RSP_W)
+  ) u_rsp_mid (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .in_valid(part_rsp_valid[1] || part_rsp_valid[4] || response_west_valid),
+    .in_data(response_near),
+    .out_valid(response_mid_valid),
+    .out_data(response_mid)
+  );
+
+  for (genvar k = 1; k < 5; k++) begin : g_response
+    assign cfg_rsp_valid[k] = response_mid_valid && response_mid[CFG_RSP_W+k-1];
+    assign {cfg_rsp_rdata[k], cfg_rsp_error[k]} = response_mid[CFG_RSP_W-1:0];
+  end
+
+  // error events of the eastern slices, westward through the same channels
   for (genvar k = 2; k < 4; k++) begin : g_far
-    logic                 cfg_mid_valid;
-    logic [CFG_REQ_W-1:0] cfg_mid;
-    logic                 cfg_west_valid;
-    logic [CFG_REQ_W-1:0] cfg_west;
-    logic                 rsp_east_valid;
-    logic [CFG_RSP_W-1:0] rsp_east;
-    logic                 rsp_west_valid;
-    logic [CFG_RSP_W-1:0] rsp_west;
-    logic                 evt_east_valid;
-    logic [EVT_W-1:0]     evt_east;
-    logic                 evt_west_valid;
-    logic [EVT_W-1:0]     evt_west;
-    logic                 reset_west;
-    logic                 reset_east;
+    logic             evt_east_valid;
+    logic [EVT_W-1:0] evt_east;
+    logic             evt_west_valid;
+    logic [EVT_W-1:0] evt_west;
 
-    // the stages beside the engine take their reset from the reset flop beside
-    // them, since the core reset cannot reach those channels in one cycle
-    always_ff @(posedge clk) begin
-      reset_west <= core_rst_n;
-      reset_east <= reset_west;
-    end
-
-    assign far_rst_n[k] = reset_east;
-
-    // cfg requests, eastward
-    top_pipe #(
-      .WIDTH(CFG_REQ_W)
-    ) u_cfg_mid (
-      .clk(clk),
-      .rst_n(core_rst_n),
-      .in_valid(cfg_valid[k]),
-      .in_data({cfg_write, cfg_addr, cfg_wdata}),
-      .out_valid(cfg_mid_valid),
-      .out_data(cfg_mid)
-    );
-
-    top_pipe #(
-      .WIDTH(CFG_REQ_W)
-    ) u_cfg_west (
-      .clk(clk),
-      .rst_n(reset_west),
-      .in_valid(cfg_mid_valid),
-      .in_data(cfg_mid),
-      .out_valid(cfg_west_valid),
-      .out_data(cfg_west)
-    );
-
-    top_pipe #(
-      .WIDTH(CFG_REQ_W)
-    ) u_cfg_east (
-      .clk(clk),
-      .rst_n(reset_east),
-      .in_valid(cfg_west_valid),
-      .in_data(cfg_west),
-      .out_valid(part_cfg_valid[k]),
-      .out_data(part_cfg_request[k])
-    );
-
-    // cfg responses, westward
-    top_pipe #(
-      .WIDTH(CFG_RSP_W)
-    ) u_rsp_east (
-      .clk(clk),
-      .rst_n(reset_east),
-      .in_valid(part_rsp_valid[k]),
-      .in_data(part_rsp[k]),
-      .out_valid(rsp_east_valid),
-      .out_data(rsp_east)
-    );
-
-    top_pipe #(
-      .WIDTH(CFG_RSP_W)
-    ) u_rsp_west (
-      .clk(clk),
-      .rst_n(reset_west),
-      .in_valid(rsp_east_valid),
-      .in_data(rsp_east),
-      .out_valid(rsp_west_valid),
-      .out_data(rsp_west)
-    );
-
-    top_pipe #(
-      .WIDTH(CFG_RSP_W)
-    ) u_rsp_mid (
-      .clk(clk),
-      .rst_n(core_rst_n),
-      .in_valid(rsp_west_valid),
-      .in_data(rsp_west),
-      .out_valid(cfg_rsp_valid[k]),
-      .out_data({cfg_rsp_rdata[k], cfg_rsp_error[k]})
-    );
-
-    // error events, westward
     top_pipe #(
       .WIDTH(EVT_W)
     ) u_evt_east (

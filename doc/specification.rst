@@ -497,15 +497,17 @@ The register file serves the top registers and the session table itself, and rea
 over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn
 and fails if any of them refuses it.
 
-The cfg requests and responses and the error events of the eastern slices pass three pipeline
-stages, one in the channel between the western slices, one in the channel west of the engine and
-one east of it, because those slices are 600 to 850 um from the top region. Their reset passes the
-last two. The cfg requests and responses of slice 1 and the engine pass the stage between the
-western slices alone, since their cfg pins are 280 to 380 um from the register file. The placer
-puts a stage anywhere on the line between its two ends at the same wire length, so the flow draws
-each stage and its reset flop into its own channel after global placement (run records "Rebuild
-from the RTL on a new machine" and "Top, third route"). It draws the register file into the top
-region too.
+The other partitions are 280 to 850 um from the register file, so their cfg bus passes a pipeline
+stage in the channel between the western slices, and that of the eastern slices two more, one in
+the channel west of the engine and one east of it. Because the register file has one request
+outstanding at a time, the four partitions share one request register in each channel, with a
+valid bit for each, and their responses merge into one register in each channel, which carries
+the source's valid bit with the data. The error events of the eastern slices pass the same three
+channels in registers of their own, since both slices can raise an event in one cycle, and the
+reset of the eastern slices passes the two channels beside the engine. The placer puts a stage
+anywhere on the line between its two ends at the same wire length, so the flow draws each stage
+and its reset flop into its own channel after global placement (run records "Rebuild from the RTL
+on a new machine" and "Top, fourth route"). It draws the register file into the top region too.
 
 ``top_event_queue`` collects the error events of the four slices and the refusals of the generator
 in an eight-entry queue, which firmware reads through the EVENT register. Each source has an

@@ -86,9 +86,6 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl
 # resistance of the supply mesh layers for the final report's IR analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)/viperfish_wbm/final_rc.tcl
 
-# lower layers blocked in the margins beside the partitions before global routing
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/viperfish_wbm/pre_global_route.tcl
-
 # placement estimates of the top's signal wires
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
 export PRE_RESIZE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl

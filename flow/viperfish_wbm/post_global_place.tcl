@@ -67,8 +67,8 @@ foreach module { u_event_queue u_r2t_gen u_apb_regs } {
 # between has the same wire length. The placer left west stages in the
 # channel east of the engine, 650 um from the top region in one cycle
 # (-434 ps at global route, run 67). Each is drawn into its own channel: the
-# mid stages (those of slice 1 and the engine too) between the western
-# slices, the west and east stages beside the engine.
+# mid stages between the western slices, the west and east stages beside the
+# engine.
 proc channel_between { west_inst east_inst } {
   set block [ord::get_db_block]
   set margin [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
@@ -90,7 +90,7 @@ foreach side { mid west east } {
   set order {}
   foreach inst [$block getInsts] {
     set name [string map {\\ ""} [$inst getName]]
-    if { [regexp {^g_(far|mid)\[[0-9]\]\.(u_[a-z]+_([a-z]+)/|reset_([a-z]+)\y)} $name -> group unit stage flop]
+    if { [regexp {^(g_far\[[0-9]\]\.)?(u_(cfg|rsp|evt)_([a-z]+)/|reset_([a-z]+)\y)} $name -> group unit bus stage flop]
          && "$stage$flop" eq $side } {
       lappend order [list [lindex [$inst getLocation] 1] $inst]
     }

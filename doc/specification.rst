@@ -123,11 +123,13 @@ Resets
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Each is asserted asynchronously
 at the top and released through a two-flop synchronizer (``reset_sync``) in its own clock. The core
-reset passes one more flop, so that it is synchronous in assertion too, and this flop drives the
-core logic of the top and the ``rst_n`` pins of the engine and the western slices. The eastern
-slices take it through two more flops, one in the channel west of the engine and one east of it,
-because they stand 600 to 850 um from the top region. Each partition retimes its ``rst_n`` with two
-flops of its own. All flops below the synchronizers use a synchronous reset,
+reset passes one more flop, so that it is synchronous in assertion too, and that flop drives the
+core logic of the top. Two flops in parallel with it take copies of the reset, one beside slice 0
+for its ``rst_n`` pin and one in the channel between the western slices for the ``rst_n`` pins of
+slice 1 and the engine and the cfg stages there. The eastern slices take it from the second through
+two more flops, one in the channel west of the engine and one east of it for each slice, because
+they stand 600 to 850 um from the top region. Each partition retimes its ``rst_n`` with two flops of
+its own. All flops below the synchronizers use a synchronous reset,
 because no ASAP7 scan flop has an asynchronous one.
 
 Each domain sees the other's reset through a two-flop synchronizer. The APB end of the handshake

@@ -103,6 +103,8 @@ module viperfish_wbm
   // resets
   logic core_reset_n;
   logic core_rst_n;
+  logic reset_slice0;
+  logic reset_mid;
   logic apb_reset_n;
 
   reset_sync u_core_reset (
@@ -111,9 +113,13 @@ module viperfish_wbm
     .rst_out_n(core_reset_n)
   );
 
-  // one more flop makes the core reset synchronous in assertion as well
+  // One more flop makes the core reset synchronous in assertion as well. Slice 0 and the channel
+  // between the western slices take copies from flops of their own, so that no single reset net
+  // spans the strip.
   always_ff @(posedge clk) begin
     core_rst_n <= core_reset_n;
+    reset_slice0 <= core_reset_n;
+    reset_mid <= core_reset_n;
   end
 
   reset_sync u_apb_reset (
@@ -207,7 +213,7 @@ module viperfish_wbm
     .WIDTH(FAR_REQ_W)
   ) u_cfg_mid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_mid),
     .in_valid(|cfg_valid[4:1]),
     .in_data({cfg_valid[4:1], cfg_write, cfg_addr, cfg_wdata}),
     .out_valid(request_mid_valid),
@@ -226,12 +232,9 @@ module viperfish_wbm
   // the stages beside the engine take their reset from the reset flop beside
   // them, since the core reset cannot reach those channels in one cycle
   always_ff @(posedge clk) begin
-    reset_west <= core_rst_n;
+    reset_west <= reset_mid;
     reset_east <= reset_west;
   end
-
-  assign far_rst_n[2] = reset_east;
-  assign far_rst_n[3] = reset_east;
 
   top_pipe #(
     .WIDTH(FAR_REQ_W)
@@ -307,7 +310,7 @@ module viperfish_wbm
     .WIDTH(FAR_RSP_W)
   ) u_rsp_mid (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_mid),
     .in_valid(part_rsp_valid[1] || part_rsp_valid[4] || response_west_valid),
     .in_data(response_near),
     .out_valid(response_mid_valid),
@@ -319,12 +322,20 @@ module viperfish_wbm
     assign {cfg_rsp_rdata[k], cfg_rsp_error[k]} = response_mid[CFG_RSP_W-1:0];
   end
 
-  // error events of the eastern slices, westward through the same channels
+  // error events of the eastern slices, westward through the same channels, and
+  // a reset flop for each of them east of the engine
   for (genvar k = 2; k < 4; k++) begin : g_far
+    logic             reset_east;
     logic             evt_east_valid;
     logic [EVT_W-1:0] evt_east;
     logic             evt_west_valid;
     logic [EVT_W-1:0] evt_west;
+
+    always_ff @(posedge clk) begin
+      reset_east <= reset_west;
+    end
+
+    assign far_rst_n[k] = reset_east;
 
     top_pipe #(
       .WIDTH(EVT_W)
@@ -352,7 +363,7 @@ module viperfish_wbm
       .WIDTH(EVT_W)
     ) u_evt_mid (
       .clk(clk),
-      .rst_n(core_rst_n),
+      .rst_n(reset_mid),
       .in_valid(evt_west_valid),
       .in_data(evt_west),
       .out_valid(evt_valid[k]),
@@ -576,7 +587,7 @@ module viperfish_wbm
 
   wbm_slice u_slice0 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_slice0),
     .scan_en(scan_en),
     .scan_in(scan_in[SCAN_CHAINS-1:0]),
     .scan_out(chain_slice0),
@@ -625,7 +636,7 @@ module viperfish_wbm
 
   wbm_slice u_slice1 (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_mid),
     .scan_en(scan_en),
     .scan_in(chain_slice0),
     .scan_out(chain_slice1),
@@ -674,7 +685,7 @@ module viperfish_wbm
 
   wbm_engine u_engine (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(reset_mid),
     .scan_en(scan_en),
     .scan_in(chain_slice1),
     .scan_out(chain_engine),

@@ -14,28 +14,83 @@ sdc = ["constraints/wbm_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/wbm_engine/shift.sdc"]
 
-# partition port budgets: the first budget against the outer slices
+# port budgets after the rebudget, a group each
+[[timing.port]]
+name = "lk*"
+modes = ["func"]
+input_ns = [-0.095, 0.574]
+output_ns = [0.0, 0.574]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "fl*"
+modes = ["func"]
+input_ns = [-0.11, 0.569]
+output_ns = [0.0, 0.569]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "tp_*"
+modes = ["func"]
+input_ns = [0.0, 0.684]
+output_ns = [0.0, 0.684]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "tev_*"
+modes = ["func"]
+input_ns = [0.0, 0.614]
+output_ns = [0.0, 0.614]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "pf_*"
+modes = ["func"]
+input_ns = [-0.025, 0.559]
+output_ns = [0.0, 0.559]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
 [[timing.port]]
 name = "ho_*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.465]
+input_ns = [-0.105, 0.485]
+output_ns = [0.0, 0.485]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
 name = "rel_*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.465]
+input_ns = [-0.065, 0.480]
+output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
-name = "*"
+name = "cfg_*"
 modes = ["func"]
 input_ns = [0.0, 0.684]
 output_ns = [0.0, 0.684]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.684]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [-0.125, 0.599]
+output_ns = [0.0, 0.599]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

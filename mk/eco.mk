@@ -1,7 +1,7 @@
 # ECO on a routed partition: its final database goes into a variant of its own,
 # is repaired there and routed again, and the flow then writes the final
 # report and GDS of that variant. ECO_FROM names the variant that holds the
-# routed database (the engine's first route is norep).
+# routed database.
 ECO_LEVELS := wbm_slice wbm_engine
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
@@ -15,6 +15,9 @@ ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_SETUP_SEQUENCE ?= vt_swap,sizeup
 ECO_HOLD_MARGIN ?= 0
+# the engine's routed ECO read -11.8 ps of hold at FF after a repair with no
+# margin (run 72), so the engine repairs to 15 ps
+ECO_HOLD_MARGIN_wbm_engine ?= 15
 
 # GB that must be free before the detailed route starts
 ECO_ROUTE_MEMORY ?= 24
@@ -33,7 +36,7 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \

@@ -27,6 +27,14 @@ export SCAN_CHAINS = clk=0,1,2,3
 # overflowed with the slice's derating of M2 (71 gcells)
 export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1
 
+# repair margins
+# routed, the engine read 43 ps less setup than at global route (run 66, -28.1
+# to -71.5 ps), and slew misses on long nets appeared only after detailed
+# routing (run 53 none over 320 ps at global route, run 66 17 pins routed),
+# so the repairs before routing keep margins for both
+export SETUP_SLACK_MARGIN = 30
+export SLEW_MARGIN = 20
+
 # the repair after global routing mends setup only. Its hold pass, which
 # reroutes after every move, made 20 iterations in 40 minutes over 1,077
 # endpoints (run 49), so a margin of -1000 ps leaves it nothing to do there

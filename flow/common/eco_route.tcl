@@ -315,8 +315,13 @@ utl::info FLW 990 "eco: $port_buffers port buffers"
 log_cmd est::set_parasitics_src placement
 
 # hold only where it misses. At the flow's margin of 10 ps, hold repair put 83
-# buffers into run 52, each judged on its placement estimate.
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 -verbose
+# buffers into run 52, each judged on its placement estimate. A level may give
+# ECO_HOLD_SETUP_MARGIN, the setup slack that hold repair must leave on a path.
+set hold_args {}
+if { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] } {
+  lappend hold_args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
+}
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -repair_tns 100 -verbose
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

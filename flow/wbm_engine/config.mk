@@ -35,6 +35,14 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1
 export SETUP_SLACK_MARGIN = 30
 export SLEW_MARGIN = 20
 
+# At the fast corner the port registers are clocked about 43 ps after the
+# registers' mean and at the slow corner about 47 ps before it, and a delay
+# cell costs about twice its fast-corner delay at the slow corner. The port
+# inputs of the rebudget then have more hold to mend than their setup can pay
+# for (run 78), so the ECO's hold repair leaves 10 ps of setup on every path
+# for the reroute.
+export ECO_HOLD_SETUP_MARGIN = 10
+
 # the repair after global routing mends setup only. Its hold pass, which
 # reroutes after every move, made 20 iterations in 40 minutes over 1,077
 # endpoints (run 49), so a margin of -1000 ps leaves it nothing to do there

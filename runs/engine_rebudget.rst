@@ -5,9 +5,9 @@ Run 78 took the engine of the frozen RTL (be36e1c) from synthesis to a routed
 database on the port budgets of the rebudget (Specification, section
 "Rebudget"), with the flow of commit 102e1ad at four threads. The ECO step
 ran with the hold repair of commit 83009ce, which was committed before that
-step started. The ECO's detailed route was killed for memory, so the run ends
-at the routed database of the base variant, and no sign-off run was made on
-it. Every figure below comes from the flow's own tools on that database.
+step started. The ECO's detailed route was killed for memory once and stopped
+on a pin without access the second time, so the run ends at the routed
+database of the base variant, and no sign-off run was made on it. Every figure below comes from the flow's own tools on that database.
 
 Constraints
 -----------
@@ -182,8 +182,18 @@ killed::
   bash: line 1: 28807 Killed  /opt/orfs/tools/install/OpenROAD/bin/openroad ... eco_route.tcl
   make[2]: *** [/opt/orfs/flow/Makefile:839: run] Error 137
 
-It was not started again, because a second route of that size could not share
-the memory, and could not have ended in time for sign-off.
+Once the other route had ended, the step ran again from its input with the
+same settings (35 GB free). It repeated the plan and the repair figure for
+figure, and its detailed route stopped 19 minutes in, on a scan flop that the
+ECO had not touched::
+
+  [ERROR DRT-1231] Pin u_port1/head\[13\]$_DFF_P_/SE does not have access point
+  Error: eco_route.tcl, 434 DRT-1231
+
+This is the failure of the slice's run 59 that ``ECO_REROUTE_ALL`` was made
+for: routed around the old wires, a new cell closes a neighbour's pin. With a
+full reroute the step needs about two hours at four threads, which did not
+remain, so run 78 has no routed ECO.
 
 Results
 -------

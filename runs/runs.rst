@@ -88,7 +88,7 @@ run  level          RTL                           stage reached               WN
 71   viperfish_wbm  be36e1c, run 69 again         global route failed         -244.5       -9,161    +10.1      0         --     --          top_route_third
 72   wbm_engine     be36e1c, ECO again            ECO routed, GDS, sign-off   -41.4        -752      -11.8      0         0      --          rebuild
 73   viperfish_wbm  be36e1c, reach of 80 um       routed, GDS, sign-off part  -834.6       -32,980   -44.2      0         0      --          top_route_third
-78   wbm_engine     be36e1c, rebudget, ladder     routed, ECO route killed    -45.4        -647      -132.9     0         0      6,563       engine_rebudget
+78   wbm_engine     be36e1c, rebudget, ladder     routed, ECO route failed    -45.4        -647      -132.9     0         0      6,563       engine_rebudget
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -104,7 +104,8 @@ before its failed legalization), and run 72 the routed ECO's figures from
 ``scripts/eco_timing.tcl``. Run 73's figures are those of the sign-off
 checks that ran on it (``signoff run --only``, not a whole run).
 Run 78 gives the figures of ``scripts/eco_timing.tcl`` on its routed
-database before the ECO step, whose detailed route was killed for memory.
+database before the ECO step, whose detailed route was killed for memory
+and then stopped on DRT-1231.
 No sign-off run was made on it.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,

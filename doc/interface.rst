@@ -405,8 +405,10 @@ Slice partition
 ~~~~~~~~~~~~~~~
 
 ``wbm_slice`` has the ports below. ``tcp_`` and ``bw_`` connect straight to the top's ``tcpK_`` and
-``bwK_`` ports, with no logic between. Every output is driven by a flop and every input feeds flops
-with no logic between.
+``bwK_`` ports, with no logic between. Every output is driven by a flop, except ``bw_addr``,
+``bw_data`` and ``bw_strb``, which come from one of two output entries through a multiplexer whose
+select is a flop. Every input feeds flops with no logic between, except ``bw_ready``, which reaches
+five flops (the two valid bits, the select and the two accepted flags) through the transfer logic.
 
 =======================  =====  =====  =======================================================
 port                     dir    width  description

@@ -132,9 +132,10 @@ module slice_bw
   logic prepared_valid;
   word_t prepared;
   logic out_valid;
-  word_t out_word;
   logic skid_valid;
-  word_t skid_word;
+  logic front;
+  word_t [1:0] entry;
+  word_t out_word;
   logic [1:0] occupancy;
   logic prepared_push;
   logic prepared_free;
@@ -304,14 +305,20 @@ module slice_bw
       prepared_valid <= place_write | ring_write;
   end
 
-  // buffer port; bw_ready selects the next word because the fabric transfers on valid and ready
+  // buffer port
+  // two entries, the front one on bw_ and the other taking the next word, so that bw_ready
+  // reaches only the valid bits, the front select and the accepted flags
   logic pop;
+  logic front_turn;
+
   assign pop = out_valid & bw_ready;
+  assign front_turn = (prepared_push & !out_valid) | (pop & (skid_valid | prepared_push));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
+      front <= 1'b0;
     end else begin
       if (pop) begin
         out_valid <= skid_valid | prepared_push;
@@ -320,21 +327,20 @@ module slice_bw
         out_valid <= 1'b1;
         skid_valid <= out_valid;
       end
+      if (front_turn)
+        front <= !front;
     end
   end
 
+  // an empty port keeps the last word in front, so a new word always goes behind it
   always_ff @(posedge clk) begin
-    if (pop) begin
-      if (skid_valid)
-        out_word <= skid_word;
-      else if (prepared_push)
-        out_word <= prepared;
-    end else if (prepared_push & !out_valid) begin
-      out_word <= prepared;
-    end
-    if (prepared_push & ((pop & skid_valid) | (!pop & out_valid)))
-      skid_word <= prepared;
+    if (prepared_push & front)
+      entry[0] <= prepared;
+    if (prepared_push & !front)
+      entry[1] <= prepared;
   end
+
+  assign out_word = entry[front];
 
   assign bw_valid = out_valid;
   assign bw_addr = out_word.address;
@@ -357,8 +363,9 @@ module slice_bw
     end
   end
 
+  // the front word's tag and offset are read only with the accepted flags
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (out_valid) begin
       accepted_tag <= out_word.tag;
       accepted_publish <= out_word.publish;
     end

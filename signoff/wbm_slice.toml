@@ -14,28 +14,66 @@ sdc = ["constraints/wbm_slice/func.sdc"]
 name = "shift"
 sdc = ["constraints/wbm_slice/shift.sdc"]
 
-# partition port budgets: the first budget against the outer slices
+# partition port budgets after the rebudget, against the worst slice placement
 [[timing.port]]
 name = "tcp*"
 modes = ["func"]
-input_ns = [0.0, 0.335]
-output_ns = [0.0, 0.335]
+input_ns = [-0.07, 0.37]
+output_ns = [0.0, 0.37]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
 name = "bw*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.465]
+input_ns = [-0.07, 0.595]
+output_ns = [0.0, 0.595]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
-name = "*"
+name = "lk*"
+modes = ["func"]
+input_ns = [-0.095, 0.574]
+output_ns = [0.0, 0.574]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "fl*"
+modes = ["func"]
+input_ns = [-0.11, 0.569]
+output_ns = [0.0, 0.569]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "cfg*"
+modes = ["func"]
+input_ns = [-0.11, 0.684]
+output_ns = [0.0, 0.684]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "evt*"
+modes = ["func"]
+output_ns = [0.0, 0.554]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_ns = [-0.125, 0.699]
+output_ns = [0.0, 0.699]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3.0
+
+[[timing.port]]
+name = "rst_n"
 modes = ["func"]
 input_ns = [0.0, 0.684]
-output_ns = [0.0, 0.684]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 

@@ -78,6 +78,11 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
 
 [[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [0.0, 4.0]

@@ -20,6 +20,8 @@ ECO_HOLD_MARGIN ?= 0
 ECO_ROUTE_MEMORY ?= 24
 # the detailed route starts from the global routes of every net
 ECO_REROUTE_ALL ?= 1
+# nets of untouched pins at which the detailed route found no access (DRT-1231)
+ECO_UNROUTE_NETS ?=
 
 eco_from = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_dir = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
@@ -34,7 +36,7 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
   $(addprefix eco-timing-,$(ECO_LEVELS))

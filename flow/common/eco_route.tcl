@@ -377,6 +377,21 @@ foreach net [$block getNets] {
 }
 utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, $swapped threshold-voltage swaps in place, $rerouted nets unrouted, $new_nets new nets"
 
+# The detailed route can stop with DRT-1231 at a pin of a net that the ECO did not touch. The
+# router finds that pin's access again once the net has no wires, so ECO_UNROUTE_NETS names
+# such nets.
+set unroute_names [expr { [info exists ::env(ECO_UNROUTE_NETS)] ? $::env(ECO_UNROUTE_NETS) : "" }]
+foreach name $unroute_names {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 996 "eco: no net $name to unroute"
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+  utl::info FLW 997 "eco: $name unrouted by name"
+}
+
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb

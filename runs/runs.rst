@@ -88,6 +88,8 @@ run  level          RTL                           stage reached               WN
 71   viperfish_wbm  be36e1c, run 69 again         global route failed         -244.5       -9,161    +10.1      0         --     --          top_route_third
 72   wbm_engine     be36e1c, ECO again            ECO routed, GDS, sign-off   -41.4        -752      -11.8      0         0      --          rebuild
 73   viperfish_wbm  be36e1c, reach of 80 um       routed, GDS, sign-off part  -834.6       -32,980   -44.2      0         0      --          top_route_third
+75   wbm_slice      9856960, rebudget             routed, GDS                 -30.0        -232      -139.9     0         0      --          slice_rebudget
+76   wbm_slice      9856960, ECO in place         ECO route stopped           --           --        --         --        --     --          slice_rebudget
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -102,6 +104,8 @@ or after global routing (the flow's SDC, hold with its 10 ps margin, run 70
 before its failed legalization), and run 72 the routed ECO's figures from
 ``scripts/eco_timing.tcl``. Run 73's figures are those of the sign-off
 checks that ran on it (``signoff run --only``, not a whole run).
+Run 75 gives the routed figures of ``scripts/eco_timing.tcl`` before its ECO,
+whose in-place route (run 76) stopped with DRT-1231 in its first pass.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -90,6 +90,7 @@ run  level          RTL                           stage reached               WN
 73   viperfish_wbm  be36e1c, reach of 80 um       routed, GDS, sign-off part  -834.6       -32,980   -44.2      0         0      --          top_route_third
 75   wbm_slice      9856960, rebudget             routed, GDS                 -30.0        -232      -139.9     0         0      --          slice_rebudget
 76   wbm_slice      9856960, ECO in place         ECO route stopped           --           --        --         --        --     --          slice_rebudget
+77   wbm_slice      9856960, ECO, net unrouted    ECO route out of memory     --           --        --         --        --     --          slice_rebudget
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -105,7 +106,8 @@ before its failed legalization), and run 72 the routed ECO's figures from
 ``scripts/eco_timing.tcl``. Run 73's figures are those of the sign-off
 checks that ran on it (``signoff run --only``, not a whole run).
 Run 75 gives the routed figures of ``scripts/eco_timing.tcl`` before its ECO,
-whose in-place route (run 76) stopped with DRT-1231 in its first pass.
+whose in-place route stopped with DRT-1231 (run 76) and, once more, out of
+memory (run 77), both in the first pass.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -86,8 +86,10 @@ For ``cfg_`` and ``scan_in`` no cell can meet both checks. An input that feeds a
 889 - 684 - 25 ps, less about 23 ps of setup time, so about 157 ps at SS for ``cfg_``, while hold
 asks for 110 + 8 ps and the hold time, about 121 ps at FF. The path would have to be at most 1.3
 times slower at SS than at FF. For ``scan_in`` the figures are 142 ps and 136 ps. A delay cell
-here is about twice as slow at SS, and the flow's repair, which keeps setup, left these inputs
-with about +11 ps of setup at SS and no hold delay. The rebudget's rule gives each group the
+here is about twice as slow at SS (HB4xp67: 67 to 72 ps at SS, 34 to 38 ps at FF for small loads).
+After placement the repair, which keeps setup, had put one such cell on ``cfg_addr[4]`` and left
+it at +11.2 ps of setup, and the routed ``cfg_`` inputs still miss hold by 102 to 107 ps at FF.
+The rebudget's rule gives each group the
 shortfall of its worst hold slack as a negative minimum without checking this window. The ``cfg_``
 and scan groups need a smaller maximum or a smaller negative minimum, which is for the budget and
 not the slice.
@@ -120,7 +122,14 @@ first pass, at 90% with 211 violations::
 
 The flop's nets were all routed, and the nearest cell of an unrouted net stood 56 um away. Commit
 3ee0470 adds ``ECO_UNROUTE_NETS``, whose nets lose their wires before the detailed route, and run
-77 repeated the step with ``net7266``, the scan enable branch at that pin.
+77 repeated the step with ``net7266``, the scan enable branch at that pin. Six minutes into its
+first pass (30%, 82 violations) the kernel stopped it::
+
+  Out of memory: Killed process 6709 (openroad.bin) total-vm:21450192kB, anon-rss:20824904kB
+
+``ECO_ROUTE_MEMORY=12`` waits for 12 GB before the route starts, but the route grows to about
+20 GB, as run 75's did, and other jobs held the rest of the machine's 47 GB. No ECO database was
+made, so whether ``net7266`` cures DRT-1231 is not known.
 
 Results
 -------
@@ -150,6 +159,8 @@ utilization                             52.3%               52.6%
 Not checked
 -----------
 
-No whole ``signoff run`` ran on the rebudget, so the sign-off figures of run 65 in
-``runs/signoff.csv`` stand. Shift mode, IR drop, DRC, LVS, antennas and the gate-level benches were
-not run on runs 75 to 77, and no views were written from them.
+The slice has no ECO database on the rebudget, so ``signoff run signoff/wbm_slice.toml``, which
+reads the ECO variant, did not run, and ``make views-wbm_slice`` had nothing to read. The sign-off
+figures of run 65 in ``runs/signoff.csv`` stand. Only the early run (``--early`` on run 75's
+placement) checked the new constraints, and it passes sdc, constrained and exceptions. Shift mode,
+IR drop, DRC, LVS, antennas and the gate-level benches were not run on run 75.

@@ -88,6 +88,9 @@ run  level          RTL                           stage reached               WN
 71   viperfish_wbm  be36e1c, run 69 again         global route failed         -244.5       -9,161    +10.1      0         --     --          top_route_third
 72   wbm_engine     be36e1c, ECO again            ECO routed, GDS, sign-off   -41.4        -752      -11.8      0         0      --          rebuild
 73   viperfish_wbm  be36e1c, reach of 80 um       routed, GDS, sign-off part  -834.6       -32,980   -44.2      0         0      --          top_route_third
+75   wbm_slice      9856960, rebudget             routed, GDS                 -30.0        -232      -139.9     0         0      --          slice_rebudget
+76   wbm_slice      9856960, ECO in place         ECO route stopped           --           --        --         --        --     --          slice_rebudget
+77   wbm_slice      9856960, ECO, net unrouted    ECO route out of memory     --           --        --         --        --     --          slice_rebudget
 78   wbm_engine     be36e1c, rebudget, ladder     routed, ECO route failed    -45.4        -647      -132.9     0         0      6,563       engine_rebudget
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
@@ -103,6 +106,9 @@ or after global routing (the flow's SDC, hold with its 10 ps margin, run 70
 before its failed legalization), and run 72 the routed ECO's figures from
 ``scripts/eco_timing.tcl``. Run 73's figures are those of the sign-off
 checks that ran on it (``signoff run --only``, not a whole run).
+Run 75 gives the routed figures of ``scripts/eco_timing.tcl`` before its ECO,
+whose in-place route stopped with DRT-1231 (run 76) and, once more, out of
+memory (run 77), both in the first pass.
 Run 78 gives the figures of ``scripts/eco_timing.tcl`` on its routed
 database before the ECO step, whose detailed route was killed for memory
 and then stopped on DRT-1231.

@@ -270,7 +270,8 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
 ``slice_bw``
    Takes entries in order. A placed word waits for the lookup response of its run portion. A hit is
    written at ``{POOL_BASE, page, word}`` and a miss is dropped. Ring words go to the ring base plus
-   their offset. It drives ``bw_`` from an output register and a skid register. It sends one
+   their offset. It drives ``bw_`` from two output entries behind a multiplexer that a flop
+   selects, so that ``bw_ready`` reaches five flops and no wide enable. It sends one
    ``lk_done`` pulse for every run portion, after the last word of a hit has been accepted or when
    the last word of a miss has been dropped. A PDU's fill updates leave only when its marker reaches
    the head and every earlier word has been accepted, so a fill never overtakes the writes that it
@@ -827,11 +828,20 @@ scan              684, 0      +333.5        -111.1        599, -125
 ``rst_n``         684, 0      +114.5        +293.9        684, 0
 ================  ==========  ============  ============  ==========
 
-At 595 ps outside, ``bw_ready`` has 269 ps inside the slice, and at 465 ps it already misses by
-7.3 ps, so the slice cannot close on this set while ``bw_ready`` fans out to every output register
-in one cycle. The partitions have not yet been run on the new set, so the
-flat slack after the rebudget is not known, and the partitions' SDC files still hold the first
-budget.
+At 595 ps outside, ``bw_ready`` has 269 ps inside the slice, where it fanned out to every output
+register in one cycle and missed by 7.3 ps even at 465 ps. The slice's output stage was changed
+for it, so that ``bw_ready`` reaches five flops.
+
+Both partitions then ran on this set (slice run 75, engine run 78, records "Slice on the
+rebudget" and "Engine on the rebudget"). The slice meets ``bw_`` with 22.4 ps to spare at
+``bw_ready``. The negative minimums do not hold, however. The port registers of a partition are
+clocked up to about 45 ps from its registers' mean arrival, and a delay cell is about twice as
+slow at SS as at FF, so the hold delay that an input needs at FF costs more setup at SS than its
+window leaves. The slice's ``cfg_`` and scan inputs miss hold by 102 to 140 ps at FF, and the
+engine's scan, fill, lookup and hand-off inputs by 61 to 142 ps. The hold on those boundaries must
+go back to the top's channel buffers, or the partitions' port registers must be clocked at their
+mean arrival at both corners. Neither partition finished its ECO, so the flat slack after the
+rebudget is not yet known.
 
 Top-level port budgets follow the requirements.
 
@@ -907,9 +917,9 @@ Sign-off feeds the top from bumps on a 40 um grid for each rail.
 
 The static IR drop limit of 3% for each rail (21 mV at the 0.7 V nominal supply) is shared between
 the levels, because their drops add. The top's grid carries the current of every partition from the
-bumps and gets 2.5% (17.5 mV). Each partition gets 0.5% (3.5 mV). A partition's own drop is
-estimated at about 0.2%, because its straps are short and its current enters at many points of the
-mesh above it.
+bumps and gets 2.5% (17.5 mV). Each partition gets 0.5% (3.5 mV). A partition's own drop was
+first estimated at about 0.2%. The engine's routed runs measure about 0.5%, at the edges of the
+band south of its memories, so the partitions' share is nearly used.
 
 SRAM power is counted as 3 mW for each 256x128 and 2 mW for each other SRAM.
 

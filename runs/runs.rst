@@ -88,10 +88,15 @@ run  level          RTL                           stage reached               WN
 71   viperfish_wbm  be36e1c, run 69 again         global route failed         -244.5       -9,161    +10.1      0         --     --          top_route_third
 72   wbm_engine     be36e1c, ECO again            ECO routed, GDS, sign-off   -41.4        -752      -11.8      0         0      --          rebuild
 73   viperfish_wbm  be36e1c, reach of 80 um       routed, GDS, sign-off part  -834.6       -32,980   -44.2      0         0      --          top_route_third
+73   viperfish_wbm  be36e1c, nets renamed         whole sign-off, 2426c0b     -834.6       -39,530   -73.4      0         0      --          top_route_fourth
+74   viperfish_wbm  ab819b4, margins blocked      global route failed         +0.1         0         +9.7       2,394     --     --          top_route_fourth
+74   viperfish_wbm  ab819b4, margins open         global route failed         +0.1         0         +9.7       6,990     --     --          top_route_fourth
 75   wbm_slice      9856960, rebudget             routed, GDS                 -30.0        -232      -139.9     0         0      --          slice_rebudget
 76   wbm_slice      9856960, ECO in place         ECO route stopped           --           --        --         --        --     --          slice_rebudget
 77   wbm_slice      9856960, ECO, net unrouted    ECO route out of memory     --           --        --         --        --     --          slice_rebudget
 78   wbm_engine     be36e1c, rebudget, ladder     routed, ECO route failed    -45.4        -647      -132.9     0         0      6,563       engine_rebudget
+81   viperfish_wbm  29465c1, shared cfg stages    global route and repair     -533.4       -3,739    +3.3       0         --     --          top_route_fourth
+82   viperfish_wbm  e1f5b3c, reset flops          global route and repair     -223.5       -8,231    -5.4       0         --     --          top_route_fourth
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -113,6 +118,11 @@ Run 78 gives the figures of ``scripts/eco_timing.tcl`` on its routed
 database before the ECO step, whose detailed route was killed for memory
 and then stopped on DRT-1231.
 No sign-off run was made on it.
+The second row of run 73 gives the whole sign-off run on its database after
+its trunk nets were renamed. Run 74 gives the flow's placement repair and
+its hold repair after the tree; its global routes failed twice. Runs 81 and
+82 give the figures read on their global-route databases with the global
+routes' parasitics and ``scan_en`` held at 0.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -19,18 +19,18 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -41.4 ps, routed ECO (61 endpoints); top -834.6 ps routed (239 endpoints) | `signoff run` on run 65 (slice, commit e72bcb3) and run 72 (engine, commit 3878a95); `signoff run --only` on run 73 (commit 84d1cc2, `runs/top_route_third.rst`) |
-| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -11.8 ps (91 endpoints); top -44.2 ps (258 endpoints) | `signoff run` on runs 65 and 72, `signoff run --only` on run 73 |
+| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -41.4 ps, routed ECO (61 endpoints); top -834.6 ps routed (328 endpoints) | `signoff run` on run 65 (slice, commit e72bcb3) and run 72 (engine, commit 3878a95); whole `signoff run` on run 73 with its trunk nets renamed, in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`) |
+| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -11.8 ps (91 endpoints); top -73.4 ps (252 endpoints) | `signoff run` on runs 65, 72 and 73 |
 | detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73); the top's GDS holds both partitions | `runs/rebuild.rst`, `runs/top_route_third.rst` |
 | flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
 | registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1%; top 22.6% (placed) | `make slvt-check` on runs 65 and 72, placement figures of run 39 |
+| SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1% (runs 65 and 72), slice 19.9%, engine 20.1% (runs 75 and 78); top 22.6% (placed) | `make slvt-check` on runs 65, 72, 75 and 78, placement figures of run 39 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.55% (VDD) and 0.58% (VSS); top not measured | `signoff run` on runs 65 and 72 |
+| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.55% (VDD) and 0.58% (VSS), about 0.52% and 0.47% on run 78 (typical estimate before its ECO); top 9.7% (VDD) and 8.1% (VSS) against its 2.5% | `signoff run` on runs 65, 72 and 73, `runs/engine_rebudget.rst` |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 65 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the placed top (5 chains, run 39) | `make scan-check` on runs 65 and 72 and the placement of run 39 |
@@ -108,22 +108,30 @@ and stitching, every level synthesized, placed and routed with no route violatio
 floorplan (slice run 65, engine run 72, top run 73, each partition with its ECO), GDS at every
 level, a whole `signoff run` of each partition (slice open on slack alone, engine on slack, slew
 and IR), the first flat timing with extracted parasitics and the one rebudget of the port budgets
-that it called for (Specification, section "Rebudget").
+that it called for (Specification, section "Rebudget"), and the top's first whole `signoff run`
+(on run 73).
 
 Open, in the order they will be worked:
 
-- The top's trunk script gives each trunk buffer and its output net one name, so the top's final
-  netlist does not read in Yosys and 96 clock nets lose part of their parasitics. Structure,
-  crossings, equivalence, power and IR of the top cannot run until the tree is built again with
-  distinct names, and its whole `signoff run` (DRC and LVS included) follows.
-- Both partitions and the top on the new budgets. The slice's `bw_ready` cannot meet its new
-  595 ps outside budget while it fans out to every output register in one cycle, and the direct
-  port inputs need the hold that the negative minimum delays ask of the partitions.
-- The top's own far-slice pipeline: -834.6 ps of setup from the eastern slices' west response
-  stage to the APB register file (about 400 um in one cycle, repeaters only in channels 171 um
-  apart), and 554 slew misses on those wires.
-- The engine's last misses after its ECO: -41.4 ps setup, -11.8 ps hold, 30 slew pins and 0.55%
-  IR drop against 0.5%. The slice's: -7.3 ps setup on 11 endpoints and -2.1 ps hold on one.
+- The top on the current RTL. Its channel stages now share one cfg request register and one merged
+  response register in each channel, and each partition takes its reset from a flop beside it
+  (runs 74, 81 and 82, `runs/top_route_fourth.rst`). Run 81 met the far-slice pipeline at global
+  route with no overflow. Run 82 added reset flops beside each partition, but synthesis merged
+  them with the top's own reset flop, and the merged response register misses by 181.8 ps on its
+  way to the register file. Neither was routed in detail.
+- The top's whole `signoff run` so far ran on run 73 with its trunk nets renamed, in the checkout
+  of that run: structure, equivalence, crossings, parasitics, power, LVS, benches and mutants pass,
+  and it is open on slack, slew, port buffers, clock slew at TT, the register mapping of the event
+  queue and IR drop (9.7% against 2.5% in the middle of the engine, where the top's mesh meets the
+  partitions' straps only under its M8 straps). Long top nets ran along the rowless margins on M2
+  and M4 and reached 1.1 ns of slew; blocking the margins moved the congestion to the partitions'
+  edges (run 74), so those nets need another route, and the top's ports need buffers there.
+- Both partitions on the new budgets (slice runs 75 to 77, engine run 78): each routes with no
+  violation (slice -30.0 ps setup inside, engine -45.4 ps), but neither ECO finished its detailed
+  route, and the negative minimum delays of the
+  rebudget ask for more hold delay on the early inputs than the partitions can add at FF without
+  losing setup at SS. Either the hold goes back to the top's channels or the partitions' port
+  registers are clocked at their mean at both corners.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
   non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
   is not checked against the receive rings (ring base and size writes are); task indices must be

@@ -11,8 +11,8 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of runs 69, 71 and 73 in `runs/runs.rst` (partitions as views,
-1056 um outline), with the far-slice pipeline stages drawn into the channels beside the engine.
+The picture is the placed top of run 82 in `runs/runs.rst` (partitions as views, 1056 um outline),
+with the cfg stages drawn into the channels between the western slices and beside the engine.
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.

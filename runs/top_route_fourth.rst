@@ -138,9 +138,8 @@ Run 73 after renaming, first whole sign-off run of the top
 share an instance's name. ``signoff run`` ran whole on that database and run
 73's GDS, in a checkout of commit 2426c0b (the RTL and flow that made run 73),
 with the partitions' databases and views of runs 65 and 72. The netlist now
-reads, and every check ran. Every check except DRC had ended when this record
-was written, and DRC had finished 293 of its 297 windows, so the run's verdict
-is not recorded here::
+reads, and every check ran. The verdict is SIGNOFF FAIL, because that
+checkout's pending rows for the naming fault no longer match a failure::
 
   PASS  placement, grid, size, design, corners, routing, bench, exceptions,
         constrained, sdc, coverage, macros, gatesim, mutants
@@ -149,6 +148,8 @@ is not recorded here::
   OPEN  electrical   554 pins over 0.32 ns of slew at SS; 582 ports with no buffer
   OPEN  rtl          124 of 2353 registers' next states differ from the RTL
   OPEN  ir           drop/VDD: 9.6889 % (at most 2.5), 67.8 mV at u_engine (559.833, 69.257)
+  OPEN  drc          rule/M6.W.2: 561 of 'Max. vertical width of M6 : 640nm' at (49.98, 27.92)
+                     rule/V7.M7.EN.1: 117, in 297 of the die's 1484 windows
   FAIL  structure, equiv, crossings, parasitics, power, lvs
         nothing fails under the pending row: remove the row
 
@@ -160,6 +161,9 @@ so the synthesized netlist is the RTL's, and the difference lies in the
 register mapping; it has not been traced yet. IR drop at the top is 9.7% on
 VDD at the middle of the engine: the mesh reaches the partitions' M5 straps
 only under the M8 straps, every 21.6 um.
+The DRC markers lie where the supply mesh drops from its 1.6 um M8 straps to
+the M5 straps, and the stack's M6 and M7 pads take the strap's width. They were
+located by their coordinates only and not opened in a layout viewer.
 
 Not checked
 -----------

@@ -122,7 +122,8 @@ Open, in the order they will be worked:
 - The top's whole `signoff run` so far ran on run 73 with its trunk nets renamed, in the checkout
   of that run: structure, equivalence, crossings, parasitics, power, LVS, benches and mutants pass,
   and it is open on slack, slew, port buffers, clock slew at TT, the register mapping of the event
-  queue and IR drop (9.7% against 2.5% in the middle of the engine, where the top's mesh meets the
+  queue, DRC (561 M6 width and 117 V7 enclosure markers at the supply mesh's stacked vias) and IR
+  drop (9.7% against 2.5% in the middle of the engine, where the top's mesh meets the
   partitions' straps only under its M8 straps). Long top nets ran along the rowless margins on M2
   and M4 and reached 1.1 ns of slew; blocking the margins moved the congestion to the partitions'
   edges (run 74), so those nets need another route, and the top's ports need buffers there.

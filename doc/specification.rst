@@ -505,7 +505,9 @@ stage in the channel between the western slices, and that of the eastern slices 
 the channel west of the engine and one east of it. Because the register file has one request
 outstanding at a time, the four partitions share one request register in each channel, with a
 valid bit for each, and their responses merge into one register in each channel, which carries
-the source's valid bit with the data. The error events of the eastern slices pass the same three
+the source's valid bit with the data. The merged response passes one more register in the top
+region before the register file's response multiplexer, because the 200 um from the channel and
+that multiplexer did not fit in one cycle (run 82). The error events of the eastern slices pass the same three
 channels in registers of their own, since both slices can raise an event in one cycle, and the
 reset of the eastern slices passes the two channels beside the engine. The placer puts a stage
 anywhere on the line between its two ends at the same wire length, so the flow draws each stage

@@ -14,7 +14,9 @@ ECO_GATE_CELL ?= ICGx5_ASAP7_75t_L
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_SETUP_SEQUENCE ?= vt_swap,sizeup
-ECO_HOLD_MARGIN ?= 0
+# flat timing read hold inside a partition 4 to 6 ps worse than the partition
+# alone, so a partition repairs hold to 10 ps
+ECO_HOLD_MARGIN ?= 10
 # the engine's routed ECO read -11.8 ps of hold at FF after a repair with no
 # margin (run 72), so the engine repairs to 15 ps
 ECO_HOLD_MARGIN_wbm_engine ?= 15

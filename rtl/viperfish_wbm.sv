@@ -115,12 +115,15 @@ module viperfish_wbm
 
   // One more flop makes the core reset synchronous in assertion as well. Slice 0 and the channel
   // between the western slices take copies from flops of their own, so that no single reset net
-  // spans the strip.
-  always_ff @(posedge clk) begin
-    core_rst_n <= core_reset_n;
-    reset_slice0 <= core_reset_n;
-    reset_mid <= core_reset_n;
-  end
+  // spans the strip. Synthesis merges flops that load the same value, so each copy is kept.
+  (* keep *)
+  always_ff @(posedge clk) core_rst_n <= core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) reset_slice0 <= core_reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) reset_mid <= core_reset_n;
 
   reset_sync u_apb_reset (
     .clk(apb_clk),
@@ -231,10 +234,10 @@ module viperfish_wbm
 
   // the stages beside the engine take their reset from the reset flop beside
   // them, since the core reset cannot reach those channels in one cycle
-  always_ff @(posedge clk) begin
-    reset_west <= reset_mid;
-    reset_east <= reset_west;
-  end
+  always_ff @(posedge clk) reset_west <= reset_mid;
+
+  (* keep *)
+  always_ff @(posedge clk) reset_east <= reset_west;
 
   top_pipe #(
     .WIDTH(FAR_REQ_W)
@@ -317,9 +320,25 @@ module viperfish_wbm
     .out_data(response_mid)
   );
 
+  // The channel is 200 um from the register file, whose response multiplexer does not fit in the
+  // same cycle, so the merged response takes one more stage in the top region.
+  logic                 response_top_valid;
+  logic [FAR_RSP_W-1:0] response_top;
+
+  top_pipe #(
+    .WIDTH(FAR_RSP_W)
+  ) u_rsp_top (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .in_valid(response_mid_valid),
+    .in_data(response_mid),
+    .out_valid(response_top_valid),
+    .out_data(response_top)
+  );
+
   for (genvar k = 1; k < 5; k++) begin : g_response
-    assign cfg_rsp_valid[k] = response_mid_valid && response_mid[CFG_RSP_W+k-1];
-    assign {cfg_rsp_rdata[k], cfg_rsp_error[k]} = response_mid[CFG_RSP_W-1:0];
+    assign cfg_rsp_valid[k] = response_top_valid && response_top[CFG_RSP_W+k-1];
+    assign {cfg_rsp_rdata[k], cfg_rsp_error[k]} = response_top[CFG_RSP_W-1:0];
   end
 
   // error events of the eastern slices, westward through the same channels, and
@@ -331,9 +350,8 @@ module viperfish_wbm
     logic             evt_west_valid;
     logic [EVT_W-1:0] evt_west;
 
-    always_ff @(posedge clk) begin
-      reset_east <= reset_west;
-    end
+    (* keep *)
+    always_ff @(posedge clk) reset_east <= reset_west;
 
     assign far_rst_n[k] = reset_east;
 

@@ -18,7 +18,7 @@ sdc = ["constraints/wbm_engine/shift.sdc"]
 [[timing.port]]
 name = "lk*"
 modes = ["func"]
-input_ns = [-0.095, 0.574]
+input_ns = [0.0, 0.574]
 output_ns = [0.0, 0.574]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -26,7 +26,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "fl*"
 modes = ["func"]
-input_ns = [-0.11, 0.569]
+input_ns = [0.0, 0.569]
 output_ns = [0.0, 0.569]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -50,7 +50,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "pf_*"
 modes = ["func"]
-input_ns = [-0.025, 0.559]
+input_ns = [0.0, 0.559]
 output_ns = [0.0, 0.559]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -58,7 +58,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "ho_*"
 modes = ["func"]
-input_ns = [-0.105, 0.485]
+input_ns = [0.0, 0.485]
 output_ns = [0.0, 0.485]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -66,7 +66,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "rel_*"
 modes = ["func"]
-input_ns = [-0.065, 0.480]
+input_ns = [0.0, 0.480]
 output_ns = [0.0, 0.480]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -89,7 +89,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [-0.125, 0.599]
+input_ns = [0.0, 0.599]
 output_ns = [0.0, 0.599]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0

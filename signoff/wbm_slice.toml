@@ -18,7 +18,7 @@ sdc = ["constraints/wbm_slice/shift.sdc"]
 [[timing.port]]
 name = "tcp*"
 modes = ["func"]
-input_ns = [-0.07, 0.37]
+input_ns = [0.0, 0.37]
 output_ns = [0.0, 0.37]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -26,7 +26,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "bw*"
 modes = ["func"]
-input_ns = [-0.07, 0.595]
+input_ns = [0.0, 0.595]
 output_ns = [0.0, 0.595]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -34,7 +34,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "lk*"
 modes = ["func"]
-input_ns = [-0.095, 0.574]
+input_ns = [0.0, 0.574]
 output_ns = [0.0, 0.574]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -42,7 +42,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "fl*"
 modes = ["func"]
-input_ns = [-0.11, 0.569]
+input_ns = [0.0, 0.569]
 output_ns = [0.0, 0.569]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -50,7 +50,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "cfg*"
 modes = ["func"]
-input_ns = [-0.11, 0.684]
+input_ns = [0.0, 0.684]
 output_ns = [0.0, 0.684]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0
@@ -65,7 +65,7 @@ load_ff = 3.0
 [[timing.port]]
 name = "scan*"
 modes = ["func"]
-input_ns = [-0.125, 0.699]
+input_ns = [0.0, 0.699]
 output_ns = [0.0, 0.699]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3.0

@@ -11,7 +11,8 @@ source $::env(FLOW_ROOT)/common/port_flops.tcl
 # and event arrivals. The APB register file spread from the top region to the
 # channel west of the engine (run 73), so that its response register sat
 # beside the far stages while its multiplexer stayed in the top region, and
-# the data crossed 400 um twice in one cycle. It is drawn in as well.
+# the data crossed 400 um twice in one cycle. It is drawn in as well, with the
+# response stage ahead of it.
 # Detailed placement legalizes them. A placement region
 # there made the global placer diverge (GPL-0305).
 # Cells are spread evenly by their rank in x. Scaled by position, the cells
@@ -27,7 +28,7 @@ lassign [die_box] llx lly urx ury
 set west [expr { round(($llx + 4.0 + 33.25 + 4.0) * $dbu) }]
 set east [expr { round(($llx + 4.0 + 54.0 + 12.0 - 1.0) * $dbu) }]
 
-foreach module { u_event_queue u_r2t_gen u_apb_regs } {
+foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top } {
   set cells {}
   foreach inst [$block getInsts] {
     if { [string match $module/* [$inst getName]] } {

@@ -7,22 +7,27 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Run 73 dropped 9.7% at the engine with M8 and M9 straps every 21.6 and 20 um
+# a rail, most of it spreading from the bumps through the mesh, so each rail
+# has a strap every 10.8 um on M8 and every 10 um on M9.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# pdngen's default cut spacing breaks the deck on V6 and on V8
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# pdngen's default cut spacing breaks the deck on V6 and on V8. A stack from
+# M5 to an M8 strap took the strap's 1.6 um on M6, over the deck's 0.64 um
+# (M6.W.2, run 73), so each stack has six rows of cuts at most.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: the mesh drops onto their M5 straps
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wbm_slice wbm_engine} \
   -halo {0 0 0 0}
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
 # top memories: M4 supply pins under M5 straps
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} \

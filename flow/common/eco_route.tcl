@@ -322,6 +322,32 @@ if { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] } {
   lappend hold_args -setup_margin $::env(ECO_HOLD_SETUP_MARGIN)
 }
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -repair_tns 100 -verbose
+
+# repair_timing -hold left endpoints with over 100 ps of setup slack below the
+# margin in the engine (RSZ-0064, run 78), so each such endpoint gets a buffer
+# at its own pin, for up to three rounds
+set hold_buffers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN)] {
+    set pin [get_property $path endpoint]
+    set setup [find_timing_paths -path_delay max -to $pin]
+    if { $setup ne "" && [get_property $setup slack] > 100.0 } {
+      lappend pins $pin
+    }
+  }
+  if { [llength $pins] == 0 } {
+    break
+  }
+  foreach pin $pins {
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net $net -load_pins $pin \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_hold_${hold_buffers}_net
+    incr hold_buffers
+  }
+}
+utl::info FLW 998 "eco: $hold_buffers buffers at endpoints that hold repair left"
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

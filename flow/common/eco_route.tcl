@@ -328,12 +328,17 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$hold_args -
 # at its own pin, for up to three rounds
 set hold_buffers 0
 for { set round 0 } { $round < 3 } { incr round } {
-  set pins {}
+  # a search frees the paths of the one before, so names are kept
+  set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 \
     -slack_max $::env(ECO_HOLD_MARGIN)] {
-    set pin [get_property $path endpoint]
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  set pins {}
+  foreach name $names {
+    set pin [get_pins $name]
     set setup [find_timing_paths -path_delay max -to $pin]
-    if { $setup ne "" && [get_property $setup slack] > 100.0 } {
+    if { [llength $setup] == 1 && [get_property [lindex $setup 0] slack] > 100.0 } {
       lappend pins $pin
     }
   }

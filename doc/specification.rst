@@ -790,10 +790,8 @@ placements.
 The rules were applied to the worst of the four slice placements, so that every slice has the same
 constraints. Where a group's worst setup slack is under 20 ps, its delay outside the partition
 grows by the shortfall to 20 ps, rounded up to 5 ps. Where it is over 200 ps, the delay outside
-falls by a quarter of it, so that each partition on a boundary can take a quarter. Where the worst
-hold slack, at SS or FF, is under 10 ps, the group's inputs get a negative minimum delay of the
-shortfall to 10 ps, so that the receiving partition repairs the hold. Outputs keep a minimum of 0.
-The cfg groups keep their delay, because their misses lie on the top's own cfg stages.
+falls by a quarter of it, so that each partition on a boundary can take a quarter. Minimum delays
+stay 0. The cfg groups keep their delay, because their misses lie on the top's own cfg stages.
 
 Slice port groups (delays outside the slice in ps, flat slack in ps for ``u_slice0`` to
 ``u_slice3``):
@@ -802,13 +800,13 @@ Slice port groups (delays outside the slice in ps, flat slack in ps for ``u_slic
 group        before      setup at SS                       hold, worse of SS and FF          after
              (max, min)                                                                      (max, min)
 ===========  ==========  ================================  ================================  ==========
-``tcp_``     335, 0      +241.5  +185.4  -11.3   +51.3     -59.7   +4.9    -57.6   -52.8     370, -70
-``bw_``      465, 0      -54.0   -110.0  -64.1   -87.7     -42.9   +11.3   -56.5   -40.9     595, -70
-``lk_``      684, 0      +483.4  +438.6  +539.2  +489.9    -45.6   -80.4   -1.4    -15.3     574, -95
-``fl_``      684, 0      +514.4  +452.3  +533.4  +514.7    -33.3   -96.0   +7.0    -14.2     569, -110
-``cfg_``     684, 0      -182.2  -15.9   +275.8  +224.3    +105.6  +10.3   -84.8   -95.7     684, -110
-``evt_``     684, 0      +589.8  +509.7  +609.0  +703.0    +6.9    -1.2    -84.0   -102.6    554, -115
-scan         684, 0      +7.0    +528.6  +333.5  +45.6     -35.3   -111.1  +49.6   +49.6     699, -125
+``tcp_``     335, 0      +241.5  +185.4  -11.3   +51.3     -59.7   +4.9    -57.6   -52.8     370, 0
+``bw_``      465, 0      -54.0   -110.0  -64.1   -87.7     -42.9   +11.3   -56.5   -40.9     595, 0
+``lk_``      684, 0      +483.4  +438.6  +539.2  +489.9    -45.6   -80.4   -1.4    -15.3     574, 0
+``fl_``      684, 0      +514.4  +452.3  +533.4  +514.7    -33.3   -96.0   +7.0    -14.2     569, 0
+``cfg_``     684, 0      -182.2  -15.9   +275.8  +224.3    +105.6  +10.3   -84.8   -95.7     684, 0
+``evt_``     684, 0      +589.8  +509.7  +609.0  +703.0    +6.9    -1.2    -84.0   -102.6    554, 0
+scan         684, 0      +7.0    +528.6  +333.5  +45.6     -35.3   -111.1  +49.6   +49.6     699, 0
 ``rst_n``    684, 0      +421.3  +89.9   +405.6  +317.4    +124.2  +362.5  +130.4  +180.4    684, 0
 ===========  ==========  ================================  ================================  ==========
 
@@ -818,15 +816,15 @@ Engine port groups:
 group             before      setup at SS   hold          after
                   (max, min)                              (max, min)
 ================  ==========  ============  ============  ==========
-``lkK_``          684, 0      +438.6        -80.4         574, -95
-``flK_``          684, 0      +452.3        -96.0         569, -110
+``lkK_``          684, 0      +438.6        -80.4         574, 0
+``flK_``          684, 0      +452.3        -96.0         569, 0
 ``cfg_``          684, 0      -31.5         +30.1         684, 0
 ``tp_``           684, 0      +71.2         +17.5         684, 0
 ``tev_``          684, 0      +265.5        +27.5         614, 0
-``pf_``           684, 0      +482.0        -14.7         559, -25
-``ho_``           465, 0      +2.4          -94.6         485, -105
-``rel_``          465, 0      +6.5          -51.3         480, -65
-scan              684, 0      +333.5        -111.1        599, -125
+``pf_``           684, 0      +482.0        -14.7         559, 0
+``ho_``           465, 0      +2.4          -94.6         485, 0
+``rel_``          465, 0      +6.5          -51.3         480, 0
+scan              684, 0      +333.5        -111.1        599, 0
 ``rst_n``         684, 0      +114.5        +293.9        684, 0
 ================  ==========  ============  ============  ==========
 
@@ -834,16 +832,17 @@ At 595 ps outside, ``bw_ready`` has 269 ps inside the slice, where it fanned out
 register in one cycle and missed by 7.3 ps even at 465 ps. The slice's output stage was changed
 for it, so that ``bw_ready`` reaches five flops.
 
-Both partitions then ran on this set (slice run 75, engine run 78, records "Slice on the
-rebudget" and "Engine on the rebudget"). The slice meets ``bw_`` with 22.4 ps to spare at
-``bw_ready``. The negative minimums do not hold, however. The port registers of a partition are
-clocked up to about 45 ps from its registers' mean arrival, and a delay cell is about twice as
-slow at SS as at FF, so the hold delay that an input needs at FF costs more setup at SS than its
-window leaves. The slice's ``cfg_`` and scan inputs miss hold by 102 to 140 ps at FF, and the
-engine's scan, fill, lookup and hand-off inputs by 61 to 142 ps. The hold on those boundaries must
-go back to the top's channel buffers, or the partitions' port registers must be clocked at their
-mean arrival at both corners. Neither partition finished its ECO, so the flat slack after the
-rebudget is not yet known.
+A first version of the set gave every input group with under 10 ps of flat hold a negative
+minimum delay of the shortfall, so that the receiving partition would repair it. Both partitions
+ran on that version (slice run 75, engine run 78, records "Slice on the rebudget" and "Engine on
+the rebudget"), and its minimums did not hold. The port registers of a partition are clocked up
+to about 45 ps from its registers' mean arrival, and a delay cell is about twice as slow at SS as
+at FF, so the hold delay that an input needs at FF costs more setup at SS than its window leaves.
+The slice's ``cfg_`` and scan inputs missed hold by 102 to 140 ps at FF, and the engine's scan,
+fill, lookup and hand-off inputs by 61 to 142 ps. The minimums therefore went back to 0 before
+either partition was closed, and the hold of paths across a boundary is closed at the top, by the
+trunk's offsets and the top's own hold buffers. The table gives the set in force. The slice meets
+``bw_`` with 22.4 ps to spare at ``bw_ready`` on it.
 
 Top-level port budgets follow the requirements.
 
@@ -914,8 +913,12 @@ Partitions use M1 and M2 rails under M5 straps of 0.12 um at a 5.4 um pitch, and
 straps as their supply pins. M4 carries supply only inside the SRAMs, whose M4 pins meet the M5
 straps above them, because core straps on M4 would block the rail vias. The top uses the same rails
 and straps in its own region and channels, and spans the die with an M8 and M9 mesh of 1.6 um
-straps at pitches of 21.6 um and 20 um. Stacked vias join the mesh to every partition's M5 straps.
-Sign-off feeds the top from bumps on a 40 um grid for each rail.
+straps, one for each rail every 10.8 um on M8 and every 10 um on M9. Stacked vias join the mesh to
+every partition's M5 straps and to the top's own, with at most six rows of cuts each, so that
+their M6 pads stay within the 0.64 um width limit of M6. Sign-off feeds the top from bumps on a
+40 um grid for each rail, each with a 16 um pad over an M9 strap of its rail. The mesh had half
+as many straps in run 73, where the drop reached 9.7% in the middle of the engine, most of it in
+spreading from single feed points through the mesh.
 
 The static IR drop limit of 3% for each rail (21 mV at the 0.7 V nominal supply) is shared between
 the levels, because their drops add. The top's grid carries the current of every partition from the

@@ -20,10 +20,12 @@ export SLOW_LIB_FILES += $(call partition_view,wbm_slice,_slow.lib) $(call parti
 export FAST_LIB_FILES += $(call partition_view,wbm_slice,_fast.lib) $(call partition_view,wbm_engine,_fast.lib)
 
 # margins of 4 um, the 54 um top region, five 12 um channels, the engine and
-# four slices; rows only beside the partitions
+# four slices. The core takes in the north and south margins, whose rows hold
+# the port buffers and the repeaters of nets along the partitions' edges: in
+# rowless margins, such nets reached 1.1 ns of slew (run 73).
 TOP_WIDTH := $(shell awk 'BEGIN { print 4 + 54 + 5 * 12 + 250 + 4 * $(SLICE_WIDTH) + 4 }')
 export DIE_AREA = 0 0 $(TOP_WIDTH) 138
-export CORE_AREA = 1.08 4.32 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 1.08 }') 134.5
+export CORE_AREA = 1.08 0.54 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 1.08 }') 137.43
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/viperfish_wbm/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/viperfish_wbm/pins.tcl
 export PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn.tcl
@@ -31,9 +33,6 @@ export PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn.tcl
 # the macro placer refuses a 130 um partition with a halo in a 130 um core,
 # though every macro is placed by script; rows keep their 2 um keep-out
 export MACRO_PLACE_HALO = 0 0
-
-# tcp and bw ports meet slice pins directly, with no top logic between
-export DONT_BUFFER_PORTS = 1
 
 # repeaters on the long partition-to-partition nets are first put over the
 # partitions, where there are no rows; over the engine the nearest channel

@@ -67,6 +67,17 @@ proc chain_head { block index } {
   return [scan_port_net $block "scan_in\[$index\]"]
 }
 
+# where a chain comes in from a partition pin, the pin's centre, else nothing
+proc head_location { block index } {
+  foreach head [env_var_or_empty SCAN_HEADS] {
+    if { [regexp {^([0-9]+)=(.+):(.+)$} $head -> chain inst pin] && $chain == $index } {
+      set box [[[$block findInst $inst] findITerm $pin] getBBox]
+      return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  return {}
+}
+
 # scan_out is tied low in the RTL and buffered at its port: free the port and
 # remove the tie and buffers that drove it
 proc drive_scan_out { block name net } {
@@ -190,6 +201,31 @@ foreach spec $::env(SCAN_CHAINS) {
     set previous [chain_head $block $index]
     set length 0
     set ordered [loop_order [lrange $by_angle $first $last] [pin_location $block "scan_out\[$index\]"]]
+
+    # A chain that comes in from a partition pin walks from that pin towards
+    # its scan_out pin, in bands of 5 um walked across. The loop from the
+    # scan_out pin put the top's chains 1,000 um from the eastern slice that
+    # heads them, which mission mode times too (-83 ps at global route, run 84).
+    set head [head_location $block $index]
+    if { $head ne "" } {
+      lassign $head hx hy
+      lassign [pin_location $block "scan_out\[$index\]"] px py
+      set length_v [expr { max(1.0, hypot($px - $hx, $py - $hy)) }]
+      set ux [expr { ($px - $hx) / $length_v }]
+      set uy [expr { ($py - $hy) / $length_v }]
+      set keyed {}
+      foreach inst $ordered {
+        lassign [$inst getLocation] x y
+        set along [expr { ($x - $hx) * $ux + ($y - $hy) * $uy }]
+        set across [expr { ($y - $hy) * $ux - ($x - $hx) * $uy }]
+        set band [expr { int(floor($along / 5000.0)) }]
+        lappend keyed [list $band [expr { $band % 2 ? -$across : $across }] $inst]
+      }
+      set ordered {}
+      foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+        lappend ordered [lindex $item 2]
+      }
+    }
 
     # the flop nearest the scan_out pin ends the chain, because in mission
     # mode that pin has only the level's port budget. A narrow sector can

@@ -181,12 +181,23 @@ foreach spec $::env(SCAN_CHAINS) {
   dict unset domains $clock
 
   # equal sectors around the scan pins, one chain each, so every chain has
-  # flops next to its pins
+  # flops next to its pins. Chains that come in from a partition pin take
+  # equal bands across the line from that pin to their scan_out pin instead,
+  # so each one walks the whole line: in sectors around the top's scan_out
+  # pins, one chain had no flop east of the top region, and its first link ran
+  # 1,000 um from the eastern slice (824 ps of slew at global route, run 85).
   lassign [pin_location $block "scan_out\[[lindex $indices 0]\]"] px py
+  set head [head_location $block [lindex $indices 0]]
   set keyed {}
   foreach inst $flops {
     lassign [$inst getLocation] x y
-    lappend keyed [list [expr { atan2($y - $py, $x - $px) }] $inst]
+    if { $head eq "" } {
+      lappend keyed [list [expr { atan2($y - $py, $x - $px) }] $inst]
+    } else {
+      lassign $head hx hy
+      set length_v [expr { max(1.0, hypot($px - $hx, $py - $hy)) }]
+      lappend keyed [list [expr { (($y - $hy) * ($px - $hx) - ($x - $hx) * ($py - $hy)) / $length_v }] $inst]
+    }
   }
   set by_angle {}
   foreach item [lsort -real -index 0 $keyed] {

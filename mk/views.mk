@@ -19,7 +19,8 @@ views_write = LEVEL=$(1) CORNER=$(2) LIB_FILES="$$($(call views_libs,$(1),$(3)))
   SDC=$(CURDIR)/constraints/$(1)/func.sdc VIEWS_DIR=$(VIEWS_DIR) \
   openroad -exit -no_splash -no_init -threads $(VIEWS_THREADS) -log $(VIEWS_DIR)/$(1)_$(2).log $(CURDIR)/scripts/write_views.tcl
 
-# one session a corner
+# One session a corner. The top's flow takes the views as inputs of every
+# stage, so views written during a top run restart it from synthesis.
 $(addprefix views-,$(VIEWS_PARTITIONS)): views-%:
 	mkdir -p $(VIEWS_DIR)
 	$(call views_write,$*,slow,WC)

@@ -342,6 +342,7 @@ for { set round 0 } { $round < 3 } { incr round } {
       lappend pins $pin
     }
   }
+  utl::info FLW 999 "eco: round $round, [llength $names] endpoints under the hold margin, [llength $pins] with setup to spare"
   if { [llength $pins] == 0 } {
     break
   }

@@ -1,0 +1,105 @@
+Top, fifth route
+================
+
+Runs 83 to 86 took the top from the RTL of commit 228d08d through global
+routing on four threads, beside the partitions' ECOs on the zero input
+minimums (runs 87 and 88, record "Partitions on zero input minimums").
+Figures at global route were read in an OpenROAD session on the repaired
+database, with ``scan_en`` held at 0 and the global routes' parasitics, and
+the failing endpoints grouped by start and end.
+
+RTL and supply mesh of run 83
+-----------------------------
+
+Run 82 had shown two faults in the RTL. Synthesis merged the reset flops
+beside slice 0 and in the first channel with the top's own reset flop, since
+all three load the same value, and the merged cfg response missed by
+181.8 ps on its 200 um to the register file's multiplexer. Commit 228d08d
+keeps every reset copy with ``(* keep *)`` on its ``always_ff``, and gives
+the merged response one more register in the top region (``u_rsp_top``),
+which the flow draws there with the register file. The synthesized netlist
+of run 83 holds ``core_rst_n``, ``reset_slice0``, ``reset_mid``,
+``reset_west`` and three ``reset_east`` flops, one per channel copy. The top
+bench passes all eleven runs on that RTL.
+
+The supply mesh of run 73 dropped 9.7% in the middle of the engine and broke
+M6.W.2 at 561 stacked vias. A first trial on run 82's floorplan showed the
+cause of the DRC markers: each stack from an M5 strap to a 1.6 um M8 strap
+had M6 pads 1.51 to 1.54 um tall, against the deck's 0.64 um. With at most
+six rows of cuts a stack (``-max_rows 6``), the pads are 0.42 to 0.44 um. The
+mesh now has an M8 strap every 10.8 um and an M9 strap every 10 um for each
+rail, twice as many as before, and each bump feeds its strap along its
+16 um pad (``scripts/bump_sources.py``), where run 73 had one point a bump.
+
+Run 83 first placed against the partitions' views of runs 65 and 72. The
+slice's abstract of run 75 differs from run 65's in 1,688 lines of its LEF,
+pin places included, so the run restarted from the floorplan with views
+written from the routed databases of runs 75 and 78 before their ECOs (clock
+latency within 2 ps of the ECO's). The placement repair ended at +14.6 ps of
+setup at the slow corner and +2.4 ps of hold at the fast one. Run 83 was
+stopped in global routing in favour of run 84.
+
+Run 84, rows in the margins
+---------------------------
+
+Run 73's slew misses came from nets along the rowless 4 um margins north and
+south of the partitions, and its 582 ports had no buffer, since no row stood
+at the pins. Run 84's core takes in both margins (y from 0.54 to 137.43 um),
+so each margin has rows beside the partitions, and the flow buffers every
+port::
+
+  [INFO RSZ-0027] Inserted 762 BUFx2_ASAP7_75t_L input buffers.
+  [INFO RSZ-0028] Inserted 935 BUFx2_ASAP7_75t_L output buffers.
+
+Global routing ended with no overflow at 716 mm. The slew misses fell from
+run 73's 554 pins to 20. The worst setup paths were scan links, which mission
+mode times as well: with ``scan_en`` held at 0, the setup check at SI
+stays::
+
+  -83.3  1  u_slice3 -> u_apb_regs/refused[*]   (SI)
+  -70.7  1  u_slice3 -> u_r2t_gen/ctx_hi[*]     (SI)
+  -22.7  1  ho_ready -> u_engine
+   -9.7  1  u_engine -> u_slice2
+   -9.4  3  rel_slot[*] -> u_engine
+
+Every top chain comes in from ``u_slice3``, at the east end, and leaves at
+``scan_out`` on the west edge. The stitch walked each chain from its scan_out
+pin, so the first link ran from the eastern slice to the top region,
+1,000 um in one cycle.
+
+Runs 85 and 86, chains that walk the strip
+------------------------------------------
+
+Commit d9707b7 walks a chain that a partition pin heads from that pin
+towards its scan_out pin, in 5 um bands. In run 85 the SI links met, but one
+chain still had no flop east of the top region: the chains took equal
+sectors around the west pins, and chain 2's sector held only the top
+region's flops, so its first link ran 1,000 um again (824 ps of slew at
+``u_free_pages/u_returned/entries[1][7]/SI``). Commit 3428eed gives such
+chains equal bands across the line from the head to the scan_out pin
+instead, so each one walks the whole strip.
+
+Run 86 routed globally with no overflow at 714 mm::
+
+  -51.9  3  scan_in[*] -> u_slice0
+  -23.7  1  ho_ready -> u_engine
+  -17.4  1  u_cfg_mid/out_data[*] -> u_slice1
+  -13.3  1  u_free_pages/op_bit[*] -> u_free_pages/summary[*]
+  -10.8  1  u_engine -> u_slice2            (scan link)
+  -10.8  3  rel_slot[*] -> u_engine
+
+Total negative slack was -261.8 ps and hold +9.9 ps. 27 pins missed the slew
+limit, by at most 38.7 ps, on the R2T generator's own nets. The scan inputs
+and the hand-off and release inputs meet partition pins through one port
+buffer, and the input delay counts from the top's mean register arrival
+(788 ps at SS), so these paths hang on the trunk's offsets rather than on
+wire.
+
+========  =========  ==========  =========  ========  ==========
+run       WNS (ps)   TNS (ps)    hold (ps)  overflow  slew pins
+========  =========  ==========  =========  ========  ==========
+82        -223.5     -8,231      -5.4       0         --
+84        -83.3      -254.6      +9.9       0         20
+85        -23.8      -99.8       +10.2      0         19
+86        -51.9      -261.8      +9.9       0         27
+========  =========  ==========  =========  ========  ==========

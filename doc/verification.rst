@@ -285,7 +285,7 @@ survivor                  mutation                                             o
                           ``u_slice2``
 ``top_fifo.sv:34``        bit 2 of the free-page prefetch count inverted in    equivalent
                           its decrement
-``viperfish_wbm.sv:422``  free-page ``ready`` stuck at 1 in the R2T            equivalent
+``viperfish_wbm.sv:529``  free-page ``ready`` stuck at 1 in the R2T            equivalent
                           generator's ``ready`` (control)
 ========================  ===================================================  ====================
 
@@ -337,7 +337,7 @@ next pop and 8 after its refill. It never reaches 0, so ``empty`` and the pointe
 ``full`` reads 0 instead of 1 only at a count of 12, with eight pages queued, when no push is made.
 The mutant is equivalent.
 
-``viperfish_wbm.sv:422``. Both ready flags rise when a sweep ends after the same core reset, of 64
+``viperfish_wbm.sv:529``. Both ready flags rise when a sweep ends after the same core reset, of 64
 bitmap words and of 256 session entries, one a cycle, and neither falls before the next reset.
 ``pages_ready`` rises 65 cycles after the reset and ``sessions_ready`` 257 cycles after it, so their
 AND equals ``sessions_ready`` in every cycle, and the mutant is equivalent.

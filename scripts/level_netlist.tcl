@@ -3,6 +3,21 @@ if { ![info exists ::env(ODB)] || ![file readable $::env(ODB)] } {
   exit 1
 }
 read_db $::env(ODB)
+set block [ord::get_db_block]
+
+# A port buffer that the ECO adds leaves the port's old net, which bears the
+# port's name, inside the buffer, and Verilog then reads that wire as the
+# port. The copy's net gets a name of its own.
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set other [$block findNet $name]
+  if { $other ne "NULL" && $other ne [$bterm getNet] } {
+    $other rename "${name}_inner"
+    incr renamed
+  }
+}
+puts "level netlist: $renamed nets renamed apart from their ports"
 
 # logic only: taps, fillers and decaps have no signal pins
 set physical {}

@@ -6,18 +6,24 @@ read_db $::env(ODB)
 set block [ord::get_db_block]
 
 # A port buffer that the ECO adds leaves the port's old net, which bears the
-# port's name, inside the buffer, and Verilog then reads that wire as the
-# port. The copy's net gets a name of its own.
+# port's name, inside the buffer, and write_verilog joins a port only to the
+# net of its own name. In this copy, the inner net is renamed and the port's
+# net takes the port's name.
 set renamed 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  set other [$block findNet $name]
-  if { $other ne "NULL" && $other ne [$bterm getNet] } {
-    $other rename "${name}_inner"
-    incr renamed
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getName] eq $name } {
+    continue
   }
+  set other [$block findNet $name]
+  if { $other ne "NULL" } {
+    $other rename "${name}_inner"
+  }
+  $net rename $name
+  incr renamed
 }
-puts "level netlist: $renamed nets renamed apart from their ports"
+puts "level netlist: $renamed port nets renamed after their ports"
 
 # logic only: taps, fillers and decaps have no signal pins
 set physical {}

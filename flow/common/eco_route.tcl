@@ -299,11 +299,11 @@ foreach bterm [$block getBTerms] {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
   }
-  # the port keeps the net that bears its name, which Verilog reads as the port
+  # write_verilog joins a port only to the net of its own name
   if { [$net getName] eq [$bterm getName] } {
     $net rename "eco_port_${name}_inner"
-    $port_net rename [$bterm getName]
   }
+  $port_net rename [$bterm getName]
   set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
   set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]

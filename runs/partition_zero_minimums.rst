@@ -41,9 +41,48 @@ ports without a buffer          8            0
 slew over the limit             0            0
 ==============================  ===========  ===========
 
-The 8 setup endpoints lie inside the slice, on the header beat to the
-delineation state, as in run 75. The cells on them are already at the
-fastest threshold voltage, so the ECO cannot mend them without moving cells.
+The ECO mended run 75's misses inside the slice (header beat to delineation
+state). The 8 setup endpoints that remain are port inputs: ``scan_in`` to the
+SI pins of its first flops, which mission mode times as well, and
+``cfg_wdata`` to the cfg request register. Their registers are clocked 62 ps
+ahead of the registers' mean arrival, which the budget counts from, and the
+ECO's hold repair put a buffer of 29.5 ps on ``scan_in[0]``::
+
+  0.6990  0.9945 ^ input external delay
+  0.0295  1.0296 ^ hold9434/Y (BUFx2_ASAP7_75t_R)
+  0.0431  1.0727 ^ eco_port_scan_in_0_/Y (BUFx2_ASAP7_75t_L)
+          1.1223 ^ u_cfg/request_wdata[29]$_DFF_P_/CLK
+         -0.0182   slack (VIOLATED)
+
+The port registers need their clock at the mean, as the rebudget section of
+the specification says, or the budget a few ps more inside.
+
+Sign-off
+--------
+
+``signoff run signoff/wbm_slice.toml -j 4`` ran whole on run 87's database
+(commit 3428eed, 74 min). It failed on structure alone besides slack:
+
+  FAIL  structure    fail undriven: eco_port_scan_in_1_.A, hold9433.A,
+                     hold9434.A, hold9435.A; fail drivers: scan_in[0] to [3]
+  OPEN  slack        setup/func/SS: -18.2 ps, scan_in[0] to
+                     u_cfg/request_wdata[29]/SI, 8 of 21,425 endpoints
+
+The ECO step had put each scan port on a new net and left the net that bears
+the port's name inside the port buffer, and ``write_verilog`` joins a port
+only to the net of its own name. The netlist therefore cut the scan inputs
+off their buffers, and the scan check of this repository failed every chain
+of the slice and of the top on it (about half the bits wrong from the first
+one), while it passed on run 75's database. ``scripts/net_names.tcl`` now
+gives each port's net its port's name, the ECO step does the same for new
+port buffers, and the scan check's netlist export renames such nets in its
+copy. Run 87's fill database was renamed so, and its final report and GDS
+written again. ``signoff run --only structure,equiv,slack,electrical,clocks,
+lvs,crossings,constrained,sdc,exceptions,parasitics,corners`` then passed all
+but slack, which stayed at -18.2 ps on the same 8 endpoints. Every other
+check of the whole run passed, DRC, LVS, IR drop, power, the benches,
+gate-level simulation and mutants included. The scan check passes the four
+chains of the renamed database (2,486 to 2,487 flops each).
 
 The hold step of commit 8138926 puts a buffer at each endpoint that
 ``repair_timing -hold`` leaves under its margin with over 100 ps of setup

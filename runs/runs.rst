@@ -97,6 +97,11 @@ run  level          RTL                           stage reached               WN
 78   wbm_engine     be36e1c, rebudget, ladder     routed, ECO route failed    -45.4        -647      -132.9     0         0      6,563       engine_rebudget
 81   viperfish_wbm  29465c1, shared cfg stages    global route and repair     -533.4       -3,739    +3.3       0         --     --          top_route_fourth
 82   viperfish_wbm  e1f5b3c, reset flops          global route and repair     -223.5       -8,231    -5.4       0         --     --          top_route_fourth
+83   viperfish_wbm  228d08d, new mesh             placement repair            +14.6        0         +2.4       --        --     --          top_route_fifth
+84   viperfish_wbm  228d08d, margin rows          global route and repair     -83.3        -255      +9.9       0         --     --          top_route_fifth
+85   viperfish_wbm  228d08d, chains walk          global route and repair     -23.8        -100      +10.2      0         --     --          top_route_fifth
+86   viperfish_wbm  228d08d, chains in bands      global route and repair     -51.9        -262      +9.9       0         --     --          top_route_fifth
+87   wbm_slice      9856960, zero minimums ECO    ECO routed, GDS, sign-off   -18.2        -62       +4.6       0         0      --          partition_zero_minimums
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,

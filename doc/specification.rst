@@ -681,10 +681,10 @@ at x = 70 um. ``tcp0_`` to ``tcp3_`` sit on the north edge above their slices an
 region, ``ho_`` and ``rel_`` on the south edge below the engine and ``clk`` on the north edge above
 its middle. APB, the resets and scan enter the west edge. Top pins are on M6 and M7.
 
-The top's core takes in the north and south margins, so the margins have 11 (north) and 14 (south) rows beside the
-partitions. Every top port has a buffer there, and the repeaters of nets along the partitions'
-edges stand there too. In run 73, whose margins had no rows, such nets ran up to 254 um on M2 and
-M4 and reached 1.1 ns of slew, and the ports had no buffer (record "Top, fifth route").
+The top's core takes in the north and south margins, so the margins have 11 (north) and 14 (south)
+rows beside the partitions. Every top port has a buffer there, and the repeaters of nets along the
+partitions' edges stand there too. In run 73, whose margins had no rows, such nets ran up to 254 um
+on M2 and M4 and reached 1.1 ns of slew, and the ports had no buffer (record "Top, fifth route").
 
 Engine memories
 ~~~~~~~~~~~~~~~

@@ -103,3 +103,32 @@ run       WNS (ps)   TNS (ps)    hold (ps)  overflow  slew pins
 85        -23.8      -99.8       +10.2      0         19
 86        -51.9      -261.8      +9.9       0         27
 ========  =========  ==========  =========  ========  ==========
+
+Run 86, detailed route stopped
+------------------------------
+
+Run 86's detailed route ran on four threads beside the engine's ECO. Its
+first pass took 67 min and ended with 20,421 violations, nearly all on M2
+to M4::
+
+  Viol/Layer      M1    M2    V2    M3    V3    M4    V4    M5    V5    M6    V6    M7
+  CutSpcTbl        0     0     0     0   566     0   428     0    41     0    47     0
+  EOL              0   745     0   690     0   409     0   119     0    33     0     6
+  Metal Spacing   11   490     0  1309     0   414     0   165     0   252     0    26
+  Recheck          5   419     0   361     0   252     0   104     0    34     0    10
+  Short            0  1843   151  1387    38   803    36   398     6    77     7    30
+  eolKeepOut       0  3363     0  2190     0  2313     0   675     0   136     0    32
+
+The second pass had reached only 18,417 after 32 min, so the route was
+stopped as not converging. Run 73, without rows in the margins, routed to no
+violation. The router writes its marker file only at the end, so the places
+were not read. The likeliest cause is the margin rows, whose port buffers and
+repeaters stand in the 4 um beside the partitions' pin edges; a keep-out
+between the rows and the partition edges, and a check of the margins' pin
+density at global route, are the next steps. The first make of this route
+also restarted run 86 from synthesis, because the slice's views were written
+again while it ran; the results of the first run were restored by date, and
+``mk/views.mk`` now says so.
+
+No run of the present RTL has been routed in detail, so the top has no new
+GDS or sign-off run in this record.

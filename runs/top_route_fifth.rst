@@ -127,8 +127,9 @@ repeaters stand in the 4 um beside the partitions' pin edges; a keep-out
 between the rows and the partition edges, and a check of the margins' pin
 density at global route, are the next steps. The first make of this route
 also restarted run 86 from synthesis, because the slice's views were written
-again while it ran; the results of the first run were restored by date, and
-``mk/views.mk`` now says so.
+again while it ran; that make was stopped, the first run's stage files were
+kept by giving them dates in stage order, and ``mk/views.mk`` now warns of
+it.
 
 No run of the present RTL has been routed in detail, so the top has no new
 GDS or sign-off run in this record.

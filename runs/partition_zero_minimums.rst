@@ -88,3 +88,53 @@ The hold step of commit 8138926 puts a buffer at each endpoint that
 ``repair_timing -hold`` leaves under its margin with over 100 ps of setup
 slack. It inserted none in this run, and its log did not say why, so the
 step now logs how many endpoints it finds in each round.
+
+Run 88, the engine's ECO
+------------------------
+
+The plan swapped 52 cells to a faster threshold voltage and sized 12, and
+setup stayed at -45.9 ps in the plan's own session. The worst paths run from
+bank 0's context word, through twelve levels of logic, to one NOR2x2 that
+drives the enables of five clone clock gates of the hand-off queue at 128 ps
+of slew, and from the crossbar's fill stage to the banks' fill entries. The
+gates on them are at the fastest threshold voltage and the largest NOR2, so
+sizing cannot mend them. A trial that let the setup repair buffer after the
+plan stopped in the incremental global route::
+
+  [ERROR GRT-0703] No segment was found in the routing that connects to the pin position.
+
+and was taken out again. The second session buffered the four ``scan_out``
+ports and inserted 932 hold buffers. It left 122 endpoints under the 15 ps
+margin, none of them with the 100 ps of setup slack that the step's own
+buffers need, so the step added none. Its first detailed route, around the
+old wires with ``net6863`` (the scan-enable leaf of ``u_port1/head[13]``)
+unrouted, stopped in its second pass at another pin::
+
+  [ERROR DRT-1231] Pin g_bank\[3\].u_bank/op1_row\[2\]$_DFF_P_/D does not have access point
+
+The run was then made again with every signal wire removed and a new global
+route of the whole block (``ECO_REROUTE_ALL=1``). The detailed route ended
+with no violation after seven passes (16,590, 2,840, 2,227, 79, 9, 9, 0) in
+2 h 11 min, beside the top's route. The result is worse than its input:
+
+==============================  ===========  ===========
+figure                          before       after
+==============================  ===========  ===========
+setup at SS                     -45.4 ps     -79.1 ps
+endpoints under 0 at SS         34           91
+hold at FF                      -20.8 ps     -31.1 ps
+hold at SS                      -11.2 ps     -11.3 ps
+slew over the limit at SS       0            39 pins
+ports without a buffer          4            0
+==============================  ===========  ===========
+
+The new global route needed extra passes to clear its overflow around the
+932 new cells, and the detailed route followed it rather than the wires that
+the repair had judged, so the paths that the plan had brought close moved
+again, and 39 pins (worst 424.8 ps at ``g_bank[1].u_bank/_6083_/A``) lost
+their slew. Run 88 is therefore no improvement on run 78. An ECO that keeps
+the old guides, as its first attempt did, with the DRT-1231 nets unrouted by
+name, is the next step, and the setup of the hand-off queue's gate enables
+needs a change at placement, such as one enable flop for each clone. Its
+port nets were renamed by ``scripts/net_names.tcl`` as for the slice. No
+sign-off run was made on run 88.

@@ -11,16 +11,16 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 82 in `runs/runs.rst` (partitions as views, 1056 um outline),
-with the cfg stages drawn into the channels between the western slices and beside the engine.
+The picture is the placed top of run 86 in `runs/runs.rst` (partitions as views, 1056 um outline),
+with the cfg stages in the channels and the port buffers and repeaters in the margin rows.
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -7.3 ps, routed ECO (11 endpoints); engine -41.4 ps, routed ECO (61 endpoints); top -834.6 ps routed (328 endpoints) | `signoff run` on run 65 (slice, commit e72bcb3) and run 72 (engine, commit 3878a95); whole `signoff run` on run 73 with its trunk nets renamed, in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`) |
-| hold at FF, routed with extracted parasitics | slice -2.1 ps (1 endpoint); engine -11.8 ps (91 endpoints); top -73.4 ps (252 endpoints) | `signoff run` on runs 65, 72 and 73 |
+| core clock 889 ps at SS, setup | slice -18.2 ps (8 port inputs), routed ECO; engine ENGINE_SETUP; top -834.6 ps routed (328 endpoints), -51.9 ps at global route on the present RTL | `signoff run` on run 87 (slice, commit 3428eed, again after renaming its port nets); ENGINE_SOURCE; whole `signoff run` on run 73 in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`), OpenROAD's figures on run 86 (`runs/top_route_fifth.rst`) |
+| hold at FF, routed with extracted parasitics | slice +4.6 ps; engine ENGINE_HOLD; top -73.4 ps (252 endpoints) on run 73, +9.9 ps at global route on run 86 | `signoff run` on runs 87, ENGINE_RUN and 73 |
 | detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73); the top's GDS holds both partitions | `runs/rebuild.rst`, `runs/top_route_third.rst` |
 | flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
 | registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
@@ -30,10 +30,10 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1% (runs 65 and 72), slice 19.9%, engine 20.1% (runs 75 and 78); top 22.6% (placed) | `make slvt-check` on runs 65, 72, 75 and 78, placement figures of run 39 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice passes at its own level; engine 0.55% (VDD) and 0.58% (VSS), about 0.52% and 0.47% on run 78 (typical estimate before its ECO); top 9.7% (VDD) and 8.1% (VSS) against its 2.5% | `signoff run` on runs 65, 72 and 73, `runs/engine_rebudget.rst` |
+| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 87); engine ENGINE_IR; top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73, not yet measured on the denser mesh | `signoff run` on runs 87, ENGINE_RUN and 73 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
-| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 65 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the placed top (5 chains, run 39) | `make scan-check` on runs 65 and 72 and the placement of run 39 |
+| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 87 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the top of run 86 at global route (4 chains of 12,582 to 12,587 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 87, 72 and 86 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
@@ -105,34 +105,32 @@ Closed so far: the specification and interface documents, both protocol models, 
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
 coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
 and stitching, every level synthesized, placed and routed with no route violation on the designed
-floorplan (slice run 65, engine run 72, top run 73, each partition with its ECO), GDS at every
-level, a whole `signoff run` of each partition (slice open on slack alone, engine on slack, slew
-and IR), the first flat timing with extracted parasitics and the one rebudget of the port budgets
-that it called for (Specification, section "Rebudget"), and the top's first whole `signoff run`
-(on run 73).
+floorplan (slice runs 65 and 87, engine runs 72 and 88, top run 73), GDS at every level, a whole
+`signoff run` of each partition (the slice's on its ECO on the present constraints, open on slack
+alone), the first flat timing with extracted parasitics and the one rebudget of the port budgets
+that it called for (Specification, section "Rebudget", whose minimum delays went back to 0), and
+the top's first whole `signoff run` (on run 73).
 
 Open, in the order they will be worked:
 
-- The top on the current RTL. Its channel stages now share one cfg request register and one merged
-  response register in each channel, and each partition takes its reset from a flop beside it
-  (runs 74, 81 and 82, `runs/top_route_fourth.rst`). Run 81 met the far-slice pipeline at global
-  route with no overflow. Run 82 added reset flops beside each partition, but synthesis merged
-  them with the top's own reset flop, and the merged response register misses by 181.8 ps on its
-  way to the register file. Neither was routed in detail.
-- The top's whole `signoff run` so far ran on run 73 with its trunk nets renamed, in the checkout
-  of that run: structure, equivalence, crossings, parasitics, power, LVS, benches and mutants pass,
-  and it is open on slack, slew, port buffers, clock slew at TT, the register mapping of the event
-  queue, DRC (561 M6 width and 117 V7 enclosure markers at the supply mesh's stacked vias) and IR
-  drop (9.7% against 2.5% in the middle of the engine, where the top's mesh meets the
-  partitions' straps only under its M8 straps). Long top nets ran along the rowless margins on M2
-  and M4 and reached 1.1 ns of slew; blocking the margins moved the congestion to the partitions'
-  edges (run 74), so those nets need another route, and the top's ports need buffers there.
-- Both partitions on the new budgets (slice runs 75 to 77, engine run 78): each routes with no
-  violation (slice -30.0 ps setup inside, engine -45.4 ps), but neither ECO finished its detailed
-  route, and the negative minimum delays of the
-  rebudget ask for more hold delay on the early inputs than the partitions can add at FF without
-  losing setup at SS. Either the hold goes back to the top's channels or the partitions' port
-  registers are clocked at their mean at both corners.
+- The top on the present RTL (commit 228d08d: reset copies kept apart in synthesis, one more
+  response stage before the register file) with a denser supply mesh, rows in the margins and
+  scan chains that walk the strip (runs 83 to 86, `runs/top_route_fifth.rst`). Run 86 routes
+  globally with no overflow, every port buffered and 27 slew misses left, at -51.9 ps of setup
+  and +9.9 ps of hold, but its detailed route did not converge (20,421 violations after the
+  first pass, nearly all on M2 to M4), most likely at the margin rows beside the partitions' pin
+  edges. Until the top routes, its DRC, IR drop, clock slew and sign-off figures are those of
+  run 73.
+- The event queue's arrival registers reach the netlist as one flattened row of 51 flops, which
+  the register comparison pairs with the wrong RTL bits (`signoff/pending`).
+- Both partitions on zero input minimums (`runs/partition_zero_minimums.rst`). The slice's ECO
+  (run 87) routes with no violation, meets hold at both corners and passes every sign-off check
+  but slack: 8 port inputs miss by up to 18.2 ps, because their registers are clocked 62 ps
+  ahead of the registers' mean arrival that the budget counts from. The engine's ECO (run 88)
+  keeps -45.9 ps of setup on the enables of a hand-off queue's clock-gate clones, which sizing
+  cannot mend. The port registers of both partitions need their clock at the mean.
+- Flat timing, the cross-boundary skew and the rebudget's flat slack on the routed levels wait
+  for a routed top of the present RTL.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
   non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
   is not checked against the receive rings (ring base and size writes are); task indices must be

@@ -133,3 +133,30 @@ it.
 
 No run of the present RTL has been routed in detail, so the top has no new
 GDS or sign-off run in this record.
+
+Supply mesh, estimated drop
+---------------------------
+
+No run of the denser mesh reached sign-off, so its drop was estimated in an
+OpenROAD session that follows sign-off's own IR script: the kit's layer and
+via resistances, the bumps as pins on M9, and the power of each partition
+from its last sign-off run (34.36 mW a slice, run 87; 86.64 mW for the
+engine, run 72) and 2 mW a top memory, 228.1 mW in all, with the top's own
+cells left out. On run 73's signed-off layout with its one-point bumps the
+estimate reads 9.67%, against sign-off's 9.69%, so it follows sign-off
+closely. On run 86's global-route database with the new mesh and the 16 um
+bump pads:
+
+==================  =========  =========
+worst VDD drop      run 73     run 86
+==================  =========  =========
+engine              9.67%      3.37%
+slices              --         2.23 to 2.25%
+top's own rows      --         0.35 to 0.63%
+==================  =========  =========
+
+The worst node of each partition is its supply pin as the solver models it,
+at the middle of the block, so the engine, with two and a half times a
+slice's power, is still 0.87 points over the top's 2.5%. More straps over
+the engine, or a second stack on each of its M5 straps between the M8
+straps, are the next steps. VSS was not estimated.

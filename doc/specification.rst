@@ -918,12 +918,13 @@ Partitions use M1 and M2 rails under M5 straps of 0.12 um at a 5.4 um pitch, and
 straps as their supply pins. M4 carries supply only inside the SRAMs, whose M4 pins meet the M5
 straps above them, because core straps on M4 would block the rail vias. The top uses the same rails
 and straps in its own region and channels, and spans the die with an M8 and M9 mesh of 1.6 um
-straps, one for each rail every 10.8 um on M8 and every 10 um on M9. Stacked vias join the mesh to
+straps, one for each rail every 5.4 um on M8 and every 5 um on M9. Stacked vias join the mesh to
 every partition's M5 straps and to the top's own, with at most six rows of cuts each, so that
 their M6 pads stay within the 0.64 um width limit of M6. Sign-off feeds the top from bumps on a
-40 um grid for each rail, each with a 16 um pad over an M9 strap of its rail. The mesh had half
-as many straps in run 73, where the drop reached 9.7% in the middle of the engine, most of it in
-spreading from single feed points through the mesh.
+40 um grid for each rail, each with a 16 um pad over an M9 strap of its rail. Run 73's mesh had a
+quarter of the M8 straps and half of the M9 straps, and dropped 9.7% in the middle of the engine,
+most of it in spreading from single feed points through the mesh. An estimate that follows
+sign-off's IR script gives the present mesh 2.2% there (record "Top, fifth route").
 
 The static IR drop limit of 3% for each rail (21 mV at the 0.7 V nominal supply) is shared between
 the levels, because their drops add. The top's grid carries the current of every partition from the

@@ -157,6 +157,18 @@ top's own rows      --         0.35 to 0.63%
 
 The worst node of each partition is its supply pin as the solver models it,
 at the middle of the block, so the engine, with two and a half times a
-slice's power, is still 0.87 points over the top's 2.5%. More straps over
-the engine, or a second stack on each of its M5 straps between the M8
-straps, are the next steps. VSS was not estimated.
+slice's power, was still 0.87 points over the top's 2.5%. The same estimate,
+with run 86's grid ripped up and built again from other straps, gives:
+
+=======================================  ==========
+straps of each rail (M8, M9)             worst drop
+=======================================  ==========
+10.8 um, 10 um (run 86)                  3.37%
+5.4 um, 8 um                             2.30%
+5.4 um, 5 um                             2.16%
+=======================================  ==========
+
+The flow now builds the last of these (commit that follows this record),
+with the VDD bumps moved 0.7 um west onto the new straps, so that both
+rails' bumps stay on a 40 um grid. It has not been routed or checked by the
+deck, and VSS was not estimated.

@@ -15,7 +15,7 @@ STEP = 2.0
 
 # strap centres of the top grid (flow/viperfish_wbm/pdn.tcl) under the first bump of each rail
 RAILS = {
-    "VDD": {"x": 6.28, "rows": [19.0, 59.0, 99.0]},
+    "VDD": {"x": 5.58, "rows": [19.0, 59.0, 99.0]},
     "VSS": {"x": 23.08, "rows": [39.0, 79.0, 119.0]},
 }
 PITCH = 40.0

@@ -96,89 +96,89 @@ reason = "response fields are held from the acknowledge toggle on, and the APB e
 # Each rail's bumps stand on a 40 um grid, and the two grids interleave. A bump's pad is 16 um
 # across and feeds the M9 strap of its net beneath it along that length, as eight points 2 um
 # apart. The straps follow the flow's top grid, VSS first at 2 um from the core's corner, each
-# rail every 10 um. The source lists are written by scripts/bump_sources.py.
+# rail every 5 um. The source lists are written by scripts/bump_sources.py.
 sources.VDD = [
-  ["M9", 6.28, 12], ["M9", 6.28, 14], ["M9", 6.28, 16], ["M9", 6.28, 18], ["M9", 6.28, 20], ["M9", 6.28, 22], ["M9", 6.28, 24], ["M9", 6.28, 26],
-  ["M9", 46.28, 12], ["M9", 46.28, 14], ["M9", 46.28, 16], ["M9", 46.28, 18], ["M9", 46.28, 20], ["M9", 46.28, 22], ["M9", 46.28, 24], ["M9", 46.28, 26],
-  ["M9", 86.28, 12], ["M9", 86.28, 14], ["M9", 86.28, 16], ["M9", 86.28, 18], ["M9", 86.28, 20], ["M9", 86.28, 22], ["M9", 86.28, 24], ["M9", 86.28, 26],
-  ["M9", 126.28, 12], ["M9", 126.28, 14], ["M9", 126.28, 16], ["M9", 126.28, 18], ["M9", 126.28, 20], ["M9", 126.28, 22], ["M9", 126.28, 24], ["M9", 126.28, 26],
-  ["M9", 166.28, 12], ["M9", 166.28, 14], ["M9", 166.28, 16], ["M9", 166.28, 18], ["M9", 166.28, 20], ["M9", 166.28, 22], ["M9", 166.28, 24], ["M9", 166.28, 26],
-  ["M9", 206.28, 12], ["M9", 206.28, 14], ["M9", 206.28, 16], ["M9", 206.28, 18], ["M9", 206.28, 20], ["M9", 206.28, 22], ["M9", 206.28, 24], ["M9", 206.28, 26],
-  ["M9", 246.28, 12], ["M9", 246.28, 14], ["M9", 246.28, 16], ["M9", 246.28, 18], ["M9", 246.28, 20], ["M9", 246.28, 22], ["M9", 246.28, 24], ["M9", 246.28, 26],
-  ["M9", 286.28, 12], ["M9", 286.28, 14], ["M9", 286.28, 16], ["M9", 286.28, 18], ["M9", 286.28, 20], ["M9", 286.28, 22], ["M9", 286.28, 24], ["M9", 286.28, 26],
-  ["M9", 326.28, 12], ["M9", 326.28, 14], ["M9", 326.28, 16], ["M9", 326.28, 18], ["M9", 326.28, 20], ["M9", 326.28, 22], ["M9", 326.28, 24], ["M9", 326.28, 26],
-  ["M9", 366.28, 12], ["M9", 366.28, 14], ["M9", 366.28, 16], ["M9", 366.28, 18], ["M9", 366.28, 20], ["M9", 366.28, 22], ["M9", 366.28, 24], ["M9", 366.28, 26],
-  ["M9", 406.28, 12], ["M9", 406.28, 14], ["M9", 406.28, 16], ["M9", 406.28, 18], ["M9", 406.28, 20], ["M9", 406.28, 22], ["M9", 406.28, 24], ["M9", 406.28, 26],
-  ["M9", 446.28, 12], ["M9", 446.28, 14], ["M9", 446.28, 16], ["M9", 446.28, 18], ["M9", 446.28, 20], ["M9", 446.28, 22], ["M9", 446.28, 24], ["M9", 446.28, 26],
-  ["M9", 486.28, 12], ["M9", 486.28, 14], ["M9", 486.28, 16], ["M9", 486.28, 18], ["M9", 486.28, 20], ["M9", 486.28, 22], ["M9", 486.28, 24], ["M9", 486.28, 26],
-  ["M9", 526.28, 12], ["M9", 526.28, 14], ["M9", 526.28, 16], ["M9", 526.28, 18], ["M9", 526.28, 20], ["M9", 526.28, 22], ["M9", 526.28, 24], ["M9", 526.28, 26],
-  ["M9", 566.28, 12], ["M9", 566.28, 14], ["M9", 566.28, 16], ["M9", 566.28, 18], ["M9", 566.28, 20], ["M9", 566.28, 22], ["M9", 566.28, 24], ["M9", 566.28, 26],
-  ["M9", 606.28, 12], ["M9", 606.28, 14], ["M9", 606.28, 16], ["M9", 606.28, 18], ["M9", 606.28, 20], ["M9", 606.28, 22], ["M9", 606.28, 24], ["M9", 606.28, 26],
-  ["M9", 646.28, 12], ["M9", 646.28, 14], ["M9", 646.28, 16], ["M9", 646.28, 18], ["M9", 646.28, 20], ["M9", 646.28, 22], ["M9", 646.28, 24], ["M9", 646.28, 26],
-  ["M9", 686.28, 12], ["M9", 686.28, 14], ["M9", 686.28, 16], ["M9", 686.28, 18], ["M9", 686.28, 20], ["M9", 686.28, 22], ["M9", 686.28, 24], ["M9", 686.28, 26],
-  ["M9", 726.28, 12], ["M9", 726.28, 14], ["M9", 726.28, 16], ["M9", 726.28, 18], ["M9", 726.28, 20], ["M9", 726.28, 22], ["M9", 726.28, 24], ["M9", 726.28, 26],
-  ["M9", 766.28, 12], ["M9", 766.28, 14], ["M9", 766.28, 16], ["M9", 766.28, 18], ["M9", 766.28, 20], ["M9", 766.28, 22], ["M9", 766.28, 24], ["M9", 766.28, 26],
-  ["M9", 806.28, 12], ["M9", 806.28, 14], ["M9", 806.28, 16], ["M9", 806.28, 18], ["M9", 806.28, 20], ["M9", 806.28, 22], ["M9", 806.28, 24], ["M9", 806.28, 26],
-  ["M9", 846.28, 12], ["M9", 846.28, 14], ["M9", 846.28, 16], ["M9", 846.28, 18], ["M9", 846.28, 20], ["M9", 846.28, 22], ["M9", 846.28, 24], ["M9", 846.28, 26],
-  ["M9", 886.28, 12], ["M9", 886.28, 14], ["M9", 886.28, 16], ["M9", 886.28, 18], ["M9", 886.28, 20], ["M9", 886.28, 22], ["M9", 886.28, 24], ["M9", 886.28, 26],
-  ["M9", 926.28, 12], ["M9", 926.28, 14], ["M9", 926.28, 16], ["M9", 926.28, 18], ["M9", 926.28, 20], ["M9", 926.28, 22], ["M9", 926.28, 24], ["M9", 926.28, 26],
-  ["M9", 966.28, 12], ["M9", 966.28, 14], ["M9", 966.28, 16], ["M9", 966.28, 18], ["M9", 966.28, 20], ["M9", 966.28, 22], ["M9", 966.28, 24], ["M9", 966.28, 26],
-  ["M9", 1006.28, 12], ["M9", 1006.28, 14], ["M9", 1006.28, 16], ["M9", 1006.28, 18], ["M9", 1006.28, 20], ["M9", 1006.28, 22], ["M9", 1006.28, 24], ["M9", 1006.28, 26],
-  ["M9", 1046.28, 12], ["M9", 1046.28, 14], ["M9", 1046.28, 16], ["M9", 1046.28, 18], ["M9", 1046.28, 20], ["M9", 1046.28, 22], ["M9", 1046.28, 24], ["M9", 1046.28, 26],
-  ["M9", 6.28, 52], ["M9", 6.28, 54], ["M9", 6.28, 56], ["M9", 6.28, 58], ["M9", 6.28, 60], ["M9", 6.28, 62], ["M9", 6.28, 64], ["M9", 6.28, 66],
-  ["M9", 46.28, 52], ["M9", 46.28, 54], ["M9", 46.28, 56], ["M9", 46.28, 58], ["M9", 46.28, 60], ["M9", 46.28, 62], ["M9", 46.28, 64], ["M9", 46.28, 66],
-  ["M9", 86.28, 52], ["M9", 86.28, 54], ["M9", 86.28, 56], ["M9", 86.28, 58], ["M9", 86.28, 60], ["M9", 86.28, 62], ["M9", 86.28, 64], ["M9", 86.28, 66],
-  ["M9", 126.28, 52], ["M9", 126.28, 54], ["M9", 126.28, 56], ["M9", 126.28, 58], ["M9", 126.28, 60], ["M9", 126.28, 62], ["M9", 126.28, 64], ["M9", 126.28, 66],
-  ["M9", 166.28, 52], ["M9", 166.28, 54], ["M9", 166.28, 56], ["M9", 166.28, 58], ["M9", 166.28, 60], ["M9", 166.28, 62], ["M9", 166.28, 64], ["M9", 166.28, 66],
-  ["M9", 206.28, 52], ["M9", 206.28, 54], ["M9", 206.28, 56], ["M9", 206.28, 58], ["M9", 206.28, 60], ["M9", 206.28, 62], ["M9", 206.28, 64], ["M9", 206.28, 66],
-  ["M9", 246.28, 52], ["M9", 246.28, 54], ["M9", 246.28, 56], ["M9", 246.28, 58], ["M9", 246.28, 60], ["M9", 246.28, 62], ["M9", 246.28, 64], ["M9", 246.28, 66],
-  ["M9", 286.28, 52], ["M9", 286.28, 54], ["M9", 286.28, 56], ["M9", 286.28, 58], ["M9", 286.28, 60], ["M9", 286.28, 62], ["M9", 286.28, 64], ["M9", 286.28, 66],
-  ["M9", 326.28, 52], ["M9", 326.28, 54], ["M9", 326.28, 56], ["M9", 326.28, 58], ["M9", 326.28, 60], ["M9", 326.28, 62], ["M9", 326.28, 64], ["M9", 326.28, 66],
-  ["M9", 366.28, 52], ["M9", 366.28, 54], ["M9", 366.28, 56], ["M9", 366.28, 58], ["M9", 366.28, 60], ["M9", 366.28, 62], ["M9", 366.28, 64], ["M9", 366.28, 66],
-  ["M9", 406.28, 52], ["M9", 406.28, 54], ["M9", 406.28, 56], ["M9", 406.28, 58], ["M9", 406.28, 60], ["M9", 406.28, 62], ["M9", 406.28, 64], ["M9", 406.28, 66],
-  ["M9", 446.28, 52], ["M9", 446.28, 54], ["M9", 446.28, 56], ["M9", 446.28, 58], ["M9", 446.28, 60], ["M9", 446.28, 62], ["M9", 446.28, 64], ["M9", 446.28, 66],
-  ["M9", 486.28, 52], ["M9", 486.28, 54], ["M9", 486.28, 56], ["M9", 486.28, 58], ["M9", 486.28, 60], ["M9", 486.28, 62], ["M9", 486.28, 64], ["M9", 486.28, 66],
-  ["M9", 526.28, 52], ["M9", 526.28, 54], ["M9", 526.28, 56], ["M9", 526.28, 58], ["M9", 526.28, 60], ["M9", 526.28, 62], ["M9", 526.28, 64], ["M9", 526.28, 66],
-  ["M9", 566.28, 52], ["M9", 566.28, 54], ["M9", 566.28, 56], ["M9", 566.28, 58], ["M9", 566.28, 60], ["M9", 566.28, 62], ["M9", 566.28, 64], ["M9", 566.28, 66],
-  ["M9", 606.28, 52], ["M9", 606.28, 54], ["M9", 606.28, 56], ["M9", 606.28, 58], ["M9", 606.28, 60], ["M9", 606.28, 62], ["M9", 606.28, 64], ["M9", 606.28, 66],
-  ["M9", 646.28, 52], ["M9", 646.28, 54], ["M9", 646.28, 56], ["M9", 646.28, 58], ["M9", 646.28, 60], ["M9", 646.28, 62], ["M9", 646.28, 64], ["M9", 646.28, 66],
-  ["M9", 686.28, 52], ["M9", 686.28, 54], ["M9", 686.28, 56], ["M9", 686.28, 58], ["M9", 686.28, 60], ["M9", 686.28, 62], ["M9", 686.28, 64], ["M9", 686.28, 66],
-  ["M9", 726.28, 52], ["M9", 726.28, 54], ["M9", 726.28, 56], ["M9", 726.28, 58], ["M9", 726.28, 60], ["M9", 726.28, 62], ["M9", 726.28, 64], ["M9", 726.28, 66],
-  ["M9", 766.28, 52], ["M9", 766.28, 54], ["M9", 766.28, 56], ["M9", 766.28, 58], ["M9", 766.28, 60], ["M9", 766.28, 62], ["M9", 766.28, 64], ["M9", 766.28, 66],
-  ["M9", 806.28, 52], ["M9", 806.28, 54], ["M9", 806.28, 56], ["M9", 806.28, 58], ["M9", 806.28, 60], ["M9", 806.28, 62], ["M9", 806.28, 64], ["M9", 806.28, 66],
-  ["M9", 846.28, 52], ["M9", 846.28, 54], ["M9", 846.28, 56], ["M9", 846.28, 58], ["M9", 846.28, 60], ["M9", 846.28, 62], ["M9", 846.28, 64], ["M9", 846.28, 66],
-  ["M9", 886.28, 52], ["M9", 886.28, 54], ["M9", 886.28, 56], ["M9", 886.28, 58], ["M9", 886.28, 60], ["M9", 886.28, 62], ["M9", 886.28, 64], ["M9", 886.28, 66],
-  ["M9", 926.28, 52], ["M9", 926.28, 54], ["M9", 926.28, 56], ["M9", 926.28, 58], ["M9", 926.28, 60], ["M9", 926.28, 62], ["M9", 926.28, 64], ["M9", 926.28, 66],
-  ["M9", 966.28, 52], ["M9", 966.28, 54], ["M9", 966.28, 56], ["M9", 966.28, 58], ["M9", 966.28, 60], ["M9", 966.28, 62], ["M9", 966.28, 64], ["M9", 966.28, 66],
-  ["M9", 1006.28, 52], ["M9", 1006.28, 54], ["M9", 1006.28, 56], ["M9", 1006.28, 58], ["M9", 1006.28, 60], ["M9", 1006.28, 62], ["M9", 1006.28, 64], ["M9", 1006.28, 66],
-  ["M9", 1046.28, 52], ["M9", 1046.28, 54], ["M9", 1046.28, 56], ["M9", 1046.28, 58], ["M9", 1046.28, 60], ["M9", 1046.28, 62], ["M9", 1046.28, 64], ["M9", 1046.28, 66],
-  ["M9", 6.28, 92], ["M9", 6.28, 94], ["M9", 6.28, 96], ["M9", 6.28, 98], ["M9", 6.28, 100], ["M9", 6.28, 102], ["M9", 6.28, 104], ["M9", 6.28, 106],
-  ["M9", 46.28, 92], ["M9", 46.28, 94], ["M9", 46.28, 96], ["M9", 46.28, 98], ["M9", 46.28, 100], ["M9", 46.28, 102], ["M9", 46.28, 104], ["M9", 46.28, 106],
-  ["M9", 86.28, 92], ["M9", 86.28, 94], ["M9", 86.28, 96], ["M9", 86.28, 98], ["M9", 86.28, 100], ["M9", 86.28, 102], ["M9", 86.28, 104], ["M9", 86.28, 106],
-  ["M9", 126.28, 92], ["M9", 126.28, 94], ["M9", 126.28, 96], ["M9", 126.28, 98], ["M9", 126.28, 100], ["M9", 126.28, 102], ["M9", 126.28, 104], ["M9", 126.28, 106],
-  ["M9", 166.28, 92], ["M9", 166.28, 94], ["M9", 166.28, 96], ["M9", 166.28, 98], ["M9", 166.28, 100], ["M9", 166.28, 102], ["M9", 166.28, 104], ["M9", 166.28, 106],
-  ["M9", 206.28, 92], ["M9", 206.28, 94], ["M9", 206.28, 96], ["M9", 206.28, 98], ["M9", 206.28, 100], ["M9", 206.28, 102], ["M9", 206.28, 104], ["M9", 206.28, 106],
-  ["M9", 246.28, 92], ["M9", 246.28, 94], ["M9", 246.28, 96], ["M9", 246.28, 98], ["M9", 246.28, 100], ["M9", 246.28, 102], ["M9", 246.28, 104], ["M9", 246.28, 106],
-  ["M9", 286.28, 92], ["M9", 286.28, 94], ["M9", 286.28, 96], ["M9", 286.28, 98], ["M9", 286.28, 100], ["M9", 286.28, 102], ["M9", 286.28, 104], ["M9", 286.28, 106],
-  ["M9", 326.28, 92], ["M9", 326.28, 94], ["M9", 326.28, 96], ["M9", 326.28, 98], ["M9", 326.28, 100], ["M9", 326.28, 102], ["M9", 326.28, 104], ["M9", 326.28, 106],
-  ["M9", 366.28, 92], ["M9", 366.28, 94], ["M9", 366.28, 96], ["M9", 366.28, 98], ["M9", 366.28, 100], ["M9", 366.28, 102], ["M9", 366.28, 104], ["M9", 366.28, 106],
-  ["M9", 406.28, 92], ["M9", 406.28, 94], ["M9", 406.28, 96], ["M9", 406.28, 98], ["M9", 406.28, 100], ["M9", 406.28, 102], ["M9", 406.28, 104], ["M9", 406.28, 106],
-  ["M9", 446.28, 92], ["M9", 446.28, 94], ["M9", 446.28, 96], ["M9", 446.28, 98], ["M9", 446.28, 100], ["M9", 446.28, 102], ["M9", 446.28, 104], ["M9", 446.28, 106],
-  ["M9", 486.28, 92], ["M9", 486.28, 94], ["M9", 486.28, 96], ["M9", 486.28, 98], ["M9", 486.28, 100], ["M9", 486.28, 102], ["M9", 486.28, 104], ["M9", 486.28, 106],
-  ["M9", 526.28, 92], ["M9", 526.28, 94], ["M9", 526.28, 96], ["M9", 526.28, 98], ["M9", 526.28, 100], ["M9", 526.28, 102], ["M9", 526.28, 104], ["M9", 526.28, 106],
-  ["M9", 566.28, 92], ["M9", 566.28, 94], ["M9", 566.28, 96], ["M9", 566.28, 98], ["M9", 566.28, 100], ["M9", 566.28, 102], ["M9", 566.28, 104], ["M9", 566.28, 106],
-  ["M9", 606.28, 92], ["M9", 606.28, 94], ["M9", 606.28, 96], ["M9", 606.28, 98], ["M9", 606.28, 100], ["M9", 606.28, 102], ["M9", 606.28, 104], ["M9", 606.28, 106],
-  ["M9", 646.28, 92], ["M9", 646.28, 94], ["M9", 646.28, 96], ["M9", 646.28, 98], ["M9", 646.28, 100], ["M9", 646.28, 102], ["M9", 646.28, 104], ["M9", 646.28, 106],
-  ["M9", 686.28, 92], ["M9", 686.28, 94], ["M9", 686.28, 96], ["M9", 686.28, 98], ["M9", 686.28, 100], ["M9", 686.28, 102], ["M9", 686.28, 104], ["M9", 686.28, 106],
-  ["M9", 726.28, 92], ["M9", 726.28, 94], ["M9", 726.28, 96], ["M9", 726.28, 98], ["M9", 726.28, 100], ["M9", 726.28, 102], ["M9", 726.28, 104], ["M9", 726.28, 106],
-  ["M9", 766.28, 92], ["M9", 766.28, 94], ["M9", 766.28, 96], ["M9", 766.28, 98], ["M9", 766.28, 100], ["M9", 766.28, 102], ["M9", 766.28, 104], ["M9", 766.28, 106],
-  ["M9", 806.28, 92], ["M9", 806.28, 94], ["M9", 806.28, 96], ["M9", 806.28, 98], ["M9", 806.28, 100], ["M9", 806.28, 102], ["M9", 806.28, 104], ["M9", 806.28, 106],
-  ["M9", 846.28, 92], ["M9", 846.28, 94], ["M9", 846.28, 96], ["M9", 846.28, 98], ["M9", 846.28, 100], ["M9", 846.28, 102], ["M9", 846.28, 104], ["M9", 846.28, 106],
-  ["M9", 886.28, 92], ["M9", 886.28, 94], ["M9", 886.28, 96], ["M9", 886.28, 98], ["M9", 886.28, 100], ["M9", 886.28, 102], ["M9", 886.28, 104], ["M9", 886.28, 106],
-  ["M9", 926.28, 92], ["M9", 926.28, 94], ["M9", 926.28, 96], ["M9", 926.28, 98], ["M9", 926.28, 100], ["M9", 926.28, 102], ["M9", 926.28, 104], ["M9", 926.28, 106],
-  ["M9", 966.28, 92], ["M9", 966.28, 94], ["M9", 966.28, 96], ["M9", 966.28, 98], ["M9", 966.28, 100], ["M9", 966.28, 102], ["M9", 966.28, 104], ["M9", 966.28, 106],
-  ["M9", 1006.28, 92], ["M9", 1006.28, 94], ["M9", 1006.28, 96], ["M9", 1006.28, 98], ["M9", 1006.28, 100], ["M9", 1006.28, 102], ["M9", 1006.28, 104], ["M9", 1006.28, 106],
-  ["M9", 1046.28, 92], ["M9", 1046.28, 94], ["M9", 1046.28, 96], ["M9", 1046.28, 98], ["M9", 1046.28, 100], ["M9", 1046.28, 102], ["M9", 1046.28, 104], ["M9", 1046.28, 106],
+  ["M9", 5.58, 12], ["M9", 5.58, 14], ["M9", 5.58, 16], ["M9", 5.58, 18], ["M9", 5.58, 20], ["M9", 5.58, 22], ["M9", 5.58, 24], ["M9", 5.58, 26],
+  ["M9", 45.58, 12], ["M9", 45.58, 14], ["M9", 45.58, 16], ["M9", 45.58, 18], ["M9", 45.58, 20], ["M9", 45.58, 22], ["M9", 45.58, 24], ["M9", 45.58, 26],
+  ["M9", 85.58, 12], ["M9", 85.58, 14], ["M9", 85.58, 16], ["M9", 85.58, 18], ["M9", 85.58, 20], ["M9", 85.58, 22], ["M9", 85.58, 24], ["M9", 85.58, 26],
+  ["M9", 125.58, 12], ["M9", 125.58, 14], ["M9", 125.58, 16], ["M9", 125.58, 18], ["M9", 125.58, 20], ["M9", 125.58, 22], ["M9", 125.58, 24], ["M9", 125.58, 26],
+  ["M9", 165.58, 12], ["M9", 165.58, 14], ["M9", 165.58, 16], ["M9", 165.58, 18], ["M9", 165.58, 20], ["M9", 165.58, 22], ["M9", 165.58, 24], ["M9", 165.58, 26],
+  ["M9", 205.58, 12], ["M9", 205.58, 14], ["M9", 205.58, 16], ["M9", 205.58, 18], ["M9", 205.58, 20], ["M9", 205.58, 22], ["M9", 205.58, 24], ["M9", 205.58, 26],
+  ["M9", 245.58, 12], ["M9", 245.58, 14], ["M9", 245.58, 16], ["M9", 245.58, 18], ["M9", 245.58, 20], ["M9", 245.58, 22], ["M9", 245.58, 24], ["M9", 245.58, 26],
+  ["M9", 285.58, 12], ["M9", 285.58, 14], ["M9", 285.58, 16], ["M9", 285.58, 18], ["M9", 285.58, 20], ["M9", 285.58, 22], ["M9", 285.58, 24], ["M9", 285.58, 26],
+  ["M9", 325.58, 12], ["M9", 325.58, 14], ["M9", 325.58, 16], ["M9", 325.58, 18], ["M9", 325.58, 20], ["M9", 325.58, 22], ["M9", 325.58, 24], ["M9", 325.58, 26],
+  ["M9", 365.58, 12], ["M9", 365.58, 14], ["M9", 365.58, 16], ["M9", 365.58, 18], ["M9", 365.58, 20], ["M9", 365.58, 22], ["M9", 365.58, 24], ["M9", 365.58, 26],
+  ["M9", 405.58, 12], ["M9", 405.58, 14], ["M9", 405.58, 16], ["M9", 405.58, 18], ["M9", 405.58, 20], ["M9", 405.58, 22], ["M9", 405.58, 24], ["M9", 405.58, 26],
+  ["M9", 445.58, 12], ["M9", 445.58, 14], ["M9", 445.58, 16], ["M9", 445.58, 18], ["M9", 445.58, 20], ["M9", 445.58, 22], ["M9", 445.58, 24], ["M9", 445.58, 26],
+  ["M9", 485.58, 12], ["M9", 485.58, 14], ["M9", 485.58, 16], ["M9", 485.58, 18], ["M9", 485.58, 20], ["M9", 485.58, 22], ["M9", 485.58, 24], ["M9", 485.58, 26],
+  ["M9", 525.58, 12], ["M9", 525.58, 14], ["M9", 525.58, 16], ["M9", 525.58, 18], ["M9", 525.58, 20], ["M9", 525.58, 22], ["M9", 525.58, 24], ["M9", 525.58, 26],
+  ["M9", 565.58, 12], ["M9", 565.58, 14], ["M9", 565.58, 16], ["M9", 565.58, 18], ["M9", 565.58, 20], ["M9", 565.58, 22], ["M9", 565.58, 24], ["M9", 565.58, 26],
+  ["M9", 605.58, 12], ["M9", 605.58, 14], ["M9", 605.58, 16], ["M9", 605.58, 18], ["M9", 605.58, 20], ["M9", 605.58, 22], ["M9", 605.58, 24], ["M9", 605.58, 26],
+  ["M9", 645.58, 12], ["M9", 645.58, 14], ["M9", 645.58, 16], ["M9", 645.58, 18], ["M9", 645.58, 20], ["M9", 645.58, 22], ["M9", 645.58, 24], ["M9", 645.58, 26],
+  ["M9", 685.58, 12], ["M9", 685.58, 14], ["M9", 685.58, 16], ["M9", 685.58, 18], ["M9", 685.58, 20], ["M9", 685.58, 22], ["M9", 685.58, 24], ["M9", 685.58, 26],
+  ["M9", 725.58, 12], ["M9", 725.58, 14], ["M9", 725.58, 16], ["M9", 725.58, 18], ["M9", 725.58, 20], ["M9", 725.58, 22], ["M9", 725.58, 24], ["M9", 725.58, 26],
+  ["M9", 765.58, 12], ["M9", 765.58, 14], ["M9", 765.58, 16], ["M9", 765.58, 18], ["M9", 765.58, 20], ["M9", 765.58, 22], ["M9", 765.58, 24], ["M9", 765.58, 26],
+  ["M9", 805.58, 12], ["M9", 805.58, 14], ["M9", 805.58, 16], ["M9", 805.58, 18], ["M9", 805.58, 20], ["M9", 805.58, 22], ["M9", 805.58, 24], ["M9", 805.58, 26],
+  ["M9", 845.58, 12], ["M9", 845.58, 14], ["M9", 845.58, 16], ["M9", 845.58, 18], ["M9", 845.58, 20], ["M9", 845.58, 22], ["M9", 845.58, 24], ["M9", 845.58, 26],
+  ["M9", 885.58, 12], ["M9", 885.58, 14], ["M9", 885.58, 16], ["M9", 885.58, 18], ["M9", 885.58, 20], ["M9", 885.58, 22], ["M9", 885.58, 24], ["M9", 885.58, 26],
+  ["M9", 925.58, 12], ["M9", 925.58, 14], ["M9", 925.58, 16], ["M9", 925.58, 18], ["M9", 925.58, 20], ["M9", 925.58, 22], ["M9", 925.58, 24], ["M9", 925.58, 26],
+  ["M9", 965.58, 12], ["M9", 965.58, 14], ["M9", 965.58, 16], ["M9", 965.58, 18], ["M9", 965.58, 20], ["M9", 965.58, 22], ["M9", 965.58, 24], ["M9", 965.58, 26],
+  ["M9", 1005.58, 12], ["M9", 1005.58, 14], ["M9", 1005.58, 16], ["M9", 1005.58, 18], ["M9", 1005.58, 20], ["M9", 1005.58, 22], ["M9", 1005.58, 24], ["M9", 1005.58, 26],
+  ["M9", 1045.58, 12], ["M9", 1045.58, 14], ["M9", 1045.58, 16], ["M9", 1045.58, 18], ["M9", 1045.58, 20], ["M9", 1045.58, 22], ["M9", 1045.58, 24], ["M9", 1045.58, 26],
+  ["M9", 5.58, 52], ["M9", 5.58, 54], ["M9", 5.58, 56], ["M9", 5.58, 58], ["M9", 5.58, 60], ["M9", 5.58, 62], ["M9", 5.58, 64], ["M9", 5.58, 66],
+  ["M9", 45.58, 52], ["M9", 45.58, 54], ["M9", 45.58, 56], ["M9", 45.58, 58], ["M9", 45.58, 60], ["M9", 45.58, 62], ["M9", 45.58, 64], ["M9", 45.58, 66],
+  ["M9", 85.58, 52], ["M9", 85.58, 54], ["M9", 85.58, 56], ["M9", 85.58, 58], ["M9", 85.58, 60], ["M9", 85.58, 62], ["M9", 85.58, 64], ["M9", 85.58, 66],
+  ["M9", 125.58, 52], ["M9", 125.58, 54], ["M9", 125.58, 56], ["M9", 125.58, 58], ["M9", 125.58, 60], ["M9", 125.58, 62], ["M9", 125.58, 64], ["M9", 125.58, 66],
+  ["M9", 165.58, 52], ["M9", 165.58, 54], ["M9", 165.58, 56], ["M9", 165.58, 58], ["M9", 165.58, 60], ["M9", 165.58, 62], ["M9", 165.58, 64], ["M9", 165.58, 66],
+  ["M9", 205.58, 52], ["M9", 205.58, 54], ["M9", 205.58, 56], ["M9", 205.58, 58], ["M9", 205.58, 60], ["M9", 205.58, 62], ["M9", 205.58, 64], ["M9", 205.58, 66],
+  ["M9", 245.58, 52], ["M9", 245.58, 54], ["M9", 245.58, 56], ["M9", 245.58, 58], ["M9", 245.58, 60], ["M9", 245.58, 62], ["M9", 245.58, 64], ["M9", 245.58, 66],
+  ["M9", 285.58, 52], ["M9", 285.58, 54], ["M9", 285.58, 56], ["M9", 285.58, 58], ["M9", 285.58, 60], ["M9", 285.58, 62], ["M9", 285.58, 64], ["M9", 285.58, 66],
+  ["M9", 325.58, 52], ["M9", 325.58, 54], ["M9", 325.58, 56], ["M9", 325.58, 58], ["M9", 325.58, 60], ["M9", 325.58, 62], ["M9", 325.58, 64], ["M9", 325.58, 66],
+  ["M9", 365.58, 52], ["M9", 365.58, 54], ["M9", 365.58, 56], ["M9", 365.58, 58], ["M9", 365.58, 60], ["M9", 365.58, 62], ["M9", 365.58, 64], ["M9", 365.58, 66],
+  ["M9", 405.58, 52], ["M9", 405.58, 54], ["M9", 405.58, 56], ["M9", 405.58, 58], ["M9", 405.58, 60], ["M9", 405.58, 62], ["M9", 405.58, 64], ["M9", 405.58, 66],
+  ["M9", 445.58, 52], ["M9", 445.58, 54], ["M9", 445.58, 56], ["M9", 445.58, 58], ["M9", 445.58, 60], ["M9", 445.58, 62], ["M9", 445.58, 64], ["M9", 445.58, 66],
+  ["M9", 485.58, 52], ["M9", 485.58, 54], ["M9", 485.58, 56], ["M9", 485.58, 58], ["M9", 485.58, 60], ["M9", 485.58, 62], ["M9", 485.58, 64], ["M9", 485.58, 66],
+  ["M9", 525.58, 52], ["M9", 525.58, 54], ["M9", 525.58, 56], ["M9", 525.58, 58], ["M9", 525.58, 60], ["M9", 525.58, 62], ["M9", 525.58, 64], ["M9", 525.58, 66],
+  ["M9", 565.58, 52], ["M9", 565.58, 54], ["M9", 565.58, 56], ["M9", 565.58, 58], ["M9", 565.58, 60], ["M9", 565.58, 62], ["M9", 565.58, 64], ["M9", 565.58, 66],
+  ["M9", 605.58, 52], ["M9", 605.58, 54], ["M9", 605.58, 56], ["M9", 605.58, 58], ["M9", 605.58, 60], ["M9", 605.58, 62], ["M9", 605.58, 64], ["M9", 605.58, 66],
+  ["M9", 645.58, 52], ["M9", 645.58, 54], ["M9", 645.58, 56], ["M9", 645.58, 58], ["M9", 645.58, 60], ["M9", 645.58, 62], ["M9", 645.58, 64], ["M9", 645.58, 66],
+  ["M9", 685.58, 52], ["M9", 685.58, 54], ["M9", 685.58, 56], ["M9", 685.58, 58], ["M9", 685.58, 60], ["M9", 685.58, 62], ["M9", 685.58, 64], ["M9", 685.58, 66],
+  ["M9", 725.58, 52], ["M9", 725.58, 54], ["M9", 725.58, 56], ["M9", 725.58, 58], ["M9", 725.58, 60], ["M9", 725.58, 62], ["M9", 725.58, 64], ["M9", 725.58, 66],
+  ["M9", 765.58, 52], ["M9", 765.58, 54], ["M9", 765.58, 56], ["M9", 765.58, 58], ["M9", 765.58, 60], ["M9", 765.58, 62], ["M9", 765.58, 64], ["M9", 765.58, 66],
+  ["M9", 805.58, 52], ["M9", 805.58, 54], ["M9", 805.58, 56], ["M9", 805.58, 58], ["M9", 805.58, 60], ["M9", 805.58, 62], ["M9", 805.58, 64], ["M9", 805.58, 66],
+  ["M9", 845.58, 52], ["M9", 845.58, 54], ["M9", 845.58, 56], ["M9", 845.58, 58], ["M9", 845.58, 60], ["M9", 845.58, 62], ["M9", 845.58, 64], ["M9", 845.58, 66],
+  ["M9", 885.58, 52], ["M9", 885.58, 54], ["M9", 885.58, 56], ["M9", 885.58, 58], ["M9", 885.58, 60], ["M9", 885.58, 62], ["M9", 885.58, 64], ["M9", 885.58, 66],
+  ["M9", 925.58, 52], ["M9", 925.58, 54], ["M9", 925.58, 56], ["M9", 925.58, 58], ["M9", 925.58, 60], ["M9", 925.58, 62], ["M9", 925.58, 64], ["M9", 925.58, 66],
+  ["M9", 965.58, 52], ["M9", 965.58, 54], ["M9", 965.58, 56], ["M9", 965.58, 58], ["M9", 965.58, 60], ["M9", 965.58, 62], ["M9", 965.58, 64], ["M9", 965.58, 66],
+  ["M9", 1005.58, 52], ["M9", 1005.58, 54], ["M9", 1005.58, 56], ["M9", 1005.58, 58], ["M9", 1005.58, 60], ["M9", 1005.58, 62], ["M9", 1005.58, 64], ["M9", 1005.58, 66],
+  ["M9", 1045.58, 52], ["M9", 1045.58, 54], ["M9", 1045.58, 56], ["M9", 1045.58, 58], ["M9", 1045.58, 60], ["M9", 1045.58, 62], ["M9", 1045.58, 64], ["M9", 1045.58, 66],
+  ["M9", 5.58, 92], ["M9", 5.58, 94], ["M9", 5.58, 96], ["M9", 5.58, 98], ["M9", 5.58, 100], ["M9", 5.58, 102], ["M9", 5.58, 104], ["M9", 5.58, 106],
+  ["M9", 45.58, 92], ["M9", 45.58, 94], ["M9", 45.58, 96], ["M9", 45.58, 98], ["M9", 45.58, 100], ["M9", 45.58, 102], ["M9", 45.58, 104], ["M9", 45.58, 106],
+  ["M9", 85.58, 92], ["M9", 85.58, 94], ["M9", 85.58, 96], ["M9", 85.58, 98], ["M9", 85.58, 100], ["M9", 85.58, 102], ["M9", 85.58, 104], ["M9", 85.58, 106],
+  ["M9", 125.58, 92], ["M9", 125.58, 94], ["M9", 125.58, 96], ["M9", 125.58, 98], ["M9", 125.58, 100], ["M9", 125.58, 102], ["M9", 125.58, 104], ["M9", 125.58, 106],
+  ["M9", 165.58, 92], ["M9", 165.58, 94], ["M9", 165.58, 96], ["M9", 165.58, 98], ["M9", 165.58, 100], ["M9", 165.58, 102], ["M9", 165.58, 104], ["M9", 165.58, 106],
+  ["M9", 205.58, 92], ["M9", 205.58, 94], ["M9", 205.58, 96], ["M9", 205.58, 98], ["M9", 205.58, 100], ["M9", 205.58, 102], ["M9", 205.58, 104], ["M9", 205.58, 106],
+  ["M9", 245.58, 92], ["M9", 245.58, 94], ["M9", 245.58, 96], ["M9", 245.58, 98], ["M9", 245.58, 100], ["M9", 245.58, 102], ["M9", 245.58, 104], ["M9", 245.58, 106],
+  ["M9", 285.58, 92], ["M9", 285.58, 94], ["M9", 285.58, 96], ["M9", 285.58, 98], ["M9", 285.58, 100], ["M9", 285.58, 102], ["M9", 285.58, 104], ["M9", 285.58, 106],
+  ["M9", 325.58, 92], ["M9", 325.58, 94], ["M9", 325.58, 96], ["M9", 325.58, 98], ["M9", 325.58, 100], ["M9", 325.58, 102], ["M9", 325.58, 104], ["M9", 325.58, 106],
+  ["M9", 365.58, 92], ["M9", 365.58, 94], ["M9", 365.58, 96], ["M9", 365.58, 98], ["M9", 365.58, 100], ["M9", 365.58, 102], ["M9", 365.58, 104], ["M9", 365.58, 106],
+  ["M9", 405.58, 92], ["M9", 405.58, 94], ["M9", 405.58, 96], ["M9", 405.58, 98], ["M9", 405.58, 100], ["M9", 405.58, 102], ["M9", 405.58, 104], ["M9", 405.58, 106],
+  ["M9", 445.58, 92], ["M9", 445.58, 94], ["M9", 445.58, 96], ["M9", 445.58, 98], ["M9", 445.58, 100], ["M9", 445.58, 102], ["M9", 445.58, 104], ["M9", 445.58, 106],
+  ["M9", 485.58, 92], ["M9", 485.58, 94], ["M9", 485.58, 96], ["M9", 485.58, 98], ["M9", 485.58, 100], ["M9", 485.58, 102], ["M9", 485.58, 104], ["M9", 485.58, 106],
+  ["M9", 525.58, 92], ["M9", 525.58, 94], ["M9", 525.58, 96], ["M9", 525.58, 98], ["M9", 525.58, 100], ["M9", 525.58, 102], ["M9", 525.58, 104], ["M9", 525.58, 106],
+  ["M9", 565.58, 92], ["M9", 565.58, 94], ["M9", 565.58, 96], ["M9", 565.58, 98], ["M9", 565.58, 100], ["M9", 565.58, 102], ["M9", 565.58, 104], ["M9", 565.58, 106],
+  ["M9", 605.58, 92], ["M9", 605.58, 94], ["M9", 605.58, 96], ["M9", 605.58, 98], ["M9", 605.58, 100], ["M9", 605.58, 102], ["M9", 605.58, 104], ["M9", 605.58, 106],
+  ["M9", 645.58, 92], ["M9", 645.58, 94], ["M9", 645.58, 96], ["M9", 645.58, 98], ["M9", 645.58, 100], ["M9", 645.58, 102], ["M9", 645.58, 104], ["M9", 645.58, 106],
+  ["M9", 685.58, 92], ["M9", 685.58, 94], ["M9", 685.58, 96], ["M9", 685.58, 98], ["M9", 685.58, 100], ["M9", 685.58, 102], ["M9", 685.58, 104], ["M9", 685.58, 106],
+  ["M9", 725.58, 92], ["M9", 725.58, 94], ["M9", 725.58, 96], ["M9", 725.58, 98], ["M9", 725.58, 100], ["M9", 725.58, 102], ["M9", 725.58, 104], ["M9", 725.58, 106],
+  ["M9", 765.58, 92], ["M9", 765.58, 94], ["M9", 765.58, 96], ["M9", 765.58, 98], ["M9", 765.58, 100], ["M9", 765.58, 102], ["M9", 765.58, 104], ["M9", 765.58, 106],
+  ["M9", 805.58, 92], ["M9", 805.58, 94], ["M9", 805.58, 96], ["M9", 805.58, 98], ["M9", 805.58, 100], ["M9", 805.58, 102], ["M9", 805.58, 104], ["M9", 805.58, 106],
+  ["M9", 845.58, 92], ["M9", 845.58, 94], ["M9", 845.58, 96], ["M9", 845.58, 98], ["M9", 845.58, 100], ["M9", 845.58, 102], ["M9", 845.58, 104], ["M9", 845.58, 106],
+  ["M9", 885.58, 92], ["M9", 885.58, 94], ["M9", 885.58, 96], ["M9", 885.58, 98], ["M9", 885.58, 100], ["M9", 885.58, 102], ["M9", 885.58, 104], ["M9", 885.58, 106],
+  ["M9", 925.58, 92], ["M9", 925.58, 94], ["M9", 925.58, 96], ["M9", 925.58, 98], ["M9", 925.58, 100], ["M9", 925.58, 102], ["M9", 925.58, 104], ["M9", 925.58, 106],
+  ["M9", 965.58, 92], ["M9", 965.58, 94], ["M9", 965.58, 96], ["M9", 965.58, 98], ["M9", 965.58, 100], ["M9", 965.58, 102], ["M9", 965.58, 104], ["M9", 965.58, 106],
+  ["M9", 1005.58, 92], ["M9", 1005.58, 94], ["M9", 1005.58, 96], ["M9", 1005.58, 98], ["M9", 1005.58, 100], ["M9", 1005.58, 102], ["M9", 1005.58, 104], ["M9", 1005.58, 106],
+  ["M9", 1045.58, 92], ["M9", 1045.58, 94], ["M9", 1045.58, 96], ["M9", 1045.58, 98], ["M9", 1045.58, 100], ["M9", 1045.58, 102], ["M9", 1045.58, 104], ["M9", 1045.58, 106],
 ]
 sources.VSS = [
   ["M9", 23.08, 32], ["M9", 23.08, 34], ["M9", 23.08, 36], ["M9", 23.08, 38], ["M9", 23.08, 40], ["M9", 23.08, 42], ["M9", 23.08, 44], ["M9", 23.08, 46],

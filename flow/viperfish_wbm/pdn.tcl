@@ -8,14 +8,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Run 73 dropped 9.7% at the engine with M8 and M9 straps every 21.6 and 20 um
-# a rail, most of it spreading from the bumps through the mesh, so each rail
-# has a strap every 10.8 um on M8 and every 10 um on M9.
+# a rail, most of it spreading from the bumps through the mesh. Straps every
+# 10.8 and 10 um left an estimated 3.4% on run 86, every 5.4 and 5 um 2.2%.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.9 -pitch 5.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # pdngen's default cut spacing breaks the deck on V6 and on V8. A stack from

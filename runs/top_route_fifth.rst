@@ -168,7 +168,6 @@ straps of each rail (M8, M9)             worst drop
 5.4 um, 5 um                             2.16%
 =======================================  ==========
 
-The flow now builds the last of these (commit that follows this record),
-with the VDD bumps moved 0.7 um west onto the new straps, so that both
+The flow now builds the last of these, with the VDD bumps moved 0.7 um west onto the new straps, so that both
 rails' bumps stay on a 40 um grid. It has not been routed or checked by the
 deck, and VSS was not estimated.

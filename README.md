@@ -30,7 +30,7 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1% (runs 65 and 72), slice 19.9%, engine 20.1% (runs 75 and 78); top 22.6% (placed) | `make slvt-check` on runs 65, 72, 75 and 78, placement figures of run 39 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 87); engine 0.55% (VDD) and 0.58% (VSS) on run 72, about 0.52% and 0.47% on run 78 (typical estimate); top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73, not yet measured on the denser mesh | `signoff run` on runs 87, 72 and 73, `runs/engine_rebudget.rst` |
+| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 87); engine 0.55% (VDD) and 0.58% (VSS) on run 72, about 0.52% and 0.47% on run 78 (typical estimate); top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73; the present mesh is estimated at 2.2% (VDD) by a script that follows sign-off's (9.67% on run 73) | `signoff run` on runs 87, 72 and 73, `runs/engine_rebudget.rst`, `runs/top_route_fifth.rst` |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 87 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the top of run 86 at global route (4 chains of 12,582 to 12,587 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 87, 72 and 86 |

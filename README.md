@@ -27,7 +27,7 @@ been measured so far, with the run that measured each figure.
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 18.9%, engine 20.1% (runs 65 and 72), slice 19.9%, engine 20.1% (runs 75 and 78); top 22.6% (placed) | `make slvt-check` on runs 65, 72, 75 and 78, placement figures of run 39 |
+| SLVT at most 35% of cells | routed: slice 19.9% (run 87), engine 20.1% (runs 72 and 78); top 18.4% at global route (run 86) | `make slvt-check` on runs 87, 72, 78 and 86 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
 | static IR drop within 3% (0.5% a partition) | slice 0.28% (run 87); engine 0.55% (VDD) and 0.58% (VSS) on run 72, about 0.52% and 0.47% on run 78 (typical estimate); top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73; the present mesh is estimated at 2.2% (VDD) by a script that follows sign-off's (9.67% on run 73) | `signoff run` on runs 87, 72 and 73, `runs/engine_rebudget.rst`, `runs/top_route_fifth.rst` |

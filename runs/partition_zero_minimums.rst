@@ -136,5 +136,14 @@ their slew. Run 88 is therefore no improvement on run 78. An ECO that keeps
 the old guides, as its first attempt did, with the DRT-1231 nets unrouted by
 name, is the next step, and the setup of the hand-off queue's gate enables
 needs a change at placement, such as one enable flop for each clone. Its
-port nets were renamed by ``scripts/net_names.tcl`` as for the slice. No
-sign-off run was made on run 88.
+port nets were renamed by ``scripts/net_names.tcl`` as for the slice.
+
+``signoff run signoff/wbm_engine.toml --only structure,equiv,slack,
+electrical,clocks,lvs,crossings,constrained,sdc,exceptions,parasitics,
+corners,placement,routing,grid,size,power,ir -j 6`` on the renamed run 88
+(commit 186b01c, 16 min) confirms the step's figures: setup -79.1 ps at SS
+on 91 endpoints, hold -31.1 ps at FF on 115, and 39 slew pins at SS. Every
+other check of that list passed, structure, equivalence and LVS included,
+and IR drop reads 0.36% (power 86.7 mW), so the engine's pending row for
+IR drop no longer holds. The benches, gate-level simulation, mutants, the
+register comparison and DRC were not run on run 88.

@@ -102,7 +102,7 @@ run  level          RTL                           stage reached               WN
 85   viperfish_wbm  228d08d, chains walk          global route and repair     -23.8        -100      +10.2      0         --     --          top_route_fifth
 86   viperfish_wbm  228d08d, chains in bands      global route and repair     -51.9        -262      +9.9       0         --     --          top_route_fifth
 87   wbm_slice      9856960, zero minimums ECO    ECO routed, GDS, sign-off   -18.2        -62       +4.6       0         0      --          partition_zero_minimums
-88   wbm_engine     be36e1c, zero minimums ECO    ECO rerouted whole, GDS     -79.1        -2,410    -31.1      0         0      --          partition_zero_minimums
+88   wbm_engine     be36e1c, zero minimums ECO    ECO rerouted, sign-off      -79.1        -2,410    -31.1      0         0      --          partition_zero_minimums
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,

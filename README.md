@@ -19,8 +19,8 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -18.2 ps (8 port inputs), routed ECO; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it; top -834.6 ps routed (328 endpoints), -51.9 ps at global route on the present RTL | `signoff run` on run 87 (slice, commit 3428eed, again after renaming its port nets); `make eco-timing-wbm_engine` on runs 78 and 88 (no sign-off run, `runs/partition_zero_minimums.rst`); whole `signoff run` on run 73 in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`), OpenROAD's figures on run 86 (`runs/top_route_fifth.rst`) |
-| hold at FF, routed with extracted parasitics | slice +4.6 ps; engine -31.1 ps on run 88, -20.8 ps on run 78; top -73.4 ps (252 endpoints) on run 73, +9.9 ps at global route on run 86 | `signoff run` on runs 87 and 73, the engine's ECO timing on runs 78 and 88 |
+| core clock 889 ps at SS, setup | slice -18.2 ps (8 port inputs), routed ECO; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it; top -834.6 ps routed (328 endpoints), -51.9 ps at global route on the present RTL | `signoff run` on run 87 (slice, commit 3428eed, again after renaming its port nets); `signoff run --only` of the timing and layout checks on run 88 (commit 186b01c), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`); whole `signoff run` on run 73 in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`), OpenROAD's figures on run 86 (`runs/top_route_fifth.rst`) |
+| hold at FF, routed with extracted parasitics | slice +4.6 ps; engine -31.1 ps on run 88, -20.8 ps on run 78; top -73.4 ps (252 endpoints) on run 73, +9.9 ps at global route on run 86 | `signoff run` on runs 87, 88 (timing and layout checks) and 73, the engine's ECO timing on run 78 |
 | detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73, and the partitions' ECOs of runs 87 and 88); the top's GDS of run 73 holds both partitions; the present top (run 86) stopped at 18,417 violations | `runs/rebuild.rst`, `runs/top_route_third.rst`, `runs/partition_zero_minimums.rst`, `runs/top_route_fifth.rst` |
 | flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
 | registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
@@ -30,7 +30,7 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 19.9% (run 87), engine 20.1% (runs 72 and 78); top 18.4% at global route (run 86) | `make slvt-check` on runs 87, 72, 78 and 86 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 87); engine 0.55% (VDD) and 0.58% (VSS) on run 72, about 0.52% and 0.47% on run 78 (typical estimate); top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73; the present mesh is estimated at 2.2% (VDD) by a script that follows sign-off's (9.67% on run 73) | `signoff run` on runs 87, 72 and 73, `runs/engine_rebudget.rst`, `runs/top_route_fifth.rst` |
+| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 87); engine 0.36% on run 88; top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73; the present mesh is estimated at 2.2% (VDD) by a script that follows sign-off's (9.67% on run 73) | `signoff run` on runs 87, 88 and 73, `runs/top_route_fifth.rst` |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 87 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the top of run 86 at global route (4 chains of 12,582 to 12,587 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 87, 72 and 86 |

@@ -127,8 +127,10 @@ Open, in the order they will be worked:
   (run 87) routes with no violation, meets hold at both corners and passes every sign-off check
   but slack: 8 port inputs miss by up to 18.2 ps, because their registers are clocked 62 ps
   ahead of the registers' mean arrival that the budget counts from. The engine's ECO (run 88)
-  keeps -45.9 ps of setup on the enables of a hand-off queue's clock-gate clones, which sizing
-  cannot mend. The port registers of both partitions need their clock at the mean.
+  could not mend -45.9 ps of setup on the enables of a hand-off queue's clock-gate clones by
+  sizing, and after a whole reroute it reads -79.1 ps of setup, -31.1 ps of hold and 39 slew
+  misses in sign-off, worse than run 78 before it. The port registers of both partitions need
+  their clock at the mean.
 - Flat timing, the cross-boundary skew and the rebudget's flat slack on the routed levels wait
   for a routed top of the present RTL.
 - Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,

@@ -122,10 +122,14 @@ to M4::
 The second pass had reached only 18,417 after 32 min, so the route was
 stopped as not converging. Run 73, without rows in the margins, routed to no
 violation. The router writes its marker file only at the end, so the places
-were not read. The likeliest cause is the margin rows, whose port buffers and
-repeaters stand in the 4 um beside the partitions' pin edges; a keep-out
-between the rows and the partition edges, and a check of the margins' pin
-density at global route, are the next steps. The first make of this route
+were not read. The margin rows are not full: on the global-route database
+they hold 1,469 cells in the south (10% of their area) and 1,770 in the
+north (20%). The likeliest cause is still the margins, where port buffers
+and repeaters stand within 4 um of the partitions' pin edges, and the
+denser stacks of the new mesh on the top's own M5 straps there. A detailed
+route of one margin alone, to read its markers, a keep-out between the rows
+and the partition edges, and a check of the pin density at global route
+are the next steps. The first make of this route
 also restarted run 86 from synthesis, because the slice's views were written
 again while it ran; that make was stopped, the first run's stage files were
 kept by giving them dates in stage order, and ``mk/views.mk`` now warns of

@@ -32,7 +32,9 @@ module top_event_queue
   logic [SOURCES-1:0] held;
   logic [ENTRY_W-1:0] held_entry [SOURCES];
   logic [SOURCES-1:0] arriving;
-  logic [ENTRY_W-1:0] arriving_entry [SOURCES];
+  // packed, because synthesis merges an unpacked array whose words are all
+  // written every cycle into one word, and the flops lose their word index
+  logic [SOURCES-1:0][ENTRY_W-1:0] arriving_entry;
   logic [SOURCES-1:0] lost;
   logic [2:0] lost_now;
   logic [2:0] lost_recent;
@@ -103,10 +105,17 @@ module top_event_queue
     end
   end
 
+  // the fixed kind and port bits are cleared by reset, so that they stay
+  // registers. Without a start value, synthesis ties them to their constant,
+  // and the RTL comparison finds no partner for them.
   always_ff @(posedge clk) begin
     for (int k = 0; k < SOURCES; k++) begin
       if (arriving[k] && !lost[k])
         held_entry[k] <= arriving_entry[k];
+      if (!rst_n) begin
+        held_entry[k][ENTRY_W-1] <= 1'b0;
+        held_entry[k][TASK_W + CONN_W +: PORT_W] <= '0;
+      end
     end
   end
 

@@ -441,11 +441,17 @@ if { $::env(ECO_STAGE) eq "repair" } {
   exit
 }
 
-# Routed around the old wires, the detailed route stopped twice with DRT-1231
-# at a clock gate pin that M2 wires of untouched neighbours had closed off
-# (run 59). With ECO_REROUTE_ALL every signal wire goes, and the detailed
-# route follows a new global route of the whole block.
-if { $::env(ECO_REROUTE_ALL) } {
+# Routed around the old wires, the detailed route stopped with DRT-1231 at
+# pins that wires of untouched neighbours had closed off (runs 59, 88 and 89).
+# With ECO_REROUTE_ALL = 1 every signal wire goes, and the detailed route
+# follows a new global route of the whole block, which moved the paths that
+# the repair had judged (run 88). With ECO_REROUTE_ALL = guides every signal
+# wire goes too, but the detailed route follows the guides of the block's own
+# global route and of the incremental one above.
+if { $::env(ECO_REROUTE_ALL) ni { 0 1 guides } } {
+  utl::error FLW 993 "eco: ECO_REROUTE_ALL is $::env(ECO_REROUTE_ALL), not 0, 1 or guides"
+}
+if { $::env(ECO_REROUTE_ALL) ne "0" } {
   set unrouted 0
   foreach net [$block getNets] {
     if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
@@ -454,6 +460,8 @@ if { $::env(ECO_REROUTE_ALL) } {
     }
   }
   utl::info FLW 994 "eco: every signal wire removed, $unrouted nets"
+}
+if { $::env(ECO_REROUTE_ALL) eq "1" } {
   log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_full.rpt \
     {*}$::env(GLOBAL_ROUTE_ARGS)
 }

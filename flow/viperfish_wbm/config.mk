@@ -29,15 +29,23 @@ export CORE_AREA = 1.08 0.54 $(shell awk 'BEGIN { print $(TOP_WIDTH) - 1.08 }') 
 export MACRO_PLACEMENT_TCL = $(FLOW_ROOT)/viperfish_wbm/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_ROOT)/viperfish_wbm/pins.tcl
 export PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn.tcl
+export POST_PDN_TCL = $(FLOW_ROOT)/viperfish_wbm/pdn_margin.tcl
 
 # the macro placer refuses a 130 um partition with a halo in a 130 um core,
-# though every macro is placed by script; rows keep their 2 um keep-out
+# though every macro is placed by script
 export MACRO_PLACE_HALO = 0 0
+# rows keep 2 um from the partitions' sides, where the channels' repeaters
+# stand, but only 0.54 um from their north and south edges. With 2 um there,
+# the margins kept 6 and 3 rows for 1,362 port buffers, and the detailed route
+# of run 86 did not converge.
+export MACRO_ROWS_HALO_Y = 0.54
 
 # repeaters on the long partition-to-partition nets are first put over the
 # partitions, where there are no rows; over the engine the nearest channel
 # can be 125 um away, and at 90 um one repeater found no site (DPL-0036, run 74).
-export DETAIL_PLACEMENT_ARGS = -max_displacement {140 30}
+# East of the last slice there is no channel, so a cell left over its east
+# end is up to 173 um from the nearest one (DPL-0036, run 90).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {180 30}
 # the repair after global routing also buffers wires over the engine, up to
 # 125 um from a channel, so its legalization reaches as far as the tree's.
 # The far-slice stages fill the north end of the channel west of the engine,
@@ -49,6 +57,16 @@ export GRT_INCREMENTAL_ALLOW_CONGESTION = 1
 # the top's cells fill 17% of rows split into the top region and five narrow
 # channels; routability inflation there drove global placement apart.
 export GPL_ROUTABILITY_DRIVEN = 0
+# The top region holds nine tenths of the top's cells, and the placer pushes
+# some of them out over the partitions, where its density penalty runs away:
+# run 86 fell back to a snapshot at an overflow of 0.19, and run 90 diverged.
+# With the penalty growing by at most 3% a step, placement reaches 0.19 and
+# stops at 0.2, and legalization spreads the rest. A density of 0.7 instead
+# overflowed the top region's horizontal layers at global route (run 90).
+# The placement that seeds the pin placer stops at 0.25.
+export MAX_PLACE_STEP_COEF = 1.03
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/viperfish_wbm/pre_place_skip_io.tcl
 
 # top signals on M6 and M7 above the partitions, supply mesh on M8 and M9
 export MAX_ROUTING_LAYER = M7

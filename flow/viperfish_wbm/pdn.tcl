@@ -29,7 +29,8 @@ define_pdn_grid -name partitions -voltage_domains CORE -macro -cells {wbm_slice 
   -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 6
 
-# top memories: M4 supply pins under M5 straps
+# top memories: M4 supply pins under M5 straps. The halo follows the rows'
+# keep-out, so that the rows above and below a memory keep their rails.
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram_256x64} \
-  -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 R180 MX MY} -halo {2.0 0.54 2.0 0.54}
 add_pdn_connect -grid memories -layers {M4 M5}

@@ -1,7 +1,12 @@
 # Verilog gives instances and nets one name space, so a net that shares its
 # name with an instance makes a netlist that does not read. Each such net
 # gets the suffix _out.
-read_db $::env(ODB)
+# alone it reads ODB and writes OUT; the top's final report sources it in
+# its own session
+set standalone [expr { ![info exists ::net_names_in_session] }]
+if { $standalone } {
+  read_db $::env(ODB)
+}
 set block [ord::get_db_block]
 
 set renamed 0
@@ -37,4 +42,6 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 962 "net names: $ports port nets renamed after their ports"
 
-write_db $::env(OUT)
+if { $standalone } {
+  write_db $::env(OUT)
+}

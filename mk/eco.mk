@@ -23,12 +23,11 @@ ECO_HOLD_MARGIN_wbm_engine ?= 15
 
 # GB that must be free before the detailed route starts
 ECO_ROUTE_MEMORY ?= 24
-# the detailed route starts from the global routes of every net (1), from
-# the guides that the block already has (guides), or around the old wires (0)
+# the detailed route starts from a new global route of every net (1), from
+# the guides that the block already has (guides), or around the old wires (0).
+# On the engine the first lost 34 ps of the repair's setup (run 88), the
+# second 238 ps (run 91), and the third stopped on DRT-1231 (runs 88, 89).
 ECO_REROUTE_ALL ?= 1
-# the engine's route around the old wires stopped twice on DRT-1231 (runs 88
-# and 89), and a new global route of the whole block undid its repair (run 88)
-ECO_REROUTE_ALL_wbm_engine ?= guides
 # nets of untouched pins at which the detailed route found no access (DRT-1231)
 ECO_UNROUTE_NETS ?=
 
@@ -45,7 +44,7 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
-  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
   $(addprefix eco-timing-,$(ECO_LEVELS))

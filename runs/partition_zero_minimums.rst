@@ -61,7 +61,7 @@ Sign-off
 --------
 
 ``signoff run signoff/wbm_slice.toml -j 4`` ran whole on run 87's database
-(commit 3428eed, 74 min). It failed on structure alone besides slack:
+(commit 3428eed, 74 min). It failed on structure alone besides slack::
 
   FAIL  structure    fail undriven: eco_port_scan_in_1_.A, hold9433.A,
                      hold9434.A, hold9435.A; fail drivers: scan_in[0] to [3]
@@ -147,3 +147,42 @@ other check of that list passed, structure, equivalence and LVS included,
 and IR drop reads 0.36% (power 86.7 mW), so the engine's pending row for
 IR drop no longer holds. The benches, gate-level simulation, mutants, the
 register comparison and DRC were not run on run 88.
+
+Engine, runs 89 and 91
+----------------------
+
+Run 89 made the engine's ECO on run 78 again, with the same plan and
+repair, around the old wires (``ECO_REROUTE_ALL=0``) and with both nets of
+run 88's DRT-1231 stops unrouted by name (``net6863`` and
+``g_bank[3].u_bank/_1705_``, the D net of ``op1_row[2]``). Its detailed
+route ran three passes (2,757 and 319 violations after the first two) and
+then stopped at a third pin that the ECO had not touched::
+
+  [ERROR DRT-1231] Pin g_bank\[2\].u_bank/context_lo\[53\]$_DFF_P_/SI does not have access point
+
+Run 91 therefore removed every signal wire, as run 88 did, but routed along
+the guides that the block already held from its own global route and the
+ECO's incremental one (``ECO_REROUTE_ALL=guides``, now the engine's
+setting). Every net had guides (47,752 of 47,752). The route needed 21
+passes and 1 h 54 min to reach no violation (17,176, 2,815, 2,310, 100, 8,
+then 1 until the last pass), and the result is the worst of the three:
+
+==============================  ===========  ===========  ===========
+figure (make eco-timing)        run 78       run 88       run 91
+==============================  ===========  ===========  ===========
+setup at SS                     -45.4 ps     -79.1 ps     -283.3 ps
+endpoints under 0 at SS         34           91           65
+hold at FF                      -20.8 ps     -31.1 ps     -29.0 ps
+slew over the limit at SS       0            39 pins      32 pins
+worst slew at SS                --           424.8 ps     710.7 ps
+==============================  ===========  ===========  ===========
+
+The worst slew is at ``hold16020/A``, a hold buffer's input. The guides of
+the nets that the repair made were those of the incremental global route
+around a routed block, and the detailed route, which had every wire to
+place again, left such nets long. So no ECO of these three kept what the
+repair had judged. Run 88 stays the engine's final database, and run 91's
+was kept aside. The setup of the hand-off queue's clock-gate enables is not
+an ECO's to mend either (run 78: the launching register is clocked by a
+leaf buffer at 121 ps, 146 ps after the gate clone that captures), so the
+engine needs its placement and clock tree again.

@@ -1,0 +1,131 @@
+Top, sixth route
+================
+
+Run 86's detailed route did not converge (record "Top, fifth route"). Runs 90
+and 92 take the top from the RTL of commit a1a9ce4 with rows closer to the
+partitions, margin straps moved off the partitions' pins and a placement
+that stops before its density penalty runs away.
+
+Run 86 again, first pass alone
+------------------------------
+
+The first pass of run 86's detailed route was made again from its
+global-route database on eight threads, to read its markers. It took 36 min
+and ended exactly as before::
+
+  [INFO DRT-0199]   Number of violations = 20421.
+
+The router writes no marker file after the first pass, and the second pass
+was stopped at 50% (16,820 violations) to free the machine, so the places
+of the markers were again not read. The database itself showed two faults
+in the margins instead:
+
+- Rows keep 2 um from every macro (``MACRO_ROWS_HALO_Y``), so the south
+  margin had 6 full rows and the north margin 3, not 14 and 11. The 1,362
+  port buffers that join a port to a partition pin, 1,261 of them within
+  1 um of their pin in x, stood in those strips with their stacks up to M7
+  for the port and M5 for the pin.
+- The top's M5 straps in the north margin reached down to 0.22 um from the
+  partitions' north edges, and in the south margin to 2.4 um. 137 of the
+  2,328 north and south partition pins, whose M5 stubs are the only way in,
+  lay under a margin strap.
+
+Changes
+-------
+
+``MACRO_ROWS_HALO_Y`` is 0.54 um at the top, so the south margin has 12
+full rows and the north margin 9. The memories' grid halo follows it, so
+that the rows above and below a memory keep their rails. A hook after the
+grid (``flow/viperfish_wbm/pdn_margin.tcl``) takes the margin segment of
+each M5 strap within 0.25 um of a north or south partition pin out, with its
+vias from V2 to V7; the rails keep the straps on either side::
+
+  [INFO FLW-0961] pdn margin: 3245 strap and via shapes taken out beside partition pins
+
+Commit a1a9ce4 changes the event queue for the rtl check (record below).
+
+Placement
+---------
+
+With the new rows the placement without ports diverged::
+
+  [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Run 86 had diverged too, in both placements, but the placer had caught it
+and gone back to a snapshot at an overflow of 0.22 and 0.19. That
+placement only seeds the pin placer, so it now stops at an overflow of
+0.25 (``flow/viperfish_wbm/pre_place_skip_io.tcl``), which it reached in 328
+iterations. The main placement then ran away in the same way. Trials from
+run 90's pin placement showed the cause: the top region holds nine tenths
+of the top's cells, and the placer pushes some of them out over the
+partitions, where no bin has room, until its density penalty runs away.
+No setting took the overflow below 0.2 without pushing thousands of cells
+out of the top region:
+
+==========================================  ==========  ==============  ============
+main placement, from run 90's pins          overflow    iterations      cells east
+==========================================  ==========  ==============  ============
+density 0.55 (run 90 first)                 diverged    --              --
+density 0.55, penalty step 1.03, stop 0.2   0.189       532             80
+density 0.55, penalty step 1.02, stop 0.1   0.0996      1,031           3,601
+density 0.7, no stop                        0.204       reverted        209
+density 0.7, stop 0.2 (run 90 last)         0.196       306             183
+==========================================  ==========  ==============  ============
+
+"Cells east" counts cells of the register file, the R2T generator, the
+free-page pool, the session table and the event queue that stand east of
+x = 70 um. Run 86's placement, for comparison, left 184 such cells there,
+all of the free-page pool.
+
+Run 92 tried the second setting. Its legalization first stopped on two of
+the 80 cells, a flop of the free-page pool at x = 1053.5 um among them,
+174 um from the channel west of the last slice, with no channel east of it,
+so the legalization reach of the placement step is now 180 um in x. The
+placement hook then drew the register file, the R2T generator and the event
+queue back into the top region from x = 1.2 to 1053.5 um, against 1.2 to
+690.7 um in run 90. The placement repair read -932.0 ps against run 90's
++11.5 ps, and the global route's fifth round listed 5,061 overflowing gcells,
+3,512 of them in the top region, against 158 for run 90. Run 92 was stopped
+there.
+
+Run 90's placement (density 0.7) is kept. Its global route ended its 30
+rounds with six gcells one track over, at the slices' east and west edges
+where M6 keeps three tracks, and failed on them::
+
+  M4              665523        217360           32.66%             7 /  0 / 2756
+  M6             3408892        285508            8.38%             7 /  0 / 1393
+
+The incremental routes after the repair at the top already leave such
+gcells to the detailed router (run 60), and the first global route now does
+the same (``-allow_congestion``).
+
+Event queue and the rtl check
+-----------------------------
+
+The rtl check failed on run 86's global-route database, whose RTL is the
+present one, as it had on run 73::
+
+  FAIL  rtl          5 of 6 items passed, 89 s
+          fail registers: 124 of 2359 registers' next states differ from the RTL: u_event_queue.arriving_entry[0][0], ... and 119 more
+          note: 9 registers of the RTL have no partner: u_event_queue.held_entry[0][16], u_event_queue.held_entry[0][15], u_event_queue.held_entry[0][8], ...
+
+A netlist synthesized again from the same RTL gave the same 124, so the
+fault lies in synthesis and not in the layout. Yosys reads the unpacked
+``arriving_entry`` as a memory whose five words are all written in every
+cycle, merges the five write ports, widens the result into one word and
+names the 51 flops that remain ``arriving_entry[0][0]`` to ``[0][50]``. The
+check pairs them with the RTL's word 0, which is wrong. Five bits of
+``held_entry`` (the fixed port and kind) hold a constant and have no reset,
+so synthesis ties them off and the check finds no partner for them, and
+the queue's entries that take those bits then differ too.
+
+Commit a1a9ce4 declares ``arriving_entry`` packed and clears the fixed bits
+of ``held_entry`` in reset. On a netlist of that RTL the check passes::
+
+  PASS  rtl          7 of 7 items passed, 89 s
+
+The top synthesizes to 12,374 cells, 12 more than before, with 2,269 flops
+against 2,265. ``signoff run signoff/viperfish_wbm.toml --only
+lock,design,bench,coverage,mutants`` on commit a1a9ce4 passes, with the same
+three equivalent survivors as before (Verification plan, section
+"Mutants and coverage").

@@ -113,30 +113,21 @@ the top's first whole `signoff run` (on run 73).
 
 Open, in the order they will be worked:
 
-- The top on the present RTL (commit 228d08d: reset copies kept apart in synthesis, one more
-  response stage before the register file) with a denser supply mesh, rows in the margins and
-  scan chains that walk the strip (runs 83 to 86, `runs/top_route_fifth.rst`). Run 86 routes
-  globally with no overflow, every port buffered and 27 slew misses left, at -51.9 ps of setup
-  and +9.9 ps of hold, but its detailed route did not converge (20,421 violations after the
-  first pass, nearly all on M2 to M4), most likely at the margin rows beside the partitions' pin
-  edges. Until the top routes, its DRC, IR drop, clock slew and sign-off figures are those of
-  run 73.
-- The event queue's arrival registers reach the netlist as one flattened row of 51 flops, which
-  the register comparison pairs with the wrong RTL bits (`signoff/pending`).
+- The top on the present RTL (commit a1a9ce4) with rows up to 0.54 um of the partitions' north
+  and south edges, margin straps taken off the partitions' pins and a placement that stops at an
+  overflow of 0.2 (run 90, `runs/top_route_sixth.rst`). TOPSTATUS Until the top is signed off,
+  its DRC, IR drop, clock slew and sign-off figures are those of run 73.
 - Both partitions on zero input minimums (`runs/partition_zero_minimums.rst`). The slice's ECO
   (run 87) routes with no violation, meets hold at both corners and passes every sign-off check
-  but slack: 8 port inputs miss by up to 18.2 ps, because their registers are clocked 62 ps
-  ahead of the registers' mean arrival that the budget counts from. The engine's ECO (run 88)
-  could not mend -45.9 ps of setup on the enables of a hand-off queue's clock-gate clones by
-  sizing, and after a whole reroute it reads -79.1 ps of setup, -31.1 ps of hold and 39 slew
-  misses in sign-off, worse than run 78 before it. The port registers of both partitions need
-  their clock at the mean.
+  but slack: 8 port inputs miss by up to 18.2 ps. Their registers are clocked 62 ps ahead of the
+  registers' mean arrival that the budget counts from, and hold buffers on those inputs (29.5 to
+  66 ps at SS) take the rest, since the slice's ECO gives its hold repair no setup margin. The
+  engine's three ECOs on run 78 (runs 88, 89 and 91) all lost what the repair had judged or
+  stopped on DRT-1231, so run 88 stays its final database (-79.1 ps of setup, -31.1 ps of hold,
+  39 slew misses in sign-off). Its -45.4 ps on the enables of a hand-off queue's clock-gate
+  clones comes from a launching register clocked 146 ps after the capturing gate clone, which
+  needs the engine's placement and clock tree again.
 - Flat timing, the cross-boundary skew and the rebudget's flat slack on the routed levels wait
   for a routed top of the present RTL.
-- Known weaknesses: the page map keeps only bit 0 of each slot's window, so a Data-Out an even,
-  non-zero number of 64 KiB windows away from a slot's page is written into it; a POOL_BASE write
-  is not checked against the receive rings (ring base and size writes are); task indices must be
-  handed out round robin so that a generation is not reused while a fill of its old incarnation is
-  in flight (`doc/integration.rst`).
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

@@ -57,14 +57,14 @@ export GRT_INCREMENTAL_ALLOW_CONGESTION = 1
 # the top's cells fill 17% of rows split into the top region and five narrow
 # channels; routability inflation there drove global placement apart.
 export GPL_ROUTABILITY_DRIVEN = 0
-# The top region holds nine tenths of the top's cells, and the placer pushes
-# some of them out over the partitions, where its density penalty runs away:
-# run 86 fell back to a snapshot at an overflow of 0.19, and run 90 diverged.
-# With the penalty growing by at most 3% a step, placement reaches 0.19 and
-# stops at 0.2, and legalization spreads the rest. A density of 0.7 instead
-# overflowed the top region's horizontal layers at global route (run 90).
-# The placement that seeds the pin placer stops at 0.25.
-export MAX_PLACE_STEP_COEF = 1.03
+# The top region holds nine tenths of the top's cells, and at the common
+# density of 0.55 the placer pushed some of them out over the partitions until
+# its density penalty ran away: run 86 fell back to a snapshot at an overflow
+# of 0.19, and run 90 diverged. A slower penalty at 0.55 spread them over the
+# whole strip (run 92). At 0.7 the penalty still runs away below 0.2, so
+# placement stops there and legalization spreads the rest. The placement that
+# seeds the pin placer stops at 0.25.
+export PLACE_DENSITY = 0.7
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/viperfish_wbm/pre_place_skip_io.tcl
 

@@ -104,7 +104,7 @@ run  level          RTL                           stage reached               WN
 87   wbm_slice      9856960, zero minimums ECO    ECO routed, GDS, sign-off   -18.2        -62       +4.6       0         0      --          partition_zero_minimums
 88   wbm_engine     be36e1c, zero minimums ECO    ECO rerouted, sign-off      -79.1        -2,410    -31.1      0         0      --          partition_zero_minimums
 89   wbm_engine     be36e1c, ECO around wires     ECO route stopped           --           --        --         --        --     --          partition_zero_minimums
-90   viperfish_wbm  a1a9ce4, margin rows          global route failed         +11.5        0         +0.1       6 gcells  --     --          top_route_sixth
+90   viperfish_wbm  a1a9ce4, margin rows          global route failed         +11.5        0         +0.1       5 gcells  --     --          top_route_sixth
 91   wbm_engine     be36e1c, ECO along guides     ECO rerouted                -283.3       -3,945    -29.0      0         0      --          partition_zero_minimums
 92   viperfish_wbm  a1a9ce4, penalty step 1.03    global route stopped        -932.0       -163,675  +1.2       --        --     --          top_route_sixth
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
@@ -135,7 +135,7 @@ its hold repair after the tree; its global routes failed twice. Runs 81 and
 routes' parasitics and ``scan_en`` held at 0.
 
 Runs 90 and 92 give the figures of their placement repair. Run 90's global
-route failed twice, first on six overflowing gcells and then, with the
+route failed twice, first on five overflowing gcells and then, with the
 overflow allowed, after its repair (EST-0005); run 92 was stopped in its
 global route. Runs 89 and 91 give the ECO step's own timing (``make
 eco-timing-wbm_engine``); neither replaced run 88.

@@ -88,16 +88,30 @@ queue back into the top region from x = 1.2 to 1053.5 um, against 1.2 to
 3,512 of them in the top region, against 158 for run 90. Run 92 was stopped
 there.
 
-Run 90's placement (density 0.7) is kept. Its global route ended its 30
-rounds with six gcells one track over, at the slices' east and west edges
-where M6 keeps three tracks, and failed on them::
+Run 90's placement (density 0.7) is kept. Its placement repair ended at
++11.5 ps of setup at the slow corner and +0.1 ps of hold at the fast one.
+The global route ended its 30 rounds with five gcells one track over, four
+of them at the slices' edges, where M6 keeps three tracks, and failed::
 
   M4              665523        217360           32.66%             7 /  0 / 2756
   M6             3408892        285508            8.38%             7 /  0 / 1393
 
 The incremental routes after the repair at the top already leave such
-gcells to the detailed router (run 60), and the first global route now does
-the same (``-allow_congestion``).
+gcells to the detailed router (run 60). The same global route with
+``-allow_congestion`` ran through its repair, which read -82.4 ps on 465
+endpoints (``u_slice0/lk_rsp_page[0]``, the engine's lookup response to
+the first slice), and then stopped before writing its database::
+
+  [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+after 1 h 10 min, because the route that the antenna repair left behind no
+longer counted as complete. The option was taken out again. So no database
+of the present RTL has a global route yet. The per-layer overflow above
+(2,756 on M4 and 1,393 on M6, against none for run 86) says that the layer
+assignment, more than the five gcells, is what a denser top region costs,
+and a placement between run 86's and run 90's, or the top region's rows
+held below 0.7 by a partial blockage, is the next step. The detailed route
+of the new margins is therefore still untested.
 
 Event queue and the rtl check
 -----------------------------
@@ -125,7 +139,8 @@ of ``held_entry`` in reset. On a netlist of that RTL the check passes::
   PASS  rtl          7 of 7 items passed, 89 s
 
 The top synthesizes to 12,374 cells, 12 more than before, with 2,269 flops
-against 2,265. ``signoff run signoff/viperfish_wbm.toml --only
+against 2,265. The partitions and channels set the top's outline, so
+``make outline`` was not run again for these cells. ``signoff run signoff/viperfish_wbm.toml --only
 lock,design,bench,coverage,mutants`` on commit a1a9ce4 passes, with the same
 three equivalent survivors as before (Verification plan, section
 "Mutants and coverage").

@@ -88,6 +88,11 @@ queue back into the top region from x = 1.2 to 1053.5 um, against 1.2 to
 3,512 of them in the top region, against 158 for run 90. Run 92 was stopped
 there.
 
+Run 93 placed at a density of 0.6 between the two. The placer spread the
+R2T generator from x = 1.2 to 1053.9 um, its timing-driven repair grew the
+cell area by 31% (against 9% at 0.7), and the placement repair, at
+-360.2 ps, stopped when legalization failed (DPL-0036).
+
 Run 90's placement (density 0.7) is kept. Its placement repair ended at
 +11.5 ps of setup at the slow corner and +0.1 ps of hold at the fast one.
 The global route ended its 30 rounds with five gcells one track over, four

@@ -111,5 +111,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
 
 # over the partitions the top has only M6 and M7, and the engine's and slices'
 # buses run east-west on M6 there: with the platform's 0.25 on M6, 3,888
-# gcells still overflowed after 20 rounds
-export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0.05 M7 0.05
+# gcells still overflowed after 20 rounds. At 0.05, gcells at the slices'
+# edges kept three M6 tracks and were one over (run 90), so M6 and M7 keep
+# their whole capacity.
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0

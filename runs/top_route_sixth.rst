@@ -104,19 +104,44 @@ of them at the slices' edges, where M6 keeps three tracks, and failed::
 The incremental routes after the repair at the top already leave such
 gcells to the detailed router (run 60). The same global route with
 ``-allow_congestion`` ran through its repair, which read -82.4 ps on 465
-endpoints (``u_slice0/lk_rsp_page[0]``, the engine's lookup response to
-the first slice), and then stopped before writing its database::
+endpoints, and then stopped before writing its database, after 1 h 10 min::
 
   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
 
-after 1 h 10 min, because the route that the antenna repair left behind no
-longer counted as complete. The option was taken out again. So no database
-of the present RTL has a global route yet. The per-layer overflow above
-(2,756 on M4 and 1,393 on M6, against none for run 86) says that the layer
-assignment, more than the five gcells, is what a denser top region costs,
-and a placement between run 86's and run 90's, or the top region's rows
-held below 0.7 by a partial blockage, is the next step. The detailed route
-of the new margins is therefore still untested.
+The option was taken out again. The router itself pointed at the cause::
+
+  [WARNING GRT-0704] Try reduce the layer adjustment from 5% to 0%
+
+At the slices' edges a gcell keeps three M6 tracks, and the 5% that M6 and
+M7 gave up left one too few. Run 94 routed run 90's placement again with
+no adjustment on M6 and M7. It needed 10 rounds and 226 s, and ended with
+no overflow on any layer, at 659 mm:
+
+==========  ==========  ==========  ==========
+usage       run 86      run 90      run 94
+==========  ==========  ==========  ==========
+M2          34.25%      29.00%      31.61%
+M4          27.86%      32.66%      26.97%
+M6          8.75%       8.38%       7.47%
+overflow    0           4,311       0
+==========  ==========  ==========  ==========
+
+Read in a session of its own with ``scan_en`` held at 0 and the global
+routes' parasitics, run 94's repaired database misses setup by up to
+167.2 ps::
+
+  -167.2  3  u_event_queue/u_queue/_1645_ -> u_apb_regs/rsp_rdata[*]
+   -70.7  4  scan_in[*] -> u_slice0
+   -35.4  1  ho_ready -> u_engine
+   -22.3 51  tcp0_data[*] -> u_slice0
+   -22.2  3  rel_slot[*] -> u_engine
+   -19.9  8  rel_task[*] -> u_engine
+   -19.4  2  u_free_pages/summary[*] -> u_free_pages/u_sram/u_macro
+
+with -1,277.1 ps of total negative slack, against -51.9 ps and -261.8 ps
+for run 86. The scan, hand-off, release and TCP inputs meet partition pins
+through a port buffer, as in run 86. The event queue's path to the
+register file's read data is new at this size.
 
 Event queue and the rtl check
 -----------------------------

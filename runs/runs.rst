@@ -108,7 +108,7 @@ run  level          RTL                           stage reached               WN
 91   wbm_engine     be36e1c, ECO along guides     ECO rerouted                -283.3       -3,945    -29.0      0         0      --          partition_zero_minimums
 92   viperfish_wbm  a1a9ce4, penalty step 1.03    global route stopped        -932.0       -163,675  +1.2       --        --     --          top_route_sixth
 93   viperfish_wbm  a1a9ce4, density 0.6          placement repair failed     -360.2       -8,685    --         --        --     --          top_route_sixth
-94   viperfish_wbm  a1a9ce4, M6 and M7 at 0       global route and repair     -167.2       -1,277    --         0         --     --          top_route_sixth
+94   viperfish_wbm  a1a9ce4, M6 and M7 at 0       first route pass, stopped   -167.2       -1,277    --         0         49126  --          top_route_sixth
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -138,7 +138,9 @@ routes' parasitics and ``scan_en`` held at 0.
 
 Runs 90 and 92 give the figures of their placement repair, and run 93 the
 repair's last line before legalization failed (DPL-0036). Run 94 gives its
-setup read on its global-route database with ``scan_en`` held at 0. Run 90's global
+setup read on its global-route database with ``scan_en`` held at 0, and the
+violations after the first pass of its detailed route, which was then
+stopped. Run 90's global
 route failed twice, first on five overflowing gcells and then, with the
 overflow allowed, after its repair (EST-0005); run 92 was stopped in its
 global route. Runs 89 and 91 give the ECO step's own timing (``make

@@ -2,9 +2,11 @@ Top, sixth route
 ================
 
 Run 86's detailed route did not converge (record "Top, fifth route"). Runs 90
-and 92 take the top from the RTL of commit a1a9ce4 with rows closer to the
+to 94 take the top from the RTL of commit a1a9ce4 with rows closer to the
 partitions, margin straps moved off the partitions' pins and a placement
-that stops before its density penalty runs away.
+that stops before its density penalty runs away. Run 94 routes globally
+with no overflow, but the first pass of its detailed route left more
+violations than run 86's.
 
 Run 86 again, first pass alone
 ------------------------------
@@ -174,3 +176,38 @@ against 2,265. The partitions and channels set the top's outline, so
 lock,design,bench,coverage,mutants`` on commit a1a9ce4 passes, with the same
 three equivalent survivors as before (Verification plan, section
 "Mutants and coverage").
+
+Run 94, detailed route
+----------------------
+
+Run 94's detailed route ran on ten threads beside a CI run. Its first pass
+took 34 min and ended with more than twice run 86's violations, again
+nearly all on M2 to M4::
+
+  [INFO DRT-0199]   Number of violations = 49126.
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0   1452      0   1511      0    246      0    311      0
+  EOL                  0   1269      0   1362      0   1084      0    558      0    160      0     79
+  Metal Spacing       15    930      0   1941      0    794      0    553      0    595      0    132
+  Short                0   4133    403   3675    104   2894    129   1395     43    796     52    312
+  eolKeepOut           0   5448      0   4405      0   6743      0   3044      0    881      0    279
+
+The count rose in three steps of about 12,000 during the pass (at 20%, 40%
+and 70%), as run 86's had risen in four steps of about 4,800, so the
+violations gather in a few regions. The route was stopped after its first
+pass. The wider margin rows and the straps taken off the partitions' pins
+did not cure it, so the margins were not the cause, or not the only one.
+The denser top region (density 0.7, rows up to 0.54 um of the memories)
+and M6 and M7 at their whole capacity are the changes against run 86 that
+remain to be judged. The router writes no marker file after its first pass,
+so the next run must write one (``-drc_report_iter_step 1`` with
+``-droute_end_iter 1``) and have its markers read by region before any
+further change.
+
+==============================  ===========  ===========
+first pass of detailed route    run 86       run 94
+==============================  ===========  ===========
+violations                      20,421       49,126
+time (threads)                  36 min (8)   34 min (10)
+wire length                     665 mm       624 mm
+==============================  ===========  ===========

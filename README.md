@@ -22,7 +22,7 @@ been measured so far, with the run that measured each figure.
 |---|---|---|
 | core clock 889 ps at SS, setup | slice -18.2 ps (8 port inputs), routed ECO; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it; top -834.6 ps routed (328 endpoints), -51.9 ps at global route on run 86 (RTL 228d08d), +11.5 ps after placement on run 90 and -167.2 ps at global route on run 94 (present RTL) | `signoff run` on run 87 (slice, commit 3428eed, again after renaming its port nets); `signoff run --only` of the timing and layout checks on run 88 (commit 186b01c), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`); whole `signoff run` on run 73 in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`), OpenROAD's figures on runs 86, 90 and 94 (`runs/top_route_fifth.rst`, `runs/top_route_sixth.rst`) |
 | hold at FF, routed with extracted parasitics | slice +4.6 ps; engine -31.1 ps on run 88, -20.8 ps on run 78; top -73.4 ps (252 endpoints) on run 73, +9.9 ps at global route on run 86, +0.1 ps after placement on run 90 | `signoff run` on runs 87, 88 (timing and layout checks) and 73, the engine's ECO timing on run 78 |
-| detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73, and the partitions' ECOs of runs 87 and 88); the top's GDS of run 73 holds both partitions; the top of RTL 228d08d (run 86) stopped at 18,417 violations, and the present top routes globally with no overflow (run 94), its detailed route not yet run to its end | `runs/rebuild.rst`, `runs/top_route_third.rst`, `runs/partition_zero_minimums.rst`, `runs/top_route_fifth.rst`, `runs/top_route_sixth.rst` |
+| detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73, and the partitions' ECOs of runs 87 and 88); the top's GDS of run 73 holds both partitions; the top of RTL 228d08d (run 86) stopped at 18,417 violations, and the present top routes globally with no overflow (run 94) but left 49,126 violations after its first detailed pass | `runs/rebuild.rst`, `runs/top_route_third.rst`, `runs/partition_zero_minimums.rst`, `runs/top_route_fifth.rst`, `runs/top_route_sixth.rst` |
 | flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
 | registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
@@ -120,7 +120,9 @@ Open, in the order they will be worked:
   timing (+11.5 ps of setup, +0.1 ps of hold), and with M6 and M7 at their whole capacity it
   routes globally with no overflow (run 94), at -167.2 ps of setup (the event queue into the
   register file's read data, then the scan, hand-off, release and TCP inputs of the
-  partitions). Its detailed route has not yet run to its end. Until the top is signed off, its
+  partitions). Its detailed route's first pass ended with 49,126 violations on M2 to M4, more
+  than run 86's 20,421, so the margins were not the cause, or not the only one, and the
+  markers must be read by region before the next change. Until the top is signed off, its
   DRC, IR drop, clock slew and sign-off figures are those of run 73.
 - Both partitions on zero input minimums (`runs/partition_zero_minimums.rst`). The slice's ECO
   (run 87) routes with no violation, meets hold at both corners and passes every sign-off check

@@ -62,6 +62,61 @@ foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top } {
     [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
 }
 
+# even density in the band
+# The draw keeps each cell's y, and the placer had packed the top's logic
+# between y 35 and 80 um, so detailed placement filled the band's rows there
+# to 90-100% and the first detailed routing pass of run 94 left 49,126
+# violations. Every movable cell in the band is spread by its share of the
+# cell area, first over the band's height and then along x within strips of
+# 4 um, each axis in placed order.
+set south [expr { round(($lly + 6.0) * $dbu) }]
+set north [expr { round(($ury - 6.0) * $dbu) }]
+set band {}
+set total 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if { $x < $west || $x > $east || $y < $south || $y > $north } {
+    continue
+  }
+  set area [expr { double([$master getWidth]) * [$master getHeight] }]
+  lappend band [list $y $x $area $inst]
+  set total [expr { $total + $area }]
+}
+if { [llength $band] == 0 } {
+  utl::error FLW 958 "top placement: no cell in the band"
+}
+
+set strips [expr { max(1, ($north - $south) / round(4.0 * $dbu)) }]
+set strip_cells [dict create]
+set done 0.0
+foreach item [lsort -integer -index 0 $band] {
+  lassign $item y x area inst
+  set share [expr { ($done + $area / 2.0) / $total }]
+  set y [expr { $south + round($share * ($north - $south)) }]
+  dict lappend strip_cells [expr { min($strips - 1, int($share * $strips)) }] [list $x $y $area $inst]
+  set done [expr { $done + $area }]
+}
+
+dict for { strip items } $strip_cells {
+  set strip_area 0.0
+  foreach item $items {
+    set strip_area [expr { $strip_area + [lindex $item 2] }]
+  }
+  set done 0.0
+  foreach item [lsort -integer -index 0 $items] {
+    lassign $item x y area inst
+    set x [expr { $west + round(($done + $area / 2.0) / $strip_area * ($east - $west)) }]
+    $inst setLocation $x $y
+    set done [expr { $done + $area }]
+  }
+}
+utl::info FLW 959 [format "band: %d cells, %.1f um2 spread over %.1f by %.1f um" [llength $band] \
+  [expr { $total / $dbu / $dbu }] [expr { ($east - $west) / double($dbu) }] [expr { ($north - $south) / double($dbu) }]]
+
 # far-slice stages
 # the cfg, response and event stages of the eastern slices, and their reset
 # flops, connect the top region to a channel 600 to 850 um away, so any x

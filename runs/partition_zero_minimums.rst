@@ -186,3 +186,39 @@ was kept aside. The setup of the hand-off queue's clock-gate enables is not
 an ECO's to mend either (run 78: the launching register is clocked by a
 leaf buffer at 121 ps, 146 ps after the gate clone that captures), so the
 engine needs its placement and clock tree again.
+
+Slice, run 95
+-------------
+
+Run 95 made the slice's ECO on run 75 again, with the same plan, after the
+slice was given ``ECO_HOLD_SETUP_MARGIN = 10``, so that hold repair leaves
+10 ps of setup on every path it buffers. The repair inserted 77 hold buffers
+(88 in run 87) and left 14 endpoints under the hold margin with no setup to
+spare::
+
+  [INFO RSZ-0032] Inserted 77 hold buffers.
+  [INFO FLW-0999] eco: round 0, 14 endpoints under the hold margin, 0 with setup to spare
+  [INFO FLW-0984] eco: 87 new, resized or moved cells, 3 threshold-voltage
+                  swaps in place, 84 nets unrouted, 85 new nets
+
+Every signal wire was routed again (the step's default), in seven passes
+(18,805, 2,994, 2,051, 69, 4, 4, 0) and 2 h 9 min on four threads. The
+step's timing sessions (``make eco-timing-wbm_slice``):
+
+==============================  ===========  ===========
+figure                          run 87       run 95
+==============================  ===========  ===========
+setup at SS                     -18.2 ps     -5.2 ps
+endpoints under 0 at SS         8            3
+TNS at SS                       -62.5 ps     -8.2 ps
+hold at FF                      +4.6 ps      +1.2 ps
+hold at SS                      +18.2 ps     +4.2 ps
+register clock pins over 60 ps  0 at TT      1 at TT
+==============================  ===========  ===========
+
+The worst endpoint is now inside the slice, ``u_crc/k_beat[106]`` to
+``u_crc/v_beat[301]`` (-5.2 ps), with ``scan_in[2]`` to the SI pin of
+``u_crc/evt_valid`` (-2.5 ps) behind it. The clock pin over 60 ps at TT is
+the connection-state memory's (``u_conn/u_state/u_macro/clk``, 61.8 ps),
+whose leaf net the whole reroute laid anew. Run 95 is the slice's final
+database from here on, and the slice's views were written again from it.

@@ -109,6 +109,7 @@ run  level          RTL                           stage reached               WN
 92   viperfish_wbm  a1a9ce4, penalty step 1.03    global route stopped        -932.0       -163,675  +1.2       --        --     --          top_route_sixth
 93   viperfish_wbm  a1a9ce4, density 0.6          placement repair failed     -360.2       -8,685    --         --        --     --          top_route_sixth
 94   viperfish_wbm  a1a9ce4, M6 and M7 at 0       first route pass, stopped   -167.2       -1,277    --         0         49126  --          top_route_sixth
+95   wbm_slice      9856960, hold setup margin    ECO routed, GDS, sign-off   -5.2         -8        +1.2       0         0      --          partition_zero_minimums
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -145,6 +146,7 @@ route failed twice, first on five overflowing gcells and then, with the
 overflow allowed, after its repair (EST-0005); run 92 was stopped in its
 global route. Runs 89 and 91 give the ECO step's own timing (``make
 eco-timing-wbm_engine``); neither replaced run 88.
+Run 95 gives the figures of its whole sign-off run.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

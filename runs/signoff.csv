@@ -15,15 +15,15 @@ wbm_engine,synth_cells,35783
 wbm_engine,timed_endpoints,38232
 wbm_engine,wire_length_um,391044
 wbm_slice,bench_slice_beats_per_cycle,0.9967
-wbm_slice,cell_area_um2,8767.33
+wbm_slice,cell_area_um2,8824.72
 wbm_slice,core_area_um2,21558
 wbm_slice,die_area_um2,22230
 wbm_slice,excepted_endpoints,0
 wbm_slice,exceptions,2
-wbm_slice,hold_slack_ns,-0.002103
+wbm_slice,hold_slack_ns,0.001181
 wbm_slice,period_ns,0.889
-wbm_slice,power_mw,34.1808
-wbm_slice,setup_slack_ns,-0.00731
-wbm_slice,synth_cells,57856
-wbm_slice,timed_endpoints,43386
-wbm_slice,wire_length_um,410722
+wbm_slice,power_mw,34.37
+wbm_slice,setup_slack_ns,-0.005241
+wbm_slice,synth_cells,57882
+wbm_slice,timed_endpoints,43466
+wbm_slice,wire_length_um,413336

@@ -20,3 +20,8 @@ export IO_PLACER_V = M5
 export PLACE_DENSITY = 0.58
 
 export SCAN_CHAINS = clk=0,1,2,3
+
+# hold buffers that the ECO put on port inputs took 29.5 to 66 ps at SS from
+# paths into registers clocked 62 ps early, and 8 inputs missed setup by up
+# to 18.2 ps (run 87), so hold repair leaves 10 ps of setup on every path
+export ECO_HOLD_SETUP_MARGIN = 10

@@ -110,6 +110,9 @@ run  level          RTL                           stage reached               WN
 93   viperfish_wbm  a1a9ce4, density 0.6          placement repair failed     -360.2       -8,685    --         --        --     --          top_route_sixth
 94   viperfish_wbm  a1a9ce4, M6 and M7 at 0       first route pass, stopped   -167.2       -1,277    --         0         49126  --          top_route_sixth
 95   wbm_slice      9856960, hold setup margin    ECO routed, GDS, sign-off   -5.2         -8        +1.2       0         0      --          partition_zero_minimums
+96   viperfish_wbm  a1a9ce4, band spread evenly   detailed route, pass 21     -49.7        -2,699    --         0         9      --          top_route_seventh
+97   viperfish_wbm  a1a9ce4, band to core edge    global route, stopped       -191.9       -11,872   --         0         --     --          top_route_seventh
+98   viperfish_wbm  a1a9ce4, band off the bitmap  global route, stopped       -116.0       -8,759    --         0         --     --          top_route_seventh
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -147,6 +150,8 @@ overflow allowed, after its repair (EST-0005); run 92 was stopped in its
 global route. Runs 89 and 91 give the ECO step's own timing (``make
 eco-timing-wbm_engine``); neither replaced run 88.
 Run 95 gives the figures of its whole sign-off run.
+Runs 96 to 98 give the setup read by the repair after global routing, and
+run 96 the violations of its 21st detailed pass, while its route went on.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -222,3 +222,13 @@ The worst endpoint is now inside the slice, ``u_crc/k_beat[106]`` to
 the connection-state memory's (``u_conn/u_state/u_macro/clk``, 61.8 ps),
 whose leaf net the whole reroute laid anew. Run 95 is the slice's final
 database from here on, and the slice's views were written again from it.
+
+Engine, whole sign-off run
+--------------------------
+
+Run 88 had been judged only by the layout and timing checks of sign-off.
+A whole ``signoff run`` then ran on it in the checkout of commit ccd72d1
+(figures recorded). Every check passed except the two that were already
+listed, slack (-79.1 ps setup at SS on 91 endpoints, -11.3 ps hold at SS on
+5 task port inputs) and electrical (39 pins over the slew limit at SS).
+Static IR drop is 0.36% on VDD.

@@ -149,7 +149,8 @@ route failed twice, first on five overflowing gcells and then, with the
 overflow allowed, after its repair (EST-0005); run 92 was stopped in its
 global route. Runs 89 and 91 give the ECO step's own timing (``make
 eco-timing-wbm_engine``); neither replaced run 88.
-Run 95 gives the figures of its whole sign-off run.
+Run 95 gives the figures of its whole sign-off run, and run 88 had one later
+(record "Engine, whole sign-off run").
 Runs 96 to 98 give the setup read by the repair after global routing, and
 run 96 the violations of its 21st detailed pass, while its route went on.
 

@@ -110,7 +110,7 @@ run  level          RTL                           stage reached               WN
 93   viperfish_wbm  a1a9ce4, density 0.6          placement repair failed     -360.2       -8,685    --         --        --     --          top_route_sixth
 94   viperfish_wbm  a1a9ce4, M6 and M7 at 0       first route pass, stopped   -167.2       -1,277    --         0         49126  --          top_route_sixth
 95   wbm_slice      9856960, hold setup margin    ECO routed, GDS, sign-off   -5.2         -8        +1.2       0         0      --          partition_zero_minimums
-96   viperfish_wbm  a1a9ce4, band spread evenly   detailed route, pass 21     -49.7        -2,699    --         0         9      --          top_route_seventh
+96   viperfish_wbm  a1a9ce4, band spread evenly   detailed route, pass 40     -49.7        -2,699    --         0         1      --          top_route_seventh
 97   viperfish_wbm  a1a9ce4, band to core edge    global route, stopped       -191.9       -11,872   --         0         --     --          top_route_seventh
 98   viperfish_wbm  a1a9ce4, band off the bitmap  global route, stopped       -116.0       -8,759    --         0         --     --          top_route_seventh
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
@@ -152,7 +152,7 @@ eco-timing-wbm_engine``); neither replaced run 88.
 Run 95 gives the figures of its whole sign-off run, and run 88 had one later
 (record "Engine, whole sign-off run").
 Runs 96 to 98 give the setup read by the repair after global routing, and
-run 96 the violations of its 21st detailed pass, while its route went on.
+run 96 the violations of its 40th detailed pass, while its route went on.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

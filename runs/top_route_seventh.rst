@@ -63,7 +63,7 @@ setup at global route (SS)              -167.2 ps    -49.7 ps
 TNS at global route                     -1,277 ps    -2,698.8 ps
 violations after the first pass         49,126       13,375
 violations after the second pass        --           6,238
-violations after the 21st pass          --           9
+violations after the 40th pass          --           1
 ======================================  ===========  ===========
 
 The first pass took 34 min on ten threads, as long as run 94's::
@@ -95,20 +95,25 @@ them. The passes brought that area down slowly::
   passes 1 to 7:    13375  6238  6721  1708  730  373  312
   passes 8 to 14:   296  277  207  163  117  110  101
   passes 15 to 21:  77  12  12  12  9  9  9
+  passes 22 to 30:  3  2  2  2  2  2  2  2  2
+  passes 31 to 40:  1  1  1  1  1  1  1  1  1  1
 
-The nine left after the 19th pass are M3 spacing and shorts between signal
+The nine left after the 19th pass were M3 spacing and shorts between signal
 wires and the M3 landings of the supply via stacks, which run from the M8
-straps to the M2 rails every 5.4 um in x and y. All lie between y = 86 um
-and 94 um, at x = 44.6 um, 50.0 um and 55.4 um::
+straps to the M2 rails every 5.4 um in x and y. All lay between y = 86 um
+and 94 um, at x = 44.6 um, 50.0 um and 55.4 um. The one left from the 31st
+pass on is of that kind::
 
   violation type: Metal Spacing
         srcs: net:u_r2t_gen/_1196_ net:VSS
         bbox = (50.0250, 88.5430) - (50.0400, 88.5770) on Layer M3
-  violation type: Short
-        srcs: net:VDD net:u_event_queue/_415_
-        bbox = (50.1270, 87.7330) - (50.1300, 87.7670) on Layer M3
 
-The route goes on to its 64th pass, about 1.5 min each.
+The route was still in its 41st pass of 64 at the landing, and the router
+writes its database only at the end, so run 96 has no routed database. The
+next run should end its route after fewer passes, so that the database is
+written, and mend what is left by a scripted step on the routed database
+that takes the last nets' wires off and routes them again, as the
+partitions' ECO steps do.
 
 Bands that keep clear of the memories
 -------------------------------------

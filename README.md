@@ -22,7 +22,7 @@ been measured so far, with the run that measured each figure.
 |---|---|---|
 | core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it; top -834.6 ps routed (328 endpoints), -51.9 ps at global route on run 86 (RTL 228d08d), +10.3 ps after placement and -49.7 ps at global route on run 96 (present RTL) | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`); whole `signoff run` on run 73 in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`), OpenROAD's figures on runs 86 and 96 (`runs/top_route_fifth.rst`, `runs/top_route_seventh.rst`) |
 | hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top -73.4 ps (252 endpoints) on run 73, +9.9 ps at global route on run 86, +0.1 ps after placement on run 96 | `signoff run` on runs 95, 88 and 73, the engine's ECO timing on run 78 |
-| detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73, and the partitions' ECOs of runs 95 and 88); the top's GDS of run 73 holds both partitions; the top of RTL 228d08d (run 86) stopped at 18,417 violations, run 94 of the present RTL left 49,126 violations after its first detailed pass, and run 96, with the top region's band spread evenly, came down to 9 by its 21st pass, all M3 spacing to supply via stacks beside the bitmap's south-east corner | `runs/rebuild.rst`, `runs/top_route_third.rst`, `runs/partition_zero_minimums.rst`, `runs/top_route_fifth.rst`, `runs/top_route_sixth.rst`, `runs/top_route_seventh.rst` |
+| detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73, and the partitions' ECOs of runs 95 and 88); the top's GDS of run 73 holds both partitions; the top of RTL 228d08d (run 86) stopped at 18,417 violations, run 94 of the present RTL left 49,126 violations after its first detailed pass, and run 96, with the top region's band spread evenly, came down to 1 by its 31st pass (M3 spacing to a supply via stack beside the bitmap's south-east corner) and had no routed database at the landing | `runs/rebuild.rst`, `runs/top_route_third.rst`, `runs/partition_zero_minimums.rst`, `runs/top_route_fifth.rst`, `runs/top_route_sixth.rst`, `runs/top_route_seventh.rst` |
 | flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
 | registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
@@ -116,9 +116,10 @@ Open, in the order they will be worked:
 
 - The top on the present RTL (commit a1a9ce4), `runs/top_route_seventh.rst`. The hook after
   global placement now spreads the top region's band to an even density (0.36 of its rows), and
-  the first detailed pass of run 96 left 13,375 violations against run 94's 49,126. By its 21st
-  pass 9 were left, all M3 spacing to the supply via stacks between y = 86 um and 94 um east of
-  the bitmap, whose 520 pins face that corner. Two bands that keep 12 um clear of the memories
+  the first detailed pass of run 96 left 13,375 violations against run 94's 49,126. From its
+  31st pass one was left, M3 spacing to a supply via stack east of the bitmap, whose 520 pins
+  face that corner. The route was still running at the landing and wrote no database. The next
+  run ends its route after fewer passes and mends the rest by a scripted step on its database. Two bands that keep 12 um clear of the memories
   (runs 97 and 98) lost 66 to 142 ps of setup at global route and were not routed. At global
   route run 96 reads -49.7 ps of setup, on top inputs that meet partition pins through one buffer
   (scan, hand-off, release and TCP). The top of this RTL has no final database, GDS or sign-off

@@ -113,6 +113,8 @@ run  level          RTL                           stage reached               WN
 96   viperfish_wbm  a1a9ce4, band spread evenly   detailed route, pass 40     -49.7        -2,699    --         0         1      --          top_route_seventh
 97   viperfish_wbm  a1a9ce4, band to core edge    global route, stopped       -191.9       -11,872   --         0         --     --          top_route_seventh
 98   viperfish_wbm  a1a9ce4, band off the bitmap  global route, stopped       -116.0       -8,759    --         0         --     --          top_route_seventh
+100  wbm_engine     be36e1c, flow as it stood     global route and repair     -69.4        -22,087   -61.7      0         --     --          engine_clock_channels
+101  wbm_engine     be36e1c, tree in channels     routed, no ECO              -28.1        -101      -26.6      0         0      --          engine_clock_channels
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -153,6 +155,9 @@ Run 95 gives the figures of its whole sign-off run, and run 88 had one later
 (record "Engine, whole sign-off run").
 Runs 96 to 98 give the setup read by the repair after global routing, and
 run 96 the violations of its 40th detailed pass, while its route went on.
+
+Runs 100 and 101 give the figures of ``scripts/grt_timing.tcl`` at global route
+(run 100) and of ``scripts/eco_timing.tcl`` on the routed database (run 101).
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -14,37 +14,43 @@ set y [expr { min(max($y, [$core yMin] + $inset), [$core yMax] - $inset) / doubl
 insert_buffer -net clk -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clk_port_buffer \
   -net_name clk_port_root -location [list $x $y]
 
-# memories onto the register tree, each on the leaf net of the nearest
-# register that shared its clock net before the tree and whose leaf carries
-# no other memory. The two context memories of an engine stack took one leaf,
-# 149 ps at SS with both pins 43 um apart, and set the worst setup and hold
-# paths (run 53).
-set memory_leaves {}
-foreach entry $::memory_clocks {
-  lassign $entry pin net registers
-  set box [$pin getBBox]
-  set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
-  set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-  set leaf $net
-  set nearest ""
-  foreach register $registers {
-    set candidate [[$register findITerm CLK] getNet]
-    if { [lsearch -exact $memory_leaves [$candidate getName]] >= 0 } {
-      continue
+# a level with memory columns keeps its tree nets inside the channels and
+# hangs each memory on the leaf nearest its pin (clock_channels.tcl)
+if { [env_var_equals CLOCK_CHANNELS 1] } {
+  source $::env(FLOW_ROOT)/common/clock_channels.tcl
+} else {
+  # memories onto the register tree, each on the leaf net of the nearest
+  # register that shared its clock net before the tree and whose leaf carries
+  # no other memory. The two context memories of an engine stack took one leaf,
+  # 149 ps at SS with both pins 43 um apart, and set the worst setup and hold
+  # paths (run 53).
+  set memory_leaves {}
+  foreach entry $::memory_clocks {
+    lassign $entry pin net registers
+    set box [$pin getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set leaf $net
+    set nearest ""
+    foreach register $registers {
+      set candidate [[$register findITerm CLK] getNet]
+      if { [lsearch -exact $memory_leaves [$candidate getName]] >= 0 } {
+        continue
+      }
+      lassign [$register getLocation] rx ry
+      set distance [expr { abs($rx - $x) + abs($ry - $y) }]
+      if { $nearest eq "" || $distance < $nearest } {
+        set nearest $distance
+        set leaf $candidate
+      }
     }
-    lassign [$register getLocation] rx ry
-    set distance [expr { abs($rx - $x) + abs($ry - $y) }]
-    if { $nearest eq "" || $distance < $nearest } {
-      set nearest $distance
-      set leaf $candidate
+    if { $nearest eq "" } {
+      utl::error FLW 973 "clock: no free register leaf for [[$pin getInst] getName]"
     }
+    $pin connect $leaf
+    lappend memory_leaves [$leaf getName]
+    utl::info FLW 972 "clock: [[$pin getInst] getName] on [$leaf getName]"
   }
-  if { $nearest eq "" } {
-    utl::error FLW 973 "clock: no free register leaf for [[$pin getInst] getName]"
-  }
-  $pin connect $leaf
-  lappend memory_leaves [$leaf getName]
-  utl::info FLW 972 "clock: [[$pin getInst] getName] on [$leaf getName]"
 }
 
 source $::env(FLOW_ROOT)/common/scan_leaf_order.tcl

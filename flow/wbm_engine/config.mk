@@ -13,6 +13,10 @@ export IO_CONSTRAINTS = $(FLOW_ROOT)/wbm_engine/pins.tcl
 export PDN_TCL = $(FLOW_ROOT)/wbm_engine/pdn.tcl
 export POST_PDN_TCL = $(FLOW_ROOT)/wbm_engine/post_pdn.tcl
 
+# the tree's nets stay inside the channels between the memory columns, and
+# each memory hangs on the leaf nearest its clock pin (clock_channels.tcl)
+export CLOCK_CHANNELS = 1
+
 # the side ports' band above the south edge (pins.tcl, post_pdn.tcl)
 export PORT_BAND = 43.0
 

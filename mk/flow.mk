@@ -33,7 +33,7 @@ flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   $(addprefix gpl-,$(FLOW_LEVELS)) $(addprefix place-,$(FLOW_LEVELS)) $(addprefix cts-,$(FLOW_LEVELS)) \
   $(addprefix grt-,$(FLOW_LEVELS)) $(addprefix route-,$(FLOW_LEVELS)) $(addprefix final-,$(FLOW_LEVELS)) $(addprefix layout-,$(FLOW_LEVELS)) \
   $(addprefix abstract-,$(FLOW_PARTITIONS)) $(addprefix picture-,$(FLOW_LEVELS)) $(addprefix picture-final-,$(FLOW_LEVELS)) \
-  route-repair-viperfish_wbm floorplan-check floorplan-check-all ci-flow clean-flow
+  route-repair-viperfish_wbm grid-repair-viperfish_wbm floorplan-check floorplan-check-all ci-flow clean-flow
 
 $(addprefix synth-,$(FLOW_LEVELS)): synth-%: | $(FLOW_RTL)
 	@test -f $(call flow_sdc,$*) || { echo "flow: no constraints for $* at $(call flow_sdc,$*)"; exit 1; }
@@ -68,12 +68,18 @@ $(addprefix grt-,$(FLOW_LEVELS)): grt-%:
 $(addprefix route-,$(FLOW_LEVELS)): route-%:
 	$(call flow_orfs,$*) route
 
-# the top's repair of the last route violations, which the flow makes after
-# its detailed route, on a routed database of its own
+# the top's repair of the last route violations on its routed database
 route-repair-viperfish_wbm:
 	@test -f $(call flow_results,viperfish_wbm)/5_2_route.odb || { echo "route repair: no 5_2_route.odb"; exit 1; }
-	$(call flow_orfs,viperfish_wbm) ROUTE_REPAIR_STANDALONE=1 RUN_SCRIPT=$(CURDIR)/flow/viperfish_wbm/route_repair.tcl \
+	$(call flow_orfs,viperfish_wbm) RUN_SCRIPT=$(CURDIR)/flow/viperfish_wbm/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_repair run
+
+# supply pads and vias left on their own in the margins, taken out of a
+# filled database that was floorplanned before pdn_margin.tcl removed them
+grid-repair-viperfish_wbm:
+	@test -f $(call flow_results,viperfish_wbm)/6_1_fill.odb || { echo "grid repair: no 6_1_fill.odb"; exit 1; }
+	$(call flow_orfs,viperfish_wbm) RUN_SCRIPT=$(CURDIR)/flow/viperfish_wbm/grid_repair.tcl RUN_LOG_NAME_STEM=6_grid_repair run
+	$(call flow_orfs,viperfish_wbm) do-6_report do-gds
 
 $(addprefix final-,$(FLOW_LEVELS)): final-%: route-%
 	$(call flow_orfs,$*) finish

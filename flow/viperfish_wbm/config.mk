@@ -118,7 +118,6 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0
 
 # The detailed route was down to 3 violations by its 22nd pass and held 1 from
 # the 31st to the 41st (run 96), and the router writes its database only at
-# the end. It stops after 23 passes, and the nets of the markers left are
-# routed again from fresh global routes around every other wire.
+# the end. It stops after 23 passes, and make route-repair-viperfish_wbm
+# routes the nets of the markers left again (route_repair.tcl).
 export DETAILED_ROUTE_END_ITERATION = 23
-export POST_DETAIL_ROUTE_TCL = $(FLOW_ROOT)/viperfish_wbm/route_repair.tcl

@@ -78,3 +78,5 @@ foreach net_name { VDD VSS } {
   }
 }
 utl::info FLW 961 "pdn margin: $removed strap and via shapes taken out beside partition pins"
+
+source [file dirname [info script]]/pdn_orphans.tcl

@@ -1,5 +1,3 @@
-# Repair of the last detailed-route violations (POST_DETAIL_ROUTE_TCL).
-#
 # The top's detailed route brings its violations down to a few within about
 # twenty passes and then holds them for twenty more (run 96: one M3 spacing
 # marker from pass 31 to pass 40), and the router writes its database only
@@ -12,17 +10,10 @@
 # kept that pin's access, so each cell with a pin on such a net within
 # ROUTE_REPAIR_HALO um of the marker first moves ROUTE_REPAIR_MOVE um along
 # its row, away from the marker, and every net of a moved cell is routed again.
-#
-# Run by the flow after the detailed route, or on its own by
-# 'make route-repair-viperfish_wbm' (ROUTE_REPAIR_STANDALONE = 1), which loads
-# 5_2_route.odb and writes it back.
 
-set ::route_repair_standalone [expr { [info exists ::env(ROUTE_REPAIR_STANDALONE)] && $::env(ROUTE_REPAIR_STANDALONE) }]
-if { $::route_repair_standalone } {
-  source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 5_2_route.odb 5_1_grt.sdc
-  set_propagated_clock [all_clocks]
-}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
 
 # each marker as {kind {net ...} {x0 y0 x1 y1} layer}, in um
 proc route_repair_markers { report } {
@@ -174,10 +165,8 @@ proc route_repair { } {
 
 route_repair
 
-if { $::route_repair_standalone } {
-  check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_repair.log
-  if { ![design_is_routed] } {
-    utl::error FLW 978 "route repair: the design has unrouted nets"
-  }
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas_repair.log
+if { ![design_is_routed] } {
+  utl::error FLW 978 "route repair: the design has unrouted nets"
 }
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -1,0 +1,132 @@
+# pdngen pads each via stack with DRCFILL shapes on the layers between its
+# vias. Where pdn_margin.tcl takes a stack's vias out beside a partition pin,
+# those pads are left on their own, and sign-off's grid check finds the
+# supply nets in pieces (run 99: 511 shapes on VDD and 565 on VSS). A pad
+# that no via of its net reaches on its own layer is therefore removed.
+set block [ord::get_db_block]
+set bin [expr { 5 * [$block getDbUnitsPerMicron] }]
+set orphans 0
+foreach net_name { VDD VSS } {
+  set net [$block findNet $net_name]
+  set landings {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [expr { [$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+      foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        for { set column [expr { [$box xMin] / $bin }] } { $column <= [$box xMax] / $bin } { incr column } {
+          dict lappend landings [$layer getName],$column [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getWireShapeType] ne "DRCFILL" } {
+        continue
+      }
+      set layer [[$box getTechLayer] getName]
+      set reached 0
+      for { set column [expr { [$box xMin] / $bin }] } { !$reached && $column <= [$box xMax] / $bin } { incr column } {
+        if { ![dict exists $landings $layer,$column] } {
+          continue
+        }
+        foreach landing [dict get $landings $layer,$column] {
+          lassign $landing x0 y0 x1 y1
+          if { $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin] } {
+            set reached 1
+            break
+          }
+        }
+      }
+      if { !$reached } {
+        odb::dbSBox_destroy $box
+        incr orphans
+      }
+    }
+  }
+}
+utl::info FLW 962 "pdn orphans: $orphans via pads without a via removed"
+
+# islands of vias and pads in the margins that reach neither a rail nor a
+# strap, where a stack lost a via in its middle
+set south_edge ""
+set north_edge ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set outline [$inst getBBox]
+    if { $south_edge eq "" || [$outline yMin] < $south_edge } {
+      set south_edge [$outline yMin]
+    }
+    if { $north_edge eq "" || [$outline yMax] > $north_edge } {
+      set north_edge [$outline yMax]
+    }
+  }
+}
+set islands 0
+foreach net_name { VDD VSS } {
+  set net [$block findNet $net_name]
+  set shapes {}
+  set loose {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] } {
+        set via [expr { [$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$box getTechLayer] getName]]
+      }
+      set inside [expr { [$box yMax] <= $south_edge || [$box yMin] >= $north_edge }]
+      set anchored [expr { !$inside || (![$box isVia] && [$box getWireShapeType] in {STRIPE FOLLOWPIN}) }]
+      if { !$anchored } {
+        dict set loose $box $layers
+      }
+      foreach layer $layers {
+        for { set column [expr { [$box xMin] / $bin }] } { $column <= [$box xMax] / $bin } { incr column } {
+          dict lappend shapes $layer,$column [list $box $anchored [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set reached {}
+  set changed 1
+  while { $changed } {
+    set changed 0
+    dict for { box layers } $loose {
+      if { [dict exists $reached $box] } {
+        continue
+      }
+      set found 0
+      foreach layer $layers {
+        for { set column [expr { [$box xMin] / $bin }] } { !$found && $column <= [$box xMax] / $bin } { incr column } {
+          if { ![dict exists $shapes $layer,$column] } {
+            continue
+          }
+          foreach shape [dict get $shapes $layer,$column] {
+            lassign $shape other anchored x0 y0 x1 y1
+            if { $other eq $box || !($anchored || [dict exists $reached $other]) } {
+              continue
+            }
+            if { $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin] } {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+      if { $found } {
+        dict set reached $box 1
+        set changed 1
+      }
+    }
+  }
+  dict for { box layers } $loose {
+    if { ![dict exists $reached $box] } {
+      odb::dbSBox_destroy $box
+      incr islands
+    }
+  }
+}
+utl::info FLW 963 "pdn orphans: $islands shapes of islands in the margins removed"

@@ -849,6 +849,49 @@ either partition was closed, and the hold of paths across a boundary is closed a
 trunk's offsets and the top's own hold buffers. The table gives the set in force. The slice meets
 ``bw_`` with 22.4 ps to spare at ``bw_ready`` on it.
 
+Flat timing on the set in force ran on the first routed top of the present RTL (run 99, with the
+slice's ECO of run 95 and the engine's ECO of run 88, each level's netlist and SPEF from its sign-off
+run, ``make flat-timing``, ``func`` mode). The memories have typical-only views, so these figures
+are estimates. Every slice port group meets setup at SS in all four placements, and so does every
+engine group. The misses are hold misses at FF, which the top closes with its own hold buffers and
+the trunk's offsets, and setup inside the top and inside the engine.
+
+Slice port groups after the rebudget (flat slack in ps for ``u_slice0`` to ``u_slice3``):
+
+===========  ================================  ================================
+group        setup at SS                       hold, worse of SS and FF
+===========  ================================  ================================
+``tcp_``     +53.7   +69.9   +110.2  +78.5     +81.2   +80.2   +33.1   +48.6
+``bw_``      +85.3   +103.3  +135.6  +111.5    +15.9   +16.1   -16.9   -1.3
+``lk_``      +377.7  +411.9  +479.8  +451.1    -17.8   -15.8   +59.2   +58.7
+``fl_``      +413.0  +401.2  +477.6  +467.8    +4.0    -7.2    +72.2   +67.1
+``cfg_``     +52.9   +297.7  +345.7  +165.0    -28.7   -20.4   -12.3   +55.5
+``evt_``     +568.0  +624.8  +529.4  +602.5    -43.1   -43.9   +15.5   +6.4
+scan         +75.9   +561.4  +422.9  +138.9    +19.0   -29.1   +39.6   +17.7
+``rst_n``    +207.5  +194.9  +351.4  +241.2    +229.9  +275.2  +119.7  +195.0
+===========  ================================  ================================
+
+Engine port groups after the rebudget:
+
+================  ============  ============
+group             setup at SS   hold
+================  ============  ============
+``lkK_``          +377.7        -17.8
+``flK_``          +401.2        -7.2
+``cfg_``          +46.9         +54.1
+``tp_``           +258.7        +30.3
+``tev_``          +293.0        +123.4
+``pf_``           +238.7        -49.4
+``ho_``           +34.1         +12.3
+``rel_``          +45.8         +23.2
+scan              +422.9        -29.1
+``rst_n``         +122.7        +277.6
+================  ============  ============
+
+Over all paths, setup at SS is -150.2 ps, on the top's own paths in the R2T generator, and -77.4
+ps inside the engine (run 88), and hold at FF is -78.1 ps, on top inputs. Run 99 has no top ECO
+yet, so these are the figures before the top's closing, not after it.
+
 Top-level port budgets follow the requirements.
 
 =======================  ==========  ===========================

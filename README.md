@@ -11,30 +11,31 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 96 in `runs/runs.rst` (partitions as views, 1056 um outline),
-with the top region's logic spread evenly over its band at the west end, the cfg stages in the
-channels and the port buffers and repeaters in the margin rows.
+The picture is the placed top of run 96 in `runs/runs.rst`, which run 99 routed (partitions as
+views, 1056 um outline), with the top region's logic spread evenly over its band at the west end,
+the cfg stages in the channels and the port buffers and repeaters in the margin rows.
+`runs/viperfish_wbm_routed.png` shows run 99's GDS with the partitions' layouts.
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it; top -834.6 ps routed (328 endpoints), -51.9 ps at global route on run 86 (RTL 228d08d), +10.3 ps after placement and -49.7 ps at global route on run 96 (present RTL) | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`); whole `signoff run` on run 73 in the checkout of commit 2426c0b (`runs/top_route_fourth.rst`), OpenROAD's figures on runs 86 and 96 (`runs/top_route_fifth.rst`, `runs/top_route_seventh.rst`) |
-| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top -73.4 ps (252 endpoints) on run 73, +9.9 ps at global route on run 86, +0.1 ps after placement on run 96 | `signoff run` on runs 95, 88 and 73, the engine's ECO timing on run 78 |
-| detailed route | slice, engine and top with 0 violations (runs 65, 72 and 73, and the partitions' ECOs of runs 95 and 88); the top's GDS of run 73 holds both partitions; the top of RTL 228d08d (run 86) stopped at 18,417 violations, run 94 of the present RTL left 49,126 violations after its first detailed pass, and run 96, with the top region's band spread evenly, came down to 1 by its 31st pass (M3 spacing to a supply via stack beside the bitmap's south-east corner) and had no routed database at the landing | `runs/rebuild.rst`, `runs/top_route_third.rst`, `runs/partition_zero_minimums.rst`, `runs/top_route_fifth.rst`, `runs/top_route_sixth.rst`, `runs/top_route_seventh.rst` |
-| flat timing, every slice placement | routed levels with extracted parasitics: setup -834.6 ps at SS, hold -111.1 ps at FF; the boundary between slices and engine keeps +438.6 ps or more of setup in all four placements (estimate: 96 top clock nets partly annotated) | `scripts/flat_timing.tcl` on runs 65, 72 and 73 (commit 84d1cc2), Specification section "Rebudget" |
+| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it, -28.1 ps routed on run 101 (clock tree in the channels, no ECO yet); top -245.9 ps routed on run 99 (631 endpoints, present RTL), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`), `scripts/eco_timing.tcl` on run 101 (`runs/engine_clock_channels.rst`); sign-off's timing part on run 99 (files of commit 6cb64bd, `runs/top_route_eighth.rst`) |
+| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top -32.7 ps (13 endpoints) on run 99 | `signoff run` on runs 95 and 88, the engine's ECO timing on run 78, sign-off's timing part on run 99 |
+| detailed route | slice and engine with 0 violations (the partitions' ECOs of runs 95 and 88, and run 101); the top of the present RTL (run 99) with 2 markers at a supply via stack beside the bitmap, one of them a short to VDD, and its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 99 (`runs/top_route_eighth.rst`) |
+| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99): setup -150.2 ps at SS (the top's own paths), hold -78.1 ps at FF (top inputs); every slice and engine port group meets setup at SS in all four placements (estimate: typical-only memory views) | `make flat-timing` on commit a36ae74, Specification section "Rebudget" |
 | registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78); top 18.4% at global route (run 86) | `make slvt-check` on runs 95, 72, 78 and 86 |
-| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%; routed: slice 52.3%, engine 37.9%; top 15.3% placed (run 39) | `make outline` on commit da62629, `make utilization-check` on runs 65 and 72 |
+| SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78), top 22.3% (run 99) | `make slvt-check` on runs 95, 72, 78 and 99 |
+| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.36% on run 88; top 9.7% (VDD) and 8.1% (VSS) against its 2.5% on run 73; the present mesh is estimated at 2.2% (VDD) by a script that follows sign-off's (9.67% on run 73) | `signoff run` on runs 95, 88 and 73, `runs/top_route_fifth.rst` |
+| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.36% on run 88; top 2.16% (VDD) and 2.61% (VSS) against its 2.5% on run 99 | `signoff run` on runs 95 and 88, sign-off's layout part on run 99 after its grid repair |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
-| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the top of run 86 at global route (4 chains of 12,582 to 12,587 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 86 |
+| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
@@ -110,29 +111,26 @@ floorplan (slice runs 65 and 95, engine runs 72 and 88, top run 73), GDS at ever
 `signoff run` of each partition (the slice's on its ECO on the present constraints, open on slack
 alone), the first flat timing with extracted parasitics and the one rebudget of the port budgets
 that it called for (Specification, section "Rebudget", whose minimum delays went back to 0), and
-the top's first whole `signoff run` (on run 73).
+the top's first whole `signoff run` (on run 73), the first routed top of the present RTL with
+its GDS (run 99), and flat timing of all three routed levels on the rebudgeted set.
 
 Open, in the order they will be worked:
 
-- The top on the present RTL (commit a1a9ce4), `runs/top_route_seventh.rst`. The hook after
-  global placement now spreads the top region's band to an even density (0.36 of its rows), and
-  the first detailed pass of run 96 left 13,375 violations against run 94's 49,126. From its
-  31st pass one was left, M3 spacing to a supply via stack east of the bitmap, whose 520 pins
-  face that corner. The route was still running at the landing and wrote no database. The next
-  run ends its route after fewer passes and mends the rest by a scripted step on its database. Two bands that keep 12 um clear of the memories
-  (runs 97 and 98) lost 66 to 142 ps of setup at global route and were not routed. At global
-  route run 96 reads -49.7 ps of setup, on top inputs that meet partition pins through one buffer
-  (scan, hand-off, release and TCP). The top of this RTL has no final database, GDS or sign-off
-  run yet, so its DRC, IR drop, clock slew and sign-off figures are those of run 73.
-- Partitions (`runs/partition_zero_minimums.rst`). The slice's ECO of run 95 gives hold repair
-  10 ps of setup margin. It routes with no violation, meets hold at both corners, and its whole
-  sign-off run passes every check but slack (-5.2 ps on 3 endpoints). One memory clock pin reads
-  61.8 ps of slew at TT against the 60 ps target. The engine's three ECOs on run 78 (runs 88,
-  89 and 91) all lost what the repair had judged or stopped on DRT-1231, so run 88 stays its
-  final database (-79.1 ps of setup, -31.1 ps of hold, 39 slew misses in sign-off). Its -45.4 ps
-  on the enables of a hand-off queue's clock-gate clones comes from a launching register clocked
-  146 ps after the capturing gate clone, which needs the engine's placement and clock tree again.
-- Flat timing, the cross-boundary skew and the rebudget's flat slack on the routed levels wait
-  for a routed top of the present RTL.
+- The top (`runs/top_route_eighth.rst`). Run 99 is the first routed top of the present RTL, with
+  its GDS and a sign-off run made in parts, not yet whole. Its detailed route ends after 23 passes
+  with 2 markers at a supply via stack beside the bitmap. The scripted repair
+  (`make route-repair-viperfish_wbm`) has not yet finished on it. Sign-off reads -245.9 ps of setup
+  at SS and -32.7 ps of hold at FF, with the R2T generator and the free-page bitmap about 100 ps
+  worse than at global route, 831 slew misses and 6 ports without a buffer. The top needs an ECO
+  step on its routed database, as the partitions have. DRC and LVS of its GDS have not finished.
+  VSS drops 2.61% against 2.5%.
+- Engine (`runs/engine_clock_channels.rst`). The clock tree kept inside the channels (run 101)
+  routes at -28.1 ps of setup against run 78's -45.4 ps, but has no ECO, sign-off run or views
+  yet, so the top still uses run 88. The crossbar's fill multiplexer sets the remaining misses.
+- Slice (`runs/partition_zero_minimums.rst`). Run 95 passes every check of its whole sign-off run
+  but slack (-5.2 ps on 3 endpoints), and one memory clock pin reads 61.8 ps of slew at TT.
+- Flat timing on the rebudgeted set (Specification, section "Rebudget") meets setup on every
+  port group in all four placements, and misses hold at FF on top inputs and on some slice and
+  engine groups, which the top's ECO must close.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

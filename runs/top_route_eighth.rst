@@ -142,6 +142,13 @@ sign-off, which times the partitions by their views, reads -245.9 ps from
 ``u_engine/scan_out[0]`` to ``u_slice2/scan_in[0]``. The views' arcs for that
 port were not compared with the flat path.
 
+The skew check (``make skew-check``) finds the registers across each
+boundary 58 ps to 234 ps apart, against 30 ps. The largest pairs are the
+cfg stages into the slices' cfg request registers (-234.1 ps at SS into
+``u_slice0``) and the R2T generator into the engine's task inputs (-166.5
+ps), because the trunk puts each partition's latest register on the top's
+registers, not its port registers.
+
 Not checked
 -----------
 

@@ -25,7 +25,7 @@ been measured so far, with the run that measured each figure.
 | hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top -32.7 ps (13 endpoints) on run 99 | `signoff run` on runs 95 and 88, the engine's ECO timing on run 78, sign-off's timing part on run 99 |
 | detailed route | slice and engine with 0 violations (the partitions' ECOs of runs 95 and 88, and run 101); the top of the present RTL (run 99) with 2 markers at a supply via stack beside the bitmap, one of them a short to VDD, and its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 99 (`runs/top_route_eighth.rst`) |
 | flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99): setup -150.2 ps at SS (the top's own paths), hold -78.1 ps at FF (top inputs); every slice and engine port group meets setup at SS in all four placements (estimate: typical-only memory views) | `make flat-timing` on commit a36ae74, Specification section "Rebudget" |
-| registers across a boundary within 30 ps | 74 to 249 ps at SS and FF (same estimate) | same run |
+| registers across a boundary within 30 ps | 58 to 234 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99) | `make skew-check` on commit a36ae74 |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |

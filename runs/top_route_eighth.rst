@@ -136,7 +136,9 @@ Flat timing (``make flat-timing``) read every level's netlist and SPEF from
 its sign-off run, with run 99 at the top. In ``func`` mode it gives -150.2 ps
 of setup at SS over all paths, on the top's own paths, and -78.1 ps of hold
 at FF, on top inputs; every port group of all four slices meets setup at
-SS. The group slacks are in the specification's section "Rebudget". Flat
+SS. In ``shift`` mode setup is met (+5,122.2 ps at SS), and hold is the
+same as in ``func`` (-78.1 ps at FF). The group slacks are in the
+specification's section "Rebudget". Flat
 timing reads +422.9 ps on ``u_slice2``'s scan group, where the top's own
 sign-off, which times the partitions by their views, reads -245.9 ps from
 ``u_engine/scan_out[0]`` to ``u_slice2/scan_in[0]``. The views' arcs for that

@@ -92,6 +92,7 @@ verdicts of the checks::
                      scan_out[0] to [3] meet logic without a buffer
   OPEN  clocks       6 of 2,265 clock pins over 60 ps at TT, 70.5 ps at
                      u_rsp_west/out_valid/CLK
+  FAIL  lvs          only on the route's short to VDD
   OPEN  levels       both partitions' runs are OPEN
   OPEN  record       no whole run has recorded the top
 
@@ -154,7 +155,8 @@ registers, not its port registers.
 Not checked
 -----------
 
-The route repair has not finished, so its effect is unknown. DRC and LVS
-of the top's GDS had not finished at the landing. IR drop by sign-off ran
+The route repair has not finished, so its effect is unknown. LVS of the
+top's GDS (decks part, 44 min) passed 6 of its 7 items and failed on the
+route's short to VDD alone. DRC of the GDS had not finished at the landing. IR drop by sign-off ran
 only after the grid repair, in the layout part. No top ECO was made, and no
 whole sign-off run.

@@ -122,7 +122,7 @@ Open, in the order they will be worked:
   (`make route-repair-viperfish_wbm`) has not yet finished on it. Sign-off reads -245.9 ps of setup
   at SS and -32.7 ps of hold at FF, with the R2T generator and the free-page bitmap about 100 ps
   worse than at global route, 831 slew misses and 6 ports without a buffer. The top needs an ECO
-  step on its routed database, as the partitions have. DRC and LVS of its GDS have not finished.
+  step on its routed database, as the partitions have. LVS of its GDS fails only on the route's short, and DRC had not finished.
   VSS drops 2.61% against 2.5%.
 - Engine (`runs/engine_clock_channels.rst`). The clock tree kept inside the channels (run 101)
   routes at -28.1 ps of setup against run 78's -45.4 ps, but has no ECO, sign-off run or views

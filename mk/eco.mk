@@ -2,7 +2,7 @@
 # is repaired there and routed again, and the flow then writes the final
 # report and GDS of that variant. ECO_FROM names the variant that holds the
 # routed database.
-ECO_LEVELS := wbm_slice wbm_engine
+ECO_LEVELS := wbm_slice wbm_engine viperfish_wbm
 ECO_FROM ?= base
 ECO_VARIANT ?= eco
 ECO_PORT_BUFFER ?= BUFx2_ASAP7_75t_L
@@ -31,20 +31,37 @@ ECO_REROUTE_ALL ?= 1
 # nets of untouched pins at which the detailed route found no access (DRT-1231)
 ECO_UNROUTE_NETS ?=
 
+# The top's whole detailed route takes over three hours, so its ECO routes
+# around the old wires. The markers that its route kept are mended in the same
+# step: the cells beside a supply marker move along their row by
+# ECO_MARKER_MOVE um, and the nets of every marker are routed again.
+ECO_REROUTE_ALL_viperfish_wbm ?= 0
+ECO_MARKERS_viperfish_wbm ?= 1
+ECO_MARKER_HALO ?= 1.0
+ECO_MARKER_MOVE ?= 0.54
+eco_markers = $(if $(filter 1,$(ECO_MARKERS_$(1))),$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$(ECO_FROM)/5_route_drc.rpt)
+
+# the top is timed with the partitions' views of the same corner
+eco_view_WC = slow
+eco_view_BC = fast
+eco_view_TC = typical
+eco_partition_libs = $(if $(filter viperfish_wbm,$(1)),$(foreach partition,wbm_slice wbm_engine,$(VIEWS_DIR)/$(partition)_$(eco_view_$(2)).lib))
+
 eco_from = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_dir = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
 eco_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
 
 # LEVEL, STEM (database and SPEF), CORNER, MODE, platform library set
 eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb SPEF=$(call eco_dir,$(1))/$(2).spef \
-  SDC=$(CURDIR)/constraints/$(1)/$(4).sdc LIB_FILES="$$($(call views_libs,$(1),$(5)))" \
+  SDC=$(CURDIR)/constraints/$(1)/$(4).sdc LIB_FILES="$$($(call views_libs,$(1),$(5))) $(call eco_partition_libs,$(1),$(5))" \
   openroad -exit -no_splash -no_init -threads $(FLOW_THREADS) \
   -log $(call eco_logs,$(1))/eco_timing_$(2)_$(3)_$(4).log $(CURDIR)/scripts/eco_timing.tcl
 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
-  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(ECO_REROUTE_ALL) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' \
+  ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
   $(addprefix eco-timing-,$(ECO_LEVELS))

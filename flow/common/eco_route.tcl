@@ -365,6 +365,25 @@ report_tns -max
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
 
+# markers that the routed input kept: cells beside a supply marker move along
+# their row, and the nets of every marker are routed again, as in
+# make route-repair-viperfish_wbm
+set marker_nets {}
+if { [env_var_exists_and_non_empty ECO_MARKER_REPORT] } {
+  source [file join [file dirname [info script]] route_markers.tcl]
+  set markers [route_repair_markers $::env(ECO_MARKER_REPORT)]
+  utl::info FLW 968 "eco: [llength $markers] route markers in $::env(ECO_MARKER_REPORT)"
+  if { [llength $markers] > 0 } {
+    lassign [route_markers_plan $markers $::env(ECO_MARKER_HALO) $::env(ECO_MARKER_MOVE)] marker_nets moves
+    dict for { name shift } $moves {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr { $x + round($shift * $dbu) }] $y
+      utl::info FLW 969 "eco: $name moved by $shift um"
+    }
+  }
+}
+
 # only new and resized cells move
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
@@ -423,6 +442,7 @@ utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, 
 # router finds that pin's access again once the net has no wires, so ECO_UNROUTE_NETS names
 # such nets.
 set unroute_names [expr { [info exists ::env(ECO_UNROUTE_NETS)] ? $::env(ECO_UNROUTE_NETS) : "" }]
+lappend unroute_names {*}[dict keys $marker_nets]
 foreach name $unroute_names {
   set net [$block findNet $name]
   if { $net eq "NULL" } {

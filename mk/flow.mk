@@ -74,12 +74,16 @@ route-repair-viperfish_wbm:
 	$(call flow_orfs,viperfish_wbm) RUN_SCRIPT=$(CURDIR)/flow/viperfish_wbm/route_repair.tcl \
 	  RUN_LOG_NAME_STEM=5_2_route_repair run
 
-# supply pads and vias left on their own in the margins, taken out of a
-# filled database that was floorplanned before pdn_margin.tcl removed them
+# supply pads and vias left on their own in the margins, and mesh slivers at
+# the core's edge, taken out of a filled database of GRID_REPAIR_VARIANT that
+# was floorplanned before pdn_orphans.tcl removed them
+GRID_REPAIR_VARIANT ?= base
+grid_repair_results = $(FLOW_BUILD)/viperfish_wbm/results/asap7/viperfish_wbm/$(GRID_REPAIR_VARIANT)
 grid-repair-viperfish_wbm:
-	@test -f $(call flow_results,viperfish_wbm)/6_1_fill.odb || { echo "grid repair: no 6_1_fill.odb"; exit 1; }
-	$(call flow_orfs,viperfish_wbm) RUN_SCRIPT=$(CURDIR)/flow/viperfish_wbm/grid_repair.tcl RUN_LOG_NAME_STEM=6_grid_repair run
-	$(call flow_orfs,viperfish_wbm) do-6_report do-gds
+	@test -f $(grid_repair_results)/6_1_fill.odb || { echo "grid repair: no 6_1_fill.odb in $(grid_repair_results)"; exit 1; }
+	$(call flow_orfs,viperfish_wbm) FLOW_VARIANT=$(GRID_REPAIR_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/viperfish_wbm/grid_repair.tcl \
+	  RUN_LOG_NAME_STEM=6_grid_repair run
+	$(call flow_orfs,viperfish_wbm) FLOW_VARIANT=$(GRID_REPAIR_VARIANT) do-6_report do-gds
 
 $(addprefix final-,$(FLOW_LEVELS)): final-%: route-%
 	$(call flow_orfs,$*) finish

@@ -1,10 +1,73 @@
+set block [ord::get_db_block]
+set bin [expr { 5 * [$block getDbUnitsPerMicron] }]
+
+# Where a pair of mesh straps meets the core's edge, pdngen trims them to
+# slivers of 0.1 to 0.2 um. Over u_slice2 a VDD and a VSS sliver ended 60 nm
+# apart on M8 (M8.S.5, run 99), so every M8 or M9 strap narrower than 1 um
+# is removed, with the vias that land on it alone.
+set sliver_width [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+set slivers 0
+set sliver_vias 0
+foreach net_name { VDD VSS } {
+  set net [$block findNet $net_name]
+  set thin {}
+  set kept {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ni { M8 M9 } } {
+        continue
+      }
+      set width [expr { min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) }]
+      set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if { [$box getWireShapeType] eq "STRIPE" && $width < $sliver_width } {
+        lappend thin $shape
+        odb::dbSBox_destroy $box
+        incr slivers
+      } else {
+        lappend kept $shape
+      }
+    }
+  }
+  if { [llength $thin] == 0 } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] } {
+        continue
+      }
+      set via [expr { [$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia] }]
+      set lost 0
+      foreach via_layer [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] {
+        set on_thin 0
+        set on_kept 0
+        foreach { list flag } { thin on_thin kept on_kept } {
+          foreach shape [set $list] {
+            lassign $shape layer x0 y0 x1 y1
+            if { $layer eq $via_layer && $x0 <= [$box xMax] && $x1 >= [$box xMin] && $y0 <= [$box yMax] && $y1 >= [$box yMin] } {
+              set $flag 1
+              break
+            }
+          }
+        }
+        if { $on_thin && !$on_kept } {
+          set lost 1
+        }
+      }
+      if { $lost } {
+        odb::dbSBox_destroy $box
+        incr sliver_vias
+      }
+    }
+  }
+}
+utl::info FLW 964 "pdn orphans: $slivers mesh slivers and $sliver_vias vias on them removed"
+
 # pdngen pads each via stack with DRCFILL shapes on the layers between its
 # vias. Where pdn_margin.tcl takes a stack's vias out beside a partition pin,
 # those pads are left on their own, and sign-off's grid check finds the
 # supply nets in pieces (run 99: 511 shapes on VDD and 565 on VSS). A pad
 # that no via of its net reaches on its own layer is therefore removed.
-set block [ord::get_db_block]
-set bin [expr { 5 * [$block getDbUnitsPerMicron] }]
 set orphans 0
 foreach net_name { VDD VSS } {
   set net [$block findNet $net_name]
@@ -130,3 +193,4 @@ foreach net_name { VDD VSS } {
   }
 }
 utl::info FLW 963 "pdn orphans: $islands shapes of islands in the margins removed"
+

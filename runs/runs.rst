@@ -113,7 +113,7 @@ run  level          RTL                           stage reached               WN
 96   viperfish_wbm  a1a9ce4, band spread evenly   detailed route, pass 40     -49.7        -2,699    --         0         1      --          top_route_seventh
 97   viperfish_wbm  a1a9ce4, band to core edge    global route, stopped       -191.9       -11,872   --         0         --     --          top_route_seventh
 98   viperfish_wbm  a1a9ce4, band off the bitmap  global route, stopped       -116.0       -8,759    --         0         --     --          top_route_seventh
-99   viperfish_wbm  a1a9ce4, route ends at 23     routed, GDS, whole sign-off -245.9       -21,710   -32.7      0         2      2,570       top_route_eighth
+99   viperfish_wbm  a1a9ce4, route ends at 23     GDS, whole sign-off run     -245.9       -21,710   -32.7      0         2      2,570       top_route_eighth
 100  wbm_engine     be36e1c, flow as it stood     global route and repair     -69.4        -22,087   -61.7      0         --     --          engine_clock_channels
 101  wbm_engine     be36e1c, tree in channels     routed, no ECO              -28.1        -101      -26.6      0         0      --          engine_clock_channels
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================

@@ -119,9 +119,22 @@ if { !$tree_built } {
   puts "flat timing: note clocks are ideal until every level has a clock tree"
 }
 
+# The top's SPEF must be read first. read_spef -path joins a partition's port
+# net to the network of the net above the port, but a later read of the top
+# replaces that network with the top's half alone, which drops the wire delay
+# of every boundary net.
+set ordered {}
+foreach item $spefs {
+  if { [string match viperfish_wbm=* $item] } {
+    set ordered [linsert $ordered 0 $item]
+  } else {
+    lappend ordered $item
+  }
+}
+
 # parasitics, each partition copy by its path
 set annotated {}
-foreach item $spefs {
+foreach item $ordered {
   lassign [split $item =] level file
   if { ![file readable $file] } {
     fail "no SPEF $file for $level"
@@ -155,14 +168,19 @@ if { [dict size $annotated] > 0 } {
   # a driver whose net has no load (a spare output, a tree's dummy load) has
   # no wire, so no extractor writes it
   set loaded {}
-  # nets that cross a partition boundary are split between two SPEFs, so
-  # their drivers read as partially annotated; only the first list counts
-  set partial 0
-  regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+  set partial {}
+  set section unannotated
   foreach line [lrange [split $annotation "\n"] 1 end] {
     set name [string trim $line]
-    if { [regexp {^Found } $name] } {
-      break
+    if { [regexp {^Found \d+ partially} $name] } {
+      set section partial
+      continue
+    }
+    if { $section eq "partial" } {
+      if { [regexp {^ \S} $line] } {
+        lappend partial $name
+      }
+      continue
     }
     if { $name eq "" } {
       continue
@@ -183,9 +201,17 @@ if { [dict size $annotated] > 0 } {
       lappend loaded $name
     }
   }
-  puts "flat timing: $unannotated drivers without parasitics, [llength $loaded] of them with a load, $partial partially annotated"
+  if { ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial_count] || $partial_count != [llength $partial] } {
+    fail "partially annotated drivers not understood: [lrange [split $annotation "\n"] 0 4]"
+  }
+  puts "flat timing: $unannotated drivers without parasitics, [llength $loaded] of them with a load, $partial_count partially annotated"
   if { [dict size $annotated] == 3 && [llength $loaded] > 0 } {
     fail "[llength $loaded] loaded drivers have no parasitics, for example [lrange $loaded 0 4]"
+  }
+
+  # a driver missing some of its loads lost one half of a boundary net
+  if { [dict size $annotated] == 3 && $partial_count > 0 } {
+    fail "$partial_count drivers have only part of their net's parasitics, for example [lrange $partial 0 4]"
   }
 }
 

@@ -849,26 +849,33 @@ either partition was closed, and the hold of paths across a boundary is closed a
 trunk's offsets and the top's own hold buffers. The table gives the set in force. The slice meets
 ``bw_`` with 22.4 ps to spare at ``bw_ready`` on it.
 
+The first flat timing, from which this set was made, read the top's SPEF after the partitions'.
+OpenSTA then kept only the top's half of every net that crosses a boundary, so the top's wire
+delay to the far side was missing from every group in the tables above. The set was not changed
+again when this was found (commit 5cc564d, record "Flat timing: boundary nets lost the top's
+wire").
+
 Flat timing on the set in force ran on the first routed top of the present RTL (run 99, with the
 slice's ECO of run 95 and the engine's ECO of run 88, each level's netlist and SPEF from its sign-off
-run, ``make flat-timing``, ``func`` mode). The memories have typical-only views, so these figures
-are estimates. Every slice port group meets setup at SS in all four placements, and so does every
-engine group. The misses are hold misses at FF, which the top closes with its own hold buffers and
-the trunk's offsets, and setup inside the top and inside the engine.
+run, ``make flat-timing`` of commit 5cc564d, ``func`` mode), with both halves of every boundary
+net. The memories have typical-only views, so these figures are estimates. The inner slices meet
+setup at SS on every group. The outer slices miss on their lookup and fill paths to the engine,
+and ``u_slice2`` on its scan input, because the top's wires to them run up to 377 um with no
+repeater and partly on M2 and M4.
 
 Slice port groups after the rebudget (flat slack in ps for ``u_slice0`` to ``u_slice3``):
 
 ===========  ================================  ================================
 group        setup at SS                       hold, worse of SS and FF
 ===========  ================================  ================================
-``tcp_``     +53.7   +69.9   +110.2  +78.5     +81.2   +80.2   +33.1   +48.6
-``bw_``      +85.3   +103.3  +135.6  +111.5    +15.9   +16.1   -16.9   -1.3
-``lk_``      +377.7  +411.9  +479.8  +451.1    -17.8   -15.8   +59.2   +58.7
-``fl_``      +413.0  +401.2  +477.6  +467.8    +4.0    -7.2    +72.2   +67.1
-``cfg_``     +52.9   +297.7  +345.7  +165.0    -28.7   -20.4   -12.3   +55.5
-``evt_``     +568.0  +624.8  +529.4  +602.5    -43.1   -43.9   +15.5   +6.4
-scan         +75.9   +561.4  +422.9  +138.9    +19.0   -29.1   +39.6   +17.7
-``rst_n``    +207.5  +194.9  +351.4  +241.2    +229.9  +275.2  +119.7  +195.0
+``tcp_``     +33.6   +48.2   +88.1   +91.8     +76.2   +74.7   +43.6   +26.0
+``bw_``      +58.6   +74.9   +104.4  +115.0    +8.6    +7.5    -2.0    -19.0
+``lk_``      -138.0  +156.2  +231.4  -502.4    +79.0   -15.4   +84.1   +162.5
+``fl_``      -409.9  +219.7  +386.9  -106.3    +194.5  +23.9   +72.5   +167.6
+``cfg_``     +57.4   +245.7  +269.7  +152.9    +24.9   +17.7   +28.0   +117.6
+``evt_``     +512.2  +535.5  +465.1  +471.8    -13.3   +7.5    +59.0   +106.6
+scan         -5.2    +249.0  -488.1  +51.7     +86.7   +86.6   +124.1  +124.1
+``rst_n``    +198.5  +186.6  +343.6  +257.6    +228.1  +277.2  +117.0  +177.1
 ===========  ================================  ================================
 
 Engine port groups after the rebudget:
@@ -876,21 +883,23 @@ Engine port groups after the rebudget:
 ================  ============  ============
 group             setup at SS   hold
 ================  ============  ============
-``lkK_``          +377.7        -17.8
-``flK_``          +401.2        -7.2
-``cfg_``          +46.9         +54.1
-``tp_``           +258.7        +30.3
-``tev_``          +293.0        +123.4
-``pf_``           +238.7        -49.4
-``ho_``           +34.1         +12.3
-``rel_``          +45.8         +23.2
-scan              +422.9        -29.1
-``rst_n``         +122.7        +277.6
+``lkK_``          -502.4        -15.4
+``flK_``          -409.9        +23.9
+``cfg_``          -68.7         +139.4
+``tp_``           -136.4        +119.4
+``tev_``          +148.4        +208.2
+``pf_``           -165.8        +67.1
+``ho_``           +33.4         -14.3
+``rel_``          +64.5         -3.7
+scan              -488.1        +86.6
+``rst_n``         +99.4         +292.7
 ================  ============  ============
 
-Over all paths, setup at SS is -150.2 ps, on the top's own paths in the R2T generator, and -77.4
-ps inside the engine (run 88), and hold at FF is -78.1 ps, on top inputs. Run 99 has no top ECO
-yet, so these are the figures before the top's closing, not after it.
+Over all paths, setup at SS is -502.4 ps and at FF -245.8 ps, both on the outer slices' lookup
+paths and the scan input of ``u_slice2``. Inside the levels it is -150.2 ps in the top's R2T
+generator, -77.4 ps in the engine (run 88) and -5.2 ps in the slice (run 95). Hold at FF is
+-44.3 ps, on top inputs. In ``shift`` mode setup is met (+5,122.2 ps at SS). Run 99 has no
+signed-off top ECO yet, so these are the figures before the top's closing, not after it.
 
 Top-level port budgets follow the requirements.
 

@@ -239,7 +239,7 @@ each level, and each fails when it cannot run.
    * - ``make flat-timing``, ``make skew-check``
      - setup and hold of the assembled design in both modes at SS and FF with every partition's
        parasitics, and the clock skew between the registers on each side of a partition boundary
-     - written; no flat run with parasitics is recorded yet
+     - written, fails: setup -502.4 ps at SS on run 99's routed levels (``runs/flat_boundary.rst``)
    * - ``make xcheck``
      - four-state run of the top in Icarus (``tb/icarus/viperfish_wbm_xcheck.sv``): both resets,
        idle inputs and APB reads, failing on any unknown control output or offered payload

@@ -24,8 +24,8 @@ been measured so far, with the run that measured each figure.
 | core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it, -28.1 ps routed on run 101 (clock tree in the channels, no ECO yet); top -245.9 ps routed on run 99 (631 endpoints, present RTL), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`), `scripts/eco_timing.tcl` on run 101 (`runs/engine_clock_channels.rst`); sign-off's timing part on run 99 (files of commit 6cb64bd, `runs/top_route_eighth.rst`) |
 | hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top -32.7 ps (13 endpoints) on run 99 | `signoff run` on runs 95 and 88, the engine's ECO timing on run 78, sign-off's timing part on run 99 |
 | detailed route | slice and engine with 0 violations (the partitions' ECOs of runs 95 and 88, and run 101); the top of the present RTL (run 99) with 2 markers at a supply via stack beside the bitmap, one of them a short to VDD, and its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 99 (`runs/top_route_eighth.rst`) |
-| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99): setup -150.2 ps at SS (the top's own paths), hold -78.1 ps at FF (top inputs); every slice and engine port group meets setup at SS in all four placements (estimate: typical-only memory views) | `make flat-timing` on commit a36ae74, Specification section "Rebudget" |
-| registers across a boundary within 30 ps | 58 to 234 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99) | `make skew-check` on commit a36ae74 |
+| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); the figures before commit 5cc564d lacked the top's wire on boundary nets | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst` |
+| registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); only `u_slice3` at FF meets the limit | `make skew-check` on commit 5cc564d |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
@@ -129,8 +129,10 @@ Open, in the order they will be worked:
   yet, so the top still uses run 88. The crossbar's fill multiplexer sets the remaining misses.
 - Slice (`runs/partition_zero_minimums.rst`). Run 95 passes every check of its whole sign-off run
   but slack (-5.2 ps on 3 endpoints), and one memory clock pin reads 61.8 ps of slew at TT.
-- Flat timing on the rebudgeted set (Specification, section "Rebudget") meets setup on every
-  port group in all four placements, and misses hold at FF on top inputs and on some slice and
-  engine groups, which the top's ECO must close.
+- Flat timing on the rebudgeted set (Specification, section "Rebudget", `runs/flat_boundary.rst`)
+  misses setup by up to 502.4 ps at SS on the outer slices' lookup and fill paths, whose top wires
+  run up to 377 um with no repeater, partly on M2 and M4. The top's next run must repeat them on
+  M6 and M7. Before commit 5cc564d flat timing dropped the top's wire on every boundary net, and
+  the one rebudget was made on those figures.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

@@ -27,7 +27,7 @@ signoff-wbm_slice signoff-wbm_engine: signoff-%: eco-final-%
 
 signoff-viperfish_wbm: eco-final-wbm_slice eco-final-wbm_engine
 	$(MAKE) --no-print-directory views-wbm_slice views-wbm_engine
-	$(MAKE) --no-print-directory layout-viperfish_wbm
+	$(MAKE) --no-print-directory eco-final-viperfish_wbm
 	signoff run signoff/viperfish_wbm.toml --out build/signoff/viperfish_wbm
 
 clean:

@@ -1,4 +1,4 @@
-# ECO on a routed partition: its final database goes into a variant of its own,
+# ECO on a routed level: its final database goes into a variant of its own,
 # is repaired there and routed again, and the flow then writes the final
 # report and GDS of that variant. ECO_FROM names the variant that holds the
 # routed database.

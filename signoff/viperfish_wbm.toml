@@ -3,8 +3,8 @@ design = "designs/viperfish_wbm.json"
 
 [files]
 synth = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/1_2_yosys.v"
-odb = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/6_final.odb"
-gds = "build/viperfish_wbm/results/asap7/viperfish_wbm/base/6_final.gds"
+odb = "build/viperfish_wbm/results/asap7/viperfish_wbm/eco/6_final.odb"
+gds = "build/viperfish_wbm/results/asap7/viperfish_wbm/eco/6_final.gds"
 
 [[mode]]
 name = "func"

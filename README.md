@@ -21,9 +21,9 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it, -28.1 ps routed on run 101 (clock tree in the channels, no ECO yet); top -245.9 ps routed on run 99 (631 endpoints, present RTL), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`), `scripts/eco_timing.tcl` on run 101 (`runs/engine_clock_channels.rst`); sign-off's timing part on run 99 (files of commit 6cb64bd, `runs/top_route_eighth.rst`) |
-| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top -32.7 ps (13 endpoints) on run 99 | `signoff run` on runs 95 and 88, the engine's ECO timing on run 78, sign-off's timing part on run 99 |
-| detailed route | slice and engine with 0 violations (the partitions' ECOs of runs 95 and 88, and run 101); the top of the present RTL (run 99) with 2 markers at a supply via stack beside the bitmap, one of them a short to VDD, and its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 99 (`runs/top_route_eighth.rst`) |
+| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it, -28.1 ps routed on run 101 (clock tree in the channels, no ECO yet); top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`), `scripts/eco_timing.tcl` on run 101 (`runs/engine_clock_channels.rst`); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
+| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 95 and 88, the engine's ECO timing on run 78, whole `signoff run` on runs 102 and 99 |
+| detailed route | slice and engine with 0 violations (the partitions' ECOs of runs 95 and 88, and run 101); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
 | flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); the figures before commit 5cc564d lacked the top's wire on boundary nets | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst` |
 | registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); only `u_slice3` at FF meets the limit | `make skew-check` on commit 5cc564d |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
@@ -32,7 +32,7 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78), top 22.3% (run 99) | `make slvt-check` on runs 95, 72, 78 and 99 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.36% on run 88; top 2.16% (VDD) and 2.61% (VSS) against its 2.5% on run 99 | `signoff run` on runs 95 and 88, sign-off's layout part on run 99 after its grid repair |
+| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.36% on run 88; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 95 and 88, whole `signoff run` on runs 102 and 99 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
@@ -107,23 +107,23 @@ Closed so far: the specification and interface documents, both protocol models, 
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
 coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
 and stitching, every level synthesized, placed and routed with no route violation on the designed
-floorplan (slice runs 65 and 95, engine runs 72 and 88, top run 73), GDS at every level, a whole
+floorplan (slice runs 65 and 95, engine runs 72 and 88, top runs 73 and 102), GDS at every level, a whole
 `signoff run` of each partition (the slice's on its ECO on the present constraints, open on slack
 alone), the first flat timing with extracted parasitics and the one rebudget of the port budgets
 that it called for (Specification, section "Rebudget", whose minimum delays went back to 0), and
 the top's first whole `signoff run` (on run 73), the first routed top of the present RTL with
-its GDS (run 99), and flat timing of all three routed levels on the rebudgeted set.
+its GDS and a whole `signoff run` (run 99), the top's routed ECO with its whole `signoff run` (run
+102), and flat timing of all three routed levels on the rebudgeted set.
 
 Open, in the order they will be worked:
 
-- The top (`runs/top_route_eighth.rst`). Run 99 is the first routed top of the present RTL, with
-  its GDS and a sign-off run made in parts, not yet whole. Its detailed route ends after 23 passes
-  with 2 markers at a supply via stack beside the bitmap. The scripted repair
-  (`make route-repair-viperfish_wbm`) has not yet finished on it. Sign-off reads -245.9 ps of setup
-  at SS and -32.7 ps of hold at FF, with the R2T generator and the free-page bitmap about 100 ps
-  worse than at global route, 831 slew misses and 6 ports without a buffer. The top needs an ECO
-  step on its routed database, as the partitions have. LVS of its GDS fails only on the route's short, and DRC had not finished.
-  VSS drops 2.61% against 2.5%.
+- The top (`runs/top_eco.rst`). Run 102, the scripted ECO on run 99's routed database
+  (`make eco-viperfish_wbm`), routes with no violation, meets hold at every corner and buffers
+  every port. Its whole sign-off run reads -256.8 ps of setup at SS inside the R2T generator, 359
+  slew pins at SS, 6 clock pins over 60 ps at TT and 2.97% of drop on VSS. The grid repair that
+  took the mesh slivers out of the DRC deck's way also took a VSS feed from the north margin, so
+  it must keep slivers that break no spacing rule. The top's long nets to the outer slices and to
+  `u_slice2`'s scan input carry no repeater, and they set the flat timing misses below.
 - Engine (`runs/engine_clock_channels.rst`). The clock tree kept inside the channels (run 101)
   routes at -28.1 ps of setup against run 78's -45.4 ps, but has no ECO, sign-off run or views
   yet, so the top still uses run 88. The crossbar's fill multiplexer sets the remaining misses.

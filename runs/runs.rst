@@ -116,7 +116,7 @@ run  level          RTL                           stage reached               WN
 99   viperfish_wbm  a1a9ce4, route ends at 23     GDS, whole sign-off run     -245.9       -21,710   -32.7      0         2      2,570       top_route_eighth
 100  wbm_engine     be36e1c, flow as it stood     global route and repair     -69.4        -22,087   -61.7      0         --     --          engine_clock_channels
 101  wbm_engine     be36e1c, tree in channels     routed, no ECO              -28.1        -101      -26.6      0         0      --          engine_clock_channels
-102  viperfish_wbm  a1a9ce4, ECO of run 99        ECO routed, whole sign-off  -256.8       -18,760   +7.2       --        0      --          top_eco
+102  viperfish_wbm  a1a9ce4, ECO of run 99        ECO routed, whole sign-off  -256.8       -18,760   +7.2       --        0      2,585       top_eco
 103  wbm_engine     be36e1c, ECO of run 101       ECO rerouted, sign-off      -34.1        -606      -27.1      0         0      6,365       engine_clock_channels
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 

@@ -1,18 +1,18 @@
 name,figure,value
 viperfish_wbm,bench_slice_beats_per_cycle,0.9967
-viperfish_wbm,cell_area_um2,2569.78
+viperfish_wbm,cell_area_um2,2585.02
 viperfish_wbm,core_area_um2,144256
 viperfish_wbm,die_area_um2,145728
 viperfish_wbm,excepted_endpoints,352
 viperfish_wbm,exceptions,14
-viperfish_wbm,hold_slack_ns,-0.032727
+viperfish_wbm,hold_slack_ns,0.007194
 viperfish_wbm,max_delays_ns,10.889
 viperfish_wbm,period_ns,0.889
-viperfish_wbm,power_mw,239.713
-viperfish_wbm,setup_slack_ns,-0.245849
+viperfish_wbm,power_mw,239.719
+viperfish_wbm,setup_slack_ns,-0.256798
 viperfish_wbm,synth_cells,12367
 viperfish_wbm,timed_endpoints,14606
-viperfish_wbm,wire_length_um,672732
+viperfish_wbm,wire_length_um,677376
 wbm_engine,bench_bank_fills_per_cycle,0.4985
 wbm_engine,bench_bank_lookups_per_cycle,1
 wbm_engine,bench_lookup_round_trip_cycles,6

@@ -84,9 +84,39 @@ behind the 56 fF net of the repeater ``u_r2t_gen/wire6071``. The scan path from 
 of M4 still give the slice pin 2.06 ns of slew (record "Flat timing:
 boundary nets lost the top's wire"). Clock slew at TT is as before.
 
+Sign-off
+--------
+
+A whole ``signoff run --record`` on run 102 in a clean checkout of commit
+07dd39f took 1 h 38 min, beside the engine's ECO::
+
+  SIGNOFF FAIL viperfish_wbm (not signed off): 21 passed; failed: routing, drc, lvs;
+  open: ir, slack, clocks, electrical, levels
+
+Routing, DRC (297 windows of 10 um, a fifth of the die) and LVS failed only
+on their pending rows from run 99, under which nothing failed any more, and
+those rows are gone. The open items::
+
+  OPEN  slack        setup/func/SS: -0.2568 ns, u_r2t_gen/ctx_closed[41] to
+                     u_r2t_gen/state[2]; 410 of 6359 endpoints miss, by 18.76 ns
+  OPEN  electrical   slew/func/SS: 359 pins over; worst u_r2t_gen/_3652_/A2 0.5961 ns
+  OPEN  clocks       slew/func/TT: 70.463 ps, u_rsp_west/out_valid/CLK; 6 of 2265 pins
+  OPEN  ir           drop/VSS: 2.9744 % (at most 2.5), 20.8 mV at clk_port_buffer5815
+                     (566.352, 136.08)
+
+Hold passes at every corner, and so does the port buffer check. The VSS
+drop rose from run 99's 2.61% because the grid repair removed the VSS
+sliver along the north edge, which fed the margin's rows there. Only the
+VDD sliver over ``u_slice2`` broke a spacing rule, so the repair must keep
+slivers that break none. The flow's own IR analysis, with its own sources,
+read 3.28% on VDD and 17.04% on VSS after the repair, against 1.30% and
+1.14% before it.
+
 Not done
 --------
 
 The ECO sizes and swaps cells but buffers no long wire, so the nets without
 repeaters to the outer slices and to ``u_slice2``'s scan input keep their
 delay. The top's next run must repeat them in the channels and margins.
+Flat timing was not run again on run 102, whose boundary nets are those of
+run 99.

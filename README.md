@@ -120,8 +120,9 @@ Open, in the order they will be worked:
 
 - The top (`runs/top_eco.rst`). Run 102, the scripted ECO on run 99's routed database
   (`make eco-viperfish_wbm`), routes with no violation, meets hold at every corner and buffers
-  every port. Its whole sign-off run reads -256.8 ps of setup at SS inside the R2T generator, 359
-  slew pins at SS, 6 clock pins over 60 ps at TT and 2.97% of drop on VSS. The grid repair that
+  every port. Its whole sign-off run passes routing, DRC and LVS, and reads -256.8 ps of setup at
+  SS inside the R2T generator, 359 slew pins at SS, 6 clock pins over 60 ps at TT and 2.97% of
+  drop on VSS. The grid repair that
   took the mesh slivers out of the DRC deck's way also took a VSS feed from the north margin, so
   it must keep slivers that break no spacing rule. The top's long nets to the outer slices and to
   `u_slice2`'s scan input carry no repeater, and they set the flat timing misses below.

@@ -1,5 +1,6 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(FLOW_ROOT)/common/wire_length.tcl
 
 # M2 carries the cells' pin access and most short wires. With a flat 0.25 the
 # slice's first detailed route left 29,736 violations after its first pass,

@@ -116,6 +116,15 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
 # their whole capacity.
 export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0
 
+# The slices' lookup and fill pins face the south margin, and their nets to
+# the engine ran up to 377 um there with no repeater, partly on M2 and M4,
+# which cost the outer slices up to 502 ps in flat timing (run 99). Every
+# repair_design call buffers wires over 150 um, whose repeaters land in the
+# margin rows and channels, and the global router gives long nets the less
+# resistive layers.
+export MAX_WIRE_LENGTH = 150
+export ENABLE_RESISTANCE_AWARE = 1
+
 # The detailed route was down to 3 violations by its 22nd pass and held 1 from
 # the 31st to the 41st (run 96), and the router writes its database only at
 # the end. It stops after 23 passes, and make route-repair-viperfish_wbm

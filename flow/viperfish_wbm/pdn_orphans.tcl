@@ -3,10 +3,42 @@ set bin [expr { 5 * [$block getDbUnitsPerMicron] }]
 
 # Where a pair of mesh straps meets the core's edge, pdngen trims them to
 # slivers of 0.1 to 0.2 um. Over u_slice2 a VDD and a VSS sliver ended 60 nm
-# apart on M8 (M8.S.5, run 99), so every M8 or M9 strap narrower than 1 um
-# is removed, with the vias that land on it alone.
+# apart on M8 (M8.S.5, run 99), so an M8 or M9 strap narrower than 1 um is
+# removed, with the vias that land on it alone, where a strap of the other
+# supply on its layer comes within 0.5 um of it, nearer than the mesh's own
+# spacing of 0.9 and 1.1 um. The other slivers stay, since
+# the VSS sliver along the north edge fed the margin's rows, and without it
+# the drop on VSS rose from 2.61% to 2.97% (run 102).
 set sliver_width [expr { round(1.0 * [$block getDbUnitsPerMicron]) }]
+set sliver_clearance [expr { round(0.5 * [$block getDbUnitsPerMicron]) }]
+set mesh {}
+foreach net_name { VDD VSS } {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ni { M8 M9 } } {
+        continue
+      }
+      dict lappend mesh $net_name [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+proc near_other_supply { mesh net_name layer x0 y0 x1 y1 clearance } {
+  set other [expr { $net_name eq "VDD" ? "VSS" : "VDD" }]
+  if { ![dict exists $mesh $other] } {
+    return 0
+  }
+  foreach shape [dict get $mesh $other] {
+    lassign $shape other_layer ox0 oy0 ox1 oy1
+    if { $other_layer eq $layer && $ox0 <= $x1 + $clearance && $ox1 >= $x0 - $clearance
+         && $oy0 <= $y1 + $clearance && $oy1 >= $y0 - $clearance } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set slivers 0
+set slivers_kept 0
 set sliver_vias 0
 foreach net_name { VDD VSS } {
   set net [$block findNet $net_name]
@@ -19,11 +51,15 @@ foreach net_name { VDD VSS } {
       }
       set width [expr { min([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) }]
       set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if { [$box getWireShapeType] eq "STRIPE" && $width < $sliver_width } {
+      if { [$box getWireShapeType] eq "STRIPE" && $width < $sliver_width
+           && [near_other_supply $mesh $net_name {*}$shape $sliver_clearance] } {
         lappend thin $shape
         odb::dbSBox_destroy $box
         incr slivers
       } else {
+        if { [$box getWireShapeType] eq "STRIPE" && $width < $sliver_width } {
+          incr slivers_kept
+        }
         lappend kept $shape
       }
     }
@@ -61,7 +97,7 @@ foreach net_name { VDD VSS } {
     }
   }
 }
-utl::info FLW 964 "pdn orphans: $slivers mesh slivers and $sliver_vias vias on them removed"
+utl::info FLW 964 "pdn orphans: $slivers mesh slivers and $sliver_vias vias on them removed, $slivers_kept slivers kept"
 
 # pdngen pads each via stack with DRCFILL shapes on the layers between its
 # vias. Where pdn_margin.tcl takes a stack's vias out beside a partition pin,

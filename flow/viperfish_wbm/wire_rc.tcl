@@ -3,3 +3,5 @@
 # resistance (12 ohm/um) rather than the platform's average of the lower
 # layers (32 ohm/um). The flow loads the platform's values in every step.
 set_wire_rc -signal -layers {M6 M7}
+
+source $::env(FLOW_ROOT)/common/wire_length.tcl

@@ -144,18 +144,24 @@ that the ECO did not touch, for example ``net6710`` of ``place6711``, whose
 load grew from 14.6 fF to 44.7 fF in the new route.
 
 The engine's views were written from run 103 and its whole sign-off ran in
-a folder of its own (not recorded)::
+a folder of its own. Run 103 then became the engine's final database and
+views, and a whole ``signoff run --record`` in a clean checkout of commit
+767ec9c (28 min) gave the same figures::
 
-  SIGNOFF FAIL wbm_engine (not signed off): 26 passed; failed: record; open: slack, electrical
+  SIGNOFF OPEN wbm_engine (not signed off): 26 passed; open: slack, electrical
+  fail setup/func/SS: -0.034055 ns (at least 0), g_bank[3].u_bank/context_lo[33]$_DFF_P_/QN
+       to g_bank_3_u_bank_u_handoff_queue_347__leaf312/ENA; 45 of 18825 endpoints miss
+  fail hold/func/FF: -0.027144 ns (at least 0), tp_wdata[47] to u_ctrl/task_in[62]$_DFF_P_/D;
+       94 of 18825 endpoints miss, by 1.012 ns in all
+  fail slew/func/SS: 40 pins over; worst u_port1/lk_rsp_page[4]$_SDFF_PN0_/SE 0.6456 ns
 
-Slack reads -34.1 ps of setup at SS on 45 endpoints and -27.1 ps of hold at
-FF on 94 (``tp_wdata[47]`` to ``u_ctrl/task_in[62]``), electrical 40 slew
-pins at SS, worst 645.6 ps. DRC, LVS, routing, clocks (41.9 ps of clock
-slew at register pins), IR drop (0.33%) and the logic checks pass. The
-record fails only because ``runs/signoff.csv`` holds run 88's figures.
-Against run 88 (-79.1 ps, 91 endpoints, -31.1 ps of hold) run 103 is the
-better engine, but the top of run 102 was laid out and signed off with run
-88's views and GDS, so run 103 joins only the top's next run.
+Hold also misses at SS (-15.7 ps, 4 endpoints) and TT (-23.3 ps, 59). The
+five worst paths that sign-off reports at FF all start at ``tp_wdata``
+inputs; the other endpoints were not listed. DRC, LVS, routing, clocks (41.9 ps of clock slew at
+register pins), IR drop (0.33%) and the logic checks pass. Against run 88
+(-79.1 ps, 91 endpoints, -31.1 ps of hold) run 103 is the better engine.
+The top of run 102 was laid out and signed off with run 88's views and
+GDS, and the top's next run (run 104) takes run 103's.
 
 Not done
 --------

@@ -22,9 +22,9 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -79.1 ps (91 endpoints) on its ECO of run 88, -45.4 ps on run 78 before it, -28.1 ps routed on run 101 (clock tree in the channels) and -34.1 ps on its ECO (run 103, whole `signoff run` not recorded); top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 88 (checkout of commit ccd72d1), `make eco-timing-wbm_engine` on run 78 (`runs/partition_zero_minimums.rst`), `scripts/eco_timing.tcl` on run 101 (`runs/engine_clock_channels.rst`); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
-| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -31.1 ps on run 88, -20.8 ps on run 78; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 95 and 88, the engine's ECO timing on run 78, whole `signoff run` on runs 102 and 99 |
-| detailed route | slice and engine with 0 violations (the partitions' ECOs of runs 95 and 88, and run 101); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
+| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -34.1 ps (45 endpoints) on run 103, the routed ECO of run 101 (clock tree in the channels), against -79.1 ps on run 88 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 103 (checkout of commit 767ec9c, `runs/engine_clock_channels.rst`) and on run 88 (checkout of commit ccd72d1); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
+| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -27.1 ps (94 endpoints, task port inputs worst) on run 103, -31.1 ps on run 88; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 95, 103 and 88, whole `signoff run` on runs 102 and 99 |
+| detailed route | slice and engine with 0 violations (the slice's ECO of run 95, the engine's ECO of run 101, run 103); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
 | flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); the figures before commit 5cc564d lacked the top's wire on boundary nets | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst` |
 | registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); only `u_slice3` at FF meets the limit | `make skew-check` on commit 5cc564d |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
@@ -33,7 +33,7 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78), top 22.3% (run 99) | `make slvt-check` on runs 95, 72, 78 and 99 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.36% on run 88; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 95 and 88, whole `signoff run` on runs 102 and 99 |
+| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.33% on run 103; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 95 and 103, whole `signoff run` on runs 102 and 99 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
@@ -126,11 +126,11 @@ Open, in the order they will be worked:
   took the mesh slivers out of the DRC deck's way also took a VSS feed from the north margin, so
   it must keep slivers that break no spacing rule. The top's long nets to the outer slices and to
   `u_slice2`'s scan input carry no repeater, and they set the flat timing misses below.
-- Engine (`runs/engine_clock_channels.rst`). The clock tree kept inside the channels (run 101) and
-  its ECO (run 103) read -34.1 ps of setup at SS and -27.1 ps of hold at FF in a whole sign-off
-  run, which passes every layout check, against run 88's -79.1 ps and -31.1 ps. The top of run 102
-  still holds run 88, so run 103 joins the top's next run. The crossbar's fill multiplexer sets
-  the remaining setup misses.
+- Engine (`runs/engine_clock_channels.rst`). Run 103, the routed ECO of run 101 with the clock
+  tree kept inside the channels, is the engine's final database. Its recorded whole sign-off run
+  reads -34.1 ps of setup at SS, -27.1 ps of hold at FF (worst on `tp_wdata` inputs) and 40 slew
+  pins at SS, and passes every layout check. The top of run 102 holds run 88, and the top's next
+  run takes run 103's views.
 - Slice (`runs/partition_zero_minimums.rst`). Run 95 passes every check of its whole sign-off run
   but slack (-5.2 ps on 3 endpoints), and one memory clock pin reads 61.8 ps of slew at TT.
 - Flat timing on the rebudgeted set (Specification, section "Rebudget", `runs/flat_boundary.rst`)

@@ -15,7 +15,7 @@ check_stages := 3_3_place_gp 3_place 4_cts 5_1_grt 5_2_route 5_3_fillcell 6_fina
 check_odb = $(or $(CHECK_ODB_$(1)),$(shell ls -t $(foreach stage,$(check_stages),$(call check_base,$(1))/$(stage).odb) \
   $(call final_results,$(1))/6_final.odb 2>/dev/null | head -n 1))
 
-.PHONY: checks scan-check flat-timing skew-check slvt-check utilization-check \
+.PHONY: checks scan-check flat-timing flat-timing-grt skew-check slvt-check utilization-check \
   $(addprefix checks-db-,$(CHECK_LEVELS)) $(addprefix checks-netlist-,$(CHECK_LEVELS)) \
   $(addprefix scan-chains-,$(CHECK_LEVELS)) $(addprefix scan-check-,$(CHECK_LEVELS)) \
   $(addprefix scan-sim-,$(CHECK_LEVELS)) $(addprefix slvt-check-,$(CHECK_LEVELS)) \
@@ -110,6 +110,32 @@ flat-timing-%: $(flat_inputs)
 	  NETLISTS='$(flat_netlists)' SPEFS='$(call flat_spefs,$(lastword $(subst -, ,$*)))' \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$*.log 2>&1; \
 	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat/$*.log; exit $$status
+
+# flat timing at the top's global route, to judge a top run before its
+# detailed route: the router's estimated parasitics of the top, the routed
+# partitions' sign-off netlists and SPEFs
+FLAT_GRT_ODB ?= $(call check_base,viperfish_wbm)/5_1_grt.odb
+FLAT_GRT := $(CHECKS_DIR)/flat-grt/viperfish_wbm
+flat_grt_netlists = $(foreach level,wbm_slice wbm_engine,$(level)=build/signoff/$(level)/layout/final.v) viperfish_wbm=$(FLAT_GRT).v
+flat_grt_spefs = $(foreach level,wbm_slice wbm_engine,$(level)=build/signoff/$(level)/parasitics/$(1).spef) viperfish_wbm=$(FLAT_GRT).spef
+
+flat-timing-grt: flat-timing-grt-func-SS flat-timing-grt-func-FF
+
+$(FLAT_GRT).spef: $(FLAT_GRT_ODB)
+	@mkdir -p $(dir $@)
+	ODB=$< SDC=$(CURDIR)/constraints/viperfish_wbm/func.sdc OUT=$(FLAT_GRT) \
+	  LIB_FILES="$$($(call views_libs,viperfish_wbm,WC)) $(foreach level,wbm_slice wbm_engine,$(VIEWS_DIR)/$(level)_slow.lib)" \
+	  $(CHECK_TOOL) -threads $(CHECK_THREADS) scripts/grt_parasitics.tcl > $(FLAT_GRT).log 2>&1 \
+	  || { tail -n 5 $(FLAT_GRT).log; exit 1; }
+
+flat-timing-grt-%: $(FLAT_GRT).spef
+	@for level in wbm_slice wbm_engine; do \
+	  test -f build/signoff/$$level/layout/final.v || { echo "flat timing: no routed $$level in build/signoff"; exit 1; }; \
+	done
+	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) WORK=$(CHECKS_DIR)/flat-grt/liberty-$* SECTIONS=slack JUDGE_SLACK=0 \
+	  NETLISTS='$(flat_grt_netlists)' SPEFS='$(call flat_grt_spefs,$(lastword $(subst -, ,$*)))' \
+	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat-grt/$*.log 2>&1; \
+	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat-grt/$*.log; exit $$status
 
 # register pairs across each partition boundary, in mission mode; SKEW_JUDGE=1
 # asks for a judgement before the trees are built

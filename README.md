@@ -11,11 +11,11 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 96 in `runs/runs.rst`, which run 99 routed (partitions as
-views, 1056 um outline), with the top region's logic spread evenly over its band at the west end,
-the cfg stages in the channels and the port buffers and repeaters in the margin rows.
-`runs/viperfish_wbm_routed.png` shows the GDS of run 102, the routed ECO of run 99, with the
-partitions' layouts.
+The picture is the placed top of run 104 in `runs/runs.rst` (partitions as views, 1056 um
+outline), with the top region's logic spread evenly over its band at the west end, the cfg stages
+and the repeaters of the long boundary nets in the channels, and the port buffers and more
+repeaters in the margin rows. `runs/viperfish_wbm_routed.png` shows the GDS of run 102, the routed
+ECO of run 99, with the partitions' layouts.
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
@@ -78,6 +78,7 @@ Other targets:
 | `make xcheck` | four-state Icarus run of the top: no control output unknown after reset |
 | `make scan-check` | shift simulation through every scan chain of a placed level |
 | `make flat-timing` | flat timing across the hierarchy in OpenSTA |
+| `make flat-timing-grt` | the same at the top's global route, with the router's estimated wires |
 | `make bench-top`, `make cases` | the top bench by hand, and its generated cases |
 
 `build/` holds every result and is never committed.

@@ -21,6 +21,10 @@ ECO_HOLD_MARGIN ?= 10
 # margin (run 72), so the engine repairs to 15 ps
 ECO_HOLD_MARGIN_wbm_engine ?= 15
 
+# clock pins that get a buffer of their own beside them
+ECO_CLOCK_SINKS ?=
+ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+
 # GB that must be free before the detailed route starts
 ECO_ROUTE_MEMORY ?= 24
 # the detailed route starts from a new global route of every net (1), from
@@ -59,12 +63,13 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
-  $(addprefix eco-timing-,$(ECO_LEVELS))
+  $(addprefix eco-timing-,$(ECO_LEVELS)) eco2-final-wbm_slice
 
 $(addprefix eco-input-,$(ECO_LEVELS)): eco-input-%:
 	@test -f $(call eco_from,$*)/6_final.odb || { echo "eco: no routed database in $(call eco_from,$*)"; exit 1; }
@@ -90,6 +95,16 @@ $(addprefix eco-repair-,$(ECO_LEVELS)): eco-repair-%: eco-input-%
 $(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
 	@if [ ! $(call eco_dir,$*)/6_final.odb -nt $(call eco_from,$*)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory eco-$*; \
+	fi
+
+# The slice's final database is a second ECO on its routed ECO (run 105). The
+# connection-state memory's clock pin, 32 um down its leaf, read 61.8 ps of
+# slew at TT and gets a buffer of its own, and the last setup misses are
+# repaired around the old wires.
+eco2-final-wbm_slice: eco-final-wbm_slice
+	@if [ ! $(FLOW_BUILD)/wbm_slice/results/asap7/wbm_slice/eco2/6_final.odb -nt $(call eco_dir,wbm_slice)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory eco-wbm_slice ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \
+	    ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk; \
 	fi
 
 $(addprefix eco-,$(ECO_LEVELS)): eco-%: eco-input-%

@@ -319,6 +319,29 @@ utl::info FLW 990 "eco: $port_buffers port buffers"
 # new nets from here on are estimated from placement
 log_cmd est::set_parasitics_src placement
 
+# clock sinks buffered at their pin
+# A memory clock pin at the end of a 32 um leaf wire read 61.8 ps of slew at
+# TT through about 1 kohm (run 95). A BUFx12 at the pin takes that resistance
+# off the 25 fF pin, and the hold repair below takes back the hold that its
+# 12 ps of latency costs the memory's inputs.
+set clock_buffers 0
+foreach name [expr { [info exists ::env(ECO_CLOCK_SINKS)] ? $::env(ECO_CLOCK_SINKS) : "" }] {
+  set sink [$block findITerm $name]
+  if { $sink eq "NULL" || [$sink getNet] eq "NULL" } {
+    utl::error FLW 950 "eco: no clock sink $name"
+  }
+  lassign [$sink getAvgXY] found x y
+  set x [expr { min(max($x, [$core xMin] + $inset), [$core xMax] - $inset) / double($dbu) }]
+  set y [expr { min(max($y, [$core yMin] + $inset), [$core yMax] - $inset) / double($dbu) }]
+  insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [get_pins $name] -location [list $x $y] \
+    -buffer_name eco_clock_$clock_buffers
+  set clock_net [$sink getNet]
+  $clock_net setSigType CLOCK
+  set buffer [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets [$clock_net getName]] -filter "direction==output"]]]
+  utl::info FLW 950 "eco: $name gets $buffer"
+  incr clock_buffers
+}
+
 # hold only where it misses. At the flow's margin of 10 ps, hold repair put 83
 # buffers into run 52, each judged on its placement estimate. A level may give
 # ECO_HOLD_SETUP_MARGIN, the setup slack that hold repair must leave on a path.

@@ -119,6 +119,7 @@ run  level          RTL                           stage reached               WN
 102  viperfish_wbm  a1a9ce4, ECO of run 99        ECO routed, whole sign-off  -256.8       -18,760   +7.2       --        0      2,585       top_eco
 103  wbm_engine     be36e1c, ECO of run 101       ECO rerouted, sign-off      -34.1        -606      -27.1      0         0      6,365       engine_clock_channels
 104  viperfish_wbm  767ec9c, wires over 150 um    global route, repair        -40.0        -4,064    --         0         --     --          top_repeaters
+105  wbm_slice      9856960, memory clock buffer  second ECO, sign-off PASS   +2.7         0         +0.8       0         0      8,828       slice_clock_pin
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,

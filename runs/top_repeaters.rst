@@ -76,6 +76,11 @@ of its own, which was stopped once its figures were known, took 24 min,
 gave 917,470 um of wire and began the repair after global route from
 -430.7 ps (-24.19 ns), against -66.6 ps (-7.31 ns) with it.
 
+With the router's estimated wires at TT, 7 of 2,504 clock pins read more
+than 60 ps of slew, worst 98.8 ps at ``u_free_pages/u_returned`` entries,
+on the leaf of tap 2 in the channel west of the engine where the placer put
+them. Run 102 had 6 such pins at sign-off, on other registers.
+
 Flat timing at global route
 ---------------------------
 
@@ -110,6 +115,12 @@ Every boundary group of run 104 meets setup at SS but ``u_slice1``'s
 inputs (-3.2 ps, its reset input). What is left at SS is the partitions'
 own misses. Hold at SS reads -42.0 ps on the engine's ``ho_`` inputs from
 the top's ports, where run 96 met it (+4.7 ps) and missed by -21.8 ps on
-other port inputs. The top's ECO repairs hold on the routed database. Routed wires came out 170 ps worse than these estimates
+other port inputs. At FF every group meets setup (+187.9 ps), and hold
+misses by 41.4 ps on the engine's ``ho_`` inputs and by 21.4 ps on its
+``rel_`` inputs (-3.26 ns in all), all from the top's ports. The top's own
+timing, which reads the engine's view, repaired hold at global route to
+its 10 ps margin, so the view and the flat netlist disagree on these
+inputs by about 50 ps. The top's ECO repairs hold on the routed
+database, but only on the view's figures. Routed wires came out 170 ps worse than these estimates
 on run 99's slowest boundary group, so the figures are a judgement of the
 run, not a result.

@@ -118,7 +118,7 @@ run  level          RTL                           stage reached               WN
 101  wbm_engine     be36e1c, tree in channels     routed, no ECO              -28.1        -101      -26.6      0         0      --          engine_clock_channels
 102  viperfish_wbm  a1a9ce4, ECO of run 99        ECO routed, whole sign-off  -256.8       -18,760   +7.2       --        0      2,585       top_eco
 103  wbm_engine     be36e1c, ECO of run 101       ECO rerouted, sign-off      -34.1        -606      -27.1      0         0      6,365       engine_clock_channels
-104  viperfish_wbm  767ec9c, wires over 150 um    global route, repair        -40.0        -4,064    --         0         --     --          top_repeaters
+104  viperfish_wbm  767ec9c, wires over 150 um    detailed route stopped      -40.0        -4,064    --         0         1,487  --          top_repeaters
 105  wbm_slice      9856960, memory clock buffer  second ECO, sign-off PASS   +2.7         0         +0.8       0         0      8,828       slice_clock_pin
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
@@ -166,6 +166,9 @@ figures from sign-off's timing part (not a whole run) and the two markers
 left by the route.
 Runs 100 and 101 give the figures of ``scripts/grt_timing.tcl`` at global route
 (run 100) and of ``scripts/eco_timing.tcl`` on the routed database (run 101).
+Run 104 gives the setup read by the repair after global routing and the
+violations after the sixth detailed pass, where its route was stopped. Run
+105 gives the figures of its whole sign-off run.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

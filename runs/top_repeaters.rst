@@ -124,3 +124,41 @@ inputs by about 50 ps. The top's ECO repairs hold on the routed
 database, but only on the view's figures. Routed wires came out 170 ps worse than these estimates
 on run 99's slowest boundary group, so the figures are a judgement of the
 run, not a result.
+
+Detailed route
+--------------
+
+The detailed route ran on ten threads beside CI, the slice's ECO and its
+sign-off, and was stopped after its sixth pass, when it could no longer
+end before the landing and its counts fell slowly:
+
+=====  ==================  ==================
+pass   run 99              run 104
+=====  ==================  ==================
+0      13,375              17,266
+1      6,238               8,480
+2      6,721               8,645
+3      1,708               2,723
+4      730                 1,740
+5      373                 1,487
+=====  ==================  ==================
+
+Run 99 went on to 3 violations by its 22nd pass. Its violations after the
+fifth pass were all on M2 to M5, while about three quarters of run 104's
+are on M6, V6 and M7::
+
+  Viol/Layer   M2   V2   M3   V3   M4   V4   M5   V5   M6   V6   M7
+  CutSpcTbl     0    0    0   17    0    8    0    3    0  164    0
+  EOL           6    0   10    0    7    0    2    0   41    0   45
+  Metal Spac    3    0   24    0    5    0    8    0  191    0   62
+  Short        23    5   39    0   11    0   14    1  154   31  194
+  eolKeepOut   27    0   35    0   36    0   15    0  143    0  163
+
+The route laid 238 mm on M6 and 153 mm on M7, against run 99's 165 mm and
+65 mm at the same pass, so the resistance-aware global route and the new
+repeaters, whose nets climb from the channels and margins to M6 and M7,
+moved much of the top's wiring onto those two layers. Where on them the
+violations lie was not seen, since the router writes its marker report
+only at the end. The V6 cut-spacing count points at the via stacks of the
+repeaters in the channels, but that is not confirmed. The next run must
+find the markers first, with the router's report written after each pass.

@@ -22,10 +22,10 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice -5.2 ps (3 endpoints), routed ECO of run 95; engine -34.1 ps (45 endpoints) on run 103, the routed ECO of run 101 (clock tree in the channels), against -79.1 ps on run 88 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 95 (slice, checkout of commit 2c18b5d); whole `signoff run` on run 103 (checkout of commit 767ec9c, `runs/engine_clock_channels.rst`) and on run 88 (checkout of commit ccd72d1); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
-| hold at FF, routed with extracted parasitics | slice +1.2 ps (run 95); engine -27.1 ps (94 endpoints, task port inputs worst) on run 103, -31.1 ps on run 88; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 95, 103 and 88, whole `signoff run` on runs 102 and 99 |
-| detailed route | slice and engine with 0 violations (the slice's ECO of run 95, the engine's ECO of run 101, run 103); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/partition_zero_minimums.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
-| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); the figures before commit 5cc564d lacked the top's wire on boundary nets | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst` |
+| core clock 889 ps at SS, setup | slice +2.7 ps on run 105, its second routed ECO (-5.2 ps on 3 endpoints on run 95 before it); engine -34.1 ps (45 endpoints) on run 103, the routed ECO of run 101 (clock tree in the channels), against -79.1 ps on run 88 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 105 (slice, checkout of commit e4a56d4, `runs/slice_clock_pin.rst`); whole `signoff run` on run 103 (checkout of commit 767ec9c, `runs/engine_clock_channels.rst`) and on run 88 (checkout of commit ccd72d1); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
+| hold at FF, routed with extracted parasitics | slice +0.8 ps (run 105); engine -27.1 ps (94 endpoints, task port inputs worst) on run 103, -31.1 ps on run 88; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 105, 103 and 88, whole `signoff run` on runs 102 and 99 |
+| detailed route | slice and engine with 0 violations (the slice's second ECO, run 105, and the engine's ECO of run 101, run 103); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/slice_clock_pin.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
+| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); the figures before commit 5cc564d lacked the top's wire on boundary nets; at run 104's global route (estimate) every boundary group meets setup at SS but `u_slice1`'s reset input (-3.2 ps), and hold misses by 41.4 ps at FF on the engine's `ho_` inputs | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst`; `make flat-timing-grt` on run 104 (`runs/top_repeaters.rst`) |
 | registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); only `u_slice3` at FF meets the limit | `make skew-check` on commit 5cc564d |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
@@ -33,7 +33,7 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78), top 22.3% (run 99) | `make slvt-check` on runs 95, 72, 78 and 99 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.28% (run 95); engine 0.33% on run 103; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 95 and 103, whole `signoff run` on runs 102 and 99 |
+| static IR drop within 3% (0.5% a partition) | slice 0.32% (run 105); engine 0.33% on run 103; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 105 and 103, whole `signoff run` on runs 102 and 99 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
@@ -109,9 +109,9 @@ Closed so far: the specification and interface documents, both protocol models, 
 every level (four bank engine, `BANKS` = 4), the top and engine benches with their figures,
 coverage and mutants (in the landing checks since the freeze), the four-state run, scan insertion
 and stitching, every level synthesized, placed and routed with no route violation on the designed
-floorplan (slice runs 65 and 95, engine runs 72 and 88, top runs 73 and 102), GDS at every level, a whole
-`signoff run` of each partition (the slice's on its ECO on the present constraints, open on slack
-alone), the first flat timing with extracted parasitics and the one rebudget of the port budgets
+floorplan (slice runs 65, 95 and 105, engine runs 72, 88 and 103, top runs 73 and 102), GDS at
+every level, a whole `signoff run` of each partition, which the slice passes on its second ECO
+(run 105, `runs/slice_clock_pin.rst`), the first flat timing with extracted parasitics and the one rebudget of the port budgets
 that it called for (Specification, section "Rebudget", whose minimum delays went back to 0), and
 the top's first whole `signoff run` (on run 73), the first routed top of the present RTL with
 its GDS and a whole `signoff run` (run 99), the top's routed ECO with its whole `signoff run` (run
@@ -119,25 +119,30 @@ its GDS and a whole `signoff run` (run 99), the top's routed ECO with its whole 
 
 Open, in the order they will be worked:
 
-- The top (`runs/top_eco.rst`). Run 102, the scripted ECO on run 99's routed database
-  (`make eco-viperfish_wbm`), routes with no violation, meets hold at every corner and buffers
-  every port. Its whole sign-off run passes routing, DRC and LVS, and reads -256.8 ps of setup at
-  SS inside the R2T generator, 359 slew pins at SS, 6 clock pins over 60 ps at TT and 2.97% of
-  drop on VSS. The grid repair that
-  took the mesh slivers out of the DRC deck's way also took a VSS feed from the north margin, so
-  it must keep slivers that break no spacing rule. The top's long nets to the outer slices and to
-  `u_slice2`'s scan input carry no repeater, and they set the flat timing misses below.
+- The top (`runs/top_eco.rst`, `runs/top_repeaters.rst`). Run 102, the scripted ECO on run 99's
+  routed database, is the top's final database. Its whole sign-off run passes routing, DRC and
+  LVS, and reads -256.8 ps of setup at SS inside the R2T generator, 359 slew pins at SS, 6 clock
+  pins over 60 ps at TT and 2.97% of drop on VSS. Run 104, the top's next run, takes engine run
+  103, buffers every wire over 150 um, routes globally with the resistance-aware router and keeps
+  the mesh slivers that break no spacing rule. At its global route every boundary group meets
+  setup at SS in flat timing, against -331.9 ps on run 96's global route, and hold at the
+  engine's `ho_` and `rel_` inputs misses by up to 41.4 ps at FF. Its detailed route was stopped
+  after six passes at 1,487 violations, three quarters of them on M6, V6 and M7, where run 99 had
+  373 after as many passes, all on the lower layers. The next run must find those markers before
+  it routes again.
 - Engine (`runs/engine_clock_channels.rst`). Run 103, the routed ECO of run 101 with the clock
   tree kept inside the channels, is the engine's final database. Its recorded whole sign-off run
   reads -34.1 ps of setup at SS, -27.1 ps of hold at FF (worst on `tp_wdata` inputs) and 40 slew
-  pins at SS, and passes every layout check. The top of run 102 holds run 88, and the top's next
-  run takes run 103's views.
-- Slice (`runs/partition_zero_minimums.rst`). Run 95 passes every check of its whole sign-off run
-  but slack (-5.2 ps on 3 endpoints), and one memory clock pin reads 61.8 ps of slew at TT.
+  pins at SS, and passes every layout check. The top of run 102 holds run 88, and run 104 took
+  run 103's views.
+- Slice (`runs/slice_clock_pin.rst`). Run 105 passes its whole sign-off run with 2.7 ps of setup
+  at SS and 0.8 ps of hold at FF. Its views for the top are not written yet, so the top and flat
+  timing still read run 95's.
 - Flat timing on the rebudgeted set (Specification, section "Rebudget", `runs/flat_boundary.rst`)
-  misses setup by up to 502.4 ps at SS on the outer slices' lookup and fill paths, whose top wires
-  run up to 377 um with no repeater, partly on M2 and M4. The top's next run must repeat them on
-  M6 and M7. Before commit 5cc564d flat timing dropped the top's wire on every boundary net, and
-  the one rebudget was made on those figures.
+  misses setup by up to 502.4 ps at SS on run 99, whose top wires to the outer slices run up to
+  377 um with no repeater. Run 104 repeats them (above). Before commit 5cc564d flat timing
+  dropped the top's wire on every boundary net, and the one rebudget was made on those figures.
+- Registers across each boundary are 22 to 206 ps apart against 30 ps, because the trunk
+  balances each partition pin to the latest register behind it, not to its port registers.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

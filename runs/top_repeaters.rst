@@ -159,6 +159,47 @@ The route laid 238 mm on M6 and 153 mm on M7, against run 99's 165 mm and
 repeaters, whose nets climb from the channels and margins to M6 and M7,
 moved much of the top's wiring onto those two layers. Where on them the
 violations lie was not seen, since the router writes its marker report
-only at the end. The V6 cut-spacing count points at the via stacks of the
-repeaters in the channels, but that is not confirmed. The next run must
-find the markers first, with the router's report written after each pass.
+only at the end. Where the repeaters stand was counted on the
+global-route database: of the 2,787 long-wire buffers (``wire*``), 1,549
+are in the south margin, 641 in the north margin, 560 in the channels and
+37 in the top region, and the margins hold 540 of the 905 other repair
+buffers (``place*``). The south margin is 4.3 um tall, so a net that
+reaches a repeater there runs along it, on M6 among the horizontal
+layers, where before it could cross the slices on M6 at any height. The
+violations are therefore most likely in the margins, which is not yet
+confirmed. The next run must keep the repeaters of nets that cross a
+partition in the channels, spread over their height, and write the
+router's report after each pass.
+
+Repeaters kept in the channels (run 106)
+----------------------------------------
+
+``flow/common/wire_length.tcl`` now moves every cell that a
+``repair_design`` call adds over the span of a block that
+``CHANNEL_BLOCKS`` names (the top's partitions) into the channel on its
+nearer side, within the block's height, before the flow legalizes it. On
+the east end of ``u_slice3``, where no channel lies, the cell goes west.
+Run 106 is run 104's global placement taken through the placement repair
+again with it, on eight threads::
+
+  [INFO RSZ-0037] Found 1029 long wires.
+  [INFO RSZ-0038] Inserted 1781 buffers in 1043 nets.
+  [INFO FLW-0966] channel repeaters: 1652 new cells moved off the partitions and margins into the channels
+
+Detailed placement legalized them with a largest move of 66.3 um, and the
+placement repair met setup at SS on its estimate (+0.2 ps), as run 104's
+did (+0.7 ps). Where the repair buffers stand after placement:
+
+==================================  ==========  ==========
+buffers                             run 104     run 106
+==================================  ==========  ==========
+``wire*`` in the south margin       867         0
+``wire*`` in the north margin       447         0
+``wire*`` in the channels           288         1,600
+``max_length*`` in the margins      21          0
+``place*`` in the margins           557         556
+==================================  ==========  ==========
+
+The ``place*`` buffers come from the timing-driven global placement, which
+left 675 of them over the partitions, and detailed placement legalized
+those into the margins. The move does not reach them yet.

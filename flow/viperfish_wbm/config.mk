@@ -123,6 +123,9 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0
 # margin rows and channels, and the global router gives long nets the less
 # resistive layers.
 export MAX_WIRE_LENGTH = 150
+# the repeaters of nets that cross a partition stand in the channels, not in
+# the margins (flow/common/wire_length.tcl, run 106)
+export CHANNEL_BLOCKS = wbm_slice wbm_engine
 export ENABLE_RESISTANCE_AWARE = 1
 
 # The detailed route was down to 3 violations by its 22nd pass and held 1 from

@@ -29,15 +29,15 @@ wbm_engine,synth_cells,35783
 wbm_engine,timed_endpoints,38226
 wbm_engine,wire_length_um,395318
 wbm_slice,bench_slice_beats_per_cycle,0.9967
-wbm_slice,cell_area_um2,8824.72
+wbm_slice,cell_area_um2,8828.38
 wbm_slice,core_area_um2,21558
 wbm_slice,die_area_um2,22230
 wbm_slice,excepted_endpoints,0
 wbm_slice,exceptions,2
-wbm_slice,hold_slack_ns,0.001181
+wbm_slice,hold_slack_ns,0.000776
 wbm_slice,period_ns,0.889
-wbm_slice,power_mw,34.37
-wbm_slice,setup_slack_ns,-0.005241
+wbm_slice,power_mw,34.3772
+wbm_slice,setup_slack_ns,0.002677
 wbm_slice,synth_cells,57882
 wbm_slice,timed_endpoints,43466
-wbm_slice,wire_length_um,413336
+wbm_slice,wire_length_um,413412

@@ -76,6 +76,11 @@ route) gave::
 
   SIGNOFF PASS wbm_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+and the recorded run in a clean checkout of commit e4a56d4, which makes
+run 105 the slice's final database, gave the same figures::
+
+  SIGNOFF PASS wbm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 with 2.7 ps of setup at SS, 0.8 ps of hold at FF, 44.0 ps of clock slew at
 the register pins at TT and 0.32% of drop. ``make slvt-check``,
 ``utilization-check`` and ``scan-check`` pass on it (19.9% SLVT, 52.6%
@@ -88,5 +93,6 @@ Hold at FF keeps 0.8 ps, short of the 4 to 6 ps by which flat timing has
 read hold inside a block worse than the block alone. A BUFx2 of the R
 threshold on ``scan_in[1]``'s port buffer would raise it to +3.8 ps for 12.7
 ps of that path's setup, measured in a trial session and not applied. The
-partition views were not written from run 105, so the top's next run and
-flat timing still read run 95's.
+slice's views were written from run 105 afterwards (``make
+views-wbm_slice``, the same abstract and a mean clock arrival of 265.8 ps
+at SS against 265.4), but no top run or flat timing has read them yet.

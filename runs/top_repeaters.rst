@@ -203,3 +203,10 @@ buffers                             run 104     run 106
 The ``place*`` buffers come from the timing-driven global placement, which
 left 675 of them over the partitions, and detailed placement legalized
 those into the margins. The move does not reach them yet.
+
+Its clock tree and global route ran from that placement. The global route
+needed more than 13 extra rounds, with single overflowing gcells at the
+slices' edges beside the channels (x = 70.7, 238.8 and 421.8 um, among
+others), where earlier runs also found few horizontal tracks beside the
+partitions' M5 rings. It was still running at the landing, so run 106 is
+not yet judged at global route.

@@ -138,8 +138,8 @@ Open, in the order they will be worked:
   pins at SS, and passes every layout check. The top of run 102 holds run 88, and run 104 took
   run 103's views.
 - Slice (`runs/slice_clock_pin.rst`). Run 105 passes its whole sign-off run with 2.7 ps of setup
-  at SS and 0.8 ps of hold at FF. Its views for the top are not written yet, so the top and flat
-  timing still read run 95's.
+  at SS and 0.8 ps of hold at FF. Its views are written, but no top run or flat timing has read
+  them yet.
 - Flat timing on the rebudgeted set (Specification, section "Rebudget", `runs/flat_boundary.rst`)
   misses setup by up to 502.4 ps at SS on run 99, whose top wires to the outer slices run up to
   377 um with no repeater. Run 104 repeats them (above). Before commit 5cc564d flat timing

@@ -120,7 +120,7 @@ run  level          RTL                           stage reached               WN
 103  wbm_engine     be36e1c, ECO of run 101       ECO rerouted, sign-off      -34.1        -606      -27.1      0         0      6,365       engine_clock_channels
 104  viperfish_wbm  767ec9c, wires over 150 um    detailed route stopped      -40.0        -4,064    --         0         1,487  --          top_repeaters
 105  wbm_slice      9856960, memory clock buffer  second ECO, sign-off PASS   +2.7         0         +0.8       0         0      8,828       slice_clock_pin
-106  viperfish_wbm  767ec9c, repeaters channeled  placement repair            +0.2         0         --         --        --     --          top_repeaters
+106  viperfish_wbm  767ec9c, repeaters channeled  global route, no repair     +0.2         0         --         0         --     --          top_repeaters
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -170,8 +170,8 @@ Runs 100 and 101 give the figures of ``scripts/grt_timing.tcl`` at global route
 Run 104 gives the setup read by the repair after global routing and the
 violations after the sixth detailed pass, where its route was stopped. Run
 105 gives the figures of its whole sign-off run. Run 106 gives the
-placement repair's own figures; its global route was still running at the
-landing.
+placement repair's own figures and the overflow of its first global route;
+the repair after it was still running at the landing.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

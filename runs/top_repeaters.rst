@@ -204,9 +204,22 @@ The ``place*`` buffers come from the timing-driven global placement, which
 left 675 of them over the partitions, and detailed placement legalized
 those into the margins. The move does not reach them yet.
 
-Its clock tree and global route ran from that placement. The global route
-needed more than 13 extra rounds, with single overflowing gcells at the
+Its clock tree and global route ran from that placement. The first global
+route reached no overflow after 13 extra rounds in 16 min, where run 104
+took 30 rounds and 34 min. Its last overflows were single gcells at the
 slices' edges beside the channels (x = 70.7, 238.8 and 421.8 um, among
 others), where earlier runs also found few horizontal tracks beside the
-partitions' M5 rings. It was still running at the landing, so run 106 is
-not yet judged at global route.
+partitions' M5 rings, and none in the margins:
+
+==================  ===========  ===========
+figure              run 104      run 106
+==================  ===========  ===========
+wire length         877,497 um   827,233 um
+M2 usage            35.46%       31.29%
+M4 usage            29.57%       24.39%
+M6 usage            9.47%        11.23%
+M7 usage            6.03%        4.01%
+==================  ===========  ===========
+
+The repair after it was still running at the landing, so run 106 has no
+timing at global route and no flat timing yet.

@@ -130,8 +130,10 @@ Open, in the order they will be worked:
   after six passes at 1,487 violations, three quarters of them on M6, V6 and M7, where run 99 had
   373 after as many passes, all on the lower layers. Most of its repeaters stand in the margins
   (2,190 of 2,787 long-wire buffers), so the nets they break run along the margins on M6. Run
-  106 moves every repeater that the repair puts over a partition into the nearer channel, and
-  at placement all 1,600 long-wire buffers stand in the channels.
+  106 moves every repeater that the repair puts over a partition into the nearer channel. At
+  placement all 1,600 long-wire buffers stand in the channels, and its first global route
+  reached no overflow in 13 extra rounds (run 104: 30) with 6% less wire. Its timing at global
+  route is not known yet.
 - Engine (`runs/engine_clock_channels.rst`). Run 103, the routed ECO of run 101 with the clock
   tree kept inside the channels, is the engine's final database. Its recorded whole sign-off run
   reads -34.1 ps of setup at SS, -27.1 ps of hold at FF (worst on `tp_wdata` inputs) and 40 slew

@@ -90,3 +90,7 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_slice_beats_per_cycle"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 145728

@@ -32,3 +32,7 @@ min = 0.99
 [[goal]]
 figure = "bench_bank_fills_per_cycle"
 min = 0.49
+
+[[goal]]
+figure = "die_area_um2"
+max = 32500

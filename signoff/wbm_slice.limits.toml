@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 58000
 
 [limits]
 ir_drop_pct = 0.5
@@ -27,3 +27,7 @@ uncertainty_ns = [0.008, 0.025]
 [[goal]]
 figure = "bench_slice_beats_per_cycle"
 min = 0.99
+
+[[goal]]
+figure = "die_area_um2"
+max = 22230

@@ -142,7 +142,8 @@ recorded with the runs.
        corrupted PDUs.
      - medium
      - Ring base and size registers refuse a value that makes the ring overlap the pool, with
-       PSLVERR, and keep their old value.
+       PSLVERR, and keep their old value. A POOL_BASE write while the ring of any port is enabled
+       is refused with PSLVERR, and every partition keeps its old POOL_BASE.
      - ``+test=commands``: ring registers that would overlap the pool are refused and keep their
        old value
    * - S6

@@ -204,7 +204,7 @@ with PSLVERR, and changes nothing, in these cases.
 * The core domain is reset while it executes the access. Nothing that the access wrote survives the
   reset.
 * The target refuses it: a write to a read-only register, an unmapped word of a block, a session
-  entry out of range or a ring that overlaps the pool.
+  entry out of range, a ring that overlaps the pool or a POOL_BASE write while a ring is enabled.
 
 Registers
 ---------
@@ -236,8 +236,10 @@ address    name            access  description
                                    event is queued, bit 2 the R2T generator is idle with its
                                    queues empty
 0x008      POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool. A write goes
-                                   to every partition in turn and fails if any refuses it. A read
-                                   returns the engine's copy.
+                                   to every partition in turn and fails if any refuses it. A write
+                                   while the receive ring of any port is enabled (its RING_SIZE is
+                                   not 0) is refused with PSLVERR, and every partition keeps its
+                                   old POOL_BASE. A read returns the engine's copy.
 0x00C      FREE_PAGES      RO      free pages, in the bitmap and in the prefetch queue
 0x010      EVENT           RO      oldest event, removed by the read, 0 when none is queued
 0x014      EVENT_LOST      RO      bits 15:0 events lost since the last read, saturating, cleared
@@ -321,9 +323,10 @@ A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE is checked as a whole ring ag
 held by the slice. It is refused with PSLVERR, and changes nothing, when the size is not a multiple
 of 16, is not 0 but below 256 bytes, is above 16 MiB, or makes a ring of non-zero size overlap the
 64 MiB pool. An accepted write
-sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. POOL_BASE is not checked
-against the ring, so firmware writes it first. A write to RING_RPTR frees the ring words between the
-old and the new value, so firmware only moves it forward and never past RING_WPTR.
+sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. A write to a partition's own
+POOL_BASE is refused while a ring is enabled, as a write to the top's POOL_BASE is. A write to
+RING_RPTR frees the ring words between the old and the new value, so firmware only moves it forward
+and never past RING_WPTR.
 
 The digest bits of CONN_CTRL take effect for the PDUs whose lengths the slice reads after the write.
 A write with bit 31 set also waits until every stage of the slice is empty, which stalls

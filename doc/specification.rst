@@ -498,7 +498,10 @@ time crosses to ``clk`` by a toggle handshake with held data. The APB slave refu
 misaligned addresses, and every access while it sees the core in reset, without involving the core.
 The register file serves the top registers and the session table itself, and reaches the partitions
 over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn
-and fails if any of them refuses it.
+and fails if any of them refuses it. The register file keeps a ring-enabled bit for each port,
+which follows the RING_SIZE writes that the port's slice accepts. While any of the four bits is set,
+a write of POOL_BASE, at the top or in a partition, ends with PSLVERR and reaches no partition,
+because a slice checks only its ring writes against the pool.
 
 The other partitions are 280 to 850 um from the register file, so their cfg bus passes a pipeline
 stage in the channel between the western slices, and that of the eastern slices two more, one in
@@ -1020,7 +1023,8 @@ segment ending inside a CRC word                per-connection CRC residue, merg
 two headers in one beat                         closing and opening header CRC chains in one beat
 interleaved connections on one ring             one ring record for each segment portion
 zero-length final Data-Out                      count-0 fill with the F bit
-Data-Out overwriting ring data                  rings refused where they overlap the page pool
+Data-Out overwriting ring data                  rings refused where they overlap the page pool, POOL_BASE
+                                                refused while a ring is enabled
 APB crossing and separate resets                toggle reload from the other side in reset, PSLVERR while the
                                                 core is in reset
 task context width                              120-bit budget, EDTL at most 16 MiB, session parameters by

@@ -72,6 +72,7 @@ module apb_regs
   localparam logic [7:0] REG_ABORTS = 8'h0A;
   localparam logic [7:0] REG_R2TS = 8'h0B;
   localparam logic [CFG_ADDR_W-1:0] PART_POOL_BASE = 8'h05;
+  localparam logic [CFG_ADDR_W-1:0] PART_RING_SIZE = 8'h02;
 
   // handshake, APB end
   logic req_toggle;
@@ -147,7 +148,10 @@ module apb_regs
   logic region_top;
   logic region_session;
   logic region_engine;
+  logic region_slice;
   logic session_bad;
+  logic [3:0] ring_enabled;
+  logic pool_refused;
 
   logic [31:0] opens;
   logic [31:0] refused;
@@ -176,7 +180,11 @@ module apb_regs
   assign region_top = (op_addr[15:10] == 6'b000000);
   assign region_session = (op_addr[15:10] == 6'b000010);
   assign region_engine = (op_addr[15:10] == 6'b001000);
+  assign region_slice = (op_addr[15:12] == 4'b0001);
   assign session_bad = op_wdata[31] && ((op_wdata[23:0] < 24'd512) || (op_wdata[28:24] == 5'd0) || (op_wdata[28:24] > 5'd16));
+  // A write of POOL_BASE, at the top or in one partition, is refused while any
+  // port's ring is enabled, because the slices check only ring writes against the pool.
+  assign pool_refused = op_write && (|ring_enabled) && ((region_top && reg_word == REG_POOL_BASE) || ((region_slice || region_engine) && op_addr[9:2] == PART_POOL_BASE));
 
   // partition responses
   always_ff @(posedge clk) begin
@@ -232,6 +240,10 @@ module apb_regs
       complete = 1'b1;
       complete_error = 1'b1;
     end
+    if (state == DECODE && pool_refused) begin
+      complete = 1'b1;
+      complete_error = 1'b1;
+    end
     if (state == SESSION && session_done) begin
       complete = 1'b1;
       complete_rdata = op_write ? 32'd0 : session_rdata;
@@ -254,11 +266,11 @@ module apb_regs
             state <= DECODE;
         end
         DECODE: begin
-          if (region_top && reg_word == REG_POOL_BASE)
+          if (region_top && reg_word == REG_POOL_BASE && !pool_refused)
             state <= CFG_ISSUE;
           else if (region_session && !(op_write && session_bad))
             state <= SESSION;
-          else if (!region_top && !region_session)
+          else if (!region_top && !region_session && !pool_refused)
             state <= CFG_ISSUE;
           else
             state <= IDLE;
@@ -326,6 +338,14 @@ module apb_regs
       cfg_addr <= region_top ? PART_POOL_BASE : op_addr[9:2];
       cfg_wdata <= region_top ? {18'd0, op_wdata[13:0]} : op_wdata;
     end
+  end
+
+  // ring enabled bit of each port, following the RING_SIZE writes that its slice accepts
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      ring_enabled <= '0;
+    else if (state == CFG_WAIT && part_rsp_valid && !part_rsp_error && op_write && region_slice && op_addr[9:2] == PART_RING_SIZE)
+      ring_enabled[op_addr[11:10]] <= (op_wdata != 32'd0);
   end
 
   // session table access

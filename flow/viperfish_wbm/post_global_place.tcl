@@ -12,7 +12,11 @@ source $::env(FLOW_ROOT)/common/port_flops.tcl
 # channel west of the engine (run 73), so that its response register sat
 # beside the far stages while its multiplexer stayed in the top region, and
 # the data crossed 400 um twice in one cycle. It is drawn in as well, with the
-# response stage ahead of it.
+# response stage ahead of it. The bitmap's queue of returned pages followed
+# the engine's pf_ port into the channel west of the engine (run 104), 380 um
+# from the bitmap that it writes, and its clock pins there read 98.8 ps of
+# slew, so the free-page logic is drawn in too. Its first register takes the
+# pf_ wire from the engine.
 # Detailed placement legalizes them. A placement region
 # there made the global placer diverge (GPL-0305).
 # Cells are spread evenly by their rank in x. Scaled by position, the cells
@@ -28,10 +32,10 @@ lassign [die_box] llx lly urx ury
 set west [expr { round(($llx + 4.0 + 33.25 + 4.0) * $dbu) }]
 set east [expr { round(($llx + 4.0 + 54.0 + 12.0 - 1.0) * $dbu) }]
 
-foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top } {
+foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top u_free_pages } {
   set cells {}
   foreach inst [$block getInsts] {
-    if { [string match $module/* [$inst getName]] } {
+    if { [string match $module/* [$inst getName]] && ![[$inst getMaster] isBlock] } {
       lappend cells $inst
     }
   }
@@ -166,5 +170,18 @@ foreach side { mid west east } {
   utl::info FLW 957 [format "far-slice stages: %d cells drawn into %.1f-%.1f um" $count \
     [expr { $low / double($dbu) }] [expr { $high / double($dbu) }]]
 }
+
+# buffers of the timing-driven placement
+# The placer's own repair put 675 buffers over the partitions (run 106), which
+# legalization moved into the margin rows, where run 104's detailed route
+# could not clear M6 and M7. They go to the nearer channel, as the repair's
+# repeaters do.
+set kept [dict create]
+foreach inst [$block getInsts] {
+  if { ![regexp {(^|/)place[0-9]+$} [$inst getName]] } {
+    dict set kept [$inst getName] 1
+  }
+}
+channel_repeaters $block $kept $::env(CHANNEL_BLOCKS)
 
 source $::env(FLOW_ROOT)/common/scan_stitch.tcl

@@ -66,6 +66,67 @@ foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top u_free_pages } {
     [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
 }
 
+# buffers between drawn cells
+# The placer buffers nets before the draw, and such a buffer stayed where its
+# net had been: 50 of run 99's 93 top-level buffers on drawn nets stood
+# outside the band, one of them 44 um west of its driver. A top-level buffer
+# or inverter whose every other pin belongs to a drawn cell goes to the mean
+# of those pins, in three rounds for chains.
+set drawn_prefixes { u_event_queue/ u_r2t_gen/ u_apb_regs/ u_rsp_top/ u_free_pages/ }
+set followers 0
+for { set round 0 } { $round < 3 } { incr round } {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [string first / $name] >= 0 || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]
+         || [$inst getPlacementStatus] ne "PLACED" } {
+      continue
+    }
+    lassign [$inst getLocation] old_x old_y
+    if { $old_x >= $west && $old_x <= $east } {
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    set drawn 1
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net getSigType] ni {SIGNAL} } {
+        continue
+      }
+      if { [llength [$net getBTerms]] > 0 } {
+        set drawn 0
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if { $other_inst eq $inst } {
+          continue
+        }
+        set other_name [$other_inst getName]
+        lassign [$other_inst getLocation] other_x other_y
+        set in_band [expr { $other_x >= $west && $other_x <= $east }]
+        set prefix_ok 0
+        foreach prefix $drawn_prefixes {
+          if { [string match $prefix* $other_name] } {
+            set prefix_ok 1
+          }
+        }
+        if { !$prefix_ok && !([string first / $other_name] < 0 && $in_band) } {
+          set drawn 0
+        }
+        set sum_x [expr { $sum_x + $other_x }]
+        set sum_y [expr { $sum_y + $other_y }]
+        incr count
+      }
+    }
+    if { $drawn && $count > 0 } {
+      $inst setLocation [expr { round($sum_x / $count) }] [expr { round($sum_y / $count) }]
+      incr followers
+    }
+  }
+}
+utl::info FLW 960 "band: $followers top-level buffers drawn to the cells they connect"
+
 # even density in the band
 # The draw keeps each cell's y, and the placer had packed the top's logic
 # between y 35 and 80 um, so detailed placement filled the band's rows there

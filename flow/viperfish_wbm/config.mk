@@ -127,6 +127,10 @@ export MAX_WIRE_LENGTH = 150
 # the margins (flow/common/wire_length.tcl, run 106)
 export CHANNEL_BLOCKS = wbm_slice wbm_engine
 export ENABLE_RESISTANCE_AWARE = 1
+# Extraction read the wire capacitance of the R2T generator's nets in the top
+# region 27% above the global-route estimate (run 99), which cost a path there
+# 70 ps between global and detailed route, so the repairs keep 30 ps of setup
+export SETUP_SLACK_MARGIN = 30
 
 # The detailed route was down to 3 violations by its 22nd pass and held 1 from
 # the 31st to the 41st (run 96), and the router writes its database only at

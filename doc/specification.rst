@@ -105,6 +105,66 @@ synthesis). It is a package constant because a hardened block is instantiated wi
 overrides. There are 128 tasks a bank, 512 in all. The bank of a task is ``task mod BANKS`` and its
 row in the bank is ``task / BANKS``.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The table gives the cells and flops of each unit in the synthesized netlists of the flow's base
+runs, before the scan swap, as ``make unit-cells`` counts them (slice and engine of the frozen RTL,
+the top of commit a1a9ce4). Instances of one module are added together, so ``u_bank`` holds the four
+banks of the engine. Memories and the top's five partition instances count as one cell each.
+
+=========  ==================  ======  =====
+level      unit                cells   flops
+=========  ==================  ======  =====
+slice      ``u_stage``         14,946  3,759
+slice      ``u_crc``           11,824  1,101
+slice      ``u_header``        6,479   725
+slice      ``u_bw``            6,186   1,327
+slice      ``u_cfg``           4,811   703
+slice      ``u_delin``         4,272   394
+slice      ``u_runs``          4,250   759
+slice      ``u_conn``          2,600   616
+slice      ``u_ingress``       2,508   619
+slice      total               57,885  10,005
+engine     ``u_bank`` (four)   19,479  3,700
+engine     ``u_ctrl``          5,887   1,478
+engine     ``u_xbar``          2,413   475
+engine     ``u_port0`` to 3    8,004   2,728
+engine     total               35,795  8,384
+top        ``u_free_pages``    4,148   320
+top        ``u_r2t_gen``       3,470   877
+top        ``u_apb_regs``      2,091   392
+top        ``u_event_queue``   1,509   313
+top        other               1,156   367
+top        total               12,374  2,269
+=========  ==================  ======  =====
+
+The slice carries the 128-bit beat with its strobes through every stage, so a tenth of its cells
+are flops of that width: the skid buffer, the 16 staging entries of 16 bytes with strobes, the
+output register and its skid buffer, and the pipeline registers between them. The staging
+rotator, the two rotation paths of the BHS and the CRC32C units, each taking four words a cycle
+with a closing and an opening chain for the header, are wide XOR and multiplexer trees. The
+estimate of 20,000 counted the functions but not that width, so the slice is near 58,000. In the
+engine the banks' read-modify-write pipelines with forwarding from every write in flight, and the
+eight-entry lookup and fill queues of each port, take 27,000 of the 35,795 cells, against 22,000
+estimated for the whole partition.
+
+The bank count was tried at 2 and 8 by synthesis only (``make trial-banks``, which copies the RTL
+with ``BANKS`` changed and synthesizes the engine):
+
+=====  ======  ======  ========
+BANKS  cells   flops   memories
+=====  ======  ======  ========
+2      24,410  6,358   6
+4      35,795  8,384   12
+8      58,428  12,662  24
+=====  ======  ======  ========
+
+The design keeps four banks. Four give the four banks, the 4x4 crossbar and the 26 SRAMs of the
+requirements, and each port's lookups spread over as many banks as there are slices. Two banks
+would halve the fill rate available to four ports, and eight would need a second crossbar stage
+each way and 24 SRAMs in an engine whose width is set by its memory columns.
+
 Clocks
 ------
 

@@ -129,6 +129,70 @@ close $handle
 file rename -force $clock_file.part $clock_file
 puts [format "write views: mean clock arrival %.2f ps at %s" $mean $corner]
 
+# mean arrival at the port registers, those that meet a port through buffers
+# and inverters only, for a top trunk that balances the boundary's registers
+proc through_buffers { cell } {
+  regexp {^(BUF|INV|HB)} [get_property $cell ref_name]
+}
+set port_clocks [dict create]
+foreach port [get_ports -filter "direction==input"] {
+  set frontier [get_nets -quiet [get_full_name $port]]
+  for { set depth 0 } { $depth < 8 && [llength $frontier] } { incr depth } {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if { [through_buffers $cell] } {
+          lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+        } elseif { [regexp {^(SDF|DFF)} [get_property $cell ref_name]] && [get_property $pin lib_pin_name] eq "D" } {
+          dict set port_clocks [get_full_name $cell]/CLK 1
+        }
+      }
+    }
+    set frontier $next
+  }
+}
+foreach port [get_ports -filter "direction==output"] {
+  set net [get_nets -quiet [get_full_name $port]]
+  for { set depth 0 } { $depth < 8 && $net ne "" } { incr depth } {
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if { [llength $driver] != 1 } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    if { [regexp {^(SDF|DFF)} [get_property $cell ref_name]] } {
+      dict set port_clocks [get_full_name $cell]/CLK 1
+      break
+    }
+    if { ![through_buffers $cell] } {
+      break
+    }
+    set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==input"]]
+  }
+}
+set sum 0.0
+set counted 0
+foreach name [dict keys $port_clocks] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" } {
+    continue
+  }
+  set time [get_property $pin arrival_max_rise]
+  if { [string is double -strict $time] } {
+    set sum [expr { $sum + $time }]
+    incr counted
+  }
+}
+if { $counted == 0 } {
+  fail "no port register with a clock arrival"
+}
+set ports_file $views/${level}_${corner}_ports.txt
+set handle [open $ports_file.part w]
+puts $handle [format "clk %.2f" [expr { $sum / $counted }]]
+close $handle
+file rename -force $ports_file.part $ports_file
+puts [format "write views: mean clock arrival %.2f ps at %d port registers at %s" [expr { $sum / $counted }] $counted $corner]
+
 # each view is renamed into place once complete, since a running top flow
 # may read it at any stage
 set view $views/${level}_$corner.lib

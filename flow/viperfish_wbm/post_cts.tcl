@@ -33,10 +33,11 @@ proc view_insertion { libs master } {
   utl::error FLW 984 "no Liberty view of $master among $libs"
 }
 
-# TRUNK_BALANCE mean balances to the registers' mean arrival, which the
-# views write beside their Liberty
-proc view_mean { master corner } {
-  set file $::env(PARTITION_VIEWS)/${master}_${corner}_clock.txt
+# TRUNK_BALANCE mean balances to the registers' mean arrival, and ports to
+# the mean arrival of the port registers, which the views write beside their
+# Liberty
+proc view_mean { master corner { kind clock } } {
+  set file $::env(PARTITION_VIEWS)/${master}_${corner}_$kind.txt
   if { ![file readable $file] } {
     utl::error FLW 995 "no mean clock arrival of $master at $file"
   }
@@ -55,10 +56,12 @@ foreach pin $::partition_clocks {
   if { ![dict exists $insertion $master] } {
     if { $::env(TRUNK_BALANCE) eq "mean" } {
       dict set insertion $master [view_mean $master $corner]
+    } elseif { $::env(TRUNK_BALANCE) eq "ports" } {
+      dict set insertion $master [view_mean $master $corner ports]
     } elseif { $::env(TRUNK_BALANCE) eq "latest" } {
       dict set insertion $master [view_insertion $libs $master]
     } else {
-      utl::error FLW 997 "TRUNK_BALANCE is '$::env(TRUNK_BALANCE)', neither mean nor latest"
+      utl::error FLW 997 "TRUNK_BALANCE is '$::env(TRUNK_BALANCE)', none of mean, ports and latest"
     }
     utl::info FLW 985 [format "clock trunk: %s insertion %.1f ps at %s (%s)" $master \
       [dict get $insertion $master] $corner $::env(TRUNK_BALANCE)]

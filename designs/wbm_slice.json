@@ -73,7 +73,10 @@
       "+test=reset_apb",
       "+test=reset_both",
       "+test=reset_phase",
-      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=pool_dry",
+      "+test=credits",
+      "+test=tags"
     ],
     "instance": "dut.u_slice0"
   },

@@ -119,8 +119,13 @@ which must be at least 0.99, and its activity gives the power figures.
        one cycle a beat, ring records of interleaved connections, data and header digest errors, a
        full ring, Data-Out PDUs whose tag or length is out of range, ring registers that overlap the
        pool, unmapped, misaligned and read-only accesses, then a command PDU withdrawn inside its
-       BHS at a segment end and a 256-byte ring held full on every port
-     - passes at 4786358
+       BHS at a segment end and a 256-byte ring held full on every port, then POOL_BASE written
+       while rings are enabled (all four, then one): refused with PSLVERR, POOL_BASE of the top,
+       every slice and the engine unchanged, placed data and ``ho_addr`` on the old pool, a ring
+       inside the refused pool taken and one moved into the old pool refused; once every ring is
+       disabled the write is taken and data is placed on the new pool
+     - passes on the RTL of 59c9e6b, and fails on that of fe5aa24 at the first refused POOL_BASE
+       write, which that RTL takes
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384
@@ -149,6 +154,29 @@ which must be at least 0.99, and its activity gives the power figures.
    * - ``+test=reset_random``
      - a random start state, then resets of random kind and place
      - passes at b529e53
+   * - ``+test=pool_dry``
+     - the deepest pool that legal traffic reaches: every slot of all 512 task indices takes a page
+       (FREE_PAGES 8,192), each task's R2T into its second window waits for its slot 0 and follows
+       the release of its first page, then 508 aborts back to back return every page through the
+       fence. The pool cannot run dry: a slot holds one page at a time, so the slots hold at most
+       8,192 of the 16,384 pages and the fence 8 more, and the R2T generator's wait for a free
+       page is never reached
+     - passes on the RTL of 59c9e6b
+   * - ``+test=credits``
+     - 32 tasks of one bank served back to back (four one-page R2Ts each, answered on all ports at
+       once), so that the four task-port credits run out between services; then a slice held by
+       ``bw_ready`` keeps the fence full (FENCE_PAGES 8, FREE_PAGES 16,368), an abort walk waits
+       for room, and the reopening of an aborted task queues behind it with no R2T until
+       ``bw_ready`` rises. Between two waits for a read response the generator issues at most four
+       operations (the context writes that end one service and the context reads that start the
+       next), so it never waits for a credit in a state that issues
+     - passes on the RTL of 59c9e6b
+   * - ``+test=tags``
+     - every lookup tag of every slice in use: with ``bw_ready`` low a Data-Out PDU comes as
+       eight-byte segments of one staging word and one run portion each, 10 to 18 of them up to a
+       page boundary, then a beat that crosses it as the first beat of a run (two tags at once) or
+       as its second; catches a slice that loses one tag
+     - passes on the RTL of 59c9e6b
    * - counters near wrap
      - fence counts near their wrap before an abort, at the top (the engine bench covers it in
        ``+test=fence`` and ``+test=abort``)
@@ -266,8 +294,12 @@ viperfish_wbm  27 of 30     19 of 20      99.92% (2,414 of        98.88% (1,058 
 
 The slice is covered through the top bench. At the top, the lines not covered are the default arm
 of the R2T generator's state machine, which only an unused state encoding reaches. The branches not
-covered are that arm and the wait of the eleven R2T generator states that issue on the task port,
-because no run exhausts the four task-port credits or allocates a page while none is available.
+covered are that arm and the wait of the eleven R2T generator states that issue on the task port
+and the allocation that waits for a free page. No legal input reaches either wait.
+``+test=credits`` runs the credits out, but between two waits for a read response the generator
+issues at most four operations, so it never needs a credit while none is back. ``+test=pool_dry``
+takes every slot of every task, but a slot holds one page at a time, so the slots and the fence
+hold at most 8,200 of the 16,384 pages and a free page is always there.
 
 The benches printed ``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
 ``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.

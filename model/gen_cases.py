@@ -48,6 +48,7 @@ OP_RELEASE_ONE = 0x1B
 OP_FLOOD = 0x1C
 OP_FLOOD_EVENTS = 0x1D
 OP_PAGES = 0x1E
+OP_WITHDRAW = 0x1F
 
 # segment list entries
 SEG_DATA = 0
@@ -86,7 +87,9 @@ DATA_ERRORS = 0x0B
 RECORDS = 0x0C
 MISSES = 0x0D
 PROTOCOL = 0x0E
+SLICE_POOL_BASE = 0x05
 CONN_CTRL = 0x40
+ENGINE_POOL_BASE = 0x05
 ENGINE_FILLS_DROPPED = 0x08
 ENGINE_RELEASES_STALE = 0x09
 ENGINE_LOOKUPS = 0x0A
@@ -138,6 +141,10 @@ class Run:
         self.ring_taken = [0] * 4
         self.digests = {}
         self.pending_rounds = {}
+        # a core reset disables every ring and clears POOL_BASE
+        self.ring_sizes = [0] * 4
+        self.pool_base = 0
+        self.records_unknown = False
 
     def lookup(self, index, gen, page_index):
         task = self.engine.tasks.get(index)
@@ -163,7 +170,25 @@ class Run:
                      (0, 4), (0, 32), (expect, 32), (mask, 32)))
 
     def pool(self, base):
+        """An accepted write of POOL_BASE. A write while the ring of any port is enabled is refused
+        (pool_refused), so firmware disables every ring before it moves the pool."""
+        assert not any(self.ring_sizes), "POOL_BASE written while a ring is enabled"
         self.op(line((OP_POOL, 8), (base, 14)))
+        self.pool_base = base
+
+    def pool_refused(self, base):
+        """A write of POOL_BASE while a ring is enabled ends with PSLVERR, and every partition
+        keeps its old POOL_BASE."""
+        assert any(self.ring_sizes) and base != self.pool_base
+        self.apb_write(REG_POOL_BASE, base, expect_error=True)
+        self.pool_reads()
+
+    def pool_reads(self):
+        """POOL_BASE of the top (the engine's copy), of every slice and of the engine."""
+        self.apb_read(REG_POOL_BASE, self.pool_base)
+        for port in range(4):
+            self.apb_read(slice_reg(port, SLICE_POOL_BASE), self.pool_base)
+        self.apb_read(ENGINE_BASE + 4 * ENGINE_POOL_BASE, self.pool_base)
 
     def session(self, port, conn, burst, outstanding_limit):
         self.engine.session(port, conn, burst, outstanding_limit)
@@ -182,6 +207,7 @@ class Run:
 
     def ring(self, port, base, size, consume=True):
         self.slices[port].ring_on = size != 0
+        self.ring_sizes[port] = size
         self.op(line((OP_RING, 8), (port, 2), (int(consume), 1), (0, 5), (base, 40), (size, 25)))
 
     def ring_hold(self, port, hold):
@@ -228,6 +254,19 @@ class Run:
 
     def wait(self, cycles):
         self.op(line((OP_WAIT, 8), (cycles, 32)))
+
+    def withdraw(self):
+        """The bench's withdrawn-record phase of the commands run, which ends with every ring
+        disabled."""
+        self.op(line((OP_WITHDRAW, 8)))
+        for model in self.slices:
+            model.ring_on = False
+            # a NOP-Out cut inside its BHS and four more, on a connection not stopped
+            model.counters["pdus"] += 5
+        self.ring_sizes = [0] * 4
+        # its records are cut at the record limit of a 256-byte ring, which the bench checks
+        # record by record; the model does not count them
+        self.records_unknown = True
 
     def window(self, start):
         self.op(line((OP_WINDOW, 8), (int(start), 1)))
@@ -276,6 +315,8 @@ class Run:
             for index, name in ((PDUS, "pdus"), (PLACED, "placed"),
                                 (HEADER_ERRORS, "header_errors"), (DATA_ERRORS, "data_errors"),
                                 (RECORDS, "records"), (MISSES, "misses"), (PROTOCOL, "protocol")):
+                if name == "records" and self.records_unknown:
+                    continue
                 self.apb_read(slice_reg(port, index), model.counters[name])
         self.apb_read(ENGINE_BASE + 4 * ENGINE_LOOKUPS,
                       sum(model.counters["lookups"] for model in self.slices))
@@ -930,9 +971,12 @@ def build_commands(seed=3):
     run.ring_drain()
     run.events()
 
-    # ring registers that would overlap the pool are refused and keep their old value
+    # ring registers that would overlap the pool are refused and keep their old value; firmware
+    # disables every ring before it moves the pool
     run.mark(5)
     run.counters()
+    for port in range(4):
+        run.ring(port, 0, 0)
     run.pool(2)
     pool_low = 2 << 26
     pool_high = 3 << 26
@@ -956,6 +1000,8 @@ def build_commands(seed=3):
     run.apb_write(slice_reg(3, RING_BASE_HI), 1)
     run.apb_write(slice_reg(3, RING_SIZE), (16 << 20) + 16, expect_error=True)
     run.apb_read(slice_reg(3, RING_SIZE), 8 << 20)
+    run.ring_sizes[2] = 0
+    run.ring_sizes[3] = 8 << 20
 
     # unmapped, misaligned and read-only accesses
     run.apb_read(slice_reg(0, 0x3F), 0, expect_error=True)
@@ -978,6 +1024,57 @@ def build_commands(seed=3):
     run.apb_read(REG_STATUS, 0x3, mask=0x3)
     run.flood_events(0xF, 12)
     run.apb_read(REG_STATUS, 0x1, mask=0x3)
+    run.counters()
+
+    # a command PDU withdrawn inside its BHS and a 256-byte ring held full on every port (the
+    # bench builds this phase); it ends with every ring disabled
+    run.withdraw()
+
+    # POOL_BASE is refused while the ring of any port is enabled, and every partition keeps its
+    # old base: placement, hand-off addresses and the slices' ring checks stay on the old pool.
+    # Once every ring is disabled the write is taken.
+    run.mark(9)
+    old_pool = run.pool_base
+    new_pool = 5
+    far = [0x30000000 + port * 0x100000 for port in range(4)]
+    for port in range(4):
+        run.ring(port, far[port], 4096)
+    run.pool_refused(new_pool)
+    task = 40
+    for port in range(4):
+        run.open(task + port, port, 2, 3000 + 4 * port)
+        run.answer(task + port, pdu_size=1024)
+        run.flush(port, 2, random_cuts(run, run.remaining(port, 2), 200, 900))
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    # the slices still check a ring against the old pool: a ring inside the refused pool is taken,
+    # and a move into the old pool is refused
+    run.ring(0, new_pool << 26, 4096)
+    run.apb_write(slice_reg(1, RING_BASE_LO), (old_pool << 26) + 0x1000, expect_error=True)
+    run.apb_read(slice_reg(1, RING_BASE_LO), far[1])
+    # one enabled ring is enough to refuse it
+    for port in (0, 1, 3):
+        run.ring(port, 0, 0)
+    run.pool_refused(new_pool)
+    run.ring(2, 0, 0)
+    run.pool(new_pool)
+    run.pool_reads()
+    # placement at the new base, and rings outside it again
+    for port in range(4):
+        run.ring(port, far[port], 4096)
+    for port in range(4):
+        run.open(task + 4 + port, port, 2, 5000 + 4 * port)
+        run.answer(task + 4 + port, pdu_size=2048)
+        run.nop(port, 2, dsl=20 + 4 * port)
+        run.flush(port, 2, random_cuts(run, run.remaining(port, 2), 200, 900))
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    run.ring_drain()
+    for index in range(task, task + 8):
+        run.abort(index)
+    run.wait_free()
     run.counters()
     return run
 
@@ -1365,6 +1462,224 @@ def build_backpressure(seed=6):
 
 
 
+def data_out(run, index, offset, dsl, final, r2tsn):
+    """One Data-Out PDU of a task, for runs that answer part of an R2T."""
+    task = run.engine.tasks[index]
+    return run.add_pdu(Pdu(task.port, task.conn, OP_DATA_OUT, final=final, dsl=dsl, itt=task.itt,
+                           task=index, r2tsn=r2tsn, datasn=offset // MAX_DATA_SEGMENT,
+                           offset=offset, key=task.itt))
+
+
+def build_pool_dry(seed=12):
+    """The pool at its deepest. A slot holds one page at a time, so 512 tasks of 16 slots hold at
+    most 8,192 of the 16,384 pages, and the fence 8 more: the pool cannot run dry with legal
+    traffic. Every slot of every task index takes a page here, each task's R2T past its first
+    window waits for its slot 0, and a release lets it go on."""
+    run = Run("pool_dry", seed)
+    run.pressure(release_delay=20)
+    setup_connections(run, range(4), range(4), burst=1 << 20, outstanding=16)
+
+    # every task index opened with a 64 KiB first R2T over its sixteen slots; the second R2T needs
+    # slot 0 again, for the next window
+    run.mark(1)
+    for index in range(512):
+        run.open(index, index % 4, (index // 4) % 4, WINDOW + PAGE + 4 * (index % 64))
+    run.wait_r2t(511, 1, timeout=400000)
+    run.wait(300)
+    assert run.engine.free_pages == 16384 - 8192
+    run.apb_read(REG_FREE_PAGES, run.engine.free_pages)
+    run.apb_read(ENGINE_BASE + 4 * ENGINE_FENCE_PAGES, 0)
+    run.op(line((OP_CHECK_R2TS, 8)))
+    for index in (0, 1, 2, 3, 255, 511):
+        run.r2t_count(index, 1)
+
+    # on each port one task writes its first page; its hand-off and release let the task's next
+    # R2T take slot 0 for the second window while R2T 0 is still outstanding
+    run.mark(2)
+    tasks = [508, 1, 258, 3]
+    for port, index in enumerate(tasks):
+        data_out(run, index, 0, PAGE, False, 0)
+        run.flush(port, run.engine.tasks[index].conn)
+    run.start()
+    run.wait_ports()
+    for index in tasks:
+        run.wait_ho(index, 1)
+        run.wait_r2t(index, 2)
+    run.wait(300)
+    for index in tasks:
+        assert len(run.engine.tasks[index].r2ts) == 2
+    # four pages released and four taken for the second window
+    assert run.engine.free_pages == 16384 - 8192
+    run.apb_read(REG_FREE_PAGES, run.engine.free_pages)
+
+    # the rest of R2T 0, then every later R2T, each planned once the slots that it needs are
+    # released
+    for port, index in enumerate(tasks):
+        for offset in range(PAGE, WINDOW, MAX_DATA_SEGMENT):
+            size = min(MAX_DATA_SEGMENT, WINDOW - offset)
+            data_out(run, index, offset, size, offset + size == WINDOW, 0)
+        run.pending_rounds[(index, run.engine.tasks[index].gen)] = 1
+    while True:
+        more = False
+        for port, index in enumerate(tasks):
+            model_task = run.engine.tasks[index]
+            while run.pending_rounds[(index, model_task.gen)] < len(model_task.r2ts):
+                run.answer(index)
+                more = True
+            conn = model_task.conn
+            run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 1448, 8948))
+        if not more:
+            break
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    for index in tasks:
+        assert run.engine.tasks[index].next_offset == run.engine.tasks[index].edtl
+    run.apb_read(REG_FREE_PAGES, run.engine.free_pages)
+
+    # every other task ends by an abort, back to back, and every page comes back
+    run.mark(3)
+    for index in range(512):
+        if index not in tasks:
+            run.abort(index)
+    run.wait_free(timeout=200000)
+    run.counters()
+    return run
+
+
+def build_credits(seed=14):
+    """Task-port traffic: many tasks of one bank served back to back while every slice looks up
+    in that bank, then abort walks that wait for a full fence while the next services queue
+    behind them."""
+    run = Run("credits", seed)
+    rng = run.random
+    run.pressure(release_delay=10)
+    setup_connections(run, range(4), range(4), burst=PAGE, outstanding=4)
+
+    # 32 tasks of bank 0, each OPEN planning four one-page R2Ts; the answers complete R2Ts and
+    # release pages on all ports at once, so completion and slot-free events follow each other
+    run.mark(1)
+    tasks = []
+    for number in range(32):
+        index = 4 * number
+        port = number % 4
+        conn = (number // 4) % 4
+        run.open(index, port, conn, 4 * PAGE - 4 * rng.randrange(0, 64))
+        tasks.append((index, port, conn))
+    for round_index in range(4):
+        for index, port, conn in tasks:
+            run.answer(index, pdu_size=PAGE)
+    for port in range(4):
+        pending = {conn: run.remaining(port, conn) for conn in range(4)}
+        while any(pending.values()):
+            conn = rng.choice([conn for conn in range(4) if pending[conn]])
+            length = min(pending[conn], rng.randint(1448, 8948))
+            run.segment(port, conn, length)
+            pending[conn] -= length
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    for index, port, conn in tasks:
+        run.abort(index)
+    run.wait_free()
+
+    # a held slice keeps the fence full: bw_ready stays low while port 0 writes a page of task
+    # 128, so the pages that the aborts of tasks 132 and 136 free wait in the fence, the abort
+    # walk of task 140 waits for room, and the reopening of 132 and the R2T completions queue
+    # behind it in the bank's order
+    run.mark(2)
+    held = [128, 132, 136, 140]
+    for number, index in enumerate(held):
+        run.open(index, number, 0, 4 * PAGE)
+    for index in held:
+        run.wait_r2t(index, 4)
+    run.wait(200)
+    run.pressure(bw=0, release_delay=10)
+    run.answer(128, pdu_size=PAGE)
+    run.flush(0, 0)
+    run.start(0x1)
+    run.wait(300)
+    for index in held[1:]:
+        run.abort(index)
+    run.open(132, 1, 0, 2 * PAGE)
+    run.wait(500)
+    # eight pages held, the other four of task 140 still in its slots, none of them free
+    run.apb_read(ENGINE_BASE + 4 * ENGINE_FENCE_PAGES, 8)
+    run.apb_read(REG_FREE_PAGES, 16384 - 16)
+    run.r2t_count(132, 0)
+    run.pressure(release_delay=10)
+    run.wait_ports(0x1)
+    run.wait_r2t(132, 2)
+    for number in range(3):
+        run.answer(128, pdu_size=PAGE)
+    run.answer(132, pdu_size=PAGE)
+    run.answer(132, pdu_size=PAGE)
+    run.flush(0, 0, random_cuts(run, run.remaining(0, 0), 1448, 8948))
+    run.flush(1, 0, random_cuts(run, run.remaining(1, 0), 1448, 8948))
+    run.start(0x3)
+    run.wait_ports(0x3)
+    run.wait_idle()
+    run.abort(128)
+    run.abort(132)
+    run.wait_free()
+    run.counters()
+    return run
+
+
+def build_tags(seed=13):
+    """Every lookup tag of a slice in use. While bw_ready is low nothing is written, so each run
+    portion keeps its tag until its last word is accepted. A Data-Out PDU is sent as eight-byte
+    segments, one run portion and one staging word each, up to a page boundary, then a beat
+    that crosses it: as the first beat of a new run it takes two tags at once, or it follows one
+    beat of its run. The number of single-word run portions before the crossing runs from 10 to
+    18, past the 16 tags and the 16 staging entries."""
+    run = Run("tags", seed)
+    run.pressure()
+    rounds = [(shape, singles) for shape in ("first", "second") for singles in range(10, 19)]
+    for port in range(4):
+        for conn in range(len(rounds)):
+            # lane 4: data byte at buffer offset b travels in lane (b + 8) mod 16, so an
+            # eight-byte segment fills half of one buffer word and the beat at 4088 crosses 4096
+            run.conn(port, conn, True, True, lane=4)
+            run.session(port, conn, 2 * PAGE, 1)
+    task = 0
+    for conn, (shape, singles) in enumerate(rounds):
+        run.mark(conn + 1)
+        tasks = []
+        cuts = {}
+        for port in range(4):
+            index = task + port
+            run.open(index, port, conn, 2 * PAGE)
+            pdus = run.answer(index)
+            assert len(pdus) == 1 and pdus[0].dsl == 2 * PAGE
+            # 48 bytes of BHS and 4 of header digest come before the data
+            crossing = PAGE - 8 if shape == "first" else PAGE - 16
+            first = 52 + crossing - 8 * singles
+            cuts[port] = ([8] * singles + [16 if shape == "first" else 24])
+            run.segment(port, conn, first)
+            tasks.append(index)
+        task += 4
+        run.start()
+        run.wait_ports()
+        run.wait(100)
+        run.pressure(bw=0)
+        for port in range(4):
+            for length in cuts[port]:
+                run.segment(port, conn, length)
+            run.segment(port, conn, run.remaining(port, conn))
+        run.start()
+        run.wait(300)
+        run.pressure()
+        run.wait_ports()
+        run.wait_idle()
+        for index in tasks:
+            assert run.engine.tasks[index].handoffs and len(run.engine.tasks[index].handoffs) == 2
+            run.abort(index)
+    run.wait_free()
+    run.counters()
+    return run
+
+
 def traffic(run, ports, first_task, tasks_per_port, rng, conns=(0, 1, 2)):
     """Data-Out tasks and ringed PDUs on every port, cut into random segments."""
     task = first_task
@@ -1554,6 +1869,9 @@ BUILDERS = {
     "abort": build_abort,
     "largest": build_largest,
     "backpressure": build_backpressure,
+    "pool_dry": build_pool_dry,
+    "credits": build_credits,
+    "tags": build_tags,
     "reset_core": build_reset_core,
     "reset_apb": build_reset_apb,
     "reset_both": build_reset_both,

@@ -290,6 +290,7 @@ module viperfish_wbm_tb;
   localparam int WITHDRAW_CONN = 50;
   localparam int WITHDRAW_RING = 256;
   bit withdraw_on [4];
+  bit withdraw_done;
   byte unsigned withdraw_image [4][$];
   int withdraw_lengths [4][$];
   int withdraw_offset [4];
@@ -1628,6 +1629,11 @@ module viperfish_wbm_tb;
             fail($sformatf("task %0d has had %0d R2Ts, expected %0d by now", op[119:111],
                            t_r2t_count[int'(op[119:111])], op[110:95]));
         end
+        // the withdrawn-record phase where the case places it, so that later ops follow it
+        OP_WITHDRAW: begin
+          withdraw_phase();
+          withdraw_done = 1'b1;
+        end
         OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
                                             int'(op[66:51]));
@@ -2397,6 +2403,7 @@ module viperfish_wbm_tb;
     replay_value = 32'h0;
     probe_count = 0;
     apb_resets = 0;
+    withdraw_done = 1'b0;
     test_name = "workload";
     case_dir = "tests/cases";
     void'($value$plusargs("cases=%s", case_dir));
@@ -2517,7 +2524,7 @@ module viperfish_wbm_tb;
     repeat (300) @(posedge clk);
 
     run_ops();
-    if (test_name == "commands")
+    if (test_name == "commands" && !withdraw_done)
       withdraw_phase();
     if (window_armed)
       report_window();

@@ -37,6 +37,7 @@ package wbm_tb_pkg;
   localparam int OP_FLOOD = 8'h1C;
   localparam int OP_FLOOD_EVENTS = 8'h1D;
   localparam int OP_PAGES = 8'h1E;
+  localparam int OP_WITHDRAW = 8'h1F;
 
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;

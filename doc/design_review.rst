@@ -145,7 +145,7 @@ recorded with the runs.
        PSLVERR, and keep their old value. A POOL_BASE write while the ring of any port is enabled
        is refused with PSLVERR, and every partition keeps its old POOL_BASE.
      - ``+test=commands``: ring registers that would overlap the pool are refused and keep their
-       old value
+       old value, and POOL_BASE written while a ring is enabled is refused and changes no partition
    * - S6
      - An OPEN with an EDTL of exactly 16 MiB is legal, but 16 MiB does not fit the 24-bit EDTL and
        offset fields.

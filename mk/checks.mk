@@ -111,9 +111,9 @@ flat-timing-%: $(flat_inputs)
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat/$*.log 2>&1; \
 	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat/$*.log; exit $$status
 
-# flat timing at the top's global route, to judge a top run before its
-# detailed route: the router's estimated parasitics of the top, the routed
-# partitions' sign-off netlists and SPEFs
+# flat timing and boundary skew at the top's global route, to judge a top run
+# before its detailed route: the router's estimated parasitics of the top, the
+# routed partitions' sign-off netlists and SPEFs
 FLAT_GRT_ODB ?= $(call check_base,viperfish_wbm)/5_1_grt.odb
 FLAT_GRT := $(CHECKS_DIR)/flat-grt/viperfish_wbm
 flat_grt_netlists = $(foreach level,wbm_slice wbm_engine,$(level)=build/signoff/$(level)/layout/final.v) viperfish_wbm=$(FLAT_GRT).v
@@ -132,7 +132,7 @@ flat-timing-grt-%: $(FLAT_GRT).spef
 	@for level in wbm_slice wbm_engine; do \
 	  test -f build/signoff/$$level/layout/final.v || { echo "flat timing: no routed $$level in build/signoff"; exit 1; }; \
 	done
-	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) WORK=$(CHECKS_DIR)/flat-grt/liberty-$* SECTIONS=slack JUDGE_SLACK=0 \
+	MODE=$(firstword $(subst -, ,$*)) CORNER=$(lastword $(subst -, ,$*)) WORK=$(CHECKS_DIR)/flat-grt/liberty-$* SECTIONS='slack skew' JUDGE_SLACK=0 JUDGE_SKEW=0 \
 	  NETLISTS='$(flat_grt_netlists)' SPEFS='$(call flat_grt_spefs,$(lastword $(subst -, ,$*)))' \
 	  sta -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/flat_timing.tcl > $(CHECKS_DIR)/flat-grt/$*.log 2>&1; \
 	  status=$$?; grep -v "^Warning" $(CHECKS_DIR)/flat-grt/$*.log; exit $$status

@@ -14,6 +14,11 @@ ECO_GATE_CELL ?= ICGx5_ASAP7_75t_L
 ECO_SLEW_MARGIN ?= 10
 ECO_SETUP_MARGIN ?= 5
 ECO_SETUP_SEQUENCE ?= vt_swap,sizeup
+# At the top a resized cell loses the wires of its nets, and the incremental
+# global route sent one of them 7.8 times its length around the bitmap, where
+# 871 rerouted nets met in the top region (run 102, -256.8 ps). The top's
+# setup plan therefore swaps threshold voltages only, which keep every wire.
+ECO_SETUP_SEQUENCE_viperfish_wbm ?= vt_swap
 # flat timing read hold inside a partition 4 to 6 ps worse than the partition
 # alone, so a partition repairs hold to 10 ps
 ECO_HOLD_MARGIN ?= 10
@@ -24,6 +29,20 @@ ECO_HOLD_MARGIN_wbm_engine ?= 15
 # clock pins that get a buffer of their own beside them
 ECO_CLOCK_SINKS ?=
 ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+
+# registers sized in the setup plan, a setup repair by buffering before the
+# hold repair, and the least number of port-register leaves of one parent that
+# get a clock buffer of their own (0: none)
+ECO_SIZE_REGISTERS ?= 0
+ECO_SETUP_BUFFERING ?= 0
+ECO_PORT_LEAF_GROUP ?= 0
+# slew nets with routed parasitics buffered halfway or routed again, and the
+# setup slack that the hold repair must leave (empty: the repair's default)
+ECO_SLEW_SPLIT ?= 0
+ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
+ECO_HOLD_SETUP_MARGIN ?=
+# delay cells, fastest first, fitted at the hold endpoints that the repair left
+ECO_HOLD_FIT_CELLS ?=
 
 # GB that must be free before the detailed route starts
 ECO_ROUTE_MEMORY ?= 24
@@ -53,6 +72,7 @@ eco_partition_libs = $(if $(filter viperfish_wbm,$(1)),$(foreach partition,wbm_s
 
 eco_from = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_FROM)
 eco_dir = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(ECO_VARIANT)
+eco_dir_of = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(2)
 eco_logs = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/$(ECO_VARIANT)
 
 # LEVEL, STEM (database and SPEF), CORNER, MODE, platform library set
@@ -64,12 +84,14 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(ECO_SETUP_SEQUENCE) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
+  ECO_SIZE_REGISTERS=$(ECO_SIZE_REGISTERS) ECO_SETUP_BUFFERING=$(ECO_SETUP_BUFFERING) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
+  ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(ECO_HOLD_FIT_CELLS)' \
+  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \
-  $(addprefix eco-timing-,$(ECO_LEVELS)) eco2-final-wbm_slice
+  $(addprefix eco-timing-,$(ECO_LEVELS)) eco2-final-wbm_slice eco2-final-wbm_engine eco3-final-wbm_engine
 
 $(addprefix eco-input-,$(ECO_LEVELS)): eco-input-%:
 	@test -f $(call eco_from,$*)/6_final.odb || { echo "eco: no routed database in $(call eco_from,$*)"; exit 1; }
@@ -105,6 +127,27 @@ eco2-final-wbm_slice: eco-final-wbm_slice
 	@if [ ! $(FLOW_BUILD)/wbm_slice/results/asap7/wbm_slice/eco2/6_final.odb -nt $(call eco_dir,wbm_slice)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory eco-wbm_slice ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \
 	    ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk; \
+	fi
+
+# The engine's final database is a third ECO (run 110). The second (run 109)
+# sized registers in the setup plan, buffered slew and setup on the routed
+# loads, and gave the port registers' leaves at the west edge a clock buffer
+# of their own from the level above, 10 ps earlier at FF. The third repairs
+# the last hold misses on the task port's inputs with a 3 ps margin, since
+# the setup of the same inputs at SS leaves 2.5 times the miss and no more,
+# and buffers or reroutes the slew nets that repair_design left.
+eco2-final-wbm_engine: eco-final-wbm_engine
+	@if [ ! $(call eco_dir_of,wbm_engine,eco2)/6_final.odb -nt $(call eco_dir,wbm_engine)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory eco-wbm_engine ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \
+	    ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1 ECO_PORT_LEAF_GROUP=3; \
+	fi
+
+ENGINE_HOLD_FIT_CELLS := BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+eco3-final-wbm_engine: eco2-final-wbm_engine
+	@if [ ! $(call eco_dir_of,wbm_engine,eco3)/6_final.odb -nt $(call eco_dir_of,wbm_engine,eco2)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory eco-wbm_engine ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_REROUTE_ALL=0 \
+	    ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1 ECO_SLEW_SPLIT=1 ECO_HOLD_MARGIN_wbm_engine=3 ECO_HOLD_SETUP_MARGIN=2 \
+	    ECO_HOLD_FIT_CELLS='$(ENGINE_HOLD_FIT_CELLS)'; \
 	fi
 
 $(addprefix eco-,$(ECO_LEVELS)): eco-%: eco-input-%

@@ -231,6 +231,14 @@ if { $::env(ECO_STAGE) eq "plan" } {
   # placement estimate, a new buffer's wire was 100 ps short in run 52, and the
   # swaps that met setup there left -11.5 ps on the SPEF.
   log_cmd est::set_parasitics_src detailed_routing
+  # Synthesis keeps scan flops out of its choice, so no repair could size a
+  # register. A register that drives a long net at its smallest size is then
+  # the slowest stage of its path (ECO_SIZE_REGISTERS).
+  if { [env_var_equals ECO_SIZE_REGISTERS 1] } {
+    foreach master [get_lib_cells */SDFH*] {
+      unset_dont_use $master
+    }
+  }
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
     -sequence $::env(ECO_SETUP_SEQUENCE) -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -skip_size_down -verbose
@@ -342,6 +350,152 @@ foreach name [expr { [info exists ::env(ECO_CLOCK_SINKS)] ? $::env(ECO_CLOCK_SIN
   incr clock_buffers
 }
 
+# Port registers at the block's edge hang on leaves at the far end of a long
+# net from their parent buffer, and are clocked after the mean arrival from
+# which the port budgets count. Their inputs then miss hold at FF, and hold
+# buffers there cost the setup of the same inputs at SS. Each parent with at
+# least ECO_PORT_LEAF_GROUP such leaves gives them to a buffer of their own
+# beside them, fed from the parent's own input net.
+set port_leaf_feeds 0
+if { [env_var_exists_and_non_empty ECO_PORT_LEAF_GROUP] && $::env(ECO_PORT_LEAF_GROUP) > 0 } {
+  proc driver_of { net } {
+    get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]
+  }
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set port_leaves [dict create]
+  foreach port [get_ports -filter "direction==input"] {
+    set name [get_full_name $port]
+    if { $name in $clock_ports || [string match scan_* $name] } {
+      continue
+    }
+    set frontier [get_nets -quiet $name]
+    for { set depth 0 } { $depth < 6 && [llength $frontier] } { incr depth } {
+      set next {}
+      foreach net $frontier {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+          set cell [get_cells -of_objects $pin]
+          set master [get_property $cell ref_name]
+          if { [regexp {^(BUF|HB)} $master] } {
+            lappend next [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
+          } elseif { [regexp {^(SDF|DFF)} $master] && [get_property $pin lib_pin_name] eq "D" } {
+            set leaf [driver_of [get_nets -of_objects [get_pins [get_full_name $cell]/CLK]]]
+            dict set port_leaves [get_full_name $leaf] 1
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+  set groups [dict create]
+  foreach leaf [dict keys $port_leaves] {
+    if { ![regexp {^clkbuf_leaf_} $leaf] } {
+      continue
+    }
+    set parent [driver_of [get_nets -of_objects [get_pins $leaf/A]]]
+    dict lappend groups [get_full_name $parent] $leaf
+  }
+  dict for { parent leaves } $groups {
+    if { [llength $leaves] < $::env(ECO_PORT_LEAF_GROUP) } {
+      continue
+    }
+    set feed_net [get_nets -of_objects [get_pins $parent/A]]
+    set x 0.0
+    set y 0.0
+    set pins {}
+    foreach leaf $leaves {
+      lassign [[$block findInst $leaf] getLocation] leaf_x leaf_y
+      set x [expr { $x + $leaf_x / double($dbu) / [llength $leaves] }]
+      set y [expr { $y + $leaf_y / double($dbu) / [llength $leaves] }]
+      lappend pins [get_pins $leaf/A]
+    }
+    set buffer_name eco_port_leaves_$port_leaf_feeds
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)] $buffer_name]
+    set leaf_net [odb::dbNet_create $block ${buffer_name}_net]
+    $leaf_net setSigType CLOCK
+    foreach pin $pins {
+      set input [$block findITerm [get_full_name $pin]]
+      $input disconnect
+      $input connect $leaf_net
+    }
+    [$buffer findITerm Y] connect $leaf_net
+    [$buffer findITerm A] connect [$block findNet [get_full_name $feed_net]]
+    $buffer setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 951 "eco: [llength $leaves] port-register leaves of $parent fed by $buffer_name from [get_full_name $feed_net]: $leaves"
+    incr port_leaf_feeds
+  }
+}
+
+# slew that no driver size mends, by buffering on the routed loads, then
+# setup by buffering, on placement estimates for the new nets: a wire across
+# the block that no size or threshold voltage mends (ECO_SETUP_BUFFERING)
+if { [env_var_equals ECO_SETUP_BUFFERING 1] } {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
+  report_check_types -max_slew -max_capacitance -violators
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+    -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down -verbose
+}
+
+# repair_design left the nets that carry the SPEF's parasitics (run 109).
+# Such a net whose far load is over 40 um from its driver gets a buffer
+# halfway to its loads, and a shorter one, slow because its route detours,
+# loses its wire and is routed again (ECO_SLEW_SPLIT).
+if { [env_var_equals ECO_SLEW_SPLIT 1] } {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set slew_nets [dict create]
+  foreach line [split $report "\n"] {
+    if { [regexp {^\s*(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name] } {
+      dict set slew_nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+    }
+  }
+  set slew_buffers 0
+  set slew_reroutes {}
+  foreach name [dict keys $slew_nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if { $driver eq "" || [llength $loads] == 0 } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far 0
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins {}
+    foreach load $loads {
+      lassign [$load getAvgXY] found x y
+      set far [expr { max($far, abs($x - $driver_x) + abs($y - $driver_y)) }]
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+      lappend pins [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+    }
+    if { $far > 40 * $dbu } {
+      set x [expr { ($driver_x + $sum_x / [llength $loads]) / 2.0 / $dbu }]
+      set y [expr { ($driver_y + $sum_y / [llength $loads]) / 2.0 / $dbu }]
+      insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $name] -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_slew_$slew_buffers
+      incr slew_buffers
+    } else {
+      lappend slew_reroutes $name
+    }
+  }
+  utl::info FLW 953 "eco: $slew_buffers slew nets buffered halfway, [llength $slew_reroutes] routed again: $slew_reroutes"
+}
+
 # hold only where it misses. At the flow's margin of 10 ps, hold repair put 83
 # buffers into run 52, each judged on its placement estimate. A level may give
 # ECO_HOLD_SETUP_MARGIN, the setup slack that hold repair must leave on a path.
@@ -382,6 +536,69 @@ for { set round 0 } { $round < 3 } { incr round } {
   }
 }
 utl::info FLW 998 "eco: $hold_buffers buffers at endpoints that hold repair left"
+
+# Inputs whose window between hold at FF and setup at SS is narrower than a
+# buffer's delay range: the repair above stops there (RSZ-0064). Each endpoint
+# still under 0 ps of hold gets the first of ECO_HOLD_FIT_CELLS, in order of
+# delay, that brings its hold to 0 and leaves ECO_HOLD_SETUP_MARGIN of setup,
+# and a second one behind it where a single cell is too short.
+if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] } {
+  proc endpoint_slack { name side } {
+    set path [lindex [find_timing_paths -to [get_pins $name] -path_delay $side] 0]
+    return [get_property $path slack]
+  }
+  set setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  set fitted 0
+  set unfitted {}
+  foreach name $names {
+    set done 0
+    for { set stage 0 } { $stage < 2 && !$done } { incr stage } {
+      set buffer_name eco_fit_$fitted
+      insert_buffer -buffer_cell [lindex $::env(ECO_HOLD_FIT_CELLS) 0] -load_pins [get_pins $name] \
+        -buffer_name $buffer_name
+      # the buffer is the new driver of the endpoint's net, whatever name it took
+      set buffer_name [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]]]
+      set kept ""
+      foreach cell $::env(ECO_HOLD_FIT_CELLS) {
+        replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$cell] 0]
+        set hold [endpoint_slack $name min]
+        set setup [endpoint_slack $name max]
+        if { $setup < $setup_floor } {
+          break
+        }
+        set kept $cell
+        if { $hold >= 0.0 } {
+          set done 1
+          break
+        }
+      }
+      if { $kept eq "" } {
+        set inst [$block findInst $buffer_name]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        set sink [$block findITerm $name]
+        $sink disconnect
+        $sink connect $input_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        break
+      }
+      replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$kept] 0]
+      incr fitted
+    }
+    if { !$done } {
+      lappend unfitted $name
+    }
+  }
+  utl::info FLW 954 "eco: $fitted delay cells fitted at hold endpoints, [llength $unfitted] left: $unfitted"
+  report_worst_slack -max
+  report_worst_slack -min
+}
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
@@ -465,6 +682,9 @@ utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, 
 # router finds that pin's access again once the net has no wires, so ECO_UNROUTE_NETS names
 # such nets.
 set unroute_names [expr { [info exists ::env(ECO_UNROUTE_NETS)] ? $::env(ECO_UNROUTE_NETS) : "" }]
+if { [info exists slew_reroutes] } {
+  lappend unroute_names {*}$slew_reroutes
+}
 lappend unroute_names {*}[dict keys $marker_nets]
 foreach name $unroute_names {
   set net [$block findNet $name]

@@ -89,11 +89,14 @@ export SCAN_EXCLUDE = u_core_reset/* u_apb_reset/*
 # partitions' insertion, then the common post-tree step
 export PRE_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/clock.tcl
 export POST_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/post_cts.tcl
-# the partition pins are balanced to the latest register behind them, or to
-# the registers' mean arrival, which the port budgets count from. Balanced to
-# the mean, the top needed 2,711 hold buffers, and 229 of them found no place
-# in the channels (DPL-0036, run 70).
-export TRUNK_BALANCE ?= latest
+# the partition pins are balanced to the mean arrival of the port registers
+# behind them, so that the registers on both sides of each boundary meet. Run
+# 108 read 29 to 63 ps of boundary skew at global route, where run 107,
+# balanced to each partition's latest register, read 147 to 193 ps, and every
+# boundary group met hold at FF. Balanced to the mean of all registers, run 70
+# had needed 2,711 hold buffers, 229 of which found no place in the channels
+# (DPL-0036), before the margins had rows.
+export TRUNK_BALANCE ?= ports
 export PARTITION_VIEWS = $(PARTITION_BUILD)/views
 # the partitions' final layouts, their routed ECO databases, go into the top's GDS
 export ADDITIONAL_GDS = $(PARTITION_BUILD)/wbm_slice/results/asap7/wbm_slice/eco2/6_final.gds \

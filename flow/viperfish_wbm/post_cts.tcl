@@ -6,13 +6,11 @@ set block [ord::get_db_block]
 set corner [lindex $::env(CORNERS) 0]
 set libs $::env([string toupper $corner]_LIB_FILES)
 
-# the latest partition register after the clock pin. Its registers' mean
-# arrival (266 ps in the slice at the slow corner, against 420 at the latest)
-# is the reference of the port budgets and would suit setup at the boundary
-# better, but a trunk balanced to it missed hold at the fast corner on the
-# tcp and bw port nets, which meet the slice pins directly over the slices,
-# where hold buffers find no rows (runs 57 and 70). Balanced to the latest,
-# those inputs miss setup by the difference instead (run 69).
+# the latest partition register after the clock pin, the mean of its
+# registers (266 ps in the slice at the slow corner, against 426 at the
+# latest) or the mean of its port registers (263 ps), as TRUNK_BALANCE says.
+# Balanced to the latest, the port registers of both sides of a boundary
+# stood up to 193 ps apart (run 107).
 proc view_insertion { libs master } {
   foreach lib $libs {
     if { ![string match ${master}_* [file tail $lib]] } {

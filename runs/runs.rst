@@ -120,7 +120,10 @@ run  level          RTL                           stage reached               WN
 103  wbm_engine     be36e1c, ECO of run 101       ECO rerouted, sign-off      -34.1        -606      -27.1      0         0      6,365       engine_clock_channels
 104  viperfish_wbm  767ec9c, wires over 150 um    detailed route stopped      -40.0        -4,064    --         0         1,487  --          top_repeaters
 105  wbm_slice      9856960, memory clock buffer  second ECO, sign-off PASS   +2.7         0         +0.8       0         0      8,828       slice_clock_pin
-106  viperfish_wbm  767ec9c, repeaters channeled  global route, no repair     +0.2         0         --         0         --     --          top_repeaters
+106  viperfish_wbm  767ec9c, repeaters channeled  global route and repair     -88.7        -6,628    --         0         --     --          top_repeaters
+107  viperfish_wbm  59c9e6b, drawn free pages     global route and repair     -45.9        -831      -51.9      0         --     --          top_channels
+108  viperfish_wbm  59c9e6b, trunk to port regs   global route, routing       -34.1        -738      -7.6       0         --     --          top_channels
+109  wbm_engine     be36e1c, ECO of run 103       ECO routed, sign-off items  -14.5        -65       -15.6      0         0      --          engine_port_clocks
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -169,9 +172,13 @@ Runs 100 and 101 give the figures of ``scripts/grt_timing.tcl`` at global route
 (run 100) and of ``scripts/eco_timing.tcl`` on the routed database (run 101).
 Run 104 gives the setup read by the repair after global routing and the
 violations after the sixth detailed pass, where its route was stopped. Run
-105 gives the figures of its whole sign-off run. Run 106 gives the
-placement repair's own figures and the overflow of its first global route;
-the repair after it was still running at the landing.
+105 gives the figures of its whole sign-off run. Run 106 gives the setup read
+by the repair after global routing, and was stopped in its last incremental
+route once run 107 had replaced it. Runs 107 and 108 give ``make
+flat-timing-grt`` at their global route (the router's wires of the top, slice
+run 105 and engine run 103 from their sign-off runs), setup at SS and hold at
+FF over every group, the engine's own paths included. Run 109 gives sign-off's
+``slack``, ``electrical`` and ``clocks`` items on its database, not a whole run.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

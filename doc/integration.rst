@@ -107,7 +107,38 @@ stops the tasks that need them.
 Views
 -----
 
-Each level is handed over with its GDS, LEF abstract, Liberty timing model, netlist, SPEF and SDC by
-mode (``func`` and ``shift``). The top is also handed over with the record of the port budgets
-before and after the rebudget, with the flat slack of every port group in all four slice placements,
-and the flat timing of the assembled design.
+``make handoff`` copies the views of each level from its final routed database and its sign-off run
+into ``build/handoff/LEVEL/``, and fails on a missing view or on a partition view older than its
+database. ``make signoff`` builds every input, and ``make views-wbm_slice`` and ``make
+views-wbm_engine`` write the partitions' timing models and abstracts, one openroad session a corner,
+from the mission constraints without ``set_driving_cell``.
+
+==========================  ===================================  ====================================
+view                        file                                 source
+==========================  ===================================  ====================================
+GDS                         ``LEVEL.gds``                        the final database; the top's holds
+                                                                 the slice layout placed four times
+                                                                 (R0) and the engine layout
+LEF abstract                ``LEVEL.lef`` (partitions)           ``make views-LEVEL``, from the slow
+                                                                 session
+Liberty timing model        ``LEVEL_slow.lib``,                  ``make views-LEVEL``, one session a
+                            ``LEVEL_typical.lib``,               corner
+                            ``LEVEL_fast.lib`` (partitions)
+netlist                     ``LEVEL.v``                          the final database
+SPEF                        ``LEVEL_SS.spef``,                   the level's sign-off run; ASAP7 has
+                            ``LEVEL_TT.spef``,                   one set of wire parasitics, so the
+                            ``LEVEL_FF.spef``                    three carry the same wires
+SDC                         ``func.sdc``, ``shift.sdc``          ``constraints/LEVEL``
+==========================  ===================================  ====================================
+
+The final databases are the slice's second ECO (run 105), the engine's latest ECO and the top's
+routed ECO (run 102), as the table of targets in the README records with their commits. The
+partitions' timing models carry the memories' typical-only views, derated by 10%, at every corner,
+so the timing that they give is an estimate. Each view also has a file ``LEVEL_CORNER_clock.txt``
+with the mean clock arrival of the partition's registers after its clock pin, and
+``LEVEL_CORNER_ports.txt`` with that of its port registers, to which the top's clock trunk balances
+the partition's clock pin.
+
+The top is also handed over with the record of the port budgets before and after the rebudget, with
+the flat slack of every port group in all four slice placements (Specification, section
+"Rebudget"), and the flat timing of the assembled design (``make flat-timing``).

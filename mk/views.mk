@@ -29,10 +29,11 @@ $(addprefix views-,$(VIEWS_PARTITIONS)): views-%:
 	LEF=$(VIEWS_DIR)/$*.lef OUT=$(VIEWS_DIR)/$*_for_top.lef RING=$$($(call views_ring,$*)) \
 	  openroad -exit -no_splash -no_init $(CURDIR)/scripts/top_abstract.tcl
 
-# source:destination pairs of each level
+# source:destination pairs of each level; the SPEF of each corner is the one
+# that the level's sign-off run extracted
 handoff_files = $(call final_results,$(1))/6_final.gds:$(1)/$(1).gds \
   $(call final_results,$(1))/6_final.v:$(1)/$(1).v \
-  $(call final_results,$(1))/6_final.spef:$(1)/$(1).spef \
+  $(foreach corner,SS TT FF,$(CURDIR)/build/signoff/$(1)/parasitics/$(corner).spef:$(1)/$(1)_$(corner).spef) \
   $(CURDIR)/constraints/$(1)/func.sdc:$(1)/func.sdc \
   $(CURDIR)/constraints/$(1)/shift.sdc:$(1)/shift.sdc \
   $(if $(filter $(1),$(VIEWS_PARTITIONS)),$(VIEWS_DIR)/$(1).lef:$(1)/$(1).lef \

@@ -64,6 +64,8 @@ setup at SS, engine's own paths         -30.0 ps        -30.0 ps
 setup at SS, worst boundary group       -45.9 ps        -16.3 ps
                                         (engine scan)   (engine ho)
 setup at SS, top's own paths            -13.4 ps        +21.1 ps
+setup at SS, each slice's own paths     +5.6 ps         +5.6 ps
+hold at FF, each slice's own paths      +9.5 ps         +9.5 ps
 hold at FF, worst of all paths          -51.9 ps        -7.6 ps
 hold at FF, boundary groups             -51.9 ps        +10.6 ps
                                         (engine ho)
@@ -71,7 +73,9 @@ boundary skew at SS                     147 to 193 ps   30 to 63 ps
 boundary skew at FF                     68 to 120 ps    29 to 57 ps
 ======================================  ==============  ==============
 
-The engine's own paths are those of run 103, whose misses the engine's ECOs take out (record
+Each slice instance reads the same figures for its own paths in all four placements, against
++2.7 ps of setup and +0.8 ps of hold in its own sign-off run (run 105), so flat timing does not take
+the slice's hold margin here. The engine's own paths are those of run 103, whose misses the engine's ECOs take out (record
 "Engine, port register clocks and the second and third ECOs"). Run 108 went on to detailed
 routing.
 

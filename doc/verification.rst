@@ -154,25 +154,17 @@ which must be at least 0.99, and its activity gives the power figures.
    * - ``+test=reset_random``
      - a random start state, then resets of random kind and place
      - passes at b529e53
-   * - ``+test=pool_dry``
-     - the deepest pool that legal traffic reaches: every slot of all 512 task indices takes a page
-       (FREE_PAGES 8,192), each task's R2T into its second window waits for its slot 0 and follows
-       the release of its first page, then 508 aborts back to back return every page through the
-       fence. The pool cannot run dry: a slot holds one page at a time, so the slots hold at most
-       8,192 of the 16,384 pages and the fence 8 more, and the R2T generator's wait for a free
-       page is never reached
-     - passes on the RTL of 59c9e6b
-   * - ``+test=credits``
-     - 32 tasks of one bank served back to back (four one-page R2Ts each, answered on all ports at
-       once), so that the four task-port credits run out between services; then a slice held by
-       ``bw_ready`` keeps the fence full (FENCE_PAGES 8, FREE_PAGES 16,368), an abort walk waits
-       for room, and the reopening of an aborted task queues behind it with no R2T until
-       ``bw_ready`` rises. Between two waits for a read response the generator issues at most four
-       operations (the context writes that end one service and the context reads that start the
-       next), so it never waits for a credit in a state that issues
-     - passes on the RTL of 59c9e6b
-   * - ``+test=tags``
-     - every lookup tag of every slice in use: with ``bw_ready`` low a Data-Out PDU comes as
+   * - ``+test=limits``
+     - three phases, each from a core reset. The deepest pool that legal traffic reaches: every slot
+       of all 512 task indices takes a page (FREE_PAGES 8,192), each task's R2T into its second
+       window waits for its slot 0 and follows the release of its first page, then 508 aborts back
+       to back return every page through the fence. The pool cannot run dry, because a slot holds
+       one page at a time, so the slots hold at most 8,192 of the 16,384 pages and the fence 8 more.
+       Then 32 tasks of one bank served back to back (four one-page R2Ts each, answered on all
+       ports at once), so that the four task-port credits run out between services, and a slice
+       held by ``bw_ready`` that keeps the fence full (FENCE_PAGES 8, FREE_PAGES 16,368) while an
+       abort walk waits for room and a reopened task gets no R2T until ``bw_ready`` rises. Last,
+       every lookup tag of every slice in use: with ``bw_ready`` low a Data-Out PDU comes as
        eight-byte segments of one staging word and one run portion each, 10 to 18 of them up to a
        page boundary, then a beat that crosses it as the first beat of a run (two tags at once) or
        as its second; catches a slice that loses one tag
@@ -296,10 +288,10 @@ The slice is covered through the top bench. At the top, the lines not covered ar
 of the R2T generator's state machine, which only an unused state encoding reaches. The branches not
 covered are that arm and the wait of the eleven R2T generator states that issue on the task port
 and the allocation that waits for a free page. No legal input reaches either wait.
-``+test=credits`` runs the credits out, but between two waits for a read response the generator
-issues at most four operations, so it never needs a credit while none is back. ``+test=pool_dry``
-takes every slot of every task, but a slot holds one page at a time, so the slots and the fence
-hold at most 8,200 of the 16,384 pages and a free page is always there.
+``+test=limits`` runs the credits out, but between two waits for a read response the generator
+issues at most four operations, so it never needs a credit while none is back. The same run takes
+every slot of every task, but a slot holds one page at a time, so the slots and the fence hold at
+most 8,200 of the 16,384 pages and a free page is always there.
 
 The benches printed ``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
 ``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.

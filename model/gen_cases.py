@@ -1470,12 +1470,12 @@ def data_out(run, index, offset, dsl, final, r2tsn):
                            offset=offset, key=task.itt))
 
 
-def build_pool_dry(seed=12):
+def build_pool_dry(seed=12, run=None):
     """The pool at its deepest. A slot holds one page at a time, so 512 tasks of 16 slots hold at
     most 8,192 of the 16,384 pages, and the fence 8 more: the pool cannot run dry with legal
     traffic. Every slot of every task index takes a page here, each task's R2T past its first
     window waits for its slot 0, and a release lets it go on."""
-    run = Run("pool_dry", seed)
+    run = run or Run("pool_dry", seed)
     run.pressure(release_delay=20)
     setup_connections(run, range(4), range(4), burst=1 << 20, outstanding=16)
 
@@ -1547,11 +1547,11 @@ def build_pool_dry(seed=12):
     return run
 
 
-def build_credits(seed=14):
+def build_credits(seed=14, run=None):
     """Task-port traffic: many tasks of one bank served back to back while every slice looks up
     in that bank, then abort walks that wait for a full fence while the next services queue
     behind them."""
-    run = Run("credits", seed)
+    run = run or Run("credits", seed)
     rng = run.random
     run.pressure(release_delay=10)
     setup_connections(run, range(4), range(4), burst=PAGE, outstanding=4)
@@ -1626,14 +1626,14 @@ def build_credits(seed=14):
     return run
 
 
-def build_tags(seed=13):
+def build_tags(seed=13, run=None):
     """Every lookup tag of a slice in use. While bw_ready is low nothing is written, so each run
     portion keeps its tag until its last word is accepted. A Data-Out PDU is sent as eight-byte
     segments, one run portion and one staging word each, up to a page boundary, then a beat
     that crosses it: as the first beat of a new run it takes two tags at once, or it follows one
     beat of its run. The number of single-word run portions before the crossing runs from 10 to
     18, past the 16 tags and the 16 staging entries."""
-    run = Run("tags", seed)
+    run = run or Run("tags", seed)
     run.pressure()
     rounds = [(shape, singles) for shape in ("first", "second") for singles in range(10, 19)]
     for port in range(4):
@@ -1709,6 +1709,20 @@ def end_tasks(run, first, last):
     for index in range(first, last):
         if index in run.engine.tasks and run.engine.tasks[index].open:
             run.abort(index)
+
+
+def build_limits(seed=12):
+    """The pool at its deepest, the task-port credits run out, and every lookup tag in use, one
+    after the other, each from a core reset."""
+    run = Run("limits", seed)
+    build_pool_dry(run=run)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    build_credits(run=run)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    build_tags(run=run)
+    return run
 
 
 def build_reset_core(seed=7):
@@ -1869,9 +1883,7 @@ BUILDERS = {
     "abort": build_abort,
     "largest": build_largest,
     "backpressure": build_backpressure,
-    "pool_dry": build_pool_dry,
-    "credits": build_credits,
-    "tags": build_tags,
+    "limits": build_limits,
     "reset_core": build_reset_core,
     "reset_apb": build_reset_apb,
     "reset_both": build_reset_both,

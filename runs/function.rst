@@ -43,8 +43,8 @@ survivor                   why no output shows it
                            sixteenth. Legal traffic can: with ``bw_ready`` low a tag stays
                            taken until its run portion's last word is accepted, and a PDU
                            sent as short segments holds one run portion in each of the 16
-                           staging words. ``+test=tags``, added later, builds that and
-                           catches it
+                           staging words. ``+test=limits``, added later, builds that
+                           and catches it
 ``slice_delin.sv:115``     a next-PDU word in position 1 is always that PDU's first word
 ``slice_stage.sv:224``     ``to_wrap`` is reloaded by the write that enables every ring
 ``slice_cfg.sv:206``       the digest enable is written two cycles before the response, with

@@ -76,8 +76,26 @@ boundary skew at FF                     68 to 120 ps    29 to 57 ps
 Each slice instance reads the same figures for its own paths in all four placements, against
 +2.7 ps of setup and +0.8 ps of hold in its own sign-off run (run 105), so flat timing does not take
 the slice's hold margin here. The engine's own paths are those of run 103, whose misses the engine's ECOs take out (record
-"Engine, port register clocks and the second and third ECOs"). Run 108 went on to detailed
-routing.
+"Engine, port register clocks and the second and third ECOs").
+
+Detailed route
+--------------
+
+Run 108 went on to detailed routing beside the engine's ECO routes and a landing check, on eight
+threads. Its first pass took 44.6 minutes at a peak of 18.6 GB and left 27,911 violations, against
+run 104's 17,266 and run 99's 13,375 after their first pass. Unlike run 104's, four fifths of them
+lie on M2 to M5:
+
+::
+
+  Viol/Layer      M2     M3     M4     M5     M6     M7
+  Short         1396   1405    941   1001    815   1012
+  eolKeepOut    3177   1959   2850   1882    828    460
+  Metal Spacing  432   1512    418    314    919    268
+
+The route was stopped in its second pass to give the machine to the engine's ECO, so whether the
+channels and the band route clean is not known yet. The top's final run routes again with the
+engine's final views.
 
 Not checked
 -----------

@@ -11,11 +11,11 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 104 in `runs/runs.rst` (partitions as views, 1056 um
-outline), with the top region's logic spread evenly over its band at the west end, the cfg stages
-and the repeaters of the long boundary nets in the channels, and the port buffers and more
-repeaters in the margin rows. `runs/viperfish_wbm_routed.png` shows the GDS of run 102, the routed
-ECO of run 99, with the partitions' layouts.
+The picture is the placed top of run 108 in `runs/runs.rst` (partitions as views, 1056 um
+outline), with the top region's logic, the free-page logic among it, spread evenly over its band
+at the west end, and the cfg stages, the repeaters of the long boundary nets and the placer's
+buffers in the channels. `runs/viperfish_wbm_routed.png` shows the GDS of run 102, the routed ECO
+of run 99, with the partitions' layouts.
 
 The design is not signed off. The table below gives the specification's targets against what has
 been measured so far, with the run that measured each figure.
@@ -25,8 +25,8 @@ been measured so far, with the run that measured each figure.
 | core clock 889 ps at SS, setup | slice +2.7 ps on run 105, its second routed ECO (-5.2 ps on 3 endpoints on run 95 before it); engine -34.1 ps (45 endpoints) on run 103, the routed ECO of run 101 (clock tree in the channels), against -79.1 ps on run 88 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 105 (slice, checkout of commit e4a56d4, `runs/slice_clock_pin.rst`); whole `signoff run` on run 103 (checkout of commit 767ec9c, `runs/engine_clock_channels.rst`) and on run 88 (checkout of commit ccd72d1); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
 | hold at FF, routed with extracted parasitics | slice +0.8 ps (run 105); engine -27.1 ps (94 endpoints, task port inputs worst) on run 103, -31.1 ps on run 88; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 105, 103 and 88, whole `signoff run` on runs 102 and 99 |
 | detailed route | slice and engine with 0 violations (the slice's second ECO, run 105, and the engine's ECO of run 101, run 103); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/slice_clock_pin.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
-| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); the figures before commit 5cc564d lacked the top's wire on boundary nets; at run 104's global route (estimate) every boundary group meets setup at SS but `u_slice1`'s reset input (-3.2 ps), and hold misses by 41.4 ps at FF on the engine's `ho_` inputs | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst`; `make flat-timing-grt` on run 104 (`runs/top_repeaters.rst`) |
-| registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); only `u_slice3` at FF meets the limit | `make skew-check` on commit 5cc564d |
+| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); at run 108's global route (estimate: the router's wires of the top, slice run 105, engine run 103) the worst boundary group misses setup by 16.3 ps at SS (engine `ho_`) and every boundary group meets hold at FF; each slice instance's own paths keep +5.6 ps of setup and +9.5 ps of hold | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst`; `make flat-timing-grt` on run 108 (`runs/top_channels.rst`) |
+| registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); 29 to 63 ps at run 108's global route, whose trunk balances each partition pin to its port registers (147 to 193 ps on run 107, balanced to the latest register) | `make skew-check` on commit 5cc564d; `make flat-timing-grt` on runs 107 and 108 |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
 | lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
@@ -34,7 +34,7 @@ been measured so far, with the run that measured each figure.
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
 | static IR drop within 3% (0.5% a partition) | slice 0.32% (run 105); engine 0.33% on run 103; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 105 and 103, whole `signoff run` on runs 102 and 99 |
-| cells: slice 20,000, engine 22,000, top 11,000 (estimates) | synthesized: slice 57,856, engine 35,783 (sign-off size check); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 13,120 placed (run 39) | `signoff run` on runs 54 and 49, `make utilization-check`, run 39 |
+| cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized: slice 57,885, engine 35,795, top 12,374 (by unit in the Specification, section "Cells by unit"); engine at 2 and 8 banks 24,410 and 58,428 cells (trial synthesis); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 16,971 placed (run 107) | `make unit-cells` and `make trial-banks` on commit 413f96c, `make utilization-check`, run 107 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
 | protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
@@ -119,34 +119,35 @@ its GDS and a whole `signoff run` (run 99), the top's routed ECO with its whole 
 
 Open, in the order they will be worked:
 
-- The top (`runs/top_eco.rst`, `runs/top_repeaters.rst`). Run 102, the scripted ECO on run 99's
-  routed database, is the top's final database. Its whole sign-off run passes routing, DRC and
-  LVS, and reads -256.8 ps of setup at SS inside the R2T generator, 359 slew pins at SS, 6 clock
-  pins over 60 ps at TT and 2.97% of drop on VSS. Run 104, the top's next run, takes engine run
-  103, buffers every wire over 150 um, routes globally with the resistance-aware router and keeps
-  the mesh slivers that break no spacing rule. At its global route every boundary group meets
-  setup at SS in flat timing, against -331.9 ps on run 96's global route, and hold at the
-  engine's `ho_` and `rel_` inputs misses by up to 41.4 ps at FF. Its detailed route was stopped
-  after six passes at 1,487 violations, three quarters of them on M6, V6 and M7, where run 99 had
-  373 after as many passes, all on the lower layers. Most of its repeaters stand in the margins
-  (2,190 of 2,787 long-wire buffers), so the nets they break run along the margins on M6. Run
-  106 moves every repeater that the repair puts over a partition into the nearer channel. At
-  placement all 1,600 long-wire buffers stand in the channels, and its first global route
-  reached no overflow in 13 extra rounds (run 104: 30) with 6% less wire. Its timing at global
-  route is not known yet.
+- The top (`runs/top_eco.rst`, `runs/top_channels.rst`, `runs/top_eco_loss.rst`). Run 102, the
+  scripted ECO on run 99's routed database, is the top's final database. Its whole sign-off run
+  passes routing, DRC and LVS, and reads -256.8 ps of setup at SS inside the R2T generator, 359
+  slew pins at SS, 6 clock pins over 60 ps at TT and 2.97% of drop on VSS. That setup miss came
+  from the ECO's incremental route, which sent one resized cell's net 7.8 times its length around
+  the bitmap, so the top's ECO now swaps threshold voltages only. Run 108, the top's latest run,
+  keeps the free-page logic beside its bitmap, puts every repeater and placement buffer over a
+  partition into a channel, and balances each partition's clock pin to its port registers. At
+  its global route the top's own paths meet setup at SS with 21.1 ps, the worst boundary group
+  misses by 16.3 ps, every boundary group meets hold at FF, and the registers across each
+  boundary are 29 to 63 ps apart (147 to 193 ps on run 107 with the former trunk). Its first
+  detailed pass left 27,911 violations, four fifths on M2 to M5, and it was stopped in its
+  second to give the machine to the engine's ECO.
 - Engine (`runs/engine_clock_channels.rst`). Run 103, the routed ECO of run 101 with the clock
   tree kept inside the channels, is the engine's final database. Its recorded whole sign-off run
   reads -34.1 ps of setup at SS, -27.1 ps of hold at FF (worst on `tp_wdata` inputs) and 40 slew
   pins at SS, and passes every layout check. The top of run 102 holds run 88, and run 104 took
   run 103's views.
 - Slice (`runs/slice_clock_pin.rst`). Run 105 passes its whole sign-off run with 2.7 ps of setup
-  at SS and 0.8 ps of hold at FF. Its views are written, but no top run or flat timing has read
-  them yet.
+  at SS and 0.8 ps of hold at FF. In flat timing at run 108's global route each of the four
+  instances keeps +5.6 ps of setup and +9.5 ps of hold on its own paths.
 - Flat timing on the rebudgeted set (Specification, section "Rebudget", `runs/flat_boundary.rst`)
-  misses setup by up to 502.4 ps at SS on run 99, whose top wires to the outer slices run up to
-  377 um with no repeater. Run 104 repeats them (above). Before commit 5cc564d flat timing
-  dropped the top's wire on every boundary net, and the one rebudget was made on those figures.
-- Registers across each boundary are 22 to 206 ps apart against 30 ps, because the trunk
-  balances each partition pin to the latest register behind it, not to its port registers.
+  misses setup by up to 502.4 ps at SS on the routed levels of run 99, whose top wires to the
+  outer slices ran up to 377 um with no repeater. At run 108's global route the worst boundary
+  group misses by 16.3 ps. Before commit 5cc564d flat timing dropped the top's wire on every
+  boundary net, and the one rebudget was made on those figures. The budget record with the final
+  flat slack of every group waits for the final databases.
+- Registers across each boundary are 29 to 63 ps apart at run 108's global route against 30 ps.
+  The rest lies at `u_slice1`'s reset register towards the engine and at the response stage east
+  of the engine.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

@@ -129,13 +129,13 @@ eco2-final-wbm_slice: eco-final-wbm_slice
 	    ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk; \
 	fi
 
-# The engine's final database is a third ECO (run 110). The second (run 109)
-# sized registers in the setup plan, buffered slew and setup on the routed
-# loads, and gave the port registers' leaves at the west edge a clock buffer
-# of their own from the level above, 10 ps earlier at FF. The third repairs
-# the last hold misses on the task port's inputs with a 3 ps margin, since
-# the setup of the same inputs at SS leaves 2.5 times the miss and no more,
-# and buffers or reroutes the slew nets that repair_design left.
+# The engine's final database is its second ECO (run 109), which sized
+# registers in the setup plan, buffered slew and setup on the routed loads,
+# and gave the port registers' leaves at the west edge a clock buffer of their
+# own from the level above, 10 ps earlier at FF. A third ECO (run 110)
+# repairs the last hold misses on the task port's inputs with a 3 ps margin,
+# since the setup of the same inputs at SS leaves 2.5 times the miss and no
+# more, and buffers or reroutes the slew nets that repair_design left.
 eco2-final-wbm_engine: eco-final-wbm_engine
 	@if [ ! $(call eco_dir_of,wbm_engine,eco2)/6_final.odb -nt $(call eco_dir,wbm_engine)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory eco-wbm_engine ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \

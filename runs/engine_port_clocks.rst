@@ -67,21 +67,41 @@ because the feed buffer drives its 14 leaves through 26 fF and takes 38.6 ps. Ev
 remaining hold misses has at least 2.5 times its miss in setup slack at SS (the tightest,
 ``task_in[34]``, misses hold by 1.3 ps and has 21.4 ps of setup).
 
-Run 110 (``make eco3-final-wbm_engine``) is a third ECO on run 109. It repairs hold with a margin of
+Run 110 (``make eco3-final-wbm_engine``) is a third ECO on run 109, routed around its wires. It repairs hold with a margin of
 3 ps and lets the repair take setup down to 2 ps, and each slew net that carries routed parasitics
 gets a buffer halfway to its loads where its far load is over 40 um away, or loses its wire and is
 routed again (``ECO_SLEW_SPLIT``).
 
-=====  ======================  ======================  ==============  ==============================
+=====  ======================  ======================  ==============  =========================
 run    setup at SS             hold at FF              slew pins (SS)  source
-=====  ======================  ======================  ==============  ==============================
-103    -34.1 ps, 45 endpoints  -27.1 ps, 94 endpoints  40              whole sign-off run, 767ec9c
-109    -14.5 ps, 9 endpoints   -15.6 ps, 73 endpoints  16              sign-off slack, electrical and
-                                                                       clocks items
-=====  ======================  ======================  ==============  ==============================
+=====  ======================  ======================  ==============  =========================
+103    -34.1 ps, 45 endpoints  -27.1 ps, 94 endpoints  40              whole sign-off run,
+                                                                       767ec9c
+109    -14.5 ps, 9 endpoints   -15.6 ps, 73 endpoints  16              whole sign-off run,
+                                                                       6bc9a20
+=====  ======================  ======================  ==============  =========================
+
+The whole sign-off run of run 109 also fails an item that run 103 passed, the skew of the port
+registers from the mean arrival at SS:
+
+::
+
+  fail port_skew/func/SS/clk: 0.050448 ns (at most 0.04445), u_ctrl/task_in[45]$_DFF_P_/CLK at
+       0.2724, mean 0.3229; 56 of 720 port registers over
+
+The fed leaves clock the west port registers 50.4 ps before the mean at SS, while at FF the same
+registers still arrive after the reference. Their clock wires to the west edge are long, and wire
+delay scales less from FF to SS than the cells of the rest of the tree, so no single feed point
+suits both corners. The remedy is at the tree itself: shorter clock wires to the edge, which the
+engine's next clock-tree run has to give, rather than a later ECO.
+
+The repair of run 110 fitted 24 delay cells, buffered 10 slew nets halfway and rerouted 2, and read
++2.5 ps of setup and +0.3 ps of hold on its estimates. Its detailed route went from 985 violations
+after the first pass to 1 after the 22nd, and stayed there for ten more passes, still routing at
+the landing. Run 110 keeps run 109's fed leaves, so it cannot pass the port skew item either.
 
 Not checked
 -----------
 
-Run 109 had no whole sign-off run. The leaf feed was judged on placement estimates before its
+Run 110 has no routed database yet and no sign-off run. The leaf feed was judged on placement estimates before its
 route, where it read -0.55 ps of hold, and the routed clock wires took 15 ps of that back.

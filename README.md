@@ -22,9 +22,9 @@ been measured so far, with the run that measured each figure.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +2.7 ps on run 105, its second routed ECO (-5.2 ps on 3 endpoints on run 95 before it); engine -34.1 ps (45 endpoints) on run 103, the routed ECO of run 101 (clock tree in the channels), against -79.1 ps on run 88 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it (631 endpoints, -21.71 ns), -49.7 ps at global route on the same database | whole `signoff run` on run 105 (slice, checkout of commit e4a56d4, `runs/slice_clock_pin.rst`); whole `signoff run` on run 103 (checkout of commit 767ec9c, `runs/engine_clock_channels.rst`) and on run 88 (checkout of commit ccd72d1); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`) and on run 99 (checkout of commit a3e64a4) |
-| hold at FF, routed with extracted parasitics | slice +0.8 ps (run 105); engine -27.1 ps (94 endpoints, task port inputs worst) on run 103, -31.1 ps on run 88; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 105, 103 and 88, whole `signoff run` on runs 102 and 99 |
-| detailed route | slice and engine with 0 violations (the slice's second ECO, run 105, and the engine's ECO of run 101, run 103); the top with 0 violations on its routed ECO (run 102), whose route mended run 99's 2 markers at the supply via stack beside the bitmap; its GDS holds both partitions | `runs/slice_clock_pin.rst`, `runs/engine_clock_channels.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`) |
+| core clock 889 ps at SS, setup | slice +2.7 ps on run 105, its second routed ECO (-5.2 ps on 3 endpoints on run 95 before it); engine -14.5 ps (9 endpoints) on run 109, its second routed ECO, against -34.1 ps on run 103 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it; -34.1 ps over every path at run 108's global route (the engine's own paths of run 103; top's own paths +21.1 ps) | whole `signoff run` on run 105 (slice, checkout of commit e4a56d4, `runs/slice_clock_pin.rst`); whole `signoff run` on run 109 (checkout of commit 6bc9a20, `runs/engine_port_clocks.rst`) and on run 103 (checkout of commit 767ec9c); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`); `make flat-timing-grt` on run 108 (`runs/top_channels.rst`) |
+| hold at FF, routed with extracted parasitics | slice +0.8 ps (run 105); engine -15.6 ps (73 endpoints, task and cfg port inputs) on run 109, -27.1 ps on run 103; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 105, 109 and 103, whole `signoff run` on runs 102 and 99 |
+| detailed route | slice and engine with 0 violations (the slice's second ECO, run 105, and the engine's second ECO, run 109); the top with 0 violations on its routed ECO (run 102); run 108's first pass left 27,911 violations, four fifths on M2 to M5, and it was stopped in its second | `runs/slice_clock_pin.rst`, `runs/engine_port_clocks.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`), `runs/top_channels.rst` |
 | flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); at run 108's global route (estimate: the router's wires of the top, slice run 105, engine run 103) the worst boundary group misses setup by 16.3 ps at SS (engine `ho_`) and every boundary group meets hold at FF; each slice instance's own paths keep +5.6 ps of setup and +9.5 ps of hold | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst`; `make flat-timing-grt` on run 108 (`runs/top_channels.rst`) |
 | registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); 29 to 63 ps at run 108's global route, whose trunk balances each partition pin to its port registers (147 to 193 ps on run 107, balanced to the latest register) | `make skew-check` on commit 5cc564d; `make flat-timing-grt` on runs 107 and 108 |
 | slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
@@ -33,7 +33,7 @@ been measured so far, with the run that measured each figure.
 | SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78), top 22.3% (run 99) | `make slvt-check` on runs 95, 72, 78 and 99 |
 | starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
 | channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.32% (run 105); engine 0.33% on run 103; top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 105 and 103, whole `signoff run` on runs 102 and 99 |
+| static IR drop within 3% (0.5% a partition) | slice 0.32% (run 105); engine 0.32% on run 109 (0.33% on run 103); top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 105 and 109, whole `signoff run` on runs 102 and 99 |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized: slice 57,885, engine 35,795, top 12,374 (by unit in the Specification, section "Cells by unit"); engine at 2 and 8 banks 24,410 and 58,428 cells (trial synthesis); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 16,971 placed (run 107) | `make unit-cells` and `make trial-banks` on commit 413f96c, `make utilization-check`, run 107 |
 | benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
 | scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
@@ -132,11 +132,16 @@ Open, in the order they will be worked:
   boundary are 29 to 63 ps apart (147 to 193 ps on run 107 with the former trunk). Its first
   detailed pass left 27,911 violations, four fifths on M2 to M5, and it was stopped in its
   second to give the machine to the engine's ECO.
-- Engine (`runs/engine_clock_channels.rst`). Run 103, the routed ECO of run 101 with the clock
-  tree kept inside the channels, is the engine's final database. Its recorded whole sign-off run
-  reads -34.1 ps of setup at SS, -27.1 ps of hold at FF (worst on `tp_wdata` inputs) and 40 slew
-  pins at SS, and passes every layout check. The top of run 102 holds run 88, and run 104 took
-  run 103's views.
+- Engine (`runs/engine_port_clocks.rst`). Run 109, the second scripted ECO on run 103, is the
+  engine's final database. Its recorded whole sign-off run reads -14.5 ps of setup at SS (9
+  endpoints), -15.6 ps of hold at FF (73 endpoints, all on the task and cfg ports) and 16 slew
+  pins at SS, against -34.1 ps, -27.1 ps and 40 pins on run 103, and passes every layout check.
+  It fails the port-skew item that run 103 passed: the clock feed that the ECO gave the west port
+  registers puts them 50.4 ps before the mean at SS while they still arrive late at FF, because
+  their long clock wires scale less between the corners than the cells of the tree. The next
+  engine run shortens those clock wires in its tree. Run 110, a third ECO that fits delay cells
+  in the narrow hold window, was still routing at 1 violation at the landing. The top of run 102
+  holds run 88, and runs 107 and 108 took run 103's views; run 109's views are written.
 - Slice (`runs/slice_clock_pin.rst`). Run 105 passes its whole sign-off run with 2.7 ps of setup
   at SS and 0.8 ps of hold at FF. In flat timing at run 108's global route each of the four
   instances keeps +5.6 ps of setup and +9.5 ps of hold on its own paths.

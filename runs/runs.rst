@@ -123,7 +123,7 @@ run  level          RTL                           stage reached               WN
 106  viperfish_wbm  767ec9c, repeaters channeled  global route and repair     -88.7        -6,628    --         0         --     --          top_repeaters
 107  viperfish_wbm  59c9e6b, drawn free pages     global route and repair     -45.9        -831      -51.9      0         --     --          top_channels
 108  viperfish_wbm  59c9e6b, trunk to port regs   first route pass, stopped   -34.1        -738      -7.6       0         27911  --          top_channels
-109  wbm_engine     be36e1c, ECO of run 103       ECO routed, sign-off items  -14.5        -65       -15.6      0         0      --          engine_port_clocks
+109  wbm_engine     be36e1c, ECO of run 103       ECO routed, sign-off FAIL   -14.5        -65       -15.6      0         0      6,431       engine_port_clocks
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -178,8 +178,9 @@ route once run 107 had replaced it. Runs 107 and 108 give ``make
 flat-timing-grt`` at their global route (the router's wires of the top, slice
 run 105 and engine run 103 from their sign-off runs), setup at SS and hold at
 FF over every group, the engine's own paths included, and run 108 the
-violations of its first detailed pass, after which it was stopped. Run 109 gives sign-off's
-``slack``, ``electrical`` and ``clocks`` items on its database, not a whole run.
+violations of its first detailed pass, after which it was stopped. Run 109 gives the figures of its
+whole sign-off run (checkout of commit 6bc9a20), which fails the port-skew item of ``clocks`` and
+is OPEN on slack and electrical.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

@@ -16,18 +16,18 @@ viperfish_wbm,wire_length_um,677376
 wbm_engine,bench_bank_fills_per_cycle,0.4985
 wbm_engine,bench_bank_lookups_per_cycle,1
 wbm_engine,bench_lookup_round_trip_cycles,6
-wbm_engine,cell_area_um2,6364.94
+wbm_engine,cell_area_um2,6431.12
 wbm_engine,core_area_um2,31647.3
 wbm_engine,die_area_um2,32500
 wbm_engine,excepted_endpoints,0
 wbm_engine,exceptions,2
-wbm_engine,hold_slack_ns,-0.027144
+wbm_engine,hold_slack_ns,-0.015611
 wbm_engine,period_ns,0.889
-wbm_engine,power_mw,86.4564
-wbm_engine,setup_slack_ns,-0.034055
+wbm_engine,power_mw,86.5112
+wbm_engine,setup_slack_ns,-0.01449
 wbm_engine,synth_cells,35783
 wbm_engine,timed_endpoints,38226
-wbm_engine,wire_length_um,395318
+wbm_engine,wire_length_um,396102
 wbm_slice,bench_slice_beats_per_cycle,0.9967
 wbm_slice,cell_area_um2,8828.38
 wbm_slice,core_area_um2,21558

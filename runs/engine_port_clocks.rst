@@ -97,11 +97,29 @@ engine's next clock-tree run has to give, rather than a later ECO.
 
 The repair of run 110 fitted 24 delay cells, buffered 10 slew nets halfway and rerouted 2, and read
 +2.5 ps of setup and +0.3 ps of hold on its estimates. Its detailed route went from 985 violations
-after the first pass to 1 after the 22nd, and stayed there for ten more passes, still routing at
-the landing. Run 110 keeps run 109's fed leaves, so it cannot pass the port skew item either.
+after the first pass to 1 after the 22nd and to none after the 34th. Sign-off's ``slack`` and
+``electrical`` items on its database:
+
+::
+
+  fail setup/func/SS: -0.043706 ns, tp_wdata[60] to u_ctrl/task_in[75]$_DFF_P_/D; 17 of 18825 endpoints miss
+  fail hold/func/FF: -0.00185 ns, tp_half to u_ctrl/task_in[79]$_DFF_P_/D; 5 of 18825 endpoints miss
+  fail slew/func/SS: 4 pins over; worst u_ctrl/_4535_/A 0.4746 ns (at most 0.32)
+
+The fitted cells closed hold to within 1.9 ps, but their routed wires cost the same inputs 46 ps
+more setup at SS than the estimate that fitted them, so the window that the cells were fitted
+into was narrower than the estimate's error. Run 110 is therefore not taken as the final
+database. It keeps run 109's fed leaves, so it would fail the port-skew item too.
+
+=====  ======================  ======================  ==============  =========================
+run    setup at SS             hold at FF              slew pins (SS)  source
+=====  ======================  ======================  ==============  =========================
+110    -43.7 ps, 17 endpoints  -1.9 ps, 5 endpoints    4               sign-off slack and
+                                                                       electrical items
+=====  ======================  ======================  ==============  =========================
 
 Not checked
 -----------
 
-Run 110 has no routed database yet and no sign-off run. The leaf feed was judged on placement estimates before its
+Run 110 has no whole sign-off run, and its clocks item was not read. The leaf feed was judged on placement estimates before its
 route, where it read -0.55 ps of hold, and the routed clock wires took 15 ps of that back.

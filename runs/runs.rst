@@ -124,6 +124,7 @@ run  level          RTL                           stage reached               WN
 107  viperfish_wbm  59c9e6b, drawn free pages     global route and repair     -45.9        -831      -51.9      0         --     --          top_channels
 108  viperfish_wbm  59c9e6b, trunk to port regs   first route pass, stopped   -34.1        -738      -7.6       0         27911  --          top_channels
 109  wbm_engine     be36e1c, ECO of run 103       ECO routed, sign-off FAIL   -14.5        -65       -15.6      0         0      6,431       engine_port_clocks
+110  wbm_engine     be36e1c, ECO of run 109       ECO routed, sign-off items  -43.7        -132      -1.9       0         0      --          engine_port_clocks
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -180,7 +181,8 @@ run 105 and engine run 103 from their sign-off runs), setup at SS and hold at
 FF over every group, the engine's own paths included, and run 108 the
 violations of its first detailed pass, after which it was stopped. Run 109 gives the figures of its
 whole sign-off run (checkout of commit 6bc9a20), which fails the port-skew item of ``clocks`` and
-is OPEN on slack and electrical.
+is OPEN on slack and electrical. Run 110 gives sign-off's ``slack`` and ``electrical``
+items on its database, not a whole run.
 
 Runs 4 and 6 were stopped in the placement repair once their cause was known,
 so their slack is that of detailed placement. Run 3 stopped in detailed

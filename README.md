@@ -139,8 +139,9 @@ Open, in the order they will be worked:
   It fails the port-skew item that run 103 passed: the clock feed that the ECO gave the west port
   registers puts them 50.4 ps before the mean at SS while they still arrive late at FF, because
   their long clock wires scale less between the corners than the cells of the tree. The next
-  engine run shortens those clock wires in its tree. Run 110, a third ECO that fits delay cells
-  in the narrow hold window, was still routing at 1 violation at the landing. The top of run 102
+  engine run shortens those clock wires in its tree. Run 110, a third ECO that fitted delay cells
+  in the narrow hold window, read -1.9 ps of hold at FF but -43.7 ps of setup at SS once routed,
+  so run 109 stays final. The top of run 102
   holds run 88, and runs 107 and 108 took run 103's views; run 109's views are written.
 - Slice (`runs/slice_clock_pin.rst`). Run 105 passes its whole sign-off run with 2.7 ps of setup
   at SS and 0.8 ps of hold at FF. In flat timing at run 108's global route each of the four

@@ -115,7 +115,11 @@ every level, a whole `signoff run` of each partition, which the slice passes on 
 that it called for (Specification, section "Rebudget", whose minimum delays went back to 0), and
 the top's first whole `signoff run` (on run 73), the first routed top of the present RTL with
 its GDS and a whole `signoff run` (run 99), the top's routed ECO with its whole `signoff run` (run
-102), and flat timing of all three routed levels on the rebudgeted set.
+102), flat timing of all three routed levels on the rebudgeted set, the bench run `limits` (the
+deepest pool, the task-port credits run out and every lookup tag in use), the refusal of POOL_BASE
+while a ring is enabled (review case S5), the trial synthesis of the engine at 2 and 8 banks and
+the cells of every level by unit (Specification, section "Cells by unit"), and a clock trunk that
+balances each partition pin to its port registers.
 
 Open, in the order they will be worked:
 

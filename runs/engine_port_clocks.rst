@@ -109,7 +109,8 @@ after the first pass to 1 after the 22nd and to none after the 34th. Sign-off's 
 The fitted cells closed hold to within 1.9 ps, but their routed wires cost the same inputs 46 ps
 more setup at SS than the estimate that fitted them, so the window that the cells were fitted
 into was narrower than the estimate's error. Run 110 is therefore not taken as the final
-database. It keeps run 109's fed leaves, so it would fail the port-skew item too.
+database. It keeps run 109's fed leaves and fails the port-skew item too (51.0 ps at ``u_ctrl/task_in[45]``,
+56 of 720 port registers over).
 
 =====  ======================  ======================  ==============  =========================
 run    setup at SS             hold at FF              slew pins (SS)  source
@@ -121,5 +122,5 @@ run    setup at SS             hold at FF              slew pins (SS)  source
 Not checked
 -----------
 
-Run 110 has no whole sign-off run, and its clocks item was not read. The leaf feed was judged on placement estimates before its
+Run 110 has no whole sign-off run, only its ``slack``, ``electrical`` and ``clocks`` items. The leaf feed was judged on placement estimates before its
 route, where it read -0.55 ps of hold, and the routed clock wires took 15 ps of that back.

@@ -7,8 +7,9 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # shift mode
-# scan_en is high while a pattern shifts, so every scan flop takes scan_in and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is not held here. It rises before the first shift cycle and falls between the last
+# shift cycle and the capture cycle, so it is timed as an input like the others, into every
+# scan flop's SE and every clock gate's SE, with both mux paths of each scan flop live.
 
 # on-chip variation
 set_timing_derate -cell_delay -early 0.95

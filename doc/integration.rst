@@ -18,6 +18,7 @@ clock          frequency    entry                           use
 
 In ``shift`` mode (``scan_en`` high) both clocks run at 100 MHz. ``clk`` and ``apb_clk`` need no
 phase relation. Every port other than APB and ``scan_in[4]`` / ``scan_out[4]`` is timed to ``clk``.
+``apb_clk`` may stop between APB accesses while the core runs, but not during a reset.
 
 Resets
 ------

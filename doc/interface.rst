@@ -60,8 +60,10 @@ port               dir    width  description
 =================  =====  =====  ==============================================================
 
 The stream carries the in-order payload of each connection, one segment after another. Each byte
-travels in lane (sequence offset mod 16), so ``keep`` is one contiguous run of ones. Only the first
-and the last beat of a segment may be partial, and every beat has at least one enabled byte.
+travels in lane (sequence offset mod 16), so ``keep`` is one contiguous run of ones. The first byte
+of a connection, after a core reset or a connection reset, travels in a lane that is a multiple of 4.
+Only the first and the last beat of a segment may be partial, and every beat has at least one
+enabled byte.
 ``conn`` is constant within a segment. Segments of different connections may follow each other in
 any order, and a segment may end anywhere in a PDU.
 
@@ -87,8 +89,9 @@ is low meanwhile, so commands are served one at a time in order. ABORT uses only
 
 OPEN starts a write task. It is refused when the EDTL is 0 or above 16 MiB (``0x1000000``), when
 the session table entry of ``{cmd_port, cmd_conn}`` is not valid, or when the task is already open.
-A refusal is counted in REFUSED and posted as an event with its reason. An accepted OPEN advances
-the task's generation, writes the context and plans the task's first R2Ts.
+When more than one applies, the event carries the first in this order. A refusal is counted in
+REFUSED and posted as an event with its reason. An accepted OPEN advances the task's generation,
+writes the context and plans the task's first R2Ts.
 
 ABORT ends a task. The top clears the context's open bit, after which every lookup of the task
 misses and every fill of it is dropped. The engine then frees every allocated slot of the task and
@@ -173,7 +176,9 @@ port               dir    width  description
 =================  =====  =====  ==============================================================
 
 A release names the task and slot of a page that was handed off and whose reads by the back end
-are finished. It frees the slot at once, and the page goes back to the bitmap through the fence. A
+are finished. The slot is freed when its bank takes the release. A bank takes a release only when
+it has room for the slot-free event and the freed page, so a release waits while the bank's task
+events wait for the R2T generator. The page then goes back to the bitmap through the fence. A
 release of a slot that is not handed off is counted in RELEASES_STALE and dropped. Releases are
 taken whatever the state of ``ho_ready``, and ``rel_ready`` falls only while the four-entry release
 queue is nearly full, or while the engine is in reset or clearing its SRAMs.
@@ -306,7 +311,8 @@ index    name            access  description
 0x04     RING_WPTR       RO      bits 23:4 are the offset after the last complete record
 0x05     POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool
 0x08     PDUS            RO      PDUs whose BHS was complete, on connections not stopped
-0x09     PLACED          RO      Data-Out PDUs placed with a good data digest
+0x09     PLACED          RO      Data-Out PDUs with a valid tag, lengths in range and no digest
+                                 error, whether or not their lookups hit
 0x0A     HEADER_ERRORS   RO      header digest errors
 0x0B     DATA_ERRORS     RO      data digest errors
 0x0C     RECORDS         RO      ring records written
@@ -391,15 +397,17 @@ its base. It is full when the next word would reach RING_RPTR, so one word alway
 the port then stalls until firmware advances RING_RPTR. With RING_SIZE 0, PDUs that would go to the
 ring are dropped without a record.
 
-A record with the header digest error flag holds the PDU up to and including the bad digest. The
-connection is then stopped, and nothing more of it is written until firmware resets it. A data
-digest error is flagged on the record that ends the PDU. A protocol error is flagged on every record
-of a Data-Out PDU whose TTT is not 0xFFFFFFFF but cannot be a tag of this block (bits 31:24 or 15:10
-not zero, or a task index above 511), or whose DataSegmentLength is above 8192. On a connection
-that is not stopped, such a PDU also posts a protocol error event and counts in PROTOCOL when its
-BHS completes, whether or not the ring is enabled. When its header digest fails, it posts the
-header digest event instead. A Data-Out PDU with a valid tag whose BufferOffset and
-DataSegmentLength pass 16 MiB is dropped with a protocol error event and no record.
+A record with the header digest error flag holds the PDU up to and including the bad digest, and has
+the end flag clear. A Data-Out PDU with a valid tag whose header digest fails is dropped without a
+record. The connection is then stopped, and nothing more of it is written until firmware resets it.
+A data digest error is flagged on the record that ends the PDU. A protocol error is flagged on every
+record of a Data-Out PDU whose TTT is not 0xFFFFFFFF but cannot be a tag of this block (bits 31:24
+or 15:10 not zero, or a task index above 511), or whose DataSegmentLength is above 8192. On a
+connection that is not stopped, such a PDU also posts a protocol error event and counts in PROTOCOL
+when its BHS completes, whether or not the ring is enabled. When its header digest fails, it posts
+the header digest event instead and counts in HEADER_ERRORS, not in PROTOCOL. A Data-Out PDU with a
+valid tag whose BufferOffset and DataSegmentLength pass 16 MiB is dropped with a protocol error
+event and no record.
 
 Partition ports
 ---------------

@@ -102,8 +102,12 @@ engine (run record "Engine placement: port flops and scan chain ends"), and the 
 the synthesized sizes. The number of engine
 banks is the package constant ``BANKS`` in ``wbm_pkg`` (4, with 2 to 8 allowed after trial
 synthesis). It is a package constant because a hardened block is instantiated without parameter
-overrides. There are 128 tasks a bank, 512 in all. The bank of a task is ``task mod BANKS`` and its
-row in the bank is ``task / BANKS``.
+overrides. There are 128 tasks a bank, 512 in all at four banks. The bank of a task is
+``task mod BANKS`` and its row in the bank is ``task / BANKS``. A task index has log2(128 x BANKS)
+bits, rounded up, which sets the width of ``cmd_task``, ``r2t_task``, ``ho_task``, ``rel_task``
+and every task port between the levels, the range of the task index in the TTT (below 128 x BANKS)
+and the task field of the EVENT word (bits 8:0 at four banks, 9:0 at eight). The port and register
+tables give these widths and ranges at four banks.
 
 Cells by unit
 ~~~~~~~~~~~~~
@@ -228,10 +232,12 @@ the first flop's setup and hold window. An access that the APB side launched jus
 crosses to the core through three flops of ``clk`` and reaches the core end about five core cycles
 later. The fourth period keeps the core in reset until that toggle has arrived, so the core end
 reloads its acknowledge from it and answers with PSLVERR. Every access is therefore executed once or
-ends with PSLVERR, and none is replayed. An access that starts within about three ``apb_clk``
-periods after the core reset is released still ends with PSLVERR. The core itself needs only one
-edge of each flop in its reset chain (the extra top flop, the two channel stages of the eastern
-slices and the two retiming flops of each partition) to clear its pipelines, six cycles at most.
+ends with PSLVERR, and none is replayed. The APB side sees the release through two ``apb_clk``
+flops after the top's reset flop, so an access whose access phase begins within about two
+``apb_clk`` periods after the core reset is released may still end with PSLVERR. Later accesses are
+served, also while the sweeps run. The core itself needs only one edge of each flop in its reset
+chain (the extra top flop, the two channel stages of the eastern slices and the two retiming flops
+of each partition) to clear its pipelines, six cycles at most.
 
 APB reset
 ~~~~~~~~~
@@ -286,15 +292,20 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
    nothing. Any other segment is a loading segment. It waits while a beat of its own connection is
    still in the first four stages, whose write-back would otherwise be missed, and while the beat
    ahead of it is also loading, so that each read stage holds one loading beat. Segments of four
-   beats or more therefore run at full rate, and only short segments of interleaved connections
-   stall. ``slice_conn`` also clears the 64 state words after reset and runs the connection reset.
+   beats or more therefore never wait in ``slice_conn``, and only short segments of interleaved
+   connections stall there. Because ``slice_stage`` flushes a partial word at every segment end, a
+   segment whose data is not in the lanes of its buffer words takes one write more than it has
+   beats, so N-beat segments run at N/(N+1) beats a cycle (0.80 at four beats, about 0.99 at 1448
+   bytes).
+   ``slice_conn`` also clears the 64 state words after reset and runs the connection reset.
 
 ``slice_delin``
    Classifies each 32-bit lane group (BHS, AHS, header digest, data, data digest, next PDU) and pad
    bytes from the PDU word position, TotalAHSLength, DataSegmentLength and the connection's digest
-   enables, which it reads with the length word of each BHS. Every region boundary falls on a 4-byte lane
-   boundary, because PDU lengths are multiples of four and lanes follow the sequence offset. A
-   segment that ends inside a word leaves up to three bytes as a residue in the state.
+   enables, which it reads with the length word of each BHS. A PDU with DataSegmentLength 0 has no
+   data digest. Every region boundary falls on a 4-byte lane boundary, because PDU lengths are
+   multiples of four and lanes follow the sequence offset. A segment that ends inside a word leaves
+   up to three bytes as a residue in the state.
 
 ``slice_header``
    Assembles the 48-byte BHS, live or from the partial-header words, and decodes opcode, F,
@@ -335,8 +346,12 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
    ``lk_done`` pulse for every run portion, after the last word of a hit has been accepted or when
    the last word of a miss has been dropped. A PDU's fill updates leave only when its marker reaches
    the head and every earlier word has been accepted, so a fill never overtakes the writes that it
-   counts or the lookups of its PDU. A page on which a lookup of the PDU missed gets no fill, and a
-   PDU whose data digest failed gets none.
+   counts or the lookups of its PDU. That wait leaves ``bw_`` idle for three cycles at each
+   marker, or longer while ``bw_ready`` is low, so a placed Data-Out PDU takes one cycle at ``bw_``
+   for each data word plus three. Back-to-back Data-Out PDUs run below one beat a cycle when that
+   is more than their beats on the wire, as for every PDU shorter than 64 bytes (0.81 at 52 bytes).
+   A page on which a lookup of the PDU missed gets no fill, and a PDU whose data digest failed gets
+   none.
 
 ``slice_cfg``
    Serves the cfg bus: the ring registers, the pool base, the counters and the connection controls.
@@ -346,7 +361,10 @@ Lookup round trip
 
 The lookup round trip from the slice's request register to its response register is six cycles
 without contention, against the ten that the staging buffer allows. With 16 staging entries the
-stream never waits for a lookup.
+round trip never stalls the stream. Every segment end cuts a run portion, however, and each run
+portion takes a cycle of its task's bank, which also serves the task's fills, allocations and
+releases and the R2T generator's accesses. Segments shorter than a few beats therefore run at the
+rate at which the bank serves their lookups.
 
 =====  ==============================================================
 cycle  register
@@ -549,6 +567,8 @@ queue.
 connections ({port, connection}) in a 256x64. Firmware writes the values negotiated for the
 connection's session, so the task context needs no session index. The generator reads the entry at
 every OPEN and every planning pass, so a change applies from the next R2T planned after the write.
+Firmware clears an entry's valid bit only while no task of its connection is open, because planning
+stops at an invalid entry and no event plans the task again once its last R2T has completed.
 
 APB and register file
 ~~~~~~~~~~~~~~~~~~~~~

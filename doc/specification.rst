@@ -427,8 +427,8 @@ SRAM                   address               word
 =====================  ====================  ============================================================
 page map, 256x128      {row, slot[3]}        eight 16-bit slot fields of {valid, window[0], page[13:0]}
 fill, 256x128          {row, slot[3]}        eight 16-bit slot fields of {state[2:0], fill[12:0]}
-task context, 256x64   {row, half}           low half: open, generation, EDTL, next offset, outstanding
-                                             R2Ts; high half: ITT, R2TSN, port, connection
+task context, 256x64   {row, half}           low half: open, generation, EDTL, next offset; high half:
+                                             ITT, R2TSN, port, connection, completion base
 =====================  ====================  ============================================================
 
 The page map keeps only bit 0 of the window, because eight slots of 16 bits fill the 128-bit word.
@@ -436,10 +436,14 @@ A slot is allocated for a window only after its page of the window before has be
 bit 0 tells the slot's current window from the one before it. Data from two or more windows back
 would be a protocol error of the initiator, and it is not detected.
 
-The context uses 120 of its 128 bits (ITT 32, EDTL 25, next offset 25, generation 8, outstanding
-R2Ts 5, R2TSN 16, port 2, connection 6, open 1). EDTL and the next offset are 25 bits because an
+The context uses 120 of its 128 bits (ITT 32, EDTL 25, next offset 25, generation 8, R2TSN 16,
+completion base 5, port 2, connection 6, open 1). EDTL and the next offset are 25 bits because an
 EDTL of exactly 16 MiB must fit. The two halves are the 64-bit packed types ``ctx_lo_t`` and
-``ctx_hi_t`` of ``wbm_pkg``, and the high half holds the eight spare bits. Assertions in the bank
+``ctx_hi_t`` of ``wbm_pkg``. The top five bits of the low half are not kept in the SRAM: a read of
+the low half returns the task's completion count there. The bank counts, in a 5-bit register for
+each of its tasks, the F-bit fills that pass the generation check, modulo 32, and clears the counts
+during its sweep. No task-port write changes a count, so the generator's write-back of the context
+never loses a completion. Assertions in the bank
 check that each half is 64 bits and that the context needs at most 128.
 
 A lookup reads the page-map word and the context's low half in one cycle. It hits when the slot is
@@ -513,22 +517,33 @@ R2T generator
 ~~~~~~~~~~~~~
 
 ``r2t_gen`` serves one task at a time. Its work comes from a command register, which holds one
-command until its service ends, and from an eight-entry queue of task events. It takes a command and
-an event in turn when both are waiting. It keeps the task
-context in the engine and reads both halves at the start of every service.
+command until its service ends, and from the tasks that wait for a planning pass. It takes a command
+and a planning pass in turn when both are waiting. It keeps the task context in the engine and reads
+both halves at the start of every service.
+
+The generator holds a planning request bit for every task. A task event sets its task's bit in the
+cycle after it arrives, and its engine credit returns at once, so events never wait for a service
+and the banks never wait for event room while a service waits for the engine. A round-robin scan
+over the bits, 32 tasks a cycle, finds the next task to plan while a service runs. The bit is
+cleared when the task is taken, so an event that arrives during the task's pass leads to another
+pass, and events of one task that arrive before its pass lead to one.
+
+The outstanding R2Ts of a task are its R2TSN plus the completion base less the bank's completion
+count, modulo 32, which is exact because at most 16 are outstanding. An OPEN sets the base to the
+count that its context read returned and clears the R2TSN. A completion counted after a service
+read the context is seen by the next pass, which its event requests.
 
 An OPEN is refused when its EDTL is 0 or above 16 MiB, when the session table has no valid entry
 for its connection, or when the task is already open. A refusal is counted and posted as an event.
-An accepted OPEN advances the task's generation, clears its next offset, outstanding R2Ts and R2TSN,
-writes both context halves and goes on to plan R2Ts.
+An accepted OPEN advances the task's generation, clears its next offset and R2TSN, sets the completion
+base, writes both context halves and goes on to plan R2Ts.
 
 An ABORT of an open task writes the context's low half with the open bit cleared, then sends
-TP_ABORT to the engine, which frees the task's allocated slots. An ABORT of a task that is not open
-has no effect. Every ABORT is counted.
+TP_ABORT to the engine, which frees the task's allocated slots. Fills of the aborted generation fail
+the generation check from the context write on, so they are not counted. An ABORT of a task that
+is not open has no effect. Every ABORT is counted.
 
-A task event (R2T completion, slot free or abort done) makes the generator plan R2Ts for its task if
-the task is still open. An R2T completion whose generation matches the context decrements the
-outstanding R2Ts.
+A planning pass plans R2Ts for its task if the task is still open.
 
 Planning issues R2Ts while the task is open, its outstanding R2Ts are fewer than the session's
 MaxOutstandingR2T and its next offset is below the EDTL. Each R2T is sized in these steps.
@@ -548,8 +563,8 @@ MaxOutstandingR2T and its next offset is below the EDTL. Each R2T is sized in th
 
 The R2T waits in the output register until the one before it has been taken, and the next offset,
 outstanding count and R2TSN advance. The context is written back once at the end of the service.
-Setting CTRL.HOLD stops the generator from taking new commands and events once its current service
-has ended.
+Setting CTRL.HOLD stops the generator from taking new commands and planning passes once its current
+service has ended. Task events still set their requests while it is held.
 
 Free pages and sessions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -579,9 +594,12 @@ misaligned addresses, and every access while it sees the core in reset, without 
 The register file serves the top registers and the session table itself, and reaches the partitions
 over the cfg bus, one request at a time. A write of POOL_BASE goes to all five partitions in turn
 and fails if any of them refuses it. The register file keeps a ring-enabled bit for each port,
-which follows the RING_SIZE writes that the port's slice accepts. While any of the four bits is set,
-a write of POOL_BASE, at the top or in a partition, ends with PSLVERR and reaches no partition,
-because a slice checks only its ring writes against the pool.
+which follows the RING_SIZE writes that the port's slice accepts. It takes a write of POOL_BASE only
+while the four bits are clear, FREE_PAGES is 16,384 and the generator is idle, because a slice
+checks only its ring writes against the pool and every held page, filling word and waiting hand-off
+carries the base it was given. It holds the generator from the cycle before the check to the end of
+the broadcast, so no R2T leaves while the partitions hold two bases. Writes to a partition's own
+POOL_BASE end with PSLVERR, which keeps the five copies equal.
 
 The other partitions are 280 to 850 um from the register file, so their cfg bus passes a pipeline
 stage in the channel between the western slices, and that of the eastern slices two more, one in

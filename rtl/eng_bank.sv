@@ -264,6 +264,8 @@ module eng_bank
   logic [FILL_W-1:0] op2_count;
   logic              op2_final;
   logic [PAGE_W-1:0] op2_page;
+  logic              op1_half;
+  logic              op2_half;
 
   assign op2_rmw = op2_valid && (op2_kind <= KIND_ABORT);
 
@@ -508,6 +510,7 @@ module eng_bank
     op1_count <= own_count;
     op1_final <= own_final;
     op1_page <= task_held_page;
+    op1_half <= own_half;
     op2_kind <= op1_kind;
     op2_row <= op1_row;
     op2_slot <= op1_slot;
@@ -516,6 +519,7 @@ module eng_bank
     op2_count <= op1_count;
     op2_final <= op1_final;
     op2_page <= op1_page;
+    op2_half <= op1_half;
   end
 
   // registered memory outputs, where the word written by the op in stage 2
@@ -745,8 +749,30 @@ module eng_bank
     end
   end
 
+  // R2T completions of each task, counted modulo 32 from the F-bit fills that the generation
+  // check passes, and read with the context's low half in place of its spare bits. The generator
+  // keeps its own count of queued R2Ts, so neither side writes the other's count.
+  logic [CTX_COUNT_W-1:0] completions [TASKS_PER_BANK];
+  logic [CTX_COUNT_W-1:0] completed;
+  logic                   completion;
+
+  assign completed = completions[op2_row];
+  assign completion = op2_valid && (op2_kind == KIND_FILL) && gen_ok && op2_final;
+
   always_ff @(posedge clk) begin
-    task_response_data <= (op2_kind == KIND_CTX_READ) ? context_read : {32'd0, fill_old, map_old};
+    if (sweeping)
+      completions[sweep_addr[7:1]] <= '0;
+    else if (completion)
+      completions[op2_row] <= completed + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (op2_kind != KIND_CTX_READ)
+      task_response_data <= {32'd0, fill_old, map_old};
+    else if (op2_half)
+      task_response_data <= context_read;
+    else
+      task_response_data <= {completed, context_read[63-CTX_COUNT_W:0]};
   end
 
   // context budget of two 64-bit halves

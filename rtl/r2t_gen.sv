@@ -44,9 +44,7 @@ module r2t_gen
 
   // task events
   input  logic                 tev_valid,
-  input  logic [1:0]           tev_op,
   input  logic [TASK_W-1:0]    tev_task,
-  input  logic [GEN_W-1:0]     tev_gen,
   output logic                 tev_credit,
 
   // session table
@@ -80,7 +78,6 @@ module r2t_gen
   localparam logic [EDTL_W-1:0] EDTL_MAX = EDTL_W'(25'h1000000);
   localparam logic [R2T_LEN_W-1:0] WINDOW_BYTES = R2T_LEN_W'(17'h10000);
   localparam int TP_CREDITS = 4;
-  localparam int TEV_CREDITS = 8;
   // slot read response, state above the 13-bit fill in bits 31:16
   localparam int SLOT_STATE_LSB = 16 + FILL_W;
 
@@ -167,49 +164,6 @@ module r2t_gen
     end
   end
 
-  // task event queue, one entry per engine credit
-  localparam int TEV_W = 2 + TASK_W + GEN_W;
-
-  logic tev_in_valid;
-  logic [TEV_W-1:0] tev_in;
-  logic tev_empty;
-  logic tev_full;
-  logic tev_pop;
-  logic [TEV_W-1:0] tev_head;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tev_in_valid <= 1'b0;
-    else
-      tev_in_valid <= tev_valid;
-  end
-
-  always_ff @(posedge clk) begin
-    if (tev_valid)
-      tev_in <= {tev_op, tev_task, tev_gen};
-  end
-
-  top_fifo #(
-    .WIDTH(TEV_W),
-    .DEPTH(TEV_CREDITS)
-  ) u_events (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(tev_in_valid),
-    .push_data(tev_in),
-    .pop(tev_pop),
-    .pop_data(tev_head),
-    .empty(tev_empty),
-    .full(tev_full)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      tev_credit <= 1'b0;
-    else
-      tev_credit <= tev_pop;
-  end
-
   // task port credits and responses
   logic [2:0] credits;
   logic issue;
@@ -244,8 +198,6 @@ module r2t_gen
   // service registers
   serve_t serve;
   logic [TASK_W-1:0] task_id;
-  logic [1:0] event_op;
-  logic [GEN_W-1:0] event_gen;
   logic open_cmd;
   ctx_lo_t ctx_lo;
   ctx_hi_t ctx_hi;
@@ -271,16 +223,103 @@ module r2t_gen
   logic [SLOT_W-1:0] last_slot;
   logic slot_free;
   logic r2t_push;
+  logic [MOR_W-1:0] outstanding;
 
   assign page_start = {new_page, 12'd0};
 
   assign slot_free = (rsp_data[SLOT_STATE_LSB +: 3] == 3'd0);
 
+  // R2Ts queued since the OPEN less the completions that the bank has counted since then
+  assign outstanding = ctx_hi.r2tsn[MOR_W-1:0] + ctx_hi.completed_base - ctx_lo.completed;
+
+  // task events
+  // An event only marks its task for a planning pass, so the generator takes every event at once
+  // and never holds an engine credit while its own service waits for the engine. The banks count
+  // R2T completions themselves.
+  localparam int GROUP = 32;
+  localparam int GROUPS = TASKS / GROUP;
+  localparam int GROUP_W = $clog2(GROUPS);
+  localparam int MEMBER_W = $clog2(GROUP);
+
+  logic tev_in_valid;
+  logic [TASK_W-1:0] tev_in_task;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tev_in_valid <= 1'b0;
+      tev_credit <= 1'b0;
+    end else begin
+      tev_in_valid <= tev_valid;
+      tev_credit <= tev_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tev_valid)
+      tev_in_task <= tev_task;
+  end
+
+  // planning requests, one a task
+  logic [TASKS-1:0] pending;
+
+  // next task to plan, round robin over the pending bits, one group of 32 a cycle
+  logic [GROUP_W-1:0] scan_group;
+  logic [MEMBER_W-1:0] scan_start;
+  logic [GROUP-1:0] scan_bits;
+  logic [GROUP-1:0] scan_masked;
+  logic scan_hit;
+  logic [MEMBER_W-1:0] scan_member;
+  logic candidate_valid;
+  logic [TASK_W-1:0] candidate;
+  logic any_pending;
+
+  assign scan_bits = pending[scan_group * GROUP +: GROUP];
+  assign scan_masked = scan_bits & ~((GROUP'(1) << scan_start) - 1'b1);
+  assign scan_hit = (scan_masked != '0);
+
+  always_comb begin
+    scan_member = '0;
+    for (int b = GROUP - 1; b >= 0; b--) begin
+      if (scan_masked[b])
+        scan_member = MEMBER_W'(b);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending <= '0;
+      candidate_valid <= 1'b0;
+      scan_group <= '0;
+      scan_start <= '0;
+      any_pending <= 1'b0;
+    end else begin
+      if (take_event) begin
+        pending[candidate] <= 1'b0;
+        candidate_valid <= 1'b0;
+      end
+      if (tev_in_valid)
+        pending[tev_in_task] <= 1'b1;
+      any_pending <= (pending != '0);
+
+      if (!candidate_valid && !take_event) begin
+        if (scan_hit) begin
+          candidate_valid <= 1'b1;
+          candidate <= {scan_group, scan_member};
+          scan_start <= scan_member + 1'b1;
+          if (scan_member == MEMBER_W'(GROUP - 1))
+            scan_group <= scan_group + 1'b1;
+        end else begin
+          scan_start <= '0;
+          scan_group <= scan_group + 1'b1;
+        end
+      end
+    end
+  end
+
   // the next service, events and commands in turn
   assign cmd_waiting = cmd_held && !cmd_taken;
-  assign take_event = (state == IDLE) && !hold && !tev_empty && (!cmd_waiting || !prefer_cmd);
+  assign take_event = (state == IDLE) && !hold && candidate_valid && (!cmd_waiting || !prefer_cmd);
   assign take_cmd = (state == IDLE) && !hold && cmd_waiting && !take_event;
-  assign tev_pop = take_event;
 
   always_comb begin
     issue = 1'b0;
@@ -421,7 +460,7 @@ module r2t_gen
             state <= IDLE;
         end
         PLAN: begin
-          if (session_ok && ctx_lo.outstanding < mor && ctx_lo.next_offset < ctx_lo.edtl)
+          if (session_ok && outstanding < mor && ctx_lo.next_offset < ctx_lo.edtl)
             state <= PLAN_SUM;
           else if (dirty)
             state <= WRITE_LO;
@@ -500,9 +539,7 @@ module r2t_gen
   always_ff @(posedge clk) begin
     if (take_event) begin
       serve <= SERVE_EVENT;
-      event_op <= tev_head[TEV_W-1 -: 2];
-      task_id <= tev_head[GEN_W +: TASK_W];
-      event_gen <= tev_head[GEN_W-1:0];
+      task_id <= candidate;
     end else if (take_cmd) begin
       if (cmd_abort)
         serve <= SERVE_ABORT;
@@ -548,17 +585,12 @@ module r2t_gen
       ctx_lo.gen <= ctx_lo.gen + 1'b1;
       ctx_lo.edtl <= cmd_edtl_q;
       ctx_lo.next_offset <= '0;
-      ctx_lo.outstanding <= '0;
+      ctx_hi.completed_base <= ctx_lo.completed;
       ctx_hi.itt <= cmd_itt_q;
       ctx_hi.r2tsn <= '0;
       ctx_hi.port <= cmd_port_q;
       ctx_hi.conn <= cmd_conn_q;
       ctx_hi.unused <= '0;
-    end
-
-    if (state == DECIDE && serve == SERVE_EVENT && event_op == TEV_R2T_DONE && event_gen == ctx_lo.gen && ctx_lo.outstanding != '0) begin
-      ctx_lo.outstanding <= ctx_lo.outstanding - 1'b1;
-      dirty <= 1'b1;
     end
 
     // end of the burst, at most 64 KiB and never past EDTL
@@ -588,7 +620,6 @@ module r2t_gen
 
     if (r2t_push) begin
       ctx_lo.next_offset <= covered_end;
-      ctx_lo.outstanding <= ctx_lo.outstanding + 1'b1;
       ctx_hi.r2tsn <= ctx_hi.r2tsn + 1'b1;
       dirty <= 1'b1;
     end
@@ -668,6 +699,6 @@ module r2t_gen
     end
   end
 
-  assign idle = (state == IDLE) && !cmd_held && tev_empty && !r2t_valid;
+  assign idle = (state == IDLE) && !cmd_held && !any_pending && !candidate_valid && !r2t_valid;
 
 endmodule

@@ -442,9 +442,7 @@ module viperfish_wbm
   logic                 tp_rsp_valid;
   logic [63:0]          tp_rsp_data;
   logic                 tev_valid;
-  logic [1:0]           tev_op;
   logic [TASK_W-1:0]    tev_task;
-  logic [GEN_W-1:0]     tev_gen;
   logic                 tev_credit;
   logic                 pf_valid;
   logic [PAGE_W-1:0]    pf_page;
@@ -559,9 +557,7 @@ module viperfish_wbm
     .tp_rsp_valid(tp_rsp_valid),
     .tp_rsp_data(tp_rsp_data),
     .tev_valid(tev_valid),
-    .tev_op(tev_op),
     .tev_task(tev_task),
-    .tev_gen(tev_gen),
     .tev_credit(tev_credit),
     .session_valid(lookup_valid),
     .session_index(lookup_index),
@@ -799,9 +795,9 @@ module viperfish_wbm
     .tp_rsp_valid(tp_rsp_valid),
     .tp_rsp_data(tp_rsp_data),
     .tev_valid(tev_valid),
-    .tev_op(tev_op),
+    .tev_op(),
     .tev_task(tev_task),
-    .tev_gen(tev_gen),
+    .tev_gen(),
     .tev_slot(),
     .tev_credit(tev_credit),
     .pf_valid(pf_valid),

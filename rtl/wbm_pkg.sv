@@ -40,11 +40,11 @@ package wbm_pkg;
 
   // task context, two 64-bit halves
   localparam int CTX_ITT_W = 32;
-  localparam int CTX_OUT_W = 5;
-  localparam int CTX_BITS = 1 + GEN_W + EDTL_W + OFF_W + CTX_OUT_W + CTX_ITT_W + R2TSN_W + PORT_W + CONN_W;
+  localparam int CTX_COUNT_W = 5;
+  localparam int CTX_BITS = 1 + GEN_W + EDTL_W + OFF_W + 2 * CTX_COUNT_W + CTX_ITT_W + R2TSN_W + PORT_W + CONN_W;
 
   typedef struct packed {
-    logic [CTX_OUT_W-1:0] outstanding;
+    logic [CTX_COUNT_W-1:0] completed;
     logic [OFF_W-1:0] next_offset;
     logic [EDTL_W-1:0] edtl;
     logic [GEN_W-1:0] gen;
@@ -52,7 +52,8 @@ package wbm_pkg;
   } ctx_lo_t;
 
   typedef struct packed {
-    logic [7:0] unused;
+    logic [2:0] unused;
+    logic [CTX_COUNT_W-1:0] completed_base;
     logic [CONN_W-1:0] conn;
     logic [PORT_W-1:0] port;
     logic [R2TSN_W-1:0] r2tsn;

@@ -814,7 +814,7 @@ module wbm_engine_tb;
     lo.gen = GEN_W'(gen);
     lo.edtl = EDTL_W'(edtl);
     lo.next_offset = OFF_W'($urandom);
-    lo.outstanding = CTX_OUT_W'($urandom);
+    lo.completed = CTX_COUNT_W'($urandom);
     return lo;
   endfunction
 
@@ -1037,7 +1037,8 @@ module wbm_engine_tb;
       end
       TP_CTX_READ: begin
         e.data = r.half ? 64'(ctx_hi[t]) : 64'(ctx_lo[t]);
-        e.mask = '1;
+        // the bank returns its completion count in the low half's top bits
+        e.mask = r.half ? '1 : {{CTX_COUNT_W{1'b0}}, {(64 - CTX_COUNT_W){1'b1}}};
         e.settle = r.settle;
         e.task_id = t;
         e.slot = s;
@@ -1988,7 +1989,7 @@ module wbm_engine_tb;
       if (t >= 0) begin
         lo = ctx_lo[t];
         lo.next_offset = OFF_W'($urandom);
-        lo.outstanding = CTX_OUT_W'($urandom);
+        lo.completed = CTX_COUNT_W'($urandom);
         push_task(TP_CTX_WRITE, t, 0, 0, 64'(lo), 0, 0, 0, SETTLE_NONE);
         if (chance(50))
           push_task(TP_CTX_WRITE, t, 0, 1, 64'(make_hi()), 0, 0, 0, SETTLE_NONE);

@@ -116,7 +116,8 @@ port               dir    width  description
 ``r2t_length``     out    17     Desired Data Transfer Length in bytes, 1 to 65,536
 =================  =====  =====  ==============================================================
 
-The Target Transfer Tag of the R2T is ``{8'h00, r2t_gen, 6'h00, 1'b0, r2t_task}``. The offload
+The Target Transfer Tag of the R2T is ``{8'h00, r2t_gen, 6'h00, 1'b0, r2t_task}`` at four banks,
+with ``r2t_task`` in bits 9:0 and zeros above it up to bit 15 at any bank count. The offload
 engine builds the R2T PDU (RFC 7143, section "Ready To Transfer (R2T)") from these fields.
 
 The R2Ts of a task have consecutive R2TSNs from 0 and cover the EDTL in order without gaps. An R2T
@@ -177,8 +178,8 @@ port               dir    width  description
 
 A release names the task and slot of a page that was handed off and whose reads by the back end
 are finished. The slot is freed when its bank takes the release. A bank takes a release only when
-it has room for the slot-free event and the freed page, so a release waits while the bank's task
-events wait for the R2T generator. The page then goes back to the bitmap through the fence. A
+it has room for the slot-free event and the freed page, so a release waits while the free-page
+fence is full. The page then goes back to the bitmap through the fence. A
 release of a slot that is not handed off is counted in RELEASES_STALE and dropped. Releases are
 taken whatever the state of ``ho_ready``, and ``rel_ready`` falls only while the four-entry release
 queue is nearly full, or while the engine is in reset or clearing its SRAMs.
@@ -209,7 +210,8 @@ with PSLVERR, and changes nothing, in these cases.
 * The core domain is reset while it executes the access. Nothing that the access wrote survives the
   reset.
 * The target refuses it: a write to a read-only register, an unmapped word of a block, a session
-  entry out of range, a ring that overlaps the pool or a POOL_BASE write while a ring is enabled.
+  entry out of range, a ring that overlaps the pool, or a POOL_BASE write while the design is not
+  quiet or to a partition's own copy.
 
 Registers
 ---------
@@ -236,15 +238,17 @@ Counters are 32 bits wide, wrap and are cleared only by a core reset.
 =========  ==============  ======  ================================================================
 address    name            access  description
 =========  ==============  ======  ================================================================
-0x000      CTRL            RW      bit 0 HOLD: the R2T generator takes no new command or event
+0x000      CTRL            RW      bit 0 HOLD: the R2T generator takes no new command or
+                                   planning pass once its service has ended
 0x004      STATUS          RO      bit 0 the bitmap and session table sweeps have ended, bit 1 an
-                                   event is queued, bit 2 the R2T generator is idle with its
-                                   queues empty
-0x008      POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool. A write goes
-                                   to every partition in turn and fails if any refuses it. A write
-                                   while the receive ring of any port is enabled (its RING_SIZE is
-                                   not 0) is refused with PSLVERR, and every partition keeps its
-                                   old POOL_BASE. A read returns the engine's copy.
+                                   event is queued, bit 2 the R2T generator is idle: no service,
+                                   command, planning request or R2T waiting
+0x008      POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool. A write is
+                                   taken only while every receive ring is disabled (RING_SIZE 0),
+                                   FREE_PAGES reads 16,384 and STATUS bit 2 is set; otherwise it is
+                                   refused with PSLVERR and every partition keeps its old value.
+                                   A taken write goes to every partition in turn while the R2T
+                                   generator is held. A read returns the engine's copy.
 0x00C      FREE_PAGES      RO      free pages, in the bitmap and in the prefetch queue
 0x010      EVENT           RO      oldest event, removed by the read, 0 when none is queued
 0x014      EVENT_LOST      RO      bits 15:0 events lost since the last read, saturating, cleared
@@ -309,7 +313,7 @@ index    name            access  description
                                  to disable the ring
 0x03     RING_RPTR       RW      bits 23:4 are the offset of the next word that firmware will read
 0x04     RING_WPTR       RO      bits 23:4 are the offset after the last complete record
-0x05     POOL_BASE       RW      bits 13:0 are address bits 39:26 of the page pool
+0x05     POOL_BASE       RO      bits 13:0 are address bits 39:26 of the page pool
 0x08     PDUS            RO      PDUs whose BHS was complete, on connections not stopped
 0x09     PLACED          RO      Data-Out PDUs with a valid tag, lengths in range and no digest
                                  error, whether or not their lookups hit
@@ -328,9 +332,8 @@ Counters are 32 bits wide and wrap.
 A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE is checked as a whole ring against the POOL_BASE
 held by the slice. It is refused with PSLVERR, and changes nothing, when the size is not a multiple
 of 16, is not 0 but below 256 bytes, is above 16 MiB, or makes a ring of non-zero size overlap the
-64 MiB pool. An accepted write
-sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. A write to a partition's own
-POOL_BASE is refused while a ring is enabled, as a write to the top's POOL_BASE is. A write to
+64 MiB pool or pass the top of the 40-bit address space. An accepted write
+sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. A write to
 RING_RPTR frees the ring words between the old and the new value, so firmware only moves it forward
 and never past RING_WPTR.
 
@@ -350,7 +353,7 @@ after a core reset, and the counters are 32 bits wide and wrap.
 =======  ===============  ======  =================================================================
 index    name             access  description
 =======  ===============  ======  =================================================================
-0x05     POOL_BASE        RW      bits 13:0 are address bits 39:26 of the page pool
+0x05     POOL_BASE        RO      bits 13:0 are address bits 39:26 of the page pool
 0x08     FILLS_DROPPED    RO      fills dropped for a closed task, a stale generation or a slot
                                   that is not filling
 0x09     RELEASES_STALE   RO      releases of a slot that was not handed off
@@ -361,7 +364,7 @@ index    name             access  description
 0x0E     ALLOCS_REFUSED   RO      slot allocations refused because the slot was not free
 =======  ===============  ======  =================================================================
 
-Reads of other words, and writes to any register but POOL_BASE, end with PSLVERR.
+Reads of other words, and every write, end with PSLVERR.
 
 Receive ring records
 --------------------
@@ -402,7 +405,8 @@ the end flag clear. A Data-Out PDU with a valid tag whose header digest fails is
 record. The connection is then stopped, and nothing more of it is written until firmware resets it.
 A data digest error is flagged on the record that ends the PDU. A protocol error is flagged on every
 record of a Data-Out PDU whose TTT is not 0xFFFFFFFF but cannot be a tag of this block (bits 31:24
-or 15:10 not zero, or a task index above 511), or whose DataSegmentLength is above 8192. On a
+or 15:10 not zero, or a task index of 128 x BANKS or more), or whose DataSegmentLength is above
+8192. On a
 connection that is not stopped, such a PDU also posts a protocol error event and counts in PROTOCOL
 when its BHS completes, whether or not the ring is enabled. When its header digest fails, it posts
 the header digest event instead and counts in HEADER_ERRORS, not in PROTOCOL. A Data-Out PDU with a
@@ -593,8 +597,8 @@ Where requests meet
        the fence holds the page until they are done. Fills of the aborted task are dropped whatever
        their order with the abort, and so are fills of its generation after a new OPEN of the index.
    * - two segments of one connection back to back
-     - The second continues with the live state of the first at full rate. The result is the same
-       as one segment with the bytes of both.
+     - The second continues with the live state of the first without a wait in ``slice_conn``.
+       The result is the same as one segment with the bytes of both.
    * - cfg writes against traffic on the same connection
      - The digest bits of CONN_CTRL are read with the length word of each BHS, so a PDU whose BHS
        has passed that word keeps the setting that it had, and every PDU that starts after the

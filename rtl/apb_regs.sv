@@ -151,7 +151,10 @@ module apb_regs
   logic region_slice;
   logic session_bad;
   logic [3:0] ring_enabled;
+  logic pool_quiet;
   logic pool_refused;
+  logic pool_hold;
+  logic hold_bit;
 
   logic [31:0] opens;
   logic [31:0] refused;
@@ -182,9 +185,11 @@ module apb_regs
   assign region_engine = (op_addr[15:10] == 6'b001000);
   assign region_slice = (op_addr[15:12] == 4'b0001);
   assign session_bad = op_wdata[31] && ((op_wdata[23:0] < 24'd512) || (op_wdata[28:24] == 5'd0) || (op_wdata[28:24] > 5'd16));
-  // A write of POOL_BASE, at the top or in one partition, is refused while any
-  // port's ring is enabled, because the slices check only ring writes against the pool.
-  assign pool_refused = op_write && (|ring_enabled) && ((region_top && reg_word == REG_POOL_BASE) || ((region_slice || region_engine) && op_addr[9:2] == PART_POOL_BASE));
+  // A write of the top's POOL_BASE is taken only while no ring is enabled, every page is free and
+  // the R2T generator is idle and held, so no word, ring check or hand-off sees two bases. A
+  // partition's own POOL_BASE is read only, so that all five copies stay equal.
+  assign pool_quiet = !(|ring_enabled) && (free_count == (PAGE_W + 1)'(PAGES)) && r2t_idle;
+  assign pool_refused = op_write && ((region_top && reg_word == REG_POOL_BASE && !pool_quiet) || ((region_slice || region_engine) && op_addr[9:2] == PART_POOL_BASE));
 
   // partition responses
   always_ff @(posedge clk) begin
@@ -216,7 +221,7 @@ module apb_regs
     if (state == DECODE && region_top && reg_word != REG_POOL_BASE) begin
       complete = 1'b1;
       case (reg_word)
-        REG_CTRL: complete_rdata = {31'd0, r2t_hold};
+        REG_CTRL: complete_rdata = {31'd0, hold_bit};
         REG_STATUS: complete_rdata = {29'd0, r2t_idle, event_valid, pages_ready && sessions_ready};
         REG_FREE_PAGES: complete_rdata = 32'(free_count);
         REG_EVENT: complete_rdata = event_word;
@@ -357,10 +362,22 @@ module apb_regs
   // top registers
   always_ff @(posedge clk) begin
     if (!rst_n)
-      r2t_hold <= 1'b0;
+      hold_bit <= 1'b0;
     else if (state == DECODE && region_top && op_write && reg_word == REG_CTRL)
-      r2t_hold <= op_wdata[0];
+      hold_bit <= op_wdata[0];
   end
+
+  // the generator is held from the cycle before the POOL_BASE decode to the end of the write
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      pool_hold <= 1'b0;
+    else if (start)
+      pool_hold <= req_write && (req_addr[15:10] == 6'b000000) && (req_addr[9:2] == REG_POOL_BASE);
+    else if (state == IDLE)
+      pool_hold <= 1'b0;
+  end
+
+  assign r2t_hold = hold_bit || pool_hold;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -138,7 +138,7 @@ module top_event_queue
   always_comb begin
     head_word = '0;
     if (head_valid)
-      head_word = {1'b1, head_entry[ENTRY_W-1 -: 3], head_entry[ENTRY_W-4:TASK_W], 11'd0, head_entry[TASK_W-1:0]};
+      head_word = {1'b1, head_entry[ENTRY_W-1 -: 3], head_entry[ENTRY_W-4:TASK_W], {(20 - TASK_W){1'b0}}, head_entry[TASK_W-1:0]};
   end
 
   // lost events, saturating, cleared by reading

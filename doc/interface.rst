@@ -323,7 +323,8 @@ index    name            access  description
 0x0D     MISSES          RO      run portions whose lookup missed
 0x0E     PROTOCOL        RO      protocol errors
 0x40+c   CONN_CTRL       RW      connection ``c`` (0 to 63): bit 0 header digest present, bit 1
-                                 data digest present, bit 31 (write only) resets the connection
+                                 data digest present, bit 31 resets the connection and reads 1
+                                 while that reset is pending
 =======  ==============  ======  ==================================================================
 
 All registers and counters read 0 after a core reset, so digests are off and the ring is disabled.
@@ -337,10 +338,14 @@ sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. A write to
 RING_RPTR frees the ring words between the old and the new value, so firmware only moves it forward
 and never past RING_WPTR.
 
-The digest bits of CONN_CTRL take effect for the PDUs whose lengths the slice reads after the write.
-A write with bit 31 set also waits until every stage of the slice is empty, which stalls
-``tcp_ready`` for a few cycles, then clears the connection's delineation state and its header digest
-stop. Its response follows the reset, and the connection's next byte must start a PDU.
+The digest bits of CONN_CTRL take effect for the PDUs whose lengths the slice reads after the write,
+whether or not bit 31 is set. A write with bit 31 set is answered at once and leaves a reset pending
+for the connection, and any number of connections can have one. While a reset is pending the slice
+takes no new beat into its pipeline. When every stage of the slice is empty, the pending resets are
+applied one at a time. Each clears the connection's delineation state and its header digest stop,
+and then bit 31 of its CONN_CTRL reads 0. A full ring therefore delays a reset until firmware
+advances RING_RPTR. The bytes of the connection that the port accepts after the write's response
+follow the reset, and the first of them must start a PDU.
 
 Reads of other words, and writes to read-only registers, end with PSLVERR.
 
@@ -602,8 +607,8 @@ Where requests meet
    * - cfg writes against traffic on the same connection
      - The digest bits of CONN_CTRL are read with the length word of each BHS, so a PDU whose BHS
        has passed that word keeps the setting that it had, and every PDU that starts after the
-       write's response uses the new one. A connection reset waits until the slice is empty, holding ``tcp_ready`` low, and
-       applies between two beats.
+       write's response uses the new one. A pending connection reset holds the port's new beats
+       until the slice is empty, and applies between two beats.
    * - ring register writes against ring traffic
      - A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE restarts the ring at once. Words already
        staged keep their old offsets, so firmware changes a ring only while its port carries no PDU

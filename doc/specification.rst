@@ -297,7 +297,8 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
    segment whose data is not in the lanes of its buffer words takes one write more than it has
    beats, so N-beat segments run at N/(N+1) beats a cycle (0.80 at four beats, about 0.99 at 1448
    bytes).
-   ``slice_conn`` also clears the 64 state words after reset and runs the connection reset.
+   ``slice_conn`` also clears the 64 state words after reset. It applies pending connection resets
+   one at a time, each when the pipeline is empty, and admits no beat while one is pending.
 
 ``slice_delin``
    Classifies each 32-bit lane group (BHS, AHS, header digest, data, data digest, next PDU) and pad
@@ -355,6 +356,8 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
 
 ``slice_cfg``
    Serves the cfg bus: the ring registers, the pool base, the counters and the connection controls.
+   A connection reset is posted. The write is answered at once and sets the connection's pending
+   bit, which is cleared when ``slice_conn`` has applied the reset.
 
 Lookup round trip
 ~~~~~~~~~~~~~~~~~

@@ -18,6 +18,7 @@ module slice_cfg
   output logic reset_request,
   output logic [CONN_W-1:0] reset_conn,
   input  logic reset_done,
+  input  logic [CONN_W-1:0] reset_done_conn,
 
   output logic [35:0] ring_base,
   output logic [RING_W:0] ring_size,
@@ -68,7 +69,7 @@ module slice_cfg
   end
 
   // held request
-  typedef enum logic [1:0] {IDLE, CHECK, COMMIT, RESET} phase_t;
+  typedef enum logic [1:0] {IDLE, CHECK, COMMIT} phase_t;
   phase_t phase;
   logic write;
   logic [CFG_ADDR_W-1:0] addr;
@@ -80,6 +81,7 @@ module slice_cfg
   logic [RING_W:0] release_words;
   logic [COUNTERS-1:0][31:0] counters;
   logic [COUNTERS-1:0] increment;
+  logic [CONNS-1:0] reset_pending;
 
   assign increment = {count_protocol, count_miss, count_record, count_data_error, count_header_error,
                       count_placed, count_pdu};
@@ -108,7 +110,7 @@ module slice_cfg
     read_value = '0;
     read_error = 1'b0;
     if (conn_register) begin
-      read_value = {30'h0, data_digest_enable[addr[5:0]], header_digest_enable[addr[5:0]]};
+      read_value = {reset_pending[addr[5:0]], 29'h0, data_digest_enable[addr[5:0]], header_digest_enable[addr[5:0]]};
     end else if ((addr >= REG_COUNTERS) & (addr < REG_COUNTERS + CFG_ADDR_W'(COUNTERS))) begin
       read_value = counters[addr[2:0]];
     end else begin
@@ -132,6 +134,7 @@ module slice_cfg
       cfg_rsp_error <= 1'b0;
       header_digest_enable <= '0;
       data_digest_enable <= '0;
+      reset_pending <= '0;
       reset_request <= 1'b0;
       reset_conn <= '0;
       ring_base <= '0;
@@ -155,7 +158,6 @@ module slice_cfg
       size_bad <= 1'b0;
     end else begin
       cfg_rsp_valid <= 1'b0;
-      reset_request <= 1'b0;
       ring_restart <= 1'b0;
       ring_release <= '0;
 
@@ -165,6 +167,15 @@ module slice_cfg
 
       if (publish_valid)
         ring_write <= publish_offset;
+
+      // lowest pending reset, one cycle behind the pending bits
+      reset_request <= |reset_pending;
+      for (int c = CONNS - 1; c >= 0; c--)
+        if (reset_pending[c])
+          reset_conn <= CONN_W'(c);
+
+      if (reset_done)
+        reset_pending[reset_done_conn] <= 1'b0;
 
       case (phase)
         IDLE: begin
@@ -212,12 +223,8 @@ module slice_cfg
             if (conn_register) begin
               header_digest_enable[addr[5:0]] <= wdata[0];
               data_digest_enable[addr[5:0]] <= wdata[1];
-              if (wdata[31]) begin
-                reset_request <= 1'b1;
-                reset_conn <= addr[5:0];
-                cfg_rsp_valid <= 1'b0;
-                phase <= RESET;
-              end
+              if (wdata[31])
+                reset_pending[addr[5:0]] <= 1'b1;
             end else begin
               case (addr)
                 REG_RING_BASE_LO, REG_RING_BASE_HI, REG_RING_SIZE: begin
@@ -241,15 +248,6 @@ module slice_cfg
                 default: cfg_rsp_error <= 1'b1;
               endcase
             end
-          end
-        end
-
-        RESET: begin
-          if (reset_done) begin
-            cfg_rsp_valid <= 1'b1;
-            cfg_rsp_rdata <= '0;
-            cfg_rsp_error <= 1'b0;
-            phase <= IDLE;
           end
         end
 

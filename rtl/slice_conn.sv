@@ -57,10 +57,11 @@ module slice_conn
   output logic [255:0] low_rdata,
   output logic [255:0] state_rdata,
 
-  // connection reset from cfg
+  // pending connection resets from cfg
   input  logic reset_request,
   input  logic [CONN_W-1:0] reset_conn,
-  output logic reset_done
+  output logic reset_done,
+  output logic [CONN_W-1:0] reset_done_conn
 );
 
   // sweep after reset
@@ -118,7 +119,6 @@ module slice_conn
   logic live;
   logic need_load;
   logic conflict;
-  logic reset_pending;
   logic admit;
 
   assign live = last_valid & (last_conn == in_beat.conn);
@@ -131,7 +131,7 @@ module slice_conn
                   | (header_valid & (header_conn == in_beat.conn));
 
   // loading beats are kept apart so each read window holds one of them
-  assign admit = open & !reset_pending & !(need_load & ((c1_valid & c1_load) | conflict));
+  assign admit = open & !reset_request & !(need_load & ((c1_valid & c1_load) | conflict));
   assign in_take = in_valid & adv_conn & admit;
 
   always_ff @(posedge clk) begin
@@ -257,27 +257,32 @@ module slice_conn
       live_residue <= c2_prepared.residue;
   end
 
-  // connection reset waits for an empty pipeline
+  // pending resets are applied one at a time once the pipeline is empty
   logic pipeline_empty;
   logic reset_write;
+  logic reset_settle;
 
   assign pipeline_empty = !(c1_valid | c2_valid | delin_valid | header_valid | crc_valid
                           | check_valid | runs_valid | wb_valid | in_take);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      reset_pending <= 1'b0;
       reset_done <= 1'b0;
+      reset_settle <= 1'b0;
     end else begin
       reset_done <= reset_write;
-      if (reset_request)
-        reset_pending <= 1'b1;
-      else if (reset_write)
-        reset_pending <= 1'b0;
+      reset_settle <= reset_done;
     end
   end
 
-  assign reset_write = reset_pending & !reset_done & pipeline_empty & !sweeping;
+  always_ff @(posedge clk) begin
+    if (reset_write)
+      reset_done_conn <= reset_conn;
+  end
+
+  // cfg clears a pending bit with reset_done and its request follows a cycle later, so the next
+  // reset waits two cycles to avoid repeating the last one
+  assign reset_write = reset_request & !reset_done & !reset_settle & pipeline_empty & !sweeping;
 
   // header srams, written by the header stage and read by the loading beat
   logic high_enable;

@@ -125,6 +125,7 @@ module wbm_slice
   logic reset_request;
   logic [CONN_W-1:0] reset_conn;
   logic reset_done;
+  logic [CONN_W-1:0] reset_done_conn;
 
   slice_conn u_conn (
     .clk(clk),
@@ -167,7 +168,8 @@ module wbm_slice
     .state_rdata(state_rdata),
     .reset_request(reset_request),
     .reset_conn(reset_conn),
-    .reset_done(reset_done)
+    .reset_done(reset_done),
+    .reset_done_conn(reset_done_conn)
   );
 
   // delineation
@@ -233,7 +235,7 @@ module wbm_slice
     .in_beat(header_beat),
     .state_rdata(state_rdata),
     .reset_done(reset_done),
-    .reset_conn(reset_conn),
+    .reset_conn(reset_done_conn),
     .crc_valid(crc_valid),
     .crc_load(crc_load),
     .crc_conn(crc_conn),
@@ -389,6 +391,7 @@ module wbm_slice
     .reset_request(reset_request),
     .reset_conn(reset_conn),
     .reset_done(reset_done),
+    .reset_done_conn(reset_done_conn),
     .ring_base(ring_base),
     .ring_size(ring_size),
     .ring_on(ring_on),

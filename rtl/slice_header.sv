@@ -114,7 +114,7 @@ module slice_header
   assign offset = byte_swap(bhs_next[10]);
   assign place = (opcode == 6'h05) & (target_tag != 32'hFFFFFFFF);
   assign protocol = place & ((target_tag[31:24] != 8'd0) | (target_tag[15:10] != 6'd0)
-                           | (target_tag[9:0] >= 10'(TASKS)) | (dsl > 24'(MAX_DATA_SEGMENT)));
+                           | (11'(target_tag[9:0]) >= 11'(TASKS)) | (dsl > 24'(MAX_DATA_SEGMENT)));
   assign ring = !place | protocol;
 
   // the ring decision is registered with the bhs words so the advance chain starts at a flop
@@ -125,7 +125,7 @@ module slice_header
     tag = byte_swap(word5);
     length = {word1[15:8], word1[23:16], word1[31:24]};
     solicited = (word0[5:0] == 6'h05) & (tag != 32'hFFFFFFFF);
-    return !solicited | (tag[31:24] != 8'd0) | (tag[15:10] != 6'd0) | (tag[9:0] >= 10'(TASKS))
+    return !solicited | (tag[31:24] != 8'd0) | (tag[15:10] != 6'd0) | (11'(tag[9:0]) >= 11'(TASKS))
          | (length > 24'(MAX_DATA_SEGMENT));
   endfunction
 

@@ -66,15 +66,16 @@ Receive rings
 -------------
 
 Each port's receive ring must lie outside the 64 MiB page pool. Firmware writes ``POOL_BASE`` first,
-then each ring's base and size. A base or size that would make the ring overlap the pool is refused
-with PSLVERR, and the register keeps its old value. POOL_BASE is taken only while every ring is
-disabled, every page is free and the R2T generator is idle, and is refused with PSLVERR otherwise.
-Firmware therefore writes POOL_BASE after a core reset, and before it moves the pool it disables
-the rings and waits until every task's pages have been released. Base and size are multiples of 16 bytes, and
-the size is 0, which disables the ring, or from 256 bytes to 16 MiB. While the ring is full the port
-stalls, so firmware must keep advancing ``RING_RPTR``. It only moves the pointer forward, never past
-``RING_WPTR``, because the slice frees the words between the old and the new value. Ring registers
-are changed only while the port carries no PDU that goes to the ring.
+then each ring's base and size. A base or size that would make the ring overlap the pool, or run
+past the top of the 40-bit address space, is refused with PSLVERR, and the register keeps its old
+value. POOL_BASE is taken only while every ring is disabled, every page is free and the R2T
+generator is idle, and is refused with PSLVERR otherwise. Firmware therefore writes POOL_BASE after
+a core reset, and before it moves the pool it disables the rings and waits until every task's pages
+have been released. Base and size are multiples of 16 bytes, and the size is 0, which disables the
+ring, or from 256 bytes to 16 MiB. While the ring is full the port stalls, so firmware must keep
+advancing ``RING_RPTR``. It only moves the pointer forward, never past ``RING_WPTR``, because the
+slice frees the words between the old and the new value. Ring registers are changed only while the
+port carries no PDU that goes to the ring.
 
 Firmware
 --------

@@ -210,8 +210,8 @@ with PSLVERR, and changes nothing, in these cases.
 * The core domain is reset while it executes the access. Nothing that the access wrote survives the
   reset.
 * The target refuses it: a write to a read-only register, an unmapped word of a block, a session
-  entry out of range, a ring that overlaps the pool, or a POOL_BASE write while the design is not
-  quiet or to a partition's own copy.
+  entry out of range, a ring that overlaps the pool or runs past the top of the address space, or a
+  POOL_BASE write while the design is not quiet or to a partition's own copy.
 
 Registers
 ---------
@@ -333,7 +333,7 @@ Counters are 32 bits wide and wrap.
 A write to RING_BASE_LO, RING_BASE_HI or RING_SIZE is checked as a whole ring against the POOL_BASE
 held by the slice. It is refused with PSLVERR, and changes nothing, when the size is not a multiple
 of 16, is not 0 but below 256 bytes, is above 16 MiB, or makes a ring of non-zero size overlap the
-64 MiB pool or pass the top of the 40-bit address space. An accepted write
+64 MiB pool or end above the 40-bit address space (base plus size above 2^40). An accepted write
 sets RING_RPTR and RING_WPTR to 0 and restarts the ring at its base. A write to
 RING_RPTR frees the ring words between the old and the new value, so firmware only moves it forward
 and never past RING_WPTR.

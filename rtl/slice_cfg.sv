@@ -93,12 +93,17 @@ module slice_cfg
   logic size_bad;
   logic [36:0] pool_start;
   logic [36:0] pool_end;
+  logic [36:0] candidate_end;
   logic overlap;
+  logic past_top;
 
   assign pool_start = {1'b0, pool_base, 22'h0};
   assign pool_end = pool_start + 37'h400000;
-  assign overlap = (candidate_size != '0) & (37'(candidate_base) < pool_end)
-                 & (pool_start < 37'(candidate_base) + 37'(candidate_size));
+  assign candidate_end = 37'(candidate_base) + 37'(candidate_size);
+  assign overlap = (candidate_size != '0) & (37'(candidate_base) < pool_end) & (pool_start < candidate_end);
+
+  // slice_bw adds ring offsets to the base in 36 bits, so a ring past the top would wrap into the pool
+  assign past_top = candidate_end[36] & (candidate_end[35:0] != '0);
 
   logic conn_register;
   assign conn_register = (addr[7:6] == REG_CONN_CTRL[7:6]);
@@ -200,7 +205,7 @@ module slice_cfg
         end
 
         CHECK: begin
-          overlap_seen <= overlap | size_bad;
+          overlap_seen <= overlap | past_top | size_bad;
           // a record already longer than this when a beat starts is closed after that beat, so it
           // holds at most 32 bytes more (4096, or RING_SIZE - 144) and always fits the ring
           if (candidate_size >= (RING_W+1)'(265))

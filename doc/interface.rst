@@ -415,7 +415,7 @@ or 15:10 not zero, or a task index of 128 x BANKS or more), or whose DataSegment
 connection that is not stopped, such a PDU also posts a protocol error event and counts in PROTOCOL
 when its BHS completes, whether or not the ring is enabled. When its header digest fails, it posts
 the header digest event instead and counts in HEADER_ERRORS, not in PROTOCOL. A Data-Out PDU with a
-valid tag whose BufferOffset and DataSegmentLength pass 16 MiB is dropped with a protocol error
+valid tag whose BufferOffset plus DataSegmentLength is above 16 MiB is dropped with a protocol error
 event and no record.
 
 Partition ports

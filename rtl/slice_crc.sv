@@ -148,8 +148,8 @@ module slice_crc
       end
     end
 
-    k_out.offset_error = (k_beat.info.offset[31:24] != 8'd0)
-                       | ((25'(k_beat.info.offset[23:0]) + 25'(k_beat.info.dsl)) > 25'h1000000);
+    k_out.offset_error = (k_beat.info.offset[31:25] != 7'd0)
+                       | ((26'(k_beat.info.offset[24:0]) + 26'(k_beat.info.dsl)) > 26'h1000000);
     k_out.page_left = 13'd4096 - 13'(k_beat.info.offset[11:0]);
 
     // bytes of the data segment in each page it touches, from one sum

@@ -411,12 +411,12 @@ record. The connection is then stopped, and nothing more of it is written until 
 A data digest error is flagged on the record that ends the PDU. A protocol error is flagged on every
 record of a Data-Out PDU whose TTT is not 0xFFFFFFFF but cannot be a tag of this block (bits 31:24
 or 15:10 not zero, or a task index of 128 x BANKS or more), or whose DataSegmentLength is above
-8192. On a
-connection that is not stopped, such a PDU also posts a protocol error event and counts in PROTOCOL
-when its BHS completes, whether or not the ring is enabled. When its header digest fails, it posts
-the header digest event instead and counts in HEADER_ERRORS, not in PROTOCOL. A Data-Out PDU with a
-valid tag whose BufferOffset plus DataSegmentLength is above 16 MiB is dropped with a protocol error
-event and no record.
+8192. On a connection that is not stopped, such a PDU also posts a protocol error event and counts
+in PROTOCOL, whether or not the ring is enabled. It does so when its BHS completes, or, if the PDU
+has a header digest, when that digest has passed. When its header digest fails, it posts the header
+digest event instead and counts in HEADER_ERRORS, not in PROTOCOL. A Data-Out PDU with a valid tag
+whose BufferOffset plus DataSegmentLength is above 16 MiB is dropped with no record, and posts its
+protocol error event in the same way.
 
 Partition ports
 ---------------

@@ -324,7 +324,8 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
    compares the result with the received digest. The header unit has a closing chain from the
    running state and an opening chain from the seed, and both can be used in one beat. A header
    digest error drops every later word of the beat and stops the connection. The unit raises the
-   error events and counts PDUs and errors.
+   error events and counts PDUs and errors. A protocol error of a PDU with a header digest is raised
+   only when that digest has passed, which can be a later beat or segment than the end of the BHS.
 
 ``slice_runs``
    Cuts the data of a placed PDU into run portions at page boundaries and segment ends, and issues

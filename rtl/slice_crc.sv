@@ -148,6 +148,9 @@ module slice_crc
       end
     end
 
+    // a header with a digest is judged where the digest arrives, which may be a later segment
+    k_out.header_verdict = k_beat.has_header_digest ? k_out.header_digest_seen : k_beat.info.complete;
+
     k_out.offset_error = (k_beat.info.offset[31:25] != 7'd0)
                        | ((26'(k_beat.info.offset[24:0]) + 26'(k_beat.info.dsl)) > 26'h1000000);
     k_out.page_left = 13'd4096 - 13'(k_beat.info.offset[11:0]);
@@ -310,7 +313,7 @@ module slice_crc
   logic protocol_event;
   logic data_event;
 
-  assign protocol_event = v_beat.info.complete & !stopped_now & !header_error
+  assign protocol_event = v_beat.header_verdict & !stopped_now & !header_error
                         & (v_beat.info.protocol | (!v_beat.info.ring & v_beat.offset_error));
   assign data_event = data_error & !header_error;
 

@@ -242,6 +242,7 @@ module slice_delin
     out_beat.index = index;
     out_beat.pad = pad;
     out_beat.header_close = header_close;
+    out_beat.has_header_digest = state.to_digest[0] ^ state.to_header[0];
     out_beat.data_open = data_open;
     out_beat.data_close = data_close;
     out_beat.bhs_done = bhs_done;

@@ -230,6 +230,7 @@ module slice_header
       out_beat.info.dsl = dsl;
       out_beat.full = beat.full;
       out_beat.header_close = beat.header_close;
+      out_beat.has_header_digest = beat.has_header_digest;
       out_beat.data_open = beat.data_open;
     end
   end

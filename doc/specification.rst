@@ -456,16 +456,19 @@ valid, its window bit matches, the task is open and the generation matches.
 The bank's own operations (fill, release, slot allocation, abort, slot read and context read and
 write) come from a two-entry fill queue, a release register and a task register. When more than one
 is waiting, the task operation goes first, then the release, then the fill. A granted lookup has its
-cycle, and an own operation takes any cycle that no lookup and no write uses. When an own operation
-waits and a lookup has passed it, the next cycle is closed to lookups, so a busy bank serves lookups
-and its own operations at worst in turn. A read-modify-write operation reads the page-map, fill and
-context words in one cycle, registers them in the next, and computes and writes the new words in the
-third. No other access uses the SRAMs in that write cycle, so a bank serves one fill every two
-cycles. Every rewrite of a fill or page-map word (fill, release, slot allocation, abort, and the
-valid clear of a completed page) goes through this one pipeline. No lookup or operation reads in a
-write cycle, so at most one write is in flight when an operation reads. When that write is to the
-same word, its new word replaces the stale read as the two pass. That forward path is the bank's
-single-cycle loop, and added stages would not remove it.
+cycle, and an own operation takes any cycle that no lookup and no write uses. When a lookup passes a
+waiting own operation, the lookup grant is closed for the first cycle not yet granted (two cycles
+later, because the grant is registered), and that cycle is kept for the operation. The operation
+waits for it even when the cycle between is free, so a cycle closed to lookups always carries an own
+operation or a write. A busy bank therefore serves lookups and its own operations at worst in turn.
+A read-modify-write operation reads the page-map, fill and context words in one cycle, registers
+them in the next, and computes and writes the new words in the third. No other access uses the SRAMs
+in that write cycle, so a bank serves one fill every two cycles. Every rewrite of a fill or page-map
+word (fill, release, slot allocation, abort, and the valid clear of a completed page) goes through
+this one pipeline. No lookup or operation reads in a write cycle, so at most one write is in flight
+when an operation reads. When that write is to the same word, its new word replaces the stale read
+as the two pass. That forward path is the bank's single-cycle loop, and added stages would not
+remove it.
 
 A fill update carries the task's generation. Its count is applied when the task is open with that
 generation, and the slot is ALLOC with the same window bit. A fill is dropped and counted when the

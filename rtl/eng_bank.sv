@@ -282,9 +282,10 @@ module eng_bank
   logic              own_uses_context;
   logic              own_half;
 
-  // issue: a granted lookup has the slot, an own op takes any other slot
-  // that is not a write cycle, and own_turn closes the lookup grant for the
-  // next slot once a lookup has passed a waiting own op
+  // issue: a granted lookup has the slot, and an own op takes any other slot
+  // that is not a write cycle. a lookup that passes a waiting own op sets
+  // own_turn, which closes the next slot still open to lookups and holds the
+  // op for it, so no slot closed to lookups is left empty
   logic       own_turn;
   logic       own_turn_next;
   logic       task_needs_freed;
@@ -305,7 +306,7 @@ module eng_bank
   assign avail_release = release_held && freed_room && event_room;
   assign avail_fill = (fill_queued != 2'd0) && handoff_room && (!fill_head_final || event_room);
   assign own_wanted = avail_task || avail_release || avail_fill;
-  assign own_go = !sweeping && !op2_rmw && !lookup_valid && own_wanted;
+  assign own_go = !sweeping && !op2_rmw && !lookup_valid && !own_turn && own_wanted;
   assign own_source = avail_task ? SOURCE_TASK : (avail_release ? SOURCE_RELEASE : SOURCE_FILL);
 
   assign issue_task = own_go && (own_source == SOURCE_TASK);
@@ -316,7 +317,7 @@ module eng_bank
   assign take_event = (issue_fill && fill_head_final) || issue_release || (issue_task && task_needs_event);
   assign take_freed = issue_release || (issue_task && task_needs_freed);
 
-  assign own_turn_next = own_wanted && !own_go && (own_turn || lookup_valid);
+  assign own_turn_next = own_wanted && lookup_valid && !own_turn;
 
   // the lookup grant for the next slot, closed when the op issued now
   // writes in two cycles

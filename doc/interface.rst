@@ -14,8 +14,7 @@ A port with ``valid`` and ``ready`` transfers one item at each rising edge of it
 both are high. Once ``valid`` is high it stays high, with its payload unchanged, until the transfer.
 ``ready`` may rise and fall at any time and may wait for ``valid``. The block's own outputs of this
 kind (``r2t_``, ``bwK_``, ``ho_``) also keep their payload while ``valid`` is low, so a payload
-changes only in a cycle in which ``valid`` rises or follows a transfer. The pool-base bits of
-``ho_addr`` follow POOL_BASE at any time.
+changes only in a cycle in which ``valid`` rises or follows a transfer.
 
 Between the partitions and the top, flow control uses credits instead of ``ready``. After reset the
 sender holds the number of credits given for the port. A cycle with ``valid`` high is one transfer
@@ -159,10 +158,11 @@ port               dir    width  description
 ``ho_last``        out    1      the page ends at the task's EDTL
 =================  =====  =====  ==============================================================
 
-``ho_addr`` is ``{POOL_BASE, page}``. A page is handed off exactly once, after every write that it
-counts has been accepted on ``bw_``. Its length is 4096, or the rest of the EDTL for the page that
-holds the end of the task. Hand-offs of different banks are taken round-robin, so the pages of one
-task need not come in offset order.
+``ho_addr`` is ``{POOL_BASE, page}``, with the POOL_BASE held when the page was presented on
+``ho_``. A page is handed off exactly once, after every write that it counts has been accepted on
+``bw_``. Its length is 4096, or the rest of the EDTL for the page that holds the end of the task.
+Hand-offs of different banks are taken round-robin, so the pages of one task need not come in offset
+order.
 
 Releases
 ~~~~~~~~

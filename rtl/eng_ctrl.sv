@@ -284,6 +284,7 @@ module eng_ctrl
   logic [SLOT_W-1:0]     staged_slot;
   logic                  staged_last;
   logic [PAGE_W-1:0]     ho_page;
+  logic [POOL_BASE_W-1:0] ho_pool_base;
   logic [POOL_BASE_W-1:0] pool_base;
   logic                  handoff_free;
   logic                  handoff_done;
@@ -321,6 +322,7 @@ module eng_ctrl
     if (!rst_n) begin
       staged_valid <= 1'b0;
       ho_valid <= 1'b0;
+      ho_pool_base <= '0;
       ho_page <= '0;
       ho_length <= '0;
       ho_task <= '0;
@@ -336,6 +338,7 @@ module eng_ctrl
         ho_valid <= staged_valid;
       end
       if (handoff_free && staged_valid) begin
+        ho_pool_base <= pool_base;
         ho_page <= staged_page;
         ho_length <= staged_length;
         ho_task <= staged_task;
@@ -345,7 +348,7 @@ module eng_ctrl
     end
   end
 
-  assign ho_addr = {pool_base, ho_page};
+  assign ho_addr = {ho_pool_base, ho_page};
 
   // task events
   logic [BANKS-1:0]                     event_grant;

@@ -4,6 +4,7 @@ module slice_ingress
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic ready_rst_n,
   input  logic open,
 
   input  logic tcp_valid,
@@ -75,7 +76,6 @@ module slice_ingress
       write_index <= '0;
       count <= '0;
       segment_start <= 1'b1;
-      tcp_ready <= 1'b0;
     end else begin
       if (push) begin
         write_index <= (write_index == 2'd2) ? 2'd0 : write_index + 2'd1;
@@ -84,9 +84,17 @@ module slice_ingress
       if (pop)
         read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
       count <= count_next;
-      // a beat accepted now and one accepted next cycle must both find room
-      tcp_ready <= open & ((3'(count_next) + 3'(tcp_ready)) <= 3'd2);
     end
+  end
+
+  // The ready flop takes the reset one stage earlier than the rest, so that no beat is accepted
+  // in the cycle in which the slice enters reset. A beat accepted now and one accepted next cycle
+  // must both find room.
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n)
+      tcp_ready <= 1'b0;
+    else
+      tcp_ready <= open & ((3'(count_next) + 3'(tcp_ready)) <= 3'd2);
   end
 
   assign out_valid = (count != 2'd0);

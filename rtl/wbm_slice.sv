@@ -86,6 +86,7 @@ module wbm_slice
   slice_ingress u_ingress (
     .clk(clk),
     .rst_n(reset_internal),
+    .ready_rst_n(reset_first),
     .open(open),
     .tcp_valid(tcp_valid),
     .tcp_ready(tcp_ready),

@@ -89,10 +89,11 @@ the back end and APB. Runs that ask for it put random gaps on ``bw_ready``, ``ho
 ``r2t_ready``, on the command stream and on the releases. Each run is selected by ``+test=NAME`` and
 reads ``tests/cases/NAME.hex``. Scoreboards check every R2T, every byte of every page at its ``ho_``
 transfer, every ring record, every event and every APB response. Monitors check that no port
-transfers while the logic behind it is in reset, and that no APB transfer ends from the second
-``apb_clk`` edge of an APB reset on. The slice partition has no bench of its own. It is tested in
-its four placements here, and its own sign-off runs every run of this testbench with ``u_slice0`` as
-its instance.
+transfers while the logic behind it is in reset, that ``r2t_``, ``bwK_`` and ``ho_`` keep valid high
+and their payload unchanged until the transfer (the pool-base bits of ``ho_addr`` included while a
+hand-off waits), and that no APB transfer ends from the second ``apb_clk`` edge of an APB reset on.
+The slice partition has no bench of its own. It is tested in its four placements here, and its own
+sign-off runs every run of this testbench with ``u_slice0`` as its instance.
 
 The workload run carries Data-Out PDUs with both digests on every port over many connections, with
 command PDUs mixed in, in segments of 1448 to 8948 bytes of every length mod 4, with the buffer
@@ -123,9 +124,13 @@ which must be at least 0.99, and its activity gives the power figures.
        while rings are enabled (all four, then one): refused with PSLVERR, POOL_BASE of the top,
        every slice and the engine unchanged, placed data and ``ho_addr`` on the old pool, a ring
        inside the refused pool taken and one moved into the old pool refused; once every ring is
-       disabled the write is taken and data is placed on the new pool
-     - passes on the RTL of 59c9e6b, and fails on that of fe5aa24 at the first refused POOL_BASE
-       write, which that RTL takes
+       disabled the write is taken and data is placed on the new pool. Last, from a core reset with
+       every ring disabled, POOL_BASE written while a page waits on ``ho_`` with ``ho_ready`` low,
+       while a page is half written and while an OPEN waits behind CTRL.HOLD: refused, ``ho_addr``
+       held and every word of the page at the old base; taken once the pool is whole again, with
+       placement and hand-offs at the new base; a partition's own POOL_BASE refused at idle
+     - fails on the RTL of fe114f2 in the last phase, which that RTL takes (first at cycle 130,511,
+       ``ho_addr changed from 048c000 to 08d0000 while the hand-off waited``)
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384

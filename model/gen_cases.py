@@ -49,6 +49,7 @@ OP_FLOOD = 0x1C
 OP_FLOOD_EVENTS = 0x1D
 OP_PAGES = 0x1E
 OP_WITHDRAW = 0x1F
+OP_HO_OFFERED = 0x40
 
 # segment list entries
 SEG_DATA = 0
@@ -182,6 +183,21 @@ class Run:
         assert any(self.ring_sizes) and base != self.pool_base
         self.apb_write(REG_POOL_BASE, base, expect_error=True)
         self.pool_reads()
+
+    def pool_busy(self, base):
+        """A write of POOL_BASE while a page is in use or the R2T generator is busy ends with
+        PSLVERR, and every partition keeps its old POOL_BASE."""
+        self.apb_write(REG_POOL_BASE, base, expect_error=True)
+
+    def pool_direct(self, base):
+        """A partition's own POOL_BASE is read-only, whatever the state of the pool."""
+        for port in range(4):
+            self.apb_write(slice_reg(port, SLICE_POOL_BASE), base, expect_error=True)
+        self.apb_write(ENGINE_BASE + 4 * ENGINE_POOL_BASE, base, expect_error=True)
+
+    def ho_offered(self, timeout=5000):
+        """Waits until a hand-off is offered on ho_."""
+        self.op(line((OP_HO_OFFERED, 8), (timeout, 32)))
 
     def pool_reads(self):
         """POOL_BASE of the top (the engine's copy), of every slice and of the engine."""
@@ -1076,7 +1092,93 @@ def build_commands(seed=3):
         run.abort(index)
     run.wait_free()
     run.counters()
+
+    run.mark(10)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    pool_in_use(run)
     return run
+
+
+def pool_in_use(run):
+    """With every ring disabled, POOL_BASE at the top is still refused while a page is in use
+    or the R2T generator is busy, and a partition's own POOL_BASE is never written. Each refused
+    write is followed by one of the present value, refused as well, so that on a design which
+    took the first one the pool is back before more data comes."""
+    run.pressure()
+    run.events()
+    setup_connections(run, range(4), [3], burst=1 << 20, outstanding=4)
+    old_pool = 0x0123
+    new_pool = 0x0234
+    run.pool(old_pool)
+    run.pool_reads()
+
+    # a whole page offered on ho_ with ho_ready low
+    run.pressure(ho=0)
+    run.open(9, 1, 3, PAGE)
+    run.answer(9, pdu_size=PAGE)
+    run.flush(1, 3)
+    run.start(0x2)
+    run.wait_ports(0x2)
+    run.ho_offered()
+    run.pool_busy(new_pool)
+    run.pool_busy(old_pool)
+    run.wait(50)
+    run.pool_reads()
+    run.pressure()
+    run.wait_idle()
+    run.wait_free()
+
+    # the whole pool free again: taken, and placement moves to the new base on every port
+    run.pool(new_pool)
+    run.pool_reads()
+    for port in range(4):
+        run.open(32 + port, port, 3, 2 * PAGE + 300 * port)
+        run.answer(32 + port, pdu_size=3000)
+        run.flush(port, 3, random_cuts(run, run.remaining(port, 3), 500, 3000))
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+
+    # a page half written: refused, and the rest of the page lands at the same base
+    run.open(17, 2, 3, PAGE)
+    pdus = run.answer(17, pdu_size=PAGE // 2)
+    run.segment(2, 3, len(pdus[0].build()))
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.wait(100)
+    run.pool_busy(0x0345)
+    run.pool_busy(new_pool)
+    run.pool_reads()
+    run.flush(2, 3)
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.wait_idle()
+    run.wait_free()
+
+    # every page free, but an OPEN waits in the generator behind CTRL.HOLD
+    run.apb_write(REG_CTRL, 1)
+    run.open(21, 3, 3, PAGE)
+    run.wait(100)
+    run.apb_read(REG_STATUS, 0x1, mask=0x7)
+    run.apb_read(REG_FREE_PAGES, 16384)
+    run.pool_busy(0x0345)
+    run.pool_busy(new_pool)
+    run.apb_write(REG_CTRL, 0)
+    run.answer(21)
+    run.flush(3, 3)
+    run.start(0x8)
+    run.wait_ports(0x8)
+    run.wait_idle()
+    for index in (9, 17, 21, 32, 33, 34, 35):
+        run.abort(index)
+    run.wait_free()
+    run.apb_read(REG_STATUS, 0x5, mask=0x7)
+
+    # a partition's own POOL_BASE, even where the top's would be taken
+    run.pool_direct(0x0155)
+    run.pool_reads()
+    run.counters()
 
 
 def build_abort(seed=4, rounds=2, per_round=480):

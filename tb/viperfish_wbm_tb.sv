@@ -1122,6 +1122,7 @@ module viperfish_wbm_tb;
   logic [113:0] r2t_payload_last;
   logic [54:0] ho_payload_last;
   logic [179:0] bw_payload_last [4];
+  logic [39:12] ho_addr_last;
   logic r2t_valid_last;
   logic r2t_ready_last;
   logic ho_valid_last;
@@ -1132,7 +1133,7 @@ module viperfish_wbm_tb;
 
   assign r2t_payload = {r2t_port, r2t_conn, r2t_itt, r2t_task, r2t_gen, r2t_r2tsn, r2t_offset,
                         r2t_length};
-  // the pool-base bits of ho_addr follow POOL_BASE at any time
+  // the pool-base bits of ho_addr may follow POOL_BASE while no hand-off waits
   assign ho_payload = {14'h0, ho_addr[25:12], ho_length, ho_task, ho_slot, ho_last};
   for (genvar p = 0; p < 4; p++) begin : bw_pack
     assign bw_payload[p] = {bw_addr[p], bw_data[p], bw_strb[p]};
@@ -1160,6 +1161,9 @@ module viperfish_wbm_tb;
       if (payload_held(ho_valid, ho_valid_last, ho_ready_last) && ho_payload != ho_payload_last)
         fail($sformatf("ho payload changed with valid %0d (last valid %0d ready %0d): %014x, was %014x",
                        ho_valid, ho_valid_last, ho_ready_last, ho_payload, ho_payload_last));
+      if (ho_valid && ho_valid_last && !ho_ready_last && ho_addr[39:26] != ho_addr_last[39:26])
+        fail($sformatf("ho_addr changed from %07x to %07x while the hand-off waited", ho_addr_last,
+                       ho_addr));
       for (int p = 0; p < 4; p++) begin
         if (payload_held(bw_valid[p], bw_valid_last[p], bw_ready_last[p]) &&
             bw_payload[p] != bw_payload_last[p])
@@ -1172,6 +1176,7 @@ module viperfish_wbm_tb;
     r2t_valid_last <= r2t_valid;
     r2t_ready_last <= r2t_ready;
     ho_payload_last <= ho_payload;
+    ho_addr_last <= ho_addr;
     ho_valid_last <= ho_valid;
     ho_ready_last <= ho_ready;
     for (int p = 0; p < 4; p++)
@@ -1637,6 +1642,7 @@ module viperfish_wbm_tb;
         OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
                                             int'(op[66:51]));
+        OP_HO_OFFERED: wait_ho_offered(int'(op[119:88]));
         default: begin
           fail($sformatf("unknown op %02x at line %0d", op[127:120], pc - 1));
           return;
@@ -2388,6 +2394,18 @@ module viperfish_wbm_tb;
       withdraw_port(2);
       withdraw_port(3);
     join
+  endtask
+
+  task automatic wait_ho_offered(int timeout);
+    longint start;
+    start = cycle;
+    while (!ho_valid) begin
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("no hand-off offered after %0d cycles", timeout));
+        return;
+      end
+    end
   endtask
 
   // main

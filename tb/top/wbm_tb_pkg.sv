@@ -38,6 +38,7 @@ package wbm_tb_pkg;
   localparam int OP_FLOOD_EVENTS = 8'h1D;
   localparam int OP_PAGES = 8'h1E;
   localparam int OP_WITHDRAW = 8'h1F;
+  localparam int OP_HO_OFFERED = 8'h40;
 
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;

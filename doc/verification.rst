@@ -95,6 +95,16 @@ hand-off waits), and that no APB transfer ends from the second ``apb_clk`` edge 
 The slice partition has no bench of its own. It is tested in its four placements here, and its own
 sign-off runs every run of this testbench with ``u_slice0`` as its instance.
 
+Some phases take their Data-Out PDUs from a live initiator in the bench instead of the model. It
+answers every R2T of its tasks as soon as the R2T is taken, with PDUs of random length within a set
+range, and sends them in random segments that interleave the connections of each port. Its R2Ts are
+checked against the interface rules (R2TSN, offset, length and where it ends, MaxOutstandingR2T,
+slots in use) and its pages by the scoreboard. Its commands go out in order in the background, and
+the service of an ABORT is taken to end when ``cmd_ready`` rises again. Such a phase fails when
+nothing moves for 5,000 cycles before every command has been served and every task has ended by its
+EDTL or its ABORT, and it prints STATUS, ``cmd_ready`` and ``tcp_ready`` then. At its end
+FREE_PAGES must reach 16,384 and STATUS must show the R2T generator idle.
+
 The workload run carries Data-Out PDUs with both digests on every port over many connections, with
 command PDUs mixed in, in segments of 1448 to 8948 bytes of every length mod 4, with the buffer
 fabric always ready. It prints ``FIGURE slice_beats_per_cycle`` as the least over the four slices,
@@ -133,8 +143,16 @@ which must be at least 0.99, and its activity gives the power figures.
        ``ho_addr changed from 048c000 to 08d0000 while the hand-off waited``)
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
-       one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384
-     - passes at b529e53
+       one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384. Then
+       two live phases, each from a core reset. Four tasks of bank 0, one a port, at MaxBurstLength
+       4096 and MaxOutstandingR2T 16 (EDTL 200,000, 1 KiB PDUs, releases within 50 cycles) run
+       until CTRL.HOLD has backed their task events up, then an ABORT of task 4 and an OPEN of
+       task 20 are presented and HOLD is cleared. Twelve tasks of bank 0 at MaxBurstLength 512
+       run while an ABORT or an OPEN of a bank-0 task comes every 100 to 300 cycles (seed 10).
+       Every command must be served and every task must end
+     - fails on the RTL of fe114f2 in both live phases, where nothing moves after an ABORT and the
+       OPEN behind it (``live traffic stopped for 5000 cycles``, reported at cycles 159,350 and
+       170,316)
    * - ``+test=largest``
      - a 16 MiB task at MaxBurstLength 512 into its second window, refused OPENs of every reason, a
        task reopened while its pages are still handed off, a session entry changed between R2Ts,

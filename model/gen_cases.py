@@ -50,6 +50,11 @@ OP_FLOOD_EVENTS = 0x1D
 OP_PAGES = 0x1E
 OP_WITHDRAW = 0x1F
 OP_HO_OFFERED = 0x40
+OP_LIVE_CONN = 0x41
+OP_LIVE_SHAPE = 0x42
+OP_LIVE_CMD = 0x43
+OP_LIVE_START = 0x44
+OP_LIVE_END = 0x45
 
 # segment list entries
 SEG_DATA = 0
@@ -393,6 +398,41 @@ class Run:
     def ring_drain(self, mask=0xF, timeout=50000):
         self.op(line((OP_RING_DRAIN, 8), (mask, 4), (timeout, 32),
                      *[(len(self.ring_expect[port]), 16) for port in range(4)]))
+
+    # live initiator: the bench answers each R2T of these tasks when it is taken, so the model
+    # gives no R2Ts, hand-offs or counters for them
+    def live_conn(self, port, conn, burst, outstanding_limit, header_digest=True,
+                  data_digest=True, lane=0):
+        assert lane % 4 == 0
+        self.op(line((OP_LIVE_CONN, 8), (port, 2), (conn, 6), (lane, 4), (int(header_digest), 1),
+                     (int(data_digest), 1), (burst, 24), (outstanding_limit, 5)))
+
+    def live_shape(self, segment, pdu):
+        """TCP segment and Data-Out PDU lengths in bytes, each drawn from (low, high)."""
+        self.op(line((OP_LIVE_SHAPE, 8), (segment[0], 16), (segment[1], 16), (pdu[0], 14),
+                     (pdu[1], 14)))
+
+    def live_command(self, abort, task, port=0, conn=0, edtl=0, delay=0):
+        itt = 0
+        if not abort:
+            itt = self.itt_next
+            self.itt_next += 0x10
+        self.op(line((OP_LIVE_CMD, 8), (delay, 16), (int(abort), 1), (task, 9), (port, 2),
+                     (conn, 6), (itt, 32), (edtl, 25)))
+
+    def live_open(self, task, port, conn, edtl, delay=0):
+        self.live_command(False, task, port, conn, edtl, delay)
+
+    def live_abort(self, task, delay=0):
+        self.live_command(True, task, delay=delay)
+
+    def live_start(self, mask=0xF):
+        self.op(line((OP_LIVE_START, 8), (mask, 4)))
+
+    def live_end(self, timeout=200000, stall=5000):
+        """Every live task ends, by its EDTL or its ABORT, then every page is free and the R2T
+        generator idle."""
+        self.op(line((OP_LIVE_END, 8), (timeout, 32), (stall, 32)))
 
     # stream
     def add_pdu(self, pdu):
@@ -1181,7 +1221,7 @@ def pool_in_use(run):
     run.counters()
 
 
-def build_abort(seed=4, rounds=2, per_round=480):
+def build_abort(seed=4, rounds=2, per_round=480, churn_seed=10):
     run = Run("abort", seed)
     rng = run.random
     run.pressure(release_delay=30)
@@ -1313,7 +1353,66 @@ def build_abort(seed=4, rounds=2, per_round=480):
         run.abort(24 + port)
     run.wait_free()
     run.counters()
+
+    run.mark(5)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    abort_after_hold(run)
+    run.mark(6)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    abort_churn(run, churn_seed)
     return run
+
+
+def abort_after_hold(run):
+    """Four tasks of bank 0 run at one page an R2T until CTRL.HOLD has backed their task events
+    up. An ABORT and an OPEN are then presented and HOLD is cleared. Every command must be
+    served and every task must finish."""
+    run.pressure(release_delay=50)
+    for port in range(4):
+        run.live_conn(port, 1, PAGE, 16)
+    run.live_shape(segment=(1448, 8948), pdu=(1024, 1024))
+    for port in range(4):
+        run.live_open(4 + 4 * port, port, 1, 200000)
+    run.live_start()
+    run.wait(3000)
+    run.apb_write(REG_CTRL, 1)
+    run.wait(2000)
+    run.live_abort(4)
+    run.live_open(20, 0, 1, 20000)
+    run.apb_write(REG_CTRL, 0)
+    run.live_end()
+
+
+def abort_churn(run, seed):
+    """Twelve tasks of bank 0 at MaxBurstLength 512 on short interleaved segments, while an ABORT
+    of a running task or an OPEN of another bank-0 task comes every few hundred cycles."""
+    rng = random.Random(seed)
+    run.pressure(release_delay=50)
+    conns = (1, 2, 3)
+    for port in range(4):
+        for conn in conns:
+            run.live_conn(port, conn, 512, 16, lane=4 * rng.randrange(4))
+    run.live_shape(segment=(64, 1024), pdu=(512, 512))
+    running = []
+    for number in range(12):
+        run.live_open(4 * number, number % 4, conns[number // 4], 4 * rng.randrange(2048, 8192))
+        running.append(4 * number)
+    run.live_start()
+    index = 48
+    for _ in range(20):
+        delay = rng.randrange(100, 300)
+        if running and rng.random() < 0.5:
+            task = rng.choice(running)
+            running.remove(task)
+            run.live_abort(task, delay)
+        else:
+            run.live_open(index, rng.randrange(4), rng.choice(conns),
+                          4 * rng.randrange(2048, 8192), delay)
+            running.append(index)
+            index += 4
+    run.live_end()
 
 
 def build_largest(seed=5):

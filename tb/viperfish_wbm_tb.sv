@@ -314,6 +314,43 @@ module viperfish_wbm_tb;
   longint window_cycles;
   longint window_beats [4];
 
+  // live initiator
+  typedef struct packed {
+    logic [8:0] task_index;
+    logic [7:0] gen;
+    logic [31:0] itt;
+    logic [15:0] datasn;
+    logic [24:0] offset;
+    logic [13:0] length;
+    logic final_pdu;
+  } live_pdu_t;
+
+  typedef struct packed {
+    logic [15:0] delay;
+    logic op;
+    logic [8:0] task_index;
+    logic [1:0] port;
+    logic [5:0] conn;
+    logic [31:0] itt;
+    logic [24:0] edtl;
+  } live_cmd_t;
+
+  bit live_task [512];
+  bit live_dropped [512];
+  bit live_done [512];
+  bit live_conn_on [256];
+  bit live_header_digest [256];
+  bit live_data_digest [256];
+  live_pdu_t live_pdus [256][$];
+  bit live_go [4];
+  int live_segment_low;
+  int live_segment_high;
+  int live_pdu_low;
+  int live_pdu_high;
+  live_cmd_t live_cmds [$];
+  bit live_cmd_busy;
+  bit live_cancel;
+
   // helpers
 
   function automatic int urand(int range);
@@ -609,6 +646,10 @@ module viperfish_wbm_tb;
         flood_go[port] = 1'b0;
         continue;
       end
+      if (live_go[port]) begin
+        live_stream(port);
+        continue;
+      end
       if (!stream_go[port])
         continue;
       stream_busy[port] = 1'b1;
@@ -734,7 +775,7 @@ module viperfish_wbm_tb;
         bit taken;
         taken = cmd_ready;
         @(negedge clk);
-        if (taken)
+        if (taken || live_cancel)
           break;
         if (cycle - start > 20000) begin
           fail($sformatf("command %0d for task %0d never accepted", op, task_index));
@@ -743,7 +784,7 @@ module viperfish_wbm_tb;
       end
     end
     cmd_valid = 1'b0;
-    if (verbose)
+    if (verbose && !live_cancel)
       $display("CMD op %0d task %0d port %0d conn %0d itt %08x edtl %0d accepted @%0d", op,
                task_index, port, conn, itt, edtl, cycle);
   endtask
@@ -838,7 +879,9 @@ module viperfish_wbm_tb;
                      t_outstanding_limit[task_index]));
     cover_slots(task_index, offset, length);
 
-    if (r2t_queue[task_index].size() == 0)
+    if (live_task[task_index])
+      live_answer(task_index, offset, length, int'(r2t_gen));
+    else if (r2t_queue[task_index].size() == 0)
       fail($sformatf("task %0d R2T %0d at %0d +%0d that the case does not expect", task_index,
                      r2t_r2tsn, offset, length));
     else begin
@@ -1035,7 +1078,7 @@ module viperfish_wbm_tb;
         break;
       end
     end
-    if (!found)
+    if (!found && !live_task[task_index])
       fail($sformatf("hand-off task %0d slot %0d window %0d that the case does not expect",
                      task_index, slot, window));
 
@@ -1643,6 +1686,38 @@ module viperfish_wbm_tb;
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
                                             int'(op[66:51]));
         OP_HO_OFFERED: wait_ho_offered(int'(op[119:88]));
+        OP_LIVE_CONN: begin
+          int port;
+          int conn;
+          int key;
+          port = int'(op[119:118]);
+          conn = int'(op[117:112]);
+          key = port * 64 + conn;
+          conn_seq[key] = conn_seq[key] - conn_seq[key] % 16 + longint'(op[111:108]);
+          live_header_digest[key] = op[107];
+          live_data_digest[key] = op[106];
+          live_conn_on[key] = 1'b1;
+          session_burst[key] = int'(op[105:82]);
+          session_limit[key] = int'(op[81:77]);
+          apb_write(slice_reg(port, CONN_CTRL + conn), {30'h0, op[106], op[107]});
+          apb_write(SESSION_BASE + 16'(4 * key), {1'b1, 2'b00, op[81:77], op[105:82]});
+        end
+        OP_LIVE_SHAPE: begin
+          live_segment_low = int'(op[119:104]);
+          live_segment_high = int'(op[103:88]);
+          live_pdu_low = int'(op[87:74]);
+          live_pdu_high = int'(op[73:60]);
+        end
+        OP_LIVE_CMD: live_cmds.push_back(live_cmd_t'(op[119:29]));
+        OP_LIVE_START: begin
+          for (int p = 0; p < 4; p++) begin
+            if (op[116 + p]) begin
+              stream_abort[p] = 1'b0;
+              live_go[p] = 1'b1;
+            end
+          end
+        end
+        OP_LIVE_END: live_end(int'(op[119:88]), int'(op[87:56]));
         default: begin
           fail($sformatf("unknown op %02x at line %0d", op[127:120], pc - 1));
           return;
@@ -2408,6 +2483,299 @@ module viperfish_wbm_tb;
     end
   endtask
 
+  // live initiator. It answers each R2T of its own tasks as soon as the R2T is taken, so its
+  // stimulus follows the design's timing. Its R2Ts and pages are checked by rule and by the page
+  // scoreboard, not against the case's lists.
+  function automatic int live_range(int low, int high);
+    return low + urand(high - low + 1);
+  endfunction
+
+  // the Data-Out PDUs of one R2T, the last with the F bit
+  function automatic void live_answer(int task_index, int offset, int length, int gen);
+    int key;
+    int position;
+    int datasn;
+    if (live_dropped[task_index])
+      return;
+    key = t_port[task_index] * 64 + t_conn[task_index];
+    position = offset;
+    datasn = 0;
+    while (position < offset + length) begin
+      live_pdu_t pdu;
+      int size;
+      size = live_range(live_pdu_low, live_pdu_high);
+      if (size > offset + length - position)
+        size = offset + length - position;
+      pdu.task_index = 9'(task_index);
+      pdu.gen = 8'(gen);
+      pdu.itt = t_itt[task_index];
+      pdu.datasn = 16'(datasn);
+      pdu.offset = 25'(position);
+      pdu.length = 14'(size);
+      pdu.final_pdu = position + size == offset + length;
+      live_pdus[key].push_back(pdu);
+      datasn++;
+      position += size;
+    end
+    t_f_sent[task_index]++;
+  endfunction
+
+  function automatic void live_build(int key, live_pdu_t pdu);
+    byte unsigned header [48];
+    logic [31:0] state;
+    logic [31:0] ttt;
+    logic [31:0] datasn;
+    logic [31:0] offset;
+    int pad;
+    ttt = {8'h00, pdu.gen, 6'h00, 1'b0, pdu.task_index};
+    datasn = 32'(pdu.datasn);
+    offset = 32'(pdu.offset);
+    for (int i = 0; i < 48; i++)
+      header[i] = 8'h00;
+    header[0] = 8'h05;
+    header[1] = pdu.final_pdu ? 8'h80 : 8'h00;
+    header[6] = 8'(pdu.length >> 8);
+    header[7] = 8'(pdu.length);
+    for (int i = 0; i < 4; i++) begin
+      header[16 + i] = pdu.itt[31 - 8 * i -: 8];
+      header[20 + i] = ttt[31 - 8 * i -: 8];
+      header[36 + i] = datasn[31 - 8 * i -: 8];
+      header[40 + i] = offset[31 - 8 * i -: 8];
+    end
+
+    state = 32'hFFFFFFFF;
+    for (int i = 0; i < 48; i++) begin
+      conn_bytes[key].push_back(header[i]);
+      state = crc32c_byte(state, header[i]);
+    end
+    state = ~state;
+    if (live_header_digest[key]) begin
+      for (int i = 0; i < 4; i++)
+        conn_bytes[key].push_back(state[8 * i +: 8]);
+    end
+
+    state = 32'hFFFFFFFF;
+    for (int i = 0; i < int'(pdu.length); i++) begin
+      byte unsigned value;
+      value = pattern_byte(pdu.itt, offset + 32'(i));
+      conn_bytes[key].push_back(value);
+      state = crc32c_byte(state, value);
+    end
+    pad = (4 - int'(pdu.length) % 4) % 4;
+    for (int i = 0; i < pad; i++) begin
+      conn_bytes[key].push_back(8'h00);
+      state = crc32c_byte(state, 8'h00);
+    end
+    state = ~state;
+    if (live_data_digest[key] && pdu.length != 0) begin
+      for (int i = 0; i < 4; i++)
+        conn_bytes[key].push_back(state[8 * i +: 8]);
+    end
+  endfunction
+
+  // whole PDUs until count bytes are ready
+  function automatic int live_fill(int key, int count);
+    while (conn_bytes[key].size() < count && live_pdus[key].size() > 0)
+      live_build(key, live_pdus[key].pop_front());
+    return conn_bytes[key].size() < count ? conn_bytes[key].size() : count;
+  endfunction
+
+  function automatic int live_pick(int port);
+    int ready [$];
+    for (int conn = 0; conn < 64; conn++) begin
+      int key;
+      key = port * 64 + conn;
+      if (live_conn_on[key] && (conn_bytes[key].size() > 0 || live_pdus[key].size() > 0))
+        ready.push_back(conn);
+    end
+    if (ready.size() == 0)
+      return -1;
+    return ready[urand(ready.size())];
+  endfunction
+
+  // segments of random connections back to back, for as long as there is data
+  task automatic live_stream(int port);
+    stream_busy[port] = 1'b1;
+    while (!stream_abort[port]) begin
+      int conn;
+      conn = live_pick(port);
+      if (conn < 0) begin
+        if (!live_go[port])
+          break;
+        @(negedge clk);
+        continue;
+      end
+      send_segment(port, conn,
+                   live_fill(port * 64 + conn, live_range(live_segment_low, live_segment_high)),
+                   1'b0, 0);
+    end
+    if (stream_abort[port])
+      live_go[port] = 1'b0;
+    tcp_valid[port] = 1'b0;
+    stream_busy[port] = 1'b0;
+  endtask
+
+  // the next command is presented as soon as an ABORT is taken, and the ABORT's service has
+  // ended when cmd_ready rises again
+  task automatic live_command(live_cmd_t command);
+    int task_index;
+    int key;
+    task_index = int'(command.task_index);
+    if (command.op == 1'b0) begin
+      live_task[task_index] = 1'b1;
+      live_dropped[task_index] = 1'b0;
+      live_done[task_index] = 1'b0;
+      open_task(task_index, int'(command.port), int'(command.conn), command.itt,
+                int'(command.edtl), 1'b0);
+      last_activity = cycle;
+      return;
+    end
+
+    // the initiator sends nothing more for the task
+    live_dropped[task_index] = 1'b1;
+    key = t_port[task_index] * 64 + t_conn[task_index];
+    for (int i = live_pdus[key].size() - 1; i >= 0; i--) begin
+      if (int'(live_pdus[key][i].task_index) == task_index)
+        live_pdus[key].delete(i);
+    end
+    send_command(1'b1, task_index, 0, 0, 32'h0, 0);
+    last_activity = cycle;
+    fork
+      begin
+        @(negedge clk);
+        while (!cmd_ready && !live_cancel)
+          @(negedge clk);
+        t_open[task_index] = 1'b0;
+        for (int s = 0; s < 16; s++) begin
+          if (s_state[task_index][s] == 1)
+            s_state[task_index][s] = 3;
+        end
+        live_done[task_index] = 1'b1;
+      end
+    join_none
+  endtask
+
+  initial begin
+    forever begin
+      @(negedge clk);
+      if (live_cmds.size() == 0)
+        continue;
+      live_cmd_busy = 1'b1;
+      begin
+        live_cmd_t command;
+        command = live_cmds.pop_front();
+        repeat (int'(command.delay))
+          @(negedge clk);
+        if (!live_cancel)
+          live_command(command);
+      end
+      live_cmd_busy = 1'b0;
+    end
+  end
+
+  function automatic bit live_task_done(int task_index);
+    int pages;
+    pages = (t_edtl[task_index] + 4095) / 4096;
+    return live_done[task_index] ||
+           (!live_dropped[task_index] && t_next[task_index] == t_edtl[task_index] &&
+            t_ho_count[task_index] == pages);
+  endfunction
+
+  function automatic bit live_idle(output string reason);
+    if (live_cmds.size() > 0 || live_cmd_busy) begin
+      reason = $sformatf("%0d commands not yet taken", live_cmds.size() + int'(live_cmd_busy));
+      return 1'b0;
+    end
+    for (int t = 0; t < 512; t++) begin
+      if (live_task[t] && !live_task_done(t)) begin
+        reason = $sformatf("task %0d has had R2Ts up to %0d of %0d bytes and %0d of %0d pages handed off",
+                           t, t_next[t], t_edtl[t], t_ho_count[t], (t_edtl[t] + 4095) / 4096);
+        return 1'b0;
+      end
+    end
+    for (int key = 0; key < 256; key++) begin
+      if (live_conn_on[key] && (conn_bytes[key].size() > 0 || live_pdus[key].size() > 0)) begin
+        reason = $sformatf("port %0d conn %0d has %0d bytes and %0d PDUs to send", key / 64,
+                           key % 64, conn_bytes[key].size(), live_pdus[key].size());
+        return 1'b0;
+      end
+    end
+    if (release_due.size() > 0 || rel_valid) begin
+      reason = "releases pending";
+      return 1'b0;
+    end
+    if (cycle - last_activity < 200) begin
+      reason = "recent activity";
+      return 1'b0;
+    end
+    reason = "";
+    return 1'b1;
+  endfunction
+
+  function automatic longint beats_taken();
+    longint total;
+    total = 0;
+    for (int p = 0; p < 4; p++)
+      total += stream_beats[p];
+    return total;
+  endfunction
+
+  task automatic live_stop();
+    live_cmds.delete();
+    live_cancel = 1'b1;
+    while (live_cmd_busy)
+      @(negedge clk);
+    @(negedge clk);
+    live_cancel = 1'b0;
+    for (int p = 0; p < 4; p++)
+      live_go[p] = 1'b0;
+    for (int key = 0; key < 256; key++) begin
+      live_pdus[key].delete();
+      live_conn_on[key] = 1'b0;
+    end
+    for (int t = 0; t < 512; t++)
+      live_task[t] = 1'b0;
+  endtask
+
+  // live tasks ended, pages back, generator idle
+  task automatic live_end(int timeout, int stall);
+    longint start;
+    longint quiet_since;
+    longint beats;
+    longint activity;
+    string reason;
+    logic [31:0] status;
+    start = cycle;
+    quiet_since = cycle;
+    beats = beats_taken();
+    activity = last_activity;
+    while (!live_idle(reason)) begin
+      @(posedge clk);
+      if (beats_taken() != beats || last_activity != activity) begin
+        beats = beats_taken();
+        activity = last_activity;
+        quiet_since = cycle;
+      end
+      if (cycle - quiet_since >= stall || cycle - start >= timeout) begin
+        string state;
+        state = cycle - quiet_since >= stall ?
+                $sformatf("stopped for %0d cycles", cycle - quiet_since) :
+                $sformatf("still running after %0d cycles", cycle - start);
+        apb_read(REG_STATUS, status);
+        fail($sformatf("live traffic %s: %s; cmd_ready %0d, tcp_ready %b, STATUS %08x", state,
+                       reason, cmd_ready, tcp_ready, status));
+        live_stop();
+        return;
+      end
+    end
+    live_stop();
+    wait_free(40000);
+    apb_read(REG_STATUS, status);
+    if (status[2] != 1'b1)
+      fail($sformatf("STATUS %08x once every live task has ended, the R2T generator not idle",
+                     status));
+  endtask
+
   // main
   initial begin
     errors = 0;
@@ -2503,6 +2871,14 @@ module viperfish_wbm_tb;
     window_open = 1'b0;
     window_closed = 1'b0;
     window_cycles = 0;
+    live_cmd_busy = 1'b0;
+    live_cancel = 1'b0;
+    live_segment_low = 1448;
+    live_segment_high = 8948;
+    live_pdu_low = 8192;
+    live_pdu_high = 8192;
+    for (int p = 0; p < 4; p++)
+      live_go[p] = 1'b0;
     for (int t = 0; t < 512; t++) begin
       t_open[t] = 1'b0;
       t_opens[t] = 0;

@@ -40,6 +40,13 @@ package wbm_tb_pkg;
   localparam int OP_WITHDRAW = 8'h1F;
   localparam int OP_HO_OFFERED = 8'h40;
 
+  // live initiator
+  localparam int OP_LIVE_CONN = 8'h41;
+  localparam int OP_LIVE_SHAPE = 8'h42;
+  localparam int OP_LIVE_CMD = 8'h43;
+  localparam int OP_LIVE_START = 8'h44;
+  localparam int OP_LIVE_END = 8'h45;
+
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;
 
@@ -48,6 +55,7 @@ package wbm_tb_pkg;
 
   // registers
   localparam logic [15:0] REG_CTRL = 16'h0000;
+  localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_POOL_BASE = 16'h0008;
   localparam logic [15:0] REG_FREE_PAGES = 16'h000C;
   localparam logic [15:0] REG_EVENT = 16'h0010;

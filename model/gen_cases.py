@@ -55,6 +55,7 @@ OP_LIVE_SHAPE = 0x42
 OP_LIVE_CMD = 0x43
 OP_LIVE_START = 0x44
 OP_LIVE_END = 0x45
+OP_LIVE_WINDOW = 0x46
 
 # segment list entries
 SEG_DATA = 0
@@ -434,6 +435,9 @@ class Run:
         generator idle."""
         self.op(line((OP_LIVE_END, 8), (timeout, 32), (stall, 32)))
 
+    def live_window(self, cycles, timeout=200000):
+        self.op(line((OP_LIVE_WINDOW, 8), (cycles, 32), (timeout, 32)))
+
     # stream
     def add_pdu(self, pdu):
         header_digest, data_digest = self.digests.get((pdu.port, pdu.conn), (False, False))
@@ -656,7 +660,7 @@ def random_cuts(run, total, low, high):
 
 # runs
 
-def build_workload(seed=1, tasks_per_port=64):
+def build_workload(seed=1, tasks_per_port=32, window=16000):
     run = Run("workload", seed)
     rng = run.random
     run.pressure()
@@ -666,21 +670,24 @@ def build_workload(seed=1, tasks_per_port=64):
             run.session(port, conn, 1 << 20, 4)
     setup_rings(run, range(4))
 
+    # every connection carries a command PDU, and those of the first tasks_per_port a task of one
+    # 8 KiB Data-Out PDU after it
     plans = []
     task = 0
     for port in range(4):
         conns = list(range(64))
         rng.shuffle(conns)
-        for number in range(tasks_per_port):
-            conn = conns[number % 64]
-            edtl = MAX_DATA_SEGMENT * rng.choice([1, 1, 2])
-            plans.append((port, conn, task, edtl))
-            task += 1
-    for port, conn, index, edtl in plans:
-        run.open(index, port, conn, edtl)
-    for port, conn, index, edtl in plans:
-        run.command(port, conn, edtl=edtl)
-        run.answer(index)
+        for number, conn in enumerate(conns):
+            plans.append((port, conn, task if number < tasks_per_port else None))
+            if number < tasks_per_port:
+                task += 1
+    for port, conn, index in plans:
+        if index is not None:
+            run.open(index, port, conn, MAX_DATA_SEGMENT)
+    for port, conn, index in plans:
+        run.command(port, conn, edtl=MAX_DATA_SEGMENT)
+        if index is not None:
+            run.answer(index)
 
     for port in range(4):
         pending = {conn: run.remaining(port, conn) for conn in range(64)}
@@ -697,7 +704,32 @@ def build_workload(seed=1, tasks_per_port=64):
     run.ring_drain()
     run.apb_read(REG_FREE_PAGES, 16384)
     run.counters()
+
+    run.mark(2)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    sustained(run, window)
     return run
+
+
+def sustained(run, window):
+    """Sustained writes on every port, four connections a port with one 4 MiB task each (tasks
+    0 to 15, so that every slice uses every bank). Each R2T is answered as soon as it is taken.
+    Once a task's 16 slots are in use, each release frees one slot and the next R2T covers one
+    page, so the window measures R2T planning, releases and page reuse at rate. The run ends with
+    the window."""
+    rng = run.random
+    run.pressure(release_delay=30)
+    for port in range(4):
+        for conn in range(4):
+            run.live_conn(port, conn, WINDOW, 16, header_digest=bool(rng.randrange(2)),
+                          data_digest=bool(rng.randrange(2)), lane=4 * rng.randrange(4))
+    run.live_shape(segment=(1461, 9000), pdu=(4096, 8192))
+    for port in range(4):
+        for conn in range(4):
+            run.live_open(4 * port + conn, port, conn, 4 << 20)
+    run.live_start()
+    run.live_window(window)
 
 
 def build_split(seed=2):

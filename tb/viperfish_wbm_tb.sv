@@ -1718,6 +1718,7 @@ module viperfish_wbm_tb;
           end
         end
         OP_LIVE_END: live_end(int'(op[119:88]), int'(op[87:56]));
+        OP_LIVE_WINDOW: live_window(int'(op[119:88]), int'(op[87:56]));
         default: begin
           fail($sformatf("unknown op %02x at line %0d", op[127:120], pc - 1));
           return;
@@ -2283,14 +2284,16 @@ module viperfish_wbm_tb;
     for (int p = 0; p < 4; p++) begin
       real rate;
       rate = real'(window_beats[p]) / real'(window_cycles);
-      $display("port %0d: %0d beats in %0d cycles, %0.4f a cycle", p, window_beats[p],
-               window_cycles, rate);
+      $display("offered window, port %0d: %0d beats in %0d cycles, %0.4f a cycle", p,
+               window_beats[p], window_cycles, rate);
       if (rate < least)
         least = rate;
     end
-    $display("FIGURE slice_beats_per_cycle %0.4f", least);
+    // every port has data throughout this window, so a slice that takes less than one beat a
+    // cycle is stalling on its own
     if (least < 0.99)
-      fail($sformatf("slice throughput %0.4f beats a cycle, below 0.99", least));
+      fail($sformatf("slice took %0.4f beats a cycle with data offered throughout, below 0.99",
+                     least));
   endtask
 
   // withdrawn records: a command PDU cut inside its BHS at a segment end, the port idle, then
@@ -2774,6 +2777,44 @@ module viperfish_wbm_tb;
     if (status[2] != 1'b1)
       fail($sformatf("STATUS %08x once every live task has ended, the R2T generator not idle",
                      status));
+  endtask
+
+  // sustained rate, once every live task has had its first 16 pages handed off
+  task automatic live_window(int cycles, int timeout);
+    longint start;
+    longint beats [4];
+    real least;
+    start = cycle;
+    forever begin
+      bit ready;
+      ready = live_cmds.size() == 0 && !live_cmd_busy;
+      for (int t = 0; t < 512; t++) begin
+        if (live_task[t] && t_open[t] && t_ho_count[t] < 16)
+          ready = 1'b0;
+      end
+      if (ready)
+        break;
+      @(posedge clk);
+      if (cycle - start > timeout) begin
+        fail($sformatf("live tasks without their first 16 pages after %0d cycles", timeout));
+        return;
+      end
+    end
+    $display("sustained window of %0d cycles from cycle %0d, %0d cycles after the OPENs were queued",
+             cycles, cycle, cycle - start);
+    for (int p = 0; p < 4; p++)
+      beats[p] = stream_beats[p];
+    repeat (cycles) @(posedge clk);
+    least = 1.0;
+    for (int p = 0; p < 4; p++) begin
+      real rate;
+      rate = real'(stream_beats[p] - beats[p]) / real'(cycles);
+      $display("port %0d: %0d beats in %0d cycles, %0.4f a cycle", p, stream_beats[p] - beats[p],
+               cycles, rate);
+      if (rate < least)
+        least = rate;
+    end
+    $display("FIGURE slice_beats_per_cycle %0.4f", least);
   endtask
 
   // main

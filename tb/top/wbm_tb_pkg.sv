@@ -46,6 +46,7 @@ package wbm_tb_pkg;
   localparam int OP_LIVE_CMD = 8'h43;
   localparam int OP_LIVE_START = 8'h44;
   localparam int OP_LIVE_END = 8'h45;
+  localparam int OP_LIVE_WINDOW = 8'h46;
 
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;

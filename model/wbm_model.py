@@ -237,9 +237,14 @@ class SliceModel:
             self.bhs_done += 1
         if start < 48 <= end and not state.stopped:
             self.counters["pdus"] += 1
-            if pdu.protocol or pdu.dropped:
-                self.counters["protocol"] += 1
-                self.events.append((0, 2, self.port, conn, 0))
+        # a protocol error is posted once the header digest has passed, or at the BHS without one
+        if pdu.header_digest:
+            verdict = start < digest_end <= end and not pdu.corrupt_header
+        else:
+            verdict = start < 48 <= end
+        if verdict and not state.stopped and (pdu.protocol or pdu.dropped):
+            self.counters["protocol"] += 1
+            self.events.append((0, 2, self.port, conn, 0))
         if start == 0:
             state.placed = {}
             state.missed = set()

@@ -198,3 +198,66 @@ engine arrangement of R9.
      - The engine's global route of run 32 ends with no overflow (run record "Engine memories over
        one corridor"). Its detailed route and the timing of the paths to the distant context
        memories are not yet shown.
+
+Review of the R2T generator's event handling
+--------------------------------------------
+
+A simulation at the top's ports found that the generator, the engine and the slices could stop for
+good after an ABORT (G1), and that sustained writes ran well below one beat a cycle. The generator's
+event handling was changed and reviewed again in the same way, by working cases through the revised
+specification. G2 to G5 are the findings of that review that changed the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The generator pops a task event only when a service starts. A service waits for task-port
+       reads behind an abort walk, the walk waits for freed-page room, the fence waits for the
+       slices' ``lk_done``, the slices wait for fill credits at a marker, and the banks hold F-bit
+       fills and releases for event room, which waits for the generator. OPEN tasks 4, 8, 12 and 16
+       of bank 0, set CTRL.HOLD for a few thousand cycles, then ABORT task 4 and OPEN task 20:
+       nothing moves for over 40,000 cycles.
+     - high
+     - Each task event only sets its task's planning request bit and returns its credit at once,
+       so event room never waits for a service. A round-robin scan picks the next task to plan.
+     - ``+test=abort`` (top bench): the HOLD phase above and twelve bank-0 tasks with an ABORT or
+       OPEN every few hundred cycles, each run to the end of every task
+   * - G2
+     - A task's planning pass finds its next slot still handed off and ends. The release of that
+       slot lands during the pass. If the pass clears its request at its end, the slot-free event
+       is lost and the task waits for good.
+     - high
+     - The request is cleared when the task is taken, so an event that arrives during the pass
+       leads to another pass.
+     - ``+test=workload`` (sustained phase), ``+test=abort`` (live phases)
+   * - G3
+     - A count of outstanding R2Ts kept for each task in the generator has two writers, the events
+       and the service, and costs about 3,000 flops and three 512-way read paths, which would not
+       fit the frozen top region.
+     - high
+     - Each bank counts the F-bit fills that pass the generation check, modulo 32, for each of its
+       tasks and returns the count with the context's low half. The generator sets a base at OPEN
+       and takes outstanding R2Ts as R2TSN plus base less the count. Only one side writes each count.
+     - ``+test=workload`` and ``+test=largest`` (MaxOutstandingR2T held at every R2T), engine bench
+       context reads
+   * - G4
+     - The interface said that CTRL.HOLD stops the generator taking events, that STATUS bit 2 means
+       empty queues, and that a release waits while task events wait for the generator.
+     - medium
+     - The CTRL, STATUS and release text follow the new handling: events set requests while HOLD
+       is set, STATUS bit 2 is no service, command, request or R2T waiting, and a release waits
+       only for fence room.
+     - documents
+   * - G5
+     - An initiator that sets the F bit on two Data-Out PDUs of one R2T makes the count run one
+       ahead, so the task's outstanding R2Ts read 31 and it plans nothing more.
+     - low
+     - None in the design, because the F bit ends an R2T under the protocol. The task stops
+       soliciting, which is safe, until an ABORT.
+     - not tested

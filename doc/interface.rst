@@ -279,7 +279,10 @@ bits        field       description
 
 The queue holds eight events. Each of the five sources (four slices and the R2T generator) has one
 holding register in front of it, filled round-robin into the queue. An event that finds its
-source's holding register full is lost and counted in EVENT_LOST.
+source's holding register full is lost and counted in EVENT_LOST. A slice raises at most one event a
+cycle. When the protocol error of a Data-Out PDU and its data digest error are found in the same
+beat, which happens only with a few bytes of data, the protocol event is posted and the data digest
+error is counted in DATA_ERRORS alone.
 
 Session table
 ~~~~~~~~~~~~~

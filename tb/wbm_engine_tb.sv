@@ -1417,12 +1417,12 @@ module wbm_engine_tb;
         report_error("ho_valid or its fields changed before the hand-off was accepted");
     end
 
-    // with ho_valid low the fields change only after a transfer, and the pool-base bits at any time
+    // with ho_valid low the fields, the pool-base bits too, change only after a transfer
     if (active && ho_settled && !ho_valid &&
-        (ho_addr[PAGE_W+11:12] != ho_hold_addr[PAGE_W+11:12] || ho_length != ho_hold_length ||
+        (ho_addr != ho_hold_addr || ho_length != ho_hold_length ||
          ho_task != ho_hold_task || ho_slot != ho_hold_slot || ho_last != ho_hold_last))
-      report_error($sformatf("ho fields changed while ho_valid was low: page %0d length %0d task %0d slot %0d last %0d, were page %0d length %0d task %0d slot %0d last %0d",
-                             ho_addr[PAGE_W+11:12], ho_length, ho_task, ho_slot, ho_last, ho_hold_addr[PAGE_W+11:12],
+      report_error($sformatf("ho fields changed while ho_valid was low: address %h length %0d task %0d slot %0d last %0d, were address %h length %0d task %0d slot %0d last %0d",
+                             ho_addr, ho_length, ho_task, ho_slot, ho_last, ho_hold_addr,
                              ho_hold_length, ho_hold_task, ho_hold_slot, ho_hold_last));
 
     ho_ready = !ho_stall && chance(ho_ready_percent);

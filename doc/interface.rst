@@ -530,10 +530,12 @@ Task-port operations go to the bank of ``tp_task`` and are executed in the order
      - effect
    * - 0
      - TP_CTX_READ
-     - returns the context half ``tp_half`` of the task on ``tp_rsp_data``
+     - returns the context half ``tp_half`` of the task on ``tp_rsp_data``. Bits 63:59 of the low
+       half are the count of F-bit fills that passed the generation check, modulo 32
    * - 1
      - TP_CTX_WRITE
-     - writes ``tp_wdata`` to the context half ``tp_half``
+     - writes ``tp_wdata`` to the context half ``tp_half``, except the low half's top five bits,
+       which keep the task's completion count
    * - 2
      - TP_SLOT_ALLOC
      - for a FREE slot, sets its page-map field to {1, ``tp_window[0]``, ``tp_page``} and its fill

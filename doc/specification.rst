@@ -443,11 +443,10 @@ would be a protocol error of the initiator, and it is not detected.
 The context uses 120 of its 128 bits (ITT 32, EDTL 25, next offset 25, generation 8, R2TSN 16,
 completion base 5, port 2, connection 6, open 1). EDTL and the next offset are 25 bits because an
 EDTL of exactly 16 MiB must fit. The two halves are the 64-bit packed types ``ctx_lo_t`` and
-``ctx_hi_t`` of ``wbm_pkg``. The top five bits of the low half are not kept in the SRAM: a read of
-the low half returns the task's completion count there. The bank counts, in a 5-bit register for
-each of its tasks, the F-bit fills that pass the generation check, modulo 32, and clears the counts
-during its sweep. No task-port write changes a count, so the generator's write-back of the context
-never loses a completion. Assertions in the bank
+``ctx_hi_t`` of ``wbm_pkg``. The top five bits of the low half hold the task's completion count:
+every F-bit fill that passes the generation check adds one, modulo 32, in its write cycle. A
+task-port write of the low half keeps the count that it reads and writes the other 59 bits, so the
+generator's write-back of the context never loses a completion. Assertions in the bank
 check that each half is 64 bits and that the context needs at most 128.
 
 A lookup reads the page-map word and the context's low half in one cycle. It hits when the slot is
@@ -463,9 +462,10 @@ waits for it even when the cycle between is free, so a cycle closed to lookups a
 operation or a write. A busy bank therefore serves lookups and its own operations at worst in turn.
 A read-modify-write operation reads the page-map, fill and context words in one cycle, registers
 them in the next, and computes and writes the new words in the third. No other access uses the SRAMs
-in that write cycle, so a bank serves one fill every two cycles. Every rewrite of a fill or page-map
-word (fill, release, slot allocation, abort, and the valid clear of a completed page) goes through
-this one pipeline. No lookup or operation reads in a write cycle, so at most one write is in flight
+in that write cycle, so a bank serves one fill every two cycles. Every rewrite of a fill, page-map
+or context word (fill, release, slot allocation, abort, the valid clear of a completed page, the
+completion count of an F-bit fill and every task-port context write) goes through this one
+pipeline. No lookup or operation reads in a write cycle, so at most one write is in flight
 when an operation reads. When that write is to the same word, its new word replaces the stale read
 as the two pass. That forward path is the bank's single-cycle loop, and added stages would not
 remove it.

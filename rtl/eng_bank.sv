@@ -95,9 +95,9 @@ module eng_bank
   localparam logic [2:0] KIND_RELEASE = 3'd1;
   localparam logic [2:0] KIND_ALLOC = 3'd2;
   localparam logic [2:0] KIND_ABORT = 3'd3;
-  localparam logic [2:0] KIND_SLOT_READ = 3'd4;
-  localparam logic [2:0] KIND_CTX_READ = 3'd5;
-  localparam logic [2:0] KIND_CTX_WRITE = 3'd6;
+  localparam logic [2:0] KIND_CTX_WRITE = 3'd4;
+  localparam logic [2:0] KIND_SLOT_READ = 3'd5;
+  localparam logic [2:0] KIND_CTX_READ = 3'd6;
 
   localparam logic [1:0] SOURCE_TASK = 2'd0;
   localparam logic [1:0] SOURCE_RELEASE = 2'd1;
@@ -215,6 +215,15 @@ module eng_bank
     end
   end
 
+  // a context write reaches the SRAM in its write cycle, two cycles after issue, and no other
+  // task op issues before then
+  logic [63:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (issue_task)
+      write_data <= task_held_wdata;
+  end
+
   always_ff @(posedge clk) begin
     if (task_load) begin
       task_held_op <= task_op;
@@ -267,7 +276,7 @@ module eng_bank
   logic              op1_half;
   logic              op2_half;
 
-  assign op2_rmw = op2_valid && (op2_kind <= KIND_ABORT);
+  assign op2_rmw = op2_valid && (op2_kind <= KIND_CTX_WRITE);
 
   // op issued in this cycle
   logic              own_valid;
@@ -327,7 +336,7 @@ module eng_bank
       lookup_open <= 1'b0;
     end else begin
       own_turn <= own_turn_next;
-      lookup_open <= !sweeping_next && !(own_go && (own_kind <= KIND_ABORT)) && !own_turn_next;
+      lookup_open <= !sweeping_next && !(own_go && (own_kind <= KIND_CTX_WRITE)) && !own_turn_next;
     end
   end
 
@@ -360,7 +369,7 @@ module eng_bank
     end
   end
 
-  assign own_uses_map = (own_kind <= KIND_SLOT_READ);
+  assign own_uses_map = (own_kind <= KIND_ABORT) || (own_kind == KIND_SLOT_READ);
   assign own_uses_context = (own_kind == KIND_FILL) || (own_kind == KIND_RELEASE) || (own_kind == KIND_ABORT) || (own_kind == KIND_CTX_READ) || (own_kind == KIND_CTX_WRITE);
   assign own_half = ((own_kind == KIND_CTX_READ) || (own_kind == KIND_CTX_WRITE)) && task_held_half;
 
@@ -410,8 +419,10 @@ module eng_bank
 
   logic [127:0] map_new;
   logic [127:0] fill_new;
+  logic [63:0]  context_new;
   logic         map_change;
   logic         fill_change;
+  logic         context_change;
   logic [7:0]   op2_addr;
 
   assign op2_addr = {op2_row, op2_slot[3]};
@@ -438,10 +449,10 @@ module eng_bank
       fill_write = op2_rmw;
       fill_addr = op2_rmw ? op2_addr : {own_row, own_slot[3]};
       fill_wdata = fill_new;
-      context_enable = lookup_valid || (own_valid && own_uses_context);
-      context_write = own_valid && (own_kind == KIND_CTX_WRITE);
-      context_addr = lookup_valid ? {lookup_row, 1'b0} : {own_row, own_half};
-      context_wdata = task_held_wdata;
+      context_enable = op2_rmw ? context_change : (lookup_valid || (own_valid && own_uses_context));
+      context_write = op2_rmw;
+      context_addr = op2_rmw ? {op2_row, op2_half} : (lookup_valid ? {lookup_row, 1'b0} : {own_row, own_half});
+      context_wdata = context_new;
     end
   end
 
@@ -526,17 +537,19 @@ module eng_bank
   // registered memory outputs, where the word written by the op in stage 2
   // replaces the stale read of the op just behind it
   logic         forward;
+  logic         context_forward;
   logic [127:0] map_read;
   logic [127:0] fill_read;
   logic [63:0]  context_read;
 
-  assign forward = op2_rmw && (op2_addr == {op1_row, op1_slot[3]});
+  assign forward = op2_rmw && (op2_kind != KIND_CTX_WRITE) && (op2_addr == {op1_row, op1_slot[3]});
+  assign context_forward = op2_rmw && context_change && ({op2_row, op2_half} == {op1_row, op1_half});
 
   always_ff @(posedge clk) begin
     if (op1_valid) begin
       map_read <= forward ? map_new : map_rdata;
       fill_read <= forward ? fill_new : fill_rdata;
-      context_read <= context_rdata;
+      context_read <= context_forward ? context_new : context_rdata;
     end
   end
 
@@ -750,30 +763,27 @@ module eng_bank
     end
   end
 
-  // R2T completions of each task, counted modulo 32 from the F-bit fills that the generation
-  // check passes, and read with the context's low half in place of its spare bits. The generator
-  // keeps its own count of queued R2Ts, so neither side writes the other's count.
-  logic [CTX_COUNT_W-1:0] completions [TASKS_PER_BANK];
+  // R2T completions of each task, counted modulo 32 in the top bits of the context's low half by
+  // the F-bit fills that pass the generation check. A context write keeps the count that it
+  // reads, so the generator's write-back never loses a completion.
   logic [CTX_COUNT_W-1:0] completed;
   logic                   completion;
 
-  assign completed = completions[op2_row];
-  assign completion = op2_valid && (op2_kind == KIND_FILL) && gen_ok && op2_final;
+  assign completed = context_read[63 -: CTX_COUNT_W];
+  assign completion = (op2_kind == KIND_FILL) && gen_ok && op2_final;
+  assign context_change = (op2_kind == KIND_CTX_WRITE) || completion;
 
-  always_ff @(posedge clk) begin
-    if (sweeping)
-      completions[sweep_addr[7:1]] <= '0;
-    else if (completion)
-      completions[op2_row] <= completed + 1'b1;
+  always_comb begin
+    if (op2_kind != KIND_CTX_WRITE)
+      context_new = {completed + 1'b1, context_read[63-CTX_COUNT_W:0]};
+    else if (op2_half)
+      context_new = write_data;
+    else
+      context_new = {completed, write_data[63-CTX_COUNT_W:0]};
   end
 
   always_ff @(posedge clk) begin
-    if (op2_kind != KIND_CTX_READ)
-      task_response_data <= {32'd0, fill_old, map_old};
-    else if (op2_half)
-      task_response_data <= context_read;
-    else
-      task_response_data <= {completed, context_read[63-CTX_COUNT_W:0]};
+    task_response_data <= (op2_kind == KIND_CTX_READ) ? context_read : {32'd0, fill_old, map_old};
   end
 
   // context budget of two 64-bit halves

@@ -223,6 +223,14 @@ event, freed page and register against it. It prints ``FIGURE bank_lookups_per_c
 taking a lookup every cycle, which must be at least 0.99, and ``FIGURE bank_fills_per_cycle`` with
 back-to-back fills to a single page, which must be at least 0.49.
 
+A bank serves one lookup a cycle or one fill update every two, so a bank with lookups waiting never
+leaves a cycle unused. The workload run checks this at the ports. It counts one bank cycle for each
+lookup answered, two for each fill, release and slot allocation (a read and a write), and one for
+each slot or context read. Over a window in which lookups from every port always wait for the
+bank, that work must equal the window's cycles within 3, and the run prints it as
+``FIGURE bank_busy_per_cycle``. Context writes and aborts are kept out of the window, because
+their cost in bank cycles is not specified.
+
 .. list-table::
    :header-rows: 1
    :widths: 22 63 15
@@ -231,8 +239,10 @@ back-to-back fills to a single page, which must be at least 0.49.
      - contents
      - status
    * - ``+test=workload``
-     - one bank at full lookup rate, back-to-back fills to one page, mixed traffic
-     - passes at b529e53
+     - one bank at full lookup rate, back-to-back fills to one page, mixed traffic, then one bank
+       with lookups waiting from every port while context and slot reads, allocations, completing
+       fills, releases and short fills reach it
+     - fails on the RTL of fe114f2, whose bank did 2,293 cycles of work in 2,425 (0.9456)
    * - ``+test=lookup``
      - every hit and miss reason from every port, the idle round trip, bursts over every bank
        answered out of order, slot reads, registers

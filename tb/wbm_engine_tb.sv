@@ -462,6 +462,8 @@ module wbm_engine_tb;
   int measure_count;
   int measure_first;
   int measure_last;
+  int measure_work;
+  int measure_unpriced;
 
   // traffic generator settings
   int managed [$];
@@ -890,6 +892,15 @@ module wbm_engine_tb;
     push_task(TP_SLOT_READ, task_id, slot, 0, '0, 0, 0, 0, SETTLE_NONE);
   endfunction
 
+  // bank cycles of an operation sent to the measured bank; 0 for one whose cost is not stated
+  function automatic void bank_work(int task_id, int cycles);
+    if (!measuring || bank_of(task_id) != measure_bank)
+      return;
+    if (cycles == 0)
+      measure_unpriced++;
+    measure_work += cycles;
+  endfunction
+
   // model updates when a request reaches the dut
   function automatic void send_lookup(int k, lookup_request_t r, int tag);
     lookup_state_t st;
@@ -949,6 +960,7 @@ module wbm_engine_tb;
     int target;
     t = r.task_id;
     s = r.slot;
+    bank_work(t, 2);
     fills_sent++;
     fills_since_reset++;
     if (fill_first_sent < 0)
@@ -995,6 +1007,11 @@ module wbm_engine_tb;
     logic [63:0] data;
     t = r.task_id;
     s = r.slot;
+    case (r.op)
+      TP_CTX_READ, TP_SLOT_READ: bank_work(t, 1);
+      TP_SLOT_ALLOC: bank_work(t, 2);
+      default: bank_work(t, 0);
+    endcase
     case (r.op)
       TP_CTX_WRITE: begin
         if (r.half) begin
@@ -1119,6 +1136,7 @@ module wbm_engine_tb;
     t = r.task_id;
     s = r.slot;
     if (slot_state[t][s] == ST_HANDED && !slot_unsettled[t][s] && !slot_ho_maybe[t][s]) begin
+      bank_work(t, 2);
       releases_valid++;
       slot_state[t][s] = ST_FREE;
       slot_prev_valid[t][s] = 0;
@@ -1127,6 +1145,7 @@ module wbm_engine_tb;
       hold_page(slot_page[t][s], t, s, HOLD_RELEASE, 0);
       touch(t, s);
     end else begin
+      bank_work(t, 0);
       if (slot_state[t][s] == ST_HANDED || slot_ho_maybe[t][s] || slot_unsettled[t][s])
         report_error($sformatf("bench: release of task %0d slot %0d before its state is known", t, s));
       releases_stale++;
@@ -2136,7 +2155,8 @@ module wbm_engine_tb;
       @(posedge clk);
   endtask
 
-  // one bank at full lookup rate, then back-to-back fills to one page, then mixed traffic
+  // one bank at full lookup rate, then back-to-back fills to one page, then mixed traffic, then a
+  // busy bank with its own operations
   task automatic test_workload();
     int page;
     int span;
@@ -2191,6 +2211,92 @@ module wbm_engine_tb;
     ho_ready_percent = 90;
     done_delay_max = 6;
     run_traffic(30000);
+
+    managed.delete();
+    calm();
+    wait_idle(30000, "after the mixed traffic");
+    busy_bank_case();
+  endtask
+
+  // one bank with lookups waiting from every port while its own operations come in, served as
+  // the R2T generator and the slices would: context and slot reads, an allocation, a fill that
+  // completes the page and its release, and short fills to the slots being looked up. A lookup
+  // takes one bank cycle, a fill, release or allocation two (its read and its write) and a read
+  // one, so the work counted at the ports must equal the cycles of the window. Context writes and
+  // aborts are left out, because their cost in bank cycles is not specified.
+  task automatic busy_bank_case();
+    int window;
+    int work;
+    int bank;
+    real share;
+    auto_release = 1;
+    release_delay_max = 4;
+    bank = bank_of(40);
+    for (int n = 0; n < 5; n++)
+      open_and_wait(40 + n * BANKS, 3 + 2 * n, EDTL_MAX);
+    for (int s = 0; s < 8; s++) begin
+      void'(alloc_slot(40, s, rnd(256), 0));
+      void'(alloc_slot(40 + BANKS, s, rnd(256), 0));
+    end
+    wait_idle(3000, "busy bank setup");
+
+    measuring = 1;
+    measure_bank = bank;
+    measure_count = 0;
+    measure_work = 0;
+    measure_unpriced = 0;
+    for (int k = 0; k < PORTS; k++)
+      for (int i = 0; i < 3400; i++) begin
+        int t;
+        int s;
+        t = (i % 2 == 0) ? 40 : 40 + BANKS;
+        s = rnd(8);
+        push_lookup(k, t, s, slot_window[t][s], task_gen[t], 0, 0);
+      end
+    wait_cycles(100);
+
+    for (int slot = 0; slot < 12; slot++) begin
+      for (int n = 2; n < 5; n++) begin
+        push_task(TP_CTX_READ, 40 + n * BANKS, 0, 0, '0, 0, 0, 0, SETTLE_NONE);
+        push_task(TP_CTX_READ, 40 + n * BANKS, 0, 1, '0, 0, 0, 0, SETTLE_NONE);
+        slot_read(40 + n * BANKS, slot);
+        void'(alloc_slot(40 + n * BANKS, slot, rnd(256), 0));
+      end
+      for (int n = 2; n < 5; n++) begin
+        int t;
+        t = 40 + n * BANKS;
+        wait_slot_ready(t, slot, 2000);
+        push_fill(n % PORTS, t, slot, slot_window[t][slot], task_gen[t], 4096, 1, 0);
+      end
+      for (int i = 0; i < 8; i++) begin
+        int t;
+        int s;
+        t = (i % 2 == 0) ? 40 : 40 + BANKS;
+        s = (slot + i) % 8;
+        push_fill(i % PORTS, t, s, slot_window[t][s], task_gen[t], 4, 0, 0);
+      end
+      wait_cycles(100);
+    end
+    while (!task_port_idle() || fills_queued() > 0 || rel_queue.size() > 0 || rel_active)
+      @(posedge clk);
+    wait_cycles(300);
+    for (int k = 0; k < PORTS; k++)
+      if (lk_queue[k].size() == 0)
+        report_error("bench: the lookups ran out before the bank's own operations had ended");
+    measuring = 0;
+
+    window = measure_last - measure_first + 1;
+    work = measure_count + measure_work;
+    share = real'(work) / real'(window);
+    $display("bank %0d: %0d lookups and %0d cycles of own operations in %0d cycles", bank,
+             measure_count, measure_work, window);
+    $display("FIGURE bank_busy_per_cycle %0.4f", share);
+    if (measure_unpriced > 0)
+      report_error($sformatf("bench: %0d operations of unknown cost in the measured window", measure_unpriced));
+    if (work < window - 3 || work > window + 3)
+      report_error($sformatf("bank %0d did %0d cycles of work in %0d cycles while lookups waited (%0.4f)", bank,
+                             work, window, share));
+    wait_lookups_answered(20000);
   endtask
 
   // hit and every miss reason from every port, latency, cfg registers

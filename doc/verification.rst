@@ -145,13 +145,23 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
        while rings are enabled (all four, then one): refused with PSLVERR, POOL_BASE of the top,
        every slice and the engine unchanged, placed data and ``ho_addr`` on the old pool, a ring
        inside the refused pool taken and one moved into the old pool refused; once every ring is
-       disabled the write is taken and data is placed on the new pool. Last, from a core reset with
+       disabled the write is taken and data is placed on the new pool. Then, from a core reset with
        every ring disabled, POOL_BASE written while a page waits on ``ho_`` with ``ho_ready`` low,
        while a page is half written and while an OPEN waits behind CTRL.HOLD: refused, ``ho_addr``
        held and every word of the page at the old base; taken once the pool is whole again, with
-       placement and hand-offs at the new base; a partition's own POOL_BASE refused at idle
-     - fails on the RTL of fe114f2 in the last phase, which that RTL takes (first at cycle 130,511,
-       ``ho_addr changed from 048c000 to 08d0000 while the hand-off waited``)
+       placement and hand-offs at the new base; a partition's own POOL_BASE refused at idle. Then a
+       Data-Out with an out-of-range tag and a bad header digest from each start lane of its BHS,
+       which posts the header digest event alone and no protocol error. With the pool at 0, rings
+       that pass 2^40 by their size or base are refused, and a 256-byte ring that ends at 2^40 is
+       taken and written. Last, connection resets while a 256-byte ring is full and its port
+       stalled: each write is answered within 400 cycles, CONN_CTRL bit 31 reads 1 until the ring
+       has drained, and the connection's next PDU is delineated from its first byte, once for a
+       connection cut inside the data of a PDU and once for two connections, one of them cut inside
+       a BHS
+     - fails on the RTL of fe114f2, where the phases before these pass: ``ho_addr`` changed under
+       a waiting hand-off (first at cycle 130,511, ``ho_addr changed from 048c000 to 08d0000 while
+       the hand-off waited``), a second event 0xAC200000 from lane 0, the 512-byte ring at
+       0xFF_FFFF_FF00 taken, and the first reset not answered, which ends the run
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384. Then
@@ -167,8 +177,12 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
    * - ``+test=largest``
      - a 16 MiB task at MaxBurstLength 512 into its second window, refused OPENs of every reason, a
        task reopened while its pages are still handed off, a session entry changed between R2Ts,
-       CTRL.HOLD
-     - passes at b529e53
+       CTRL.HOLD. Last, a zero-length final Data-Out at BufferOffset 16 MiB, which must complete
+       its R2T with a count-0 fill, and a Data-Out that passes 16 MiB by 4 bytes, dropped with a
+       protocol error. The first answers R2T 0 of its task, because the last R2T of a 16 MiB task
+       at MaxBurstLength 512 comes 32,767 R2Ts later.
+     - fails on the RTL of fe114f2, which drops the zero-length Data-Out with a protocol error, so
+       R2T 1 never comes
    * - ``+test=backpressure``
      - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls
      - passes at b529e53

@@ -56,6 +56,7 @@ OP_LIVE_CMD = 0x43
 OP_LIVE_START = 0x44
 OP_LIVE_END = 0x45
 OP_LIVE_WINDOW = 0x46
+OP_RESET_FULL = 0x30
 
 # segment list entries
 SEG_DATA = 0
@@ -288,6 +289,14 @@ class Run:
         self.ring_sizes = [0] * 4
         # its records are cut at the record limit of a 256-byte ring, which the bench checks
         # record by record; the model does not count them
+        self.records_unknown = True
+
+    def reset_full(self):
+        """The bench's phase of connection resets while the ring of port 0 is full. It builds its
+        own PDUs and records and ends with the ring of port 0 disabled."""
+        self.op(line((OP_RESET_FULL, 8)))
+        self.slices[0].ring_on = False
+        self.ring_sizes[0] = 0
         self.records_unknown = True
 
     def window(self, start):
@@ -1169,6 +1178,10 @@ def build_commands(seed=3):
     run.reset(RESET_CORE, 40000)
     run.wait_free()
     pool_in_use(run)
+    header_digest_protocol(run)
+    ring_at_top(run)
+    run.mark(22)
+    run.reset_full()
     return run
 
 
@@ -1251,6 +1264,58 @@ def pool_in_use(run):
     run.pool_direct(0x0155)
     run.pool_reads()
     run.counters()
+
+
+def header_digest_protocol(run):
+    """A Data-Out whose tag is out of range and whose header digest fails posts the header digest
+    event and no protocol error, at every start lane of its BHS. From lane 0 the digest comes in the
+    beat after the BHS."""
+    rng = run.random
+    run.mark(20)
+    for lane in (0, 4, 8, 12):
+        run.conn(3, 2, True, True, lane=lane, reset=True)
+        run.add_pdu(Pdu(3, 2, OP_DATA_OUT, dsl=40, itt=rng.getrandbits(32), ttt=0x01000007,
+                        key=rng.getrandbits(24), protocol=True, corrupt_header=True))
+        run.flush(3, 2)
+        run.start(0x8)
+        run.wait_ports(0x8)
+        run.ring_drain(0x8)
+        run.events()
+    run.conn(3, 2, True, True, reset=True)
+    run.counters()
+
+
+def ring_at_top(run):
+    """A ring must end within the 40-bit address space. With the pool at 0, a ring of 512 bytes
+    from 0xFF_FFFF_FF00 is refused and the ring stays disabled, one of 256 bytes ends at 2^40 and is
+    taken, and one 16 bytes longer, by its size or by its base, is refused."""
+    rng = run.random
+    run.mark(21)
+    for port in range(4):
+        run.ring(port, 0, 0)
+    run.pool(0)
+    top = 1 << 40
+    run.apb_write(slice_reg(0, RING_BASE_HI), 0xFF)
+    run.apb_write(slice_reg(0, RING_BASE_LO), 0xFFFFFF00)
+    run.apb_write(slice_reg(0, RING_SIZE), 512, expect_error=True)
+    run.apb_read(slice_reg(0, RING_SIZE), 0)
+    run.apb_write(slice_reg(0, RING_SIZE), 256)
+    run.apb_read(slice_reg(0, RING_SIZE), 256)
+    run.apb_write(slice_reg(0, RING_SIZE), 272, expect_error=True)
+    run.apb_write(slice_reg(0, RING_BASE_LO), 0xFFFFFF10, expect_error=True)
+    run.apb_read(slice_reg(0, RING_BASE_LO), 0xFFFFFF00)
+    run.apb_read(slice_reg(0, RING_BASE_HI), 0xFF)
+    run.apb_read(slice_reg(0, RING_SIZE), 256)
+
+    # records written up to the last word below 2^40; the record limit of this ring is 80 bytes
+    run.ring(0, top - 256, 256)
+    for number in range(6):
+        run.nop(0, 3, dsl=4 * rng.randrange(1, 6))
+    run.flush(0, 3, random_cuts(run, run.remaining(0, 3), 20, 70))
+    run.start(0x1)
+    run.wait_ports(0x1)
+    run.ring_drain(0x1)
+    run.ring(0, 0, 0)
 
 
 def build_abort(seed=4, rounds=2, per_round=480, churn_seed=10):
@@ -1573,6 +1638,38 @@ def build_largest(seed=5):
     run.start(0x4)
     run.wait_ports(0x4)
     run.wait_idle()
+    run.abort(task)
+    run.wait_free()
+    run.counters()
+
+    # the zero-length final Data-Out of a 16 MiB task has BufferOffset 16 MiB, which does not pass
+    # the task's end, so it sends a count-0 fill with the F bit and its R2T completes. It answers
+    # the first R2T here, because the last one lies 32,767 R2Ts further on. A Data-Out whose offset
+    # and length pass 16 MiB by 4 bytes is dropped with a protocol error.
+    run.mark(5)
+    task = 110
+    run.session(2, 1, 512, 1)
+    model_task = run.open(task, 2, 1, MAX_EDTL)
+    run.wait_r2t(task, 1)
+    data_out(run, task, 0, 512, False, 0)
+    run.add_pdu(Pdu(2, 1, OP_DATA_OUT, final=True, dsl=0, itt=model_task.itt, task=task, r2tsn=0,
+                    datasn=1, offset=MAX_EDTL, key=model_task.itt))
+    run.pending_rounds[(task, model_task.gen)] = 1
+    run.flush(2, 1, [40])
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.wait_r2t(task, 2)
+    run.wait(300)
+    run.r2t_count(task, 2)
+    run.events()
+    run.add_pdu(Pdu(2, 1, OP_DATA_OUT, final=False, dsl=12, itt=model_task.itt,
+                    ttt=ttt_of(task, model_task.gen), offset=MAX_EDTL - 8, key=rng.getrandbits(24),
+                    dropped=True))
+    run.flush(2, 1)
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.wait(300)
+    run.events()
     run.abort(task)
     run.wait_free()
     run.counters()

@@ -237,14 +237,8 @@ class SliceModel:
             self.bhs_done += 1
         if start < 48 <= end and not state.stopped:
             self.counters["pdus"] += 1
-        # a protocol error is posted once the header digest has passed, or at the BHS without one
-        if pdu.header_digest:
-            verdict = start < digest_end <= end and not pdu.corrupt_header
-        else:
-            verdict = start < 48 <= end
-        if verdict and not state.stopped and (pdu.protocol or pdu.dropped):
-            self.counters["protocol"] += 1
-            self.events.append((0, 2, self.port, conn, 0))
+            if (pdu.protocol or pdu.dropped) and not pdu.header_digest:
+                self._protocol_error(conn)
         if start == 0:
             state.placed = {}
             state.missed = set()
@@ -261,6 +255,9 @@ class SliceModel:
         if not header_ok:
             self.counters["header_errors"] += 1
             self.events.append((0, 0, self.port, conn, 0))
+        elif (pdu.protocol or pdu.dropped) and pdu.header_digest and start < digest_end <= end:
+            # a PDU whose header digest fails posts the header digest event instead
+            self._protocol_error(conn)
 
         if pdu.solicited and header_ok:
             low = max(start, data_start)
@@ -295,6 +292,10 @@ class SliceModel:
 
         if not header_ok:
             state.stopped = True
+
+    def _protocol_error(self, conn):
+        self.counters["protocol"] += 1
+        self.events.append((0, 2, self.port, conn, 0))
 
     def _send_fills(self, pdu, placed, missed):
         # a page on which a lookup of the PDU missed gets no fill

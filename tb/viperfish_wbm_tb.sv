@@ -296,6 +296,12 @@ module viperfish_wbm_tb;
   int withdraw_offset [4];
   int withdraw_records [4];
 
+  // directed records of the connection-reset phase, by {port, connection}
+  bit direct_on [4];
+  byte unsigned direct_image [256][$];
+  int direct_lengths [256][$];
+  int direct_offset [256];
+
   // releases due: {due cycle, task, slot}
   longint release_due [$];
   int release_task_q [$];
@@ -959,7 +965,7 @@ module viperfish_wbm_tb;
       shadow_cycle[word] = cycle;
       shadow_strobe[word] = bw_strb[port];
     end else if (ring_on[port] && addr >= ring_base[port] &&
-                 addr < ring_base[port] + 40'(ring_size[port])) begin
+                 {1'b0, addr} < {1'b0, ring_base[port]} + 41'(ring_size[port])) begin
       int offset;
       offset = int'(addr - ring_base[port]);
       if (ring_shadow[port].exists(offset))
@@ -1297,6 +1303,8 @@ module viperfish_wbm_tb;
     end
     if (withdraw_on[port]) begin
       withdraw_record(port, header, offset, length, words);
+    end else if (direct_on[port]) begin
+      direct_record(port, header, offset, length, words);
     end else begin
       ring_skip_old(port);
       if (ring_expect_ptr[port] >= ring_count[port]) begin
@@ -1682,6 +1690,7 @@ module viperfish_wbm_tb;
           withdraw_phase();
           withdraw_done = 1'b1;
         end
+        OP_RESET_FULL: reset_full_phase();
         OP_RESET: do_reset(int'(op[119:116]), int'(op[115:84]));
         OP_RESET_APB_PHASE: reset_in_access(int'(op[119:116]), op[115], op[114:99], op[98:67],
                                             int'(op[66:51]));
@@ -2486,6 +2495,122 @@ module viperfish_wbm_tb;
     end
   endtask
 
+  // connection resets while a ring is full: a CONN_CTRL write with bit 31 is answered at once,
+  // and bit 31 reads 1 until the slice has emptied and the reset has been applied
+
+  localparam int FULL_RING = 256;
+  // enough 48-byte commands to fill the ring and every buffer of the slice ahead of it
+  localparam int FULL_COMMANDS = 40;
+  localparam int FULL_ANSWER_LIMIT = 400;
+
+  // the record continues its connection's PDU where the last record of that connection ended
+  task automatic direct_record(int port, logic [143:0] header, int at, int length, int words);
+    int key;
+    int offset;
+    int pdu_length;
+    logic [7:0] flags;
+    key = port * 64 + int'(header[21:16]);
+    offset = int'(header[63:32]);
+    flags = header[31:24];
+    if (direct_lengths[key].size() == 0) begin
+      fail($sformatf("ring %0d: record %032x at %0d of a connection with no PDU in flight", port,
+                     header[127:0], at));
+      return;
+    end
+    pdu_length = direct_lengths[key][0];
+    if (header[127:64] != 64'h0 || header[143:128] != 16'hFFFF || header[23:22] != 2'b00 ||
+        flags[7:2] != 6'h0 || length == 0 || offset != direct_offset[key] ||
+        flags[0] != (offset == 0) || (offset == 0 && length < 48) ||
+        offset + length > pdu_length || flags[1] != (offset + length == pdu_length)) begin
+      fail($sformatf("ring %0d: record header %032x at %0d, expected conn %0d at PDU offset %0d of %0d bytes",
+                     port, header[127:0], at, key % 64, direct_offset[key], pdu_length));
+      return;
+    end
+    for (int i = 0; i < 16 * words; i++) begin
+      logic [143:0] word;
+      word = ring_shadow[port][(at + 16 + 16 * (i / 16)) % ring_size[port]];
+      if (i >= length) begin
+        if (word[128 + i % 16])
+          fail($sformatf("ring %0d: strobe of byte %0d past the record length %0d", port, i,
+                         length));
+      end else if (!word[128 + i % 16] ||
+                   word[8 * (i % 16) +: 8] != direct_image[key][offset + i]) begin
+        fail($sformatf("ring %0d conn %0d: byte %0d of the record at PDU offset %0d is %02x (strobe %0d), sent %02x",
+                       port, key % 64, i, offset, word[8 * (i % 16) +: 8], word[128 + i % 16],
+                       direct_image[key][offset + i]));
+        return;
+      end
+    end
+    if (flags[1])
+      direct_drop(key);
+    else
+      direct_offset[key] = offset + length;
+  endtask
+
+  function automatic void direct_drop(int key);
+    for (int i = 0; i < direct_lengths[key][0]; i++)
+      void'(direct_image[key].pop_front());
+    void'(direct_lengths[key].pop_front());
+    direct_offset[key] = 0;
+  endfunction
+
+  // a PDU without digests: a SCSI Command (opcode 0x01) or a NOP-Out with data from the pattern
+  task automatic direct_pdu(int port, int conn, bit command, int dsl, int number);
+    byte unsigned header [48];
+    int key;
+    int pad;
+    key = port * 64 + conn;
+    for (int i = 0; i < 48; i++)
+      header[i] = 8'h00;
+    header[0] = command ? 8'h01 : 8'h40;
+    header[1] = command ? 8'hA0 : 8'h80;
+    header[5] = 8'(dsl >> 16);
+    header[6] = 8'(dsl >> 8);
+    header[7] = 8'(dsl);
+    header[18] = 8'(conn);
+    header[19] = 8'(number);
+    if (command)
+      header[23] = 8'h10;
+    else
+      for (int i = 20; i < 24; i++)
+        header[i] = 8'hFF;
+    pad = (4 - dsl % 4) % 4;
+    for (int i = 0; i < 48; i++) begin
+      conn_bytes[key].push_back(header[i]);
+      direct_image[key].push_back(header[i]);
+    end
+    for (int i = 0; i < dsl + pad; i++) begin
+      byte unsigned value;
+      value = i < dsl ? pattern_byte(32'(key + 1000 * number), 32'(i)) : 8'h00;
+      conn_bytes[key].push_back(value);
+      direct_image[key].push_back(value);
+    end
+    direct_lengths[key].push_back(48 + dsl + pad);
+  endtask
+
+  // bytes of a PDU that the stream will never send, since the connection has been reset
+  task automatic direct_abandon(int port, int conn);
+    int key;
+    key = port * 64 + conn;
+    conn_bytes[key].delete();
+    if (direct_lengths[key].size() > 0)
+      direct_drop(key);
+  endtask
+
+  task automatic direct_wait(int port, int conn, int offset, string what);
+    int key;
+    longint start;
+    key = port * 64 + conn;
+    start = cycle;
+    while (!(offset == 0 ? direct_lengths[key].size() == 0 : direct_offset[key] == offset)) begin
+      @(posedge clk);
+      if (cycle - start > 5000) begin
+        fail($sformatf("ring %0d conn %0d: %s not written after 5000 cycles", port, conn, what));
+        return;
+      end
+    end
+  endtask
+
   // live initiator. It answers each R2T of its own tasks as soon as the R2T is taken, so its
   // stimulus follows the design's timing. Its R2Ts and pages are checked by rule and by the page
   // scoreboard, not against the case's lists.
@@ -2817,6 +2942,209 @@ module viperfish_wbm_tb;
     $display("FIGURE slice_beats_per_cycle %0.4f", least);
   endtask
 
+  // the stream of a connection stalls: no beat accepted for 100 cycles with bytes still to send
+  task automatic direct_stall(int port, int conn, output bit stalled);
+    longint beats_before;
+    longint quiet_since;
+    longint start;
+    start = cycle;
+    beats_before = stream_beats[port];
+    quiet_since = cycle;
+    stalled = 1'b0;
+    while (cycle - start < 5000 && conn_bytes[port * 64 + conn].size() > 0) begin
+      @(negedge clk);
+      if (stream_beats[port] != beats_before) begin
+        beats_before = stream_beats[port];
+        quiet_since = cycle;
+      end
+      if (cycle - quiet_since >= 100) begin
+        stalled = 1'b1;
+        break;
+      end
+    end
+    if (!stalled)
+      fail($sformatf("port %0d did not stall on its full %0d-byte ring", port, FULL_RING));
+  endtask
+
+  // a connection reset written while the ring is full is answered within the limit; the run
+  // ends when it is not, because every later APB access would wait behind it
+  task automatic reset_while_full(int port, int conn);
+    logic [31:0] rdata;
+    bit error;
+    bit done;
+    bit finished;
+    longint start;
+    finished = 1'b0;
+    start = cycle;
+    fork
+      begin
+        apb_access(1'b1, slice_reg(port, CONN_CTRL + conn), 32'h80000000, rdata, error, done);
+        finished = 1'b1;
+      end
+    join_none
+    while (!finished && cycle - start < FULL_ANSWER_LIMIT)
+      @(posedge clk);
+    if (!finished) begin
+      fail($sformatf("CONN_CTRL reset of port %0d conn %0d, written while the ring is full, not answered in %0d cycles",
+                     port, conn, FULL_ANSWER_LIMIT));
+      finish_run();
+      return;
+    end
+    if (!done || error)
+      fail($sformatf("CONN_CTRL reset of port %0d conn %0d: done %0d error %0d", port, conn, done,
+                     error));
+    if (verbose)
+      $display("CONN_CTRL reset of port %0d conn %0d answered in %0d cycles", port, conn,
+               cycle - start);
+    apb_read(slice_reg(port, CONN_CTRL + conn), rdata);
+    if (rdata != 32'h80000000)
+      fail($sformatf("CONN_CTRL of port %0d conn %0d reads %08x while its reset is pending, expected 80000000",
+                     port, conn, rdata));
+  endtask
+
+  task automatic reset_applied(int port, int conn);
+    logic [31:0] rdata;
+    longint start;
+    start = cycle;
+    forever begin
+      apb_read(slice_reg(port, CONN_CTRL + conn), rdata);
+      if (rdata == 32'h0)
+        return;
+      if (cycle - start > 2000) begin
+        fail($sformatf("CONN_CTRL of port %0d conn %0d reads %08x 2000 cycles after the ring drained",
+                       port, conn, rdata));
+        return;
+      end
+    end
+  endtask
+
+  // the ring is full with RING_WPTR at the end of the records seen, and the port takes no beat
+  task automatic check_full(int port);
+    logic [31:0] value;
+    longint beats;
+    beats = stream_beats[port];
+    apb_read(slice_reg(port, RING_WPTR), value);
+    if (int'(value) != ring_rp[port])
+      fail($sformatf("ring %0d full: RING_WPTR %0d, records seen up to %0d", port, value,
+                     ring_rp[port]));
+    if (ring_used(port) + 64 <= FULL_RING - 16)
+      fail($sformatf("port %0d stalled with %0d of %0d ring bytes in use", port, ring_used(port),
+                     FULL_RING));
+    if (stream_beats[port] != beats)
+      fail($sformatf("port %0d took a beat while its ring was full", port));
+  endtask
+
+  task automatic reset_full_phase();
+    int port;
+    bit stalled;
+    logic [31:0] value;
+    longint start;
+    port = 0;
+    for (int conn = 1; conn <= 4; conn++) begin
+      int key;
+      key = port * 64 + conn;
+      apb_write(slice_reg(port, CONN_CTRL + conn), 32'h80000000);
+      conn_bytes[key].delete();
+      direct_image[key].delete();
+      direct_lengths[key].delete();
+      direct_offset[key] = 0;
+      conn_seq[key] = conn_seq[key] - conn_seq[key] % 16;
+    end
+    configure_ring(port, 1'b0, {pool_base ^ 14'h1, 26'h0} + 40'h8000, FULL_RING);
+    direct_on[port] = 1'b1;
+    stream_busy[port] = 1'b1;
+
+    // conn 2 stops inside the data of a NOP-Out, then conn 1 fills the ring with commands
+    direct_pdu(port, 2, 1'b0, 200, 0);
+    @(negedge clk);
+    send_segment(port, 2, 60, 1'b0, 0);
+    tcp_valid[port] = 1'b0;
+    direct_wait(port, 2, 60, "the record of the cut NOP-Out");
+    for (int n = 0; n < FULL_COMMANDS; n++)
+      direct_pdu(port, 1, 1'b1, 0, n);
+    fork
+      begin
+        @(negedge clk);
+        send_segment(port, 1, FULL_COMMANDS * 48, 1'b0, 0);
+        tcp_valid[port] = 1'b0;
+      end
+      begin
+        direct_stall(port, 1, stalled);
+        if (stalled)
+          check_full(port);
+        reset_while_full(port, 2);
+        if (stalled)
+          check_full(port);
+        ring_auto[port] = 1'b1;
+      end
+    join
+    direct_wait(port, 1, 0, "the commands");
+    reset_applied(port, 2);
+
+    // the reset dropped the rest of the NOP-Out, so conn 2 starts a new PDU
+    direct_abandon(port, 2);
+    direct_pdu(port, 2, 1'b0, 24, 1);
+    @(negedge clk);
+    send_segment(port, 2, 72, 1'b0, 0);
+    tcp_valid[port] = 1'b0;
+    direct_wait(port, 2, 0, "the NOP-Out after the reset");
+
+    // two resets while the ring is full again, one of them of a connection cut inside a BHS
+    while (apb_busy)
+      @(posedge clk);
+    ring_auto[port] = 1'b0;
+    direct_pdu(port, 3, 1'b1, 0, 0);
+    @(negedge clk);
+    send_segment(port, 3, 20, 1'b0, 0);
+    tcp_valid[port] = 1'b0;
+    for (int n = 0; n < FULL_COMMANDS; n++)
+      direct_pdu(port, 1, 1'b1, 0, FULL_COMMANDS + n);
+    fork
+      begin
+        @(negedge clk);
+        send_segment(port, 1, FULL_COMMANDS * 48, 1'b0, 0);
+        tcp_valid[port] = 1'b0;
+      end
+      begin
+        direct_stall(port, 1, stalled);
+        reset_while_full(port, 3);
+        reset_while_full(port, 4);
+        if (stalled)
+          check_full(port);
+        ring_auto[port] = 1'b1;
+      end
+    join
+    direct_wait(port, 1, 0, "the commands");
+    reset_applied(port, 3);
+    reset_applied(port, 4);
+    direct_abandon(port, 3);
+    direct_pdu(port, 3, 1'b1, 0, 1);
+    direct_pdu(port, 4, 1'b1, 0, 0);
+    @(negedge clk);
+    send_segment(port, 3, 48, 1'b0, 0);
+    send_segment(port, 4, 48, 1'b0, 0);
+    tcp_valid[port] = 1'b0;
+    direct_wait(port, 3, 0, "the command after the reset");
+    direct_wait(port, 4, 0, "the command after the reset");
+    stream_busy[port] = 1'b0;
+
+    start = cycle;
+    while (apb_busy || ring_used(port) > 0) begin
+      @(posedge clk);
+      if (cycle - start > 10000) begin
+        fail($sformatf("ring %0d: RING_RPTR never caught up", port));
+        break;
+      end
+    end
+    apb_read(slice_reg(port, RING_WPTR), value);
+    if (int'(value) != ring_rp[port])
+      fail($sformatf("ring %0d after the phase: RING_WPTR %0d, records seen up to %0d", port, value,
+                     ring_rp[port]));
+    direct_on[port] = 1'b0;
+    ring_on[port] = 1'b0;
+    apb_write(slice_reg(port, RING_SIZE), 32'h0);
+  endtask
+
   // main
   initial begin
     errors = 0;
@@ -2869,6 +3197,7 @@ module viperfish_wbm_tb;
       ring_rp_written[p] = 0;
       ring_rp_sent[p] = 0;
       withdraw_on[p] = 1'b0;
+      direct_on[p] = 1'b0;
       ring_expect_ptr[p] = 0;
       ring_last_write[p] = 0;
       window_beats[p] = 0;

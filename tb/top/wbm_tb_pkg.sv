@@ -47,6 +47,7 @@ package wbm_tb_pkg;
   localparam int OP_LIVE_START = 8'h44;
   localparam int OP_LIVE_END = 8'h45;
   localparam int OP_LIVE_WINDOW = 8'h46;
+  localparam int OP_RESET_FULL = 8'h30;
 
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;

@@ -221,6 +221,18 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
      - fence counts near their wrap before an abort, at the top (the engine bench covers it in
        ``+test=fence`` and ``+test=abort``)
      - planned
+   * - ``+test=banks``, by ``make bench-banks`` only
+     - EVENT words of a refused OPEN and a data digest error, an OPEN of task 3 with one Data-Out
+       of a page (TTT 0x00010003) placed and handed off, and tasks in every bank up to eight, all
+       with task indices below 256
+     - passes at 4 banks on the RTL of fe114f2, and fails there at 8 banks (the Data-Out counts as
+       a protocol error, no lookup, the refused OPEN reads 0xAD000005) and at 2 banks (no event
+       word has its valid bit)
+
+The testbench takes the width of its task ports from ``wbm_pkg``, so it builds at 2, 4 and 8
+banks. Sign-off runs it on the design as it is, so ``make bench-banks`` copies the RTL with
+``BANKS`` changed, as the trial synthesis does, builds the testbench on the copy and runs
+``+test=banks`` at 2 and 8 banks. It is outside CI.
 
 The resets of these runs last the 40 ns minimum, except one core reset of 200 ns, during which an
 access must end with PSLVERR at once, and the random run's resets of 40 to 60 ns. An APB transfer

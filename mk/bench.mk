@@ -24,3 +24,29 @@ bench-top:
 	    > $(TB_TOP_DIR)/$$run.log 2>&1; \
 	  echo "$$run: $$(grep -v '^- ' $(TB_TOP_DIR)/$$run.log | tail -n 1)"; \
 	done
+
+# the top bench at other bank counts, built from a copy of the RTL with BANKS changed, since sign-off
+# runs the bench on the design as it is; outside CI
+BENCH_BANKS ?= 2 8
+BENCH_BANKS_DIR ?= build/bench-banks
+bench_banks_dir = $(BENCH_BANKS_DIR)-$(1)
+
+.PHONY: bench-banks $(addprefix bench-banks-,$(BENCH_BANKS))
+
+bench-banks: $(addprefix bench-banks-,$(BENCH_BANKS))
+
+$(addprefix bench-banks-,$(BENCH_BANKS)): bench-banks-%:
+	rm -rf $(call bench_banks_dir,$*)
+	mkdir -p $(call bench_banks_dir,$*)
+	cp -r $(CURDIR)/rtl $(call bench_banks_dir,$*)/rtl
+	sed -i 's/^\(  localparam int BANKS = \)[0-9]*;/\1$*;/' $(call bench_banks_dir,$*)/rtl/wbm_pkg.sv
+	grep -q "localparam int BANKS = $*;" $(call bench_banks_dir,$*)/rtl/wbm_pkg.sv
+	verilator --binary --timing -j 4 --top-module viperfish_wbm_tb -Mdir $(call bench_banks_dir,$*)/obj \
+	  -Wno-fatal -Wno-lint -Wno-style $(addprefix $(call bench_banks_dir,$*)/,$(TB_TOP_RTL)) tb/macros/*.sv \
+	  tb/cells/ICGx1_ASAP7_75t_R.sv tb/top/wbm_tb_pkg.sv tb/viperfish_wbm_tb.sv \
+	  > $(call bench_banks_dir,$*)/build.log 2>&1
+	$(call bench_banks_dir,$*)/obj/Vviperfish_wbm_tb +test=banks +period_ns=0.889 \
+	  > $(call bench_banks_dir,$*)/banks.log 2>&1; \
+	result="$$(grep -v '^- ' $(call bench_banks_dir,$*)/banks.log | tail -n 1)"; \
+	echo "banks at $*: $$result"; \
+	[ "$$result" = "BENCH PASS" ]

@@ -2206,6 +2206,62 @@ def build_reset_random(seed=11):
     return run
 
 
+def build_banks(seed=15):
+    """The run of make bench-banks, which builds the bench at 2 and 8 banks. Every task index is
+    below 256, so the case holds at any bank count."""
+    run = Run("banks", seed)
+    rng = run.random
+    run.pressure(release_delay=10)
+    setup_connections(run, range(4), range(2), burst=1 << 20, outstanding=4)
+    setup_rings(run, range(4))
+
+    # EVENT words: an OPEN refused for want of a session (0xD6800005) and a data digest error
+    run.mark(1)
+    run.open(5, 1, 40, PAGE, refused=True)
+    run.nop(2, 0, dsl=100, corrupt_data=True)
+    run.flush(2, 0)
+    run.start(0x4)
+    run.wait_ports(0x4)
+    run.ring_drain(0x4)
+    run.events()
+
+    # OPEN of task 3 and one Data-Out of a page at offset 0, TTT 0x00010003
+    run.mark(2)
+    run.open(3, 0, 1, PAGE)
+    pdus = run.answer(3, pdu_size=PAGE)
+    assert pdus[0].target_tag() == 0x00010003
+    run.flush(0, 1)
+    run.start(0x1)
+    run.wait_ports(0x1)
+    run.wait_idle(timeout=20000)
+    run.counters()
+
+    # tasks in every bank up to eight, from every port
+    run.mark(3)
+    tasks = list(range(8)) + list(range(248, 256))
+    tasks.remove(3)
+    for number, index in enumerate(tasks):
+        port = number % 4
+        conn = (number // 4) % 2
+        run.open(index, port, conn, 4 * rng.randrange(1000, 5000))
+        run.answer(index, pdu_size=4 * rng.randrange(500, 2048))
+    for port in range(4):
+        pending = {conn: run.remaining(port, conn) for conn in range(2)}
+        while any(pending.values()):
+            conn = rng.choice([conn for conn in range(2) if pending[conn]])
+            length = min(pending[conn], rng.randint(200, 3000))
+            run.segment(port, conn, length)
+            pending[conn] -= length
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    for index in tasks + [3]:
+        run.abort(index)
+    run.wait_free()
+    run.counters()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "split": build_split,
@@ -2214,6 +2270,7 @@ BUILDERS = {
     "largest": build_largest,
     "backpressure": build_backpressure,
     "limits": build_limits,
+    "banks": build_banks,
     "reset_core": build_reset_core,
     "reset_apb": build_reset_apb,
     "reset_both": build_reset_both,

@@ -4,6 +4,9 @@ module viperfish_wbm_tb;
 
   import wbm_tb_pkg::*;
 
+  localparam int TASK_W = wbm_pkg::TASK_W;
+  localparam int TASKS = wbm_pkg::TASKS;
+
   // clocks and resets
   logic clk;
   logic apb_clk;
@@ -32,7 +35,7 @@ module viperfish_wbm_tb;
   logic cmd_valid;
   wire cmd_ready;
   logic cmd_op;
-  logic [8:0] cmd_task;
+  logic [TASK_W-1:0] cmd_task;
   logic [1:0] cmd_port;
   logic [5:0] cmd_conn;
   logic [31:0] cmd_itt;
@@ -42,7 +45,7 @@ module viperfish_wbm_tb;
   wire [1:0] r2t_port;
   wire [5:0] r2t_conn;
   wire [31:0] r2t_itt;
-  wire [8:0] r2t_task;
+  wire [TASK_W-1:0] r2t_task;
   wire [7:0] r2t_gen;
   wire [15:0] r2t_r2tsn;
   wire [23:0] r2t_offset;
@@ -53,12 +56,12 @@ module viperfish_wbm_tb;
   logic ho_ready;
   wire [39:12] ho_addr;
   wire [12:0] ho_length;
-  wire [8:0] ho_task;
+  wire [TASK_W-1:0] ho_task;
   wire [3:0] ho_slot;
   wire ho_last;
   logic rel_valid;
   wire rel_ready;
-  logic [8:0] rel_task;
+  logic [TASK_W-1:0] rel_task;
   logic [3:0] rel_slot;
 
   // apb
@@ -209,29 +212,29 @@ module viperfish_wbm_tb;
   int r2ts_since_reset;
 
   // tasks as the initiator and flash back end see them
-  bit t_open [512];
-  int t_opens [512];
-  logic [31:0] t_itt [512];
-  int t_edtl [512];
-  int t_port [512];
-  int t_conn [512];
-  int t_gen [512];
-  int t_gen_by_open [512][int];
-  int t_last_gen [512];
-  int t_r2t_count [512];
-  int t_next [512];
-  int t_f_sent [512];
-  int t_ho_count [512];
-  int t_burst [512];
-  int t_outstanding_limit [512];
+  bit t_open [TASKS];
+  int t_opens [TASKS];
+  logic [31:0] t_itt [TASKS];
+  int t_edtl [TASKS];
+  int t_port [TASKS];
+  int t_conn [TASKS];
+  int t_gen [TASKS];
+  int t_gen_by_open [TASKS][int];
+  int t_last_gen [TASKS];
+  int t_r2t_count [TASKS];
+  int t_next [TASKS];
+  int t_f_sent [TASKS];
+  int t_ho_count [TASKS];
+  int t_burst [TASKS];
+  int t_outstanding_limit [TASKS];
 
   // slot of a task: 0 free, 1 allocated, 2 handed off, 3 freed by an abort unless handed off
-  int s_state [512][16];
-  int s_window [512][16];
-  int s_page [512][16];
-  logic [31:0] s_itt [512][16];
-  int s_edtl [512][16];
-  longint s_cover_cycle [512][16];
+  int s_state [TASKS][16];
+  int s_window [TASKS][16];
+  int s_page [TASKS][16];
+  logic [31:0] s_itt [TASKS][16];
+  int s_edtl [TASKS][16];
+  longint s_cover_cycle [TASKS][16];
 
   // pages: 0 not handed off, 2 handed off
   int page_state [16384];
@@ -248,8 +251,8 @@ module viperfish_wbm_tb;
   int session_limit [256];
 
   // expected R2Ts and hand-offs by task, as case line indices
-  int r2t_queue [512][$];
-  int ho_queue [512][$];
+  int r2t_queue [TASKS][$];
+  int ho_queue [TASKS][$];
 
   // connection streams
   int conn_pdus [256][$];
@@ -322,7 +325,7 @@ module viperfish_wbm_tb;
 
   // live initiator
   typedef struct packed {
-    logic [8:0] task_index;
+    logic [TASK_W-1:0] task_index;
     logic [7:0] gen;
     logic [31:0] itt;
     logic [15:0] datasn;
@@ -334,16 +337,16 @@ module viperfish_wbm_tb;
   typedef struct packed {
     logic [15:0] delay;
     logic op;
-    logic [8:0] task_index;
+    logic [TASK_W-1:0] task_index;
     logic [1:0] port;
     logic [5:0] conn;
     logic [31:0] itt;
     logic [24:0] edtl;
   } live_cmd_t;
 
-  bit live_task [512];
-  bit live_dropped [512];
-  bit live_done [512];
+  bit live_task [TASKS];
+  bit live_dropped [TASKS];
+  bit live_done [TASKS];
   bit live_conn_on [256];
   bit live_header_digest [256];
   bit live_data_digest [256];
@@ -769,7 +772,7 @@ module viperfish_wbm_tb;
       @(negedge clk);
     cmd_valid = 1'b1;
     cmd_op = op;
-    cmd_task = 9'(task_index);
+    cmd_task = TASK_W'(task_index);
     cmd_port = 2'(port);
     cmd_conn = 6'(conn);
     cmd_itt = itt;
@@ -1136,7 +1139,7 @@ module viperfish_wbm_tb;
       pick = urand(release_due.size());
       if (release_due[pick] <= cycle) begin
         rel_valid <= 1'b1;
-        rel_task <= 9'(release_task_q[pick]);
+        rel_task <= TASK_W'(release_task_q[pick]);
         rel_slot <= 4'(release_slot_q[pick]);
         release_due.delete(pick);
         release_task_q.delete(pick);
@@ -1474,7 +1477,7 @@ module viperfish_wbm_tb;
         return 1'b0;
       end
     end
-    for (int t = 0; t < 512; t++) begin
+    for (int t = 0; t < TASKS; t++) begin
       if (r2t_pending(t) > 0) begin
         reason = $sformatf("task %0d waits for %0d R2Ts", t, r2t_pending(t));
         return 1'b0;
@@ -1609,7 +1612,7 @@ module viperfish_wbm_tb;
           session_burst[key] = int'(op[111:88]);
           session_limit[key] = int'(op[87:83]);
           // open tasks of the connection size their next R2Ts with the new entry
-          for (int t = 0; t < 512; t++) begin
+          for (int t = 0; t < TASKS; t++) begin
             if (t_open[t] && t_port[t] * 64 + t_conn[t] == key) begin
               t_burst[t] = session_burst[key];
               t_outstanding_limit[t] = session_limit[key];
@@ -1833,7 +1836,7 @@ module viperfish_wbm_tb;
       if (!value[31])
         break;
       seen++;
-      if (value[30:28] != 3'b010 || !(mask >> value[27:26] & 1) || value[8:0] != 9'h0)
+      if (value[30:28] != 3'b010 || !(mask >> value[27:26] & 1) || value[TASK_W-1:0] != '0)
         fail($sformatf("event %08x during the flood", value));
     end
     if (seen != expected)
@@ -1978,7 +1981,7 @@ module viperfish_wbm_tb;
       ring_on[p] = 1'b0;
       ring_shadow[p].delete();
     end
-    for (int t = 0; t < 512; t++) begin
+    for (int t = 0; t < TASKS; t++) begin
       t_open[t] = 1'b0;
       t_gen[t] = -1;
       t_last_gen[t] = -1;
@@ -2009,7 +2012,7 @@ module viperfish_wbm_tb;
       session_limit[k] = 0;
     end
     epoch++;
-    for (int t = 0; t < 512; t++) begin
+    for (int t = 0; t < TASKS; t++) begin
       while (r2t_queue[t].size() > 0 && int'(case_mem[r2t_queue[t][0]][20:13]) < epoch)
         void'(r2t_queue[t].pop_front());
       for (int i = ho_queue[t].size() - 1; i >= 0; i--) begin
@@ -2814,7 +2817,7 @@ module viperfish_wbm_tb;
       reason = $sformatf("%0d commands not yet taken", live_cmds.size() + int'(live_cmd_busy));
       return 1'b0;
     end
-    for (int t = 0; t < 512; t++) begin
+    for (int t = 0; t < TASKS; t++) begin
       if (live_task[t] && !live_task_done(t)) begin
         reason = $sformatf("task %0d has had R2Ts up to %0d of %0d bytes and %0d of %0d pages handed off",
                            t, t_next[t], t_edtl[t], t_ho_count[t], (t_edtl[t] + 4095) / 4096);
@@ -2861,7 +2864,7 @@ module viperfish_wbm_tb;
       live_pdus[key].delete();
       live_conn_on[key] = 1'b0;
     end
-    for (int t = 0; t < 512; t++)
+    for (int t = 0; t < TASKS; t++)
       live_task[t] = 1'b0;
   endtask
 
@@ -2913,7 +2916,7 @@ module viperfish_wbm_tb;
     forever begin
       bit ready;
       ready = live_cmds.size() == 0 && !live_cmd_busy;
-      for (int t = 0; t < 512; t++) begin
+      for (int t = 0; t < TASKS; t++) begin
         if (live_task[t] && t_open[t] && t_ho_count[t] < 16)
           ready = 1'b0;
       end
@@ -3249,7 +3252,7 @@ module viperfish_wbm_tb;
     live_pdu_high = 8192;
     for (int p = 0; p < 4; p++)
       live_go[p] = 1'b0;
-    for (int t = 0; t < 512; t++) begin
+    for (int t = 0; t < TASKS; t++) begin
       t_open[t] = 1'b0;
       t_opens[t] = 0;
       t_gen[t] = -1;

@@ -80,6 +80,7 @@ Other targets:
 | `make flat-timing` | flat timing across the hierarchy in OpenSTA |
 | `make flat-timing-grt` | the same at the top's global route, with the router's estimated wires |
 | `make bench-top`, `make cases` | the top bench by hand, and its generated cases |
+| `make bench-banks` | the top bench's `+test=banks` at 2 and 8 banks, on a copy of the RTL (outside CI) |
 
 `build/` holds every result and is never committed.
 

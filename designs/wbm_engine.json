@@ -37,6 +37,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=busy",
       "+test=lookup",
       "+test=complete",
       "+test=interleave",

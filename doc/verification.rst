@@ -250,7 +250,7 @@ taking a lookup every cycle, which must be at least 0.99, and ``FIGURE bank_fill
 back-to-back fills to a single page, which must be at least 0.49.
 
 A bank serves one lookup a cycle or one fill update every two, so a bank with lookups waiting never
-leaves a cycle unused. The workload run checks this at the ports. It counts one bank cycle for each
+leaves a cycle unused. ``+test=busy`` checks this at the ports. It counts one bank cycle for each
 lookup answered, two for each fill, release and slot allocation (a read and a write), and one for
 each slot or context read. Over a window in which lookups from every port always wait for the
 bank, that work must equal the window's cycles within 3, and the run prints it as
@@ -265,10 +265,12 @@ their cost in bank cycles is not specified.
      - contents
      - status
    * - ``+test=workload``
-     - one bank at full lookup rate, back-to-back fills to one page, mixed traffic, then one bank
-       with lookups waiting from every port while context and slot reads, allocations, completing
-       fills, releases and short fills reach it
-     - fails on the RTL of fe114f2, whose bank did 2,293 cycles of work in 2,425 (0.9456)
+     - one bank at full lookup rate, back-to-back fills to one page, mixed traffic
+     - passes at b529e53
+   * - ``+test=busy``
+     - one bank with lookups waiting from every port while context and slot reads, allocations,
+       completing fills, releases and short fills reach it
+     - fails on the RTL of fe114f2, whose bank does 2,296 cycles of work in 2,428 (0.9456)
    * - ``+test=lookup``
      - every hit and miss reason from every port, the idle round trip, bursts over every bank
        answered out of order, slot reads, registers

@@ -256,7 +256,8 @@ class SliceModel:
             self.counters["header_errors"] += 1
             self.events.append((0, 0, self.port, conn, 0))
         elif (pdu.protocol or pdu.dropped) and pdu.header_digest and start < digest_end <= end:
-            # a PDU whose header digest fails posts the header digest event instead
+            # with a header digest the protocol error waits for the digest, because a PDU whose
+            # header digest fails posts the header digest event instead
             self._protocol_error(conn)
 
         if pdu.solicited and header_ok:

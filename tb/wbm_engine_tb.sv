@@ -2155,8 +2155,7 @@ module wbm_engine_tb;
       @(posedge clk);
   endtask
 
-  // one bank at full lookup rate, then back-to-back fills to one page, then mixed traffic, then a
-  // busy bank with its own operations
+  // one bank at full lookup rate, then back-to-back fills to one page, then mixed traffic
   task automatic test_workload();
     int page;
     int span;
@@ -2211,11 +2210,6 @@ module wbm_engine_tb;
     ho_ready_percent = 90;
     done_delay_max = 6;
     run_traffic(30000);
-
-    managed.delete();
-    calm();
-    wait_idle(30000, "after the mixed traffic");
-    busy_bank_case();
   endtask
 
   // one bank with lookups waiting from every port while its own operations come in, served as
@@ -3450,6 +3444,7 @@ module wbm_engine_tb;
     configure();
     case (test_name)
       "workload": test_workload();
+      "busy": busy_bank_case();
       "lookup": test_lookup();
       "complete": test_complete();
       "interleave": test_interleave();

@@ -45,7 +45,7 @@ $(addprefix bench-banks-,$(BENCH_BANKS)): bench-banks-%:
 	  -Wno-fatal -Wno-lint -Wno-style $(addprefix $(call bench_banks_dir,$*)/,$(TB_TOP_RTL)) tb/macros/*.sv \
 	  tb/cells/ICGx1_ASAP7_75t_R.sv tb/top/wbm_tb_pkg.sv tb/viperfish_wbm_tb.sv \
 	  > $(call bench_banks_dir,$*)/build.log 2>&1
-	$(call bench_banks_dir,$*)/obj/Vviperfish_wbm_tb +test=banks +period_ns=0.889 \
+	@$(call bench_banks_dir,$*)/obj/Vviperfish_wbm_tb +test=banks +period_ns=0.889 \
 	  > $(call bench_banks_dir,$*)/banks.log 2>&1; \
 	result="$$(grep -v '^- ' $(call bench_banks_dir,$*)/banks.log | tail -n 1)"; \
 	echo "banks at $*: $$result"; \

@@ -26,9 +26,12 @@ ECO_HOLD_MARGIN ?= 10
 # margin (run 72), so the engine repairs to 15 ps
 ECO_HOLD_MARGIN_wbm_engine ?= 15
 
-# clock pins that get a buffer of their own beside them
+# clock pins that get a buffer of their own beside them, and clock nets whose
+# loads are split among buffers in groups of ECO_CLOCK_GROUP
 ECO_CLOCK_SINKS ?=
+ECO_CLOCK_NETS ?=
 ECO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+ECO_CLOCK_GROUP ?= 6
 
 # registers sized in the setup plan, a setup repair by buffering before the
 # hold repair, and the least number of port-register leaves of one parent that
@@ -83,7 +86,7 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+  ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_NETS='$(ECO_CLOCK_NETS)' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
   ECO_SIZE_REGISTERS=$(ECO_SIZE_REGISTERS) ECO_SETUP_BUFFERING=$(ECO_SETUP_BUFFERING) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(ECO_HOLD_FIT_CELLS)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \

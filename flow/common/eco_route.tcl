@@ -350,6 +350,62 @@ foreach name [expr { [info exists ::env(ECO_CLOCK_SINKS)] ? $::env(ECO_CLOCK_SIN
   incr clock_buffers
 }
 
+# clock nets split among buffers, one for each group of at most
+# ECO_CLOCK_GROUP loads, placed at the group's centre. A clock gate behind
+# another gate is cloned among its registers before the tree, and the tree
+# builder leaves the gated net between them unbuffered: on run 111 one clock
+# gate drove sixteen clones of another, and their CLK pins read up to 192.7 ps
+# of slew at TT.
+proc clock_groups { members limit } {
+  if { [llength $members] <= $limit } {
+    return [list $members]
+  }
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 0]
+    lappend ys [lindex $member 1]
+  }
+  set width [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $members]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [clock_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [clock_groups [lrange $sorted $half end] $limit]]
+}
+
+foreach name [expr { [info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS) : "" }] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 951 "eco: no clock net $name"
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] } {
+      lassign [$pin getAvgXY] found x y
+      lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
+  }
+  foreach group [clock_groups $loads $::env(ECO_CLOCK_GROUP)] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    set x [expr { $sum_x / [llength $group] / double($dbu) }]
+    set y [expr { $sum_y / [llength $group] / double($dbu) }]
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_clock_$clock_buffers
+    [[$block findITerm [lindex $pins 0]] getNet] setSigType CLOCK
+    utl::info FLW 952 "eco: [llength $pins] loads of $name get a buffer at $x $y"
+    incr clock_buffers
+  }
+}
+
 # Port registers at the block's edge hang on leaves at the far end of a long
 # net from their parent buffer, and are clocked after the mean arrival from
 # which the port budgets count. Their inputs then miss hold at FF, and hold

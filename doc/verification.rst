@@ -155,13 +155,11 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
        that pass 2^40 by their size or base are refused, and a 256-byte ring that ends at 2^40 is
        taken and written. Last, connection resets while a 256-byte ring is full and its port
        stalled: each write is answered within 400 cycles, CONN_CTRL bit 31 reads 1 until the ring
-       has drained, and the connection's next PDU is delineated from its first byte, once for a
-       connection cut inside the data of a PDU and once for two connections, one of them cut inside
-       a BHS
-     - fails on the RTL of fe114f2, where the phases before these pass: ``ho_addr`` changed under
-       a waiting hand-off (first at cycle 130,511, ``ho_addr changed from 048c000 to 08d0000 while
-       the hand-off waited``), a second event 0xAC200000 from lane 0, the 512-byte ring at
-       0xFF_FFFF_FF00 taken, and the first reset not answered, which ends the run
+       has drained, and the connection's next PDU is delineated from its first byte, once for two
+       connections, one of them cut inside the data of a PDU, and once for the other 63
+       connections of the port, one of them cut inside a BHS, each read while every reset written
+       before it is still pending
+     - passes on the RTL of a5d0b69
    * - ``+test=abort``
      - abort between the segments of a split PDU, a stale fill after abort and reopen, many
        one-page tasks ended by aborts with releases in any order, FREE_PAGES back at 16,384. Then

@@ -3043,7 +3043,7 @@ module viperfish_wbm_tb;
     logic [31:0] value;
     longint start;
     port = 0;
-    for (int conn = 1; conn <= 4; conn++) begin
+    for (int conn = 1; conn <= 5; conn++) begin
       int key;
       key = port * 64 + conn;
       apb_write(slice_reg(port, CONN_CTRL + conn), 32'h80000000);
@@ -3076,6 +3076,7 @@ module viperfish_wbm_tb;
         if (stalled)
           check_full(port);
         reset_while_full(port, 2);
+        reset_while_full(port, 5);
         if (stalled)
           check_full(port);
         ring_auto[port] = 1'b1;
@@ -3083,6 +3084,7 @@ module viperfish_wbm_tb;
     join
     direct_wait(port, 1, 0, "the commands");
     reset_applied(port, 2);
+    reset_applied(port, 5);
 
     // the reset dropped the rest of the NOP-Out, so conn 2 starts a new PDU
     direct_abandon(port, 2);
@@ -3092,7 +3094,8 @@ module viperfish_wbm_tb;
     tcp_valid[port] = 1'b0;
     direct_wait(port, 2, 0, "the NOP-Out after the reset");
 
-    // two resets while the ring is full again, one of them of a connection cut inside a BHS
+    // conn 5 fills the ring again, and every other connection is reset while it is full, one of
+    // them cut inside a BHS
     while (apb_busy)
       @(posedge clk);
     ring_auto[port] = 1'b0;
@@ -3101,25 +3104,27 @@ module viperfish_wbm_tb;
     send_segment(port, 3, 20, 1'b0, 0);
     tcp_valid[port] = 1'b0;
     for (int n = 0; n < FULL_COMMANDS; n++)
-      direct_pdu(port, 1, 1'b1, 0, FULL_COMMANDS + n);
+      direct_pdu(port, 5, 1'b1, 0, n);
     fork
       begin
         @(negedge clk);
-        send_segment(port, 1, FULL_COMMANDS * 48, 1'b0, 0);
+        send_segment(port, 5, FULL_COMMANDS * 48, 1'b0, 0);
         tcp_valid[port] = 1'b0;
       end
       begin
-        direct_stall(port, 1, stalled);
-        reset_while_full(port, 3);
-        reset_while_full(port, 4);
+        direct_stall(port, 5, stalled);
+        for (int conn = 0; conn < 64; conn++) begin
+          if (conn != 5)
+            reset_while_full(port, conn);
+        end
         if (stalled)
           check_full(port);
         ring_auto[port] = 1'b1;
       end
     join
-    direct_wait(port, 1, 0, "the commands");
-    reset_applied(port, 3);
-    reset_applied(port, 4);
+    direct_wait(port, 5, 0, "the commands");
+    for (int conn = 0; conn < 64; conn++)
+      reset_applied(port, conn);
     direct_abandon(port, 3);
     direct_pdu(port, 3, 1'b1, 0, 1);
     direct_pdu(port, 4, 1'b1, 0, 0);

@@ -182,8 +182,10 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
      - fails on the RTL of fe114f2, which drops the zero-length Data-Out with a protocol error, so
        R2T 1 never comes
    * - ``+test=backpressure``
-     - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls
-     - passes at b529e53
+     - every task in bank 0, random gaps on every ready, a page completed while ``bw_`` stalls,
+       a page of short Data-Out PDUs on every port, 24 to 26 fills each, sent to one bank while
+       a stalled ``ho_ready`` holds its fills, which must each land once when ``ho_ready`` rises
+     - passes on the RTL of a5d0b69
    * - ``+test=reset_core``
      - core reset alone in mid-traffic, twice, then an access in the first cycle after it, and a
        long core reset with an APB access started inside it

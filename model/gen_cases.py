@@ -1788,6 +1788,38 @@ def build_backpressure(seed=6):
     run.ring_drain()
     run.pressure()
     run.counters()
+
+    # fills held by a stalled ho_ready. Four one-word tasks of bank 1 fill ho_, the staged entry
+    # and the bank's two-entry queue, so the bank issues no fill until ho_ready rises. Every port
+    # then sends more fills to bank 1 than it has credits for.
+    run.mark(5)
+    run.pressure(ho=0)
+    for port in range(4):
+        run.conn(port, 12, False, False)
+        run.session(port, 12, PAGE, 1)
+    for port in range(4):
+        blocker = 401 + 4 * port
+        run.open(blocker, port, 12, 16)
+        data_out(run, blocker, 0, 16, True, 0)
+        index = 417 + 4 * port
+        model_task = run.open(index, port, 12, PAGE)
+        offset = 0
+        number = 0
+        while offset < PAGE:
+            size = min(PAGE - offset, 4 * rng.randrange(25, 60))
+            run.add_pdu(Pdu(port, 12, OP_DATA_OUT, final=offset + size == PAGE, dsl=size,
+                            itt=model_task.itt, task=index, r2tsn=0, datasn=number, offset=offset,
+                            key=model_task.itt))
+            offset += size
+            number += 1
+        run.flush(port, 12)
+    run.start()
+    run.wait(600)
+    run.pressure()
+    run.wait_ports()
+    run.wait_idle()
+    run.wait_free()
+    run.counters()
     return run
 
 

@@ -134,8 +134,10 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
    * - ``+test=split``
      - every segment length mod 4 with cuts inside the BHS, header digest, data and data digest,
        A,B,A and A,B,C,A segments of one to four beats, page crossings at odd offsets, zero-length
-       final Data-Out, connection resets and digest changes while other connections stream
-     - passes at b529e53
+       final Data-Out, connection resets and digest changes while other connections stream. Last,
+       a page of data on each port in one-beat segments of one connection, each beat a run portion
+       whose lookup goes to the port's own bank, and every port must take one beat a cycle
+     - passes on the RTL of a5d0b69
    * - ``+test=commands``
      - bursts of command PDUs at every start lane with one bad header digest a port, each timed at
        one cycle a beat, ring records of interleaved connections, data and header digest errors, a

@@ -893,6 +893,23 @@ def build_split(seed=2):
     run.start()
     run.wait_ports()
     run.wait_idle()
+
+    # a page in timed one-beat segments, each beat a lookup of port K in bank K. An idle bank
+    # serves one a cycle, and without digests the data lies in the lanes of its buffer words, so
+    # the port must take one beat a cycle.
+    run.mark(6)
+    for port in range(4):
+        conn = 9
+        run.conn(port, conn, False, False)
+        run.session(port, conn, PAGE, 1)
+        run.open(480 + port, port, conn, PAGE)
+        run.answer(480 + port)
+        run.segment(port, conn, 48)
+        for _ in range(PAGE // 16):
+            run.segment(port, conn, 16, timed=True)
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
     run.ring_drain()
     run.apb_read(REG_FREE_PAGES, 16384)
     run.counters()

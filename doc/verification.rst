@@ -370,22 +370,96 @@ most 8,200 of the 16,384 pages and a free page is always there.
 The benches printed ``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
 ``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.
 
-The run record "Function checks" lists the engine's and the slice's survivors of this run, each
-with the reason that no output shows it. The top's draw left the four survivors below. One changed
-what the ports show and is now caught, and the other three are equivalent to the design.
+The latest draw of each level left the survivors below. Each one that changed what the ports show
+is now caught by the run named, on a copy of the RTL that carries that mutation alone, and each of
+the others is given with the reason that no port shows it. The line numbers are those of the RTL of
+a5d0b69.
 
-========================  ===================================================  ====================
-survivor                  mutation                                             outcome
-========================  ===================================================  ====================
-``slice_stage.sv:220``    ``ring_step`` stuck at 1 in ``ring_back`` of         caught by
-                          ``u_slice2``                                         ``+test=commands``
-``slice_runs.sv:357``     ``!info.last`` stuck at 1 in ``run_open`` of         equivalent
-                          ``u_slice2``
-``top_fifo.sv:34``        bit 2 of the free-page prefetch count inverted in    equivalent
-                          its decrement
-``viperfish_wbm.sv:529``  free-page ``ready`` stuck at 1 in the R2T            equivalent
-                          generator's ``ready`` (control)
-========================  ===================================================  ====================
+.. list-table::
+   :header-rows: 1
+   :widths: 9 20 33 38
+
+   * - level
+     - survivor
+     - mutation
+     - outcome
+   * - slice
+     - ``slice_cfg.sv:118``
+     - ``reset_pending[20]`` stuck at 0 in the CONN_CTRL read
+     - caught by ``+test=commands``
+   * - slice
+     - ``slice_cfg.sv:222``
+     - the ``COMMIT`` case match inverted in the logic of ``header_digest_enable``
+     - the new digest enables apply a cycle earlier, while the write is in flight, when a PDU may
+       take either setting
+   * - slice
+     - ``slice_conn.sv:268``
+     - ``reset_settle`` stuck at 0
+     - the reset just applied is repeated two cycles later, before any beat can enter (see below)
+   * - slice
+     - ``slice_delin.sv:115``
+     - the header digest condition inverted in the logic of ``index``
+     - a next-PDU word in position 1 is always that PDU's first word
+   * - slice
+     - ``slice_stage.sv:224``
+     - ``to_wrap`` loses its reset
+     - ``to_wrap`` is reloaded by the write that enables every ring
+   * - engine
+     - ``eng_bank.sv:373``
+     - ``own_kind == KIND_ABORT`` stuck at 1 in ``own_uses_context`` of ``g_bank[3]``
+     - an extra context read that no output uses
+   * - engine
+     - ``eng_bank.sv:446``
+     - bit 4 of the page-map address inverted in ``g_bank[2]``
+     - one page-map address bit inverted on every access of one bank
+   * - engine
+     - ``eng_ctrl.sv:381``
+     - ``event_grant[0]`` stuck at 1 where ``tev_gen`` is loaded
+     - ``tev_gen`` changes while ``tev_valid`` is low, where the payload is undefined
+   * - top
+     - ``slice_stage.sv:220``
+     - ``ring_step`` stuck at 1 in ``ring_back`` of ``u_slice2``
+     - caught by ``+test=commands``
+   * - top
+     - ``slice_runs.sv:357``
+     - ``!info.last`` stuck at 1 in ``run_open`` of ``u_slice2``
+     - equivalent
+   * - top
+     - ``top_fifo.sv:34``
+     - bit 2 of the free-page prefetch count inverted in its decrement
+     - equivalent
+   * - top
+     - ``viperfish_wbm.sv:527``
+     - free-page ``ready`` stuck at 1 in the R2T generator's ``ready``
+     - equivalent
+   * - top
+     - ``eng_port.sv:159``
+     - ``fill_take`` inverted where ``u_port1`` registers ``fl_credit``
+     - caught by ``+test=backpressure``
+   * - top
+     - ``eng_bank.sv:329``
+     - ``own_wanted`` inverted in ``own_turn_next`` of ``g_bank[3]``
+     - caught by ``+test=split``
+
+``+test=commands`` fails on ``slice_cfg.sv:118`` with ``CONN_CTRL of port 0 conn 20 reads 00000000
+while its reset is pending, expected 80000000``, ``+test=backpressure`` on ``eng_port.sv:159`` with
+``not idle after 100000 cycles: task 421 waits for 1 hand-offs``, the page of port 1, whose slice
+overran the engine's fill queue, and ``+test=split`` on ``eng_bank.sv:329`` with ``port 3: 256 beats
+with 0 ringed BHS took 374 cycles``, since bank 3 then closes a lookup cycle behind every lookup
+that passes no waiting operation.
+
+``slice_conn.sv:268``. A connection reset is applied in the cycle in which ``reset_write`` is high,
+``reset_done`` follows a cycle later and clears the pending bit, and ``reset_request``, registered
+from the pending bits, falls a cycle after that. Without ``reset_settle`` the stale request resets
+the same connection again two cycles after the first time. The slice admits no beat while
+``reset_request`` is high, so that reset writes the zeros that are already there. Its
+``reset_done`` clears the pending bit once more, which matters only for a new reset of the same
+connection committed in the cycle of the repeated one. If no beat enters in the next cycle, that
+reset is applied in the same cycle as without the mutation. If a beat of another connection enters,
+the new reset is dropped, but the connection has taken no byte since it was last cleared. Only a
+beat of the same connection shows the difference, and that beat was accepted before the write's
+response, while the interface places only the bytes accepted after it behind the reset. A copy of
+the RTL with this mutation passes every run, and so does one with ``slice_cfg.sv:222``.
 
 ``slice_stage.sv:220``. The stage register of ``slice_stage`` keeps its last beat until the next one
 moves in. A beat that withdraws a record, because its segment ended inside the BHS of a ringed PDU,
@@ -435,10 +509,10 @@ next pop and 8 after its refill. It never reaches 0, so ``empty`` and the pointe
 ``full`` reads 0 instead of 1 only at a count of 12, with eight pages queued, when no push is made.
 The mutant is equivalent.
 
-``viperfish_wbm.sv:529``. Both ready flags rise when a sweep ends after the same core reset, of 64
+``viperfish_wbm.sv:527``. Both ready flags rise when a sweep ends after the same core reset, of 64
 bitmap words and of 256 session entries, one a cycle, and neither falls before the next reset.
 ``pages_ready`` rises 65 cycles after the reset and ``sessions_ready`` 257 cycles after it, so their
-AND equals ``sessions_ready`` in every cycle, and the mutant is equivalent.
+AND equals ``sessions_ready`` in every cycle whatever the inputs, and the mutant is equivalent.
 
 ``signoff run signoff/viperfish_wbm.toml --only lock,design,bench,mutants -j 3`` on commit 4786358,
 which holds this bench and the frozen RTL, drew the same mutants as the run above. It caught 28 of

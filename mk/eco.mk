@@ -122,14 +122,17 @@ $(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
 	  $(MAKE) --no-print-directory eco-$*; \
 	fi
 
-# The slice's final database is a second ECO on its routed ECO (run 105). The
-# connection-state memory's clock pin, 32 um down its leaf, read 61.8 ps of
-# slew at TT and gets a buffer of its own, and the last setup misses are
-# repaired around the old wires.
+# The slice's final database is a second ECO on its routed ECO, around the
+# old wires. On run 111 a clock gate behind another drove sixteen clones of it
+# on an unbuffered net (u_crc/gated_v, up to 192.7 ps of slew at TT), which
+# gets a buffer for every group of loads, and the slew nets that the first
+# ECO left are split or buffered on their routed loads. (Run 105, on the RTL
+# of e4a56d4, gave the connection-state memory's clock pin a buffer of its
+# own instead: ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk.)
 eco2-final-wbm_slice: eco-final-wbm_slice
 	@if [ ! $(FLOW_BUILD)/wbm_slice/results/asap7/wbm_slice/eco2/6_final.odb -nt $(call eco_dir,wbm_slice)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory eco-wbm_slice ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \
-	    ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk; \
+	    ECO_CLOCK_NETS=u_crc/gated_v ECO_SLEW_SPLIT=1 ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1; \
 	fi
 
 # The engine's final database is its second ECO (run 109), which sized

@@ -53,3 +53,35 @@ survivor                   why no output shows it
 
 The engine's mutant run at b529e53 drew the three engine survivors above. A later draw with the
 engine bench of commit 1ed52b1 caught 28 of 30.
+
+Function checks of the generator's new event handling
+------------------------------------------------------
+
+``make check-function`` (``signoff run --only lock,design,bench,coverage,mutants`` on each level,
+three threads) passed every item on the tree of commit 11cfa23, with layout runs beside it on the
+same machine. The run times are those of a machine loaded with about 20 threads.
+
+::
+
+  PASS  bench        15 of 15 items passed, 652 s          (wbm_slice, through the top bench)
+  PASS  mutants      2 of 2 items passed, 1105 s
+  PASS  bench        16 of 16 items passed, 695 s          (viperfish_wbm)
+  PASS  mutants      2 of 2 items passed, 2273 s
+  figures: bench_slice_beats_per_cycle=0.9985
+
+=============  ==============  ===========  ===============  =============  ========
+level          bench runs      mutants all  mutants control  lines covered  branches
+=============  ==============  ===========  ===============  =============  ========
+wbm_engine     11 of 11        28 of 30     19 of 20         100%           100%
+wbm_slice      12 of 12 (top)  27 of 30     18 of 20         99.91%         99.78%
+viperfish_wbm  12 of 12        27 of 30     18 of 20         99.88%         98.92%
+=============  ==============  ===========  ===============  =============  ========
+
+The slice figure now comes from the sustained phase of ``+test=workload``: four connections a port
+with one task each, R2Ts planned from the releases and completions during a window of 16,000 cycles
+that opens once every task's first 16 pages have been handed off. The least of the four slices
+read 0.5764 on the RTL of fe114f2, where the generator was busy in nearly every cycle with two
+services a page, and reads 0.9985 with the planning requests. The engine bench's ``+test=busy``
+reads 1.0000 of a bank's cycles used while lookups wait (0.9456 on fe114f2). The survivors of
+these draws, and the tests that were added for three of them afterwards, are in the verification
+plan's survivors table.

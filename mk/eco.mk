@@ -43,6 +43,9 @@ ECO_PORT_LEAF_GROUP ?= 0
 # setup slack that the hold repair must leave (empty: the repair's default)
 ECO_SLEW_SPLIT ?= 0
 ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
+# signal nets of many loads split among ECO_SLEW_BUFFERs in groups
+ECO_SPLIT_NETS ?=
+ECO_SPLIT_GROUP ?= 24
 ECO_HOLD_SETUP_MARGIN ?=
 # delay cells, fastest first, fitted at the hold endpoints that the repair left
 ECO_HOLD_FIT_CELLS ?=
@@ -87,6 +90,7 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_NETS='$(ECO_CLOCK_NETS)' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+  ECO_SPLIT_NETS='$(ECO_SPLIT_NETS)' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
   ECO_SIZE_REGISTERS=$(ECO_SIZE_REGISTERS) ECO_SETUP_BUFFERING=$(ECO_SETUP_BUFFERING) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(ECO_HOLD_FIT_CELLS)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
@@ -125,14 +129,15 @@ $(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
 # The slice's final database is a second ECO on its routed ECO, around the
 # old wires. On run 111 a clock gate behind another drove sixteen clones of it
 # on an unbuffered net (u_crc/gated_v, up to 192.7 ps of slew at TT), which
-# gets a buffer for every group of loads, and the slew nets that the first
-# ECO left are split or buffered on their routed loads. (Run 105, on the RTL
+# gets a buffer for every group of loads, and five signal nets of 62 to 121
+# loads, each on one placement buffer, are split among buffers. (Run 105, on the RTL
 # of e4a56d4, gave the connection-state memory's clock pin a buffer of its
 # own instead: ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk.)
 eco2-final-wbm_slice: eco-final-wbm_slice
 	@if [ ! $(FLOW_BUILD)/wbm_slice/results/asap7/wbm_slice/eco2/6_final.odb -nt $(call eco_dir,wbm_slice)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory eco-wbm_slice ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \
-	    ECO_CLOCK_NETS=u_crc/gated_v ECO_SLEW_SPLIT=1 ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1; \
+	    ECO_CLOCK_NETS=u_crc/gated_v ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1 \
+	    ECO_SPLIT_NETS='net7641 net7638 u_conn/net6120 u_conn/net5665 u_conn/net5666'; \
 	fi
 
 # The engine's final database is its second ECO (run 109), which sized

@@ -356,7 +356,7 @@ foreach name [expr { [info exists ::env(ECO_CLOCK_SINKS)] ? $::env(ECO_CLOCK_SIN
 # builder leaves the gated net between them unbuffered: on run 111 one clock
 # gate drove sixteen clones of another, and their CLK pins read up to 192.7 ps
 # of slew at TT.
-proc clock_groups { members limit } {
+proc load_groups { members limit } {
   if { [llength $members] <= $limit } {
     return [list $members]
   }
@@ -370,8 +370,8 @@ proc clock_groups { members limit } {
   set height [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
   set sorted [lsort -integer -index [expr { $width >= $height ? 0 : 1 }] $members]
   set half [expr { [llength $sorted] / 2 }]
-  return [concat [clock_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
-    [clock_groups [lrange $sorted $half end] $limit]]
+  return [concat [load_groups [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [load_groups [lrange $sorted $half end] $limit]]
 }
 
 foreach name [expr { [info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS) : "" }] {
@@ -386,7 +386,7 @@ foreach name [expr { [info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS
       lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
     }
   }
-  foreach group [clock_groups $loads $::env(ECO_CLOCK_GROUP)] {
+  foreach group [load_groups $loads $::env(ECO_CLOCK_GROUP)] {
     set sum_x 0
     set sum_y 0
     set pins {}
@@ -404,6 +404,42 @@ foreach name [expr { [info exists ::env(ECO_CLOCK_NETS)] ? $::env(ECO_CLOCK_NETS
     utl::info FLW 952 "eco: [llength $pins] loads of $name get a buffer at $x $y"
     incr clock_buffers
   }
+}
+
+# signal nets of many loads split among buffers in the same way
+# (ECO_SPLIT_NETS, groups of at most ECO_SPLIT_GROUP). On run 111's slice five
+# nets of 62 to 121 loads, each driven by one placement buffer, read up to
+# 360 ps of slew at SS on their routed wires, which repair_design leaves.
+set split_buffers 0
+foreach name [expr { [info exists ::env(ECO_SPLIT_NETS)] ? $::env(ECO_SPLIT_NETS) : "" }] {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 954 "eco: no net $name to split"
+  }
+  set loads {}
+  foreach pin [$net getITerms] {
+    if { [$pin isInputSignal] } {
+      lassign [$pin getAvgXY] found x y
+      lappend loads [list $x $y "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+    }
+  }
+  foreach group [load_groups $loads $::env(ECO_SPLIT_GROUP)] {
+    set sum_x 0
+    set sum_y 0
+    set pins {}
+    foreach load $group {
+      lassign $load x y pin
+      incr sum_x $x
+      incr sum_y $y
+      lappend pins $pin
+    }
+    set x [expr { $sum_x / [llength $group] / double($dbu) }]
+    set y [expr { $sum_y / [llength $group] / double($dbu) }]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [get_pins $pins] -location [list $x $y] \
+      -buffer_name eco_split_$split_buffers
+    incr split_buffers
+  }
+  utl::info FLW 955 "eco: [llength $loads] loads of $name split among buffers"
 }
 
 # Port registers at the block's edge hang on leaves at the far end of a long

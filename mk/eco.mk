@@ -60,6 +60,13 @@ ECO_REROUTE_ALL ?= 1
 # nets of untouched pins at which the detailed route found no access (DRT-1231)
 ECO_UNROUTE_NETS ?=
 
+# The engine's ECO of run 113 lost its global route to congestion when every
+# wire was removed (GRT-0116), so the engine's ECO routes around the old
+# wires, with register sizing and setup buffering in the plan.
+ECO_REROUTE_ALL_wbm_engine ?= 0
+ECO_SIZE_REGISTERS_wbm_engine ?= 1
+ECO_SETUP_BUFFERING_wbm_engine ?= 1
+
 # The top's whole detailed route takes over three hours, so its ECO routes
 # around the old wires. The markers that its route kept are mended in the same
 # step: the cells beside a supply marker move along their row by
@@ -91,7 +98,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_NETS='$(ECO_CLOCK_NETS)' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
   ECO_SPLIT_NETS='$(ECO_SPLIT_NETS)' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
-  ECO_SIZE_REGISTERS=$(ECO_SIZE_REGISTERS) ECO_SETUP_BUFFERING=$(ECO_SETUP_BUFFERING) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
+  ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(ECO_HOLD_FIT_CELLS)' \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(ECO_UNROUTE_NETS)' \
@@ -140,10 +147,12 @@ eco2-final-wbm_slice: eco-final-wbm_slice
 	    ECO_SPLIT_NETS='net7641 net7638 u_conn/net6120 u_conn/net5665 u_conn/net5666'; \
 	fi
 
-# The engine's final database is its second ECO (run 109), which sized
+# The engine's final database is its first ECO. On the RTL of 6bc9a20 it was
+# a second ECO (run 109), which sized
 # registers in the setup plan, buffered slew and setup on the routed loads,
 # and gave the port registers' leaves at the west edge a clock buffer of their
-# own from the level above, 10 ps earlier at FF. A third ECO (run 110)
+# own from the level above, 10 ps earlier at FF, but failed port skew at SS;
+# these two targets stay for that record and are not built. A third ECO (run 110)
 # repairs the last hold misses on the task port's inputs with a 3 ps margin,
 # since the setup of the same inputs at SS leaves 2.5 times the miss and no
 # more, and buffers or reroutes the slew nets that repair_design left.

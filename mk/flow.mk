@@ -21,7 +21,7 @@ flow_sdc = $(or $(FLOW_SDC_$(1)),$(if $(wildcard $(CURDIR)/constraints/$(1)/func
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # a level's final database is the routed ECO step's (make eco-LEVEL)
 FINAL_VARIANT_wbm_slice := eco2
-FINAL_VARIANT_wbm_engine := eco2
+FINAL_VARIANT_wbm_engine := eco
 FINAL_VARIANT_viperfish_wbm := eco
 final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)
 # the flow's own makefile is not safe in parallel, so each call runs its steps one at a time

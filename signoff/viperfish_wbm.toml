@@ -55,7 +55,7 @@ report = "build/signoff/wbm_slice/report.json"
 [[macro]]
 name = "wbm_engine"
 lef = "build/views/wbm_engine_for_top.lef"
-gds = "build/wbm_engine/results/asap7/wbm_engine/eco2/6_final.gds"
+gds = "build/wbm_engine/results/asap7/wbm_engine/eco/6_final.gds"
 lib = { slow = "build/views/wbm_engine_slow.lib", fast = "build/views/wbm_engine_fast.lib", typical = "build/views/wbm_engine_typical.lib" }
 report = "build/signoff/wbm_engine/report.json"
 

@@ -137,14 +137,17 @@ $(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
 # old wires. On run 111 a clock gate behind another drove sixteen clones of it
 # on an unbuffered net (u_crc/gated_v, up to 192.7 ps of slew at TT), which
 # gets a buffer for every group of loads, and five signal nets of 62 to 121
-# loads, each on one placement buffer, are split among buffers. (Run 105, on the RTL
+# loads, each on one placement buffer, are split among buffers. Its first
+# detailed route stopped on DRT-1231 at a scan enable pin of u_runs, whose
+# net is routed again. (Run 105, on the RTL
 # of e4a56d4, gave the connection-state memory's clock pin a buffer of its
 # own instead: ECO_CLOCK_SINKS=u_conn/u_state/u_macro/clk.)
 eco2-final-wbm_slice: eco-final-wbm_slice
 	@if [ ! $(FLOW_BUILD)/wbm_slice/results/asap7/wbm_slice/eco2/6_final.odb -nt $(call eco_dir,wbm_slice)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory eco-wbm_slice ECO_FROM=eco ECO_VARIANT=eco2 ECO_REROUTE_ALL=0 \
 	    ECO_CLOCK_NETS=u_crc/gated_v ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1 \
-	    ECO_SPLIT_NETS='net7641 net7638 u_conn/net6120 u_conn/net5665 u_conn/net5666'; \
+	    ECO_SPLIT_NETS='net7641 net7638 u_conn/net6120 u_conn/net5665 u_conn/net5666' \
+	    ECO_UNROUTE_NETS=net7192; \
 	fi
 
 # The engine's final database is its first ECO. On the RTL of 6bc9a20 it was

@@ -367,8 +367,10 @@ issues at most four operations, so it never needs a credit while none is back. T
 every slot of every task, but a slot holds one page at a time, so the slots and the fence hold at
 most 8,200 of the 16,384 pages and a free page is always there.
 
-The benches printed ``bench_slice_beats_per_cycle`` 0.9967, ``bench_bank_lookups_per_cycle`` 1,
-``bench_bank_fills_per_cycle`` 0.4985 and a lookup round trip of 6 cycles in that run.
+The benches printed ``bench_slice_beats_per_cycle`` 0.9985 (the sustained phase of the workload
+run), ``bench_bank_lookups_per_cycle`` 1, ``bench_bank_fills_per_cycle`` 0.4985,
+``bench_bank_busy_per_cycle`` 1 and a lookup round trip of 6 cycles in the landing checks of commit
+11cfa23 (record "Function checks").
 
 The latest draw of each level left the survivors below. Each one that changed what the ports show
 is now caught by the run named, on a copy of the RTL that carries that mutation alone, and each of
@@ -534,3 +536,13 @@ floorplan check of the slice.
 first, and ends with the project's own checks: the four-state run, the scan shift, flat timing,
 skew, SLVT share and utilization. The design is signed off when one such run passes at every level
 and those checks pass.
+
+Known gaps
+----------
+
+A connection reset that is applied between two beats of one segment, with the rest of the segment
+still to come, may leave the slice's live delineation state of that connection in place, because
+the later beats are not first beats and nothing loads the reset state. This was found by reading
+the RTL and no run covers it. The figure of the sustained workload rests on tasks of 4 MiB and
+Data-Out PDUs of 4 to 8 KiB; no run measures the rate of many short tasks, whose OPENs, slot frees
+and completions each take a planning pass.

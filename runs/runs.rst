@@ -125,6 +125,11 @@ run  level          RTL                           stage reached               WN
 108  viperfish_wbm  59c9e6b, trunk to port regs   first route pass, stopped   -34.1        -738      -7.6       0         27911  --          top_channels
 109  wbm_engine     be36e1c, ECO of run 103       ECO routed, sign-off FAIL   -14.5        -65       -15.6      0         0      6,431       engine_port_clocks
 110  wbm_engine     be36e1c, ECO of run 109       ECO routed, sign-off items  -43.7        -132      -1.9       0         0      --          engine_port_clocks
+111  wbm_slice      8b2b44c                       routed, first ECO           -2.4         -3.7      +1.7       0         0      --          slice_gated_clock
+111  wbm_slice      8b2b44c, clock and net split  second ECO, sign-off        +5.2         0         +1.9       0         --     --          slice_gated_clock
+112  wbm_engine     bf8a96c, count registers      global route stopped        --           --        --         >2,000    --     --          engine_completion_count
+113  wbm_engine     b633cb8, count in context     routed, no ECO              -23.7        --        -41.2      0         1      --          engine_completion_count
+114  viperfish_wbm  11cfa23, new generator        global route and repair     -127.3       -3,675    --         0         --     --          top_events_first
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -205,3 +210,9 @@ the setup pass alone, because hold repair against ideal clocks ran out of
 buffers. The flow step of CI (``make ci-flow``, synthesis of every level and
 global placement of the slice) ran on commit ec71e5e in 13 min 46 s on four
 threads, on a machine busy with other runs.
+
+Runs 111 to 114 took the RTL after commit fe114f2 (the generator's planning requests, the posted
+connection reset and the other mends). The figures of run 111 are the project's ECO timing on the
+ECO's own extraction, and those of run 113 the ECO plan's reading of the routed database, before
+its ECO. Run 112's router still overflowed over 2,000 gcells in its second round of extra
+iterations when it was stopped. Run 114 stopped in the repair after its global route.

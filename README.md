@@ -11,33 +11,38 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 108 in `runs/runs.rst` (partitions as views, 1056 um
-outline), with the top region's logic, the free-page logic among it, spread evenly over its band
-at the west end, and the cfg stages, the repeaters of the long boundary nets and the placer's
-buffers in the channels. `runs/viperfish_wbm_routed.png` shows the GDS of run 102, the routed ECO
-of run 99, with the partitions' layouts.
+The picture is the placed top of run 114 in `runs/runs.rst` (present RTL, partitions as views,
+1056 um outline), with the top region's logic in its band at the west end, spread over the band's
+whole height, and the cfg stages and repeaters in the channels. `runs/wbm_slice_routed.png` shows
+the slice's routed second ECO of run 111, and `runs/viperfish_wbm_routed.png` the GDS of run 102,
+the routed top of the former RTL.
 
-The design is not signed off. The table below gives the specification's targets against what has
-been measured so far, with the run that measured each figure.
+The design is not signed off. The RTL changed after the last layouts of the former RTL (commit
+fe114f2): the R2T generator's task events no longer wait for a service, the banks count R2T
+completions in the context, POOL_BASE is taken only while the design is quiet, connection resets are
+posted, and six smaller defects were mended (section "RTL freeze"). The table gives the
+specification's targets against what has been measured on the present RTL, with the run that
+measured each figure, and the last figure of the former RTL beside it.
 
-| target (specification) | measured | run |
+| target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +2.7 ps on run 105, its second routed ECO (-5.2 ps on 3 endpoints on run 95 before it); engine -14.5 ps (9 endpoints) on run 109, its second routed ECO, against -34.1 ps on run 103 before it; top -256.8 ps on its routed ECO of run 99 (run 102, 410 endpoints, -18.76 ns), -245.9 ps on run 99 before it; -34.1 ps over every path at run 108's global route (the engine's own paths of run 103; top's own paths +21.1 ps) | whole `signoff run` on run 105 (slice, checkout of commit e4a56d4, `runs/slice_clock_pin.rst`); whole `signoff run` on run 109 (checkout of commit 6bc9a20, `runs/engine_port_clocks.rst`) and on run 103 (checkout of commit 767ec9c); whole `signoff run` on run 102 (checkout of commit 07dd39f, `runs/top_eco.rst`); `make flat-timing-grt` on run 108 (`runs/top_channels.rst`) |
-| hold at FF, routed with extracted parasitics | slice +0.8 ps (run 105); engine -15.6 ps (73 endpoints, task and cfg port inputs) on run 109, -27.1 ps on run 103; top met at every corner on run 102 (+7.2 ps at FF by the ECO's own timing), -32.7 ps (13 endpoints) on run 99 before its ECO | `signoff run` on runs 105, 109 and 103, whole `signoff run` on runs 102 and 99 |
-| detailed route | slice and engine with 0 violations (the slice's second ECO, run 105, and the engine's second ECO, run 109); the top with 0 violations on its routed ECO (run 102); run 108's first pass left 27,911 violations, four fifths on M2 to M5, and it was stopped in its second | `runs/slice_clock_pin.rst`, `runs/engine_port_clocks.rst`, sign-off's routing check on run 102 (`runs/top_eco.rst`), `runs/top_channels.rst` |
-| flat timing, every slice placement | routed levels on the rebudgeted set (slice run 95, engine run 88, top run 99), with both halves of every boundary net: setup -502.4 ps at SS on the outer slices' lookup paths (inner slices meet every group), hold -44.3 ps at FF on top inputs (estimate: typical-only memory views); at run 108's global route (estimate: the router's wires of the top, slice run 105, engine run 103) the worst boundary group misses setup by 16.3 ps at SS (engine `ho_`) and every boundary group meets hold at FF; each slice instance's own paths keep +5.6 ps of setup and +9.5 ps of hold | `make flat-timing` on commit 5cc564d, Specification section "Rebudget", `runs/flat_boundary.rst`; `make flat-timing-grt` on run 108 (`runs/top_channels.rst`) |
-| registers across a boundary within 30 ps | 22 to 206 ps at SS and FF on the routed levels (slice run 95, engine run 88, top run 99); 29 to 63 ps at run 108's global route, whose trunk balances each partition pin to its port registers (147 to 193 ps on run 107, balanced to the latest register) | `make skew-check` on commit 5cc564d; `make flat-timing-grt` on runs 107 and 108 |
-| slice accepts one beat a cycle | 0.9967 beats a cycle, least of four slices, goal 0.99 | `runs/function.rst` (b529e53) |
-| bank: one lookup a cycle, one fill every two | 1.000 lookups, 0.4985 fills a cycle, goals 0.99 and 0.49 | `runs/function.rst` (b529e53) |
-| lookup round trip at most 10 cycles | 6 cycles | `runs/function.rst` (b529e53) |
-| SLVT at most 35% of cells | routed: slice 19.9% (run 95), engine 20.1% (runs 72 and 78), top 22.3% (run 99) | `make slvt-check` on runs 95, 72, 78 and 99 |
-| starting utilization 52% | floorplan: slice 50.3% (52.0% counting the memories' keep-outs) on its frozen 171 um outline, engine 32.3%, top 9.6% (run 99); routed: slice 52.3%, engine 37.9%, top 13.5% (run 99) | `make outline` on commit da62629, `make utilization-check` on runs 65, 72 and 99 |
-| channels at most 12 um | 12 um | `flow/viperfish_wbm/strip.tcl` |
-| static IR drop within 3% (0.5% a partition) | slice 0.32% (run 105); engine 0.32% on run 109 (0.33% on run 103); top 2.97% on VSS against its 2.5% on run 102, where the removal of the mesh slivers at the core's edge took a VSS feed from the north margin, 2.61% on run 99 | `signoff run` on runs 105 and 109, whole `signoff run` on runs 102 and 99 |
-| cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized: slice 57,885, engine 35,795, top 12,374 (by unit in the Specification, section "Cells by unit"); engine at 2 and 8 banks 24,410 and 58,428 cells (trial synthesis); routed: slice 59,916, engine 49,732 instances with taps and buffers; top 16,971 placed (run 107) | `make unit-cells` and `make trial-banks` on commit 413f96c, `make utilization-check`, run 107 |
-| benches, coverage and mutants | every run passes; mutants 28 of 30 and 19 of 20 at the top, 27 to 28 of 30 at the partitions; coverage 100% (engine, slice), 99.9% lines and 98.9% branches (top) | `runs/function.rst`, `doc/verification.rst` |
-| scan: four chains a partition, full scan | chains shift intact on the routed slice of run 95 (4 x 2,486 to 2,487 flops), the routed engine of run 72 (4 x 2,096 flops) and the routed top of run 99 (4 chains of up to 12,588 flops through every partition, and 88 flops on `apb_clk`) | `make scan-check` on runs 95, 72 and 99 |
-| protocol models | both Murphi models pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
+| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111, the project's ECO timing), and sign-off's slack item passes in func and shift at SS and FF (whole `signoff run` on the checkout of commit 90b27ad, unfinished at landing); engine -23.7 ps on its routed run 113 before its ECO (the ECO plan's reading); top: the repair after global routing stopped at -127.3 ps in the R2T generator (run 114, `runs/top_events_first.rst`) | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -41.2 ps before its ECO (run 113); top not routed | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
+| detailed route | slice with no violation (run 111, both ECOs); engine with one violation before its ECO (run 113); top not routed | every level with no violation (runs 105, 109, 102) |
+| clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 125.9 ps before its ECO (run 113) | top 70.5 ps (run 102) |
+| flat timing, every slice placement | not run | setup -502.4 ps at SS on the outer slices' lookup paths on the routed levels (commit 5cc564d, `runs/flat_boundary.rst`); worst boundary group -16.3 ps at run 108's global route |
+| registers across a boundary within 30 ps | not run | 29 to 63 ps at run 108's global route (`runs/top_channels.rst`) |
+| slice accepts one beat a cycle | 0.9985 beats a cycle, least of four slices, over 16,000 cycles of sustained writes with R2Ts planned in the window (goal 0.99) | 0.5764 in the same window; the former figure 0.9967 was measured on data solicited before its window |
+| bank: one lookup a cycle, one fill every two | 1.000 lookups and 0.4985 fills a cycle (goals 0.99 and 0.49), and every bank cycle used while lookups wait (1.0000) | 0.9456 of the bank's cycles used while lookups waited |
+| lookup round trip at most 10 cycles | 6 cycles | 6 cycles |
+| SLVT at most 35% of cells | placed: slice 19.2% (run 111), engine 20.3% (run 113), top 17.4% (run 114) | routed: slice 19.9%, engine 20.1%, top 22.3% |
+| starting utilization 52% | the frozen outlines; placed: slice 59.9% and engine 62.9% of the core (runs 111 and 113) | floorplan: slice 50.3% (52.0% with the memories' keep-outs) |
+| channels at most 12 um | 12 um | 12 um |
+| static IR drop within 3% (0.5% a partition) | slice: sign-off's IR item passes (run 111); engine and top not measured | slice 0.32%, engine 0.32%, top 2.97% on VSS against its 2.5% (runs 105, 109, 102) |
+| cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized top 15,312 (the R2T generator 6,380, with its 512 planning requests); placed: slice 54,563, engine 37,852, top 19,387 (runs 111, 113, 114) | synthesized: slice 57,885, engine 35,795, top 12,374 |
+| benches, coverage and mutants | every run passes at every level, and `make bench-banks` at 2 and 8 banks; mutants 27 to 28 of 30 and 18 to 19 of 20; coverage 100% at the engine, 99.9% of lines at the slice and the top (`runs/function.rst`) | every run passed |
+| scan: four chains a partition, full scan | not run on the present layouts | chains shift intact on runs 95, 72 and 99 |
+| protocol models | unchanged, both pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
 
@@ -104,6 +109,27 @@ The flow and the floorplan check use the frozen outline since run 54.
 After the freeze, a change to the RTL needs a reason from a run record, a design review finding or
 a failing test, and its commit names that reason.
 
+After commit fe114f2 the RTL changed at these commits, each for a failing input that a bench run
+now covers:
+
+| commit | change | bench run that covers it |
+|---|---|---|
+| eac8852, b633cb8 | task events set planning requests and never wait; the banks count R2T completions in the context | `abort` (two live phases), `workload` (sustained phase) |
+| b6c5dc2, bf8a96c | POOL_BASE only while the design is quiet, partitions' copies read only; `ho_addr` keeps its base | `commands` (POOL_BASE under traffic) |
+| 19dbabe | EVENT word at any bank count | `make bench-banks` |
+| 07ac5eb | posted connection reset | `commands` (resets while a ring is full) |
+| e2901b3 | task index compared in 11 bits | `make bench-banks` |
+| 4b0f0dc | rings past the top of the 40-bit space refused | `commands` |
+| a98498c | a Data-Out ending exactly at 16 MiB accepted | `largest` |
+| 7868185 | protocol event after the header digest's verdict | `commands` |
+| ce7f2af | a cycle closed to lookups is always used | engine `busy`, top `split` |
+| 8b2b44c | `tcp_ready` falls with the first retiming flop of the reset | `reset_both` |
+
+Scripts of the former layouts that the present ones no longer use stay in the tree and are not
+built: the engine's second and third ECOs (`eco2-final-wbm_engine`, `eco3-final-wbm_engine`, runs
+109 and 110 on the RTL of 6bc9a20), and the slice's memory clock-pin buffer of run 105
+(`ECO_CLOCK_SINKS`, RTL of e4a56d4).
+
 ## Status
 
 Closed so far: the specification and interface documents, both protocol models, the full RTL of
@@ -122,43 +148,38 @@ while a ring is enabled (review case S5), the trial synthesis of the engine at 2
 the cells of every level by unit (Specification, section "Cells by unit"), and a clock trunk that
 balances each partition pin to its port registers.
 
+Closed since commit fe114f2: the R2T generator's deadlock after an ABORT and its sustained rate
+(0.9985 beats a cycle on every slice), POOL_BASE under traffic, connection resets while a ring is
+full, the tag compare at eight banks, the EVENT word at two and eight banks, rings past the top of
+the address space, the zero-length Data-Out at 16 MiB, the protocol event behind a bad header
+digest, the bank's unused cycles, `scan_en` timed in shift mode at every level, sign-off's pending
+rows keyed to single items, and the corrections of the specification, interface and integration
+notes. The generator's new event handling was reviewed again (Design review, G1 to G5).
+
 Open, in the order they will be worked:
 
-- The top (`runs/top_eco.rst`, `runs/top_channels.rst`, `runs/top_eco_loss.rst`). Run 102, the
-  scripted ECO on run 99's routed database, is the top's final database. Its whole sign-off run
-  passes routing, DRC and LVS, and reads -256.8 ps of setup at SS inside the R2T generator, 359
-  slew pins at SS, 6 clock pins over 60 ps at TT and 2.97% of drop on VSS. That setup miss came
-  from the ECO's incremental route, which sent one resized cell's net 7.8 times its length around
-  the bitmap, so the top's ECO now swaps threshold voltages only. Run 108, the top's latest run,
-  keeps the free-page logic beside its bitmap, puts every repeater and placement buffer over a
-  partition into a channel, and balances each partition's clock pin to its port registers. At
-  its global route the top's own paths meet setup at SS with 21.1 ps, the worst boundary group
-  misses by 16.3 ps, every boundary group meets hold at FF, and the registers across each
-  boundary are 29 to 63 ps apart (147 to 193 ps on run 107 with the former trunk). Its first
-  detailed pass left 27,911 violations, four fifths on M2 to M5, and it was stopped in its
-  second to give the machine to the engine's ECO.
-- Engine (`runs/engine_port_clocks.rst`). Run 109, the second scripted ECO on run 103, is the
-  engine's final database. Its recorded whole sign-off run reads -14.5 ps of setup at SS (9
-  endpoints), -15.6 ps of hold at FF (73 endpoints, all on the task and cfg ports) and 16 slew
-  pins at SS, against -34.1 ps, -27.1 ps and 40 pins on run 103, and passes every layout check.
-  It fails the port-skew item that run 103 passed: the clock feed that the ECO gave the west port
-  registers puts them 50.4 ps before the mean at SS while they still arrive late at FF, because
-  their long clock wires scale less between the corners than the cells of the tree. The next
-  engine run shortens those clock wires in its tree. Run 110, a third ECO that fitted delay cells
-  in the narrow hold window, read -1.9 ps of hold at FF but -43.7 ps of setup at SS once routed,
-  so run 109 stays final. The top of run 102
-  holds run 88, and runs 107 and 108 took run 103's views; run 109's views are written.
-- Slice (`runs/slice_clock_pin.rst`). Run 105 passes its whole sign-off run with 2.7 ps of setup
-  at SS and 0.8 ps of hold at FF. In flat timing at run 108's global route each of the four
-  instances keeps +5.6 ps of setup and +9.5 ps of hold on its own paths.
-- Flat timing on the rebudgeted set (Specification, section "Rebudget", `runs/flat_boundary.rst`)
-  misses setup by up to 502.4 ps at SS on the routed levels of run 99, whose top wires to the
-  outer slices ran up to 377 um with no repeater. At run 108's global route the worst boundary
-  group misses by 16.3 ps. Before commit 5cc564d flat timing dropped the top's wire on every
-  boundary net, and the one rebudget was made on those figures. The budget record with the final
-  flat slack of every group waits for the final databases.
-- Registers across each boundary are 29 to 63 ps apart at run 108's global route against 30 ps.
-  The rest lies at `u_slice1`'s reset register towards the engine and at the response stage east
-  of the engine.
+- The top (`runs/top_events_first.rst`). Run 114 is the only layout of the present top RTL. Its
+  global placement diverged at an overflow of 0.50 and was stopped there, and the R2T generator's
+  cells spread over the whole height of the top region's band. The repair after global routing
+  stopped at -127.3 ps in the generator. The next run keeps the generator together in its band
+  before it is routed, then takes the partitions' final views, the top's ECO and a whole
+  `signoff run`, with the margin rows' supply and the clock slew of the former run 102.
+- Engine (`runs/engine_completion_count.rst`). Run 113 routed the engine of the present RTL with
+  the completion count in the context word; run 112, with the count in registers, did not route.
+  Before its ECO it read -23.7 ps at SS, -41.2 ps at FF and 60 clock-tree pins over 60 ps at TT.
+  Its ECO, around the old wires with register sizing and setup buffering, was in its detailed
+  route at landing, and its whole `signoff run` and its views for the top follow.
+- Slice (`runs/slice_gated_clock.rst`). Run 111's second ECO splits a gated clock net that the
+  tree left unbuffered and five nets of up to 121 loads. Its whole `signoff run` had passed lock,
+  design, bench, coverage, placement, size, structure, crossings, equiv, LVS, grid, routing,
+  macros, parasitics, corners, slack, clocks, electrical, IR, power, SDC, constrained and
+  exceptions at landing, and was still running DRC, antenna, rtl, gatesim, mutants and the
+  project checks (frozen, rebuilt, levels, goals, faults, record). `runs/signoff.csv` still
+  holds the former RTL's figures, so the record item is expected to miss until a run with
+  `--record`.
+- Flat timing and the skew check wait for the three routed levels of the present RTL.
+- A connection reset applied between two beats of one segment may leave the slice's live
+  delineation state of that connection in place. This was found by reading the RTL and is not
+  tested.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

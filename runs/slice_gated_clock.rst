@@ -55,3 +55,18 @@ timed, SS and FF), clocks (10 items), electrical (13 items), IR, power, SDC, con
 exceptions. DRC, antenna, rtl, gatesim, mutants and the project checks had not finished, and
 ``runs/signoff.csv`` still holds the former RTL's figures, so its record item is not expected
 to pass before a run with ``--record``.
+
+Sign-off
+--------
+
+``signoff run signoff/wbm_slice.toml --record -j 4`` on the second ECO of run 111 (checkout of
+commit aec8fc9, 80 min) ended with::
+
+  SIGNOFF PASS wbm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  figures: bench_slice_beats_per_cycle=0.9985 synth_cells=58394 ... setup_slack_ns=0.005173
+  hold_slack_ns=0.001924 timed_endpoints=54749 exceptions=1 excepted_endpoints=0
+
+and renewed the slice's rows of ``runs/signoff.csv``. On the same layout ``make scan-check-wbm_slice``
+shifted 2,522 bits through each of the four chains of 2,505 flops with none wrong,
+``make slvt-check-wbm_slice`` read 18.4% SLVT (limit 35%) and ``make utilization-check-wbm_slice``
+50.6% on the floorplan (limit 52%) and 52.8% on the final database.

@@ -130,6 +130,8 @@ run  level          RTL                           stage reached               WN
 112  wbm_engine     bf8a96c, count registers      global route stopped        --           --        --         >2,000    --     --          engine_completion_count
 113  wbm_engine     b633cb8, count in context     routed, no ECO              -23.7        --        -41.2      0         1      --          engine_completion_count
 114  viperfish_wbm  11cfa23, new generator        global route and repair     -127.3       -3,675    --         0         --     --          top_events_first
+115  viperfish_wbm  11cfa23, generator rows        global route and repair     -43.7        -1,476    +10.2      0         --     --          top_generator_box
+116  viperfish_wbm  11cfa23, buffer chains drawn    global route and repair     -25.9        -1,104    +10.1      0         --     --          top_generator_box
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,

@@ -62,10 +62,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # its density penalty ran away: run 86 fell back to a snapshot at an overflow
 # of 0.19, and run 90 diverged. A slower penalty at 0.55 spread them over the
 # whole strip (run 92). At 0.7 the penalty still runs away below 0.2, so
-# placement stops there and legalization spreads the rest. The placement that
-# seeds the pin placer stops at 0.25.
+# placement stops there and legalization spreads the rest. With the R2T
+# generator's planning requests it ran away at 0.50 (GPL-0305, run 114), so
+# placement stops at 0.52: the top region's modules are drawn into their
+# rows after it, and the rest are repeaters and stages in the channels. The
+# placement that seeds the pin placer stops at 0.25.
 export PLACE_DENSITY = 0.7
-export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.52
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_ROOT)/viperfish_wbm/pre_place_skip_io.tcl
 
 # top signals on M6 and M7 above the partitions, supply mesh on M8 and M9

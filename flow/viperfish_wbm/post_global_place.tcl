@@ -32,7 +32,7 @@ lassign [die_box] llx lly urx ury
 set west [expr { round(($llx + 4.0 + 33.25 + 4.0) * $dbu) }]
 set east [expr { round(($llx + 4.0 + 54.0 + 12.0 - 1.0) * $dbu) }]
 
-foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top u_free_pages } {
+foreach module { u_event_queue u_apb_regs u_rsp_top u_free_pages } {
   set cells {}
   foreach inst [$block getInsts] {
     if { [string match $module/* [$inst getName]] && ![[$inst getMaster] isBlock] } {
@@ -66,12 +66,58 @@ foreach module { u_event_queue u_r2t_gen u_apb_regs u_rsp_top u_free_pages } {
     [expr { $west / double($dbu) }] [expr { $east / double($dbu) }]]
 }
 
+# R2T generator between the memories
+# With its 512 planning requests the generator has 6,500 cells, and drawn
+# into the band with the rest it spread over 110 um of the band's height, so
+# that the repair after global routing stopped at -127.3 ps on its own paths
+# (run 114). It takes the rows between the session table and the bitmap,
+# beside both of its memories, each axis spread by rank in placed order.
+set session_box [[lindex [memories_of fakeram_256x64] 0] getBBox]
+set bitmap_box [[lindex [memories_of fakeram7_64x256] 0] getBBox]
+set box_west [expr { round(($llx + 5.0) * $dbu) }]
+set box_east $west
+set box_south [expr { [$session_box yMax] + round(1.0 * $dbu) }]
+set box_north [expr { [$bitmap_box yMin] - round(1.0 * $dbu) }]
+set by_x {}
+set by_y {}
+foreach inst [$block getInsts] {
+  if { [string match u_r2t_gen/* [$inst getName]] && ![[$inst getMaster] isBlock] } {
+    lassign [$inst getLocation] x y
+    lappend by_x [list $x $inst]
+    lappend by_y [list $y $inst]
+  }
+}
+set count [llength $by_x]
+if { $count == 0 } {
+  utl::error FLW 953 "top placement: no instance of u_r2t_gen"
+}
+set rank 0
+foreach item [lsort -integer -index 0 $by_x] {
+  set inst [lindex $item 1]
+  lassign [$inst getLocation] x y
+  $inst setLocation [expr { $box_west + round(double($rank) * ($box_east - $box_west) / $count) }] $y
+  incr rank
+}
+set rank 0
+foreach item [lsort -integer -index 0 $by_y] {
+  set inst [lindex $item 1]
+  lassign [$inst getLocation] x y
+  $inst setLocation $x [expr { $box_south + round(double($rank) * ($box_north - $box_south) / $count) }]
+  incr rank
+}
+utl::info FLW 940 [format "u_r2t_gen: %d cells drawn into x %.1f-%.1f um, y %.1f-%.1f um" $count \
+  [expr { $box_west / double($dbu) }] [expr { $box_east / double($dbu) }] \
+  [expr { $box_south / double($dbu) }] [expr { $box_north / double($dbu) }]]
+
 # buffers between drawn cells
 # The placer buffers nets before the draw, and such a buffer stayed where its
 # net had been: 50 of run 99's 93 top-level buffers on drawn nets stood
 # outside the band, one of them 44 um west of its driver. A top-level buffer
-# or inverter whose every other pin belongs to a drawn cell goes to the mean
-# of those pins, in three rounds for chains.
+# or inverter whose every other pin belongs to a drawn cell, or to another
+# such buffer, goes to the mean of the drawn pins, in three rounds for
+# chains. Two buffers of one chain, each the other's load, had stayed
+# beside the engine, 230 um from the generator's own compare and register
+# that they joined (-58.2 ps at global route, run 115).
 set drawn_prefixes { u_event_queue/ u_r2t_gen/ u_apb_regs/ u_rsp_top/ u_free_pages/ }
 set followers 0
 for { set round 0 } { $round < 3 } { incr round } {
@@ -103,6 +149,9 @@ for { set round 0 } { $round < 3 } { incr round } {
           continue
         }
         set other_name [$other_inst getName]
+        if { [string first / $other_name] < 0 && [regexp {^(BUF|INV)} [[$other_inst getMaster] getName]] } {
+          continue
+        }
         lassign [$other_inst getLocation] other_x other_y
         set in_band [expr { $other_x >= $west && $other_x <= $east }]
         set prefix_ok 0
@@ -132,12 +181,51 @@ utl::info FLW 960 "band: $followers top-level buffers drawn to the cells they co
 # between y 35 and 80 um, so detailed placement filled the band's rows there
 # to 90-100% and the first detailed routing pass of run 94 left 49,126
 # violations. Every movable cell in the band is spread by its share of the
-# cell area, first over the band's height and then along x within strips of
-# 4 um, each axis in placed order.
+# cell area, first over its part of the band's height and then along x
+# within strips of 4 um, each axis in placed order. The free-page logic takes
+# the part beside the bitmap, whose read data it reduces to the summary in
+# one cycle: spread over the whole height with the rest, that path crossed
+# the band through five placement buffers (-25.9 ps at global route, run
+# 116). The other cells take the part south of the bitmap.
+proc spread_band { cells south north west east } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set total 0.0
+  foreach item $cells {
+    set total [expr { $total + [lindex $item 2] }]
+  }
+  set strips [expr { max(1, ($north - $south) / round(4.0 * $dbu)) }]
+  set strip_cells [dict create]
+  set done 0.0
+  foreach item [lsort -integer -index 0 $cells] {
+    lassign $item y x area inst
+    set share [expr { ($done + $area / 2.0) / $total }]
+    set y [expr { $south + round($share * ($north - $south)) }]
+    dict lappend strip_cells [expr { min($strips - 1, int($share * $strips)) }] [list $x $y $area $inst]
+    set done [expr { $done + $area }]
+  }
+  dict for { strip items } $strip_cells {
+    set strip_area 0.0
+    foreach item $items {
+      set strip_area [expr { $strip_area + [lindex $item 2] }]
+    }
+    set done 0.0
+    foreach item [lsort -integer -index 0 $items] {
+      lassign $item x y area inst
+      set x [expr { $west + round(($done + $area / 2.0) / $strip_area * ($east - $west)) }]
+      $inst setLocation $x $y
+      set done [expr { $done + $area }]
+    }
+  }
+  utl::info FLW 959 [format "band: %d cells, %.1f um2 spread over %.1f by %.1f um from y %.1f um" [llength $cells] \
+    [expr { $total / $dbu / $dbu }] [expr { ($east - $west) / double($dbu) }] [expr { ($north - $south) / double($dbu) }] \
+    [expr { $south / double($dbu) }]]
+}
+
 set south [expr { round(($lly + 6.0) * $dbu) }]
 set north [expr { round(($ury - 6.0) * $dbu) }]
-set band {}
-set total 0.0
+set bitmap_south [$bitmap_box yMin]
+set near_bitmap {}
+set rest {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] || [$inst getPlacementStatus] ne "PLACED" } {
@@ -147,40 +235,18 @@ foreach inst [$block getInsts] {
   if { $x < $west || $x > $east || $y < $south || $y > $north } {
     continue
   }
-  set area [expr { double([$master getWidth]) * [$master getHeight] }]
-  lappend band [list $y $x $area $inst]
-  set total [expr { $total + $area }]
-}
-if { [llength $band] == 0 } {
-  utl::error FLW 958 "top placement: no cell in the band"
-}
-
-set strips [expr { max(1, ($north - $south) / round(4.0 * $dbu)) }]
-set strip_cells [dict create]
-set done 0.0
-foreach item [lsort -integer -index 0 $band] {
-  lassign $item y x area inst
-  set share [expr { ($done + $area / 2.0) / $total }]
-  set y [expr { $south + round($share * ($north - $south)) }]
-  dict lappend strip_cells [expr { min($strips - 1, int($share * $strips)) }] [list $x $y $area $inst]
-  set done [expr { $done + $area }]
-}
-
-dict for { strip items } $strip_cells {
-  set strip_area 0.0
-  foreach item $items {
-    set strip_area [expr { $strip_area + [lindex $item 2] }]
-  }
-  set done 0.0
-  foreach item [lsort -integer -index 0 $items] {
-    lassign $item x y area inst
-    set x [expr { $west + round(($done + $area / 2.0) / $strip_area * ($east - $west)) }]
-    $inst setLocation $x $y
-    set done [expr { $done + $area }]
+  set item [list $y $x [expr { double([$master getWidth]) * [$master getHeight] }] $inst]
+  if { [string match u_free_pages/* [$inst getName]] } {
+    lappend near_bitmap $item
+  } else {
+    lappend rest $item
   }
 }
-utl::info FLW 959 [format "band: %d cells, %.1f um2 spread over %.1f by %.1f um" [llength $band] \
-  [expr { $total / $dbu / $dbu }] [expr { ($east - $west) / double($dbu) }] [expr { ($north - $south) / double($dbu) }]]
+if { [llength $near_bitmap] == 0 || [llength $rest] == 0 } {
+  utl::error FLW 958 "top placement: no free-page cell or no other cell in the band"
+}
+spread_band $near_bitmap $bitmap_south $north $west $east
+spread_band $rest $south $bitmap_south $west $east
 
 # far-slice stages
 # the cfg, response and event stages of the eastern slices, and their reset

@@ -1,0 +1,54 @@
+Top, the R2T generator kept between its memories (runs 115 and 116)
+====================================================================
+
+Runs 115 and 116 took the top RTL of commit 11cfa23 (unchanged since run 114) with run 114's
+partition views, so their boundary figures are estimates. Both start from run 114's floorplan and
+stop global placement at an overflow of 0.52, where run 114 had diverged at 0.50 (GPL-0305).
+
+Run 115: the generator in its own rows
+--------------------------------------
+
+After global placement the generator's 6,487 cells are drawn into the rows between the session
+table and the bitmap, each axis spread by rank::
+
+  [INFO FLW-0940] u_r2t_gen: 6487 cells drawn into x 5.0-41.2 um, y 47.3-86.7 um
+
+Placement met setup at SS with 10.3 ps and hold at FF with 6.8 ps, and global routing ended with
+no overflow. The repair after it started at -88.4 ps and stopped at -43.7 ps, on three endpoints of
+the same compare (``end_limit`` to ``covered_end[15]``, ``covered_end[17]`` and ``page_in_range``).
+The path left the generator's rows for two top-level placement buffers, ``place3223`` and
+``place3222``, which stood beside the engine at x 245 um. Each was the other's load, so the rule
+that draws a buffer to the cells it joins never moved either, and the compare's result crossed
+230 um of the strip twice through eight wire buffers.
+
+Run 116: buffer chains follow the drawn cells
+---------------------------------------------
+
+A top-level buffer or inverter now counts another such buffer on its nets as neither drawn nor
+foreign, so a chain between drawn cells follows them (444 buffers drawn, 324 in run 115). Run 116
+reran global placement and everything after it:
+
+==============================  ===========  ===========  ===========
+figure                          run 114      run 115      run 116
+==============================  ===========  ===========  ===========
+setup at placement (SS)         +10.1 ps     +10.3 ps     +10.0 ps
+global route overflow           0            0            0
+wire at global route            612,216 um   616,847 um   606,826 um
+setup after the repair (SS)     -127.3 ps    -43.7 ps     -25.9 ps
+endpoints under 0 (SS)          --           79           65
+hold after the repair (FF)      --           +10.2 ps     +10.1 ps
+==============================  ===========  ===========  ===========
+
+The worst paths of run 116 are no longer in the generator. They run from the bitmap's read data
+through the reduction to the free-page summary (``u_free_pages/summary[19]``, 240 ps in the memory
+and about 600 ps of logic), where five placement buffers of 11 to 12 fF loads show that the
+free-page logic, spread with the rest of the band over its whole height, lies up to 100 um from the
+bitmap's pins.
+
+Next
+----
+
+The band spread now gives the free-page logic the part of the band beside the bitmap and the other
+cells the part south of it (``flow/viperfish_wbm/post_global_place.tcl``). No run has tried it
+yet. The next top run also needs the partitions' final views (the slice's second ECO of run 111,
+the engine's ECO of run 113); the top is not routed on the present RTL.

@@ -47,8 +47,10 @@ ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_R
 ECO_SPLIT_NETS ?=
 ECO_SPLIT_GROUP ?= 24
 ECO_HOLD_SETUP_MARGIN ?=
-# delay cells, fastest first, fitted at the hold endpoints that the repair left
+# delay cells, fastest first, fitted at the hold endpoints that the repair
+# left, and the setup slack that each fit must leave (empty: as hold repair)
 ECO_HOLD_FIT_CELLS ?=
+ECO_HOLD_FIT_SETUP_MARGIN ?=
 
 # GB that must be free before the detailed route starts
 ECO_ROUTE_MEMORY ?= 24
@@ -66,9 +68,23 @@ ECO_UNROUTE_NETS ?=
 ECO_REROUTE_ALL_wbm_engine ?= 0
 ECO_SIZE_REGISTERS_wbm_engine ?= 1
 ECO_SETUP_BUFFERING_wbm_engine ?= 1
-# its first detailed route stopped on DRT-1231 at the D pin of a context
-# register of bank 2, whose net is routed again
-ECO_UNROUTE_NETS_wbm_engine ?= net11498
+# its detailed routes stopped on DRT-1231 at the D pin of a context register
+# of bank 2 and at the scan enable pin of a task register of bank 1, whose
+# nets are routed again
+ECO_UNROUTE_NETS_wbm_engine ?= net11498 net7577
+# Its tree left 60 clock pins over 60 ps at TT: the memories' clock pins, at
+# the end of 40 to 60 um leaf wires from buffers among the clock gates above
+# them, and the leaf buffers on four nets of 13 to 26 loads at the west edge
+# and in bank 1, driven by one BUFx8 each (up to 125.9 ps).
+ECO_CLOCK_SINKS_wbm_engine ?= $(foreach bank,0 1 2 3,$(foreach memory,page_map fill,g_bank\\[$(bank)\\].u_bank/u_$(memory)/u_macro/clk)) \
+  g_bank\\[0\\].u_bank/u_context/u_macro/clk
+ECO_CLOCK_NETS_wbm_engine ?= clknet_5_0_0_clk clknet_5_2_0_clk clknet_5_3_0_clk clknet_5_10_0_clk
+# Hold repair left 122 endpoints under its margin, worst -13.4 ps at FF on the
+# task port's inputs, where no buffer fits beside the setup margin of 10 ps
+# (run 113). Each gets the delay cell that brings its hold to 0 ps and leaves
+# 3 ps of setup.
+ECO_HOLD_FIT_CELLS_wbm_engine ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+ECO_HOLD_FIT_SETUP_MARGIN_wbm_engine ?= 3
 
 # The top's whole detailed route takes over three hours, so its ECO routes
 # around the old wires. The markers that its route kept are mended in the same
@@ -99,10 +115,10 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_CLOCK_SINKS='$(ECO_CLOCK_SINKS)' ECO_CLOCK_NETS='$(ECO_CLOCK_NETS)' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
+  ECO_CLOCK_SINKS='$(or $(ECO_CLOCK_SINKS_$(1)),$(ECO_CLOCK_SINKS))' ECO_CLOCK_NETS='$(or $(ECO_CLOCK_NETS_$(1)),$(ECO_CLOCK_NETS))' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
   ECO_SPLIT_NETS='$(ECO_SPLIT_NETS)' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
-  ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(ECO_HOLD_FIT_CELLS)' \
+  ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run

@@ -634,12 +634,16 @@ utl::info FLW 998 "eco: $hold_buffers buffers at endpoints that hold repair left
 # still under 0 ps of hold gets the first of ECO_HOLD_FIT_CELLS, in order of
 # delay, that brings its hold to 0 and leaves ECO_HOLD_SETUP_MARGIN of setup,
 # and a second one behind it where a single cell is too short.
+# ECO_HOLD_FIT_SETUP_MARGIN, where given, takes the place of that margin here.
 if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] } {
   proc endpoint_slack { name side } {
     set path [lindex [find_timing_paths -to [get_pins $name] -path_delay $side] 0]
     return [get_property $path slack]
   }
   set setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]
+  if { [env_var_exists_and_non_empty ECO_HOLD_FIT_SETUP_MARGIN] } {
+    set setup_floor $::env(ECO_HOLD_FIT_SETUP_MARGIN)
+  }
   set names {}
   foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
     lappend names [get_full_name [get_property $path endpoint]]
@@ -669,11 +673,13 @@ if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] } {
           break
         }
       }
+      # timing names escape brackets that database names keep, so the cell
+      # and pin are found through the timer
       if { $kept eq "" } {
-        set inst [$block findInst $buffer_name]
+        set inst [sta::sta_to_db_inst [get_cells $buffer_name]]
         set input_net [[$inst findITerm A] getNet]
         set output_net [[$inst findITerm Y] getNet]
-        set sink [$block findITerm $name]
+        set sink [sta::sta_to_db_pin [get_pins $name]]
         $sink disconnect
         $sink connect $input_net
         odb::dbInst_destroy $inst

@@ -17,7 +17,7 @@ whole height, and the cfg stages and repeaters in the channels. `runs/wbm_slice_
 the slice's routed second ECO of run 111, and `runs/viperfish_wbm_routed.png` the GDS of run 102,
 the routed top of the former RTL.
 
-The design is not signed off. The RTL changed after the last layouts of the former RTL (commit
+The design is not signed off. The slice is: its whole `signoff run` gives SIGNOFF PASS on the second ECO of run 111 (`runs/slice_gated_clock.rst`). The RTL changed after the last layouts of the former RTL (commit
 fe114f2): the R2T generator's task events no longer wait for a service, the banks count R2T
 completions in the context, POOL_BASE is taken only while the design is quiet, connection resets are
 posted, and six smaller defects were mended (section "RTL freeze"). The table gives the
@@ -26,7 +26,7 @@ measured each figure, and the last figure of the former RTL beside it.
 
 | target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111, the project's ECO timing), and sign-off's slack item passes in func and shift at SS and FF (whole `signoff run` on the checkout of commit 90b27ad, unfinished at landing); engine -23.7 ps on its routed run 113 before its ECO (the ECO plan's reading); top: the repair after global routing stopped at -127.3 ps in the R2T generator (run 114, `runs/top_events_first.rst`) | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (the ECO plan's reading); top: the repair after global routing stopped at -25.9 ps on the free-page summary with the R2T generator drawn between its memories (run 116, `runs/top_generator_box.rst`; run 114: -127.3 ps in the generator) | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
 | hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -41.2 ps before its ECO (run 113); top not routed | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
 | detailed route | slice with no violation (run 111, both ECOs); engine with one violation before its ECO (run 113); top not routed | every level with no violation (runs 105, 109, 102) |
 | clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 125.9 ps before its ECO (run 113) | top 70.5 ps (run 102) |
@@ -41,7 +41,7 @@ measured each figure, and the last figure of the former RTL beside it.
 | static IR drop within 3% (0.5% a partition) | slice: sign-off's IR item passes (run 111); engine and top not measured | slice 0.32%, engine 0.32%, top 2.97% on VSS against its 2.5% (runs 105, 109, 102) |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized top 15,312 (the R2T generator 6,380, with its 512 planning requests); placed: slice 54,563, engine 37,852, top 19,387 (runs 111, 113, 114) | synthesized: slice 57,885, engine 35,795, top 12,374 |
 | benches, coverage and mutants | every run passes at every level, and `make bench-banks` at 2 and 8 banks; mutants 27 to 28 of 30 and 18 to 19 of 20; coverage 100% at the engine, 99.9% of lines at the slice and the top (`runs/function.rst`) | every run passed |
-| scan: four chains a partition, full scan | not run on the present layouts | chains shift intact on runs 95, 72 and 99 |
+| scan: four chains a partition, full scan | slice: four chains of 2,505 flops shift intact (run 111, `make scan-check-wbm_slice`); engine and top not run on the present layouts | chains shift intact on runs 95, 72 and 99 |
 | protocol models | unchanged, both pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.

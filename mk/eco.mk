@@ -22,9 +22,13 @@ ECO_SETUP_SEQUENCE_viperfish_wbm ?= vt_swap
 # flat timing read hold inside a partition 4 to 6 ps worse than the partition
 # alone, so a partition repairs hold to 10 ps
 ECO_HOLD_MARGIN ?= 10
-# the engine's routed ECO read -11.8 ps of hold at FF after a repair with no
-# margin (run 72), so the engine repairs to 15 ps
-ECO_HOLD_MARGIN_wbm_engine ?= 15
+# The engine's routed ECO read -11.8 ps of hold at FF after a repair with no
+# margin (run 72). A margin of 15 ps put 1,344 hold buffers into run 113's
+# ECO, since 1,554 endpoints of the routed run read under 15 ps at FF and 465
+# under 10 ps, and its detailed route stalled at 2,806 violations after six
+# passes (most of them M2 shorts and end-of-line spacing). The engine repairs
+# to 10 ps, as the slice does.
+ECO_HOLD_MARGIN_wbm_engine ?= 10
 
 # clock pins that get a buffer of their own beside them, and clock nets whose
 # loads are split among buffers in groups of ECO_CLOCK_GROUP
@@ -52,8 +56,10 @@ ECO_HOLD_SETUP_MARGIN ?=
 ECO_HOLD_FIT_CELLS ?=
 ECO_HOLD_FIT_SETUP_MARGIN ?=
 
-# GB that must be free before the detailed route starts
+# GB that must be free before the detailed route starts, and the passes
+# between two writes of the route's markers
 ECO_ROUTE_MEMORY ?= 24
+ECO_DRC_STEP ?= 5
 # the detailed route starts from a new global route of every net (1), from
 # the guides that the block already has (guides), or around the old wires (0).
 # On the engine the first lost 34 ps of the repair's setup (run 88), the
@@ -120,7 +126,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
-  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' \
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \

@@ -1,5 +1,5 @@
-Top, the R2T generator kept between its memories (runs 115 and 116)
-====================================================================
+Top, the R2T generator kept between its memories (runs 115 to 117)
+===================================================================
 
 Runs 115 and 116 took the top RTL of commit 11cfa23 (unchanged since run 114) with run 114's
 partition views, so their boundary figures are estimates. Both start from run 114's floorplan and
@@ -45,10 +45,36 @@ and about 600 ps of logic), where five placement buffers of 11 to 12 fF loads sh
 free-page logic, spread with the rest of the band over its whole height, lies up to 100 um from the
 bitmap's pins.
 
-Next
-----
+Run 117: the free-page logic beside the bitmap
+----------------------------------------------
 
-The band spread now gives the free-page logic the part of the band beside the bitmap and the other
-cells the part south of it (``flow/viperfish_wbm/post_global_place.tcl``). No run has tried it
-yet. The next top run also needs the partitions' final views (the slice's second ECO of run 111,
-the engine's ECO of run 113); the top is not routed on the present RTL.
+The band spread gives the free-page logic the part of the band beside the bitmap and the other
+cells the part south of it (``flow/viperfish_wbm/post_global_place.tcl``)::
+
+  [INFO FLW-0959] band: 4444 cells, 500.6 um2 spread over 27.8 by 44.3 um from y 87.7 um
+  [INFO FLW-0959] band: 3627 cells, 537.6 um2 spread over 27.8 by 81.7 um from y 6.0 um
+
+Run 117 is the first run from synthesis since run 114 (commit d59d4fb's flow, RTL unchanged),
+at six threads. It took the slice's views of its second ECO of run 111, which signed off, and
+the engine's views of routed run 113 before its ECO, so the engine's boundary figures are still
+estimates.
+
+==============================  ===========  ===========  ===========  ===========
+figure                          run 114      run 115      run 116      run 117
+==============================  ===========  ===========  ===========  ===========
+setup at placement (SS)         +10.1 ps     +10.3 ps     +10.0 ps     +10.2 ps
+global route overflow           0            0            0            0
+wire at global route            612,216 um   616,847 um   606,826 um   608,332 um
+setup before the repair (SS)    --           -88.4 ps     --           -22.6 ps
+setup after the repair (SS)     -127.3 ps    -43.7 ps     -25.9 ps     +18.8 ps
+endpoints under 0 (SS)          --           79           65           0
+hold after the repair (FF)      --           +10.2 ps     +10.1 ps     +10.4 ps
+pins over the slew limit (SS)   --           --           31           31
+==============================  ===========  ===========  ===========  ===========
+
+The figures after the repair are those of ``scripts/grt_timing.tcl`` on the globally routed
+database. The repair's worst endpoint before it was the APB response register
+``u_apb_regs/part_rsp_rdata[29]`` (-22.6 ps), and the free-page summary reached -2.9 ps within ten
+passes. The 31 pins over the slew limit are all inputs of long-wire buffers, which
+the top's ECO repairs on the routed wires. With no overflow and setup met, run 117 went on to
+detailed routing.

@@ -850,6 +850,9 @@ append_env_var additional_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var additional_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var additional_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var additional_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# the markers are written every ECO_DRC_STEP passes as well, so that a route
+# that stalls shows where
+append_env_var additional_args ECO_DRC_STEP -drc_report_iter_step 1
 set route_args [concat [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze_eco.log] $additional_args -verbose 1]
 log_cmd detailed_route {*}$route_args

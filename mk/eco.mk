@@ -67,6 +67,8 @@ ECO_DRC_STEP ?= 5
 ECO_REROUTE_ALL ?= 1
 # nets of untouched pins at which the detailed route found no access (DRT-1231)
 ECO_UNROUTE_NETS ?=
+# endpoints whose input paths take SLVT buffers in the plan
+ECO_SLVT_PATHS ?=
 
 # The engine's ECO of run 113 lost its global route to congestion when every
 # wire was removed (GRT-0116), so the engine's ECO routes around the old
@@ -75,9 +77,12 @@ ECO_REROUTE_ALL_wbm_engine ?= 0
 ECO_SIZE_REGISTERS_wbm_engine ?= 1
 ECO_SETUP_BUFFERING_wbm_engine ?= 1
 # its detailed routes stopped on DRT-1231 at the D pin of a context register
-# of bank 2 and at the scan enable pin of a task register of bank 1, whose
-# nets are routed again
-ECO_UNROUTE_NETS_wbm_engine ?= net11498 net7577
+# of bank 2, at the scan enable pin of a task register of bank 1 and at the
+# scan input of a fill stage register of the crossbar, whose nets are routed
+# again
+ECO_UNROUTE_NETS_wbm_engine ?= net11498 net7577 u_xbar/g_fill_stage\\[1\\].u_stage/_101_
+# the task port's input paths (see ECO_SLVT_PATHS in flow/common/eco_route.tcl)
+ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
 # Its tree left 60 clock pins over 60 ps at TT: the memories' clock pins, at
 # the end of 40 to 60 um leaf wires from buffers among the clock gates above
 # them, and the leaf buffers on four nets of 13 to 26 loads at the west edge
@@ -125,7 +130,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_SPLIT_NETS='$(ECO_SPLIT_NETS)' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
-  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
+  ECO_SLVT_PATHS='$(or $(ECO_SLVT_PATHS_$(1)),$(ECO_SLVT_PATHS))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 

@@ -243,6 +243,49 @@ if { $::env(ECO_STAGE) eq "plan" } {
     -sequence $::env(ECO_SETUP_SEQUENCE) -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -skip_size_down -verbose
 
+  # Buffers on the paths into the endpoints of ECO_SLVT_PATHS take their SLVT
+  # twins. A BUFx2 of SLVT is 1.67 times slower at SS than at FF, one of RVT
+  # 1.90 (the Liberty tables at their second slew and load). The engine's task
+  # port registers are clocked up to 56 ps before the mean arrival at SS and
+  # 26 ps after it at FF (run 113's ECO at global route), so their inputs need
+  # about 40 ps of delay at FF and have about 106 ps at SS; each swap gives
+  # back setup at SS for little hold at FF, which the delay cells below fit.
+  set slvt_swaps 0
+  foreach pattern [expr { [info exists ::env(ECO_SLVT_PATHS)] ? $::env(ECO_SLVT_PATHS) : "" }] {
+    set endpoints [get_pins -quiet -hierarchical $pattern]
+    if { [llength $endpoints] == 0 } {
+      utl::error FLW 979 "eco: no endpoint matches $pattern"
+    }
+    foreach endpoint $endpoints {
+      set pin $endpoint
+      for { set depth 0 } { $depth < 8 } { incr depth } {
+        set net [get_nets -quiet -of_objects $pin]
+        if { $net eq "" } {
+          break
+        }
+        set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+        if { [llength $driver] != 1 } {
+          break
+        }
+        set cell [get_cells -of_objects $driver]
+        set inst [sta::sta_to_db_inst $cell]
+        if { ![regexp {^((BUF|HB)[A-Za-z0-9]+)_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> base family vt] } {
+          break
+        }
+        if { $vt ne "SL" } {
+          set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+          if { $twin eq "NULL" || ![same_footprint [$twin getName] [$inst getMaster]] } {
+            break
+          }
+          $inst swapMaster $twin
+          incr slvt_swaps
+        }
+        set pin [get_pins -of_objects $cell -filter "direction==input"]
+      }
+    }
+  }
+  utl::info FLW 979 "eco: $slvt_swaps buffers on the paths of ECO_SLVT_PATHS swapped to SLVT"
+
   # the plan: every cell whose master changed, with its new master
   set file [open $swaps_file w]
   foreach inst [$block getInsts] {

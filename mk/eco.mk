@@ -69,6 +69,8 @@ ECO_REROUTE_ALL ?= 1
 ECO_UNROUTE_NETS ?=
 # endpoints whose input paths take SLVT buffers in the plan
 ECO_SLVT_PATHS ?=
+# boxes (llx lly urx ury, um) whose nets are all routed again
+ECO_UNROUTE_BOXES ?=
 
 # The engine's ECO of run 113 lost its global route to congestion when every
 # wire was removed (GRT-0116), so the engine's ECO routes around the old
@@ -83,6 +85,11 @@ ECO_SETUP_BUFFERING_wbm_engine ?= 1
 ECO_UNROUTE_NETS_wbm_engine ?= net11498 net7577 u_xbar/g_fill_stage\\[1\\].u_stage/_101_
 # the task port's input paths (see ECO_SLVT_PATHS in flow/common/eco_route.tcl)
 ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
+# Its route around the old wires kept 3,346 of 3,549 violations after its
+# third pass at the west edge, among the port registers, the clock-split
+# buffers and the new hold cells (x 0-20 um, y 0-40 um), so every net with a
+# pin there is routed again.
+ECO_UNROUTE_BOXES_wbm_engine ?= 0 0 24 44
 # Its tree left 60 clock pins over 60 ps at TT: the memories' clock pins, at
 # the end of 40 to 60 um leaf wires from buffers among the clock gates above
 # them, and the leaf buffers on four nets of 13 to 26 loads at the west edge
@@ -105,7 +112,10 @@ ECO_REROUTE_ALL_viperfish_wbm ?= 0
 ECO_MARKERS_viperfish_wbm ?= 1
 ECO_MARKER_HALO ?= 1.0
 ECO_MARKER_MOVE ?= 0.54
-eco_markers = $(if $(filter 1,$(ECO_MARKERS_$(1))),$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$(ECO_FROM)/5_route_drc.rpt)
+# ECO_MARKER_FILE names another report of route markers, such as a pass of an
+# earlier ECO's route (ECO_DRC_STEP)
+ECO_MARKER_FILE ?=
+eco_markers = $(or $(ECO_MARKER_FILE),$(if $(filter 1,$(ECO_MARKERS_$(1))),$(FLOW_BUILD)/$(1)/reports/asap7/$(1)/$(ECO_FROM)/5_route_drc.rpt))
 
 # the top is timed with the partitions' views of the same corner
 eco_view_WC = slow
@@ -131,7 +141,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
   ECO_SLVT_PATHS='$(or $(ECO_SLVT_PATHS_$(1)),$(ECO_SLVT_PATHS))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
-  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' \
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' ECO_UNROUTE_BOXES='$(or $(ECO_UNROUTE_BOXES_$(1)),$(ECO_UNROUTE_BOXES))' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \

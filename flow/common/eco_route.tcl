@@ -838,6 +838,38 @@ foreach name $unroute_names {
   utl::info FLW 997 "eco: $name unrouted by name"
 }
 
+# Every signal net with a pin inside one of the boxes of ECO_UNROUTE_BOXES
+# (llx lly urx ury in um, four numbers a box) is routed again. Run 113's ECO
+# put its clock-split buffers, hold buffers and delay cells among the port
+# registers at the engine's west edge, and the route around the old wires
+# kept 3,346 of its 3,549 violations after its third pass within x 0-20 um,
+# y 0-40 um.
+set box_nets 0
+set box_values [expr { [info exists ::env(ECO_UNROUTE_BOXES)] ? $::env(ECO_UNROUTE_BOXES) : "" }]
+if { [llength $box_values] % 4 != 0 } {
+  utl::error FLW 978 "eco: ECO_UNROUTE_BOXES holds [llength $box_values] numbers, not four a box"
+}
+foreach { llx lly urx ury } $box_values {
+  set llx [expr { round($llx * $dbu) }]
+  set lly [expr { round($lly * $dbu) }]
+  set urx [expr { round($urx * $dbu) }]
+  set ury [expr { round($ury * $dbu) }]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in { POWER GROUND } } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if { $found && $x >= $llx && $x <= $urx && $y >= $lly && $y <= $ury } {
+        odb::dbWire_destroy [$net getWire]
+        incr box_nets
+        break
+      }
+    }
+  }
+}
+utl::info FLW 977 "eco: $box_nets nets with a pin in ECO_UNROUTE_BOXES unrouted"
+
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 log_cmd write_db $::env(RESULTS_DIR)/6_eco_grt.odb

@@ -18,7 +18,9 @@ proc route_repair_markers { report } {
     if { [regexp {^violation type: (.*)$} $line -> kind] } {
       set nets {}
     } elseif { [regexp {^srcs: (.*)$} $line -> sources] } {
-      foreach source $sources {
+      # split on blanks, not as a Tcl list, which would drop the escapes of
+      # bracketed net names (u_port0/fill_in\[2\])
+      foreach source [regexp -all -inline {\S+} $sources] {
         if { [regexp {^net:(.+)$} $source -> name] } {
           lappend nets $name
         }

@@ -11,9 +11,10 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 
 ![top level placed, west to east: top region, two slices, engine, two slices](runs/viperfish_wbm.png)
 
-The picture is the placed top of run 114 in `runs/runs.rst` (present RTL, partitions as views,
-1056 um outline), with the top region's logic in its band at the west end, spread over the band's
-whole height, and the cfg stages and repeaters in the channels. `runs/wbm_slice_routed.png` shows
+The picture is the placed top of run 117 in `runs/runs.rst` (present RTL, partitions as views,
+1056 um outline): at the west end the R2T generator in the rows between the session table and the
+bitmap, the free-page logic beside the bitmap and the rest of the top region's logic south of it,
+and the cfg stages and repeaters in the channels. `runs/wbm_slice_routed.png` shows
 the slice's routed second ECO of run 111, and `runs/viperfish_wbm_routed.png` the GDS of run 102,
 the routed top of the former RTL.
 
@@ -26,9 +27,9 @@ measured each figure, and the last figure of the former RTL beside it.
 
 | target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (the ECO plan's reading); top: the repair after global routing stopped at -25.9 ps on the free-page summary with the R2T generator drawn between its memories (run 116, `runs/top_generator_box.rst`; run 114: -127.3 ps in the generator) | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
-| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -41.2 ps before its ECO (run 113); top not routed | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
-| detailed route | slice with no violation (run 111, both ECOs); engine with one violation before its ECO (run 113); top not routed | every level with no violation (runs 105, 109, 102) |
+| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (the ECO plan's reading); top: the repair after global routing met setup with +18.8 ps, the R2T generator drawn between its memories and the free-page logic beside the bitmap (run 117, `runs/top_generator_box.rst`; run 116: -25.9 ps), not yet detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -41.2 ps before its ECO (run 113); top not routed (+10.4 ps after its global route, run 117) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
+| detailed route | slice with no violation (run 111, both ECOs); engine with one violation before its ECO (run 113), whose ECO route has not converged (`runs/engine_eco_route.rst`); top not routed (run 117's route unfinished at landing) | every level with no violation (runs 105, 109, 102) |
 | clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 125.9 ps before its ECO (run 113) | top 70.5 ps (run 102) |
 | flat timing, every slice placement | not run | setup -502.4 ps at SS on the outer slices' lookup paths on the routed levels (commit 5cc564d, `runs/flat_boundary.rst`); worst boundary group -16.3 ps at run 108's global route |
 | registers across a boundary within 30 ps | not run | 29 to 63 ps at run 108's global route (`runs/top_channels.rst`) |
@@ -154,32 +155,30 @@ full, the tag compare at eight banks, the EVENT word at two and eight banks, rin
 the address space, the zero-length Data-Out at 16 MiB, the protocol event behind a bad header
 digest, the bank's unused cycles, `scan_en` timed in shift mode at every level, sign-off's pending
 rows keyed to single items, and the corrections of the specification, interface and integration
-notes. The generator's new event handling was reviewed again (Design review, G1 to G5).
+notes. The generator's new event handling was reviewed again (Design review, G1 to G5). The
+slice of the present RTL passes a whole `signoff run` (SIGNOFF PASS on the second ECO of run 111,
+with its record renewed in `runs/signoff.csv`), and its four scan chains shift intact.
 
 Open, in the order they will be worked:
 
-- The top (`runs/top_events_first.rst`). Run 114 is the only layout of the present top RTL. Its
-  global placement diverged at an overflow of 0.50 and was stopped there, and the R2T generator's
-  cells spread over the whole height of the top region's band. The repair after global routing
-  stopped at -127.3 ps in the generator. The next run keeps the generator together in its band
-  before it is routed, then takes the partitions' final views, the top's ECO and a whole
-  `signoff run`, with the margin rows' supply and the clock slew of the former run 102.
-- Engine (`runs/engine_completion_count.rst`). Run 113 routed the engine of the present RTL with
-  the completion count in the context word; run 112, with the count in registers, did not route.
-  Before its ECO it read -23.7 ps at SS, -41.2 ps at FF and 60 clock-tree pins over 60 ps at TT.
-  Its ECO, around the old wires with register sizing and setup buffering, was in its detailed
-  route at landing, and its whole `signoff run` and its views for the top follow.
-- Slice (`runs/slice_gated_clock.rst`). Run 111's second ECO splits a gated clock net that the
-  tree left unbuffered and five nets of up to 121 loads. Its whole `signoff run` had passed lock,
-  design, bench, coverage, placement, size, structure, crossings, equiv, LVS, grid, routing,
-  macros, parasitics, corners, slack, clocks, electrical, IR, power, SDC, constrained and
-  exceptions at landing, and was still running DRC, antenna, rtl, gatesim, mutants and the
-  project checks (frozen, rebuilt, levels, goals, faults, record). `runs/signoff.csv` still
-  holds the former RTL's figures, so the record item is expected to miss until a run with
-  `--record`.
+- Engine (`runs/engine_eco_route.rst`). Run 113 routed the engine of the present RTL with one route
+  violation; before its ECO it read -23.7 ps at SS, -41.2 ps at FF and 60 clock-tree pins over
+  60 ps at TT. Its ECO (clock splits, memory clock buffers, hold repair to 10 ps, SLVT buffers on
+  the task port's input paths and fitted delay cells) met every endpoint at its global route
+  except 11 task-port setup and 8 hold misses of up to 10.7 ps, which the SLVT swaps then
+  opened. Its detailed route around the old wires has not converged: the violations stay at the
+  engine's west edge, among the port registers and the new clock buffers. No whole `signoff run`
+  of the engine has passed on the present RTL, and its views for the top are those of run 113
+  before its ECO.
+- The top (`runs/top_generator_box.rst`). Run 117, with the free-page logic in the rows beside the
+  bitmap, met setup after its global route (+18.8 ps at SS, hold +10.4 ps at FF, no overflow). Its
+  detailed route ran for over two and a half hours at this landing, with 14,929 violations after
+  its sixth pass, and did not finish. The top then needs the engine's final views, its ECO, a
+  whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
 - A connection reset applied between two beats of one segment may leave the slice's live
   delineation state of that connection in place. This was found by reading the RTL and is not
   tested.
+- No run measures the rate of short tasks.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

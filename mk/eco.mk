@@ -86,10 +86,12 @@ ECO_UNROUTE_NETS_wbm_engine ?= net11498 net7577 u_xbar/g_fill_stage\\[1\\].u_sta
 # the task port's input paths (see ECO_SLVT_PATHS in flow/common/eco_route.tcl)
 ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
 # Its route around the old wires kept 3,346 of 3,549 violations after its
-# third pass at the west edge, among the port registers, the clock-split
-# buffers and the new hold cells (x 0-20 um, y 0-40 um), so every net with a
-# pin there is routed again.
-ECO_UNROUTE_BOXES_wbm_engine ?= 0 0 24 44
+# third pass at the west edge (x 0-20 um, y 0-40 um), among the port
+# registers and the clock-split buffers. Routing again every net with a pin
+# in x 0-24 um, y 0-44 um (3,067 nets), or every net of those markers (1,449),
+# left the incremental global route running for over 20 minutes, where 657
+# nets took 26 s, and both runs were stopped there (runs/engine_eco_route.rst),
+# so the engine gives no box here.
 # Its tree left 60 clock pins over 60 ps at TT: the memories' clock pins, at
 # the end of 40 to 60 um leaf wires from buffers among the clock gates above
 # them, and the leaf buffers on four nets of 13 to 26 loads at the west edge

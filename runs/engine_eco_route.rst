@@ -61,5 +61,32 @@ fourth pass, when it was stopped). The markers of its third pass (``ECO_DRC_STEP
 pass) lie at the engine's west edge: 2,203 of the 3,549 in x 0-20 um, y 20-40 um and 1,143 in
 x 0-20 um, y 0-20 um, 1,602 shorts and 1,185 end-of-line keep-outs, 2,087 of them on M2. That is
 where the port registers stand at their pins, and where the split of ``clknet_5_0_0_clk`` put its
-six BUFx12 (x 3.5-5.6 um, y 10.8-37.7 um). Every net with a pin in x 0-24 um, y 0-44 um is now
-routed again (``ECO_UNROUTE_BOXES``, 3,067 nets).
+six BUFx12 (x 3.5-5.6 um, y 10.8-37.7 um). Two ways of routing that area again from the same repair were tried:
+
+- every net with a pin in x 0-24 um, y 0-44 um (``ECO_UNROUTE_BOXES``, 3,067 nets);
+- every signal net of the 3,549 markers of that third pass (``ECO_MARKER_FILE``, 1,449 nets), with
+  the 60 cells beside supply markers moved by 0.54 um along their rows.
+
+In both the incremental global route (``global_route -end_incremental``) ran for over 20 minutes
+on one thread, the second with GRT-0273 (the non-default rule of ``clknet_1_0_0_clk`` dropped to
+reduce congestion), where the 657 nets of the plain ECO had taken 26 s. Both were stopped there.
+Neither the route around the old wires nor a new route of that area got through in these runs, so
+the engine's next step is a new run from its placement with what the ECO found in the flow itself: the clock nets split and
+the memory clock pins buffered at the tree, SLVT buffers on the task port's input paths, and room
+for them at the west edge, then a detailed route of the whole block. Run 113's ECO has no routed
+database, and the engine has no whole ``signoff run`` on the present RTL.
+
+Runs, all on run 113's routed database at eight threads:
+
+================================  ==========  ==============  =========================================
+ECO                               hold cells  fit left        detailed route
+================================  ==========  ==============  =========================================
+margin 15 ps                      1,344       14 (-13.4 ps)   2,806 after 7 passes, stopped
+margin 10 ps                      472         14 (-13.4 ps)   3,509 after 2 passes, DRT-1231 in the 3rd
+margin 10 ps, SLVT task paths     548         0               3,318 at 90% of its 4th pass, stopped
+the same, west-edge box           548         0               stopped in the incremental global route
+the same, marker nets             548         0               stopped in the incremental global route
+================================  ==========  ==============  =========================================
+
+The hold cells are those of ``repair_timing -hold`` (RSZ-0032); the fit added 94, 94 and 87
+delay cells.

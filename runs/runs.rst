@@ -129,10 +129,11 @@ run  level          RTL                           stage reached               WN
 111  wbm_slice      8b2b44c, clock and net split  second ECO, sign-off        +5.2         0         +1.9       0         --     --          slice_gated_clock
 112  wbm_engine     bf8a96c, count registers      global route stopped        --           --        --         >2,000    --     --          engine_completion_count
 113  wbm_engine     b633cb8, count in context     routed, no ECO              -23.7        --        -41.2      0         1      --          engine_completion_count
+113  wbm_engine     b633cb8, ECO, SLVT task in    ECO route stopped           --           --        --         --        --     --          engine_eco_route
 114  viperfish_wbm  11cfa23, new generator        global route and repair     -127.3       -3,675    --         0         --     --          top_events_first
-115  viperfish_wbm  11cfa23, generator rows        global route and repair     -43.7        -1,476    +10.2      0         --     --          top_generator_box
-116  viperfish_wbm  11cfa23, buffer chains drawn    global route and repair     -25.9        -1,104    +10.1      0         --     --          top_generator_box
-117  viperfish_wbm  11cfa23, free pages by bitmap   global route and repair     +18.8        0         +10.4      0         --     --          top_generator_box
+115  viperfish_wbm  11cfa23, generator rows       global route and repair     -43.7        -1,476    +10.2      0         --     --          top_generator_box
+116  viperfish_wbm  11cfa23, buffer chains drawn  global route and repair     -25.9        -1,104    +10.1      0         --     --          top_generator_box
+117  viperfish_wbm  11cfa23, free-page band       global route and repair     +18.8        0         +10.4      0         --     --          top_generator_box
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,

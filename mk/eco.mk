@@ -92,13 +92,12 @@ ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
 # left the incremental global route running for over 20 minutes, where 657
 # nets took 26 s, and both runs were stopped there (runs/engine_eco_route.rst),
 # so the engine gives no box here.
-# Its tree left 60 clock pins over 60 ps at TT: the memories' clock pins, at
-# the end of 40 to 60 um leaf wires from buffers among the clock gates above
-# them, and the leaf buffers on four nets of 13 to 26 loads at the west edge
-# and in bank 1, driven by one BUFx8 each (up to 125.9 ps).
-ECO_CLOCK_SINKS_wbm_engine ?= $(foreach bank,0 1 2 3,$(foreach memory,page_map fill,g_bank\\[$(bank)\\].u_bank/u_$(memory)/u_macro/clk)) \
-  g_bank\\[0\\].u_bank/u_context/u_macro/clk
-ECO_CLOCK_NETS_wbm_engine ?= clknet_5_0_0_clk clknet_5_2_0_clk clknet_5_3_0_clk clknet_5_10_0_clk
+# The ECO's own reading put 60 clock-tree pins of run 113 over 60 ps at TT, up
+# to 125.9 ps at leaf-buffer inputs, but sign-off's clocks item passes on run
+# 113 before any ECO (clock-pin slew 40.3 ps at TT, port skew 49.9 ps), so the
+# engine's ECO leaves its tree alone. Splitting the four nets of 13 to 26 leaf
+# buffers had put six BUFx12 among the port registers at the west edge, where
+# the ECO's routes did not converge (runs/engine_eco_route.rst).
 # Hold repair left 122 endpoints under its margin, worst -13.4 ps at FF on the
 # task port's inputs, where no buffer fits beside the setup margin of 10 ps
 # (run 113). Each gets the delay cell that brings its hold to 0 ps and leaves

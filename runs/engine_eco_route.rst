@@ -90,3 +90,28 @@ the same, marker nets             548         0               stopped in the inc
 
 The hold cells are those of ``repair_timing -hold`` (RSZ-0032); the fit added 94, 94 and 87
 delay cells.
+
+Sign-off's reading of run 113
+-----------------------------
+
+``signoff run`` of the structure, parasitics, corners, slack, clocks, electrical and routing
+items on run 113's routed database (a copy of ``signoff/wbm_engine.toml`` pointed at the base
+variant, not kept in the tree; 9 min at four jobs) gives:
+
+==============================  ==============================================================
+item                            run 113, before its ECO
+==============================  ==============================================================
+setup at SS                     -23.7 ps, 29 endpoints, worst at a hand-off queue gate enable
+output setup at SS              -3.6 ps at ``tp_rsp_data[7]``
+hold at FF                      -40.7 ps, 162 endpoints, worst ``tp_page[9]`` to ``task_in[10]``
+slew                            2 pins at SS (323.1 ps) and 9 at FF (321.9 ps) over 320 ps
+port buffers                    ``scan_out[0]`` to ``scan_out[3]`` without one
+routing                         one M3 spacing violation beside the context memory of bank 1
+clocks                          passes: clock-pin slew 40.3 ps at TT, port skew 49.9 ps
+structure, parasitics, corners  pass
+==============================  ==============================================================
+
+So the clock-tree pins over 60 ps that the ECO's own reading counted (leaf-buffer inputs among
+them) do not fail sign-off, and the engine's ECO no longer splits clock nets or buffers the
+memories' clock pins. That takes the six BUFx12 out of the west edge and a buffer stage out of
+the task port registers' clock.

@@ -27,10 +27,10 @@ measured each figure, and the last figure of the former RTL beside it.
 
 | target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (the ECO plan's reading); top: the repair after global routing met setup with +18.8 ps, the R2T generator drawn between its memories and the free-page logic beside the bitmap (run 117, `runs/top_generator_box.rst`; run 116: -25.9 ps), not yet detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
-| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -41.2 ps before its ECO (run 113); top not routed (+10.4 ps after its global route, run 117) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
+| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (sign-off's timing items); top: the repair after global routing met setup with +18.8 ps, the R2T generator drawn between its memories and the free-page logic beside the bitmap (run 117, `runs/top_generator_box.rst`; run 116: -25.9 ps), not yet detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -40.7 ps before its ECO (run 113, sign-off's timing items); top not routed (+10.4 ps after its global route, run 117) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
 | detailed route | slice with no violation (run 111, both ECOs); engine with one violation before its ECO (run 113), whose ECO route has not converged (`runs/engine_eco_route.rst`); top not routed (run 117's route unfinished at landing) | every level with no violation (runs 105, 109, 102) |
-| clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 125.9 ps before its ECO (run 113) | top 70.5 ps (run 102) |
+| clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 40.3 ps before its ECO (run 113, sign-off's clocks item passes) | top 70.5 ps (run 102) |
 | flat timing, every slice placement | not run | setup -502.4 ps at SS on the outer slices' lookup paths on the routed levels (commit 5cc564d, `runs/flat_boundary.rst`); worst boundary group -16.3 ps at run 108's global route |
 | registers across a boundary within 30 ps | not run | 29 to 63 ps at run 108's global route (`runs/top_channels.rst`) |
 | slice accepts one beat a cycle | 0.9985 beats a cycle, least of four slices, over 16,000 cycles of sustained writes with R2Ts planned in the window (goal 0.99) | 0.5764 in the same window; the former figure 0.9967 was measured on data solicited before its window |
@@ -162,14 +162,17 @@ with its record renewed in `runs/signoff.csv`), and its four scan chains shift i
 Open, in the order they will be worked:
 
 - Engine (`runs/engine_eco_route.rst`). Run 113 routed the engine of the present RTL with one route
-  violation; before its ECO it read -23.7 ps at SS, -41.2 ps at FF and 60 clock-tree pins over
-  60 ps at TT. Its ECO (clock splits, memory clock buffers, hold repair to 10 ps, SLVT buffers on
-  the task port's input paths and fitted delay cells) met every endpoint at its global route
-  except 11 task-port setup and 8 hold misses of up to 10.7 ps, which the SLVT swaps then
-  opened. Its detailed route around the old wires has not converged: the violations stay at the
-  engine's west edge, among the port registers and the new clock buffers. No whole `signoff run`
-  of the engine has passed on the present RTL, and its views for the top are those of run 113
-  before its ECO.
+  violation. Sign-off's timing items on it read -23.7 ps of setup at SS, -40.7 ps of hold at FF
+  (the task port's inputs), 2 and 9 pins a few ps over the slew limit, four scan outputs without
+  a buffer and that one violation; its clocks item passes. Its ECO met every endpoint at its
+  global route except the task port's inputs, whose window between hold at FF and setup at SS
+  SLVT buffers and fitted delay cells then closed on estimates, but the ECO's detailed route
+  around the old wires did not converge: its violations stayed at the west edge, among the port
+  registers and the buffers of a clock-net split that sign-off does not need. An ECO without the
+  clock changes was in its detailed route at this landing. The task port's registers are clocked
+  after the mean arrival at FF and before it at SS through a long leaf wire, which the engine's
+  next clock tree has to shorten. No whole `signoff run` of the engine has passed on the present
+  RTL, and its views for the top are those of run 113 before its ECO.
 - The top (`runs/top_generator_box.rst`). Run 117, with the free-page logic in the rows beside the
   bitmap, met setup after its global route (+18.8 ps at SS, hold +10.4 ps at FF, no overflow). Its
   detailed route ran for over two and a half hours at this landing, with 14,929 violations after

@@ -97,7 +97,9 @@ ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
 # 113 before any ECO (clock-pin slew 40.3 ps at TT, port skew 49.9 ps), so the
 # engine's ECO leaves its tree alone. Splitting the four nets of 13 to 26 leaf
 # buffers had put six BUFx12 among the port registers at the west edge, where
-# the ECO's routes did not converge (runs/engine_eco_route.rst).
+# the ECO's routes did not converge, and without them the task port's hold
+# window closes (97 inputs left by the fit); none of these ECOs routed
+# (runs/engine_eco_route.rst).
 # Hold repair left 122 endpoints under its margin, worst -13.4 ps at FF on the
 # task port's inputs, where no buffer fits beside the setup margin of 10 ps
 # (run 113). Each gets the delay cell that brings its hold to 0 ps and leaves

@@ -115,3 +115,25 @@ So the clock-tree pins over 60 ps that the ECO's own reading counted (leaf-buffe
 them) do not fail sign-off, and the engine's ECO no longer splits clock nets or buffers the
 memories' clock pins. That takes the six BUFx12 out of the west edge and a buffer stage out of
 the task port registers' clock.
+
+The ECO without the clock changes (hold margin 10 ps, SLVT task paths) inserted 531 hold buffers
+and fitted 132 delay cells, but left 97 task-port inputs under 0 ps of hold (-35.9 ps at
+``task_in_valid`` before the fit). The split had put the registers under the four split nets a buffer
+stage later, and with it the mean arrival that the task port's budget counts from: 195.8 ps at FF at
+that ECO's global route, against 179.9 ps on run 113. Without it the task port's window closes
+again. Its detailed route fell from 12,708 to
+6,480 violations and stopped in its third pass on DRT-1231 at the scan input of
+``g_bank[0].u_bank/write_data[62]``.
+
+================================  ==========  ==============  =========================================
+ECO                               hold cells  fit left        detailed route
+================================  ==========  ==============  =========================================
+no clock changes, SLVT paths      531         97              6,480 after 2 passes, DRT-1231 in the 3rd
+================================  ==========  ==============  =========================================
+
+None of these ECOs routed. The task port's registers sit at the end of a long leaf wire at the
+west edge (run 113's tree), which places them after the mean arrival at FF and before it at SS;
+the record of runs 109 and 110 (``runs/engine_port_clocks.rst``) came to the same limit with a
+feed of their own. The engine's next run builds its tree with short wires to the west edge and
+takes the SLVT task paths from its placement on.
+

@@ -169,7 +169,7 @@ Open, in the order they will be worked:
   SLVT buffers and fitted delay cells then closed on estimates, but the ECO's detailed route
   around the old wires did not converge: its violations stayed at the west edge, among the port
   registers and the buffers of a clock-net split that sign-off does not need. An ECO without the
-  clock changes was in its detailed route at this landing. The task port's registers are clocked
+  clock changes left 97 task-port inputs under 0 ps of hold and stopped on DRT-1231 too. The task port's registers are clocked
   after the mean arrival at FF and before it at SS through a long leaf wire, which the engine's
   next clock tree has to shorten. No whole `signoff run` of the engine has passed on the present
   RTL, and its views for the top are those of run 113 before its ECO.

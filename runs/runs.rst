@@ -133,7 +133,7 @@ run  level          RTL                           stage reached               WN
 114  viperfish_wbm  11cfa23, new generator        global route and repair     -127.3       -3,675    --         0         --     --          top_events_first
 115  viperfish_wbm  11cfa23, generator rows       global route and repair     -43.7        -1,476    +10.2      0         --     --          top_generator_box
 116  viperfish_wbm  11cfa23, buffer chains drawn  global route and repair     -25.9        -1,104    +10.1      0         --     --          top_generator_box
-117  viperfish_wbm  11cfa23, free-page band       global route and repair     +18.8        0         +10.4      0         --     --          top_generator_box
+117  viperfish_wbm  11cfa23, free-page band       route did not converge      +18.8        0         +10.4      0         13981  --          top_generator_box
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -220,3 +220,7 @@ connection reset and the other mends). The figures of run 111 are the project's 
 ECO's own extraction, and those of run 113 the ECO plan's reading of the routed database, before
 its ECO. Run 112's router still overflowed over 2,000 gcells in its second round of extra
 iterations when it was stopped. Run 114 stopped in the repair after its global route.
+
+Run 117's timing figures are those of its global route, and its DRC column the violations after
+the eighth pass of its detailed route, which did not converge and has no database. The ECO row of
+run 113 stands for the six ECOs of ``runs/engine_eco_route.rst``, none of which routed.

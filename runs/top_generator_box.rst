@@ -78,3 +78,31 @@ database. The repair's worst endpoint before it was the APB response register
 passes. The 31 pins over the slew limit are all inputs of long-wire buffers, which
 the top's ECO repairs on the routed wires. With no overflow and setup met, run 117 went on to
 detailed routing.
+
+Run 117's detailed route
+------------------------
+
+The detailed route (six threads, beside the engine's ECOs) did not converge. Its passes left::
+
+  28,501  20,687  21,329  17,235  15,541  14,929  14,374  13,981 violations
+
+after about four hours, where run 96's second pass had left 6,238 (the former RTL). It was still running at this
+landing and has no routed database. The router's markers after its sixth pass
+(``5_route_drc.rpt-5.rpt``) lie in the top region: 12,404 of the 14,929 in x 0-40 um, y 40-100 um,
+around the generator's rows, and 2,498 in x 40-80 um, y 100-140 um, beside the bitmap; 6,639
+end-of-line keep-outs and 4,156 shorts, spread over M2 to M4, and the nets with most markers are
+the generator's. The cells in each part at global route:
+
+==========================================  =======  ==========  ===========
+part of the band                            cells    cell area   utilization
+==========================================  =======  ==========  ===========
+generator's rows, x 5.0-41.2, y 47.3-86.7   5,897    882 um2     62%
+beside the bitmap, x 41.2-69.0, y 87.7-132  4,808    615 um2     50%
+south of the bitmap, x 41.2-69.0, y 6-87.7  4,325    683 um2     30%
+==========================================  =======  ==========  ===========
+
+So the generator's rows are too full to route at 62%, and the part beside the bitmap at 50% is
+crowded too, while the part south of the bitmap has room. The next top run gives the generator
+more rows, such as part of the band south of the bitmap, at a utilization the router has cleared
+elsewhere on this design, and is judged by a detailed route's first passes as well as at global
+route.

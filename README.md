@@ -175,8 +175,9 @@ Open, in the order they will be worked:
   RTL, and its views for the top are those of run 113 before its ECO.
 - The top (`runs/top_generator_box.rst`). Run 117, with the free-page logic in the rows beside the
   bitmap, met setup after its global route (+18.8 ps at SS, hold +10.4 ps at FF, no overflow). Its
-  detailed route ran for over two and a half hours at this landing, with 14,929 violations after
-  its sixth pass, and did not finish. The top then needs the engine's final views, its ECO, a
+  detailed route did not converge: 13,981 violations after its eighth pass in about four hours,
+  12,404 of them (after the sixth) around the generator's rows, which it fills to 62%. The next top
+  run gives the generator more rows. The top then needs the engine's final views, its ECO, a
   whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
 - A connection reset applied between two beats of one segment may leave the slice's live

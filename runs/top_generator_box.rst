@@ -86,8 +86,8 @@ The detailed route (six threads, beside the engine's ECOs) did not converge. Its
 
   28,501  20,687  21,329  17,235  15,541  14,929  14,374  13,981 violations
 
-after about four hours, where run 96's second pass had left 6,238 (the former RTL). It was still running at this
-landing and has no routed database. The router's markers after its sixth pass
+after about four hours, where run 96's second pass had left 6,238 (the former RTL). It was stopped
+in its ninth pass and has no routed database. The router's markers after its sixth pass
 (``5_route_drc.rpt-5.rpt``) lie in the top region: 12,404 of the 14,929 in x 0-40 um, y 40-100 um,
 around the generator's rows, and 2,498 in x 40-80 um, y 100-140 um, beside the bitmap; 6,639
 end-of-line keep-outs and 4,156 shorts, spread over M2 to M4, and the nets with most markers are

@@ -164,21 +164,22 @@ Open, in the order they will be worked:
 - Engine (`runs/engine_eco_route.rst`). Run 113 routed the engine of the present RTL with one route
   violation. Sign-off's timing items on it read -23.7 ps of setup at SS, -40.7 ps of hold at FF
   (the task port's inputs), 2 and 9 pins a few ps over the slew limit, four scan outputs without
-  a buffer and that one violation; its clocks item passes. Its ECO met every endpoint at its
-  global route except the task port's inputs, whose window between hold at FF and setup at SS
-  SLVT buffers and fitted delay cells then closed on estimates, but the ECO's detailed route
-  around the old wires did not converge: its violations stayed at the west edge, among the port
-  registers and the buffers of a clock-net split that sign-off does not need. An ECO without the
-  clock changes left 97 task-port inputs under 0 ps of hold and stopped on DRT-1231 too. The task port's registers are clocked
-  after the mean arrival at FF and before it at SS through a long leaf wire, which the engine's
-  next clock tree has to shorten. No whole `signoff run` of the engine has passed on the present
-  RTL, and its views for the top are those of run 113 before its ECO.
+  a buffer and that one violation; its clocks item passes. None of the six ECOs tried on it
+  routed. With four clock nets split, SLVT buffers on the task port's input paths and fitted
+  delay cells, the ECO met every endpoint on estimates, but its detailed route around the old
+  wires stalled at the west edge, among the port registers and the split's buffers; without the
+  split, the task port's hold window closes again (97 inputs left). The task port's registers
+  hang on a long leaf wire at the west edge, which clocks them after the mean arrival at FF and
+  before it at SS, so the engine's next run shortens those wires in its clock tree. No whole
+  `signoff run` of the engine has passed on the present RTL, and its views for the top are those
+  of run 113 before its ECO.
 - The top (`runs/top_generator_box.rst`). Run 117, with the free-page logic in the rows beside the
   bitmap, met setup after its global route (+18.8 ps at SS, hold +10.4 ps at FF, no overflow). Its
-  detailed route did not converge: 13,981 violations after its eighth pass in about four hours,
-  12,404 of them (after the sixth) around the generator's rows, which it fills to 62%. The next top
-  run gives the generator more rows. The top then needs the engine's final views, its ECO, a
-  whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
+  detailed route did not converge (13,981 violations after eight passes, about four hours); after
+  its sixth pass 12,404 of its 14,929 markers lay around the R2T generator's rows, which the
+  generator fills to 62%. The next top run gives the generator more rows, and then needs the
+  engine's final views, its ECO, a whole `signoff run`, the margin rows' supply and the clock slew
+  of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
 - A connection reset applied between two beats of one segment may leave the slice's live
   delineation state of that connection in place. This was found by reading the RTL and is not

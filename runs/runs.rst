@@ -134,6 +134,7 @@ run  level          RTL                           stage reached               WN
 115  viperfish_wbm  11cfa23, generator rows       global route and repair     -43.7        -1,476    +10.2      0         --     --          top_generator_box
 116  viperfish_wbm  11cfa23, buffer chains drawn  global route and repair     -25.9        -1,104    +10.1      0         --     --          top_generator_box
 117  viperfish_wbm  11cfa23, free-page band       route did not converge      +18.8        0         +10.4      0         13981  --          top_generator_box
+118  viperfish_wbm  11cfa23, wider generator      global route and repair     +17.3        0         +10.1      0         --     --          top_generator_box
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,

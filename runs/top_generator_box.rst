@@ -1,4 +1,4 @@
-Top, the R2T generator kept between its memories (runs 115 to 117)
+Top, the R2T generator kept between its memories (runs 115 to 118)
 ===================================================================
 
 Runs 115 and 116 took the top RTL of commit 11cfa23 (unchanged since run 114) with run 114's
@@ -102,7 +102,34 @@ south of the bitmap, x 41.2-69.0, y 6-87.7  4,325    683 um2     30%
 ==========================================  =======  ==========  ===========
 
 So the generator's rows are too full to route at 62%, and the part beside the bitmap at 50% is
-crowded too, while the part south of the bitmap has room. The next top run gives the generator
-more rows, such as part of the band south of the bitmap, at a utilization the router has cleared
-elsewhere on this design, and is judged by a detailed route's first passes as well as at global
-route.
+crowded too, while the part south of the bitmap has room.
+
+Run 118: the generator's rows reach into the band
+-------------------------------------------------
+
+Run 118 starts from run 117's floorplan (eight threads) and gives the generator the band's first
+12 um of its rows as well (x 5.0-53.2 um). The band's other cells south of the bitmap go, by
+their share of area, to the rows south of the generator and to the band east of its part::
+
+  [INFO FLW-0940] u_r2t_gen: 6487 cells drawn into x 5.0-53.2 um, y 47.3-86.7 um
+  [INFO FLW-0959] band: 2456 cells, 347.1 um2 spread over 27.8 by 41.3 um from y 6.0 um
+  [INFO FLW-0959] band: 1183 cells, 192.4 um2 spread over 15.8 by 40.4 um from y 47.3 um
+
+==============================  ===========  ===========
+figure                          run 117      run 118
+==============================  ===========  ===========
+setup at placement (SS)         +10.2 ps     +12.5 ps
+global route overflow           0            0
+wire at global route            608,332 um   599,028 um
+setup before the repair (SS)    -22.6 ps     -20.4 ps
+setup after the repair (SS)     +18.8 ps     +17.3 ps
+hold after the repair (FF)      +10.4 ps     +10.1 ps
+generator's rows, utilization   62%          49%
+beside the bitmap               50%          49%
+south of the generator          --           35%
+east of the generator's part    --           44%
+==============================  ===========  ===========
+
+Run 118's figures after the repair are the repair's own last line (run 117's, those of
+``scripts/grt_timing.tcl``), and the utilizations are of the cells in each part at global route.
+Run 118 has no detailed route yet; it is the next one to route, judged by its first passes.

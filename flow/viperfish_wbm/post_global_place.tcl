@@ -72,10 +72,14 @@ foreach module { u_event_queue u_apb_regs u_rsp_top u_free_pages } {
 # that the repair after global routing stopped at -127.3 ps on its own paths
 # (run 114). It takes the rows between the session table and the bitmap,
 # beside both of its memories, each axis spread by rank in placed order.
+# Between x 5.0 and 41.2 um those rows held its logic at 62% of their area,
+# and run 117's detailed route left 12,404 of its 14,929 markers there after
+# six passes, so the generator also takes the band's first 12 um of those rows
+# (49% in run 118).
 set session_box [[lindex [memories_of fakeram_256x64] 0] getBBox]
 set bitmap_box [[lindex [memories_of fakeram7_64x256] 0] getBBox]
 set box_west [expr { round(($llx + 5.0) * $dbu) }]
-set box_east $west
+set box_east [expr { $west + round(12.0 * $dbu) }]
 set box_south [expr { [$session_box yMax] + round(1.0 * $dbu) }]
 set box_north [expr { [$bitmap_box yMin] - round(1.0 * $dbu) }]
 set by_x {}
@@ -186,7 +190,8 @@ utl::info FLW 960 "band: $followers top-level buffers drawn to the cells they co
 # the part beside the bitmap, whose read data it reduces to the summary in
 # one cycle: spread over the whole height with the rest, that path crossed
 # the band through five placement buffers (-25.9 ps at global route, run
-# 116). The other cells take the part south of the bitmap.
+# 116). The other cells take the part south of the bitmap, outside the
+# generator's rows.
 proc spread_band { cells south north west east } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set total 0.0
@@ -236,6 +241,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set item [list $y $x [expr { double([$master getWidth]) * [$master getHeight] }] $inst]
+  if { [string match u_r2t_gen/* [$inst getName]] } {
+    continue
+  }
   if { [string match u_free_pages/* [$inst getName]] } {
     lappend near_bitmap $item
   } else {
@@ -246,7 +254,29 @@ if { [llength $near_bitmap] == 0 || [llength $rest] == 0 } {
   utl::error FLW 958 "top placement: no free-page cell or no other cell in the band"
 }
 spread_band $near_bitmap $bitmap_south $north $west $east
-spread_band $rest $south $bitmap_south $west $east
+# The other cells share the band south of the bitmap with the generator's
+# part of it: the lowest of them by placed y, in the share of their area that
+# the rows south of the generator hold, go there, the rest east of the
+# generator's part, so that both parts have the same density.
+set lower_area [expr { double($east - $west) * ($box_south - $south) }]
+set upper_area [expr { double($east - $box_east) * ($bitmap_south - $box_south) }]
+set total 0.0
+foreach item $rest {
+  set total [expr { $total + [lindex $item 2] }]
+}
+set lower {}
+set upper {}
+set done 0.0
+foreach item [lsort -integer -index 0 $rest] {
+  if { $done < $total * $lower_area / ($lower_area + $upper_area) } {
+    lappend lower $item
+  } else {
+    lappend upper $item
+  }
+  set done [expr { $done + [lindex $item 2] }]
+}
+spread_band $lower $south $box_south $west $east
+spread_band $upper $box_south $bitmap_south $box_east $east
 
 # far-slice stages
 # the cfg, response and event stages of the eastern slices, and their reset

@@ -177,8 +177,9 @@ Open, in the order they will be worked:
   bitmap, met setup after its global route (+18.8 ps at SS, hold +10.4 ps at FF, no overflow). Its
   detailed route did not converge (13,981 violations after eight passes, about four hours); after
   its sixth pass 12,404 of its 14,929 markers lay around the R2T generator's rows, which the
-  generator fills to 62%. The next top run gives the generator more rows, and then needs the
-  engine's final views, its ECO, a whole `signoff run`, the margin rows' supply and the clock slew
+  generator fills to 62%. Run 118 gives the generator 12 um more of the band's rows (49%), and
+  its repair after global routing met setup with +17.3 ps; it is the next top run to route. The
+  top then needs the engine's final views, its ECO, a whole `signoff run`, the margin rows' supply and the clock slew
   of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
 - A connection reset applied between two beats of one segment may leave the slice's live

@@ -132,4 +132,9 @@ east of the generator's part    --           44%
 
 Run 118's figures after the repair are the repair's own last line (run 117's, those of
 ``scripts/grt_timing.tcl``), and the utilizations are of the cells in each part at global route.
-Run 118 has no detailed route yet; it is the next one to route, judged by its first passes.
+Run 118's detailed route (ten threads) left, after its first four passes::
+
+  23,282  14,799  14,162  10,036 violations
+
+against run 117's 28,501, 20,687, 21,329 and 17,235. It was still running at this landing and has
+no routed database, so whether it converges is open.

@@ -178,7 +178,8 @@ Open, in the order they will be worked:
   detailed route did not converge (13,981 violations after eight passes, about four hours); after
   its sixth pass 12,404 of its 14,929 markers lay around the R2T generator's rows, which the
   generator fills to 62%. Run 118 gives the generator 12 um more of the band's rows (49%), and
-  its repair after global routing met setup with +17.3 ps; it is the next top run to route. The
+  its repair after global routing met setup with +17.3 ps; its detailed route left 10,036
+  violations after four passes (run 117: 17,235) and was unfinished at this landing. The
   top then needs the engine's final views, its ECO, a whole `signoff run`, the margin rows' supply and the clock slew
   of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.

@@ -53,6 +53,10 @@ if { [env_var_equals CLOCK_CHANNELS 1] } {
   }
 }
 
+if { [info exists ::env(CLOCK_TREE_MAX_LOADS)] } {
+  source $::env(FLOW_ROOT)/common/tree_split.tcl
+}
+
 source $::env(FLOW_ROOT)/common/scan_leaf_order.tcl
 
 # port budgets follow the built tree, so the tree step's own repair is skipped

@@ -17,6 +17,11 @@ export POST_PDN_TCL = $(FLOW_ROOT)/wbm_engine/post_pdn.tcl
 # each memory hangs on the leaf nearest its clock pin (clock_channels.tcl)
 export CLOCK_CHANNELS = 1
 
+# the port registers at the west edge had 26 leaf buffers on one BUFx8 of the
+# tree, which clocked them late at FF and early at SS against the mean arrival
+# that the port budgets count from (tree_split.tcl)
+export CLOCK_TREE_MAX_LOADS = 20
+
 # the side ports' band above the south edge (pins.tcl, post_pdn.tcl)
 export PORT_BAND = 43.0
 

@@ -631,6 +631,96 @@ if { [env_var_equals ECO_SLEW_SPLIT 1] } {
   utl::info FLW 953 "eco: $slew_buffers slew nets buffered halfway, [llength $slew_reroutes] routed again: $slew_reroutes"
 }
 
+# Inputs whose window between hold at FF and setup at SS is narrower than a
+# buffer's delay range: the repair stops there (RSZ-0064). Each such endpoint
+# under 0 ps of hold gets the first of ECO_HOLD_FIT_CELLS, in order of delay,
+# that brings its hold to 0 and leaves ECO_HOLD_SETUP_MARGIN of setup. Where
+# none does, it keeps the first, whose delay costs the least setup at SS for
+# its hold at FF (BUFx2 of SLVT 1.74 times, of RVT 2.10 at run 119's task
+# port), and up to three more follow behind it.
+# ECO_HOLD_FIT_SETUP_MARGIN, where given, takes the place of that margin here.
+set ::fit_cells 0
+proc endpoint_slack { name side } {
+  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay $side] 0]
+  return [get_property $path slack]
+}
+proc fit_hold_cells { names } {
+  set setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]
+  if { [env_var_exists_and_non_empty ECO_HOLD_FIT_SETUP_MARGIN] } {
+    set setup_floor $::env(ECO_HOLD_FIT_SETUP_MARGIN)
+  }
+  set unfitted {}
+  foreach name $names {
+    set done 0
+    for { set stage 0 } { $stage < 4 && !$done } { incr stage } {
+      set buffer_name eco_fit_$::fit_cells
+      insert_buffer -buffer_cell [lindex $::env(ECO_HOLD_FIT_CELLS) 0] -load_pins [get_pins $name] \
+        -buffer_name $buffer_name
+      # the buffer is the new driver of the endpoint's net, whatever name it took
+      set buffer_name [get_full_name [get_cells -of_objects \
+        [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]]]
+      set kept ""
+      foreach cell $::env(ECO_HOLD_FIT_CELLS) {
+        replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$cell] 0]
+        set hold [endpoint_slack $name min]
+        set setup [endpoint_slack $name max]
+        if { $setup < $setup_floor } {
+          break
+        }
+        if { $hold >= 0.0 } {
+          set kept $cell
+          set done 1
+          break
+        }
+        if { $kept eq "" } {
+          set kept $cell
+        }
+      }
+      # timing names escape brackets that database names keep, so the cell
+      # and pin are found through the timer
+      if { $kept eq "" } {
+        set inst [sta::sta_to_db_inst [get_cells $buffer_name]]
+        set input_net [[$inst findITerm A] getNet]
+        set output_net [[$inst findITerm Y] getNet]
+        set sink [sta::sta_to_db_pin [get_pins $name]]
+        $sink disconnect
+        $sink connect $input_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output_net
+        break
+      }
+      replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$kept] 0]
+      incr ::fit_cells
+    }
+    if { !$done } {
+      lappend unfitted $name
+    }
+  }
+  return $unfitted
+}
+proc hold_misses { pins } {
+  set names {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 \
+    {*}[expr { [llength $pins] ? [list -to $pins] : {} }]] {
+    lappend names [get_full_name [get_property $path endpoint]]
+  }
+  return $names
+}
+
+# The endpoints of ECO_SLVT_PATHS get their cells ahead of the repair. Run
+# 119's task port inputs had 10 to 30 ps of setup at SS beyond what their hold
+# at FF needed, but the repair's own buffers (RVT, about twice as slow at SS)
+# took that setup first and left 30 of them for the fit with nothing to spend.
+if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] && [env_var_exists_and_non_empty ECO_SLVT_PATHS] } {
+  set window_pins {}
+  foreach pattern $::env(ECO_SLVT_PATHS) {
+    lappend window_pins {*}[get_pins -hierarchical $pattern]
+  }
+  set names [hold_misses $window_pins]
+  set unfitted [fit_hold_cells $names]
+  utl::info FLW 935 "eco: $::fit_cells delay cells fitted ahead of the repair at [llength $names] endpoints of ECO_SLVT_PATHS, [llength $unfitted] left: $unfitted"
+}
+
 # hold only where it misses. At the flow's margin of 10 ps, hold repair put 83
 # buffers into run 52, each judged on its placement estimate. A level may give
 # ECO_HOLD_SETUP_MARGIN, the setup slack that hold repair must leave on a path.
@@ -672,74 +762,15 @@ for { set round 0 } { $round < 3 } { incr round } {
 }
 utl::info FLW 998 "eco: $hold_buffers buffers at endpoints that hold repair left"
 
-# Inputs whose window between hold at FF and setup at SS is narrower than a
-# buffer's delay range: the repair above stops there (RSZ-0064). Each endpoint
-# still under 0 ps of hold gets the first of ECO_HOLD_FIT_CELLS, in order of
-# delay, that brings its hold to 0 and leaves ECO_HOLD_SETUP_MARGIN of setup,
-# and a second one behind it where a single cell is too short.
-# ECO_HOLD_FIT_SETUP_MARGIN, where given, takes the place of that margin here.
+# the endpoints that the repair left
 if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] } {
-  proc endpoint_slack { name side } {
-    set path [lindex [find_timing_paths -to [get_pins $name] -path_delay $side] 0]
-    return [get_property $path slack]
-  }
-  set setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]
-  if { [env_var_exists_and_non_empty ECO_HOLD_FIT_SETUP_MARGIN] } {
-    set setup_floor $::env(ECO_HOLD_FIT_SETUP_MARGIN)
-  }
-  set names {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-    lappend names [get_full_name [get_property $path endpoint]]
-  }
-  set fitted 0
-  set unfitted {}
-  foreach name $names {
-    set done 0
-    for { set stage 0 } { $stage < 2 && !$done } { incr stage } {
-      set buffer_name eco_fit_$fitted
-      insert_buffer -buffer_cell [lindex $::env(ECO_HOLD_FIT_CELLS) 0] -load_pins [get_pins $name] \
-        -buffer_name $buffer_name
-      # the buffer is the new driver of the endpoint's net, whatever name it took
-      set buffer_name [get_full_name [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]]]
-      set kept ""
-      foreach cell $::env(ECO_HOLD_FIT_CELLS) {
-        replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$cell] 0]
-        set hold [endpoint_slack $name min]
-        set setup [endpoint_slack $name max]
-        if { $setup < $setup_floor } {
-          break
-        }
-        set kept $cell
-        if { $hold >= 0.0 } {
-          set done 1
-          break
-        }
-      }
-      # timing names escape brackets that database names keep, so the cell
-      # and pin are found through the timer
-      if { $kept eq "" } {
-        set inst [sta::sta_to_db_inst [get_cells $buffer_name]]
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm Y] getNet]
-        set sink [sta::sta_to_db_pin [get_pins $name]]
-        $sink disconnect
-        $sink connect $input_net
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        break
-      }
-      replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$kept] 0]
-      incr fitted
-    }
-    if { !$done } {
-      lappend unfitted $name
-    }
-  }
-  utl::info FLW 954 "eco: $fitted delay cells fitted at hold endpoints, [llength $unfitted] left: $unfitted"
+  set before $::fit_cells
+  set unfitted [fit_hold_cells [hold_misses {}]]
+  utl::info FLW 954 "eco: [expr { $::fit_cells - $before }] delay cells fitted at hold endpoints, [llength $unfitted] left: $unfitted"
   report_worst_slack -max
   report_worst_slack -min
 }
+
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max

@@ -82,7 +82,7 @@ foreach driver [$block getInsts] {
   }
   $driver setLocation [expr { $sum_x / [llength $kept] }] [expr { $sum_y / [llength $kept] }]
   incr split_nets
-  utl::info FLW 962 "tree split: [$net getName] of [llength $loads] loads into $groups buffers"
+  utl::info FLW 933 "tree split: [$net getName] of [llength $loads] loads into $groups buffers"
 }
 global_connect
-utl::info FLW 963 "tree split: $split_nets nets over $max_loads loads, $clones clones"
+utl::info FLW 934 "tree split: $split_nets nets over $max_loads loads, $clones clones"

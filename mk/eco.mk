@@ -67,6 +67,8 @@ ECO_DRC_STEP ?= 5
 ECO_REROUTE_ALL ?= 1
 # nets of untouched pins at which the detailed route found no access (DRT-1231)
 ECO_UNROUTE_NETS ?=
+# the signal nets of cells beside new or moved ones are routed again (1)
+ECO_UNROUTE_NEIGHBOURS ?= 0
 # endpoints whose input paths take SLVT buffers in the plan
 ECO_SLVT_PATHS ?=
 # boxes (llx lly urx ury, um) whose nets are all routed again
@@ -78,11 +80,13 @@ ECO_UNROUTE_BOXES ?=
 ECO_REROUTE_ALL_wbm_engine ?= 0
 ECO_SIZE_REGISTERS_wbm_engine ?= 1
 ECO_SETUP_BUFFERING_wbm_engine ?= 1
-# its detailed routes stopped on DRT-1231 at the D pin of a context register
-# of bank 2, at the scan enable pin of a task register of bank 1 and at the
-# scan input of a fill stage register of the crossbar, whose nets are routed
-# again
-ECO_UNROUTE_NETS_wbm_engine ?= net11498 net7577 u_xbar/g_fill_stage\\[1\\].u_stage/_101_
+# its detailed route on run 119 stopped on DRT-1231 at the scan enable pin of
+# a freed-queue register of bank 1, whose net is routed again
+ECO_UNROUTE_NETS_wbm_engine ?= net7587
+# Every one of its six stops on DRT-1231 was at a scan flop beside a new
+# delay cell, so the nets of every cell beside a new or moved one are routed
+# again (ECO_UNROUTE_NEIGHBOURS in flow/common/eco_route.tcl).
+ECO_UNROUTE_NEIGHBOURS_wbm_engine ?= 1
 # the task port's input paths (see ECO_SLVT_PATHS in flow/common/eco_route.tcl)
 ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
 # Its route around the old wires kept 3,346 of 3,549 violations after its
@@ -144,7 +148,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
   ECO_SLVT_PATHS='$(or $(ECO_SLVT_PATHS_$(1)),$(ECO_SLVT_PATHS))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
-  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' ECO_UNROUTE_BOXES='$(or $(ECO_UNROUTE_BOXES_$(1)),$(ECO_UNROUTE_BOXES))' \
+  ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' ECO_UNROUTE_NEIGHBOURS=$(or $(ECO_UNROUTE_NEIGHBOURS_$(1)),$(ECO_UNROUTE_NEIGHBOURS)) ECO_UNROUTE_BOXES='$(or $(ECO_UNROUTE_BOXES_$(1)),$(ECO_UNROUTE_BOXES))' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
 
 .PHONY: $(addprefix eco-,$(ECO_LEVELS)) $(addprefix eco-final-,$(ECO_LEVELS)) $(addprefix eco-input-,$(ECO_LEVELS)) $(addprefix eco-repair-,$(ECO_LEVELS)) \

@@ -850,6 +850,52 @@ foreach net [$block getNets] {
 }
 utl::info FLW 984 "eco: [dict size $changed_insts] new, resized or moved cells, $swapped threshold-voltage swaps in place, $rerouted nets unrouted, $new_nets new nets"
 
+# A new cell that abuts an old one can take the access point of the old
+# cell's pin, and the detailed route then stops with DRT-1231 on a net that
+# the ECO did not touch. The engine's routes stopped so six times, each time at
+# a scan flop beside a new delay cell. With ECO_UNROUTE_NEIGHBOURS, the signal
+# nets of every cell within a site of a new or moved cell in its row are
+# routed again.
+if { [env_var_equals ECO_UNROUTE_NEIGHBOURS 1] } {
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set neighbours [dict create]
+  foreach name [dict keys $changed_insts] {
+    set box [[$block findInst $name] getBBox]
+    if { ![dict exists $rows [$box yMin]] } {
+      continue
+    }
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry low high inst
+      if { $high >= [$box xMin] - $site && $low <= [$box xMax] + $site
+           && ![dict exists $changed_insts [$inst getName]] } {
+        dict set neighbours [$inst getName] $inst
+      }
+    }
+  }
+  set neighbour_nets 0
+  dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+        continue
+      }
+      if { [$net getWire] ne "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr neighbour_nets
+      }
+    }
+  }
+  utl::info FLW 936 "eco: [dict size $neighbours] cells beside new or moved ones, $neighbour_nets of their nets unrouted"
+}
+
 # The detailed route can stop with DRT-1231 at a pin of a net that the ECO did not touch. The
 # router finds that pin's access again once the net has no wires, so ECO_UNROUTE_NETS names
 # such nets.

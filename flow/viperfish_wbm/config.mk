@@ -121,6 +121,7 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/wire_rc.tcl
 # edges kept three M6 tracks and were one over (run 90), so M6 and M7 keep
 # their whole capacity.
 export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.2 M4 0.15 M5 0.1 M6 0 M7 0
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/viperfish_wbm/pre_global_route.tcl
 
 # The slices' lookup and fill pins face the south margin, and their nets to
 # the engine ran up to 377 um there with no repeater, partly on M2 and M4,

@@ -796,6 +796,26 @@ if { [env_var_exists_and_non_empty ECO_MARKER_REPORT] } {
   }
 }
 
+# The fitted cells of ports at the west edge go east of the port registers'
+# column. Legalized beside their registers, 250 of them filled x 0-10 um of
+# run 119's engine, where the route around the old wires stalled at 1,975
+# violations and a route of every wire along the old guides at 2,798, all but
+# a few there (ECO_FIT_WEST_CLEARANCE, um from the core's west edge).
+if { [env_var_exists_and_non_empty ECO_FIT_WEST_CLEARANCE] } {
+  set clearance [expr { [[$block getCoreArea] xMin] + round($::env(ECO_FIT_WEST_CLEARANCE) * $dbu) }]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    if { [string match eco_fit_* [$inst getName]] } {
+      lassign [$inst getLocation] x y
+      if { $x < $clearance } {
+        $inst setLocation $clearance $y
+        incr cleared
+      }
+    }
+  }
+  utl::info FLW 937 "eco: $cleared fitted cells moved east of x [expr { $clearance / double($dbu) }] um"
+}
+
 # only new and resized cells move
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

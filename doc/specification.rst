@@ -1039,7 +1039,9 @@ Each partition builds its own tree on its root net, with every clock gate among 
 is cloned into clusters of at most 12 registers and 20 um, and each clone (ICGx3, LVT) drives its
 registers without buffers, so the gated registers follow the free ones by one gate delay (36 to
 39 ps at the slow corner on average, run record "Third partition clock trees"). The trees have
-about 310 ps of insertion at the slow corner, twice the 150 ps first planned.
+about 310 ps of insertion at the slow corner, twice the 150 ps first planned. In the engine no tree buffer
+drives more than 20 buffers. A heavier one gets clones on its own input net, each taking a run of
+its loads, so the tree keeps its depth (run record "Engine, the west edge's clock branch").
 
 After the trees are built, each partition pin and each tap gets a chain of BUFx4 delay buffers so
 that the top's registers and each partition's registers, counted as the pin's arrival plus the

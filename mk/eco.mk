@@ -80,9 +80,10 @@ ECO_UNROUTE_BOXES ?=
 ECO_REROUTE_ALL_wbm_engine ?= 0
 ECO_SIZE_REGISTERS_wbm_engine ?= 1
 ECO_SETUP_BUFFERING_wbm_engine ?= 1
-# its detailed route on run 119 stopped on DRT-1231 at the scan enable pin of
-# a freed-queue register of bank 1, whose net is routed again
-ECO_UNROUTE_NETS_wbm_engine ?= net7587
+# its detailed routes on run 119 stopped on DRT-1231 at the scan enable pin of
+# a freed-queue register of bank 1 and, twice, at the scan input of a
+# fill-queue register of port 0, whose nets are routed again
+ECO_UNROUTE_NETS_wbm_engine ?= net7587 u_port0/u_fill_queue/_0066_
 # Every one of its six stops on DRT-1231 was at a scan flop beside a new
 # delay cell, so the nets of every cell beside a new or moved one are routed
 # again (ECO_UNROUTE_NEIGHBOURS in flow/common/eco_route.tcl).

@@ -134,7 +134,11 @@ run  level          RTL                           stage reached               WN
 115  viperfish_wbm  11cfa23, generator rows       global route and repair     -43.7        -1,476    +10.2      0         --     --          top_generator_box
 116  viperfish_wbm  11cfa23, buffer chains drawn  global route and repair     -25.9        -1,104    +10.1      0         --     --          top_generator_box
 117  viperfish_wbm  11cfa23, free-page band       route did not converge      +18.8        0         +10.4      0         13981  --          top_generator_box
-118  viperfish_wbm  11cfa23, wider generator      global route and repair     +17.3        0         +10.1      0         --     --          top_generator_box
+118  viperfish_wbm  11cfa23, wider generator      route stopped after pass 5  +17.3        0         +10.1      0         8475   --          top_generator_box
+119  wbm_engine     b633cb8, tree split           routed, no ECO              +7.9         0         -14.8      0         0      --          engine_tree_split
+119  wbm_engine     b633cb8, ECO, fit first       ECO routes stalled          --           --        --         --        1975   --          engine_tree_split
+120  viperfish_wbm  11cfa23, boxes derated        global route failed         --           --        --         124       --     --          top_route_boxes
+121  viperfish_wbm  11cfa23, boxes padded         route stopped after pass 2  +19.9        0         +10.1      0         13731  --          top_route_boxes
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -225,3 +229,8 @@ iterations when it was stopped. Run 114 stopped in the repair after its global r
 Run 117's timing figures are those of its global route, and its DRC column the violations after
 the eighth pass of its detailed route, which did not converge and has no database. The ECO row of
 run 113 stands for the six ECOs of ``runs/engine_eco_route.rst``, none of which routed.
+
+Runs 118 to 121 give the timing of their global route (``scripts/grt_timing.tcl``) and, for the
+top, the violations after the last detailed pass before the route was stopped. Run 119's base
+routed with no violation, and its ECO row stands for the ECOs of ``runs/engine_tree_split.rst``
+that stalled, with the last count of the route around the old wires.

@@ -27,9 +27,9 @@ measured each figure, and the last figure of the former RTL beside it.
 
 | target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (sign-off's timing items); top: the repair after global routing met setup with +18.8 ps, the R2T generator drawn between its memories and the free-page logic beside the bitmap (run 117, `runs/top_generator_box.rst`; run 116: -25.9 ps), not yet detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
-| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -40.7 ps before its ECO (run 113, sign-off's timing items); top not routed (+10.4 ps after its global route, run 117) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
-| detailed route | slice with no violation (run 111, both ECOs); engine with one violation before its ECO (run 113), whose ECO route has not converged (`runs/engine_eco_route.rst`); top not routed (run 117's route unfinished at landing) | every level with no violation (runs 105, 109, 102) |
+| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (sign-off's timing items), +7.9 ps at run 119's global route; top: the repair after global routing met setup with +19.9 ps, the generator's and free-page cells padded (run 121, `runs/top_route_boxes.rst`; run 116: -25.9 ps), not yet detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -40.7 ps before its ECO (run 113, sign-off's timing items), -21.9 ps on run 119 before its ECO (its own SPEF, `sta` with the level's constraints, worst of the task port's 97 inputs; other endpoints not read); top not routed (+10.1 ps after its global route, run 121) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
+| detailed route | slice with no violation (run 111, both ECOs); engine with no violation before its ECO (run 119), whose ECO routes have not converged (`runs/engine_tree_split.rst`); top not routed (runs 118 and 121 stopped after 6 and 3 passes) | every level with no violation (runs 105, 109, 102) |
 | clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 40.3 ps before its ECO (run 113, sign-off's clocks item passes) | top 70.5 ps (run 102) |
 | flat timing, every slice placement | not run | setup -502.4 ps at SS on the outer slices' lookup paths on the routed levels (commit 5cc564d, `runs/flat_boundary.rst`); worst boundary group -16.3 ps at run 108's global route |
 | registers across a boundary within 30 ps | not run | 29 to 63 ps at run 108's global route (`runs/top_channels.rst`) |
@@ -161,27 +161,28 @@ with its record renewed in `runs/signoff.csv`), and its four scan chains shift i
 
 Open, in the order they will be worked:
 
-- Engine (`runs/engine_eco_route.rst`). Run 113 routed the engine of the present RTL with one route
-  violation. Sign-off's timing items on it read -23.7 ps of setup at SS, -40.7 ps of hold at FF
-  (the task port's inputs), 2 and 9 pins a few ps over the slew limit, four scan outputs without
-  a buffer and that one violation; its clocks item passes. None of the six ECOs tried on it
-  routed. With four clock nets split, SLVT buffers on the task port's input paths and fitted
-  delay cells, the ECO met every endpoint on estimates, but its detailed route around the old
-  wires stalled at the west edge, among the port registers and the split's buffers; without the
-  split, the task port's hold window closes again (97 inputs left). The task port's registers
-  hang on a long leaf wire at the west edge, which clocks them after the mean arrival at FF and
-  before it at SS, so the engine's next run shortens those wires in its clock tree. No whole
-  `signoff run` of the engine has passed on the present RTL, and its views for the top are those
-  of run 113 before its ECO.
-- The top (`runs/top_generator_box.rst`). Run 117, with the free-page logic in the rows beside the
-  bitmap, met setup after its global route (+18.8 ps at SS, hold +10.4 ps at FF, no overflow). Its
-  detailed route did not converge (13,981 violations after eight passes, about four hours); after
-  its sixth pass 12,404 of its 14,929 markers lay around the R2T generator's rows, which the
-  generator fills to 62%. Run 118 gives the generator 12 um more of the band's rows (49%), and
-  its repair after global routing met setup with +17.3 ps; its detailed route left 10,036
-  violations after four passes (run 117: 17,235) and was unfinished at this landing. The
-  top then needs the engine's final views, its ECO, a whole `signoff run`, the margin rows' supply and the clock slew
-  of the former run 102.
+- Engine (`runs/engine_tree_split.rst`, `runs/engine_eco_route.rst`). Run 113 routed the engine of
+  the present RTL with one route violation. Sign-off's timing items on it read -23.7 ps of setup at
+  SS, -40.7 ps of hold at FF (the task port's inputs), 2 and 9 pins a few ps over the slew limit,
+  four scan outputs without a buffer and that one violation; its clocks item passes. None of the
+  six ECOs tried on it routed. The task port's registers hung on one BUFx8 that drove the 26 leaf
+  buffers of the west edge, which clocked them late at FF and early at SS against the mean arrival.
+  Run 119, from the same placement, splits that net among clones at the same level of the tree: at
+  global route hold is -14.8 ps on 97 endpoints (run 113: -41.3 ps on 196) and setup +7.9 ps, and
+  its detailed route ended with no violation after six passes. Its ECO now fits SLVT delay cells
+  on the task port's inputs ahead of the hold repair and met every endpoint on estimates, but two
+  routes of it stalled at 1,975 and 2,798 violations, all in the first 10 um of the west edge,
+  where the 250 fitted cells stood beside the port registers. The ECO in the tree places them 12 um
+  from the edge; that ECO was not finished at this landing. No whole `signoff run` of the engine
+  has passed on the present RTL, and its views for the top are those of run 113 before its ECO.
+- The top (`runs/top_generator_box.rst`, `runs/top_route_boxes.rst`). Run 118 met setup after its
+  global route (+17.3 ps at SS, hold +10.1 ps at FF, no overflow), but its detailed route fell only
+  to 8,475 violations after six passes, 90% of them in the R2T generator's rows and the free-page
+  band. Run 121 gives every cell there a site of room on each side: setup +19.9 ps and hold
+  +10.1 ps at global route with no overflow, and 20,611, 13,442 and 13,731 violations after its
+  first three passes (run 118: 23,282, 14,799 and 14,162). About 30 minutes a pass leaves such a
+  route longer than a session, so it was stopped. The top then needs the engine's final views,
+  its ECO, a whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
 - A connection reset applied between two beats of one segment may leave the slice's live
   delineation state of that connection in place. This was found by reading the RTL and is not

@@ -103,3 +103,24 @@ With the cells moved (250 of them to x 13.1 um and beyond), the route around the
 on DRT-1231 at the scan input of the same fill-queue register of port 0
 (``u_port0/u_fill_queue/entries[263]``), now beside two new hold buffers, whose net
 ``u_port0/u_fill_queue/_0066_`` is routed again in the next ECO.
+
+That ECO (``make eco-wbm_engine`` as in the tree, at 14 threads) passed the stop and fell to
+10,408, 2,564, 2,066, 1,763, 1,654 and 1,642 violations after passes 0 to 5, and was stopped
+there with the session's end near. Of the 1,642 markers of pass 5, 1,422 lie in x 5-10 um and 218
+in x 0-5 um, y 10-40 um: the column of the port registers themselves, no longer the cells beside
+them. The task port's input nets now run from the pins through the fitted cells at x 13 um and back
+into that column, and the nets of every cell beside a new one are routed again there, so the
+column carries more wire than run 119's own route cleared. The engine's next run gives the port
+registers' column room before routing (the fitted cells in the flow ahead of the detailed route,
+or the registers set back from the edge), so that the whole route clears it as run 119's did.
+
+===================================  ==============================================
+ECO of run 119                       detailed route
+===================================  ==============================================
+fit after the repair                 DRT-1231 in pass 0
+fit first, up to four cells          DRT-1231 in pass 2 (8,324 and 2,773 before)
+the same, neighbours' nets rerouted  1,975 after pass 6, stopped (around old wires)
+the same, every wire removed         2,798 after pass 5, stopped (old guides)
+fitted cells at x 13 um              DRT-1231 in pass 2 (10,428 and 2,531 before)
+the same, that net routed again      1,642 after pass 5, stopped
+===================================  ==============================================

@@ -172,8 +172,9 @@ Open, in the order they will be worked:
   its detailed route ended with no violation after six passes. Its ECO now fits SLVT delay cells
   on the task port's inputs ahead of the hold repair and met every endpoint on estimates, but two
   routes of it stalled at 1,975 and 2,798 violations, all in the first 10 um of the west edge,
-  where the 250 fitted cells stood beside the port registers. The ECO in the tree places them 12 um
-  from the edge; that ECO was not finished at this landing. No whole `signoff run` of the engine
+  where the 250 fitted cells stood beside the port registers. With the cells 12 um from the edge
+  (the ECO in the tree) the route stalled at 1,642 violations in the registers' column itself, so
+  the engine's next run gives that column room before its whole detailed route. No whole `signoff run` of the engine
   has passed on the present RTL, and its views for the top are those of run 113 before its ECO.
 - The top (`runs/top_generator_box.rst`, `runs/top_route_boxes.rst`). Run 118 met setup after its
   global route (+17.3 ps at SS, hold +10.1 ps at FF, no overflow), but its detailed route fell only

@@ -633,78 +633,13 @@ if { [env_var_equals ECO_SLEW_SPLIT 1] } {
 
 # Inputs whose window between hold at FF and setup at SS is narrower than a
 # buffer's delay range: the repair stops there (RSZ-0064). Each such endpoint
-# under 0 ps of hold gets the first of ECO_HOLD_FIT_CELLS, in order of delay,
-# that brings its hold to 0 and leaves ECO_HOLD_SETUP_MARGIN of setup. Where
-# none does, it keeps the first, whose delay costs the least setup at SS for
-# its hold at FF (BUFx2 of SLVT 1.74 times, of RVT 2.10 at run 119's task
-# port), and up to three more follow behind it.
-# ECO_HOLD_FIT_SETUP_MARGIN, where given, takes the place of that margin here.
-set ::fit_cells 0
-proc endpoint_slack { name side } {
-  set path [lindex [find_timing_paths -to [get_pins $name] -path_delay $side] 0]
-  return [get_property $path slack]
-}
-proc fit_hold_cells { names } {
-  set setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]
-  if { [env_var_exists_and_non_empty ECO_HOLD_FIT_SETUP_MARGIN] } {
-    set setup_floor $::env(ECO_HOLD_FIT_SETUP_MARGIN)
-  }
-  set unfitted {}
-  foreach name $names {
-    set done 0
-    for { set stage 0 } { $stage < 4 && !$done } { incr stage } {
-      set buffer_name eco_fit_$::fit_cells
-      insert_buffer -buffer_cell [lindex $::env(ECO_HOLD_FIT_CELLS) 0] -load_pins [get_pins $name] \
-        -buffer_name $buffer_name
-      # the buffer is the new driver of the endpoint's net, whatever name it took
-      set buffer_name [get_full_name [get_cells -of_objects \
-        [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]]]
-      set kept ""
-      foreach cell $::env(ECO_HOLD_FIT_CELLS) {
-        replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$cell] 0]
-        set hold [endpoint_slack $name min]
-        set setup [endpoint_slack $name max]
-        if { $setup < $setup_floor } {
-          break
-        }
-        if { $hold >= 0.0 } {
-          set kept $cell
-          set done 1
-          break
-        }
-        if { $kept eq "" } {
-          set kept $cell
-        }
-      }
-      # timing names escape brackets that database names keep, so the cell
-      # and pin are found through the timer
-      if { $kept eq "" } {
-        set inst [sta::sta_to_db_inst [get_cells $buffer_name]]
-        set input_net [[$inst findITerm A] getNet]
-        set output_net [[$inst findITerm Y] getNet]
-        set sink [sta::sta_to_db_pin [get_pins $name]]
-        $sink disconnect
-        $sink connect $input_net
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $output_net
-        break
-      }
-      replace_cell [get_cells $buffer_name] [lindex [get_lib_cells */$kept] 0]
-      incr ::fit_cells
-    }
-    if { !$done } {
-      lappend unfitted $name
-    }
-  }
-  return $unfitted
-}
-proc hold_misses { pins } {
-  set names {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max 0 \
-    {*}[expr { [llength $pins] ? [list -to $pins] : {} }]] {
-    lappend names [get_full_name [get_property $path endpoint]]
-  }
-  return $names
+# under 0 ps of hold gets delay cells fitted by hold_fit.tcl.
+# ECO_HOLD_FIT_SETUP_MARGIN, where given, takes the place of
+# ECO_HOLD_SETUP_MARGIN there.
+source [file join [file dirname [info script]] hold_fit.tcl]
+set fit_setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]
+if { [env_var_exists_and_non_empty ECO_HOLD_FIT_SETUP_MARGIN] } {
+  set fit_setup_floor $::env(ECO_HOLD_FIT_SETUP_MARGIN)
 }
 
 # The endpoints of ECO_SLVT_PATHS get their cells ahead of the repair. Run
@@ -716,8 +651,8 @@ if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] && [env_var_exists_and_no
   foreach pattern $::env(ECO_SLVT_PATHS) {
     lappend window_pins {*}[get_pins -hierarchical $pattern]
   }
-  set names [hold_misses $window_pins]
-  set unfitted [fit_hold_cells $names]
+  set names [hold_misses $window_pins 0.0]
+  set unfitted [fit_hold_cells $names $::env(ECO_HOLD_FIT_CELLS) 0.0 $fit_setup_floor]
   utl::info FLW 935 "eco: $::fit_cells delay cells fitted ahead of the repair at [llength $names] endpoints of ECO_SLVT_PATHS, [llength $unfitted] left: $unfitted"
 }
 
@@ -765,7 +700,7 @@ utl::info FLW 998 "eco: $hold_buffers buffers at endpoints that hold repair left
 # the endpoints that the repair left
 if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] } {
   set before $::fit_cells
-  set unfitted [fit_hold_cells [hold_misses {}]]
+  set unfitted [fit_hold_cells [hold_misses {} 0.0] $::env(ECO_HOLD_FIT_CELLS) 0.0 $fit_setup_floor]
   utl::info FLW 954 "eco: [expr { $::fit_cells - $before }] delay cells fitted at hold endpoints, [llength $unfitted] left: $unfitted"
   report_worst_slack -max
   report_worst_slack -min

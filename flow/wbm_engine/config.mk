@@ -59,11 +59,3 @@ export ECO_HOLD_SETUP_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 0
 export GRT_HOLD_SLACK_MARGIN = -1000
 
-# the task port's inputs have a window between hold at FF and setup at SS
-# narrower than a buffer's delay range, so they get SLVT delay cells on the
-# global route's parasitics, before the detailed route (post_global_route.tcl)
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_ROOT)/common/post_global_route.tcl
-export HOLD_FIT_PATHS = u_ctrl/task_in*/D
-export HOLD_FIT_CELLS = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
-export HOLD_FIT_MARGIN = 10
-export HOLD_FIT_SETUP_MARGIN = 3

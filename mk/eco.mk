@@ -111,9 +111,16 @@ ECO_SLVT_PATHS_wbm_engine ?= u_ctrl/task_in*/D
 # Hold repair left 122 endpoints under its margin, worst -13.4 ps at FF on the
 # task port's inputs, where no buffer fits beside the setup margin of 10 ps
 # (run 113). Each gets the delay cell that brings its hold to 0 ps and leaves
-# 3 ps of setup.
-ECO_HOLD_FIT_CELLS_wbm_engine ?= BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
-ECO_HOLD_FIT_SETUP_MARGIN_wbm_engine ?= 3
+# 3 ps of setup. Stacks of BUFx2 put 250 cells there in run 119's ECOs, so the
+# cells are the SLVT hold buffers, which give 13 to 31 ps at FF each against
+# 10.8 ps for a BUFx2 (1.6 to 1.75 times as much at SS for all of them), so
+# that one cell can serve an input.
+ECO_HOLD_FIT_CELLS_wbm_engine ?= BUFx2_ASAP7_75t_SL HB1xp67_ASAP7_75t_SL HB2xp67_ASAP7_75t_SL \
+  HB3xp67_ASAP7_75t_SL HB4xp67_ASAP7_75t_SL
+# Each cell stands 12 um from the west edge, beyond its register, and the
+# fit is timed without that wire, whose 20 um or so cost a few ps at SS, so
+# the fit leaves 6 ps of setup.
+ECO_HOLD_FIT_SETUP_MARGIN_wbm_engine ?= 6
 
 # The top's whole detailed route takes over three hours, so its ECO routes
 # around the old wires. The markers that its route kept are mended in the same

@@ -74,7 +74,8 @@
       "+test=reset_both",
       "+test=reset_phase",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=limits"
+      "+test=limits",
+      "+test=conn_reset"
     ],
     "instance": "dut.u_slice0"
   },

@@ -219,6 +219,27 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
        page boundary, then a beat that crosses it as the first beat of a run (two tags at once) or
        as its second; catches a slice that loses one tag
      - passes on the RTL of 59c9e6b
+   * - ``+test=conn_reset``
+     - connection resets while a PDU of the connection is in progress, on every port, each with
+       its own digest setting. Every connection has one task of 8,192 bytes at MaxBurstLength 4096
+       and MaxOutstandingR2T 1, so R2T 1 comes only once the Data-Out that ends R2T 0 is placed.
+       First, two controls on each port: a connection reset between two segments, inside the data of a
+       Data-Out, and one stopped between two beats of a segment while that reset is applied,
+       whose segment then goes on. Then three rounds of three connections a port with resets
+       pending at once: one stopped between two beats of a segment, inside the BHS or the data of
+       a Data-Out (the port carries one segment at a time), and two stopped at segment ends, one
+       inside a BHS and one inside data; ``bw_ready`` of the port is held low over the open
+       segment's last beats, so CONN_CTRL bit 31 must read 1 on all three after the writes, and 0
+       once it is released. The one stopped between two beats is the lowest, the middle and the
+       highest index in turn, its reset written first, last and in the middle. Each connection
+       then sends its Data-Out again, whole, the open segment's from lane 0 of its next beat, and
+       each must be placed: its page handed off with every byte, and R2T 1 presented. Last, R2T 1
+       answered on every task, no further R2T, FREE_PAGES 16,384, the generator idle, no event,
+       and the counters (PDUS, PLACED, LOOKUPS and the rest) against the model
+     - fails on the RTL of f31c965 on the connection stopped between two beats of a segment, on
+       every port and in every round (``not placed: page never handed off, R2T 1 never came``, or
+       ``page handed off with bytes that are not the Data-Out's``), and passes its controls and
+       the connections reset between segments
    * - counters near wrap
      - fence counts near their wrap before an abort, at the top (the engine bench covers it in
        ``+test=fence`` and ``+test=abort``)

@@ -57,6 +57,10 @@ OP_LIVE_START = 0x44
 OP_LIVE_END = 0x45
 OP_LIVE_WINDOW = 0x46
 OP_RESET_FULL = 0x30
+OP_BW_HOLD = 0x47
+OP_CONN_STATE = 0x48
+OP_CONN_RESET_CHECK = 0x49
+OP_STOP_ON_ERROR = 0x4A
 
 # segment list entries
 SEG_DATA = 0
@@ -153,6 +157,8 @@ class Run:
         self.ring_sizes = [0] * 4
         self.pool_base = 0
         self.records_unknown = False
+        # lane of the next byte of each connection, as the bench streams it
+        self.lanes = {}
 
     def lookup(self, index, gen, page_index):
         task = self.engine.tasks.get(index)
@@ -218,15 +224,24 @@ class Run:
         self.sessions[(port, conn)] = (burst, outstanding_limit)
         self.op(line((OP_SESSION, 8), (port, 2), (conn, 6), (burst, 24), (outstanding_limit, 5)))
 
-    def conn(self, port, conn, header_digest=True, data_digest=True, lane=0, reset=False):
+    def conn(self, port, conn, header_digest=True, data_digest=True, lane=0, reset=False,
+             drop=False):
+        """Writes CONN_CTRL. With drop, the write resets the connection in the middle of a PDU:
+        the bench discards the bytes of that PDU that it has not sent, and the model drops them
+        (SliceModel.reset_connection)."""
         # a connection's stream starts a PDU, so every PDU starts at a lane that is a multiple of 4
         assert lane % 4 == 0
+        assert reset or not drop
         control = int(header_digest) | int(data_digest) << 1 | int(reset) << 31
-        self.op(line((OP_CONN, 8), (port, 2), (conn, 6), (lane, 4), (control, 32)))
+        self.op(line((OP_CONN, 8), (port, 2), (conn, 6), (lane, 4), (control, 32),
+                     (int(drop), 1)))
         state = self.slices[port].conns[conn]
-        if reset:
+        if drop:
+            self.slices[port].reset_connection(conn)
+        elif reset:
             state.stopped = False
         self.digests[(port, conn)] = (header_digest, data_digest)
+        self.lanes[(port, conn)] = lane
 
     def ring(self, port, base, size, consume=True):
         self.slices[port].ring_on = size != 0
@@ -298,6 +313,32 @@ class Run:
         self.slices[0].ring_on = False
         self.ring_sizes[0] = 0
         self.records_unknown = True
+
+    def bw_hold(self, mask, hold):
+        """Ends the hold of bw_ready that a segment with hold_beats started, on the ports of mask."""
+        self.op(line((OP_BW_HOLD, 8), (mask, 4), (int(hold), 1)))
+
+    def conn_state(self, port, conn, expect, poll=False, timeout=2000):
+        """Reads CONN_CTRL of a connection: once, or until it reads expect (poll)."""
+        self.op(line((OP_CONN_STATE, 8), (port, 2), (conn, 6), (expect, 32), (int(poll), 1),
+                     (timeout, 32)))
+
+    def conn_reset_check(self, port, conn, task, kind, region, count, pending=1,
+                         timeout=6000):
+        """The Data-Out that ends R2T 0 of a task of EDTL 8192 at MaxBurstLength 4096 and
+        MaxOutstandingR2T 1 has been placed: the page of slot 0 is handed off and R2T 1 is
+        presented. kind 0: the connection was reset between two segments; 1: between two beats
+        of one segment, one of pending resets at once; 2: the connection was stopped between two
+        beats of a segment while another connection was reset, and the segment went on. region
+        and count say where the connection stopped: count bytes into the BHS (0) or into the
+        data segment (2) of the PDU in progress."""
+        self.op(line((OP_CONN_RESET_CHECK, 8), (port, 2), (conn, 6), (task, 9), (kind, 2),
+                     (region, 2), (count, 16), (pending, 4), (timeout, 32)))
+
+    def stop_on_error(self):
+        """Ends the run if anything has failed, since the ops after this wait for R2Ts that a
+        failure above has kept back."""
+        self.op(line((OP_STOP_ON_ERROR, 8)))
 
     def window(self, start):
         self.op(line((OP_WINDOW, 8), (int(start), 1)))
@@ -460,13 +501,22 @@ class Run:
         self.pdus.append((pdu, self.epoch))
         return pdu
 
-    def segment(self, port, conn, length, gap=0, timed=False):
+    def segment(self, port, conn, length, gap=0, timed=False, open_end=False, hold_beats=0):
+        """One segment of a connection. With open_end the segment goes on after these bytes: the
+        last beat sent is not the segment's last, so it must end in lane 15, and the next entry of
+        the port's list continues the segment on the same connection. With hold_beats the bench
+        holds bw_ready of the port low from that many beats before the end of the entry until
+        the case releases it (bw_hold)."""
         model = self.slices[port]
         before = model.bhs_done
-        model.segment(conn, length)
+        lane = self.lanes.get((port, conn), 0)
+        assert not open_end or (lane + length) % 16 == 0, "an open segment ends in lane 15"
+        model.segment(conn, length, open_end)
         extra = 3 * (model.bhs_done - before)
         self.segs[port].append(line((SEG_DATA, 8), (conn, 6), (length, 16), (gap, 16),
-                                    (int(timed), 1), (extra, 15)))
+                                    (int(timed), 1), (extra, 15), (int(open_end), 1),
+                                    (hold_beats, 8)))
+        self.lanes[(port, conn)] = (lane + length) % 16
         self.collect()
 
     def remaining(self, port, conn):
@@ -2311,6 +2361,190 @@ def build_banks(seed=15):
     return run
 
 
+# connection resets in the middle of a PDU
+
+CUT_BHS = 0
+CUT_DATA = 2
+
+
+def beat_cut(run, port, conn, before, pdu, region, lowest):
+    """Length of an open segment that stops between two beats: `before` bytes ahead of the PDU,
+    then the PDU up to the first beat end at least `lowest` bytes into its BHS or data segment.
+    Gives the length and the bytes of that region sent."""
+    _, _, data_start, data_end, _ = pdu.regions()
+    start = 0 if region == CUT_BHS else data_start
+    lane = (run.lanes.get((port, conn), 0) + before) % 16
+    offset = start + lowest
+    while (lane + offset) % 16:
+        offset += 1
+    assert start < offset < (48 if region == CUT_BHS else data_end)
+    return before + offset, offset - start
+
+
+def control_word(header_digest, data_digest):
+    return int(header_digest) | int(data_digest) << 1
+
+
+def build_conn_reset(seed=16):
+    """Connection resets applied while a PDU of the connection is in progress: between two
+    segments, and between two beats of one segment, on every port. Every connection's task has
+    an EDTL of 8192 at MaxBurstLength 4096 and MaxOutstandingR2T 1, so R2T 1 comes only once the
+    Data-Out that ends R2T 0 has been placed; after a reset the connection sends that Data-Out
+    again, whole, and it must be placed and its page handed off."""
+    run = Run("conn_reset", seed)
+    run.pressure()
+    # no digests, both, header only, data only
+    digests = [(False, False), (True, True), (True, False), (False, True)]
+    tasks = []
+
+    def setup(port, conn, lane):
+        header_digest, data_digest = digests[port]
+        run.conn(port, conn, header_digest, data_digest, lane=lane)
+        run.session(port, conn, PAGE, 1)
+        index = len(tasks)
+        tasks.append((index, port, conn))
+        run.open(index, port, conn, 2 * PAGE)
+        return index
+
+    def reset(port, conn, lane=0):
+        header_digest, data_digest = digests[port]
+        run.conn(port, conn, header_digest, data_digest, lane=lane, reset=True, drop=True)
+
+    def control(port):
+        return control_word(*digests[port])
+
+    # controls: a connection reset between two segments, alone, and a connection stopped between
+    # two beats of a segment while that reset is applied, whose segment then goes on
+    run.mark(0)
+    plans = []
+    for port in range(4):
+        between, paused = 1, 2
+        t_between = setup(port, between, 4 * ((port + 1) % 4))
+        t_paused = setup(port, paused, 4 * port)
+        pdu = data_out(run, t_between, 0, PAGE, True, 0)
+        cut_between = 301 + 44 * port
+        run.segment(port, between, pdu.regions()[2] + cut_between)
+        pdu = data_out(run, t_paused, 0, PAGE, True, 0)
+        length, cut_paused = beat_cut(run, port, paused, 0, pdu, CUT_DATA, 500 + 64 * port)
+        run.segment(port, paused, length, open_end=True)
+        plans.append((port, between, t_between, cut_between, paused, t_paused, cut_paused))
+    run.start()
+    run.wait_ports()
+    for port, between, _, _, _, _, _ in plans:
+        reset(port, between, lane=8)
+        run.conn_state(port, between, control(port), poll=True)
+    for port, between, t_between, _, paused, _, _ in plans:
+        run.segment(port, paused, run.remaining(port, paused))
+        data_out(run, t_between, 0, PAGE, True, 0)
+        run.flush(port, between, random_cuts(run, run.remaining(port, between), 200, 3000))
+    run.start()
+    run.wait_ports()
+    for port, between, t_between, cut_between, paused, t_paused, cut_paused in plans:
+        run.conn_reset_check(port, paused, t_paused, 2, CUT_DATA, cut_paused)
+        run.conn_reset_check(port, between, t_between, 0, CUT_DATA, cut_between)
+
+    # three connections a port with resets pending at once. One stops between two beats of its
+    # segment, inside the BHS or the data of a Data-Out; the port's stream carries one segment at
+    # a time, so the other two stop at the ends of earlier segments, one inside a BHS and one
+    # inside data. bw_ready is held low over the last beats of the open segment, so the slice
+    # keeps beats and the resets, written back to back, stay pending until it is released. The
+    # connection stopped between two beats is the lowest, the middle and the highest index of
+    # the three in turn, and its reset is written first, last and in the middle.
+    for rnd in range(3):
+        run.mark(1 + rnd)
+        base = 8 + 8 * rnd
+        plans = []
+        for port in range(4):
+            conns = [base, base + 1, base + 2]
+            paused = conns[rnd]
+            others = [conn for conn in conns if conn != paused]
+            if port % 2:
+                others.reverse()
+            in_bhs, in_data = others
+            index = {conn: setup(port, conn, 4 * ((port + conn) % 4)) for conn in conns}
+
+            # a Data-Out stops inside its BHS at the end of a segment
+            data_out(run, index[in_bhs], 0, PAGE, True, 0)
+            cut_bhs = 5 + 13 * rnd + 3 * port
+            run.segment(port, in_bhs, cut_bhs)
+
+            # a Data-Out whole, then the next stops inside its data at the end of a segment
+            first = data_out(run, index[in_data], 0, 1024, False, 0)
+            second = data_out(run, index[in_data], 1024, PAGE - 1024, True, 0)
+            cut_data = 100 + 37 * rnd + 11 * port
+            run.segment(port, in_data, len(first.build()) + second.regions()[2] + cut_data)
+
+            # a Data-Out whole, then the next stops between two beats of the segment
+            first = data_out(run, index[paused], 0, PAGE // 2, False, 0)
+            second = data_out(run, index[paused], PAGE // 2, PAGE // 2, True, 0)
+            before = len(first.build())
+            region = CUT_BHS if (port + rnd) % 2 == 0 else CUT_DATA
+            if region == CUT_BHS:
+                lane = (run.lanes.get((port, paused), 0) + before) % 16
+                options = [offset for offset in range(4, 48, 4) if (lane + offset) % 16 == 0]
+                lowest = options[(port + rnd) % len(options)]
+                hold = (lane + lowest) // 16 + 5
+            else:
+                lowest = 200 + 96 * rnd + 16 * port
+                hold = 8
+            length, cut_paused = beat_cut(run, port, paused, before, second, region, lowest)
+            run.segment(port, paused, length, open_end=True, hold_beats=hold)
+            order = [[paused, in_bhs, in_data], [in_bhs, in_data, paused],
+                     [in_data, paused, in_bhs]][rnd]
+            plans.append((port, order, index, paused, region, cut_paused, in_bhs, cut_bhs,
+                          in_data, cut_data))
+        run.start()
+        run.wait_ports()
+        for port, order, _, _, _, _, _, _, _, _ in plans:
+            for conn in order:
+                reset(port, conn)
+        for port, order, _, _, _, _, _, _, _, _ in plans:
+            for conn in order:
+                run.conn_state(port, conn, 1 << 31 | control(port))
+        run.bw_hold(0xF, False)
+        for port, order, _, _, _, _, _, _, _, _ in plans:
+            for conn in order:
+                run.conn_state(port, conn, control(port), poll=True)
+
+        # each sends its Data-Out again, whole, from lane 0 of its next beat; the open segment
+        # goes on with it
+        for port, order, index, paused, _, _, in_bhs, _, in_data, _ in plans:
+            data_out(run, index[paused], PAGE // 2, PAGE // 2, True, 0)
+            run.segment(port, paused, run.remaining(port, paused))
+            data_out(run, index[in_bhs], 0, PAGE, True, 0)
+            data_out(run, index[in_data], 1024, PAGE - 1024, True, 0)
+            for conn in (in_bhs, in_data):
+                run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 100, 2000))
+        run.start()
+        run.wait_ports()
+        for port, order, index, paused, region, cut_paused, in_bhs, cut_bhs, in_data, cut_data \
+                in plans:
+            run.conn_reset_check(port, paused, index[paused], 1, region, cut_paused, pending=3)
+            run.conn_reset_check(port, in_bhs, index[in_bhs], 0, CUT_BHS, cut_bhs, pending=3)
+            run.conn_reset_check(port, in_data, index[in_data], 0, CUT_DATA, cut_data,
+                                 pending=3)
+
+    # every task ends: R2T 1 answered, no R2T after it, every page back, counters and events
+    run.stop_on_error()
+    run.mark(4)
+    for port in range(4):
+        for index, task_port, conn in tasks:
+            if task_port == port:
+                run.answer(index, r2tsn=1)
+                run.flush(port, conn, random_cuts(run, run.remaining(port, conn), 500, 3000))
+    run.start()
+    run.wait_ports()
+    run.wait_idle()
+    for index, _, _ in tasks:
+        run.r2t_count(index, 2)
+    run.wait_free()
+    # sweeps ended, no event queued, R2T generator idle
+    run.apb_read(REG_STATUS, 0x5, 0x7)
+    run.events()
+    run.counters()
+    return run
+
+
 BUILDERS = {
     "workload": build_workload,
     "split": build_split,
@@ -2319,6 +2553,7 @@ BUILDERS = {
     "largest": build_largest,
     "backpressure": build_backpressure,
     "limits": build_limits,
+    "conn_reset": build_conn_reset,
     "banks": build_banks,
     "reset_core": build_reset_core,
     "reset_apb": build_reset_apb,

@@ -186,6 +186,9 @@ class Connection:
         self.placed = {}
         self.missed = set()
         self.sequence = 0
+        # page and lookup result of a run portion left open by a segment that goes on
+        self.run_page = None
+        self.run_hit = False
 
 
 class SliceModel:
@@ -214,7 +217,27 @@ class SliceModel:
     def add_pdu(self, pdu):
         self.conns[pdu.conn].pdus.append(pdu)
 
-    def segment(self, conn, length):
+    def reset_connection(self, conn):
+        """A connection reset applied with a PDU of the connection in progress, whether between
+        two segments or between two beats of one segment (Interface, CONN_CTRL). The unsent rest
+        of that PDU never comes: the bytes that the port accepts after the reset start a new PDU.
+        The reset clears the delineation state and the header digest stop. A PDU that never ends
+        sends no fill, and a BHS held for a ring record is dropped with it."""
+        state = self.conns[conn]
+        if state.position > 0:
+            state.index += 1
+            state.position = 0
+        state.stopped = False
+        state.placed = {}
+        state.missed = set()
+        state.run_page = None
+        self.held.pop(conn, None)
+
+    def segment(self, conn, length, open_end=False):
+        """One segment of a connection, or with open_end the part of one up to two beats that a
+        connection reset or another connection's reset may come between. A run portion ends at a
+        page end, at the end of the data segment and at the segment's end, so a run left open
+        by such a part goes on into the next part of the segment with the same lookup."""
         state = self.conns[conn]
         state.sequence += length
         while length > 0:
@@ -230,6 +253,8 @@ class SliceModel:
             if state.position == len(image):
                 state.index += 1
                 state.position = 0
+        if not open_end:
+            state.run_page = None
 
     def _portion(self, state, conn, pdu, image, start, end):
         header_end, digest_end, data_start, data_end, total = pdu.regions()
@@ -260,6 +285,8 @@ class SliceModel:
             # header digest fails posts the header digest event instead
             self._protocol_error(conn)
 
+        run_page = state.run_page
+        state.run_page = None
         if pdu.solicited and header_ok:
             low = max(start, data_start)
             high = min(end, data_end)
@@ -271,13 +298,21 @@ class SliceModel:
                     page_end = (position // PAGE + 1) * PAGE
                     step = min(page_end, pdu.offset + (high - data_start)) - position
                     page_index = position // PAGE
-                    self.counters["lookups"] += 1
-                    if self.lookup is None or self.lookup(pdu.task, pdu.gen, page_index):
+                    if position == task_offset and run_page == page_index:
+                        hit = state.run_hit
+                    else:
+                        self.counters["lookups"] += 1
+                        hit = self.lookup is None or self.lookup(pdu.task, pdu.gen, page_index)
+                        if not hit:
+                            self.counters["misses"] += 1
+                    if hit:
                         state.placed[page_index] = state.placed.get(page_index, 0) + step
                     else:
-                        self.counters["misses"] += 1
                         state.missed.add(page_index)
                     position += step
+                    if position % PAGE and high == end < data_end:
+                        state.run_page = page_index
+                        state.run_hit = hit
             if end == total:
                 if not data_ok:
                     self.counters["data_errors"] += 1

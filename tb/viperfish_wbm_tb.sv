@@ -258,6 +258,13 @@ module viperfish_wbm_tb;
   int conn_pdus [256][$];
   byte unsigned conn_bytes [256][$];
   longint conn_seq [256];
+  // task whose F bit the last PDU built on a connection counted, or -1
+  int conn_f_task [256];
+
+  // connection resets in the middle of a PDU: bw_ready of a port held low, and pages of a task
+  // whose hand-off found a byte missing or wrong
+  bit bw_hold [4];
+  int t_ho_bad [TASKS];
 
   // streamers
   bit flood_go [4];
@@ -563,13 +570,18 @@ module viperfish_wbm_tb;
         if (head[17] && number == t_opens[task_index])
           t_f_sent[task_index]++;
       end
+      conn_f_task[key] = (head[119] && head[17] && int'(head[16:9]) == t_opens[task_index]) ?
+                         task_index : -1;
       build_pdu(index, gen, key);
     end
   endtask
 
   // streamers
 
-  task automatic send_segment(int port, int conn, int length, bit timed, int extra);
+  // open_end: the last beat sent is not the segment's last, and the segment goes on with the
+  // next entry; hold_beats: bw_ready of the port is held low from that many beats before the end
+  task automatic send_segment(int port, int conn, int length, bit timed, int extra,
+                              bit open_end = 1'b0, int hold_beats = 0);
     int key;
     int left;
     int lane;
@@ -592,6 +604,8 @@ module viperfish_wbm_tb;
       ensure_bytes(port, conn, count);
       if (stream_abort[port])
         break;
+      if (hold_beats > 0 && (lane + left + 15) / 16 <= hold_beats)
+        bw_hold[port] = 1'b1;
       data = '0;
       keep = '0;
       for (int i = 0; i < count; i++) begin
@@ -606,7 +620,7 @@ module viperfish_wbm_tb;
       tcp_data[port] = data;
       tcp_keep[port] = keep;
       tcp_conn[port] = 6'(conn);
-      tcp_last[port] = (left == count);
+      tcp_last[port] = (left == count) && !open_end;
       forever begin
         bit taken;
         taken = tcp_ready[port];
@@ -684,7 +698,8 @@ module viperfish_wbm_tb;
         end
         repeat (int'(entry[97:82]))
           @(negedge clk);
-        send_segment(port, int'(entry[119:114]), int'(entry[113:98]), entry[81], int'(entry[80:66]));
+        send_segment(port, int'(entry[119:114]), int'(entry[113:98]), entry[81], int'(entry[80:66]),
+                     entry[65], int'(entry[64:57]));
       end
       tcp_valid[port] = 1'b0;
       stream_go[port] = 1'b0;
@@ -937,9 +952,11 @@ module viperfish_wbm_tb;
 
   always @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
+      bit ready;
       if (bw_valid[p] && bw_ready[p] && !core_in_reset)
         check_write(p);
-      bw_ready[p] <= chance(bw_ready_pct);
+      ready = chance(bw_ready_pct);
+      bw_ready[p] <= ready && !bw_hold[p];
     end
   end
 
@@ -1006,6 +1023,7 @@ module viperfish_wbm_tb;
     int window;
     int start;
     int expected_length;
+    int errors_before;
     bit found;
     task_index = int'(ho_task);
     slot = int'(ho_slot);
@@ -1035,6 +1053,7 @@ module viperfish_wbm_tb;
                      start + expected_length == s_edtl[task_index][slot]));
 
     // every byte of the page accepted on bw before the hand-off
+    errors_before = errors;
     for (int w = 0; w < 256 && 16 * w < expected_length; w++) begin
       longint word;
       logic [143:0] entry;
@@ -1072,6 +1091,9 @@ module viperfish_wbm_tb;
         break;
       end
     end
+
+    if (errors != errors_before)
+      t_ho_bad[task_index]++;
 
     found = 1'b0;
     for (int i = 0; i < ho_queue[task_index].size(); i++) begin
@@ -1604,7 +1626,31 @@ module viperfish_wbm_tb;
           conn = int'(op[117:112]);
           conn_seq[port * 64 + conn] = conn_seq[port * 64 + conn] - conn_seq[port * 64 + conn] % 16
                                        + longint'(op[111:108]);
+          // a reset in the middle of a PDU: the rest of that PDU is never sent, and its F bit
+          // answers nothing
+          if (op[75])
+            conn_drop(port, conn);
           apb_write(slice_reg(port, CONN_CTRL + conn), op[107:76]);
+        end
+        OP_BW_HOLD: begin
+          for (int p = 0; p < 4; p++) begin
+            if (op[116 + p])
+              bw_hold[p] = op[115];
+          end
+        end
+        OP_CONN_STATE: conn_state(int'(op[119:118]), int'(op[117:112]), op[111:80], op[79],
+                                  int'(op[78:47]));
+        OP_CONN_RESET_CHECK: conn_reset_check(int'(op[119:118]), int'(op[117:112]),
+                                              int'(op[111:103]), int'(op[102:101]),
+                                              int'(op[100:99]), int'(op[98:83]),
+                                              int'(op[82:79]), int'(op[78:47]));
+        OP_STOP_ON_ERROR: begin
+          if (errors > 0) begin
+            $display("%s: %0d errors above; the run ends here, before the Data-Outs that answer R2T 1",
+                     test_name, errors);
+            finish_run();
+            @(posedge clk);
+          end
         end
         OP_SESSION: begin
           int key;
@@ -3153,6 +3199,93 @@ module viperfish_wbm_tb;
     apb_write(slice_reg(port, RING_SIZE), 32'h0);
   endtask
 
+  // connection resets in the middle of a PDU (+test=conn_reset). A reset applied between two
+  // beats of one segment, as well as one applied between two segments, clears the connection's
+  // delineation state, and the bytes that the port accepts after the write's response start a
+  // new PDU (Interface, "Slice registers" and "Where requests meet").
+
+  // the unsent rest of the connection's PDU in progress is dropped
+  function automatic void conn_drop(int port, int conn);
+    int key;
+    key = port * 64 + conn;
+    if (conn_bytes[key].size() > 0 && conn_f_task[key] >= 0)
+      t_f_sent[conn_f_task[key]]--;
+    conn_bytes[key].delete();
+    conn_f_task[key] = -1;
+  endfunction
+
+  function automatic string conn_cut_text(int kind, int region, int count, int pending);
+    string where;
+    string others;
+    string part;
+    part = region == 0 ? "BHS" : "data segment";
+    where = $sformatf("after %0d bytes of the %s of its PDU", count, part);
+    others = "";
+    if (pending > 1)
+      others = $sformatf(", one of %0d resets pending at once", pending);
+    case (kind)
+      0: return $sformatf("reset between two segments %s%s", where, others);
+      1: return $sformatf("reset between two beats of one segment %s, one of %0d resets pending at once, next beat from lane 0",
+                          where, pending);
+      default: return $sformatf("stopped between two beats of one segment %s while another connection was reset, then the segment went on",
+                                where);
+    endcase
+  endfunction
+
+  // CONN_CTRL reads the wanted value, once or until it does
+  task automatic conn_state(int port, int conn, logic [31:0] wanted, bit poll, int timeout);
+    logic [31:0] value;
+    longint start;
+    start = cycle;
+    forever begin
+      apb_read(slice_reg(port, CONN_CTRL + conn), value);
+      if (value == wanted)
+        return;
+      if (!poll) begin
+        fail($sformatf("CONN_CTRL of port %0d conn %0d reads %08x with bw_ready of the port held low and its writes waiting in the slice, expected %08x (reset pending)",
+                       port, conn, value, wanted));
+        return;
+      end
+      if (cycle - start > timeout) begin
+        fail($sformatf("CONN_CTRL of port %0d conn %0d reads %08x %0d cycles after the slice could empty, expected %08x (reset applied)",
+                       port, conn, value, timeout, wanted));
+        return;
+      end
+    end
+  endtask
+
+  // the Data-Out that ends R2T 0 of the task (EDTL 8192, MaxBurstLength 4096, MaxOutstandingR2T
+  // 1) has been placed: its page is handed off with every byte right, and R2T 1 follows, which
+  // the generator presents only once R2T 0 has been completed
+  task automatic conn_reset_check(int port, int conn, int task_index, int kind, int region,
+                                  int count, int pending, int timeout);
+    longint start;
+    string what;
+    string page;
+    string r2t;
+    start = cycle;
+    while ((t_ho_count[task_index] < 1 || t_r2t_count[task_index] < 2) &&
+           cycle - start < timeout)
+      @(posedge clk);
+    what = conn_cut_text(kind, region, count, pending);
+    if (t_ho_count[task_index] < 1)
+      page = "never handed off";
+    else if (t_ho_bad[task_index] > 0)
+      page = "handed off with bytes that are not the Data-Out's";
+    else
+      page = "handed off";
+    if (t_r2t_count[task_index] < 2)
+      r2t = "never came (R2T 0 not completed)";
+    else
+      r2t = "presented";
+    if (t_ho_count[task_index] < 1 || t_r2t_count[task_index] < 2 || t_ho_bad[task_index] > 0)
+      fail($sformatf("%s: port %0d conn %0d %s: its next Data-Out (task %0d, the one that ends R2T 0) was not placed: page %s, R2T 1 %s after %0d cycles",
+                     test_name, port, conn, what, task_index, page, r2t, timeout));
+    else
+      $display("%s: port %0d conn %0d %s: Data-Out of task %0d placed, page handed off, R2T 1 presented",
+               test_name, port, conn, what, task_index);
+  endtask
+
   // main
   initial begin
     errors = 0;
@@ -3206,6 +3339,7 @@ module viperfish_wbm_tb;
       ring_rp_sent[p] = 0;
       withdraw_on[p] = 1'b0;
       direct_on[p] = 1'b0;
+      bw_hold[p] = 1'b0;
       ring_expect_ptr[p] = 0;
       ring_last_write[p] = 0;
       window_beats[p] = 0;
@@ -3265,6 +3399,7 @@ module viperfish_wbm_tb;
       t_r2t_count[t] = 0;
       t_ho_count[t] = 0;
       t_f_sent[t] = 0;
+      t_ho_bad[t] = 0;
       for (int s = 0; s < 16; s++) begin
         s_state[t][s] = 0;
         s_window[t][s] = 0;
@@ -3278,6 +3413,7 @@ module viperfish_wbm_tb;
     end
     for (int k = 0; k < 256; k++) begin
       conn_seq[k] = 0;
+      conn_f_task[k] = -1;
       session_burst[k] = 0;
       session_limit[k] = 0;
     end

@@ -49,6 +49,12 @@ package wbm_tb_pkg;
   localparam int OP_LIVE_WINDOW = 8'h46;
   localparam int OP_RESET_FULL = 8'h30;
 
+  // connection resets in the middle of a PDU
+  localparam int OP_BW_HOLD = 8'h47;
+  localparam int OP_CONN_STATE = 8'h48;
+  localparam int OP_CONN_RESET_CHECK = 8'h49;
+  localparam int OP_STOP_ON_ERROR = 8'h4A;
+
   localparam int SEG_DATA = 0;
   localparam int SEG_STOP = 1;
 

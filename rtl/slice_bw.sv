@@ -149,8 +149,12 @@ module slice_bw
   logic [7:0] head_word;
   logic head_arrived;
   logic head_hit;
+  logic head_empty;
+  logic place_ready;
+  logic place_take;
   logic place_write;
   logic place_drop;
+  logic place_close;
   logic ring_write;
   logic marker_head;
   logic [RING_W-1:0] ring_last;
@@ -163,7 +167,15 @@ module slice_bw
   assign head_word = head.address[7:0];
   assign head_arrived = arrived[head_tag];
   assign head_hit = hit[head_tag];
-  assign place_write = head_valid & (head.kind == ENTRY_PLACE) & head_arrived & head_hit & prepared_free;
+
+  // A run portion cut by a connection reset may end in a word without strobes. It is not written,
+  // and it frees its tag only once every earlier word has been accepted, as a last word would.
+  assign head_empty = (head.strobe == 16'h0);
+  assign place_ready = head_empty ? (!prepared_valid & (occupancy == 2'd0)) : prepared_free;
+
+  assign place_take = head_valid & (head.kind == ENTRY_PLACE) & head_arrived & head_hit & place_ready;
+  assign place_write = place_take & !head_empty;
+  assign place_close = place_take & head_empty;
   assign place_drop = head_valid & (head.kind == ENTRY_PLACE) & head_arrived & !head_hit;
   assign ring_write = head_valid & ((head.kind == ENTRY_RING) | (head.kind == ENTRY_RECORD)) & prepared_free;
   assign marker_head = head_valid & (head.kind == ENTRY_MARKER);
@@ -243,7 +255,7 @@ module slice_bw
   assign pending_after = pending & ~(3'(fill_send) << fill_next);
   assign marker_pop = marker_ready & (pending_after == 3'd0);
 
-  assign head_pop = place_write | place_drop | ring_write | marker_pop;
+  assign head_pop = place_take | place_drop | ring_write | marker_pop;
 
   logic [11:0] fill_page;
   assign fill_page = marker.base_page + 12'(fill_next);
@@ -373,7 +385,7 @@ module slice_bw
 
   assign release_valid[0] = accepted_last;
   assign release_tag[0] = accepted_tag;
-  assign release_valid[1] = place_drop & head.run_last;
+  assign release_valid[1] = (place_drop | place_close) & head.run_last;
   assign release_tag[1] = head_tag;
   assign publish_valid = accepted_record;
   assign publish_offset = accepted_publish;

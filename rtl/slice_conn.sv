@@ -116,13 +116,18 @@ module slice_conn
   // live state and waits
   logic last_valid;
   logic [CONN_W-1:0] last_conn;
+  logic segment_open;
+  logic restart;
+  logic start;
   logic live;
   logic need_load;
   logic conflict;
   logic admit;
 
+  // a reset that closed an open segment makes the next beat a segment start
+  assign start = in_beat.first | restart;
   assign live = last_valid & (last_conn == in_beat.conn);
-  assign need_load = in_beat.first & !live;
+  assign need_load = start & !live;
 
   // the new segment's reads must follow every write-back of the same connection
   assign conflict = (c1_valid & (c1_beat.conn == in_beat.conn))
@@ -134,23 +139,53 @@ module slice_conn
   assign admit = open & !reset_request & !(need_load & ((c1_valid & c1_load) | conflict));
   assign in_take = in_valid & adv_conn & admit;
 
+  // A reset of the connection whose segment is open first sends an empty last beat after the
+  // segment's beats, so that every stage closes its runs, record and carry as at a segment end.
+  logic close_request;
+  logic close_beat;
+  beat_t entering;
+
+  assign close_request = reset_request & segment_open & (reset_conn == last_conn);
+  assign close_beat = close_request & adv_conn;
+
+  always_comb begin
+    entering = in_beat;
+    entering.first = start;
+    if (close_request) begin
+      entering.keep = '0;
+      entering.conn = last_conn;
+      entering.last = 1'b1;
+      entering.first = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
       c2_valid <= 1'b0;
       last_valid <= 1'b0;
       last_conn <= '0;
+      segment_open <= 1'b0;
+      restart <= 1'b0;
     end else begin
       if (adv_conn) begin
-        c1_valid <= in_take;
+        c1_valid <= in_take | close_beat;
         c2_valid <= c1_valid;
       end
-      if (in_take & in_beat.first) begin
+      if (in_take & start) begin
         last_valid <= 1'b1;
         last_conn <= in_beat.conn;
       end
       if (reset_done)
         last_valid <= 1'b0;
+      if (in_take) begin
+        segment_open <= !in_beat.last;
+        restart <= 1'b0;
+      end
+      if (close_beat) begin
+        segment_open <= 1'b0;
+        restart <= 1'b1;
+      end
     end
   end
 
@@ -159,7 +194,7 @@ module slice_conn
 
   clock_gate u_gate_c1 (
     .clk(clk),
-    .enable(adv_conn & in_take),
+    .enable(adv_conn & (in_take | close_beat)),
     .scan_en(scan_en),
     .gated_clk(gated_c1)
   );
@@ -172,8 +207,8 @@ module slice_conn
   );
 
   always_ff @(posedge gated_c1) begin
-    c1_beat <= in_beat;
-    c1_load <= need_load;
+    c1_beat <= entering;
+    c1_load <= need_load & !close_request;
   end
 
   always_ff @(posedge gated_c2) begin
@@ -282,7 +317,8 @@ module slice_conn
 
   // cfg clears a pending bit with reset_done and its request follows a cycle later, so the next
   // reset waits two cycles to avoid repeating the last one
-  assign reset_write = reset_request & !reset_done & !reset_settle & pipeline_empty & !sweeping;
+  assign reset_write = reset_request & !reset_done & !reset_settle & pipeline_empty & !sweeping
+                     & !close_request;
 
   // header srams, written by the header stage and read by the loading beat
   logic high_enable;

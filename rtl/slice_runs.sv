@@ -164,7 +164,11 @@ module slice_runs
   end
 
   logic streaming;
+  logic closing;
+
+  // the empty last beat that slice_conn sends ahead of a connection reset; no port beat is empty
   assign streaming = (count != 5'd0);
+  assign closing = info.last & (info.keep == 16'h0);
 
   // ring records; a record is cut after the beat that finds it past the limit, so that it always
   // fits the ring, and one whose bhs is still open at the segment end is withdrawn
@@ -221,7 +225,7 @@ module slice_runs
   assign run_begin = is_place & streaming & !run_open;
   assign crossing = is_place & left_after[13];
   assign exact = is_place & streaming & (left_after == 14'd0);
-  assign run_close = is_place & streaming & (exact | info.last | info.data_close);
+  assign run_close = is_place & ((streaming & (exact | info.last | info.data_close)) | (closing & run_open));
   assign need = 2'(run_begin) + 2'(crossing);
 
   // the second tag comes from the other end of the free set, so the two encoders run side by side
@@ -259,18 +263,19 @@ module slice_runs
   assign low_part = !low_end[4];
   assign high_part = high_end[4];
   assign stream_end = is_place ? run_close : record_close;
-  assign main_emit = streaming & !cancel & (carry | low_part) & ((high_end >= 5'd15) | stream_end);
+  assign main_emit = (streaming & !cancel & (carry | low_part) & ((high_end >= 5'd15) | stream_end))
+                   | (closing & stream_end & (carry | is_place));
   assign flush_emit = streaming & !cancel & high_part & stream_end;
   assign word = offset[11:4] - 8'(offset[3:0] < first_lane);
 
   logic marker_emit;
   marker_t marker;
 
-  assign marker_emit = is_place & info.pdu_end & !beat.stopped & !beat.header_error;
+  assign marker_emit = is_place & ((info.pdu_end & !beat.stopped & !beat.header_error) | closing);
 
   always_comb begin
     marker.conn = info.conn;
-    marker.data_ok = !beat.data_error;
+    marker.data_ok = !beat.data_error & !closing;
     marker.final_flag = final_flag;
     marker.dsl_zero = dsl_zero;
     marker.task_index = task_index;
@@ -363,7 +368,7 @@ module slice_runs
           carry <= 1'b1;
         else if (cancel)
           carry <= 1'b0;
-        else if (streaming)
+        else if (streaming | closing)
           carry <= high_part & !stream_end & !info.last;
       end
     end

@@ -234,7 +234,7 @@ module slice_stage
         carry_strobe <= prefix_strobe;
       else if (proceed & beat.cancel)
         carry_strobe <= '0;
-      else if (proceed & (beat.lanes != 16'h0))
+      else if (proceed & ((beat.lanes != 16'h0) | beat.main_emit))
         carry_strobe <= beat.flush_emit ? 16'h0 : (rotated_lanes & ~low_lanes);
       if (ring_restart) begin
         allocate <= '0;

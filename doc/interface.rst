@@ -350,6 +350,12 @@ and then bit 31 of its CONN_CTRL reads 0. A full ring therefore delays a reset u
 advances RING_RPTR. The bytes of the connection that the port accepts after the write's response
 follow the reset, and the first of them must start a PDU.
 
+A reset may fall between two beats of one segment, and the rest of that segment, after the
+response, then starts a new PDU. The PDU that the reset cut is closed as at a segment end. Its data
+words already written on ``bw_`` stay in the buffer and its pages get no fill, its run portion
+gets exactly one ``lk_done``, and a ring record that it had open is closed with the words written
+so far, with flags bit 1 clear, or withdrawn if its BHS was not yet complete.
+
 Reads of other words, and writes to read-only registers, end with PSLVERR.
 
 Engine registers

@@ -298,7 +298,15 @@ beat of a segment can be partial. The slice is a pipeline of nine units.
    beats, so N-beat segments run at N/(N+1) beats a cycle (0.80 at four beats, about 0.99 at 1448
    bytes).
    ``slice_conn`` also clears the 64 state words after reset. It applies pending connection resets
-   one at a time, each when the pipeline is empty, and admits no beat while one is pending.
+   one at a time, each when the pipeline is empty, and admits no beat while one is pending. When
+   the connection to be reset has a segment open, that is when the reset falls between two beats of
+   one segment, ``slice_conn`` first sends an empty last beat of that connection (no byte enabled)
+   down the pipeline. Every stage closes on it as at a segment end: ``slice_runs`` closes the open
+   run portion and ring record and sends a marker that carries no fill, ``slice_stage`` flushes its
+   carry word, and ``slice_bw`` writes no word without strobes but frees its lookup tag with one
+   ``lk_done`` once every earlier word is accepted. The reset is written after that beat, and the
+   connection's next beat loads the cleared state as the start of a segment. The bytes of the cut
+   PDU that were placed stay in the buffer without a fill.
 
 ``slice_delin``
    Classifies each 32-bit lane group (BHS, AHS, header digest, data, data digest, next PDU) and pad

@@ -236,10 +236,10 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
        each must be placed: its page handed off with every byte, and R2T 1 presented. Last, R2T 1
        answered on every task, no further R2T, FREE_PAGES 16,384, the generator idle, no event,
        and the counters (PDUS, PLACED, LOOKUPS and the rest) against the model
-     - fails on the RTL of f31c965 on the connection stopped between two beats of a segment, on
-       every port and in every round (``not placed: page never handed off, R2T 1 never came``, or
-       ``page handed off with bytes that are not the Data-Out's``), and passes its controls and
-       the connections reset between segments
+     - passes on the RTL of fece0ac; failed on the RTL of f31c965 on the connection stopped between
+       two beats of a segment, on every port and in every round (``not placed: page never
+       handed off, R2T 1 never came``, or ``page handed off with bytes that are not the
+       Data-Out's``), and passed its controls and the connections reset between segments there
    * - counters near wrap
      - fence counts near their wrap before an abort, at the top (the engine bench covers it in
        ``+test=fence`` and ``+test=abort``)
@@ -561,9 +561,7 @@ and those checks pass.
 Known gaps
 ----------
 
-A connection reset that is applied between two beats of one segment, with the rest of the segment
-still to come, may leave the slice's live delineation state of that connection in place, because
-the later beats are not first beats and nothing loads the reset state. This was found by reading
-the RTL and no run covers it. The figure of the sustained workload rests on tasks of 4 MiB and
+The run ``conn_reset`` keeps the receive ring off, so a ring record cut by a connection reset
+between two beats is not covered by the top bench. The figure of the sustained workload rests on tasks of 4 MiB and
 Data-Out PDUs of 4 to 8 KiB; no run measures the rate of many short tasks, whose OPENs, slot frees
 and completions each take a planning pass.

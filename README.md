@@ -185,9 +185,8 @@ Open, in the order they will be worked:
   route longer than a session, so it was stopped. The top then needs the engine's final views,
   its ECO, a whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
-- A connection reset applied between two beats of one segment may leave the slice's live
-  delineation state of that connection in place. This was found by reading the RTL and is not
-  tested.
+- The bench run `conn_reset` keeps the receive ring off, so a ring record cut by a connection
+  reset between two beats of a segment is not covered by the top bench.
 - No run measures the rate of short tasks.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

@@ -79,8 +79,7 @@
       "+test=reset_both",
       "+test=reset_phase",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=limits",
-      "+test=conn_reset"
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,8 +74,7 @@
       "+test=reset_both",
       "+test=reset_phase",
       "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=limits",
-      "+test=conn_reset"
+      "+test=limits"
     ],
     "instance": "dut.u_slice0"
   },

@@ -205,7 +205,7 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
      - a random start state, then resets of random kind and place
      - passes at b529e53
    * - ``+test=limits``
-     - three phases, each from a core reset. The deepest pool that legal traffic reaches: every slot
+     - four phases, each from a core reset. The deepest pool that legal traffic reaches: every slot
        of all 512 task indices takes a page (FREE_PAGES 8,192), each task's R2T into its second
        window waits for its slot 0 and follows the release of its first page, then 508 aborts back
        to back return every page through the fence. The pool cannot run dry, because a slot holds
@@ -217,11 +217,8 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
        every lookup tag of every slice in use: with ``bw_ready`` low a Data-Out PDU comes as
        eight-byte segments of one staging word and one run portion each, 10 to 18 of them up to a
        page boundary, then a beat that crosses it as the first beat of a run (two tags at once) or
-       as its second; catches a slice that loses one tag
-     - passes on the RTL of 59c9e6b
-   * - ``+test=conn_reset``
-     - connection resets while a PDU of the connection is in progress, on every port, each with
-       its own digest setting. Every connection has one task of 8,192 bytes at MaxBurstLength 4096
+       as its second; catches a slice that loses one tag. Last, connection resets while a PDU of
+       the connection is in progress, on every port, each with its own digest setting. Every connection has one task of 8,192 bytes at MaxBurstLength 4096
        and MaxOutstandingR2T 1, so R2T 1 comes only once the Data-Out that ends R2T 0 is placed.
        First, two controls on each port: a connection reset between two segments, inside the data of a
        Data-Out, and one stopped between two beats of a segment while that reset is applied,
@@ -235,8 +232,9 @@ goal of 0.99, and the run does not fail on it. The run's activity gives the powe
        then sends its Data-Out again, whole, the open segment's from lane 0 of its next beat, and
        each must be placed: its page handed off with every byte, and R2T 1 presented. Last, R2T 1
        answered on every task, no further R2T, FREE_PAGES 16,384, the generator idle, no event,
-       and the counters (PDUS, PLACED, LOOKUPS and the rest) against the model
-     - passes on the RTL of fece0ac; failed on the RTL of f31c965 on the connection stopped between
+       and the counters (PDUS, PLACED, LOOKUPS and the rest) against the model. The sign-off
+       command allows a bench twelve runs, so the connection resets are a phase of this run
+     - passes on the RTL of fece0ac; its last phase failed on the RTL of f31c965 on the connection stopped between
        two beats of a segment, on every port and in every round (``not placed: page never
        handed off, R2T 1 never came``, or ``page handed off with bytes that are not the
        Data-Out's``), and passed its controls and the connections reset between segments there
@@ -561,7 +559,7 @@ and those checks pass.
 Known gaps
 ----------
 
-The run ``conn_reset`` keeps the receive ring off, so a ring record cut by a connection reset
+The connection-reset phase of ``+test=limits`` keeps the receive ring off, so a ring record cut by a connection reset
 between two beats is not covered by the top bench. The figure of the sustained workload rests on tasks of 4 MiB and
 Data-Out PDUs of 4 to 8 KiB; no run measures the rate of many short tasks, whose OPENs, slot frees
 and completions each take a planning pass.

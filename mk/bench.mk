@@ -1,6 +1,6 @@
 TB_TOP_DIR := build/tb_top
 TB_TOP_RUNS := workload split commands abort largest backpressure reset_core reset_apb reset_both \
-               reset_phase reset_random limits conn_reset
+               reset_phase reset_random limits
 TB_TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/viperfish_wbm.json'))['files']))")
 TB_TOP_FILES = $(TB_TOP_RTL) tb/macros/*.sv tb/cells/ICGx1_ASAP7_75t_R.sv tb/top/wbm_tb_pkg.sv \
                tb/viperfish_wbm_tb.sv

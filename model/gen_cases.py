@@ -2141,8 +2141,8 @@ def end_tasks(run, first, last):
 
 
 def build_limits(seed=12):
-    """The pool at its deepest, the task-port credits run out, and every lookup tag in use, one
-    after the other, each from a core reset."""
+    """The pool at its deepest, the task-port credits run out, every lookup tag in use, and
+    connection resets while a PDU is in progress, one after the other, each from a core reset."""
     run = Run("limits", seed)
     build_pool_dry(run=run)
     run.reset(RESET_CORE, 40000)
@@ -2151,6 +2151,11 @@ def build_limits(seed=12):
     run.reset(RESET_CORE, 40000)
     run.wait_free()
     build_tags(run=run)
+    run.reset(RESET_CORE, 40000)
+    run.wait_free()
+    # events of the reset's probes
+    run.events()
+    build_conn_reset(run)
     return run
 
 
@@ -2385,13 +2390,12 @@ def control_word(header_digest, data_digest):
     return int(header_digest) | int(data_digest) << 1
 
 
-def build_conn_reset(seed=16):
+def build_conn_reset(run):
     """Connection resets applied while a PDU of the connection is in progress: between two
     segments, and between two beats of one segment, on every port. Every connection's task has
     an EDTL of 8192 at MaxBurstLength 4096 and MaxOutstandingR2T 1, so R2T 1 comes only once the
     Data-Out that ends R2T 0 has been placed; after a reset the connection sends that Data-Out
     again, whole, and it must be placed and its page handed off."""
-    run = Run("conn_reset", seed)
     run.pressure()
     # no digests, both, header only, data only
     digests = [(False, False), (True, True), (True, False), (False, True)]
@@ -2553,7 +2557,6 @@ BUILDERS = {
     "largest": build_largest,
     "backpressure": build_backpressure,
     "limits": build_limits,
-    "conn_reset": build_conn_reset,
     "banks": build_banks,
     "reset_core": build_reset_core,
     "reset_apb": build_reset_apb,

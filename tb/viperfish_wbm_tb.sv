@@ -3199,7 +3199,7 @@ module viperfish_wbm_tb;
     apb_write(slice_reg(port, RING_SIZE), 32'h0);
   endtask
 
-  // connection resets in the middle of a PDU (+test=conn_reset). A reset applied between two
+  // connection resets in the middle of a PDU (last phase of +test=limits). A reset applied between two
   // beats of one segment, as well as one applied between two segments, clears the connection's
   // delineation state, and the bytes that the port accepts after the write's response start a
   // new PDU (Interface, "Slice registers" and "Where requests meet").

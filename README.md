@@ -185,7 +185,7 @@ Open, in the order they will be worked:
   route longer than a session, so it was stopped. The top then needs the engine's final views,
   its ECO, a whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
-- The bench run `conn_reset` keeps the receive ring off, so a ring record cut by a connection
+- The connection-reset phase of the bench run `limits` keeps the receive ring off, so a ring record cut by a connection
   reset between two beats of a segment is not covered by the top bench.
 - No run measures the rate of short tasks.
 

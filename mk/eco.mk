@@ -155,7 +155,7 @@ eco_timing = LEVEL=$(1) CORNER=$(3) MODE=$(4) ODB=$(call eco_dir,$(1))/$(2).odb 
 eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in ECO_GATES=$(call eco_dir,$(1))/eco_gates.txt \
   ECO_PORT_BUFFER=$(ECO_PORT_BUFFER) ECO_GATE_CELL=$(ECO_GATE_CELL) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
   ECO_CLOCK_SINKS='$(or $(ECO_CLOCK_SINKS_$(1)),$(ECO_CLOCK_SINKS))' ECO_CLOCK_NETS='$(or $(ECO_CLOCK_NETS_$(1)),$(ECO_CLOCK_NETS))' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
-  ECO_SPLIT_NETS='$(ECO_SPLIT_NETS)' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
+  ECO_SPLIT_NETS='$(or $(ECO_SPLIT_NETS_$(1)),$(ECO_SPLIT_NETS))' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
   ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
   ECO_SLVT_PATHS='$(or $(ECO_SLVT_PATHS_$(1)),$(ECO_SLVT_PATHS))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
@@ -191,8 +191,17 @@ $(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
 	  $(MAKE) --no-print-directory eco-$*; \
 	fi
 
-# The slice's final database is a second ECO on its routed ECO, around the
-# old wires. On run 111 a clock gate behind another drove sixteen clones of it
+# The slice's final database is its first ECO, which routes every net again
+# and takes the steps of run 111's second ECO at once: the gated clock net of
+# u_crc gets a buffer for every group of loads, registers are sized in the
+# setup plan and setup is buffered before the hold repair.
+ECO_CLOCK_NETS_wbm_slice ?= u_crc/gated_v
+ECO_SIZE_REGISTERS_wbm_slice ?= 1
+ECO_SETUP_BUFFERING_wbm_slice ?= 1
+
+# On the RTL of 8b2b44c (run 111) the slice's final database was a second ECO
+# on its routed ECO, around the old wires. This target stays for that record
+# and is not built. On run 111 a clock gate behind another drove sixteen clones of it
 # on an unbuffered net (u_crc/gated_v, up to 192.7 ps of slew at TT), which
 # gets a buffer for every group of loads, and five signal nets of 62 to 121
 # loads, each on one placement buffer, are split among buffers. Its first

@@ -20,7 +20,7 @@ $(FLOW_BUILD)/rtl-%/rtl:
 flow_sdc = $(or $(FLOW_SDC_$(1)),$(if $(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(CURDIR)/flow/common/flow.sdc),$(FLOW_BUILD)/placeholder/$(1)/func.sdc)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 # a level's final database is the routed ECO step's (make eco-LEVEL)
-FINAL_VARIANT_wbm_slice := eco2
+FINAL_VARIANT_wbm_slice := eco
 FINAL_VARIANT_wbm_engine := eco
 FINAL_VARIANT_viperfish_wbm := eco
 final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)

@@ -638,7 +638,7 @@ if { [env_var_equals ECO_SLEW_SPLIT 1] } {
 # ECO_HOLD_SETUP_MARGIN there.
 source [file join [file dirname [info script]] hold_fit.tcl]
 if { [env_var_exists_and_non_empty ECO_FIT_WEST_CLEARANCE] } {
-  set ::fit_west_clearance [expr { [[ord::get_db_block] getCoreArea] xMin] \
+  set ::fit_west_clearance [expr { [[[ord::get_db_block] getCoreArea] xMin] \
     / double([[ord::get_db_block] getDbUnitsPerMicron]) + $::env(ECO_FIT_WEST_CLEARANCE) }]
 }
 set fit_setup_floor [expr { [info exists ::env(ECO_HOLD_SETUP_MARGIN)] ? $::env(ECO_HOLD_SETUP_MARGIN) : 0.0 }]

@@ -198,6 +198,10 @@ $(addprefix eco-final-,$(ECO_LEVELS)): eco-final-%: layout-%
 ECO_CLOCK_NETS_wbm_slice ?= u_crc/gated_v
 ECO_SIZE_REGISTERS_wbm_slice ?= 1
 ECO_SETUP_BUFFERING_wbm_slice ?= 1
+# The routed run 126 had 43 pins over the slew limit at TT, all on one net of
+# 132 loads behind a placement buffer of u_stage (up to 368.8 ps), which is
+# split among buffers.
+ECO_SPLIT_NETS_wbm_slice ?= u_stage/net6691
 
 # On the RTL of 8b2b44c (run 111) the slice's final database was a second ECO
 # on its routed ECO, around the old wires. This target stays for that record

@@ -656,6 +656,7 @@ if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] && [env_var_exists_and_no
     lappend window_pins {*}[get_pins -hierarchical $pattern]
   }
   set names [hold_misses $window_pins 0.0]
+  set fitted_endpoints $names
   set unfitted [fit_hold_cells $names $::env(ECO_HOLD_FIT_CELLS) 0.0 $fit_setup_floor]
   utl::info FLW 935 "eco: $::fit_cells delay cells fitted ahead of the repair at [llength $names] endpoints of ECO_SLVT_PATHS, [llength $unfitted] left: $unfitted"
 }
@@ -753,6 +754,23 @@ if { [env_var_exists_and_non_empty ECO_FIT_WEST_CLEARANCE] } {
     }
   }
   utl::info FLW 937 "eco: $cleared fitted cells moved east of x [expr { $clearance / double($dbu) }] um"
+
+  # The registers behind those cells follow them east (ECO_FIT_MOVE_ENDPOINTS).
+  # With the cells alone at x 13 um, run 119's input nets ran from the pins
+  # to the cells and back into the registers' column, where its route stalled
+  # at 1,642 violations, and run 125's at 2,267 after three passes.
+  if { [env_var_equals ECO_FIT_MOVE_ENDPOINTS 1] && [info exists fitted_endpoints] } {
+    set moved 0
+    foreach name $fitted_endpoints {
+      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      lassign [$inst getLocation] x y
+      if { $x < $clearance } {
+        $inst setLocation [expr { $clearance + round(1.0 * $dbu) }] $y
+        incr moved
+      }
+    }
+    utl::info FLW 930 "eco: $moved registers of fitted endpoints moved east of their cells"
+  }
 }
 
 # only new and resized cells move

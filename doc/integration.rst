@@ -133,8 +133,8 @@ SPEF                        ``LEVEL_SS.spef``,                   the level's sig
 SDC                         ``func.sdc``, ``shift.sdc``          ``constraints/LEVEL``
 ==========================  ===================================  ====================================
 
-The final databases are the slice's second ECO (run 105), the engine's latest ECO and the top's
-routed ECO (run 102), as the table of targets in the README records with their commits. The
+The final databases are the routed ECO of each level (``make eco-final-LEVEL``), as the README's
+table of levels records with their runs and commits. The
 partitions' timing models carry the memories' typical-only views, derated by 10%, at every corner,
 so the timing that they give is an estimate. Each view also has a file ``LEVEL_CORNER_clock.txt``
 with the mean clock arrival of the partition's registers after its clock pin, and

@@ -139,6 +139,13 @@ run  level          RTL                           stage reached               WN
 119  wbm_engine     b633cb8, ECO, fit first       ECO routes stalled          --           --        --         --        1975   --          engine_tree_split
 120  viperfish_wbm  11cfa23, boxes derated        global route failed         --           --        --         124       --     --          top_route_boxes
 121  viperfish_wbm  11cfa23, boxes padded         route stopped after pass 2  +19.9        0         +10.1      0         13731  --          top_route_boxes
+122  wbm_engine     b633cb8, fit at global rt     global route, cells fitted  -57.5        -2,927    -7.2       0         --     --          engine_hold_fit
+123  wbm_engine     b633cb8, fit beside regs      global route, cells fitted  -82.3        -2,616    -7.2       0         --     --          engine_hold_fit
+124  wbm_engine     b633cb8, fit on place wires   global route, cells fitted  -75.3        --        --         0         --     --          engine_hold_fit
+125  wbm_engine     b633cb8, run 119 again        routed, no ECO              +4.2         0         -21.8      0         0      --          engine_hold_fit
+125  wbm_engine     b633cb8, ECO, regs moved      ECO routed, sign-off        +3.8         0         -10.4      0         0      --          engine_hold_fit
+126  wbm_slice      fece0ac, reset mid-segment    routed, no ECO              -25.1        -866      -10.7      0         0      --          slice_conn_reset
+126  wbm_slice      fece0ac, ECO, two splits      ECO routed, sign-off        +6.6         0         -8.7       0         0      --          slice_conn_reset
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -234,3 +241,7 @@ Runs 118 to 121 give the timing of their global route (``scripts/grt_timing.tcl`
 top, the violations after the last detailed pass before the route was stopped. Run 119's base
 routed with no violation, and its ECO row stands for the ECOs of ``runs/engine_tree_split.rst``
 that stalled, with the last count of the route around the old wires.
+
+Runs 122 to 124 give ``scripts/grt_timing.tcl`` on their global route after the fit (run 124 the
+fit's own report), and runs 125 and 126 the ECO step's timing on each level's own extraction,
+before and after its ECO. Run 125 is run 119 built again on a new machine.

@@ -14,35 +14,44 @@ a hardened port slice (`wbm_slice`), a hardened page-map engine (`wbm_engine`) a
 The picture is the placed top of run 117 in `runs/runs.rst` (present RTL, partitions as views,
 1056 um outline): at the west end the R2T generator in the rows between the session table and the
 bitmap, the free-page logic beside the bitmap and the rest of the top region's logic south of it,
-and the cfg stages and repeaters in the channels. `runs/wbm_slice_routed.png` shows
-the slice's routed second ECO of run 111, and `runs/viperfish_wbm_routed.png` the GDS of run 102,
-the routed top of the former RTL.
+and the cfg stages and repeaters in the channels. `runs/wbm_slice_routed.png` and
+`runs/wbm_engine_routed.png` show the partitions' routed ECOs of runs 126 and 125, and
+`runs/viperfish_wbm_routed.png` the GDS of run 102, the routed top of the former RTL.
 
-The design is not signed off. The slice is: its whole `signoff run` gives SIGNOFF PASS on the second ECO of run 111 (`runs/slice_gated_clock.rst`). The RTL changed after the last layouts of the former RTL (commit
+The design is not signed off. The RTL changed after the last layouts of the former RTL (commit
 fe114f2): the R2T generator's task events no longer wait for a service, the banks count R2T
 completions in the context, POOL_BASE is taken only while the design is quiet, connection resets are
-posted, and six smaller defects were mended (section "RTL freeze"). The table gives the
-specification's targets against what has been measured on the present RTL, with the run that
-measured each figure, and the last figure of the former RTL beside it.
+posted and may fall between two beats of a segment, and six smaller defects were mended (section
+"RTL freeze"). The last finished layout of each level is:
+
+| level | RTL | last finished layout | whole `signoff run` |
+|---|---|---|---|
+| `wbm_slice` | fece0ac | run 126, routed ECO (`runs/slice_conn_reset.rst`) | hold misses 8.7 ps at FF on three scan inputs; every other item passes |
+| `wbm_engine` | b633cb8 | run 125, routed ECO (`runs/engine_hold_fit.rst`) | hold misses 10.4 ps at FF on 28 task port inputs, one pin 28 ps over the slew limit; setup met |
+| `viperfish_wbm` | fe114f2 | run 102, routed ECO of the former RTL | run 102's; the present RTL (11cfa23) reached detailed routing in run 121, which was stopped |
+
+The slice of the RTL of 8b2b44c passed a whole `signoff run` on run 111's second ECO. The table
+below gives the specification's targets against what has been measured on the present RTL, with
+the run that measured each figure, and the last figure of the former RTL beside it.
 
 | target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +5.2 ps on its second ECO (run 111), SIGNOFF PASS in a whole `signoff run` with its record renewed (checkout of commit aec8fc9); engine -23.7 ps on its routed run 113 before its ECO (sign-off's timing items), +7.9 ps at run 119's global route; top: the repair after global routing met setup with +19.9 ps, the generator's and free-page cells padded (run 121, `runs/top_route_boxes.rst`; run 116: -25.9 ps), not yet detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
-| hold at FF, routed with extracted parasitics | slice +1.9 ps (run 111, ECO timing; sign-off's slack item passes); engine -40.7 ps before its ECO (run 113, sign-off's timing items), -21.9 ps on run 119 before its ECO (its own SPEF, `sta` with the level's constraints, worst of the task port's 97 inputs; other endpoints not read); top not routed (+10.1 ps after its global route, run 121) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
-| detailed route | slice with no violation (run 111, both ECOs); engine with no violation before its ECO (run 119), whose ECO routes have not converged (`runs/engine_tree_split.rst`); top not routed (runs 118 and 121 stopped after 6 and 3 passes) | every level with no violation (runs 105, 109, 102) |
-| clock-pin slew at TT at most 60 ps | slice 56.0 ps after its second ECO, 191.6 ps before it on a gated net that the tree left unbuffered (run 111, `runs/slice_gated_clock.rst`); engine 40.3 ps before its ECO (run 113, sign-off's clocks item passes) | top 70.5 ps (run 102) |
+| core clock 889 ps at SS, setup | slice +6.6 ps on run 126's ECO, engine +3.8 ps on run 125's ECO (ECO timing; sign-off's setup items pass in both modes on both); top: +19.9 ps after the repair at run 121's global route (RTL of 11cfa23, `runs/top_route_boxes.rst`), not detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| hold at FF, routed with extracted parasitics | slice -8.7 ps on three scan inputs (run 126's ECO), engine -10.4 ps on 28 task port inputs (run 125's ECO), both in whole `signoff run`s; top not routed (+10.1 ps after its global route, run 121) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
+| detailed route | slice and engine with no violation, before and after their ECOs (runs 126 and 125); top not routed (runs 118 and 121 stopped after 6 and 3 passes) | every level with no violation (runs 105, 109, 102) |
+| clock-pin slew at TT at most 60 ps | slice 51.0 ps after its ECO, 176.5 ps before it on the gated net of `u_crc` (run 126, ECO timing); sign-off's clocks item passes on both partitions' ECOs (runs 126 and 125) | top 70.5 ps (run 102) |
 | flat timing, every slice placement | not run | setup -502.4 ps at SS on the outer slices' lookup paths on the routed levels (commit 5cc564d, `runs/flat_boundary.rst`); worst boundary group -16.3 ps at run 108's global route |
 | registers across a boundary within 30 ps | not run | 29 to 63 ps at run 108's global route (`runs/top_channels.rst`) |
 | slice accepts one beat a cycle | 0.9985 beats a cycle, least of four slices, over 16,000 cycles of sustained writes with R2Ts planned in the window (goal 0.99) | 0.5764 in the same window; the former figure 0.9967 was measured on data solicited before its window |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups and 0.4985 fills a cycle (goals 0.99 and 0.49), and every bank cycle used while lookups wait (1.0000) | 0.9456 of the bank's cycles used while lookups waited |
 | lookup round trip at most 10 cycles | 6 cycles | 6 cycles |
-| SLVT at most 35% of cells | placed: slice 19.2% (run 111), engine 20.3% (run 113), top 17.4% (run 114) | routed: slice 19.9%, engine 20.1%, top 22.3% |
-| starting utilization 52% | the frozen outlines; placed: slice 59.9% and engine 62.9% of the core (runs 111 and 113) | floorplan: slice 50.3% (52.0% with the memories' keep-outs) |
+| SLVT at most 35% of cells | routed ECOs: slice 18.6% (run 126), engine 19.9% (run 125), `make slvt-check`; placed: top 17.4% (run 114) | routed: slice 19.9%, engine 20.1%, top 22.3% |
+| starting utilization 52% | the frozen outlines; floorplan: slice 50.3%, engine 33.8% of the free core; routed ECOs: slice 52.5%, engine 37.9% (runs 126 and 125, `make utilization-check`) | floorplan: slice 50.3% (52.0% with the memories' keep-outs) |
 | channels at most 12 um | 12 um | 12 um |
-| static IR drop within 3% (0.5% a partition) | slice: sign-off's IR item passes (run 111); engine and top not measured | slice 0.32%, engine 0.32%, top 2.97% on VSS against its 2.5% (runs 105, 109, 102) |
-| cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized top 15,312 (the R2T generator 6,380, with its 512 planning requests); placed: slice 54,563, engine 37,852, top 19,387 (runs 111, 113, 114) | synthesized: slice 57,885, engine 35,795, top 12,374 |
+| static IR drop within 3% (0.5% a partition) | slice and engine: sign-off's IR item passes on their ECOs (runs 126 and 125); top not measured | slice 0.32%, engine 0.32%, top 2.97% on VSS against its 2.5% (runs 105, 109, 102) |
+| cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized top 15,312 (the R2T generator 6,380, with its 512 planning requests); synthesized slice 57,732 (RTL of fece0ac); placed: engine 37,852 (run 113), top 19,387 (run 114) | synthesized: slice 57,885, engine 35,795, top 12,374 |
 | benches, coverage and mutants | every run passes at every level, and `make bench-banks` at 2 and 8 banks; mutants 27 to 28 of 30 and 18 to 19 of 20; coverage 100% at the engine, 99.9% of lines at the slice and the top (`runs/function.rst`) | every run passed |
-| scan: four chains a partition, full scan | slice: four chains of 2,505 flops shift intact (run 111, `make scan-check-wbm_slice`); engine and top not run on the present layouts | chains shift intact on runs 95, 72 and 99 |
+| scan: four chains a partition, full scan | slice: four chains of 2,513 to 2,514 flops, engine: four of 2,165 to 2,166, shift intact on their routed ECOs (runs 126 and 125, `make scan-check-LEVEL`); top not run on the present RTL | chains shift intact on runs 95, 72 and 99 |
 | protocol models | unchanged, both pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
@@ -125,11 +134,14 @@ now covers:
 | 7868185 | protocol event after the header digest's verdict | `commands` |
 | ce7f2af | a cycle closed to lookups is always used | engine `busy`, top `split` |
 | 8b2b44c | `tcp_ready` falls with the first retiming flop of the reset | `reset_both` |
+| fece0ac | a connection reset between two beats of a segment closes the cut PDU with an empty last beat | `limits` (last phase) |
 
 Scripts of the former layouts that the present ones no longer use stay in the tree and are not
 built: the engine's second and third ECOs (`eco2-final-wbm_engine`, `eco3-final-wbm_engine`, runs
-109 and 110 on the RTL of 6bc9a20), and the slice's memory clock-pin buffer of run 105
-(`ECO_CLOCK_SINKS`, RTL of e4a56d4).
+109 and 110 on the RTL of 6bc9a20), the slice's second ECO (`eco2-final-wbm_slice`, run 111 on the
+RTL of 8b2b44c, scripts of commit aec8fc9, whose net names belong to that run's netlist) and the
+slice's memory clock-pin buffer of run 105 (`ECO_CLOCK_SINKS`, RTL of e4a56d4). The engine's hook
+that fitted the task port's delay cells at global route (runs 122 to 124) runs at commit af91e14.
 
 ## Status
 
@@ -155,38 +167,36 @@ full, the tag compare at eight banks, the EVENT word at two and eight banks, rin
 the address space, the zero-length Data-Out at 16 MiB, the protocol event behind a bad header
 digest, the bank's unused cycles, `scan_en` timed in shift mode at every level, sign-off's pending
 rows keyed to single items, and the corrections of the specification, interface and integration
-notes. The generator's new event handling was reviewed again (Design review, G1 to G5). The
-slice of the present RTL passes a whole `signoff run` (SIGNOFF PASS on the second ECO of run 111,
-with its record renewed in `runs/signoff.csv`), and its four scan chains shift intact.
+notes. The generator's new event handling was reviewed again (Design review, G1 to G5). A
+connection reset between two beats of a segment now closes the cut PDU with an empty last beat, so
+the Data-Out after it is placed (commit fece0ac, bench run `limits`). Both partitions of the
+present RTL are routed with no violation after their ECOs, meet setup in every mode with
+`scan_en` timed, and their four scan chains shift intact.
 
 Open, in the order they will be worked:
 
-- Engine (`runs/engine_tree_split.rst`, `runs/engine_eco_route.rst`). Run 113 routed the engine of
-  the present RTL with one route violation. Sign-off's timing items on it read -23.7 ps of setup at
-  SS, -40.7 ps of hold at FF (the task port's inputs), 2 and 9 pins a few ps over the slew limit,
-  four scan outputs without a buffer and that one violation; its clocks item passes. None of the
-  six ECOs tried on it routed. The task port's registers hung on one BUFx8 that drove the 26 leaf
-  buffers of the west edge, which clocked them late at FF and early at SS against the mean arrival.
-  Run 119, from the same placement, splits that net among clones at the same level of the tree: at
-  global route hold is -14.8 ps on 97 endpoints (run 113: -41.3 ps on 196) and setup +7.9 ps, and
-  its detailed route ended with no violation after six passes. Its ECO now fits SLVT delay cells
-  on the task port's inputs ahead of the hold repair and met every endpoint on estimates, but two
-  routes of it stalled at 1,975 and 2,798 violations, all in the first 10 um of the west edge,
-  where the 250 fitted cells stood beside the port registers. With the cells 12 um from the edge
-  (the ECO in the tree) the route stalled at 1,642 violations in the registers' column itself, so
-  the engine's next run gives that column room before its whole detailed route. No whole `signoff run` of the engine
-  has passed on the present RTL, and its views for the top are those of run 113 before its ECO.
+- Engine (`runs/engine_hold_fit.rst`). Run 125's ECO fits one SLVT hold buffer at each of the 97
+  task port inputs, moves their registers east of the cells out of the west edge's column, and
+  routes with no violation, where every ECO of runs 113 and 119 stalled in that column. Its whole
+  `signoff run` misses hold by 10.4 ps at FF on 28 of those inputs (registers clocked 22 ps after
+  the mean arrival) and the slew limit by 28 ps on one pin; every other item passes or is
+  not applicable. A second ECO around its wires, fitting the hold buffers on the routed
+  parasitics, is next.
+- Slice (`runs/slice_conn_reset.rst`). Run 126 of the RTL of fece0ac routes with no violation
+  before and after its ECO, and its whole `signoff run` misses hold by 8.7 ps at FF on three
+  scan-input pins in mission mode. A second ECO with hold repair alone is next.
 - The top (`runs/top_generator_box.rst`, `runs/top_route_boxes.rst`). Run 118 met setup after its
   global route (+17.3 ps at SS, hold +10.1 ps at FF, no overflow), but its detailed route fell only
   to 8,475 violations after six passes, 90% of them in the R2T generator's rows and the free-page
   band. Run 121 gives every cell there a site of room on each side: setup +19.9 ps and hold
   +10.1 ps at global route with no overflow, and 20,611, 13,442 and 13,731 violations after its
   first three passes (run 118: 23,282, 14,799 and 14,162). About 30 minutes a pass leaves such a
-  route longer than a session, so it was stopped. The top then needs the engine's final views,
-  its ECO, a whole `signoff run`, the margin rows' supply and the clock slew of the former run 102.
+  route longer than a session, so it was stopped. The top then needs the partitions' views of their
+  final ECOs (`make views-LEVEL`, not yet written for runs 125 and 126), its own ECO, a whole
+  `signoff run`, the margin rows' supply and the clock slew of the former run 102.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
-- The connection-reset phase of the bench run `limits` keeps the receive ring off, so a ring record cut by a connection
-  reset between two beats of a segment is not covered by the top bench.
+- The connection-reset phase of the bench run `limits` keeps the receive ring off, so a ring
+  record cut by a connection reset between two beats of a segment is not covered by the top bench.
 - No run measures the rate of short tasks.
 
 `signoff/pending` lists every sign-off item that is known to fail, with its figure.

@@ -94,3 +94,24 @@ Every hold miss left at FF is a task port input, the worst ``task_in[27]`` at -1
 The moved registers are clocked 22 ps after the mean at FF, and the fit judged each cell with the
 register still in its column and without the cell's new wires. A second ECO around these
 wires, fitting the hold buffers again on the routed parasitics, has not run.
+
+Sign-off
+--------
+
+``signoff run signoff/wbm_engine.toml --record -j 4`` on run 125's ECO (checkout of commit
+79e38a4, about 38 minutes beside the slice's run) ended::
+
+  SIGNOFF FAIL wbm_engine (not signed off): 24 passed; failed: routing, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  figures: ... synth_cells=37909 ... cell_area_um2=6542.1 wire_length_um=4.0389e+05 power_mw=87.168
+  period_ns=0.889 setup_slack_ns=0.003795 hold_slack_ns=-0.010409 timed_endpoints=48833
+
+Setup passes in every mode and corner, ``scan_en`` timed in shift mode. Hold fails in both modes at
+FF (-10.4 ps, 28 endpoints) and TT (-6.9 ps, 2), all task port inputs, and the slew item on one pin
+(348.2 ps at ``u_port1/_611_/B`` against 320 ps). Routing failed only because its pending row,
+written for run 113's one violation, no longer covers a failure, as did three pending rows of slack
+and electrical; those rows are gone. DRC, LVS, equivalence, crossings, IR, clocks, gate-level
+benches, coverage and mutants pass. The lock item was not applicable in that checkout, which had
+no locked limits beside it; CI compares the lock on every landing. On the same database
+``make scan-check-wbm_engine`` shifted four chains of 2,165 to 2,166 flops intact,
+``make slvt-check-wbm_engine`` read 19.9% SLVT and ``make utilization-check-wbm_engine`` 33.8% on
+the floorplan (limit 52%).

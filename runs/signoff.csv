@@ -30,15 +30,15 @@ wbm_engine,synth_cells,37909
 wbm_engine,timed_endpoints,48833
 wbm_engine,wire_length_um,403885
 wbm_slice,bench_slice_beats_per_cycle,0.9985
-wbm_slice,cell_area_um2,8857.15
+wbm_slice,cell_area_um2,8806.32
 wbm_slice,core_area_um2,21558
 wbm_slice,die_area_um2,22230
 wbm_slice,excepted_endpoints,0
 wbm_slice,exceptions,1
-wbm_slice,hold_slack_ns,0.001924
+wbm_slice,hold_slack_ns,-0.008744
 wbm_slice,period_ns,0.889
-wbm_slice,power_mw,37.2928
-wbm_slice,setup_slack_ns,0.005173
-wbm_slice,synth_cells,58394
-wbm_slice,timed_endpoints,54749
-wbm_slice,wire_length_um,410599
+wbm_slice,power_mw,37.0737
+wbm_slice,setup_slack_ns,0.006574
+wbm_slice,synth_cells,57729
+wbm_slice,timed_endpoints,54778
+wbm_slice,wire_length_um,405371

@@ -49,3 +49,22 @@ path into SI is timed: ``scan_in[1]`` to ``u_conn/c2_data[102]`` (-8.7 ps, throu
 buffer), and two chain links, ``u_conn/c2_data[101]`` (-4.7 ps) and ``u_cfg/counters[86]``
 (-2.4 ps). The hold repair judged them on the routed input's parasitics, before the route of every
 net. A second ECO around the routed wires, with hold repair alone, has not run.
+
+Sign-off
+--------
+
+``signoff run signoff/wbm_slice.toml --record -j 4`` on run 126's ECO (checkout of commit 79e38a4,
+about 85 minutes beside the engine's run and ECOs) ended::
+
+  SIGNOFF FAIL wbm_slice (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  figures: bench_slice_beats_per_cycle=0.9985 synth_cells=57729 ... cell_area_um2=8806.3
+  power_mw=37.074 period_ns=0.889 setup_slack_ns=0.006574 hold_slack_ns=-0.008744 timed_endpoints=54778
+
+Setup passes in every mode and corner, ``scan_en`` timed in shift mode. Hold fails in both modes on
+the three scan-input endpoints above, -8.7 ps at FF, -6.4 ps at TT and -0.6 ps at SS, which now
+stand in ``signoff/pending``. DRC, LVS, equivalence, crossings, IR, clocks, electrical, the benches
+on RTL and gates, coverage and mutants pass. The lock item was not applicable in that checkout,
+which had no locked limits beside it; CI compares the lock on every landing. On the same database
+``make scan-check-wbm_slice`` shifted four chains of 2,513 to 2,514 flops intact,
+``make slvt-check-wbm_slice`` read 18.6% SLVT and ``make utilization-check-wbm_slice`` 50.3% on the
+floorplan (limit 52%).

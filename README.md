@@ -26,8 +26,8 @@ posted and may fall between two beats of a segment, and six smaller defects were
 
 | level | RTL | last finished layout | whole `signoff run` |
 |---|---|---|---|
-| `wbm_slice` | fece0ac | run 126, routed ECO (`runs/slice_conn_reset.rst`) | hold misses 8.7 ps at FF on three scan inputs; every other item passes |
-| `wbm_engine` | b633cb8 | run 125, routed ECO (`runs/engine_hold_fit.rst`) | hold misses 10.4 ps at FF on 28 task port inputs, one pin 28 ps over the slew limit; setup met |
+| `wbm_slice` | fece0ac | run 126, routed ECO (`runs/slice_conn_reset.rst`) | SIGNOFF FAIL: hold misses 8.7 ps at FF on three scan inputs; every other item passes |
+| `wbm_engine` | b633cb8 | run 125, routed ECO (`runs/engine_hold_fit.rst`) | SIGNOFF FAIL: hold misses 10.4 ps at FF on 28 task port inputs, one pin 28 ps over the slew limit; setup met |
 | `viperfish_wbm` | fe114f2 | run 102, routed ECO of the former RTL | run 102's; the present RTL (11cfa23) reached detailed routing in run 121, which was stopped |
 
 The slice of the RTL of 8b2b44c passed a whole `signoff run` on run 111's second ECO. The table

@@ -115,3 +115,16 @@ no locked limits beside it; CI compares the lock on every landing. On the same d
 ``make scan-check-wbm_engine`` shifted four chains of 2,165 to 2,166 flops intact,
 ``make slvt-check-wbm_engine`` read 19.9% SLVT and ``make utilization-check-wbm_engine`` 33.8% on
 the floorplan (limit 52%).
+
+A second ECO, not yet in the make targets
+-----------------------------------------
+
+After the sign-off run, a second ECO ran on run 125's ECO around its wires, from the command line of
+commit b63f20c::
+
+  make eco-wbm_engine ECO_FROM=eco ECO_VARIANT=hold ECO_REROUTE_ALL_wbm_engine=0 ECO_HOLD_MARGIN_wbm_engine=2 ECO_ROUTE_MEMORY=16
+
+It fitted 30 cells at 30 task port inputs on the routed parasitics (8 registers moved east of
+them), and its route ended with no violation after 14 passes. Its own timing read hold -0.0 ps at
+FF on one endpoint and +7.7 ps at TT, no slew pin over the limit, and setup -3.0 ps at SS on three
+endpoints. No sign-off run has read it, and the level's final database stays the first ECO.

@@ -180,8 +180,9 @@ Open, in the order they will be worked:
   routes with no violation, where every ECO of runs 113 and 119 stalled in that column. Its whole
   `signoff run` misses hold by 10.4 ps at FF on 28 of those inputs (registers clocked 22 ps after
   the mean arrival) and the slew limit by 28 ps on one pin; every other item passes or is
-  not applicable. A second ECO around its wires, fitting the hold buffers on the routed
-  parasitics, is next.
+  not applicable. A second ECO around its wires, run from the command line, fitted 30 more
+  cells, routed with no violation and read hold -0.0 ps at FF and setup -3.0 ps at SS on three
+  endpoints on its own timing; it is not yet a make target and no sign-off run has read it.
 - Slice (`runs/slice_conn_reset.rst`). Run 126 of the RTL of fece0ac routes with no violation
   before and after its ECO, and its whole `signoff run` misses hold by 8.7 ps at FF on three
   scan-input pins in mission mode. A second ECO with hold repair alone is next.

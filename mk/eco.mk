@@ -55,6 +55,7 @@ ECO_HOLD_SETUP_MARGIN ?=
 # left, and the setup slack that each fit must leave (empty: as hold repair)
 ECO_HOLD_FIT_CELLS ?=
 ECO_HOLD_FIT_SETUP_MARGIN ?=
+ECO_HOLD_FIT_TARGET ?=
 
 # GB that must be free before the detailed route starts, and the passes
 # between two writes of the route's markers
@@ -159,7 +160,7 @@ eco_run = $(call flow_orfs,$(1)) FLOW_VARIANT=$(ECO_VARIANT) ECO_INPUT=6_eco_in 
   ECO_CLOCK_SINKS='$(or $(ECO_CLOCK_SINKS_$(1)),$(ECO_CLOCK_SINKS))' ECO_CLOCK_NETS='$(or $(ECO_CLOCK_NETS_$(1)),$(ECO_CLOCK_NETS))' ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_BUFFER=$(ECO_CLOCK_BUFFER) \
   ECO_SPLIT_NETS='$(or $(ECO_SPLIT_NETS_$(1)),$(ECO_SPLIT_NETS))' ECO_SPLIT_GROUP=$(ECO_SPLIT_GROUP) \
   ECO_SIZE_REGISTERS=$(or $(ECO_SIZE_REGISTERS_$(1)),$(ECO_SIZE_REGISTERS)) ECO_SETUP_BUFFERING=$(or $(ECO_SETUP_BUFFERING_$(1)),$(ECO_SETUP_BUFFERING)) ECO_PORT_LEAF_GROUP=$(ECO_PORT_LEAF_GROUP) \
-  ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) \
+  ECO_SLEW_SPLIT=$(ECO_SLEW_SPLIT) ECO_SLEW_BUFFER=$(ECO_SLEW_BUFFER) $(if $(ECO_HOLD_SETUP_MARGIN),ECO_HOLD_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN)) ECO_HOLD_FIT_CELLS='$(or $(ECO_HOLD_FIT_CELLS_$(1)),$(ECO_HOLD_FIT_CELLS))' ECO_HOLD_FIT_SETUP_MARGIN=$(or $(ECO_HOLD_FIT_SETUP_MARGIN_$(1)),$(ECO_HOLD_FIT_SETUP_MARGIN)) ECO_HOLD_FIT_TARGET=$(ECO_HOLD_FIT_TARGET) \
   ECO_SLVT_PATHS='$(or $(ECO_SLVT_PATHS_$(1)),$(ECO_SLVT_PATHS))' ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SETUP_SEQUENCE=$(or $(ECO_SETUP_SEQUENCE_$(1)),$(ECO_SETUP_SEQUENCE)) ECO_HOLD_MARGIN=$(or $(ECO_HOLD_MARGIN_$(1)),$(ECO_HOLD_MARGIN)) \
   ECO_ROUTE_MEMORY=$(ECO_ROUTE_MEMORY) ECO_DRC_STEP=$(ECO_DRC_STEP) ECO_REROUTE_ALL=$(or $(ECO_REROUTE_ALL_$(1)),$(ECO_REROUTE_ALL)) ECO_UNROUTE_NETS='$(or $(ECO_UNROUTE_NETS_$(1)),$(ECO_UNROUTE_NETS))' ECO_UNROUTE_NEIGHBOURS=$(or $(ECO_UNROUTE_NEIGHBOURS_$(1)),$(ECO_UNROUTE_NEIGHBOURS)) ECO_FIT_WEST_CLEARANCE=$(ECO_FIT_WEST_CLEARANCE_$(1)) ECO_FIT_MOVE_ENDPOINTS=$(ECO_FIT_MOVE_ENDPOINTS_$(1)) ECO_UNROUTE_BOXES='$(or $(ECO_UNROUTE_BOXES_$(1)),$(ECO_UNROUTE_BOXES))' \
   ECO_MARKER_REPORT=$(call eco_markers,$(1)) ECO_MARKER_HALO=$(ECO_MARKER_HALO) ECO_MARKER_MOVE=$(ECO_MARKER_MOVE) ECO_STAGE=$(2) RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl RUN_LOG_NAME_STEM=$(3) run
@@ -244,6 +245,30 @@ eco3-final-wbm_engine: eco2-final-wbm_engine
 	  $(MAKE) --no-print-directory eco-wbm_engine ECO_FROM=eco2 ECO_VARIANT=eco3 ECO_REROUTE_ALL=0 \
 	    ECO_SIZE_REGISTERS=1 ECO_SETUP_BUFFERING=1 ECO_SLEW_SPLIT=1 ECO_HOLD_MARGIN_wbm_engine=3 ECO_HOLD_SETUP_MARGIN=2 \
 	    ECO_HOLD_FIT_CELLS='$(ENGINE_HOLD_FIT_CELLS)'; \
+	fi
+
+# Each partition's final database is a second ECO on the first, around its
+# wires, with hold repair and the fit alone. Routed parasitics then time every
+# wire but the new cells' own, where the first ECO judged its cells on a route
+# that it was about to change.
+.PHONY: $(addprefix eco-hold-final-,$(ECO_PARTITIONS))
+ECO_PARTITIONS := wbm_slice wbm_engine
+eco_hold_settings = ECO_FROM=eco ECO_VARIANT=hold ECO_REROUTE_ALL_$(1)=0 ECO_CLOCK_NETS_$(1)= ECO_SPLIT_NETS_$(1)= \
+  ECO_SIZE_REGISTERS_$(1)=0 ECO_SETUP_BUFFERING_$(1)=0 ECO_ROUTE_MEMORY=16
+
+# On run 126's ECO the slice missed hold at FF by 8.7 ps on three scan inputs.
+ECO_HOLD_SETTINGS_wbm_slice :=
+
+# On run 125's ECO the engine missed hold at FF by 10.4 ps on 28 task port
+# inputs. The same ECO with every fit taken to 0 ps and a repair margin of
+# 2 ps read -0.0 ps of hold at FF and -3.0 ps of setup at SS on three
+# endpoints, so each fit is taken to 1 ps and leaves 8 ps of setup for its
+# new wires.
+ECO_HOLD_SETTINGS_wbm_engine := ECO_HOLD_MARGIN_wbm_engine=2 ECO_HOLD_FIT_TARGET=1 ECO_HOLD_FIT_SETUP_MARGIN_wbm_engine=8
+
+$(addprefix eco-hold-final-,$(ECO_PARTITIONS)): eco-hold-final-%: eco-final-%
+	@if [ ! $(call eco_dir_of,$*,hold)/6_final.odb -nt $(call eco_dir_of,$*,eco)/6_final.odb ]; then \
+	  $(MAKE) --no-print-directory eco-$* $(call eco_hold_settings,$*) $(ECO_HOLD_SETTINGS_$*); \
 	fi
 
 $(addprefix eco-,$(ECO_LEVELS)): eco-%: eco-input-%

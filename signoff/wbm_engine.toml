@@ -3,8 +3,8 @@ design = "designs/wbm_engine.json"
 
 [files]
 synth = "build/wbm_engine/results/asap7/wbm_engine/base/1_2_yosys.v"
-odb = "build/wbm_engine/results/asap7/wbm_engine/eco/6_final.odb"
-gds = "build/wbm_engine/results/asap7/wbm_engine/eco/6_final.gds"
+odb = "build/wbm_engine/results/asap7/wbm_engine/hold/6_final.odb"
+gds = "build/wbm_engine/results/asap7/wbm_engine/hold/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -633,7 +633,8 @@ if { [env_var_equals ECO_SLEW_SPLIT 1] } {
 
 # Inputs whose window between hold at FF and setup at SS is narrower than a
 # buffer's delay range: the repair stops there (RSZ-0064). Each such endpoint
-# under 0 ps of hold gets delay cells fitted by hold_fit.tcl.
+# under ECO_HOLD_FIT_TARGET of hold (0 ps unless given) gets delay cells
+# fitted by hold_fit.tcl.
 # ECO_HOLD_FIT_SETUP_MARGIN, where given, takes the place of
 # ECO_HOLD_SETUP_MARGIN there.
 source [file join [file dirname [info script]] hold_fit.tcl]
@@ -646,6 +647,12 @@ if { [env_var_exists_and_non_empty ECO_HOLD_FIT_SETUP_MARGIN] } {
   set fit_setup_floor $::env(ECO_HOLD_FIT_SETUP_MARGIN)
 }
 
+# the hold slack that each fit must reach (ECO_HOLD_FIT_TARGET, ps)
+set fit_target 0.0
+if { [env_var_exists_and_non_empty ECO_HOLD_FIT_TARGET] } {
+  set fit_target $::env(ECO_HOLD_FIT_TARGET)
+}
+
 # The endpoints of ECO_SLVT_PATHS get their cells ahead of the repair. Run
 # 119's task port inputs had 10 to 30 ps of setup at SS beyond what their hold
 # at FF needed, but the repair's own buffers (RVT, about twice as slow at SS)
@@ -655,9 +662,9 @@ if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] && [env_var_exists_and_no
   foreach pattern $::env(ECO_SLVT_PATHS) {
     lappend window_pins {*}[get_pins -hierarchical $pattern]
   }
-  set names [hold_misses $window_pins 0.0]
+  set names [hold_misses $window_pins $fit_target]
   set fitted_endpoints $names
-  set unfitted [fit_hold_cells $names $::env(ECO_HOLD_FIT_CELLS) 0.0 $fit_setup_floor]
+  set unfitted [fit_hold_cells $names $::env(ECO_HOLD_FIT_CELLS) $fit_target $fit_setup_floor]
   utl::info FLW 935 "eco: $::fit_cells delay cells fitted ahead of the repair at [llength $names] endpoints of ECO_SLVT_PATHS, [llength $unfitted] left: $unfitted"
 }
 
@@ -705,7 +712,7 @@ utl::info FLW 998 "eco: $hold_buffers buffers at endpoints that hold repair left
 # the endpoints that the repair left
 if { [env_var_exists_and_non_empty ECO_HOLD_FIT_CELLS] } {
   set before $::fit_cells
-  set unfitted [fit_hold_cells [hold_misses {} 0.0] $::env(ECO_HOLD_FIT_CELLS) 0.0 $fit_setup_floor]
+  set unfitted [fit_hold_cells [hold_misses {} $fit_target] $::env(ECO_HOLD_FIT_CELLS) $fit_target $fit_setup_floor]
   utl::info FLW 954 "eco: [expr { $::fit_cells - $before }] delay cells fitted at hold endpoints, [llength $unfitted] left: $unfitted"
   report_worst_slack -max
   report_worst_slack -min

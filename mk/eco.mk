@@ -256,8 +256,12 @@ ECO_PARTITIONS := wbm_slice wbm_engine
 eco_hold_settings = ECO_FROM=eco ECO_VARIANT=hold ECO_REROUTE_ALL_$(1)=0 ECO_CLOCK_NETS_$(1)= ECO_SPLIT_NETS_$(1)= \
   ECO_SIZE_REGISTERS_$(1)=0 ECO_SETUP_BUFFERING_$(1)=0 ECO_ROUTE_MEMORY=16
 
-# On run 126's ECO the slice missed hold at FF by 8.7 ps on three scan inputs.
-ECO_HOLD_SETTINGS_wbm_slice :=
+# On run 126's ECO the slice missed hold at FF by 8.7 ps on three scan
+# inputs, scan_in[1] into u_conn/c2_data[102]/SI and two chain links. Hold
+# repair inserted 36 buffers and left all three (RSZ-0064, run 128), so each
+# gets a delay cell at its pin, taken to 1 ps of hold with 10 ps of setup left.
+ECO_HOLD_SETTINGS_wbm_slice := ECO_HOLD_FIT_CELLS_wbm_slice='$(ECO_HOLD_FIT_CELLS_wbm_engine)' \
+  ECO_HOLD_FIT_TARGET=1 ECO_HOLD_FIT_SETUP_MARGIN_wbm_slice=10
 
 # On run 125's ECO the engine missed hold at FF by 10.4 ps on 28 task port
 # inputs. The same ECO with every fit taken to 0 ps and a repair margin of

@@ -22,13 +22,13 @@ check-early: ci-flow
 signoff: $(addprefix signoff-,$(LEVELS))
 	$(MAKE) --no-print-directory xcheck checks
 
-signoff-wbm_slice: eco-hold-final-wbm_slice
+signoff-wbm_slice: eco-final-wbm_slice
 	signoff run signoff/wbm_slice.toml --out build/signoff/wbm_slice
 
 signoff-wbm_engine: eco-hold-final-wbm_engine
 	signoff run signoff/wbm_engine.toml --out build/signoff/wbm_engine
 
-signoff-viperfish_wbm: eco-hold-final-wbm_slice eco-hold-final-wbm_engine
+signoff-viperfish_wbm: eco-final-wbm_slice eco-hold-final-wbm_engine
 	$(MAKE) --no-print-directory views-wbm_slice views-wbm_engine
 	$(MAKE) --no-print-directory eco-final-viperfish_wbm
 	signoff run signoff/viperfish_wbm.toml --out build/signoff/viperfish_wbm

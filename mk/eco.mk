@@ -247,10 +247,12 @@ eco3-final-wbm_engine: eco2-final-wbm_engine
 	    ECO_HOLD_FIT_CELLS='$(ENGINE_HOLD_FIT_CELLS)'; \
 	fi
 
-# Each partition's final database is a second ECO on the first, around its
-# wires, with hold repair and the fit alone. Routed parasitics then time every
-# wire but the new cells' own, where the first ECO judged its cells on a route
-# that it was about to change.
+# A second ECO on the first, around its wires, with hold repair and the fit
+# alone. Routed parasitics then time every wire but the new cells' own, where
+# the first ECO judged its cells on a route that it was about to change. It is
+# the engine's final database. The slice's read hold -4.9 ps at FF but setup
+# -10.9 ps at SS (run 128), so the slice's final database stays its first ECO
+# and this target is not built for it.
 .PHONY: $(addprefix eco-hold-final-,$(ECO_PARTITIONS))
 ECO_PARTITIONS := wbm_slice wbm_engine
 eco_hold_settings = ECO_FROM=eco ECO_VARIANT=hold ECO_REROUTE_ALL_$(1)=0 ECO_CLOCK_NETS_$(1)= ECO_SPLIT_NETS_$(1)= \

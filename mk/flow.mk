@@ -19,8 +19,8 @@ $(FLOW_BUILD)/rtl-%/rtl:
 # the flow's own SDC reads the level's mission constraints and frees scan_en
 flow_sdc = $(or $(FLOW_SDC_$(1)),$(if $(wildcard $(CURDIR)/constraints/$(1)/func.sdc),$(CURDIR)/flow/common/flow.sdc),$(FLOW_BUILD)/placeholder/$(1)/func.sdc)
 flow_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
-# a level's final database is its last routed ECO (make eco-LEVEL, eco-hold-final-LEVEL)
-FINAL_VARIANT_wbm_slice := hold
+# a level's final database is a routed ECO (make eco-LEVEL, eco-hold-final-wbm_engine)
+FINAL_VARIANT_wbm_slice := eco
 FINAL_VARIANT_wbm_engine := hold
 FINAL_VARIANT_viperfish_wbm := eco
 final_results = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/$(or $(FINAL_VARIANT_$(1)),base)

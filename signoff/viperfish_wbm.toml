@@ -48,7 +48,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "wbm_slice"
 lef = "build/views/wbm_slice_for_top.lef"
-gds = "build/wbm_slice/results/asap7/wbm_slice/hold/6_final.gds"
+gds = "build/wbm_slice/results/asap7/wbm_slice/eco/6_final.gds"
 lib = { slow = "build/views/wbm_slice_slow.lib", fast = "build/views/wbm_slice_fast.lib", typical = "build/views/wbm_slice_typical.lib" }
 report = "build/signoff/wbm_slice/report.json"
 

@@ -3,8 +3,8 @@ design = "designs/wbm_slice.json"
 
 [files]
 synth = "build/wbm_slice/results/asap7/wbm_slice/base/1_2_yosys.v"
-odb = "build/wbm_slice/results/asap7/wbm_slice/hold/6_final.odb"
-gds = "build/wbm_slice/results/asap7/wbm_slice/hold/6_final.gds"
+odb = "build/wbm_slice/results/asap7/wbm_slice/eco/6_final.odb"
+gds = "build/wbm_slice/results/asap7/wbm_slice/eco/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -102,7 +102,7 @@ export POST_CTS_TCL = $(FLOW_ROOT)/viperfish_wbm/post_cts.tcl
 export TRUNK_BALANCE ?= ports
 export PARTITION_VIEWS = $(PARTITION_BUILD)/views
 # the partitions' final layouts, their routed ECO databases, go into the top's GDS
-export ADDITIONAL_GDS = $(PARTITION_BUILD)/wbm_slice/results/asap7/wbm_slice/hold/6_final.gds \
+export ADDITIONAL_GDS = $(PARTITION_BUILD)/wbm_slice/results/asap7/wbm_slice/eco/6_final.gds \
                         $(PARTITION_BUILD)/wbm_engine/results/asap7/wbm_engine/hold/6_final.gds
 export POST_GLOBAL_PLACE_TCL = $(FLOW_ROOT)/viperfish_wbm/post_global_place.tcl
 

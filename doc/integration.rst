@@ -133,8 +133,9 @@ SPEF                        ``LEVEL_SS.spef``,                   the level's sig
 SDC                         ``func.sdc``, ``shift.sdc``          ``constraints/LEVEL``
 ==========================  ===================================  ====================================
 
-The final databases are the routed ECO of each level (``make eco-final-LEVEL``), as the README's
-table of levels records with their runs and commits. The
+The final databases are the routed ECO of each level (``make eco-final-LEVEL``), and for the engine
+a second ECO on it (``make eco-hold-final-wbm_engine``), as the README's table of levels records
+with their runs and commits. The
 partitions' timing models carry the memories' typical-only views, derated by 10%, at every corner,
 so the timing that they give is an estimate. Each view also has a file ``LEVEL_CORNER_clock.txt``
 with the mean clock arrival of the partition's registers after its clock pin, and

@@ -146,6 +146,8 @@ run  level          RTL                           stage reached               WN
 125  wbm_engine     b633cb8, ECO, regs moved      ECO routed, sign-off        +3.8         0         -10.4      0         0      --          engine_hold_fit
 126  wbm_slice      fece0ac, reset mid-segment    routed, no ECO              -25.1        -866      -10.7      0         0      --          slice_conn_reset
 126  wbm_slice      fece0ac, ECO, two splits      ECO routed, sign-off        +6.6         0         -8.7       0         0      --          slice_conn_reset
+127  wbm_engine     b633cb8, second ECO           2nd ECO routed, sign-off    -2.4         -7        +0.8       0         0      --          partition_second_eco
+128  wbm_slice      fece0ac, second ECO, fit      2nd ECO routed              -10.9        -11       -4.9       0         0      --          partition_second_eco
 ===  =============  ============================  ==========================  ===========  ========  =========  ========  =====  ==========  ===================
 
 Runs 60 to 64 lost their databases and logs when the machine was replaced,
@@ -245,3 +247,6 @@ that stalled, with the last count of the route around the old wires.
 Runs 122 to 124 give ``scripts/grt_timing.tcl`` on their global route after the fit (run 124 the
 fit's own report), and runs 125 and 126 the ECO step's timing on each level's own extraction,
 before and after its ECO. Run 125 is run 119 built again on a new machine.
+
+Runs 127 and 128 built both partitions again on a new machine, with the same routes and timing as
+runs 125 and 126, and give the second ECO's timing on its own extraction.

@@ -17,18 +17,18 @@ wbm_engine,bench_bank_busy_per_cycle,1
 wbm_engine,bench_bank_fills_per_cycle,0.4985
 wbm_engine,bench_bank_lookups_per_cycle,1
 wbm_engine,bench_lookup_round_trip_cycles,6
-wbm_engine,cell_area_um2,6542.06
+wbm_engine,cell_area_um2,6544.6
 wbm_engine,core_area_um2,31647.3
 wbm_engine,die_area_um2,32500
 wbm_engine,excepted_endpoints,0
 wbm_engine,exceptions,1
-wbm_engine,hold_slack_ns,-0.010409
+wbm_engine,hold_slack_ns,0.000796
 wbm_engine,period_ns,0.889
-wbm_engine,power_mw,87.1676
-wbm_engine,setup_slack_ns,0.003795
+wbm_engine,power_mw,87.1689
+wbm_engine,setup_slack_ns,-0.002359
 wbm_engine,synth_cells,37909
 wbm_engine,timed_endpoints,48833
-wbm_engine,wire_length_um,403885
+wbm_engine,wire_length_um,403914
 wbm_slice,bench_slice_beats_per_cycle,0.9985
 wbm_slice,cell_area_um2,8806.32
 wbm_slice,core_area_um2,21558

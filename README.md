@@ -15,7 +15,8 @@ The picture is the placed top of run 117 in `runs/runs.rst` (present RTL, partit
 1056 um outline): at the west end the R2T generator in the rows between the session table and the
 bitmap, the free-page logic beside the bitmap and the rest of the top region's logic south of it,
 and the cfg stages and repeaters in the channels. `runs/wbm_slice_routed.png` and
-`runs/wbm_engine_routed.png` show the partitions' routed ECOs of runs 126 and 125, and
+`runs/wbm_engine_routed.png` show the partitions' final databases, the slice's ECO of run 126 and
+the engine's second ECO of run 127, and
 `runs/viperfish_wbm_routed.png` the GDS of run 102, the routed top of the former RTL.
 
 The design is not signed off. The RTL changed after the last layouts of the former RTL (commit
@@ -27,7 +28,7 @@ posted and may fall between two beats of a segment, and six smaller defects were
 | level | RTL | last finished layout | whole `signoff run` |
 |---|---|---|---|
 | `wbm_slice` | fece0ac | run 126, routed ECO (`runs/slice_conn_reset.rst`) | SIGNOFF FAIL: hold misses 8.7 ps at FF on three scan inputs; every other item passes |
-| `wbm_engine` | b633cb8 | run 125, routed ECO (`runs/engine_hold_fit.rst`) | SIGNOFF FAIL: hold misses 10.4 ps at FF on 28 task port inputs, one pin 28 ps over the slew limit; setup met |
+| `wbm_engine` | b633cb8 | run 127, routed second ECO (`runs/partition_second_eco.rst`) | SIGNOFF FAIL: setup misses 2.4 ps at SS in mission mode on four task port inputs; hold, slew and shift mode met, every other item passes |
 | `viperfish_wbm` | fe114f2 | run 102, routed ECO of the former RTL | run 102's; the present RTL (11cfa23) reached detailed routing in run 121, which was stopped |
 
 The slice of the RTL of 8b2b44c passed a whole `signoff run` on run 111's second ECO. The table
@@ -36,22 +37,22 @@ the run that measured each figure, and the last figure of the former RTL beside 
 
 | target (specification) | present RTL | former RTL (fe114f2) |
 |---|---|---|
-| core clock 889 ps at SS, setup | slice +6.6 ps on run 126's ECO, engine +3.8 ps on run 125's ECO (ECO timing; sign-off's setup items pass in both modes on both); top: +19.9 ps after the repair at run 121's global route (RTL of 11cfa23, `runs/top_route_boxes.rst`), not detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
-| hold at FF, routed with extracted parasitics | slice -8.7 ps on three scan inputs (run 126's ECO), engine -10.4 ps on 28 task port inputs (run 125's ECO), both in whole `signoff run`s; top not routed (+10.1 ps after its global route, run 121) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
-| detailed route | slice and engine with no violation, before and after their ECOs (runs 126 and 125); top not routed (runs 118 and 121 stopped after 6 and 3 passes) | every level with no violation (runs 105, 109, 102) |
-| clock-pin slew at TT at most 60 ps | slice 51.0 ps after its ECO, 176.5 ps before it on the gated net of `u_crc` (run 126, ECO timing); sign-off's clocks item passes on both partitions' ECOs (runs 126 and 125) | top 70.5 ps (run 102) |
+| core clock 889 ps at SS, setup | slice +6.6 ps on run 126's ECO, sign-off's setup items pass in both modes; engine -2.4 ps at SS in mission mode on four task port inputs on run 127's second ECO, whole `signoff run`, shift mode met; top: +19.9 ps after the repair at run 121's global route (RTL of 11cfa23, `runs/top_route_boxes.rst`), not detail-routed | slice +2.7 ps (run 105), engine -14.5 ps (run 109), top -256.8 ps (run 102), whole `signoff run`s |
+| hold at FF, routed with extracted parasitics | slice -8.7 ps on three scan inputs (run 126's ECO), engine +0.8 ps (run 127's second ECO), both in whole `signoff run`s; top not routed (+10.1 ps after its global route, run 121) | slice +0.8 ps, engine -15.6 ps, top met (runs 105, 109, 102) |
+| detailed route | slice and engine with no violation, before and after their ECOs (runs 126 and 127); top not routed (runs 118 and 121 stopped after 6 and 3 passes) | every level with no violation (runs 105, 109, 102) |
+| clock-pin slew at TT at most 60 ps | slice 51.0 ps after its ECO, 176.5 ps before it on the gated net of `u_crc` (run 126, ECO timing); sign-off's clocks item passes on both partitions' final databases (runs 126 and 127) | top 70.5 ps (run 102) |
 | flat timing, every slice placement | not run | setup -502.4 ps at SS on the outer slices' lookup paths on the routed levels (commit 5cc564d, `runs/flat_boundary.rst`); worst boundary group -16.3 ps at run 108's global route |
 | registers across a boundary within 30 ps | not run | 29 to 63 ps at run 108's global route (`runs/top_channels.rst`) |
 | slice accepts one beat a cycle | 0.9985 beats a cycle, least of four slices, over 16,000 cycles of sustained writes with R2Ts planned in the window (goal 0.99) | 0.5764 in the same window; the former figure 0.9967 was measured on data solicited before its window |
 | bank: one lookup a cycle, one fill every two | 1.000 lookups and 0.4985 fills a cycle (goals 0.99 and 0.49), and every bank cycle used while lookups wait (1.0000) | 0.9456 of the bank's cycles used while lookups waited |
 | lookup round trip at most 10 cycles | 6 cycles | 6 cycles |
-| SLVT at most 35% of cells | routed ECOs: slice 18.6% (run 126), engine 19.9% (run 125), `make slvt-check`; placed: top 17.4% (run 114) | routed: slice 19.9%, engine 20.1%, top 22.3% |
+| SLVT at most 35% of cells | routed ECOs: slice 18.6% (run 126), engine 20.0% (run 127), `make slvt-check`; placed: top 17.4% (run 114) | routed: slice 19.9%, engine 20.1%, top 22.3% |
 | starting utilization 52% | the frozen outlines; floorplan: slice 50.3%, engine 33.8% of the free core; routed ECOs: slice 52.5%, engine 37.9% (runs 126 and 125, `make utilization-check`) | floorplan: slice 50.3% (52.0% with the memories' keep-outs) |
 | channels at most 12 um | 12 um | 12 um |
-| static IR drop within 3% (0.5% a partition) | slice and engine: sign-off's IR item passes on their ECOs (runs 126 and 125); top not measured | slice 0.32%, engine 0.32%, top 2.97% on VSS against its 2.5% (runs 105, 109, 102) |
+| static IR drop within 3% (0.5% a partition) | slice and engine: sign-off's IR item passes on their final databases (runs 126 and 127); top not measured | slice 0.32%, engine 0.32%, top 2.97% on VSS against its 2.5% (runs 105, 109, 102) |
 | cells: slice 20,000, engine 22,000, top 11,000 (estimates); corrected after synthesis to slice 58,000, engine 36,000, top 12,400 | synthesized top 15,312 (the R2T generator 6,380, with its 512 planning requests); synthesized slice 57,732 (RTL of fece0ac); placed: engine 37,852 (run 113), top 19,387 (run 114) | synthesized: slice 57,885, engine 35,795, top 12,374 |
 | benches, coverage and mutants | every run passes at every level, and `make bench-banks` at 2 and 8 banks; mutants 27 to 28 of 30 and 18 to 19 of 20; coverage 100% at the engine, 99.9% of lines at the slice and the top (`runs/function.rst`) | every run passed |
-| scan: four chains a partition, full scan | slice: four chains of 2,513 to 2,514 flops, engine: four of 2,165 to 2,166, shift intact on their routed ECOs (runs 126 and 125, `make scan-check-LEVEL`); top not run on the present RTL | chains shift intact on runs 95, 72 and 99 |
+| scan: four chains a partition, full scan | slice: four chains of 2,513 to 2,514 flops, engine: four of 2,165 to 2,166, shift intact on their final databases (runs 126 and 127, `make scan-check-LEVEL`); top not run on the present RTL | chains shift intact on runs 95, 72 and 99 |
 | protocol models | unchanged, both pass (2.5 M, 1.8 M and 0.14 M states) | `make model`, commit c69c474 |
 
 Setup figures rest on the memories' typical-only views with a 10% derate, so they are estimates.
@@ -142,6 +143,8 @@ built: the engine's second and third ECOs (`eco2-final-wbm_engine`, `eco3-final-
 RTL of 8b2b44c, scripts of commit aec8fc9, whose net names belong to that run's netlist) and the
 slice's memory clock-pin buffer of run 105 (`ECO_CLOCK_SINKS`, RTL of e4a56d4). The engine's hook
 that fitted the task port's delay cells at global route (runs 122 to 124) runs at commit af91e14.
+The slice's second ECO of run 128 (`eco-hold-final-wbm_slice`) runs from the present tree and
+is not part of `make signoff`.
 
 ## Status
 
@@ -175,26 +178,30 @@ present RTL are routed with no violation after their ECOs, meet setup in every m
 
 Open, in the order they will be worked:
 
-- Engine (`runs/engine_hold_fit.rst`). Run 125's ECO fits one SLVT hold buffer at each of the 97
-  task port inputs, moves their registers east of the cells out of the west edge's column, and
-  routes with no violation, where every ECO of runs 113 and 119 stalled in that column. Its whole
-  `signoff run` misses hold by 10.4 ps at FF on 28 of those inputs (registers clocked 22 ps after
-  the mean arrival) and the slew limit by 28 ps on one pin; every other item passes or is
-  not applicable. A second ECO around its wires, run from the command line, fitted 30 more
-  cells, routed with no violation and read hold -0.0 ps at FF and setup -3.0 ps at SS on three
-  endpoints on its own timing; it is not yet a make target and no sign-off run has read it.
-- Slice (`runs/slice_conn_reset.rst`). Run 126 of the RTL of fece0ac routes with no violation
-  before and after its ECO, and its whole `signoff run` misses hold by 8.7 ps at FF on three
-  scan-input pins in mission mode. A second ECO with hold repair alone is next.
+- Engine (`runs/partition_second_eco.rst`). Its final database is a second ECO around the first
+  one's wires (run 127, `make eco-hold-final-wbm_engine`), which fits the task port's delay cells
+  again on the routed parasitics. Its whole `signoff run` meets hold (+0.8 ps at FF), the slew
+  limit and shift mode, and misses setup by 2.4 ps at SS in mission mode on four task port inputs.
+  The window between hold and setup on those inputs is narrower than the new wires' delay, and
+  three fits have missed it.
+- Slice (`runs/slice_conn_reset.rst`, `runs/partition_second_eco.rst`). Its final database is run
+  126's ECO, whose whole `signoff run` misses hold by 8.7 ps at FF on three scan-input pins in
+  mission mode. A second ECO with a delay cell at each (run 128, `make eco-hold-final-wbm_slice`,
+  not built for the final database) read -4.9 ps of hold but -10.9 ps of setup at SS on the
+  fitted `scan_in[1]` path, whose register is clocked 38.6 ps before the port budget's launch.
 - The top (`runs/top_generator_box.rst`, `runs/top_route_boxes.rst`). Run 118 met setup after its
   global route (+17.3 ps at SS, hold +10.1 ps at FF, no overflow), but its detailed route fell only
   to 8,475 violations after six passes, 90% of them in the R2T generator's rows and the free-page
   band. Run 121 gives every cell there a site of room on each side: setup +19.9 ps and hold
   +10.1 ps at global route with no overflow, and 20,611, 13,442 and 13,731 violations after its
   first three passes (run 118: 23,282, 14,799 and 14,162). About 30 minutes a pass leaves such a
-  route longer than a session, so it was stopped. The top then needs the partitions' views of their
-  final ECOs (`make views-LEVEL`, not yet written for runs 125 and 126), its own ECO, a whole
-  `signoff run`, the margin rows' supply and the clock slew of the former run 102.
+  route longer than a session, so it was stopped. The partitions' views of their final databases are
+  written (`make views-LEVEL`). The top still needs its route, its own ECO, a whole `signoff run`
+  with `scan_en` timed in shift mode, the margin rows' supply and the clock slew of the former run
+  102. The generator's rows are no fuller than the slice (48% and 11.3 signal pins per um2 at the
+  clock tree), so the next top run gives M2 and M3 the partitions' global-route adjustments and
+  routes the leaf clock nets on the signal layers, with the trunk alone on M6 and M7
+  (`runs/partition_second_eco.rst`, section "Not run"); neither change has been routed.
 - Flat timing and the skew check wait for the three routed levels of the present RTL.
 - The connection-reset phase of the bench run `limits` keeps the receive ring off, so a ring
   record cut by a connection reset between two beats of a segment is not covered by the top bench.
